@@ -1,0 +1,425 @@
+Tunnel adapter switch interface
+===============================
+
+This document gives what you see at the block's ports and registers. The behaviour behind them is in the tunnel adapter switch specification. Every port is synchronous to ``core_clk`` unless the table says otherwise, and every input is sampled and every output driven by a register next to its pin. The one exception is the ready input of each master port, which drives the load enable of that port's output register directly.
+
+Ports
+-----
+
+.. list-table:: Clocks, resets and scan
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     - core clock, 75 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - west
+     - core reset, active low, asynchronous assertion
+   * - ``reg_clk``
+     - in
+     - 1
+     - south
+     - register-port clock, 25 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - south
+     - register-port reset, active low, asynchronous assertion
+   * - ``scan_clk``
+     - in
+     - 1
+     - south
+     - scan shift clock, 25 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - south
+     - selects ``scan_clk`` for both trees, holds resets inactive, deselects the SRAMs; 0 in operation
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - shift enable, also the clock gates' test enable; 0 in operation
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - south
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - south
+     - scan chain outputs, 0 until scan insertion
+
+.. list-table:: Link ports, N = 0 to 3, west edge, ``pcs0`` at the north
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pcsN_rx_data``
+     - in
+     - 32
+     - container word from the PCS
+   * - ``pcsN_rx_valid``
+     - in
+     - 1
+     - ``pcsN_rx_data`` holds a word
+   * - ``pcsN_rx_sof``
+     - in
+     - 1
+     - the word is word 0 of a container
+   * - ``pcsN_tx_data``
+     - out
+     - 8
+     - container byte to the PCS
+   * - ``pcsN_tx_valid``
+     - out
+     - 1
+     - ``pcsN_tx_data`` holds a byte; high for 64 cycles per container
+   * - ``pcsN_tx_sof``
+     - out
+     - 1
+     - the byte is byte 0 of a container
+
+The link ports have no flow control. The PCS may present a word in every cycle.
+
+.. list-table:: Video ports, N = 0 and 1, east edge, AXI4-Stream masters
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``vidN_tdata``
+     - out
+     - 64
+     - payload bytes, byte 0 in bits 7:0
+   * - ``vidN_tkeep``
+     - out
+     - 8
+     - valid bytes, contiguous from byte 0; 0 only in a beat that closes a packet
+   * - ``vidN_tlast``
+     - out
+     - 1
+     - last beat of a packet
+   * - ``vidN_tuser``
+     - out
+     - 1
+     - with ``tlast``, the packet was aborted and is incomplete
+   * - ``vidN_tdest``
+     - out
+     - 6
+     - tunnel ID
+   * - ``vidN_tvalid``
+     - out
+     - 1
+     - beat valid
+   * - ``vidN_tready``
+     - in
+     - 1
+     - sink takes the beat
+
+.. list-table:: Ethernet ports, north edge, AXI4-Stream
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``eth_out_tdata``
+     - out
+     - 32
+     - frame bytes, byte 0 in bits 7:0
+   * - ``eth_out_tkeep``
+     - out
+     - 4
+     - valid bytes, contiguous from byte 0
+   * - ``eth_out_tlast``
+     - out
+     - 1
+     - last beat of a frame
+   * - ``eth_out_tdest``
+     - out
+     - 6
+     - tunnel ID
+   * - ``eth_out_tvalid``
+     - out
+     - 1
+     - beat valid
+   * - ``eth_out_tready``
+     - in
+     - 1
+     - MAC takes the beat
+   * - ``eth_in_tdata``
+     - in
+     - 32
+     - frame bytes from the MAC
+   * - ``eth_in_tkeep``
+     - in
+     - 4
+     - valid bytes; all ones except in a frame's last beat
+   * - ``eth_in_tlast``
+     - in
+     - 1
+     - last beat of a frame
+   * - ``eth_in_tdest``
+     - in
+     - 6
+     - downstream tunnel ID, constant within a frame
+   * - ``eth_in_tvalid``
+     - in
+     - 1
+     - beat valid
+   * - ``eth_in_tready``
+     - out
+     - 1
+     - block takes the beat (registered, two-entry skid buffer)
+
+.. list-table:: Control-bus ports, north edge, valid/ready
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``cbus_out_data``
+     - out
+     - 16
+     - message bytes, the earlier byte in bits 7:0
+   * - ``cbus_out_tunnel``
+     - out
+     - 6
+     - tunnel ID
+   * - ``cbus_out_last``
+     - out
+     - 1
+     - last word of a message
+   * - ``cbus_out_valid``
+     - out
+     - 1
+     - word valid
+   * - ``cbus_out_ready``
+     - in
+     - 1
+     - bridge takes the word
+   * - ``cbus_in_data``
+     - in
+     - 16
+     - message bytes from the bridge
+   * - ``cbus_in_tunnel``
+     - in
+     - 6
+     - downstream tunnel ID, constant within a message
+   * - ``cbus_in_last``
+     - in
+     - 1
+     - last word of a message
+   * - ``cbus_in_valid``
+     - in
+     - 1
+     - word valid
+   * - ``cbus_in_ready``
+     - out
+     - 1
+     - block takes the word (registered, two-entry skid buffer)
+
+A control message carries at most 256 bytes. On ``cbus_in`` every word carries two bytes.
+
+.. list-table:: Register port, south edge, ``reg_clk``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``reg_req``
+     - in
+     - 1
+     - access request, held until ``reg_ack``
+   * - ``reg_ack``
+     - out
+     - 1
+     - access done, held until ``reg_req`` falls
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - byte address, bits 1:0 zero
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid with ``reg_ack``
+   * - ``reg_err``
+     - out
+     - 1
+     - with ``reg_ack``, the access failed and changed nothing
+
+Register port protocol
+----------------------
+
+An access is a four-phase handshake. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until ``reg_ack`` rises. The block raises ``reg_ack`` with ``reg_rdata`` and ``reg_err``, and holds them until you lower ``reg_req``. The block then lowers ``reg_ack``, and the next access may start once ``reg_ack`` is low. Only one access is in progress at a time, so register accesses never meet each other.
+
+An access fails with ``reg_err`` and changes nothing when its address is unmapped or not word aligned, when it writes a read-only register, when it is refused by a rule below, or when the core domain is in reset. While the core is in reset the block answers within 4 ``reg_clk`` cycles. After a register-port reset alone, the block accepts a new access once the core side has finished the one in flight.
+
+Registers
+---------
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x54415331
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x04001000
+     - bits 15:0 ``idle_timeout`` (core cycles, 0 disables), bits 31:16 ``refresh`` (core cycles between credit containers when nothing is pending, 0 disables refresh)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x01000000
+     - bit 0 ``sum_error``, bit 1 ``reserve_error``, bits 24:16 ``free_slots``
+   * - 0x010
+     - ``ENABLE0``
+     - RW
+     - 0
+     - enable of tunnels 31 to 0
+   * - 0x014
+     - ``ENABLE1``
+     - RW
+     - 0
+     - enable of tunnels 63 to 32
+   * - 0x018
+     - ``POOL``
+     - RW
+     - 0
+     - shared video pool of each link in slots, link ``L`` in bits ``8L+7:8L``
+   * - 0x020 + 0x10 L
+     - ``CRC_ERRORS``
+     - RW1C
+     - 0
+     - containers of link ``L`` dropped for a bad CRC, framing or length
+   * - 0x024 + 0x10 L
+     - ``DROPS``
+     - RW1C
+     - 0
+     - other containers of link ``L`` dropped
+   * - 0x028 + 0x10 L
+     - ``ABORTS``
+     - RW1C
+     - 0
+     - packets of link ``L`` aborted
+   * - 0x02C + 0x10 L
+     - ``CREDITS``
+     - RW1C
+     - 0
+     - good credit containers received on link ``L``
+   * - 0x060
+     - ``DS_DROPS``
+     - RW1C
+     - 0
+     - downstream packets dropped for a disabled tunnel or wrong class
+   * - 0x400 + 16 T + 4 W
+     - ``CONTEXT``
+     - see below
+     - not reset
+     - context SRAM word ``W`` of tunnel ``T``
+   * - 0x800 + 4 T
+     - ``TUNNEL_STATUS``
+     - RO
+     - 0
+     - bits 8:0 occupancy, bit 9 record pending, bit 10 context loaded, bits 21:12 released count, bits 31:22 expected sequence
+
+Counters are 32 bits and wrap. A write of any value to a RW1C counter clears it. If an event and the clearing write fall in the same cycle, the clear wins and the event is not counted.
+
+``sum_error`` is set while the reserves of the enabled tunnels plus the four pools exceed 256 slots. ``reserve_error`` is set while an enabled Ethernet tunnel has a reserve below 30 or an enabled control tunnel a reserve below 5. Both are computed continuously and take up to 70 core cycles to follow a change.
+
+Context
+-------
+
+.. list-table:: Context word 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 1:0
+     - ``class``
+     - 0 video, 1 Ethernet, 2 control (3 is not a data class; such a tunnel drops everything)
+   * - 3:2
+     - ``link``
+     - the tunnel's link, upstream and downstream
+   * - 4
+     - ``video_port``
+     - ``vid0`` or ``vid1`` for a video tunnel
+   * - 8:5
+     - ``epoch``
+     - the tunnel's epoch
+   * - 17:9
+     - ``reserve``
+     - upstream reserve in slots, 0 to 256
+   * - 26:18
+     - ``ds_limit``
+     - downstream limit in containers, 0 to 256
+   * - 31:27
+     - reserved
+     - stored, no effect
+
+Words 1, 2 and 3 are the tunnel's accepted, dropped and aborted counts (read only). Writing word 0 stores it, loads the tunnel's route, epoch and reserve into the engine, clears the three counts and the tunnel's released, expected, downstream sent and downstream released counts, and marks the context loaded. The write is refused with ``reg_err`` while the tunnel is enabled or its occupancy is not 0.
+
+Setting an enable bit takes effect only if the tunnel's context is loaded; otherwise the bit stays 0, without an error, and you can read ``ENABLE0`` and ``ENABLE1`` back to see which took. Clearing an enable bit also clears the loaded flag, so you must write the context, with a new epoch, before enabling the tunnel again. A core reset clears every enable and loaded flag. To reconfigure a tunnel, clear its enable, wait until its occupancy in ``TUNNEL_STATUS`` is 0, write word 0 with a new epoch and set the enable.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes of simultaneous requests
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - An enable change and a container header of that tunnel in the same cycle
+     - order free; a container accepted at its header is delivered
+   * - A ``CONTROL`` write and a running idle timer
+     - the timer compares with the new value from the next cycle
+   * - A context read and a counter update of the same word
+     - the read returns the count before or after the update, order free
+   * - A context access and a statistics update on SRAM port 0
+     - an update in progress completes first, then the two alternate
+   * - A counter clear and a counted event in the same cycle
+     - the clear wins
+   * - Slot requests from several link ports in one cycle
+     - one granted a cycle, round robin
+   * - Writes or reads of several requesters to one bank pair
+     - one granted a cycle, round robin per bank pair
+   * - Releases from several units in one cycle
+     - taken one a cycle, round robin; none is lost
+   * - Credit and data containers waiting at one framer
+     - the kind not sent last goes first
+   * - ``eth_in`` and ``cbus_in`` containers for one framer
+     - round robin between the two assemblers

@@ -1,0 +1,407 @@
+Tunnel adapter switch specification
+===================================
+
+The tunnel adapter switch (``tas``) is the tunnel switch of a quad-link camera deserializer hub. It takes containers from four camera links, reassembles their tunnels in a shared SRAM buffer and sends the packets to two video ports, an Ethernet MAC port and a control-bus port. In the other direction it packs the MAC's and the bridge's traffic, with credit returns, into containers for the four links. It is one flat block in sky130hd at 75 MHz (13.33 ns), with ten kit SRAMs.
+
+The ports and registers are given in the interface specification. This document gives the behaviour behind them, the pipeline, the credit arithmetic, clocks and resets, the internal interfaces and the floorplan.
+
+Data flow
+---------
+
+Each link receive port captures 32-bit words from the PHY's PCS at the west edge, checks each container's CRC and sequence number, and writes the payload into a slot of the reassembly buffer while the container arrives. A good container is committed to its tunnel's fragment queue. The egress scheduler picks tunnels with a ready container for each egress adapter, and the adapter reads the slot, sends its payload and frees the slot. The context and credit engine keeps each tunnel's configuration and credit counts, and the four reverse framers send credit records and downstream data containers back to the far ends at 8 bits a cycle.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Copies
+     - Function
+   * - Link receive port
+     - ``tas_link_rx``
+     - 4
+     - pin capture, header decode, CRC-32 and sequence check, open entries, slot request, payload packing, write staging
+   * - Context and credit engine
+     - ``tas_ctx_engine``
+     - 1
+     - context SRAM, tunnel enables, occupancy, credit counts, credit record server, per-tunnel counters
+   * - Reassembly buffer
+     - ``tas_buffer``
+     - 1
+     - four bank pairs of two 512x32 SRAMs, write and read crossbars
+   * - Slot manager
+     - ``tas_slot_mgr``
+     - 1
+     - free-slot map, slot-link SRAM, fragment queues, commit, pop and release
+   * - Egress scheduler
+     - ``tas_egress_sched``
+     - 1
+     - round robin over ready tunnels for each adapter
+   * - Video adapter
+     - ``tas_egress_vid``
+     - 2
+     - 64-bit AXI4-Stream master with prefetch FIFO
+   * - Ethernet adapter
+     - ``tas_egress_eth``
+     - 1
+     - 32-bit AXI4-Stream master
+   * - Control-bus adapter
+     - ``tas_egress_cbus``
+     - 1
+     - 16-bit valid/ready master
+   * - Downstream ingress
+     - ``tas_ds_ingress``
+     - 1
+     - ``eth_in`` and ``cbus_in`` slaves, downstream credit check, container assembly
+   * - Reverse framer
+     - ``tas_rev_framer``
+     - 4
+     - credit and data containers, CRC-32, 8 bits a cycle to the PCS
+   * - Register block
+     - ``tas_regs``
+     - 1
+     - request/acknowledge port on ``reg_clk``, crossing into the core domain, control, status and counters
+
+``OPEN_ENTRIES`` (open-reassembly entries per link) is defined once in ``tas_pkg`` and is used by the RTL and the testbench alike.
+
+Container format
+----------------
+
+A container is 16 words of 32 bits (64 bytes). Word 0 is the header, word 1 is reserved, words 2 to 14 carry 52 payload bytes and word 15 carries the CRC-32. On the receive pins a container is 16 words each marked by ``pcsN_rx_valid``, the first also by ``pcsN_rx_sof``. Idle cycles may fall between words. On the transmit pins each word is sent as four bytes, bits 7:0 first, for 64 consecutive cycles with ``pcsN_tx_valid`` high and ``pcsN_tx_sof`` on the first byte.
+
+.. list-table:: Header word 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:30
+     - class
+     - 0 video, 1 Ethernet, 2 control, 3 credit
+   * - 29:24
+     - tunnel
+     - tunnel ID, 0 to 63 (0 in a credit container)
+   * - 23
+     - first
+     - first fragment of a packet
+   * - 22
+     - last
+     - last fragment of a packet
+   * - 21:16
+     - length
+     - payload bytes, 0 to 52 (52 in a credit container)
+   * - 15:12
+     - epoch
+     - the tunnel's epoch (0 in a credit container)
+   * - 11:10
+     - reserved
+     - sent as 0, ignored on receive
+   * - 9:0
+     - sequence
+     - the tunnel's count of containers sent in this epoch before this one, modulo 1024 (0 in a credit container)
+
+Word 1 is sent as 0 and ignored on receive, apart from the CRC. Payload byte ``j`` (0 to 51) is bits ``8(j mod 4) + 7 : 8(j mod 4)`` of word ``2 + j/4``. Bytes at and beyond the length are sent as 0 and are not delivered. A length over 52 is treated as a bad CRC.
+
+The CRC is the Ethernet CRC-32: polynomial 0x04C11DB7, reflected, initial value 0xFFFFFFFF, final value inverted. It covers words 0 to 14 in order, each word taken bit 0 first (the byte order of the pins). Word 15 holds the inverted remainder, so that ``tas_pkg::crc32_word`` applied to words 0 to 14 from 0xFFFFFFFF and inverted equals word 15.
+
+Credit protocol
+---------------
+
+Upstream containers (far end to block) are sent only on credit. Each tunnel has an upstream reserve (its credit limit, in slots) and each link has a shared pool for its video tunnels. Downstream containers (block to far end) are sent on the far end's credit, a downstream limit for each tunnel.
+
+Credit records
+~~~~~~~~~~~~~~
+
+A credit container (class 3) carries 13 records of 32 bits in words 2 to 14. Both ends send them, and a record always carries cumulative counts, never increments, so a lost credit container is repaired by the next one.
+
+.. list-table:: Credit record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - valid
+     - 0 marks an unused record
+   * - 30:25
+     - tunnel
+     - tunnel ID
+   * - 24:21
+     - epoch
+     - the sender's epoch for the tunnel
+   * - 20
+     - reserved
+     - 0
+   * - 19:10
+     - sent
+     - containers that the sender has sent on the tunnel in this epoch, modulo 1024
+   * - 9:0
+     - released
+     - containers of the tunnel that the sender has released (delivered, dropped or counted as lost) in this epoch, modulo 1024
+
+Counts are 10 bits wide, more than twice the largest limit of 256 slots, so differences modulo 1024 are exact. The block's record for a tunnel gives the block's downstream sent count and its upstream released count. The far end's record gives its upstream sent count and its downstream released count.
+
+Upstream credit
+~~~~~~~~~~~~~~~
+
+The far end keeps, for each tunnel, ``sent`` and ``released`` (from the block's records). Its outstanding count is ``sent - released``. It may send a video container when the tunnel's outstanding count is below its reserve, or when the link's pool has room, that is when the sum over the link's video tunnels of ``max(0, outstanding - reserve)`` is below the link's pool. It may send an Ethernet or control container when the outstanding count is below the reserve. Ethernet and control tunnels never draw on the pool.
+
+The block keeps, for each tunnel, an occupancy (slots held), a released count and an expected sequence number, and, for each link, the pool in use (the sum of ``max(0, occupancy - reserve)`` over the link's tunnels). A data container is over credit when its tunnel's occupancy has reached the reserve and, for a video tunnel, the link's pool is full. Because the far end's outstanding count never falls below the block's occupancy, a far end that keeps these rules never sends a container that is over credit.
+
+The released count rises by one for each container that the block releases: a slot freed after egress, a slot freed by an aborted packet, and a container dropped for any reason in the drop table marked "credited". It also rises by the size of every sequence gap, since the far end counts those containers as sent:
+
+- When a good data container shows sequence ``s`` and the tunnel expects ``e``, the block adds ``s - e`` (modulo 1024) to the released count and expects ``s + 1`` next. A container with a bad CRC is never counted itself, so it is credited in this way.
+- When a good far-end record shows sent count ``n`` and the tunnel expects ``e``, the block adds ``n - e`` and expects ``n``. This recovers a tunnel whose outstanding containers were all corrupted, without waiting for another data container.
+
+Either gap also aborts the tunnel's open packet, because a fragment is missing.
+
+The block takes a far-end record only if the tunnel is enabled, the record arrived on the tunnel's link and its epoch equals the tunnel's. A record's released count replaces the tunnel's downstream released count.
+
+Epochs
+~~~~~~
+
+Every context carries a 4-bit epoch chosen by software. Software writes a context with an epoch different from the tunnel's previous one before each enable, including after a core reset (the context SRAM is not cleared by reset, so the previous epoch can be read back). Writing the context clears the tunnel's counts. Enabling the tunnel makes its record pending, so a record with the new epoch goes out at the next credit container.
+
+When the far end receives a record whose epoch differs from its own for that tunnel, it adopts the record's epoch, sets its upstream sent count to the record's released count (nothing outstanding), and sets its downstream expected and released counts to the record's sent count. It stamps every later container with the new epoch. The block discards a data container whose epoch differs from the tunnel's, without counting it for credit, so containers sent on old credit before the new record arrived cannot leave the far end with surplus credit. The far end likewise discards downstream containers of another epoch and recovers their credit from the block's sent count.
+
+Sending records
+~~~~~~~~~~~~~~~
+
+A tunnel is a member of link ``L`` when it is enabled and its context names link ``L``. Its record becomes pending when its released count changes and when it is enabled. A reverse framer starts a credit container at a container boundary when any member's record is pending or when the link's refresh interval (``CONTROL.refresh``) has passed since its last credit container. The container carries the next 13 members in tunnel order, starting after the last member sent in the previous credit container and stopping once every member has been included; unused records are 0. A record clears its tunnel's pending flag when it is taken. Every enabled tunnel's record is therefore sent at least once per refresh interval while the link has at most 13 members.
+
+When a credit container and a data container both wait at a boundary, the framer sends the kind that it did not send last. A credit container thus goes out ahead of data at the next boundary, and downstream data still gets at least half of a busy reverse link.
+
+Link receive port
+-----------------
+
+Framing
+~~~~~~~
+
+Each link port registers ``pcsN_rx_data``, ``pcsN_rx_valid`` and ``pcsN_rx_sof`` at the pins every cycle. A word with ``sof`` starts a container. A word with ``sof`` before 16 words have arrived ends the previous container as a framing error, which is handled as a bad CRC, and starts a new one. Words without ``sof`` outside a container are ignored.
+
+Header decisions
+~~~~~~~~~~~~~~~~
+
+When word 0 of a data container arrives, the port looks up the tunnel's context and makes a tentative decision. Payload words are packed into 64-bit words (slot word ``w`` holds container words ``2 + 2w`` in bits 31:0 and ``3 + 2w`` in bits 63:32, with word 15's place in slot word 6 written as 0) and written into the allocated slot while the container arrives. When the CRC word arrives, the decision is made final. A container whose header fails a check takes no slot and its payload is discarded. The checks, in order, and their outcomes:
+
+.. list-table:: Container outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Credited
+     - Counted in
+   * - bad CRC, framing error or length over 52
+     - dropped, slot released
+     - no (recovered by the next sequence gap)
+     - link ``CRC_ERRORS``
+   * - tunnel disabled
+     - dropped
+     - no
+     - link ``DROPS``
+   * - tunnel's link is another link
+     - dropped, owner's counts unchanged
+     - no
+     - link ``DROPS``
+   * - epoch differs from the tunnel's
+     - dropped as stale
+     - no
+     - link ``DROPS``
+   * - class differs from the tunnel's
+     - dropped
+     - no
+     - link ``DROPS``
+   * - over credit
+     - dropped
+     - yes
+     - link ``DROPS``, tunnel dropped count
+   * - no free slot
+     - dropped
+     - yes
+     - link ``DROPS``, tunnel dropped count
+   * - first fragment and no free open entry
+     - dropped
+     - yes
+     - link ``DROPS``, tunnel dropped count
+   * - not a first fragment and the tunnel has no open entry
+     - dropped (its packet's start was lost or aborted)
+     - yes
+     - link ``DROPS``, tunnel dropped count
+   * - otherwise
+     - committed
+     - when released
+     - tunnel accepted count
+
+The sequence check runs for every good container of an enabled tunnel on its own link with its own epoch, whatever the outcome below it. A credit container with a good CRC passes its valid records, one a cycle, to the context engine; one with a bad CRC is dropped and counted in ``CRC_ERRORS``.
+
+Open entries
+~~~~~~~~~~~~
+
+Each port has ``OPEN_ENTRIES`` open entries. An entry holds an open packet of one tunnel: its tunnel, class, reserve, the number of fragments taken, the first and last slots of its chain (store-and-forward classes), and an idle timer. A first fragment takes a free entry. If the tunnel already has an open entry, that packet is aborted and the entry is reused for the new packet. A last fragment frees its entry. An entry is never shared between tunnels, so a link interleaves at most ``OPEN_ENTRIES`` tunnels.
+
+The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted. A timeout of 0 disables the timer. The timeout must be more than twice the refresh interval, so that a lost credit container is resent before the timer can expire.
+
+Aborts
+~~~~~~
+
+A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when a first fragment arrives for a tunnel with an open packet, and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
+
+An aborted video packet is closed at its video port with ``tlast`` and ``tuser`` set. If the tunnel still has a queued container of the packet, its final beat carries them. Otherwise the port sends one beat with ``tkeep`` 0, ``tlast`` 1 and ``tuser`` 1. An aborted Ethernet or control packet was never queued. Its slots are freed and credited, and nothing of it is sent.
+
+Reassembly buffer and slots
+---------------------------
+
+The buffer holds 256 slots of seven 64-bit words. Word ``w`` of slot ``s`` is in bank pair ``(s + w) mod 4`` at address ``2s + w/4``, so a container's words rotate over the four bank pairs. Each bank pair is two 512x32 SRAMs, bits 31:0 in ``u_ram_lo`` and bits 63:32 in ``u_ram_hi``, written on port 0 and read on port 1. Each bank pair takes one write and one read a cycle. The write crossbar grants each bank pair to one link port a cycle and the read crossbar grants each bank pair to one adapter a cycle, both in round robin. Read data reaches the adapter exactly three cycles after its grant (SRAM input register, SRAM read, capture register, crossbar register).
+
+The slot manager keeps a 256-bit free map (every slot free after reset), allocates the lowest free slot to one link port a cycle in round robin, and answers with a failure when no slot is free. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
+
+Each tunnel has a fragment queue (head, tail, valid) in flops. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links. A video abort sets an abort flag on the tunnel's queued tail slot, or, if the queue is empty, a per-tunnel abort token that is sent ahead of any later container.
+
+A word is never read in the cycle in which it is written, because the kit's model leaves that case undefined. In the buffer this follows from the order of events: every write of a slot is presented before the slot is committed, a slot is read only after it has been popped, and a freed slot is written again only after a new allocation. In the slot-link SRAM, a pop does not present its read in a cycle in which the same word is written, and a pop whose tail gets a successor while its read is in flight takes the successor from a bypass register.
+
+Egress
+------
+
+The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, and it belongs to the adapter given by its class and video port. The scheduler issues at most one pop a cycle and keeps at most one pop in flight per adapter. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
+
+Each adapter reads the slot's words, sends the payload and frees the slot once it has been granted its last read. An output register at the pins is loaded whenever it is empty or the sink takes its beat, so the ready input drives the load enable directly and no beat is repeated or lost.
+
+.. list-table:: Beats per container of length ``n``
+   :header-rows: 1
+
+   * - Port
+     - Beats
+     - Last beat
+   * - ``vidN``
+     - ``ceil(n/8)``, bytes in ``tdata`` from bit 0, ``tkeep`` marks them
+     - ``tlast`` if the container is the packet's last fragment or its packet was aborted, then also ``tuser``
+   * - ``eth_out``
+     - ``ceil(n/4)``, ``tkeep`` marks the bytes
+     - ``tlast`` on the packet's last fragment
+   * - ``cbus_out``
+     - ``ceil(n/2)``, an odd final byte in bits 7:0 with bits 15:8 at 0
+     - ``last`` on the packet's last fragment
+
+A container of length 0 sends nothing unless it closes its packet, in which case it sends one beat with no bytes (``tkeep`` 0, or data 0 on ``cbus_out``). ``tdest`` and ``cbus_out_tunnel`` carry the tunnel. A video port interleaves tunnels at container boundaries only. The Ethernet and control ports never interleave packets.
+
+Downstream
+----------
+
+``eth_in`` and ``cbus_in`` each feed an assembler behind a registered ready output with a two-entry skid buffer. The first beat of a packet names its tunnel (``eth_in_tdest``, ``cbus_in_tunnel``), which must stay the same until the last beat. Every ``eth_in`` beat but the last of a packet carries four bytes, and a last beat's ``tkeep`` is contiguous from byte 0. The packet is cut into containers of 52 bytes (13 Ethernet beats or 26 control beats) and a shorter final one.
+
+Before each container the assembler looks up the tunnel. A packet whose tunnel is disabled or of another class (Ethernet for ``eth_in``, control for ``cbus_in``) is accepted and discarded to its last beat and counted in ``DS_DROPS``. Otherwise the assembler waits until the tunnel has downstream credit (its downstream sent count minus the far end's released count is below its downstream limit) and the framer of the tunnel's link has a free buffer. It then takes the credit (the sent count rises by one, and the container's sequence number is the count before) and fills the framer's buffer. The two assemblers work independently and may fill two framers at once.
+
+Each reverse framer holds one data container buffer and builds credit containers on the fly. It computes the CRC a byte at a time and sends word 15 last. It chooses between a waiting credit container and a waiting data container as given in "Sending records".
+
+Latency
+-------
+
+The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention. The pipeline gives 10:
+
+.. list-table:: Uncontended pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - CRC word sampled in the pin register
+   * - 1
+     - CRC compared, decision registered
+   * - 2
+     - commit presented to the slot manager, metadata write presented
+   * - 3
+     - tunnel queue updated
+   * - 4
+     - scheduler grant, slot-link read presented
+   * - 5
+     - slot-link read in the SRAM
+   * - 6
+     - descriptor captured, handed to the adapter
+   * - 7
+     - adapter presents read of slot word 0, crossbar grant
+   * - 8
+     - SRAM input register, read
+   * - 9
+     - capture register
+   * - 10
+     - crossbar register, output register loaded, first beat taken
+
+The exact cycle is fixed by the RTL and measured by the testbench's latency run.
+
+Credit arithmetic
+-----------------
+
+The far end's PHY and logic are assumed to add 8 cycles each way and 4 cycles for its CRC check. The worst credit loop for one container at full rate is: the container itself (16 cycles), commit, egress and release (24), a credit container that has just started (64), a data container that the alternation puts first (64), the credit container that carries the release (64), the PHY both ways (16) and the far end's check (4), 252 cycles in all. A link at one container per 16 cycles therefore needs ``ceil(252 / 16) = 16`` slots of credit in flight.
+
+Each link's pool carries that credit for its video tunnels, so one tunnel alone runs at full rate. A video tunnel's reserve only guarantees progress when the pool is taken by others. A store-and-forward tunnel needs a reserve of at least its largest packet: 30 slots for a 1,518-byte Ethernet frame and 5 slots for a control message of at most 256 bytes. The enabled tunnels' reserves and the four pools must sum to 256 slots or less, so that a container within credit always finds a free slot. ``STATUS`` flags a configuration that breaks either rule.
+
+The sustained workload runs ``OPEN_ENTRIES`` video tunnels on each link with a reserve of 2 and a pool of 24 slots per link, which sums to ``4 * (2 * OPEN_ENTRIES + 24)`` slots.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 13.33 ns
+     - everything but the register port
+   * - ``reg_clk``
+     - 40 ns
+     - register port, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - 40 ns
+     - every register in scan shift, through ``tas_clock_mux``
+
+In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both are 1 and both clock trees run on ``scan_clk``. In ``scan_mode`` the synchronized resets are held inactive and every SRAM is deselected.
+
+``core_rst_n`` and ``reg_rst_n`` assert asynchronously and are released through ``tas_reset_sync`` (two flops) in their own domains.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``core_rst_n``
+     - 4 ``reg_clk`` cycles (160 ns)
+     - every core register: enables, counts, queues, free map (all slots free), open entries, framers, adapters, core-side registers (``CONTROL`` to its reset value, counters to 0). The context SRAM keeps its contents.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles (160 ns)
+     - the register port's own handshake state only
+
+The core reset is 4 register-port cycles long so that the register side sees the core in reset before it can end. While the core is in reset, the link ports, the downstream slaves and the adapters accept and send nothing (``eth_in_tready`` and ``cbus_in_ready`` are 0, every ``valid`` output is 0), and the register port answers every access with ``reg_err`` within 4 ``reg_clk`` cycles instead of waiting. An access in flight when the core reset starts ends with ``reg_err``. A register-port reset alone leaves traffic running with its configuration. An access in flight when it starts is abandoned: the core side completes it, and the register side accepts no new access until the core side's acknowledge has returned to 0.
+
+Internal interfaces
+-------------------
+
+Every internal interface is synchronous to the core clock. ``valid`` with ``ready`` (or ``req`` with ``gnt``) transfers in a cycle in which both are high.
+
+- Lookup (link ports and downstream ingress to the context engine): ``lk_req`` with ``lk_tunnel`` is held until ``lk_gnt``. Two cycles after the grant ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count).
+- Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel.
+- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq`` for each good data container of an enabled tunnel on its own link and epoch; ``fin_gap`` answers in the same cycle whether the sequence showed a gap, and the engine updates its counts at the edge.
+- Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container; ``rec_abort`` answers in the same cycle whether the record showed lost containers of an enabled tunnel of this link, so the port aborts that tunnel's open packet.
+- Statistics: ``st_valid``/``st_ready`` with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel; the engine adds one to context word 1, 2 or 3 of the tunnel by read-modify-write on SRAM port 0.
+- Allocation: ``alloc_req`` is held until ``alloc_gnt`` (with ``alloc_slot``) or ``alloc_fail``.
+- Buffer write: ``wr_req`` with bank, address and data is held until ``wr_gnt``.
+- Commands (link port to slot manager, ``cmd_valid``/``cmd_ready``): ``CMD_LINK`` writes the metadata of ``cmd_slot`` and, with ``cmd_prev_valid``, links ``cmd_prev_slot`` to it; ``CMD_APPEND`` does the same and then appends the chain from ``cmd_head_slot`` to ``cmd_slot`` to the tunnel's queue for ``cmd_adapter`` (for a video container the chain is the slot alone); ``CMD_ABORT_VIDEO`` closes the tunnel's packet at its video port; ``CMD_ABORT_CHAIN`` frees ``cmd_count`` slots from ``cmd_head_slot``, each credited.
+- Releases (link port to slot manager, ``rel_valid``/``rel_ready``): with ``rel_slot_valid`` the slot is freed and the occupancy falls; ``rel_credit`` raises the released count. A drop without a slot has ``rel_slot_valid`` 0 and ``rel_credit`` 1. A bad CRC after allocation has ``rel_slot_valid`` 1 and ``rel_credit`` 0.
+- Adapter releases (``arel_valid``/``arel_ready``) free a slot and credit it. The slot manager passes every release to the context engine, one a cycle, as ``rl_valid`` with ``rl_occ`` and ``rl_credit``.
+- Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
+- Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
+- Framer buffer (downstream ingress to framer ``L``): while ``fb_free`` is high, ``fw_valid`` writes payload word ``fw_index`` (0 to 12); ``fw_done`` with ``fw_header`` (word 0) hands the container over, and ``fb_free`` falls until it has been sent.
+- Record server (framer to context engine): ``cred_start`` pulses when a credit container starts; then each record is asked for with ``rs_req`` held until ``rs_gnt``, and ``rs_record`` follows one cycle later with ``rs_rsp_valid``.
+- Register access (register block to context engine): ``cx_req`` is held until ``cx_ack``, which comes with ``cx_rdata`` and ``cx_err``.
+
+Floorplan
+---------
+
+Data flows from west to east. The link ports and framers sit in four lanes in a west band behind their pins, ``pcs0`` at the north. The eight 512x32 macros form a field of two columns by four rows, row ``b`` holding bank pair ``b`` with bits 31:0 in the west macro. Rows alternate between R0 and MX, so the channel between rows 0 and 1 and the one between rows 2 and 3 hold read capture registers, and the channel between rows 1 and 2 and the top and bottom margins hold write registers. The east region holds the video adapters at the east edge, the Ethernet and control adapters and the downstream ingress under the north pins, the slot manager and scheduler beside the slot-link SRAM, the context engine beside the context SRAM, and the register block above the south pins. The outline, macro places, pin sides and power grid are set by the flow scripts and stated in the integration notes.
+
+Clock distribution
+------------------
+
+The ``core_clk`` pin is on the west edge at the height of the middle channel. The scan clock mux is placed beside the pin, and a placed trunk of ``clkbuf_16`` stages runs along the middle channel to the centre of the core, where the tree builder takes over. The insertion budget at the slow corner is about 0.3 ns for the mux, 1.0 ns for the trunk, 1.1 ns for distribution, 0.4 ns for a clock gate and 0.35 ns for the leaf buffer, 3.15 ns against the limit of 3.5 ns. Clock gates (``tas_clock_gate``, test enable on ``scan_en``) sit on the wide enabled registers: open entries, write staging, prefetch FIFOs, queue tables and credit arrays.

@@ -1,0 +1,83 @@
+// Tunnel adapter switch package
+
+package tas_pkg;
+
+  // Sizing
+  localparam int OPEN_ENTRIES = 8;
+  localparam int NUM_LINKS = 4;
+  localparam int NUM_TUNNELS = 64;
+  localparam int NUM_SLOTS = 256;
+  localparam int NUM_ADAPTERS = 4;
+
+  // Counter and field widths
+  localparam int CNT_W = 10;
+  localparam int TUNNEL_W = 6;
+  localparam int SLOT_W = 8;
+  localparam int LIMIT_W = 9;
+  localparam int LEN_W = 6;
+  localparam int EPOCH_W = 4;
+
+  // Container layout
+  localparam int CONTAINER_WORDS = 16;
+  localparam int PAYLOAD_BYTES = 52;
+  localparam int SLOT_WORDS = 7;
+  localparam int RECORDS_PER_CONTAINER = 13;
+
+  // Traffic classes
+  localparam logic [1:0] CLASS_VIDEO = 2'd0;
+  localparam logic [1:0] CLASS_ETH = 2'd1;
+  localparam logic [1:0] CLASS_CBUS = 2'd2;
+  localparam logic [1:0] CLASS_CREDIT = 2'd3;
+
+  // Egress adapters
+  localparam logic [1:0] ADP_VID0 = 2'd0;
+  localparam logic [1:0] ADP_VID1 = 2'd1;
+  localparam logic [1:0] ADP_ETH = 2'd2;
+  localparam logic [1:0] ADP_CBUS = 2'd3;
+
+  // Slot manager commands
+  localparam logic [1:0] CMD_LINK = 2'd0;
+  localparam logic [1:0] CMD_APPEND = 2'd1;
+  localparam logic [1:0] CMD_ABORT_VIDEO = 2'd2;
+  localparam logic [1:0] CMD_ABORT_CHAIN = 2'd3;
+
+  // Smallest store-and-forward limits, in slots
+  localparam int ETH_MAX_BYTES = 1518;
+  localparam int CBUS_MAX_BYTES = 256;
+  localparam int ETH_MIN_LIMIT = 30;
+  localparam int CBUS_MIN_LIMIT = 5;
+
+  // Register reset values
+  localparam logic [15:0] IDLE_TIMEOUT_RESET = 16'd4096;
+  localparam logic [15:0] REFRESH_RESET = 16'd1024;
+  localparam logic [31:0] ID_VALUE = 32'h5441_5331;
+
+  // Update a reflected CRC-32 (polynomial 0x04C11DB7) with one 32-bit word, bit 0 first
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] data);
+    logic [31:0] next;
+    next = crc;
+    for (int i = 0; i < 32; i++) begin
+      if (next[0] ^ data[i]) begin
+        next = (next >> 1) ^ 32'hEDB8_8320;
+      end else begin
+        next = next >> 1;
+      end
+    end
+    return next;
+  endfunction
+
+  // Update a reflected CRC-32 with one byte, bit 0 first
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] next;
+    next = crc;
+    for (int i = 0; i < 8; i++) begin
+      if (next[0] ^ data[i]) begin
+        next = (next >> 1) ^ 32'hEDB8_8320;
+      end else begin
+        next = next >> 1;
+      end
+    end
+    return next;
+  endfunction
+
+endpackage
