@@ -251,7 +251,9 @@ An aborted video packet is closed at its video port with ``tlast`` and ``tuser``
 Reassembly buffer and slots
 ---------------------------
 
-The buffer holds 256 slots of seven 64-bit words. Word ``w`` of slot ``s`` is in bank pair ``(s + w) mod 4`` at address ``2s + w/4``, so a container's words rotate over the four bank pairs. Each bank pair is two 512x32 SRAMs, bits 31:0 in ``u_ram_lo`` and bits 63:32 in ``u_ram_hi``, written on port 0 and read on port 1. Each bank pair takes one write and one read a cycle. The write crossbar grants each bank pair to one link port a cycle and the read crossbar grants each bank pair to one adapter a cycle, both in round robin. Read data reaches the adapter exactly three cycles after its grant (SRAM input register, SRAM read, capture register, crossbar register).
+The buffer holds 256 slots of seven 64-bit words. Word ``w`` of slot ``s`` is in bank pair ``(s + w) mod 4`` at address ``2s + w/4``, so a container's words rotate over the four bank pairs. Each bank pair is two 512x32 SRAMs, bits 31:0 in ``u_ram_lo`` and bits 63:32 in ``u_ram_hi``, written on port 0 and read on port 1. Each bank pair takes one write and one read a cycle. The write crossbar grants each bank pair to one link port a cycle and the read crossbar grants each bank pair to one adapter a cycle, both in round robin. Each adapter presents at most one read a cycle. Read data reaches the adapter exactly three cycles after its grant (SRAM read with the macro's own input register, capture register at the read pins, crossbar register).
+
+The SRAM wrappers drive the macro pins directly, because the macro registers its inputs itself, and capture the read data in a register at the read pins, so read data appears two cycles after the read is presented. A granted write is registered in the buffer beside the macros before it reaches the write pins. The read address is driven by the read crossbar from the adapters' registered requests, which keeps the read pipeline within the latency bound. A second read grant per cycle for a video adapter, which the plan allowed, is not needed: a video port carrying two links of full-rate video sustains 0.873 beats a cycle against 0.875 offered in the unit test of the adapters.
 
 The slot manager keeps a 256-bit free map (every slot free after reset), allocates the lowest free slot to one link port a cycle in round robin, and answers with a failure when no slot is free. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
 
@@ -291,42 +293,42 @@ Downstream
 
 Before each container the assembler looks up the tunnel. A packet whose tunnel is disabled or of another class (Ethernet for ``eth_in``, control for ``cbus_in``) is accepted and discarded to its last beat and counted in ``DS_DROPS``. Otherwise the assembler waits until the tunnel has downstream credit (its downstream sent count minus the far end's released count is below its downstream limit) and the framer of the tunnel's link has a free buffer. It then takes the credit (the sent count rises by one, and the container's sequence number is the count before) and fills the framer's buffer. The two assemblers work independently and may fill two framers at once.
 
-Each reverse framer holds one data container buffer and builds credit containers on the fly. It computes the CRC a byte at a time and sends word 15 last. It chooses between a waiting credit container and a waiting data container as given in "Sending records".
+Each reverse framer holds one data container buffer and builds credit containers on the fly. The buffer is free again once its last payload word has moved into the send register, 8 cycles before the container ends. With one buffer per framer and the assembly of a container taking 13 to 26 cycles, downstream data alone fills about a third of a reverse link. It computes the CRC a byte at a time and sends word 15 last. It chooses between a waiting credit container and a waiting data container as given in "Sending records".
 
 Latency
 -------
 
-The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention. The pipeline gives 10:
+The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention. In the table, cycle ``k`` lies between edges ``k`` and ``k + 1``.
 
 .. list-table:: Uncontended pipeline
    :header-rows: 1
 
-   * - Edge
+   * - Cycle
      - Event
    * - 0
-     - CRC word sampled in the pin register
+     - CRC word in the pin register, CRC compared
    * - 1
-     - CRC compared, decision registered
+     - decision registered, sequence check
    * - 2
      - commit presented to the slot manager, metadata write presented
    * - 3
-     - tunnel queue updated
+     - tunnel queue valid, scheduler grant, slot-link read presented
    * - 4
-     - scheduler grant, slot-link read presented
-   * - 5
      - slot-link read in the SRAM
+   * - 5
+     - descriptor at the adapter
    * - 6
-     - descriptor captured, handed to the adapter
+     - adapter presents the read of slot word 0, crossbar grant
    * - 7
-     - adapter presents read of slot word 0, crossbar grant
+     - buffer SRAM read
    * - 8
-     - SRAM input register, read
-   * - 9
      - capture register
+   * - 9
+     - crossbar register, output register loaded at the end of the cycle
    * - 10
-     - crossbar register, output register loaded, first beat taken
+     - first beat valid at the pins, taken at edge 11
 
-The exact cycle is fixed by the RTL and measured by the testbench's latency run.
+The pipeline gives 11 cycles against the bound of 12. The latency run of the testbench measures it on the RTL.
 
 Credit arithmetic
 -----------------
@@ -373,7 +375,9 @@ In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both are
      - 4 ``reg_clk`` cycles (160 ns)
      - the register port's own handshake state only
 
-The core reset is 4 register-port cycles long so that the register side sees the core in reset before it can end. While the core is in reset, the link ports, the downstream slaves and the adapters accept and send nothing (``eth_in_tready`` and ``cbus_in_ready`` are 0, every ``valid`` output is 0), and the register port answers every access with ``reg_err`` within 4 ``reg_clk`` cycles instead of waiting. An access in flight when the core reset starts ends with ``reg_err``. A register-port reset alone leaves traffic running with its configuration. An access in flight when it starts is abandoned: the core side completes it, and the register side accepts no new access until the core side's acknowledge has returned to 0.
+The core reset is 4 register-port cycles long so that the register side sees the core in reset before it can end. While the core is in reset, the link ports, the downstream slaves and the adapters accept and send nothing (``eth_in_tready`` and ``cbus_in_ready`` are 0, every ``valid`` output is 0), and the register port answers every access with ``reg_err`` within 4 ``reg_clk`` cycles instead of waiting. An access in flight when the core reset starts ends with ``reg_err``. A register-port reset alone leaves traffic running with its configuration. An access in flight when it starts is abandoned: the core side completes it without raising its acknowledge, and the register side accepts no new access until the core side's acknowledge has returned to 0.
+
+The register side learns of a core reset, and of its end, through a two-flop synchronizer, so an access that starts within 4 ``reg_clk`` cycles after ``core_rst_n`` rises may still be answered with ``reg_err``. A later access completes normally.
 
 Internal interfaces
 -------------------
@@ -384,7 +388,7 @@ Every internal interface is synchronous to the core clock. ``valid`` with ``read
 - Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel.
 - Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq`` for each good data container of an enabled tunnel on its own link and epoch; ``fin_gap`` answers in the same cycle whether the sequence showed a gap, and the engine updates its counts at the edge.
 - Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container; ``rec_abort`` answers in the same cycle whether the record showed lost containers of an enabled tunnel of this link, so the port aborts that tunnel's open packet.
-- Statistics: ``st_valid``/``st_ready`` with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel; the engine adds one to context word 1, 2 or 3 of the tunnel by read-modify-write on SRAM port 0.
+- Statistics: ``st_valid``/``st_ready`` with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel; the engine adds one to context word 1, 2 or 3 of the tunnel by a read on SRAM port 1 and a write on port 0.
 - Allocation: ``alloc_req`` is held until ``alloc_gnt`` (with ``alloc_slot``) or ``alloc_fail``.
 - Buffer write: ``wr_req`` with bank, address and data is held until ``wr_gnt``.
 - Commands (link port to slot manager, ``cmd_valid``/``cmd_ready``): ``CMD_LINK`` writes the metadata of ``cmd_slot`` and, with ``cmd_prev_valid``, links ``cmd_prev_slot`` to it; ``CMD_APPEND`` does the same and then appends the chain from ``cmd_head_slot`` to ``cmd_slot`` to the tunnel's queue for ``cmd_adapter`` (for a video container the chain is the slot alone); ``CMD_ABORT_VIDEO`` closes the tunnel's packet at its video port; ``CMD_ABORT_CHAIN`` frees ``cmd_count`` slots from ``cmd_head_slot``, each credited.
@@ -393,7 +397,7 @@ Every internal interface is synchronous to the core clock. ``valid`` with ``read
 - Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
 - Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
 - Framer buffer (downstream ingress to framer ``L``): while ``fb_free`` is high, ``fw_valid`` writes payload word ``fw_index`` (0 to 12); ``fw_done`` with ``fw_header`` (word 0) hands the container over, and ``fb_free`` falls until it has been sent.
-- Record server (framer to context engine): ``cred_start`` pulses when a credit container starts; then each record is asked for with ``rs_req`` held until ``rs_gnt``, and ``rs_record`` follows one cycle later with ``rs_rsp_valid``.
+- Record server (framer to context engine): ``cred_start`` pulses when a credit container starts; then each record is asked for with ``rs_req`` held until ``rs_gnt``, and ``rs_record`` follows one cycle later with ``rs_rsp_valid``. The server grants one framer a cycle in round robin, so a request waits at most three cycles. A framer asks for each record two bytes before it is due and sends an unused record if it has not arrived.
 - Register access (register block to context engine): ``cx_req`` is held until ``cx_ack``, which comes with ``cx_rdata`` and ``cx_err``.
 
 Floorplan
