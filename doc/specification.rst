@@ -209,8 +209,8 @@ When word 0 of a data container arrives, the port looks up the tunnel's context 
      - link ``DROPS``
    * - class differs from the tunnel's
      - dropped
-     - no
-     - link ``DROPS``
+     - yes (its sequence number was counted)
+     - link ``DROPS``, tunnel dropped count
    * - over credit
      - dropped
      - yes
@@ -219,7 +219,7 @@ When word 0 of a data container arrives, the port looks up the tunnel's context 
      - dropped
      - yes
      - link ``DROPS``, tunnel dropped count
-   * - first fragment and no free open entry
+   * - first fragment that is not also last, and no free open entry
      - dropped
      - yes
      - link ``DROPS``, tunnel dropped count
@@ -237,9 +237,9 @@ The sequence check runs for every good container of an enabled tunnel on its own
 Open entries
 ~~~~~~~~~~~~
 
-Each port has ``OPEN_ENTRIES`` open entries. An entry holds an open packet of one tunnel: its tunnel, class, reserve, the number of fragments taken, the first and last slots of its chain (store-and-forward classes), and an idle timer. A first fragment takes a free entry. If the tunnel already has an open entry, that packet is aborted and the entry is reused for the new packet. A last fragment frees its entry. An entry is never shared between tunnels, so a link interleaves at most ``OPEN_ENTRIES`` tunnels.
+Each port has ``OPEN_ENTRIES`` open entries. An entry holds an open packet of one tunnel: its tunnel, class, reserve, the number of fragments taken, the first and last slots of its chain (store-and-forward classes), and an idle timer. A first fragment takes a free entry, unless it is also the last. If the tunnel already has an open entry, that packet is aborted and the entry is reused for the new packet. A last fragment frees its entry. An entry is never shared between tunnels, so a link interleaves at most ``OPEN_ENTRIES`` tunnels.
 
-The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted. A timeout of 0 disables the timer. The timeout must be more than twice the refresh interval, so that a lost credit container is resent before the timer can expire.
+The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. It also runs while the tunnel is disabled, so a disabled tunnel's open packet times out and frees its entry. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted. A timeout of 0 disables the timer. The timeout must be more than twice the refresh interval, so that a lost credit container is resent before the timer can expire.
 
 Aborts
 ~~~~~~
@@ -298,7 +298,7 @@ Each reverse framer holds one data container buffer and builds credit containers
 Latency
 -------
 
-The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention. In the table, cycle ``k`` lies between edges ``k`` and ``k + 1``.
+The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention, that is with no other container in the block and no container on the same link in the 32 cycles before. A credit container just ahead on the same link delays the next container by up to 6 cycles, because its 13 records leave the write staging one a cycle ahead of the next container's payload. In the table, cycle ``k`` lies between edges ``k`` and ``k + 1``.
 
 .. list-table:: Uncontended pipeline
    :header-rows: 1

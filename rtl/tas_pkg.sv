@@ -3,7 +3,7 @@
 package tas_pkg;
 
   // Sizing
-  localparam int OPEN_ENTRIES = 8;
+  localparam int OPEN_ENTRIES = 4;
   localparam int NUM_LINKS = 4;
   localparam int NUM_TUNNELS = 64;
   localparam int NUM_SLOTS = 256;

@@ -1,0 +1,1251 @@
+// Context and credit engine
+
+module tas_ctx_engine
+  import tas_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            scan_mode,
+
+  // Context lookup, requester 0..3 link ports, 4 downstream ingress
+  input  logic [4:0]                      lk_req,
+  input  logic [5*TUNNEL_W-1:0]           lk_tunnel,
+  output logic [4:0]                      lk_gnt,
+  output logic [4:0]                      lk_rsp_valid,
+  output logic [31:0]                     lk_rsp_word,
+  output logic                            lk_rsp_enabled,
+  output logic                            lk_rsp_occ_ok,
+  output logic                            lk_rsp_ds_ok,
+  output logic [CNT_W-1:0]                lk_rsp_ds_seq,
+
+  // Occupancy increments from the link ports
+  input  logic [NUM_LINKS-1:0]            occ_inc,
+  input  logic [NUM_LINKS*TUNNEL_W-1:0]   occ_tunnel,
+
+  // Sequence checks from the link ports
+  input  logic [NUM_LINKS-1:0]            fin_valid,
+  input  logic [NUM_LINKS*TUNNEL_W-1:0]   fin_tunnel,
+  input  logic [NUM_LINKS*CNT_W-1:0]      fin_seq,
+  output logic [NUM_LINKS-1:0]            fin_gap,
+
+  // Far-end credit records from the link ports
+  input  logic [NUM_LINKS-1:0]            rec_valid,
+  input  logic [NUM_LINKS*32-1:0]         rec_data,
+  output logic [NUM_LINKS-1:0]            rec_abort,
+
+  // Tunnels whose far end holds credit
+  output logic [NUM_TUNNELS-1:0]          holds_credit,
+
+  // Per-tunnel statistics events
+  input  logic [NUM_LINKS-1:0]            st_valid,
+  input  logic [NUM_LINKS*TUNNEL_W-1:0]   st_tunnel,
+  input  logic [NUM_LINKS*2-1:0]          st_kind,
+  output logic [NUM_LINKS-1:0]            st_ready,
+
+  // Slot releases and credit returns
+  input  logic                            rl_valid,
+  input  logic [TUNNEL_W-1:0]             rl_tunnel,
+  input  logic                            rl_occ,
+  input  logic                            rl_credit,
+
+  // Downstream container taken
+  input  logic                            ds_take_valid,
+  input  logic [TUNNEL_W-1:0]             ds_take_tunnel,
+
+  // Credit record server for the reverse framers
+  output logic [NUM_LINKS-1:0]            cred_pending,
+  input  logic [NUM_LINKS-1:0]            cred_start,
+  input  logic [NUM_LINKS-1:0]            rs_req,
+  output logic [NUM_LINKS-1:0]            rs_gnt,
+  output logic [NUM_LINKS-1:0]            rs_rsp_valid,
+  output logic [31:0]                     rs_record,
+
+  // Configuration
+  input  logic [15:0]                     cfg_refresh,
+  input  logic [31:0]                     cfg_pool,
+
+  // Register access
+  input  logic                            cx_req,
+  input  logic                            cx_write,
+  input  logic [11:0]                     cx_addr,
+  input  logic [31:0]                     cx_wdata,
+  output logic                            cx_ack,
+  output logic                            cx_err,
+  output logic [31:0]                     cx_rdata,
+
+  // Configuration checks
+  output logic                            cfg_sum_error,
+  output logic                            cfg_limit_error
+);
+
+  // Sizes
+  localparam int REQUESTERS = 5;
+  localparam int WALK_W = TUNNEL_W + 1;
+  localparam int PAIR_W = TUNNEL_W - 1;
+  localparam int POOL_W = LIMIT_W;
+  localparam int SUM_W = LIMIT_W + 1;
+  localparam int REFRESH_W = 16;
+  localparam int WORD_W = TUNNEL_W + 2;
+
+  // Credit record fields
+  localparam int RECORD_VALID = 31;
+  localparam int RECORD_TUNNEL = 25;
+  localparam int RECORD_EPOCH = 21;
+  localparam int RECORD_SENT = 10;
+  localparam int RECORD_RELEASED = 0;
+
+  // Context word 0 fields
+  localparam int CONTEXT_CLASS = 0;
+  localparam int CONTEXT_LINK = 2;
+  localparam int CONTEXT_EPOCH = 5;
+  localparam int CONTEXT_RESERVE = 9;
+  localparam int CONTEXT_DS_LIMIT = 18;
+
+  // Register map
+  localparam logic [11:0] ADDR_ENABLE0 = 12'h010;
+  localparam logic [11:0] ADDR_ENABLE1 = 12'h014;
+  localparam logic [1:0]  WINDOW_CONTEXT = 2'b01;
+  localparam logic [3:0]  WINDOW_STATUS = 4'h8;
+
+  // Register access states
+  typedef enum logic [3:0] {
+    ACCESS_IDLE,
+    ACCESS_STATUS,
+    ACCESS_READ_WAIT,
+    ACCESS_READ_PIPE,
+    ACCESS_READ_DATA,
+    ACCESS_WRITE_WAIT,
+    ACCESS_CLEAR1,
+    ACCESS_CLEAR2,
+    ACCESS_CLEAR3,
+    ACCESS_ACK
+  } access_state_t;
+
+  // Pick the next requester after the last one granted
+  function automatic logic [2:0] pick_next(input logic [7:0] request, input logic [2:0] last);
+    logic [2:0] lowest;
+    logic [2:0] above;
+    logic       above_found;
+    lowest = '0;
+    above = '0;
+    above_found = 1'b0;
+    for (int i = 7; i >= 0; i--) begin
+      if (request[i]) begin
+        lowest = 3'(i);
+        if (3'(i) > last) begin
+          above = 3'(i);
+          above_found = 1'b1;
+        end
+      end
+    end
+    return above_found ? above : lowest;
+  endfunction
+
+  // Find the lowest set bit of eight
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Find the lowest set bit of 64 as a two-level tree
+  function automatic logic [TUNNEL_W-1:0] lowest_set(input logic [NUM_TUNNELS-1:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group_index [8];
+    logic [2:0] top;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_index[g] = lowest_of_eight(bits[8*g +: 8]);
+    end
+    top = lowest_of_eight(group_any);
+    return {top, group_index[top]};
+  endfunction
+
+  // Decode a tunnel number through two groups of eight
+  function automatic logic [NUM_TUNNELS-1:0] decode_tunnel(input logic valid, input logic [TUNNEL_W-1:0] tunnel);
+    logic [7:0]             high;
+    logic [7:0]             low;
+    logic [NUM_TUNNELS-1:0] select;
+    high = '0;
+    low = '0;
+    high[tunnel[5:3]] = valid;
+    low[tunnel[2:0]] = 1'b1;
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      select[t] = high[t/8] && low[t%8];
+    end
+    return select;
+  endfunction
+
+  // Per-tunnel state
+  logic [NUM_TUNNELS-1:0]  enable;
+  logic [NUM_TUNNELS-1:0]  loaded;
+  logic [NUM_TUNNELS-1:0]  pending;
+  logic [1:0]              tunnel_link [NUM_TUNNELS];
+  logic [1:0]              tunnel_class [NUM_TUNNELS];
+  logic [EPOCH_W-1:0]      tunnel_epoch [NUM_TUNNELS];
+  logic [LIMIT_W-1:0]      reserve [NUM_TUNNELS];
+  logic [LIMIT_W-1:0]      occupancy [NUM_TUNNELS];
+  logic [CNT_W-1:0]        released_offset [NUM_TUNNELS];
+  logic [CNT_W-1:0]        expected [NUM_TUNNELS];
+  logic [CNT_W-1:0]        ds_sent [NUM_TUNNELS];
+  logic [CNT_W-1:0]        ds_released [NUM_TUNNELS];
+
+  // Per-tunnel flags
+  logic [NUM_TUNNELS-1:0]  video;
+  logic [NUM_TUNNELS-1:0]  over_reserve;
+  logic [NUM_TUNNELS-1:0]  occupancy_ok;
+  logic [NUM_TUNNELS-1:0]  idle;
+  logic [NUM_TUNNELS-1:0]  pool_up;
+  logic [NUM_TUNNELS-1:0]  fin_gap_hit;
+  logic [NUM_TUNNELS-1:0]  record_lost_hit;
+  logic [NUM_TUNNELS-1:0]  take;
+  logic [NUM_TUNNELS-1:0]  load;
+  logic [NUM_TUNNELS-1:0]  enable_write;
+  logic [NUM_TUNNELS-1:0]  enable_data;
+  logic [NUM_TUNNELS-1:0]  link_member [NUM_LINKS];
+
+  // Event decoders
+  logic [NUM_TUNNELS-1:0]  port_select [NUM_LINKS];
+  logic [NUM_TUNNELS-1:0]  increment_select;
+  logic [NUM_TUNNELS-1:0]  release_select;
+  logic [NUM_TUNNELS-1:0]  credit_select;
+  logic [NUM_TUNNELS-1:0]  take_select;
+
+  // Registered releases
+  logic                    release_valid;
+  logic                    credit_valid;
+  logic [TUNNEL_W-1:0]     release_tunnel;
+
+  // Sequence checks and records, one event a port
+  logic [NUM_LINKS-1:0]    port_event;
+  logic [NUM_LINKS-1:0]    port_fin;
+  logic [TUNNEL_W-1:0]     port_tunnel [NUM_LINKS];
+  logic [CNT_W-1:0]        port_value [NUM_LINKS];
+  logic [EPOCH_W-1:0]      port_epoch [NUM_LINKS];
+  logic [CNT_W-1:0]        port_released [NUM_LINKS];
+
+  // Occupancy increments, one a cycle
+  logic [NUM_LINKS-1:0]    increment_buffered;
+  logic [TUNNEL_W-1:0]     increment_buffer [NUM_LINKS];
+  logic                    increment_valid;
+  logic [1:0]              increment_port;
+  logic [TUNNEL_W-1:0]     increment_tunnel;
+
+  // Link pools
+  logic [POOL_W-1:0]       pool_used [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    pool_ok;
+  logic                    increment_pool;
+  logic [1:0]              increment_link;
+  logic                    release_pool;
+  logic [1:0]              release_link;
+  logic [NUM_LINKS-1:0]    pool_increment;
+  logic [NUM_LINKS-1:0]    pool_release;
+
+  // Downstream sent count update
+  logic [CNT_W-1:0]        sent_next;
+
+  // Context SRAM ports
+  logic                    ram_read;
+  logic [WORD_W-1:0]       ram_read_address;
+  logic                    ram_write;
+  logic [WORD_W-1:0]       ram_write_address;
+  logic [31:0]             ram_write_data;
+  logic [31:0]             ram_read_data;
+
+  // Lookups
+  logic [REQUESTERS-1:0]          lookup_request;
+  logic [REQUESTERS*TUNNEL_W-1:0] lookup_tunnel;
+  logic [REQUESTERS-1:0]          lookup_granted;
+  logic [2:0]                     lookup_last;
+  logic [REQUESTERS-1:0]          lookup_eligible;
+  logic [2:0]                     lookup_choice;
+  logic [TUNNEL_W-1:0]            lookup_choice_tunnel;
+  logic                           lookup_go;
+  logic                           lookup_stage_valid;
+  logic [2:0]                     lookup_stage_requester;
+  logic [TUNNEL_W-1:0]            lookup_stage_tunnel;
+  logic [REQUESTERS-1:0]          lookup_stage_onehot;
+  logic                           lookup_response_clock;
+  logic [CNT_W-1:0]               lookup_outstanding;
+
+  // Statistics
+  logic                    stats_open;
+  logic [NUM_LINKS-1:0]    stats_buffered;
+  logic [WORD_W-1:0]       stats_word [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    stats_eligible;
+  logic [1:0]              stats_last;
+  logic [1:0]              stats_choice;
+  logic                    stats_want;
+  logic                    stats_go;
+  logic                    stats_hold;
+  logic                    stats_stage1_valid;
+  logic [WORD_W-1:0]       stats_stage1_word;
+  logic                    stats_stage2_valid;
+  logic [WORD_W-1:0]       stats_stage2_word;
+  logic                    stats_drained;
+  logic                    prefer_stats;
+
+  // Register access
+  access_state_t           access_state;
+  logic                    access_context;
+  logic                    access_status;
+  logic                    access_enable;
+  logic                    access_aligned;
+  logic [TUNNEL_W-1:0]     context_tunnel;
+  logic [TUNNEL_W-1:0]     status_tunnel;
+  logic                    register_turn;
+  logic                    sram_ready;
+  logic                    register_read_go;
+  logic                    register_write_ready;
+  logic                    register_write_go;
+  logic                    register_writing;
+  logic [1:0]              clear_index;
+  logic                    access_finish;
+  logic                    access_error;
+  logic [31:0]             access_data;
+  logic [31:0]             enable_word;
+  logic                    access_result_clock;
+
+  // Record server
+  logic [NUM_LINKS-1:0]    record_eligible;
+  logic                    record_next_go;
+  logic [1:0]              record_next_last;
+  logic [1:0]              record_next_link;
+  logic                    chosen_found;
+  logic [TUNNEL_W-1:0]     chosen_tunnel;
+  logic [TUNNEL_W-1:0]     chosen_offset;
+  logic                    record_go;
+  logic [1:0]              record_link;
+  logic [1:0]              record_last;
+  logic                    record_found;
+  logic [TUNNEL_W-1:0]     record_tunnel;
+  logic [TUNNEL_W-1:0]     record_offset;
+  logic                    record_allowed;
+  logic [31:0]             record_word;
+  logic                    record_clock;
+  logic [TUNNEL_W-1:0]     walk_last [NUM_LINKS];
+  logic [WALK_W-1:0]       walk_remaining [NUM_LINKS];
+  logic [TUNNEL_W-1:0]     next_tunnel [NUM_LINKS];
+  logic [TUNNEL_W-1:0]     next_offset [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    next_found;
+  logic [1:0]              search_link;
+  logic [1:0]              search_pointer;
+  logic [NUM_TUNNELS-1:0]  search_members;
+  logic [NUM_TUNNELS-1:0]  search_above;
+  logic [TUNNEL_W-1:0]     search_last;
+  logic [TUNNEL_W-1:0]     search_next;
+  logic [TUNNEL_W-1:0]     search_offset;
+  logic                    search_write;
+
+  // Shared tunnel read for records and status
+  logic [TUNNEL_W-1:0]     read_tunnel;
+  logic [CNT_W-1:0]        read_expected;
+  logic [CNT_W-1:0]        read_released;
+
+  // Refresh timers
+  logic [REFRESH_W-1:0]    refresh_timer [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    refresh_due;
+
+  // Configuration scan
+  logic [PAIR_W-1:0]       scan_pair;
+  logic                    scan_sample_valid;
+  logic                    scan_sample_last;
+  logic [LIMIT_W-1:0]      scan_reserve_even;
+  logic [LIMIT_W-1:0]      scan_reserve_odd;
+  logic                    scan_short;
+  logic [SUM_W-1:0]        scan_sum;
+  logic [SUM_W+1:0]        scan_sum_next;
+  logic [SUM_W-1:0]        scan_sum_saturated;
+  logic                    scan_short_any;
+  logic                    scan_total_valid;
+  logic [SUM_W-1:0]        scan_total;
+  logic                    scan_total_short;
+  logic [SUM_W-1:0]        pool_total;
+  logic [TUNNEL_W-1:0]     scan_even;
+  logic [TUNNEL_W-1:0]     scan_odd;
+  logic                    scan_even_short;
+  logic                    scan_odd_short;
+
+  // Merge each port's sequence check and record into one event. A port never presents both
+  // in one cycle; if it did, the record would be dropped, which the next credit container repairs.
+  always_comb begin
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      port_fin[p] = fin_valid[p];
+      port_event[p] = fin_valid[p] || (rec_valid[p] && rec_data[32*p + RECORD_VALID]);
+      port_tunnel[p] = fin_valid[p] ? fin_tunnel[p*TUNNEL_W +: TUNNEL_W] : rec_data[32*p + RECORD_TUNNEL +: TUNNEL_W];
+      port_value[p] = fin_valid[p] ? fin_seq[p*CNT_W +: CNT_W] : rec_data[32*p + RECORD_SENT +: CNT_W];
+      port_epoch[p] = rec_data[32*p + RECORD_EPOCH +: EPOCH_W];
+      port_released[p] = rec_data[32*p + RECORD_RELEASED +: CNT_W];
+    end
+  end
+
+  // Decode the events of every source
+  always_comb begin
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      port_select[p] = decode_tunnel(port_event[p], port_tunnel[p]);
+    end
+    increment_select = decode_tunnel(increment_valid, increment_tunnel);
+    release_select = decode_tunnel(release_valid, release_tunnel);
+    credit_select = decode_tunnel(credit_valid, release_tunnel);
+    take_select = decode_tunnel(ds_take_valid, ds_take_tunnel);
+  end
+
+  // Buffer each port's occupancy increment and apply one a cycle from a register, since the
+  // slot manager allocates one slot a cycle and a rare collision only waits
+  always_comb begin
+    increment_port = '0;
+    for (int p = NUM_LINKS-1; p >= 0; p--) begin
+      if (increment_buffered[p]) begin
+        increment_port = 2'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment_buffered <= '0;
+      increment_valid <= 1'b0;
+      increment_tunnel <= '0;
+      for (int p = 0; p < NUM_LINKS; p++) begin
+        increment_buffer[p] <= '0;
+      end
+    end else begin
+      increment_valid <= |increment_buffered;
+      increment_tunnel <= increment_buffer[increment_port];
+      for (int p = 0; p < NUM_LINKS; p++) begin
+        if (occ_inc[p]) begin
+          increment_buffered[p] <= 1'b1;
+          increment_buffer[p] <= occ_tunnel[p*TUNNEL_W +: TUNNEL_W];
+        end else if (increment_port == 2'(p)) begin
+          increment_buffered[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Register the releases, which only feed counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      credit_valid <= 1'b0;
+      release_tunnel <= '0;
+    end else begin
+      release_valid <= rl_valid && rl_occ;
+      credit_valid <= rl_valid && rl_credit;
+      release_tunnel <= rl_tunnel;
+    end
+  end
+
+  // Per-tunnel state and updates
+  for (genvar t = 0; t < NUM_TUNNELS; t++) begin : g_tunnel
+    logic                enable_q;
+    logic                loaded_q;
+    logic                pending_q;
+    logic [1:0]          link_q;
+    logic [1:0]          class_q;
+    logic [EPOCH_W-1:0]  epoch_q;
+    logic [LIMIT_W-1:0]  reserve_q;
+    logic [LIMIT_W-1:0]  occupancy_q;
+    logic [CNT_W-1:0]    offset_q;
+    logic [CNT_W-1:0]    expected_q;
+    logic [CNT_W-1:0]    sent_q;
+    logic [CNT_W-1:0]    released_q;
+    logic                own_event;
+    logic                own_fin;
+    logic [CNT_W-1:0]    own_value;
+    logic [EPOCH_W-1:0]  own_epoch;
+    logic [CNT_W-1:0]    own_released;
+    logic                own_differs;
+    logic                fin_hit;
+    logic                record_hit;
+    logic                credit_hit;
+    logic                release_hit;
+    logic                at_reserve;
+    logic                occupancy_up;
+    logic                occupancy_down;
+    logic                step_up;
+    logic                step_down;
+    logic [CNT_W-1:0]    offset_step;
+    logic                enable_rise;
+    logic                pending_set;
+    logic                pending_clear;
+    logic                config_clock;
+    logic                expected_clock;
+    logic                sent_clock;
+    logic                released_clock;
+
+    // Listen to the port of the tunnel's own link only
+    assign own_event = enable_q && port_select[link_q][t];
+    assign own_fin = port_fin[link_q];
+    assign own_value = port_value[link_q];
+    assign own_epoch = port_epoch[link_q];
+    assign own_released = port_released[link_q];
+    assign fin_hit = own_event && own_fin;
+    assign record_hit = own_event && !own_fin && own_epoch == epoch_q;
+    assign credit_hit = enable_q && credit_select[t];
+    assign release_hit = release_select[t];
+
+    // Flag sequence gaps and lost containers
+    assign own_differs = own_value != expected_q;
+    assign fin_gap_hit[t] = fin_hit && own_differs;
+    assign record_lost_hit[t] = record_hit && own_differs;
+
+    // Compare occupancy with the reserve
+    assign video[t] = class_q == CLASS_VIDEO;
+    assign over_reserve[t] = occupancy_q > reserve_q;
+    assign at_reserve = occupancy_q == reserve_q;
+    assign occupancy_ok[t] = (!over_reserve[t] && !at_reserve) || (video[t] && pool_ok[link_q]);
+    assign idle[t] = !enable_q && occupancy_q == '0;
+
+    // An allocation draws on the pool at or over the reserve, unless a release of the tunnel cancels it
+    assign pool_up[t] = video[t] && (over_reserve[t] || (at_reserve && !release_hit));
+
+    // Count allocations and releases
+    assign occupancy_up = increment_select[t] && !release_hit;
+    assign occupancy_down = release_hit && !increment_select[t];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        occupancy_q <= '0;
+      end else begin
+        occupancy_q <= occupancy_q + {{(LIMIT_W-1){occupancy_down}}, occupancy_up || occupancy_down};
+      end
+    end
+
+    // Keep the released count as an offset from the expected sequence,
+    // so a sequence check writes the expected count and steps the offset down by one
+    assign step_down = fin_hit && !credit_hit;
+    assign step_up = credit_hit && !fin_hit;
+    assign offset_step = {{(CNT_W-1){step_down}}, step_down || step_up};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offset_q <= '0;
+      end else if (load[t]) begin
+        offset_q <= '0;
+      end else begin
+        offset_q <= offset_q + offset_step;
+      end
+    end
+
+    // Enable, loaded and record pending
+    assign enable_rise = enable_write[t] && enable_data[t] && loaded_q && !enable_q;
+    assign pending_set = fin_gap_hit[t] || record_lost_hit[t] || credit_hit || enable_rise;
+    assign pending_clear = take[t] || load[t];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_q <= 1'b0;
+        loaded_q <= 1'b0;
+        pending_q <= 1'b0;
+      end else begin
+        if (enable_write[t]) begin
+          enable_q <= enable_data[t] && loaded_q;
+        end
+        if (load[t]) begin
+          loaded_q <= 1'b1;
+        end else if (enable_write[t] && !enable_data[t] && enable_q) begin
+          loaded_q <= 1'b0;
+        end
+        pending_q <= pending_set || (pending_q && !pending_clear);
+      end
+    end
+
+    // Load the route, class, epoch and reserve from a context write
+    tas_clock_gate u_config_gate (
+      .clk     (clk),
+      .en      (load[t]),
+      .test_en (scan_en),
+      .gclk    (config_clock)
+    );
+
+    always_ff @(posedge config_clock) begin
+      class_q <= cx_wdata[CONTEXT_CLASS +: 2];
+      link_q <= cx_wdata[CONTEXT_LINK +: 2];
+      epoch_q <= cx_wdata[CONTEXT_EPOCH +: EPOCH_W];
+      reserve_q <= cx_wdata[CONTEXT_RESERVE +: LIMIT_W];
+    end
+
+    // Expected sequence, written by a data container or a far-end record
+    tas_clock_gate u_expected_gate (
+      .clk     (clk),
+      .en      (fin_hit || record_hit || load[t]),
+      .test_en (scan_en),
+      .gclk    (expected_clock)
+    );
+
+    always_ff @(posedge expected_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        expected_q <= '0;
+      end else if (load[t]) begin
+        expected_q <= '0;
+      end else if (own_fin) begin
+        expected_q <= own_value + CNT_W'(1);
+      end else begin
+        expected_q <= own_value;
+      end
+    end
+
+    // Downstream sent count, cleared through the shared bus
+    tas_clock_gate u_sent_gate (
+      .clk     (clk),
+      .en      (take_select[t] || load[t]),
+      .test_en (scan_en),
+      .gclk    (sent_clock)
+    );
+
+    always_ff @(posedge sent_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        sent_q <= '0;
+      end else begin
+        sent_q <= sent_next;
+      end
+    end
+
+    // Downstream released count from the far end's record
+    tas_clock_gate u_released_gate (
+      .clk     (clk),
+      .en      (record_hit || load[t]),
+      .test_en (scan_en),
+      .gclk    (released_clock)
+    );
+
+    always_ff @(posedge released_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        released_q <= '0;
+      end else if (load[t]) begin
+        released_q <= '0;
+      end else begin
+        released_q <= own_released;
+      end
+    end
+
+    // Export the state
+    assign enable[t] = enable_q;
+    assign loaded[t] = loaded_q;
+    assign pending[t] = pending_q;
+    assign tunnel_link[t] = link_q;
+    assign tunnel_class[t] = class_q;
+    assign tunnel_epoch[t] = epoch_q;
+    assign reserve[t] = reserve_q;
+    assign occupancy[t] = occupancy_q;
+    assign released_offset[t] = offset_q;
+    assign expected[t] = expected_q;
+    assign ds_sent[t] = sent_q;
+    assign ds_released[t] = released_q;
+  end
+
+  // Group the tunnels by link
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int t = 0; t < NUM_TUNNELS; t++) begin
+        link_member[l][t] = enable[t] && tunnel_link[t] == 2'(l);
+      end
+    end
+  end
+
+  // Answer sequence checks and records in the same cycle
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      fin_gap[l] = |(fin_gap_hit & link_member[l]);
+      rec_abort[l] = |(record_lost_hit & link_member[l]);
+    end
+  end
+
+  // Credit held at the far end, for the idle timers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holds_credit <= '0;
+    end else begin
+      holds_credit <= enable & ~pending & occupancy_ok;
+    end
+  end
+
+  // Update each link's pool in use
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      pool_ok[l] = pool_used[l] < POOL_W'(cfg_pool[8*l +: 8]);
+    end
+  end
+
+  // Look up the pool flags of the allocation and of the release
+  assign increment_pool = increment_valid && pool_up[increment_tunnel];
+  assign increment_link = tunnel_link[increment_tunnel];
+  assign release_pool = release_valid && video[release_tunnel] && over_reserve[release_tunnel];
+  assign release_link = tunnel_link[release_tunnel];
+
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      pool_increment[l] = increment_pool && increment_link == 2'(l);
+      pool_release[l] = release_pool && release_link == 2'(l);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        pool_used[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        pool_used[l] <= pool_used[l] + POOL_W'(pool_increment[l]) - POOL_W'(pool_release[l]);
+      end
+    end
+  end
+
+  // Step the downstream sent count of the taken tunnel
+  assign sent_next = load != '0 ? '0 : ds_sent[ds_take_tunnel] + CNT_W'(1);
+
+  // Capture lookup requests next to the arbiter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_request <= '0;
+      lookup_tunnel <= '0;
+    end else begin
+      lookup_request <= lk_req;
+      lookup_tunnel <= lk_tunnel;
+    end
+  end
+
+  // A registered request is still high in the cycle after its grant, so skip it once
+  assign lookup_eligible = lookup_request & ~lookup_granted;
+  assign lookup_choice = pick_next(8'(lookup_eligible), lookup_last);
+  assign lookup_choice_tunnel = lookup_tunnel[lookup_choice*TUNNEL_W +: TUNNEL_W];
+
+  // Capture statistics events in one buffer per port, and none in reset
+  assign st_ready = ~stats_buffered & {NUM_LINKS{stats_open}};
+
+  always_comb begin
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      stats_eligible[p] = stats_buffered[p]
+                          && !(stats_stage1_valid && stats_word[p] == stats_stage1_word)
+                          && !(stats_stage2_valid && stats_word[p] == stats_stage2_word);
+    end
+  end
+
+  assign stats_choice = 2'(pick_next(8'(stats_eligible), {1'b0, stats_last}));
+  assign stats_drained = !stats_stage1_valid && !stats_stage2_valid;
+
+  // Register accesses wait for updates in flight and hold off new ones while it is their turn
+  assign stats_hold = ((access_state == ACCESS_READ_WAIT || access_state == ACCESS_WRITE_WAIT) && register_turn)
+                      || access_state == ACCESS_CLEAR1
+                      || access_state == ACCESS_CLEAR2
+                      || access_state == ACCESS_CLEAR3;
+  assign stats_want = |stats_eligible && !stats_hold;
+
+  // Share the read port: a register read first, then lookups and statistics in turn
+  assign sram_ready = stats_drained && register_turn;
+  assign register_read_go = access_state == ACCESS_READ_WAIT && sram_ready;
+  assign register_write_ready = access_state == ACCESS_WRITE_WAIT && sram_ready;
+  assign register_write_go = register_write_ready && !ds_take_valid;
+  assign lookup_go = |lookup_eligible && !register_read_go && !register_write_ready && (!stats_want || !prefer_stats);
+  assign stats_go = stats_want && !register_read_go && !register_write_ready && (!(|lookup_eligible) || prefer_stats);
+
+  always_comb begin
+    lk_gnt = '0;
+    lk_gnt[lookup_choice] = lookup_go;
+  end
+
+  // Present reads
+  always_comb begin
+    if (register_read_go) begin
+      ram_read = 1'b1;
+      ram_read_address = cx_addr[2 +: WORD_W];
+    end else if (lookup_go) begin
+      ram_read = 1'b1;
+      ram_read_address = {lookup_choice_tunnel, 2'd0};
+    end else if (stats_go) begin
+      ram_read = 1'b1;
+      ram_read_address = stats_word[stats_choice];
+    end else begin
+      ram_read = 1'b0;
+      ram_read_address = '0;
+    end
+  end
+
+  // Present writes: counter updates, or a context write and the clearing of its counters
+  assign register_writing = (register_write_go && idle[context_tunnel])
+                            || access_state == ACCESS_CLEAR1
+                            || access_state == ACCESS_CLEAR2
+                            || access_state == ACCESS_CLEAR3;
+
+  always_comb begin
+    case (access_state)
+      ACCESS_CLEAR1: clear_index = 2'd1;
+      ACCESS_CLEAR2: clear_index = 2'd2;
+      ACCESS_CLEAR3: clear_index = 2'd3;
+      default:       clear_index = 2'd0;
+    endcase
+  end
+
+  always_comb begin
+    if (register_writing) begin
+      ram_write = 1'b1;
+      ram_write_address = {context_tunnel, clear_index};
+      ram_write_data = clear_index == 2'd0 ? cx_wdata : 32'd0;
+    end else begin
+      ram_write = stats_stage2_valid;
+      ram_write_address = stats_stage2_word;
+      ram_write_data = ram_read_data + 32'd1;
+    end
+  end
+
+  // Read and write arbitration state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_granted <= '0;
+      lookup_last <= '0;
+      stats_last <= '0;
+      prefer_stats <= 1'b0;
+      register_turn <= 1'b1;
+      stats_open <= 1'b0;
+      stats_buffered <= '0;
+      stats_stage1_valid <= 1'b0;
+      stats_stage1_word <= '0;
+      stats_stage2_valid <= 1'b0;
+      stats_stage2_word <= '0;
+      for (int p = 0; p < NUM_LINKS; p++) begin
+        stats_word[p] <= '0;
+      end
+    end else begin
+      stats_open <= 1'b1;
+      lookup_granted <= lk_gnt;
+      if (lookup_go) begin
+        lookup_last <= lookup_choice;
+        prefer_stats <= 1'b1;
+      end else if (stats_go) begin
+        prefer_stats <= 1'b0;
+      end
+
+      if (stats_go) begin
+        stats_last <= stats_choice;
+      end
+
+      // Give statistics one update between two register accesses
+      if (register_read_go || register_write_go) begin
+        register_turn <= 1'b0;
+      end else if (stats_go || !(|stats_eligible)) begin
+        register_turn <= 1'b1;
+      end
+
+      for (int p = 0; p < NUM_LINKS; p++) begin
+        if (stats_go && stats_choice == 2'(p)) begin
+          stats_buffered[p] <= 1'b0;
+        end else if (st_valid[p] && st_ready[p] && st_kind[2*p +: 2] != 2'd3) begin
+          stats_buffered[p] <= 1'b1;
+          stats_word[p] <= {st_tunnel[p*TUNNEL_W +: TUNNEL_W], st_kind[2*p +: 2] + 2'd1};
+        end
+      end
+
+      stats_stage1_valid <= stats_go;
+      stats_stage1_word <= stats_word[stats_choice];
+      stats_stage2_valid <= stats_stage1_valid;
+      stats_stage2_word <= stats_stage1_word;
+    end
+  end
+
+  // Context SRAM
+  tas_sram_256x32 u_ram (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .w_en      (ram_write),
+    .w_mask    (4'hF),
+    .w_addr    (ram_write_address),
+    .w_data    (ram_write_data),
+    .r_en      (ram_read),
+    .r_addr    (ram_read_address),
+    .r_data    (ram_read_data)
+  );
+
+  // Lookup response, two cycles after the grant
+  always_comb begin
+    lookup_stage_onehot = '0;
+    lookup_stage_onehot[lookup_stage_requester] = lookup_stage_valid;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_stage_valid <= 1'b0;
+      lookup_stage_requester <= '0;
+      lookup_stage_tunnel <= '0;
+      lk_rsp_valid <= '0;
+    end else begin
+      lookup_stage_valid <= lookup_go;
+      lookup_stage_requester <= lookup_choice;
+      lookup_stage_tunnel <= lookup_choice_tunnel;
+      lk_rsp_valid <= lookup_stage_onehot;
+    end
+  end
+
+  tas_clock_gate u_lookup_gate (
+    .clk     (clk),
+    .en      (lookup_stage_valid),
+    .test_en (scan_en),
+    .gclk    (lookup_response_clock)
+  );
+
+  always_ff @(posedge lookup_response_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lk_rsp_enabled <= 1'b0;
+      lk_rsp_occ_ok <= 1'b0;
+      lk_rsp_ds_seq <= '0;
+      lookup_outstanding <= '0;
+    end else begin
+      lk_rsp_enabled <= enable[lookup_stage_tunnel];
+      lk_rsp_occ_ok <= enable[lookup_stage_tunnel] && occupancy_ok[lookup_stage_tunnel];
+      lk_rsp_ds_seq <= ds_sent[lookup_stage_tunnel];
+      lookup_outstanding <= ds_sent[lookup_stage_tunnel] - ds_released[lookup_stage_tunnel];
+    end
+  end
+
+  assign lk_rsp_word = ram_read_data;
+  assign lk_rsp_ds_ok = lk_rsp_enabled && lookup_outstanding < CNT_W'(ram_read_data[CONTEXT_DS_LIMIT +: LIMIT_W]);
+
+  // Decode register accesses
+  assign access_aligned = cx_addr[1:0] == 2'd0;
+  assign access_enable = access_aligned && (cx_addr == ADDR_ENABLE0 || cx_addr == ADDR_ENABLE1);
+  assign access_context = access_aligned && cx_addr[11:10] == WINDOW_CONTEXT;
+  assign access_status = access_aligned && cx_addr[11:8] == WINDOW_STATUS;
+  assign context_tunnel = cx_addr[4 +: TUNNEL_W];
+  assign status_tunnel = cx_addr[2 +: TUNNEL_W];
+  assign enable_word = cx_addr[2] ? enable[2*32-1:32] : enable[31:0];
+
+  // Apply an enable write to its half of the tunnels
+  always_comb begin
+    enable_write = '0;
+    enable_data = {cx_wdata, cx_wdata};
+    if (access_state == ACCESS_IDLE && cx_req && cx_write && access_enable) begin
+      enable_write = cx_addr[2] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end
+  end
+
+  // A context write goes ahead only while the tunnel is disabled and empty
+  always_comb begin
+    load = '0;
+    load[context_tunnel] = register_write_go && idle[context_tunnel];
+  end
+
+  // Finish an access
+  always_comb begin
+    access_finish = 1'b0;
+    access_error = 1'b0;
+    access_data = 32'd0;
+    case (access_state)
+      ACCESS_IDLE: begin
+        if (cx_req && access_enable) begin
+          access_finish = 1'b1;
+          access_data = cx_write ? 32'd0 : enable_word;
+        end else if (cx_req && !(access_context && (!cx_write || cx_addr[3:2] == 2'd0))
+                     && !(access_status && !cx_write)) begin
+          access_finish = 1'b1;
+          access_error = 1'b1;
+        end
+      end
+      ACCESS_STATUS: begin
+        if (!record_go) begin
+          access_finish = 1'b1;
+          access_data = {read_expected, read_released, 1'b0, loaded[status_tunnel],
+                         pending[status_tunnel], occupancy[status_tunnel]};
+        end
+      end
+      ACCESS_READ_DATA: begin
+        access_finish = 1'b1;
+        access_data = ram_read_data;
+      end
+      ACCESS_WRITE_WAIT: begin
+        if (register_write_go && !idle[context_tunnel]) begin
+          access_finish = 1'b1;
+          access_error = 1'b1;
+        end
+      end
+      ACCESS_CLEAR3: begin
+        access_finish = 1'b1;
+      end
+      default: begin
+        access_finish = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_state <= ACCESS_IDLE;
+      cx_ack <= 1'b0;
+    end else begin
+      cx_ack <= access_finish;
+      if (access_finish) begin
+        access_state <= ACCESS_ACK;
+      end else begin
+        case (access_state)
+          ACCESS_IDLE: begin
+            if (cx_req && access_status) begin
+              access_state <= ACCESS_STATUS;
+            end else if (cx_req && access_context && !cx_write) begin
+              access_state <= ACCESS_READ_WAIT;
+            end else if (cx_req && access_context) begin
+              access_state <= ACCESS_WRITE_WAIT;
+            end
+          end
+          ACCESS_READ_WAIT: begin
+            if (register_read_go) begin
+              access_state <= ACCESS_READ_PIPE;
+            end
+          end
+          ACCESS_READ_PIPE: begin
+            access_state <= ACCESS_READ_DATA;
+          end
+          ACCESS_WRITE_WAIT: begin
+            if (register_write_go) begin
+              access_state <= ACCESS_CLEAR1;
+            end
+          end
+          ACCESS_CLEAR1: begin
+            access_state <= ACCESS_CLEAR2;
+          end
+          ACCESS_CLEAR2: begin
+            access_state <= ACCESS_CLEAR3;
+          end
+          default: begin
+            access_state <= ACCESS_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  tas_clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (access_finish),
+    .test_en (scan_en),
+    .gclk    (access_result_clock)
+  );
+
+  always_ff @(posedge access_result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cx_err <= 1'b0;
+      cx_rdata <= '0;
+    end else begin
+      cx_err <= access_error;
+      cx_rdata <= access_data;
+    end
+  end
+
+  // Refresh timers restart with every credit container
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      refresh_due[l] = cfg_refresh != '0 && refresh_timer[l] >= cfg_refresh;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        refresh_timer[l] <= '0;
+      end
+      cred_pending <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (cred_start[l]) begin
+          refresh_timer[l] <= '0;
+        end else if (refresh_timer[l] != '1) begin
+          refresh_timer[l] <= refresh_timer[l] + REFRESH_W'(1);
+        end
+        cred_pending[l] <= |(pending & link_member[l]) || refresh_due[l];
+      end
+    end
+  end
+
+  // Choose the next cycle's framer now, without the one granted in this cycle,
+  // so the grant and the tunnel read both start from registers
+  assign record_eligible = rs_req & ~rs_gnt;
+  assign record_next_go = |record_eligible;
+  assign record_next_last = record_go ? record_link : record_last;
+  assign record_next_link = 2'(pick_next(8'(record_eligible), {1'b0, record_next_last}));
+
+  // Take the candidate being written in this cycle if it belongs to the chosen framer
+  always_comb begin
+    if (search_write && search_link == record_next_link) begin
+      chosen_found = |search_members;
+      chosen_tunnel = search_next;
+      chosen_offset = search_offset;
+    end else begin
+      chosen_found = next_found[record_next_link];
+      chosen_tunnel = next_tunnel[record_next_link];
+      chosen_offset = next_offset[record_next_link];
+    end
+  end
+
+  // Grant one framer a cycle and give it the next member, or an unused record once the walk is done
+  assign record_allowed = record_go && record_found && WALK_W'(record_offset) < walk_remaining[record_link];
+
+  always_comb begin
+    rs_gnt = '0;
+    rs_gnt[record_link] = record_go;
+    take = '0;
+    take[record_tunnel] = record_allowed;
+  end
+
+  // Read one tunnel's counts for a record, or for a status read when no record is granted
+  assign read_expected = expected[read_tunnel];
+  assign read_released = released_offset[read_tunnel] + read_expected;
+
+  always_comb begin
+    record_word = '0;
+    if (record_allowed) begin
+      record_word[RECORD_VALID] = 1'b1;
+      record_word[RECORD_TUNNEL +: TUNNEL_W] = record_tunnel;
+      record_word[RECORD_EPOCH +: EPOCH_W] = tunnel_epoch[read_tunnel];
+      record_word[RECORD_SENT +: CNT_W] = ds_sent[read_tunnel];
+      record_word[RECORD_RELEASED +: CNT_W] = read_released;
+    end
+  end
+
+  tas_clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (record_go),
+    .test_en (scan_en),
+    .gclk    (record_clock)
+  );
+
+  always_ff @(posedge record_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rs_record <= '0;
+    end else begin
+      rs_record <= record_word;
+    end
+  end
+
+  // Find the next member after the last one given, for the link granted last cycle or in turn
+  always_comb begin
+    search_members = link_member[search_link];
+    search_last = walk_last[search_link];
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      search_above[t] = search_members[t] && TUNNEL_W'(t) > search_last;
+    end
+    search_next = |search_above ? lowest_set(search_above) : lowest_set(search_members);
+    search_offset = search_next - search_last - TUNNEL_W'(1);
+    search_write = !(record_go && record_link == search_link);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_go <= 1'b0;
+      record_link <= '0;
+      record_last <= '0;
+      record_found <= 1'b0;
+      record_tunnel <= '0;
+      record_offset <= '0;
+      read_tunnel <= '0;
+      rs_rsp_valid <= '0;
+      search_link <= '0;
+      search_pointer <= '0;
+      next_found <= '0;
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        walk_last[l] <= '1;
+        walk_remaining[l] <= '0;
+        next_tunnel[l] <= '0;
+        next_offset[l] <= '0;
+      end
+    end else begin
+      record_go <= record_next_go;
+      record_link <= record_next_link;
+      record_last <= record_next_last;
+      record_found <= chosen_found;
+      record_tunnel <= chosen_tunnel;
+      record_offset <= chosen_offset;
+      read_tunnel <= record_next_go ? chosen_tunnel : status_tunnel;
+      rs_rsp_valid <= rs_gnt;
+      if (record_go) begin
+        search_link <= record_link;
+      end else begin
+        search_link <= search_pointer;
+        search_pointer <= search_pointer + 2'd1;
+      end
+      if (search_write) begin
+        next_found[search_link] <= |search_members;
+        next_tunnel[search_link] <= search_next;
+        next_offset[search_link] <= search_offset;
+      end
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (record_allowed && record_link == 2'(l)) begin
+          walk_last[l] <= record_tunnel;
+        end
+        if (cred_start[l]) begin
+          walk_remaining[l] <= WALK_W'(NUM_TUNNELS);
+        end else if (record_allowed && record_link == 2'(l)) begin
+          walk_remaining[l] <= walk_remaining[l] - WALK_W'(record_offset) - WALK_W'(1);
+        end
+      end
+    end
+  end
+
+  // Scan two tunnels a cycle for the configuration checks
+  assign scan_even = {scan_pair, 1'b0};
+  assign scan_odd = {scan_pair, 1'b1};
+  assign scan_even_short = (tunnel_class[scan_even] == CLASS_ETH && reserve[scan_even] < LIMIT_W'(ETH_MIN_LIMIT))
+                           || (tunnel_class[scan_even] == CLASS_CBUS && reserve[scan_even] < LIMIT_W'(CBUS_MIN_LIMIT));
+  assign scan_odd_short = (tunnel_class[scan_odd] == CLASS_ETH && reserve[scan_odd] < LIMIT_W'(ETH_MIN_LIMIT))
+                          || (tunnel_class[scan_odd] == CLASS_CBUS && reserve[scan_odd] < LIMIT_W'(CBUS_MIN_LIMIT));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_pair <= '0;
+      scan_sample_valid <= 1'b0;
+      scan_sample_last <= 1'b0;
+      scan_reserve_even <= '0;
+      scan_reserve_odd <= '0;
+      scan_short <= 1'b0;
+      scan_sum <= '0;
+      scan_short_any <= 1'b0;
+      scan_total_valid <= 1'b0;
+      scan_total <= '0;
+      scan_total_short <= 1'b0;
+      pool_total <= '0;
+      cfg_sum_error <= 1'b0;
+      cfg_limit_error <= 1'b0;
+    end else begin
+      // Sample a pair of tunnels
+      scan_pair <= scan_pair + PAIR_W'(1);
+      scan_sample_valid <= 1'b1;
+      scan_sample_last <= scan_pair == '1;
+      scan_reserve_even <= enable[scan_even] ? reserve[scan_even] : '0;
+      scan_reserve_odd <= enable[scan_odd] ? reserve[scan_odd] : '0;
+      scan_short <= (enable[scan_even] && scan_even_short) || (enable[scan_odd] && scan_odd_short);
+
+      // Accumulate the pass
+      if (scan_sample_valid) begin
+        if (scan_sample_last) begin
+          scan_sum <= '0;
+          scan_short_any <= 1'b0;
+        end else begin
+          scan_sum <= scan_sum_saturated;
+          scan_short_any <= scan_short_any || scan_short;
+        end
+      end
+      scan_total_valid <= scan_sample_valid && scan_sample_last;
+      if (scan_sample_valid && scan_sample_last) begin
+        scan_total <= scan_sum_saturated;
+        scan_total_short <= scan_short_any || scan_short;
+      end
+
+      // Compare the pass with the slots
+      pool_total <= SUM_W'(cfg_pool[7:0]) + SUM_W'(cfg_pool[15:8]) + SUM_W'(cfg_pool[23:16]) + SUM_W'(cfg_pool[31:24]);
+      if (scan_total_valid) begin
+        cfg_sum_error <= {1'b0, scan_total} + {1'b0, pool_total} > (SUM_W+1)'(NUM_SLOTS);
+        cfg_limit_error <= scan_total_short;
+      end
+    end
+  end
+
+  // Saturate the running sum, since any sum over the slot count is an error
+  assign scan_sum_next = (SUM_W+2)'(scan_sum) + (SUM_W+2)'(scan_reserve_even) + (SUM_W+2)'(scan_reserve_odd);
+  assign scan_sum_saturated = scan_sum_next > (SUM_W+2)'({SUM_W{1'b1}}) ? '1 : scan_sum_next[SUM_W-1:0];
+
+endmodule

@@ -1,0 +1,196 @@
+// Egress scheduler
+
+module tas_egress_sched
+  import tas_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Queue state
+  input  logic [NUM_TUNNELS-1:0]      q_ready,
+  input  logic [NUM_TUNNELS*2-1:0]    q_adapter,
+
+  // Adapters ready for a container
+  input  logic [NUM_ADAPTERS-1:0]     adp_want,
+
+  // Pop request
+  output logic                        pop_valid,
+  input  logic                        pop_ready,
+  output logic [TUNNEL_W-1:0]         pop_tunnel,
+  output logic [1:0]                  pop_adapter,
+
+  // Pop response
+  input  logic                        pr_valid,
+  input  logic [1:0]                  pr_adapter,
+  input  logic [TUNNEL_W-1:0]         pr_tunnel,
+  input  logic                        pr_last,
+  input  logic                        pr_token
+);
+
+  // Find the lowest set bit with a balanced tree
+  function automatic logic [TUNNEL_W:0] lowest_set(input logic [NUM_TUNNELS-1:0] bits);
+    logic [NUM_TUNNELS-1:0] found;
+    logic [TUNNEL_W-1:0] index [NUM_TUNNELS];
+    for (int n = 0; n < NUM_TUNNELS; n++) begin
+      found[n] = bits[n];
+      index[n] = '0;
+    end
+    for (int level = 0; level < TUNNEL_W; level++) begin
+      for (int n = 0; n < (NUM_TUNNELS >> (level + 1)); n++) begin
+        if (found[2 * n]) begin
+          index[n] = index[2 * n];
+        end else begin
+          index[n] = index[2 * n + 1] | TUNNEL_W'(1 << level);
+        end
+        found[n] = found[2 * n] | found[2 * n + 1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  // Pick the next request after the last grant
+  function automatic logic [2:0] round_robin(input logic [3:0] request, input logic [1:0] last);
+    logic found;
+    logic [1:0] index;
+    logic [1:0] candidate;
+    found = 1'b0;
+    index = '0;
+    for (int offset = 1; offset <= 4; offset++) begin
+      candidate = last + 2'(offset);
+      if (!found && request[candidate]) begin
+        found = 1'b1;
+        index = candidate;
+      end
+    end
+    return {found, index};
+  endfunction
+
+  // Round-robin state and picks
+  logic [TUNNEL_W-1:0]     last_tunnel [NUM_ADAPTERS];
+  logic [NUM_TUNNELS-1:0]  candidate [NUM_ADAPTERS];
+  logic [NUM_TUNNELS-1:0]  after_last [NUM_ADAPTERS];
+  logic [7:0]              above_high [NUM_ADAPTERS];
+  logic [7:0]              equal_high [NUM_ADAPTERS];
+  logic [7:0]              above_low [NUM_ADAPTERS];
+  logic [NUM_ADAPTERS-1:0] found_after;
+  logic [NUM_ADAPTERS-1:0] found_any;
+  logic [TUNNEL_W-1:0]     index_after [NUM_ADAPTERS];
+  logic [TUNNEL_W-1:0]     index_any [NUM_ADAPTERS];
+  logic [NUM_ADAPTERS-1:0] ready;
+  logic [TUNNEL_W-1:0]     pick [NUM_ADAPTERS];
+  logic [NUM_ADAPTERS-1:0] eligible;
+  logic [NUM_ADAPTERS-1:0] in_flight;
+  logic [1:0]              last_adapter;
+  logic                    choice_found;
+  logic [1:0]              choice;
+  logic                    hold_valid;
+  logic [1:0]              hold_adapter;
+  logic [TUNNEL_W-1:0]     hold_tunnel;
+  logic                    pop_take;
+
+  // Packet locks of the Ethernet and control adapters
+  logic [1:0]              lock_valid;
+  logic [TUNNEL_W-1:0]     lock_tunnel [2];
+
+  // Collect the ready tunnels of each adapter
+  always_comb begin
+    for (int a = 0; a < NUM_ADAPTERS; a++) begin
+      for (int t = 0; t < NUM_TUNNELS; t++) begin
+        candidate[a][t] = q_ready[t] && (q_adapter[2 * t +: 2] == 2'(a));
+      end
+    end
+  end
+
+  // Mask the tunnels up to the last one served
+  always_comb begin
+    for (int a = 0; a < NUM_ADAPTERS; a++) begin
+      for (int k = 0; k < 8; k++) begin
+        above_high[a][k] = 3'(k) > last_tunnel[a][5:3];
+        equal_high[a][k] = 3'(k) == last_tunnel[a][5:3];
+        above_low[a][k] = 3'(k) > last_tunnel[a][2:0];
+      end
+      for (int t = 0; t < NUM_TUNNELS; t++) begin
+        after_last[a][t] = above_high[a][t / 8] || (equal_high[a][t / 8] && above_low[a][t % 8]);
+      end
+    end
+  end
+
+  // Pick the next tunnel after the last one served, or the locked tunnel
+  for (genvar a = 0; a < NUM_ADAPTERS; a++) begin : gen_pick
+    assign {found_after[a], index_after[a]} = lowest_set(candidate[a] & after_last[a]);
+    assign {found_any[a], index_any[a]} = lowest_set(candidate[a]);
+
+    if (a >= int'(ADP_ETH)) begin : gen_lock
+      always_comb begin
+        if (lock_valid[a - int'(ADP_ETH)]) begin
+          ready[a] = candidate[a][lock_tunnel[a - int'(ADP_ETH)]];
+          pick[a] = lock_tunnel[a - int'(ADP_ETH)];
+        end else begin
+          ready[a] = found_any[a];
+          pick[a] = found_after[a] ? index_after[a] : index_any[a];
+        end
+      end
+    end else begin : gen_free
+      assign ready[a] = found_any[a];
+      assign pick[a] = found_after[a] ? index_after[a] : index_any[a];
+    end
+
+    assign eligible[a] = adp_want[a] && !in_flight[a] && ready[a];
+  end
+
+  // Choose one adapter a cycle, or repeat a pop that was held
+  assign {choice_found, choice} = round_robin(eligible, last_adapter);
+  assign pop_valid = hold_valid || choice_found;
+  assign pop_adapter = hold_valid ? hold_adapter : choice;
+  assign pop_tunnel = hold_valid ? hold_tunnel : pick[choice];
+  assign pop_take = pop_valid && pop_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_adapter <= '0;
+      hold_tunnel <= '0;
+      last_adapter <= 2'd3;
+      for (int a = 0; a < NUM_ADAPTERS; a++) begin
+        last_tunnel[a] <= TUNNEL_W'(NUM_TUNNELS - 1);
+      end
+    end else begin
+      if (pop_take) begin
+        hold_valid <= 1'b0;
+        last_adapter <= pop_adapter;
+        last_tunnel[pop_adapter] <= pop_tunnel;
+      end else if (pop_valid) begin
+        hold_valid <= 1'b1;
+        hold_adapter <= pop_adapter;
+        hold_tunnel <= pop_tunnel;
+      end
+    end
+  end
+
+  // Track the pop in flight for each adapter until its descriptor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      if (pr_valid) begin
+        in_flight[pr_adapter] <= 1'b0;
+      end
+      if (pop_take) begin
+        in_flight[pop_adapter] <= 1'b1;
+      end
+    end
+  end
+
+  // Lock a store-and-forward adapter to its packet until the last container
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_valid <= '0;
+      lock_tunnel[0] <= '0;
+      lock_tunnel[1] <= '0;
+    end else if (pr_valid && !pr_token && ((pr_adapter == ADP_ETH) || (pr_adapter == ADP_CBUS))) begin
+      lock_valid[pr_adapter[0]] <= !pr_last;
+      lock_tunnel[pr_adapter[0]] <= pr_tunnel;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1260 @@
+// Link receive port
+
+module tas_link_rx
+  import tas_pkg::*;
+#(
+  parameter int LINK = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // PCS receive pins
+  input  logic [31:0]         rx_data,
+  input  logic                rx_valid,
+  input  logic                rx_sof,
+
+  // Configuration
+  input  logic [15:0]         cfg_idle_timeout,
+
+  // Context lookup
+  output logic                lk_req,
+  output logic [TUNNEL_W-1:0] lk_tunnel,
+  input  logic                lk_gnt,
+  input  logic                lk_rsp_valid,
+  input  logic [31:0]         lk_rsp_word,
+  input  logic                lk_rsp_enabled,
+  input  logic                lk_rsp_occ_ok,
+
+  // Occupancy increment at slot allocation
+  output logic                occ_inc,
+  output logic [TUNNEL_W-1:0] occ_tunnel,
+
+  // Sequence check of a good data container
+  output logic                fin_valid,
+  output logic [TUNNEL_W-1:0] fin_tunnel,
+  output logic [CNT_W-1:0]    fin_seq,
+  input  logic                fin_gap,
+
+  // Credit records of a good credit container
+  output logic                rec_valid,
+  output logic [31:0]         rec_data,
+  input  logic                rec_abort,
+
+  // Tunnels whose far end holds credit
+  input  logic [NUM_TUNNELS-1:0] holds_credit,
+
+  // Per-tunnel statistics events
+  output logic                st_valid,
+  output logic [TUNNEL_W-1:0] st_tunnel,
+  output logic [1:0]          st_kind,
+  input  logic                st_ready,
+
+  // Slot allocation
+  output logic                alloc_req,
+  input  logic                alloc_gnt,
+  input  logic                alloc_fail,
+  input  logic [SLOT_W-1:0]   alloc_slot,
+
+  // Buffer write
+  output logic                wr_req,
+  output logic [1:0]          wr_bank,
+  output logic [8:0]          wr_addr,
+  output logic [63:0]         wr_data,
+  input  logic                wr_gnt,
+
+  // Slot manager command
+  output logic                cmd_valid,
+  input  logic                cmd_ready,
+  output logic [1:0]          cmd_op,
+  output logic [TUNNEL_W-1:0] cmd_tunnel,
+  output logic [SLOT_W-1:0]   cmd_slot,
+  output logic [LEN_W-1:0]    cmd_len,
+  output logic                cmd_first,
+  output logic                cmd_last,
+  output logic [1:0]          cmd_adapter,
+  output logic                cmd_prev_valid,
+  output logic [SLOT_W-1:0]   cmd_prev_slot,
+  output logic [SLOT_W-1:0]   cmd_head_slot,
+  output logic [LIMIT_W-1:0]  cmd_count,
+
+  // Release of an uncommitted slot, or a credit return without a slot
+  output logic                rel_valid,
+  input  logic                rel_ready,
+  output logic                rel_slot_valid,
+  output logic [SLOT_W-1:0]   rel_slot,
+  output logic [TUNNEL_W-1:0] rel_tunnel,
+  output logic                rel_credit,
+
+  // Event pulses for the link counters
+  output logic                ev_crc_error,
+  output logic                ev_drop,
+  output logic                ev_abort,
+  output logic                ev_credit
+);
+
+  // Size the staging for a credit container and one late slot
+  localparam int STAGE_DEPTH = 8;
+  localparam logic [1:0] LINK_ID = LINK[1:0];
+
+  // Command to the slot manager
+  typedef struct packed {
+    logic [1:0]          op;
+    logic [TUNNEL_W-1:0] tunnel;
+    logic [SLOT_W-1:0]   slot;
+    logic [LEN_W-1:0]    length;
+    logic                first;
+    logic                last;
+    logic [1:0]          adapter;
+    logic                prev_valid;
+    logic [SLOT_W-1:0]   prev_slot;
+    logic [SLOT_W-1:0]   head_slot;
+    logic [LIMIT_W-1:0]  count;
+  } command_t;
+
+  typedef enum logic [1:0] {
+    LOOKUP_IDLE,
+    LOOKUP_REQUEST,
+    LOOKUP_RESPONSE,
+    LOOKUP_ALLOCATE
+  } lookup_state_t;
+
+  // Capture the pins
+  logic        pin_valid;
+  logic        pin_sof;
+  logic [31:0] pin_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_sof <= 1'b0;
+      pin_data <= '0;
+    end else begin
+      pin_valid <= rx_valid;
+      pin_sof <= rx_sof;
+      pin_data <= rx_data;
+    end
+  end
+
+  // Track the framing
+  logic       in_container;
+  logic [3:0] word_index;
+  logic [3:0] word_position;
+  logic       word_start;
+  logic       word_next;
+  logic       frame_cut;
+  logic       crc_word;
+  logic       last_payload_word;
+  logic       stage_word;
+
+  assign word_start = pin_valid & pin_sof;
+  assign word_next = pin_valid & !pin_sof & in_container;
+  assign word_position = word_index + 4'd1;
+  assign frame_cut = word_start & in_container;
+  assign crc_word = word_next & (word_position == 4'd15);
+  assign last_payload_word = word_position == 4'd14;
+  assign stage_word = word_next & ((word_position[0] & (word_position != 4'd1) & (word_position != 4'd15)) | last_payload_word);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_container <= 1'b0;
+      word_index <= 4'd0;
+    end else if (word_start) begin
+      in_container <= 1'b1;
+      word_index <= 4'd0;
+    end else if (word_next) begin
+      in_container <= !crc_word;
+      word_index <= word_position;
+    end
+  end
+
+  // Run the CRC over words 0 to 14
+  logic [31:0] crc_state;
+  logic [31:0] crc_seed;
+  logic        crc_good;
+
+  assign crc_seed = word_start ? 32'hFFFF_FFFF : crc_state;
+  assign crc_good = ~crc_state == pin_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_state <= 32'hFFFF_FFFF;
+    end else if (word_start | (word_next & !crc_word)) begin
+      crc_state <= crc32_word(crc_seed, pin_data);
+    end
+  end
+
+  // Decode the header at the pins
+  logic [1:0]          header_class;
+  logic [TUNNEL_W-1:0] header_tunnel;
+  logic                header_credit;
+  logic                header_length_bad;
+
+  assign header_class = pin_data[31:30];
+  assign header_tunnel = pin_data[29:24];
+  assign header_credit = header_class == CLASS_CREDIT;
+  assign header_length_bad = pin_data[21:16] > 6'd52;
+
+  // Track two containers, one arriving and one waiting for its outcome
+  logic [1:0]          container_busy;
+  logic [1:0]          container_done;
+  logic [1:0]          container_bad;
+  logic [1:0]          container_overrun;
+  logic [1:0]          container_credit;
+  logic [1:0]          container_looked_up;
+  logic [1:0]          container_route_ok;
+  logic [1:0]          container_class_ok;
+  logic [1:0]          container_slot_valid;
+  logic [1:0]          container_fin_done;
+  logic [TUNNEL_W-1:0] container_tunnel [2];
+  logic [1:0]          container_class [2];
+  logic                container_first [2];
+  logic                container_last [2];
+  logic [LEN_W-1:0]    container_length [2];
+  logic [EPOCH_W-1:0]  container_epoch [2];
+  logic [CNT_W-1:0]    container_sequence [2];
+  logic                container_video_port [2];
+  logic                container_reserve_small [2];
+  logic [LIMIT_W-1:0]  container_reserve_limit [2];
+  logic [SLOT_W-1:0]   container_slot [2];
+  logic [3:0]          container_words [2];
+
+  logic receive_index;
+  logic receive_active;
+  logic allocate_index;
+  logic container_allocate;
+  logic container_ignore;
+  logic ignore_pending;
+
+  // Ignore a container that finds both records busy. It is counted as a drop and recovered by the next sequence gap.
+  assign allocate_index = ~receive_index;
+  assign container_allocate = word_start & !container_busy[allocate_index];
+  assign container_ignore = word_start & container_busy[allocate_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receive_index <= 1'b1;
+      receive_active <= 1'b0;
+    end else if (container_allocate) begin
+      receive_index <= allocate_index;
+      receive_active <= 1'b1;
+    end else if (container_ignore | crc_word) begin
+      receive_active <= 1'b0;
+    end
+  end
+
+  // Look up the context and take a slot, in arrival order
+  lookup_state_t lookup_state;
+  logic          lookup_index;
+  logic          lookup_pending;
+  logic          lookup_dead;
+  logic          lookup_idle;
+  logic          lookup_skip;
+  logic          lookup_start_record;
+  logic          lookup_start_pin;
+  logic          lookup_response;
+  logic          lookup_route_ok;
+  logic          lookup_class_ok;
+  logic          lookup_want_slot;
+  logic          lookup_slot_taken;
+  logic          lookup_finish;
+
+  assign lookup_idle = lookup_state == LOOKUP_IDLE;
+  assign lookup_pending = container_busy[lookup_index] & !container_looked_up[lookup_index];
+  assign lookup_dead = container_bad[lookup_index] | container_overrun[lookup_index];
+  assign lookup_skip = lookup_idle & lookup_pending & (container_credit[lookup_index] | lookup_dead);
+  assign lookup_start_record = lookup_idle & lookup_pending & !container_credit[lookup_index] & !lookup_dead;
+  assign lookup_start_pin = lookup_idle & !lookup_pending & container_allocate & (allocate_index == lookup_index) & !header_credit & !header_length_bad;
+  assign lookup_response = (lookup_state == LOOKUP_RESPONSE) & lk_rsp_valid;
+  assign lookup_route_ok = lk_rsp_enabled & (lk_rsp_word[3:2] == LINK_ID) & (lk_rsp_word[8:5] == container_epoch[lookup_index]);
+  assign lookup_class_ok = lk_rsp_word[1:0] == container_class[lookup_index];
+  assign lookup_want_slot = lookup_route_ok & lookup_class_ok & lk_rsp_occ_ok & !lookup_dead;
+  assign lookup_slot_taken = (lookup_state == LOOKUP_ALLOCATE) & alloc_gnt;
+  assign lookup_finish = lookup_skip | (lookup_response & !lookup_want_slot) | ((lookup_state == LOOKUP_ALLOCATE) & (alloc_gnt | alloc_fail));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_state <= LOOKUP_IDLE;
+      lookup_index <= 1'b0;
+      lk_req <= 1'b0;
+      lk_tunnel <= '0;
+      alloc_req <= 1'b0;
+    end else begin
+      case (lookup_state)
+        LOOKUP_IDLE: begin
+          if (lookup_start_record) begin
+            lk_req <= 1'b1;
+            lk_tunnel <= container_tunnel[lookup_index];
+            lookup_state <= LOOKUP_REQUEST;
+          end else if (lookup_start_pin) begin
+            lk_req <= 1'b1;
+            lk_tunnel <= header_tunnel;
+            lookup_state <= LOOKUP_REQUEST;
+          end
+        end
+        LOOKUP_REQUEST: begin
+          if (lk_gnt) begin
+            lk_req <= 1'b0;
+            lookup_state <= LOOKUP_RESPONSE;
+          end
+        end
+        LOOKUP_RESPONSE: begin
+          if (lk_rsp_valid & lookup_want_slot) begin
+            alloc_req <= 1'b1;
+            lookup_state <= LOOKUP_ALLOCATE;
+          end else if (lk_rsp_valid) begin
+            lookup_state <= LOOKUP_IDLE;
+          end
+        end
+        default: begin
+          if (alloc_gnt | alloc_fail) begin
+            alloc_req <= 1'b0;
+            lookup_state <= LOOKUP_IDLE;
+          end
+        end
+      endcase
+      if (lookup_finish) begin
+        lookup_index <= ~lookup_index;
+      end
+    end
+  end
+
+  // Count the slot at the context engine
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occ_inc <= 1'b0;
+      occ_tunnel <= '0;
+    end else begin
+      occ_inc <= lookup_slot_taken;
+      occ_tunnel <= container_tunnel[lookup_index];
+    end
+  end
+
+  // Pack payload words into slot words
+  logic [31:0] low_word;
+  logic        low_clock;
+  logic [63:0] pack_data;
+  logic [2:0]  pack_slot_word;
+
+  tas_clock_gate u_low_gate (
+    .clk     (clk),
+    .en      (word_next & !word_position[0] & receive_active),
+    .test_en (scan_en),
+    .gclk    (low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    low_word <= pin_data;
+  end
+
+  // Write zero in the upper half of slot word 6 because word 15 has no place in the slot
+  assign pack_data[31:0] = last_payload_word ? pin_data : low_word;
+  assign pack_data[63:32] = last_payload_word ? 32'h0 : pin_data;
+  assign pack_slot_word = word_position[3:1] - 3'd1;
+
+  // Stage slot words until their slot is known and their bank is granted
+  logic [63:0]            stage_data [STAGE_DEPTH];
+  logic                   stage_tag [STAGE_DEPTH];
+  logic [2:0]             stage_slot_word [STAGE_DEPTH];
+  logic [STAGE_DEPTH-1:0] stage_clock;
+  logic [2:0]             stage_write_pointer;
+  logic [2:0]             stage_read_pointer;
+  logic [3:0]             stage_count;
+  logic                   stage_empty;
+  logic                   stage_full;
+
+  assign stage_empty = stage_count == 4'd0;
+  assign stage_full = stage_count == 4'(STAGE_DEPTH);
+
+  // Route the incoming slot word
+  logic receive_dead;
+  logic receive_no_slot;
+  logic incoming;
+  logic incoming_bypass;
+  logic incoming_push;
+  logic incoming_overrun;
+  logic write_load_ok;
+
+  assign receive_dead = container_bad[receive_index] | container_overrun[receive_index];
+  assign receive_no_slot = container_looked_up[receive_index] & !container_slot_valid[receive_index] & !container_credit[receive_index];
+  assign incoming = stage_word & receive_active & !receive_dead & !receive_no_slot;
+  assign write_load_ok = !wr_req | wr_gnt;
+  assign incoming_bypass = incoming & stage_empty & container_slot_valid[receive_index] & write_load_ok;
+  assign incoming_push = incoming & !incoming_bypass & !stage_full;
+
+  // Drop the arriving container if the staging is full. It ends like a damaged container but is counted as a drop.
+  assign incoming_overrun = incoming & !incoming_bypass & stage_full;
+
+  // Load the free entry at the write pointer even when the word bypasses, which keeps the write grant out of the gate enables
+  for (genvar i = 0; i < STAGE_DEPTH; i++) begin : gen_stage
+    logic        load;
+    logic [63:0] data;
+    logic        tag;
+    logic [2:0]  slot_word;
+
+    assign load = incoming & !stage_full & (stage_write_pointer == i);
+
+    tas_clock_gate u_stage_gate (
+      .clk     (clk),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (stage_clock[i])
+    );
+
+    always_ff @(posedge stage_clock[i]) begin
+      data <= pack_data;
+      tag <= receive_index;
+      slot_word <= pack_slot_word;
+    end
+
+    assign stage_data[i] = data;
+    assign stage_tag[i] = tag;
+    assign stage_slot_word[i] = slot_word;
+  end
+
+  // Serve the staging head
+  logic [63:0] head_data;
+  logic        head_tag;
+  logic [2:0]  head_slot_word;
+  logic        head_present;
+  logic        head_dead;
+  logic        head_discard;
+  logic        head_write;
+  logic        record_pop;
+  logic        stage_pop;
+
+  assign head_data = stage_data[stage_read_pointer];
+  assign head_present = !stage_empty;
+  assign head_dead = container_bad[head_tag] | container_overrun[head_tag];
+  assign head_discard = head_present & (head_dead | (!container_credit[head_tag] & container_looked_up[head_tag] & !container_slot_valid[head_tag]));
+  assign head_write = head_present & !head_dead & container_slot_valid[head_tag] & write_load_ok;
+  assign stage_pop = head_discard | head_write | record_pop;
+
+  // Keep the head's tag and slot word in flops to take the read mux out of the control paths.
+  // Both candidates come from flops, so the write grant only picks one of them.
+  logic [2:0] stage_read_after;
+  logic       same_written;
+  logic       after_written;
+  logic       after_tag;
+  logic [2:0] after_slot_word;
+
+  assign stage_read_after = stage_read_pointer + 3'd1;
+  assign same_written = incoming & !stage_full & (stage_write_pointer == stage_read_pointer);
+  assign after_written = incoming & !stage_full & (stage_write_pointer == stage_read_after);
+  assign after_tag = after_written ? receive_index : stage_tag[stage_read_after];
+  assign after_slot_word = after_written ? pack_slot_word : stage_slot_word[stage_read_after];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_write_pointer <= 3'd0;
+      stage_read_pointer <= 3'd0;
+      stage_count <= 4'd0;
+      head_tag <= 1'b0;
+      head_slot_word <= 3'd0;
+    end else begin
+      if (incoming_push) begin
+        stage_write_pointer <= stage_write_pointer + 3'd1;
+      end
+      if (stage_pop) begin
+        stage_read_pointer <= stage_read_after;
+        head_tag <= after_tag;
+        head_slot_word <= after_slot_word;
+      end else if (same_written) begin
+        head_tag <= receive_index;
+        head_slot_word <= pack_slot_word;
+      end
+      stage_count <= stage_count + {3'd0, incoming_push} - {3'd0, stage_pop};
+    end
+  end
+
+  // Drive the buffer write
+  logic        write_load;
+  logic        write_tag;
+  logic        write_source_tag;
+  logic [2:0]  write_source_word;
+  logic [SLOT_W-1:0] write_source_slot;
+  logic        write_clock;
+
+  assign write_load = head_write | incoming_bypass;
+  assign write_source_tag = head_write ? head_tag : receive_index;
+  assign write_source_word = head_write ? head_slot_word : pack_slot_word;
+  assign write_source_slot = container_slot[write_source_tag];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_req <= 1'b0;
+      wr_bank <= 2'd0;
+      wr_addr <= 9'd0;
+      write_tag <= 1'b0;
+    end else if (write_load) begin
+      wr_req <= 1'b1;
+      wr_bank <= write_source_slot[1:0] + write_source_word[1:0];
+      wr_addr <= {write_source_slot, write_source_word[2]};
+      write_tag <= write_source_tag;
+    end else if (wr_gnt) begin
+      wr_req <= 1'b0;
+    end
+  end
+
+  tas_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_load),
+    .test_en (scan_en),
+    .gclk    (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    wr_data <= head_write ? head_data : pack_data;
+  end
+
+  // Count the words of each container not yet written
+  for (genvar i = 0; i < 2; i++) begin : gen_words
+    logic word_in;
+    logic word_granted;
+    logic word_popped;
+
+    assign word_in = (incoming_push | incoming_bypass) & (receive_index == i);
+    assign word_granted = wr_req & wr_gnt & (write_tag == i);
+    assign word_popped = (head_discard | record_pop) & (head_tag == i);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        container_words[i] <= 4'd0;
+      end else begin
+        container_words[i] <= container_words[i] + {3'd0, word_in} - {3'd0, word_granted} - {3'd0, word_popped};
+      end
+    end
+  end
+
+  // Decide the outcome
+  logic decide_index;
+  logic decide_busy;
+  logic decide_words_gone;
+  logic decide_good_credit;
+  logic decide_ready;
+  logic decide_fin;
+  logic decide_abort;
+  logic decide_retire;
+  logic decide_video;
+  logic decide_first;
+  logic decide_last;
+  logic [SLOT_W-1:0]  decide_slot;
+  logic [1:0]         decide_adapter;
+  logic [SLOT_W-1:0]  decide_count;
+  logic               decide_reserve_reached;
+
+  logic [2:0] command_count;
+  logic [2:0] stat_count;
+  logic       command_room;
+  logic       stat_room;
+  logic       record_room;
+
+  assign command_room = command_count < 3'd3;
+  assign stat_room = stat_count < 3'd5;
+  // Load a record only if an abort from it still finds room after an abort from the record shown now
+  assign record_room = rec_valid ? ((command_count < 3'd2) & (stat_count < 3'd4)) : (command_room & stat_room);
+
+  assign decide_busy = container_busy[decide_index] & container_done[decide_index] & container_looked_up[decide_index];
+  assign decide_words_gone = container_words[decide_index] == 4'd0;
+  assign decide_good_credit = container_credit[decide_index] & !container_bad[decide_index] & !container_overrun[decide_index];
+  assign decide_ready = decide_busy & !decide_good_credit & decide_words_gone & command_room & stat_room & !rel_valid;
+  assign decide_video = container_class[decide_index] == CLASS_VIDEO;
+  assign decide_first = container_first[decide_index];
+  assign decide_last = container_last[decide_index];
+  assign decide_slot = container_slot[decide_index];
+  assign decide_adapter = decide_video ? {1'b0, container_video_port[decide_index]} : (container_class[decide_index] == CLASS_ETH ? ADP_ETH : ADP_CBUS);
+
+  // Pass the credit records, one a cycle
+  logic        credit_active;
+  logic        record_load;
+  logic        record_half;
+  logic        record_last;
+  logic        pulse_credit;
+  logic [31:0] record_word;
+  logic        record_clock;
+
+  assign credit_active = decide_busy & decide_good_credit;
+  assign record_load = credit_active & head_present & (head_tag == decide_index) & record_room;
+  assign record_word = record_half ? head_data[63:32] : head_data[31:0];
+  assign record_last = head_slot_word == 3'd6;
+  assign record_pop = record_load & (record_half | record_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_half <= 1'b0;
+      rec_valid <= 1'b0;
+    end else begin
+      if (record_load) begin
+        record_half <= !record_pop;
+      end
+      rec_valid <= record_load & record_word[31];
+    end
+  end
+
+  tas_clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (record_load),
+    .test_en (scan_en),
+    .gclk    (record_clock)
+  );
+
+  always_ff @(posedge record_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= '0;
+    end else begin
+      rec_data <= record_word;
+    end
+  end
+
+  // Keep the open entries
+  logic [OPEN_ENTRIES-1:0] entry_valid;
+  logic [TUNNEL_W-1:0]     entry_tunnel [OPEN_ENTRIES];
+  logic [1:0]              entry_adapter [OPEN_ENTRIES];
+  logic [SLOT_W-1:0]       entry_count [OPEN_ENTRIES];
+  logic [SLOT_W-1:0]       entry_first_slot [OPEN_ENTRIES];
+  logic [SLOT_W-1:0]       entry_last_slot [OPEN_ENTRIES];
+  logic                    entry_full [OPEN_ENTRIES];
+  logic [15:0]             entry_timer [OPEN_ENTRIES];
+  logic [OPEN_ENTRIES-1:0] entry_timed_out;
+  logic [OPEN_ENTRIES-1:0] timeout_select;
+  logic [OPEN_ENTRIES-1:0] entry_touched;
+  logic                    timeout_pending;
+  logic [OPEN_ENTRIES-1:0] entry_clock;
+  logic [OPEN_ENTRIES-1:0] entry_write;
+  logic [OPEN_ENTRIES-1:0] entry_free;
+  logic [OPEN_ENTRIES-1:0] entry_refresh;
+  logic [OPEN_ENTRIES-1:0] entry_match;
+  logic [OPEN_ENTRIES-1:0] entry_free_first;
+  logic [OPEN_ENTRIES-1:0] entry_select;
+  logic [TUNNEL_W-1:0]     match_key;
+  logic [TUNNEL_W-1:0]     match_key_next;
+  logic                    decide_index_next;
+  logic [TUNNEL_W-1:0]     decide_tunnel_next;
+  logic                    match_any;
+  logic                    free_any;
+
+  logic [TUNNEL_W-1:0]     entry_new_tunnel;
+  logic [1:0]              entry_new_adapter;
+  logic [SLOT_W-1:0]       entry_new_count;
+  logic [SLOT_W-1:0]       entry_new_first_slot;
+
+  logic [TUNNEL_W-1:0]     selected_tunnel;
+  logic [1:0]              selected_adapter;
+  logic [SLOT_W-1:0]       selected_count;
+  logic [SLOT_W-1:0]       selected_first_slot;
+  logic [SLOT_W-1:0]       selected_last_slot;
+  logic                    selected_full;
+  logic                    selected_video;
+
+  // Register the tunnel that the next action looks up, which is the next record's if one follows
+  assign decide_index_next = (decide_retire | pulse_credit) ? ~decide_index : decide_index;
+  assign decide_tunnel_next = (container_allocate & (allocate_index == decide_index_next)) ? header_tunnel : container_tunnel[decide_index_next];
+  assign match_key_next = (record_load & record_word[31]) ? record_word[30:25] : decide_tunnel_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_key <= '0;
+    end else begin
+      match_key <= match_key_next;
+    end
+  end
+  assign match_any = |entry_match;
+  assign free_any = !(&entry_valid);
+  assign entry_free_first = ~entry_valid & (entry_valid + 1'b1);
+
+  always_comb begin
+    for (int e = 0; e < OPEN_ENTRIES; e++) begin
+      entry_match[e] = entry_valid[e] & (entry_tunnel[e] == match_key);
+    end
+  end
+
+  // Read the selected entry
+  always_comb begin
+    selected_tunnel = '0;
+    selected_adapter = '0;
+    selected_count = '0;
+    selected_first_slot = '0;
+    selected_last_slot = '0;
+    selected_full = 1'b0;
+    for (int e = 0; e < OPEN_ENTRIES; e++) begin
+      if (entry_select[e]) begin
+        selected_tunnel = selected_tunnel | entry_tunnel[e];
+        selected_adapter = selected_adapter | entry_adapter[e];
+        selected_count = selected_count | entry_count[e];
+        selected_first_slot = selected_first_slot | entry_first_slot[e];
+        selected_last_slot = selected_last_slot | entry_last_slot[e];
+        selected_full = selected_full | entry_full[e];
+      end
+    end
+  end
+
+  assign selected_video = !selected_adapter[1];
+
+  // Allow one entry action a cycle
+  logic action_record;
+  logic action_timeout;
+  logic action_decide;
+
+  assign action_record = rec_valid;
+  assign action_timeout = !rec_valid & !credit_active & timeout_pending & command_room & stat_room;
+  assign action_decide = !rec_valid & !timeout_pending & decide_ready;
+  assign entry_select = action_timeout ? timeout_select : entry_match;
+
+  assign decide_fin = container_route_ok[decide_index] & !container_bad[decide_index] & !container_overrun[decide_index] & !container_fin_done[decide_index];
+  assign decide_abort = action_decide & decide_fin & match_any & (fin_gap | (decide_first & container_slot_valid[decide_index]));
+  assign decide_count = (decide_first ? {SLOT_W{1'b0}} : selected_count) + 1'b1;
+  assign decide_reserve_reached = container_reserve_small[decide_index] | (!decide_first & selected_full);
+
+  assign fin_valid = action_decide & decide_fin;
+  assign fin_tunnel = container_tunnel[decide_index];
+  assign fin_seq = container_sequence[decide_index];
+
+  assign entry_new_tunnel = container_tunnel[decide_index];
+  assign entry_new_adapter = decide_adapter;
+  assign entry_new_count = decide_count;
+  assign entry_new_first_slot = decide_first ? decide_slot : selected_first_slot;
+
+  command_t            command_new;
+  logic                command_push;
+  logic                stat_push;
+  logic [TUNNEL_W-1:0] stat_new_tunnel;
+  logic [1:0]          stat_new_kind;
+  logic                release_load;
+  logic                release_new_slot_valid;
+  logic                release_new_credit;
+  logic                pulse_crc_error;
+  logic                pulse_drop;
+  logic                pulse_abort;
+
+  always_comb begin
+    command_push = 1'b0;
+    command_new = '0;
+    command_new.tunnel = container_tunnel[decide_index];
+    command_new.slot = decide_slot;
+    command_new.length = container_length[decide_index];
+    command_new.first = decide_first;
+    command_new.last = decide_last;
+    command_new.adapter = decide_adapter;
+    stat_push = 1'b0;
+    stat_new_tunnel = container_tunnel[decide_index];
+    stat_new_kind = 2'd0;
+    release_load = 1'b0;
+    release_new_slot_valid = 1'b0;
+    release_new_credit = 1'b0;
+    pulse_crc_error = 1'b0;
+    pulse_drop = 1'b0;
+    pulse_abort = 1'b0;
+    entry_free = '0;
+    entry_write = '0;
+    entry_refresh = '0;
+    decide_retire = 1'b0;
+
+    if ((action_record & rec_abort & match_any) | action_timeout | decide_abort) begin
+      // Abort the selected packet
+      command_push = selected_video | (selected_count != '0);
+      command_new.op = selected_video ? CMD_ABORT_VIDEO : CMD_ABORT_CHAIN;
+      command_new.tunnel = selected_tunnel;
+      command_new.adapter = selected_adapter;
+      command_new.head_slot = selected_first_slot;
+      command_new.count = {1'b0, selected_count};
+      command_new.slot = '0;
+      command_new.length = '0;
+      command_new.first = 1'b0;
+      command_new.last = 1'b0;
+      stat_push = 1'b1;
+      stat_new_tunnel = selected_tunnel;
+      stat_new_kind = 2'd2;
+      pulse_abort = 1'b1;
+      entry_free = entry_select;
+    end else if (action_decide) begin
+      decide_retire = 1'b1;
+      if (container_bad[decide_index] | container_overrun[decide_index]) begin
+        // Drop a damaged container without credit
+        pulse_crc_error = container_bad[decide_index];
+        pulse_drop = !container_bad[decide_index];
+        release_load = container_slot_valid[decide_index];
+        release_new_slot_valid = 1'b1;
+      end else if (!container_route_ok[decide_index]) begin
+        pulse_drop = 1'b1;
+      end else if (!container_class_ok[decide_index] | !container_slot_valid[decide_index] | (decide_first ? (!decide_last & !free_any) : !match_any)) begin
+        // Drop with credit
+        pulse_drop = 1'b1;
+        stat_push = 1'b1;
+        stat_new_kind = 2'd1;
+        release_load = 1'b1;
+        release_new_slot_valid = container_slot_valid[decide_index];
+        release_new_credit = 1'b1;
+      end else if (decide_video) begin
+        // Append a video container
+        command_push = 1'b1;
+        command_new.op = CMD_APPEND;
+        command_new.head_slot = decide_slot;
+        stat_push = 1'b1;
+        if (decide_first & !decide_last) begin
+          entry_write = entry_free_first;
+          entry_refresh = entry_free_first;
+        end
+        if (!decide_first & decide_last) begin
+          entry_free = entry_match;
+        end
+        if (!decide_first & !decide_last) begin
+          entry_refresh = entry_match;
+        end
+      end else if (decide_last) begin
+        // Append the whole chain
+        command_push = 1'b1;
+        command_new.op = CMD_APPEND;
+        command_new.head_slot = decide_first ? decide_slot : selected_first_slot;
+        command_new.prev_valid = !decide_first;
+        command_new.prev_slot = selected_last_slot;
+        stat_push = 1'b1;
+        if (!decide_first) begin
+          entry_free = entry_match;
+        end
+      end else if (decide_reserve_reached) begin
+        // Abort a packet that cannot fit its reserve
+        command_push = !decide_first;
+        command_new.op = CMD_ABORT_CHAIN;
+        command_new.head_slot = selected_first_slot;
+        command_new.count = {1'b0, selected_count};
+        command_new.slot = '0;
+        command_new.length = '0;
+        command_new.first = 1'b0;
+        command_new.last = 1'b0;
+        stat_push = 1'b1;
+        stat_new_kind = 2'd2;
+        pulse_abort = 1'b1;
+        release_load = 1'b1;
+        release_new_slot_valid = 1'b1;
+        release_new_credit = 1'b1;
+        if (!decide_first) begin
+          entry_free = entry_match;
+        end
+      end else begin
+        // Link the fragment into its chain
+        command_push = 1'b1;
+        command_new.op = CMD_LINK;
+        command_new.head_slot = entry_new_first_slot;
+        command_new.prev_valid = !decide_first;
+        command_new.prev_slot = selected_last_slot;
+        stat_push = 1'b1;
+        entry_write = decide_first ? entry_free_first : entry_match;
+        entry_refresh = decide_first ? entry_free_first : entry_match;
+      end
+    end
+  end
+
+  // Retire a credit container with its last record
+  assign pulse_credit = record_load & record_last;
+
+  // Store the entries
+  for (genvar e = 0; e < OPEN_ENTRIES; e++) begin : gen_entry
+    tas_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_write[e]),
+      .test_en (scan_en),
+      .gclk    (entry_clock[e])
+    );
+
+    logic [TUNNEL_W-1:0] tunnel;
+    logic [1:0]          adapter;
+    logic [SLOT_W-1:0]   count;
+    logic [SLOT_W-1:0]   first_slot;
+    logic [SLOT_W-1:0]   last_slot;
+    logic                full;
+
+    always_ff @(posedge entry_clock[e]) begin
+      tunnel <= entry_new_tunnel;
+      adapter <= entry_new_adapter;
+      count <= entry_new_count;
+      first_slot <= entry_new_first_slot;
+      last_slot <= decide_slot;
+      full <= {1'b0, decide_count} >= container_reserve_limit[decide_index];
+    end
+
+    assign entry_tunnel[e] = tunnel;
+    assign entry_adapter[e] = adapter;
+    assign entry_count[e] = count;
+    assign entry_first_slot[e] = first_slot;
+    assign entry_last_slot[e] = last_slot;
+    assign entry_full[e] = full;
+
+    // Count idle cycles while the far end holds credit
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_timer[e] <= 16'd0;
+      end else if (entry_refresh[e]) begin
+        entry_timer[e] <= 16'd0;
+      end else if (entry_valid[e] & holds_credit[entry_tunnel[e]] & (entry_timer[e] != 16'hFFFF)) begin
+        entry_timer[e] <= entry_timer[e] + 16'd1;
+      end
+    end
+
+    assign entry_timed_out[e] = entry_valid[e] & (cfg_idle_timeout != 16'd0) & (entry_timer[e] >= cfg_idle_timeout);
+  end
+
+  // Pick a timed-out entry a cycle ahead. The pick is dropped if an action changed the entry in between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_select <= '0;
+      entry_touched <= '0;
+    end else begin
+      timeout_select <= entry_timed_out & (~entry_timed_out + 1'b1);
+      entry_touched <= entry_free | entry_refresh;
+    end
+  end
+
+  assign timeout_pending = |(timeout_select & ~entry_touched);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~entry_free) | entry_write;
+    end
+  end
+
+  // Update the container records
+  logic [1:0] header_clock;
+  logic [1:0] context_clock;
+  logic [1:0] slot_clock;
+
+  for (genvar i = 0; i < 2; i++) begin : gen_container
+    logic header_load;
+    logic context_load;
+    logic slot_load;
+
+    assign header_load = container_allocate & (allocate_index == i);
+    assign context_load = lookup_response & (lookup_index == i);
+    assign slot_load = lookup_slot_taken & (lookup_index == i);
+
+    tas_clock_gate u_header_gate (
+      .clk     (clk),
+      .en      (header_load),
+      .test_en (scan_en),
+      .gclk    (header_clock[i])
+    );
+
+    logic [TUNNEL_W-1:0] tunnel;
+    logic [1:0]          class_field;
+    logic                first;
+    logic                last;
+    logic [LEN_W-1:0]    length;
+    logic [EPOCH_W-1:0]  epoch;
+    logic [CNT_W-1:0]    sequence_number;
+    logic                video_port;
+    logic                reserve_small;
+    logic [LIMIT_W-1:0]  reserve_limit;
+    logic [SLOT_W-1:0]   slot;
+
+    always_ff @(posedge header_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        tunnel <= '0;
+        class_field <= '0;
+        first <= 1'b0;
+        last <= 1'b0;
+        length <= '0;
+        epoch <= '0;
+        sequence_number <= '0;
+      end else begin
+        tunnel <= header_tunnel;
+        class_field <= header_class;
+        first <= pin_data[23];
+        last <= pin_data[22];
+        length <= pin_data[21:16];
+        epoch <= pin_data[15:12];
+        sequence_number <= pin_data[9:0];
+      end
+    end
+
+    assign container_tunnel[i] = tunnel;
+    assign container_class[i] = class_field;
+    assign container_first[i] = first;
+    assign container_last[i] = last;
+    assign container_length[i] = length;
+    assign container_epoch[i] = epoch;
+    assign container_sequence[i] = sequence_number;
+    assign container_video_port[i] = video_port;
+    assign container_reserve_small[i] = reserve_small;
+    assign container_reserve_limit[i] = reserve_limit;
+    assign container_slot[i] = slot;
+
+    tas_clock_gate u_context_gate (
+      .clk     (clk),
+      .en      (context_load),
+      .test_en (scan_en),
+      .gclk    (context_clock[i])
+    );
+
+    always_ff @(posedge context_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        video_port <= 1'b0;
+        reserve_small <= 1'b0;
+        reserve_limit <= '0;
+      end else begin
+        video_port <= lk_rsp_word[4];
+        reserve_small <= lk_rsp_word[17:9] <= 9'd1;
+        reserve_limit <= lk_rsp_word[17:9] - 9'd1;
+      end
+    end
+
+    tas_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (slot_load),
+      .test_en (scan_en),
+      .gclk    (slot_clock[i])
+    );
+
+    always_ff @(posedge slot_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        slot <= '0;
+      end else begin
+        slot <= alloc_slot;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        container_busy[i] <= 1'b0;
+        container_done[i] <= 1'b0;
+        container_bad[i] <= 1'b0;
+        container_overrun[i] <= 1'b0;
+        container_credit[i] <= 1'b0;
+        container_looked_up[i] <= 1'b0;
+        container_route_ok[i] <= 1'b0;
+        container_class_ok[i] <= 1'b0;
+        container_slot_valid[i] <= 1'b0;
+        container_fin_done[i] <= 1'b0;
+      end else if (container_allocate & (allocate_index == i)) begin
+        container_busy[i] <= 1'b1;
+        container_done[i] <= 1'b0;
+        container_bad[i] <= header_length_bad;
+        container_overrun[i] <= 1'b0;
+        container_credit[i] <= header_credit;
+        container_looked_up[i] <= 1'b0;
+        container_route_ok[i] <= 1'b0;
+        container_class_ok[i] <= 1'b0;
+        container_slot_valid[i] <= 1'b0;
+        container_fin_done[i] <= 1'b0;
+      end else begin
+        // End the arriving container
+        if (receive_active & (receive_index == i) & (crc_word | frame_cut)) begin
+          container_done[i] <= 1'b1;
+          container_bad[i] <= container_bad[i] | frame_cut | !crc_good;
+        end
+        if (incoming_overrun & (receive_index == i)) begin
+          container_overrun[i] <= 1'b1;
+        end
+
+        // Record the lookup
+        if (lookup_response & (lookup_index == i)) begin
+          container_route_ok[i] <= lookup_route_ok;
+          container_class_ok[i] <= lookup_class_ok;
+        end
+        if (lookup_slot_taken & (lookup_index == i)) begin
+          container_slot_valid[i] <= 1'b1;
+        end
+        if (lookup_finish & (lookup_index == i)) begin
+          container_looked_up[i] <= 1'b1;
+        end
+
+        // Retire after the outcome
+        if (decide_abort & (decide_index == i)) begin
+          container_fin_done[i] <= 1'b1;
+        end
+        if ((decide_retire | pulse_credit) & (decide_index == i)) begin
+          container_busy[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_index <= 1'b0;
+    end else if (decide_retire | pulse_credit) begin
+      decide_index <= ~decide_index;
+    end
+  end
+
+  // Queue commands behind the output register
+  command_t   command_out;
+  command_t   command_fifo [2];
+  logic [1:0] command_fifo_clock;
+  logic       command_out_clock;
+  logic       command_fifo_read;
+  logic       command_fifo_write;
+  logic [1:0] command_fifo_count;
+  logic       command_out_take;
+  logic       command_out_load;
+  logic       command_enqueue;
+  logic       command_dequeue;
+
+  assign command_count = {2'd0, cmd_valid} + {1'b0, command_fifo_count};
+  assign command_out_take = !cmd_valid | cmd_ready;
+  assign command_out_load = command_out_take & ((command_fifo_count != 2'd0) | command_push);
+  assign command_dequeue = command_out_take & (command_fifo_count != 2'd0);
+  assign command_enqueue = command_push & !(command_out_take & (command_fifo_count == 2'd0));
+
+  for (genvar i = 0; i < 2; i++) begin : gen_command_fifo
+    logic     load;
+    command_t entry;
+
+    assign load = command_push & (command_fifo_write == i);
+
+    tas_clock_gate u_command_gate (
+      .clk     (clk),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (command_fifo_clock[i])
+    );
+
+    always_ff @(posedge command_fifo_clock[i]) begin
+      entry <= command_new;
+    end
+
+    assign command_fifo[i] = entry;
+  end
+
+  tas_clock_gate u_command_out_gate (
+    .clk     (clk),
+    .en      (command_out_load),
+    .test_en (scan_en),
+    .gclk    (command_out_clock)
+  );
+
+  always_ff @(posedge command_out_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      command_out <= '0;
+    end else if (command_fifo_count != 2'd0) begin
+      command_out <= command_fifo[command_fifo_read];
+    end else begin
+      command_out <= command_new;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+      command_fifo_read <= 1'b0;
+      command_fifo_write <= 1'b0;
+      command_fifo_count <= 2'd0;
+    end else begin
+      if (command_out_take) begin
+        cmd_valid <= (command_fifo_count != 2'd0) | command_push;
+      end
+      if (command_dequeue) begin
+        command_fifo_read <= ~command_fifo_read;
+      end
+      if (command_enqueue) begin
+        command_fifo_write <= ~command_fifo_write;
+      end
+      command_fifo_count <= command_fifo_count + {1'b0, command_enqueue} - {1'b0, command_dequeue};
+    end
+  end
+
+  assign cmd_op = command_out.op;
+  assign cmd_tunnel = command_out.tunnel;
+  assign cmd_slot = command_out.slot;
+  assign cmd_len = command_out.length;
+  assign cmd_first = command_out.first;
+  assign cmd_last = command_out.last;
+  assign cmd_adapter = command_out.adapter;
+  assign cmd_prev_valid = command_out.prev_valid;
+  assign cmd_prev_slot = command_out.prev_slot;
+  assign cmd_head_slot = command_out.head_slot;
+  assign cmd_count = command_out.count;
+
+  // Queue statistics events behind the output register
+  logic [TUNNEL_W+1:0] stat_fifo [4];
+  logic [1:0]          stat_fifo_read;
+  logic [1:0]          stat_fifo_write;
+  logic [2:0]          stat_fifo_count;
+  logic                stat_out_take;
+  logic                stat_enqueue;
+  logic                stat_dequeue;
+
+  assign stat_count = {2'd0, st_valid} + stat_fifo_count;
+  assign stat_out_take = !st_valid | st_ready;
+  assign stat_dequeue = stat_out_take & (stat_fifo_count != 3'd0);
+  assign stat_enqueue = stat_push & !(stat_out_take & (stat_fifo_count == 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (stat_enqueue) begin
+      stat_fifo[stat_fifo_write] <= {stat_new_tunnel, stat_new_kind};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_valid <= 1'b0;
+      st_tunnel <= '0;
+      st_kind <= 2'd0;
+      stat_fifo_read <= 2'd0;
+      stat_fifo_write <= 2'd0;
+      stat_fifo_count <= 3'd0;
+    end else begin
+      if (stat_out_take) begin
+        st_valid <= (stat_fifo_count != 3'd0) | stat_push;
+        if (stat_fifo_count != 3'd0) begin
+          {st_tunnel, st_kind} <= stat_fifo[stat_fifo_read];
+        end else if (stat_push) begin
+          st_tunnel <= stat_new_tunnel;
+          st_kind <= stat_new_kind;
+        end
+      end
+      if (stat_dequeue) begin
+        stat_fifo_read <= stat_fifo_read + 2'd1;
+      end
+      if (stat_enqueue) begin
+        stat_fifo_write <= stat_fifo_write + 2'd1;
+      end
+      stat_fifo_count <= stat_fifo_count + {2'd0, stat_enqueue} - {2'd0, stat_dequeue};
+    end
+  end
+
+  // Hold the release. Its fields follow the outcome stage while it is empty.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rel_valid <= 1'b0;
+      rel_slot_valid <= 1'b0;
+      rel_slot <= '0;
+      rel_tunnel <= '0;
+      rel_credit <= 1'b0;
+    end else begin
+      if (!rel_valid) begin
+        rel_slot_valid <= release_new_slot_valid;
+        rel_slot <= decide_slot;
+        rel_tunnel <= container_tunnel[decide_index];
+        rel_credit <= release_new_credit;
+      end
+      if (release_load) begin
+        rel_valid <= 1'b1;
+      end else if (rel_ready) begin
+        rel_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Pulse the link counters
+  logic ignore_emit;
+
+  assign ignore_emit = ignore_pending & !pulse_drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ignore_pending <= 1'b0;
+      ev_crc_error <= 1'b0;
+      ev_drop <= 1'b0;
+      ev_abort <= 1'b0;
+      ev_credit <= 1'b0;
+    end else begin
+      ignore_pending <= container_ignore | (ignore_pending & !ignore_emit);
+      ev_crc_error <= pulse_crc_error;
+      ev_drop <= pulse_drop | ignore_emit;
+      ev_abort <= pulse_abort;
+      ev_credit <= pulse_credit;
+    end
+  end
+
+endmodule

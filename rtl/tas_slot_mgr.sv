@@ -1,0 +1,695 @@
+// Slot manager
+
+module tas_slot_mgr
+  import tas_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              scan_mode,
+
+  // Slot allocation
+  input  logic [NUM_LINKS-1:0]              alloc_req,
+  output logic [NUM_LINKS-1:0]              alloc_gnt,
+  output logic [NUM_LINKS-1:0]              alloc_fail,
+  output logic [SLOT_W-1:0]                 alloc_slot,
+
+  // Commands from the link ports
+  input  logic [NUM_LINKS-1:0]              cmd_valid,
+  output logic [NUM_LINKS-1:0]              cmd_ready,
+  input  logic [NUM_LINKS*2-1:0]            cmd_op,
+  input  logic [NUM_LINKS*TUNNEL_W-1:0]     cmd_tunnel,
+  input  logic [NUM_LINKS*SLOT_W-1:0]       cmd_slot,
+  input  logic [NUM_LINKS*LEN_W-1:0]        cmd_len,
+  input  logic [NUM_LINKS-1:0]              cmd_first,
+  input  logic [NUM_LINKS-1:0]              cmd_last,
+  input  logic [NUM_LINKS*2-1:0]            cmd_adapter,
+  input  logic [NUM_LINKS-1:0]              cmd_prev_valid,
+  input  logic [NUM_LINKS*SLOT_W-1:0]       cmd_prev_slot,
+  input  logic [NUM_LINKS*SLOT_W-1:0]       cmd_head_slot,
+  input  logic [NUM_LINKS*LIMIT_W-1:0]      cmd_count,
+
+  // Releases from the link ports
+  input  logic [NUM_LINKS-1:0]              rel_valid,
+  output logic [NUM_LINKS-1:0]              rel_ready,
+  input  logic [NUM_LINKS-1:0]              rel_slot_valid,
+  input  logic [NUM_LINKS*SLOT_W-1:0]       rel_slot,
+  input  logic [NUM_LINKS*TUNNEL_W-1:0]     rel_tunnel,
+  input  logic [NUM_LINKS-1:0]              rel_credit,
+
+  // Releases from the egress adapters
+  input  logic [NUM_ADAPTERS-1:0]           arel_valid,
+  output logic [NUM_ADAPTERS-1:0]           arel_ready,
+  input  logic [NUM_ADAPTERS*SLOT_W-1:0]    arel_slot,
+  input  logic [NUM_ADAPTERS*TUNNEL_W-1:0]  arel_tunnel,
+
+  // Slot releases and credit returns to the context engine
+  output logic                              rl_valid,
+  output logic [TUNNEL_W-1:0]               rl_tunnel,
+  output logic                              rl_occ,
+  output logic                              rl_credit,
+
+  // Queue state for the scheduler
+  output logic [NUM_TUNNELS-1:0]            q_ready,
+  output logic [NUM_TUNNELS*2-1:0]          q_adapter,
+
+  // Pop request
+  input  logic                              pop_valid,
+  output logic                              pop_ready,
+  input  logic [TUNNEL_W-1:0]               pop_tunnel,
+  input  logic [1:0]                        pop_adapter,
+
+  // Pop response
+  output logic                              pr_valid,
+  output logic [1:0]                        pr_adapter,
+  output logic [TUNNEL_W-1:0]               pr_tunnel,
+  output logic [SLOT_W-1:0]                 pr_slot,
+  output logic [LEN_W-1:0]                  pr_len,
+  output logic                              pr_first,
+  output logic                              pr_last,
+  output logic                              pr_abort,
+  output logic                              pr_token,
+
+  // Status
+  output logic [LIMIT_W-1:0]                free_count
+);
+
+  localparam int RELEASE_SOURCES = NUM_LINKS + NUM_ADAPTERS + 1;
+  localparam int WALKER_SOURCE = NUM_LINKS + NUM_ADAPTERS;
+  localparam logic [3:0] MASK_NEXT = 4'b0001;
+  localparam logic [3:0] MASK_META = 4'b0110;
+
+  typedef enum logic [1:0] {
+    WALK_READ,
+    WALK_WAIT,
+    WALK_DATA,
+    WALK_FREE
+  } walk_state_t;
+
+  // Find the lowest set bit with a balanced tree
+  function automatic logic [SLOT_W:0] lowest_set(input logic [NUM_SLOTS-1:0] bits);
+    logic [NUM_SLOTS-1:0] found;
+    logic [SLOT_W-1:0] index [NUM_SLOTS];
+    for (int n = 0; n < NUM_SLOTS; n++) begin
+      found[n] = bits[n];
+      index[n] = '0;
+    end
+    for (int level = 0; level < SLOT_W; level++) begin
+      for (int n = 0; n < (NUM_SLOTS >> (level + 1)); n++) begin
+        if (found[2 * n]) begin
+          index[n] = index[2 * n];
+        end else begin
+          index[n] = index[2 * n + 1] | SLOT_W'(1 << level);
+        end
+        found[n] = found[2 * n] | found[2 * n + 1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  // Find the lowest set bit of a short vector
+  function automatic logic [4:0] lowest_set_short(input logic [15:0] bits);
+    logic [15:0] found;
+    logic [3:0] index [16];
+    for (int n = 0; n < 16; n++) begin
+      found[n] = bits[n];
+      index[n] = '0;
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int n = 0; n < (16 >> (level + 1)); n++) begin
+        if (found[2 * n]) begin
+          index[n] = index[2 * n];
+        end else begin
+          index[n] = index[2 * n + 1] | 4'(1 << level);
+        end
+        found[n] = found[2 * n] | found[2 * n + 1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  // Pick the first request after the last grant, wrapping around
+  function automatic logic [4:0] round_robin(input logic [15:0] request, input logic [3:0] last);
+    logic [15:0] after;
+    logic [4:0] first_after;
+    logic [4:0] first_any;
+    for (int i = 0; i < 16; i++) begin
+      after[i] = 4'(i) > last;
+    end
+    first_after = lowest_set_short(request & after);
+    first_any = lowest_set_short(request);
+    return first_after[4] ? first_after : first_any;
+  endfunction
+
+  // Free map and allocation
+  logic [NUM_SLOTS-1:0]    free_map;
+  logic [NUM_SLOTS-1:0]    alloc_clear;
+  logic                    free_found;
+  logic [SLOT_W-1:0]       free_index;
+  logic [3:0]              alloc_last;
+  logic                    alloc_found;
+  logic [3:0]              alloc_index;
+  logic                    alloc_take;
+
+  // Queue tables
+  logic [SLOT_W-1:0]       queue_head [NUM_TUNNELS];
+  logic [SLOT_W-1:0]       queue_tail [NUM_TUNNELS];
+  logic [NUM_TUNNELS-1:0]  queue_valid;
+  logic [NUM_TUNNELS-1:0]  queue_token;
+  logic [NUM_TUNNELS-1:0]  head_load;
+  logic [NUM_TUNNELS-1:0]  head_from_response;
+  logic [NUM_TUNNELS-1:0]  tail_load;
+  logic [NUM_SLOTS-1:0]    abort_flag;
+  logic                    flag_set_valid;
+  logic [SLOT_W-1:0]       flag_set_slot;
+  logic [NUM_SLOTS-1:0]    abort_set;
+  logic [NUM_SLOTS-1:0]    abort_clear;
+
+  // Command selection
+  logic [3:0]              command_last;
+  logic [NUM_LINKS-1:0]    command_eligible;
+  logic [NUM_LINKS-1:0]    command_aborts_response;
+  logic                    command_take;
+  logic [3:0]              command_index;
+  logic [1:0]              command_op;
+  logic [TUNNEL_W-1:0]     command_tunnel;
+  logic [SLOT_W-1:0]       command_slot;
+  logic [SLOT_W-1:0]       command_head;
+  logic [SLOT_W-1:0]       command_prev;
+  logic                    command_prev_valid;
+  logic [1:0]              command_adapter;
+  logic [LIMIT_W-1:0]      command_count;
+  logic [SLOT_W-1:0]       command_meta;
+  logic                    command_queue_valid;
+  logic [SLOT_W-1:0]       command_tail;
+  logic                    command_drains;
+  logic                    write_meta;
+  logic                    write_prev;
+  logic                    append_take;
+  logic                    append_empty;
+  logic                    append_join;
+  logic                    abort_video_take;
+  logic                    abort_chain_take;
+  logic                    abort_same_cycle;
+
+  // Link writes that follow the metadata write
+  logic                    join_valid;
+  logic [SLOT_W-1:0]       join_addr;
+  logic [SLOT_W-1:0]       join_byte;
+  logic                    link_valid;
+  logic [SLOT_W-1:0]       link_addr;
+  logic [SLOT_W-1:0]       link_byte;
+  logic [TUNNEL_W-1:0]     pending_tunnel;
+  logic                    write_busy;
+  logic [SLOT_W-1:0]       pending_addr;
+  logic                    pending_hits_head;
+
+  // Slot-link SRAM ports
+  logic                    write_enable;
+  logic [3:0]              write_mask;
+  logic [SLOT_W-1:0]       write_addr;
+  logic [SLOT_W-1:0]       write_byte;
+  logic                    read_enable;
+  logic [SLOT_W-1:0]       read_addr;
+  logic [31:0]             read_data;
+
+  // Pop pipeline
+  logic                    pop_take;
+  logic                    pop_token;
+  logic                    pop_read;
+  logic                    stage1_valid;
+  logic                    stage1_token;
+  logic [TUNNEL_W-1:0]     stage1_tunnel;
+  logic [1:0]              stage1_adapter;
+  logic [SLOT_W-1:0]       stage1_slot;
+  logic                    stage2_valid;
+  logic                    stage2_token;
+  logic                    stage2_at_tail;
+  logic [TUNNEL_W-1:0]     stage2_tunnel;
+  logic [1:0]              stage2_adapter;
+  logic [SLOT_W-1:0]       stage2_slot;
+  logic                    bypass_from_command;
+  logic                    bypass_from_join;
+  logic                    bypass_valid;
+  logic [SLOT_W-1:0]       bypass_slot;
+  logic                    response_read;
+  logic                    response_drain;
+  logic                    response_advance;
+  logic [SLOT_W-1:0]       response_next;
+
+  // Chain walker
+  logic                    walk_active;
+  walk_state_t             walk_state;
+  logic [SLOT_W-1:0]       walk_slot;
+  logic [SLOT_W-1:0]       walk_next;
+  logic [LIMIT_W-1:0]      walk_count;
+  logic [TUNNEL_W-1:0]     walk_tunnel;
+  logic                    walk_wants_read;
+  logic                    walk_read;
+  logic                    walk_release;
+
+  // Release selection
+  logic [3:0]              release_last;
+  logic [RELEASE_SOURCES-1:0] release_request;
+  logic [RELEASE_SOURCES-1:0] release_grant;
+  logic                    release_found;
+  logic [3:0]              release_index;
+  logic                    release_frees;
+  logic [SLOT_W-1:0]       release_slot;
+  logic [TUNNEL_W-1:0]     release_tunnel;
+  logic                    release_credit;
+  logic [NUM_SLOTS-1:0]    release_set;
+
+  // Allocate the lowest free slot to one link
+  assign {free_found, free_index} = lowest_set(free_map);
+  assign {alloc_found, alloc_index} = round_robin(16'(alloc_req), alloc_last);
+  assign alloc_take = alloc_found && free_found;
+  assign alloc_slot = free_index;
+
+  always_comb begin
+    alloc_gnt = '0;
+    alloc_fail = '0;
+    if (alloc_found) begin
+      alloc_gnt[alloc_index[1:0]] = free_found;
+      alloc_fail[alloc_index[1:0]] = !free_found;
+    end
+  end
+
+  always_comb begin
+    alloc_clear = '0;
+    alloc_clear[free_index] = alloc_take;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_last <= 4'(NUM_LINKS - 1);
+    end else if (alloc_found) begin
+      alloc_last <= alloc_index;
+    end
+  end
+
+  // Select one command a cycle while no link write is pending
+  assign write_busy = join_valid || link_valid;
+
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      command_eligible[link] = cmd_valid[link] && !write_busy;
+      if ((cmd_op[2 * link +: 2] == CMD_ABORT_CHAIN) && walk_active) begin
+        command_eligible[link] = 1'b0;
+      end
+    end
+  end
+
+  assign {command_take, command_index} = round_robin(16'(command_eligible), command_last);
+
+  always_comb begin
+    cmd_ready = '0;
+    cmd_ready[command_index[1:0]] = command_take;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_last <= 4'(NUM_LINKS - 1);
+    end else if (command_take) begin
+      command_last <= command_index;
+    end
+  end
+
+  // Mux the fields of the selected command
+  assign command_op = cmd_op[2 * command_index[1:0] +: 2];
+  assign command_tunnel = cmd_tunnel[TUNNEL_W * command_index[1:0] +: TUNNEL_W];
+  assign command_slot = cmd_slot[SLOT_W * command_index[1:0] +: SLOT_W];
+  assign command_head = cmd_head_slot[SLOT_W * command_index[1:0] +: SLOT_W];
+  assign command_prev = cmd_prev_slot[SLOT_W * command_index[1:0] +: SLOT_W];
+  assign command_prev_valid = cmd_prev_valid[command_index[1:0]];
+  assign command_adapter = cmd_adapter[2 * command_index[1:0] +: 2];
+  assign command_count = cmd_count[LIMIT_W * command_index[1:0] +: LIMIT_W];
+  assign command_meta = {cmd_last[command_index[1:0]], cmd_first[command_index[1:0]], cmd_len[LEN_W * command_index[1:0] +: LEN_W]};
+  assign command_queue_valid = queue_valid[command_tunnel];
+  assign command_tail = queue_tail[command_tunnel];
+
+  // Decode the command against its tunnel's queue
+  assign command_drains = response_drain && (stage2_tunnel == command_tunnel);
+  assign write_meta = command_take && ((command_op == CMD_LINK) || (command_op == CMD_APPEND));
+  assign write_prev = write_meta && command_prev_valid;
+  assign append_take = command_take && (command_op == CMD_APPEND);
+  assign append_empty = append_take && (!command_queue_valid || command_drains);
+  assign append_join = append_take && command_queue_valid && !command_drains;
+  assign abort_video_take = command_take && (command_op == CMD_ABORT_VIDEO);
+  assign abort_chain_take = command_take && (command_op == CMD_ABORT_CHAIN);
+
+  // Keep the link writes for the following cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      join_valid <= 1'b0;
+      join_addr <= '0;
+      join_byte <= '0;
+      link_valid <= 1'b0;
+      link_addr <= '0;
+      link_byte <= '0;
+      pending_tunnel <= '0;
+    end else if (write_busy) begin
+      if (join_valid) begin
+        join_valid <= 1'b0;
+      end else begin
+        link_valid <= 1'b0;
+      end
+    end else if (command_take) begin
+      join_valid <= append_join;
+      join_addr <= command_tail;
+      join_byte <= command_head;
+      link_valid <= write_prev;
+      link_addr <= command_prev;
+      link_byte <= command_slot;
+      pending_tunnel <= command_tunnel;
+    end
+  end
+
+  // Write the metadata first, then the old tail's link, then the previous slot's link
+  always_comb begin
+    write_enable = 1'b1;
+    write_mask = MASK_NEXT;
+    write_addr = command_slot;
+    write_byte = command_meta;
+    if (join_valid) begin
+      write_addr = join_addr;
+      write_byte = join_byte;
+    end else if (link_valid) begin
+      write_addr = link_addr;
+      write_byte = link_byte;
+    end else if (write_meta) begin
+      write_mask = MASK_META;
+    end else begin
+      write_enable = 1'b0;
+    end
+  end
+
+  // Stall a pop whose head word gets a link write in this cycle
+  assign pending_addr = join_valid ? join_addr : link_addr;
+  assign pending_hits_head = write_busy && queue_valid[pending_tunnel] && (queue_head[pending_tunnel] == pending_addr);
+  assign pop_ready = !(pending_hits_head && (pop_tunnel == pending_tunnel));
+  assign pop_take = pop_valid && pop_ready;
+  assign pop_token = queue_token[pop_tunnel];
+  assign pop_read = pop_take && !pop_token;
+
+  // Give the read port to the walker only when no pop is asked for
+  assign walk_read = walk_wants_read && !pop_valid && !(write_busy && (pending_addr == walk_slot));
+  assign read_enable = pop_read || walk_read;
+  assign read_addr = pop_valid ? queue_head[pop_tunnel] : walk_slot;
+
+  tas_sram_256x32 u_ram (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .w_en      (write_enable),
+    .w_mask    (write_mask),
+    .w_addr    (write_addr),
+    .w_data    ({16'd0, write_byte, write_byte}),
+    .r_en      (read_enable),
+    .r_addr    (read_addr),
+    .r_data    (read_data)
+  );
+
+  // Catch a successor whose link write misses the head's read in flight
+  assign bypass_from_command = stage1_valid && !stage1_token && append_join && (command_tunnel == stage1_tunnel) && (command_tail == stage1_slot);
+  assign bypass_from_join = stage1_valid && !stage1_token && join_valid && (pending_tunnel == stage1_tunnel) && (join_addr == stage1_slot);
+
+  // Step the pop pipeline, noting whether the head is still the tail when the answer comes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1_token <= 1'b0;
+      stage1_tunnel <= '0;
+      stage1_adapter <= '0;
+      stage1_slot <= '0;
+      stage2_valid <= 1'b0;
+      stage2_token <= 1'b0;
+      stage2_at_tail <= 1'b0;
+      stage2_tunnel <= '0;
+      stage2_adapter <= '0;
+      stage2_slot <= '0;
+      bypass_valid <= 1'b0;
+      bypass_slot <= '0;
+    end else begin
+      stage1_valid <= pop_take;
+      stage1_token <= pop_token;
+      stage1_tunnel <= pop_tunnel;
+      stage1_adapter <= pop_adapter;
+      stage1_slot <= read_addr;
+      stage2_valid <= stage1_valid;
+      stage2_token <= stage1_token;
+      stage2_at_tail <= stage1_valid && !stage1_token && (queue_tail[stage1_tunnel] == stage1_slot) && !(append_take && (command_tunnel == stage1_tunnel));
+      stage2_tunnel <= stage1_tunnel;
+      stage2_adapter <= stage1_adapter;
+      stage2_slot <= stage1_slot;
+      bypass_valid <= bypass_from_command || bypass_from_join;
+      bypass_slot <= join_valid ? join_byte : command_head;
+    end
+  end
+
+  // Match an abort of the tunnel being answered, so that its flag reaches the answer
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      command_aborts_response[link] = (cmd_op[2 * link +: 2] == CMD_ABORT_VIDEO) && (cmd_tunnel[TUNNEL_W * link +: TUNNEL_W] == stage2_tunnel);
+    end
+  end
+
+  assign abort_same_cycle = |(cmd_ready & command_aborts_response);
+
+  // Answer the pop and move the head
+  assign response_read = stage2_valid && !stage2_token;
+  assign response_drain = response_read && stage2_at_tail;
+  assign response_advance = response_read && !stage2_at_tail;
+  assign response_next = bypass_valid ? bypass_slot : read_data[7:0];
+
+  assign pr_valid = stage2_valid;
+  assign pr_adapter = stage2_adapter;
+  assign pr_tunnel = stage2_tunnel;
+  assign pr_slot = response_read ? stage2_slot : '0;
+  assign pr_len = response_read ? read_data[13:8] : '0;
+  assign pr_first = response_read && read_data[14];
+  assign pr_last = response_read && read_data[15];
+  assign pr_abort = response_read && (abort_flag[stage2_slot] || (flag_set_valid && (flag_set_slot == stage2_slot)) || (abort_same_cycle && stage2_at_tail));
+  assign pr_token = stage2_valid && stage2_token;
+
+  // Load the head, tail and adapter of each tunnel
+  always_comb begin
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      head_from_response[t] = response_advance && (stage2_tunnel == TUNNEL_W'(t));
+      head_load[t] = head_from_response[t] || (append_empty && (command_tunnel == TUNNEL_W'(t)));
+      tail_load[t] = append_take && (command_tunnel == TUNNEL_W'(t));
+    end
+  end
+
+  for (genvar t = 0; t < NUM_TUNNELS; t++) begin : gen_queue
+    logic              head_clock;
+    logic              tail_clock;
+    logic [SLOT_W-1:0] head;
+    logic [SLOT_W-1:0] tail;
+    logic [1:0]        adapter;
+
+    tas_clock_gate u_head_gate (
+      .clk     (clk),
+      .en      (head_load[t]),
+      .test_en (scan_en),
+      .gclk    (head_clock)
+    );
+
+    tas_clock_gate u_tail_gate (
+      .clk     (clk),
+      .en      (tail_load[t]),
+      .test_en (scan_en),
+      .gclk    (tail_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head <= head_from_response[t] ? response_next : command_head;
+    end
+
+    always_ff @(posedge tail_clock) begin
+      tail <= command_slot;
+    end
+
+    always_ff @(posedge tail_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        adapter <= '0;
+      end else begin
+        adapter <= command_adapter;
+      end
+    end
+
+    assign queue_head[t] = head;
+    assign queue_tail[t] = tail;
+    assign q_adapter[2 * t +: 2] = adapter;
+  end
+
+  // Update queue valid and abort tokens
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_token <= '0;
+    end else begin
+      if (response_drain) begin
+        queue_valid[stage2_tunnel] <= 1'b0;
+      end
+      if (append_take) begin
+        queue_valid[command_tunnel] <= 1'b1;
+      end
+      if (pop_take && pop_token) begin
+        queue_token[pop_tunnel] <= 1'b0;
+      end
+      if (abort_video_take && !command_queue_valid) begin
+        queue_token[command_tunnel] <= 1'b1;
+      end
+    end
+  end
+
+  assign q_ready = queue_valid | queue_token;
+
+  // Flag the queued tail one cycle later, unless the abort already reached its answer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_set_valid <= 1'b0;
+      flag_set_slot <= '0;
+    end else begin
+      flag_set_valid <= abort_video_take && command_queue_valid && !(abort_same_cycle && response_drain);
+      flag_set_slot <= command_tail;
+    end
+  end
+
+  // Clear a flag once its pop is answered
+  always_comb begin
+    abort_set = '0;
+    abort_set[flag_set_slot] = flag_set_valid;
+    abort_clear = '0;
+    abort_clear[stage2_slot] = response_read;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_flag <= '0;
+    end else begin
+      abort_flag <= (abort_flag | abort_set) & ~abort_clear;
+    end
+  end
+
+  // Walk an aborted chain and free its slots
+  assign walk_wants_read = walk_active && (walk_state == WALK_READ) && (walk_count != LIMIT_W'(1));
+  assign walk_release = walk_active && (walk_state == WALK_FREE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_state <= WALK_READ;
+      walk_slot <= '0;
+      walk_next <= '0;
+      walk_count <= '0;
+      walk_tunnel <= '0;
+    end else if (!walk_active) begin
+      if (abort_chain_take) begin
+        walk_active <= (command_count != '0);
+        walk_state <= WALK_READ;
+        walk_slot <= command_head;
+        walk_count <= command_count;
+        walk_tunnel <= command_tunnel;
+      end
+    end else begin
+      case (walk_state)
+        WALK_READ: begin
+          if (walk_count == LIMIT_W'(1)) begin
+            walk_state <= WALK_FREE;
+          end else if (walk_read) begin
+            walk_state <= WALK_WAIT;
+          end
+        end
+        WALK_WAIT: begin
+          walk_state <= WALK_DATA;
+        end
+        WALK_DATA: begin
+          walk_next <= read_data[7:0];
+          walk_state <= WALK_FREE;
+        end
+        WALK_FREE: begin
+          if (release_grant[WALKER_SOURCE]) begin
+            walk_count <= walk_count - LIMIT_W'(1);
+            walk_slot <= walk_next;
+            walk_state <= WALK_READ;
+            if (walk_count == LIMIT_W'(1)) begin
+              walk_active <= 1'b0;
+            end
+          end
+        end
+        default: begin
+          walk_state <= WALK_READ;
+        end
+      endcase
+    end
+  end
+
+  // Take one release a cycle in round robin
+  assign release_request = {walk_release, arel_valid, rel_valid};
+  assign {release_found, release_index} = round_robin(16'(release_request), release_last);
+
+  always_comb begin
+    release_grant = '0;
+    release_grant[release_index] = release_found;
+  end
+
+  assign rel_ready = release_grant[NUM_LINKS-1:0];
+  assign arel_ready = release_grant[NUM_LINKS +: NUM_ADAPTERS];
+
+  always_comb begin
+    release_frees = 1'b1;
+    release_credit = 1'b1;
+    release_slot = walk_slot;
+    release_tunnel = walk_tunnel;
+    if (release_index < 4'(NUM_LINKS)) begin
+      release_frees = rel_slot_valid[release_index[1:0]];
+      release_credit = rel_credit[release_index[1:0]];
+      release_slot = rel_slot[SLOT_W * release_index[1:0] +: SLOT_W];
+      release_tunnel = rel_tunnel[TUNNEL_W * release_index[1:0] +: TUNNEL_W];
+    end else if (release_index < 4'(WALKER_SOURCE)) begin
+      release_slot = arel_slot[SLOT_W * release_index[1:0] +: SLOT_W];
+      release_tunnel = arel_tunnel[TUNNEL_W * release_index[1:0] +: TUNNEL_W];
+    end
+  end
+
+  always_comb begin
+    release_set = '0;
+    release_set[release_slot] = release_found && release_frees;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_last <= 4'(RELEASE_SOURCES - 1);
+      rl_valid <= 1'b0;
+      rl_tunnel <= '0;
+      rl_occ <= 1'b0;
+      rl_credit <= 1'b0;
+    end else begin
+      if (release_found) begin
+        release_last <= release_index;
+      end
+      rl_valid <= release_found;
+      rl_tunnel <= release_tunnel;
+      rl_occ <= release_found && release_frees;
+      rl_credit <= release_found && release_credit;
+    end
+  end
+
+  // Update the free map and its count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      free_count <= LIMIT_W'(NUM_SLOTS);
+    end else begin
+      free_map <= (free_map & ~alloc_clear) | release_set;
+      if (alloc_take && !(release_found && release_frees)) begin
+        free_count <= free_count - LIMIT_W'(1);
+      end else if (!alloc_take && release_found && release_frees) begin
+        free_count <= free_count + LIMIT_W'(1);
+      end
+    end
+  end
+
+endmodule
