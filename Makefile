@@ -1,0 +1,177 @@
+# Tunnel adapter switch
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+NUM_CORES ?= 8
+
+ROOT := $(CURDIR)
+FLOW_BUILD ?= $(ROOT)/build/flow
+RESULTS := $(FLOW_BUILD)/results/sky130hd/tas/base
+LOGS := $(FLOW_BUILD)/logs/sky130hd/tas/base
+STAMPS := $(FLOW_BUILD)/stamps
+
+RTL_FILES ?= rtl/tas_pkg.sv $(filter-out rtl/tas_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+	TAS_ROOT=$(ROOT) TAS_BUILD=$(FLOW_BUILD) TAS_RTL="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES)
+
+.PHONY: all approved macros synth floorplan gplace place cts route final \
+	place-ci check-approved check-place check-floorplan check-floorplan-placed check-cases clean-flow FORCE
+
+all: place
+
+# Content stamps
+# A stage reruns only when the hash of its inputs changes; file dates are not used.
+# Each stage hashes flow/config.mk from its start up to the section named here.
+settings = sed -n '1,/^\# $(1)$$/p' flow/config.mk
+
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ cat $(1); $(if $(3),$(3);) echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Approved cells and SRAM views
+KIT_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+APPROVED := $(FLOW_BUILD)/approved/approved.txt
+MACRO_VIEWS := $(FLOW_BUILD)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+
+$(STAMPS)/approved.hash: FORCE
+	$(call stamp,scripts/approved_cells.py $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef)
+
+$(APPROVED): $(STAMPS)/approved.hash
+	$(PYTHON) scripts/approved_cells.py build --out $(FLOW_BUILD)/approved
+
+$(STAMPS)/macros.hash: FORCE
+	$(call stamp,flow/macro_views.py $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib \
+		$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*.lef))
+
+$(MACRO_VIEWS): $(STAMPS)/macros.hash
+	$(PYTHON) flow/macro_views.py --out $(FLOW_BUILD)/macros
+
+approved: $(APPROVED)
+macros: $(MACRO_VIEWS)
+
+# Synthesis
+$(STAMPS)/synth.hash: FORCE | $(APPROVED) $(MACRO_VIEWS)
+	$(call stamp,$(RTL_FILES) constraints/tas.sdc $(FLOW_BUILD)/approved/dont_use.txt $(FLOW_BUILD)/macros/*.lib,$(abspath $(RTL_FILES)),$(call settings,Floorplan))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/1_2_yosys.v
+
+synth: $(RESULTS)/1_synth.odb
+
+# Floorplan, macros, taps and grid
+FLOORPLAN_SCRIPTS = flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/scan.tcl \
+	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl
+
+$(STAMPS)/floorplan.hash: FORCE | $(RESULTS)/1_synth.odb
+	$(call stamp,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(FLOORPLAN_SCRIPTS),,$(call settings,Placement))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Global placement and scan stitching
+$(STAMPS)/gplace.hash: FORCE | $(RESULTS)/2_floorplan.odb
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/setup.tcl flow/place.tcl flow/scan.tcl flow/fanout.tcl,,$(call settings,Clock tree))
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/gplace.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+gplace: $(RESULTS)/3_3_place_gp.odb
+
+# Repair and detailed placement
+$(STAMPS)/place.hash: FORCE | $(RESULTS)/3_3_place_gp.odb
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb flow/padding.tcl flow/connect.tcl,,$(call settings,Clock tree))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/3_place.odb
+
+place: $(RESULTS)/3_place.odb
+
+# Clock tree
+$(STAMPS)/cts.hash: FORCE | $(RESULTS)/3_place.odb
+	$(call stamp,$(RESULTS)/3_place.odb flow/padding.tcl flow/clock.tcl constraints/tas.sdc,,$(call settings,Routing))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/4_cts.odb
+
+cts: $(RESULTS)/4_cts.odb
+
+# Routing
+$(STAMPS)/route.hash: FORCE | $(RESULTS)/4_cts.odb
+	$(call stamp,$(RESULTS)/4_cts.odb flow/route.tcl flow/connect.tcl,,cat flow/config.mk)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/5_route.odb
+
+route: $(RESULTS)/5_route.odb
+
+# Fill, final report and GDS
+$(STAMPS)/final.hash: FORCE | $(RESULTS)/5_route.odb
+	$(call stamp,$(RESULTS)/5_route.odb flow/connect.tcl,,cat flow/config.mk)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash
+	$(ORFS) do-finish do-gds
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/6_final.odb
+
+final: $(RESULTS)/6_final.gds
+
+# Checks
+CHECK_ENV = TAS_ROOT=$(ROOT) TAS_SDC=$(ROOT)/constraints/tas.sdc \
+	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 SLOW_LIB="$(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib" \
+	SRAM_VIEWS=$(FLOW_BUILD)/macros
+
+check-approved: $(APPROVED)
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved \
+		$(wildcard $(RESULTS)/1_2_yosys.v $(RESULTS)/*.odb)
+
+check-place: $(RESULTS)/3_3_place_gp.odb
+	@for mode in flow func shift; do \
+		SIGNOFF_MODE=$$mode CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(CHECK_ENV) \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_place.tcl > $(LOGS)/check_place_$$mode.log 2>&1; \
+		grep "^check_place:" $(LOGS)/check_place_$$mode.log; \
+		grep -q "^check_place: PASS" $(LOGS)/check_place_$$mode.log || exit 1; \
+	done
+
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		2>&1 | tee $(LOGS)/check_floorplan.log
+	@grep -q "^check_floorplan: PASS" $(LOGS)/check_floorplan.log
+
+# The same on the legalized placement, with cells held to the halos
+check-floorplan-placed: $(RESULTS)/3_place.odb
+	LEGALIZED=1 CHECK_ODB=$(RESULTS)/3_place.odb $(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		2>&1 | tee $(LOGS)/check_floorplan_placed.log
+	@grep -q "^check_floorplan: PASS" $(LOGS)/check_floorplan_placed.log
+
+# The flow through global placement, with its checks
+place-ci: gplace
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/1_2_yosys.v $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-place check-floorplan
+
+# Each checker must fail on its bad input
+check-cases: $(APPROVED)
+	@if $(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved tests/cases/approved_bad.v; then \
+		echo "check-cases: FAIL approved_cells passed a bad netlist"; exit 1; fi
+	@mkdir -p $(FLOW_BUILD)/cases
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(FLOW_BUILD)/cases/floorplan_bad.odb \
+		openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl
+	@if CHECK_ODB=$(FLOW_BUILD)/cases/floorplan_bad.odb $(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		2>&1 | tee $(FLOW_BUILD)/cases/check_floorplan.log | grep -q "^check_floorplan: PASS"; then \
+		echo "check-cases: FAIL check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep "^check_floorplan: FAIL\|^  " $(FLOW_BUILD)/cases/check_floorplan.log
+	@echo "check-cases: every checker failed on its bad input"
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAMPS)
+
+FORCE:

@@ -1,0 +1,78 @@
+# Flow settings for tas
+
+export DESIGN_NAME = tas
+export DESIGN_NICKNAME = tas
+export PLATFORM = sky130hd
+
+TAS_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+TAS_BUILD ?= $(TAS_ROOT)/build/flow
+export TAS_ROOT
+export TAS_BUILD
+export TAS_FLOW = $(TAS_ROOT)/flow
+
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_VIEWS = $(TAS_BUILD)/macros
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Kit SRAMs, through run-time views
+export ADDITIONAL_LEFS = $(foreach name,$(SRAMS),$(SRAM_VIEWS)/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAMS),$(SRAM_VIEWS)/$(name).lib)
+export ADDITIONAL_GDS = $(foreach name,$(SRAMS),$(SRAM_KIT)/gds/$(name).gds)
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Approved cells
+TAS_DONT_USE = $(TAS_BUILD)/approved/dont_use.txt
+ifeq ($(wildcard $(TAS_DONT_USE)),)
+$(error $(TAS_DONT_USE) is missing: run make approved in $(TAS_ROOT))
+endif
+export DONT_USE_CELLS = $(file < $(TAS_DONT_USE))
+
+# Synthesis
+export VERILOG_FILES = $(TAS_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TAS_ROOT)/constraints/tas.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 13330
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+
+# Floorplan
+# Outline until RTL freeze: 3:2, sized from the first synthesis for 45%
+export DIE_AREA = 0 0 3530 2360
+export CORE_AREA = 10 10 3520 2350
+export FOOTPRINT_TCL = $(TAS_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TAS_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TAS_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(TAS_FLOW)/tapcell.tcl
+export PDN_TCL = $(TAS_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TAS_FLOW)/pdn_pins.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+export PLACE_DENSITY = 0.55
+# Timing-driven placement stalled in its first repair_design pass on the high-fanout
+# scan enable and reset nets, so repair waits for the resize step
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TAS_FLOW)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TAS_FLOW)/padding.tcl
+export POST_RESIZE_TCL = $(TAS_FLOW)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(TAS_FLOW)/connect.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TAS_FLOW)/padding.tcl
+export POST_CTS_TCL = $(TAS_FLOW)/clock.tcl
+export TAS_SDC = $(TAS_ROOT)/constraints/tas.sdc
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/connect.tcl
+export POST_FILLCELL_TCL = $(TAS_FLOW)/connect.tcl
