@@ -175,3 +175,22 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAMPS)
 
 FORCE:
+
+# Simulation and sign-off groups for continuous integration
+SIGNOFF_OUT := $(ROOT)/build/ci
+
+.PHONY: ci function fourstate early model
+
+function:
+	signoff run signoff/tas.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+fourstate:
+	bash scripts/fourstate.sh
+
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/tas.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+
+model:
+	bash model/run.sh
+
+ci: function fourstate place-ci check-cases early

@@ -31,11 +31,14 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tas_tb",
-    "files": ["tb/tas_tb.sv"],
+    "files": ["tb/tas_tb_pkg.sv", "tb/tas_ref_model.sv", "tb/tas_scoreboard.sv", "tb/tas_far_end.sv",
+              "tb/tas_stream_checker.sv", "tb/tas_tb.sv"],
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=store_forward", "+test=errors", "+test=stall",
+                 "+test=entries", "+test=unconfigured", "+test=random_ready", "+test=review", "+test=registers",
+                 "+test=resets"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tas_ref_model.sv",

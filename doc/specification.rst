@@ -160,16 +160,16 @@ The block takes a far-end record only if the tunnel is enabled, the record arriv
 Epochs
 ~~~~~~
 
-Every context carries a 4-bit epoch chosen by software. Software writes a context with an epoch different from the tunnel's previous one before each enable, including after a core reset (the context SRAM is not cleared by reset, so the previous epoch can be read back). Writing the context clears the tunnel's counts. Enabling the tunnel makes its record pending, so a record with the new epoch goes out at the next credit container.
+Every context carries a 4-bit epoch chosen by software. Software writes a context with the tunnel's previous epoch plus one, modulo 16, before each enable, including after a core reset (the context SRAM is not cleared by reset, so the previous epoch can be read back). An epoch that merely differs from the previous one is not enough, because a container sent in the epoch before last can still be in flight when that epoch returns, and it would be counted against the far end's new counts. Writing the context clears the tunnel's counts. Enabling the tunnel makes its record pending, so a record with the new epoch goes out at the next credit container.
 
-When the far end receives a record whose epoch differs from its own for that tunnel, it adopts the record's epoch, sets its upstream sent count to the record's released count (nothing outstanding), and sets its downstream expected and released counts to the record's sent count. It stamps every later container with the new epoch. The block discards a data container whose epoch differs from the tunnel's, without counting it for credit, so containers sent on old credit before the new record arrived cannot leave the far end with surplus credit. The far end likewise discards downstream containers of another epoch and recovers their credit from the block's sent count.
+When the far end receives a record whose epoch differs from its own for that tunnel, it adopts the record's epoch, sets its upstream sent count to the record's released count (nothing outstanding), and sets its downstream expected and released counts to the record's sent count. It stamps every later container with the new epoch and starts a new packet. The block discards a data container whose epoch differs from the tunnel's, without counting it for credit, so containers sent on old credit before the new record arrived cannot leave the far end with surplus credit. The far end likewise discards downstream containers of another epoch and recovers their credit from the block's sent count.
 
 Sending records
 ~~~~~~~~~~~~~~~
 
 A tunnel is a member of link ``L`` when it is enabled and its context names link ``L``. Its record becomes pending when its released count changes and when it is enabled. A reverse framer starts a credit container at a container boundary when any member's record is pending or when the link's refresh interval (``CONTROL.refresh``) has passed since its last credit container. The container carries the next 13 members in tunnel order, starting after the last member sent in the previous credit container and stopping once every member has been included; unused records are 0. A record clears its tunnel's pending flag when it is taken. Every enabled tunnel's record is therefore sent at least once per refresh interval while the link has at most 13 members.
 
-When a credit container and a data container both wait at a boundary, the framer sends the kind that it did not send last. A credit container thus goes out ahead of data at the next boundary, and downstream data still gets at least half of a busy reverse link.
+When a credit container and a data container both wait at a boundary, the framer sends the kind that it did not send last. After a reset the framer counts its last container as a data container, so a waiting credit container goes first. A credit container thus goes out ahead of data at the next boundary, and downstream data still gets at least half of a busy reverse link.
 
 Link receive port
 -----------------
@@ -244,7 +244,7 @@ The idle timer counts core cycles since the entry's last fragment, but only whil
 Aborts
 ~~~~~~
 
-A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when a first fragment arrives for a tunnel with an open packet, and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
+A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when a first fragment arrives for a tunnel with an open packet, and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. That fragment is not committed: it is freed and credited with the rest of its packet and is counted in the aborted count only, not as accepted. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
 
 An aborted video packet is closed at its video port with ``tlast`` and ``tuser`` set. If the tunnel still has a queued container of the packet, its final beat carries them. Otherwise the port sends one beat with ``tkeep`` 0, ``tlast`` 1 and ``tuser`` 1. An aborted Ethernet or control packet was never queued. Its slots are freed and credited, and nothing of it is sent.
 
@@ -258,6 +258,8 @@ The SRAM wrappers drive the macro pins directly, because the macro registers its
 The slot manager keeps a 256-bit free map (every slot free after reset), allocates the lowest free slot to one link port a cycle in round robin, and answers with a failure when no slot is free. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
 
 Each tunnel has a fragment queue (head, tail, valid) in flops. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links. A video abort sets an abort flag on the tunnel's queued tail slot, or, if the queue is empty, a per-tunnel abort token that is sent ahead of any later container.
+
+The slot manager takes one command a cycle, in round robin over the link ports. It writes the metadata of ``cmd_slot`` in the cycle that takes the command, and the link from the queue's old tail and the link from ``cmd_prev_slot`` in the following cycles. A pop completes two cycles after its transfer. The new head is then, in order of precedence, the successor captured in the bypass register, the head of a chain appended to that tunnel in the same cycle if the completing slot was the tail, nothing (the queue is empty) if the completing slot was the tail, or the next slot read from the SRAM. A ``CMD_ABORT_VIDEO`` taken in the cycle in which the pop of the tail completes sets that descriptor's abort flag directly. The walker uses the read port only in cycles without a pop.
 
 A word is never read in the cycle in which it is written, because the kit's model leaves that case undefined. In the buffer this follows from the order of events: every write of a slot is presented before the slot is committed, a slot is read only after it has been popped, and a freed slot is written again only after a new allocation. In the slot-link SRAM, a pop does not present its read in a cycle in which the same word is written, and a pop whose tail gets a successor while its read is in flight takes the successor from a bypass register.
 

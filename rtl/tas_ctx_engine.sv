@@ -659,11 +659,12 @@ module tas_ctx_engine
   end
 
   // Credit held at the far end, for the idle timers
+  // A disabled tunnel counts as holding credit, so that its open packet times out and frees its entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       holds_credit <= '0;
     end else begin
-      holds_credit <= enable & ~pending & occupancy_ok;
+      holds_credit <= ~enable | (~pending & occupancy_ok);
     end
   end
 

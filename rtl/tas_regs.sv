@@ -110,7 +110,6 @@ module tas_regs
 
   // Core registers
   logic [31:0]            control;
-  logic                   control_gclk;
   logic [31:0]            pool;
   logic                   pool_gclk;
   logic [COUNTERS-1:0]    event_pulse;
@@ -374,17 +373,11 @@ module tas_regs
   end
 
   // CONTROL and POOL
-  tas_clock_gate u_control_gate (
-    .clk     (core_clk),
-    .en      (decode_write && hit_control),
-    .test_en (scan_en),
-    .gclk    (control_gclk)
-  );
-
-  always_ff @(posedge control_gclk or negedge core_rst_n) begin
+  // CONTROL is not clock-gated, so that its non-zero reset value also loads in a simulation that starts in reset
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       control <= CONTROL_RESET;
-    end else begin
+    end else if (decode_write && hit_control) begin
       control <= cx_wdata;
     end
   end

@@ -1,0 +1,2300 @@
+// Tunnel adapter switch testbench
+
+`define FAR_DO(l, call) \
+  case (l) \
+    0: far0.call; \
+    1: far1.call; \
+    2: far2.call; \
+    default: far3.call; \
+  endcase
+
+`define FAR_GET(l, target, expr) \
+  case (l) \
+    0: target = far0.expr; \
+    1: target = far1.expr; \
+    2: target = far2.expr; \
+    default: target = far3.expr; \
+  endcase
+
+module tas_tb;
+  import tas_pkg::*;
+  import tas_tb_pkg::*;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_ENABLE0 = 12'h010;
+  localparam logic [11:0] ADDR_ENABLE1 = 12'h014;
+  localparam logic [11:0] ADDR_POOL = 12'h018;
+  localparam logic [11:0] ADDR_DS_DROPS = 12'h060;
+  localparam logic [31:0] CONTROL_RESET = {REFRESH_RESET, IDLE_TIMEOUT_RESET};
+  localparam logic [31:0] STATUS_RESET = 32'h0100_0000;
+  localparam int REG_TIMEOUT = 400;
+  localparam real RESET_MIN_NS = 160.0;
+
+  // Tunnel loops take their bound from a variable, so that Verilator keeps
+  // them as loops instead of unrolling all 64 iterations into the caller
+  int tunnel_count = NUM_TUNNELS;
+
+  // Clocks and resets
+  real    period_ns;
+  logic   core_clk;
+  logic   reg_clk;
+  logic   scan_clk;
+  logic   core_rst_n;
+  logic   reg_rst_n;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 13.33;
+    end
+    core_clk = 0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    reg_clk = 0;
+    forever #20.0 reg_clk = ~reg_clk;
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(negedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Link pins
+  logic [3:0][31:0] rx_data;
+  logic [3:0]       rx_valid;
+  logic [3:0]       rx_sof;
+  logic [3:0][7:0]  tx_data;
+  logic [3:0]       tx_valid;
+  logic [3:0]       tx_sof;
+
+  // Egress pins
+  logic [63:0] vid0_tdata;
+  logic [7:0]  vid0_tkeep;
+  logic        vid0_tlast;
+  logic        vid0_tuser;
+  logic [5:0]  vid0_tdest;
+  logic        vid0_tvalid;
+  logic        vid0_tready;
+  logic [63:0] vid1_tdata;
+  logic [7:0]  vid1_tkeep;
+  logic        vid1_tlast;
+  logic        vid1_tuser;
+  logic [5:0]  vid1_tdest;
+  logic        vid1_tvalid;
+  logic        vid1_tready;
+  logic [31:0] eth_out_tdata;
+  logic [3:0]  eth_out_tkeep;
+  logic        eth_out_tlast;
+  logic [5:0]  eth_out_tdest;
+  logic        eth_out_tvalid;
+  logic        eth_out_tready;
+  logic [15:0] cbus_out_data;
+  logic [5:0]  cbus_out_tunnel;
+  logic        cbus_out_last;
+  logic        cbus_out_valid;
+  logic        cbus_out_ready;
+
+  // Downstream pins
+  logic [31:0] eth_in_tdata;
+  logic [3:0]  eth_in_tkeep;
+  logic        eth_in_tlast;
+  logic [5:0]  eth_in_tdest;
+  logic        eth_in_tvalid;
+  logic        eth_in_tready;
+  logic [15:0] cbus_in_data;
+  logic [5:0]  cbus_in_tunnel;
+  logic        cbus_in_last;
+  logic        cbus_in_valid;
+  logic        cbus_in_ready;
+
+  // Register and scan pins
+  logic        reg_req;
+  logic        reg_ack;
+  logic        reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        reg_err;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  // Results
+  int    errors;
+  string test_name;
+  int    seed;
+  longint watchdog_limit;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%0.1f ns, cycle %0d] ERROR %s", $realtime, cycle, message);
+    end
+    if (errors == 40) begin
+      $display("further errors are counted, not shown");
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns, cycle %0d] %s", $realtime, cycle, message);
+  endfunction
+
+  // Block under test
+  tas dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .pcs0_rx_data    (rx_data[0]),
+    .pcs0_rx_valid   (rx_valid[0]),
+    .pcs0_rx_sof     (rx_sof[0]),
+    .pcs0_tx_data    (tx_data[0]),
+    .pcs0_tx_valid   (tx_valid[0]),
+    .pcs0_tx_sof     (tx_sof[0]),
+    .pcs1_rx_data    (rx_data[1]),
+    .pcs1_rx_valid   (rx_valid[1]),
+    .pcs1_rx_sof     (rx_sof[1]),
+    .pcs1_tx_data    (tx_data[1]),
+    .pcs1_tx_valid   (tx_valid[1]),
+    .pcs1_tx_sof     (tx_sof[1]),
+    .pcs2_rx_data    (rx_data[2]),
+    .pcs2_rx_valid   (rx_valid[2]),
+    .pcs2_rx_sof     (rx_sof[2]),
+    .pcs2_tx_data    (tx_data[2]),
+    .pcs2_tx_valid   (tx_valid[2]),
+    .pcs2_tx_sof     (tx_sof[2]),
+    .pcs3_rx_data    (rx_data[3]),
+    .pcs3_rx_valid   (rx_valid[3]),
+    .pcs3_rx_sof     (rx_sof[3]),
+    .pcs3_tx_data    (tx_data[3]),
+    .pcs3_tx_valid   (tx_valid[3]),
+    .pcs3_tx_sof     (tx_sof[3]),
+    .vid0_tdata      (vid0_tdata),
+    .vid0_tkeep      (vid0_tkeep),
+    .vid0_tlast      (vid0_tlast),
+    .vid0_tuser      (vid0_tuser),
+    .vid0_tdest      (vid0_tdest),
+    .vid0_tvalid     (vid0_tvalid),
+    .vid0_tready     (vid0_tready),
+    .vid1_tdata      (vid1_tdata),
+    .vid1_tkeep      (vid1_tkeep),
+    .vid1_tlast      (vid1_tlast),
+    .vid1_tuser      (vid1_tuser),
+    .vid1_tdest      (vid1_tdest),
+    .vid1_tvalid     (vid1_tvalid),
+    .vid1_tready     (vid1_tready),
+    .eth_out_tdata   (eth_out_tdata),
+    .eth_out_tkeep   (eth_out_tkeep),
+    .eth_out_tlast   (eth_out_tlast),
+    .eth_out_tdest   (eth_out_tdest),
+    .eth_out_tvalid  (eth_out_tvalid),
+    .eth_out_tready  (eth_out_tready),
+    .eth_in_tdata    (eth_in_tdata),
+    .eth_in_tkeep    (eth_in_tkeep),
+    .eth_in_tlast    (eth_in_tlast),
+    .eth_in_tdest    (eth_in_tdest),
+    .eth_in_tvalid   (eth_in_tvalid),
+    .eth_in_tready   (eth_in_tready),
+    .cbus_out_data   (cbus_out_data),
+    .cbus_out_tunnel (cbus_out_tunnel),
+    .cbus_out_last   (cbus_out_last),
+    .cbus_out_valid  (cbus_out_valid),
+    .cbus_out_ready  (cbus_out_ready),
+    .cbus_in_data    (cbus_in_data),
+    .cbus_in_tunnel  (cbus_in_tunnel),
+    .cbus_in_last    (cbus_in_last),
+    .cbus_in_valid   (cbus_in_valid),
+    .cbus_in_ready   (cbus_in_ready),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .reg_req         (reg_req),
+    .reg_ack         (reg_ack),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .reg_err         (reg_err),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // Reference model, scoreboard and far ends
+  tas_ref_model model (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_data        (rx_data),
+    .rx_valid       (rx_valid),
+    .rx_sof         (rx_sof),
+    .eth_in_tdata   (eth_in_tdata),
+    .eth_in_tkeep   (eth_in_tkeep),
+    .eth_in_tlast   (eth_in_tlast),
+    .eth_in_tdest   (eth_in_tdest),
+    .eth_in_tvalid  (eth_in_tvalid),
+    .eth_in_tready  (eth_in_tready),
+    .cbus_in_data   (cbus_in_data),
+    .cbus_in_tunnel (cbus_in_tunnel),
+    .cbus_in_last   (cbus_in_last),
+    .cbus_in_valid  (cbus_in_valid),
+    .cbus_in_ready  (cbus_in_ready)
+  );
+
+  tas_scoreboard scoreboard ();
+
+  tas_far_end far0 (.clk(core_clk), .core_rst_n(core_rst_n), .link(2'd0), .rx_data(rx_data[0]),
+                    .rx_valid(rx_valid[0]), .rx_sof(rx_sof[0]), .tx_data(tx_data[0]), .tx_valid(tx_valid[0]),
+                    .tx_sof(tx_sof[0]));
+  tas_far_end far1 (.clk(core_clk), .core_rst_n(core_rst_n), .link(2'd1), .rx_data(rx_data[1]),
+                    .rx_valid(rx_valid[1]), .rx_sof(rx_sof[1]), .tx_data(tx_data[1]), .tx_valid(tx_valid[1]),
+                    .tx_sof(tx_sof[1]));
+  tas_far_end far2 (.clk(core_clk), .core_rst_n(core_rst_n), .link(2'd2), .rx_data(rx_data[2]),
+                    .rx_valid(rx_valid[2]), .rx_sof(rx_sof[2]), .tx_data(tx_data[2]), .tx_valid(tx_valid[2]),
+                    .tx_sof(tx_sof[2]));
+  tas_far_end far3 (.clk(core_clk), .core_rst_n(core_rst_n), .link(2'd3), .rx_data(rx_data[3]),
+                    .rx_valid(rx_valid[3]), .rx_sof(rx_sof[3]), .tx_data(tx_data[3]), .tx_valid(tx_valid[3]),
+                    .tx_sof(tx_sof[3]));
+
+  // Handshake checkers on the six ports
+  tas_stream_checker #(.WIDTH(80), .NAME("vid0"), .BLOCK_IS_MASTER(1)) check_vid0 (
+    .clk(core_clk), .rst_n(core_rst_n), .valid(vid0_tvalid), .ready(vid0_tready),
+    .payload({vid0_tdata, vid0_tkeep, vid0_tlast, vid0_tuser, vid0_tdest}));
+  tas_stream_checker #(.WIDTH(80), .NAME("vid1"), .BLOCK_IS_MASTER(1)) check_vid1 (
+    .clk(core_clk), .rst_n(core_rst_n), .valid(vid1_tvalid), .ready(vid1_tready),
+    .payload({vid1_tdata, vid1_tkeep, vid1_tlast, vid1_tuser, vid1_tdest}));
+  tas_stream_checker #(.WIDTH(43), .NAME("eth_out"), .BLOCK_IS_MASTER(1)) check_eth_out (
+    .clk(core_clk), .rst_n(core_rst_n), .valid(eth_out_tvalid), .ready(eth_out_tready),
+    .payload({eth_out_tdata, eth_out_tkeep, eth_out_tlast, eth_out_tdest}));
+  tas_stream_checker #(.WIDTH(23), .NAME("cbus_out"), .BLOCK_IS_MASTER(1)) check_cbus_out (
+    .clk(core_clk), .rst_n(core_rst_n), .valid(cbus_out_valid), .ready(cbus_out_ready),
+    .payload({cbus_out_data, cbus_out_tunnel, cbus_out_last}));
+  tas_stream_checker #(.WIDTH(43), .NAME("eth_in"), .BLOCK_IS_MASTER(0)) check_eth_in (
+    .clk(core_clk), .rst_n(core_rst_n), .valid(eth_in_tvalid), .ready(eth_in_tready),
+    .payload({eth_in_tdata, eth_in_tkeep, eth_in_tlast, eth_in_tdest}));
+  tas_stream_checker #(.WIDTH(23), .NAME("cbus_in"), .BLOCK_IS_MASTER(0)) check_cbus_in (
+    .clk(core_clk), .rst_n(core_rst_n), .valid(cbus_in_valid), .ready(cbus_in_ready),
+    .payload({cbus_in_data, cbus_in_tunnel, cbus_in_last}));
+
+  // Block reset: forget expectations and far-end membership
+  always @(negedge core_rst_n) begin
+    scoreboard.flush();
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, refresh_limit = int'(REFRESH_RESET) + 200)
+      `FAR_DO(l, last_block_credit = -1)
+    end
+    for (int t = 0; t < tunnel_count; t++) begin
+      far0.set_member(t, 0);
+      far1.set_member(t, 0);
+      far2.set_member(t, 0);
+      far3.set_member(t, 0);
+    end
+  end
+
+  // Control outputs are known once the block is out of reset
+  int since_core_reset;
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    reset_seen = 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      since_core_reset <= 0;
+    end else begin
+      since_core_reset <= since_core_reset + 1;
+      if (since_core_reset > 2 && $isunknown({tx_valid, tx_sof, vid0_tvalid, vid0_tlast, vid0_tuser,
+                                               vid1_tvalid, vid1_tlast, vid1_tuser, eth_out_tvalid,
+                                               eth_out_tlast, cbus_out_valid, cbus_out_last, eth_in_tready,
+                                               cbus_in_ready})) begin
+        fail("a control output is unknown after reset");
+      end
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n && $isunknown({reg_ack, reg_err})) begin
+      fail("reg_ack or reg_err unknown after reset");
+    end
+  end
+
+  // Egress sinks
+  int          ready_mode [NUM_ADAPTERS];
+  int unsigned beats_of [NUM_ADAPTERS][NUM_TUNNELS];
+  int unsigned closes_of [NUM_TUNNELS];
+
+  function automatic logic ready_value(int adapter);
+    case (ready_mode[adapter])
+      0: return 1'b1;
+      1: return 1'($urandom);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    vid0_tready <= ready_value(0);
+    vid1_tready <= ready_value(1);
+    eth_out_tready <= ready_value(2);
+    cbus_out_ready <= ready_value(3);
+  end
+
+  function automatic void take_beat(int adapter, int t, logic [63:0] data, logic [7:0] keep, logic last,
+                                    logic user);
+    beat_t b;
+    b = '0;
+    b.data = data;
+    b.keep = keep;
+    b.last = last;
+    b.user = user;
+    beats_of[adapter][t]++;
+    if (last && user) begin
+      closes_of[t]++;
+    end
+    scoreboard.observe_beat(adapter, t, b);
+  endfunction
+
+  // Latency: last word sampled at the pins to first beat taken at a video port
+  int     latency_tunnel;
+  bit     latency_armed;
+  longint latency_sampled;
+  int     latency_max;
+  int     latency_count;
+  int     pin_words [NUM_LINKS];
+  logic [31:0] pin_header [NUM_LINKS];
+
+  initial begin
+    latency_tunnel = -1;
+    latency_armed = 0;
+    latency_max = 0;
+    latency_count = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (rx_valid[l]) begin
+          if (rx_sof[l]) begin
+            pin_words[l] = 1;
+            pin_header[l] = rx_data[l];
+          end else if (pin_words[l] > 0) begin
+            pin_words[l]++;
+          end
+          if (pin_words[l] == CONTAINER_WORDS) begin
+            pin_words[l] = 0;
+            if (hdr_class(pin_header[l]) == CLASS_VIDEO && int'(hdr_tunnel(pin_header[l])) == latency_tunnel) begin
+              latency_sampled = cycle;
+              latency_armed = 1;
+            end
+          end
+        end
+      end
+      if (vid0_tvalid && vid0_tready) begin
+        if (latency_armed && int'(vid0_tdest) == latency_tunnel) begin
+          latency_armed = 0;
+          latency_count++;
+          note($sformatf("latency: tunnel %0d, last word sampled at cycle %0d, first beat taken on vid0 at cycle %0d: %0d cycles",
+                         latency_tunnel, latency_sampled, cycle, cycle - latency_sampled));
+          if (int'(cycle - latency_sampled) > latency_max) latency_max = int'(cycle - latency_sampled);
+        end
+        take_beat(0, int'(vid0_tdest), vid0_tdata, vid0_tkeep, vid0_tlast, vid0_tuser);
+      end
+      if (vid1_tvalid && vid1_tready) begin
+        if (latency_armed && int'(vid1_tdest) == latency_tunnel) begin
+          latency_armed = 0;
+          latency_count++;
+          note($sformatf("latency: tunnel %0d, last word sampled at cycle %0d, first beat taken on vid1 at cycle %0d: %0d cycles",
+                         latency_tunnel, latency_sampled, cycle, cycle - latency_sampled));
+          if (int'(cycle - latency_sampled) > latency_max) latency_max = int'(cycle - latency_sampled);
+        end
+        take_beat(1, int'(vid1_tdest), vid1_tdata, vid1_tkeep, vid1_tlast, vid1_tuser);
+      end
+      if (eth_out_tvalid && eth_out_tready) begin
+        take_beat(2, int'(eth_out_tdest), {32'd0, eth_out_tdata}, {4'd0, eth_out_tkeep}, eth_out_tlast, 1'b0);
+      end
+      if (cbus_out_valid && cbus_out_ready) begin
+        take_beat(3, int'(cbus_out_tunnel), {48'd0, cbus_out_data}, 8'h03, cbus_out_last, 1'b0);
+      end
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        pin_words[l] = 0;
+      end
+    end
+  end
+
+  // Downstream sources
+  int         eth_queue_tunnel [$];
+  int         eth_queue_length [$];
+  logic [7:0] eth_current [$];
+  int         eth_tunnel_now;
+  bit         eth_busy;
+  int         eth_position;
+  int         eth_beat_bytes;
+  int         eth_gap;
+  int         cbus_queue_tunnel [$];
+  int         cbus_queue_length [$];
+  logic [7:0] cbus_current [$];
+  int         cbus_tunnel_now;
+  bit         cbus_busy;
+  int         cbus_position;
+  int         cbus_gap;
+  bit          ds_pause;
+
+  function automatic void queue_eth(int t, int bytes);
+    eth_queue_tunnel.push_back(t);
+    eth_queue_length.push_back(bytes);
+  endfunction
+
+  function automatic void queue_cbus(int t, int bytes);
+    cbus_queue_tunnel.push_back(t);
+    cbus_queue_length.push_back(bytes);
+  endfunction
+
+  function automatic bit downstream_idle();
+    return (ds_pause || eth_queue_tunnel.size() == 0 && cbus_queue_tunnel.size() == 0) && !eth_busy &&
+           !eth_in_tvalid && !cbus_busy && !cbus_in_valid;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      eth_in_tvalid <= 0;
+      if (eth_busy && eth_position > 0) begin
+        eth_busy = 0;
+        eth_position = 0;
+      end
+    end else begin
+      if (eth_in_tvalid && eth_in_tready) begin
+        eth_position += eth_beat_bytes;
+        if (eth_in_tlast) begin
+          eth_busy = 0;
+          eth_position = 0;
+        end
+      end
+      if (!eth_in_tvalid || eth_in_tready) begin
+        if (!eth_busy && !ds_pause && eth_queue_tunnel.size() > 0) begin
+          int length;
+          eth_tunnel_now = eth_queue_tunnel.pop_front();
+          length = eth_queue_length.pop_front();
+          eth_current.delete();
+          for (int j = 0; j < length; j++) begin
+            eth_current.push_back(8'($urandom));
+          end
+          eth_busy = 1;
+          eth_position = 0;
+        end
+        if (eth_busy && $urandom_range(99, 0) >= eth_gap) begin
+          logic [31:0] data;
+          logic [3:0] keep;
+          int count;
+          count = eth_current.size() - eth_position;
+          if (count > 4) count = 4;
+          data = '0;
+          keep = '0;
+          for (int k = 0; k < count; k++) begin
+            data[8 * k +: 8] = eth_current[eth_position + k];
+            keep[k] = 1'b1;
+          end
+          eth_beat_bytes = count;
+          eth_in_tdata <= data;
+          eth_in_tkeep <= keep;
+          eth_in_tlast <= eth_position + count == eth_current.size();
+          eth_in_tdest <= 6'(eth_tunnel_now);
+          eth_in_tvalid <= 1;
+        end else begin
+          eth_in_tvalid <= 0;
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cbus_in_valid <= 0;
+      if (cbus_busy && cbus_position > 0) begin
+        cbus_busy = 0;
+        cbus_position = 0;
+      end
+    end else begin
+      if (cbus_in_valid && cbus_in_ready) begin
+        cbus_position += 2;
+        if (cbus_in_last) begin
+          cbus_busy = 0;
+          cbus_position = 0;
+        end
+      end
+      if (!cbus_in_valid || cbus_in_ready) begin
+        if (!cbus_busy && !ds_pause && cbus_queue_tunnel.size() > 0) begin
+          int length;
+          cbus_tunnel_now = cbus_queue_tunnel.pop_front();
+          length = cbus_queue_length.pop_front();
+          cbus_current.delete();
+          for (int j = 0; j < length; j++) begin
+            cbus_current.push_back(8'($urandom));
+          end
+          cbus_busy = 1;
+          cbus_position = 0;
+        end
+        if (cbus_busy && $urandom_range(99, 0) >= cbus_gap) begin
+          cbus_in_data <= {cbus_current[cbus_position + 1], cbus_current[cbus_position]};
+          cbus_in_last <= cbus_position + 2 == cbus_current.size();
+          cbus_in_tunnel <= 6'(cbus_tunnel_now);
+          cbus_in_valid <= 1;
+        end else begin
+          cbus_in_valid <= 0;
+        end
+      end
+    end
+  end
+
+  // Register port master
+  int     last_access_cycles;
+  logic   previous_req;
+  logic   previous_ack;
+  logic [31:0] previous_rdata;
+  logic   previous_err;
+
+  // Register accesses run in one process, which keeps every call site small.
+  // A checked access compares reg_err and the read data and keeps the model in
+  // step after a write.
+  bit          access_busy;
+  int          access_count;
+  bit          access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_data;
+  bit          access_checked;
+  bit          access_expect_error;
+  bit          access_compare;
+  logic [31:0] access_expected;
+  string       access_label;
+  logic [31:0] access_rdata;
+  bit          access_err;
+  bit          access_done;
+
+  task automatic register_request(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input bit checked, input bit expect_error, input bit compare,
+                                  input logic [31:0] expected, input string what);
+    int ticket;
+    wait (!access_busy);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_checked = checked;
+    access_expect_error = expect_error;
+    access_compare = compare;
+    access_expected = expected;
+    access_label = what;
+    ticket = access_count;
+    access_busy = 1;
+    wait (access_count != ticket);
+  endtask
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit err, output bit done);
+    register_request(write, address, data, 0, 0, 0, 32'd0, "");
+    rdata = access_rdata;
+    err = access_err;
+    done = access_done;
+  endtask
+
+  task automatic sw_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
+    register_request(1, address, data, 1, expect_error, 0, 32'd0, "");
+  endtask
+
+  task automatic sw_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    register_request(0, address, 32'd0, 1, expect_error, 0, 32'd0, "");
+    data = access_rdata;
+  endtask
+
+  task automatic sw_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    register_request(0, address, 32'd0, 1, 0, 1, value, what);
+  endtask
+
+  initial begin : register_master
+    access_busy = 0;
+    access_count = 0;
+    forever begin
+      int waited;
+      wait (access_busy);
+      access_done = 0;
+      access_err = 0;
+      access_rdata = '0;
+      @(posedge reg_clk);
+      reg_req <= 1;
+      reg_write <= access_write;
+      reg_addr <= access_address;
+      reg_wdata <= access_data;
+      waited = 0;
+      forever begin
+        @(posedge reg_clk);
+        waited++;
+        if (!reg_rst_n) begin
+          reg_req <= 0;
+          break;
+        end
+        if (reg_ack) begin
+          access_rdata = reg_rdata;
+          access_err = reg_err;
+          access_done = 1;
+          last_access_cycles = waited;
+          reg_req <= 0;
+          break;
+        end
+        if (waited > REG_TIMEOUT) begin
+          fail($sformatf("register access to %h got no reg_ack in %0d reg_clk cycles", access_address,
+                         REG_TIMEOUT));
+          reg_req <= 0;
+          break;
+        end
+      end
+      if (access_done) begin
+        waited = 0;
+        forever begin
+          @(posedge reg_clk);
+          if (!reg_ack || !reg_rst_n) begin
+            break;
+          end
+          waited++;
+          if (waited > REG_TIMEOUT) begin
+            fail($sformatf("reg_ack stuck high after an access to %h", access_address));
+            break;
+          end
+        end
+      end
+      if (access_checked) begin
+        if (!access_done) begin
+          fail($sformatf("%s of %h did not complete", access_write ? "write" : "read", access_address));
+        end else begin
+          if (access_err != access_expect_error) begin
+            fail($sformatf("%s %h: reg_err %0d, expected %0d", access_write ? "write to" : "read of", access_address,
+                           access_err, access_expect_error));
+          end
+          if (access_write && !access_err) begin
+            sw_written(access_address, access_data);
+          end
+          if (access_compare && access_rdata != access_expected) begin
+            fail($sformatf("%s (%h) reads %h, expected %h", access_label, access_address, access_rdata,
+                           access_expected));
+          end
+        end
+      end
+      access_count++;
+      access_busy = 0;
+    end
+  end
+
+  // Four-phase rules seen from the master
+  always @(posedge reg_clk) begin
+    if (reg_rst_n) begin
+      if (reg_ack && !previous_ack && !previous_req) begin
+        fail("reg_ack rose without reg_req");
+      end
+      if (previous_ack && !reg_ack && previous_req) begin
+        fail("reg_ack fell while reg_req was still high");
+      end
+      if (previous_ack && reg_ack && previous_req && (reg_rdata != previous_rdata || reg_err != previous_err)) begin
+        fail("reg_rdata or reg_err changed while reg_ack was high");
+      end
+    end
+    previous_req <= reg_req && reg_rst_n;
+    previous_ack <= reg_ack && reg_rst_n;
+    previous_rdata <= reg_rdata;
+    previous_err <= reg_err;
+  end
+
+  function automatic void sw_written(logic [11:0] address, logic [31:0] data);
+    if (address == ADDR_CONTROL) begin
+      model.control_written(data);
+      set_refresh_limit();
+    end else if (address == ADDR_POOL) begin
+      model.pool_written(data);
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        `FAR_DO(l, pool = int'(data[8 * l +: 8]))
+      end
+    end else if (address == ADDR_ENABLE0 || address == ADDR_ENABLE1) begin
+      int half;
+      logic [31:0] value_before;
+      logic [31:0] value_after;
+      half = address == ADDR_ENABLE1 ? 1 : 0;
+      value_before = model.enable_word(half);
+      model.enable_written(half, data);
+      value_after = model.enable_word(half);
+      for (int i = 0; i < 32; i++) begin
+        int t;
+        t = 32 * half + i;
+        if (value_before[i] != value_after[i]) begin
+          `FAR_DO(model.ctx_link(t), set_member(t, value_after[i]))
+        end
+      end
+    end else if (address >= 12'h020 && address <= ADDR_DS_DROPS) begin
+      model.counter_cleared(address);
+    end else if (address >= 12'h400 && address < 12'h800 && address[3:2] == 2'd0) begin
+      model.context_written(int'((address - 12'h400) >> 4), data);
+    end
+  endfunction
+
+  function automatic void set_refresh_limit();
+    int refresh;
+    refresh = int'(model.control[31:16]);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, refresh_limit = refresh == 0 ? 0 : refresh + 200)
+    end
+  endfunction
+
+  function automatic logic [11:0] context_address(int t, int word);
+    return 12'(12'h400 + 16 * t + 4 * word);
+  endfunction
+
+  function automatic logic [11:0] tunnel_status_address(int t);
+    return 12'(12'h800 + 4 * t);
+  endfunction
+
+  function automatic logic [11:0] counter_address(int l, int kind);
+    return 12'(12'h020 + 16 * l + 4 * kind);
+  endfunction
+
+  // Write a tunnel's context with an epoch one past the stored one
+  bit epoch_known [NUM_TUNNELS];
+
+  task automatic setup_tunnel(input int t, input logic [1:0] kind, input int l, input int port, input int reserve,
+                              input int ds_limit);
+    logic [31:0] old_word;
+    logic [3:0] epoch;
+    // The context SRAM keeps its contents through a core reset, so the stored
+    // epoch is read back only until the bench has written the context itself
+    if (epoch_known[t]) begin
+      old_word = model.ctx_word[t];
+    end else begin
+      sw_read(context_address(t, 0), old_word);
+    end
+    epoch = old_word[8:5] + 4'd1;
+    sw_write(context_address(t, 0), context_word(kind, l, port, epoch, reserve, ds_limit));
+    epoch_known[t] = model.ctx_word[t] == context_word(kind, l, port, epoch, reserve, ds_limit);
+    `FAR_DO(l, configure(t, kind, reserve, ds_limit))
+  endtask
+
+  // Set or clear enable bits, then read them back
+  task automatic set_enables(input logic [63:0] mask, input bit on);
+    logic [31:0] word;
+    for (int half = 0; half < 2; half++) begin
+      logic [31:0] bits;
+      bits = mask[32 * half +: 32];
+      if (bits == 0) continue;
+      word = model.enable_word(half);
+      word = on ? (word | bits) : (word & ~bits);
+      sw_write(half == 1 ? ADDR_ENABLE1 : ADDR_ENABLE0, word);
+      sw_expect(half == 1 ? ADDR_ENABLE1 : ADDR_ENABLE0, model.enable_word(half), "ENABLE");
+    end
+  endtask
+
+  function automatic bit far_ends_know(logic [63:0] mask);
+    for (int t = 0; t < tunnel_count; t++) begin
+      if (mask[t]) begin
+        bit known;
+        `FAR_GET(model.ctx_link(t), known, known[t])
+        if (!known) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Wait until the far ends hold records for a set of tunnels
+  bit          adopt_busy;
+  logic [63:0] adopt_mask;
+  int          adopt_limit;
+
+  task automatic wait_adopted(input logic [63:0] mask, input int limit = 3000);
+    adopt_mask = mask;
+    adopt_limit = limit;
+    adopt_busy = 1;
+    wait (!adopt_busy);
+  endtask
+
+  initial begin : adoption_watch
+    adopt_busy = 0;
+    forever begin
+      int waited;
+      wait (adopt_busy);
+      waited = 0;
+      while (!far_ends_know(adopt_mask)) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > adopt_limit) begin
+          fail($sformatf("far ends did not receive records for tunnels %h within %0d cycles", adopt_mask,
+                         adopt_limit));
+          break;
+        end
+      end
+      adopt_busy = 0;
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Video packets of 1 to 8 fragments until a tunnel has a number queued
+  task automatic queue_video(input int l, input int t, input int containers);
+    int queued;
+    `FAR_GET(l, queued, queued(t))
+    while (queued < containers) begin
+      int fragments;
+      fragments = $urandom_range(8, 1);
+      `FAR_DO(l, queue_packet(t, 52 * (fragments - 1) + $urandom_range(52, 1)))
+      `FAR_GET(l, queued, queued(t))
+    end
+  endtask
+
+  function automatic bit far_ends_settled();
+    bit ok;
+    int left;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_GET(l, ok, settled())
+      if (!ok) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int far_ends_queued(logic [3:0] links);
+    int total;
+    int count;
+    bit held;
+    total = 0;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_GET(l, held, hold_all)
+      if (!links[l] || held) continue;
+      `FAR_GET(l, count, queued_all())
+      total += count;
+    end
+    return total;
+  endfunction
+
+  // Wait until everything sent has arrived and every credit is back. Drains
+  // and counter checks also run in processes of their own.
+  bit    drain_busy;
+  int    drain_limit;
+  string drain_label;
+
+  task automatic drain(input int limit, input string what);
+    drain_limit = limit;
+    drain_label = what;
+    drain_busy = 1;
+    wait (!drain_busy);
+  endtask
+
+  initial begin : drainer
+    drain_busy = 0;
+    forever begin
+      int waited;
+      int quiet;
+      wait (drain_busy);
+      waited = 0;
+      quiet = 0;
+      while (quiet < 32) begin
+        @(posedge core_clk);
+        waited++;
+        if (scoreboard.pending_beats() == 0 && scoreboard.pending_downstream() == 0 && downstream_idle() &&
+            far_ends_queued(4'hF) == 0 && far_ends_settled()) begin
+          quiet++;
+        end else begin
+          quiet = 0;
+        end
+        if (waited > drain_limit) begin
+          fail($sformatf("%s: not drained after %0d cycles (%0d beats, %0d downstream containers, %0d fragments pending)",
+                         drain_label, drain_limit, scoreboard.pending_beats(), scoreboard.pending_downstream(),
+                         far_ends_queued(4'hF)));
+          scoreboard.final_check();
+          far0.report_unsettled();
+          far1.report_unsettled();
+          far2.report_unsettled();
+          far3.report_unsettled();
+          break;
+        end
+      end
+      if (quiet >= 32) begin
+        int extra;
+        note($sformatf("%s: drained in %0d cycles", drain_label, waited));
+        extra = 0;
+        while (!(far0.records_current() && far1.records_current() && far2.records_current() &&
+                 far3.records_current()) && extra < int'(model.control[31:16]) + 400) begin
+          @(posedge core_clk);
+          extra++;
+        end
+        far0.check_downstream_counts();
+        far1.check_downstream_counts();
+        far2.check_downstream_counts();
+        far3.check_downstream_counts();
+      end
+      drain_busy = 0;
+    end
+  end
+
+  // Counters and tunnel state against the model
+  bit    check_busy;
+  int    check_list [$];
+  string check_label;
+
+  task automatic check_counters(input int tunnels [$], input string what);
+    check_list = tunnels;
+    check_label = what;
+    check_busy = 1;
+    wait (!check_busy);
+  endtask
+
+  initial begin : counter_checker
+    check_busy = 0;
+    forever begin
+      logic [31:0] value;
+      int unsigned low;
+      int unsigned high;
+      string what;
+      wait (check_busy);
+      what = check_label;
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        sw_read(counter_address(l, 0), value);
+        if (value < model.crc_errors[l] || value > model.crc_errors[l] + model.crc_slack[l]) begin
+          fail($sformatf("%s: link %0d CRC_ERRORS %0d, expected %0d (+%0d)", what, l, value, model.crc_errors[l],
+                         model.crc_slack[l]));
+        end
+        sw_read(counter_address(l, 1), value);
+        if (value < model.drops[l] || value > model.drops[l] + model.drop_slack[l]) begin
+          fail($sformatf("%s: link %0d DROPS %0d, expected %0d (+%0d)", what, l, value, model.drops[l],
+                         model.drop_slack[l]));
+        end
+        sw_read(counter_address(l, 2), value);
+        if (value != model.aborts[l]) begin
+          fail($sformatf("%s: link %0d ABORTS %0d, expected %0d", what, l, value, model.aborts[l]));
+        end
+        // A credit container may have ended at the pins but not yet be counted
+        low = model.credits[l] == 0 ? 0 : model.credits[l] - 1;
+        sw_read(counter_address(l, 3), value);
+        high = model.credits[l] + model.credit_slack[l];
+        if (value < low || value > high) begin
+          fail($sformatf("%s: link %0d CREDITS %0d, expected %0d to %0d", what, l, value, low, high));
+        end
+      end
+      sw_read(ADDR_DS_DROPS, value);
+      if (value != model.ds_drops) begin
+        fail($sformatf("%s: DS_DROPS %0d, expected %0d", what, value, model.ds_drops));
+      end
+      sw_read(ADDR_STATUS, value);
+      if (value[24:16] != 9'd256 || value[1:0] != model.status_flags()) begin
+        fail($sformatf("%s: STATUS %h, expected free_slots 256 and flags %0d", what, value, model.status_flags()));
+      end
+      foreach (check_list[i]) begin
+        check_tunnel_counts(check_list[i], what);
+        check_tunnel_status(check_list[i], what);
+      end
+      note($sformatf("%s: counters of %0d tunnels and 4 links checked", what, check_list.size()));
+      check_busy = 0;
+    end
+  end
+
+  task automatic check_tunnel_counts(input int t, input string what);
+    logic [31:0] value;
+    sw_read(context_address(t, 1), value);
+    if (value != model.accepted[t]) begin
+      fail($sformatf("%s: tunnel %0d accepted count %0d, expected %0d", what, t, value, model.accepted[t]));
+    end
+    sw_read(context_address(t, 2), value);
+    if (value != model.dropped[t]) begin
+      fail($sformatf("%s: tunnel %0d dropped count %0d, expected %0d", what, t, value, model.dropped[t]));
+    end
+    sw_read(context_address(t, 3), value);
+    if (value != model.aborted[t]) begin
+      fail($sformatf("%s: tunnel %0d aborted count %0d, expected %0d", what, t, value, model.aborted[t]));
+    end
+  endtask
+
+  task automatic check_tunnel_status(input int t, input string what);
+    logic [31:0] value;
+    sw_read(tunnel_status_address(t), value);
+    if (value[8:0] != 0 || value[10] != model.loaded[t] || value[21:12] != model.released[t] ||
+        value[31:22] != model.expected[t]) begin
+      fail($sformatf("%s: tunnel %0d TUNNEL_STATUS %h: occupancy %0d loaded %0d released %0d expected %0d; model: occupancy 0 loaded %0d released %0d expected %0d",
+                     what, t, value, value[8:0], value[10], value[21:12], value[31:22], model.loaded[t],
+                     model.released[t], model.expected[t]));
+    end
+  endtask
+
+  // Read TUNNEL_STATUS until the occupancy is the one wanted (at least, when
+  // more than 0 is wanted)
+  task automatic poll_occupancy(input int t, input int wanted, input int tries);
+    logic [31:0] value;
+    for (int i = 0; i < tries; i++) begin
+      sw_read(tunnel_status_address(t), value);
+      if (wanted == 0 ? value[8:0] == 0 : int'(value[8:0]) >= wanted) return;
+    end
+    fail($sformatf("tunnel %0d occupancy never reached %0d: TUNNEL_STATUS %h", t, wanted, value));
+  endtask
+
+  function automatic void add_tunnels(ref int list [$], input logic [63:0] mask);
+    logic [63:0] left;
+    left = mask;
+    while (left != 0) begin
+      for (int t = 0; t < tunnel_count; t++) begin
+        if (left[t]) begin
+          list.push_back(t);
+          left[t] = 1'b0;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // Resets, asserted a little after a clock edge and never on it
+  task automatic pulse_core_reset(input real ns);
+    #1.0;
+    note($sformatf("core reset for %0.1f ns", ns));
+    core_rst_n = 0;
+    #(ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_reg_reset(input real ns);
+    #1.0;
+    note($sformatf("register-port reset for %0.1f ns", ns));
+    reg_rst_n = 0;
+    #(ns);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic pulse_both_resets(input real ns);
+    #1.0;
+    note($sformatf("core and register-port resets for %0.1f ns", ns));
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    #(ns);
+    core_rst_n = 1;
+    reg_rst_n = 1;
+  endtask
+
+  // Workload configuration: OPEN_ENTRIES video tunnels a link with reserve 2
+  // and a pool of 24, and one store-and-forward tunnel a link for downstream
+  // traffic (Ethernet on links 0 and 2, control on links 1 and 3)
+  logic [63:0] video_mask;
+  logic [63:0] store_mask;
+
+  function automatic int video_tunnel(int l, int i);
+    return 16 * l + i;
+  endfunction
+
+  function automatic int store_tunnel(int l);
+    return 16 * l + 15;
+  endfunction
+
+  task automatic workload_config(input int ds_limit = 16);
+    video_mask = '0;
+    store_mask = '0;
+    // A refresh of 256 cycles keeps idle reverse links reporting often
+    sw_write(ADDR_CONTROL, {16'd256, 16'd1024});
+    sw_write(ADDR_POOL, 32'h1818_1818);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int i = 0; i < OPEN_ENTRIES; i++) begin
+        setup_tunnel(video_tunnel(l, i), CLASS_VIDEO, l, i % 2, 2, 0);
+        video_mask[video_tunnel(l, i)] = 1;
+      end
+      if (l % 2 == 0) begin
+        setup_tunnel(store_tunnel(l), CLASS_ETH, l, 0, ETH_MIN_LIMIT, ds_limit);
+      end else begin
+        setup_tunnel(store_tunnel(l), CLASS_CBUS, l, 0, CBUS_MIN_LIMIT, ds_limit);
+      end
+      store_mask[store_tunnel(l)] = 1;
+    end
+    set_enables(video_mask | store_mask, 1);
+    wait_adopted(video_mask | store_mask);
+    note($sformatf("workload configuration: %0d video tunnels, 4 store-and-forward tunnels", 4 * OPEN_ENTRIES));
+  endtask
+
+  function automatic void queue_workload_downstream(int frames);
+    for (int i = 0; i < frames; i++) begin
+      queue_eth(store_tunnel(0), $urandom_range(ETH_MAX_BYTES / 2, 64));
+      queue_eth(store_tunnel(2), $urandom_range(ETH_MAX_BYTES / 2, 64));
+      queue_cbus(store_tunnel(1), 2 * $urandom_range(CBUS_MAX_BYTES / 2, 1));
+      queue_cbus(store_tunnel(3), 2 * $urandom_range(CBUS_MAX_BYTES / 2, 1));
+    end
+  endfunction
+
+  // Mean interval between container starts over the first count starts
+  function automatic real start_interval(int l, int count);
+    longint first;
+    longint last;
+    int have;
+    `FAR_GET(l, have, starts.size())
+    if (have < count + 1) return 1.0e9;
+    `FAR_GET(l, first, starts[0])
+    `FAR_GET(l, last, starts[count])
+    return real'(last - first) / real'(count);
+  endfunction
+
+  function automatic void measure_all(bit on);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, measure = on)
+      if (on) begin
+        `FAR_DO(l, starts.delete())
+      end
+    end
+  endfunction
+
+  function automatic void hold_far_ends(bit on);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, hold_all = on)
+    end
+  endfunction
+
+  function automatic void finish_far_ends();
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, finish_packets())
+    end
+  endfunction
+
+  function automatic int min_starts();
+    int lowest;
+    int have;
+    lowest = 1 << 30;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_GET(l, have, starts.size())
+      if (have < lowest) lowest = have;
+    end
+    return lowest;
+  endfunction
+
+  // Runs
+
+  // Sustained workload on all four links
+  task automatic test_workload();
+    int tunnels [$];
+    real slowest;
+    int target;
+    watchdog_limit = 60000;
+    workload_config();
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int i = 0; i < OPEN_ENTRIES; i++) begin
+        queue_video(l, video_tunnel(l, i), 2300 / OPEN_ENTRIES + 8);
+      end
+    end
+    queue_workload_downstream(6);
+    note("workload: traffic queued on all links and downstream");
+    wait_cycles(100);
+    measure_all(1);
+    target = 2001;
+    while (min_starts() < target) begin
+      wait_cycles(500);
+      if (eth_queue_tunnel.size() == 0) begin
+        queue_eth(store_tunnel(0), $urandom_range(ETH_MAX_BYTES / 2, 64));
+        queue_eth(store_tunnel(2), $urandom_range(ETH_MAX_BYTES / 2, 64));
+      end
+      if (cbus_queue_tunnel.size() == 0) begin
+        queue_cbus(store_tunnel(1), 2 * $urandom_range(CBUS_MAX_BYTES / 2, 1));
+        queue_cbus(store_tunnel(3), 2 * $urandom_range(CBUS_MAX_BYTES / 2, 1));
+      end
+      if (cycle % 4000 < 500) begin
+        note($sformatf("workload: %0d container starts on the slowest link, %0d beats taken, %0d downstream containers",
+                       min_starts(), scoreboard.beats_seen[0] + scoreboard.beats_seen[1],
+                       scoreboard.downstream_seen));
+      end
+    end
+    finish_far_ends();
+    measure_all(0);
+    slowest = 0.0;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      real interval;
+      interval = start_interval(l, target - 1);
+      note($sformatf("workload: link %0d mean interval %0.3f cycles over %0d containers", l, interval, target - 1));
+      if (interval > slowest) slowest = interval;
+    end
+    $display("FIGURE container_cycles %0.3f", slowest);
+    if (slowest > 16.0) begin
+      fail($sformatf("workload: mean container interval %0.3f cycles, above 16", slowest));
+    end
+    drain(6000, "workload");
+    add_tunnels(tunnels, store_mask & 64'h0000_0000_0000_8000);
+    check_counters(tunnels, "workload");
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      if (model.crc_errors[l] != 0 || model.drops[l] != 0 || model.aborts[l] != 0) begin
+        fail($sformatf("workload: link %0d lost containers (%0d CRC errors, %0d drops, %0d aborts)", l,
+                       model.crc_errors[l], model.drops[l], model.aborts[l]));
+      end
+    end
+    if (scoreboard.downstream_seen < 40) begin
+      fail($sformatf("workload: only %0d downstream containers arrived", scoreboard.downstream_seen));
+    end
+    note($sformatf("workload: %0d containers committed, %0d downstream containers checked", model.committed_total,
+                   scoreboard.downstream_seen));
+  endtask
+
+  // Uncontended latency, one container at a time on every link and port
+  task automatic test_latency();
+    logic [63:0] mask;
+    watchdog_limit = 20000;
+    mask = '0;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      setup_tunnel(16 * l, CLASS_VIDEO, l, 0, 2, 0);
+      setup_tunnel(16 * l + 1, CLASS_VIDEO, l, 1, 2, 0);
+      mask[16 * l] = 1;
+      mask[16 * l + 1] = 1;
+    end
+    set_enables(mask, 1);
+    wait_adopted(mask);
+    // The far ends' own credit containers would contend with the measured
+    // containers, and nothing here needs them
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, credit_period = 0)
+    end
+    wait_cycles(100);
+    for (int trial = 0; trial < 16; trial++) begin
+      int l;
+      int t;
+      int waited;
+      int value_before;
+      l = trial % NUM_LINKS;
+      t = 16 * l + (trial / NUM_LINKS) % 2;
+      latency_tunnel = t;
+      value_before = latency_count;
+      `FAR_DO(l, queue_packet(t, $urandom_range(52, 1)))
+      waited = 0;
+      while (latency_count == value_before && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (latency_count == value_before) begin
+        fail($sformatf("latency: container of tunnel %0d never reached its video port", t));
+      end
+      wait_cycles($urandom_range(40, 12));
+    end
+    latency_tunnel = -1;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, credit_period = 256)
+    end
+    note($sformatf("latency: %0d containers measured, largest %0d cycles", latency_count, latency_max));
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 12) begin
+      fail($sformatf("latency: %0d cycles, above the bound of 12", latency_max));
+    end
+    drain(3000, "latency");
+    begin
+      int tunnels [$];
+      add_tunnels(tunnels, mask);
+      check_counters(tunnels, "latency");
+    end
+  endtask
+
+  // Store-and-forward packets at the workload's limits, then oversize ones
+  task automatic test_store_forward();
+    int tunnels [$];
+    int sizes [3] = '{64, 200, ETH_MAX_BYTES};
+    watchdog_limit = 60000;
+    workload_config();
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int i = 0; i < OPEN_ENTRIES - 1; i++) begin
+        queue_video(l, video_tunnel(l, i), 10);
+      end
+    end
+    foreach (sizes[k]) begin
+      far0.queue_packet(store_tunnel(0), sizes[k]);
+      far2.queue_packet(store_tunnel(2), sizes[2 - k]);
+    end
+    far1.queue_packet(store_tunnel(1), CBUS_MAX_BYTES);
+    far1.queue_packet(store_tunnel(1), 2);
+    far3.queue_packet(store_tunnel(3), 100);
+    far3.queue_packet(store_tunnel(3), CBUS_MAX_BYTES);
+
+    // Some downstream traffic alongside
+    queue_eth(store_tunnel(0), 64);
+    queue_eth(store_tunnel(2), 200);
+    queue_cbus(store_tunnel(1), CBUS_MAX_BYTES);
+    note("store_forward: frames of 64, 200 and 1518 bytes and 256-byte messages queued with video");
+    drain(40000, "store_forward at the limits");
+    add_tunnels(tunnels, store_mask & 64'h8000_0000_0000_8000);
+    check_counters(tunnels, "store_forward at the limits");
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      if (model.aborts[l] != 0 || model.drops[l] != 0) begin
+        fail($sformatf("store_forward: link %0d saw %0d aborts and %0d drops at the limits", l, model.aborts[l],
+                       model.drops[l]));
+      end
+    end
+
+    // One Ethernet frame and one message over their reserves, each followed by a good one
+    far0.queue_packet(store_tunnel(0), 1600);
+    far0.queue_packet(store_tunnel(0), ETH_MAX_BYTES);
+    far3.queue_packet(store_tunnel(3), 300);
+    far3.queue_packet(store_tunnel(3), CBUS_MAX_BYTES);
+    note("store_forward: a 1600-byte frame on link 0 and a 300-byte message on link 3");
+    drain(20000, "store_forward oversize");
+    check_counters(tunnels, "store_forward oversize");
+    if (model.aborts[0] != 1 || model.aborted[store_tunnel(0)] != 1 || model.drops[0] != 1) begin
+      fail($sformatf("store_forward: the oversize frame gave %0d aborts and %0d drops, expected 1 and 1",
+                     model.aborts[0], model.drops[0]));
+    end
+    if (model.aborts[3] != 1 || model.aborted[store_tunnel(3)] != 1 || model.drops[3] != 1) begin
+      fail($sformatf("store_forward: the oversize message gave %0d aborts and %0d drops, expected 1 and 1",
+                     model.aborts[3], model.drops[3]));
+    end
+  endtask
+
+  // CRC errors, lost credit containers and a core reset alone
+  task automatic test_errors();
+    int tunnels [$];
+    real interval;
+    watchdog_limit = 70000;
+    workload_config();
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, error_rate = 200)
+      `FAR_DO(l, corrupt_data[video_tunnel(l, 1)] = 1)
+      `FAR_DO(l, corrupt_rx_credit_at = 6 + l)
+      for (int i = 0; i < OPEN_ENTRIES; i++) begin
+        queue_video(l, video_tunnel(l, i), 120 / OPEN_ENTRIES);
+      end
+    end
+    queue_workload_downstream(2);
+    note("errors: traffic with 1 in 200 containers corrupted and one lost credit container a link");
+    wait_cycles(1200);
+
+    // Core reset alone in mid-traffic; downstream packets wait until the
+    // tunnels are enabled again, because a packet that meets an enable change
+    // may be taken either way
+    ds_pause = 1;
+    pulse_core_reset(200.0);
+    wait_cycles(20);
+    begin
+      logic [31:0] word;
+      sw_read(context_address(video_tunnel(1, 0), 0), word);
+      if (word != model.ctx_word[video_tunnel(1, 0)]) begin
+        fail($sformatf("errors: context of tunnel %0d reads %h after the core reset, %h was written",
+                       video_tunnel(1, 0), word, model.ctx_word[video_tunnel(1, 0)]));
+      end
+    end
+    workload_config();
+    ds_pause = 0;
+    queue_workload_downstream(2);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int i = 0; i < OPEN_ENTRIES; i++) begin
+        queue_video(l, video_tunnel(l, i), 60 / OPEN_ENTRIES);
+      end
+    end
+    // Lose one container and one credit container a link in the new epoch too,
+    // so that their repair is drained and checked
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      int received;
+      `FAR_GET(l, received, rx_credit_count)
+      `FAR_DO(l, corrupt_rx_credit_at = received + 4 + l)
+      `FAR_DO(l, corrupt_data[video_tunnel(l, 2)] = 1)
+    end
+    note("errors: configuration restored with new epochs after the core reset");
+    wait_cycles(800);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, error_rate = 0)
+    end
+    drain(20000, "errors");
+    add_tunnels(tunnels, video_mask & 64'h0001_0000_0000_0002);
+    add_tunnels(tunnels, store_mask & 64'h0000_0000_8000_0000);
+    check_counters(tunnels, "errors");
+    note($sformatf("errors: %0d, %0d, %0d, %0d CRC errors on the links after the reset", model.crc_errors[0],
+                   model.crc_errors[1], model.crc_errors[2], model.crc_errors[3]));
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      int received;
+      int lost;
+      `FAR_GET(l, received, rx_credit_count)
+      `FAR_GET(l, lost, corrupt_rx_credit_at)
+      if (model.crc_errors[l] == 0 || received < lost) begin
+        fail($sformatf("errors: link %0d saw %0d CRC errors and %0d of %0d credit containers after the reset",
+                       l, model.crc_errors[l], received, lost));
+      end
+    end
+
+    // Full rate again once drained
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int i = 0; i < OPEN_ENTRIES; i++) begin
+        queue_video(l, video_tunnel(l, i), 160 / OPEN_ENTRIES + 8);
+      end
+    end
+    wait_cycles(100);
+    measure_all(1);
+    while (min_starts() < 97) begin
+      wait_cycles(100);
+    end
+    measure_all(0);
+    finish_far_ends();
+    interval = 0.0;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      if (start_interval(l, 96) > interval) interval = start_interval(l, 96);
+    end
+    note($sformatf("errors: mean container interval after recovery %0.3f cycles", interval));
+    if (interval > 16.0) begin
+      fail($sformatf("errors: links run at %0.3f cycles a container after recovery, above 16", interval));
+    end
+    drain(6000, "errors after recovery");
+  endtask
+
+  // Egress stalls of ten idle timeouts
+  task automatic test_stall();
+    int tunnels [$];
+    logic [63:0] mask;
+    int video_a;
+    int video_b;
+    int video_c;
+    int frame_tunnel;
+    watchdog_limit = 60000;
+    video_a = 0;
+    video_b = 1;
+    video_c = 16;
+    frame_tunnel = 15;
+    sw_write(ADDR_CONTROL, {16'd24, 16'd64});
+    sw_write(ADDR_POOL, 32'h0000_1818);
+    setup_tunnel(video_a, CLASS_VIDEO, 0, 0, 2, 0);
+    setup_tunnel(video_b, CLASS_VIDEO, 0, 0, 2, 0);
+    setup_tunnel(video_c, CLASS_VIDEO, 1, 0, 2, 0);
+    setup_tunnel(frame_tunnel, CLASS_ETH, 0, 0, ETH_MIN_LIMIT, 4);
+    mask = '0;
+    mask[video_a] = 1;
+    mask[video_b] = 1;
+    mask[video_c] = 1;
+    mask[frame_tunnel] = 1;
+    set_enables(mask, 1);
+    wait_adopted(mask);
+
+    // vid0 held low in mid-packet
+    far0.queue_packet(video_a, 40 * 52);
+    while (beats_of[0][video_a] < 10) @(posedge core_clk);
+    note("stall: vid0_tready low for 640 cycles (ten idle timeouts) in mid-packet");
+    ready_mode[0] = 2;
+    wait_cycles(640);
+    note($sformatf("stall: far end holds %0d containers of tunnel %0d outstanding, %0d fragments wait for credit",
+                   far0.outstanding(video_a), video_a, far0.queued(video_a)));
+    ready_mode[0] = 0;
+    drain(4000, "stall on vid0");
+
+    // eth_out held low in mid-frame, with frames waiting behind it
+    far0.queue_packet(frame_tunnel, ETH_MAX_BYTES);
+    far0.queue_packet(frame_tunnel, ETH_MAX_BYTES);
+    far0.queue_packet(frame_tunnel, 1000);
+    while (beats_of[2][frame_tunnel] < 50) @(posedge core_clk);
+    note("stall: eth_out_tready low for 640 cycles in mid-frame, two frames behind");
+    ready_mode[2] = 2;
+    wait_cycles(640);
+    note($sformatf("stall: far end holds %0d containers of tunnel %0d outstanding, %0d fragments wait for credit",
+                   far0.outstanding(frame_tunnel), frame_tunnel, far0.queued(frame_tunnel)));
+    ready_mode[2] = 0;
+    drain(8000, "stall on eth_out");
+    if (model.aborts[0] != 0) begin
+      fail("stall: a packet was aborted by a stall");
+    end
+    add_tunnels(tunnels, mask);
+    check_counters(tunnels, "stall without loss");
+
+    // Last fragment lost during a stall, found by the far end's record
+    ready_mode[0] = 2;
+    far0.queue_packet(video_b, 3 * 52 + 30);
+    far0.corrupt_fragment(video_b, 3);
+    note("stall: last fragment of tunnel 1 lost while vid0 is stalled");
+    wait_cycles(640);
+    ready_mode[0] = 0;
+    drain(4000, "lost fragment on link 0");
+    if (closes_of[video_b] != 1) begin
+      fail($sformatf("stall: tunnel %0d closed %0d packets with tuser, expected 1", video_b, closes_of[video_b]));
+    end
+
+    // The same with no far-end records, so that only the idle timer can abort
+    far1.credit_period = 0;
+    ready_mode[0] = 2;
+    far1.queue_packet(video_c, 3 * 52 + 30);
+    far1.corrupt_fragment(video_c, 3);
+    note("stall: last fragment of tunnel 16 lost while vid0 is stalled, no far-end records");
+    while (far1.data_sent_tunnel[video_c] < 4) @(posedge core_clk);
+    wait_cycles(40);
+    // Only the idle timer can close this packet; vid0 is stalled, so the
+    // block cannot show the abort before the model expects it
+    model.idle_expired(video_c);
+    wait_cycles(640);
+    ready_mode[0] = 0;
+    wait_cycles(300);
+    far1.credit_period = 256;
+    drain(4000, "lost fragment on link 1");
+    if (closes_of[video_c] != 1) begin
+      fail($sformatf("stall: tunnel %0d closed %0d packets with tuser, expected 1", video_c, closes_of[video_c]));
+    end
+    check_counters(tunnels, "stall with loss");
+  endtask
+
+  // One tunnel more than the open entries on link 0
+  task automatic test_entries();
+    int tunnels [$];
+    logic [63:0] mask;
+    int extra;
+    watchdog_limit = 40000;
+    sw_write(ADDR_POOL, 32'h0000_0018);
+    mask = '0;
+    for (int i = 0; i <= OPEN_ENTRIES; i++) begin
+      setup_tunnel(i, CLASS_VIDEO, 0, i % 2, 2, 0);
+      mask[i] = 1;
+    end
+    extra = OPEN_ENTRIES;
+    set_enables(mask, 1);
+    wait_adopted(mask);
+    for (int i = 0; i < OPEN_ENTRIES; i++) begin
+      far0.queue_packet(i, 30 * 52);
+    end
+    for (int i = 0; i < OPEN_ENTRIES; i++) begin
+      while (far0.data_sent_tunnel[i] == 0) @(posedge core_clk);
+    end
+    for (int k = 0; k < 5; k++) begin
+      far0.queue_packet(extra, 3 * 52);
+    end
+    note($sformatf("entries: %0d long packets and short packets on tunnel %0d", OPEN_ENTRIES, extra));
+    drain(20000, "entries");
+    if (model.dropped[extra] != 15 || model.accepted[extra] != 0) begin
+      fail($sformatf("entries: tunnel %0d had %0d containers dropped and %0d accepted, expected 15 and 0", extra,
+                     model.dropped[extra], model.accepted[extra]));
+    end
+    far0.queue_packet(extra, 3 * 52);
+    drain(4000, "entries after the long packets");
+    if (model.accepted[extra] != 3) begin
+      fail($sformatf("entries: tunnel %0d accepted %0d containers once entries were free, expected 3", extra,
+                     model.accepted[extra]));
+    end
+    tunnels.push_back(0);
+    tunnels.push_back(extra);
+    check_counters(tunnels, "entries");
+  endtask
+
+  // Traffic from the first cycle after reset with no configuration
+  task automatic unconfigured_traffic(input int cycles);
+    logic [31:0] value;
+    int reads;
+    reads = 0;
+    for (int i = 0; i < 12; i++) begin
+      queue_eth($urandom_range(63, 0), $urandom_range(200, 1));
+      queue_cbus($urandom_range(63, 0), 2 * $urandom_range(60, 1));
+    end
+    while (since_core_reset < cycles) begin
+      bit err;
+      bit done;
+      reg_access(0, ADDR_STATUS, 32'd0, value, err, done);
+      reads++;
+      if (!done) begin
+        fail("unconfigured: a STATUS read did not complete");
+      end else if (err) begin
+        // The register port may still see the core in reset
+        if (since_core_reset > 40) fail("unconfigured: STATUS read refused with reg_err");
+      end else if (reads % 8 == 0) begin
+        check_tunnel_status($urandom_range(63, 0), "unconfigured");
+      end
+      if (!err && value != STATUS_RESET) begin
+        fail($sformatf("unconfigured: STATUS %h during traffic, expected %h (256 free slots)", value, STATUS_RESET));
+      end
+    end
+    note($sformatf("unconfigured: STATUS read %0d times during traffic", reads));
+  endtask
+
+  task automatic test_unconfigured();
+    int tunnels [$];
+    logic [31:0] value;
+    watchdog_limit = 30000;
+    unconfigured_traffic(800);
+
+    // Again after a core reset alone, traffic still running
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, raw_mode = 0)
+    end
+    wait_cycles(20);
+    check_counters(tunnels, "unconfigured");
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, raw_mode = 1)
+    end
+    wait_cycles(50);
+    pulse_core_reset(200.0);
+    unconfigured_traffic(800);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, raw_mode = 0)
+    end
+    wait_cycles(20);
+    while (!downstream_idle()) @(posedge core_clk);
+    wait_cycles(100);
+    check_counters(tunnels, "unconfigured after a core reset");
+    for (int t = 0; t < tunnel_count; t += 9) begin
+      check_tunnel_status(t, "unconfigured");
+    end
+    sw_expect(ADDR_ENABLE0, 32'd0, "ENABLE0");
+    sw_expect(ADDR_ENABLE1, 32'd0, "ENABLE1");
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      if (model.drops[l] + model.drop_slack[l] == 0) begin
+        fail($sformatf("unconfigured: no container was dropped on link %0d", l));
+      end
+    end
+    note($sformatf("unconfigured: %0d, %0d, %0d, %0d containers seen on the links, every one dropped",
+                   model.containers_seen[0], model.containers_seen[1], model.containers_seen[2],
+                   model.containers_seen[3]));
+  endtask
+
+  // Random ready on every handshake port
+  task automatic test_random_ready();
+    int tunnels [$];
+    watchdog_limit = 60000;
+    for (int a = 0; a < NUM_ADAPTERS; a++) begin
+      ready_mode[a] = 1;
+    end
+    eth_gap = 30;
+    cbus_gap = 30;
+    workload_config();
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, vary_lengths = 1)
+      for (int i = 0; i < OPEN_ENTRIES - 1; i++) begin
+        queue_video(l, video_tunnel(l, i), 32 / OPEN_ENTRIES);
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      far0.queue_packet(store_tunnel(0), $urandom_range(ETH_MAX_BYTES, 1));
+      far2.queue_packet(store_tunnel(2), $urandom_range(ETH_MAX_BYTES, 1));
+      far1.queue_packet(store_tunnel(1), $urandom_range(CBUS_MAX_BYTES, 0));
+      far3.queue_packet(store_tunnel(3), $urandom_range(CBUS_MAX_BYTES, 0));
+    end
+    queue_workload_downstream(2);
+    note("random_ready: ready random every cycle on all six ports");
+    drain(50000, "random_ready");
+    add_tunnels(tunnels, video_mask & 64'h0000_0001_0000_0001);
+    add_tunnels(tunnels, store_mask & 64'h8000_0000_0000_8000);
+    check_counters(tunnels, "random_ready");
+    note($sformatf("random_ready: ready pulses vid0 %0d vid1 %0d eth_out %0d cbus_out %0d, stalls %0d %0d %0d %0d",
+                   check_vid0.ready_pulses, check_vid1.ready_pulses, check_eth_out.ready_pulses,
+                   check_cbus_out.ready_pulses, check_vid0.stalls, check_vid1.stalls, check_eth_out.stalls,
+                   check_cbus_out.stalls));
+    if (check_eth_in.stalls == 0 || check_cbus_in.stalls == 0) begin
+      note("random_ready: the block never held off a downstream beat");
+    end
+  endtask
+
+  // Cases from the credit protocol: alternation, pool, recovery, epochs, strays
+  task automatic test_review();
+    int tunnels [$];
+    logic [63:0] mask;
+    int single;
+    int lossy;
+    int epoch_tunnel;
+    int idle_tunnel;
+    int same_kind;
+    longint alternation_end;
+    real interval;
+    watchdog_limit = 60000;
+    single = 16;
+    lossy = 32;
+    epoch_tunnel = 48;
+    idle_tunnel = 12;
+    sw_write(ADDR_POOL, 32'h0000_1818);
+    mask = '0;
+    for (int i = 0; i < OPEN_ENTRIES; i++) begin
+      setup_tunnel(i, CLASS_VIDEO, 0, i % 2, 2, 0);
+      mask[i] = 1;
+    end
+    setup_tunnel(15, CLASS_ETH, 0, 0, ETH_MIN_LIMIT, 16);
+    setup_tunnel(idle_tunnel, CLASS_VIDEO, 0, 0, 2, 0);
+    setup_tunnel(single, CLASS_VIDEO, 1, 1, 2, 0);
+    setup_tunnel(lossy, CLASS_VIDEO, 2, 0, 3, 0);
+    setup_tunnel(epoch_tunnel, CLASS_VIDEO, 3, 1, 2, 0);
+    mask[15] = 1;
+    mask[idle_tunnel] = 1;
+    mask[single] = 1;
+    mask[lossy] = 1;
+    mask[epoch_tunnel] = 1;
+    set_enables(mask, 1);
+    wait_adopted(mask);
+
+    // Full-rate video and waiting downstream data on link 0, one tunnel alone on link 1
+    for (int i = 0; i < OPEN_ENTRIES; i++) begin
+      queue_video(0, i, 160 / OPEN_ENTRIES);
+    end
+    queue_video(1, single, 180);
+    for (int k = 0; k < 2; k++) begin
+      queue_eth(15, ETH_MAX_BYTES);
+    end
+    far1.measure = 1;
+    far1.starts.delete();
+    wait_cycles(400);
+    far0.rx_kinds.delete();
+    far0.rx_kind_time.delete();
+
+    // Tunnel on link 2 whose outstanding containers are all lost
+    far2.queue_packet(lossy, 3 * 52);
+    far2.corrupt_fragment(lossy, 1);
+    far2.corrupt_fragment(lossy, 2);
+    note("review: last two of three containers of tunnel 32 lost, nothing more to send");
+
+    // Tunnel on link 3: old-epoch containers after a new epoch
+    far3.queue_packet(epoch_tunnel, 10 * 52);
+    while (far3.up_sent[epoch_tunnel] < 10) @(posedge core_clk);
+    far3.hold[epoch_tunnel] = 1;
+    begin
+      logic [31:0] value;
+      int polls;
+      polls = 0;
+      do begin
+        sw_read(tunnel_status_address(epoch_tunnel), value);
+        polls++;
+      end while (value[8:0] != 0 && polls < 50);
+      set_enables(64'd1 << epoch_tunnel, 0);
+      do begin
+        sw_read(tunnel_status_address(epoch_tunnel), value);
+        polls++;
+      end while (value[8:0] != 0 && polls < 100);
+      setup_tunnel(epoch_tunnel, CLASS_VIDEO, 3, 1, 2, 0);
+      set_enables(64'd1 << epoch_tunnel, 1);
+      for (int k = 0; k < 3; k++) begin
+        payload_t payload;
+        payload = random_payload();
+        far3.inject(build_container(header_word(CLASS_VIDEO, 6'(epoch_tunnel), 1'b1, 1'b1, 6'd20,
+                                                far3.epoch[epoch_tunnel], far3.up_sent[epoch_tunnel] + 10'(k)),
+                                    payload));
+      end
+      note("review: three containers with the old epoch sent after tunnel 48 was enabled with a new one");
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (far3.epoch[epoch_tunnel] != model.ctx_epoch(epoch_tunnel) && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 3000) begin
+        fail($sformatf("review: far end 3 never received the new epoch of tunnel %0d", epoch_tunnel));
+      end
+    end
+    far3.hold[epoch_tunnel] = 0;
+    far3.queue_packet(epoch_tunnel, 6 * 52);
+
+    // Wait for the single tunnel's containers
+    while (far1.starts.size() < 161) @(posedge core_clk);
+    interval = start_interval(1, 160);
+    far1.measure = 0;
+    note($sformatf("review: tunnel %0d alone on link 1 ran at %0.3f cycles a container", single, interval));
+    if (interval > 16.0) begin
+      fail($sformatf("review: one video tunnel on a link ran at %0.3f cycles a container, above 16", interval));
+    end
+
+    // Alternation of credit and data containers on reverse link 0, while
+    // video runs at full rate and downstream data waits
+    while (far0.queued_all() > 16 && (eth_queue_tunnel.size() > 0 || eth_busy)) @(posedge core_clk);
+    alternation_end = cycle;
+    same_kind = 0;
+    for (int i = 1; i < far0.rx_kinds.size(); i++) begin
+      if (far0.rx_kinds[i] == far0.rx_kinds[i - 1] && far0.rx_kind_time[i] < alternation_end) begin
+        same_kind++;
+        if (same_kind <= 3) begin
+          fail($sformatf("review: two %s containers in a row on pcs0_tx at cycle %0d",
+                         far0.rx_kinds[i] == 1 ? "credit" : "data", far0.rx_kind_time[i]));
+        end
+      end
+    end
+    note($sformatf("review: %0d containers on pcs0_tx checked for alternation", far0.rx_kinds.size()));
+
+    drain(20000, "review");
+    if (far2.data_sent_tunnel[lossy] != 3) begin
+      fail($sformatf("review: far end sent %0d containers on tunnel %0d, expected 3", far2.data_sent_tunnel[lossy],
+                     lossy));
+    end
+    if (model.released[lossy] != 10'd3 || model.aborts[2] != 1) begin
+      fail($sformatf("review: model has tunnel %0d released %0d and %0d aborts, expected 3 and 1", lossy,
+                     model.released[lossy], model.aborts[2]));
+    end
+    if (model.drops[3] != 3 || model.dropped[epoch_tunnel] != 0) begin
+      fail($sformatf("review: stale containers gave %0d drops on link 3, expected 3", model.drops[3]));
+    end
+
+    // A stray container and record on link 1 naming a tunnel of link 0
+    begin
+      logic [31:0] value_before;
+      logic [31:0] value_after;
+      payload_t payload;
+      sw_read(tunnel_status_address(idle_tunnel), value_before);
+      payload = random_payload();
+      far1.inject(build_container(header_word(CLASS_VIDEO, 6'(idle_tunnel), 1'b1, 1'b1, 6'd10,
+                                              far0.epoch[idle_tunnel], far0.up_sent[idle_tunnel]), payload));
+      payload = '0;
+      payload[3:0] = record_word(6'(idle_tunnel), far0.epoch[idle_tunnel], far0.up_sent[idle_tunnel] + 10'd5,
+                                 10'd0);
+      far1.inject(build_container(header_word(CLASS_CREDIT, 6'd0, 1'b0, 1'b0, 6'd52, 4'd0, 10'd0), payload));
+      note("review: stray container and record for tunnel 12 sent on link 1");
+      wait_cycles(300);
+      sw_read(tunnel_status_address(idle_tunnel), value_after);
+      if (value_after != value_before) begin
+        fail($sformatf("review: TUNNEL_STATUS of tunnel %0d went from %h to %h after a stray container", idle_tunnel,
+                       value_before, value_after));
+      end
+    end
+    drain(4000, "review strays");
+    add_tunnels(tunnels, mask & 64'h0001_0001_0000_1000);
+    check_counters(tunnels, "review");
+  endtask
+
+  // Register port: errors, refusals, counters, downstream credit and resets
+  task automatic test_registers();
+    int tunnels [$];
+    logic [31:0] value;
+    logic [31:0] value_before;
+    logic [11:0] unmapped [10] = '{12'h00C, 12'h01C, 12'h064, 12'h080, 12'h1F0, 12'h3FC, 12'h900, 12'hA00,
+                                   12'hFFC, 12'h070};
+    logic [11:0] unaligned [5] = '{12'h001, 12'h006, 12'h007, 12'h405, 12'h802};
+    logic [11:0] read_only [6] = '{ADDR_ID, ADDR_STATUS, 12'h800, 12'h404, 12'h408, 12'h40C};
+    int video;
+    int frames;
+    int messages;
+    int disabled;
+    watchdog_limit = 80000;
+    video = 0;
+    frames = 17;
+    messages = 34;
+    disabled = 9;
+
+    // Reset values
+    sw_expect(ADDR_ID, ID_VALUE, "ID");
+    sw_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL");
+    sw_expect(ADDR_STATUS, STATUS_RESET, "STATUS");
+    sw_expect(ADDR_ENABLE0, 32'd0, "ENABLE0");
+    sw_expect(ADDR_ENABLE1, 32'd0, "ENABLE1");
+    sw_expect(ADDR_POOL, 32'd0, "POOL");
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int k = 0; k < 4; k++) begin
+        sw_expect(counter_address(l, k), 32'd0, "counter");
+      end
+    end
+    sw_expect(ADDR_DS_DROPS, 32'd0, "DS_DROPS");
+    note("registers: reset values read");
+
+    // Accesses that must fail and change nothing
+    sw_read(context_address(video, 1), value_before);
+    foreach (unmapped[i]) begin
+      sw_read(unmapped[i], value, 1);
+      sw_write(unmapped[i], 32'hFFFF_FFFF, 1);
+    end
+    foreach (unaligned[i]) begin
+      sw_read(unaligned[i], value, 1);
+      sw_write(unaligned[i], 32'h0000_0001, 1);
+    end
+    foreach (read_only[i]) begin
+      sw_write(read_only[i], 32'h1234_5678, 1);
+    end
+    sw_expect(ADDR_ID, ID_VALUE, "ID after refused writes");
+    sw_expect(ADDR_STATUS, STATUS_RESET, "STATUS after refused writes");
+    sw_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after refused writes");
+    sw_expect(context_address(video, 1), value_before, "context word 1 after refused writes");
+    note("registers: unmapped, unaligned and read-only accesses refused");
+
+    // Configuration, with an enable of an unloaded context
+    sw_write(ADDR_POOL, 32'h0000_0004);
+    setup_tunnel(video, CLASS_VIDEO, 0, 0, 4, 0);
+    setup_tunnel(frames, CLASS_ETH, 1, 0, ETH_MIN_LIMIT, 2);
+    setup_tunnel(messages, CLASS_CBUS, 2, 0, CBUS_MIN_LIMIT, 2);
+    set_enables((64'd1 << video) | (64'd1 << frames) | (64'd1 << messages) | (64'd1 << 5), 1);
+    if (model.enabled[5]) begin
+      fail("registers: model enabled an unloaded tunnel");
+    end
+    wait_adopted((64'd1 << video) | (64'd1 << frames) | (64'd1 << messages));
+    sw_write(context_address(video, 0), 32'h0, 1);
+    note("registers: context write refused while enabled, unloaded enable ignored");
+
+    // Downstream traffic with a limit of 2 and video traffic
+    for (int k = 0; k < 2; k++) begin
+      queue_eth(frames, $urandom_range(600, 64));
+      queue_cbus(messages, 2 * $urandom_range(CBUS_MAX_BYTES / 2, 1));
+    end
+    queue_eth(disabled, 100);
+    queue_video(0, video, 16);
+    far0.corrupt_data[video] = 1;
+    far3.inject(build_container(header_word(CLASS_VIDEO, 6'(disabled), 1'b1, 1'b1, 6'd8, 4'd0, 10'd0),
+                                random_payload()));
+
+    // Counter reads that meet counter updates
+    for (int k = 0; k < 10; k++) begin
+      int unsigned low;
+      // The block counts a container a few cycles after its last word
+      low = model.accepted[video] == 0 ? 0 : model.accepted[video] - 1;
+      sw_read(context_address(video, 1), value);
+      if (value < low || value > model.accepted[video]) begin
+        fail($sformatf("registers: accepted count %0d read during traffic, model went from %0d to %0d", value, low,
+                       model.accepted[video]));
+      end
+    end
+    drain(30000, "registers downstream");
+    add_tunnels(tunnels, (64'd1 << video) | (64'd1 << frames) | (64'd1 << messages));
+    check_counters(tunnels, "registers");
+
+    // Clear every counter, one while credit containers keep arriving
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int k = 0; k < 4; k++) begin
+        int unsigned low;
+        sw_write(counter_address(l, k), 32'hFFFF_FFFF);
+        low = model.credits_total[l];
+        sw_read(counter_address(l, k), value);
+        if (k != 3 && value != 0) begin
+          fail($sformatf("registers: counter %h reads %0d after a clear", counter_address(l, k), value));
+        end
+        if (k == 3 && value > model.credits_total[l] - low + 1) begin
+          fail($sformatf("registers: CREDITS of link %0d reads %0d just after a clear", l, value));
+        end
+      end
+    end
+    sw_write(ADDR_DS_DROPS, 32'd0);
+    sw_expect(ADDR_DS_DROPS, 32'd0, "DS_DROPS after a clear");
+    note("registers: counters cleared");
+
+    // Context write refused while slots are held, allowed once they are free
+    // The video adapter frees a slot once it has read it into its prefetch
+    // FIFO, so only some of these containers still hold slots
+    ready_mode[0] = 2;
+    for (int k = 0; k < 6; k++) begin
+      far0.queue_packet(video, 40);
+    end
+    poll_occupancy(video, 1, 200);
+    set_enables(64'd1 << video, 0);
+    sw_write(context_address(video, 0), context_word(CLASS_VIDEO, 0, 0, model.ctx_epoch(video) + 4'd1, 4, 0), 1);
+    set_enables(64'd1 << video, 1);
+    if (model.enabled[video]) begin
+      fail("registers: model re-enabled a tunnel whose loaded flag was cleared");
+    end
+    ready_mode[0] = 0;
+    poll_occupancy(video, 0, 200);
+    setup_tunnel(video, CLASS_VIDEO, 0, 0, 4, 0);
+    set_enables(64'd1 << video, 1);
+    wait_adopted(64'd1 << video);
+    note("registers: context write refused while occupied, accepted once free");
+
+    // Register-port reset alone in mid-traffic and mid-access
+    queue_video(0, video, 16);
+    queue_eth(frames, 400);
+    wait_cycles(200);
+    fork
+      begin
+        logic [31:0] rdata;
+        bit err;
+        bit done;
+        reg_access(0, ADDR_ID, 32'd0, rdata, err, done);
+      end
+      begin
+        repeat (2) @(posedge reg_clk);
+        #7.0;
+        pulse_reg_reset(RESET_MIN_NS);
+      end
+    join
+    sw_expect(ADDR_CONTROL, model.control, "CONTROL in the first cycle after a register-port reset");
+    sw_write(ADDR_CONTROL, 32'h0400_2000);
+    sw_expect(ADDR_CONTROL, 32'h0400_2000, "CONTROL");
+    drain(20000, "registers after a register-port reset");
+
+    // Core reset alone in mid-traffic and mid-access
+    queue_video(0, video, 16);
+    queue_eth(frames, 400);
+    wait_cycles(150);
+    ds_pause = 1;
+    fork
+      begin
+        logic [31:0] rdata;
+        bit err;
+        bit done;
+        reg_access(0, tunnel_status_address(video), 32'd0, rdata, err, done);
+        if (done && !err) begin
+          note("registers: the access in flight finished before the core reset");
+        end
+      end
+      begin
+        @(posedge reg_clk);
+        #3.0;
+        pulse_core_reset(240.0);
+      end
+    join
+    begin
+      logic [31:0] rdata;
+      bit err;
+      bit done;
+      fork
+        begin
+          core_rst_n = 0;
+          #(400.0);
+          core_rst_n = 1;
+        end
+        begin
+          #45.0;
+          reg_access(0, ADDR_ID, 32'd0, rdata, err, done);
+          if (!done || !err) begin
+            fail("registers: an access during core reset was not answered with reg_err");
+          end else if (last_access_cycles > 4) begin
+            fail($sformatf("registers: reg_err came %0d reg_clk cycles after the request during core reset",
+                           last_access_cycles));
+          end
+          @(posedge core_rst_n);
+          reg_access(0, ADDR_ID, 32'd0, rdata, err, done);
+          if (!done || (!err && rdata != ID_VALUE)) begin
+            fail($sformatf("registers: access in the first cycle after the core reset read %h", rdata));
+          end
+        end
+      join
+    end
+    sw_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after a core reset");
+    sw_expect(ADDR_ENABLE0, 32'd0, "ENABLE0 after a core reset");
+    sw_write(ADDR_POOL, 32'h0000_0004);
+    setup_tunnel(video, CLASS_VIDEO, 0, 0, 4, 0);
+    setup_tunnel(frames, CLASS_ETH, 1, 0, ETH_MIN_LIMIT, 2);
+    setup_tunnel(messages, CLASS_CBUS, 2, 0, CBUS_MIN_LIMIT, 2);
+    set_enables((64'd1 << video) | (64'd1 << frames) | (64'd1 << messages), 1);
+    wait_adopted((64'd1 << video) | (64'd1 << frames) | (64'd1 << messages));
+    ds_pause = 0;
+    queue_video(0, video, 20);
+    queue_eth(frames, 300);
+    queue_cbus(messages, 200);
+    drain(20000, "registers after a core reset");
+    check_counters(tunnels, "registers after a core reset");
+  endtask
+
+  // Both resets at their minimum length from random states, and each reset in
+  // every cycle of a register handshake
+  task automatic reset_check(input string what, input bit core_was_reset, input logic [31:0] pool_before,
+                             input logic [31:0] pool_written);
+    logic [31:0] value;
+    bit err;
+    bit done;
+    // First access right after the reset
+    reg_access(0, ADDR_POOL, 32'd0, value, err, done);
+    if (!done) begin
+      fail($sformatf("%s: first access after the reset never finished", what));
+      return;
+    end
+    if (err && !core_was_reset) begin
+      fail($sformatf("%s: first access after a register-port reset alone got reg_err", what));
+    end
+    if (err) begin
+      sw_read(ADDR_POOL, value);
+    end
+    if (core_was_reset && value != 0) begin
+      fail($sformatf("%s: POOL %h after a core reset", what, value));
+    end
+    if (!core_was_reset && value != pool_before && value != pool_written) begin
+      fail($sformatf("%s: POOL %h after a register-port reset, expected %h or %h", what, value, pool_before,
+                     pool_written));
+    end
+    model.pool_written(value);
+  endtask
+
+  task automatic test_resets();
+    int duration;
+    logic [63:0] mask;
+    watchdog_limit = 120000;
+
+    // Length of one write handshake in core cycles
+    begin
+      longint start;
+      start = cycle;
+      sw_write(ADDR_POOL, 32'h0000_0001);
+      duration = int'(cycle - start);
+      note($sformatf("resets: one write takes %0d core cycles", duration));
+    end
+
+    // Random states, both resets together at the minimum length
+    workload_config(4);
+    for (int round = 0; round < 1; round++) begin
+      int tunnels [$];
+      bit stop_reads;
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        for (int i = 0; i < OPEN_ENTRIES; i++) begin
+          queue_video(l, video_tunnel(l, i), 3);
+        end
+      end
+      queue_workload_downstream(2);
+      stop_reads = 0;
+      fork
+        begin
+          logic [31:0] value;
+          bit err;
+          bit done;
+          while (!stop_reads) begin
+            reg_access(0, 12'(32'h800 + 4 * $urandom_range(63, 0)), 32'd0, value, err, done);
+          end
+        end
+        begin
+          wait_cycles($urandom_range(600, 150));
+          stop_reads = 1;
+          #($urandom_range(4000, 0) / 100.0);
+          ds_pause = 1;
+          pulse_both_resets(RESET_MIN_NS);
+        end
+      join
+      reset_check($sformatf("resets round %0d", round), 1, 32'd0, 32'd0);
+      sw_expect(ADDR_ENABLE0, 32'd0, "ENABLE0 after both resets");
+      sw_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after both resets");
+      hold_far_ends(1);
+      wait_cycles(300);
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        for (int i = 0; i < OPEN_ENTRIES; i++) begin
+          `FAR_DO(l, drop_queued(video_tunnel(l, i)))
+        end
+      end
+      hold_far_ends(0);
+      workload_config(4);
+      ds_pause = 0;
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        queue_video(l, video_tunnel(l, 0), 10);
+      end
+      queue_eth(store_tunnel(0), 200);
+      drain(8000, $sformatf("resets round %0d", round));
+      add_tunnels(tunnels, 64'h0000_0000_0000_8001);
+      check_counters(tunnels, $sformatf("resets round %0d", round));
+    end
+    hold_far_ends(1);
+
+    // Each reset kind in every core cycle of a write handshake
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= duration; offset++) begin
+        logic [31:0] pool_before;
+        logic [31:0] pool_value;
+        bit core_reset;
+        bit reg_reset;
+        core_reset = kind != 1;
+        reg_reset = kind != 0;
+        pool_before = model.pool;
+        pool_value = {8'd0, 8'(offset), 8'(kind), 8'd3};
+        fork
+          begin
+            logic [31:0] rdata;
+            bit err;
+            bit done;
+            reg_access(1, ADDR_POOL, pool_value, rdata, err, done);
+            if (done && !err && !core_reset) begin
+              model.pool_written(pool_value);
+            end
+          end
+          begin
+            @(posedge reg_clk);
+            repeat (offset) @(posedge core_clk);
+            #1.0;
+            if (core_reset && reg_reset) begin
+              pulse_both_resets(RESET_MIN_NS);
+            end else if (core_reset) begin
+              pulse_core_reset(RESET_MIN_NS);
+            end else begin
+              pulse_reg_reset(RESET_MIN_NS);
+            end
+          end
+        join
+        reset_check($sformatf("reset kind %0d at handshake cycle %0d", kind, offset), core_reset, pool_before,
+                    pool_value);
+      end
+      note($sformatf("resets: reset kind %0d swept over %0d handshake cycles", kind, duration + 1));
+    end
+  endtask
+
+  // Run control
+
+  initial begin
+    errors = 0;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    scan_clk = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    rx_data = '0;
+    eth_in_tvalid = 0;
+    eth_in_tdata = '0;
+    eth_in_tkeep = '0;
+    eth_in_tlast = 0;
+    eth_in_tdest = '0;
+    cbus_in_valid = 0;
+    cbus_in_data = '0;
+    cbus_in_tunnel = '0;
+    cbus_in_last = 0;
+    eth_busy = 0;
+    cbus_busy = 0;
+    eth_gap = 0;
+    cbus_gap = 0;
+    ds_pause = 0;
+    previous_req = 0;
+    previous_ack = 0;
+    for (int a = 0; a < NUM_ADAPTERS; a++) begin
+      ready_mode[a] = 0;
+      for (int t = 0; t < tunnel_count; t++) begin
+        beats_of[a][t] = 0;
+      end
+    end
+    for (int t = 0; t < tunnel_count; t++) begin
+      closes_of[t] = 0;
+      epoch_known[t] = 0;
+    end
+    watchdog_limit = 200000;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("tas_tb: test %s, seed %0d, core clock %0.3f ns, OPEN_ENTRIES %0d", test_name, seed, period_ns,
+             OPEN_ENTRIES);
+    if (test_name == "unconfigured") begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        `FAR_DO(l, raw_mode = 1)
+        `FAR_DO(l, phy_delay = 0)
+      end
+    end
+
+    // Resets for a little over their minimum length
+    #(RESET_MIN_NS + 45.0);
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    wait_cycles(4);
+    set_refresh_limit();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "store_forward": test_store_forward();
+      "errors": test_errors();
+      "stall": test_stall();
+      "entries": test_entries();
+      "unconfigured": test_unconfigured();
+      "random_ready": test_random_ready();
+      "review": test_review();
+      "registers": test_registers();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    scoreboard.final_check();
+    $display("tas_tb: %0d beats checked (vid0 %0d, vid1 %0d, eth_out %0d, cbus_out %0d), %0d downstream containers, %0d aborted packets closed",
+             scoreboard.beats_seen[0] + scoreboard.beats_seen[1] + scoreboard.beats_seen[2] + scoreboard.beats_seen[3],
+             scoreboard.beats_seen[0], scoreboard.beats_seen[1], scoreboard.beats_seen[2], scoreboard.beats_seen[3],
+             scoreboard.downstream_seen, scoreboard.aborted_closes[0] + scoreboard.aborted_closes[1]);
+    far0.summary();
+    far1.summary();
+    far2.summary();
+    far3.summary();
+    $display("tas_tb: test %s ended at cycle %0d with %0d errors", test_name, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  always @(posedge core_clk) begin
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
+      finish_run();
+    end
+  end
+
+endmodule
