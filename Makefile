@@ -182,7 +182,7 @@ SIGNOFF_OUT := $(ROOT)/build/ci
 .PHONY: ci function fourstate early model
 
 function:
-	signoff run signoff/tas.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run signoff/tas.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
 
 fourstate:
 	bash scripts/fourstate.sh
@@ -194,3 +194,14 @@ model:
 	bash model/run.sh
 
 ci: function fourstate place-ci check-cases early
+
+# Layout picture of a stage, for runs/
+PICTURE_STAGE ?= 3_3_place_gp
+PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(wildcard $(FLOW_BUILD)/macros/*.lef)
+
+.PHONY: picture
+picture: $(RESULTS)/$(PICTURE_STAGE).odb
+	PICTURE_ODB=$< PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def openroad -no_init -no_splash -exit flow/write_def.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py -rd def_path=$(FLOW_BUILD)/$(PICTURE_STAGE).def \
+		-rd png=$(ROOT)/runs/$(PICTURE_STAGE).png -rd special=0 -rd lefs="$(PICTURE_LEFS)"

@@ -411,3 +411,12 @@ Clock distribution
 ------------------
 
 The ``core_clk`` pin is on the west edge at the height of the middle channel. The scan clock mux is placed beside the pin, and a placed trunk of ``clkbuf_16`` stages runs along the middle channel to the centre of the core, where the tree builder takes over. The insertion budget at the slow corner is about 0.3 ns for the mux, 1.0 ns for the trunk, 1.1 ns for distribution, 0.4 ns for a clock gate and 0.35 ns for the leaf buffer, 3.15 ns against the limit of 3.5 ns. Clock gates (``tas_clock_gate``, test enable on ``scan_en``) sit on the wide enabled registers: open entries, write staging, prefetch FIFOs, queue tables and credit arrays.
+
+Open items
+----------
+
+These faults are known in the current RTL and are not yet fixed.
+
+- Clearing a tunnel's enable while it has an open packet leaves the packet open. If the tunnel is enabled again in a new epoch before the idle timer frees the entry, a later fragment can join the old packet, and with the idle timer off a store-and-forward chain is never freed. Until the link port aborts such a packet itself, you must let a tunnel's open packet end or time out before you clear its enable. The Murphi models document, section "Results", gives the traces.
+- The downstream sent count in a record includes a container from the moment its credit is taken, which can be before that container is on the link. A far end that takes the sent count literally counts the container as lost and then receives it.
+- The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel takes updates from any link port in one cycle. Its same-cycle answers ``fin_gap`` and ``rec_abort`` cross the die twice within one cycle and are not expected to meet 13.33 ns after layout.

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one flow run on the full design. WNS and TNS are setup slack at the slow corner (ss, 1.60 V, 100 C) in ``func`` mode, hold is the worst hold slack at the fast corner, overflow is the global router's, and area is the standard-cell area with taps, fill and decap left out. A dash means that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - 22543e5
+     - global placement
+     - 91,997
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,146,005
+     - ``run1_first_placement.rst``

@@ -1,0 +1,71 @@
+# Tunnel adapter switch
+
+The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive camera deserializer hub. It takes 64-byte containers from four 3 Gb/s camera links, reassembles their video, Ethernet and control-bus tunnels in a shared SRAM buffer, and sends the packets to two 64-bit AXI4-Stream video ports, a 32-bit AXI4-Stream MAC port and a 16-bit control-bus port. In the other direction it packs the MAC's and the bridge's traffic, with cumulative credit records, into containers for the four links. It is one flat block in sky130hd (sky130_fd_sc_hd on a yield-approved subset) at 75 MHz, with ten kit SRAMs (eight 512x32 for the buffer, two 256x32 for contexts and slot links).
+
+![Global placement](runs/3_3_place_gp.png)
+
+The picture is the global placement of run 1 (see `runs/runs.rst`): the buffer field of four bank-pair rows on the left, the context and slot-link SRAMs in the east region.
+
+**Status: not signed off.** The design has been taken through global placement. Clock tree, routing, GDS and the whole sign-off run are the next milestone. Every open item is listed in `signoff/pending` and below.
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, 22543e5 |
+| Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 11 | bench `test=latency`, 22543e5 |
+| Bench runs on the RTL | all pass | 11 of 11 | `signoff --only lock,design,bench`, 22543e5 |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 15 of 30 (open), control passed | `signoff --only mutants`, 22543e5 |
+| Four-state reset check | no unknown control output | pass | `make fourstate`, 22543e5 |
+| Cells (planned about 34,000; size check allows 102,000) | at most 102,000 | 91,997 after synthesis (85,303 without buffers and ties) | run 1, 22543e5 |
+| Approved list on every netlist written | no other cell | pass (synthesis, global placement) | run 1, 22543e5 |
+| Outline | 3:2 at 45% | 3,510 x 2,337 um core, 46.4% at global placement | run 1, 22543e5 |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | not measured yet | |
+| Hold at ss and ff | at least 0 | not measured yet | |
+| PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | constraints pass `signoff --early`; slack not measured yet | run 1, 22543e5 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | not measured yet (no tree) | |
+| Static IR drop | at most 2% per rail | not measured yet | |
+| Hold buffers | under 8% of cell area | not measured yet | |
+| Signals on met1 to met4, grid on met4 and met5 | as stated | held by the floorplan check | run 1, 22543e5 |
+
+## Tools
+
+The project needs these installed tools:
+
+- `signoff`, the project's sign-off command, configured by `signoff/tas.toml` with the locked limits in `signoff/tas.limits.toml`. Only its verdict SIGNOFF PASS signs the block off.
+- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout.
+- The sky130A PDK in `$PDK_ROOT`: sky130_fd_sc_hd and sky130_sram_macros only.
+- `rumur` (Debian package) for `make model`, which runs outside CI.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command that `.ci/run` calls: lock, design, bench and mutants through `signoff`, the four-state check, synthesis through global placement with its checks, the checkers' bad-input cases, and `signoff --early` on the placed database |
+| `make function` | `signoff run signoff/tas.toml --only lock,design,bench,mutants` |
+| `make fourstate` | Icarus simulation from unknown state; fails if a control output is unknown after reset |
+| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final` | flow stages; each reruns when the content of its inputs changes |
+| `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
+| `make check-cases` | shows each project checker failing on its bad input |
+| `make model` | both Murphi models (about 5 minutes) |
+| `make picture` | the layout picture of a stage into `runs/` |
+
+`build/` holds every generated file and is not committed.
+
+## Where things are
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, with `tas_pkg.sv` holding `OPEN_ENTRIES` and the shared constants |
+| `tb/` | self-checking testbench, reference model, far-end model and protocol checkers |
+| `doc/` | specification, interface, design review, Murphi model results and integration notes |
+| `model/` | Murphi models of the credit protocol and the reassembly pipeline |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | flow settings and the Tcl library for floorplan, pins, macros, grid, scan, placement and clock |
+| `scripts/` | approved-cell list, floorplan check, four-state check, layout picture |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `runs/` | table of runs, run records, layout pictures |
+
+## Checks that the project writes
+
+`signoff` makes every check of the block that it knows. The project's own scripts cover only what it does not measure: the approved-cell list on every netlist (`scripts/approved_cells.py`), the outline, utilization, pin sides, orientation, layers and scan chains (`scripts/check_floorplan.tcl`), and the four-state reset simulation (`scripts/fourstate.sh`). Each is shown failing on a bad input by `make check-cases` or its `--patch` option. Clock insertion and skew, hold-buffer area and the scan shift simulation follow with the clock tree.
