@@ -38,7 +38,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=store_forward", "+test=errors", "+test=stall",
                  "+test=entries", "+test=unconfigured", "+test=random_ready", "+test=review", "+test=registers",
-                 "+test=resets"]
+                 "+test=resets", "+test=order"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tas_ref_model.sv",

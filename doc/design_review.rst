@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan was corrected wherever a fix is given. The change to the credit protocol that followed (per-link pools, sent counts in records, epochs in headers) was reviewed in the same way, and its results are in the second table. Faults that the Murphi models found later are in the Murphi models document, section "Results".
 
-In the tables, the specification is the tunnel adapter switch specification and the interface is the tunnel adapter switch interface. Every section named in the second table is in the specification. Bench runs are named by what they do, and model runs by their names in ``model/run.sh``.
+In the tables, the specification is the tunnel adapter switch specification and the interface is the tunnel adapter switch interface. Every section named in the second table is in the specification. Bench runs are named by their plusargs in ``design.json``, and model runs by their names in ``model/run.sh``.
 
 Review of the plan
 ------------------
@@ -21,32 +21,32 @@ Review of the plan
      - An Ethernet tunnel with a limit of 2 slots takes fragments 0 and 1 of a 1,518-byte frame (30 containers). The adapter waits for the last fragment, no slot is freed and no credit returns, so every frame over 104 bytes is lost.
      - serious
      - A store-and-forward tunnel's reserve holds its largest packet (30 slots for a 1,518-byte frame, 5 for a 256-byte control message). A packet is aborted only when its own fragments fill the reserve. Reserves and pools sum to 256 slots or less, and ``STATUS`` flags a breach (specification, "Credit arithmetic" and "Aborts").
-     - The frames run (64-, 200- and 1,518-byte frames and 256-byte control messages at the workload's reserves, all intact, no abort). The oversize run (a packet longer than its reserve is aborted, counted and credited). ``messages-ethernet``.
+     - The ``test=store_forward`` run (64-, 200- and 1,518-byte frames and 256-byte control messages at the workload's reserves, all intact, no abort). The ``test=store_forward`` run (a packet longer than its reserve is aborted, counted and credited). ``messages-ethernet``.
    * - R2
      - A bad CRC, a drop, a lost credit container or a core reset leaves the far end with fewer credits than the block counts. At a BER of 1e-12 a link loses a container every few minutes, so tunnels die within hours.
      - serious
      - Records carry cumulative counts and are resent every refresh interval. A bad-CRC container is credited by the next sequence gap, and epochs separate the counts before and after a reset (specification, "Credit protocol").
-     - The errors run (CRC errors on about 1 in 200 containers a link, one corrupted credit container per reverse link, one core reset alone; after a drain every far-end credit equals its limit and ``container_cycles`` is back to 16). ``messages-video``, ``messages-ethernet``.
+     - The ``test=errors`` run (CRC errors on about 1 in 200 containers a link, one corrupted credit container per reverse link, one core reset alone; after a drain every far-end credit equals its limit and ``container_cycles`` is back to 16). ``messages-video``, ``messages-ethernet``.
    * - R3
      - ``vid0_tready`` or ``eth_out_tready`` held low longer than the idle timeout, which AXI4-Stream allows, stops credit returns. The far end stops, and the open packet times out and is aborted.
      - serious
-     - The idle timer runs only while the far end holds credit for the tunnel (specification, "Open entries").
-     - The stall run (each ready held low for ten times the timeout in mid-packet, no abort; a last fragment lost during a stall is still aborted after release).
+     - The ``test=stall`` runs only while the far end holds credit for the tunnel (specification, "Open entries").
+     - The ``test=stall`` run (each ready held low for ten times the timeout in mid-packet, no abort; a last fragment lost during a stall is still aborted after release).
    * - R4
      - The unit estimates sum to 36,000 cells at 8 entries, so about 5 entries fit, while the workload interleaves 8 tunnels. The credit loop is about 230 cycles once a reverse data container and the credit container are counted, not 200.
      - serious
      - ``OPEN_ENTRIES`` is defined once in ``tas_pkg`` for the RTL and the testbench, and the workload interleaves exactly that many tunnels. The credit loop is derived with PHY and far-end latency (252 cycles, 16 slots a link) and carried by each link's pool (specification, "Credit arithmetic").
-     - The workload run at ``OPEN_ENTRIES`` with every reverse link loaded by downstream data and the PHY latency in the far-end model (``container_cycles`` at most 16). The extra-tunnel run (one tunnel more is dropped, counted and credited).
+     - The ``test=workload`` run at ``OPEN_ENTRIES`` with every reverse link loaded by downstream data and the PHY latency in the far-end model (``container_cycles`` at most 16). The ``test=entries`` run (one tunnel more is dropped, counted and credited).
    * - R5
      - Contexts live only in an SRAM that no reset clears. A container in the first cycle after reset reads a random enable, route and limit, so X reaches slot allocation and ``vid0_tvalid``.
      - serious
      - 64 enable flops cleared by core reset gate every lookup, and software writes a context before it enables the tunnel. The free map is in flops, all free after reset. "No free slot" has a defined outcome (specification, "Container outcomes"; interface, "Context").
-     - The four-state reset run (SRAMs at X, containers on all four links from the first cycle after each reset, no configuration: outputs known, every container dropped and counted, no slot taken).
+     - The four-state check (``make fourstate``) and the ``test=unconfigured`` run (SRAMs at X, containers on all four links from the first cycle after each reset, no configuration: outputs known, every container dropped and counted, no slot taken).
    * - R6
      - With ``tready`` captured in a pin register, the output register sees the old ready at the transfer edge, so a beat is repeated or lost. A registered ``eth_in_tready`` lets one more beat in after the block stops.
      - serious
      - Each master's ready input drives its output register's load enable directly. Each slave's ready output is registered behind a two-entry skid buffer (interface, "Ports").
-     - The handshake run (protocol assertions and a scoreboard on all six handshake ports, ready toggled at random every cycle).
+     - The ``test=random_ready`` run (protocol assertions and a scoreboard on all six handshake ports, ready toggled at random every cycle).
    * - R7
      - From a west-middle clock pin, sinks at the north-east corner are about 4.3 mm away, and a default tree gives 3.7 to 4.4 ns of insertion delay at ss against the 3.5 ns limit.
      - serious
@@ -94,29 +94,29 @@ Review of the credit protocol
      - On a busy reverse link a credit container went out ahead of data at every boundary where one was due. With records pending after every release and resent every refresh, downstream data could wait without bound.
      - yes
      - When both wait, the framer sends the kind that it did not send last ("Sending records").
-     - The reverse-load run (``eth_in`` and ``cbus_in`` saturated while the workload runs: each reverse link carries data in at least every other container, ``container_cycles`` at most 16). ``messages-credit-first``.
+     - The ``test=review`` run (``eth_in`` and ``cbus_in`` saturated while the ``test=workload`` runs: each reverse link carries data in at least every other container, ``container_cycles`` at most 16). ``messages-credit-first``.
    * - C2
      - With credit per tunnel only, a link with one active video tunnel holds 2 slots in flight against a 16-slot loop, so the tunnel runs at an eighth of the link rate.
      - yes
      - Each link has a shared pool for its video tunnels, and reserves plus pools sum to 256 slots or less ("Upstream credit" and "Credit arithmetic").
-     - The single-tunnel run (one video tunnel a link at full rate, ``container_cycles`` at most 16). ``messages-pool``, ``messages-slots-short``.
+     - The ``test=review`` run (one video tunnel a link at full rate, ``container_cycles`` at most 16). ``messages-pool``, ``messages-slots-short``.
    * - C3
      - When every outstanding container of a tunnel is corrupted, the far end has no credit and sends no data, so the sequence gap that would credit the lost containers is never seen and the tunnel hangs.
      - yes
      - The far end's record carries its cumulative sent count, and the block credits the gap it shows and aborts the open packet ("Upstream credit").
-     - The credit-loss run (all outstanding containers of one tunnel corrupted, the tunnel recovers from the far end's record alone). ``messages-no-sent-count``.
+     - The ``test=review`` run (all outstanding containers of one tunnel corrupted, the tunnel recovers from the far end's record alone). ``messages-no-sent-count``.
    * - C4
      - After a core reset the block restarts its counts and the far end takes them from the new record, but containers sent before that record arrives are still counted, so the far end ends with the wrong credit.
      - yes
      - Every header carries the tunnel's epoch and a container of another epoch is dropped uncounted. Software writes a new epoch before each enable, and the context SRAM keeps the old one through a reset ("Epochs"). The models add that each enable takes the previous epoch plus one.
-     - The reset run (core reset alone with containers in flight on every link, then reconfiguration: stale containers counted in ``DROPS``, full credit after a drain). ``messages-no-header-epoch``, ``messages-epoch-any-other``.
+     - The ``test=errors`` and ``test=resets`` runs (core reset alone with containers in flight on every link, then reconfiguration: stale containers counted in ``DROPS``, full credit after a drain). ``messages-no-header-epoch``, ``messages-epoch-any-other``.
    * - C5
      - An Ethernet tunnel with a complete frame queued behind a stalled ``eth_out`` reaches its reserve with the first fragments of the next frame, and the credit-limit rule aborts that healthy frame.
      - yes
      - A packet is aborted only when a non-last fragment brings its own fragment count to the reserve ("Aborts").
-     - The frames run with ``eth_out_tready`` held low across a frame boundary. ``messages-occupancy-abort``.
+     - The ``test=store_forward`` run with ``eth_out_tready`` held low across a frame boundary. ``messages-occupancy-abort``.
    * - C6
      - A stray container on one link, for a tunnel of another link, was credited to that tunnel, so the owner's far end gained a credit for a container that it never sent.
      - yes
      - A stray is dropped and counted in the receiving link's ``DROPS``, and the owner's released count is unchanged ("Container outcomes").
-     - The stray run (containers for a tunnel of link 0 sent on link 1: ``DROPS`` of link 1 rises, the tunnel's released count in ``TUNNEL_STATUS`` does not). ``messages-credit-strays``.
+     - The ``test=review`` run (containers for a tunnel of link 0 sent on link 1: ``DROPS`` of link 1 rises, the tunnel's released count in ``TUNNEL_STATUS`` does not). ``messages-credit-strays``.

@@ -239,7 +239,7 @@ Open entries
 
 Each port has ``OPEN_ENTRIES`` open entries. An entry holds an open packet of one tunnel: its tunnel, class, reserve, the number of fragments taken, the first and last slots of its chain (store-and-forward classes), and an idle timer. A first fragment takes a free entry, unless it is also the last. If the tunnel already has an open entry, that packet is aborted and the entry is reused for the new packet. A last fragment frees its entry. An entry is never shared between tunnels, so a link interleaves at most ``OPEN_ENTRIES`` tunnels.
 
-The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. It also runs while the tunnel is disabled, so a disabled tunnel's open packet times out and frees its entry. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted. A timeout of 0 disables the timer. The timeout must be more than twice the refresh interval, so that a lost credit container is resent before the timer can expire.
+The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. It also runs while the tunnel is disabled, so a disabled tunnel's open packet times out and frees its entry. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted. A timeout of 0 disables the timer. The timeout must be more than twice the refresh interval plus one credit loop (256 cycles), so that a lost credit container is resent, and a freed slot's credit has reached the far end, before the timer can expire. The timer restarts when the framer takes the pending record, which is up to one credit container before the far end holds the credit.
 
 Aborts
 ~~~~~~

@@ -350,6 +350,10 @@ module tas_tb;
     cbus_out_ready <= ready_value(3);
   end
 
+  // Tunnels of the packets closed at each port, in order
+  bit order_record;
+  int order_seen [NUM_ADAPTERS][$];
+
   function automatic void take_beat(int adapter, int t, logic [63:0] data, logic [7:0] keep, logic last,
                                     logic user);
     beat_t b;
@@ -359,6 +363,9 @@ module tas_tb;
     b.last = last;
     b.user = user;
     beats_of[adapter][t]++;
+    if (last && order_record) begin
+      order_seen[adapter].push_back(t);
+    end
     if (last && user) begin
       closes_of[t]++;
     end
@@ -1518,12 +1525,195 @@ module tas_tb;
     wait_cycles(640);
     ready_mode[0] = 0;
     wait_cycles(300);
+    // Check the close before records resume, since a far-end record would also abort the packet
+    if (closes_of[video_c] != 1) begin
+      fail($sformatf("stall: tunnel %0d closed %0d packets with tuser before far-end records resumed, expected 1",
+                     video_c, closes_of[video_c]));
+    end
     far1.credit_period = 256;
     drain(4000, "lost fragment on link 1");
     if (closes_of[video_c] != 1) begin
       fail($sformatf("stall: tunnel %0d closed %0d packets with tuser, expected 1", video_c, closes_of[video_c]));
     end
     check_counters(tunnels, "stall with loss");
+  endtask
+
+  // Check that an adapter served its ready tunnels in round robin. Every
+  // container is queued before the port is released, so the tunnels ready at
+  // each later pop are exactly those with containers still to come. The
+  // first pops may be taken while containers are still arriving.
+  function automatic void check_round_robin(int adapter, int skip, int expected_total);
+    int seen [$];
+    int wrong;
+    seen = order_seen[adapter];
+    if (seen.size() != expected_total) begin
+      fail($sformatf("order: adapter %0d closed %0d packets, expected %0d", adapter, seen.size(), expected_total));
+    end
+    wrong = 0;
+    for (int i = skip; i < seen.size(); i++) begin
+      bit ready [NUM_TUNNELS];
+      int expected;
+      for (int t = 0; t < NUM_TUNNELS; t++) ready[t] = 0;
+      for (int k = i; k < seen.size(); k++) ready[seen[k]] = 1;
+      expected = -1;
+      for (int step = 1; step <= NUM_TUNNELS; step++) begin
+        int t;
+        t = (seen[i - 1] + step) % NUM_TUNNELS;
+        if (ready[t]) begin
+          expected = t;
+          break;
+        end
+      end
+      if (seen[i] != expected && wrong < 4) begin
+        fail($sformatf("order: adapter %0d served tunnel %0d after tunnel %0d, round robin gives tunnel %0d",
+                       adapter, seen[i], seen[i - 1], expected));
+        wrong++;
+      end
+    end
+    note($sformatf("order: adapter %0d served %0d packets, round robin checked from packet %0d", adapter,
+                   seen.size(), skip));
+  endfunction
+
+  // Round robin at every port, with tunnels outside the other runs
+  task automatic test_order();
+    int video_port0 [$] = '{8, 10, 11, 13, 21, 37, 44, 58};
+    int video_port1 [$] = '{5, 14, 22, 23, 28, 40, 52, 61};
+    int frame_tunnels [$] = '{9, 29, 36, 54};
+    int message_tunnels [$] = '{12, 26, 33, 46, 62};
+    int totals [NUM_ADAPTERS];
+    int tunnels [$];
+    logic [63:0] mask;
+    int timed_tunnel;
+    int sent_before;
+    watchdog_limit = 60000;
+    sw_write(ADDR_CONTROL, {16'd256, 16'd1024});
+    sw_write(ADDR_POOL, 32'h0000_0000);
+    mask = '0;
+    foreach (video_port0[i]) begin
+      setup_tunnel(video_port0[i], CLASS_VIDEO, video_port0[i] % 4, 0, 4, 0);
+      mask[video_port0[i]] = 1;
+    end
+    foreach (video_port1[i]) begin
+      setup_tunnel(video_port1[i], CLASS_VIDEO, video_port1[i] % 4, 1, 4, 0);
+      mask[video_port1[i]] = 1;
+    end
+    foreach (frame_tunnels[i]) begin
+      setup_tunnel(frame_tunnels[i], CLASS_ETH, frame_tunnels[i] % 4, 0, ETH_MIN_LIMIT, 4);
+      mask[frame_tunnels[i]] = 1;
+    end
+    foreach (message_tunnels[i]) begin
+      setup_tunnel(message_tunnels[i], CLASS_CBUS, message_tunnels[i] % 4, 0, CBUS_MIN_LIMIT, 4);
+      mask[message_tunnels[i]] = 1;
+    end
+    set_enables(mask, 1);
+    wait_adopted(mask);
+    add_tunnels(tunnels, mask);
+
+    for (int round = 0; round < 2; round++) begin
+      // Fill every queue while all four ports are held
+      for (int a = 0; a < NUM_ADAPTERS; a++) begin
+        ready_mode[a] = 2;
+        order_seen[a].delete();
+        totals[a] = 0;
+      end
+      order_record = 1;
+      foreach (video_port0[i]) begin
+        for (int k = 0; k < 4; k++) begin
+          `FAR_DO(video_port0[i] % 4, queue_packet(video_port0[i], (k + i + round) % 5 == 0 ? 0 : $urandom_range(52, 1)))
+        end
+        totals[0] += 4;
+      end
+      foreach (video_port1[i]) begin
+        for (int k = 0; k < 4; k++) begin
+          `FAR_DO(video_port1[i] % 4, queue_packet(video_port1[i], (k + i + round) % 5 == 0 ? 0 : $urandom_range(52, 1)))
+        end
+        totals[1] += 4;
+      end
+      foreach (frame_tunnels[i]) begin
+        for (int k = 0; k < 5; k++) begin
+          `FAR_DO(frame_tunnels[i] % 4, queue_packet(frame_tunnels[i], $urandom_range(52, 1)))
+        end
+        totals[2] += 5;
+      end
+      foreach (message_tunnels[i]) begin
+        for (int k = 0; k < 5; k++) begin
+          `FAR_DO(message_tunnels[i] % 4, queue_packet(message_tunnels[i], (k + i + round) % 4 == 0 ? 0 : 2 * $urandom_range(26, 1)))
+        end
+        totals[3] += 5;
+      end
+
+      // Downstream traffic on the frame and message tunnels alongside
+      foreach (frame_tunnels[i]) queue_eth(frame_tunnels[i], $urandom_range(200, 1));
+      foreach (message_tunnels[i]) queue_cbus(message_tunnels[i], 2 * $urandom_range(64, 1));
+
+      note($sformatf("order: round %0d, %0d, %0d, %0d and %0d packets queued behind held ports", round, totals[0],
+                     totals[1], totals[2], totals[3]));
+      while (far_ends_queued(4'hF) != 0) @(posedge core_clk);
+      wait_cycles(300);
+      for (int a = 0; a < NUM_ADAPTERS; a++) ready_mode[a] = 0;
+      drain(8000, $sformatf("order round %0d", round));
+      order_record = 0;
+      for (int a = 0; a < NUM_ADAPTERS; a++) check_round_robin(a, 6, totals[a]);
+      check_counters(tunnels, $sformatf("order round %0d", round));
+    end
+
+    // Send chained frames and messages, which take open entries of links 1 and 2
+    for (int k = 0; k < 2; k++) begin
+      far1.queue_packet(9, 200);
+      far1.queue_packet(29, 120);
+      far1.queue_packet(33, 150);
+      far2.queue_packet(26, 110);
+    end
+    note("order: frames and messages of three and four fragments on links 1 and 2");
+    drain(8000, "order chained packets");
+    check_counters(tunnels, "order chained packets");
+
+    // Fill vid0's prefetch with other tunnels, so that the aborted packet's
+    // empty tail container is still queued when its packet times out
+    ready_mode[0] = 2;
+    for (int k = 0; k < 4; k++) begin
+      far0.queue_packet(8, 52);
+      far0.queue_packet(44, 52);
+    end
+    while (far_ends_queued(4'h1) != 0) @(posedge core_clk);
+    wait_cycles(100);
+
+    // Time out a packet on link 2 whose tail is an empty fragment, with no far-end records
+    sw_write(ADDR_CONTROL, {16'd24, 16'd64});
+    timed_tunnel = 10;
+    sent_before = far2.data_sent_tunnel[timed_tunnel];
+    far2.credit_period = 0;
+    for (int k = 0; k < 4; k++) begin
+      fragment_t f;
+      f = '0;
+      f.tunnel = 6'(timed_tunnel);
+      f.first = k == 0;
+      f.last = k == 3;
+      f.length = k < 2 ? 6'd52 : 6'd30;
+      if (k == 2) f.length = 6'd0;
+      f.corrupt = k == 3;
+      f.payload = far2.random_payload();
+      far2.fragments[timed_tunnel].push_back(f);
+    end
+    note("order: packet of tunnel 10 with an empty third fragment and its last fragment lost, vid0 stalled");
+    while (far2.data_sent_tunnel[timed_tunnel] < sent_before + 4) @(posedge core_clk);
+    wait_cycles(40);
+    model.idle_expired(timed_tunnel);
+    wait_cycles(640);
+    ready_mode[0] = 0;
+    wait_cycles(300);
+    // Check the close before records resume, since a far-end record would also abort the packet
+    if (closes_of[timed_tunnel] != 1) begin
+      fail($sformatf("order: tunnel %0d closed %0d packets with tuser before far-end records resumed, expected 1",
+                     timed_tunnel, closes_of[timed_tunnel]));
+    end
+    far2.credit_period = 256;
+    drain(4000, "idle timeout on link 2");
+    if (closes_of[timed_tunnel] != 1) begin
+      fail($sformatf("order: tunnel %0d closed %0d packets with tuser, expected 1", timed_tunnel,
+                     closes_of[timed_tunnel]));
+    end
+    check_counters(tunnels, "order after the idle timeout");
   endtask
 
   // One tunnel more than the open entries on link 0
@@ -2142,7 +2332,7 @@ module tas_tb;
       end
       queue_eth(store_tunnel(0), 200);
       drain(8000, $sformatf("resets round %0d", round));
-      add_tunnels(tunnels, 64'h0000_0000_0000_8001);
+      add_tunnels(tunnels, 64'h0001_0001_0001_8001);
       check_counters(tunnels, $sformatf("resets round %0d", round));
     end
     hold_far_ends(1);
@@ -2229,6 +2419,7 @@ module tas_tb;
       closes_of[t] = 0;
       epoch_known[t] = 0;
     end
+    order_record = 0;
     watchdog_limit = 200000;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2265,6 +2456,7 @@ module tas_tb;
       "review": test_review();
       "registers": test_registers();
       "resets": test_resets();
+      "order": test_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
