@@ -45,7 +45,7 @@ Placement
 
 Global placement ended at an overflow of 0.0997 after 495 iterations. ``signoff run --early`` on the placed database passed lock, sdc, constrained, exceptions and the tap rule in both modes.
 
-The picture (``3_3_place_gp.png``) shows what to fix next. The placer pulled most of the four link ports out of the west band into the channel between bank-pair rows 1 and 2 and next to the buffer field, and the context engine forms one large cluster in the south-east. The west band is nearly empty, so the PCS port registers will lie far from their pins. Region constraints for the four link lanes, and placement with timing on, follow in the next run.
+The picture of run 2 (``3_place.png``), whose legalized placement keeps the same arrangement, shows what to fix next. The placer pulled most of the four link ports out of the west band into the channel between bank-pair rows 1 and 2 and next to the buffer field, and the context engine forms one large cluster in the south-east. The west band is nearly empty, so the PCS port registers will lie far from their pins. Region constraints for the four link lanes, and placement with timing on, follow in the next run.
 
 Not run or not measured
 -----------------------

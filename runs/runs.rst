@@ -28,3 +28,14 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - 1,146,005
      - ``run1_first_placement.rst``
+   * - 2
+     - 22543e5
+     - detailed placement
+     - 186,623 instances
+     - -17.36
+     - -26,435
+     - -
+     - -
+     - -
+     - 1,541,536
+     - ``run2_placed_timing.rst``

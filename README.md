@@ -2,11 +2,11 @@
 
 The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive camera deserializer hub. It takes 64-byte containers from four 3 Gb/s camera links, reassembles their video, Ethernet and control-bus tunnels in a shared SRAM buffer, and sends the packets to two 64-bit AXI4-Stream video ports, a 32-bit AXI4-Stream MAC port and a 16-bit control-bus port. In the other direction it packs the MAC's and the bridge's traffic, with cumulative credit records, into containers for the four links. It is one flat block in sky130hd (sky130_fd_sc_hd on a yield-approved subset) at 75 MHz, with ten kit SRAMs (eight 512x32 for the buffer, two 256x32 for contexts and slot links).
 
-![Global placement](runs/3_3_place_gp.png)
+![Detailed placement](runs/3_place.png)
 
-The picture is the global placement of run 1 (see `runs/runs.rst`): the buffer field of four bank-pair rows on the left, the context and slot-link SRAMs in the east region.
+The picture is the detailed placement of run 2 (see `runs/runs.rst`): the buffer field of four bank-pair rows on the left, the context and slot-link SRAMs in the east region, and the context engine as the large cluster in the south-east.
 
-**Status: not signed off.** The design has been taken through global placement. Clock tree, routing, GDS and the whole sign-off run are the next milestone. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** The design has been taken through detailed placement, where setup misses by 17.36 ns (run 2); the cause and the fix are in `runs/run2_placed_timing.rst`. Clock tree, routing, GDS and the whole sign-off run are the next milestone. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -14,13 +14,13 @@ The picture is the global placement of run 1 (see `runs/runs.rst`): the buffer f
 |---|---|---|---|
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, 22543e5 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 11 | bench `test=latency`, 22543e5 |
-| Bench runs on the RTL | all pass | 11 of 11 | `signoff --only lock,design,bench`, 22543e5 |
+| Bench runs on the RTL | all pass | 12 of 12 | `signoff --only lock,design,bench`, 051c4a3 |
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 15 of 30 (open), control passed | `signoff --only mutants`, 22543e5 |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, 22543e5 |
 | Cells (planned about 34,000; size check allows 102,000) | at most 102,000 | 91,997 after synthesis (85,303 without buffers and ties) | run 1, 22543e5 |
 | Approved list on every netlist written | no other cell | pass (synthesis, global placement) | run 1, 22543e5 |
-| Outline | 3:2 at 45% | 3,510 x 2,337 um core, 46.4% at global placement | run 1, 22543e5 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | not measured yet | |
+| Outline | 3:2 at 45% | 3,510 x 2,337 um core, 46.4% at global placement, 51% after repair | runs 1 and 2, 22543e5 |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | -17.36 ns WNS, -26,435 ns TNS at detailed placement, ideal clocks (open) | run 2, 22543e5 |
 | Hold at ss and ff | at least 0 | not measured yet | |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | constraints pass `signoff --early`; slack not measured yet | run 1, 22543e5 |
 | Clock insertion and skew | at most 3.5 ns and 0.6 ns | not measured yet (no tree) | |
@@ -48,7 +48,7 @@ The project needs these installed tools:
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
 | `make check-cases` | shows each project checker failing on its bad input |
 | `make model` | both Murphi models (about 5 minutes) |
-| `make picture` | the layout picture of a stage into `runs/` |
+| `make picture` | the layout picture of a stage into `runs/` (`PICTURE_STAGE=3_place`) |
 
 `build/` holds every generated file and is not committed.
 
