@@ -15,7 +15,7 @@ The picture is the detailed placement of run 2 (see `runs/runs.rst`): the buffer
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, 22543e5 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 11 | bench `test=latency`, 22543e5 |
 | Bench runs on the RTL | all pass | 12 of 12 | `signoff --only lock,design,bench`, 051c4a3 |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 15 of 30 (open), control passed | `signoff --only mutants`, 22543e5 |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 19 of 30 (open), control draw passed | `signoff --only mutants`, 051c4a3 |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, 22543e5 |
 | Cells (planned about 34,000; size check allows 102,000) | at most 102,000 | 91,997 after synthesis (85,303 without buffers and ties) | run 1, 22543e5 |
 | Approved list on every netlist written | no other cell | pass (synthesis, global placement) | run 1, 22543e5 |
