@@ -266,7 +266,7 @@ A word is never read in the cycle in which it is written, because the kit's mode
 Egress
 ------
 
-The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, and it belongs to the adapter given by its class and video port. The scheduler issues at most one pop a cycle and keeps at most one pop in flight per adapter. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
+The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, and it belongs to the adapter given by its class and video port. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
 
 Each adapter reads the slot's words, sends the payload and frees the slot once it has been granted its last read. An output register at the pins is loaded whenever it is empty or the sink takes its beat, so the ready input drives the load enable directly and no beat is repeated or lost.
 
@@ -310,27 +310,29 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 0
      - CRC word in the pin register, CRC compared
    * - 1
-     - decision registered, sequence check
+     - decision registered, sequence compared with the open entry
    * - 2
      - commit presented to the slot manager, metadata write presented
    * - 3
-     - tunnel queue valid, scheduler grant, slot-link read presented
+     - tunnel queue valid, scheduler choice loaded into the pop register
    * - 4
-     - slot-link read in the SRAM
+     - pop taken, slot-link read presented
    * - 5
-     - descriptor at the adapter
+     - slot-link read in the SRAM
    * - 6
-     - adapter presents the read of slot word 0, crossbar grant
+     - descriptor at the adapter
    * - 7
-     - buffer SRAM read
+     - adapter presents the read of slot word 0, crossbar grant
    * - 8
-     - capture register
+     - buffer SRAM read
    * - 9
-     - crossbar register, output register loaded at the end of the cycle
+     - capture register
    * - 10
-     - first beat valid at the pins, taken at edge 11
+     - crossbar register, output register loaded at the end of the cycle
+   * - 11
+     - first beat valid at the pins, taken at edge 12
 
-The pipeline gives 11 cycles against the bound of 12. The latency run of the testbench measures it on the RTL.
+The pipeline gives 12 cycles, exactly the bound. The scheduler's pop register takes the cycle that the bound left, because the choice over 64 tunnels and the slot-link read address could not share one cycle after placement. The latency run of the testbench measures it on the RTL.
 
 Credit arithmetic
 -----------------
@@ -388,15 +390,15 @@ Every internal interface is synchronous to the core clock. ``valid`` with ``read
 
 - Lookup (link ports and downstream ingress to the context engine): ``lk_req`` with ``lk_tunnel`` is held until ``lk_gnt``. Two cycles after the grant ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count).
 - Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel.
-- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq`` for each good data container of an enabled tunnel on its own link and epoch; ``fin_gap`` answers in the same cycle whether the sequence showed a gap, and the engine updates its counts at the edge.
-- Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container; ``rec_abort`` answers in the same cycle whether the record showed lost containers of an enabled tunnel of this link, so the port aborts that tunnel's open packet.
+- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch. The engine registers the check and updates its counts one cycle later. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
+- Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container. The engine registers the record and answers ``rec_abort`` from a register two cycles after ``rec_valid``, high when the record showed lost containers of an enabled tunnel of this link. The port then aborts that tunnel's open packet. While a record is in flight the port takes no other entry action, so a credit container just ahead delays the next container's decision by up to 3 more cycles.
 - Statistics: ``st_valid``/``st_ready`` with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel; the engine adds one to context word 1, 2 or 3 of the tunnel by a read on SRAM port 1 and a write on port 0.
 - Allocation: ``alloc_req`` is held until ``alloc_gnt`` (with ``alloc_slot``) or ``alloc_fail``.
 - Buffer write: ``wr_req`` with bank, address and data is held until ``wr_gnt``.
 - Commands (link port to slot manager, ``cmd_valid``/``cmd_ready``): ``CMD_LINK`` writes the metadata of ``cmd_slot`` and, with ``cmd_prev_valid``, links ``cmd_prev_slot`` to it; ``CMD_APPEND`` does the same and then appends the chain from ``cmd_head_slot`` to ``cmd_slot`` to the tunnel's queue for ``cmd_adapter`` (for a video container the chain is the slot alone); ``CMD_ABORT_VIDEO`` closes the tunnel's packet at its video port; ``CMD_ABORT_CHAIN`` frees ``cmd_count`` slots from ``cmd_head_slot``, each credited.
 - Releases (link port to slot manager, ``rel_valid``/``rel_ready``): with ``rel_slot_valid`` the slot is freed and the occupancy falls; ``rel_credit`` raises the released count. A drop without a slot has ``rel_slot_valid`` 0 and ``rel_credit`` 1. A bad CRC after allocation has ``rel_slot_valid`` 1 and ``rel_credit`` 0.
 - Adapter releases (``arel_valid``/``arel_ready``) free a slot and credit it. The slot manager passes every release to the context engine, one a cycle, as ``rl_valid`` with ``rl_occ`` and ``rl_credit``.
-- Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
+- Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter, all from the scheduler's pop register; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
 - Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
 - Framer buffer (downstream ingress to framer ``L``): while ``fb_free`` is high, ``fw_valid`` writes payload word ``fw_index`` (0 to 12); ``fw_done`` with ``fw_header`` (word 0) hands the container over, and ``fb_free`` falls until it has been sent.
 - Record server (framer to context engine): ``cred_start`` pulses when a credit container starts; then each record is asked for with ``rs_req`` held until ``rs_gnt``, and ``rs_record`` follows one cycle later with ``rs_rsp_valid``. The server grants one framer a cycle in round robin, so a request waits at most three cycles. A framer asks for each record two bytes before it is due and sends an unused record if it has not arrived.
@@ -419,4 +421,4 @@ These faults are known in the current RTL and are not yet fixed.
 
 - Clearing a tunnel's enable while it has an open packet leaves the packet open. If the tunnel is enabled again in a new epoch before the idle timer frees the entry, a later fragment can join the old packet, and with the idle timer off a store-and-forward chain is never freed. Until the link port aborts such a packet itself, you must let a tunnel's open packet end or time out before you clear its enable. The Murphi models document, section "Results", gives the traces.
 - The downstream sent count in a record includes a container from the moment its credit is taken, which can be before that container is on the link. A far end that takes the sent count literally counts the container as lost and then receives it.
-- The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel takes updates from any link port in one cycle. Its same-cycle answers ``fin_gap`` and ``rec_abort`` cross the die twice within one cycle and are not expected to meet 13.33 ns after layout.
+- The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.

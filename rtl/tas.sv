@@ -201,7 +201,6 @@ module tas
   logic [NUM_LINKS-1:0]          fin_valid;
   logic [NUM_LINKS*TUNNEL_W-1:0] fin_tunnel;
   logic [NUM_LINKS*CNT_W-1:0]    fin_seq;
-  logic [NUM_LINKS-1:0]          fin_gap;
   logic [NUM_LINKS-1:0]          rec_valid;
   logic [NUM_LINKS*32-1:0]       rec_data;
   logic [NUM_LINKS-1:0]          rec_abort;
@@ -332,7 +331,6 @@ module tas
       .fin_valid        (fin_valid[l]),
       .fin_tunnel       (fin_tunnel[l*TUNNEL_W +: TUNNEL_W]),
       .fin_seq          (fin_seq[l*CNT_W +: CNT_W]),
-      .fin_gap          (fin_gap[l]),
       .rec_valid        (rec_valid[l]),
       .rec_data         (rec_data[l*32 +: 32]),
       .rec_abort        (rec_abort[l]),
@@ -419,7 +417,6 @@ module tas
     .fin_valid       (fin_valid),
     .fin_tunnel      (fin_tunnel),
     .fin_seq         (fin_seq),
-    .fin_gap         (fin_gap),
     .rec_valid       (rec_valid),
     .rec_data        (rec_data),
     .rec_abort       (rec_abort),

@@ -27,7 +27,6 @@ module tas_ctx_engine
   input  logic [NUM_LINKS-1:0]            fin_valid,
   input  logic [NUM_LINKS*TUNNEL_W-1:0]   fin_tunnel,
   input  logic [NUM_LINKS*CNT_W-1:0]      fin_seq,
-  output logic [NUM_LINKS-1:0]            fin_gap,
 
   // Far-end credit records from the link ports
   input  logic [NUM_LINKS-1:0]            rec_valid,
@@ -182,6 +181,16 @@ module tas_ctx_engine
     return select;
   endfunction
 
+  // Read one tunnel's count through a registered one-hot select
+  function automatic logic [CNT_W-1:0] pick_count(input logic [NUM_TUNNELS-1:0] select, input logic [CNT_W-1:0] values [NUM_TUNNELS]);
+    logic [CNT_W-1:0] value;
+    value = '0;
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      value = value | (select[t] ? values[t] : '0);
+    end
+    return value;
+  endfunction
+
   // Per-tunnel state
   logic [NUM_TUNNELS-1:0]  enable;
   logic [NUM_TUNNELS-1:0]  loaded;
@@ -222,7 +231,7 @@ module tas_ctx_engine
   logic                    credit_valid;
   logic [TUNNEL_W-1:0]     release_tunnel;
 
-  // Sequence checks and records, one event a port
+  // Sequence checks and records, one registered event a port
   logic [NUM_LINKS-1:0]    port_event;
   logic [NUM_LINKS-1:0]    port_fin;
   logic [TUNNEL_W-1:0]     port_tunnel [NUM_LINKS];
@@ -247,9 +256,6 @@ module tas_ctx_engine
   logic [NUM_LINKS-1:0]    pool_increment;
   logic [NUM_LINKS-1:0]    pool_release;
 
-  // Downstream sent count update
-  logic [CNT_W-1:0]        sent_next;
-
   // Context SRAM ports
   logic                    ram_read;
   logic [WORD_W-1:0]       ram_read_address;
@@ -269,7 +275,9 @@ module tas_ctx_engine
   logic                           lookup_go;
   logic                           lookup_stage_valid;
   logic [2:0]                     lookup_stage_requester;
-  logic [TUNNEL_W-1:0]            lookup_stage_tunnel;
+  logic [NUM_TUNNELS-1:0]         lookup_stage_select;
+  logic [CNT_W-1:0]               lookup_sent;
+  logic [CNT_W-1:0]               lookup_released;
   logic [REQUESTERS-1:0]          lookup_stage_onehot;
   logic                           lookup_response_clock;
   logic [CNT_W-1:0]               lookup_outstanding;
@@ -298,6 +306,7 @@ module tas_ctx_engine
   logic                    access_enable;
   logic                    access_aligned;
   logic [TUNNEL_W-1:0]     context_tunnel;
+  logic [NUM_TUNNELS-1:0]  context_select;
   logic [TUNNEL_W-1:0]     status_tunnel;
   logic                    register_turn;
   logic                    sram_ready;
@@ -344,7 +353,10 @@ module tas_ctx_engine
   logic                    search_write;
 
   // Shared tunnel read for records and status
-  logic [TUNNEL_W-1:0]     read_tunnel;
+  logic [NUM_TUNNELS-1:0]  read_select;
+  logic [CNT_W-1:0]        read_offset;
+  logic [CNT_W-1:0]        read_sent;
+  logic [EPOCH_W-1:0]      read_epoch;
   logic [CNT_W-1:0]        read_expected;
   logic [CNT_W-1:0]        read_released;
 
@@ -372,16 +384,27 @@ module tas_ctx_engine
   logic                    scan_even_short;
   logic                    scan_odd_short;
 
-  // Merge each port's sequence check and record into one event. A port never presents both
-  // in one cycle; if it did, the record would be dropped, which the next credit container repairs.
-  always_comb begin
-    for (int p = 0; p < NUM_LINKS; p++) begin
-      port_fin[p] = fin_valid[p];
-      port_event[p] = fin_valid[p] || (rec_valid[p] && rec_data[32*p + RECORD_VALID]);
-      port_tunnel[p] = fin_valid[p] ? fin_tunnel[p*TUNNEL_W +: TUNNEL_W] : rec_data[32*p + RECORD_TUNNEL +: TUNNEL_W];
-      port_value[p] = fin_valid[p] ? fin_seq[p*CNT_W +: CNT_W] : rec_data[32*p + RECORD_SENT +: CNT_W];
-      port_epoch[p] = rec_data[32*p + RECORD_EPOCH +: EPOCH_W];
-      port_released[p] = rec_data[32*p + RECORD_RELEASED +: CNT_W];
+  // Merge each port's sequence check and record into one event and register it, so the
+  // per-tunnel updates start from flops next to the engine. A port never presents both in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_fin <= '0;
+      port_event <= '0;
+      for (int p = 0; p < NUM_LINKS; p++) begin
+        port_tunnel[p] <= '0;
+        port_value[p] <= '0;
+        port_epoch[p] <= '0;
+        port_released[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < NUM_LINKS; p++) begin
+        port_fin[p] <= fin_valid[p];
+        port_event[p] <= fin_valid[p] || (rec_valid[p] && rec_data[32*p + RECORD_VALID]);
+        port_tunnel[p] <= fin_valid[p] ? fin_tunnel[p*TUNNEL_W +: TUNNEL_W] : rec_data[32*p + RECORD_TUNNEL +: TUNNEL_W];
+        port_value[p] <= fin_valid[p] ? fin_seq[p*CNT_W +: CNT_W] : rec_data[32*p + RECORD_SENT +: CNT_W];
+        port_epoch[p] <= rec_data[32*p + RECORD_EPOCH +: EPOCH_W];
+        port_released[p] <= rec_data[32*p + RECORD_RELEASED +: CNT_W];
+      end
     end
   end
 
@@ -603,8 +626,10 @@ module tas_ctx_engine
     always_ff @(posedge sent_clock or negedge rst_n) begin
       if (!rst_n) begin
         sent_q <= '0;
+      end else if (load[t]) begin
+        sent_q <= '0;
       end else begin
-        sent_q <= sent_next;
+        sent_q <= sent_q + CNT_W'(1);
       end
     end
 
@@ -650,11 +675,14 @@ module tas_ctx_engine
     end
   end
 
-  // Answer sequence checks and records in the same cycle
-  always_comb begin
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      fin_gap[l] = |(fin_gap_hit & link_member[l]);
-      rec_abort[l] = |(record_lost_hit & link_member[l]);
+  // Answer records one cycle after the registered event
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_abort <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        rec_abort[l] <= |(record_lost_hit & link_member[l]);
+      end
     end
   end
 
@@ -699,9 +727,6 @@ module tas_ctx_engine
       end
     end
   end
-
-  // Step the downstream sent count of the taken tunnel
-  assign sent_next = load != '0 ? '0 : ds_sent[ds_take_tunnel] + CNT_W'(1);
 
   // Capture lookup requests next to the arbiter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -875,12 +900,12 @@ module tas_ctx_engine
     if (!rst_n) begin
       lookup_stage_valid <= 1'b0;
       lookup_stage_requester <= '0;
-      lookup_stage_tunnel <= '0;
+      lookup_stage_select <= '0;
       lk_rsp_valid <= '0;
     end else begin
       lookup_stage_valid <= lookup_go;
       lookup_stage_requester <= lookup_choice;
-      lookup_stage_tunnel <= lookup_choice_tunnel;
+      lookup_stage_select <= decode_tunnel(1'b1, lookup_choice_tunnel);
       lk_rsp_valid <= lookup_stage_onehot;
     end
   end
@@ -899,13 +924,15 @@ module tas_ctx_engine
       lk_rsp_ds_seq <= '0;
       lookup_outstanding <= '0;
     end else begin
-      lk_rsp_enabled <= enable[lookup_stage_tunnel];
-      lk_rsp_occ_ok <= enable[lookup_stage_tunnel] && occupancy_ok[lookup_stage_tunnel];
-      lk_rsp_ds_seq <= ds_sent[lookup_stage_tunnel];
-      lookup_outstanding <= ds_sent[lookup_stage_tunnel] - ds_released[lookup_stage_tunnel];
+      lk_rsp_enabled <= |(enable & lookup_stage_select);
+      lk_rsp_occ_ok <= |(enable & occupancy_ok & lookup_stage_select);
+      lk_rsp_ds_seq <= lookup_sent;
+      lookup_outstanding <= lookup_sent - lookup_released;
     end
   end
 
+  assign lookup_sent = pick_count(lookup_stage_select, ds_sent);
+  assign lookup_released = pick_count(lookup_stage_select, ds_released);
   assign lk_rsp_word = ram_read_data;
   assign lk_rsp_ds_ok = lk_rsp_enabled && lookup_outstanding < CNT_W'(ram_read_data[CONTEXT_DS_LIMIT +: LIMIT_W]);
 
@@ -928,10 +955,8 @@ module tas_ctx_engine
   end
 
   // A context write goes ahead only while the tunnel is disabled and empty
-  always_comb begin
-    load = '0;
-    load[context_tunnel] = register_write_go && idle[context_tunnel];
-  end
+  assign context_select = decode_tunnel(register_write_go, context_tunnel);
+  assign load = context_select & idle;
 
   // Finish an access
   always_comb begin
@@ -1094,16 +1119,25 @@ module tas_ctx_engine
   end
 
   // Read one tunnel's counts for a record, or for a status read when no record is granted
-  assign read_expected = expected[read_tunnel];
-  assign read_released = released_offset[read_tunnel] + read_expected;
+  assign read_expected = pick_count(read_select, expected);
+  assign read_offset = pick_count(read_select, released_offset);
+  assign read_sent = pick_count(read_select, ds_sent);
+  assign read_released = read_offset + read_expected;
+
+  always_comb begin
+    read_epoch = '0;
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      read_epoch = read_epoch | (read_select[t] ? tunnel_epoch[t] : '0);
+    end
+  end
 
   always_comb begin
     record_word = '0;
     if (record_allowed) begin
       record_word[RECORD_VALID] = 1'b1;
       record_word[RECORD_TUNNEL +: TUNNEL_W] = record_tunnel;
-      record_word[RECORD_EPOCH +: EPOCH_W] = tunnel_epoch[read_tunnel];
-      record_word[RECORD_SENT +: CNT_W] = ds_sent[read_tunnel];
+      record_word[RECORD_EPOCH +: EPOCH_W] = read_epoch;
+      record_word[RECORD_SENT +: CNT_W] = read_sent;
       record_word[RECORD_RELEASED +: CNT_W] = read_released;
     end
   end
@@ -1143,7 +1177,7 @@ module tas_ctx_engine
       record_found <= 1'b0;
       record_tunnel <= '0;
       record_offset <= '0;
-      read_tunnel <= '0;
+      read_select <= '0;
       rs_rsp_valid <= '0;
       search_link <= '0;
       search_pointer <= '0;
@@ -1161,7 +1195,7 @@ module tas_ctx_engine
       record_found <= chosen_found;
       record_tunnel <= chosen_tunnel;
       record_offset <= chosen_offset;
-      read_tunnel <= record_next_go ? chosen_tunnel : status_tunnel;
+      read_select <= decode_tunnel(1'b1, record_next_go ? chosen_tunnel : status_tunnel);
       rs_rsp_valid <= rs_gnt;
       if (record_go) begin
         search_link <= record_link;

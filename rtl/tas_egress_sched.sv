@@ -83,10 +83,8 @@ module tas_egress_sched
   logic [1:0]              last_adapter;
   logic                    choice_found;
   logic [1:0]              choice;
-  logic                    hold_valid;
-  logic [1:0]              hold_adapter;
-  logic [TUNNEL_W-1:0]     hold_tunnel;
-  logic                    pop_take;
+  logic                    pop_load;
+  logic [NUM_ADAPTERS-1:0] pop_waiting;
 
   // Packet locks of the Ethernet and control adapters
   logic [1:0]              lock_valid;
@@ -135,34 +133,30 @@ module tas_egress_sched
       assign pick[a] = found_after[a] ? index_after[a] : index_any[a];
     end
 
-    assign eligible[a] = adp_want[a] && !in_flight[a] && ready[a];
+    assign pop_waiting[a] = pop_valid && pop_adapter == 2'(a);
+    assign eligible[a] = adp_want[a] && !in_flight[a] && !pop_waiting[a] && ready[a];
   end
 
-  // Choose one adapter a cycle, or repeat a pop that was held
+  // Choose one adapter a cycle into the pop register, which holds until the slot manager takes it
   assign {choice_found, choice} = round_robin(eligible, last_adapter);
-  assign pop_valid = hold_valid || choice_found;
-  assign pop_adapter = hold_valid ? hold_adapter : choice;
-  assign pop_tunnel = hold_valid ? hold_tunnel : pick[choice];
-  assign pop_take = pop_valid && pop_ready;
+  assign pop_load = !pop_valid || pop_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid <= 1'b0;
-      hold_adapter <= '0;
-      hold_tunnel <= '0;
+      pop_valid <= 1'b0;
+      pop_adapter <= '0;
+      pop_tunnel <= '0;
       last_adapter <= 2'd3;
       for (int a = 0; a < NUM_ADAPTERS; a++) begin
         last_tunnel[a] <= TUNNEL_W'(NUM_TUNNELS - 1);
       end
-    end else begin
-      if (pop_take) begin
-        hold_valid <= 1'b0;
-        last_adapter <= pop_adapter;
-        last_tunnel[pop_adapter] <= pop_tunnel;
-      end else if (pop_valid) begin
-        hold_valid <= 1'b1;
-        hold_adapter <= pop_adapter;
-        hold_tunnel <= pop_tunnel;
+    end else if (pop_load) begin
+      pop_valid <= choice_found;
+      if (choice_found) begin
+        pop_adapter <= choice;
+        pop_tunnel <= pick[choice];
+        last_adapter <= choice;
+        last_tunnel[choice] <= pick[choice];
       end
     end
   end
@@ -175,7 +169,7 @@ module tas_egress_sched
       if (pr_valid) begin
         in_flight[pr_adapter] <= 1'b0;
       end
-      if (pop_take) begin
+      if (pop_valid && pop_ready) begin
         in_flight[pop_adapter] <= 1'b1;
       end
     end

@@ -34,7 +34,6 @@ module tas_link_rx
   output logic                fin_valid,
   output logic [TUNNEL_W-1:0] fin_tunnel,
   output logic [CNT_W-1:0]    fin_seq,
-  input  logic                fin_gap,
 
   // Credit records of a good credit container
   output logic                rec_valid,
@@ -533,6 +532,8 @@ module tas_link_rx
   logic decide_good_credit;
   logic decide_ready;
   logic decide_fin;
+  logic decide_gap;
+  logic sequence_step;
   logic decide_abort;
   logic decide_retire;
   logic decide_video;
@@ -549,10 +550,19 @@ module tas_link_rx
   logic       stat_room;
   logic       record_room;
 
+  logic       record_stage1;
+  logic       record_stage2;
+  logic [TUNNEL_W-1:0] record_stage1_tunnel;
+  logic [1:0] records_in_flight;
+  logic       records_busy;
+
   assign command_room = command_count < 3'd3;
   assign stat_room = stat_count < 3'd5;
-  // Load a record only if an abort from it still finds room after an abort from the record shown now
-  assign record_room = rec_valid ? ((command_count < 3'd2) & (stat_count < 3'd4)) : (command_room & stat_room);
+
+  // Load a record only if an abort from it still finds room after aborts from the records in flight
+  assign records_in_flight = 2'(rec_valid) + 2'(record_stage1) + 2'(record_stage2);
+  assign records_busy = rec_valid | record_stage1 | record_stage2;
+  assign record_room = ({1'b0, command_count} + 4'(records_in_flight) < 4'd3) & ({1'b0, stat_count} + 4'(records_in_flight) < 4'd5);
 
   assign decide_busy = container_busy[decide_index] & container_done[decide_index] & container_looked_up[decide_index];
   assign decide_words_gone = container_words[decide_index] == 4'd0;
@@ -591,6 +601,19 @@ module tas_link_rx
     end
   end
 
+  // Follow each record until the context engine answers, two cycles after rec_valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_stage1 <= 1'b0;
+      record_stage2 <= 1'b0;
+      record_stage1_tunnel <= '0;
+    end else begin
+      record_stage1 <= rec_valid;
+      record_stage2 <= record_stage1;
+      record_stage1_tunnel <= rec_data[30:25];
+    end
+  end
+
   tas_clock_gate u_record_gate (
     .clk     (clk),
     .en      (record_load),
@@ -614,6 +637,8 @@ module tas_link_rx
   logic [SLOT_W-1:0]       entry_first_slot [OPEN_ENTRIES];
   logic [SLOT_W-1:0]       entry_last_slot [OPEN_ENTRIES];
   logic                    entry_full [OPEN_ENTRIES];
+  logic [CNT_W-1:0]        entry_expected [OPEN_ENTRIES];
+  logic [OPEN_ENTRIES-1:0] entry_sequence_clock;
   logic [15:0]             entry_timer [OPEN_ENTRIES];
   logic [OPEN_ENTRIES-1:0] entry_timed_out;
   logic [OPEN_ENTRIES-1:0] timeout_select;
@@ -644,12 +669,13 @@ module tas_link_rx
   logic [SLOT_W-1:0]       selected_first_slot;
   logic [SLOT_W-1:0]       selected_last_slot;
   logic                    selected_full;
+  logic [CNT_W-1:0]        selected_expected;
   logic                    selected_video;
 
   // Register the tunnel that the next action looks up, which is the next record's if one follows
   assign decide_index_next = (decide_retire | pulse_credit) ? ~decide_index : decide_index;
   assign decide_tunnel_next = (container_allocate & (allocate_index == decide_index_next)) ? header_tunnel : container_tunnel[decide_index_next];
-  assign match_key_next = (record_load & record_word[31]) ? record_word[30:25] : decide_tunnel_next;
+  assign match_key_next = record_stage1 ? record_stage1_tunnel : decide_tunnel_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -676,6 +702,7 @@ module tas_link_rx
     selected_first_slot = '0;
     selected_last_slot = '0;
     selected_full = 1'b0;
+    selected_expected = '0;
     for (int e = 0; e < OPEN_ENTRIES; e++) begin
       if (entry_select[e]) begin
         selected_tunnel = selected_tunnel | entry_tunnel[e];
@@ -684,6 +711,7 @@ module tas_link_rx
         selected_first_slot = selected_first_slot | entry_first_slot[e];
         selected_last_slot = selected_last_slot | entry_last_slot[e];
         selected_full = selected_full | entry_full[e];
+        selected_expected = selected_expected | entry_expected[e];
       end
     end
   end
@@ -695,19 +723,30 @@ module tas_link_rx
   logic action_timeout;
   logic action_decide;
 
-  assign action_record = rec_valid;
-  assign action_timeout = !rec_valid & !credit_active & timeout_pending & command_room & stat_room;
-  assign action_decide = !rec_valid & !timeout_pending & decide_ready;
+  assign action_record = record_stage2;
+  assign action_timeout = !records_busy & !credit_active & timeout_pending & command_room & stat_room;
+  assign action_decide = !records_busy & !timeout_pending & decide_ready;
   assign entry_select = action_timeout ? timeout_select : entry_match;
 
   assign decide_fin = container_route_ok[decide_index] & !container_bad[decide_index] & !container_overrun[decide_index] & !container_fin_done[decide_index];
-  assign decide_abort = action_decide & decide_fin & match_any & (fin_gap | (decide_first & container_slot_valid[decide_index]));
+  assign decide_gap = selected_expected != container_sequence[decide_index];
+  assign sequence_step = action_decide & decide_fin & !decide_abort;
+  assign decide_abort = action_decide & decide_fin & match_any & (decide_gap | (decide_first & container_slot_valid[decide_index]));
   assign decide_count = (decide_first ? {SLOT_W{1'b0}} : selected_count) + 1'b1;
   assign decide_reserve_reached = container_reserve_small[decide_index] | (!decide_first & selected_full);
 
-  assign fin_valid = action_decide & decide_fin;
-  assign fin_tunnel = container_tunnel[decide_index];
-  assign fin_seq = container_sequence[decide_index];
+  // Pass the sequence check on to the context engine, which needs no answer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fin_valid <= 1'b0;
+      fin_tunnel <= '0;
+      fin_seq <= '0;
+    end else begin
+      fin_valid <= action_decide & decide_fin;
+      fin_tunnel <= container_tunnel[decide_index];
+      fin_seq <= container_sequence[decide_index];
+    end
+  end
 
   assign entry_new_tunnel = container_tunnel[decide_index];
   assign entry_new_adapter = decide_adapter;
@@ -878,6 +917,24 @@ module tas_link_rx
     assign entry_first_slot[e] = first_slot;
     assign entry_last_slot[e] = last_slot;
     assign entry_full[e] = full;
+
+    // Expect the next sequence number after each good container of the open packet.
+    // The port checks the sequence of an open packet itself, since the context engine's
+    // count for the tunnel only moves with this port's own containers while the entry is open.
+    tas_clock_gate u_sequence_gate (
+      .clk     (clk),
+      .en      (entry_write[e] | (sequence_step & entry_match[e])),
+      .test_en (scan_en),
+      .gclk    (entry_sequence_clock[e])
+    );
+
+    logic [CNT_W-1:0] expected;
+
+    always_ff @(posedge entry_sequence_clock[e]) begin
+      expected <= container_sequence[decide_index] + CNT_W'(1);
+    end
+
+    assign entry_expected[e] = expected;
 
     // Count idle cycles while the far end holds credit
     always_ff @(posedge clk or negedge rst_n) begin
