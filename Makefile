@@ -107,7 +107,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Routing
 $(STAMPS)/route.hash: FORCE | $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.odb flow/route.tcl flow/connect.tcl,,cat flow/config.mk)
+	$(call stamp,$(RESULTS)/4_cts.odb flow/route.tcl flow/route_post.tcl flow/connect.tcl,,cat flow/config.mk)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -205,3 +205,15 @@ picture: $(RESULTS)/$(PICTURE_STAGE).odb
 	PICTURE_ODB=$< PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def openroad -no_init -no_splash -exit flow/write_def.tcl
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py -rd def_path=$(FLOW_BUILD)/$(PICTURE_STAGE).def \
 		-rd png=$(ROOT)/runs/$(PICTURE_STAGE).png -rd special=0 -rd lefs="$(PICTURE_LEFS)"
+
+# Whole sign-off on the final layout: the project's own checks, then every group of signoff
+.PHONY: signoff scan-shift clock-report hold-buffers
+
+scan-shift: $(RESULTS)/6_final.gds
+	bash scripts/scan_shift.sh $(RESULTS)/6_final.v $(FLOW_BUILD)/scan_shift
+
+clock-report: $(RESULTS)/6_final.gds
+	bash scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)
+
+signoff: $(RESULTS)/6_final.gds
+	FLOW_BUILD=$(FLOW_BUILD) bash scripts/signoff_all.sh

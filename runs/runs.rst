@@ -39,3 +39,14 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - 1,541,536
      - ``run2_placed_timing.rst``
+   * - 3
+     - f6ee5c3
+     - detailed placement
+     - 120,387 (215,003 instances)
+     - -0.56
+     - -1.37
+     - -
+     - -
+     - -
+     - 1,542,841
+     - ``run3_registered_answers.rst``

@@ -8,9 +8,13 @@ gds = "build/flow/results/sky130hd/tas/base/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# Run-time copy with a gate area on each input pin, made by flow/macro_views.py
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# Run-time copy with a gate area on each input pin, made by flow/macro_views.py
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"
