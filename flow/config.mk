@@ -79,5 +79,5 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/route_post.tcl
 export POST_FILLCELL_TCL = $(TAS_FLOW)/connect.tcl
