@@ -71,6 +71,10 @@ export POST_RESIZE_TCL = $(TAS_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(TAS_FLOW)/connect.tcl
 
 # Clock tree
+# Clock gates are the tree builder's macro sinks: cluster them locally instead of in fours
+# across the die, and insert no delay buffers to match the registers to them
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 16 \
+	-macro_clustering_max_diameter 150 -delay_buffer_derate 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TAS_FLOW)/padding.tcl
 export POST_CTS_TCL = $(TAS_FLOW)/clock.tcl
