@@ -50,3 +50,14 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - 1,542,841
      - ``run3_registered_answers.rst``
+   * - 4
+     - 01933d0
+     - clock tree, repaired
+     - 225,105 instances
+     - +0.005
+     - 0.0
+     - +0.05
+     - -
+     - -
+     - -
+     - ``run4_trial_tree.rst``

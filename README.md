@@ -4,29 +4,29 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 ![Detailed placement](runs/3_place.png)
 
-The picture is the detailed placement of run 2 (see `runs/runs.rst`): the buffer field of four bank-pair rows on the left, the context and slot-link SRAMs in the east region, and the context engine as the large cluster in the south-east.
+The picture is the detailed placement of run 3 (see `runs/runs.rst`): the link ports in the west band and the middle channel of the buffer field, four bank-pair rows of SRAMs on the left, the context and slot-link SRAMs in the east region, and the context engine as the large cluster in the south-east.
 
-**Status: not signed off.** The design has been taken through detailed placement, where setup misses by 17.36 ns (run 2); the cause and the fix are in `runs/run2_placed_timing.rst`. Clock tree, routing, GDS and the whole sign-off run are the next milestone. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** Run 3 placed the design with setup 0.56 ns short at the slow corner (ideal clocks), within the 5% of the period that repair may take up, and run 4's clock tree and repair left setup and hold met on estimated parasitics. The trial tree misses the insertion and skew limits (`runs/run4_trial_tree.rst`). Routing, GDS and the whole sign-off run follow. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, 22543e5 |
-| Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 11 | bench `test=latency`, 22543e5 |
-| Bench runs on the RTL | all pass | 12 of 12 | `signoff --only lock,design,bench`, 051c4a3 |
+| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, 56ec39b |
+| Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 | bench `test=latency`, 56ec39b |
+| Bench runs on the RTL | all pass | 12 of 12, 48 s in all (limit 40 s, open) | `signoff --only lock,design,bench`, 56ec39b |
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 19 of 30 (open), control draw passed | `signoff --only mutants`, 051c4a3 |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, 22543e5 |
-| Cells (planned about 34,000; size check allows 102,000) | at most 102,000 | 91,997 after synthesis (85,303 without buffers and ties) | run 1, 22543e5 |
-| Approved list on every netlist written | no other cell | pass (synthesis, global placement) | run 1, 22543e5 |
-| Outline | 3:2 at 45% | 3,510 x 2,337 um core, 46.4% at global placement, 51% after repair | runs 1 and 2, 22543e5 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | -17.36 ns WNS, -26,435 ns TNS at detailed placement, ideal clocks (open) | run 2, 22543e5 |
-| Hold at ss and ff | at least 0 | not measured yet | |
-| PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | constraints pass `signoff --early`; slack not measured yet | run 1, 22543e5 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | not measured yet (no tree) | |
+| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 120,387 after synthesis, 114,651 without buffers and ties (open) | run 3, f6ee5c3 |
+| Approved list on every netlist written | no other cell | pass (synthesis, placement, clock tree) | runs 3 and 4, 01933d0 |
+| Outline | 3:2 at 45% | 3,510 x 2,336 um core, 46.5% with taps after synthesis, 51% after repair | run 3, f6ee5c3 |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | -0.56 ns at detailed placement (ideal clocks); +0.005 ns after the tree and repair (estimated parasitics) | runs 3 and 4, 01933d0 |
+| Hold at ff | at least 0 | +0.05 ns after repair, 4,457 hold buffers (estimated parasitics) | run 4, 01933d0 |
+| PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | included in run 4's repair; not yet judged by `signoff` | run 4, 01933d0 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | ss: 7.55 ns and 3.21 ns (core_clk), 8.45 and 5.14 (scan_clk) (open) | run 4, `scripts/clock_report.sh`, 01933d0 |
 | Static IR drop | at most 2% per rail | not measured yet | |
-| Hold buffers | under 8% of cell area | not measured yet | |
-| Signals on met1 to met4, grid on met4 and met5 | as stated | held by the floorplan check | run 1, 22543e5 |
+| Hold buffers | under 8% of cell area | not measured yet on the routed design | |
+| Signals on met1 to met4, grid on met4 and met5 | as stated | held by the floorplan check | run 3, f6ee5c3 |
 
 ## Tools
 
@@ -49,6 +49,7 @@ The project needs these installed tools:
 | `make check-cases` | shows each project checker failing on its bad input |
 | `make model` | both Murphi models (about 5 minutes) |
 | `make picture` | the layout picture of a stage into `runs/` (`PICTURE_STAGE=3_place`) |
+| `make signoff` | the flow to GDS, then `scripts/signoff_all.sh`: the approved list on every netlist, the floorplan check on the final database, clock insertion and skew at every corner and mode, hold-buffer area, the scan shift simulation, each of these checkers on its bad input, the four-state check, and `signoff run signoff/tas.toml` (every group); runs outside CI |
 
 `build/` holds every generated file and is not committed.
 
@@ -62,10 +63,10 @@ The project needs these installed tools:
 | `model/` | Murphi models of the credit protocol and the reassembly pipeline |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | flow settings and the Tcl library for floorplan, pins, macros, grid, scan, placement and clock |
-| `scripts/` | approved-cell list, floorplan check, four-state check, layout picture |
+| `scripts/` | approved-cell list, floorplan, clock, hold-buffer, scan shift and four-state checks, the whole sign-off script, layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Checks that the project writes
 
-`signoff` makes every check of the block that it knows. The project's own scripts cover only what it does not measure: the approved-cell list on every netlist (`scripts/approved_cells.py`), the outline, utilization, pin sides, orientation, layers and scan chains (`scripts/check_floorplan.tcl`), and the four-state reset simulation (`scripts/fourstate.sh`). Each is shown failing on a bad input by `make check-cases` or its `--patch` option. Clock insertion and skew, hold-buffer area and the scan shift simulation follow with the clock tree.
+`signoff` makes every check of the block that it knows. The project's own scripts cover only what it does not measure: the approved-cell list on every netlist (`scripts/approved_cells.py`), the outline, utilization, pin sides, orientation, layers and scan chains (`scripts/check_floorplan.tcl`), the four-state reset simulation (`scripts/fourstate.sh`), clock insertion, skew and clock-path slew at every corner and mode (`scripts/clock_report.sh`), hold-buffer area (`scripts/hold_buffers.tcl`) and the scan shift simulation through every chain (`scripts/scan_shift.sh`). Each is shown failing on a bad input by `make check-cases`, its `--patch` option, or the cases under `tests/cases/` that `make signoff` runs.
