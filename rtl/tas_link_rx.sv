@@ -559,10 +559,11 @@ module tas_link_rx
   assign command_room = command_count < 3'd3;
   assign stat_room = stat_count < 3'd5;
 
-  // Load a record only if an abort from it still finds room after aborts from the records in flight
+  // Load a record only if an abort from it still finds room after aborts from the records in flight.
+  // The command queue holds five, so records still leave one a cycle with three in flight.
   assign records_in_flight = 2'(rec_valid) + 2'(record_stage1) + 2'(record_stage2);
   assign records_busy = rec_valid | record_stage1 | record_stage2;
-  assign record_room = ({1'b0, command_count} + 4'(records_in_flight) < 4'd3) & ({1'b0, stat_count} + 4'(records_in_flight) < 4'd5);
+  assign record_room = ({1'b0, command_count} + 4'(records_in_flight) < 4'd5) & ({1'b0, stat_count} + 4'(records_in_flight) < 4'd5);
 
   assign decide_busy = container_busy[decide_index] & container_done[decide_index] & container_looked_up[decide_index];
   assign decide_words_gone = container_words[decide_index] == 4'd0;
@@ -1136,28 +1137,28 @@ module tas_link_rx
 
   // Queue commands behind the output register
   command_t   command_out;
-  command_t   command_fifo [2];
-  logic [1:0] command_fifo_clock;
+  command_t   command_fifo [4];
+  logic [3:0] command_fifo_clock;
   logic       command_out_clock;
-  logic       command_fifo_read;
-  logic       command_fifo_write;
-  logic [1:0] command_fifo_count;
+  logic [1:0] command_fifo_read;
+  logic [1:0] command_fifo_write;
+  logic [2:0] command_fifo_count;
   logic       command_out_take;
   logic       command_out_load;
   logic       command_enqueue;
   logic       command_dequeue;
 
-  assign command_count = {2'd0, cmd_valid} + {1'b0, command_fifo_count};
+  assign command_count = {2'd0, cmd_valid} + command_fifo_count;
   assign command_out_take = !cmd_valid | cmd_ready;
-  assign command_out_load = command_out_take & ((command_fifo_count != 2'd0) | command_push);
-  assign command_dequeue = command_out_take & (command_fifo_count != 2'd0);
-  assign command_enqueue = command_push & !(command_out_take & (command_fifo_count == 2'd0));
+  assign command_out_load = command_out_take & ((command_fifo_count != 3'd0) | command_push);
+  assign command_dequeue = command_out_take & (command_fifo_count != 3'd0);
+  assign command_enqueue = command_push & !(command_out_take & (command_fifo_count == 3'd0));
 
-  for (genvar i = 0; i < 2; i++) begin : gen_command_fifo
+  for (genvar i = 0; i < 4; i++) begin : gen_command_fifo
     logic     load;
     command_t entry;
 
-    assign load = command_push & (command_fifo_write == i);
+    assign load = command_push & (command_fifo_write == 2'(i));
 
     tas_clock_gate u_command_gate (
       .clk     (clk),
@@ -1183,7 +1184,7 @@ module tas_link_rx
   always_ff @(posedge command_out_clock or negedge rst_n) begin
     if (!rst_n) begin
       command_out <= '0;
-    end else if (command_fifo_count != 2'd0) begin
+    end else if (command_fifo_count != 3'd0) begin
       command_out <= command_fifo[command_fifo_read];
     end else begin
       command_out <= command_new;
@@ -1193,20 +1194,20 @@ module tas_link_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
-      command_fifo_read <= 1'b0;
-      command_fifo_write <= 1'b0;
-      command_fifo_count <= 2'd0;
+      command_fifo_read <= 2'd0;
+      command_fifo_write <= 2'd0;
+      command_fifo_count <= 3'd0;
     end else begin
       if (command_out_take) begin
-        cmd_valid <= (command_fifo_count != 2'd0) | command_push;
+        cmd_valid <= (command_fifo_count != 3'd0) | command_push;
       end
       if (command_dequeue) begin
-        command_fifo_read <= ~command_fifo_read;
+        command_fifo_read <= command_fifo_read + 2'd1;
       end
       if (command_enqueue) begin
-        command_fifo_write <= ~command_fifo_write;
+        command_fifo_write <= command_fifo_write + 2'd1;
       end
-      command_fifo_count <= command_fifo_count + {1'b0, command_enqueue} - {1'b0, command_dequeue};
+      command_fifo_count <= command_fifo_count + 3'(command_enqueue) - 3'(command_dequeue);
     end
   end
 

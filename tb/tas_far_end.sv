@@ -187,6 +187,14 @@ module tas_far_end
     last_block_credit = -1;
   endfunction
 
+  // Measure the refresh interval from a change of CONTROL.refresh
+  function automatic void set_refresh_limit(int limit);
+    if (limit != refresh_limit && last_block_credit >= 0) begin
+      last_block_credit = tas_tb.cycle;
+    end
+    refresh_limit = limit;
+  endfunction
+
   // Drop what the far end knows of a tunnel's credit
   function automatic void forget(int t);
     known[t] = 0;

@@ -754,7 +754,7 @@ module tas_tb;
     int refresh;
     refresh = int'(model.control[31:16]);
     for (int l = 0; l < NUM_LINKS; l++) begin
-      `FAR_DO(l, refresh_limit = refresh == 0 ? 0 : refresh + 200)
+      `FAR_DO(l, set_refresh_limit(refresh == 0 ? 0 : refresh + 200))
     end
   endfunction
 
@@ -1245,11 +1245,13 @@ module tas_tb;
     logic [63:0] mask;
     watchdog_limit = 20000;
     mask = '0;
+    // Enable the tunnels of all four links in one write, so that the four
+    // framers start their credit containers together and contend for records
     for (int l = 0; l < NUM_LINKS; l++) begin
-      setup_tunnel(16 * l, CLASS_VIDEO, l, 0, 2, 0);
-      setup_tunnel(16 * l + 1, CLASS_VIDEO, l, 1, 2, 0);
-      mask[16 * l] = 1;
-      mask[16 * l + 1] = 1;
+      setup_tunnel(2 * l, CLASS_VIDEO, l, 0, 2, 0);
+      setup_tunnel(2 * l + 1, CLASS_VIDEO, l, 1, 2, 0);
+      mask[2 * l] = 1;
+      mask[2 * l + 1] = 1;
     end
     set_enables(mask, 1);
     wait_adopted(mask);
@@ -1265,7 +1267,7 @@ module tas_tb;
       int waited;
       int value_before;
       l = trial % NUM_LINKS;
-      t = 16 * l + (trial / NUM_LINKS) % 2;
+      t = 2 * l + (trial / NUM_LINKS) % 2;
       latency_tunnel = t;
       value_before = latency_count;
       `FAR_DO(l, queue_packet(t, $urandom_range(52, 1)))
@@ -1288,6 +1290,18 @@ module tas_tb;
     if (latency_max > 12) begin
       fail($sformatf("latency: %0d cycles, above the bound of 12", latency_max));
     end
+
+    // Start all four credit containers together, with each link in turn the
+    // last one that the record server grants: a lone credit container on that
+    // link sets the server's turn, then a short refresh makes every link due
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, queue_packet(2 * l, 8))
+      wait_cycles(128);
+      sw_write(ADDR_CONTROL, {16'd64, IDLE_TIMEOUT_RESET});
+      sw_write(ADDR_CONTROL, CONTROL_RESET);
+      wait_cycles(40);
+    end
+    note("latency: four credit containers started together four times");
     drain(3000, "latency");
     begin
       int tunnels [$];
@@ -1349,6 +1363,37 @@ module tas_tb;
     end
   endtask
 
+  // Read accepted counts while traffic runs, for a number of cycles. The
+  // reads hold off statistics updates, so that they queue in the link ports.
+  // A count never runs ahead of the model and never falls.
+  task automatic read_counts_during_traffic(input int cycles, input logic [63:0] mask);
+    int list [$];
+    logic [31:0] value;
+    logic [31:0] seen [NUM_TUNNELS];
+    longint stop;
+    int index;
+    int reads;
+    add_tunnels(list, mask);
+    foreach (list[i]) seen[list[i]] = '0;
+    stop = cycle + cycles;
+    index = 0;
+    reads = 0;
+    while (cycle < stop - 40) begin
+      int t;
+      t = list[index];
+      index = (index + 1) % list.size();
+      sw_read(context_address(t, 1), value);
+      reads++;
+      if (value > model.accepted[t] || value < seen[t]) begin
+        fail($sformatf("tunnel %0d accepted count read %0d during traffic, model at %0d, last read %0d", t, value,
+                       model.accepted[t], seen[t]));
+      end
+      seen[t] = value;
+    end
+    while (cycle < stop) @(posedge core_clk);
+    note($sformatf("%0d accepted counts read during traffic", reads));
+  endtask
+
   // CRC errors, lost credit containers and a core reset alone
   task automatic test_errors();
     int tunnels [$];
@@ -1365,7 +1410,7 @@ module tas_tb;
     end
     queue_workload_downstream(2);
     note("errors: traffic with 1 in 200 containers corrupted and one lost credit container a link");
-    wait_cycles(1200);
+    read_counts_during_traffic(1200, video_mask | store_mask);
 
     // Core reset alone in mid-traffic; downstream packets wait until the
     // tunnels are enabled again, because a packet that meets an enable change
@@ -1398,7 +1443,7 @@ module tas_tb;
       `FAR_DO(l, corrupt_data[video_tunnel(l, 2)] = 1)
     end
     note("errors: configuration restored with new epochs after the core reset");
-    wait_cycles(800);
+    read_counts_during_traffic(800, video_mask | store_mask);
     for (int l = 0; l < NUM_LINKS; l++) begin
       `FAR_DO(l, error_rate = 0)
     end
@@ -1536,6 +1581,67 @@ module tas_tb;
       fail($sformatf("stall: tunnel %0d closed %0d packets with tuser, expected 1", video_c, closes_of[video_c]));
     end
     check_counters(tunnels, "stall with loss");
+    set_enables(mask, 0);
+    fill_buffer();
+  endtask
+
+  // Fill every slot behind held video ports: the reserves and pools add up to
+  // the 256 slots, and every tunnel has more to send than its link's credit
+  task automatic fill_buffer();
+    int tunnels [$];
+    logic [63:0] mask;
+    logic [31:0] value;
+    int pool;
+    int held;
+    int sent_before;
+    int sent_now;
+    pool = NUM_SLOTS / NUM_LINKS - 2 * OPEN_ENTRIES;
+    sw_write(ADDR_CONTROL, {16'd256, 16'd1024});
+    sw_write(ADDR_POOL, {4{8'(pool)}});
+    mask = '0;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int e = 0; e < OPEN_ENTRIES; e++) begin
+        setup_tunnel(16 * l + 2 + e, CLASS_VIDEO, l, e % 2, 2, 0);
+        mask[16 * l + 2 + e] = 1;
+      end
+    end
+    add_tunnels(tunnels, mask);
+    set_enables(mask, 1);
+    wait_adopted(mask);
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    foreach (tunnels[i]) begin
+      `FAR_DO(model.ctx_link(tunnels[i]), queue_packet(tunnels[i], 52 * (pool / OPEN_ENTRIES + 3)))
+    end
+    note($sformatf("stall: both video ports held while %0d tunnels fill the buffer (pool %0d a link)",
+                   tunnels.size(), pool));
+
+    // Wait until the far ends have run out of credit
+    sent_now = -1;
+    do begin
+      sent_before = sent_now;
+      wait_cycles(96);
+      sent_now = int'(far0.data_sent + far1.data_sent + far2.data_sent + far3.data_sent);
+    end while (sent_now != sent_before);
+
+    // Free slots and occupancies must account for all 256 slots
+    held = 0;
+    foreach (tunnels[i]) begin
+      sw_read(tunnel_status_address(tunnels[i]), value);
+      held += int'(value[8:0]);
+    end
+    sw_read(ADDR_STATUS, value);
+    note($sformatf("stall: buffer full: %0d slots held by the tunnels, STATUS free_slots %0d", held, value[24:16]));
+    if (int'(value[24:16]) + held != NUM_SLOTS) begin
+      fail($sformatf("stall: STATUS free_slots %0d with %0d slots held, expected them to add up to %0d",
+                     value[24:16], held, NUM_SLOTS));
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    drain(8000, "stall after a full buffer");
+    tunnels.delete();
+    add_tunnels(tunnels, mask & 64'h0000_0004_0000_0004);
+    check_counters(tunnels, "stall after a full buffer");
   endtask
 
   // Check that an adapter served its ready tunnels in round robin. Every
@@ -1574,12 +1680,12 @@ module tas_tb;
                    seen.size(), skip));
   endfunction
 
-  // Round robin at every port, with tunnels outside the other runs
+  // Round robin at every port, with ready tunnels next to each other
   task automatic test_order();
-    int video_port0 [$] = '{8, 10, 11, 13, 21, 37, 44, 58};
+    int video_port0 [$] = '{8, 10, 11, 15, 19, 37, 44, 58};
     int video_port1 [$] = '{5, 14, 22, 23, 28, 40, 52, 61};
-    int frame_tunnels [$] = '{9, 29, 36, 54};
-    int message_tunnels [$] = '{12, 26, 33, 46, 62};
+    int frame_tunnels [$] = '{9, 21, 29, 36, 54};
+    int message_tunnels [$] = '{12, 26, 33, 43, 45, 46, 62};
     int totals [NUM_ADAPTERS];
     int tunnels [$];
     logic [63:0] mask;
@@ -1714,6 +1820,12 @@ module tas_tb;
                      closes_of[timed_tunnel]));
     end
     check_counters(tunnels, "order after the idle timeout");
+
+    // Clearing an enable clears the loaded flag, so enabling again without a
+    // context write takes no effect
+    set_enables(mask, 0);
+    set_enables(mask, 1);
+    note($sformatf("order: %0d tunnels disabled and enabled again without a context write", tunnels.size()));
   endtask
 
   // One tunnel more than the open entries on link 0
@@ -1755,6 +1867,133 @@ module tas_tb;
     tunnels.push_back(0);
     tunnels.push_back(extra);
     check_counters(tunnels, "entries");
+    entry_timeouts();
+  endtask
+
+  // Tunnel of open entry e of link l in the timeout cases
+  function automatic int timed_tunnel(int l, int e);
+    return OPEN_ENTRIES + 1 + OPEN_ENTRIES * l + e;
+  endfunction
+
+  // Time out every open entry of every link, with the adapters rotated over
+  // the entries so that the entries of one link close packets of every port
+  task automatic entry_timeouts();
+    int timed [$];
+    int no_tunnels [$];
+    int adapter_of [NUM_TUNNELS];
+    logic [63:0] mask;
+    logic [31:0] value;
+    mask = '0;
+    sw_write(ADDR_CONTROL, {16'd24, 16'd320});
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int e = 0; e < OPEN_ENTRIES; e++) begin
+        int t;
+        t = timed_tunnel(l, e);
+        adapter_of[t] = (l + e + 1) % NUM_ADAPTERS;
+        case (adapter_of[t])
+          0: setup_tunnel(t, CLASS_VIDEO, l, 0, 2, 0);
+          1: setup_tunnel(t, CLASS_VIDEO, l, 1, 2, 0);
+          2: setup_tunnel(t, CLASS_ETH, l, 0, ETH_MIN_LIMIT, 4);
+          default: setup_tunnel(t, CLASS_CBUS, l, 0, CBUS_MIN_LIMIT, 4);
+        endcase
+        mask[t] = 1;
+        timed.push_back(t);
+      end
+    end
+    set_enables(mask, 1);
+    wait_adopted(mask);
+
+    // Stop the far-end records, so that only the idle timers can abort
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, credit_period = 0)
+    end
+
+    // Open the entries in order; each packet loses its last fragment
+    for (int e = 0; e < OPEN_ENTRIES; e++) begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        int t;
+        t = timed_tunnel(l, e);
+        `FAR_DO(l, queue_packet(t, 60))
+        `FAR_DO(l, corrupt_fragment(t, 1))
+      end
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        int t;
+        int sent;
+        t = timed_tunnel(l, e);
+        `FAR_GET(l, sent, data_sent_tunnel[t])
+        while (sent < 2) begin
+          @(posedge core_clk);
+          `FAR_GET(l, sent, data_sent_tunnel[t])
+        end
+      end
+    end
+    note($sformatf("entries: %0d packets open on every link, each with its last fragment lost", OPEN_ENTRIES));
+
+    // Let the video fragments out, then hold the video ports so that no close
+    // can come out before the model expects it
+    foreach (timed[i]) begin
+      int t;
+      t = timed[i];
+      if (adapter_of[t] <= 1) begin
+        while (beats_of[adapter_of[t]][t] < 7) @(posedge core_clk);
+      end
+    end
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    wait_cycles(640);
+    foreach (timed[i]) begin
+      model.idle_expired(timed[i]);
+    end
+
+    // Check the aborts before far-end records resume, since a record would also abort
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      sw_read(counter_address(l, 2), value);
+      if (value != model.aborts[l]) begin
+        fail($sformatf("entries: link %0d ABORTS %0d after the idle timeouts, expected %0d", l, value,
+                       model.aborts[l]));
+      end
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_cycles(100);
+    foreach (timed[i]) begin
+      int t;
+      t = timed[i];
+      if (adapter_of[t] <= 1 && closes_of[t] != 1) begin
+        fail($sformatf("entries: tunnel %0d closed %0d packets with tuser after its idle timeout, expected 1", t,
+                       closes_of[t]));
+      end
+    end
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, credit_period = 256)
+    end
+    drain(4000, "entries after the idle timeouts");
+
+    // Lose a last fragment on every entry again, found this time by the
+    // far-end records, so that each link takes its aborts in a burst
+    sw_write(ADDR_CONTROL, {16'd24, 16'd4096});
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, credit_period = 0)
+    end
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int e = 0; e < OPEN_ENTRIES; e++) begin
+        int t;
+        t = timed_tunnel(l, e);
+        `FAR_DO(l, queue_packet(t, 60))
+        `FAR_DO(l, corrupt_fragment(t, 1))
+      end
+    end
+    while (far_ends_queued(4'hF) != 0) @(posedge core_clk);
+    wait_cycles(40);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, credit_period = 256)
+    end
+    note($sformatf("entries: %0d packets a link aborted by one far-end credit container", OPEN_ENTRIES));
+    drain(4000, "entries after aborts by records");
+    check_counters(no_tunnels, "entries after aborts by records");
+    foreach (timed[i]) begin
+      sw_expect(context_address(timed[i], 3), model.aborted[timed[i]], "aborted count");
+    end
   endtask
 
   // Traffic from the first cycle after reset with no configuration
@@ -2022,6 +2261,43 @@ module tas_tb;
     drain(4000, "review strays");
     add_tunnels(tunnels, mask & 64'h0001_0001_0000_1000);
     check_counters(tunnels, "review");
+    full_credit_containers();
+  endtask
+
+  // Thirteen more members on link 3, so that every far-end credit container
+  // carries 13 records, with video at full rate right behind them
+  task automatic full_credit_containers();
+    int tunnels [$];
+    logic [63:0] mask;
+    real interval;
+    mask = '0;
+    for (int i = 0; i < RECORDS_PER_CONTAINER; i++) begin
+      setup_tunnel(49 + i, CLASS_VIDEO, 3, i % 2, 2, 0);
+      mask[49 + i] = 1;
+    end
+    set_enables(mask, 1);
+    wait_adopted(mask);
+    add_tunnels(tunnels, mask);
+    // Packets of one container take no open entry
+    for (int k = 0; k < 5; k++) begin
+      foreach (tunnels[i]) begin
+        far3.queue_packet(tunnels[i], 52);
+      end
+    end
+    far3.measure = 1;
+    far3.starts.delete();
+    note("review: video on 13 more tunnels of link 3, behind credit containers of 13 records");
+    drain(3000, "review with full credit containers");
+    far3.measure = 0;
+    interval = start_interval(3, 60);
+    note($sformatf("review: link 3 ran at %0.3f cycles a container behind full credit containers", interval));
+    if (interval > 16.0) begin
+      fail($sformatf("review: link 3 ran at %0.3f cycles a container behind full credit containers, above 16",
+                     interval));
+    end
+    tunnels.delete();
+    tunnels.push_back(49);
+    check_counters(tunnels, "review with full credit containers");
   endtask
 
   // Register port: errors, refusals, counters, downstream credit and resets
@@ -2039,7 +2315,7 @@ module tas_tb;
     int disabled;
     watchdog_limit = 80000;
     video = 0;
-    frames = 17;
+    frames = 10;
     messages = 34;
     disabled = 9;
 
