@@ -37,11 +37,9 @@ export VERILOG_FILES = $(TAS_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(TAS_ROOT)/constraints/tas.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 13330
-# ABC's delay mapping and the Kogge-Stone adders instead of ripple chains of full-adder
-# cells, which cost about 1 ns a bit at the slow corner
-export ABC_AREA = 1
+# Kogge-Stone adders instead of ripple chains of full-adder cells, which cost about 1 ns a
+# bit at the slow corner
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 
