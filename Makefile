@@ -182,7 +182,7 @@ SIGNOFF_OUT := $(ROOT)/build/ci
 .PHONY: ci function fourstate early model
 
 function:
-	signoff run signoff/tas.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/tas.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
 
 fourstate:
 	bash scripts/fourstate.sh

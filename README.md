@@ -12,10 +12,11 @@ The picture is the detailed placement of run 3 (see `runs/runs.rst`): the link p
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, 56ec39b |
-| Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 | bench `test=latency`, 56ec39b |
-| Bench runs on the RTL | all pass | 12 of 12, 48 s in all (limit 40 s, open) | `signoff --only lock,design,bench`, 56ec39b |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 19 of 30 (open), control draw passed | `signoff --only mutants`, 051c4a3 |
+| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, d340832 |
+| Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 | bench `test=latency`, d340832 |
+| Bench runs on the RTL | all pass, 40 s in all | 12 of 12; 41 s on an idle machine, 62 s beside a flow run (open) | `signoff --only lock,design,bench`, d340832 |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 27 of 30, 17 of 20 in control | `signoff --only mutants`, d340832 |
+| Line and branch coverage of the RTL by the bench | at least 90% each | 99.1% of lines, 98.4% of branches | `signoff --only coverage`, d340832 |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, 22543e5 |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 120,387 after synthesis, 114,651 without buffers and ties (open) | run 3, f6ee5c3 |
 | Approved list on every netlist written | no other cell | pass (synthesis, placement, clock tree) | runs 3 and 4, 01933d0 |
@@ -41,8 +42,8 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lock, design, bench and mutants through `signoff`, the four-state check, synthesis through global placement with its checks, the checkers' bad-input cases, and `signoff --early` on the placed database |
-| `make function` | `signoff run signoff/tas.toml --only lock,design,bench,mutants` |
+| `make ci` | the test command that `.ci/run` calls: lock, design, bench, mutants and coverage through `signoff`, the four-state check, synthesis through global placement with its checks, the checkers' bad-input cases, and `signoff --early` on the placed database |
+| `make function` | `signoff run signoff/tas.toml --only lock,design,bench,mutants,coverage` |
 | `make fourstate` | Icarus simulation from unknown state; fails if a control output is unknown after reset |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final` | flow stages; each reruns when the content of its inputs changes |
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
