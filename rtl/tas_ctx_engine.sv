@@ -181,16 +181,6 @@ module tas_ctx_engine
     return select;
   endfunction
 
-  // Read one tunnel's count through a registered one-hot select
-  function automatic logic [CNT_W-1:0] pick_count(input logic [NUM_TUNNELS-1:0] select, input logic [CNT_W-1:0] values [NUM_TUNNELS]);
-    logic [CNT_W-1:0] value;
-    value = '0;
-    for (int t = 0; t < NUM_TUNNELS; t++) begin
-      value = value | (select[t] ? values[t] : '0);
-    end
-    return value;
-  endfunction
-
   // Per-tunnel state
   logic [NUM_TUNNELS-1:0]  enable;
   logic [NUM_TUNNELS-1:0]  loaded;
@@ -931,8 +921,16 @@ module tas_ctx_engine
     end
   end
 
-  assign lookup_sent = pick_count(lookup_stage_select, ds_sent);
-  assign lookup_released = pick_count(lookup_stage_select, ds_released);
+  // Read the tunnel's counts through the registered one-hot select
+  always_comb begin
+    lookup_sent = '0;
+    lookup_released = '0;
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      lookup_sent = lookup_sent | (lookup_stage_select[t] ? ds_sent[t] : '0);
+      lookup_released = lookup_released | (lookup_stage_select[t] ? ds_released[t] : '0);
+    end
+  end
+
   assign lk_rsp_word = ram_read_data;
   assign lk_rsp_ds_ok = lk_rsp_enabled && lookup_outstanding < CNT_W'(ram_read_data[CONTEXT_DS_LIMIT +: LIMIT_W]);
 
@@ -1119,17 +1117,20 @@ module tas_ctx_engine
   end
 
   // Read one tunnel's counts for a record, or for a status read when no record is granted
-  assign read_expected = pick_count(read_select, expected);
-  assign read_offset = pick_count(read_select, released_offset);
-  assign read_sent = pick_count(read_select, ds_sent);
-  assign read_released = read_offset + read_expected;
-
   always_comb begin
+    read_expected = '0;
+    read_offset = '0;
+    read_sent = '0;
     read_epoch = '0;
     for (int t = 0; t < NUM_TUNNELS; t++) begin
+      read_expected = read_expected | (read_select[t] ? expected[t] : '0);
+      read_offset = read_offset | (read_select[t] ? released_offset[t] : '0);
+      read_sent = read_sent | (read_select[t] ? ds_sent[t] : '0);
       read_epoch = read_epoch | (read_select[t] ? tunnel_epoch[t] : '0);
     end
   end
+
+  assign read_released = read_offset + read_expected;
 
   always_comb begin
     record_word = '0;
