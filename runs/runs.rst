@@ -61,3 +61,14 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - -
      - ``run4_trial_tree.rst``
+   * - 5
+     - 01933d0
+     - global route, stopped (not converging)
+     - 225,105 instances
+     - -
+     - -
+     - -
+     - not reported after 3 rounds of extra iterations
+     - -
+     - -
+     - ``run5_global_route.rst``

@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the detailed placement of run 3 (see `runs/runs.rst`): the link ports in the west band and the middle channel of the buffer field, four bank-pair rows of SRAMs on the left, the context and slot-link SRAMs in the east region, and the context engine as the large cluster in the south-east.
 
-**Status: not signed off.** Run 3 placed the design with setup 0.56 ns short at the slow corner (ideal clocks), within the 5% of the period that repair may take up, and run 4's clock tree and repair left setup and hold met on estimated parasitics. The trial tree misses the insertion and skew limits (`runs/run4_trial_tree.rst`). Routing, GDS and the whole sign-off run follow. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** Run 3 placed the design with setup 0.56 ns short at the slow corner (ideal clocks), within the 5% of the period that repair may take up, and run 4's clock tree and repair left setup and hold met on estimated parasitics. The trial tree misses the insertion and skew limits (`runs/run4_trial_tree.rst`), and the global route of run 5 did not converge and was stopped (`runs/run5_global_route.rst`), so no routed layout, GDS or whole sign-off run exists yet. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
