@@ -34,9 +34,10 @@ module tas_far_end
     logic [63:0] corrupt;
   } request_t;
 
-  // Tunnel loops take their bound from a variable, so that Verilator keeps
-  // them as loops instead of unrolling all 64 iterations into the caller
+  // Tunnel and record loops take their bound from a variable, so that the
+  // simulator build keeps them as loops instead of unrolling them into the caller
   int tunnel_count = NUM_TUNNELS;
+  int record_count = RECORDS_PER_CONTAINER;
 
   // Tunnels of this link, as software set them up
   bit          configured [NUM_TUNNELS];
@@ -501,7 +502,7 @@ module tas_far_end
   // Take a container from the block once the PHY and the CRC check have passed
   function automatic void apply(container_t c);
     if (hdr_class(c[0]) == CLASS_CREDIT) begin
-      for (int r = 0; r < RECORDS_PER_CONTAINER; r++) begin
+      for (int r = 0; r < record_count; r++) begin
         logic [31:0] record;
         int t;
         logic [9:0] ahead;
@@ -576,7 +577,7 @@ module tas_far_end
     end
     previous = -1;
     descents = 0;
-    for (int r = 0; r < RECORDS_PER_CONTAINER; r++) begin
+    for (int r = 0; r < record_count; r++) begin
       logic [31:0] record;
       int t;
       record = c[2 + r];

@@ -29,9 +29,13 @@ module tas_ref_model
   // core reset pin rises may still meet the block's synchronized reset.
   localparam int RESET_WINDOW = 4;
 
-  // Tunnel loops take their bound from a variable, so that Verilator keeps
-  // them as loops instead of unrolling all 64 iterations into the caller
+  // Tunnel, link and record loops take their bound from a variable, so that
+  // the simulator build keeps them as loops instead of unrolling them into the
+  // caller. Unrolled, the link and record loops copy process_container and
+  // take_record many times over and slow the build.
   int tunnel_count = NUM_TUNNELS;
+  int link_count = NUM_LINKS;
+  int record_count = RECORDS_PER_CONTAINER;
 
   // Contexts and tunnel state
   logic [31:0] ctx_word [NUM_TUNNELS];
@@ -368,7 +372,7 @@ module tas_ref_model
         return;
       end
       credits[l]++;
-      for (int r = 0; r < RECORDS_PER_CONTAINER; r++) begin
+      for (int r = 0; r < record_count; r++) begin
         if (c[2 + r][31]) begin
           take_record(l, c[2 + r]);
         end
@@ -489,7 +493,7 @@ module tas_ref_model
       if (since_reset < 1000) begin
         since_reset++;
       end
-      for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int l = 0; l < link_count; l++) begin
         if (rx_valid[l]) begin
           if (rx_sof[l]) begin
             if (frame_count[l] != 0) begin

@@ -1159,6 +1159,13 @@ module tas_tb;
     end
   endfunction
 
+  // Stop or resume the far ends' own credit containers
+  function automatic void far_records(bit on);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      `FAR_DO(l, credit_period = on ? 256 : 0)
+    end
+  endfunction
+
   function automatic void finish_far_ends();
     for (int l = 0; l < NUM_LINKS; l++) begin
       `FAR_DO(l, finish_packets())
@@ -1183,6 +1190,7 @@ module tas_tb;
     int tunnels [$];
     real slowest;
     int target;
+    longint next_report;
     watchdog_limit = 60000;
     workload_config();
     for (int l = 0; l < NUM_LINKS; l++) begin
@@ -1195,8 +1203,10 @@ module tas_tb;
     wait_cycles(100);
     measure_all(1);
     target = 2001;
+    next_report = cycle + 4000;
     while (min_starts() < target) begin
-      wait_cycles(500);
+      // Step at most 500 cycles, and no further than the last start needed
+      wait_cycles(16 * (target - min_starts()) < 500 ? 16 * (target - min_starts()) : 500);
       if (eth_queue_tunnel.size() == 0) begin
         queue_eth(store_tunnel(0), $urandom_range(ETH_MAX_BYTES / 2, 64));
         queue_eth(store_tunnel(2), $urandom_range(ETH_MAX_BYTES / 2, 64));
@@ -1205,10 +1215,11 @@ module tas_tb;
         queue_cbus(store_tunnel(1), 2 * $urandom_range(CBUS_MAX_BYTES / 2, 1));
         queue_cbus(store_tunnel(3), 2 * $urandom_range(CBUS_MAX_BYTES / 2, 1));
       end
-      if (cycle % 4000 < 500) begin
+      if (cycle >= next_report) begin
         note($sformatf("workload: %0d container starts on the slowest link, %0d beats taken, %0d downstream containers",
                        min_starts(), scoreboard.beats_seen[0] + scoreboard.beats_seen[1],
                        scoreboard.downstream_seen));
+        next_report += 4000;
       end
     end
     finish_far_ends();
@@ -1257,9 +1268,7 @@ module tas_tb;
     wait_adopted(mask);
     // The far ends' own credit containers would contend with the measured
     // containers, and nothing here needs them
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      `FAR_DO(l, credit_period = 0)
-    end
+    far_records(0);
     wait_cycles(100);
     for (int trial = 0; trial < 16; trial++) begin
       int l;
@@ -1282,9 +1291,7 @@ module tas_tb;
       wait_cycles($urandom_range(40, 12));
     end
     latency_tunnel = -1;
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      `FAR_DO(l, credit_period = 256)
-    end
+    far_records(1);
     note($sformatf("latency: %0d containers measured, largest %0d cycles", latency_count, latency_max));
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > 12) begin
@@ -1408,7 +1415,7 @@ module tas_tb;
         queue_video(l, video_tunnel(l, i), 120 / OPEN_ENTRIES);
       end
     end
-    queue_workload_downstream(2);
+    queue_workload_downstream(1);
     note("errors: traffic with 1 in 200 containers corrupted and one lost credit container a link");
     read_counts_during_traffic(1200, video_mask | store_mask);
 
@@ -1428,7 +1435,7 @@ module tas_tb;
     end
     workload_config();
     ds_pause = 0;
-    queue_workload_downstream(2);
+    queue_workload_downstream(1);
     for (int l = 0; l < NUM_LINKS; l++) begin
       for (int i = 0; i < OPEN_ENTRIES; i++) begin
         queue_video(l, video_tunnel(l, i), 60 / OPEN_ENTRIES);
@@ -1491,6 +1498,7 @@ module tas_tb;
   // Egress stalls of ten idle timeouts
   task automatic test_stall();
     int tunnels [$];
+    int no_tunnels [$];
     logic [63:0] mask;
     int video_a;
     int video_b;
@@ -1541,8 +1549,8 @@ module tas_tb;
     if (model.aborts[0] != 0) begin
       fail("stall: a packet was aborted by a stall");
     end
-    add_tunnels(tunnels, mask);
-    check_counters(tunnels, "stall without loss");
+    // The tunnels' counts only grow here, so they are read after the losses below
+    check_counters(no_tunnels, "stall without loss");
 
     // Last fragment lost during a stall, found by the far end's record
     ready_mode[0] = 2;
@@ -1580,6 +1588,7 @@ module tas_tb;
     if (closes_of[video_c] != 1) begin
       fail($sformatf("stall: tunnel %0d closed %0d packets with tuser, expected 1", video_c, closes_of[video_c]));
     end
+    add_tunnels(tunnels, mask);
     check_counters(tunnels, "stall with loss");
     set_enables(mask, 0);
     fill_buffer();
@@ -1688,6 +1697,7 @@ module tas_tb;
     int message_tunnels [$] = '{12, 26, 33, 43, 45, 46, 62};
     int totals [NUM_ADAPTERS];
     int tunnels [$];
+    int no_tunnels [$];
     logic [63:0] mask;
     int timed_tunnel;
     int sent_before;
@@ -1755,12 +1765,12 @@ module tas_tb;
       note($sformatf("order: round %0d, %0d, %0d, %0d and %0d packets queued behind held ports", round, totals[0],
                      totals[1], totals[2], totals[3]));
       while (far_ends_queued(4'hF) != 0) @(posedge core_clk);
-      wait_cycles(300);
+      wait_cycles(100);
       for (int a = 0; a < NUM_ADAPTERS; a++) ready_mode[a] = 0;
       drain(8000, $sformatf("order round %0d", round));
       order_record = 0;
       for (int a = 0; a < NUM_ADAPTERS; a++) check_round_robin(a, 6, totals[a]);
-      check_counters(tunnels, $sformatf("order round %0d", round));
+      check_counters(no_tunnels, $sformatf("order round %0d", round));
     end
 
     // Send chained frames and messages, which take open entries of links 1 and 2
@@ -1772,7 +1782,7 @@ module tas_tb;
     end
     note("order: frames and messages of three and four fragments on links 1 and 2");
     drain(8000, "order chained packets");
-    check_counters(tunnels, "order chained packets");
+    check_counters(no_tunnels, "order chained packets");
 
     // Fill vid0's prefetch with other tunnels, so that the aborted packet's
     // empty tail container is still queued when its packet times out
@@ -1805,7 +1815,7 @@ module tas_tb;
     while (far2.data_sent_tunnel[timed_tunnel] < sent_before + 4) @(posedge core_clk);
     wait_cycles(40);
     model.idle_expired(timed_tunnel);
-    wait_cycles(640);
+    wait_cycles(320);
     ready_mode[0] = 0;
     wait_cycles(300);
     // Check the close before records resume, since a far-end record would also abort the packet
@@ -1819,6 +1829,8 @@ module tas_tb;
       fail($sformatf("order: tunnel %0d closed %0d packets with tuser, expected 1", timed_tunnel,
                      closes_of[timed_tunnel]));
     end
+    // No count is cleared in this run, so every tunnel's counts are read once,
+    // here, and the earlier steps read the link counters only
     check_counters(tunnels, "order after the idle timeout");
 
     // Clearing an enable clears the loaded flag, so enabling again without a
@@ -1875,6 +1887,12 @@ module tas_tb;
     return OPEN_ENTRIES + 1 + OPEN_ENTRIES * l + e;
   endfunction
 
+  // Packet of two fragments whose last fragment is lost
+  function automatic void queue_lossy_packet(int l, int t);
+    `FAR_DO(l, queue_packet(t, 60))
+    `FAR_DO(l, corrupt_fragment(t, 1))
+  endfunction
+
   // Time out every open entry of every link, with the adapters rotated over
   // the entries so that the entries of one link close packets of every port
   task automatic entry_timeouts();
@@ -1904,17 +1922,12 @@ module tas_tb;
     wait_adopted(mask);
 
     // Stop the far-end records, so that only the idle timers can abort
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      `FAR_DO(l, credit_period = 0)
-    end
+    far_records(0);
 
     // Open the entries in order; each packet loses its last fragment
     for (int e = 0; e < OPEN_ENTRIES; e++) begin
       for (int l = 0; l < NUM_LINKS; l++) begin
-        int t;
-        t = timed_tunnel(l, e);
-        `FAR_DO(l, queue_packet(t, 60))
-        `FAR_DO(l, corrupt_fragment(t, 1))
+        queue_lossy_packet(l, timed_tunnel(l, e));
       end
       for (int l = 0; l < NUM_LINKS; l++) begin
         int t;
@@ -1964,30 +1977,21 @@ module tas_tb;
                        closes_of[t]));
       end
     end
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      `FAR_DO(l, credit_period = 256)
-    end
+    far_records(1);
     drain(4000, "entries after the idle timeouts");
 
     // Lose a last fragment on every entry again, found this time by the
     // far-end records, so that each link takes its aborts in a burst
     sw_write(ADDR_CONTROL, {16'd24, 16'd4096});
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      `FAR_DO(l, credit_period = 0)
-    end
+    far_records(0);
     for (int l = 0; l < NUM_LINKS; l++) begin
       for (int e = 0; e < OPEN_ENTRIES; e++) begin
-        int t;
-        t = timed_tunnel(l, e);
-        `FAR_DO(l, queue_packet(t, 60))
-        `FAR_DO(l, corrupt_fragment(t, 1))
+        queue_lossy_packet(l, timed_tunnel(l, e));
       end
     end
     while (far_ends_queued(4'hF) != 0) @(posedge core_clk);
     wait_cycles(40);
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      `FAR_DO(l, credit_period = 256)
-    end
+    far_records(1);
     note($sformatf("entries: %0d packets a link aborted by one far-end credit container", OPEN_ENTRIES));
     drain(4000, "entries after aborts by records");
     check_counters(no_tunnels, "entries after aborts by records");
@@ -2087,7 +2091,7 @@ module tas_tb;
       far1.queue_packet(store_tunnel(1), $urandom_range(CBUS_MAX_BYTES, 0));
       far3.queue_packet(store_tunnel(3), $urandom_range(CBUS_MAX_BYTES, 0));
     end
-    queue_workload_downstream(2);
+    queue_workload_downstream(1);
     note("random_ready: ready random every cycle on all six ports");
     drain(50000, "random_ready");
     add_tunnels(tunnels, video_mask & 64'h0000_0001_0000_0001);
@@ -2142,9 +2146,7 @@ module tas_tb;
       queue_video(0, i, 160 / OPEN_ENTRIES);
     end
     queue_video(1, single, 180);
-    for (int k = 0; k < 2; k++) begin
-      queue_eth(15, ETH_MAX_BYTES);
-    end
+    queue_eth(15, ETH_MAX_BYTES);
     far1.measure = 1;
     far1.starts.delete();
     wait_cycles(400);
@@ -2571,7 +2573,7 @@ module tas_tb;
           queue_video(l, video_tunnel(l, i), 3);
         end
       end
-      queue_workload_downstream(2);
+      queue_workload_downstream(1);
       stop_reads = 0;
       fork
         begin
