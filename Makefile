@@ -9,6 +9,7 @@ ROOT := $(CURDIR)
 FLOW_BUILD ?= $(ROOT)/build/flow
 RESULTS := $(FLOW_BUILD)/results/sky130hd/tas/base
 LOGS := $(FLOW_BUILD)/logs/sky130hd/tas/base
+REPORTS := $(FLOW_BUILD)/reports/sky130hd/tas/base
 STAMPS := $(FLOW_BUILD)/stamps
 
 RTL_FILES ?= rtl/tas_pkg.sv $(filter-out rtl/tas_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -124,6 +125,14 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/6_final.odb
 
 final: $(RESULTS)/6_final.gds
+
+# Global-route probe of the global placement, to judge a placement before the tree
+.PHONY: route-probe
+route-probe: $(RESULTS)/3_3_place_gp.odb
+	PROBE_ODB=$< PROBE_REPORT=$(REPORTS)/route_probe.rpt PROBE_ITERATIONS=5 TAS_FLOW=$(ROOT)/flow \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/grt_probe.tcl > $(LOGS)/route_probe.log 2>&1
+	@grep -A9 "Final congestion report" $(LOGS)/route_probe.log
+	$(PYTHON) scripts/congestion_map.py $(REPORTS)/route_probe.rpt
 
 # Checks
 CHECK_ENV = TAS_ROOT=$(ROOT) TAS_SDC=$(ROOT)/constraints/tas.sdc \

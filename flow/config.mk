@@ -58,7 +58,11 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PLACE_DENSITY = 0.55
+# Timing is read by signoff and the project's own reports, so skip the stock ones
+export SKIP_REPORT_METRICS = 1
+# Spread the logic over the free core: at 0.55 the context engine packed into one
+# cluster that global routing could not clear
+export PLACE_DENSITY = 0.32
 # Timing-driven placement stalled in its first repair_design pass on the high-fanout
 # scan enable and reset nets, so repair waits for the resize step
 export GPL_TIMING_DRIVEN = 0

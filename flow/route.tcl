@@ -2,9 +2,10 @@
 
 source $::env(TAS_FLOW)/padding.tcl
 
-# Reserve routing room on the lower layers, which the cells' pins crowd
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Reserve routing room on the lower layers, which the cells' pins crowd. Heavier
+# adjustments (0.45, 0.35, 0.1, 0.1) left twice the overflow after global placement.
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 set_routing_layers -signal met1-met4 -clock met3-met4
