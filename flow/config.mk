@@ -87,3 +87,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/route_post.tcl
 export POST_FILLCELL_TCL = $(TAS_FLOW)/connect.tcl
+# Give up on the last overflow after the stock 30 iterations and let detailed routing
+# show what is left, instead of stopping the pass at global route
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Setup and hold are repaired after the tree. A second repair at global route is left
+# out, because repair_design alone took over 45 minutes at placement on this block
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 40
