@@ -6,7 +6,7 @@ The tunnel adapter switch is one flat block, ``tas``, that you place between the
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle at 45% utilization, about 3,270 um by 2,180 um, and it is fixed at RTL freeze from the first full pass. The LEF abstract delivered with the block is the reference for the final outline and pin positions. Signals use met1 to met4, and no signal crosses a macro.
+The outline is a 3:2 rectangle at 45% utilization, fixed at RTL freeze from the first full pass: the die is 3,817.30 x 2,552.32 um and the core 3,797.30 x 2,532.32 um, inset 10 um. The specification's floorplan section gives the derivation. The LEF abstract delivered with the block is the reference for the final outline and pin positions. Signals use met1 to met4, and no signal crosses a macro.
 
 .. list-table:: Pin edges
    :header-rows: 1

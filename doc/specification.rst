@@ -409,6 +409,26 @@ Floorplan
 
 Data flows from west to east. The link ports and framers sit in four lanes in a west band behind their pins, ``pcs0`` at the north. The eight 512x32 macros form a field of two columns by four rows, row ``b`` holding bank pair ``b`` with bits 31:0 in the west macro. Rows alternate between R0 and MX, so the channel between rows 0 and 1 and the one between rows 2 and 3 hold read capture registers, and the channel between rows 1 and 2 and the top and bottom margins hold write registers. The east region holds the video adapters at the east edge, the Ethernet and control adapters and the downstream ingress under the north pins, the slot manager and scheduler beside the slot-link SRAM, the context engine beside the context SRAM, and the register block above the south pins. The outline, macro places, pin sides and power grid are set by the flow scripts and stated in the integration notes.
 
+The outline is fixed at RTL freeze from the first full pass (run 6). Utilization is the standard-cell area, taps included and fill and decap left out, plus the macro area, over the core area, and the target is 45% on a 3:2 core.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells at detailed placement (run 6, taps included)
+     - 1,667,820 um²
+   * - Macros (eight 683.10 x 416.54 um, two 479.78 x 397.50 um)
+     - 2,657,733 um²
+   * - Core area at 45%
+     - 9,612,340 um²
+   * - Core, width rounded up to the 0.46 um site and height to the 2.72 um row
+     - 3,797.30 x 2,532.32 um (9.616 mm², 45.0%)
+   * - Die, with a 10 um margin on every side
+     - 3,817.30 x 2,552.32 um
+
+The width is the square root of 1.5 times the core area (3,797.17 um) and the height is the width over 1.5 (2,531.45 um), each rounded up. ``scripts/outline.tcl`` repeats the computation on any placed database.
+
 Clock distribution
 ------------------
 

@@ -44,9 +44,14 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 
 # Floorplan
-# Outline until RTL freeze: 3:2, sized from the first synthesis for 45%
-export DIE_AREA = 0 0 3530 2360
-export CORE_AREA = 10 10 3520 2350
+# Outline fixed at RTL freeze: the 3:2 core that holds run 6's placed cells and the macros
+# at 45% (scripts/outline.tcl), inset 10 um
+export DIE_AREA = 0 0 3817.30 2552.32
+export CORE_AREA = 10 10 3807.30 2542.32
+# Let repair resize a cell to any footprint. Held to the footprint (the platform's
+# setting, which 'override' outranks), repair left chains of buf_1 repeaters on long
+# nets that it could not upsize.
+override export MATCH_CELL_FOOTPRINT = 0
 export FOOTPRINT_TCL = $(TAS_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TAS_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TAS_FLOW)/macros.tcl

@@ -8,6 +8,10 @@ The picture is the detailed placement of run 3 (see `runs/runs.rst`): the link p
 
 **Status: not signed off.** Run 3 placed the design with setup 0.56 ns short at the slow corner (ideal clocks), within the 5% of the period that repair may take up, and run 4's clock tree and repair left setup and hold met on estimated parasitics. The trial tree misses the insertion and skew limits (`runs/run4_trial_tree.rst`), and the global route of run 5 did not converge and was stopped (`runs/run5_global_route.rst`), so no routed layout, GDS or whole sign-off run exists yet. Every open item is listed in `signoff/pending` and below.
 
+## RTL freeze
+
+The RTL is frozen at commit 79be69f, the RTL of run 6, and the outline is fixed from that run's placement (see the specification's floorplan section). From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
