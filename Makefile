@@ -171,6 +171,8 @@ place-ci: gplace
 check-cases: $(APPROVED)
 	@if $(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved tests/cases/approved_bad.v; then \
 		echo "check-cases: FAIL approved_cells passed a bad netlist"; exit 1; fi
+	@if $(PYTHON) scripts/congestion_map.py tests/cases/congestion_bad.rpt; then \
+		echo "check-cases: FAIL congestion_map read a report with a line it cannot parse"; exit 1; fi
 	@mkdir -p $(FLOW_BUILD)/cases
 	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(FLOW_BUILD)/cases/floorplan_bad.odb \
 		openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl

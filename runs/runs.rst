@@ -72,3 +72,15 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - -
      - ``run5_global_route.rst``
+   * - 6
+     - e3fdb8e, 4013b5b
+     - clock tree, repair stopped
+     - 95,913 (196,841 instances at placement)
+     - -6.62 (placement), -3.95 (stopped in repair after the tree)
+     - -3,108 (placement)
+     - -
+     - see record
+     - -
+     - 1,667,820
+     - ``run6_spread_placement.rst``
+

@@ -2,11 +2,11 @@
 
 The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive camera deserializer hub. It takes 64-byte containers from four 3 Gb/s camera links, reassembles their video, Ethernet and control-bus tunnels in a shared SRAM buffer, and sends the packets to two 64-bit AXI4-Stream video ports, a 32-bit AXI4-Stream MAC port and a 16-bit control-bus port. In the other direction it packs the MAC's and the bridge's traffic, with cumulative credit records, into containers for the four links. It is one flat block in sky130hd (sky130_fd_sc_hd on a yield-approved subset) at 75 MHz, with ten kit SRAMs (eight 512x32 for the buffer, two 256x32 for contexts and slot links).
 
-![Detailed placement](runs/3_place.png)
+![Detailed placement of run 6](runs/run6_3_place.png)
 
-The picture is the detailed placement of run 3 (see `runs/runs.rst`): the link ports in the west band and the middle channel of the buffer field, four bank-pair rows of SRAMs on the left, the context and slot-link SRAMs in the east region, and the context engine as the large cluster in the south-east.
+The picture is the detailed placement of run 6 (see `runs/runs.rst`) on the trial outline: the link ports in the west band and the channels of the buffer field, four bank-pair rows of SRAMs on the left, the context and slot-link SRAMs in the east region, and the context engine spread over the south-east.
 
-**Status: not signed off.** Run 3 placed the design with setup 0.56 ns short at the slow corner (ideal clocks), within the 5% of the period that repair may take up, and run 4's clock tree and repair left setup and hold met on estimated parasitics. The trial tree misses the insertion and skew limits (`runs/run4_trial_tree.rst`), and the global route of run 5 did not converge and was stopped (`runs/run5_global_route.rst`), so no routed layout, GDS or whole sign-off run exists yet. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** No routed layout, GDS or whole sign-off run exists yet. Run 6 placed the frozen RTL on the trial outline at a density of 0.32 and was stopped in timing repair after the clock tree, with setup 3.95 ns short (`runs/run6_spread_placement.rst`). Its placement fixed the outline, and run 7 runs on it. The clock tree misses the insertion and skew limits (run 4). Every open item is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -18,14 +18,14 @@ The RTL is frozen at commit 79be69f, the RTL of run 6, and the outline is fixed 
 |---|---|---|---|
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, d340832 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 | bench `test=latency`, d340832 |
-| Bench runs on the RTL | all pass, 40 s in all | 12 of 12; 41 s on an idle machine, 62 s beside a flow run (open) | `signoff --only lock,design,bench`, d340832 |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 27 of 30, 17 of 20 in control | `signoff --only mutants`, d340832 |
+| Bench runs on the RTL | all pass, 40 s in all | 12 of 12; 42 s beside a flow run after cutting 12.5% of the simulated cycles, not yet timed on an idle machine (open) | `signoff --only lock,design,bench`, 17943e6 |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 27 of 30, 17 of 20 in control | `signoff --only mutants`, 17943e6 |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 99.1% of lines, 98.4% of branches | `signoff --only coverage`, d340832 |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, 22543e5 |
-| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 120,387 after synthesis, 114,651 without buffers and ties (open) | run 3, f6ee5c3 |
-| Approved list on every netlist written | no other cell | pass (synthesis, placement, clock tree) | runs 3 and 4, 01933d0 |
-| Outline | 3:2 at 45% | 3,510 x 2,336 um core, 46.5% with taps after synthesis, 51% after repair | run 3, f6ee5c3 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | -0.56 ns at detailed placement (ideal clocks); +0.005 ns after the tree and repair (estimated parasitics) | runs 3 and 4, 01933d0 |
+| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 95,913 instances after synthesis, 10 of them SRAMs; not yet judged by `signoff` | run 6, e3fdb8e |
+| Approved list on every netlist written | no other cell | pass (synthesis and detailed placement) | run 6, e3fdb8e |
+| Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 6 itself placed at 52.7% of the trial outline | run 6, 58a1d12 |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 6: -6.62 ns at detailed placement (ideal clocks), -3.95 ns when repair after the tree was stopped (open) | run 6, e3fdb8e |
 | Hold at ff | at least 0 | +0.05 ns after repair, 4,457 hold buffers (estimated parasitics) | run 4, 01933d0 |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | included in run 4's repair; not yet judged by `signoff` | run 4, 01933d0 |
 | Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | ss: 7.55 ns and 3.21 ns (core_clk), 8.45 and 5.14 (scan_clk) (open) | run 4, `scripts/clock_report.sh`, 01933d0 |
@@ -53,6 +53,7 @@ The project needs these installed tools:
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
 | `make check-cases` | shows each project checker failing on its bad input |
 | `make model` | both Murphi models (about 5 minutes) |
+| `make route-probe` | a global route of the global placement with five overflow iterations, and its congestion map by region (`scripts/congestion_map.py`) |
 | `make picture` | the layout picture of a stage into `runs/` (`PICTURE_STAGE=3_place`) |
 | `make signoff` | the flow to GDS, then `scripts/signoff_all.sh`: the approved list on every netlist, the floorplan check on the final database, clock insertion and skew at every corner and mode, hold-buffer area, the scan shift simulation, each of these checkers on its bad input, the four-state check, and `signoff run signoff/tas.toml` (every group); runs outside CI |
 
