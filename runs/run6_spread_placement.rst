@@ -78,7 +78,7 @@ After the tree, setup repair started at WNS -7.97 ns with 2,089 failing endpoint
 Global route of the detailed placement
 --------------------------------------
 
-The probe with the stock 30 overflow iterations on this run's detailed placement is recorded in the table of runs.
+A probe of this run's detailed placement with the stock 30 overflow iterations (``flow/grt_probe.tcl``, four threads) was in its 28th iteration after about two hours when this record was written, each later iteration taking several minutes on one thread. Its result is not recorded here.
 
 Outline
 -------

@@ -79,8 +79,19 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -6.62 (placement), -3.95 (stopped in repair after the tree)
      - -3,108 (placement)
      - -
-     - see record
+     - -
      - -
      - 1,667,820
      - ``run6_spread_placement.rst``
+   * - 7
+     - 58a1d12
+     - clock tree, in hold repair
+     - 95,913 (216,612 instances at placement)
+     - -2.93 (placement), -0.74 (after setup repair)
+     - -224.5 (placement), -6.2 (after setup repair)
+     - -1.88 (hold repair running)
+     - 18,480 after 5 iterations at global placement
+     - -
+     - 1,708,068
+     - ``run7_fixed_outline.rst``
 
