@@ -1,7 +1,7 @@
 Run 7: fixed outline
 ====================
 
-Run 7 takes the frozen RTL through ``make cts NUM_CORES=8`` at commit 58a1d12, on the outline fixed from run 6 (core 3,797.30 x 2,532.32 um) and with repair free to resize cells to any footprint. Everything else is as in run 6: placement density 0.32 and the lighter global-route adjustments. The record gives the figures reached by the time of writing, when the run was still in hold repair after the tree.
+Run 7 took the frozen RTL through ``make cts NUM_CORES=8`` at commit 58a1d12, on the outline fixed from run 6 (core 3,797.30 x 2,532.32 um) and with repair free to resize cells to any footprint. Everything else is as in run 6: placement density 0.32 and the lighter global-route adjustments. The run ended after the clock tree and its repair, and was not taken further in this session.
 
 Global placement
 ----------------
@@ -56,10 +56,14 @@ Clock tree and timing repair
    [INFO RSZ-0046] Found 1735 endpoints with hold violations.
           0 | ... | -2.351 | -270.603 | u_regs/u_request_sync.sync_stage1$_DFF_PN0_/D
        2470 | ... | -1.881 |  -94.056 | u_regs/u_request_sync.sync_stage1$_DFF_PN0_/D
+      final | ... |  0.050 |    0.000 | u_ctx/pool_used[33]$_DFF_PN0_/SCD
+   [INFO RSZ-0032] Inserted 5334 hold buffers.
+   Took 1872 seconds: repair_timing ...
+   approved_cells: PASS .../4_cts.odb, 227879 instances (10 SRAM macros) all approved
 
 After the tree, setup repair starts at -3.34 ns (run 6: -7.97 ns) and ends at -0.74 ns with TNS -6.2 ns and 7 failing endpoints, on placement parasitics. The worst endpoints are in the slot manager, whose cells the placer scatters between the link ports in the west and the slot-link SRAM in the east.
 
-Hold repair then starts at -2.35 ns with 1,735 endpoints, and had inserted 3,734 buffers at -1.88 ns when this was written. The worst endpoint is the first stage of the register port's request synchronizer, which only the crossing from ``reg_clk`` reaches. The constraints drop hold on that crossing between ``reg_clk`` and ``core_clk``. In the flow's own mode, however, ``scan_clk`` also clocks both domains and ``scan_en`` is left free, so the crossing is probably timed as a ``scan_clk`` path there. This has not been confirmed with a path report.
+Hold repair then starts at -2.35 ns with 1,735 endpoints and ends at the 0.05 ns margin with 5,334 hold buffers (run 4: 4,457), all on estimated parasitics. The worst endpoint is the first stage of the register port's request synchronizer, which only the crossing from ``reg_clk`` reaches. The constraints drop hold on that crossing between ``reg_clk`` and ``core_clk``. In the flow's own mode, however, ``scan_clk`` also clocks both domains and ``scan_en`` is left free, so the crossing is probably timed as a ``scan_clk`` path there. If so, part of those buffers delay a path that never needs it. This has not been confirmed with a path report.
 
 What follows
 ------------
@@ -72,4 +76,4 @@ What follows
 Not run
 -------
 
-The end of hold repair, routing, GDS, extraction, the whole sign-off run, the clock report, hold-buffer area, scan shift on a final netlist, power and IR drop.
+Routing, GDS, extraction, the whole sign-off run, the clock report, hold-buffer area, scan shift on a final netlist, power and IR drop.

@@ -85,11 +85,11 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - ``run6_spread_placement.rst``
    * - 7
      - 58a1d12
-     - clock tree, in hold repair
+     - clock tree, repaired (227,879 instances)
      - 95,913 (216,612 instances at placement)
      - -2.93 (placement), -0.74 (after setup repair)
      - -224.5 (placement), -6.2 (after setup repair)
-     - -1.88 (hold repair running)
+     - +0.05 (5,334 hold buffers)
      - 18,480 after 5 iterations at global placement
      - -
      - 1,708,068

@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the detailed placement of run 7 (see `runs/runs.rst`) on the fixed outline: the link ports in the west band and the channels of the buffer field, four bank-pair rows of SRAMs on the left, the context and slot-link SRAMs in the east region, and the context engine in the south-east.
 
-**Status: not signed off.** No routed layout, GDS or whole sign-off run exists yet. Run 6 placed the frozen RTL on the trial outline and fixed the outline. Run 7, on the fixed outline, placed with setup 2.93 ns short (ideal clocks), ended setup repair after the clock tree 0.74 ns short, and was in hold repair when this was written (`runs/run7_fixed_outline.rst`). The clock tree misses the insertion and skew limits (run 4). Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** No routed layout, GDS or whole sign-off run exists yet. Run 6 placed the frozen RTL on the trial outline and fixed the outline. Run 7, on the fixed outline, placed with setup 2.93 ns short (ideal clocks), and after the clock tree and repair is 0.74 ns short of setup with hold met, on estimated parasitics; it has not been routed (`runs/run7_fixed_outline.rst`). The clock tree misses the insertion and skew limits (run 4). Every open item is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -26,7 +26,7 @@ The RTL is frozen at commit 79be69f, the RTL of run 6, and the outline is fixed 
 | Approved list on every netlist written | no other cell | pass (synthesis and detailed placement) | run 7, 58a1d12 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
 | Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7: -2.93 ns at detailed placement (ideal clocks), -0.74 ns and TNS -6.2 ns after setup repair after the tree, placement parasitics (open) | run 7, 58a1d12 |
-| Hold at ff | at least 0 | run 7: -1.88 ns while hold repair after the tree was running, worst at the register port's request synchronizer (open); run 4 reached +0.05 ns with 4,457 hold buffers | run 7, 58a1d12 |
+| Hold at ff | at least 0 | +0.05 ns after repair with 5,334 hold buffers (estimated parasitics); not yet judged after routing | run 7, 58a1d12 |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | included in run 4's repair; not yet judged by `signoff` | run 4, 01933d0 |
 | Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | ss: 7.55 ns and 3.21 ns (core_clk), 8.45 and 5.14 (scan_clk) (open) | run 4, `scripts/clock_report.sh`, 01933d0 |
 | Static IR drop | at most 2% per rail | not measured yet | |
