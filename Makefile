@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	TAS_ROOT=$(ROOT) TAS_BUILD=$(FLOW_BUILD) TAS_RTL="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES)
 
-.PHONY: all approved macros synth floorplan gplace place cts route final \
+.PHONY: all approved macros synth floorplan gplace place cts grt route final \
 	place-ci check-approved check-place check-floorplan check-floorplan-placed check-cases clean-flow FORCE
 
 all: place
@@ -106,22 +106,35 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 
 cts: $(RESULTS)/4_cts.odb
 
-# Routing
-$(STAMPS)/route.hash: FORCE | $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.odb flow/route.tcl flow/route_post.tcl flow/connect.tcl,,cat flow/config.mk)
+# Global routing, with antenna repair
+$(STAMPS)/grt.hash: FORCE | $(RESULTS)/4_cts.odb
+	$(call stamp,$(RESULTS)/4_cts.odb flow/route.tcl flow/route_post.tcl flow/connect.tcl,,$(call settings,Detailed routing))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# Detailed routing and fill cells
+$(STAMPS)/route.hash: FORCE | $(RESULTS)/5_1_grt.odb
+	$(call stamp,$(RESULTS)/5_1_grt.odb flow/connect.tcl,,cat flow/config.mk)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/5_route.odb
 
 route: $(RESULTS)/5_route.odb
 
 # Fill, final report and GDS
+# The final report's hook is given here and not in flow/config.mk, whose whole text the
+# routing stamp hashes, so that a change to it reruns only this stage.
+FINAL_HOOKS = PRE_FINAL_REPORT_TCL=$(ROOT)/flow/net_names.tcl
+
 $(STAMPS)/final.hash: FORCE | $(RESULTS)/5_route.odb
-	$(call stamp,$(RESULTS)/5_route.odb flow/connect.tcl,,cat flow/config.mk)
+	$(call stamp,$(RESULTS)/5_route.odb flow/connect.tcl flow/net_names.tcl,,cat flow/config.mk; echo '$(FINAL_HOOKS)')
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-finish do-gds $(FINAL_HOOKS)
 	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/6_final.odb
 
 final: $(RESULTS)/6_final.gds

@@ -36,3 +36,46 @@ reason = "scan flops replace plain flops after floorplan and the chains are stit
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
 reason = "0.04 ns limit of the kit's SRAM Liberty, below any driver's slew at the slow corner; held to the SDC's max transition"
+
+# Clock-domain crossings of the register port (specification, register port section).
+# reg_clk and core_clk are asynchronous; the port runs a four-phase request and
+# acknowledge handshake.
+
+# The last register of four scan chains lies in the register-port tree. scan_out is read
+# only in shift mode; in functional mode its output delay only marks it as constrained and
+# a false path removes its paths, so nothing is captured from it.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan chain output, read only in shift mode; unused and false-pathed in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_ack", "u_regs.core_alive"]
+reason = "handshake request into core_clk, its acknowledge and the core's out-of-reset flag into reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.sync_stage1", "u_reg_reset_sync.sync_stage2"]
+reason = "asynchronous assertion, release through the register-port reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_write_pin", "u_regs.reg_addr_pin", "u_regs.reg_wdata_pin"]
+to = ["u_regs.cx_write", "u_regs.cx_addr", "u_regs.cx_wdata"]
+reason = "access fields held by the port side until the acknowledge; the core copies them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_rdata", "u_regs.hold_err"]
+to = ["u_regs.reg_rdata", "u_regs.reg_err"]
+reason = "read data and error held by the core side until the request falls; the port loads them only once the synchronized acknowledge is seen"
