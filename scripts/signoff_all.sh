@@ -1,7 +1,7 @@
 #!/bin/bash
 # Whole sign-off run
 #
-# Runs the project's own checks on the final layout and then every group of signoff.
+# Runs every group of signoff and, beside it, the project's own checks on the final layout.
 # Each step runs even if an earlier one failed; the summary lists every step and the
 # script fails if any step failed or could not run.
 
@@ -32,6 +32,11 @@ step() {
         failed=1
     fi
 }
+
+# Every group of signoff, in the background beside the project's own checks
+jobs=${SIGNOFF_JOBS:-8}
+step signoff signoff run signoff/tas.toml -j "$jobs" &
+signoff_pid=$!
 
 # Check that the final files exist
 for file in "$results/1_2_yosys.v" "$results/6_final.odb" "$results/6_final.gds" "$results/6_final.v"; do
@@ -68,9 +73,12 @@ step case_clock env CLOCK_CASES_OUT="$out/case_clock" bash tests/cases/clock_cas
 # No unknown control output after reset
 step fourstate bash scripts/fourstate.sh
 
-# Every group of signoff
-step signoff signoff run signoff/tas.toml
+wait $signoff_pid
 
+# A step that failed in the background shows only in the summary
+if grep -q "^FAIL" "$summary"; then
+    failed=1
+fi
 echo "signoff_all: summary"
 cat "$summary"
 exit $failed
