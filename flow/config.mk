@@ -101,12 +101,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -allow_congestion -verbose
 # Setup and hold are repaired after the tree. A second repair at global route is left
 # out, because repair_design alone took over 45 minutes at placement on this block
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair is left out in this pass. On a global route that still overflows, each
+# round's incremental route searches the congested gcells for nets to move, and the
+# first round (2,746 diodes) had not ended after 14 minutes on run 7.
+export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing
-# The first pass routes a global route that still overflows (68,144 on the 20,000 gcells
-# that the router lists after 20 iterations, no better than after 10), so its time is
-# bounded at 6 iterations of the router and the violations that remain are listed.
+# The first pass routes a global route that still overflows (37,296 after three
+# iterations), so its time is bounded at 3 iterations of the router and the violations
+# that remain are listed.
 # Antennas are repaired with margin after global routing; the repair rounds after
 # detailed routing, each another detailed route, are left out in this pass.
-export DETAILED_ROUTE_END_ITERATION = 6
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

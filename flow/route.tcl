@@ -22,3 +22,23 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "tas: non-default rules taken off $ndr_nets nets"
+
+# The stock global-route step ends with an incremental route (after power recovery) that
+# leaves out the step's arguments, so it stops on the overflow that the first route was
+# allowed to keep (GRT-0116), and it sets 50 overflow iterations, which antenna repair's
+# own incremental routes then also spend (over 20 minutes for one round on run 7). Give
+# that call the same allowance and iterations as the first route.
+if {[info commands ::tas_global_route_stock] eq ""} {
+    rename ::global_route ::tas_global_route_stock
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args} {
+            if {"-allow_congestion" ni $args} {
+                lappend args -allow_congestion
+            }
+            if {"-congestion_iterations" ni $args} {
+                lappend args -congestion_iterations 3
+            }
+        }
+        ::tas_global_route_stock {*}$args
+    }
+}

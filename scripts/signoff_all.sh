@@ -34,8 +34,13 @@ step() {
 }
 
 # Every group of signoff, in the background beside the project's own checks
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for the record check
 jobs=${SIGNOFF_JOBS:-8}
-step signoff signoff run signoff/tas.toml -j "$jobs" &
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+step signoff signoff run signoff/tas.toml -j "$jobs" "${record[@]}" &
 signoff_pid=$!
 
 # Check that the final files exist

@@ -55,7 +55,7 @@ The project needs these installed tools:
 | `make model` | both Murphi models (about 5 minutes) |
 | `make route-probe` | a global route of the global placement with five overflow iterations, and its congestion map by region (`scripts/congestion_map.py`) |
 | `make picture` | the layout picture of a stage into `runs/` (`PICTURE_STAGE=3_place`) |
-| `make signoff` | the flow to GDS, then `scripts/signoff_all.sh`: the approved list on every netlist, the floorplan check on the final database, clock insertion and skew at every corner and mode, hold-buffer area, the scan shift simulation, each of these checkers on its bad input, the four-state check, and `signoff run signoff/tas.toml` (every group); runs outside CI |
+| `make signoff` | the flow to GDS, then `scripts/signoff_all.sh`: the approved list on every netlist, the floorplan check on the final database, clock insertion and skew at every corner and mode, hold-buffer area, the scan shift simulation, each of these checkers on its bad input, the four-state check, and, beside them, `signoff run signoff/tas.toml` (every group; `SIGNOFF_RECORD=1` adds `--record`, which writes `runs/signoff.csv`); runs outside CI |
 
 `build/` holds every generated file and is not committed.
 
