@@ -84,14 +84,14 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - 1,667,820
      - ``run6_spread_placement.rst``
    * - 7
-     - 58a1d12
-     - clock tree, repaired (227,879 instances)
-     - 95,913 (216,612 instances at placement)
+     - 58a1d12 (to the tree), 3693e22 (routing)
+     - detailed route (4 iterations), GDS
+     - 95,913 (216,612 instances at placement, 227,879 after the tree)
      - -2.93 (placement), -0.74 (after setup repair)
      - -224.5 (placement), -6.2 (after setup repair)
-     - +0.05 (5,334 hold buffers)
-     - 18,480 after 5 iterations at global placement
-     - -
+     - +0.05 (5,334 hold buffers, estimated parasitics)
+     - 18,480 after 5 iterations at global placement; 37,296 after 3 iterations of global routing
+     - 119,239 router violations after 4 iterations
      - 1,708,068
      - ``run7_fixed_outline.rst``
 

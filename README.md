@@ -2,11 +2,11 @@
 
 The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive camera deserializer hub. It takes 64-byte containers from four 3 Gb/s camera links, reassembles their video, Ethernet and control-bus tunnels in a shared SRAM buffer, and sends the packets to two 64-bit AXI4-Stream video ports, a 32-bit AXI4-Stream MAC port and a 16-bit control-bus port. In the other direction it packs the MAC's and the bridge's traffic, with cumulative credit records, into containers for the four links. It is one flat block in sky130hd (sky130_fd_sc_hd on a yield-approved subset) at 75 MHz, with ten kit SRAMs (eight 512x32 for the buffer, two 256x32 for contexts and slot links).
 
-![Detailed placement of run 7](runs/run7_3_place.png)
+![Routed layout of run 7](runs/run7_6_final.png)
 
-The picture is the detailed placement of run 7 (see `runs/runs.rst`) on the fixed outline: the link ports in the west band and the channels of the buffer field, four bank-pair rows of SRAMs on the left, the context and slot-link SRAMs in the east region, and the context engine in the south-east.
+The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts.
 
-**Status: not signed off.** No routed layout, GDS or whole sign-off run exists yet. Run 6 placed the frozen RTL on the trial outline and fixed the outline. Run 7, on the fixed outline, placed with setup 2.93 ns short (ideal clocks), and after the clock tree and repair is 0.74 ns short of setup with hold met, on estimated parasitics; it has not been routed (`runs/run7_fixed_outline.rst`). The clock tree misses the insertion and skew limits (run 4). Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** Run 7 is routed, from a global route that still overflows, and stopped after four detailed-routing iterations with 119,239 router violations, mostly shorts in the context engine and over the buffer field's SRAMs; antenna repair was left out. The GDS, final database, netlist and parasitics are written. Neither `signoff`'s whole run nor the project's own checks have been run on that layout (`runs/run7_fixed_outline.rst`). After the tree and repair, run 7 was 0.74 ns short of setup with hold met, on estimated parasitics. On the tree stage's netlist, `signoff`'s crossings, equiv, rtl, structure and gatesim checks pass. The clock tree misses the insertion and skew limits (run 4). Every open item is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -22,8 +22,8 @@ The RTL is frozen at commit 79be69f, the RTL of run 6, and the outline is fixed 
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 27 of 30, 17 of 20 in control | `signoff --only mutants`, 17943e6 |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 99.1% of lines, 98.4% of branches | `signoff --only coverage`, d340832 |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, 22543e5 |
-| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 95,913 instances after synthesis, 10 of them SRAMs; not yet judged by `signoff` | run 6, e3fdb8e |
-| Approved list on every netlist written | no other cell | pass (synthesis and detailed placement) | run 7, 58a1d12 |
+| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 88,571 without buffers and ties (95,903 in the synthesised netlist): `signoff` size passes | `signoff --only size`, run 6 netlist, d677220 |
+| Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
 | Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7: -2.93 ns at detailed placement (ideal clocks), -0.74 ns and TNS -6.2 ns after setup repair after the tree, placement parasitics (open) | run 7, 58a1d12 |
 | Hold at ff | at least 0 | +0.05 ns after repair with 5,334 hold buffers (estimated parasitics); not yet judged after routing | run 7, 58a1d12 |
@@ -32,6 +32,8 @@ The RTL is frozen at commit 79be69f, the RTL of run 6, and the outline is fixed 
 | Static IR drop | at most 2% per rail | not measured yet | |
 | Hold buffers | under 8% of cell area | not measured yet on the routed design | |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held by the floorplan check | run 3, f6ee5c3 |
+| Routing | no router violation | 119,239 violations after 4 detailed-routing iterations from an overflowing global route (37,296); antenna repair left out (open) | run 7, `make route`, 3693e22 |
+| Register-port crossings | every crossing listed | `signoff` crossings 8 of 8 items, equiv, rtl, structure and gatesim pass on the tree stage's netlist (the final netlist is not yet judged) | `signoff --only structure,crossings,equiv,rtl,gatesim` on run 7's `4_cts.odb` with its nets renamed by `flow/net_names.tcl`, d677220 |
 
 ## Tools
 
