@@ -96,7 +96,7 @@ Without the clock nets' rules, total overflow after three iterations is 37,296, 
 Detailed routing
 ----------------
 
-Detailed routing started from an overflowing global route, against the rule of starting it only without overflow, because this pass is to reach a GDS and list every miss. It was bounded at three iterations (``DETAILED_ROUTE_END_ITERATION = 3``) and run at 14 threads::
+Detailed routing started from an overflowing global route, against the rule of starting it only without overflow, because this pass is to reach a GDS and list every miss. It was bounded by ``DETAILED_ROUTE_END_ITERATION = 3``, which ran iterations 0 to 3 (the comment in ``flow/config.mk`` says three), at 14 threads::
 
    iteration 0: 273,606 violations, 26 min  (shorts: met1 100,845, met2 39,587, met3 54,479, met4 18,085)
    iteration 1: 188,371 violations, 32 min  (shorts: met1 97,814, met2 33,266, met3 19,509, met4 6,814;
