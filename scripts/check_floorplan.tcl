@@ -200,6 +200,21 @@ if {$clock_y < $channel_bottom || $clock_y > $channel_top} {
 pass "pin sides, lane order and the core clock pin"
 
 # Routing layers: signals met1 to met4, the grid on met4 and met5
+# Return the first layer above the top one that a routed wire uses
+proc wire_above {wire top} {
+    set limit [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+            $odb::dbWireDecoder_VWIRE]} continue
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > $limit} {
+            return [$layer getName]
+        }
+    }
+    return ""
+}
 section
 if {[dict get $settings MIN_ROUTING_LAYER] ne "met1" || [dict get $settings MAX_ROUTING_LAYER] ne "met4"} {
     fail "flow routes signals on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not met1 to met4"
@@ -220,10 +235,9 @@ foreach net [$block getNets] {
             }
         }
     } elseif {[$net getWire] ne "NULL"} {
-        foreach layer {met5} {
-            if {[string match *$layer* [[$net getWire] getLayers]]} {
-                fail "signal net [$net getName] is routed on $layer"
-            }
+        set layer [wire_above [$net getWire] met4]
+        if {$layer ne ""} {
+            fail "signal net [$net getName] is routed on $layer"
         }
     }
 }

@@ -32,4 +32,15 @@ foreach iterm [$q getITerms] {
     }
 }
 
+# Route a signal net on met5
+set net [[$block findBTerm {vid0_tdata[1]}] getNet]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer met5] ROUTED
+$encoder addPoint 2000000 1200000
+$encoder addPoint 2100000 1200000
+$encoder end
+puts "floorplan_bad: [$net getName] routed on met5"
+
 write_db $target
