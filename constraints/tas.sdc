@@ -68,10 +68,12 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Slew limit
-# The SRAM views are characterized to 0.04 ns of input slew on their address and mask pins,
-# which no driver meets. The flow reads copies without that pin limit, and these pins are
-# held to this limit, the SRAM views' own default, like every other pin.
-set_max_transition 0.5 [current_design]
+# 1.0 ns keeps every cell well inside the slow corner's 1.5 ns tables. A limit of 0.5 ns
+# made repair insert 29,547 buffers on run 7, which packed the context engine past what
+# four routing layers can wire. The SRAM views keep their own 0.5 ns default on every
+# pin. Their address and mask pins are characterized to 0.04 ns, which no driver meets,
+# so the flow reads copies without that pin limit and those pins keep the 0.5 ns default.
+set_max_transition 1.0 [current_design]
 
 # Fanout limit
 # The scan enable and the synchronized resets reach every register. A fanout limit lets
