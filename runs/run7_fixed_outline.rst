@@ -126,15 +126,65 @@ The picture ``run7_6_final.png`` (``make picture PICTURE_STAGE=6_final``, rename
 
 The GDS was then merged with the kit's cell and SRAM layouts (``6_final.gds``, 290 MB; the merge reports that every LEF cell has its GDS cell and no cell is orphaned), and the approved list passes on ``6_final.odb`` (905,937 instances, 10 SRAM macros). The final stage took about 12 minutes.
 
-Not run
--------
+Sign-off run
+------------
 
-signoff's whole run (every group, DRC and LVS on the GDS among them) and the project's own checks on the final layout (floorplan and utilization, clock insertion and skew, hold-buffer area, scan shift on ``6_final.v``, four-state), and power and IR by signoff. They did not fit in the session after 2 h 21 min of detailed routing; ``make signoff`` runs them.
+``SIGNOFF_JOBS=8 SIGNOFF_RECORD=1 make signoff`` on this layout, with the flow's outputs reused (every stage stamp matched), took 2 h 10 min. signoff read the configuration and constraints of commit 48a4d00, whose only change from the layout's constraints is the data slew limit of 1.0 ns in place of 0.5 ns. Its verdict is SIGNOFF FAIL. Thirteen of the failed checks failed only because their pending rows had nothing left to hold: structure, equiv, rtl, gatesim, crossings, placement, macros, grid, power, ir, corners, parasitics and record pass on the final layout, and those rows are gone. The record check wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 7's final layout
+   * - routing
+     - 35,503 shorts and 46,022 rule violations (met1 shorts 15,599, met1 spacing 8,986, met2 shorts 7,784, met3 shorts 2,571); no open net of 136,489
+   * - antenna
+     - 2,109 nets over the ratio (worst 588 against 400); antenna repair was left out of this route
+   * - drc
+     - the kit deck had not finished after 90 minutes (it had reached met2 of 36 sections); ``patience = 2`` is set for the next run
+   * - lvs
+     - 62,072 wires touching the inner met1 of the 512x32 SRAMs, 5,052 of the 256x32 SRAMs, and 1,497 shorts, from the routes drawn over the macros
+   * - slack
+     - setup -3.362 ns at ss (1,582 of 42,366 endpoints, -890.1 ns in all), +1.683 ns at tt, +2.510 ns at ff; output setup -0.272 ns (``pcs3_tx_valid``); hold -0.321, -0.254 and -0.157 ns at ss, tt and ff (26, 102 and 209 endpoints); output hold in shift mode -2.494 ns at ss (``reg_rdata``)
+   * - clocks
+     - port skew 0.692 ns on ``core_clk`` at ss (at most 0.5) and 3.589 ns on ``scan_clk`` (at most 1.2); clock-pin slew 656 ps at tt, 641 pins over 150 ps
+   * - electrical
+     - 1,296 pins over the 1.0 ns slew limit at ss (worst 8.53 ns), 158 over capacitance, 4 clock buffers with fanouts of 26 to 28 against 20
+   * - power
+     - 216.6 mW on the ``test=workload`` activity (macros 99.2 mW at 6 mW each with their own figures, clock 45.2 mW, leakage 0.16 mW)
+   * - ir
+     - 0.69% (12.4 mV) worst static drop, fed at the met5 strap ends on the west and east edges, against 2% a rail
+   * - mutants, coverage, bench
+     - pass: 90% of mutants caught (85% in control), 99.1% of lines and 98.4% of branches, 12 runs in 43.3 s beside the layout checks
+
+The worst setup path at ss (``excerpts/run7_final_ss_setup.txt``) ends at a context engine clock gate's enable, where a ``nand3_1`` drives 264 fF with a slew of 6.0 ns and a delay of 4.8 ns. Repair was last run before routing, and the detours of the overflowing global route lengthened such nets. The worst hold path at ff (``excerpts/run7_final_ff_hold.txt``, -0.157 ns) is a scan hop from link port 0's register into link port 2's, on a route that the detours shortened against the estimate.
+
+The project's own checks in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - approved list on every netlist
+     - pass (``1_2_yosys.v``, every stage database, ``6_final.v``)
+   * - floorplan and utilization
+     - stopped on the routed database: the routing-layer test called a method that a wire does not have. Fixed at commit 7bcd9ba, it passes on ``6_final.odb`` (utilization 47.0%, no signal on met5, 8 chains holding all 20,293 scan flops)
+   * - clock insertion and skew
+     - fail: ``core_clk`` 9.161 ns and 3.698 ns skew at ss, ``scan_clk`` 9.952 ns and 6.464 ns, ``reg_clk`` skew 1.222 ns; 3.630 ns and 1.394 ns at ff. The latest sink is the context SRAM, behind five delay buffers
+   * - hold-buffer area
+     - pass: 5,334 hold buffers, 27,021 um2, 1.46% of the standard-cell area (limit 8%)
+   * - scan shift on ``6_final.v``
+     - pass: 8 chains, 20,293 flops, each output repeats its input after its chain length
+   * - checkers on their bad inputs
+     - pass: the broken chain and the clock cases fail as they must
+   * - four-state reset
+     - pass
 
 What follows
 ------------
 
-- Run ``make signoff`` on this layout for the whole list of misses.
+- Repair slew and capacitance again after global routing, where the worst setup path and most electrical misses come from unrepaired long nets.
 - Keep the global route off the SRAMs: soft placement blockages in the buffer field's channels and wider channels at the macro pin edges, so that no route is drawn over a macro.
 - Spread the context engine (the south-east cluster) before the tree, and give its per-tunnel clock gates a tree without non-default rules from the start.
 - Repair antennas only once global routing has no overflow, and route to the end of the router's iterations.

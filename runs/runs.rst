@@ -87,11 +87,11 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - 58a1d12 (to the tree), 3693e22 (routing)
      - detailed route (4 iterations), GDS
      - 95,913 (216,612 instances at placement, 227,879 after the tree)
-     - -2.93 (placement), -0.74 (after setup repair)
-     - -224.5 (placement), -6.2 (after setup repair)
-     - +0.05 (5,334 hold buffers, estimated parasitics)
+     - -2.93 (placement), -0.74 (after setup repair), -3.362 (final layout, signoff)
+     - -224.5 (placement), -6.2 (after setup repair), -890.1 (final layout, signoff)
+     - +0.05 (5,334 hold buffers, estimated parasitics), -0.157 (final layout, signoff)
      - 18,480 after 5 iterations at global placement; 37,296 after 3 iterations of global routing
-     - 119,239 router violations after 4 iterations
+     - 119,239 router violations after 4 iterations; signoff: 35,503 shorts, 46,022 rule violations, deck timed out
      - 1,708,068
      - ``run7_fixed_outline.rst``
 

@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts.
 
-**Status: not signed off.** Run 7 is routed, from a global route that still overflows, and stopped after four detailed-routing iterations with 119,239 router violations, mostly shorts in the context engine and over the buffer field's SRAMs; antenna repair was left out. The GDS, final database, netlist and parasitics are written. Neither `signoff`'s whole run nor the project's own checks have been run on that layout (`runs/run7_fixed_outline.rst`). After the tree and repair, run 7 was 0.74 ns short of setup with hold met, on estimated parasitics. On the tree stage's netlist, `signoff`'s crossings, equiv, rtl, structure and gatesim checks pass. The clock tree misses the insertion and skew limits (run 4). Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** Run 7 is routed, from a global route that still overflows, and `make signoff` has run every check of `signoff` and the project's own checks on its final layout (`runs/run7_fixed_outline.rst`). The verdict is SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open: 35,503 shorts from routes drawn over the SRAMs and in the context engine, setup 3.36 ns short at the slow corner, hold misses of up to 0.32 ns, and a clock tree of 9.2 ns insertion against 3.5 ns. The kit DRC deck did not finish within its time-out. Power (216.6 mW), static IR drop (0.69%), hold-buffer area, the scan shift through every chain, equivalence, gate simulation and crossings pass on that layout. Every open item is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -18,22 +18,23 @@ The RTL is frozen at commit 79be69f, the RTL of run 6, and the outline is fixed 
 |---|---|---|---|
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, d340832 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 | bench `test=latency`, d340832 |
-| Bench runs on the RTL | all pass, 40 s in all | 12 of 12; 42 s beside a flow run after cutting 12.5% of the simulated cycles, not yet timed on an idle machine (open) | `signoff --only lock,design,bench`, 17943e6 |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 27 of 30, 17 of 20 in control | `signoff --only mutants`, 17943e6 |
-| Line and branch coverage of the RTL by the bench | at least 90% each | 99.1% of lines, 98.4% of branches | `signoff --only coverage`, d340832 |
-| Four-state reset check | no unknown control output | pass | `make fourstate`, 22543e5 |
+| Bench runs on the RTL | all pass, 40 s in all | 12 of 12; 43.3 s beside the layout checks, 41 s on an idle machine after 17943e6 (open) | `make signoff` on run 7, signoff at 48a4d00 |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%) | `make signoff` on run 7, signoff at 48a4d00 |
+| Line and branch coverage of the RTL by the bench | at least 90% each | 99.1% of lines, 98.4% of branches | `make signoff` on run 7, signoff at 48a4d00 |
+| Four-state reset check | no unknown control output | pass | `make signoff` on run 7, 48a4d00 |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 88,571 without buffers and ties (95,903 in the synthesised netlist): `signoff` size passes | `signoff --only size`, run 6 netlist, d677220 |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7: -2.93 ns at detailed placement (ideal clocks), -0.74 ns and TNS -6.2 ns after setup repair after the tree, placement parasitics (open) | run 7, 58a1d12 |
-| Hold at ff | at least 0 | +0.05 ns after repair with 5,334 hold buffers (estimated parasitics); not yet judged after routing | run 7, 58a1d12 |
-| PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | included in run 4's repair; not yet judged by `signoff` | run 4, 01933d0 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | ss: 7.55 ns and 3.21 ns (core_clk), 8.45 and 5.14 (scan_clk) (open) | run 4, `scripts/clock_report.sh`, 01933d0 |
-| Static IR drop | at most 2% per rail | not measured yet | |
-| Hold buffers | under 8% of cell area | not measured yet on the routed design | |
-| Signals on met1 to met4, grid on met4 and met5 | as stated | held by the floorplan check | run 3, f6ee5c3 |
-| Routing | no router violation | 119,239 violations after 4 detailed-routing iterations from an overflowing global route (37,296); antenna repair left out (open) | run 7, `make route`, 3693e22 |
-| Register-port crossings | every crossing listed | `signoff` crossings 8 of 8 items, equiv, rtl, structure and gatesim pass on the tree stage's netlist (the final netlist is not yet judged) | `signoff --only structure,crossings,equiv,rtl,gatesim` on run 7's `4_cts.odb` with its nets renamed by `flow/net_names.tcl`, d677220 |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns, 1,582 endpoints, -890.1 ns in all (open); +1.683 ns at tt, +2.510 ns at ff | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
+| Hold at every corner | at least 0 | run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
+| PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | run 7 final layout: `pcs3_tx_valid` 0.272 ns late at ss; port-register skew 0.692 ns on core_clk against 0.5 (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 7 routed tree: ss 9.161 ns and 3.698 ns (core_clk), 9.952 and 6.464 (scan_clk); ff 3.630 and 1.394 (open) | `scripts/clock_report.sh` in `make signoff` on run 7 (3693e22) |
+| Static IR drop | at most 2% per rail | 0.69% (12.4 mV), fed at the met5 strap ends, `test=workload` activity, each SRAM at 6 mW | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
+| Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
+| Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
+| Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
+| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations, 2,109 antenna nets, LVS faults at the SRAM edges from routes over the macros; DRC deck timed out after 90 minutes (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
+| Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 
 ## Tools
 
