@@ -1,5 +1,7 @@
 include = "signoff/tas.limits.toml"
 design = "design.json"
+# The kit deck takes about two hours on this block, which the stock time-out cuts at 90 minutes
+patience = 2
 
 [files]
 synth = "build/flow/results/sky130hd/tas/base/1_2_yosys.v"
