@@ -98,7 +98,7 @@ place: $(RESULTS)/3_place.odb
 
 # Clock tree
 $(STAMPS)/cts.hash: FORCE | $(RESULTS)/3_place.odb
-	$(call stamp,$(RESULTS)/3_place.odb flow/padding.tcl flow/clock.tcl flow/clock_trunk.tcl constraints/tas.sdc,,$(call settings,Routing))
+	$(call stamp,$(RESULTS)/3_place.odb flow/padding.tcl flow/clock_leaves.tcl flow/clock.tcl flow/clock_trunk.tcl constraints/tas.sdc,,$(call settings,Routing))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 	$(ORFS) do-cts

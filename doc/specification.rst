@@ -407,7 +407,7 @@ Every internal interface is synchronous to the core clock. ``valid`` with ``read
 Floorplan
 ---------
 
-Data flows from west to east. The link ports and framers sit in four lanes in a west band behind their pins, ``pcs0`` at the north. The eight 512x32 macros form a field of two columns by four rows, row ``b`` holding bank pair ``b`` with bits 31:0 in the west macro. Rows alternate between R0 and MX, so the channel between rows 0 and 1 and the one between rows 2 and 3 hold read capture registers, and the channel between rows 1 and 2 and the top and bottom margins hold write registers. The east region holds the video adapters at the east edge, the Ethernet and control adapters and the downstream ingress under the north pins, the slot manager and scheduler beside the slot-link SRAM, the context engine beside the context SRAM, and the register block above the south pins. The outline, macro places, pin sides and power grid are set by the flow scripts and stated in the integration notes.
+Data flows from west to east. The link ports and framers sit in four lanes in a west band behind their pins, ``pcs0`` at the north. The eight 512x32 macros form a field of two columns by four rows, row ``b`` holding bank pair ``b`` with bits 31:0 in the west macro. Rows alternate between R0 and MX, so the channel between rows 0 and 1 and the one between rows 2 and 3 hold read capture registers, and the channel between rows 1 and 2 and the top and bottom margins hold write registers. The two columns stand 160 um apart, and that gap carries the read data of the lower rows north. Soft placement blockages keep logic out of the middle of every gap of the field, so that only the registers at the SRAM pins sit there. The east region holds the video adapters at the east edge, the Ethernet and control adapters and the downstream ingress under the north pins, and the context and slot-link SRAMs side by side near the south edge, above a channel for their pins, with the context engine, slot manager and scheduler above them. The register port's pins are east of those two SRAMs. The outline, macro places, pin sides and power grid are set by the flow scripts and stated in the integration notes.
 
 The outline is fixed at RTL freeze from the first full pass (run 6). Utilization is the standard-cell area, taps included and fill and decap left out, plus the macro area, over the core area, and the target is 45% on a 3:2 core.
 
@@ -432,7 +432,7 @@ The width is the square root of 1.5 times the core area (3,797.17 um) and the he
 Clock distribution
 ------------------
 
-The ``core_clk`` pin is on the west edge at the height of the middle channel. The scan clock mux is placed beside the pin, and a placed trunk of ``clkbuf_16`` stages runs along the middle channel to the centre of the core, where the tree builder takes over. The insertion budget at the slow corner is about 0.3 ns for the mux, 1.0 ns for the trunk, 1.1 ns for distribution, 0.4 ns for a clock gate and 0.35 ns for the leaf buffer, 3.15 ns against the limit of 3.5 ns. Clock gates (``tas_clock_gate``, test enable on ``scan_en``) sit on the wide enabled registers: open entries, write staging, prefetch FIFOs, queue tables and credit arrays.
+The ``core_clk`` pin is on the west edge at the height of the middle channel. The clock muxes (``mux2_8``) stand at the centre of their trees, where the tree builder places them, and each clock pin reaches each mux input through one ``clkbuf_16`` for every 2 mm. Every group of up to 20 flops gets its own ``clkbuf_16`` leaf, driven by its clock gate or a copy of that gate with the same enables, and ungated flops and the SRAMs get a ``clkbuf_4`` in place of the gate, so that the tree builder balances one kind of sink. In shift mode, ``scan_clk`` is delayed into the register port's mux until both trees are reached at the same mean time. The plan's budget of 3.15 ns at the slow corner (0.3 ns for the mux, 1.0 ns for the trunk, 1.1 ns for distribution, 0.4 ns for a clock gate and 0.35 ns for the leaf buffer) does not hold on this outline, because a ``clkbuf_16`` stage costs 0.4 to 0.6 ns at the slow corner and a tree with a fanout of 20 needs about ten stages from the pin to a flop. Clock gates (``tas_clock_gate``, test enable on ``scan_en``) sit on the wide enabled registers: open entries, write staging, prefetch FIFOs, queue tables and credit arrays.
 
 Open items
 ----------

@@ -71,19 +71,21 @@ export PLACE_DENSITY = 0.32
 # Timing-driven placement stalled in its first repair_design pass on the high-fanout
 # scan enable and reset nets, so repair waits for the resize step
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+# Inflate cells where the routing estimate overflows. On run 7 the context engine packed
+# past what met1 to met4 can wire, and the rest of the east region stayed half empty.
+export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TAS_FLOW)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TAS_FLOW)/padding.tcl
 export POST_RESIZE_TCL = $(TAS_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(TAS_FLOW)/connect.tcl
 
 # Clock tree
-# Clock gates are the tree builder's macro sinks: cluster them locally instead of in fours
-# across the die, and insert no delay buffers to match the registers to them
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 16 \
-	-macro_clustering_max_diameter 150 -delay_buffer_derate 0
+# The leaves are built before the tree (flow/clock_leaves.tcl), so the tree builder sees only
+# clock gates and their stand-ins. It builds one tree for them, without the macro and register
+# split, whose delay chains padded the SRAMs and the ungated registers by up to 1.5 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TAS_FLOW)/padding.tcl
+export PRE_CTS_TCL = $(TAS_FLOW)/clock_leaves.tcl
 export POST_CTS_TCL = $(TAS_FLOW)/clock.tcl
 export TAS_SDC = $(TAS_ROOT)/constraints/tas.sdc
 export HOLD_SLACK_MARGIN = 0.05
@@ -108,8 +110,8 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing
 # The first pass routes a global route that still overflows (37,296 after three
-# iterations), so its time is bounded at 3 iterations of the router and the violations
-# that remain are listed.
+# iterations), so its time is bounded: the router stops after iteration 3, the fourth,
+# and the violations that remain are listed.
 # Antennas are repaired with margin after global routing; the repair rounds after
 # detailed routing, each another detailed route, are left out in this pass.
 export DETAILED_ROUTE_END_ITERATION = 3

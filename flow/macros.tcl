@@ -40,4 +40,45 @@ for {set gap 1} {$gap < 4} {incr gap} {
     }
 }
 
+# Soft blockages over the middle of every gap of the buffer field, so that only the
+# registers at the SRAM pins are placed there. On run 7 the link ports' logic filled the
+# gaps, and global routing, short of room in the gaps, drew its vertical wires over the
+# SRAMs. Strips along the SRAM edges stay open for the capture, write and address
+# registers.
+set strip 25.0
+set edges [list [lindex [::tas::core] 1]]
+foreach row $rows {
+    lappend edges [expr {$row - $::tas::halo - $strip}] [expr {$row + $height + $::tas::halo + $strip}]
+}
+lappend edges [lindex [::tas::core] 3]
+foreach {bottom top} $edges {
+    if {$top - $bottom < 10.0} continue
+    set blockage [odb::dbBlockage_create [::tas::block] [::tas::to_dbu [dict get $plan west]] [::tas::to_dbu $bottom] \
+        [::tas::to_dbu [dict get $plan field_east]] [::tas::to_dbu $top]]
+    $blockage setSoft
+    puts [format "tas: soft blockage over the buffer field from %.1f to %.1f um" $bottom $top]
+}
+
+# The same down the middle of the gap between the columns, which carries the read data
+# of the lower rows north
+lassign [::tas::core] core_x0 core_y0 core_x1 core_y1
+set left [expr {[dict get $plan west] + [dict get $plan width] + $::tas::halo + $strip}]
+set right [expr {[dict get $plan east] - $::tas::halo - $strip}]
+set blockage [odb::dbBlockage_create [::tas::block] [::tas::to_dbu $left] [::tas::to_dbu $core_y0] \
+    [::tas::to_dbu $right] [::tas::to_dbu $core_y1]]
+$blockage setSoft
+puts [format "tas: soft blockage down the column gap from %.1f to %.1f um" $left $right]
+
+# The same under the context and slot-link SRAMs, where the register block had settled
+# and wired across them, leaving a strip at their pins
+lassign [dict get $plan small] small_width small_height
+set top [expr {[lindex [dict get $plan ctx] 1] - $::tas::halo - $strip}]
+if {$top - $core_y0 >= 10.0} {
+    set blockage [odb::dbBlockage_create [::tas::block] \
+        [::tas::to_dbu [expr {[lindex [dict get $plan ctx] 0] - $::tas::halo}]] [::tas::to_dbu $core_y0] \
+        [::tas::to_dbu [expr {[dict get $plan small_east] + $::tas::halo}]] [::tas::to_dbu $top]]
+    $blockage setSoft
+    puts [format "tas: soft blockage under the small SRAMs up to %.1f um" $top]
+}
+
 ::tas::utilization " after macro placement"

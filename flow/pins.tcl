@@ -97,8 +97,8 @@ set names [::tas::ports "eth_out_*" "eth_in_*" "cbus_out_*" "cbus_in_*"]
 set north [::tas::spread $names $east_region [expr {$core_x1 - 20.0}]]
 ::tas::place_edge north met2 0.23 0.46 $north $die_x1 $die_y1
 
-# South edge: register port under the east region, each scan chain's ends under its strip
-set south [::tas::spread [::tas::ports "reg_*"] [expr {$east_region + 40.0}] [expr {$core_x1 - 20.0}]]
+# South edge: register port east of the small SRAMs, each scan chain's ends under its strip
+set south [::tas::spread [::tas::ports "reg_*"] [expr {[dict get $plan small_east] + 40.0}] [expr {$core_x1 - 20.0}]]
 set strip [expr {($core_x1 - $core_x0) / $::tas::scan_chains}]
 for {set chain 0} {$chain < $::tas::scan_chains} {incr chain} {
     set center [expr {$core_x0 + ($chain + 0.5) * $strip}]

@@ -216,17 +216,24 @@ proc ::tas::plan {} {
     }
 
     # Columns of the buffer field and the east region
+    # The gap between the two columns is a vertical channel for the read data of the
+    # lower rows. At 60 um, global routing drew about 60 of those nets over the SRAMs.
     set west [::tas::snap_site [expr {$x0 + 470.0}]]
-    set east [::tas::snap_site [expr {$west + $width + 60.0}]]
+    set east [::tas::snap_site [expr {$west + $width + 160.0}]]
     lassign [::tas::master_size $::tas::sram_256] small_width small_height
-    set ctx_x [::tas::snap_site [expr {$x0 + 2110.0}]]
+    set ctx_x [::tas::snap_site [expr {$east + $width + 200.0}]]
     set slot_x [::tas::snap_site [expr {$ctx_x + $small_width + 60.0}]]
-    set small_top [::tas::snap_top [expr {($y0 + $y1) / 2.0 + $small_height / 2.0}]]
+
+    # Context and slot-link SRAMs near the south edge, over a channel for the register
+    # port's pins. Across the middle of the east region they split the context engine
+    # in two, and its nets crossed them.
+    set small_top [::tas::snap_top [expr {$y0 + 60.0 + $small_height}]]
     set small_y [expr {$small_top - $small_height}]
 
     set middle [expr {[lindex $rows 1] + $height + [lindex $actual 2] / 2.0}]
     set ::tas::plan_cache [dict create gaps $actual nets $nets rows $rows west $west east $east \
         width $width height $height ctx [list $ctx_x $small_y] slot [list $slot_x $small_y] \
-        small [list $small_width $small_height] middle $middle field_east [expr {$east + $width}]]
+        small [list $small_width $small_height] middle $middle field_east [expr {$east + $width}] \
+        small_east [expr {$slot_x + $small_width}]]
     return $::tas::plan_cache
 }
