@@ -94,12 +94,11 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/route_post.tcl
 export POST_FILLCELL_TCL = $(TAS_FLOW)/connect.tcl
-# Give up on the last overflow after 3 iterations and let detailed routing show what is
-# left, instead of stopping the pass at global route. On run 7's tree stage the overflow
-# on the 20,000 gcells that the router lists was 68,599 after 10 iterations and 68,144
-# after 20, at about 3 minutes an iteration; the router then dropped the clock nets'
-# non-default rules and began another 30.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -allow_congestion -verbose
+# Bound the overflow iterations and let detailed routing show what is left, instead of
+# stopping the pass at global route. On run 7's tree stage the overflow on the 20,000
+# gcells that the router lists was 68,599 after 10 iterations and 68,144 after 20. Run 8
+# overflowed by 3,725 after 3, on about 40 repeater nets drawn straight over SRAM rows.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -allow_congestion -verbose
 # Setup and hold are repaired after the tree. A second repair at global route is left
 # out, because repair_design alone took over 45 minutes at placement on this block
 export SKIP_INCREMENTAL_REPAIR = 1
