@@ -95,3 +95,14 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - 1,708,068
      - ``run7_fixed_outline.rst``
 
+   * - 8
+     - 6831286 (to the tree and the first global route), 9b6df4e (global route with 20 iterations)
+     - global route
+     - 95,913 (203,512 instances at placement, 211,110 after the tree)
+     - -1.556 (after setup repair, placement parasitics), -3.10 (global-route parasitics)
+     - -257.9 (after setup repair), -2,392 (global route)
+     - +0.05 (907 hold buffers, estimated parasitics)
+     - 5,592 after 3 iterations at global placement; 3,725 after 3 and 48 after 20 iterations of global routing
+     - -
+     - 1,535,520
+     - ``run8_open_channels.rst``

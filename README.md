@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts.
 
-**Status: not signed off.** Run 7 is routed, from a global route that still overflows, and `make signoff` has run every check of `signoff` and the project's own checks on its final layout (`runs/run7_fixed_outline.rst`). The verdict is SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open: 35,503 shorts from routes drawn over the SRAMs and in the context engine, setup 3.36 ns short at the slow corner, hold misses of up to 0.32 ns, and a clock tree of 9.2 ns insertion against 3.5 ns. The kit DRC deck did not finish within its time-out. Power (216.6 mW), static IR drop (0.69%), hold-buffer area, the scan shift through every chain, equivalence, gate simulation and crossings pass on that layout. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** Run 7 is routed, from a global route that still overflows, and `make signoff` has run every check of `signoff` and the project's own checks on its final layout (`runs/run7_fixed_outline.rst`). The verdict is SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open: 35,503 shorts from routes drawn over the SRAMs and in the context engine, setup 3.36 ns short at the slow corner, hold misses of up to 0.32 ns, and a clock tree of 9.2 ns insertion against 3.5 ns. The kit DRC deck did not finish within its time-out. Power (216.6 mW), static IR drop (0.69%), hold-buffer area, the scan shift through every chain, equivalence, gate simulation and crossings pass on that layout. Run 8 (`runs/run8_open_channels.rst`) keeps logic out of the buffer field's gaps, moves the context and slot-link SRAMs to the south edge and builds the clock leaves before the tree: its global route overflows by 48 instead of 37,296, its estimated tree insertion at ss falls to 6.40 ns with 1.64 ns of skew (2.58 ns and 0.63 ns at ff), and it needs 907 hold buffers instead of 5,334, but setup on the global route is still 3.1 ns short, so it was not routed in detail. Every open item is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
