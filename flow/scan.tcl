@@ -117,7 +117,8 @@ proc ::tas::clock_domain {inst} {
     return other
 }
 
-# A synchronizer's first stage takes its data from a register of another clock tree
+# A synchronizer's first stage takes its data from a register of another clock tree, or,
+# in a reset synchronizer, from a tie cell
 proc ::tas::first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} {
@@ -128,6 +129,9 @@ proc ::tas::first_stage {inst domain} {
         return 0
     }
     set source [$driver getInst]
+    if {[string match *conb* [[$source getMaster] getName]]} {
+        return 1
+    }
     return [expr {[::tas::is_scan_flop $source] && [::tas::clock_domain $source] ne $domain}]
 }
 
