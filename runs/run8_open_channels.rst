@@ -196,3 +196,5 @@ Logic checks on the tree stage
 ------------------------------
 
 signoff's structure (6 of 6) and equiv (6 of 6) pass on the tree stage's netlist with its 1,401 gate copies (``signoff run --only structure,equiv`` on a copy of ``signoff/tas.toml`` that names ``4_cts.odb``).
+
+On the same netlist, gatesim passes (24 of 24), and crossings fails: scan chain 6 ends on the register port's reset synchronizer's first stage (``u_reg_reset_sync.sync_stage1``), whose data input is a tie cell, so the stitcher's test for a first stage, which looked only for data from another clock tree, let the chain end there. The test now also takes a register fed by a tie cell for a first stage (commit 43fe51b); run 8's database keeps the fault.
