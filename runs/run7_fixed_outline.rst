@@ -141,7 +141,7 @@ Sign-off run
    * - antenna
      - 2,109 nets over the ratio (worst 588 against 400); antenna repair was left out of this route
    * - drc
-     - the kit deck had not finished after 90 minutes (it had reached met2 of 36 sections); ``patience = 2`` is set for the next run
+     - the kit deck had not finished after 90 minutes (it had reached met2 of 36 sections). With ``patience = 2`` (commit 3fae6e7), ``signoff run --only drc`` took 113 minutes and found 32,454 markers: met1 spacing 16,479, met2 spacing 9,347, met1 hole area 2,239, met3 spacing 1,873, met2 hole area 1,508, met4 spacing 515, licon 178 and 315 others
    * - lvs
      - 62,072 wires touching the inner met1 of the 512x32 SRAMs, 5,052 of the 256x32 SRAMs, and 1,497 shorts, from the routes drawn over the macros
    * - slack

@@ -91,7 +91,7 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -224.5 (placement), -6.2 (after setup repair), -890.1 (final layout, signoff)
      - +0.05 (5,334 hold buffers, estimated parasitics), -0.157 (final layout, signoff)
      - 18,480 after 5 iterations at global placement; 37,296 after 3 iterations of global routing
-     - 119,239 router violations after 4 iterations; signoff: 35,503 shorts, 46,022 rule violations, deck timed out
+     - 119,239 router violations after 4 iterations; signoff: 35,503 shorts, 46,022 rule violations; kit deck: 32,454 markers
      - 1,708,068
      - ``run7_fixed_outline.rst``
 

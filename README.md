@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts.
 
-**Status: not signed off.** Run 7 is routed, from a global route that still overflows, and `make signoff` has run every check of `signoff` and the project's own checks on its final layout (`runs/run7_fixed_outline.rst`). The verdict is SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open: 35,503 shorts from routes drawn over the SRAMs and in the context engine, setup 3.36 ns short at the slow corner, hold misses of up to 0.32 ns, and a clock tree of 9.2 ns insertion against 3.5 ns. The kit DRC deck did not finish within its time-out. Power (216.6 mW), static IR drop (0.69%), hold-buffer area, the scan shift through every chain, equivalence, gate simulation and crossings pass on that layout. Run 8 (`runs/run8_open_channels.rst`) keeps logic out of the buffer field's gaps, moves the context and slot-link SRAMs to the south edge and builds the clock leaves before the tree: its global route overflows by 48 instead of 37,296, its estimated tree insertion at ss falls to 6.40 ns with 1.64 ns of skew (2.58 ns and 0.63 ns at ff), and it needs 907 hold buffers instead of 5,334, but setup on the global route is still 3.1 ns short, so it was not routed in detail. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** Run 7 is routed, from a global route that still overflows, and `make signoff` has run every check of `signoff` and the project's own checks on its final layout (`runs/run7_fixed_outline.rst`). The verdict is SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open: 35,503 shorts from routes drawn over the SRAMs and in the context engine, setup 3.36 ns short at the slow corner, hold misses of up to 0.32 ns, and a clock tree of 9.2 ns insertion against 3.5 ns. The kit DRC deck, given twice the stock time-out, found 32,454 markers, almost all spacing between the shorted wires. Power (216.6 mW), static IR drop (0.69%), hold-buffer area, the scan shift through every chain, equivalence, gate simulation and crossings pass on that layout. Run 8 (`runs/run8_open_channels.rst`) keeps logic out of the buffer field's gaps, moves the context and slot-link SRAMs to the south edge and builds the clock leaves before the tree: its global route overflows by 48 instead of 37,296, its estimated tree insertion at ss falls to 6.40 ns with 1.64 ns of skew (2.58 ns and 0.63 ns at ff), and it needs 907 hold buffers instead of 5,334, but setup on the global route is still 3.1 ns short, so it was not routed in detail. Every open item is listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -33,7 +33,7 @@ The RTL is frozen at commit 79be69f, the RTL of run 6, and the outline is fixed 
 | Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
-| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations, 2,109 antenna nets, LVS faults at the SRAM edges from routes over the macros; DRC deck timed out after 90 minutes (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
+| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations, 2,109 antenna nets, LVS faults at the SRAM edges from routes over the macros, 32,454 DRC markers (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 
 ## Tools
