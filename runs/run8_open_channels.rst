@@ -198,3 +198,11 @@ Logic checks on the tree stage
 signoff's structure (6 of 6) and equiv (6 of 6) pass on the tree stage's netlist with its 1,401 gate copies (``signoff run --only structure,equiv`` on a copy of ``signoff/tas.toml`` that names ``4_cts.odb``).
 
 On the same netlist, gatesim passes (24 of 24), and crossings fails: scan chain 6 ends on the register port's reset synchronizer's first stage (``u_reg_reset_sync.sync_stage1``), whose data input is a tie cell, so the stitcher's test for a first stage, which looked only for data from another clock tree, let the chain end there. The test now also takes a register fed by a tie cell for a first stage (commit 43fe51b); run 8's database keeps the fault.
+
+What follows
+------------
+
+- Bring the slot manager nearer the link ports and adapters, and take the link ports' internal paths (tunnel match to state) apart, since these two groups hold most of the failing endpoints. A floorplan with the slot-link SRAM at the north edge was taken to the tree stage outside this run for comparison.
+- Limit the copies of a clock gate whose enable path is critical, or repair those enables before the leaves are built.
+- Place the top of the clock tree by hand to cut the seven tree levels that the tree builder uses at ss.
+- Route the next run in detail once setup is within reach: antenna repair after the clean global route, detailed routing to convergence, then an ECO stage for the last violations.
