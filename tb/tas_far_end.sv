@@ -64,6 +64,7 @@ module tas_far_end
 
   // Credit state per tunnel
   bit          known [NUM_TUNNELS];
+  int          known_count;
   logic [3:0]  epoch [NUM_TUNNELS];
   logic [9:0]  up_sent [NUM_TUNNELS];
   logic [9:0]  up_released [NUM_TUNNELS];
@@ -126,6 +127,7 @@ module tas_far_end
       requested[t] = 0;
       forget(t);
     end
+    known_count = 0;
     pool = 0;
     credit_period = 256;
     phy_delay = PHY_LATENCY;
@@ -198,6 +200,7 @@ module tas_far_end
 
   // Drop what the far end knows of a tunnel's credit
   function automatic void forget(int t);
+    if (known[t]) known_count--;
     known[t] = 0;
     epoch[t] = '0;
     up_sent[t] = '0;
@@ -309,20 +312,25 @@ module tas_far_end
     return int'(up_sent[t] - up_released[t]);
   endfunction
 
-  // Credit rules of the far end
-  function automatic bit has_credit(int t);
+  // Pool slots that video tunnels hold beyond their reserves
+  function automatic int pool_used();
     int used;
-    if (outstanding(t) < reserve[t]) begin
-      return 1;
-    end
-    if (kind[t] != CLASS_VIDEO) begin
-      return 0;
-    end
     used = 0;
     for (int u = 0; u < tunnel_count; u++) begin
       if (configured[u] && known[u] && kind[u] == CLASS_VIDEO && outstanding(u) > reserve[u]) begin
         used += outstanding(u) - reserve[u];
       end
+    end
+    return used;
+  endfunction
+
+  // Credit rules of the far end
+  function automatic bit has_credit(int t, int used);
+    if (outstanding(t) < reserve[t]) begin
+      return 1;
+    end
+    if (kind[t] != CLASS_VIDEO) begin
+      return 0;
     end
     return used < pool;
   endfunction
@@ -401,11 +409,10 @@ module tas_far_end
     return build_container(header_word(CLASS_CREDIT, 6'd0, 1'b0, 1'b0, 6'd52, 4'd0, 10'd0), payload);
   endfunction
 
+  // Only configured tunnels adopt a record, so a count of the known ones
+  // answers this without a scan every idle cycle
   function automatic bit any_known();
-    for (int t = 0; t < tunnel_count; t++) begin
-      if (configured[t] && known[t]) return 1;
-    end
-    return 0;
+    return known_count > 0;
   endfunction
 
   // Unconfigured traffic: any tunnel, class, epoch and sequence
@@ -430,6 +437,7 @@ module tas_far_end
 
   // Pick the next container at a boundary
   function automatic void choose();
+    int used;
     if (inject_queue.size() > 0) begin
       tx_container = inject_queue.pop_front();
       tx_index = 0;
@@ -449,13 +457,16 @@ module tas_far_end
       next_credit = tas_tb.cycle + credit_period;
       return;
     end
-    if (hold_all || queued_all() == 0) begin
+    if (hold_all || known_count == 0 || queued_all() == 0) begin
       return;
     end
+    // Sum the pool once a pass, not once a waiting tunnel, because a link
+    // held without credit comes here every cycle
+    used = pool_used();
     for (int i = 1; i <= tunnel_count; i++) begin
       int t;
       t = (round_robin + i) % NUM_TUNNELS;
-      if (configured[t] && known[t] && !hold[t] && fragments[t].size() > 0 && has_credit(t)) begin
+      if (configured[t] && known[t] && !hold[t] && fragments[t].size() > 0 && has_credit(t, used)) begin
         fragment_t f;
         bit corrupt;
         f = fragments[t].pop_front();
@@ -484,6 +495,7 @@ module tas_far_end
 
   // Adopt a new epoch from the block's record
   function automatic void adopt(int t, logic [31:0] record);
+    if (!known[t]) known_count++;
     known[t] = 1;
     epoch[t] = record[24:21];
     up_sent[t] = record[9:0];

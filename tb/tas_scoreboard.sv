@@ -9,8 +9,10 @@ module tas_scoreboard
   // them as loops instead of unrolling all 64 iterations into the caller
   int tunnel_count = NUM_TUNNELS;
 
-  // Expected egress beats per adapter and tunnel, in order
+  // Expected egress beats per adapter and tunnel, in order, and their
+  // total, which the drains poll every cycle
   beat_t      egress_queue [NUM_ADAPTERS * NUM_TUNNELS][$];
+  int         beats_pending;
   // Expected downstream containers per tunnel, with their link
   container_t downstream_queue [NUM_TUNNELS][$];
   int         downstream_link [NUM_TUNNELS][$];
@@ -32,10 +34,12 @@ module tas_scoreboard
     end
     downstream_seen = 0;
     downstream_stale = 0;
+    beats_pending = 0;
   end
 
   function automatic void expect_beat(int adapter, int t, beat_t b);
     egress_queue[adapter * NUM_TUNNELS + t].push_back(b);
+    beats_pending++;
   endfunction
 
   function automatic void expect_downstream(int link, container_t c);
@@ -53,6 +57,7 @@ module tas_scoreboard
     for (int i = 0; i < NUM_ADAPTERS * NUM_TUNNELS; i++) begin
       egress_queue[i].delete();
     end
+    beats_pending = 0;
     for (int t = 0; t < tunnel_count; t++) begin
       downstream_queue[t].delete();
       downstream_link[t].delete();
@@ -63,12 +68,7 @@ module tas_scoreboard
   endfunction
 
   function automatic int pending_beats();
-    int count;
-    count = 0;
-    for (int i = 0; i < NUM_ADAPTERS * NUM_TUNNELS; i++) begin
-      count += egress_queue[i].size();
-    end
-    return count;
+    return beats_pending;
   endfunction
 
   function automatic int pending_downstream();
@@ -106,6 +106,7 @@ module tas_scoreboard
     // Close item of an aborted video packet
     if (want.close) begin
       void'(egress_queue[index].pop_front());
+      beats_pending--;
       aborted_closes[adapter]++;
       current_tunnel[adapter] = -1;
       if (!(seen.keep == 8'h00 && seen.last && seen.user)) begin
@@ -130,12 +131,14 @@ module tas_scoreboard
                             beat_text(seen), beat_text(want)));
     end
     void'(egress_queue[index].pop_front());
+    beats_pending--;
 
     if (adapter <= int'(ADP_VID1)) begin
       // A container's final beat may close an aborted packet
       if (want.boundary && !want.last && seen.last && seen.user && egress_queue[index].size() > 0 &&
           egress_queue[index][0].close) begin
         void'(egress_queue[index].pop_front());
+        beats_pending--;
         aborted_closes[adapter]++;
       end else if (seen.last != want.last || seen.user != 1'b0) begin
         tas_tb.fail($sformatf("%s: tunnel %0d tlast/tuser differ: saw %s, expected %s", adapter_name[adapter],

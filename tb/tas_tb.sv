@@ -130,6 +130,7 @@ module tas_tb;
 
   // Results
   int    errors;
+  bit    finished;
   string test_name;
   int    seed;
   longint watchdog_limit;
@@ -143,6 +144,21 @@ module tas_tb;
       $display("further errors are counted, not shown");
     end
   endfunction
+
+  // End the run two cycles after its first error, so that a faulty block
+  // fails at once instead of at its drain limit or the watchdog. The two
+  // cycles let the errors of the same step print with it. What is still
+  // expected then was cut off by the stop, so it is not listed.
+  bit stopped;
+
+  initial begin : stop_on_error
+    #1.0;
+    wait (errors > 0);
+    repeat (2) @(posedge core_clk);
+    note("stopping at the first error");
+    stopped = 1;
+    finish_run();
+  end
 
   function automatic void note(string message);
     $display("[%0.1f ns, cycle %0d] %s", $realtime, cycle, message);
@@ -603,7 +619,10 @@ module tas_tb;
     access_label = what;
     ticket = access_count;
     access_busy = 1;
-    wait (access_count != ticket);
+    // Wait on the shared count rather than on an expression of the local
+    // ticket: each such expression becomes a trigger of its own, and the
+    // simulator evaluates every trigger in every scheduling pass
+    while (access_count == ticket) @(access_count);
   endtask
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -2660,6 +2679,8 @@ module tas_tb;
 
   initial begin
     errors = 0;
+    finished = 0;
+    stopped = 0;
     core_rst_n = 0;
     reg_rst_n = 0;
     scan_clk = 0;
@@ -2741,7 +2762,11 @@ module tas_tb;
   end
 
   task automatic finish_run();
-    scoreboard.final_check();
+    if (finished) return;
+    finished = 1;
+    if (!stopped) begin
+      scoreboard.final_check();
+    end
     $display("tas_tb: %0d beats checked (vid0 %0d, vid1 %0d, eth_out %0d, cbus_out %0d), %0d downstream containers, %0d aborted packets closed",
              scoreboard.beats_seen[0] + scoreboard.beats_seen[1] + scoreboard.beats_seen[2] + scoreboard.beats_seen[3],
              scoreboard.beats_seen[0], scoreboard.beats_seen[1], scoreboard.beats_seen[2], scoreboard.beats_seen[3],
