@@ -202,7 +202,7 @@ On the same netlist, gatesim passes (24 of 24), and crossings fails: scan chain 
 What follows
 ------------
 
-- Bring the slot manager nearer the link ports and adapters, and take the link ports' internal paths (tunnel match to state) apart, since these two groups hold most of the failing endpoints. A floorplan with the slot-link SRAM at the north edge was taken to the tree stage outside this run for comparison.
+- Bring the slot manager nearer the link ports and adapters, and take the link ports' internal paths (tunnel match to state) apart, since these two groups hold most of the failing endpoints. A trial floorplan with the slot-link SRAM at the north edge, above the context SRAM, was taken to the tree stage with the same settings: its global-placement probe overflowed by 6,408 and its setup after repair was -1.599 ns on 1,183 endpoints (TNS -417.6 ns), no better than run 8, so that move alone does not serve.
 - Limit the copies of a clock gate whose enable path is critical, or repair those enables before the leaves are built.
 - Place the top of the clock tree by hand to cut the seven tree levels that the tree builder uses at ss.
 - Route the next run in detail once setup is within reach: antenna repair after the clean global route, detailed routing to convergence, then an ECO stage for the last violations.
