@@ -18,7 +18,7 @@ The RTL is frozen at commit 79be69f, the RTL of run 6, and the outline is fixed 
 |---|---|---|---|
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, d340832 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 | bench `test=latency`, d340832 |
-| Bench runs on the RTL | all pass, 40 s in all | 12 of 12; 28.9 s at a load of 8 to 12, 31.1 s against the earlier 36.7 s back to back (open until confirmed in CI) | `signoff --only lock,design,bench`, acd85b6 |
+| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 in 30.8 s (CI dry run on a clean clone); 31.1 s against the earlier 36.7 s back to back | `make ci`, 2d2c7c2 |
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%) | `make signoff` on run 7, signoff at 48a4d00 |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 99.1% of lines, 98.4% of branches | `make signoff` on run 7, signoff at 48a4d00 |
 | Four-state reset check | no unknown control output | pass | `make signoff` on run 7, 48a4d00 |
