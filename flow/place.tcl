@@ -3,6 +3,12 @@
 source $::env(TAS_FLOW)/setup.tcl
 source $::env(TAS_FLOW)/scan.tcl
 source $::env(TAS_FLOW)/fanout.tcl
+source $::env(TAS_FLOW)/lanes.tcl
+
+# Pack each link lane into its box in the west band. Placed freely at the low density that
+# the east region needs, a link port spread over 2.2 mm of the die (run 9), and its
+# one-cycle entry decision crossed it.
+::tas::pack_lanes
 
 # Stitch the scan chains by location
 ::tas::scan_stitch
