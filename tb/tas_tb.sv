@@ -3235,32 +3235,58 @@ module tas_tb;
     end_case();
   endtask
 
-  // A tunnel with nothing to count is the first of link 0's five members
-  // while video and downstream data keep credit containers and data
-  // containers alternating, so that its record is read for each credit
-  // container before the data container ahead of it starts. Each round
-  // clears its enable, writes the next epoch and enables it again. The
-  // refresh is off, so the far end learns the new epoch only if the enable's
-  // pending flag outlives the sending of a record read in the old epoch. A
-  // round reaches that case when a record of the old epoch leaves the block
-  // after the new enable has taken effect, which is taken as STALE_MARGIN
-  // cycles before the write's handshake ends.
+  // A tunnel with nothing to count is the first of link 0's members, and
+  // downstream data keeps reverse link 0 busy, while upstream traffic on the
+  // link is one video container a round, so that nothing but the enables
+  // makes a record pending. That container's release starts a credit
+  // container. An enable of another member during it starts the next fill,
+  // so the tunnel's record is read near the end of that credit container and
+  // waits in the framer's queue behind the data container that follows.
+  // Each round then clears the tunnel's enable, writes the next epoch and
+  // enables it again, with the first write requested a swept delay after the
+  // credit container starts on pcs0_tx, so that the clear lands just after
+  // the record is read and the enable before it is sent. The refresh is off,
+  // so the far end learns the new epoch only if the enable's pending flag
+  // outlives the sending of the old record. A round reaches that case when a
+  // record of the old epoch leaves the block after the new enable has taken
+  // effect, which is taken as STALE_MARGIN cycles before the write's
+  // handshake ends. The next credit container, which follows at most one
+  // data container later, must carry the tunnel in the new epoch.
   localparam int STALE_ROUNDS = 12;
   localparam int STALE_MARGIN = 12;
+  localparam int STALE_DELAY = 19;
+  localparam int STALE_STEP = 4;
+  localparam int STALE_FOLLOW = 2 * 4 * CONTAINER_WORDS;
+
+  // Wait for a credit container to start on a reverse link, seen at its class byte
+  task automatic wait_credit_start(input int l);
+    bit found;
+    found = 0;
+    while (!found) begin
+      @(posedge core_clk);
+      if (tx_sof[l]) begin
+        wait_cycles(3);
+        found = tx_data[l][7:6] == CLASS_CREDIT;
+      end
+    end
+  endtask
 
   task automatic stale_record_epoch();
     int t;
+    int trigger;
     int reached;
     string name;
     name = "C2 stale record and a new epoch";
     begin_case(name);
     t = 0;
+    trigger = 13;
     watchdog_limit = cycle + 20000;
     sw_write(ADDR_CONTROL, {16'd0, 16'd0});
     set_enables(64'h0000_0000_0000_000D, 0);
     far0.forget(2);
     far0.forget(3);
     setup_tunnel(t, CLASS_VIDEO, 0, 1, 2, 0);
+    setup_tunnel(trigger, CLASS_VIDEO, 0, 0, 2, 0);
     set_enables(64'd1 << t, 1);
     wait_epochs(64'd1 << t, cycle, EPOCH_LIMIT, name);
     reached = 0;
@@ -3268,28 +3294,56 @@ module tas_tb;
       longint since;
       longint seen;
       int stale;
-      // Keep reverse link 0 busy with data and credit containers
-      queue_video(0, 1, 24);
+      longint stale_left;
+      int stale_container;
+      // Keep reverse link 0 busy with downstream data
       if (eth_queue_tunnel.size() == 0 && !eth_busy) queue_eth(15, 4 * PAYLOAD_BYTES);
       if (cbus_queue_tunnel.size() == 0 && !cbus_busy) queue_cbus(14, 4 * PAYLOAD_BYTES);
-      wait_cycles(13 * round % 64);
+
+      // Start a credit container with one released video container
+      far0.queue_packet(1, PAYLOAD_BYTES);
+      wait_credit_start(0);
+
+      // Start the next fill, then renew the tunnel while its record waits
+      wait_cycles(STALE_DELAY + STALE_STEP * (round % 5 - 2));
+      sw_write(ADDR_ENABLE0, model.enable_word(0) | (32'd1 << trigger));
       sw_write(ADDR_ENABLE0, model.enable_word(0) & ~(32'd1 << t));
       setup_tunnel(t, CLASS_VIDEO, 0, 1, 2, 0);
       sw_write(ADDR_ENABLE0, model.enable_word(0) | (32'd1 << t));
       since = cycle;
+
+      // Follow the tunnel's records until the far end holds the new epoch
       seen = far0.record_left[t];
       stale = 0;
+      stale_left = -1;
+      stale_container = 0;
       while (!far_ends_current(64'd1 << t) && cycle - since <= EPOCH_LIMIT) begin
         @(posedge core_clk);
         if (far0.record_left[t] != seen) begin
           seen = far0.record_left[t];
-          if (far0.record_left_epoch[t] != model.ctx_epoch(t) && seen > since - STALE_MARGIN) stale++;
+          if (stale_left >= 0) begin
+            if (far0.record_left_epoch[t] != model.ctx_epoch(t) || far0.block_credits_seen != stale_container + 1
+                || seen - stale_left > STALE_FOLLOW) begin
+              fail($sformatf("tunnel %0d's record after the old one left %0d cycles and %0d credit containers later in epoch %0d, not in the next credit container in epoch %0d",
+                             t, seen - stale_left, far0.block_credits_seen - stale_container,
+                             far0.record_left_epoch[t], model.ctx_epoch(t)));
+            end
+            stale_left = -1;
+          end else if (far0.record_left_epoch[t] != model.ctx_epoch(t) && seen > since - STALE_MARGIN) begin
+            stale++;
+            stale_left = seen;
+            stale_container = far0.block_credits_seen;
+          end
         end
       end
       if (stale > 0) reached++;
       note($sformatf("C2: tunnel %0d enabled in epoch %0d, %0d records of the epoch before left after the enable",
                      t, model.ctx_epoch(t), stale));
       wait_epochs(64'd1 << t, since, EPOCH_LIMIT, name);
+
+      // Clear the other member and write its next epoch
+      sw_write(ADDR_ENABLE0, model.enable_word(0) & ~(32'd1 << trigger));
+      setup_tunnel(trigger, CLASS_VIDEO, 0, 0, 2, 0);
     end
     if (reached == 0) begin
       fail($sformatf("no record of an old epoch left after a new enable in %0d rounds", STALE_ROUNDS));
