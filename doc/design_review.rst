@@ -184,7 +184,7 @@ The two faults in the specification's open items have directed cases of their ow
 Review of the specification
 ---------------------------
 
-Two reviews of the specification after the registered interfaces looked at the slot interfaces (cases S1 to S9) and at the context and credit interfaces (cases C1 to C10). Where both found the same fault, the case carries both names. Each serious case has a directed case of its own, placed last in an existing run so that a failing case stops only its own run. The cases drive ports and registers alone, and each names itself in its error lines. The last column gives the result on the RTL of commit 74bc1f8. With the link port's fix for S1/C3 (commit fd1c4e1) that case passes too, and on commit aed1981 only case C2 still fails, because its stimulus does not reach the case.
+Two reviews of the specification after the registered interfaces looked at the slot interfaces (cases S1 to S9) and at the context and credit interfaces (cases C1 to C10). Where both found the same fault, the case carries both names. Each serious case has a directed case of its own, placed last in an existing run so that a failing case stops only its own run. The cases drive ports and registers alone, and each names itself in its error lines. The last column gives the result on the RTL of commit 74bc1f8. With the link port's fix for S1/C3 (commit fd1c4e1) that case passes too. Case C2 failed on commit aed1981 because its stimulus did not reach the case, and it passes with the stimulus of commit 58efa7c.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +196,8 @@ Two reviews of the specification after the registered interfaces looked at the s
      - State as run
    * - C2
      - A record read into a framer's queue in the old epoch goes out after software has disabled the tunnel, written the next epoch and enabled it, and clears the new epoch's pending flag, so the new epoch never reaches the far end while the refresh is off.
-     - The ``test=review`` run, case "C2 stale record and a new epoch": tunnel 0 is the first of link 0's five members while video and downstream data keep credit and data containers alternating, the refresh is off, and each round disables the tunnel, writes the next epoch and enables it. The far end must take every new epoch within 480 cycles, and in at least one of 12 rounds a record of the old epoch must leave the block after the new enable has taken effect (taken as 12 cycles before the write's handshake ends).
-     - Fails, because the stimulus does not reach the case. The far end takes every new epoch, but in no round does a record of the old epoch leave after the new enable. The disable and the enable are two register accesses apart, about 58 core cycles, and in this traffic a record waits less than that in the framer's queue. In the RTL a context write or an enable clears the tunnel's fetched flag, so its record is read again, and a sent record clears the pending flag only while that flag is set.
+     - The ``test=review`` run, case "C2 stale record and a new epoch": tunnel 0 is the first of link 0's members and the refresh is off. Downstream data keeps reverse link 0 busy, and the only upstream traffic on the link is one video container a round, so that only enables make records pending. Each round waits for the credit container that the video container's release starts on ``pcs0_tx`` and enables a second member of link 0 during it, so the next fill starts as that container ends and tunnel 0's record waits behind the data container that follows. The round then disables tunnel 0, writes the next epoch and enables it, with the first write requested 11 to 27 cycles after the container's class byte. The far end must take every new epoch within 480 cycles, the tunnel's next record after an old one must be in the new epoch and in the next credit container (at most one data container later), and in at least one of 12 rounds a record of the old epoch must leave the block after the new enable has taken effect (taken as 12 cycles before the write's handshake ends).
+     - Passes on commit 58efa7c. Both rounds run reached the case, and the far end took the new epochs 205 and 201 cycles after the enable. A sweep of the request delay reaches the case from 6 to 32 cycles after the class byte. In the traced round the old record was read 10 cycles before the clear took effect and entered the send register 17 cycles after the enable, and the record of the new epoch followed in the next credit container, 128 cycles later. An engine in which any sent record clears the pending flag fails the case, because the far end never receives the new epoch. With full-rate video on link 0 the same engine passes even in rounds that reach the case, since each release starts a fill that carries the new epoch, so the case keeps upstream traffic to one container a round.
    * - S1/C3
      - An enable clear acknowledged after a first fragment's lookup but before its CRC word finds no open entry to mark, so the fragment opens an entry for a disabled tunnel, and with the idle timer off the entry and its slot are held for good.
      - The ``test=store_forward`` run, case "S1/C3 enable clear against a packet's open": one Ethernet tunnel a link, idle timer off, a first fragment on each link released at its own offset from one ``ENABLE0`` write that clears all four, the offsets swept in one-cycle steps from 20 cycles before the write to 7 after it. Each fragment must be dropped or aborted, ``free_slots`` must read 256 after each round, and the first record of the next epoch must show nothing released.
