@@ -9,6 +9,7 @@ source $::env(TAS_FLOW)/lanes.tcl
 # the east region needs, a link port spread over 2.2 mm of the die (run 9), and its
 # one-cycle entry decision crossed it.
 ::tas::pack_lanes
+::tas::pull_strays 8
 
 # Stitch the scan chains by location
 ::tas::scan_stitch
