@@ -1516,6 +1516,31 @@ module tas_tb;
     note($sformatf("%0d accepted counts read during traffic", reads));
   endtask
 
+  // Lose the first of two containers on every tunnel, so that the sequence
+  // check of each tunnel credits its own gap
+  task automatic gap_on_every_tunnel();
+    logic [63:0] mask;
+    begin_case("sequence gap on every tunnel");
+    set_enables(video_mask | store_mask, 0);
+    mask = '1;
+    for (int t = 0; t < tunnel_count; t++) begin
+      setup_tunnel(t, CLASS_VIDEO, t / 16, t % 2, 2, 0);
+    end
+    set_enables(mask, 1);
+    wait_adopted(mask);
+    for (int t = 0; t < tunnel_count; t++) begin
+      `FAR_DO(t / 16, corrupt_data[t] = 1)
+      `FAR_DO(t / 16, queue_packet(t, 52))
+      `FAR_DO(t / 16, queue_packet(t, 52))
+    end
+    note("errors: the first of two containers lost on each of the 64 tunnels");
+    drain(4000, "sequence gap on every tunnel");
+    for (int t = 0; t < tunnel_count; t++) begin
+      check_tunnel_status(t, "sequence gap on every tunnel");
+    end
+    end_case();
+  endtask
+
   // CRC errors, lost credit containers and a core reset alone
   task automatic test_errors();
     int tunnels [$];
@@ -1608,6 +1633,7 @@ module tas_tb;
       fail($sformatf("errors: links run at %0.3f cycles a container after recovery, above 16", interval));
     end
     drain(6000, "errors after recovery");
+    gap_on_every_tunnel();
   endtask
 
   // Egress stalls of ten idle timeouts
