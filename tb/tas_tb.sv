@@ -2961,6 +2961,7 @@ module tas_tb;
     check_counters(tunnels, "registers after a core reset");
     sent_count_on_link();
     reconfigure_behind_stall();
+    sent_count_against_take();
   endtask
 
   // Downstream frames on link 3 with a refresh shorter than a container, so
@@ -2985,6 +2986,39 @@ module tas_tb;
     sw_write(ADDR_CONTROL, CONTROL_RESET);
     tunnels.push_back(t);
     check_counters(tunnels, "downstream sent count counts containers on the link");
+    end_case();
+  endtask
+
+  // Take a downstream container of a tunnel while the tunnel's record is read.
+  // An upstream container of the same tunnel arrives at a swept time, so that
+  // the record that it makes pending is read in each cycle around the take. A
+  // control container of another tunnel goes first on the link, so that the
+  // framer's count of its last data container does not replace the sent count.
+  task automatic sent_count_against_take();
+    int frames;
+    int messages;
+    begin_case("downstream sent count read beside a take");
+    frames = 36;
+    messages = 37;
+    sw_write(ADDR_CONTROL, {16'd0, IDLE_TIMEOUT_RESET});
+    setup_tunnel(frames, CLASS_ETH, 3, 0, ETH_MIN_LIMIT, 16);
+    setup_tunnel(messages, CLASS_CBUS, 3, 0, CBUS_MIN_LIMIT, 16);
+    set_enables((64'd1 << frames) | (64'd1 << messages), 1);
+    wait_adopted((64'd1 << frames) | (64'd1 << messages));
+    far3.strict_sent = 1;
+    for (int delay = 54; delay <= 68; delay++) begin
+      queue_cbus(messages, 52);
+      wait_cycles(20);
+      queue_eth(frames, 52);
+      wait_cycles(delay - 20);
+      far3.queue_packet(frames, 4);
+      wait_cycles(260 - delay);
+    end
+    note("upstream containers sent 54 to 68 cycles after each control container");
+    sw_write(ADDR_CONTROL, {16'd64, IDLE_TIMEOUT_RESET});
+    drain(4000, "downstream sent count read beside a take");
+    far3.strict_sent = 0;
+    sw_write(ADDR_CONTROL, CONTROL_RESET);
     end_case();
   endtask
 
