@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts.
 
-**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link ports and framers in the west and the slot manager, context engine and downstream ingress in the east at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 27 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.8% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`): on run 9's placement it gives 5.57 ns insertion and 1.30 ns skew at ss, 3.19 and 0.72 ns at tt and 2.19 and 0.48 ns at ff before timing repair, against a floor of 4.14 ns at ss that the derivation gives for this outline. Each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Run 9 (`runs/run9_registered_interfaces.rst`, picture `runs/run9_3_place.png`) took the new RTL through placement: the global-route probe overflows by 4,685 against run 8's 5,592, and before timing repair setup at ss is -7.17 ns, almost all of it inside the link ports, whose decision path from the tunnel match to the open entries' data enables now crosses a port spread along the west band. The tree stage's timing repair, routing and sign-off have not been run on the new RTL.
+**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link ports and framers in the west and the slot manager, context engine and downstream ingress in the east at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 28 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.8% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`): on run 9's placement it gives 5.57 ns insertion and 1.30 ns skew at ss, 3.19 and 0.72 ns at tt and 2.19 and 0.48 ns at ff before timing repair, against a floor of 4.14 ns at ss that the derivation gives for this outline. Each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Run 9 (`runs/run9_registered_interfaces.rst`, picture `runs/run9_3_place.png`) took the new RTL through placement: the global-route probe overflows by 4,685 against run 8's 5,592, and before timing repair setup at ss is -7.17 ns, almost all of it inside the link ports, whose decision path from the tunnel match to the open entries' data enables now crosses a port spread along the west band. The tree stage's timing repair, routing and sign-off have not been run on the new RTL.
 
 ## RTL freeze
 
@@ -18,9 +18,9 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 |---|---|---|---|
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload` in the CI dry run at aed1981 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 | bench `test=latency` in the CI dry run at aed1981 |
-| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 pass, in 37.1 s on a loaded machine (34.4 to 41.6 s over three runs at 58efa7c) | `signoff --only lock,design,bench,mutants,coverage` at 54b64ea |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 27 of 30 and 19 of 20 in control. Mutants 13, 16 and 90 change no output: an SRAM wrapper that captures or reads in every cycle gives other words only in cycles whose data nothing takes, and a container's first flag kept through a reset is read only after the next header has loaded it. Mutant 4 (tunnel 36's sent-count gate on the inverted clock) is seen only in a record read in the one cycle after a downstream take of that tunnel, when another tunnel sent the link's last data container, and no run reaches that cycle | `signoff run signoff/tas.toml --only lock,design,bench,mutants,coverage -j 4` at 54b64ea |
-| Line and branch coverage of the RTL by the bench | at least 90% each | 99.23% of lines and 98.83% of branches | `signoff --only lock,design,bench,mutants,coverage` at 54b64ea |
+| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 pass, in 34.4 s (37.1 s at 54b64ea on a loaded machine) | `signoff --only lock,design,bench,mutants,coverage` at af58a98 |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 19 of 20 in control. Mutants 13, 16 and 90 change no output: an SRAM wrapper that captures or reads in every cycle gives other words only in cycles whose data nothing takes, and a container's first flag kept through a reset is read only after the next header has loaded it | `signoff run signoff/tas.toml --only lock,design,bench,mutants,coverage -j 4` at af58a98 |
+| Line and branch coverage of the RTL by the bench | at least 90% each | 99.23% of lines and 98.83% of branches | `signoff --only lock,design,bench,mutants,coverage` at af58a98 |
 | Four-state reset check | no unknown control output | pass | `make fourstate` at 58efa7c |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 106,716 instances in the synthesised netlist of the registered interfaces (88,571 without buffers and ties at run 6): `signoff` size passes | `signoff --only size`, run 9 netlist, 74bc1f8 |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
