@@ -139,3 +139,14 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - -
      - ``run9_registered_interfaces.rst``
+   * - 10
+     - 2849a61
+     - clock tree with repair (judged there: not routed)
+     - 107,239
+     - -2.996 (func, placement parasitics, after the tree's repair); -6.812 before repair
+     - -3,305.4 (after the tree's repair); -7,743.3 before repair
+     - met in the flow's view (0.05 ns margin, 613 hold buffers)
+     - 82,971 (probe of the detailed placement, 5 iterations)
+     - -
+     - -
+     - ``run10_packed_lanes.rst``
