@@ -89,7 +89,7 @@ Skew grew against run 9's tree on placement parasitics before repair (1.304 ns a
 Fixes for the next run
 ----------------------
 
-Commit 18bd7f6 spreads each lane over its box by recursive bisection, which keeps each cell's neighbours and makes the density even (on run 9's netlist the band's 20 um bins reach at most 1.19, 90th percentile 0.70, against 7.0 and 1.23 for the rank map), and moves the stranded cells to the centre of the pins they connect to, in eight rounds, kept off the SRAMs: 2,500 of the 6,957 leave the band, and the rest connect to the lanes, the buffer SRAMs or the west pins.
+Commit 18bd7f6 spreads each lane over its box by recursive bisection, which keeps each cell's neighbours and makes the density even (on run 9's netlist the band's 20 um bins reach at most 1.19, 90th percentile 0.70, against 7.0 and 1.23 for the rank map). It also moved the stranded cells to the centre of the pins they connect to, which run 11 showed to be harmful and commit 5ebf86b took out again (``runs/run11_lane_spread.rst``).
 
 Not done
 --------

@@ -150,3 +150,25 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - -
      - ``run10_packed_lanes.rst``
+   * - 11, bisection and moved cells
+     - 18bd7f6
+     - placement repair (stopped)
+     - 107,239
+     - -
+     - -
+     - -
+     - 63,320 (probe of the global placement, 3 iterations)
+     - -
+     - -
+     - ``run11_lane_spread.rst``
+   * - 11, bisection alone
+     - 5ebf86b
+     - global placement (see the record)
+     - 107,239
+     - -
+     - -
+     - -
+     - 11,275 (probe of the global placement, 3 iterations)
+     - -
+     - -
+     - ``run11_lane_spread.rst``
