@@ -671,4 +671,4 @@ These items are known in the current RTL and are not yet settled.
 
 - The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
-- The link port decides a container's open entry in one cycle: the tunnel match against every open entry, the decision and the data enables of the entry's fields. On run 9's placement that path misses setup at ss by 7.2 ns before timing repair, because a port's cells spread along the west band and the entries' data-enable flops need 0.84 ns of setup. The path must be cut, or the port kept compact, before the block can close timing.
+- The link port decides a container's open entry in one cycle: the tunnel match against every open entry, the decision and the data enables of the entry's fields. On run 9's placement that path missed setup at ss by 7.2 ns before timing repair, because the placer spread a port's cells over most of the die's width, and the entries' data-enable flops need 0.84 ns of setup. The flow now packs each link lane into its box in the west band after global placement. On run 10's placement the link ports' worst path before repair was -4.8 ns, and after the tree stage's repair the worst failing path in the ports is the CRC update (-3.0 ns). Whether the packed ports close timing, and whether the band routes, is not yet known.
