@@ -34,9 +34,11 @@ Two settings were tried:
 
 The moved cells settled between the lanes and the east region, in the channels of the buffer field, which the floorplan keeps for the capture, write and address registers and the east-west wiring: those 250 um bins overflowed by 500 to 1,600 each. The first setting was stopped in its placement repair. With bisection alone the band's bins overflow by 80 to 660 (run 10: up to 2,755), and the channels of the buffer field by 150 to 840. The total is still 2.4 times run 9's, whose link ports were spread over the buffer field and the east region, which suggests that the band now carries wiring that run 9 spread over a larger area; this was not measured net by net.
 
+With the flow's 20 iterations (``PROBE_ITERATIONS=20``, same global placement) the second setting still overflows by 9,080 (met1 3,170, met2 4,142, met3 1,027, met4 741). Of that, 6,402 lies on gcells without capacity, over the buffer SRAMs between x = 500 and 2,000 um, where the SRAM obstructions leave only the pin-access windows, and about 2,000 in the band. The iterations took the total down by a fifth only, so this placement does not route as it stands.
+
 The second setting went on to placement repair, which did not end in this session's time and was stopped. No timing was read on either setting.
 
 Next
 ----
 
-A global route with the flow's 20 iterations on the bisected placement shows whether the band routes. If it does not, the lanes need a larger box (the framers, a quarter of each lane's area, could stand east of the first SRAM column) or a lower placement density inside it, and the lanes' wiring demand per box is the figure to size it from.
+Run 9's probe was not split by capacity, so whether the overflow over the SRAMs came with the packed lanes is not known. A likely cause is that the nets from the lanes to the west SRAM column's pins now reach them from the band rather than from the channels. Which pins and nets make it is the first thing to read on the congestion report. In the band, the lanes need more room, for example a box reaching closer to the SRAM halo where no channel mouth is, or fewer other cells inside it, and the lanes' wiring demand per box is the figure to size it from.
