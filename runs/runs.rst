@@ -168,7 +168,7 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - -
      - -
-     - 11,275 (probe of the global placement, 3 iterations)
+     - 11,275 (probe of the global placement, 3 iterations); 9,080 after 20 iterations
      - -
      - -
      - ``run11_lane_spread.rst``
