@@ -217,7 +217,7 @@ Two reviews of the specification after the registered interfaces looked at the s
    * - S2/C4
      - A tunnel disabled with containers queued behind a held ready, rewritten with a new epoch and enabled would credit the old containers to the new epoch.
      - The ``test=registers`` run, case "S2/C4 reconfiguration with containers queued": the interface's rule is followed with eight containers queued behind a held ``vid1``. The context write is refused while the occupancy is not 0, succeeds once it is 0, and the first record of the new epoch and ``TUNNEL_STATUS`` show nothing released. The new epoch's traffic then drains with full credit.
-     - Passes. The rule is in the interface specification, section "Context", and the block enforces it by refusing the context write. Open weakness: with the registers run shifted by about 850 cycles (a trial, not kept), the case failed. Tunnel 46 was disabled at an occupancy of 5 instead of 6, and the block ended the packet with ``tlast`` and ``tuser`` one container earlier than the bench's model expected. Whether the model or the RTL is wrong for a container that arrives just before the enable clear takes effect has not been settled.
+     - Passes. The rule is in the interface specification, section "Context", and the block enforces it by refusing the context write. With the case started 22 to 50 cycles later (a trial, not kept), 20 of 51 start offsets failed because the bench's model was wrong, not the block. The block takes an enable write 8 core cycles after ``reg_req`` rises, and there the clear came after the lookup of the packet's seventh container and before its decision. The clear aborted the packet first, so the container was dropped and the packet was closed on the sixth container's last beat, as the interface allows (section "Where requests meet": the order of an enable change and a header is free, and a fragment whose packet the clear aborts first is dropped). The model took the clear only once the write's handshake had ended, 23 cycles after ``reg_req`` rose. A fragment that continues an open video packet and ends while an enable write clearing its tunnel is in progress is now optional in the model, and the scoreboard accepts the close either after it or ahead of it. All 51 offsets then pass. Open weaknesses: at its own timing the case does not reach that window, and a first fragment or a store-and-forward fragment that arrives during an enable clear is still predicted from the end of the handshake.
    * - S6
      - A credited drop of a middle fragment does not abort its packet, so a video packet closes with a hole and no ``tuser``.
      - No test. The block does what the container outcomes table states, and a change needs a decision in the specification first.

@@ -49,6 +49,8 @@ module tas_ref_model
   int unsigned dropped [NUM_TUNNELS];
   int unsigned aborted [NUM_TUNNELS];
   bit          open_packet [NUM_TUNNELS];
+  bit          clearing [NUM_TUNNELS];
+  bit          counts_unknown [NUM_TUNNELS];
   int          open_fragments [NUM_TUNNELS];
   beat_t       held_beats [NUM_TUNNELS][$];
 
@@ -132,6 +134,8 @@ module tas_ref_model
       aborted[t] = 0;
       open_packet[t] = 0;
       open_fragments[t] = 0;
+      clearing[t] = 0;
+      counts_unknown[t] = 0;
       held_beats[t].delete();
     end
     for (int l = 0; l < NUM_LINKS; l++) begin
@@ -167,12 +171,38 @@ module tas_ref_model
     accepted[t] = 0;
     dropped[t] = 0;
     aborted[t] = 0;
+    counts_unknown[t] = 0;
+  endfunction
+
+  // An enable write that clears bits has started at the pins. The block takes
+  // the clear at some cycle before reg_ack rises, and the interface leaves its
+  // order against a container header free, so a fragment that continues an
+  // open video packet of such a tunnel is delivered or dropped at the block's
+  // choice until the write is acknowledged. The scoreboard settles which.
+  function automatic void enable_clear_started(int half, logic [31:0] value);
+    for (int i = 0; i < 32; i++) begin
+      int t;
+      t = 32 * half + i;
+      clearing[t] = enabled[t] && !value[i];
+    end
+  endfunction
+
+  // The block dropped containers that the model took as optional. Such a drop
+  // may or may not reach the tunnel's counts, which the next context write
+  // clears anyway. A dropped last fragment leaves the packet to the clear's
+  // abort.
+  function automatic void optional_dropped(int t, int containers, bit closed);
+    drops[ctx_link(t)] += containers;
+    if (!closed) begin
+      aborts[ctx_link(t)]++;
+    end
   endfunction
 
   function automatic void enable_written(int half, logic [31:0] value);
     for (int i = 0; i < 32; i++) begin
       int t;
       t = 32 * half + i;
+      clearing[t] = 0;
       if (value[i]) begin
         if (loaded[t]) begin
           enabled[t] = 1;
@@ -247,7 +277,7 @@ module tas_ref_model
   endfunction
 
   // Expected beats of one committed container
-  function automatic void container_beats(int t, container_t c, output beat_t beats [$]);
+  function automatic void container_beats(int t, container_t c, bit optional, output beat_t beats [$]);
     int adapter;
     int width;
     int length;
@@ -273,6 +303,7 @@ module tas_ref_model
       end
       e.last = last && (b == count - 1);
       e.boundary = (b == count - 1);
+      e.optional = optional;
       beats.push_back(e);
     end
   endfunction
@@ -302,7 +333,7 @@ module tas_ref_model
     released[t]++;
   endfunction
 
-  function automatic void commit(int t, container_t c);
+  function automatic void commit(int t, container_t c, bit optional = 0);
     beat_t beats [$];
     int adapter;
     bit fills_reserve;
@@ -316,7 +347,7 @@ module tas_ref_model
     released[t]++;
     open_fragments[t]++;
     adapter = ctx_adapter(ctx_word[t]);
-    container_beats(t, c, beats);
+    container_beats(t, c, optional, beats);
     if (ctx_class(t) == CLASS_VIDEO) begin
       foreach (beats[i]) begin
         tas_tb.scoreboard.expect_beat(adapter, t, beats[i]);
@@ -417,6 +448,10 @@ module tas_ref_model
       open_count[l]++;
     end else if (!open_packet[t]) begin
       drop_credited(l, t);
+      return;
+    end else if (clearing[t] && ctx_class(t) == CLASS_VIDEO) begin
+      counts_unknown[t] = 1;
+      commit(t, c, 1);
       return;
     end
     commit(t, c);

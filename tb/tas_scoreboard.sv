@@ -84,6 +84,31 @@ module tas_scoreboard
     return $sformatf("data %h keep %b last %0d user %0d", b.data, b.keep, b.last, b.user);
   endfunction
 
+  // Remove the optional containers at the head of a tunnel's queue, and the
+  // close that follows them, once the block has closed the packet before them
+  function automatic void skip_optional(int adapter, int t);
+    int index;
+    int containers;
+    bit closed;
+    index = adapter * NUM_TUNNELS + t;
+    containers = 0;
+    closed = 0;
+    while (egress_queue[index].size() > 0 && egress_queue[index][0].optional) begin
+      if (egress_queue[index][0].boundary) containers++;
+      void'(egress_queue[index].pop_front());
+      beats_pending--;
+    end
+    if (egress_queue[index].size() > 0 && egress_queue[index][0].close) begin
+      void'(egress_queue[index].pop_front());
+      beats_pending--;
+      closed = 1;
+    end
+    aborted_closes[adapter]++;
+    tas_tb.note($sformatf("%s: tunnel %0d closed ahead of %0d containers that arrived during its enable clear",
+                          adapter_name[adapter], t, containers));
+    tas_tb.model.optional_dropped(t, containers, closed);
+  endfunction
+
   // Compare one beat taken at an egress port
   function automatic void observe_beat(int adapter, int t, beat_t seen);
     int index;
@@ -102,6 +127,13 @@ module tas_scoreboard
       return;
     end
     want = egress_queue[index][0];
+
+    // Close of an aborted video packet ahead of its optional containers
+    if (want.optional && current_tunnel[adapter] < 0 && seen.keep == 8'h00 && seen.last && seen.user) begin
+      skip_optional(adapter, t);
+      current_tunnel[adapter] = -1;
+      return;
+    end
 
     // Close item of an aborted video packet
     if (want.close) begin
@@ -140,6 +172,9 @@ module tas_scoreboard
         void'(egress_queue[index].pop_front());
         beats_pending--;
         aborted_closes[adapter]++;
+      end else if (want.boundary && !want.last && seen.last && seen.user && egress_queue[index].size() > 0 &&
+                   egress_queue[index][0].optional) begin
+        skip_optional(adapter, t);
       end else if (seen.last != want.last || seen.user != 1'b0) begin
         tas_tb.fail($sformatf("%s: tunnel %0d tlast/tuser differ: saw %s, expected %s", adapter_name[adapter],
                               t, beat_text(seen), beat_text(want)));

@@ -680,6 +680,9 @@ module tas_tb;
       reg_write <= access_write;
       reg_addr <= access_address;
       reg_wdata <= access_data;
+      if (access_checked && access_write && (access_address == ADDR_ENABLE0 || access_address == ADDR_ENABLE1)) begin
+        model.enable_clear_started(access_address == ADDR_ENABLE1 ? 1 : 0, access_data);
+      end
       waited = 0;
       forever begin
         @(posedge reg_clk);
@@ -1082,6 +1085,10 @@ module tas_tb;
 
   task automatic check_tunnel_counts(input int t, input string what);
     logic [31:0] value;
+    if (model.counts_unknown[t]) begin
+      note($sformatf("%s: counts of tunnel %0d not checked, a container arrived during its enable clear", what, t));
+      return;
+    end
     sw_read(context_address(t, 1), value);
     if (value != model.accepted[t]) begin
       fail($sformatf("%s: tunnel %0d accepted count %0d, expected %0d", what, t, value, model.accepted[t]));
@@ -1099,8 +1106,8 @@ module tas_tb;
   task automatic check_tunnel_status(input int t, input string what);
     logic [31:0] value;
     sw_read(tunnel_status_address(t), value);
-    if (value[8:0] != 0 || value[10] != model.loaded[t] || value[21:12] != model.released[t] ||
-        value[31:22] != model.expected[t]) begin
+    if (value[8:0] != 0 || value[10] != model.loaded[t] ||
+        (!model.counts_unknown[t] && (value[21:12] != model.released[t] || value[31:22] != model.expected[t]))) begin
       fail($sformatf("%s: tunnel %0d TUNNEL_STATUS %h: occupancy %0d loaded %0d released %0d expected %0d; model: occupancy 0 loaded %0d released %0d expected %0d",
                      what, t, value, value[8:0], value[10], value[21:12], value[31:22], model.loaded[t],
                      model.released[t], model.expected[t]));

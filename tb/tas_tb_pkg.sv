@@ -15,7 +15,9 @@ package tas_tb_pkg;
   // One egress beat, predicted or seen. For the control bus the data sits in
   // bits 15:0 and every bit is compared. A close item stands for the end of an
   // aborted video packet: either the previous beat carries tlast and tuser, or a
-  // beat with tkeep 0, tlast and tuser follows.
+  // beat with tkeep 0, tlast and tuser follows. An optional beat belongs to a
+  // container that the block may deliver or drop, because its tunnel's enable
+  // was cleared while it arrived.
   typedef struct packed {
     logic [63:0] data;
     logic [7:0]  keep;
@@ -23,6 +25,7 @@ package tas_tb_pkg;
     logic        user;
     logic        boundary;
     logic        close;
+    logic        optional;
   } beat_t;
 
   // One upstream fragment waiting at a far end
