@@ -216,8 +216,8 @@ Two reviews of the specification after the registered interfaces looked at the s
      - Passes. The close is on the tail's last beat at offsets 14 to 7 and an empty beat at offsets 6 to 4.
    * - S2/C4
      - A tunnel disabled with containers queued behind a held ready, rewritten with a new epoch and enabled would credit the old containers to the new epoch.
-     - The ``test=registers`` run, case "S2/C4 reconfiguration with containers queued": the interface's rule is followed with eight containers queued behind a held ``vid1``. The context write is refused while the occupancy is not 0, succeeds once it is 0, and the first record of the new epoch and ``TUNNEL_STATUS`` show nothing released. The new epoch's traffic then drains with full credit.
-     - Passes. The rule is in the interface specification, section "Context", and the block enforces it by refusing the context write. With the case started 22 to 50 cycles later (a trial, not kept), 20 of 51 start offsets failed because the bench's model was wrong, not the block. The block takes an enable write 8 core cycles after ``reg_req`` rises, and there the clear came after the lookup of the packet's seventh container and before its decision. The clear aborted the packet first, so the container was dropped and the packet was closed on the sixth container's last beat, as the interface allows (section "Where requests meet": the order of an enable change and a header is free, and a fragment whose packet the clear aborts first is dropped). The model took the clear only once the write's handshake had ended, 23 cycles after ``reg_req`` rose. A fragment that continues an open video packet and ends while an enable write clearing its tunnel is in progress is now optional in the model, and the scoreboard accepts the close either after it or ahead of it. All 51 offsets then pass. Open weaknesses: at its own timing the case does not reach that window, and a first fragment or a store-and-forward fragment that arrives during an enable clear is still predicted from the end of the handshake.
+     - The ``test=registers`` run, case "S2/C4 reconfiguration with containers queued": the interface's rule is followed with eight containers queued behind a held ``vid1``. The enable clear is requested as the seventh container's header arrives, so that it meets that container. The context write is refused while the occupancy is not 0, succeeds once it is 0, and the first record of the new epoch and ``TUNNEL_STATUS`` show nothing released. The new epoch's traffic then drains with full credit.
+     - Passes. The rule is in the interface specification, section "Context", and the block enforces it by refusing the context write. An earlier form of the case cleared the enable after polling the occupancy, and with its start moved by 22 to 50 cycles (a trial, not kept) 20 of 51 start offsets failed because the bench's model was wrong, not the block. The block takes an enable write 8 core cycles after ``reg_req`` rises, and there the clear came after the lookup of the packet's seventh container and before its decision. The clear aborted the packet first, so the container was dropped and the packet was closed on the sixth container's last beat, as the interface allows (section "Where requests meet": the order of an enable change and a header is free, and a fragment whose packet the clear aborts first is dropped). The model took the clear only once the write's handshake had ended, 23 cycles after ``reg_req`` rose. A fragment that continues an open video packet and ends while an enable write clearing its tunnel is in progress is now optional in the model, and the scoreboard accepts the close either after it or ahead of it. The case now meets that window at its own timing, the seventh container is dropped and the close comes on the sixth, and the same trial passes at all 51 offsets. Open weaknesses: a first fragment or a store-and-forward fragment that arrives during an enable clear is still predicted from the end of the handshake, the tunnel's counts are not checked between such a clear and the next context write, and no case shows a dropped last fragment of a video packet.
    * - S6
      - A credited drop of a middle fragment does not abort its packet, so a video packet closes with a hole and no ``tuser``.
      - No test. The block does what the container outcomes table states, and a change needs a decision in the specification first.

@@ -3762,12 +3762,20 @@ module tas_tb;
   // released.
   task automatic reconfigure_behind_stall();
     int t;
+    int headers;
     logic [31:0] value;
     t = 46;
     start_case("S2/C4 reconfiguration with containers queued", t, CLASS_VIDEO, 2, 1, 8);
     ready_mode[1] = 2;
     far2.queue_packet(t, 8 * PAYLOAD_BYTES);
-    poll_occupancy(t, 4, 40);
+
+    // Request the clear as the seventh header arrives. The clear can then meet
+    // that container after its lookup, and either outcome is allowed.
+    headers = 0;
+    while (headers < 7) begin
+      @(posedge core_clk);
+      if (rx_valid[2] && rx_sof[2] && rx_data[2][29:24] == 6'(t)) headers++;
+    end
     set_enables(64'd1 << t, 0);
     sw_write(context_address(t, 0), context_word(CLASS_VIDEO, 2, 1, model.ctx_epoch(t) + 4'd1, 8, 0), 1);
     sw_read(tunnel_status_address(t), value);
