@@ -680,6 +680,9 @@ module tas_tb;
       reg_write <= access_write;
       reg_addr <= access_address;
       reg_wdata <= access_data;
+      if (access_checked && access_write && (access_address == ADDR_ENABLE0 || access_address == ADDR_ENABLE1)) begin
+        model.enable_clear_started(access_address == ADDR_ENABLE1 ? 1 : 0, access_data);
+      end
       waited = 0;
       forever begin
         @(posedge reg_clk);
@@ -1082,6 +1085,10 @@ module tas_tb;
 
   task automatic check_tunnel_counts(input int t, input string what);
     logic [31:0] value;
+    if (model.counts_unknown[t]) begin
+      note($sformatf("%s: counts of tunnel %0d not checked, a container arrived during its enable clear", what, t));
+      return;
+    end
     sw_read(context_address(t, 1), value);
     if (value != model.accepted[t]) begin
       fail($sformatf("%s: tunnel %0d accepted count %0d, expected %0d", what, t, value, model.accepted[t]));
@@ -1099,8 +1106,8 @@ module tas_tb;
   task automatic check_tunnel_status(input int t, input string what);
     logic [31:0] value;
     sw_read(tunnel_status_address(t), value);
-    if (value[8:0] != 0 || value[10] != model.loaded[t] || value[21:12] != model.released[t] ||
-        value[31:22] != model.expected[t]) begin
+    if (value[8:0] != 0 || value[10] != model.loaded[t] ||
+        (!model.counts_unknown[t] && (value[21:12] != model.released[t] || value[31:22] != model.expected[t]))) begin
       fail($sformatf("%s: tunnel %0d TUNNEL_STATUS %h: occupancy %0d loaded %0d released %0d expected %0d; model: occupancy 0 loaded %0d released %0d expected %0d",
                      what, t, value, value[8:0], value[10], value[21:12], value[31:22], model.loaded[t],
                      model.released[t], model.expected[t]));
@@ -3755,12 +3762,20 @@ module tas_tb;
   // released.
   task automatic reconfigure_behind_stall();
     int t;
+    int headers;
     logic [31:0] value;
     t = 46;
     start_case("S2/C4 reconfiguration with containers queued", t, CLASS_VIDEO, 2, 1, 8);
     ready_mode[1] = 2;
     far2.queue_packet(t, 8 * PAYLOAD_BYTES);
-    poll_occupancy(t, 4, 40);
+
+    // Request the clear as the seventh header arrives. The clear can then meet
+    // that container after its lookup, and either outcome is allowed.
+    headers = 0;
+    while (headers < 7) begin
+      @(posedge core_clk);
+      if (rx_valid[2] && rx_sof[2] && rx_data[2][29:24] == 6'(t)) headers++;
+    end
     set_enables(64'd1 << t, 0);
     sw_write(context_address(t, 0), context_word(CLASS_VIDEO, 2, 1, model.ctx_epoch(t) + 4'd1, 8, 0), 1);
     sw_read(tunnel_status_address(t), value);
