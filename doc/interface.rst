@@ -406,7 +406,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - An enable change and a container header of that tunnel in the same cycle
-     - order free; a container accepted at its header is delivered, unless it continues a packet that the clearing of the enable aborts first, in which case it is dropped and credited
+     - order free; a container accepted at its header is delivered, unless it continues a packet that the clearing of the enable aborts first, in which case it is dropped and its slot freed without credit, because the tunnel starts again in a new epoch
    * - An enable clear that comes after a container's lookup and before its decision
      - the container is decided on its lookup, so a packet of one fragment is delivered; a packet that it opens or continues is aborted as with every other open packet of the tunnel (counted in ``ABORTS`` and the aborted count, a video packet closed with ``tlast`` and ``tuser``)
    * - A ``CONTROL`` write and a running idle timer
