@@ -36,7 +36,7 @@ The moved cells settled between the lanes and the east region, in the channels o
 
 With the flow's 20 iterations (``PROBE_ITERATIONS=20``, same global placement) the second setting still overflows by 9,080 (met1 3,170, met2 4,142, met3 1,027, met4 741). Of that, 6,402 lies on gcells without capacity, over the buffer SRAMs between x = 500 and 2,000 um, where the SRAM obstructions leave only the pin-access windows, and about 2,000 in the band. The iterations took the total down by a fifth only, so this placement does not route as it stands.
 
-The second setting went on to placement repair, which did not end in this session's time and was stopped. No timing was read on either setting.
+The second setting went on to placement repair, which was stopped at 101,000 of its 109,000 nets after 65 minutes, for the session's time. No timing was read on either setting.
 
 Next
 ----

@@ -163,7 +163,7 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - ``run11_lane_spread.rst``
    * - 11, bisection alone
      - 5ebf86b
-     - global placement (see the record)
+     - placement repair (stopped for time)
      - 107,239
      - -
      - -
