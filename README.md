@@ -18,9 +18,9 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 |---|---|---|---|
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload` in the CI dry run at aed1981 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 | bench `test=latency` in the CI dry run at aed1981 |
-| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 pass, under the 40 s at which `signoff` notes the runs | `make ci` in the CI dry run on a clean clone at 5ebf86b (30 minutes in all) |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 19 of 20 in control. By a reading of the RTL, not a proof (`signoff`'s proof of 13 ran out of time and those of 16 and 90 gave no result), the survivors 13, 16 and 90 change no output: an SRAM wrapper that captures or reads in every cycle gives other words only in cycles whose data nothing takes, and a container's first flag kept through a reset is read only after the next header has loaded it | `make ci` in the CI dry run at 5ebf86b; first at af58a98 |
-| Line and branch coverage of the RTL by the bench | at least 90% each | 99.23% of lines and 98.83% of branches | `make ci` in the CI dry run at 5ebf86b |
+| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 pass, under the 40 s at which `signoff` notes the runs | `make ci` in the CI dry run on a clean clone at 1588ee0 (28 minutes in all) |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 19 of 20 in control. By a reading of the RTL, not a proof (`signoff`'s proof of 13 ran out of time and those of 16 and 90 gave no result), the survivors 13, 16 and 90 change no output: an SRAM wrapper that captures or reads in every cycle gives other words only in cycles whose data nothing takes, and a container's first flag kept through a reset is read only after the next header has loaded it | `make ci` in the CI dry run at 1588ee0; first at af58a98 |
+| Line and branch coverage of the RTL by the bench | at least 90% each | 99.23% of lines and 98.83% of branches | `make ci` in the CI dry run at 1588ee0 |
 | Four-state reset check | no unknown control output | pass | `make fourstate` at 58efa7c |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 106,716 instances in the synthesised netlist of the registered interfaces (88,571 without buffers and ties at run 6): `signoff` size passes | `signoff --only size`, run 9 netlist, 74bc1f8 |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
