@@ -41,4 +41,4 @@ The second setting went on to placement repair, which was stopped at 101,000 of 
 Next
 ----
 
-Run 9's probe was not split by capacity, so whether the overflow over the SRAMs came with the packed lanes is not known. A likely cause is that the nets from the lanes to the west SRAM column's pins now reach them from the band rather than from the channels. Which pins and nets make it is the first thing to read on the congestion report. In the band, the lanes need more room, for example a box reaching closer to the SRAM halo where no channel mouth is, or fewer other cells inside it, and the lanes' wiring demand per box is the figure to size it from.
+Run 9's probe was not split by capacity, so whether the overflow over the SRAMs came with the packed lanes is not known. A likely cause is that the nets from the lanes to the west SRAM column's pins now reach them from the band rather than from the channels. On the 20-iteration report, the nets most often named in overflowing gcells without capacity are the buffer's staged write data to the banks (``write_data_next``, 601 gcells) and write addresses (150), and the interface nets that cross the field (command counts 288, framer data 214, release slots 178, records into the context engine 173). Which SRAM edges they cross is the next thing to read. In the band, the lanes need more room, for example a box reaching closer to the SRAM halo where no channel mouth is, or fewer other cells inside it, and the lanes' wiring demand per box is the figure to size it from.
