@@ -395,7 +395,7 @@ Context
 
 Words 1, 2 and 3 are the tunnel's accepted, dropped and aborted counts (read only). Writing word 0 stores it, loads the tunnel's route, epoch and reserve into the engine, clears the three counts and the tunnel's released, expected, downstream sent and downstream released counts, and marks the context loaded. The write is refused with ``reg_err`` while the tunnel is enabled or its occupancy is not 0, because a release carries no epoch and a slot of the old epoch freed after the new enable would be credited to the new epoch.
 
-Setting an enable bit takes effect only if the tunnel's context is loaded; otherwise the bit stays 0, without an error, and you can read ``ENABLE0`` and ``ENABLE1`` back to see which took. Clearing an enable bit also aborts the tunnel's open packet, if it has one, within a few core cycles: a video packet is closed at its port with ``tlast`` and ``tuser``, and the slots of an Ethernet or control packet are freed and credited. The abort is counted in the link's ``ABORTS`` and the tunnel's aborted count. Clearing an enable bit also clears the loaded flag, so you must write the context, with the previous epoch plus one (modulo 16), before enabling the tunnel again. A core reset clears every enable and loaded flag. To reconfigure a tunnel, clear its enable, wait until its occupancy in ``TUNNEL_STATUS`` is 0, write word 0 with the previous epoch plus one (modulo 16) and set the enable.
+Setting an enable bit takes effect only if the tunnel's context is loaded; otherwise the bit stays 0, without an error, and you can read ``ENABLE0`` and ``ENABLE1`` back to see which took. An enable write has taken effect in the core when ``reg_ack`` rises, because the core acknowledges only after the access and its acknowledge reaches ``reg_clk`` through a two-flop synchronizer. Clearing an enable bit also aborts the tunnel's open packet, if it has one, within a few core cycles: a video packet is closed at its port with ``tlast`` and ``tuser``, and the slots of an Ethernet or control packet are freed and credited. The abort is counted in the link's ``ABORTS`` and the tunnel's aborted count. Clearing an enable bit also clears the loaded flag, so you must write the context, with the previous epoch plus one (modulo 16), before enabling the tunnel again. A core reset clears every enable and loaded flag. To reconfigure a tunnel, clear its enable, wait until its occupancy in ``TUNNEL_STATUS`` is 0, write word 0 with the previous epoch plus one (modulo 16) and set the enable.
 
 Where requests meet
 -------------------
