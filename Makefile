@@ -90,8 +90,13 @@ gplace: $(RESULTS)/3_3_place_gp.odb
 $(STAMPS)/place.hash: FORCE | $(RESULTS)/3_3_place_gp.odb
 	$(call stamp,$(RESULTS)/3_3_place_gp.odb flow/wire_rc.tcl flow/padding.tcl flow/connect.tcl,,$(call settings,Clock tree))
 
+# Placement repair (slew, capacitance and fanout) reads the slow corner only: the Liberty
+# slew limits are the same at both corners, the slow corner's capacitance limits are the
+# tighter ones (0.199 pF against 0.417 pF for buf_2) and its slews the larger, and with both
+# corners loaded each repaired net's delay update costs twice (1 h 46 min on run 10).
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_4_place_resized CORNERS=slow
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/3_place.odb
 
 place: $(RESULTS)/3_place.odb

@@ -5,13 +5,18 @@ source $::env(TAS_FLOW)/scan.tcl
 source $::env(TAS_FLOW)/fanout.tcl
 source $::env(TAS_FLOW)/lanes.tcl
 
-# Pack each link lane into its box in the west band. Placed freely at the low density that
-# the east region needs, a link port spread over 2.2 mm of the die (run 9), and its
-# one-cycle entry decision crossed it. Cells of other units that the placer left in the
-# band stay where they are: moved to the centre of the pins they connect to (run 11),
-# they settled in the channels of the buffer field, and the global route of the placement
-# overflowed there by 500 to 1,600 a 250 um bin (63,320 in all, 3 iterations).
-::tas::pack_lanes
+# Pack each link lane into its box in the west band when TAS_PACK_LANES is 1. Placed
+# freely at the low density that the east region needs, a link port spread over 2.2 mm of
+# the die (run 9), and its one-cycle entry decision crossed it. Cells of other units that
+# the placer left in the band stay where they are: moved to the centre of the pins they
+# connect to (run 11), they settled in the channels of the buffer field, and the global
+# route of the placement overflowed there by 500 to 1,600 a 250 um bin (63,320 in all, 3
+# iterations).
+if {$::env(TAS_PACK_LANES)} {
+    ::tas::pack_lanes
+} else {
+    puts "tas: link lanes left where the placer put them (TAS_PACK_LANES = 0)"
+}
 
 # Stitch the scan chains by location
 ::tas::scan_stitch

@@ -2,6 +2,12 @@
 
 source $::env(TAS_FLOW)/padding.tcl
 
+# Remove the congestion report of an earlier route, which the router rewrites only when
+# gcells overflow (flow/route_post.tcl reads it)
+if {[info exists ::global_route_congestion_report]} {
+    file delete -force $::global_route_congestion_report
+}
+
 # Cover the SRAMs on the signal layers outside their pins
 source $::env(TAS_FLOW)/macro_obstruct.tcl
 

@@ -7,9 +7,28 @@ proc ::tas::report_route_timing {label} {
     report_tns -max -digits 1
 }
 
+# The repairs below reroute nets incrementally, which stopped run 8's stage on an
+# overflowing route (GRT-0229), so they run only when the stage's route left no overflow:
+# the router's congestion report lists each overflowing gcell as a violation, and the
+# hook of the stage's start (flow/route.tcl) removes an earlier report.
+proc ::tas::route_overflows {} {
+    set report $::global_route_congestion_report
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    return [regexp {violation type:} $text]
+}
+set ::tas::route_clean [expr {![::tas::route_overflows]}]
+if {!$::tas::route_clean} {
+    puts "tas: the global route overflows ($::global_route_congestion_report), so timing and antenna repair are left out"
+}
+
 # Repair setup and hold on the global route's parasitics. The repair after the tree times
 # placement parasitics, and setup read 1.5 ns worse on the global route on runs 7 and 8.
-if {$::env(TAS_ROUTE_REPAIR)} {
+if {$::env(TAS_ROUTE_REPAIR) && $::tas::route_clean} {
     ::tas::report_route_timing "before repair"
     global_route -start_incremental
     repair_timing_helper
@@ -22,7 +41,7 @@ if {$::env(TAS_ROUTE_REPAIR)} {
 # from the run-time LEF. The stock repair, without margin, is turned off in the settings.
 # Congestion is allowed here as in every route of the stage, and judged before detailed
 # routing.
-if {$::env(SKIP_ANTENNA_REPAIR) != 1} {
+if {$::env(SKIP_ANTENNA_REPAIR) != 1 && $::tas::route_clean} {
     repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
     check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 } else {
