@@ -124,12 +124,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # repair without margin is turned off. On run 7's route, which overflowed by 37,296, its
 # first round (2,746 diodes) had not ended after 14 minutes.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# Both repairs reroute nets incrementally, so they wait for a global route without
-# overflow. On run 8's tree stage, with 27 left, timing repair took WNS from -3.727 ns
-# to -3.296 ns in 100 moves, and then the router stopped the stage with GRT-0229 (an edge
-# usage of 65,535).
+# Both repairs reroute nets incrementally, so the hook runs them only on a global route
+# without overflow (flow/route_post.tcl). On run 8's tree stage, with 27 left, timing
+# repair took WNS from -3.727 ns to -3.296 ns in 100 moves, and then the router stopped
+# the stage with GRT-0229 (an edge usage of 65,535). Timing repair stays off while the
+# link lanes are left to the placer: run 12's setup before the tree was -13.8 ns, far
+# beyond what repair on the global route can mend, and the run is routed for its layout.
 export TAS_ROUTE_REPAIR = 0
-export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 0
 
 # Detailed routing
 # Detailed routing starts only from a global route without overflow, and runs to the
