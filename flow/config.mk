@@ -71,11 +71,12 @@ export SKIP_REPORT_METRICS = 1
 # Spread the logic over the free core: at 0.55 the context engine packed into one
 # cluster that global routing could not clear
 export PLACE_DENSITY = 0.32
-# Link lanes are left where the placer puts them. Packed into the west band behind their
-# pins (flow/lanes.tcl), their setup improved (run 10), but the global route of the
-# placement overflowed by 9,080 after 20 iterations (run 11), 6,402 of it on gcells over
-# the buffer SRAMs, where the nets between the band and the east region had no room left
-# in the channels; placed freely, run 9's probe overflowed by 4,685 after 3.
+# Link lanes are left where the placer puts them (TAS_PACK_LANES = 0). Packed into the
+# west band behind their pins (flow/lanes.tcl), their paths shorten, and setup before the
+# tree was -6.165 ns against -13.844 ns (runs 13 and 12, func at ss on placement
+# parasitics), but the global route of the packed and legalized placement overflowed by
+# 54,718 after 20 iterations, nearly all of it over the SRAMs of the buffer field's north
+# half, against 161 with the lanes free.
 export TAS_PACK_LANES = 0
 # Timing-driven placement stays off. Its first repair_design pass, inside the placer,
 # spent its time recomputing delays within each net's repair and had not passed 1,000
