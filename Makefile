@@ -79,7 +79,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global placement and scan stitching
 $(STAMPS)/gplace.hash: FORCE | $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/wire_rc.tcl flow/setup.tcl flow/place.tcl flow/lanes.tcl flow/scan.tcl flow/fanout.tcl,,$(call settings,Clock tree))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/wire_rc.tcl flow/setup.tcl flow/place.tcl flow/lanes.tcl flow/sram_regs.tcl flow/scan.tcl flow/fanout.tcl,,$(call settings,Clock tree))
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/gplace.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

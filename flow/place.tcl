@@ -4,6 +4,7 @@ source $::env(TAS_FLOW)/setup.tcl
 source $::env(TAS_FLOW)/scan.tcl
 source $::env(TAS_FLOW)/fanout.tcl
 source $::env(TAS_FLOW)/lanes.tcl
+source $::env(TAS_FLOW)/sram_regs.tcl
 
 # Pack each link lane into its box in the west band when TAS_PACK_LANES is 1. Placed
 # freely at the low density that the east region needs, a link port spread over 2.2 mm of
@@ -17,6 +18,9 @@ if {$::env(TAS_PACK_LANES)} {
 } else {
     puts "tas: link lanes left where the placer put them (TAS_PACK_LANES = 0)"
 }
+
+# Put the SRAMs' write, address and capture registers beside their pins
+::tas::place_sram_registers
 
 # Stitch the scan chains by location
 ::tas::scan_stitch
