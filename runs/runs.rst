@@ -172,3 +172,25 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - -
      - ``run11_lane_spread.rst``
+   * - 12
+     - adb5ffc (placement, tree), 24d6747 (global routing)
+     - global route (overflow, not routed in detail)
+     - 107,239 (219,982 instances after placement, 226,858 after the tree)
+     - -13.844 (before the tree, placement parasitics), -10.644 (after the tree's repair, func, propagated clocks)
+     - -20,636.4 (before the tree), -21,056.7 (after the tree)
+     - +0.05 in the flow's view (1,339 hold buffers)
+     - 161 (probe of the detailed placement, 20 iterations); 1,566 after the tree stage's 20 iterations; 567 with 50 (probe)
+     - -
+     - -
+     - ``run12_lanes_free_and_packed.rst``
+   * - 13
+     - ded6af0
+     - clock tree with repair (judged there: not routed)
+     - 107,239 (220,471 instances after placement, 227,340 after the tree)
+     - -6.165 (before the tree), -1.167 (after the tree's repair, func, propagated clocks)
+     - -5,871.0 (before the tree), -1,294.9 (after the tree)
+     - +0.05 in the flow's view (1,291 hold buffers)
+     - 54,718 (probe of the detailed placement, 20 iterations)
+     - -
+     - -
+     - ``run12_lanes_free_and_packed.rst``
