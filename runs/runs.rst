@@ -194,3 +194,25 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - -
      - ``run12_lanes_free_and_packed.rst``
+   * - 14
+     - 8be08f8
+     - clock tree (global route at the end of the session: see the record)
+     - 107,239 (218,937 instances after placement)
+     - -13.851 (before the tree, placement parasitics)
+     - -20,825.2 (before the tree)
+     - -
+     - 150 (probe of the detailed placement, 20 iterations)
+     - -
+     - -
+     - ``run14_sram_registers.rst``
+   * - 15
+     - fe44ca9
+     - detailed placement (judged there: not routed)
+     - 107,239 (219,201 instances after placement)
+     - -6.340 (before the tree, placement parasitics)
+     - -5,753.5 (before the tree)
+     - -
+     - 23,548 (probe of the detailed placement, 20 iterations)
+     - -
+     - -
+     - ``run14_sram_registers.rst``

@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts.
 
-**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link ports and framers in the west and the slot manager, context engine and downstream ingress in the east at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 28 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.8% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`): after run 10's tree stage it gives 5.77 ns insertion and 1.64 ns skew at ss, 3.30 and 0.90 ns at tt and 2.26 and 0.60 ns at ff, against a floor of 4.14 ns at ss that the derivation gives for this outline. Each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Run 9 (`runs/run9_registered_interfaces.rst`) showed the link ports spread over most of the die's width by the placer, against the floorplan's west band, and their one-cycle entry decision failing by 7.17 ns before repair. Runs 10 and 11 pack each link lane (port and reverse framer) into a box in the band after global placement (`flow/lanes.tcl`). Run 10 (`runs/run10_packed_lanes.rst`, picture `runs/run10_3_place.png`) reached the tree stage with setup at ss at -3.00 ns after repair on placement parasitics and hold met in the flow's view, but its lanes stood in solid blocks and the global route of its placement overflowed by 82,971, so it was not routed. Run 11 (`runs/run11_lane_spread.rst`) spreads each lane evenly by recursive bisection, which brings the three-iteration global-route probe of the placement from 19,995 to 11,275 (run 9: 4,685). A global route with the flow's 20 iterations, detailed routing and sign-off have not been run on the registered-interface RTL.
+**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link ports and framers in the west and the slot manager, context engine and downstream ingress in the east at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 28 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.8% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`): after run 10's tree stage it gives 5.77 ns insertion and 1.64 ns skew at ss, 3.30 and 0.90 ns at tt and 2.26 and 0.60 ns at ff, against a floor of 4.14 ns at ss that the derivation gives for this outline. Each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Run 9 (`runs/run9_registered_interfaces.rst`) showed the link ports spread over most of the die's width by the placer, against the floorplan's west band, and their one-cycle entry decision failing by 7.17 ns before repair. Runs 10 to 15 weigh two placements of the link lanes (port and reverse framer) against each other. Packed into boxes in the band behind their pins (`flow/lanes.tcl`, `TAS_PACK_LANES = 1`), the lanes give the best timing so far: run 13 reached -1.167 ns at ss after the tree stage's repair on placement parasitics (`runs/run12_lanes_free_and_packed.rst`), but the global route of its legalized placement overflowed by 54,718, over the SRAMs of the buffer field's north half, and by 23,548 in run 15 with the SRAM registers beside their pins (`runs/run14_sram_registers.rst`). Left to the placer (`TAS_PACK_LANES = 0`, the setting on main), the lanes route nearly: 150 to 161 overflow on the legalized placement, 1,566 after run 12's tree stage with the flow's 20 iterations and 567 with 50; but the link ports' paths become long wires and setup stays 10.6 ns short after the tree. Neither placement meets the rule for detailed routing (no overflow and setup nearly met), so no routed layout of the current RTL exists and no sign-off run has been made on it. Placement repair now reads the slow corner only and takes 46 to 54 minutes instead of 1 h 46 min, and the global-route stage repairs timing and antennas only on a route without overflow.
 
 ## RTL freeze
 
@@ -25,10 +25,10 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 106,716 instances in the synthesised netlist of the registered interfaces (88,571 without buffers and ties at run 6): `signoff` size passes | `signoff --only size`, run 9 netlist, 74bc1f8 |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns, 1,582 endpoints, -890.1 ns in all (open); +1.683 ns at tt, +2.510 ns at ff. Run 10 after the tree stage's repair, on placement parasitics (not routed): -2.996 ns, -3,305.4 ns in all | `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 10 at 2849a61 (`runs/run10_packed_lanes.rst`) |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns, 1,582 endpoints, -890.1 ns in all (open); +1.683 ns at tt, +2.510 ns at ff. After the tree stage's repair, func, on placement parasitics (not routed): run 13 (lanes packed) -1.167 ns, -1,294.9 ns in all; run 12 (lanes free) -10.644 ns, -21,056.7 ns in all | `make signoff` on run 7 (3693e22), signoff at 48a4d00; runs 12 (adb5ffc) and 13 (ded6af0), `runs/run12_lanes_free_and_packed.rst`, `runs/excerpts/run13_cts_ss_setup.txt` |
 | Hold at every corner | at least 0 | run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | run 7 final layout: `pcs3_tx_valid` 0.272 ns late at ss; port-register skew 0.692 ns on core_clk against 0.5 (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 10's tree stage after repair (placement parasitics): core_clk ss 5.769 and 1.637 ns, tt 3.301 and 0.901, ff 2.261 and 0.598; scan_clk in shift 5.826/1.683, 3.377/0.970, 2.326/0.659; reg_clk ss 2.634/0.661 (open at ss, and for skew at ss and tt); the Liberty tables put this outline's floor at 4.14 ns at ss; run 7 routed tree: ss 9.161 and 3.698 | `scripts/clock_report.sh` on run 10, 2849a61 (`runs/excerpts/run10_clock_report.txt`); run 7 at 3693e22 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 13's tree stage after repair (placement parasitics): core_clk ss 5.692 and 1.465 ns, tt 3.295 and 0.840, ff 2.271 and 0.571; scan_clk in shift 5.839/1.600, 3.384/0.923, 2.331/0.627; reg_clk ss 2.638/0.657 (open at ss, and for skew at ss, tt and scan_clk at ff); run 12's: core_clk ss 5.613/1.314, tt 3.251/0.755, ff 2.239/0.514; the Liberty tables put this outline's floor at 4.14 ns at ss; run 7 routed tree: ss 9.161 and 3.698 | `scripts/clock_report.sh` on runs 13 (ded6af0, `runs/excerpts/run13_clock_report.txt`) and 12 (adb5ffc); run 7 at 3693e22 |
 | Static IR drop | at most 2% per rail | 0.69% (12.4 mV), fed at the met5 strap ends, `test=workload` activity, each SRAM at 6 mW | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
