@@ -196,22 +196,22 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - ``run12_lanes_free_and_packed.rst``
    * - 14
      - 8be08f8
-     - clock tree (global route at the end of the session: see the record)
-     - 107,239 (218,937 instances after placement)
-     - -13.851 (before the tree, placement parasitics)
-     - -20,825.2 (before the tree)
-     - -
-     - 150 (probe of the detailed placement, 20 iterations)
+     - global route (overflow, not routed in detail)
+     - 107,239 (218,937 instances after placement, 226,040 after the tree)
+     - -13.851 (before the tree, placement parasitics), -10.767 (after the tree's repair, func, propagated clocks)
+     - -20,825.2 (before the tree), -21,531.9 (after the tree)
+     - +0.05 in the flow's view (1,641 hold buffers)
+     - 150 (probe of the detailed placement, 20 iterations); 1,787 after the tree stage's 20 iterations
      - -
      - -
      - ``run14_sram_registers.rst``
    * - 15
      - fe44ca9
-     - detailed placement (judged there: not routed)
-     - 107,239 (219,201 instances after placement)
-     - -6.340 (before the tree, placement parasitics)
-     - -5,753.5 (before the tree)
-     - -
+     - clock tree with repair (judged at placement: not routed)
+     - 107,239 (219,201 instances after placement, 225,548 after the tree)
+     - -6.340 (before the tree, placement parasitics), -1.502 (after the tree's repair, func, propagated clocks)
+     - -5,753.5 (before the tree), -2,686.2 (after the tree)
+     - +0.05 in the flow's view (1,426 hold buffers)
      - 23,548 (probe of the detailed placement, 20 iterations)
      - -
      - -

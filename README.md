@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts.
 
-**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link ports and framers in the west and the slot manager, context engine and downstream ingress in the east at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 28 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.8% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`): after run 10's tree stage it gives 5.77 ns insertion and 1.64 ns skew at ss, 3.30 and 0.90 ns at tt and 2.26 and 0.60 ns at ff, against a floor of 4.14 ns at ss that the derivation gives for this outline. Each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Run 9 (`runs/run9_registered_interfaces.rst`) showed the link ports spread over most of the die's width by the placer, against the floorplan's west band, and their one-cycle entry decision failing by 7.17 ns before repair. Runs 10 to 15 weigh two placements of the link lanes (port and reverse framer) against each other. Packed into boxes in the band behind their pins (`flow/lanes.tcl`, `TAS_PACK_LANES = 1`), the lanes give the best timing so far: run 13 reached -1.167 ns at ss after the tree stage's repair on placement parasitics (`runs/run12_lanes_free_and_packed.rst`), but the global route of its legalized placement overflowed by 54,718, over the SRAMs of the buffer field's north half, and by 23,548 in run 15 with the SRAM registers beside their pins (`runs/run14_sram_registers.rst`). Left to the placer (`TAS_PACK_LANES = 0`, the setting on main), the lanes route nearly: 150 to 161 overflow on the legalized placement, 1,566 after run 12's tree stage with the flow's 20 iterations and 567 with 50; but the link ports' paths become long wires and setup stays 10.6 ns short after the tree. Neither placement meets the rule for detailed routing (no overflow and setup nearly met), so no routed layout of the current RTL exists and no sign-off run has been made on it. Placement repair now reads the slow corner only and takes 46 to 54 minutes instead of 1 h 46 min, and the global-route stage repairs timing and antennas only on a route without overflow.
+**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link ports and framers in the west and the slot manager, context engine and downstream ingress in the east at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 28 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.8% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`): after run 10's tree stage it gives 5.77 ns insertion and 1.64 ns skew at ss, 3.30 and 0.90 ns at tt and 2.26 and 0.60 ns at ff, against a floor of 4.14 ns at ss that the derivation gives for this outline. Each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Run 9 (`runs/run9_registered_interfaces.rst`) showed the link ports spread over most of the die's width by the placer, against the floorplan's west band, and their one-cycle entry decision failing by 7.17 ns before repair. Runs 10 to 15 weigh two placements of the link lanes (port and reverse framer) against each other. Packed into boxes in the band behind their pins (`flow/lanes.tcl`, `TAS_PACK_LANES = 1`), the lanes give the best timing so far: run 13 reached -1.167 ns at ss after the tree stage's repair on placement parasitics (`runs/run12_lanes_free_and_packed.rst`), but the global route of its legalized placement overflowed by 54,718, over the SRAMs of the buffer field's north half, and by 23,548 in run 15 with the SRAM registers beside their pins (`runs/run14_sram_registers.rst`). Left to the placer (`TAS_PACK_LANES = 0`, the setting on main), the lanes route nearly: 150 to 161 overflow on the legalized placement, 1,566 after run 12's tree stage with the flow's 20 iterations and 567 with 50, 1,787 after run 14's with the SRAM registers beside their pins; but the link ports' paths become long wires and setup stays 10.6 ns short after the tree. Neither placement meets the rule for detailed routing (no overflow and setup nearly met), so no routed layout of the current RTL exists and no sign-off run has been made on it. Placement repair now reads the slow corner only and takes 46 to 54 minutes instead of 1 h 46 min, and the global-route stage repairs timing and antennas only on a route without overflow.
 
 ## RTL freeze
 
@@ -33,7 +33,7 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
-| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations, 2,109 antenna nets, LVS faults at the SRAM edges from routes over the macros, 32,454 DRC markers (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
+| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations, 2,109 antenna nets, LVS faults at the SRAM edges from routes over the macros, 32,454 DRC markers (open). Current RTL not routed in detail: global route of the tree stage 1,566 overflow (run 12) and 1,787 (run 14) after 20 iterations, 567 after 50 (run 12, probe) | `make signoff` on run 7 (3693e22), signoff at 48a4d00; runs 12 (24d6747) and 14 (8be08f8), `runs/run12_lanes_free_and_packed.rst`, `runs/run14_sram_registers.rst` |
 | Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hand-off views | built and read back | `make handoff` on run 7's final database: GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists, mode SDCs; read-back and approved list on both netlists pass; damaged views fail the read-back | `make handoff`, 8b5e99e (`runs/excerpts/handoff_*.txt`) |
 
