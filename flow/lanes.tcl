@@ -1,20 +1,20 @@
 # Link lanes in the west band
 
-# Lane boxes, pcs0 at the north, split at the middle channel where the clock pins are
+# Lane boxes in the band east of the buffer field, pcs0 at the north, split at the middle
+# channel. The band starts beyond the soft blockages at the field's east channel mouths
+# (flow/macros.tcl).
 proc ::tas::lane_boxes {} {
     set plan [::tas::plan]
     lassign [::tas::core] x0 y0 x1 y1
     set middle [dict get $plan middle]
-
-    # Stop short of the soft blockages at the channel mouths (flow/macros.tcl)
-    set east [expr {[dict get $plan west] - 42.0}]
+    lassign [dict get $plan band] west east
     set upper [expr {($y1 + $middle) / 2.0}]
     set lower [expr {($y0 + $middle) / 2.0}]
     return [list \
-        [list $x0 [expr {$upper + 5.0}] $east $y1] \
-        [list $x0 [expr {$middle + 15.0}] $east [expr {$upper - 5.0}]] \
-        [list $x0 [expr {$lower + 5.0}] $east [expr {$middle - 15.0}]] \
-        [list $x0 $y0 $east [expr {$lower - 5.0}]]]
+        [list $west [expr {$upper + 5.0}] $east $y1] \
+        [list $west [expr {$middle + 15.0}] $east [expr {$upper - 5.0}]] \
+        [list $west [expr {$lower + 5.0}] $east [expr {$middle - 15.0}]] \
+        [list $west $y0 $east [expr {$lower - 5.0}]]]
 }
 
 proc ::tas::lane_insts {lane} {

@@ -8,7 +8,7 @@ set die [[::tas::block] getDieArea]
 set die_x1 [::tas::um [$die xMax]]
 set die_y1 [::tas::um [$die yMax]]
 set middle [dict get $plan middle]
-set east_region [expr {[dict get $plan field_east] + 60.0}]
+set east_region [expr {[lindex [dict get $plan band] 1] + 60.0}]
 
 # Ports of one interface, in the order given by the patterns
 proc ::tas::ports {args} {

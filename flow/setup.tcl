@@ -13,6 +13,11 @@ namespace eval ::tas {
 
     variable halo 10.0
     variable scan_chains 8
+
+    # Distance of the buffer field from the core's west edge, and the width of the link
+    # lanes' band east of the field, its channel mouths included (um)
+    variable field_margin 100.0
+    variable band_width 470.0
 }
 
 proc ::tas::block {} {
@@ -215,13 +220,21 @@ proc ::tas::plan {} {
         }
     }
 
-    # Columns of the buffer field and the east region
+    # Columns of the buffer field, the lane band east of it, and the east region
+    # The field stands 100 um from the west edge: the strip holds the link ports' pin
+    # registers and the PCS wires. The link lanes sit in a band east of the field, beside
+    # the units that they talk to. With the lanes west of the field (runs 9 to 15), 1,115
+    # of their nets ran across the field to the context engine, slot manager, downstream
+    # ingress and register block, against 177 to their pins, and the global route of the
+    # packed lanes overflowed the field's channels by 23,548 (run 15).
     # The gap between the two columns is a vertical channel for the read data of the
     # lower rows. At 60 um, global routing drew about 60 of those nets over the SRAMs.
-    set west [::tas::snap_site [expr {$x0 + 470.0}]]
+    set west [::tas::snap_site [expr {$x0 + $::tas::field_margin}]]
     set east [::tas::snap_site [expr {$west + $width + 160.0}]]
+    set field_east [expr {$east + $width}]
+    set band [list [expr {$field_east + 42.0}] [expr {$field_east + $::tas::band_width}]]
     lassign [::tas::master_size $::tas::sram_256] small_width small_height
-    set ctx_x [::tas::snap_site [expr {$east + $width + 200.0}]]
+    set ctx_x [::tas::snap_site [expr {[lindex $band 1] + 200.0}]]
     set slot_x [::tas::snap_site [expr {$ctx_x + $small_width + 60.0}]]
 
     # Context and slot-link SRAMs near the south edge, over a channel for the register
@@ -233,7 +246,7 @@ proc ::tas::plan {} {
     set middle [expr {[lindex $rows 1] + $height + [lindex $actual 2] / 2.0}]
     set ::tas::plan_cache [dict create gaps $actual nets $nets rows $rows west $west east $east \
         width $width height $height ctx [list $ctx_x $small_y] slot [list $slot_x $small_y] \
-        small [list $small_width $small_height] middle $middle field_east [expr {$east + $width}] \
-        small_east [expr {$slot_x + $small_width}]]
+        small [list $small_width $small_height] middle $middle field_east $field_east \
+        band $band small_east [expr {$slot_x + $small_width}]]
     return $::tas::plan_cache
 }

@@ -116,3 +116,55 @@ proc ::tas::place_sram_registers {} {
     }
     puts "tas: $moved registers moved beside their SRAM pins"
 }
+
+# Registers at the link ports' pins
+#
+# The PCS ports leave 4.6 ns inside the block, so each link word is captured, and each
+# transmit byte launched, by a register at the west edge. With the link lanes in the band
+# east of the buffer field, those registers are moved beside their pins after global
+# placement: each register whose data input a matching input port alone drives, and each
+# register that drives a matching output port. The wire across the field then lies
+# between two registers of the lane.
+proc ::tas::place_port_registers {pattern} {
+    lassign [::tas::core] core_x0 core_y0 core_x1 core_y1
+    set moved 0
+    foreach bterm [[::tas::block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set registers {}
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} {
+                    set registers {}
+                    break
+                }
+                lappend registers $inst
+            }
+        } else {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                    lappend registers [$iterm getInst]
+                }
+            }
+        }
+        lassign [::tas::box_of [lindex [$bterm getBPins] 0]] px0 py0 px1 py1
+        set cx [expr {($px0 + $px1) / 2}]
+        set cy [expr {($py0 + $py1) / 2}]
+        foreach register $registers {
+            if {[$register isFixed]} continue
+            set master [$register getMaster]
+            set width [$master getWidth]
+            set height [$master getHeight]
+            set x [expr {min(max($cx - $width / 2, [::tas::to_dbu [expr {$core_x0 + 2.0}]]), [::tas::to_dbu [expr {$core_x1 - 2.0}]] - $width)}]
+            set y [expr {min(max($cy - $height / 2, [::tas::to_dbu [expr {$core_y0 + 2.0}]]), [::tas::to_dbu [expr {$core_y1 - 2.0}]] - $height)}]
+            $register setLocation $x $y
+            incr moved
+        }
+    }
+    if {$moved == 0} {
+        error "tas: no register found at the pins $pattern"
+    }
+    puts "tas: $moved registers moved beside the pins $pattern"
+}

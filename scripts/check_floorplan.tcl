@@ -85,8 +85,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
     }
 }
 set field_x0 [::tas::um [[[dict get $banks 0 lo] getBBox] xMin]]
-if {abs($field_x0 - $core_x0 - 470.0) > 15.0} {
-    fail [format "buffer field starts %.1f um into the core, planned about 470" [expr {$field_x0 - $core_x0}]]
+if {abs($field_x0 - $core_x0 - 100.0) > 15.0} {
+    fail [format "buffer field starts %.1f um into the core, planned about 100" [expr {$field_x0 - $core_x0}]]
 }
 foreach inst [list [::tas::ctx_macro] [::tas::slot_macro]] {
     if {[::tas::um [[$inst getBBox] xMin]] < [::tas::um [[[dict get $banks 0 hi] getBBox] xMax]]} {
