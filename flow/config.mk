@@ -77,7 +77,7 @@ export PLACE_DENSITY = 0.32
 # parasitics), but the global route of the packed and legalized placement overflowed by
 # 54,718 after 20 iterations, nearly all of it over the SRAMs of the buffer field's north
 # half, against 161 with the lanes free.
-export TAS_PACK_LANES = 1
+export TAS_PACK_LANES = 0
 # Timing-driven placement stays off. Its first repair_design pass, inside the placer,
 # spent its time recomputing delays within each net's repair and had not passed 1,000
 # nets after 3 to 5 minutes, also with the scan enable and the resets split beforehand
