@@ -1,20 +1,21 @@
 # Link lanes in the west band
 
-# Lane boxes in the band east of the buffer field, pcs0 at the north, split at the middle
-# channel. The band starts beyond the soft blockages at the field's east channel mouths
-# (flow/macros.tcl).
+# Lane boxes in the band east of the buffer field, pcs0 at the north. The band starts beyond
+# the soft blockages at the field's east channel mouths (flow/macros.tcl), and the boxes
+# stop at the two read channels and split at the middle one, so that the read data of
+# every row passes the band between lanes.
 proc ::tas::lane_boxes {} {
     set plan [::tas::plan]
     lassign [::tas::core] x0 y0 x1 y1
     set middle [dict get $plan middle]
+    set rows [dict get $plan rows]
+    set height [dict get $plan height]
     lassign [dict get $plan band] west east
-    set upper [expr {($y1 + $middle) / 2.0}]
-    set lower [expr {($y0 + $middle) / 2.0}]
     return [list \
-        [list $west [expr {$upper + 5.0}] $east $y1] \
-        [list $west [expr {$middle + 15.0}] $east [expr {$upper - 5.0}]] \
-        [list $west [expr {$lower + 5.0}] $east [expr {$middle - 15.0}]] \
-        [list $west $y0 $east [expr {$lower - 5.0}]]]
+        [list $west [lindex $rows 3] $east $y1] \
+        [list $west [expr {$middle + 15.0}] $east [expr {[lindex $rows 2] + $height}]] \
+        [list $west [lindex $rows 1] $east [expr {$middle - 15.0}]] \
+        [list $west $y0 $east [expr {[lindex $rows 0] + $height}]]]
 }
 
 proc ::tas::lane_insts {lane} {

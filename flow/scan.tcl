@@ -175,21 +175,31 @@ proc ::tas::scan_stitch {} {
         set first [expr {$chain * $total / $chains}]
         set last [expr {($chain + 1) * $total / $chains - 1}]
         set strip [lrange $flops $first $last]
-        set middle [lindex $strip [expr {[llength $strip] / 2}] 2]
-        set up {}
-        set down {}
+
+        # Run up and down columns at most 150 um wide, so that no link jumps across the
+        # buffer field: with two columns a chain, the chain that held the west edge's
+        # registers and the lane band's alternated between them.
+        set left [lindex $strip 0 2]
+        set span [expr {[lindex $strip end 2] - $left + 1}]
+        set columns [expr {max(2, int(ceil($span / double([::tas::to_dbu 150.0]))))}]
+        set order {}
         set tail {}
+        for {set column 0} {$column < $columns} {incr column} {
+            set members {}
+            foreach flop $strip {
+                if {[lindex $flop 1] eq "reg"} continue
+                if {min($columns - 1, int(($columns * ([lindex $flop 2] - $left)) / $span)) == $column} {
+                    lappend members $flop
+                }
+            }
+            lappend order {*}[lsort -integer [expr {$column % 2 ? "-decreasing" : "-increasing"}] -index 3 $members]
+        }
         foreach flop $strip {
             if {[lindex $flop 1] eq "reg"} {
                 lappend tail $flop
-            } elseif {[lindex $flop 2] < $middle} {
-                lappend up $flop
-            } else {
-                lappend down $flop
             }
         }
-        set order [concat [lsort -integer -index 3 $up] [lsort -integer -decreasing -index 3 $down] \
-            [lsort -integer -decreasing -index 3 $tail]]
+        set order [concat $order [lsort -integer -decreasing -index 3 $tail]]
         set order [lmap flop $order {lrange $flop 0 1}]
 
         # End on no synchronizer first stage

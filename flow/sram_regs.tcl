@@ -121,50 +121,101 @@ proc ::tas::place_sram_registers {} {
 #
 # The PCS ports leave 4.6 ns inside the block, so each link word is captured, and each
 # transmit byte launched, by a register at the west edge. With the link lanes in the band
-# east of the buffer field, those registers are moved beside their pins after global
-# placement: each register whose data input a matching input port alone drives, and each
-# register that drives a matching output port. The wire across the field then lies
-# between two registers of the lane.
+# east of the buffer field, those registers and the port buffers in front of them are
+# moved beside their pins after global placement, so that the wire across the field lies
+# between two registers of the lane. Every matching port must have exactly one buffer
+# and only registers behind it.
+
+# The cell other than the given one on a net, if there is exactly one
+proc ::tas::other_cell {net inst} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend cells $iterm
+        }
+    }
+    if {[llength $cells] != 1 || [llength [$net getBTerms]] != 1} {
+        return ""
+    }
+    return [lindex $cells 0]
+}
+
+# The port buffer and the registers behind a port, or an empty list
+proc ::tas::port_cells {bterm} {
+    set iterm [::tas::other_cell [$bterm getNet] ""]
+    if {$iterm eq ""} {
+        return {}
+    }
+    set buffer [$iterm getInst]
+    if {![string match "*buf*" [[$buffer getMaster] getName]]} {
+        return {}
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set inner [[$buffer findITerm X] getNet]
+        set registers {}
+        foreach load [$inner getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $buffer} continue
+            if {![[$inst getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} {
+                return {}
+            }
+            lappend registers $inst
+        }
+    } else {
+        set inner [[$buffer findITerm A] getNet]
+        set driver [::tas::other_cell_driver $inner $buffer]
+        if {$driver eq "" || ![[[$driver getInst] getMaster] isSequential]} {
+            return {}
+        }
+        set registers [list [$driver getInst]]
+    }
+    if {[llength $registers] == 0} {
+        return {}
+    }
+    return [list $buffer {*}$registers]
+}
+
+# The driver of a net whose only other cell is the given load
+proc ::tas::other_cell_driver {net load} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $load} continue
+        if {$driver ne "" || ![$iterm isOutputSignal]} {
+            return ""
+        }
+        set driver $iterm
+    }
+    return $driver
+}
+
 proc ::tas::place_port_registers {pattern} {
     lassign [::tas::core] core_x0 core_y0 core_x1 core_y1
     set moved 0
+    set ports 0
+    set missing {}
     foreach bterm [[::tas::block] getBTerms] {
         if {![string match $pattern [$bterm getName]]} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL"} continue
-        set registers {}
-        if {[$bterm getIoType] eq "INPUT"} {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} {
-                    set registers {}
-                    break
-                }
-                lappend registers $inst
-            }
-        } else {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-                    lappend registers [$iterm getInst]
-                }
-            }
+        incr ports
+        set cells [::tas::port_cells $bterm]
+        if {[llength $cells] == 0} {
+            lappend missing [$bterm getName]
+            continue
         }
         lassign [::tas::box_of [lindex [$bterm getBPins] 0]] px0 py0 px1 py1
         set cx [expr {($px0 + $px1) / 2}]
         set cy [expr {($py0 + $py1) / 2}]
-        foreach register $registers {
-            if {[$register isFixed]} continue
-            set master [$register getMaster]
-            set width [$master getWidth]
-            set height [$master getHeight]
-            set x [expr {min(max($cx - $width / 2, [::tas::to_dbu [expr {$core_x0 + 2.0}]]), [::tas::to_dbu [expr {$core_x1 - 2.0}]] - $width)}]
-            set y [expr {min(max($cy - $height / 2, [::tas::to_dbu [expr {$core_y0 + 2.0}]]), [::tas::to_dbu [expr {$core_y1 - 2.0}]] - $height)}]
-            $register setLocation $x $y
+        foreach inst $cells {
+            set master [$inst getMaster]
+            set x [expr {min(max($cx - [$master getWidth] / 2, [::tas::to_dbu [expr {$core_x0 + 2.0}]]), \
+                [::tas::to_dbu [expr {$core_x1 - 2.0}]] - [$master getWidth])}]
+            set y [expr {min(max($cy - [$master getHeight] / 2, [::tas::to_dbu [expr {$core_y0 + 2.0}]]), \
+                [::tas::to_dbu [expr {$core_y1 - 2.0}]] - [$master getHeight])}]
+            $inst setLocation $x $y
             incr moved
         }
     }
-    if {$moved == 0} {
-        error "tas: no register found at the pins $pattern"
+    if {$ports == 0 || [llength $missing] > 0} {
+        error "tas: $ports ports $pattern, without a buffer and registers alone behind them: $missing"
     }
-    puts "tas: $moved registers moved beside the pins $pattern"
+    puts "tas: $moved port buffers and registers moved beside the $ports pins $pattern"
 }
