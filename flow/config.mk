@@ -128,10 +128,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Both repairs reroute nets incrementally, so the hook runs them only on a global route
 # without overflow (flow/route_post.tcl). On run 8's tree stage, with 27 left, timing
 # repair took WNS from -3.727 ns to -3.296 ns in 100 moves, and then the router stopped
-# the stage with GRT-0229 (an edge usage of 65,535). Timing repair stays off while the
-# link lanes are left to the placer: run 12's setup before the tree was -13.8 ns, far
-# beyond what repair on the global route can mend, and the run is routed for its layout.
-export TAS_ROUTE_REPAIR = 0
+# the stage with GRT-0229 (an edge usage of 65,535).
+export TAS_ROUTE_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 0
 
 # Detailed routing
