@@ -258,3 +258,43 @@ Two reviews of the specification after the registered interfaces looked at the s
      - Two full-rate links on one video port offer 0.875 beats a cycle against 0.873 sustained.
      - No test of its own. The ``test=workload`` run offers each video port two links' worth of video and holds every link at 16.0 cycles a container.
      - Not run.
+
+Review of the floorplan revision
+--------------------------------
+
+Moving the buffer field to the west edge and the link lanes into a band east of it (specification, "Floorplan") was reviewed in the same way before its first full placement. The last column gives the state on run 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and state
+   * - F1
+     - The flow buffers every port before global placement, so each PCS input reaches its capture register through a ``buf_1``, and each transmit register drives its port through one. A move that looks for registers on the port's own net finds none, and the buffer, left where the placer put it, can stand in the field, so that a PCS bit crosses the field twice within its 4.2 ns.
+     - serious
+     - The global-placement hook moves the port buffer and the registers behind it beside the pin, and stops with the names of any PCS port that has not exactly one buffer with only registers behind it.
+     - The placement log of every run (``tas: 352 port buffers and registers moved beside the 176 pins pcs*``). The stop was seen on a netlist whose port buffers were delay cells.
+   * - F2
+     - Scan chains were cut into eight strips by x and each strip ran up one half and down the other, sorted by y alone. The chain that holds the west strip's pin registers also holds about 2,100 of the band's registers, and it alternated between them, which adds about 430 nets of 0.8 to 2.1 mm across the field's channels.
+     - serious
+     - Each chain runs up and down columns at most 150 um wide, so a link crosses the field only where a column's registers change channel.
+     - The scan stitching of run 16 and the global-route probe of its legalized placement.
+   * - F3
+     - With the lane boxes split only 10 um apart in the middle of the two read channels, the read data of two rows (128 capture nets and about 80 read-address nets a channel) must cross 428 um of packed lanes to reach the east region.
+     - minor
+     - The lane boxes stop at the read channels and split at the middle channel, at a lane density of 0.48 to 0.49 instead of 0.42.
+     - The global-route probe of run 16's legalized placement over the band at the read channels.
+   * - F4
+     - A check that fails only when no register moves lets a single port whose capture register has another load stay unmoved, 1.7 to 2.1 mm from its pin.
+     - minor
+     - The same stop as for F1, for every PCS port.
+     - As for F1.
+   * - F5
+     - About 20 leaf buffers serve the strip's 352 registers and cells over 2.45 mm of the west edge. If their arm arrives last, padding the other arms adds about 0.4 ns to the insertion at ss.
+     - minor
+     - None yet. An arm of its own from the clock mux, padded to the others, would serve the strip.
+     - ``scripts/clock_report.sh`` after run 16's tree stage, and the mean clock arrival at the PCS registers.
