@@ -262,7 +262,7 @@ Two reviews of the specification after the registered interfaces looked at the s
 Review of the floorplan revision
 --------------------------------
 
-Moving the buffer field to the west edge and the link lanes into a band east of it (specification, "Floorplan") was reviewed in the same way before its first full placement. The last column gives the state on run 16.
+Moving the buffer field to the west edge and the link lanes into a band east of it (specification, "Floorplan") was reviewed in the same way before its first full placement. The last column gives the state on runs 16 and 17.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +282,12 @@ Moving the buffer field to the west edge and the link lanes into a band east of 
      - Scan chains were cut into eight strips by x and each strip ran up one half and down the other, sorted by y alone. The chain that holds the west strip's pin registers also holds about 2,100 of the band's registers, and it alternated between them, which adds about 430 nets of 0.8 to 2.1 mm across the field's channels.
      - serious
      - Each chain runs up and down columns at most 150 um wide, so a link crosses the field only where a column's registers change channel.
-     - The scan stitching of run 16 and the global-route probe of its legalized placement.
+     - The scan stitching of runs 16 and 17, and the global-route probe of run 17's legalized placement (no overflow).
    * - F3
      - With the lane boxes split only 10 um apart in the middle of the two read channels, the read data of two rows (128 capture nets and about 80 read-address nets a channel) must cross 428 um of packed lanes to reach the east region.
      - minor
      - The lane boxes stop at the read channels and split at the middle channel, at a lane density of 0.48 to 0.49 instead of 0.42.
-     - The global-route probe of run 16's legalized placement over the band at the read channels.
+     - The global-route probe of run 16's legalized placement, with the lanes packed: 13,401 overflow, most of it in the band's north half. The flow leaves the lanes to the placer (run 17: no overflow), so the boxes are not used.
    * - F4
      - A check that fails only when no register moves lets a single port whose capture register has another load stay unmoved, 1.7 to 2.1 mm from its pin.
      - minor

@@ -434,9 +434,9 @@ Floorplan
 
 Data flows from west to east. The PCS pins are on the west edge, and each link word is captured, and each transmit byte launched, by a register beside its pin in a 100 um strip between the edge and the buffer field. The eight 512x32 macros form a field of two columns by four rows from 110 um to 1,636 um, row ``b`` holding bank pair ``b`` with bits 31:0 in the west macro. Rows alternate between R0 and MX, so the channel between rows 0 and 1 and the one between rows 2 and 3 hold read capture registers, and the channel between rows 1 and 2 and the top and bottom margins hold write registers. The two columns stand 160 um apart, and that gap carries the read data of the lower rows north. Soft placement blockages keep logic out of the middle of every gap of the field, so that only the registers at the SRAM pins sit there.
 
-The link ports and framers sit in four lanes in a band east of the field (1,678 um to 2,106 um), ``pcs0`` at the north, beside the units that they exchange commands, lookups and records with. The lanes stop at the two read channels and split at the middle one, so the read data of every row passes the band between lanes. East of the band, the east region holds the video adapters at the east edge, the Ethernet and control adapters and the downstream ingress under the north pins, and the context and slot-link SRAMs side by side near the south edge, above a channel for their pins, with the context engine, slot manager and scheduler above them. The register port's pins are east of those two SRAMs. The outline, macro places, pin sides and power grid are set by the flow scripts and stated in the integration notes.
+The link ports and framers are left to the placer, which puts them between the field and the east region, beside the units that they exchange commands, lookups and records with. On run 17 the median cell of each link port lay between 1,740 and 2,110 um in x, and the framers lay along the north edge under the Ethernet and control-bus pins. The flow can instead pack each link's port and framer into a box of a band east of the field (1,678 um to 2,106 um, ``pcs0`` at the north, setting ``TAS_PACK_LANES``), with the boxes stopping at the two read channels so that the read data of every row passes between them; packed, the lanes overflowed the global route in the band (run 16). East of the lanes, the east region holds the video adapters at the east edge, the Ethernet and control adapters and the downstream ingress under the north pins, and the context and slot-link SRAMs side by side near the south edge, above a channel for their pins, with the context engine, slot manager and scheduler above them. The register port's pins are east of those two SRAMs. The outline, macro places, pin sides and power grid are set by the flow scripts and stated in the integration notes.
 
-The lanes stood west of the field until run 15. There, 1,115 of their nets crossed the field to the context engine, slot manager, downstream ingress and register block, against 177 to their pins, and with the lanes packed behind their pins the global route of the legalized placement overflowed the field's channels by 23,548. With the lanes east of the field only the PCS wires cross it, each between two registers of its lane, so it has a whole cycle.
+The lanes stood west of the field until run 15. There, 1,115 of their nets crossed the field to the context engine, slot manager, downstream ingress and register block, against 177 to their pins. Packed behind their pins, the lanes overflowed the global route of the legalized placement in the field's channels by 23,548, and left to the placer they spread over the die, with setup 13.8 ns short before the tree. With the lanes east of the field only the PCS wires cross it, each between two registers of its lane, so it has a whole cycle. On run 17 the legalized placement routed without overflow, with setup 5.8 ns short before the tree.
 
 The outline is fixed at RTL freeze from the first full pass (run 6). Utilization is the standard-cell area, taps included and fill and decap left out, plus the macro area, over the core area, and the target is 45% on a 3:2 core.
 

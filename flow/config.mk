@@ -71,12 +71,11 @@ export SKIP_REPORT_METRICS = 1
 # Spread the logic over the free core: at 0.55 the context engine packed into one
 # cluster that global routing could not clear
 export PLACE_DENSITY = 0.32
-# Link lanes are left where the placer puts them (TAS_PACK_LANES = 0). Packed into the
-# west band behind their pins (flow/lanes.tcl), their paths shorten, and setup before the
-# tree was -6.165 ns against -13.844 ns (runs 13 and 12, func at ss on placement
-# parasitics), but the global route of the packed and legalized placement overflowed by
-# 54,718 after 20 iterations, nearly all of it over the SRAMs of the buffer field's north
-# half, against 161 with the lanes free.
+# Link lanes are left where the placer puts them (TAS_PACK_LANES = 0), east of the buffer
+# field. Packed into the band's boxes (flow/lanes.tcl), they overflowed the global route
+# of the legalized placement by 13,401 in the band (run 16), against none left free (run
+# 17), with setup before the tree at -5.874 and -5.795 ns (func at ss, placement
+# parasitics).
 export TAS_PACK_LANES = 0
 # Timing-driven placement stays off. Its first repair_design pass, inside the placer,
 # spent its time recomputing delays within each net's repair and had not passed 1,000

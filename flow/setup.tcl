@@ -222,11 +222,11 @@ proc ::tas::plan {} {
 
     # Columns of the buffer field, the lane band east of it, and the east region
     # The field stands 100 um from the west edge: the strip holds the link ports' pin
-    # registers and the PCS wires. The link lanes sit in a band east of the field, beside
-    # the units that they talk to. With the lanes west of the field (runs 9 to 15), 1,115
-    # of their nets ran across the field to the context engine, slot manager, downstream
-    # ingress and register block, against 177 to their pins, and the global route of the
-    # packed lanes overflowed the field's channels by 23,548 (run 15).
+    # registers and the PCS wires. The link lanes go east of the field, beside the units
+    # that they talk to. With the lanes west of the field (runs 9 to 15), 1,115 of their
+    # nets ran across the field to the context engine, slot manager, downstream ingress
+    # and register block, against 177 to their pins, and the global route of the packed
+    # lanes overflowed the field's channels by 23,548 (run 15).
     # The gap between the two columns is a vertical channel for the read data of the
     # lower rows. At 60 um, global routing drew about 60 of those nets over the SRAMs.
     set west [::tas::snap_site [expr {$x0 + $::tas::field_margin}]]
