@@ -406,7 +406,7 @@ Internal interfaces
 
 Every internal interface is synchronous to the core clock. ``valid`` with ``ready`` (or ``req`` with ``gnt``) transfers in a cycle in which both are high.
 
-An interface between the west band (link ports and framers) and the east region (context engine, slot manager, adapters and downstream ingress) crosses the buffer field, and its wires take about a whole cycle at the slow corner. Every signal of such an interface therefore leaves a register in the sender and is captured in a register in the receiver before it feeds any logic, and no grant or ready depends on the other side's request. Flow control is by credit: the sender counts the free entries of the receiver's buffer and gets each one back from a registered pulse. The sending registers carry the signal's name with ``_q`` and the capture registers with ``_in_q`` (for example ``lk_req_q`` in the link port and ``lk_req_in_q`` in the context engine), and each stays in the unit on its own side so that placement keeps it there.
+An interface between the link lanes (link ports and framers) and the east region (context engine, slot manager, adapters and downstream ingress) can span about 2 mm, and such a wire takes about a whole cycle at the slow corner. The interfaces were designed while the lanes stood west of the buffer field, and they still serve with the lanes east of it (section "Floorplan"). Every signal of such an interface therefore leaves a register in the sender and is captured in a register in the receiver before it feeds any logic, and no grant or ready depends on the other side's request. Flow control is by credit: the sender counts the free entries of the receiver's buffer and gets each one back from a registered pulse. The sending registers carry the signal's name with ``_q`` and the capture registers with ``_in_q`` (for example ``lk_req_q`` in the link port and ``lk_req_in_q`` in the context engine), and each stays in the unit on its own side so that placement keeps it there.
 
 - Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
 - Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel. The engine captures it and applies one increment a cycle.
@@ -675,4 +675,4 @@ These items are known in the current RTL and are not yet settled.
 
 - The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
-- The link port decides a container's open entry in one cycle: the tunnel match against every open entry, the decision and the data enables of the entry's fields. On run 9's placement that path missed setup at ss by 7.2 ns before timing repair, because the placer spread a port's cells over most of the die's width, and the entries' data-enable flops need 0.84 ns of setup. The flow now packs each link lane into its box in the west band after global placement. On run 10's placement the link ports' worst path before repair was -4.8 ns, and after the tree stage's repair the worst failing path in the ports is the CRC update (-3.0 ns). Whether the packed ports close timing, and whether the band routes, is not yet known.
+- The link port decides a container's open entry in one cycle: the tunnel match against every open entry, the decision and the data enables of the entry's fields. On run 9's placement that path missed setup at ss by 7.2 ns before timing repair, because the placer spread a port's cells over most of the die's width, and the entries' data-enable flops need 0.84 ns of setup. With the lanes east of the buffer field and left to the placer (run 17), the link ports' worst path after the tree stage's repair is -1.34 ns on placement parasitics, and the block's worst paths run from the slot manager's command receive queues into the scheduler and the video adapters (-1.917 ns).

@@ -216,3 +216,36 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - -
      - ``run14_sram_registers.rst``
+   * - 16
+     - 9416419 (``TAS_PACK_LANES = 1``)
+     - detailed placement (judged at placement: overflow)
+     - 107,239 (216,583 instances after placement)
+     - -5.874 (before the tree, placement parasitics)
+     - -4,715.9 (before the tree)
+     - -
+     - 13,401 (probe of the detailed placement, 20 iterations)
+     - -
+     - -
+     - ``run16_field_west.rst``
+   * - 17
+     - 9416419, e6f38ce
+     - RUN17_STAGE
+     - 107,239 (216,172 instances after placement, 222,942 after the tree)
+     - -5.795 (before the tree, placement parasitics), -1.917 (after the tree's repair, func, propagated clocks)RUN17_WNS
+     - -5,326.9 (before the tree), -1,818.1 (after the tree)RUN17_TNS
+     - +0.05 in the flow's view (703 hold buffers)
+     - 0 (probe of the detailed placement, 20 iterations); 53 after the tree stage's 20 iterationsRUN17_OVF
+     - -
+     - -
+     - ``run16_field_west.rst``
+   * - 18
+     - branch of 9416419 (field blocked for global placement)
+     - placement repair (stopped)
+     - 107,239
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``run16_field_west.rst``

@@ -1,0 +1,68 @@
+Runs 16 to 18: buffer field at the west edge, link lanes east of it
+====================================================================
+
+Runs 9 to 15 kept the link lanes (port and framer of each link) in a band west of the buffer field, behind their PCS pins. On the synthesized netlist, 1,115 of the lanes' nets run to the context engine, slot manager, downstream ingress and register block in the east region, 308 to the buffer unit and 177 to the PCS pins, so every placement had to carry about 1,100 nets across the field's five channels. Packed behind their pins, the lanes overflowed the field's channels (run 15: 23,548); left to the placer, they spread over the die, and setup was 13.8 ns short before the tree (run 12).
+
+Commit af5d5d8 moves the field to 100 um from the west edge and leaves a band east of it (``flow/setup.tcl``). Only the PCS wires now cross the field, and each runs between two registers: after global placement the hook moves every PCS port's buffer and the register behind it beside the pin (``::tas::place_port_registers`` in ``flow/sram_regs.tcl``), since the PCS ports leave 4.6 ns inside the block. A review of the revision before its first placement found four faults (the design review document, section "Review of the floorplan revision"), and commit 9416419 fixes them. The first attempt of runs 16 and 17 had stopped in the placement hook on the first of them::
+
+    [INFO RSZ-0027] Inserted 258 sky130_fd_sc_hd__buf_1 input buffers.
+    [INFO RSZ-0028] Inserted 306 sky130_fd_sc_hd__buf_1 output buffers.
+    Error: global_place.tcl, 78 tas: no register found at the pins pcs*
+
+The flow buffers every port before global placement, so the hook now steps through the port buffer and stops with the names of any PCS port that has not exactly one buffer with only registers behind it. Scan chains now run up and down columns at most 150 um wide, so that the chain holding the west strip's registers no longer alternates between them and the lanes.
+
+- Run 16 (commit 9416419 with ``TAS_PACK_LANES = 1``): lanes packed into four boxes in the band, stopping at the two read channels.
+- Run 17 (commits 9416419 and e6f38ce, ``TAS_PACK_LANES = 0``): lanes left to the placer.
+- Run 18 (branch of run 16): the field and the west strip blocked for global placement only (hard placement blockages lifted in the hook). Stopped during placement repair once run 16's probe showed that packed lanes overflow in the band; its global placement moved the Ethernet adapter out of the field's channels (median x from 808 to 1,786 um).
+
+All three synthesized the same RTL (107,239 instances) and repaired placement at the slow corner with ``NUM_CORES=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Run 16, lanes packed
+     - Run 17, lanes free
+   * - Placement repair
+     - 42 min 49 s, 17,420 buffers in 16,646 nets
+     - 30 min 55 s, 17,282 buffers in 16,433 nets
+   * - Instances after detailed placement
+     - 216,583
+     - 216,172
+   * - Global route of the detailed placement, 20 iterations
+     - 13,401 (met1 2,267, met2 6,184, met3 2,908, met4 2,042), 20.42 m of wire, most of it in the band's north half (x = 1,750 to 2,250 um)
+     - 0, 17.76 m of wire
+   * - Setup at ss before the tree, ``func``, placement parasitics
+     - WNS -5.874 ns, TNS -4,715.9 ns
+     - WNS -5.795 ns, TNS -5,326.9 ns (run 12, old floorplan: -13.844, -20,636.4)
+
+Run 17's tree stage
+-------------------
+
+Run 17 went on with its tree stage (29 min 6 s, ``NUM_CORES=6``). Setup repair stopped in the flow's view at -1.323 ns (RSZ-0062), and hold was met with 703 buffers (222,942 instances). Read with propagated clocks and placement parasitics, setup at ss in ``func`` mode is -1.917 ns, TNS -1,818.1 ns.
+
+.. list-table:: Clocks after run 17's tree stage (``scripts/clock_report.sh``, placement parasitics; ``runs/excerpts/run17_clock_report.txt``)
+   :header-rows: 1
+
+   * - Clock, mode
+     - ss insertion / skew (ns)
+     - tt
+     - ff
+   * - ``core_clk``, ``func``
+     - 5.495 / 1.003
+     - 3.187 / 0.584
+     - 2.201 / 0.408
+   * - ``scan_clk``, ``shift``
+     - 5.567 / 1.063
+     - 3.232 / 0.623
+     - 2.229 / 0.432
+   * - ``reg_clk``, ``func``
+     - 2.331 / 0.743
+     - 1.315 / 0.395
+     - 0.893 / 0.255
+
+For the first time ``core_clk`` meets the 3.5 ns and 0.6 ns limits at tt and ff (run 13: 0.840 ns of skew at tt). At ss the insertion stays over the 4.14 ns floor that the specification derives, and ``scan_clk`` misses the skew limit at tt by 23 ps.
+
+The worst paths after the tree all start at the slot manager's command receive queues (``u_slot/gen_link[N].u_cmd_in.count``) and end in the video adapter's descriptor and read registers (-1.917 ns) or the scheduler's ``last_tunnel`` (``runs/excerpts/run17_cts_ss_setup.txt``). Setup repair left a chain of 25 ``buf_1`` cells named ``rebuffer*`` on the worst path (4.5 ns). Removing every chained ``rebuffer`` cell (75) in a separate session made setup worse, -2.040 ns and TNS -2,092.7 ns, so they were kept; the cause is the depth of the command path from those queues into the scheduler and the adapters, an RTL item.
+
+Global routing of the tree stage with the flow's 20 overflow iterations left 53 (met2 1, met3 41, met4 11), with one gcell in the router's report: a vertical edge without capacity at the top edge of bank 2's east SRAM (x = 1,076 um, y = 1,822 um) on a read-data net. The hook therefore left timing and antenna repair out. A route of the same database with 50 iterations allowed was clean after 19, and commit 68ca41d allows 50.
