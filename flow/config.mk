@@ -114,9 +114,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TAS_FLOW)/route_post.tcl
 export POST_FILLCELL_TCL = $(TAS_FLOW)/connect.tcl
 # Allow the overflow that the iterations leave, so that the stage ends with its report
 # and database, and let the route target refuse to start detailed routing on it. On run
-# 8's tree stage with the SRAM obstructions, 20 iterations left 27 and a probe with 50
-# (without pin access) left 202.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -allow_congestion -verbose
+# 17's tree stage, 20 iterations left 53, and a route with 50 allowed was clean after 19.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -allow_congestion -verbose
 # The stock repair at global route starts with repair_design, which took over 45 minutes
 # at placement on this block, so only timing repair runs there, in the hook
 export SKIP_INCREMENTAL_REPAIR = 1
