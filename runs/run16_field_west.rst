@@ -66,3 +66,40 @@ For the first time ``core_clk`` meets the 3.5 ns and 0.6 ns limits at tt and ff 
 The worst paths after the tree all start at the slot manager's command receive queues (``u_slot/gen_link[N].u_cmd_in.count``) and end in the video adapter's descriptor and read registers (-1.917 ns) or the scheduler's ``last_tunnel`` (``runs/excerpts/run17_cts_ss_setup.txt``). Setup repair left a chain of 25 ``buf_1`` cells named ``rebuffer*`` on the worst path (4.5 ns). Removing every chained ``rebuffer`` cell (75) in a separate session made setup worse, -2.040 ns and TNS -2,092.7 ns, so they were kept; the cause is the depth of the command path from those queues into the scheduler and the adapters, an RTL item.
 
 Global routing of the tree stage with the flow's 20 overflow iterations left 53 (met2 1, met3 41, met4 11), with one gcell in the router's report: a vertical edge without capacity at the top edge of bank 2's east SRAM (x = 1,076 um, y = 1,822 um) on a read-data net. The hook therefore left timing and antenna repair out. A route of the same database with 50 iterations allowed was clean after 19, and commit 68ca41d allows 50.
+
+Run 17's global route with 50 iterations allowed
+------------------------------------------------
+
+With commit 68ca41d the stage's route was clean after 21 iterations (43.2% of the resources used), so the hook repaired timing and antennas for the first time (the stage took 1 h 15 min, ``NUM_CORES=8``)::
+
+    tas: setup on the global route before repair
+    worst slack max -2.477
+    tns max -2287.3
+    ...
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    tas: setup on the global route after repair
+    worst slack max -1.052
+    tns max -504.7
+
+.. list-table:: Run 17's global-route stage (commit 68ca41d)
+   :header-rows: 1
+
+   * - Quantity
+     - Figure
+   * - Overflow of the stage's route
+     - 0 after 21 iterations
+   * - Setup at ss on global-route parasitics, before repair
+     - WNS -2.477 ns, TNS -2,287.3 ns (3,540 endpoints)
+   * - Timing repair (48 min)
+     - 846 cells resized, 189 buffers inserted, 41 removed; hold: 2 buffers
+   * - Setup after repair
+     - WNS -1.052 ns, TNS -504.7 ns
+   * - Overflow after the repair's incremental route (3 iterations)
+     - 38 on 19 gcells, in the slot manager's area of the east region
+   * - Antenna repair (5 rounds, 30% margin)
+     - 5,519 violations before, 8 nets left; 18,247 diodes and 5,531 jumpers
+
+Setup repair on the global route's parasitics gained 1.4 ns where the tree stage's repair on placement parasitics had stopped. The paths that remain run from the slot manager's command queues into the scheduler (``u_sched/last_tunnel``) and the video adapters, as after the tree. The incremental route after the repair overflowed by 38 in the east region, and the stage's log therefore holds GRT-0115, so ``make route`` refuses it. Run 17 was not routed in detail: its setup on the global route is 1.05 ns short, against the 0.1 ns that detailed routing waits for.
+
+The antenna repair's rounds found 5,519, 921, 347, 129 and 57 violating nets before their diodes (with jumpers between), and left 8. Why so many nets break the ratio on this route, whether the 30% margin or the SRAM pins' gate area, was not traced.

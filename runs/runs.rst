@@ -228,13 +228,13 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - ``run16_field_west.rst``
    * - 17
-     - 9416419, e6f38ce
-     - RUN17_STAGE
+     - 9416419, e6f38ce (tree), 68ca41d (global route)
+     - global route with timing and antenna repair (not routed in detail: setup 1.05 ns short)
      - 107,239 (216,172 instances after placement, 222,942 after the tree)
-     - -5.795 (before the tree, placement parasitics), -1.917 (after the tree's repair, func, propagated clocks)RUN17_WNS
-     - -5,326.9 (before the tree), -1,818.1 (after the tree)RUN17_TNS
-     - +0.05 in the flow's view (703 hold buffers)
-     - 0 (probe of the detailed placement, 20 iterations); 53 after the tree stage's 20 iterationsRUN17_OVF
+     - -5.795 (before the tree, placement parasitics), -1.917 (after the tree's repair, func, propagated clocks), -2.477 (global route before repair), -1.052 (after its repair)
+     - -5,326.9 (before the tree), -1,818.1 (after the tree), -2,287.3 (global route), -504.7 (after its repair)
+     - +0.05 in the flow's view (703 hold buffers at the tree, 2 at the global route)
+     - 0 (probe of the detailed placement, 20 iterations); 53 after the tree stage's 20 iterations; 0 after 21 of 50 (commit 68ca41d), 38 after the repair's incremental route
      - -
      - -
      - ``run16_field_west.rst``

@@ -4,9 +4,9 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 ![Routed layout of run 7](runs/run7_6_final.png)
 
-The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts.
+The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts. The current floorplan, with the buffer field at the west edge and the link lanes east of it, is shown placed in `runs/run17_3_place.png` (run 17, not yet routed).
 
-**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link ports and framers in the west and the slot manager, context engine and downstream ingress in the east at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 28 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.8% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`): after run 10's tree stage it gives 5.77 ns insertion and 1.64 ns skew at ss, 3.30 and 0.90 ns at tt and 2.26 and 0.60 ns at ff, against a floor of 4.14 ns at ss that the derivation gives for this outline. Each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Run 9 (`runs/run9_registered_interfaces.rst`) showed the link ports spread over most of the die's width by the placer, against the floorplan's west band, and their one-cycle entry decision failing by 7.17 ns before repair. Runs 10 to 15 weigh two placements of the link lanes (port and reverse framer) against each other. Packed into boxes in the band behind their pins (`flow/lanes.tcl`, `TAS_PACK_LANES = 1`), the lanes give the best timing so far: run 13 reached -1.167 ns at ss after the tree stage's repair on placement parasitics (`runs/run12_lanes_free_and_packed.rst`), but the global route of its legalized placement overflowed by 54,718, over the SRAMs of the buffer field's north half, and by 23,548 in run 15 with the SRAM registers beside their pins (`runs/run14_sram_registers.rst`). Left to the placer (`TAS_PACK_LANES = 0`, the setting on main), the lanes route nearly: 150 to 161 overflow on the legalized placement, 1,566 after run 12's tree stage with the flow's 20 iterations and 567 with 50, 1,787 after run 14's with the SRAM registers beside their pins; but the link ports' paths become long wires and setup stays 10.6 ns short after the tree. Neither placement meets the rule for detailed routing (no overflow and setup nearly met), so no routed layout of the current RTL exists and no sign-off run has been made on it. Placement repair now reads the slow corner only and takes 46 to 54 minutes instead of 1 h 46 min, and the global-route stage repairs timing and antennas only on a route without overflow.
+**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link lanes (link ports and framers) and the slot manager, context engine and downstream ingress at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 28 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.8% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`), each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Runs 9 to 15 placed the link lanes in a band west of the buffer field, where about 1,100 of their nets had to cross the field: packed behind their pins they overflowed the field's channels (23,548 in run 15), and left to the placer they spread over the die with setup 10.6 ns short after the tree (`runs/run12_lanes_free_and_packed.rst`, `runs/run14_sram_registers.rst`). The floorplan now puts the buffer field 100 um from the west edge and the lanes east of it, with each PCS port's buffer and register moved beside its pin, so that only the PCS wires cross the field, each between two registers (`runs/run16_field_west.rst`). On run 17 (lanes left to the placer) the legalized placement routes globally without overflow, setup before the tree improves from -13.8 to -5.8 ns, the tree meets the 3.5 ns and 0.6 ns clock limits at tt and ff for `core_clk` (5.50 and 1.00 ns at ss), and the tree stage's global route is clean after 21 iterations, with setup at ss -1.052 ns on its parasitics after timing repair and 8 antenna nets left after diode repair. The remaining setup paths run from the slot manager's command queues into the scheduler and the video adapters, an RTL item. Run 17 was not routed in detail, because its setup is 1.05 ns short against the 0.1 ns that detailed routing waits for, so no routed layout of the current RTL exists and no sign-off run has been made on it.
 
 ## RTL freeze
 
@@ -25,15 +25,15 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 106,716 instances in the synthesised netlist of the registered interfaces (88,571 without buffers and ties at run 6): `signoff` size passes | `signoff --only size`, run 9 netlist, 74bc1f8 |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns, 1,582 endpoints, -890.1 ns in all (open); +1.683 ns at tt, +2.510 ns at ff. After the tree stage's repair, func, on placement parasitics (not routed): run 13 (lanes packed) -1.167 ns, -1,294.9 ns in all; run 12 (lanes free) -10.644 ns, -21,056.7 ns in all | `make signoff` on run 7 (3693e22), signoff at 48a4d00; runs 12 (adb5ffc) and 13 (ded6af0), `runs/run12_lanes_free_and_packed.rst`, `runs/excerpts/run13_cts_ss_setup.txt` |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns, 1,582 endpoints, -890.1 ns in all (open); +1.683 ns at tt, +2.510 ns at ff. Run 17 (not routed), func: -1.917 ns after the tree stage's repair (placement parasitics), -2.477 ns on the global route's parasitics and -1.052 ns (TNS -504.7 ns) after its repair | `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 17 (e6f38ce, 68ca41d), `runs/run16_field_west.rst`, `runs/excerpts/run17_cts_ss_setup.txt` |
 | Hold at every corner | at least 0 | run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | run 7 final layout: `pcs3_tx_valid` 0.272 ns late at ss; port-register skew 0.692 ns on core_clk against 0.5 (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 13's tree stage after repair (placement parasitics): core_clk ss 5.692 and 1.465 ns, tt 3.295 and 0.840, ff 2.271 and 0.571; scan_clk in shift 5.839/1.600, 3.384/0.923, 2.331/0.627; reg_clk ss 2.638/0.657 (open at ss, and for skew at ss, tt and scan_clk at ff); run 12's: core_clk ss 5.613/1.314, tt 3.251/0.755, ff 2.239/0.514; the Liberty tables put this outline's floor at 4.14 ns at ss; run 7 routed tree: ss 9.161 and 3.698 | `scripts/clock_report.sh` on runs 13 (ded6af0, `runs/excerpts/run13_clock_report.txt`) and 12 (adb5ffc); run 7 at 3693e22 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 17's tree stage (placement parasitics): core_clk ss 5.495 and 1.003 ns, tt 3.187 and 0.584, ff 2.201 and 0.408; scan_clk in shift 5.567/1.063, 3.232/0.623, 2.229/0.432; reg_clk 2.331/0.743, 1.315/0.395, 0.893/0.255 (open at ss, and for scan_clk skew at tt by 23 ps); the Liberty tables put this outline's floor at 4.14 ns at ss; run 7 routed tree: ss 9.161 and 3.698 | `scripts/clock_report.sh` on run 17 (e6f38ce, `runs/excerpts/run17_clock_report.txt`); run 7 at 3693e22 |
 | Static IR drop | at most 2% per rail | 0.69% (12.4 mV), fed at the met5 strap ends, `test=workload` activity, each SRAM at 6 mW | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
-| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations, 2,109 antenna nets, LVS faults at the SRAM edges from routes over the macros, 32,454 DRC markers (open). Current RTL not routed in detail: global route of the tree stage 1,566 overflow (run 12) and 1,787 (run 14) after 20 iterations, 567 after 50 (run 12, probe) | `make signoff` on run 7 (3693e22), signoff at 48a4d00; runs 12 (24d6747) and 14 (8be08f8), `runs/run12_lanes_free_and_packed.rst`, `runs/run14_sram_registers.rst` |
+| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations, 2,109 antenna nets, LVS faults at the SRAM edges from routes over the macros, 32,454 DRC markers (open). Current RTL not routed in detail: run 17's global route is clean on the legalized placement (20 iterations) and on the tree stage (21 of 50), with 38 overflow after timing repair's incremental route and 8 antenna nets after diode repair | `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 17 (9416419, e6f38ce, 68ca41d), `runs/run16_field_west.rst` |
 | Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hand-off views | built and read back | `make handoff` on run 7's final database: GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists, mode SDCs; read-back and approved list on both netlists pass; damaged views fail the read-back | `make handoff`, 8b5e99e (`runs/excerpts/handoff_*.txt`) |
 
