@@ -224,7 +224,7 @@ Two reviews of the specification after the registered interfaces looked at the s
      - Not run.
    * - S7
      - One pop register can hold up every adapter behind a waiting append while the walker frees a long chain.
-     - No test. It costs throughput only, and the ``test=workload`` run holds every link at 16.0 cycles a container with store-and-forward traffic alongside.
+     - Gone with the start pop. A tunnel is ready only once its append has been taken, so the pop register never holds the pop of a waiting append.
      - Not run.
    * - S8
      - ``free_slots`` plus the occupancies equals 256 only at rest, and the width of an adder for the sum is not stated.

@@ -284,7 +284,16 @@ A word is never read in the cycle in which it is written, because the kit's mode
 Egress
 ------
 
-The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, or when an append for it waits in the slot manager's command queue. It belongs to the adapter given by its class and video port. A pop is taken only once the tunnel's queue is valid or holds a token, so the pop of a waiting append is held in the pop register until the append has been taken. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
+The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. A pop is taken only while the tunnel's queue is valid or holds a token. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
+
+A queue that an append has just started is popped without the choice. In the cycle after the append the slot manager names the queue from its start registers (``q_start_valid``, ``q_start_tunnel``, ``q_start_adapter``), and the scheduler presents that pop directly, past its pop register, when all of these hold:
+
+- the pop register is empty,
+- the adapter wants a container and has no pop in flight,
+- the adapter had no ready tunnel in the cycle before,
+- the adapter is not locked to another tunnel's packet.
+
+The choice of that cycle then leaves the adapter out. Because the adapter had nothing else ready, the start pop never passes a tunnel that the round robin would have served first, and it moves the adapter's pointer like a chosen pop. A started queue that misses its start pop is chosen like any other ready tunnel.
 
 Each adapter reads the slot's words, sends the payload and frees the slot once it has been granted its last read. An output register at the pins is loaded whenever it is empty or the sink takes its beat, so the ready input drives the load enable directly and no beat is repeated or lost.
 
@@ -332,9 +341,9 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 2
      - command crosses the buffer field into the slot manager's receive register
    * - 3
-     - command taken, metadata write presented, scheduler choice of the waiting append loaded into the pop register
+     - command taken, metadata write presented
    * - 4
-     - tunnel queue valid, pop taken, slot-link read presented
+     - tunnel queue valid, start registers name the queue, start pop taken, slot-link read presented
    * - 5
      - slot-link read in the SRAM
    * - 6
@@ -350,7 +359,7 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 11
      - first beat valid at the pins, taken at edge 12
 
-The pipeline gives 12 cycles, exactly the bound. The scheduler's pop register takes the cycle that the bound left, because the choice over 64 tunnels and the slot-link read address could not share one cycle after placement. The command's registers at both ends of the buffer field add cycle 2, and the cycle is won back in the scheduler: an append that waits in the slot manager's receive register already counts as a ready tunnel, so the choice is made in the cycle that takes the command instead of the cycle after. Without it the latency is 13 cycles. The latency run of the testbench measures it on the RTL.
+The pipeline gives 12 cycles, exactly the bound. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The latency run of the testbench measures it on the RTL.
 
 Credit arithmetic
 -----------------
@@ -420,7 +429,8 @@ An interface between the west band (link ports and framers) and the east region 
 - Command queue (link port): the port queues its commands in a four-entry FIFO behind its send register, five commands in all, and sends one on each of the ``CROSS_DEPTH`` (2) credits of the slot manager's receive queue. Each entry action pushes at most one command. A record is passed to the engine only while the commands queued plus the records in flight are fewer than five. A timeout, an abort after an enable clear and a container decision each go ahead only while fewer than three commands are queued. A burst of aborts, from a credit container whose records show losses on every open entry or from an enable write that clears every open packet, is therefore paced by the queue and never overflows it. The slot manager takes a ``CMD_ABORT_CHAIN`` only while its walker is idle, and the walker frees about one slot every four cycles, so a port with several chain aborts queued decides about one container per chain walked until the aborts are taken.
 - Releases (link port to slot manager): ``rel_valid`` pulses with the release, and flow control is by ``rel_return`` credits as for commands. With ``rel_slot_valid`` the slot is freed and the occupancy falls; ``rel_credit`` raises the released count. A drop without a slot has ``rel_slot_valid`` 0 and ``rel_credit`` 1. A bad CRC after allocation has ``rel_slot_valid`` 1 and ``rel_credit`` 0.
 - Adapter releases (``arel_valid``/``arel_ready``) free a slot and credit it. The slot manager passes every release to the context engine, one a cycle, as ``rl_valid`` with ``rl_occ`` and ``rl_credit``.
-- Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter, all from the scheduler's pop register; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
+- Started queues (slot manager to scheduler): ``q_start_valid`` is high for one cycle, from a register, in the cycle after an append that found its queue empty or emptying, with ``q_start_tunnel`` and ``q_start_adapter``.
+- Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter, from the scheduler's pop register or, for a start pop, from the start registers; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
 - Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
 - Framer buffer (downstream ingress to framer ``L``): ``fw_valid`` writes payload word ``fw_index`` (0 to 12), and ``fw_done`` with ``fw_header`` (word 0) hands the container over. The ingress writes only while it holds the framer's one credit, which it takes when an assembler claims the framer. The framer returns the credit with ``fb_credit``, a one-cycle pulse, once the buffer's last payload word has moved into the send register. The same pulse tells the context engine that the container is on the link.
 - Record server (context engine to framer ``L``): ``rs_valid`` pulses for the framer with ``rs_record`` (shared by the four framers). The engine holds four credits per framer after reset and sends a record only on a credit. For each record that it takes from its queue the framer pulses ``rs_free``, which returns the credit, and for a valid record also ``rs_sent`` with ``rs_sent_tunnel``, which clears the tunnel's pending flag. The server grants one framer a cycle in round robin, never the same framer in two cycles running, and never a framer whose next member is being searched in that cycle.

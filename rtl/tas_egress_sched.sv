@@ -9,6 +9,9 @@ module tas_egress_sched
   // Queue state
   input  logic [NUM_TUNNELS-1:0]      q_ready,
   input  logic [NUM_TUNNELS*2-1:0]    q_adapter,
+  input  logic                        q_start_valid,
+  input  logic [TUNNEL_W-1:0]         q_start_tunnel,
+  input  logic [1:0]                  q_start_adapter,
 
   // Adapters ready for a container
   input  logic [NUM_ADAPTERS-1:0]     adp_want,
@@ -77,6 +80,7 @@ module tas_egress_sched
   logic [TUNNEL_W-1:0]     index_after [NUM_ADAPTERS];
   logic [TUNNEL_W-1:0]     index_any [NUM_ADAPTERS];
   logic [NUM_ADAPTERS-1:0] ready;
+  logic [NUM_ADAPTERS-1:0] ready_before;
   logic [TUNNEL_W-1:0]     pick [NUM_ADAPTERS];
   logic [NUM_ADAPTERS-1:0] eligible;
   logic [NUM_ADAPTERS-1:0] in_flight;
@@ -85,6 +89,14 @@ module tas_egress_sched
   logic [1:0]              choice;
   logic                    pop_load;
   logic [NUM_ADAPTERS-1:0] pop_waiting;
+
+  // Pop register and the pop of a queue just started
+  logic                    request_valid;
+  logic [TUNNEL_W-1:0]     request_tunnel;
+  logic [1:0]              request_adapter;
+  logic                    start_unlocked;
+  logic                    start_pop;
+  logic                    start_take;
 
   // Packet locks of the Ethernet and control adapters
   logic [1:0]              lock_valid;
@@ -133,30 +145,61 @@ module tas_egress_sched
       assign pick[a] = found_after[a] ? index_after[a] : index_any[a];
     end
 
-    assign pop_waiting[a] = pop_valid && pop_adapter == 2'(a);
-    assign eligible[a] = adp_want[a] && !in_flight[a] && !pop_waiting[a] && ready[a];
+    assign pop_waiting[a] = request_valid && request_adapter == 2'(a);
+    assign eligible[a] = adp_want[a] && !in_flight[a] && !pop_waiting[a] && ready[a] && !(start_pop && q_start_adapter == 2'(a));
   end
+
+  // Note the adapters that had a ready tunnel before the queue started
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_before <= '0;
+    end else begin
+      ready_before <= ready;
+    end
+  end
+
+  // Pop a queue that an append has just started, when its adapter is free and had nothing else ready.
+  // The pop comes from the slot manager's start registers, so that no path runs from its receive
+  // queues to the pop, and it leaves in the cycle in which a choice would only reach the pop register.
+  always_comb begin
+    start_unlocked = 1'b1;
+    if (q_start_adapter >= ADP_ETH) begin
+      start_unlocked = !lock_valid[q_start_adapter[0]] || (lock_tunnel[q_start_adapter[0]] == q_start_tunnel);
+    end
+  end
+
+  assign start_pop = q_start_valid && !request_valid && adp_want[q_start_adapter] && !in_flight[q_start_adapter] && !ready_before[q_start_adapter] && start_unlocked;
+  assign start_take = start_pop && pop_ready;
+
+  assign pop_valid = request_valid || start_pop;
+  assign pop_tunnel = request_valid ? request_tunnel : q_start_tunnel;
+  assign pop_adapter = request_valid ? request_adapter : q_start_adapter;
 
   // Choose one adapter a cycle into the pop register, which holds until the slot manager takes it
   assign {choice_found, choice} = round_robin(eligible, last_adapter);
-  assign pop_load = !pop_valid || pop_ready;
+  assign pop_load = !request_valid || pop_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pop_valid <= 1'b0;
-      pop_adapter <= '0;
-      pop_tunnel <= '0;
+      request_valid <= 1'b0;
+      request_adapter <= '0;
+      request_tunnel <= '0;
       last_adapter <= 2'd3;
       for (int a = 0; a < NUM_ADAPTERS; a++) begin
         last_tunnel[a] <= TUNNEL_W'(NUM_TUNNELS - 1);
       end
-    end else if (pop_load) begin
-      pop_valid <= choice_found;
-      if (choice_found) begin
-        pop_adapter <= choice;
-        pop_tunnel <= pick[choice];
-        last_adapter <= choice;
-        last_tunnel[choice] <= pick[choice];
+    end else begin
+      if (start_take) begin
+        last_tunnel[q_start_adapter] <= q_start_tunnel;
+      end
+      if (pop_load) begin
+        request_valid <= choice_found;
+        if (choice_found) begin
+          request_adapter <= choice;
+          request_tunnel <= pick[choice];
+          last_adapter <= choice;
+          last_tunnel[choice] <= pick[choice];
+        end
       end
     end
   end

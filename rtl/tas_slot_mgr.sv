@@ -50,6 +50,9 @@ module tas_slot_mgr
   // Queue state for the scheduler
   output logic [NUM_TUNNELS-1:0]            q_ready,
   output logic [NUM_TUNNELS*2-1:0]          q_adapter,
+  output logic                              q_start_valid,
+  output logic [TUNNEL_W-1:0]               q_start_tunnel,
+  output logic [1:0]                        q_start_adapter,
 
   // Pop request
   input  logic                              pop_valid,
@@ -165,13 +168,10 @@ module tas_slot_mgr
   command_t                command_selected;
   logic [1:0]              command_ops [NUM_LINKS];
   logic [TUNNEL_W-1:0]     command_tunnels [NUM_LINKS];
-  logic [1:0]              command_adapters [NUM_LINKS];
   release_t                release_selected;
   logic [NUM_LINKS-1:0]    link_release_valid;
   release_t                link_release [NUM_LINKS];
   logic [NUM_LINKS-1:0]    link_release_grant;
-  logic [NUM_TUNNELS-1:0]  append_pending;
-  logic [1:0]              append_adapter [NUM_TUNNELS];
 
   // Queue tables
   logic [SLOT_W-1:0]       queue_head [NUM_TUNNELS];
@@ -317,7 +317,6 @@ module tas_slot_mgr
     assign command_in[link] = received_command;
     assign command_ops[link] = received_command.op;
     assign command_tunnels[link] = received_command.tunnel;
-    assign command_adapters[link] = received_command.adapter;
 
     assign arriving_release.slot_valid = rel_slot_valid[link];
     assign arriving_release.slot = rel_slot[SLOT_W * link +: SLOT_W];
@@ -607,7 +606,7 @@ module tas_slot_mgr
 
     assign queue_head[t] = head;
     assign queue_tail[t] = tail;
-    assign q_adapter[2 * t +: 2] = append_pending[t] ? append_adapter[t] : adapter;
+    assign q_adapter[2 * t +: 2] = adapter;
   end
 
   // Update queue valid and abort tokens
@@ -631,22 +630,21 @@ module tas_slot_mgr
     end
   end
 
-  // Show a tunnel as ready while its append waits in a receive register, so that the scheduler's
-  // choice shares the cycle that takes the command. Its pop then waits until the queue is valid.
-  always_comb begin
-    append_pending = '0;
-    for (int t = 0; t < NUM_TUNNELS; t++) begin
-      append_adapter[t] = '0;
-    end
-    for (int link = 0; link < NUM_LINKS; link++) begin
-      if (command_valid[link] && (command_ops[link] == CMD_APPEND)) begin
-        append_pending[command_tunnels[link]] = 1'b1;
-        append_adapter[command_tunnels[link]] = command_adapters[link];
-      end
+  assign q_ready = queue_valid | queue_token;
+
+  // Name the queue that an append has just started, so that the scheduler can pop it in the next cycle
+  // without waiting for its choice over the tunnels
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_start_valid <= 1'b0;
+      q_start_tunnel <= '0;
+      q_start_adapter <= '0;
+    end else begin
+      q_start_valid <= append_empty;
+      q_start_tunnel <= command_tunnel;
+      q_start_adapter <= command_adapter;
     end
   end
-
-  assign q_ready = queue_valid | queue_token | append_pending;
 
   // Flag the queued tail one cycle later, unless the abort already reached its answer
   always_ff @(posedge clk or negedge rst_n) begin
