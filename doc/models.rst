@@ -143,7 +143,7 @@ The model is one rule per core clock cycle. Every register's next value is compu
    * - Pops
      - one pop a cycle, one in flight per adapter, only into an empty descriptor register; no pop is presented with a write of the head's word; the head moves on from the read data, the bypass register, or an append in the completion cycle; a token pop needs no read
    * - Aborts
-     - an abort flag per slot in flops, cleared at allocation, set on the queued tail, read into the descriptor at completion and forwarded when the abort falls in that cycle; a token when the queue is empty
+     - an abort flag per slot in flops, cleared at allocation, set on the queued tail, read into the descriptor at completion; a video abort waits while the answer of its tunnel's tail leaves; a token when the queue is empty
    * - Walker
      - one walker for an aborted chain; it has the read port before pops, reads each link and frees the slot when the link is read; ``CMD_ABORT_CHAIN`` waits while it is busy
    * - Adapters and releases
@@ -217,10 +217,10 @@ Each of these runs puts back one rule of the plan, or one reading of the specifi
    * - ``pipeline-no-completion-forward``
      - the completing pop ignores an append in the same cycle
      - queue flops disagree with the queued slots
-   * - ``pipeline-no-abort-forward``
-     - the descriptor takes the abort flag only from the flops
+   * - ``pipeline-no-abort-hold``
+     - a video abort is taken while the answer of its tunnel's tail leaves
      - container delivered where an abort was due
-   * - ``pipeline-no-abort-forward-drain``
+   * - ``pipeline-no-abort-hold-drain``
      - the same, with the drain check on
      - the drain check fails
 
@@ -239,7 +239,7 @@ Every configuration passes with the rules of the specification and the decisions
 
 **Append in the cycle in which the queue's only slot completes its pop.** In the trace of ``pipeline-no-completion-forward``, Ethernet slot 2 is the queue's only slot and its pop completes at the same edge at which the queue step of the next frame (slot 1) is presented. The completion sees its slot as the tail and empties the queue, and the queue step, seeing a valid queue, links the new frame to the departing slot. The new frame is queued nowhere. The bypass register does not help, because it is loaded at the same edge. The fix is that the completing pop takes the appended chain's head as the new head when the queue step targets its slot in the same cycle.
 
-**Video abort in the cycle in which the tail's pop completes.** In the trace of ``pipeline-no-abort-forward``, video slot 1 is the queue's only slot, and ``CMD_ABORT_VIDEO`` for its packet is taken in the cycle in which its pop completes. The queue is still valid with slot 1 as tail, so the flag is set on slot 1, but at the same edge as the descriptor takes the old flag. The packet is never closed, and the next packet's first container is delivered where ``tlast`` and ``tuser`` were due. The fix is that an abort of the completing slot is forwarded into its descriptor.
+**Video abort in the cycle in which the tail's pop completes.** In the trace of ``pipeline-no-abort-hold``, video slot 1 is the queue's only slot, and ``CMD_ABORT_VIDEO`` for its packet is taken in the cycle in which its pop completes. The queue is still valid with slot 1 as tail, so the flag is set on slot 1, but at the same edge as the descriptor takes the old flag. The packet is never closed, and the next packet's first container is delivered where ``tlast`` and ``tuser`` were due. The fix is that the abort is not taken in that cycle. In the next cycle it finds the queue empty and leaves a token. An earlier fix forwarded the abort into the descriptor, which made the answer depend on the command arbitration of the same cycle.
 
 **Prefetched slots against a full buffer.** Each link port holds slots ahead of need, and an idle port keeps them. In the trace of ``messages-port-held`` the buffer has exactly the three slots that the two video tunnels' reserves and the pool need, and one of them stands for a slot held by an idle port. Tunnel 1 takes its reserve and tunnel 0 its reserve, and tunnel 0's next container, within credit on the pool, finds no slot. The fix is the specification's bound, which subtracts the slots that the link ports can hold or have in flight. Every passing configuration therefore has one slot more than its reserves and pool.
 

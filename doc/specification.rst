@@ -273,11 +273,11 @@ The slot manager keeps a 256-bit free map (every slot free after reset) and keep
 
 Each tunnel has a fragment queue (head, tail, valid) in flops. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links. A video abort sets an abort flag on the tunnel's queued tail slot, or, if the queue is empty, a per-tunnel abort token that is sent ahead of any later container.
 
-The slot manager takes one command a cycle, in round robin over the link ports. It writes the metadata of ``cmd_slot`` in the cycle that takes the command, and the link from the queue's old tail and the link from ``cmd_prev_slot`` in the following cycles. A pop completes two cycles after its transfer. The new head is then, in order of precedence, the successor captured in the bypass register, the head of a chain appended to that tunnel in the same cycle if the completing slot was the tail, nothing (the queue is empty) if the completing slot was the tail, or the next slot read from the SRAM. A ``CMD_ABORT_VIDEO`` taken in the cycle in which the pop of the tail completes sets that descriptor's abort flag directly. The walker uses the read port only in cycles without a pop.
+The slot manager takes one command a cycle, in round robin over the link ports. It writes the metadata of ``cmd_slot`` in the cycle that takes the command, and the link from the queue's old tail and the link from ``cmd_prev_slot`` in the following cycles. A pop completes two cycles after its transfer. The new head is then, in order of precedence, the successor captured in the bypass register, the head of a chain appended to that tunnel in the same cycle if the completing slot was the tail, nothing (the queue is empty) if the completing slot was the tail, or the next slot read from the SRAM. A ``CMD_ABORT_VIDEO`` is not taken in the cycle in which the pop of its tunnel's tail completes. The walker uses the read port only in cycles without a pop.
 
 The slot manager takes no command while a link write of an earlier command is pending, and the walker does not read a slot that a pending link write targets. A chain is therefore fully linked before a ``CMD_ABORT_CHAIN`` of the same port is taken, and the walker reads each link at least two cycles after it was written. The fragment that brings a store-and-forward packet to its reserve is never linked: it is released directly, and the abort walks only the chain before it.
 
-The abort flags are a 256-bit map in flops, apart from the slot-link SRAM. For a pop of the tail slot taken in cycle ``p`` and answered in ``p + 2``, an abort taken up to ``p`` sets the flag before the answer reads it, an abort taken in ``p + 1`` is matched by the answer against the flag being set in that cycle, an abort taken in ``p + 2`` marks the answer directly, and a later one finds the queue empty and leaves a token. Each way the packet is closed exactly once.
+The abort flags are a 256-bit map in flops, apart from the slot-link SRAM. For a pop of the tail slot taken in cycle ``p`` and answered in ``p + 2``, the flag is read into the pop pipeline in ``p + 1``. An abort taken up to ``p - 1`` has set the flag by then, an abort taken in ``p`` is matched against the flag being set in ``p + 1``, and an abort taken in ``p + 1`` is matched by the answer against the flag being set in ``p + 2``. An abort that would be taken in ``p + 2`` is held back for that cycle, so the answer depends on registers alone and not on the command arbitration of its own cycle. From ``p + 3`` the abort finds the queue empty and leaves a token, and the packet is closed by a beat of its own instead of by the container's final beat. Each way the packet is closed exactly once. The hold lasts one cycle and blocks only that port's receive queue.
 
 A word is never read in the cycle in which it is written, because the kit's model leaves that case undefined. In the buffer this follows from the order of events: every write of a slot is presented before the slot is committed, a slot is read only after it has been popped, and a freed slot is written again only after a new allocation. In the slot-link SRAM, a pop does not present its read in a cycle in which the same word is written, and a pop whose tail gets a successor while its read is in flight takes the successor from a bypass register. In the context SRAM, a statistics update holds back another update of the same word until its write is done, a register access waits until no update is in flight, and no lookup is chosen in the cycle in which a context write is.
 

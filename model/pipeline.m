@@ -11,7 +11,7 @@ const
 
   -- design choices that the specification had left open, each set to show what it breaks
   NO_COMPLETION_FORWARD : false;
-  NO_ABORT_FORWARD : false;
+  NO_ABORT_HOLD : false;
   NO_READ_STALL : false;
   NO_BYPASS : false;
 
@@ -299,10 +299,17 @@ begin
   end;
 end;
 
+-- A video abort waits while the answer of its tunnel's tail leaves, since that answer can no longer take the flag.
+function AnswerDrains(var o : state_t; t : tunnel_t) : boolean;
+begin
+  return o.pops[t].stage = 2 & !o.pops[t].token & o.pops[t].slot = o.queues[t].tail;
+end;
+
 function CommandWaiting(var o : state_t; t : tunnel_t) : boolean;
 begin
   return o.ports[t].phase = COMMAND
-       & !(o.ports[t].command.op = CMD_ABORT_CHAIN & o.walker.active);
+       & !(o.ports[t].command.op = CMD_ABORT_CHAIN & o.walker.active)
+       & !(!NO_ABORT_HOLD & o.ports[t].command.op = CMD_ABORT_VIDEO & AnswerDrains(o, t));
 end;
 
 function ReleaseWaiting(var o : state_t; r : 0 .. 3) : boolean;
@@ -482,9 +489,7 @@ begin
   if aborting then
     if !o.queues[abort_tunnel].valid then
       n.queues[abort_tunnel].token := true;
-    elsif NO_ABORT_FORWARD
-          | !(o.pops[abort_tunnel].stage = 2 & !o.pops[abort_tunnel].token
-              & o.pops[abort_tunnel].slot = o.queues[abort_tunnel].tail) then
+    else
       n.flags[o.queues[abort_tunnel].tail] := true;
     end;
     GhostAbort(n, abort_tunnel);
@@ -544,11 +549,6 @@ begin
         d.first := o.pops[t].data.first;
         d.last := o.pops[t].data.last;
         d.abort := o.flags[p];
-
-        -- Forward an abort of this slot taken in the same cycle, because its flag is set one edge too late.
-        if !NO_ABORT_FORWARD & aborting & abort_tunnel = t & o.queues[t].tail = p then
-          d.abort := true;
-        end;
 
         -- move the head on
         if o.pops[t].bypass_valid & !NO_BYPASS then

@@ -133,8 +133,8 @@ add pipeline pipeline pass
 add pipeline-no-read-stall pipeline "slot-link word read and written in one cycle" NO_READ_STALL=true CHECK_DRAIN=false
 add pipeline-no-bypass pipeline "successor read before it was linked" NO_BYPASS=true CHECK_DRAIN=false
 add pipeline-no-completion-forward pipeline "queue flops agree with the queued slots" NO_COMPLETION_FORWARD=true CHECK_DRAIN=false
-add pipeline-no-abort-forward pipeline "container delivered where an abort was due" NO_ABORT_FORWARD=true CHECK_DRAIN=false
-add pipeline-no-abort-forward-drain pipeline "everything drains" NO_ABORT_FORWARD=true
+add pipeline-no-abort-hold pipeline "container delivered where an abort was due" NO_ABORT_HOLD=true CHECK_DRAIN=false
+add pipeline-no-abort-hold-drain pipeline "everything drains" NO_ABORT_HOLD=true
 
 # Build every checker in parallel, then run them one at a time on all threads
 echo "model: building ${#names[@]} checkers in $build"

@@ -190,7 +190,7 @@ module tas_slot_mgr
   // Command selection
   logic [3:0]              command_last;
   logic [NUM_LINKS-1:0]    command_eligible;
-  logic [NUM_LINKS-1:0]    command_aborts_response;
+  logic [NUM_LINKS-1:0]    command_meets_drain;
   logic                    command_take;
   logic [3:0]              command_index;
   logic [1:0]              command_op;
@@ -212,7 +212,6 @@ module tas_slot_mgr
   logic                    append_join;
   logic                    abort_video_take;
   logic                    abort_chain_take;
-  logic                    abort_same_cycle;
 
   // Link writes that follow the metadata write
   logic                    join_valid;
@@ -247,6 +246,7 @@ module tas_slot_mgr
   logic                    stage2_valid;
   logic                    stage2_token;
   logic                    stage2_at_tail;
+  logic                    stage2_flagged;
   logic [TUNNEL_W-1:0]     stage2_tunnel;
   logic [1:0]              stage2_adapter;
   logic [SLOT_W-1:0]       stage2_slot;
@@ -385,9 +385,12 @@ module tas_slot_mgr
   // Select one command a cycle while no link write is pending
   assign write_busy = join_valid || link_valid;
 
+  // Hold back a video abort for one cycle while the answer of its tunnel's tail leaves, because that
+  // answer can no longer take the flag. The abort then finds the queue empty and leaves a token.
   always_comb begin
     for (int link = 0; link < NUM_LINKS; link++) begin
-      command_eligible[link] = command_valid[link] && !write_busy;
+      command_meets_drain[link] = (command_ops[link] == CMD_ABORT_VIDEO) && response_drain && (command_tunnels[link] == stage2_tunnel);
+      command_eligible[link] = command_valid[link] && !write_busy && !command_meets_drain[link];
       if ((command_ops[link] == CMD_ABORT_CHAIN) && walk_active) begin
         command_eligible[link] = 1'b0;
       end
@@ -509,7 +512,8 @@ module tas_slot_mgr
   assign bypass_from_command = stage1_valid && !stage1_token && append_join && (command_tunnel == stage1_tunnel) && (command_tail == stage1_slot);
   assign bypass_from_join = stage1_valid && !stage1_token && join_valid && (pending_tunnel == stage1_tunnel) && (join_addr == stage1_slot);
 
-  // Step the pop pipeline, noting whether the head is still the tail when the answer comes
+  // Step the pop pipeline, noting whether the head is still the tail when the answer comes and
+  // whether its abort flag is set, which keeps the flag map's multiplexer out of the answer's cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
@@ -520,6 +524,7 @@ module tas_slot_mgr
       stage2_valid <= 1'b0;
       stage2_token <= 1'b0;
       stage2_at_tail <= 1'b0;
+      stage2_flagged <= 1'b0;
       stage2_tunnel <= '0;
       stage2_adapter <= '0;
       stage2_slot <= '0;
@@ -534,6 +539,7 @@ module tas_slot_mgr
       stage2_valid <= stage1_valid;
       stage2_token <= stage1_token;
       stage2_at_tail <= stage1_valid && !stage1_token && (queue_tail[stage1_tunnel] == stage1_slot) && !(append_take && (command_tunnel == stage1_tunnel));
+      stage2_flagged <= abort_flag[stage1_slot] || (flag_set_valid && (flag_set_slot == stage1_slot));
       stage2_tunnel <= stage1_tunnel;
       stage2_adapter <= stage1_adapter;
       stage2_slot <= stage1_slot;
@@ -541,15 +547,6 @@ module tas_slot_mgr
       bypass_slot <= join_valid ? join_byte : command_head;
     end
   end
-
-  // Match an abort of the tunnel being answered, so that its flag reaches the answer
-  always_comb begin
-    for (int link = 0; link < NUM_LINKS; link++) begin
-      command_aborts_response[link] = (command_ops[link] == CMD_ABORT_VIDEO) && (command_tunnels[link] == stage2_tunnel);
-    end
-  end
-
-  assign abort_same_cycle = |(command_grant & command_aborts_response);
 
   // Answer the pop and move the head
   assign response_read = stage2_valid && !stage2_token;
@@ -564,7 +561,7 @@ module tas_slot_mgr
   assign pr_len = response_read ? read_data[13:8] : '0;
   assign pr_first = response_read && read_data[14];
   assign pr_last = response_read && read_data[15];
-  assign pr_abort = response_read && (abort_flag[stage2_slot] || (flag_set_valid && (flag_set_slot == stage2_slot)) || (abort_same_cycle && stage2_at_tail));
+  assign pr_abort = response_read && (stage2_flagged || (flag_set_valid && (flag_set_slot == stage2_slot)));
   assign pr_token = stage2_valid && stage2_token;
 
   // Load the head, tail and adapter of each tunnel
@@ -646,13 +643,13 @@ module tas_slot_mgr
     end
   end
 
-  // Flag the queued tail one cycle later, unless the abort already reached its answer
+  // Flag the queued tail one cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_set_valid <= 1'b0;
       flag_set_slot <= '0;
     end else begin
-      flag_set_valid <= abort_video_take && command_queue_valid && !(abort_same_cycle && response_drain);
+      flag_set_valid <= abort_video_take && command_queue_valid;
       flag_set_slot <= command_tail;
     end
   end
