@@ -159,7 +159,7 @@ The checks:
 - The slot-link SRAM is never read and written at the same word in one cycle, and no read returns a word or link that was not yet written.
 - Drain: from every reachable state, 40 cycles with ports that close their open packets and take nothing new, and with every adapter ready, return every slot and empty every queue, token and expected item.
 
-``pipeline`` has 417,932 states and runs in about 45 s on 15 threads. With 4 slots the run did not finish in five minutes, so the model keeps 3. It leaves out the buffer's bank pairs and crossbars (a slot's payload is one write and one read), the video adapter's prefetch and double grant, the release report to the context engine, the context engine and credit (in the message model), reset, the open entries of more than one tunnel on a link, and chains longer than 2 slots.
+``pipeline`` has 386,792 states and runs in about 130 s on 3 threads. With 4 slots the run did not finish in five minutes, so the model keeps 3. It leaves out the buffer's bank pairs and crossbars (a slot's payload is one write and one read), the video adapter's prefetch and double grant, the release report to the context engine, the context engine and credit (in the message model), reset, the open entries of more than one tunnel on a link, and chains longer than 2 slots.
 
 Runs that must fail
 -------------------
