@@ -143,13 +143,13 @@ The model is one rule per core clock cycle. Every register's next value is compu
    * - Pops
      - one pop a cycle, one in flight per adapter, only into an empty descriptor register; no pop is presented with a write of the head's word; the head moves on from the read data, the bypass register, or an append in the completion cycle; a token pop needs no read
    * - Aborts
-     - an abort flag per slot in flops, cleared at allocation, set on the queued tail, read into the descriptor at completion and forwarded when the abort falls in that cycle; a token when the queue is empty
+     - an abort flag per slot in flops, cleared at allocation, set on the queued tail, read into the descriptor at completion; a video abort waits while the answer of its tunnel's tail leaves; a token when the queue is empty
    * - Walker
      - one walker for an aborted chain; it has the read port before pops, reads each link and frees the slot when the link is read; ``CMD_ABORT_CHAIN`` waits while it is busy
    * - Adapters and releases
      - an adapter holds one descriptor, reads the slot and then requests the release; one release is taken a cycle from the link ports and adapters
 
-The link ports' prefetched slots, the registers on both sides of the buffer field and the scheduler's choice of a tunnel whose append is still waiting all sit in front of this pipeline and leave it as it was. The sequencer still takes one command a cycle, now from its receive queue, and a pop is still taken only from a valid queue or a token. The model therefore keeps allocation as a grant from the free map, and the message model carries the slots that the ports hold.
+The link ports' prefetched slots, the registers on both sides of the buffer field and the scheduler's start pop of a queue that an append has just started all sit in front of this pipeline and leave it as it was. The sequencer still takes one command a cycle, now from its receive queue, and a pop is still taken only from a valid queue or a token. The model therefore keeps allocation as a grant from the free map, and the message model carries the slots that the ports hold.
 
 The checks:
 
@@ -159,7 +159,7 @@ The checks:
 - The slot-link SRAM is never read and written at the same word in one cycle, and no read returns a word or link that was not yet written.
 - Drain: from every reachable state, 40 cycles with ports that close their open packets and take nothing new, and with every adapter ready, return every slot and empty every queue, token and expected item.
 
-``pipeline`` has 417,932 states and runs in about 45 s on 15 threads. With 4 slots the run did not finish in five minutes, so the model keeps 3. It leaves out the buffer's bank pairs and crossbars (a slot's payload is one write and one read), the video adapter's prefetch and double grant, the release report to the context engine, the context engine and credit (in the message model), reset, the open entries of more than one tunnel on a link, and chains longer than 2 slots.
+``pipeline`` has 386,792 states and runs in about 130 s on 3 threads. With 4 slots the run did not finish in five minutes, so the model keeps 3. It leaves out the buffer's bank pairs and crossbars (a slot's payload is one write and one read), the video adapter's prefetch and double grant, the release report to the context engine, the context engine and credit (in the message model), reset, the open entries of more than one tunnel on a link, and chains longer than 2 slots.
 
 Runs that must fail
 -------------------
@@ -217,10 +217,10 @@ Each of these runs puts back one rule of the plan, or one reading of the specifi
    * - ``pipeline-no-completion-forward``
      - the completing pop ignores an append in the same cycle
      - queue flops disagree with the queued slots
-   * - ``pipeline-no-abort-forward``
-     - the descriptor takes the abort flag only from the flops
+   * - ``pipeline-no-abort-hold``
+     - a video abort is taken while the answer of its tunnel's tail leaves
      - container delivered where an abort was due
-   * - ``pipeline-no-abort-forward-drain``
+   * - ``pipeline-no-abort-hold-drain``
      - the same, with the drain check on
      - the drain check fails
 
@@ -239,7 +239,7 @@ Every configuration passes with the rules of the specification and the decisions
 
 **Append in the cycle in which the queue's only slot completes its pop.** In the trace of ``pipeline-no-completion-forward``, Ethernet slot 2 is the queue's only slot and its pop completes at the same edge at which the queue step of the next frame (slot 1) is presented. The completion sees its slot as the tail and empties the queue, and the queue step, seeing a valid queue, links the new frame to the departing slot. The new frame is queued nowhere. The bypass register does not help, because it is loaded at the same edge. The fix is that the completing pop takes the appended chain's head as the new head when the queue step targets its slot in the same cycle.
 
-**Video abort in the cycle in which the tail's pop completes.** In the trace of ``pipeline-no-abort-forward``, video slot 1 is the queue's only slot, and ``CMD_ABORT_VIDEO`` for its packet is taken in the cycle in which its pop completes. The queue is still valid with slot 1 as tail, so the flag is set on slot 1, but at the same edge as the descriptor takes the old flag. The packet is never closed, and the next packet's first container is delivered where ``tlast`` and ``tuser`` were due. The fix is that an abort of the completing slot is forwarded into its descriptor.
+**Video abort in the cycle in which the tail's pop completes.** In the trace of ``pipeline-no-abort-hold``, video slot 1 is the queue's only slot, and ``CMD_ABORT_VIDEO`` for its packet is taken in the cycle in which its pop completes. The queue is still valid with slot 1 as tail, so the flag is set on slot 1, but at the same edge as the descriptor takes the old flag. The packet is never closed, and the next packet's first container is delivered where ``tlast`` and ``tuser`` were due. The fix is that the abort is not taken in that cycle. In the next cycle it finds the queue empty and leaves a token. An earlier fix forwarded the abort into the descriptor, which made the answer depend on the command arbitration of the same cycle.
 
 **Prefetched slots against a full buffer.** Each link port holds slots ahead of need, and an idle port keeps them. In the trace of ``messages-port-held`` the buffer has exactly the three slots that the two video tunnels' reserves and the pool need, and one of them stands for a slot held by an idle port. Tunnel 1 takes its reserve and tunnel 0 its reserve, and tunnel 0's next container, within credit on the pool, finds no slot. The fix is the specification's bound, which subtracts the slots that the link ports can hold or have in flight. Every passing configuration therefore has one slot more than its reserves and pool.
 
