@@ -298,3 +298,33 @@ Moving the buffer field to the west edge and the link lanes into a band east of 
      - minor
      - None yet. An arm of its own from the clock mux, padded to the others, would serve the strip.
      - ``scripts/clock_report.sh`` after run 16's tree stage, and the mean clock arrival at the PCS registers.
+
+Review of the start pop
+-----------------------
+
+The change that pops a queue started by an append from the slot manager's start registers, and holds a video abort that meets its tail's answer (specification, "Egress" and "Aborts"), was reviewed from the requirements and the specification against latency, throughput, credit, reset, fairness and the ports. It found no fault in the change. It found one fault that is older than the change and that the start pop can also reach, and it listed the cases that no directed test covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and state
+   * - P1
+     - An abort token waiting in an empty queue stores no adapter, so it goes to whichever adapter the tunnel's next append names. With ``vid0_tready`` held low, a tunnel's only container is popped and freed (occupancy 0), its enable is cleared (the token waits), its context is rewritten to ``vid1`` and enabled, and its next append starts the queue on ``vid1``. The token is then answered on ``vid1`` as a closing beat that closes nothing, and the aborted packet on ``vid0`` is never closed. With an Ethernet context the token is dropped the same way.
+     - minor
+     - None yet. The token can keep its adapter until it is popped, or a waiting token can count in the tunnel's occupancy so that the reconfiguration sequence waits for it.
+     - No directed test yet (``vid0_tready`` low from before the container until after the new append, then one closing beat expected on ``vid0`` and only the new packet on ``vid1``). Not run.
+   * - P2
+     - A start pop must not pass a tunnel that the round robin would serve first. The rule that the adapter had no other ready tunnel in the cycle before is not tested: the bench passes with it removed.
+     - minor
+     - None needed in the RTL. A directed test is missing.
+     - No directed test yet. The bench catches the two other probes of the change (the abort hold removed, and the choice no longer leaving the start pop's adapter out).
+   * - P3
+     - No directed test reaches an abort taken exactly two cycles after its tail's pop, a start pop refused by a link write to the head (two-slot Ethernet or control chain), or a token that still waits when the context changes. The random runs reach the abort hold only by chance, and the pipeline model has one tunnel for each adapter.
+     - minor
+     - None needed in the RTL.
+     - Not run.
