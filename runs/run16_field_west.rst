@@ -103,3 +103,43 @@ With commit 68ca41d the stage's route was clean after 21 iterations (43.2% of th
 Setup repair on the global route's parasitics gained 1.4 ns where the tree stage's repair on placement parasitics had stopped. The paths that remain run from the slot manager's command queues into the scheduler (``u_sched/last_tunnel``) and the video adapters, as after the tree. The incremental route after the repair overflowed by 38 in the east region, and the stage's log therefore holds GRT-0115, so ``make route`` refuses it. Run 17 was not routed in detail: its setup on the global route is 1.05 ns short, against the 0.1 ns that detailed routing waits for.
 
 The antenna repair's rounds found 5,519, 921, 347, 129 and 57 violating nets before their diodes (with jumpers between), and left 8. Why so many nets break the ratio on this route, whether the 30% margin or the SRAM pins' gate area, was not traced.
+
+Run 19: the start pop and the abort hold
+----------------------------------------
+
+Run 17's worst paths ran from the slot manager's command receive queues into the scheduler's pop and round-robin registers and into the video adapters. Commits 87c6feb and 006e007 (merged in f638304) take the queues out of those paths: the scheduler sees only queue registers, a queue that an append has just started is popped from the slot manager's start registers in the next cycle, and a video abort that meets its tail's answer waits one cycle. Latency stays 12 cycles and throughput 16.0 cycles a container; a review of the change found no fault in it (the design review document, section "Review of the start pop"). Run 19 takes the RTL and flow of main at 1438e7a from synthesis (105,830 instances, against 107,239) through the tree stage, with ``NUM_CORES=4`` for placement and 6 for the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Run 17
+     - Run 19
+   * - Placement repair
+     - 30 min 55 s, 17,282 buffers
+     - 38 min 12 s, 15,936 buffers in 15,449 nets
+   * - Global route of the detailed placement, 20 iterations
+     - 0, 17.76 m of wire
+     - 0, 16.59 m of wire
+   * - Setup at ss before the tree, ``func``, placement parasitics
+     - -5.795 ns, TNS -5,326.9 ns
+     - -6.469 ns, TNS -10,374.1 ns
+   * - Tree stage
+     - 29 min 6 s; hold met with 703 buffers
+     - 33 min 41 s; hold met with 413 buffers (220,355 instances)
+   * - Setup at ss after the tree, ``func``, propagated clocks, placement parasitics
+     - -1.917 ns, TNS -1,818.1 ns
+     - -1.159 ns, TNS -1,301.3 ns
+   * - ``core_clk`` insertion / skew at ss, tt, ff (ns)
+     - 5.495 / 1.003, 3.187 / 0.584, 2.201 / 0.408
+     - 5.219 / 1.171, 2.966 / 0.578, 2.027 / 0.375
+   * - ``scan_clk`` in ``shift`` (ns)
+     - 5.567 / 1.063, 3.232 / 0.623, 2.229 / 0.432
+     - 5.231 / 1.171, 2.973 / 0.578, 2.031 / 0.375
+   * - ``reg_clk`` (ns)
+     - 2.331 / 0.743, 1.315 / 0.395, 0.893 / 0.255
+     - 1.558 / 0.454, 0.859 / 0.233, 0.581 / 0.152
+
+Before the tree, the slot manager's queue tables were the worst (2,176 of 2,692 failing endpoints in the slot manager, from the pop response's ``pr_tunnel`` to the queue heads' data enables, -6.469 ns, against -3.69 ns on run 17). The tree stage's repair took them down, and after it setup is 0.76 ns better than run 17's: the worst path now runs inside the slot manager from ``pr_tunnel`` to ``bypass_valid`` (-1.159 ns, ``runs/excerpts/run19_cts_ss_setup.txt``), followed by the link ports' entry decisions (-0.90 to -1.06 ns) and the context engine (-1.03 ns). Of the clock limits only ss is now open, for ``core_clk`` and ``scan_clk`` (``runs/excerpts/run19_clock_report.txt``); every clock meets 3.5 ns and 0.6 ns at tt and ff, and ``reg_clk`` at ss too.
+
+Run 19's global-route stage was started but stopped before its timing repair ended, when the session's time ran out; it was not judged.
