@@ -297,7 +297,7 @@ Moving the buffer field to the west edge and the link lanes into a band east of 
      - About 20 leaf buffers serve the strip's 352 registers and cells over 2.45 mm of the west edge. If their arm arrives last, padding the other arms adds about 0.4 ns to the insertion at ss.
      - minor
      - None yet. An arm of its own from the clock mux, padded to the others, would serve the strip.
-     - ``scripts/clock_report.sh`` after run 16's tree stage, and the mean clock arrival at the PCS registers.
+     - ``scripts/clock_report.sh`` after the tree stage, and the mean clock arrival at the PCS registers. The clock reports of runs 17 and 19 do not separate the strip's registers, and that arrival was not measured.
 
 Review of the start pop
 -----------------------
