@@ -142,4 +142,4 @@ Run 17's worst paths ran from the slot manager's command receive queues into the
 
 Before the tree, the slot manager's queue tables were the worst (2,176 of 2,692 failing endpoints in the slot manager, from the pop response's ``pr_tunnel`` to the queue heads' data enables, -6.469 ns, against -3.69 ns on run 17). The tree stage's repair took them down, and after it setup is 0.76 ns better than run 17's: the worst path now runs inside the slot manager from ``pr_tunnel`` to ``bypass_valid`` (-1.159 ns, ``runs/excerpts/run19_cts_ss_setup.txt``), followed by the link ports' entry decisions (-0.90 to -1.06 ns) and the context engine (-1.03 ns). Of the clock limits only ss is now open, for ``core_clk`` and ``scan_clk`` (``runs/excerpts/run19_clock_report.txt``); every clock meets 3.5 ns and 0.6 ns at tt and ff, and ``reg_clk`` at ss too.
 
-Run 19's global-route stage (``NUM_CORES=8``) was clean after 19 of its 50 iterations (40.2% of the resources used), and setup at ss on its parasitics before repair was -1.834 ns, TNS -2,325.5 ns (run 17: -2.477 ns). RUN19_GRT_END
+Run 19's global-route stage (``NUM_CORES=8``) was clean after 19 of its 50 iterations (40.2% of the resources used), and setup at ss on its parasitics before repair was -1.834 ns, TNS -2,325.5 ns (run 17: -2.477 ns). Its timing repair was stopped after about 45 minutes, at -1.296 ns and TNS -197.1 ns in the flow's view of its worst tenth of endpoints (move 1,325), when the session's time ran out, so the stage has no result after repair and no antenna repair.

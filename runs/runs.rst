@@ -253,10 +253,10 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - RTL and flow of main at 1438e7a (start pop and abort hold)
      - clock tree with repair (global route stopped during its repair)
      - 105,830 (213,414 instances after placement, 220,355 after the tree)
-     - -6.469 (before the tree, placement parasitics), -1.159 (after the tree's repair, func, propagated clocks)
-     - -10,374.1 (before the tree), -1,301.3 (after the tree)
+     - -6.469 (before the tree, placement parasitics), -1.159 (after the tree's repair, func, propagated clocks), -1.834 (global route before repair)
+     - -10,374.1 (before the tree), -1,301.3 (after the tree), -2,325.5 (global route)
      - +0.05 in the flow's view (413 hold buffers)
-     - 0 (probe of the detailed placement, 20 iterations)
+     - 0 (probe of the detailed placement, 20 iterations); 0 after 19 of 50 at the tree stage
      - -
      - -
      - ``run16_field_west.rst``

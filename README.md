@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts. The current floorplan, with the buffer field at the west edge and the link lanes east of it, is shown placed in `runs/run17_3_place.png` (run 17, not yet routed).
 
-**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link lanes (link ports and framers) and the slot manager, context engine and downstream ingress at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 28 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.7% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`), each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Runs 9 to 15 placed the link lanes in a band west of the buffer field, where about 1,100 of their nets had to cross the field: packed behind their pins they overflowed the field's channels (23,548 in run 15), and left to the placer they spread over the die with setup 10.6 ns short after the tree (`runs/run12_lanes_free_and_packed.rst`, `runs/run14_sram_registers.rst`). The floorplan now puts the buffer field 100 um from the west edge and the lanes east of it, with each PCS port's buffer and register moved beside its pin, so that only the PCS wires cross the field, each between two registers (`runs/run16_field_west.rst`). On run 17 (lanes left to the placer) the legalized placement routes globally without overflow, setup before the tree improves from -13.8 to -5.8 ns, the tree meets the 3.5 ns and 0.6 ns clock limits at tt and ff for `core_clk` (5.50 and 1.00 ns at ss), and the tree stage's global route is clean after 21 iterations, with setup at ss -1.052 ns on its parasitics after timing repair and 8 antenna nets left after diode repair. Its worst paths ran from the slot manager's command queues into the scheduler and the video adapters, and the RTL now pops a queue that an append has just started from registers (run 19 on the current RTL: setup -1.159 ns after the tree stage against run 17's -1.917 ns, with every clock limit met at tt and ff and only `core_clk` and `scan_clk` open at ss, 5.22 ns and 1.17 ns). Neither run was routed in detail, because setup on the global route is not yet within the 0.1 ns that detailed routing waits for (run 17: 1.05 ns short after repair; run 19's global route was not finished), so no routed layout of the current RTL exists and no sign-off run has been made on it.
+**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open, from 35,503 shorts drawn over the SRAMs, setup 3.36 ns short at the slow corner and a clock tree of 9.2 ns insertion. Since then the RTL registers every interface between the link lanes (link ports and framers) and the slot manager, context engine and downstream ingress at both ends, with a slot prefetched into each link port, credit queues, a record queue in each framer and a credit for each framer buffer, and it fixes the two faults that the specification listed as open and a race between an enable clear and a packet's open found by a review of the specification. The bench keeps the 12-cycle latency and 16 cycles a container, every run passes, and the bench catches 28 of 30 mutants (19 of 20 in control logic) and covers 99.2% of the RTL's lines and 98.7% of its branches. The clock tree is designed to a stage budget from the Liberty tables (`runs/run8_designed_tree.rst`), each SRAM gets a routing obstruction over its area at global routing (`runs/run8_route_settings.rst`), and `make handoff` builds and reads back the hand-off views. Runs 9 to 15 placed the link lanes in a band west of the buffer field, where about 1,100 of their nets had to cross the field: packed behind their pins they overflowed the field's channels (23,548 in run 15), and left to the placer they spread over the die with setup 10.6 ns short after the tree (`runs/run12_lanes_free_and_packed.rst`, `runs/run14_sram_registers.rst`). The floorplan now puts the buffer field 100 um from the west edge and the lanes east of it, with each PCS port's buffer and register moved beside its pin, so that only the PCS wires cross the field, each between two registers (`runs/run16_field_west.rst`). On run 17 (lanes left to the placer) the legalized placement routes globally without overflow, setup before the tree improves from -13.8 to -5.8 ns, the tree meets the 3.5 ns and 0.6 ns clock limits at tt and ff for `core_clk` (5.50 and 1.00 ns at ss), and the tree stage's global route is clean after 21 iterations, with setup at ss -1.052 ns on its parasitics after timing repair and 8 antenna nets left after diode repair. Its worst paths ran from the slot manager's command queues into the scheduler and the video adapters, and the RTL now pops a queue that an append has just started from registers (run 19 on the current RTL: setup -1.159 ns after the tree stage against run 17's -1.917 ns, with every clock limit met at tt and ff and only `core_clk` and `scan_clk` open at ss, 5.22 ns and 1.17 ns). Neither run was routed in detail, because setup on the global route is not yet within the 0.1 ns that detailed routing waits for (run 17: 1.05 ns short after repair; run 19's global route, clean after 19 iterations, 1.83 ns short before a repair that was not finished), so no routed layout of the current RTL exists and no sign-off run has been made on it.
 
 ## RTL freeze
 
@@ -25,7 +25,7 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 106,716 instances in the synthesised netlist of the registered interfaces (88,571 without buffers and ties at run 6): `signoff` size passes | `signoff --only size`, run 9 netlist, 74bc1f8 |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns, 1,582 endpoints, -890.1 ns in all (open); +1.683 ns at tt, +2.510 ns at ff. Current RTL (run 19, not routed), func: -1.159 ns, TNS -1,301.3 ns after the tree stage's repair (placement parasitics). Run 17 (RTL before the start pop): -1.917 ns after the tree, -2.477 ns on the global route's parasitics and -1.052 ns (TNS -504.7 ns) after its repair | `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 19 (main at 1438e7a, `runs/excerpts/run19_cts_ss_setup.txt`); run 17 (e6f38ce, 68ca41d); `runs/run16_field_west.rst` |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns, 1,582 endpoints, -890.1 ns in all (open); +1.683 ns at tt, +2.510 ns at ff. Current RTL (run 19, not routed), func: -1.159 ns, TNS -1,301.3 ns after the tree stage's repair (placement parasitics), -1.834 ns on the global route's parasitics before its repair (repair not finished). Run 17 (RTL before the start pop): -1.917 ns after the tree, -2.477 ns on the global route's parasitics and -1.052 ns (TNS -504.7 ns) after its repair | `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 19 (main at 1438e7a, `runs/excerpts/run19_cts_ss_setup.txt`); run 17 (e6f38ce, 68ca41d); `runs/run16_field_west.rst` |
 | Hold at every corner | at least 0 | run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | run 7 final layout: `pcs3_tx_valid` 0.272 ns late at ss; port-register skew 0.692 ns on core_clk against 0.5 (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 19's tree stage (placement parasitics): core_clk ss 5.219 and 1.171 ns, tt 2.966 and 0.578, ff 2.027 and 0.375; scan_clk in shift 5.231/1.171, 2.973/0.578, 2.031/0.375; reg_clk 1.558/0.454, 0.859/0.233, 0.581/0.152 (open for core_clk and scan_clk at ss only); the Liberty tables put this outline's floor at 4.14 ns at ss; run 7 routed tree: ss 9.161 and 3.698 | `scripts/clock_report.sh` on run 19 (main at 1438e7a, `runs/excerpts/run19_clock_report.txt`) and run 17 (e6f38ce, `runs/excerpts/run17_clock_report.txt`); run 7 at 3693e22 |
