@@ -33,7 +33,11 @@ if {$::env(TAS_ROUTE_REPAIR) && $::tas::route_clean} {
     global_route -start_incremental
     repair_timing_helper
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+    # The wrapper in flow/route.tcl gives an incremental route 3 overflow iterations; after
+    # run 17's repair (1,076 changed cells) that left 38 overflow around the slot manager,
+    # which the route target refuses. The first route of the stage needed 19 to 21.
+    global_route -end_incremental -congestion_iterations 30 \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
     ::tas::report_route_timing "after repair"
 }
 
