@@ -555,6 +555,8 @@ The farthest registers are 5.1 mm from the middle of the west edge and 4.4 mm fr
 
 Seven stages is the least this tree can have: the mux, three trunk runs to fan out to 64 taps, a root and a cluster level below each tap to reach about 4,500 gates and leaves, and the gate. At 0.4 to 0.5 ns a stage at ss, those seven stages cost 3.4 ns with 2.9 mm of trunk (runs of 1.2, 1.2 and 0.5 mm), so the 3.5 ns limit at ss would need every register within about 3.2 mm of the pin, about a 2.6 x 1.7 mm core. On this outline the realistic figure at ss is 4.1 to 4.3 ns from the tables, plus what the balancing adds to the early taps' side of the skew, and the insertion delay at ss is listed as a known miss. At tt and ff the same tree has 1.1 ns and 1.8 ns of margin against 3.5 ns.
 
+The trunk is balanced once the tree builder has built below the taps. Each arm of a level is timed at twelve settings (none to three clkbuf_16 pad stages in front of a clkbuf_16, clkbuf_8 or clkbuf_4 driver), and each arm then takes the setting whose mean arrival at its gates and leaves comes nearest to the latest arm's at its fastest setting. On run 19's tree this narrowed the spread of the taps' mean arrivals at ss from 0.60 ns to 0.19 ns.
+
 Skew is measured over the clock pins of registers, clock gates and SRAMs. A gate's clock pin is one stage ahead of its flops, so the skew holds at least one gate delay (0.49 ns at ss, 0.25 ns at tt and 0.16 ns at ff), and the trunk and the tree builder's subtrees must agree within the rest of the 0.6 ns.
 
 Clock gates (``tas_clock_gate``, test enable on ``scan_en``) sit on the wide enabled registers: write staging, prefetch FIFOs and credit arrays.

@@ -11,9 +11,11 @@ namespace eval ::tas {
     variable trunk_spacing 2500.0
     # Longest slew in ns that a slowed trunk driver may give at the slow corner
     variable trunk_slew 0.8
-    # Delay in ns of one clkbuf_16 pad stage at the slow corner, and the most pads an arm gets
-    variable pad_delay 0.40
-    variable pad_most 2
+    # Settings that balancing tries on each arm: up to three clkbuf_16 pad stages in front
+    # of a clkbuf_16, clkbuf_8 or clkbuf_4 driver. Weaker drivers on the long arm wires
+    # moved an arm by up to 0.8 ns in one step on run 19's tree.
+    variable pad_most 3
+    variable balance_masters {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
     variable pad_index 0
     variable trunk_index 0
     variable trunk_nets {}
@@ -252,65 +254,92 @@ proc ::tas::pad_arm {driver} {
     ::tas::place_at $pad $x $y
 }
 
-# Slow the early arms of each trunk level to the latest one. An arm that is a whole stage
-# early first gets clkbuf_16 stages in front of its driver. Then every early arm's driver
-# steps down through weaker clkbufs together, one size a round, and each arm keeps the
-# weakest size that holds the mean arrival at its sinks (the gates and leaves below the
-# tree builder's buffers) within the latest arm's and its output slew within the limit.
-# A swap drops the estimated wire of the nets at the cell, so every round estimates them
-# afresh.
+# Remove the pad stage in front of an arm's driver
+proc ::tas::unpad_arm {driver} {
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set pad [[$net getFirstOutput] getInst]
+    if {![string match clock_pad_* [$pad getName]]} {
+        return 0
+    }
+    set upstream [[$pad findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    return 1
+}
+
+# Put an arm at one setting of the ladder: a number of pad stages and a driver size
+proc ::tas::set_arm {driver pads master} {
+    while {[::tas::unpad_arm $driver]} {}
+    for {set stage 0} {$stage < $pads} {incr stage} {
+        ::tas::pad_arm $driver
+    }
+    replace_cell [$driver getName] $master
+}
+
+# Mean sink arrival and driver slew of each arm
+proc ::tas::arm_arrivals {arms} {
+    estimate_parasitics -placement
+    set arrivals {}
+    dict for {name driver} $arms {
+        set slew [get_property [get_pins [$driver getName]/X] slew_max_rise]
+        set arrival [::tas::mean_arrival [lindex [dict get $::tas::arm_sinks $name] 1]]
+        dict set arrivals $name [list $arrival $slew]
+    }
+    return $arrivals
+}
+
+# Balance each trunk level to its latest arm. Every arm of the level is timed at each
+# setting of a ladder of pad stages and driver sizes, all arms at once, and then each
+# takes the setting whose mean sink arrival comes closest to the latest arm's at its
+# fastest setting. Settings whose driver slew is over the limit are left out.
 proc ::tas::balance_trunk {} {
-    set masters {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
-        sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+    set ladder {}
+    for {set pads 0} {$pads <= $::tas::pad_most} {incr pads} {
+        foreach master $::tas::balance_masters {
+            lappend ladder [list $pads $master]
+        }
+    }
     set block [::tas::block]
     for {set level 1} {$level <= $::tas::trunk_levels} {incr level} {
-        estimate_parasitics -placement
-        set arrivals {}
+        set arms {}
         dict for {name entry} $::tas::arm_sinks {
             lassign $entry arm_level names
             if {$arm_level == $level && [llength $names]} {
-                dict set arrivals $name [::tas::mean_arrival $names]
+                dict set arms $name [[[$block findNet $name] getFirstOutput] getInst]
             }
         }
-        set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-        set early [tcl::mathfunc::min {*}[dict values $arrivals]]
-        set open {}
-        set pads 0
-        dict for {name arrival} $arrivals {
-            if {$arrival >= $target} continue
-            set driver [[[$block findNet $name] getFirstOutput] getInst]
-            lappend open $name $driver
-            set stages [expr {min($::tas::pad_most, int(($target - $arrival) / $::tas::pad_delay))}]
-            for {set stage 0} {$stage < $stages} {incr stage} {
-                ::tas::pad_arm $driver
-                incr pads
+        set table {}
+        foreach setting $ladder {
+            lassign $setting pads master
+            dict for {name driver} $arms {
+                ::tas::set_arm $driver $pads $master
             }
+            dict set table $setting [::tas::arm_arrivals $arms]
         }
-        set slowed 0
-        for {set size 1} {$size < [llength $masters] && [dict size $open]} {incr size} {
-            dict for {name driver} $open {
-                replace_cell [$driver getName] [lindex $masters $size]
-            }
-            estimate_parasitics -placement
-            dict for {name driver} $open {
-                set names [lindex [dict get $::tas::arm_sinks $name] 1]
-                set slew [get_property [get_pins [$driver getName]/X] slew_max_rise]
-                if {[::tas::mean_arrival $names] > $target || $slew > $::tas::trunk_slew} {
-                    replace_cell [$driver getName] [lindex $masters [expr {$size - 1}]]
-                    dict unset open $name
-                    if {$size > 1} {
-                        incr slowed
-                    }
+        set fastest [dict get $table [lindex $ladder 0]]
+        set target [tcl::mathfunc::max {*}[lmap {name entry} $fastest {lindex $entry 0}]]
+        set early [tcl::mathfunc::min {*}[lmap {name entry} $fastest {lindex $entry 0}]]
+        set pads_used 0
+        dict for {name driver} $arms {
+            set best [lindex $ladder 0]
+            set best_gap 1e9
+            foreach setting $ladder {
+                lassign [dict get $table $setting $name] arrival slew
+                if {$slew > $::tas::trunk_slew} continue
+                if {abs($arrival - $target) < $best_gap} {
+                    set best_gap [expr {abs($arrival - $target)}]
+                    set best $setting
                 }
             }
+            ::tas::set_arm $driver {*}$best
+            incr pads_used [lindex $best 0]
         }
-        incr slowed [dict size $open]
-        estimate_parasitics -placement
-        set late {}
-        dict for {name arrival} $arrivals {
-            lappend late [::tas::mean_arrival [lindex [dict get $::tas::arm_sinks $name] 1]]
-        }
-        puts [format "tas: trunk level %d, %d arms, mean sink arrival %.3f to %.3f ns, %d pad stages, %d drivers weakened, now %.3f to %.3f ns" \
-            $level [dict size $arrivals] $early $target $pads $slowed [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+        set final [::tas::arm_arrivals $arms]
+        set values [lmap {name entry} $final {lindex $entry 0}]
+        puts [format "tas: trunk level %d, %d arms, mean sink arrival %.3f to %.3f ns, now %.3f to %.3f ns with %d pad stages" \
+            $level [dict size $arms] $early $target [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $pads_used]
     }
 }
