@@ -149,7 +149,7 @@ The model is one rule per core clock cycle. Every register's next value is compu
    * - Adapters and releases
      - an adapter holds one descriptor, reads the slot and then requests the release; one release is taken a cycle from the link ports and adapters
 
-The link ports' prefetched slots, the registers on both sides of the buffer field and the scheduler's start pop of a queue that an append has just started all sit in front of this pipeline and leave it as it was. The sequencer still takes one command a cycle, now from its receive queue, and a pop is still taken only from a valid queue or a token. The model therefore keeps allocation as a grant from the free map, and the message model carries the slots that the ports hold.
+The link ports' prefetched slots, the registers on both sides of the buffer field and the scheduler's start pop of a queue that an append has just started all sit in front of this pipeline and leave it as it was. The sequencer still takes one command a cycle, now from its receive queue, and a pop is still taken only from a valid queue or a token. The model therefore keeps allocation as a grant from the free map, and the message model carries the slots that the ports hold. The RTL holds a video abort while the answer of any queue's tail leaves, refuses a pop of a tunnel whose link writes are pending and sets a released slot in the free map a cycle after the release is taken. Each of these only adds a stall or a delay to what the model allows, so the model is not changed for them.
 
 The checks:
 

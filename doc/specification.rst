@@ -267,24 +267,26 @@ The buffer holds 256 slots of seven 64-bit words. Word ``w`` of slot ``s`` is in
 
 The SRAM wrappers drive the macro pins directly, because the macro registers its inputs itself, and capture the read data in a register at the read pins, so read data appears two cycles after the read is presented. A granted write is registered in the buffer beside the macros before it reaches the write pins. The read address is driven by the read crossbar from the adapters' registered requests, which keeps the read pipeline within the latency bound. A second read grant per cycle for a video adapter, which the plan allowed, is not needed: a video port carrying two links of full-rate video sustains 0.873 beats a cycle against 0.875 offered in the unit test of the adapters.
 
-The slot manager keeps a 256-bit free map (every slot free after reset) and keeps every link port supplied with slots ahead of need. It sends the lowest free slot to one link port a cycle, in round robin over the ports that hold fewer than ``PREFETCH_DEPTH`` slots, counting those in flight. A data container takes the oldest of its port's prefetched slots when its lookup passes, with no round trip across the buffer field. A port that holds no slot at that moment drops the container as finding no free slot. ``free_slots`` in ``STATUS`` counts the slots held by no tunnel, so it includes the prefetched ones.
+The slot manager keeps a 256-bit free map (every slot free after reset) and keeps every link port supplied with slots ahead of need. It sends the lowest free slot to one link port a cycle, in round robin over the ports that hold fewer than ``PREFETCH_DEPTH`` slots, counting those in flight. A data container takes the oldest of its port's prefetched slots when its lookup passes, with no round trip across the buffer field. A port that holds no slot at that moment drops the container as finding no free slot. ``free_slots`` in ``STATUS`` counts the slots held by no tunnel, so it includes the prefetched ones. A released slot is set in the map and counted in ``free_slots`` one cycle after its release is taken, from registers, so that the choice among the release sources and the decode of the map fall in different cycles.
 
 ``PREFETCH_DEPTH`` is 2, from the rate and the registered round trip. A take is registered in the port and again at the slot manager, where it returns a credit. The port then waits up to three cycles for its turn in the round robin, and the slot is registered in the slot manager and again in the port, so the refill is ready 6 to 9 cycles after the take. One slot would cover one container per 16 cycles, but a lookup that waits for its grant can bring the takes of two containers within a few cycles of each other. The second slot covers that case. A third take within one round trip would need a lookup delayed by more than a container time, since the port keeps only two container records. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
 
 Each tunnel has a fragment queue (head, tail, valid) in flops. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links. A video abort sets an abort flag on the tunnel's queued tail slot, or, if the queue is empty, a per-tunnel abort token that is sent ahead of any later container.
 
-The slot manager takes one command a cycle, in round robin over the link ports. It writes the metadata of ``cmd_slot`` in the cycle that takes the command, and the link from the queue's old tail and the link from ``cmd_prev_slot`` in the following cycles. A pop completes two cycles after its transfer. The new head is then, in order of precedence, the successor captured in the bypass register, the head of a chain appended to that tunnel in the same cycle if the completing slot was the tail, nothing (the queue is empty) if the completing slot was the tail, or the next slot read from the SRAM. A ``CMD_ABORT_VIDEO`` is not taken in the cycle in which the pop of its tunnel's tail completes. The walker uses the read port only in cycles without a pop.
+The slot manager takes one command a cycle, in round robin over the link ports. It writes the metadata of ``cmd_slot`` in the cycle that takes the command, and the link from the queue's old tail and the link from ``cmd_prev_slot`` in the following cycles. A pop completes two cycles after its transfer. The new head is then, in order of precedence, the successor captured in the bypass register, the head of a chain appended to that tunnel in the same cycle if the completing slot was the tail, nothing (the queue is empty) if the completing slot was the tail, or the next slot read from the SRAM. A ``CMD_ABORT_VIDEO`` is not taken in a cycle in which the pop of a queue's tail completes, whichever tunnel the queue belongs to. The walker uses the read port only in cycles without a pop.
+
+In every cycle each link's waiting command is decoded against its tunnel's queue while the round robin chooses among the links: the tunnel as a one-hot vector, whether its queue is valid and whether the answer of its tail leaves in this cycle. The grant then selects the loads of the queue tables from these decodes. The tunnel of a pop is decoded into a one-hot register in the cycle after the pop, together with the compare of the popped slot with its queue's tail, so that in the answer's cycle the head and valid flag of the tunnel load from registers. Neither step moves an event to another cycle.
 
 The slot manager takes no command while a link write of an earlier command is pending, and the walker does not read a slot that a pending link write targets. A chain is therefore fully linked before a ``CMD_ABORT_CHAIN`` of the same port is taken, and the walker reads each link at least two cycles after it was written. The fragment that brings a store-and-forward packet to its reserve is never linked: it is released directly, and the abort walks only the chain before it.
 
-The abort flags are a 256-bit map in flops, apart from the slot-link SRAM. For a pop of the tail slot taken in cycle ``p`` and answered in ``p + 2``, the flag is read into the pop pipeline in ``p + 1``. An abort taken up to ``p - 1`` has set the flag by then, an abort taken in ``p`` is matched against the flag being set in ``p + 1``, and an abort taken in ``p + 1`` is matched by the answer against the flag being set in ``p + 2``. An abort that would be taken in ``p + 2`` is held back for that cycle, so the answer depends on registers alone and not on the command arbitration of its own cycle. From ``p + 3`` the abort finds the queue empty and leaves a token, and the packet is closed by a beat of its own instead of by the container's final beat. Each way the packet is closed exactly once. The hold lasts one cycle and blocks only that port's receive queue.
+The abort flags are a 256-bit map in flops, apart from the slot-link SRAM. For a pop of the tail slot taken in cycle ``p`` and answered in ``p + 2``, the flag is read into the pop pipeline in ``p + 1``. An abort taken up to ``p - 1`` has set the flag by then, an abort taken in ``p`` is matched against the flag being set in ``p + 1``, and an abort taken in ``p + 1`` is matched by the answer against the flag being set in ``p + 2``. An abort that would be taken in ``p + 2`` is held back for that cycle, so the answer depends on registers alone and not on the command arbitration of its own cycle. From ``p + 3`` the abort finds the queue empty and leaves a token, and the packet is closed by a beat of its own instead of by the container's final beat. Each way the packet is closed exactly once. The abort waits only in cycles in which the answer of some queue's tail leaves, and it blocks only that port's receive queue. Holding it for any tunnel rather than its own keeps the tunnel compare out of the command choice, and it adds no case above, because a held abort behaves as one that arrives a cycle later.
 
-A word is never read in the cycle in which it is written, because the kit's model leaves that case undefined. In the buffer this follows from the order of events: every write of a slot is presented before the slot is committed, a slot is read only after it has been popped, and a freed slot is written again only after a new allocation. In the slot-link SRAM, a pop does not present its read in a cycle in which the same word is written, and a pop whose tail gets a successor while its read is in flight takes the successor from a bypass register. In the context SRAM, a statistics update holds back another update of the same word until its write is done, a register access waits until no update is in flight, and no lookup is chosen in the cycle in which a context write is.
+A word is never read in the cycle in which it is written, because the kit's model leaves that case undefined. In the buffer this follows from the order of events: every write of a slot is presented before the slot is committed, a slot is read only after it has been popped, and a freed slot is written again only after a new allocation. In the slot-link SRAM, a pop of a tunnel is refused while a link write of the tunnel's latest command is pending (one or two cycles after the command is taken), which covers every head word that such a write can reach, and a pop whose tail gets a successor while its read is in flight takes the successor from a bypass register. In the context SRAM, a statistics update holds back another update of the same word until its write is done, a register access waits until no update is in flight, and no lookup is chosen in the cycle in which a context write is.
 
 Egress
 ------
 
-The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. A pop is taken only while the tunnel's queue is valid or holds a token. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
+The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. A pop is taken only while the tunnel's queue is valid or holds a token and no link write of the tunnel's latest command is pending, which the slot manager decides from its own registers. A video append writes no link when it starts a queue, so its start pop is never refused. The start pop of a store-and-forward chain of two or more slots is refused while the chain's last link is written, and the queue is then chosen like any other ready tunnel. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
 
 A queue that an append has just started is popped without the choice. In the cycle after the append the slot manager names the queue from its start registers (``q_start_valid``, ``q_start_tunnel``, ``q_start_adapter``), and the scheduler presents that pop directly, past its pop register, when all of these hold:
 
@@ -359,7 +361,7 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 11
      - first beat valid at the pins, taken at edge 12
 
-The pipeline gives 12 cycles, exactly the bound. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The latency run of the testbench measures it on the RTL.
+The pipeline gives 12 cycles, exactly the bound. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
 
 Credit arithmetic
 -----------------
@@ -591,7 +593,7 @@ The tables give the choice for each group.
      - the command taken and the pop completing in the same cycle
      - data enable
    * - slot manager: command and release receive queues
-     - the receive register and the command or release taken
+     - the receive register alone (every arrival is stored, and the read pointer steps past an arrival taken at once)
      - data enable
 
 .. list-table:: Load enables of the context engine, framers and downstream ingress, and of the link port's context interfaces

@@ -35,23 +35,20 @@ module tas_cross_queue #(
     end
   end
 
-  // Hold the entries not taken on arrival
+  // Store every arrival, and step past one that is taken on arrival. The entries then load on the
+  // capture register alone, so their enables never wait for the receiver's choice of the cycle.
   logic [WIDTH-1:0]   entry [DEPTH];
   logic [INDEX_W-1:0] read_pointer;
   logic [INDEX_W-1:0] write_pointer;
   logic [COUNT_W-1:0] count;
   logic               held;
-  logic               push;
-  logic               pop;
 
   assign held = count != '0;
   assign out_valid = held | in_valid_q;
   assign out_data = held ? entry[read_pointer] : in_data_q;
-  assign push = in_valid_q & (held | !out_take);
-  assign pop = out_take & held;
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_valid_q) begin
       entry[write_pointer] <= in_data_q;
     end
   end
@@ -62,13 +59,13 @@ module tas_cross_queue #(
       write_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
+      if (in_valid_q) begin
         write_pointer <= write_pointer + INDEX_W'(1);
       end
-      if (pop) begin
+      if (out_take) begin
         read_pointer <= read_pointer + INDEX_W'(1);
       end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      count <= count + COUNT_W'(in_valid_q) - COUNT_W'(out_take);
     end
   end
 

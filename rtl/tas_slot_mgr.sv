@@ -129,6 +129,22 @@ module tas_slot_mgr
     return {found[0], index[0]};
   endfunction
 
+  // Grant the first request after the last grant, wrapping around, both as one-hot vectors
+  function automatic logic [NUM_LINKS-1:0] rotate_grant(input logic [NUM_LINKS-1:0] request, input logic [NUM_LINKS-1:0] last);
+    logic [NUM_LINKS-1:0] grant;
+    logic                 passed;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      grant[link] = 1'b0;
+      passed = 1'b1;
+      for (int distance = 1; distance <= NUM_LINKS; distance++) begin
+        grant[link] = grant[link] | (last[(link + NUM_LINKS - distance) % NUM_LINKS] & passed);
+        passed = passed & !request[(link + NUM_LINKS - distance) % NUM_LINKS];
+      end
+      grant[link] = grant[link] & request[link];
+    end
+    return grant;
+  endfunction
+
   // Pick the first request after the last grant, wrapping around
   function automatic logic [4:0] round_robin(input logic [15:0] request, input logic [3:0] last);
     logic [15:0] after;
@@ -173,14 +189,32 @@ module tas_slot_mgr
   release_t                link_release [NUM_LINKS];
   logic [NUM_LINKS-1:0]    link_release_grant;
 
+  // Commands decoded against their queues before the choice
+  logic [NUM_LINKS-1:0]    link_append;
+  logic [NUM_LINKS-1:0]    link_meta;
+  logic [NUM_LINKS-1:0]    link_abort_video;
+  logic [NUM_LINKS-1:0]    link_abort_chain;
+  logic [NUM_LINKS-1:0]    link_queue_valid;
+  logic [NUM_LINKS-1:0]    link_drains;
+  logic [NUM_LINKS-1:0]    link_join;
+  logic [NUM_LINKS-1:0]    link_start;
+  logic [NUM_LINKS-1:0]    link_flag;
+  logic [NUM_LINKS-1:0]    link_hits_pop;
+  logic [NUM_TUNNELS-1:0]  link_select [NUM_LINKS];
+
   // Queue tables
   logic [SLOT_W-1:0]       queue_head [NUM_TUNNELS];
   logic [SLOT_W-1:0]       queue_tail [NUM_TUNNELS];
   logic [NUM_TUNNELS-1:0]  queue_valid;
   logic [NUM_TUNNELS-1:0]  queue_token;
+  logic [NUM_TUNNELS-1:0]  tunnel_append;
+  logic [NUM_TUNNELS-1:0]  tunnel_abort;
+  logic [NUM_TUNNELS-1:0]  tunnel_drains;
+  logic [NUM_TUNNELS-1:0]  tunnel_pending;
+  logic [NUM_TUNNELS-1:0]  tunnel_poppable;
+  logic [NUM_TUNNELS-1:0]  token_clear;
   logic [NUM_TUNNELS-1:0]  head_load;
   logic [NUM_TUNNELS-1:0]  head_from_response;
-  logic [NUM_TUNNELS-1:0]  tail_load;
   logic [NUM_SLOTS-1:0]    abort_flag;
   logic                    flag_set_valid;
   logic [SLOT_W-1:0]       flag_set_slot;
@@ -188,12 +222,9 @@ module tas_slot_mgr
   logic [NUM_SLOTS-1:0]    abort_clear;
 
   // Command selection
-  logic [3:0]              command_last;
+  logic [NUM_LINKS-1:0]    command_last;
   logic [NUM_LINKS-1:0]    command_eligible;
-  logic [NUM_LINKS-1:0]    command_meets_drain;
   logic                    command_take;
-  logic [3:0]              command_index;
-  logic [1:0]              command_op;
   logic [TUNNEL_W-1:0]     command_tunnel;
   logic [SLOT_W-1:0]       command_slot;
   logic [SLOT_W-1:0]       command_head;
@@ -202,9 +233,7 @@ module tas_slot_mgr
   logic [1:0]              command_adapter;
   logic [LIMIT_W-1:0]      command_count;
   logic [SLOT_W-1:0]       command_meta;
-  logic                    command_queue_valid;
   logic [SLOT_W-1:0]       command_tail;
-  logic                    command_drains;
   logic                    write_meta;
   logic                    write_prev;
   logic                    append_take;
@@ -223,7 +252,6 @@ module tas_slot_mgr
   logic [TUNNEL_W-1:0]     pending_tunnel;
   logic                    write_busy;
   logic [SLOT_W-1:0]       pending_addr;
-  logic                    pending_hits_head;
 
   // Slot-link SRAM ports
   logic                    write_enable;
@@ -243,6 +271,9 @@ module tas_slot_mgr
   logic [TUNNEL_W-1:0]     stage1_tunnel;
   logic [1:0]              stage1_adapter;
   logic [SLOT_W-1:0]       stage1_slot;
+  logic                    stage1_at_tail;
+  logic [NUM_TUNNELS-1:0]  answer_select;
+  logic                    answer_read;
   logic                    stage2_valid;
   logic                    stage2_token;
   logic                    stage2_at_tail;
@@ -256,7 +287,6 @@ module tas_slot_mgr
   logic [SLOT_W-1:0]       bypass_slot;
   logic                    response_read;
   logic                    response_drain;
-  logic                    response_advance;
   logic [SLOT_W-1:0]       response_next;
 
   // Chain walker
@@ -280,6 +310,8 @@ module tas_slot_mgr
   logic [SLOT_W-1:0]       release_slot;
   logic [TUNNEL_W-1:0]     release_tunnel;
   logic                    release_credit;
+  logic                    release_free_valid;
+  logic [SLOT_W-1:0]       release_free_slot;
   logic [NUM_SLOTS-1:0]    release_set;
 
   // Receive the commands and releases of each link port
@@ -385,36 +417,58 @@ module tas_slot_mgr
   // Select one command a cycle while no link write is pending
   assign write_busy = join_valid || link_valid;
 
-  // Hold back a video abort for one cycle while the answer of its tunnel's tail leaves, because that
-  // answer can no longer take the flag. The abort then finds the queue empty and leaves a token.
+  // Decode each link's command against its tunnel's queue, in parallel with the choice
   always_comb begin
     for (int link = 0; link < NUM_LINKS; link++) begin
-      command_meets_drain[link] = (command_ops[link] == CMD_ABORT_VIDEO) && response_drain && (command_tunnels[link] == stage2_tunnel);
-      command_eligible[link] = command_valid[link] && !write_busy && !command_meets_drain[link];
-      if ((command_ops[link] == CMD_ABORT_CHAIN) && walk_active) begin
+      link_append[link] = command_ops[link] == CMD_APPEND;
+      link_meta[link] = (command_ops[link] == CMD_LINK) || (command_ops[link] == CMD_APPEND);
+      link_abort_video[link] = command_ops[link] == CMD_ABORT_VIDEO;
+      link_abort_chain[link] = command_ops[link] == CMD_ABORT_CHAIN;
+      link_queue_valid[link] = queue_valid[command_tunnels[link]];
+      link_drains[link] = response_drain && (command_tunnels[link] == stage2_tunnel);
+      link_join[link] = link_append[link] && link_queue_valid[link] && !link_drains[link];
+      link_start[link] = link_append[link] && !link_join[link];
+      link_flag[link] = link_abort_video[link] && link_queue_valid[link];
+      link_hits_pop[link] = command_tunnels[link] == stage1_tunnel;
+      for (int t = 0; t < NUM_TUNNELS; t++) begin
+        link_select[link][t] = command_tunnels[link] == TUNNEL_W'(t);
+      end
+    end
+  end
+
+  // Hold back a video abort for one cycle while an answer of a queue's tail leaves, because that
+  // answer can no longer take the flag. The abort then finds its queue empty and leaves a token.
+  // Holding it for any tunnel's tail keeps the tunnel compare out of the choice.
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      command_eligible[link] = command_valid[link] && !write_busy && !(link_abort_video[link] && response_drain);
+      if (link_abort_chain[link] && walk_active) begin
         command_eligible[link] = 1'b0;
       end
     end
   end
 
-  assign {command_take, command_index} = round_robin(16'(command_eligible), command_last);
-
-  always_comb begin
-    command_grant = '0;
-    command_grant[command_index[1:0]] = command_take;
-  end
+  assign command_grant = rotate_grant(command_eligible, command_last);
+  assign command_take = |command_eligible;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_last <= 4'(NUM_LINKS - 1);
+      command_last <= NUM_LINKS'(1) << (NUM_LINKS - 1);
     end else if (command_take) begin
-      command_last <= command_index;
+      command_last <= command_grant;
     end
   end
 
-  // Mux the fields of the selected command
-  assign command_selected = command_in[command_index[1:0]];
-  assign command_op = command_selected.op;
+  // Mux the fields of the granted command
+  always_comb begin
+    command_selected = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (command_grant[link]) begin
+        command_selected = command_selected | command_in[link];
+      end
+    end
+  end
+
   assign command_tunnel = command_selected.tunnel;
   assign command_slot = command_selected.slot;
   assign command_head = command_selected.head_slot;
@@ -423,18 +477,15 @@ module tas_slot_mgr
   assign command_adapter = command_selected.adapter;
   assign command_count = command_selected.count;
   assign command_meta = {command_selected.last, command_selected.first, command_selected.length};
-  assign command_queue_valid = queue_valid[command_tunnel];
   assign command_tail = queue_tail[command_tunnel];
 
-  // Decode the command against its tunnel's queue
-  assign command_drains = response_drain && (stage2_tunnel == command_tunnel);
-  assign write_meta = command_take && ((command_op == CMD_LINK) || (command_op == CMD_APPEND));
+  assign write_meta = |(command_grant & link_meta);
   assign write_prev = write_meta && command_prev_valid;
-  assign append_take = command_take && (command_op == CMD_APPEND);
-  assign append_empty = append_take && (!command_queue_valid || command_drains);
-  assign append_join = append_take && command_queue_valid && !command_drains;
-  assign abort_video_take = command_take && (command_op == CMD_ABORT_VIDEO);
-  assign abort_chain_take = command_take && (command_op == CMD_ABORT_CHAIN);
+  assign append_take = |(command_grant & link_append);
+  assign append_empty = |(command_grant & link_start);
+  assign append_join = |(command_grant & link_join);
+  assign abort_video_take = |(command_grant & link_abort_video);
+  assign abort_chain_take = |(command_grant & link_abort_chain);
 
   // Keep the link writes for the following cycles
   always_ff @(posedge clk or negedge rst_n) begin
@@ -482,10 +533,17 @@ module tas_slot_mgr
     end
   end
 
-  // Stall a pop whose head word gets a link write in this cycle
+  // Refuse a pop of the tunnel whose link writes are pending, so that no pop reads a word in the
+  // cycle in which it is written. The answer then comes from the tunnels' own registers.
+  always_comb begin
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      tunnel_pending[t] = write_busy && (pending_tunnel == TUNNEL_W'(t));
+    end
+  end
+
+  assign tunnel_poppable = (queue_valid | queue_token) & ~tunnel_pending;
   assign pending_addr = join_valid ? join_addr : link_addr;
-  assign pending_hits_head = write_busy && queue_valid[pending_tunnel] && (queue_head[pending_tunnel] == pending_addr);
-  assign pop_ready = (queue_valid[pop_tunnel] || queue_token[pop_tunnel]) && !(pending_hits_head && (pop_tunnel == pending_tunnel));
+  assign pop_ready = tunnel_poppable[pop_tunnel];
   assign pop_take = pop_valid && pop_ready;
   assign pop_token = queue_token[pop_tunnel];
   assign pop_read = pop_take && !pop_token;
@@ -508,12 +566,15 @@ module tas_slot_mgr
     .r_data    (read_data)
   );
 
+  // Note whether the head in flight is its queue's tail, from the pop's own registers
+  assign stage1_at_tail = stage1_valid && !stage1_token && (queue_tail[stage1_tunnel] == stage1_slot);
+
   // Catch a successor whose link write misses the head's read in flight
-  assign bypass_from_command = stage1_valid && !stage1_token && append_join && (command_tunnel == stage1_tunnel) && (command_tail == stage1_slot);
+  assign bypass_from_command = stage1_at_tail && |(command_grant & link_join & link_hits_pop);
   assign bypass_from_join = stage1_valid && !stage1_token && join_valid && (pending_tunnel == stage1_tunnel) && (join_addr == stage1_slot);
 
-  // Step the pop pipeline, noting whether the head is still the tail when the answer comes and
-  // whether its abort flag is set, which keeps the flag map's multiplexer out of the answer's cycle
+  // Step the pop pipeline. The answer's tunnel is decoded and its tail and abort flag are looked up a
+  // cycle ahead, so that the answer's cycle loads the queue tables from registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
@@ -528,6 +589,7 @@ module tas_slot_mgr
       stage2_tunnel <= '0;
       stage2_adapter <= '0;
       stage2_slot <= '0;
+      answer_read <= 1'b0;
       bypass_valid <= 1'b0;
       bypass_slot <= '0;
     end else begin
@@ -538,38 +600,55 @@ module tas_slot_mgr
       stage1_slot <= read_addr;
       stage2_valid <= stage1_valid;
       stage2_token <= stage1_token;
-      stage2_at_tail <= stage1_valid && !stage1_token && (queue_tail[stage1_tunnel] == stage1_slot) && !(append_take && (command_tunnel == stage1_tunnel));
+      stage2_at_tail <= stage1_at_tail && !(|(command_grant & link_append & link_hits_pop));
       stage2_flagged <= abort_flag[stage1_slot] || (flag_set_valid && (flag_set_slot == stage1_slot));
       stage2_tunnel <= stage1_tunnel;
       stage2_adapter <= stage1_adapter;
       stage2_slot <= stage1_slot;
+      answer_read <= stage1_valid && !stage1_token;
       bypass_valid <= bypass_from_command || bypass_from_join;
       bypass_slot <= join_valid ? join_byte : command_head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_select <= '0;
+    end else begin
+      for (int t = 0; t < NUM_TUNNELS; t++) begin
+        answer_select[t] <= stage1_valid && !stage1_token && (stage1_tunnel == TUNNEL_W'(t));
+      end
     end
   end
 
   // Answer the pop and move the head
   assign response_read = stage2_valid && !stage2_token;
   assign response_drain = response_read && stage2_at_tail;
-  assign response_advance = response_read && !stage2_at_tail;
   assign response_next = bypass_valid ? bypass_slot : read_data[7:0];
 
   assign pr_valid = stage2_valid;
   assign pr_adapter = stage2_adapter;
   assign pr_tunnel = stage2_tunnel;
-  assign pr_slot = response_read ? stage2_slot : '0;
-  assign pr_len = response_read ? read_data[13:8] : '0;
-  assign pr_first = response_read && read_data[14];
-  assign pr_last = response_read && read_data[15];
-  assign pr_abort = response_read && (stage2_flagged || (flag_set_valid && (flag_set_slot == stage2_slot)));
+  assign pr_slot = answer_read ? stage2_slot : '0;
+  assign pr_len = answer_read ? read_data[13:8] : '0;
+  assign pr_first = answer_read && read_data[14];
+  assign pr_last = answer_read && read_data[15];
+  assign pr_abort = answer_read && (stage2_flagged || (flag_set_valid && (flag_set_slot == stage2_slot)));
   assign pr_token = stage2_valid && stage2_token;
 
-  // Load the head, tail and adapter of each tunnel
+  // Decide the loads of each tunnel's head, tail and adapter from the granted link and the answer
   always_comb begin
     for (int t = 0; t < NUM_TUNNELS; t++) begin
-      head_from_response[t] = response_advance && (stage2_tunnel == TUNNEL_W'(t));
-      head_load[t] = head_from_response[t] || (append_empty && (command_tunnel == TUNNEL_W'(t)));
-      tail_load[t] = append_take && (command_tunnel == TUNNEL_W'(t));
+      tunnel_append[t] = 1'b0;
+      tunnel_abort[t] = 1'b0;
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        tunnel_append[t] = tunnel_append[t] | (command_grant[link] & link_append[link] & link_select[link][t]);
+        tunnel_abort[t] = tunnel_abort[t] | (command_grant[link] & link_abort_video[link] & link_select[link][t]);
+      end
+      tunnel_drains[t] = answer_select[t] && stage2_at_tail;
+      head_from_response[t] = answer_select[t] && !stage2_at_tail;
+      head_load[t] = head_from_response[t] || (tunnel_append[t] && (!queue_valid[t] || tunnel_drains[t]));
+      token_clear[t] = pop_take && pop_token && (pop_tunnel == TUNNEL_W'(t));
     end
   end
 
@@ -588,7 +667,7 @@ module tas_slot_mgr
     end
 
     always_ff @(posedge clk) begin
-      if (tail_load[t]) begin
+      if (tunnel_append[t]) begin
         tail <= command_slot;
       end
     end
@@ -596,7 +675,7 @@ module tas_slot_mgr
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         adapter <= '0;
-      end else if (tail_load[t]) begin
+      end else if (tunnel_append[t]) begin
         adapter <= command_adapter;
       end
     end
@@ -612,18 +691,8 @@ module tas_slot_mgr
       queue_valid <= '0;
       queue_token <= '0;
     end else begin
-      if (response_drain) begin
-        queue_valid[stage2_tunnel] <= 1'b0;
-      end
-      if (append_take) begin
-        queue_valid[command_tunnel] <= 1'b1;
-      end
-      if (pop_take && pop_token) begin
-        queue_token[pop_tunnel] <= 1'b0;
-      end
-      if (abort_video_take && !command_queue_valid) begin
-        queue_token[command_tunnel] <= 1'b1;
-      end
+      queue_valid <= (queue_valid & ~tunnel_drains) | tunnel_append;
+      queue_token <= (queue_token & ~token_clear) | (tunnel_abort & ~queue_valid);
     end
   end
 
@@ -649,7 +718,7 @@ module tas_slot_mgr
       flag_set_valid <= 1'b0;
       flag_set_slot <= '0;
     end else begin
-      flag_set_valid <= abort_video_take && command_queue_valid;
+      flag_set_valid <= |(command_grant & link_flag);
       flag_set_slot <= command_tail;
     end
   end
@@ -753,9 +822,20 @@ module tas_slot_mgr
     end
   end
 
+  // Free the released slot a cycle after its choice, from registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_free_valid <= 1'b0;
+      release_free_slot <= '0;
+    end else begin
+      release_free_valid <= release_found && release_frees;
+      release_free_slot <= release_slot;
+    end
+  end
+
   always_comb begin
     release_set = '0;
-    release_set[release_slot] = release_found && release_frees;
+    release_set[release_free_slot] = release_free_valid;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -790,7 +870,7 @@ module tas_slot_mgr
       free_count <= LIMIT_W'(NUM_SLOTS);
     end else begin
       free_map <= (free_map & ~alloc_clear) | release_set;
-      free_count <= free_count - LIMIT_W'(take_count) + LIMIT_W'(release_found && release_frees);
+      free_count <= free_count - LIMIT_W'(take_count) + LIMIT_W'(release_free_valid);
     end
   end
 
