@@ -316,7 +316,7 @@ The change that pops a queue started by an append from the slot manager's start 
    * - P1
      - An abort token waiting in an empty queue stores no adapter, so it goes to whichever adapter the tunnel's next append names. With ``vid0_tready`` held low, a tunnel's only container is popped and freed (occupancy 0), its enable is cleared (the token waits), its context is rewritten to ``vid1`` and enabled, and its next append starts the queue on ``vid1``. The token is then answered on ``vid1`` as a closing beat that closes nothing, and the aborted packet on ``vid0`` is never closed. With an Ethernet context the token is dropped the same way.
      - minor
-     - None yet. The token can keep its adapter until it is popped, or a waiting token can count in the tunnel's occupancy so that the reconfiguration sequence waits for it.
+     - The token keeps the video port named by the abort command (the port of the packet that it closes). While it waits, the slot manager offers the tunnel to that adapter alone and names no started queue of the tunnel, so the token is answered on ``vid0`` ahead of the container appended for ``vid1``, which waits for the token's pop. The occupancy rule is unchanged (specification, "Reassembly buffer and slots" and "Egress").
      - No directed test yet (``vid0_tready`` low from before the container until after the new append, then one closing beat expected on ``vid0`` and only the new packet on ``vid1``). Not run.
    * - P2
      - A start pop must not pass a tunnel that the round robin would serve first. The rule that the adapter had no other ready tunnel in the cycle before is not tested: the bench passes with it removed.

@@ -195,6 +195,7 @@ module tas_slot_mgr
   logic [NUM_LINKS-1:0]    link_abort_video;
   logic [NUM_LINKS-1:0]    link_abort_chain;
   logic [NUM_LINKS-1:0]    link_queue_valid;
+  logic [NUM_LINKS-1:0]    link_queue_token;
   logic [NUM_LINKS-1:0]    link_drains;
   logic [NUM_LINKS-1:0]    link_join;
   logic [NUM_LINKS-1:0]    link_start;
@@ -212,6 +213,7 @@ module tas_slot_mgr
   logic [NUM_TUNNELS-1:0]  tunnel_drains;
   logic [NUM_TUNNELS-1:0]  tunnel_pending;
   logic [NUM_TUNNELS-1:0]  tunnel_poppable;
+  logic [NUM_TUNNELS-1:0]  token_set;
   logic [NUM_TUNNELS-1:0]  token_clear;
   logic [NUM_TUNNELS-1:0]  head_load;
   logic [NUM_TUNNELS-1:0]  head_from_response;
@@ -236,8 +238,6 @@ module tas_slot_mgr
   logic [SLOT_W-1:0]       command_tail;
   logic                    write_meta;
   logic                    write_prev;
-  logic                    append_take;
-  logic                    append_empty;
   logic                    append_join;
   logic                    abort_video_take;
   logic                    abort_chain_take;
@@ -425,6 +425,7 @@ module tas_slot_mgr
       link_abort_video[link] = command_ops[link] == CMD_ABORT_VIDEO;
       link_abort_chain[link] = command_ops[link] == CMD_ABORT_CHAIN;
       link_queue_valid[link] = queue_valid[command_tunnels[link]];
+      link_queue_token[link] = queue_token[command_tunnels[link]];
       link_drains[link] = response_drain && (command_tunnels[link] == stage2_tunnel);
       link_join[link] = link_append[link] && link_queue_valid[link] && !link_drains[link];
       link_start[link] = link_append[link] && !link_join[link];
@@ -481,8 +482,6 @@ module tas_slot_mgr
 
   assign write_meta = |(command_grant & link_meta);
   assign write_prev = write_meta && command_prev_valid;
-  assign append_take = |(command_grant & link_append);
-  assign append_empty = |(command_grant & link_start);
   assign append_join = |(command_grant & link_join);
   assign abort_video_take = |(command_grant & link_abort_video);
   assign abort_chain_take = |(command_grant & link_abort_chain);
@@ -648,6 +647,7 @@ module tas_slot_mgr
       tunnel_drains[t] = answer_select[t] && stage2_at_tail;
       head_from_response[t] = answer_select[t] && !stage2_at_tail;
       head_load[t] = head_from_response[t] || (tunnel_append[t] && (!queue_valid[t] || tunnel_drains[t]));
+      token_set[t] = tunnel_abort[t] && !queue_valid[t];
       token_clear[t] = pop_take && pop_token && (pop_tunnel == TUNNEL_W'(t));
     end
   end
@@ -659,6 +659,7 @@ module tas_slot_mgr
     logic [SLOT_W-1:0] head;
     logic [SLOT_W-1:0] tail;
     logic [1:0]        adapter;
+    logic [1:0]        token_adapter;
 
     always_ff @(posedge clk) begin
       if (head_load[t]) begin
@@ -680,9 +681,17 @@ module tas_slot_mgr
       end
     end
 
+    // Keep the video port of the packet that a waiting token closes. The tunnel is offered to that
+    // adapter alone until the token is popped, because a later append can name another adapter.
+    always_ff @(posedge clk) begin
+      if (token_set[t]) begin
+        token_adapter <= command_adapter;
+      end
+    end
+
     assign queue_head[t] = head;
     assign queue_tail[t] = tail;
-    assign q_adapter[2 * t +: 2] = adapter;
+    assign q_adapter[2 * t +: 2] = queue_token[t] ? token_adapter : adapter;
   end
 
   // Update queue valid and abort tokens
@@ -692,21 +701,22 @@ module tas_slot_mgr
       queue_token <= '0;
     end else begin
       queue_valid <= (queue_valid & ~tunnel_drains) | tunnel_append;
-      queue_token <= (queue_token & ~token_clear) | (tunnel_abort & ~queue_valid);
+      queue_token <= (queue_token & ~token_clear) | token_set;
     end
   end
 
   assign q_ready = queue_valid | queue_token;
 
   // Name the queue that an append has just started, so that the scheduler can pop it in the next cycle
-  // without waiting for its choice over the tunnels
+  // without waiting for its choice over the tunnels. A queue behind a waiting token is left to the
+  // choice, so that a start pop on the new adapter never takes the token.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_start_valid <= 1'b0;
       q_start_tunnel <= '0;
       q_start_adapter <= '0;
     end else begin
-      q_start_valid <= append_empty;
+      q_start_valid <= |(command_grant & link_start & ~link_queue_token);
       q_start_tunnel <= command_tunnel;
       q_start_adapter <= command_adapter;
     end
