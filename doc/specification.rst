@@ -286,7 +286,7 @@ A word is never read in the cycle in which it is written, because the kit's mode
 Egress
 ------
 
-The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port, or, while an abort token waits, to the adapter that the token keeps. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. A pop is taken only while the tunnel's queue is valid or holds a token and no link write of the tunnel's latest command is pending, which the slot manager decides from its own registers. A video append writes no link when it starts a queue, so its start pop is never refused. The start pop of a store-and-forward chain of two or more slots is refused while the chain's last link is written, and the queue is then chosen like any other ready tunnel. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
+The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port, or, while an abort token waits, to the adapter that the token keeps. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. The scheduler presents a pop only for a tunnel whose queue is valid or holds a token, and the queue cannot empty before the pop is taken, because only a pop of the tunnel's own adapter can empty it and that adapter has no other pop in flight. The slot manager takes a pop unless a link write of the tunnel's latest command is pending, which it decides by comparing the pop's tunnel with its own registers. A video append writes no link when it starts a queue, so its start pop is never refused. The start pop of a store-and-forward chain of two or more slots is refused while the chain's last link is written, and the queue is then chosen like any other ready tunnel. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
 
 A queue that an append has just started is popped without the choice. In the cycle after the append the slot manager names the queue from its start registers (``q_start_valid``, ``q_start_tunnel``, ``q_start_adapter``), unless an abort token of the tunnel waits, and the scheduler presents that pop directly, past its pop register, when all of these hold:
 

@@ -37,13 +37,15 @@ module tas_cross_queue #(
 
   // Store every arrival, and step past one that is taken on arrival. The entries then load on the
   // capture register alone, so their enables never wait for the receiver's choice of the cycle.
+  // The held flag has a register of its own, because it selects every field of the output.
   logic [WIDTH-1:0]   entry [DEPTH];
   logic [INDEX_W-1:0] read_pointer;
   logic [INDEX_W-1:0] write_pointer;
   logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] count_next;
   logic               held;
 
-  assign held = count != '0;
+  assign count_next = count + COUNT_W'(in_valid_q) - COUNT_W'(out_take);
   assign out_valid = held | in_valid_q;
   assign out_data = held ? entry[read_pointer] : in_data_q;
 
@@ -58,6 +60,7 @@ module tas_cross_queue #(
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      held <= 1'b0;
     end else begin
       if (in_valid_q) begin
         write_pointer <= write_pointer + INDEX_W'(1);
@@ -65,7 +68,8 @@ module tas_cross_queue #(
       if (out_take) begin
         read_pointer <= read_pointer + INDEX_W'(1);
       end
-      count <= count + COUNT_W'(in_valid_q) - COUNT_W'(out_take);
+      count <= count_next;
+      held <= count_next != '0;
     end
   end
 

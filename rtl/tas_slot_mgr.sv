@@ -108,54 +108,21 @@ module tas_slot_mgr
     return {found[0], index[0]};
   endfunction
 
-  // Find the lowest set bit of a short vector
-  function automatic logic [4:0] lowest_set_short(input logic [15:0] bits);
-    logic [15:0] found;
-    logic [3:0] index [16];
-    for (int n = 0; n < 16; n++) begin
-      found[n] = bits[n];
-      index[n] = '0;
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int n = 0; n < (16 >> (level + 1)); n++) begin
-        if (found[2 * n]) begin
-          index[n] = index[2 * n];
-        end else begin
-          index[n] = index[2 * n + 1] | 4'(1 << level);
-        end
-        found[n] = found[2 * n] | found[2 * n + 1];
-      end
-    end
-    return {found[0], index[0]};
-  endfunction
-
-  // Grant the first request after the last grant, wrapping around, both as one-hot vectors
-  function automatic logic [NUM_LINKS-1:0] rotate_grant(input logic [NUM_LINKS-1:0] request, input logic [NUM_LINKS-1:0] last);
-    logic [NUM_LINKS-1:0] grant;
-    logic                 passed;
-    for (int link = 0; link < NUM_LINKS; link++) begin
-      grant[link] = 1'b0;
+  // Grant the first request after the last grant, wrapping around, both as one-hot vectors of up to
+  // 16 requesters
+  function automatic logic [15:0] rotate_grant(input logic [15:0] request, input logic [15:0] last);
+    logic [15:0] grant;
+    logic        passed;
+    for (int source = 0; source < 16; source++) begin
+      grant[source] = 1'b0;
       passed = 1'b1;
-      for (int distance = 1; distance <= NUM_LINKS; distance++) begin
-        grant[link] = grant[link] | (last[(link + NUM_LINKS - distance) % NUM_LINKS] & passed);
-        passed = passed & !request[(link + NUM_LINKS - distance) % NUM_LINKS];
+      for (int distance = 1; distance <= 16; distance++) begin
+        grant[source] = grant[source] | (last[(source + 16 - distance) % 16] & passed);
+        passed = passed & !request[(source + 16 - distance) % 16];
       end
-      grant[link] = grant[link] & request[link];
+      grant[source] = grant[source] & request[source];
     end
     return grant;
-  endfunction
-
-  // Pick the first request after the last grant, wrapping around
-  function automatic logic [4:0] round_robin(input logic [15:0] request, input logic [3:0] last);
-    logic [15:0] after;
-    logic [4:0] first_after;
-    logic [4:0] first_any;
-    for (int i = 0; i < 16; i++) begin
-      after[i] = 4'(i) > last;
-    end
-    first_after = lowest_set_short(request & after);
-    first_any = lowest_set_short(request);
-    return first_after[4] ? first_after : first_any;
   endfunction
 
   // Free map and prefetch
@@ -171,9 +138,8 @@ module tas_slot_mgr
   logic [NUM_LINKS-1:0]    pf_valid_q;
   logic [SLOT_W-1:0]       pf_slot_q;
   logic [NUM_LINKS-1:0]    pf_take_in_q;
-  logic [3:0]              alloc_last;
-  logic                    alloc_found;
-  logic [3:0]              alloc_index;
+  logic [NUM_LINKS-1:0]    alloc_last;
+  logic [NUM_LINKS-1:0]    alloc_grant;
   logic                    alloc_take;
   logic [2:0]              take_count;
 
@@ -184,9 +150,11 @@ module tas_slot_mgr
   command_t                command_selected;
   logic [1:0]              command_ops [NUM_LINKS];
   logic [TUNNEL_W-1:0]     command_tunnels [NUM_LINKS];
-  release_t                release_selected;
   logic [NUM_LINKS-1:0]    link_release_valid;
-  release_t                link_release [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    link_release_frees;
+  logic [NUM_LINKS-1:0]    link_release_credit;
+  logic [SLOT_W-1:0]       link_release_slot [NUM_LINKS];
+  logic [TUNNEL_W-1:0]     link_release_tunnel [NUM_LINKS];
   logic [NUM_LINKS-1:0]    link_release_grant;
 
   // Commands decoded against their queues before the choice
@@ -211,8 +179,6 @@ module tas_slot_mgr
   logic [NUM_TUNNELS-1:0]  tunnel_append;
   logic [NUM_TUNNELS-1:0]  tunnel_abort;
   logic [NUM_TUNNELS-1:0]  tunnel_drains;
-  logic [NUM_TUNNELS-1:0]  tunnel_pending;
-  logic [NUM_TUNNELS-1:0]  tunnel_poppable;
   logic [NUM_TUNNELS-1:0]  token_set;
   logic [NUM_TUNNELS-1:0]  token_clear;
   logic [NUM_TUNNELS-1:0]  head_load;
@@ -301,11 +267,10 @@ module tas_slot_mgr
   logic                    walk_release;
 
   // Release selection
-  logic [3:0]              release_last;
+  logic [RELEASE_SOURCES-1:0] release_last;
   logic [RELEASE_SOURCES-1:0] release_request;
   logic [RELEASE_SOURCES-1:0] release_grant;
   logic                    release_found;
-  logic [3:0]              release_index;
   logic                    release_frees;
   logic [SLOT_W-1:0]       release_slot;
   logic [TUNNEL_W-1:0]     release_tunnel;
@@ -319,6 +284,7 @@ module tas_slot_mgr
     command_t arriving_command;
     command_t received_command;
     release_t arriving_release;
+    release_t received_release;
 
     assign arriving_command.op = cmd_op[2 * link +: 2];
     assign arriving_command.tunnel = cmd_tunnel[TUNNEL_W * link +: TUNNEL_W];
@@ -365,9 +331,14 @@ module tas_slot_mgr
       .in_data   (arriving_release),
       .in_return (rel_return[link]),
       .out_valid (link_release_valid[link]),
-      .out_data  (link_release[link]),
+      .out_data  (received_release),
       .out_take  (link_release_grant[link])
     );
+
+    assign link_release_frees[link] = received_release.slot_valid;
+    assign link_release_credit[link] = received_release.credit;
+    assign link_release_slot[link] = received_release.slot;
+    assign link_release_tunnel[link] = received_release.tunnel;
   end
 
   // Send the lowest free slot to one link port a cycle, within its prefetch credit
@@ -379,19 +350,18 @@ module tas_slot_mgr
     end
   end
 
-  assign {alloc_found, alloc_index} = round_robin(16'(prefetch_want), alloc_last);
-  assign alloc_take = alloc_found && free_found;
+  assign alloc_grant = NUM_LINKS'(rotate_grant(16'(prefetch_want), 16'(alloc_last)));
+  assign alloc_take = (prefetch_want != '0) && free_found;
 
   always_comb begin
-    prefetch_send = '0;
-    prefetch_send[alloc_index[1:0]] = alloc_take;
+    prefetch_send = alloc_take ? alloc_grant : '0;
     alloc_clear = '0;
     alloc_clear[free_index] = alloc_take;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_last <= 4'(NUM_LINKS - 1);
+      alloc_last <= NUM_LINKS'(1) << (NUM_LINKS - 1);
       pf_valid_q <= '0;
       pf_slot_q <= '0;
       pf_take_in_q <= '0;
@@ -400,7 +370,7 @@ module tas_slot_mgr
       end
     end else begin
       if (alloc_take) begin
-        alloc_last <= alloc_index;
+        alloc_last <= alloc_grant;
       end
       pf_valid_q <= prefetch_send;
       pf_slot_q <= free_index;
@@ -449,7 +419,7 @@ module tas_slot_mgr
     end
   end
 
-  assign command_grant = rotate_grant(command_eligible, command_last);
+  assign command_grant = NUM_LINKS'(rotate_grant(16'(command_eligible), 16'(command_last)));
   assign command_take = |command_eligible;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -533,16 +503,10 @@ module tas_slot_mgr
   end
 
   // Refuse a pop of the tunnel whose link writes are pending, so that no pop reads a word in the
-  // cycle in which it is written. The answer then comes from the tunnels' own registers.
-  always_comb begin
-    for (int t = 0; t < NUM_TUNNELS; t++) begin
-      tunnel_pending[t] = write_busy && (pending_tunnel == TUNNEL_W'(t));
-    end
-  end
-
-  assign tunnel_poppable = (queue_valid | queue_token) & ~tunnel_pending;
+  // cycle in which it is written. The scheduler presents pops of ready tunnels only, and only the
+  // adapter's own pop can empty its tunnel's queue, so the ready bits need no second look here.
   assign pending_addr = join_valid ? join_addr : link_addr;
-  assign pop_ready = tunnel_poppable[pop_tunnel];
+  assign pop_ready = !(write_busy && (pop_tunnel == pending_tunnel));
   assign pop_take = pop_valid && pop_ready;
   assign pop_token = queue_token[pop_tunnel];
   assign pop_read = pop_take && !pop_token;
@@ -648,7 +612,7 @@ module tas_slot_mgr
       head_from_response[t] = answer_select[t] && !stage2_at_tail;
       head_load[t] = head_from_response[t] || (tunnel_append[t] && (!queue_valid[t] || tunnel_drains[t]));
       token_set[t] = tunnel_abort[t] && !queue_valid[t];
-      token_clear[t] = pop_take && pop_token && (pop_tunnel == TUNNEL_W'(t));
+      token_clear[t] = pop_take && (pop_tunnel == TUNNEL_W'(t));
     end
   end
 
@@ -804,31 +768,35 @@ module tas_slot_mgr
 
   // Take one release a cycle in round robin
   assign release_request = {walk_release, arel_valid, link_release_valid};
-  assign {release_found, release_index} = round_robin(16'(release_request), release_last);
-
-  always_comb begin
-    release_grant = '0;
-    release_grant[release_index] = release_found;
-  end
+  assign release_grant = RELEASE_SOURCES'(rotate_grant(16'(release_request), 16'(release_last)));
+  assign release_found = release_request != '0;
 
   assign link_release_grant = release_grant[NUM_LINKS-1:0];
   assign arel_ready = release_grant[NUM_LINKS +: NUM_ADAPTERS];
 
-  assign release_selected = link_release[release_index[1:0]];
-
+  // Mux the granted release, which frees and credits its slot unless a link port says otherwise
   always_comb begin
-    release_frees = 1'b1;
-    release_credit = 1'b1;
-    release_slot = walk_slot;
-    release_tunnel = walk_tunnel;
-    if (release_index < 4'(NUM_LINKS)) begin
-      release_frees = release_selected.slot_valid;
-      release_credit = release_selected.credit;
-      release_slot = release_selected.slot;
-      release_tunnel = release_selected.tunnel;
-    end else if (release_index < 4'(WALKER_SOURCE)) begin
-      release_slot = arel_slot[SLOT_W * release_index[1:0] +: SLOT_W];
-      release_tunnel = arel_tunnel[TUNNEL_W * release_index[1:0] +: TUNNEL_W];
+    release_frees = |release_grant[RELEASE_SOURCES-1:NUM_LINKS];
+    release_credit = release_frees;
+    release_slot = '0;
+    release_tunnel = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (release_grant[link]) begin
+        release_frees = release_frees | link_release_frees[link];
+        release_credit = release_credit | link_release_credit[link];
+        release_slot = release_slot | link_release_slot[link];
+        release_tunnel = release_tunnel | link_release_tunnel[link];
+      end
+    end
+    for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++) begin
+      if (release_grant[NUM_LINKS + adapter]) begin
+        release_slot = release_slot | arel_slot[SLOT_W * adapter +: SLOT_W];
+        release_tunnel = release_tunnel | arel_tunnel[TUNNEL_W * adapter +: TUNNEL_W];
+      end
+    end
+    if (release_grant[WALKER_SOURCE]) begin
+      release_slot = release_slot | walk_slot;
+      release_tunnel = release_tunnel | walk_tunnel;
     end
   end
 
@@ -850,14 +818,14 @@ module tas_slot_mgr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_last <= 4'(RELEASE_SOURCES - 1);
+      release_last <= RELEASE_SOURCES'(1) << (RELEASE_SOURCES - 1);
       rl_valid <= 1'b0;
       rl_tunnel <= '0;
       rl_occ <= 1'b0;
       rl_credit <= 1'b0;
     end else begin
       if (release_found) begin
-        release_last <= release_index;
+        release_last <= release_grant;
       end
       rl_valid <= release_found;
       rl_tunnel <= release_tunnel;
