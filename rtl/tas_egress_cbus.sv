@@ -213,7 +213,9 @@ module tas_egress_cbus
 
       // Leave room for a descriptor whose pop may already be in flight,
       // because the scheduler can pop again in the cycle that one arrives.
-      want <= (desc_count_next <= DESC_COUNT_W'(DESC_DEPTH - 2));
+      // A descriptor leaving in this cycle is counted one cycle late, which keeps
+      // the decode of a descriptor taken straight from the slot manager off this path.
+      want <= (desc_count + DESC_COUNT_W'(pr_valid) <= DESC_COUNT_W'(DESC_DEPTH - 2));
     end
   end
 
