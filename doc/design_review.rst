@@ -324,7 +324,7 @@ The change that pops a queue started by an append from the slot manager's start 
      - None needed in the RTL. A directed test is missing.
      - No directed test yet. The bench catches the two other probes of the change (the abort hold removed, and the choice no longer leaving the start pop's adapter out).
    * - P3
-     - No directed test reaches an abort taken exactly two cycles after its tail's pop, a start pop refused by a link write to the head (two-slot Ethernet or control chain), or a token that still waits when the context changes. The random runs reach the abort hold only by chance, and the pipeline model has one tunnel for each adapter.
+     - No directed test reaches an abort taken exactly two cycles after its tail's pop, a start pop refused by a pending link write of its tunnel (an Ethernet or control chain of two or more slots), or a token that still waits when the context changes. The random runs reach the abort hold only by chance, and the pipeline model has one tunnel for each adapter.
      - minor
      - None needed in the RTL.
      - Not run.
