@@ -592,6 +592,9 @@ The tables give the choice for each group.
    * - slot manager: queue head, tail and adapter of each tunnel
      - the command taken and the pop completing in the same cycle
      - data enable
+   * - slot manager: adapter kept by each tunnel's abort token
+     - the video abort taken in the same cycle
+     - data enable
    * - slot manager: command and release receive queues
      - the receive register alone (every arrival is stored, and the read pointer steps past an arrival taken at once)
      - data enable
