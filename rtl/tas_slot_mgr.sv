@@ -108,38 +108,21 @@ module tas_slot_mgr
     return {found[0], index[0]};
   endfunction
 
-  // Find the lowest set bit of a short vector
-  function automatic logic [4:0] lowest_set_short(input logic [15:0] bits);
-    logic [15:0] found;
-    logic [3:0] index [16];
-    for (int n = 0; n < 16; n++) begin
-      found[n] = bits[n];
-      index[n] = '0;
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int n = 0; n < (16 >> (level + 1)); n++) begin
-        if (found[2 * n]) begin
-          index[n] = index[2 * n];
-        end else begin
-          index[n] = index[2 * n + 1] | 4'(1 << level);
-        end
-        found[n] = found[2 * n] | found[2 * n + 1];
+  // Grant the first request after the last grant, wrapping around, both as one-hot vectors of up to
+  // 16 requesters
+  function automatic logic [15:0] rotate_grant(input logic [15:0] request, input logic [15:0] last);
+    logic [15:0] grant;
+    logic        passed;
+    for (int source = 0; source < 16; source++) begin
+      grant[source] = 1'b0;
+      passed = 1'b1;
+      for (int distance = 1; distance <= 16; distance++) begin
+        grant[source] = grant[source] | (last[(source + 16 - distance) % 16] & passed);
+        passed = passed & !request[(source + 16 - distance) % 16];
       end
+      grant[source] = grant[source] & request[source];
     end
-    return {found[0], index[0]};
-  endfunction
-
-  // Pick the first request after the last grant, wrapping around
-  function automatic logic [4:0] round_robin(input logic [15:0] request, input logic [3:0] last);
-    logic [15:0] after;
-    logic [4:0] first_after;
-    logic [4:0] first_any;
-    for (int i = 0; i < 16; i++) begin
-      after[i] = 4'(i) > last;
-    end
-    first_after = lowest_set_short(request & after);
-    first_any = lowest_set_short(request);
-    return first_after[4] ? first_after : first_any;
+    return grant;
   endfunction
 
   // Free map and prefetch
@@ -155,9 +138,8 @@ module tas_slot_mgr
   logic [NUM_LINKS-1:0]    pf_valid_q;
   logic [SLOT_W-1:0]       pf_slot_q;
   logic [NUM_LINKS-1:0]    pf_take_in_q;
-  logic [3:0]              alloc_last;
-  logic                    alloc_found;
-  logic [3:0]              alloc_index;
+  logic [NUM_LINKS-1:0]    alloc_last;
+  logic [NUM_LINKS-1:0]    alloc_grant;
   logic                    alloc_take;
   logic [2:0]              take_count;
 
@@ -168,19 +150,39 @@ module tas_slot_mgr
   command_t                command_selected;
   logic [1:0]              command_ops [NUM_LINKS];
   logic [TUNNEL_W-1:0]     command_tunnels [NUM_LINKS];
-  release_t                release_selected;
   logic [NUM_LINKS-1:0]    link_release_valid;
-  release_t                link_release [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    link_release_frees;
+  logic [NUM_LINKS-1:0]    link_release_credit;
+  logic [SLOT_W-1:0]       link_release_slot [NUM_LINKS];
+  logic [TUNNEL_W-1:0]     link_release_tunnel [NUM_LINKS];
   logic [NUM_LINKS-1:0]    link_release_grant;
+
+  // Commands decoded against their queues before the choice
+  logic [NUM_LINKS-1:0]    link_append;
+  logic [NUM_LINKS-1:0]    link_meta;
+  logic [NUM_LINKS-1:0]    link_abort_video;
+  logic [NUM_LINKS-1:0]    link_abort_chain;
+  logic [NUM_LINKS-1:0]    link_queue_valid;
+  logic [NUM_LINKS-1:0]    link_queue_token;
+  logic [NUM_LINKS-1:0]    link_drains;
+  logic [NUM_LINKS-1:0]    link_join;
+  logic [NUM_LINKS-1:0]    link_start;
+  logic [NUM_LINKS-1:0]    link_flag;
+  logic [NUM_LINKS-1:0]    link_hits_pop;
+  logic [NUM_TUNNELS-1:0]  link_select [NUM_LINKS];
 
   // Queue tables
   logic [SLOT_W-1:0]       queue_head [NUM_TUNNELS];
   logic [SLOT_W-1:0]       queue_tail [NUM_TUNNELS];
   logic [NUM_TUNNELS-1:0]  queue_valid;
   logic [NUM_TUNNELS-1:0]  queue_token;
+  logic [NUM_TUNNELS-1:0]  tunnel_append;
+  logic [NUM_TUNNELS-1:0]  tunnel_abort;
+  logic [NUM_TUNNELS-1:0]  tunnel_drains;
+  logic [NUM_TUNNELS-1:0]  token_set;
+  logic [NUM_TUNNELS-1:0]  token_clear;
   logic [NUM_TUNNELS-1:0]  head_load;
   logic [NUM_TUNNELS-1:0]  head_from_response;
-  logic [NUM_TUNNELS-1:0]  tail_load;
   logic [NUM_SLOTS-1:0]    abort_flag;
   logic                    flag_set_valid;
   logic [SLOT_W-1:0]       flag_set_slot;
@@ -188,12 +190,9 @@ module tas_slot_mgr
   logic [NUM_SLOTS-1:0]    abort_clear;
 
   // Command selection
-  logic [3:0]              command_last;
+  logic [NUM_LINKS-1:0]    command_last;
   logic [NUM_LINKS-1:0]    command_eligible;
-  logic [NUM_LINKS-1:0]    command_meets_drain;
   logic                    command_take;
-  logic [3:0]              command_index;
-  logic [1:0]              command_op;
   logic [TUNNEL_W-1:0]     command_tunnel;
   logic [SLOT_W-1:0]       command_slot;
   logic [SLOT_W-1:0]       command_head;
@@ -202,13 +201,9 @@ module tas_slot_mgr
   logic [1:0]              command_adapter;
   logic [LIMIT_W-1:0]      command_count;
   logic [SLOT_W-1:0]       command_meta;
-  logic                    command_queue_valid;
   logic [SLOT_W-1:0]       command_tail;
-  logic                    command_drains;
   logic                    write_meta;
   logic                    write_prev;
-  logic                    append_take;
-  logic                    append_empty;
   logic                    append_join;
   logic                    abort_video_take;
   logic                    abort_chain_take;
@@ -223,7 +218,6 @@ module tas_slot_mgr
   logic [TUNNEL_W-1:0]     pending_tunnel;
   logic                    write_busy;
   logic [SLOT_W-1:0]       pending_addr;
-  logic                    pending_hits_head;
 
   // Slot-link SRAM ports
   logic                    write_enable;
@@ -243,6 +237,9 @@ module tas_slot_mgr
   logic [TUNNEL_W-1:0]     stage1_tunnel;
   logic [1:0]              stage1_adapter;
   logic [SLOT_W-1:0]       stage1_slot;
+  logic                    stage1_at_tail;
+  logic [NUM_TUNNELS-1:0]  answer_select;
+  logic                    answer_read;
   logic                    stage2_valid;
   logic                    stage2_token;
   logic                    stage2_at_tail;
@@ -256,7 +253,6 @@ module tas_slot_mgr
   logic [SLOT_W-1:0]       bypass_slot;
   logic                    response_read;
   logic                    response_drain;
-  logic                    response_advance;
   logic [SLOT_W-1:0]       response_next;
 
   // Chain walker
@@ -271,15 +267,16 @@ module tas_slot_mgr
   logic                    walk_release;
 
   // Release selection
-  logic [3:0]              release_last;
+  logic [RELEASE_SOURCES-1:0] release_last;
   logic [RELEASE_SOURCES-1:0] release_request;
   logic [RELEASE_SOURCES-1:0] release_grant;
   logic                    release_found;
-  logic [3:0]              release_index;
   logic                    release_frees;
   logic [SLOT_W-1:0]       release_slot;
   logic [TUNNEL_W-1:0]     release_tunnel;
   logic                    release_credit;
+  logic                    release_free_valid;
+  logic [SLOT_W-1:0]       release_free_slot;
   logic [NUM_SLOTS-1:0]    release_set;
 
   // Receive the commands and releases of each link port
@@ -287,6 +284,7 @@ module tas_slot_mgr
     command_t arriving_command;
     command_t received_command;
     release_t arriving_release;
+    release_t received_release;
 
     assign arriving_command.op = cmd_op[2 * link +: 2];
     assign arriving_command.tunnel = cmd_tunnel[TUNNEL_W * link +: TUNNEL_W];
@@ -333,9 +331,14 @@ module tas_slot_mgr
       .in_data   (arriving_release),
       .in_return (rel_return[link]),
       .out_valid (link_release_valid[link]),
-      .out_data  (link_release[link]),
+      .out_data  (received_release),
       .out_take  (link_release_grant[link])
     );
+
+    assign link_release_frees[link] = received_release.slot_valid;
+    assign link_release_credit[link] = received_release.credit;
+    assign link_release_slot[link] = received_release.slot;
+    assign link_release_tunnel[link] = received_release.tunnel;
   end
 
   // Send the lowest free slot to one link port a cycle, within its prefetch credit
@@ -347,19 +350,18 @@ module tas_slot_mgr
     end
   end
 
-  assign {alloc_found, alloc_index} = round_robin(16'(prefetch_want), alloc_last);
-  assign alloc_take = alloc_found && free_found;
+  assign alloc_grant = NUM_LINKS'(rotate_grant(16'(prefetch_want), 16'(alloc_last)));
+  assign alloc_take = (prefetch_want != '0) && free_found;
 
   always_comb begin
-    prefetch_send = '0;
-    prefetch_send[alloc_index[1:0]] = alloc_take;
+    prefetch_send = alloc_take ? alloc_grant : '0;
     alloc_clear = '0;
     alloc_clear[free_index] = alloc_take;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_last <= 4'(NUM_LINKS - 1);
+      alloc_last <= NUM_LINKS'(1) << (NUM_LINKS - 1);
       pf_valid_q <= '0;
       pf_slot_q <= '0;
       pf_take_in_q <= '0;
@@ -368,7 +370,7 @@ module tas_slot_mgr
       end
     end else begin
       if (alloc_take) begin
-        alloc_last <= alloc_index;
+        alloc_last <= alloc_grant;
       end
       pf_valid_q <= prefetch_send;
       pf_slot_q <= free_index;
@@ -385,36 +387,59 @@ module tas_slot_mgr
   // Select one command a cycle while no link write is pending
   assign write_busy = join_valid || link_valid;
 
-  // Hold back a video abort for one cycle while the answer of its tunnel's tail leaves, because that
-  // answer can no longer take the flag. The abort then finds the queue empty and leaves a token.
+  // Decode each link's command against its tunnel's queue, in parallel with the choice
   always_comb begin
     for (int link = 0; link < NUM_LINKS; link++) begin
-      command_meets_drain[link] = (command_ops[link] == CMD_ABORT_VIDEO) && response_drain && (command_tunnels[link] == stage2_tunnel);
-      command_eligible[link] = command_valid[link] && !write_busy && !command_meets_drain[link];
-      if ((command_ops[link] == CMD_ABORT_CHAIN) && walk_active) begin
+      link_append[link] = command_ops[link] == CMD_APPEND;
+      link_meta[link] = (command_ops[link] == CMD_LINK) || (command_ops[link] == CMD_APPEND);
+      link_abort_video[link] = command_ops[link] == CMD_ABORT_VIDEO;
+      link_abort_chain[link] = command_ops[link] == CMD_ABORT_CHAIN;
+      link_queue_valid[link] = queue_valid[command_tunnels[link]];
+      link_queue_token[link] = queue_token[command_tunnels[link]];
+      link_drains[link] = response_drain && (command_tunnels[link] == stage2_tunnel);
+      link_join[link] = link_append[link] && link_queue_valid[link] && !link_drains[link];
+      link_start[link] = link_append[link] && !link_join[link];
+      link_flag[link] = link_abort_video[link] && link_queue_valid[link];
+      link_hits_pop[link] = command_tunnels[link] == stage1_tunnel;
+      for (int t = 0; t < NUM_TUNNELS; t++) begin
+        link_select[link][t] = command_tunnels[link] == TUNNEL_W'(t);
+      end
+    end
+  end
+
+  // Hold back a video abort for one cycle while an answer of a queue's tail leaves, because that
+  // answer can no longer take the flag. The abort then finds its queue empty and leaves a token.
+  // Holding it for any tunnel's tail keeps the tunnel compare out of the choice.
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      command_eligible[link] = command_valid[link] && !write_busy && !(link_abort_video[link] && response_drain);
+      if (link_abort_chain[link] && walk_active) begin
         command_eligible[link] = 1'b0;
       end
     end
   end
 
-  assign {command_take, command_index} = round_robin(16'(command_eligible), command_last);
-
-  always_comb begin
-    command_grant = '0;
-    command_grant[command_index[1:0]] = command_take;
-  end
+  assign command_grant = NUM_LINKS'(rotate_grant(16'(command_eligible), 16'(command_last)));
+  assign command_take = |command_eligible;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_last <= 4'(NUM_LINKS - 1);
+      command_last <= NUM_LINKS'(1) << (NUM_LINKS - 1);
     end else if (command_take) begin
-      command_last <= command_index;
+      command_last <= command_grant;
     end
   end
 
-  // Mux the fields of the selected command
-  assign command_selected = command_in[command_index[1:0]];
-  assign command_op = command_selected.op;
+  // Mux the fields of the granted command
+  always_comb begin
+    command_selected = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (command_grant[link]) begin
+        command_selected = command_selected | command_in[link];
+      end
+    end
+  end
+
   assign command_tunnel = command_selected.tunnel;
   assign command_slot = command_selected.slot;
   assign command_head = command_selected.head_slot;
@@ -423,18 +448,13 @@ module tas_slot_mgr
   assign command_adapter = command_selected.adapter;
   assign command_count = command_selected.count;
   assign command_meta = {command_selected.last, command_selected.first, command_selected.length};
-  assign command_queue_valid = queue_valid[command_tunnel];
   assign command_tail = queue_tail[command_tunnel];
 
-  // Decode the command against its tunnel's queue
-  assign command_drains = response_drain && (stage2_tunnel == command_tunnel);
-  assign write_meta = command_take && ((command_op == CMD_LINK) || (command_op == CMD_APPEND));
+  assign write_meta = |(command_grant & link_meta);
   assign write_prev = write_meta && command_prev_valid;
-  assign append_take = command_take && (command_op == CMD_APPEND);
-  assign append_empty = append_take && (!command_queue_valid || command_drains);
-  assign append_join = append_take && command_queue_valid && !command_drains;
-  assign abort_video_take = command_take && (command_op == CMD_ABORT_VIDEO);
-  assign abort_chain_take = command_take && (command_op == CMD_ABORT_CHAIN);
+  assign append_join = |(command_grant & link_join);
+  assign abort_video_take = |(command_grant & link_abort_video);
+  assign abort_chain_take = |(command_grant & link_abort_chain);
 
   // Keep the link writes for the following cycles
   always_ff @(posedge clk or negedge rst_n) begin
@@ -482,10 +502,11 @@ module tas_slot_mgr
     end
   end
 
-  // Stall a pop whose head word gets a link write in this cycle
+  // Refuse a pop of the tunnel whose link writes are pending, so that no pop reads a word in the
+  // cycle in which it is written. The scheduler presents pops of ready tunnels only, and only the
+  // adapter's own pop can empty its tunnel's queue, so the ready bits need no second look here.
   assign pending_addr = join_valid ? join_addr : link_addr;
-  assign pending_hits_head = write_busy && queue_valid[pending_tunnel] && (queue_head[pending_tunnel] == pending_addr);
-  assign pop_ready = (queue_valid[pop_tunnel] || queue_token[pop_tunnel]) && !(pending_hits_head && (pop_tunnel == pending_tunnel));
+  assign pop_ready = !(write_busy && (pop_tunnel == pending_tunnel));
   assign pop_take = pop_valid && pop_ready;
   assign pop_token = queue_token[pop_tunnel];
   assign pop_read = pop_take && !pop_token;
@@ -508,12 +529,15 @@ module tas_slot_mgr
     .r_data    (read_data)
   );
 
+  // Note whether the head in flight is its queue's tail, from the pop's own registers
+  assign stage1_at_tail = stage1_valid && !stage1_token && (queue_tail[stage1_tunnel] == stage1_slot);
+
   // Catch a successor whose link write misses the head's read in flight
-  assign bypass_from_command = stage1_valid && !stage1_token && append_join && (command_tunnel == stage1_tunnel) && (command_tail == stage1_slot);
+  assign bypass_from_command = stage1_at_tail && |(command_grant & link_join & link_hits_pop);
   assign bypass_from_join = stage1_valid && !stage1_token && join_valid && (pending_tunnel == stage1_tunnel) && (join_addr == stage1_slot);
 
-  // Step the pop pipeline, noting whether the head is still the tail when the answer comes and
-  // whether its abort flag is set, which keeps the flag map's multiplexer out of the answer's cycle
+  // Step the pop pipeline. The answer's tunnel is decoded and its tail and abort flag are looked up a
+  // cycle ahead, so that the answer's cycle loads the queue tables from registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
@@ -528,6 +552,7 @@ module tas_slot_mgr
       stage2_tunnel <= '0;
       stage2_adapter <= '0;
       stage2_slot <= '0;
+      answer_read <= 1'b0;
       bypass_valid <= 1'b0;
       bypass_slot <= '0;
     end else begin
@@ -538,38 +563,56 @@ module tas_slot_mgr
       stage1_slot <= read_addr;
       stage2_valid <= stage1_valid;
       stage2_token <= stage1_token;
-      stage2_at_tail <= stage1_valid && !stage1_token && (queue_tail[stage1_tunnel] == stage1_slot) && !(append_take && (command_tunnel == stage1_tunnel));
+      stage2_at_tail <= stage1_at_tail && !(|(command_grant & link_append & link_hits_pop));
       stage2_flagged <= abort_flag[stage1_slot] || (flag_set_valid && (flag_set_slot == stage1_slot));
       stage2_tunnel <= stage1_tunnel;
       stage2_adapter <= stage1_adapter;
       stage2_slot <= stage1_slot;
+      answer_read <= stage1_valid && !stage1_token;
       bypass_valid <= bypass_from_command || bypass_from_join;
       bypass_slot <= join_valid ? join_byte : command_head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_select <= '0;
+    end else begin
+      for (int t = 0; t < NUM_TUNNELS; t++) begin
+        answer_select[t] <= stage1_valid && !stage1_token && (stage1_tunnel == TUNNEL_W'(t));
+      end
     end
   end
 
   // Answer the pop and move the head
   assign response_read = stage2_valid && !stage2_token;
   assign response_drain = response_read && stage2_at_tail;
-  assign response_advance = response_read && !stage2_at_tail;
   assign response_next = bypass_valid ? bypass_slot : read_data[7:0];
 
   assign pr_valid = stage2_valid;
   assign pr_adapter = stage2_adapter;
   assign pr_tunnel = stage2_tunnel;
-  assign pr_slot = response_read ? stage2_slot : '0;
-  assign pr_len = response_read ? read_data[13:8] : '0;
-  assign pr_first = response_read && read_data[14];
-  assign pr_last = response_read && read_data[15];
-  assign pr_abort = response_read && (stage2_flagged || (flag_set_valid && (flag_set_slot == stage2_slot)));
+  assign pr_slot = answer_read ? stage2_slot : '0;
+  assign pr_len = answer_read ? read_data[13:8] : '0;
+  assign pr_first = answer_read && read_data[14];
+  assign pr_last = answer_read && read_data[15];
+  assign pr_abort = answer_read && (stage2_flagged || (flag_set_valid && (flag_set_slot == stage2_slot)));
   assign pr_token = stage2_valid && stage2_token;
 
-  // Load the head, tail and adapter of each tunnel
+  // Decide the loads of each tunnel's head, tail and adapter from the granted link and the answer
   always_comb begin
     for (int t = 0; t < NUM_TUNNELS; t++) begin
-      head_from_response[t] = response_advance && (stage2_tunnel == TUNNEL_W'(t));
-      head_load[t] = head_from_response[t] || (append_empty && (command_tunnel == TUNNEL_W'(t)));
-      tail_load[t] = append_take && (command_tunnel == TUNNEL_W'(t));
+      tunnel_append[t] = 1'b0;
+      tunnel_abort[t] = 1'b0;
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        tunnel_append[t] = tunnel_append[t] | (command_grant[link] & link_append[link] & link_select[link][t]);
+        tunnel_abort[t] = tunnel_abort[t] | (command_grant[link] & link_abort_video[link] & link_select[link][t]);
+      end
+      tunnel_drains[t] = answer_select[t] && stage2_at_tail;
+      head_from_response[t] = answer_select[t] && !stage2_at_tail;
+      head_load[t] = head_from_response[t] || (tunnel_append[t] && (!queue_valid[t] || tunnel_drains[t]));
+      token_set[t] = tunnel_abort[t] && !queue_valid[t];
+      token_clear[t] = pop_take && (pop_tunnel == TUNNEL_W'(t));
     end
   end
 
@@ -580,6 +623,7 @@ module tas_slot_mgr
     logic [SLOT_W-1:0] head;
     logic [SLOT_W-1:0] tail;
     logic [1:0]        adapter;
+    logic [1:0]        token_adapter;
 
     always_ff @(posedge clk) begin
       if (head_load[t]) begin
@@ -588,7 +632,7 @@ module tas_slot_mgr
     end
 
     always_ff @(posedge clk) begin
-      if (tail_load[t]) begin
+      if (tunnel_append[t]) begin
         tail <= command_slot;
       end
     end
@@ -596,14 +640,22 @@ module tas_slot_mgr
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         adapter <= '0;
-      end else if (tail_load[t]) begin
+      end else if (tunnel_append[t]) begin
         adapter <= command_adapter;
+      end
+    end
+
+    // Keep the video port of the packet that a waiting token closes. The tunnel is offered to that
+    // adapter alone until the token is popped, because a later append can name another adapter.
+    always_ff @(posedge clk) begin
+      if (token_set[t]) begin
+        token_adapter <= command_adapter;
       end
     end
 
     assign queue_head[t] = head;
     assign queue_tail[t] = tail;
-    assign q_adapter[2 * t +: 2] = adapter;
+    assign q_adapter[2 * t +: 2] = queue_token[t] ? token_adapter : adapter;
   end
 
   // Update queue valid and abort tokens
@@ -612,32 +664,23 @@ module tas_slot_mgr
       queue_valid <= '0;
       queue_token <= '0;
     end else begin
-      if (response_drain) begin
-        queue_valid[stage2_tunnel] <= 1'b0;
-      end
-      if (append_take) begin
-        queue_valid[command_tunnel] <= 1'b1;
-      end
-      if (pop_take && pop_token) begin
-        queue_token[pop_tunnel] <= 1'b0;
-      end
-      if (abort_video_take && !command_queue_valid) begin
-        queue_token[command_tunnel] <= 1'b1;
-      end
+      queue_valid <= (queue_valid & ~tunnel_drains) | tunnel_append;
+      queue_token <= (queue_token & ~token_clear) | token_set;
     end
   end
 
   assign q_ready = queue_valid | queue_token;
 
   // Name the queue that an append has just started, so that the scheduler can pop it in the next cycle
-  // without waiting for its choice over the tunnels
+  // without waiting for its choice over the tunnels. A queue behind a waiting token is left to the
+  // choice, so that a start pop on the new adapter never takes the token.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_start_valid <= 1'b0;
       q_start_tunnel <= '0;
       q_start_adapter <= '0;
     end else begin
-      q_start_valid <= append_empty;
+      q_start_valid <= |(command_grant & link_start & ~link_queue_token);
       q_start_tunnel <= command_tunnel;
       q_start_adapter <= command_adapter;
     end
@@ -649,7 +692,7 @@ module tas_slot_mgr
       flag_set_valid <= 1'b0;
       flag_set_slot <= '0;
     end else begin
-      flag_set_valid <= abort_video_take && command_queue_valid;
+      flag_set_valid <= |(command_grant & link_flag);
       flag_set_slot <= command_tail;
     end
   end
@@ -725,49 +768,64 @@ module tas_slot_mgr
 
   // Take one release a cycle in round robin
   assign release_request = {walk_release, arel_valid, link_release_valid};
-  assign {release_found, release_index} = round_robin(16'(release_request), release_last);
-
-  always_comb begin
-    release_grant = '0;
-    release_grant[release_index] = release_found;
-  end
+  assign release_grant = RELEASE_SOURCES'(rotate_grant(16'(release_request), 16'(release_last)));
+  assign release_found = release_request != '0;
 
   assign link_release_grant = release_grant[NUM_LINKS-1:0];
   assign arel_ready = release_grant[NUM_LINKS +: NUM_ADAPTERS];
 
-  assign release_selected = link_release[release_index[1:0]];
-
+  // Mux the granted release, which frees and credits its slot unless a link port says otherwise
   always_comb begin
-    release_frees = 1'b1;
-    release_credit = 1'b1;
-    release_slot = walk_slot;
-    release_tunnel = walk_tunnel;
-    if (release_index < 4'(NUM_LINKS)) begin
-      release_frees = release_selected.slot_valid;
-      release_credit = release_selected.credit;
-      release_slot = release_selected.slot;
-      release_tunnel = release_selected.tunnel;
-    end else if (release_index < 4'(WALKER_SOURCE)) begin
-      release_slot = arel_slot[SLOT_W * release_index[1:0] +: SLOT_W];
-      release_tunnel = arel_tunnel[TUNNEL_W * release_index[1:0] +: TUNNEL_W];
+    release_frees = |release_grant[RELEASE_SOURCES-1:NUM_LINKS];
+    release_credit = release_frees;
+    release_slot = '0;
+    release_tunnel = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (release_grant[link]) begin
+        release_frees = release_frees | link_release_frees[link];
+        release_credit = release_credit | link_release_credit[link];
+        release_slot = release_slot | link_release_slot[link];
+        release_tunnel = release_tunnel | link_release_tunnel[link];
+      end
+    end
+    for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++) begin
+      if (release_grant[NUM_LINKS + adapter]) begin
+        release_slot = release_slot | arel_slot[SLOT_W * adapter +: SLOT_W];
+        release_tunnel = release_tunnel | arel_tunnel[TUNNEL_W * adapter +: TUNNEL_W];
+      end
+    end
+    if (release_grant[WALKER_SOURCE]) begin
+      release_slot = release_slot | walk_slot;
+      release_tunnel = release_tunnel | walk_tunnel;
+    end
+  end
+
+  // Free the released slot a cycle after its choice, from registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_free_valid <= 1'b0;
+      release_free_slot <= '0;
+    end else begin
+      release_free_valid <= release_found && release_frees;
+      release_free_slot <= release_slot;
     end
   end
 
   always_comb begin
     release_set = '0;
-    release_set[release_slot] = release_found && release_frees;
+    release_set[release_free_slot] = release_free_valid;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_last <= 4'(RELEASE_SOURCES - 1);
+      release_last <= RELEASE_SOURCES'(1) << (RELEASE_SOURCES - 1);
       rl_valid <= 1'b0;
       rl_tunnel <= '0;
       rl_occ <= 1'b0;
       rl_credit <= 1'b0;
     end else begin
       if (release_found) begin
-        release_last <= release_index;
+        release_last <= release_grant;
       end
       rl_valid <= release_found;
       rl_tunnel <= release_tunnel;
@@ -790,7 +848,7 @@ module tas_slot_mgr
       free_count <= LIMIT_W'(NUM_SLOTS);
     end else begin
       free_map <= (free_map & ~alloc_clear) | release_set;
-      free_count <= free_count - LIMIT_W'(take_count) + LIMIT_W'(release_found && release_frees);
+      free_count <= free_count - LIMIT_W'(take_count) + LIMIT_W'(release_free_valid);
     end
   end
 
