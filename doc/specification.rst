@@ -417,7 +417,7 @@ Every internal interface is synchronous to the core clock. ``valid`` with ``read
 
 An interface between the link lanes (link ports and framers) and the east region (context engine, slot manager, adapters and downstream ingress) can span about 2 mm, and such a wire takes about a whole cycle at the slow corner. The interfaces were designed while the lanes stood west of the buffer field, and they still serve with the lanes east of it (section "Floorplan"). Every signal of such an interface therefore leaves a register in the sender and is captured in a register in the receiver before it feeds any logic, and no grant or ready depends on the other side's request. Flow control is by credit: the sender counts the free entries of the receiver's buffer and gets each one back from a registered pulse. The sending registers carry the signal's name with ``_q`` and the capture registers with ``_in_q`` (for example ``lk_req_q`` in the link port and ``lk_req_in_q`` in the context engine), and each stays in the unit on its own side so that placement keeps it there.
 
-- Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
+- Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The downstream ingress also captures the answer before it acts on it, because ``lk_rsp_ds_ok`` is formed from the SRAM word in the cycle of the answer. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
 - Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel. The engine captures it and applies one increment a cycle.
 - Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
 - Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container. The engine captures the record, registers the tunnel's hit and answers ``rec_abort`` from a register three cycles after ``rec_valid``, high when the record showed lost containers of an enabled tunnel of this link. The port captures the answer a cycle later and then aborts that tunnel's open packet. While a record is in flight the port takes no other entry action, and a record waits while five are in flight, so that the aborts of all of them find room in the command queue.
@@ -676,6 +676,10 @@ The tables give the choice for each group.
    * - ``tas_ds_ingress``
      - framer bus data and header (``fw_data``, ``fw_header``)
      - none, the framer reads them with ``fw_valid`` or ``fw_done``
+     - every cycle
+   * - ``tas_ds_ingress``
+     - lookup answer capture registers
+     - none
      - every cycle
 
 Open items

@@ -110,6 +110,13 @@ module tas_ds_ingress
   logic                  lk_pick;
   logic [PORTS-1:0]      lk_start;
   logic [PORTS-1:0]      lk_answer;
+  logic                  answer_valid;
+  logic [1:0]            answer_class;
+  logic [1:0]            answer_link;
+  logic [EPOCH_W-1:0]    answer_epoch;
+  logic                  answer_enabled;
+  logic                  answer_ds_ok;
+  logic [CNT_W-1:0]      answer_ds_seq;
 
   // Framer claims
   logic [NUM_LINKS-1:0]  claimed;
@@ -214,11 +221,30 @@ module tas_ds_ingress
     end
   end
 
+  // Capture the lookup answer before any decision, because the engine forms the credit flag
+  // from its SRAM word in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= lk_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_class <= lk_rsp_word[1:0];
+    answer_link <= lk_rsp_word[3:2];
+    answer_epoch <= lk_rsp_word[8:5];
+    answer_enabled <= lk_rsp_enabled;
+    answer_ds_ok <= lk_rsp_ds_ok;
+    answer_ds_seq <= lk_rsp_ds_seq;
+  end
+
   // Share the lookup port between the assemblers
   for (genvar p = 0; p < PORTS; p++) begin : gen_lookup_want
     assign lk_want[p] = state[p] == ASM_LOOKUP;
     assign lk_start[p] = !lk_wait && lk_pick == 1'(p) && lk_want[p];
-    assign lk_answer[p] = lk_wait && lk_rsp_valid && lk_owner == 1'(p);
+    assign lk_answer[p] = lk_wait && answer_valid && lk_owner == 1'(p);
   end
 
   assign lk_pick = (lk_want[ETH] && lk_want[CBUS]) ? !lk_last : lk_want[CBUS];
@@ -238,7 +264,7 @@ module tas_ds_ingress
         lk_owner <= lk_pick;
         lk_last <= lk_pick;
         lk_wait <= 1'b1;
-      end else if (lk_rsp_valid) begin
+      end else if (answer_valid) begin
         lk_wait <= 1'b0;
       end
     end
@@ -295,7 +321,7 @@ module tas_ds_ingress
     end
   end
 
-  assign drop_event = |lk_answer && (!lk_rsp_enabled || lk_rsp_word[1:0] != (lk_owner ? CLASS_CBUS : CLASS_ETH));
+  assign drop_event = |lk_answer && (!answer_enabled || answer_class != (lk_owner ? CLASS_CBUS : CLASS_ETH));
 
   // Cut packets into containers
   for (genvar p = 0; p < PORTS; p++) begin : gen_assembler
@@ -397,12 +423,12 @@ module tas_ds_ingress
 
           ASM_LOOKUP_WAIT: begin
             if (lk_answer[p]) begin
-              link[p] <= lk_rsp_word[3:2];
-              epoch[p] <= lk_rsp_word[8:5];
-              sequence_number[p] <= lk_rsp_ds_seq;
-              if (!lk_rsp_enabled || lk_rsp_word[1:0] != CLASS) begin
+              link[p] <= answer_link;
+              epoch[p] <= answer_epoch;
+              sequence_number[p] <= answer_ds_seq;
+              if (!answer_enabled || answer_class != CLASS) begin
                 state[p] <= ASM_DISCARD;
-              end else if (!lk_rsp_ds_ok) begin
+              end else if (!answer_ds_ok) begin
                 poll_count[p] <= POLL_WAIT;
                 state[p] <= ASM_POLL;
               end else begin
