@@ -428,7 +428,7 @@ An interface between the link lanes (link ports and framers) and the east region
 - Commands (link port to slot manager): ``cmd_valid`` pulses for one cycle with the command. The slot manager queues ``CROSS_DEPTH`` (2) commands of each port and returns a ``cmd_return`` pulse for every command that it takes. The port keeps a credit count of the free entries and sends only while it is above zero. ``CMD_LINK`` writes the metadata of ``cmd_slot`` and, with ``cmd_prev_valid``, links ``cmd_prev_slot`` to it; ``CMD_APPEND`` does the same and then appends the chain from ``cmd_head_slot`` to ``cmd_slot`` to the tunnel's queue for ``cmd_adapter`` (for a video container the chain is the slot alone); ``CMD_ABORT_VIDEO`` closes the tunnel's packet at its video port; ``CMD_ABORT_CHAIN`` frees ``cmd_count`` slots from ``cmd_head_slot``, each credited.
 - Command queue (link port): the port queues its commands in a four-entry FIFO behind its send register, five commands in all, and sends one on each of the ``CROSS_DEPTH`` (2) credits of the slot manager's receive queue. Each entry action pushes at most one command. A record is passed to the engine only while the commands queued plus the records in flight are fewer than five. A timeout, an abort after an enable clear and a container decision each go ahead only while fewer than three commands are queued. A burst of aborts, from a credit container whose records show losses on every open entry or from an enable write that clears every open packet, is therefore paced by the queue and never overflows it. The slot manager takes a ``CMD_ABORT_CHAIN`` only while its walker is idle, and the walker frees about one slot every four cycles, so a port with several chain aborts queued decides about one container per chain walked until the aborts are taken.
 - Releases (link port to slot manager): ``rel_valid`` pulses with the release, and flow control is by ``rel_return`` credits as for commands. With ``rel_slot_valid`` the slot is freed and the occupancy falls; ``rel_credit`` raises the released count. A drop without a slot has ``rel_slot_valid`` 0 and ``rel_credit`` 1. A bad CRC after allocation has ``rel_slot_valid`` 1 and ``rel_credit`` 0.
-- Adapter releases (``arel_valid``/``arel_ready``) free a slot and credit it. The slot manager passes every release to the context engine, one a cycle, as ``rl_valid`` with ``rl_occ`` and ``rl_credit``.
+- Adapter releases (``arel_valid``/``arel_ready``) free a slot and credit it. A video adapter presents each release from a register that loads only while it is empty, so two of its releases are granted at least two cycles apart. A video port that sends full containers needs one release every seven cycles. The slot manager passes every release to the context engine, one a cycle, as ``rl_valid`` with ``rl_occ`` and ``rl_credit``.
 - Started queues (slot manager to scheduler): ``q_start_valid`` is high for one cycle, from a register, in the cycle after an append that found its queue empty or emptying, with ``q_start_tunnel`` and ``q_start_adapter``.
 - Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter, from the scheduler's pop register or, for a start pop, from the start registers; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
 - Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
@@ -681,6 +681,10 @@ The tables give the choice for each group.
      - lookup answer capture registers
      - none
      - every cycle
+   * - ``tas_egress_vid``
+     - release entries
+     - entry 0 while it is empty, entry 1 on a release that finds entry 0 full
+     - data enable
 
 Open items
 ----------

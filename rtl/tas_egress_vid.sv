@@ -136,6 +136,7 @@ module tas_egress_vid
   logic [RELEASE_DEPTH-1:0][TUNNEL_W-1:0] release_tunnel;
   logic                           release_push;
   logic                           release_pop;
+  logic                           release_popped;
 
   // Take the descriptor straight from the inputs when the queue is empty
   always_comb begin
@@ -367,40 +368,48 @@ module tas_egress_vid
     end
   end
 
-  // Release the slot once its last read is granted
+  // Release the slot once its last read is granted. Count a granted release out of the
+  // reservations a cycle late, which only holds back the next item's load for that cycle.
   assign release_push = req_done && req_release;
   assign release_pop = arel_valid && arel_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      release_popped <= 1'b0;
       release_reserved <= '0;
     end else begin
-      release_reserved <= release_reserved + 2'(load && item_release) - 2'(release_pop);
+      release_popped <= release_pop;
+      release_reserved <= release_reserved + 2'(load && item_release) - 2'(release_popped);
+    end
+  end
+
+  // Present each release from entry 0, which loads only while it is empty, so the slot
+  // manager's grant clears one flop and reaches no data enable. Entry 1 waits behind it.
+  // A granted release therefore leaves entry 0 empty for one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= '0;
+    end else if (release_valid[0]) begin
+      release_valid[0] <= !arel_ready;
+      release_valid[1] <= release_valid[1] || release_push;
+    end else begin
+      release_valid[0] <= release_valid[1] || release_push;
+      release_valid[1] <= release_valid[1] && release_push;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_valid <= '0;
       release_slot <= '0;
       release_tunnel <= '0;
     end else begin
-      if (release_pop) begin
-        release_valid[0] <= release_valid[1];
-        release_valid[1] <= 1'b0;
-        release_slot[0] <= release_slot[1];
-        release_tunnel[0] <= release_tunnel[1];
+      if (!release_valid[0]) begin
+        release_slot[0] <= release_valid[1] ? release_slot[1] : req_slot;
+        release_tunnel[0] <= release_valid[1] ? release_tunnel[1] : req_item.tunnel;
       end
-      if (release_push) begin
-        if (release_pop ? !release_valid[1] : !release_valid[0]) begin
-          release_valid[0] <= 1'b1;
-          release_slot[0] <= req_slot;
-          release_tunnel[0] <= req_item.tunnel;
-        end else begin
-          release_valid[1] <= 1'b1;
-          release_slot[1] <= req_slot;
-          release_tunnel[1] <= req_item.tunnel;
-        end
+      if (release_push && (release_valid[0] || release_valid[1])) begin
+        release_slot[1] <= req_slot;
+        release_tunnel[1] <= req_item.tunnel;
       end
     end
   end
