@@ -417,6 +417,8 @@ Where requests meet
      - an update in progress completes first, then the two alternate
    * - A counter clear and a counted event in the same cycle
      - the clear wins
+   * - A context write and the last release or a late allocation of its tunnel within one core cycle
+     - the write is judged on the tunnel's occupancy one core cycle before it is taken, order free
    * - Slot refills for several link ports in one cycle
      - one slot sent a cycle, round robin
    * - Writes or reads of several requesters to one bank pair

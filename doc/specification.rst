@@ -148,6 +148,8 @@ The far end keeps, for each tunnel, ``sent`` and ``released`` (from the block's 
 
 The block keeps, for each tunnel, an occupancy (slots held), a released count and an expected sequence number, and, for each link, the pool in use (the sum of ``max(0, occupancy - reserve)`` over the link's tunnels). A data container is over credit when its tunnel's occupancy has reached the reserve and, for a video tunnel, the link's pool is full. Because the far end's outstanding count never falls below the block's occupancy, a far end that keeps these rules never sends a container that is over credit.
 
+The engine compares each tunnel's occupancy with its reserve in registers. A lookup is therefore answered on the occupancy of the cycle before, which already lags the allocations on their way from the link ports. An allocation or a release changes the occupancy in the cycle after the engine takes it and the pool in use two cycles later, from the comparison of its own cycle, so the pool in use stays exact.
+
 The released count rises by one for each container that the block releases: a slot freed after egress, a slot freed by an aborted packet, and a container dropped for any reason in the drop table marked "credited". It also rises by the size of every sequence gap, since the far end counts those containers as sent:
 
 - When a good data container shows sequence ``s`` and the tunnel expects ``e``, the block adds ``s - e`` (modulo 1024) to the released count and expects ``s + 1`` next. A container with a bad CRC is never counted itself, so it is credited in this way.
@@ -162,7 +164,7 @@ Epochs
 
 Every context carries a 4-bit epoch chosen by software. Software writes a context with the tunnel's previous epoch plus one, modulo 16, before each enable, including after a core reset (the context SRAM is not cleared by reset, so the previous epoch can be read back). An epoch that merely differs from the previous one is not enough, because a container sent in the epoch before last can still be in flight when that epoch returns, and it would be counted against the far end's new counts. Writing the context clears the tunnel's counts. Enabling the tunnel makes its record pending, so a record with the new epoch goes out at the next credit container.
 
-A release carries no epoch, so a slot of the old epoch that is freed after the new enable would raise the new epoch's released count. To avoid this, the engine refuses a context write with ``reg_err`` while the tunnel is enabled or its occupancy is not 0. Before you rewrite a tunnel's context with a new epoch, clear its enable and wait until its occupancy in ``TUNNEL_STATUS`` reads 0. A credited drop that holds no slot is not in the occupancy. Its release reaches the engine at most about 35 cycles after its decision (three releases of its port in a row, each waiting for at most eight other sources), and a link port credits no drop of a tunnel once the clear has reached it. The context write and the enable that must follow the clear are two register accesses, each at least about 20 core cycles long, so such a release reaches the engine while the tunnel is still disabled, where it is ignored.
+A release carries no epoch, so a slot of the old epoch that is freed after the new enable would raise the new epoch's released count. To avoid this, the engine refuses a context write with ``reg_err`` while the tunnel is enabled or its occupancy is not 0, judged on the tunnel's state one cycle before the write is taken. Before you rewrite a tunnel's context with a new epoch, clear its enable and wait until its occupancy in ``TUNNEL_STATUS`` reads 0. A credited drop that holds no slot is not in the occupancy. Its release reaches the engine at most about 35 cycles after its decision (three releases of its port in a row, each waiting for at most eight other sources), and a link port credits no drop of a tunnel once the clear has reached it. The context write and the enable that must follow the clear are two register accesses, each at least about 20 core cycles long, so such a release reaches the engine while the tunnel is still disabled, where it is ignored.
 
 When the far end receives a record whose epoch differs from its own for that tunnel, it adopts the record's epoch, sets its upstream sent count to the record's released count (nothing outstanding), and sets its downstream expected and released counts to the record's sent count. It stamps every later container with the new epoch and starts a new packet. The block discards a data container whose epoch differs from the tunnel's, without counting it for credit, so containers sent on old credit before the new record arrived cannot leave the far end with surplus credit. The far end likewise discards downstream containers of another epoch and recovers their credit from the block's sent count.
 
@@ -417,12 +419,12 @@ Every internal interface is synchronous to the core clock. ``valid`` with ``read
 
 An interface between the link lanes (link ports and framers) and the east region (context engine, slot manager, adapters and downstream ingress) can span about 2 mm, and such a wire takes about a whole cycle at the slow corner. The interfaces were designed while the lanes stood west of the buffer field, and they still serve with the lanes east of it (section "Floorplan"). Every signal of such an interface therefore leaves a register in the sender and is captured in a register in the receiver before it feeds any logic, and no grant or ready depends on the other side's request. Flow control is by credit: the sender counts the free entries of the receiver's buffer and gets each one back from a registered pulse. The sending registers carry the signal's name with ``_q`` and the capture registers with ``_in_q`` (for example ``lk_req_q`` in the link port and ``lk_req_in_q`` in the context engine), and each stays in the unit on its own side so that placement keeps it there.
 
-- Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The downstream ingress also captures the answer before it acts on it, because ``lk_rsp_ds_ok`` is formed from the SRAM word in the cycle of the answer. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
+- Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The downstream ingress also captures the answer before it acts on it, because ``lk_rsp_ds_ok`` is formed from the SRAM word in the cycle of the answer. The engine reads the tunnel's downstream counts for the answer a cycle before it, when only the assembler that waits for the answer can take the tunnel's sent count, and a released count that rises in that cycle is seen by the next lookup. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
 - Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel. The engine captures it and applies one increment a cycle.
-- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
+- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. The comparison of the check's sequence (or a record's sent count) with the tunnel's expected sequence is registered with the hit. When the same port's previous check or record is written to that tunnel in the cycle of the comparison, the comparison uses the value being written instead, since no other port can change the tunnel's count. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
 - Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container. The engine captures the record, registers the tunnel's hit and answers ``rec_abort`` from a register three cycles after ``rec_valid``, high when the record showed lost containers of an enabled tunnel of this link. The port captures the answer a cycle later and then aborts that tunnel's open packet. While a record is in flight the port takes no other entry action, and a record waits while five are in flight, so that the aborts of all of them find room in the command queue.
 - Far-end credit (context engine to link ports): ``holds_credit`` holds one flag per tunnel, registered in the engine and captured in every port. The idle timers use the captured flags a cycle late, which is far below the timer's resolution.
-- Statistics: ``st_valid`` pulses with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel. The engine buffers one event per port and returns ``st_credit`` when it has taken it, and the port sends only while it holds that credit, queueing up to eight events meanwhile. The engine adds one to context word 1, 2 or 3 of the tunnel by a read on SRAM port 1 and a write on port 0 three cycles later, and holds back another event for the same word until that write is done.
+- Statistics: ``st_valid`` pulses with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel. The engine buffers one event per port and returns ``st_credit`` when it has taken it, and the port sends only while it holds that credit, queueing up to eight events meanwhile. The engine adds one to context word 1, 2 or 3 of the tunnel by a read on SRAM port 1 and a write on port 0 four cycles later, and holds back another event for the same word until that write is done. The low and high halves of the count are added in successive cycles.
 - Prefetch (slot manager to link port): ``pf_valid`` pulses with ``pf_slot`` to hand the port a slot, and the port answers every slot that a container takes with a ``pf_take`` pulse. The slot manager counts each port's slots, held or in flight, against ``PREFETCH_DEPTH``. These signals are registered at both ends like every other interface across the field.
 - Buffer write: ``wr_req`` with bank, address and data is held until ``wr_gnt``.
 - Commands (link port to slot manager): ``cmd_valid`` pulses for one cycle with the command. The slot manager queues ``CROSS_DEPTH`` (2) commands of each port and returns a ``cmd_return`` pulse for every command that it takes. The port keeps a credit count of the free entries and sends only while it is above zero. ``CMD_LINK`` writes the metadata of ``cmd_slot`` and, with ``cmd_prev_valid``, links ``cmd_prev_slot`` to it; ``CMD_APPEND`` does the same and then appends the chain from ``cmd_head_slot`` to ``cmd_slot`` to the tunnel's queue for ``cmd_adapter`` (for a video container the chain is the slot alone); ``CMD_ABORT_VIDEO`` closes the tunnel's packet at its video port; ``CMD_ABORT_CHAIN`` frees ``cmd_count`` slots from ``cmd_head_slot``, each credited.
@@ -433,7 +435,7 @@ An interface between the link lanes (link ports and framers) and the east region
 - Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter, from the scheduler's pop register or, for a start pop, from the start registers; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
 - Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
 - Framer buffer (downstream ingress to framer ``L``): ``fw_valid`` writes payload word ``fw_index`` (0 to 12), and ``fw_done`` with ``fw_header`` (word 0) hands the container over. The ingress writes only while it holds the framer's one credit, which it takes when an assembler claims the framer. The framer returns the credit with ``fb_credit``, a one-cycle pulse, once the buffer's last payload word has moved into the send register. The same pulse tells the context engine that the container is on the link.
-- Record server (context engine to framer ``L``): ``rs_valid`` pulses for the framer with ``rs_record`` (shared by the four framers). The engine holds four credits per framer after reset and sends a record only on a credit. For each record that it takes from its queue the framer pulses ``rs_free``, which returns the credit, and for a valid record also ``rs_sent`` with ``rs_sent_tunnel``, which clears the tunnel's pending flag. The server grants one framer a cycle in round robin, never the same framer in two cycles running, and never a framer whose next member is being searched in that cycle.
+- Record server (context engine to framer ``L``): ``rs_valid`` pulses for the framer with ``rs_record`` (shared by the four framers). The engine holds four credits per framer after reset and sends a record only on a credit. For each record that it takes from its queue the framer pulses ``rs_free``, which returns the credit, and for a valid record also ``rs_sent`` with ``rs_sent_tunnel``, which clears the tunnel's pending flag. The server grants one framer a cycle in round robin, never the same framer in two cycles running, and never a framer whose next member is being searched in that cycle. Both exclusions are decided a cycle ahead into registers. The search takes the link's members, its last tunnel and the window that the set's walk still allows from registers loaded a cycle ahead, so a member enabled or disabled in that cycle is seen one search later, as it is when the search result waits for its grant. The window is open until the set gives its first member, and then ends at the member given last before the set, so a set gives each member at most once. The search stores whether the member that it finds lies in the window, and the grant uses that flag.
 - Register access (register block to context engine): ``cx_req`` is held until ``cx_ack``, which comes with ``cx_rdata`` and ``cx_err``.
 - Enable clears (register block to link ports): when the engine acknowledges a write of ``ENABLE0`` or ``ENABLE1``, ``dis_valid`` pulses with ``dis_half`` (the register written) and ``dis_mask`` (the inverted write data), from registers in the register block to registers in every link port. A port marks each open entry whose tunnel the write leaves disabled, and the entry is then aborted like a timed-out one, one action a cycle. A packet of a disabled tunnel is therefore never continued after a new enable, and its chain is freed and credited even with the idle timer off.
 
@@ -636,6 +638,14 @@ The tables give the choice for each group.
    * - ``tas_ctx_engine``
      - pending and fetched flags, occupancy, released offset
      - set and cleared by decisions of the cycle
+     - data enable
+   * - ``tas_ctx_engine``
+     - sequence comparison and reserve comparisons of each tunnel, halves of a statistics count
+     - none
+     - every cycle
+   * - ``tas_ctx_engine``
+     - status counts held for a ``TUNNEL_STATUS`` read
+     - the access state register
      - data enable
    * - ``tas_link_rx``
      - context fields of a container (video port, reserve)

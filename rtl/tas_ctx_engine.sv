@@ -81,7 +81,6 @@ module tas_ctx_engine
 
   // Sizes
   localparam int REQUESTERS = 5;
-  localparam int WALK_W = TUNNEL_W + 1;
   localparam int PAIR_W = TUNNEL_W - 1;
   localparam int POOL_W = LIMIT_W;
   localparam int SUM_W = LIMIT_W + 1;
@@ -112,6 +111,7 @@ module tas_ctx_engine
   typedef enum logic [3:0] {
     ACCESS_IDLE,
     ACCESS_STATUS,
+    ACCESS_STATUS_SUM,
     ACCESS_STATUS_DATA,
     ACCESS_READ_WAIT,
     ACCESS_READ_PIPE,
@@ -201,10 +201,10 @@ module tas_ctx_engine
 
   // Per-tunnel flags
   logic [NUM_TUNNELS-1:0]  video;
-  logic [NUM_TUNNELS-1:0]  over_reserve;
   logic [NUM_TUNNELS-1:0]  occupancy_ok;
   logic [NUM_TUNNELS-1:0]  idle;
-  logic [NUM_TUNNELS-1:0]  pool_up;
+  logic [NUM_TUNNELS-1:0]  pool_over;
+  logic [NUM_TUNNELS-1:0]  pool_at;
   logic [NUM_TUNNELS-1:0]  fin_gap_hit;
   logic [NUM_TUNNELS-1:0]  record_lost_hit;
   logic [NUM_TUNNELS-1:0]  take;
@@ -260,7 +260,9 @@ module tas_ctx_engine
   logic [NUM_LINKS-1:0]    event_fin;
   logic [TUNNEL_W-1:0]     event_tunnel [NUM_LINKS];
   logic [EPOCH_W-1:0]      event_epoch [NUM_LINKS];
-  logic [CNT_W-1:0]        port_value [NUM_LINKS];
+  logic [CNT_W-1:0]        event_value [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    event_repeat_differs;
+  logic [CNT_W-1:0]        port_expected [NUM_LINKS];
   logic [CNT_W-1:0]        port_released [NUM_LINKS];
 
   // Downstream containers taken and not yet out of their framer's buffer, one a link
@@ -281,8 +283,13 @@ module tas_ctx_engine
   logic [NUM_LINKS-1:0]    pool_ok;
   logic                    increment_pool;
   logic [1:0]              increment_link;
+  logic                    increment_cancel;
   logic                    release_pool;
   logic [1:0]              release_link;
+  logic                    pool_event_increment;
+  logic [TUNNEL_W-1:0]     pool_event_increment_tunnel;
+  logic                    pool_event_release;
+  logic [TUNNEL_W-1:0]     pool_event_release_tunnel;
   logic [NUM_LINKS-1:0]    pool_increment;
   logic [NUM_LINKS-1:0]    pool_release;
   logic [NUM_LINKS-1:0]    pool_increment_q;
@@ -319,6 +326,9 @@ module tas_ctx_engine
   logic [NUM_TUNNELS-1:0]         lookup_stage_select;
   logic [CNT_W-1:0]               lookup_sent;
   logic [CNT_W-1:0]               lookup_released;
+  logic [CNT_W-1:0]               lookup_sent_q;
+  logic [CNT_W-1:0]               lookup_released_q;
+  logic [NUM_TUNNELS-1:0]         lookup_count_select;
   logic [REQUESTERS-1:0]          lookup_stage_onehot;
   logic                           lookup_response_clock;
   logic [CNT_W-1:0]               lookup_outstanding;
@@ -338,6 +348,10 @@ module tas_ctx_engine
   logic [WORD_W-1:0]       stats_stage2_word;
   logic                    stats_stage3_valid;
   logic [WORD_W-1:0]       stats_stage3_word;
+  logic                    stats_stage4_valid;
+  logic [WORD_W-1:0]       stats_stage4_word;
+  logic [16:0]             stats_sum_low;
+  logic [15:0]             stats_count_high;
   logic                    stats_drained;
   logic                    prefer_stats;
 
@@ -349,6 +363,7 @@ module tas_ctx_engine
   logic                    access_aligned;
   logic [TUNNEL_W-1:0]     context_tunnel;
   logic [NUM_TUNNELS-1:0]  context_select;
+  logic                    context_idle;
   logic [TUNNEL_W-1:0]     status_tunnel;
   logic                    register_turn;
   logic                    sram_ready;
@@ -361,46 +376,55 @@ module tas_ctx_engine
   logic                    access_error;
   logic [31:0]             access_data;
   logic [31:0]             enable_word;
+  logic [CNT_W-1:0]        status_expected;
+  logic [CNT_W-1:0]        status_released;
 
   // Record server
   logic [NUM_LINKS-1:0]    record_due;
-  logic [NUM_LINKS-1:0]    record_want;
+  logic [NUM_LINKS-1:0]    record_due_next;
+  logic [NUM_LINKS-1:0]    record_rest_next;
+  logic [NUM_LINKS-1:0]    record_ready;
   logic [2:0]              record_credit [NUM_LINKS];
+  logic [2:0]              record_credit_next [NUM_LINKS];
+  logic [3:0]              record_fill_next [NUM_LINKS];
   logic [3:0]              record_fill [NUM_LINKS];
   logic [NUM_LINKS-1:0]    record_rest;
   logic                    record_start;
   logic                    record_end;
-  logic [WALK_W-1:0]       record_remaining;
   logic                    record_waiting;
   logic [CNT_W-1:0]        record_sent;
   logic [NUM_LINKS-1:0]    record_eligible;
+  logic [NUM_LINKS-1:0]    record_granted;
+  logic [NUM_LINKS-1:0]    record_searched;
+  logic [NUM_LINKS-1:0]    record_allowed_next;
   logic                    record_next_go;
   logic [1:0]              record_next_last;
   logic [1:0]              record_next_link;
-  logic                    chosen_found;
   logic [TUNNEL_W-1:0]     chosen_tunnel;
-  logic [TUNNEL_W-1:0]     chosen_offset;
   logic                    record_go;
   logic [1:0]              record_link;
   logic [1:0]              record_last;
-  logic                    record_found;
   logic [TUNNEL_W-1:0]     record_tunnel;
-  logic [TUNNEL_W-1:0]     record_offset;
   logic                    record_allowed;
   logic [31:0]             record_word;
   logic                    record_clock;
   logic [TUNNEL_W-1:0]     walk_last [NUM_LINKS];
-  logic [WALK_W-1:0]       walk_remaining [NUM_LINKS];
+  logic [TUNNEL_W-1:0]     walk_end [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    walk_open;
   logic [TUNNEL_W-1:0]     next_tunnel [NUM_LINKS];
-  logic [TUNNEL_W-1:0]     next_offset [NUM_LINKS];
-  logic [NUM_LINKS-1:0]    next_found;
+  logic [NUM_LINKS-1:0]    next_allowed;
   logic [1:0]              search_link;
+  logic [1:0]              search_link_next;
   logic [1:0]              search_pointer;
   logic [NUM_TUNNELS-1:0]  search_members;
   logic [NUM_TUNNELS-1:0]  search_above;
+  logic [NUM_TUNNELS-1:0]  search_window;
+  logic [TUNNEL_W-1:0]     window_last;
+  logic [TUNNEL_W-1:0]     window_end;
+  logic                    window_full;
+  logic [NUM_TUNNELS-1:0]  window_next;
   logic [TUNNEL_W-1:0]     search_last;
   logic [TUNNEL_W-1:0]     search_next;
-  logic [TUNNEL_W-1:0]     search_offset;
   logic                    search_write;
 
   // Shared tunnel read for records and status
@@ -486,19 +510,21 @@ module tas_ctx_engine
       event_fin[p] = fin_valid_in_q[p];
       event_tunnel[p] = fin_valid_in_q[p] ? fin_tunnel_in_q[p*TUNNEL_W +: TUNNEL_W] : rec_data_in_q[32*p + RECORD_TUNNEL +: TUNNEL_W];
       event_epoch[p] = rec_data_in_q[32*p + RECORD_EPOCH +: EPOCH_W];
+      event_value[p] = fin_valid_in_q[p] ? fin_seq_in_q[p*CNT_W +: CNT_W] : rec_data_in_q[32*p + RECORD_SENT +: CNT_W];
+      event_repeat_differs[p] = event_value[p] != port_expected[p];
     end
   end
 
-  // Register the values behind the per-tunnel hits, which are registered in each tunnel
+  // Register the counts that each port's hits write, a sequence check's already stepped past its container
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < NUM_LINKS; p++) begin
-        port_value[p] <= '0;
+        port_expected[p] <= '0;
         port_released[p] <= '0;
       end
     end else begin
       for (int p = 0; p < NUM_LINKS; p++) begin
-        port_value[p] <= fin_valid_in_q[p] ? fin_seq_in_q[p*CNT_W +: CNT_W] : rec_data_in_q[32*p + RECORD_SENT +: CNT_W];
+        port_expected[p] <= event_value[p] + CNT_W'(fin_valid_in_q[p]);
         port_released[p] <= rec_data_in_q[32*p + RECORD_RELEASED +: CNT_W];
       end
     end
@@ -607,6 +633,7 @@ module tas_ctx_engine
     logic                fetched_q;
     logic                fin_hit_q;
     logic                record_hit_q;
+    logic                differs_q;
     logic [1:0]          link_q;
     logic [1:0]          class_q;
     logic [EPOCH_W-1:0]  epoch_q;
@@ -617,12 +644,13 @@ module tas_ctx_engine
     logic [CNT_W-1:0]    sent_q;
     logic [CNT_W-1:0]    released_q;
     logic                own_event;
-    logic [CNT_W-1:0]    own_value;
+    logic [CNT_W-1:0]    own_expected;
     logic [CNT_W-1:0]    own_released;
-    logic                own_differs;
     logic                credit_hit;
     logic                release_hit;
-    logic                at_reserve;
+    logic                below_q;
+    logic                pool_over_q;
+    logic                pool_at_q;
     logic                occupancy_up;
     logic                occupancy_down;
     logic                step_up;
@@ -649,25 +677,46 @@ module tas_ctx_engine
       end
     end
 
-    assign own_value = port_value[link_q];
+    // Compare the event's count with the expected one in the same cycle, and register the result
+    // with the hit. Where the port's previous event is being written to this tunnel, compare with
+    // the value being written, which only that port can change.
+    always_ff @(posedge clk) begin
+      if (fin_hit_q || record_hit_q) begin
+        differs_q <= event_repeat_differs[link_q];
+      end else begin
+        differs_q <= event_value[link_q] != expected_q;
+      end
+    end
+
+    assign own_expected = port_expected[link_q];
     assign own_released = port_released[link_q];
     assign credit_hit = enable_q && credit_select[t];
     assign release_hit = release_select[t];
 
     // Flag sequence gaps and lost containers
-    assign own_differs = own_value != expected_q;
-    assign fin_gap_hit[t] = fin_hit_q && own_differs;
-    assign record_lost_hit[t] = record_hit_q && own_differs;
+    assign fin_gap_hit[t] = fin_hit_q && differs_q;
+    assign record_lost_hit[t] = record_hit_q && differs_q;
 
-    // Compare occupancy with the reserve
+    // Compare occupancy with the reserve in registers, so a lookup sees the occupancy of the cycle
+    // before and a pool step taken a cycle after its event sees exactly the occupancy of its cycle
     assign video[t] = class_q == CLASS_VIDEO;
-    assign over_reserve[t] = occupancy_q > reserve_q;
-    assign at_reserve = occupancy_q == reserve_q;
-    assign occupancy_ok[t] = (!over_reserve[t] && !at_reserve) || (video[t] && pool_ok[link_q]);
-    assign idle[t] = !enable_q && occupancy_q == '0;
 
-    // An allocation draws on the pool at or over the reserve, unless a release of the tunnel cancels it
-    assign pool_up[t] = video[t] && (over_reserve[t] || (at_reserve && !release_hit));
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        below_q <= 1'b0;
+        pool_over_q <= 1'b0;
+        pool_at_q <= 1'b0;
+      end else begin
+        below_q <= occupancy_q < reserve_q;
+        pool_over_q <= video[t] && occupancy_q > reserve_q;
+        pool_at_q <= video[t] && occupancy_q == reserve_q;
+      end
+    end
+
+    assign occupancy_ok[t] = below_q || (video[t] && pool_ok[link_q]);
+    assign pool_over[t] = pool_over_q;
+    assign pool_at[t] = pool_at_q;
+    assign idle[t] = !enable_q && occupancy_q == '0;
 
     // Count allocations and releases
     assign occupancy_up = increment_select[t] && !release_hit;
@@ -764,10 +813,8 @@ module tas_ctx_engine
         expected_q <= '0;
       end else if (load_q[t]) begin
         expected_q <= '0;
-      end else if (fin_hit_q) begin
-        expected_q <= own_value + CNT_W'(1);
       end else begin
-        expected_q <= own_value;
+        expected_q <= own_expected;
       end
     end
 
@@ -872,11 +919,32 @@ module tas_ctx_engine
     end
   end
 
-  // Look up the pool flags of the allocation and of the release
-  assign increment_pool = increment_valid && pool_up[increment_tunnel];
-  assign increment_link = tunnel_link[increment_tunnel];
-  assign release_pool = release_valid && video[release_tunnel] && over_reserve[release_tunnel];
-  assign release_link = tunnel_link[release_tunnel];
+  // Hold the allocation and the release a cycle, with their links and whether the release
+  // cancels the allocation, until the reserve comparisons of their cycle are registered
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pool_event_increment <= 1'b0;
+      pool_event_increment_tunnel <= '0;
+      pool_event_release <= 1'b0;
+      pool_event_release_tunnel <= '0;
+      increment_link <= '0;
+      increment_cancel <= 1'b0;
+      release_link <= '0;
+    end else begin
+      pool_event_increment <= increment_valid;
+      pool_event_increment_tunnel <= increment_tunnel;
+      pool_event_release <= release_valid;
+      pool_event_release_tunnel <= release_tunnel;
+      increment_link <= tunnel_link[increment_tunnel];
+      increment_cancel <= release_valid && release_tunnel == increment_tunnel;
+      release_link <= tunnel_link[release_tunnel];
+    end
+  end
+
+  // An allocation draws on the pool at or over the reserve, unless a release of the tunnel cancels it
+  assign increment_pool = pool_event_increment
+                          && (pool_over[pool_event_increment_tunnel] || (pool_at[pool_event_increment_tunnel] && !increment_cancel));
+  assign release_pool = pool_event_release && pool_over[pool_event_release_tunnel];
 
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
@@ -885,7 +953,8 @@ module tas_ctx_engine
     end
   end
 
-  // Apply the pool steps a cycle after they are looked up, which splits the 64-way lookup from the adder
+  // Apply the pool steps a cycle after they are looked up, which splits the 64-way lookup from the adder.
+  // A step therefore reaches the pool two cycles after its allocation or release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pool_increment_q <= '0;
@@ -917,12 +986,13 @@ module tas_ctx_engine
       stats_eligible[p] = stats_buffered[p]
                           && !(stats_stage1_valid && stats_word[p] == stats_stage1_word)
                           && !(stats_stage2_valid && stats_word[p] == stats_stage2_word)
-                          && !(stats_stage3_valid && stats_word[p] == stats_stage3_word);
+                          && !(stats_stage3_valid && stats_word[p] == stats_stage3_word)
+                          && !(stats_stage4_valid && stats_word[p] == stats_stage4_word);
     end
   end
 
   assign stats_choice = 2'(pick_next(8'(stats_eligible), {1'b0, stats_last}));
-  assign stats_drained = !stats_stage1_valid && !stats_stage2_valid && !stats_stage3_valid;
+  assign stats_drained = !stats_stage1_valid && !stats_stage2_valid && !stats_stage3_valid && !stats_stage4_valid;
 
   // Register accesses wait for updates in flight and hold off new ones while it is their turn
   assign stats_hold = ((access_state == ACCESS_READ_WAIT || access_state == ACCESS_WRITE_WAIT) && register_turn)
@@ -962,7 +1032,7 @@ module tas_ctx_engine
   end
 
   // Present writes: counter updates, or a context write and the clearing of its counters
-  assign register_writing = (register_write_go && idle[context_tunnel])
+  assign register_writing = (register_write_go && context_idle)
                             || access_state == ACCESS_CLEAR1
                             || access_state == ACCESS_CLEAR2
                             || access_state == ACCESS_CLEAR3;
@@ -982,10 +1052,16 @@ module tas_ctx_engine
       ram_write_address = {context_tunnel, clear_index};
       ram_write_data = clear_index == 2'd0 ? cx_wdata : 32'd0;
     end else begin
-      ram_write = stats_stage3_valid;
-      ram_write_address = stats_stage3_word;
-      ram_write_data = ram_read_data + 32'd1;
+      ram_write = stats_stage4_valid;
+      ram_write_address = stats_stage4_word;
+      ram_write_data = {stats_count_high + 16'(stats_sum_low[16]), stats_sum_low[15:0]};
     end
+  end
+
+  // Add one to a statistics count in two halves a cycle apart, the low half and its carry first
+  always_ff @(posedge clk) begin
+    stats_sum_low <= 17'(ram_read_data[15:0]) + 17'd1;
+    stats_count_high <= ram_read_data[31:16];
   end
 
   // Read and write arbitration state
@@ -1004,6 +1080,8 @@ module tas_ctx_engine
       stats_stage2_word <= '0;
       stats_stage3_valid <= 1'b0;
       stats_stage3_word <= '0;
+      stats_stage4_valid <= 1'b0;
+      stats_stage4_word <= '0;
       for (int p = 0; p < NUM_LINKS; p++) begin
         stats_word[p] <= '0;
       end
@@ -1044,6 +1122,8 @@ module tas_ctx_engine
       stats_stage2_word <= stats_stage1_word;
       stats_stage3_valid <= stats_stage2_valid;
       stats_stage3_word <= stats_stage2_word;
+      stats_stage4_valid <= stats_stage3_valid;
+      stats_stage4_word <= stats_stage3_word;
     end
   end
 
@@ -1121,19 +1201,29 @@ module tas_ctx_engine
     end else begin
       lk_rsp_enabled_q <= |(enable & lookup_stage_select);
       lk_rsp_occ_ok_q <= |(enable & occupancy_ok & lookup_stage_select);
-      lk_rsp_ds_seq <= lookup_sent;
-      lookup_outstanding <= lookup_sent - lookup_released;
+      lk_rsp_ds_seq <= lookup_sent_q;
+      lookup_outstanding <= lookup_sent_q - lookup_released_q;
     end
   end
 
-  // Read the tunnel's counts through the registered one-hot select
+  // Read the tunnel's downstream counts a cycle before the answer, from the registered tunnel,
+  // so the read and the subtraction take a cycle each. Only the tunnel's own assembler takes
+  // its sent count, and it waits for this answer, so the sent count cannot change in that cycle.
+  // A released count that rises in that cycle is seen by the next lookup.
+  assign lookup_count_select = decode_tunnel(1'b1, lookup_stage_tunnel);
+
   always_comb begin
     lookup_sent = '0;
     lookup_released = '0;
     for (int t = 0; t < NUM_TUNNELS; t++) begin
-      lookup_sent = lookup_sent | (lookup_stage_select[t] ? ds_sent[t] : '0);
-      lookup_released = lookup_released | (lookup_stage_select[t] ? ds_released[t] : '0);
+      lookup_sent = lookup_sent | (lookup_count_select[t] ? ds_sent[t] : '0);
+      lookup_released = lookup_released | (lookup_count_select[t] ? ds_released[t] : '0);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_sent_q <= lookup_sent;
+    lookup_released_q <= lookup_released;
   end
 
   assign lk_rsp_valid = lk_rsp_valid_q;
@@ -1161,8 +1251,19 @@ module tas_ctx_engine
   end
 
   // A context write goes ahead only while the tunnel is disabled and empty
-  assign context_select = decode_tunnel(register_write_go, context_tunnel);
-  assign load = context_select & idle;
+  // Register the addressed tunnel's idle flag, since the write decision shares its cycle with
+  // the SRAM arbitration. The flag describes the cycle before, which only moves the outcome of a
+  // write that meets the tunnel's last release or a late allocation by one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_idle <= 1'b0;
+    end else begin
+      context_idle <= idle[context_tunnel];
+    end
+  end
+
+  assign context_select = decode_tunnel(register_write_go && context_idle, context_tunnel);
+  assign load = context_select;
 
   // Finish an access
   always_comb begin
@@ -1182,7 +1283,7 @@ module tas_ctx_engine
       end
       ACCESS_STATUS_DATA: begin
         access_finish = 1'b1;
-        access_data = {read_expected_q, read_released, 1'b0, loaded[status_tunnel],
+        access_data = {status_expected, status_released, 1'b0, loaded[status_tunnel],
                        pending[status_tunnel], occupancy[status_tunnel]};
       end
       ACCESS_READ_DATA: begin
@@ -1190,7 +1291,7 @@ module tas_ctx_engine
         access_data = ram_read_data;
       end
       ACCESS_WRITE_WAIT: begin
-        if (register_write_go && !idle[context_tunnel]) begin
+        if (register_write_go && !context_idle) begin
           access_finish = 1'b1;
           access_error = 1'b1;
         end
@@ -1225,8 +1326,11 @@ module tas_ctx_engine
           end
           ACCESS_STATUS: begin
             if (!record_go) begin
-              access_state <= ACCESS_STATUS_DATA;
+              access_state <= ACCESS_STATUS_SUM;
             end
+          end
+          ACCESS_STATUS_SUM: begin
+            access_state <= ACCESS_STATUS_DATA;
           end
           ACCESS_READ_WAIT: begin
             if (register_read_go) begin
@@ -1258,6 +1362,15 @@ module tas_ctx_engine
     end
   end
 
+  // Hold the status counts a cycle before the word is formed, which keeps the released count's
+  // adder off the path into the result
+  always_ff @(posedge clk) begin
+    if (access_state == ACCESS_STATUS_SUM) begin
+      status_expected <= read_expected_q;
+      status_released <= read_released;
+    end
+  end
+
   // Load the result with a data enable, because the access finishes on a decision of the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1272,20 +1385,40 @@ module tas_ctx_engine
   // Fill each framer's record queue ahead of need, 13 records a credit container, while the
   // queue has free entries. A fill starts when a member's record is pending and not already
   // queued, or when the refresh interval has passed since the last fill started.
-  always_comb begin
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      refresh_due[l] = cfg_refresh != '0 && refresh_timer[l] >= cfg_refresh;
+  // Compare the refresh timers in registers, a cycle behind the timers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_due <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        refresh_due[l] <= cfg_refresh != '0 && refresh_timer[l] >= cfg_refresh;
+      end
     end
   end
 
   assign record_start = record_go && record_fill[record_link] == 4'd0;
   assign record_end = record_go && record_fill[record_link] == 4'(RECORDS_PER_CONTAINER - 1);
 
-  // Rest one cycle after a fill ends, since the registered due flag does not yet see its last record
+  // Step each framer's fill, credit and due flag. A framer rests one cycle after a fill ends,
+  // since the registered due flag does not yet see its last record.
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      record_due_next[l] = |(pending & ~fetched & link_member[l]) || refresh_due[l];
+      record_rest_next[l] = record_end && record_link == 2'(l);
+      record_credit_next[l] = record_credit[l] - 3'(record_go && record_link == 2'(l)) + 3'(rs_free_in_q[l]);
+      record_fill_next[l] = record_fill[l];
+      if (record_go && record_link == 2'(l)) begin
+        record_fill_next[l] = record_end ? 4'd0 : record_fill[l] + 4'd1;
+      end
+    end
+  end
+
+  // Register whether each framer wants a record and holds a credit for it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_due <= '0;
       record_rest <= '0;
+      record_ready <= '0;
       for (int l = 0; l < NUM_LINKS; l++) begin
         refresh_timer[l] <= '0;
         record_credit[l] <= 3'(RECORD_QUEUE_DEPTH);
@@ -1298,40 +1431,29 @@ module tas_ctx_engine
         end else if (refresh_timer[l] != '1) begin
           refresh_timer[l] <= refresh_timer[l] + REFRESH_W'(1);
         end
-        record_due[l] <= |(pending & ~fetched & link_member[l]) || refresh_due[l];
-        record_rest[l] <= record_end && record_link == 2'(l);
-        record_credit[l] <= record_credit[l] - 3'(record_go && record_link == 2'(l)) + 3'(rs_free_in_q[l]);
-        if (record_go && record_link == 2'(l)) begin
-          record_fill[l] <= record_end ? 4'd0 : record_fill[l] + 4'd1;
-        end
+        record_due[l] <= record_due_next[l];
+        record_rest[l] <= record_rest_next[l];
+        record_credit[l] <= record_credit_next[l];
+        record_fill[l] <= record_fill_next[l];
+        record_ready[l] <= (record_fill_next[l] != 4'd0 || (record_due_next[l] && !record_rest_next[l]))
+                           && record_credit_next[l] != 3'd0;
       end
     end
   end
 
   // Choose the next cycle's framer now, without the one granted in this cycle and without the one
   // whose next member is being searched, so the grant and the tunnel read start from registers
-  // and the search never lies on the path to the tunnel read
-  always_comb begin
-    for (int l = 0; l < NUM_LINKS; l++) begin
-      record_want[l] = record_fill[l] != 4'd0 || (record_due[l] && !record_rest[l]);
-      record_eligible[l] = record_want[l] && record_credit[l] != 3'd0
-                           && !(record_go && record_link == 2'(l))
-                           && !(search_write && search_link == 2'(l));
-    end
-  end
+  // and the search never lies on the path to the tunnel read. Both are kept as one flag a link.
+  assign record_eligible = record_ready & ~record_granted & ~record_searched;
 
   assign record_next_go = |record_eligible;
   assign record_next_last = record_go ? record_link : record_last;
   assign record_next_link = 2'(pick_next(8'(record_eligible), {1'b0, record_next_last}));
 
-  assign chosen_found = next_found[record_next_link];
   assign chosen_tunnel = next_tunnel[record_next_link];
-  assign chosen_offset = next_offset[record_next_link];
 
   // Grant one framer a cycle and give it the next member, or an unused record once the walk is done.
   // The walk starts again with the first record of each container.
-  assign record_remaining = record_start ? WALK_W'(NUM_TUNNELS) : walk_remaining[record_link];
-  assign record_allowed = record_go && record_found && WALK_W'(record_offset) < record_remaining;
 
   always_comb begin
     take = '0;
@@ -1424,15 +1546,53 @@ module tas_ctx_engine
   assign rs_valid = rs_valid_q;
   assign rs_record = rs_record_q;
 
-  // Find the next member after the last one given, for the link granted last cycle or in turn
+  // Find the next member after the last one given, for the link granted last cycle or in turn.
+  // A set's walk covers each tunnel position once. It is open until its first member is given,
+  // and then ends at the last member given before the set, so a member is allowed only inside
+  // the window from the last one given to that end. The link's members, last tunnel and window
+  // are registered a cycle ahead, past the grant that is updating them.
+  assign search_link_next = record_go ? record_link : search_pointer;
+
   always_comb begin
-    search_members = link_member[search_link];
-    search_last = walk_last[search_link];
+    window_last = walk_last[search_link_next];
+    window_end = walk_end[search_link_next];
+    window_full = walk_open[search_link_next] || record_fill[search_link_next] == 4'd0;
+    if (record_go) begin
+      window_full = record_end || (!record_allowed && (record_start || walk_open[search_link_next]));
+      if (record_allowed) begin
+        window_last = record_tunnel;
+        if (record_start || walk_open[search_link_next]) begin
+          window_end = walk_last[search_link_next];
+        end
+      end
+    end
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      if (window_last < window_end) begin
+        window_next[t] = TUNNEL_W'(t) > window_last && TUNNEL_W'(t) <= window_end;
+      end else begin
+        window_next[t] = TUNNEL_W'(t) > window_last || TUNNEL_W'(t) <= window_end;
+      end
+      window_next[t] = window_full || (window_last != window_end && window_next[t]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_members <= '0;
+      search_last <= '1;
+      search_window <= '0;
+    end else begin
+      search_members <= link_member[search_link_next];
+      search_last <= window_last;
+      search_window <= window_next;
+    end
+  end
+
+  always_comb begin
     for (int t = 0; t < NUM_TUNNELS; t++) begin
       search_above[t] = search_members[t] && TUNNEL_W'(t) > search_last;
     end
     search_next = |search_above ? lowest_set(search_above) : lowest_set(search_members);
-    search_offset = search_next - search_last - TUNNEL_W'(1);
     search_write = !(record_go && record_link == search_link);
   end
 
@@ -1441,46 +1601,50 @@ module tas_ctx_engine
       record_go <= 1'b0;
       record_link <= '0;
       record_last <= '0;
-      record_found <= 1'b0;
+      record_granted <= '0;
+      record_searched <= NUM_LINKS'(1);
+      record_allowed <= 1'b0;
       record_tunnel <= '0;
-      record_offset <= '0;
       read_select <= '0;
       search_link <= '0;
       search_pointer <= '0;
-      next_found <= '0;
+      next_allowed <= '0;
+      walk_open <= '0;
       for (int l = 0; l < NUM_LINKS; l++) begin
         walk_last[l] <= '1;
-        walk_remaining[l] <= '0;
+        walk_end[l] <= '1;
         next_tunnel[l] <= '0;
-        next_offset[l] <= '0;
       end
     end else begin
       record_go <= record_next_go;
       record_link <= record_next_link;
       record_last <= record_next_last;
-      record_found <= chosen_found;
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        record_granted[l] <= record_next_go && record_next_link == 2'(l);
+        record_searched[l] <= search_link_next == 2'(l);
+      end
+      record_allowed <= record_next_go && next_allowed[record_next_link];
       record_tunnel <= chosen_tunnel;
-      record_offset <= chosen_offset;
       read_select <= decode_tunnel(1'b1, record_next_go ? chosen_tunnel : status_tunnel);
-      if (record_go) begin
-        search_link <= record_link;
-      end else begin
-        search_link <= search_pointer;
+      search_link <= search_link_next;
+      if (!record_go) begin
         search_pointer <= search_pointer + 2'd1;
       end
       if (search_write) begin
-        next_found[search_link] <= |search_members;
+        next_allowed[search_link] <= |(search_members & search_window);
         next_tunnel[search_link] <= search_next;
-        next_offset[search_link] <= search_offset;
       end
       for (int l = 0; l < NUM_LINKS; l++) begin
-        if (record_allowed && record_link == 2'(l)) begin
-          walk_last[l] <= record_tunnel;
-        end
-        if (record_allowed && record_link == 2'(l)) begin
-          walk_remaining[l] <= record_remaining - WALK_W'(record_offset) - WALK_W'(1);
-        end else if (record_start && record_link == 2'(l)) begin
-          walk_remaining[l] <= record_remaining;
+        if (record_go && record_link == 2'(l)) begin
+          if (record_allowed) begin
+            walk_last[l] <= record_tunnel;
+            walk_open[l] <= 1'b0;
+            if (record_start || walk_open[l]) begin
+              walk_end[l] <= walk_last[l];
+            end
+          end else if (record_start) begin
+            walk_open[l] <= 1'b1;
+          end
         end
       end
     end
