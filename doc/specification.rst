@@ -705,3 +705,4 @@ These items are known in the current RTL and are not yet settled.
 - The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port decides a container's open entry in one cycle: the tunnel match against every open entry, the decision and the data enables of the entry's fields. On run 9's placement that path missed setup at ss by 7.2 ns before timing repair, because the placer spread a port's cells over most of the die's width, and the entries' data-enable flops need 0.84 ns of setup. With the lanes east of the buffer field and left to the placer (run 17), the link ports' worst path after the tree stage's repair is -1.34 ns on placement parasitics, and the block's worst paths run from the slot manager's command receive queues into the scheduler and the video adapters (-1.917 ns).
+- The context engine chooses its SRAM read (a register read, five lookup requesters in round robin, or a statistics update) and drives the read-address register at the SRAM pins in one cycle. On the synthesized netlist with ideal wires that path arrives at 6.6 ns at ss, and after run 19's tree stage it missed setup by 0.89 ns. A register between the choice and the pin register adds a cycle to every lookup, and the latency run then measures 13 cycles, because the lookup answer reaches the link port just in time for the container's decision. The cycle has to be won back on the lookup's path before that register can be added.
