@@ -447,11 +447,12 @@ module tas_link_rx
   logic incoming_push;
   logic incoming_overrun;
   logic write_load_ok;
+  logic spare_valid;
 
   assign receive_dead = container_bad[receive_index] | container_overrun[receive_index];
   assign receive_no_slot = container_looked_up[receive_index] & !container_slot_valid[receive_index] & !container_credit[receive_index];
   assign incoming = stage_word & receive_active & !receive_dead & !receive_no_slot;
-  assign write_load_ok = !wr_req | wr_gnt;
+  assign write_load_ok = !spare_valid;
   assign incoming_bypass = incoming & stage_empty & container_slot_valid[receive_index] & write_load_ok;
   assign incoming_push = incoming & !incoming_bypass & !stage_full;
 
@@ -540,38 +541,64 @@ module tas_link_rx
     end
   end
 
-  // Drive the buffer write
-  logic        write_load;
-  logic        write_tag;
-  logic        write_source_tag;
-  logic [2:0]  write_source_word;
+  // Drive the buffer write through two entries. A word waits in the spare entry while the
+  // output entry waits for its grant, so the staging and the container flags never see wr_gnt.
+  logic              write_load;
+  logic              write_advance;
+  logic              write_tag;
+  logic              write_source_tag;
+  logic [2:0]        write_source_word;
   logic [SLOT_W-1:0] write_source_slot;
+  logic [1:0]        write_source_bank;
+  logic [8:0]        write_source_addr;
+  logic [63:0]       write_source_data;
+  logic              spare_tag;
+  logic [1:0]        spare_bank;
+  logic [8:0]        spare_addr;
+  logic [63:0]       spare_data;
 
   assign write_load = head_write | incoming_bypass;
   assign write_source_tag = head_write ? head_tag : receive_index;
   assign write_source_word = head_write ? head_slot_word : pack_slot_word;
   assign write_source_slot = container_slot[write_source_tag];
+  assign write_source_bank = write_source_slot[1:0] + write_source_word[1:0];
+  assign write_source_addr = {write_source_slot, write_source_word[2]};
+  assign write_source_data = head_write ? head_data : pack_data;
+  assign write_advance = !wr_req | wr_gnt;
+
+  // Fill the spare entry in every cycle while it is free, since it only becomes valid with a load
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_tag <= write_source_tag;
+      spare_bank <= write_source_bank;
+      spare_addr <= write_source_addr;
+      spare_data <= write_source_data;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      spare_valid <= 1'b0;
       wr_req <= 1'b0;
       wr_bank <= 2'd0;
       wr_addr <= 9'd0;
       write_tag <= 1'b0;
-    end else if (write_load) begin
-      wr_req <= 1'b1;
-      wr_bank <= write_source_slot[1:0] + write_source_word[1:0];
-      wr_addr <= {write_source_slot, write_source_word[2]};
-      write_tag <= write_source_tag;
-    end else if (wr_gnt) begin
-      wr_req <= 1'b0;
+    end else begin
+      spare_valid <= (spare_valid | write_load) & !write_advance;
+      if (write_advance) begin
+        wr_req <= spare_valid | write_load;
+        wr_bank <= spare_valid ? spare_bank : write_source_bank;
+        wr_addr <= spare_valid ? spare_addr : write_source_addr;
+        write_tag <= spare_valid ? spare_tag : write_source_tag;
+      end
     end
   end
 
-  // Load the write data with a data enable, because the write grant decides the load in the same cycle
+  // Load the write data with a data enable, because the write grant decides the load in the same cycle.
+  // Like the bank and address, it is read only with wr_req, so it loads whenever the output entry moves.
   always_ff @(posedge clk) begin
-    if (write_load) begin
-      wr_data <= head_write ? head_data : pack_data;
+    if (write_advance) begin
+      wr_data <= spare_valid ? spare_data : write_source_data;
     end
   end
 
