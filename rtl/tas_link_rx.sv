@@ -547,35 +547,35 @@ module tas_link_rx
   logic              write_advance;
   logic              write_tag;
   logic              write_source_tag;
-  logic [2:0]        write_source_word;
-  logic [SLOT_W-1:0] write_source_slot;
   logic [1:0]        write_source_bank;
   logic [8:0]        write_source_addr;
   logic [63:0]       write_source_data;
   logic              spare_tag;
   logic [1:0]        spare_bank;
   logic [8:0]        spare_addr;
-  logic [63:0]       spare_data;
+  logic [63:0]       write_data [2];
+  logic              write_head;
+  logic              write_tail;
 
   assign write_load = head_write | incoming_bypass;
-  assign write_source_tag = head_write ? head_tag : receive_index;
-  assign write_source_word = head_write ? head_slot_word : pack_slot_word;
-  assign write_source_slot = container_slot[write_source_tag];
-  assign write_source_bank = write_source_slot[1:0] + write_source_word[1:0];
-  assign write_source_addr = {write_source_slot, write_source_word[2]};
-  assign write_source_data = head_write ? head_data : pack_data;
   assign write_advance = !wr_req | wr_gnt;
 
-  // Fill the spare entry in every cycle while it is free, since it only becomes valid with a load
+  // Form the address of both sources before the choice, which comes late from the container flags
+  assign write_source_tag = head_write ? head_tag : receive_index;
+  assign write_source_bank = head_write ? container_slot[head_tag][1:0] + head_slot_word[1:0] : container_slot[receive_index][1:0] + pack_slot_word[1:0];
+  assign write_source_addr = head_write ? {container_slot[head_tag], head_slot_word[2]} : {container_slot[receive_index], pack_slot_word[2]};
+  assign write_source_data = head_write ? head_data : pack_data;
+
+  // Fill the spare entry's address in every cycle while it is free, since it only becomes valid with a load
   always_ff @(posedge clk) begin
     if (!spare_valid) begin
       spare_tag <= write_source_tag;
       spare_bank <= write_source_bank;
       spare_addr <= write_source_addr;
-      spare_data <= write_source_data;
     end
   end
 
+  // Move the output entry when it is free or granted. Its bank and address are read only with wr_req, so they load on every move.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
@@ -594,29 +594,48 @@ module tas_link_rx
     end
   end
 
-  // Load the write data with a data enable, because the write grant decides the load in the same cycle.
-  // Like the bank and address, it is read only with wr_req, so it loads whenever the output entry moves.
+  // Keep the data of both entries in a pair of registers read through a head pointer, so that the
+  // write grant moves the pointer rather than 64 data bits. The entry at the tail is free while the spare entry is.
   always_ff @(posedge clk) begin
-    if (write_advance) begin
-      wr_data <= spare_valid ? spare_data : write_source_data;
+    if (!spare_valid) begin
+      write_data[write_tail] <= write_source_data;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_head <= 1'b0;
+      write_tail <= 1'b0;
+    end else begin
+      if (wr_req & wr_gnt) begin
+        write_head <= !write_head;
+      end
+      if (write_load) begin
+        write_tail <= !write_tail;
+      end
+    end
+  end
+
+  assign wr_data = write_data[write_head];
 
   // Count the words of each container not yet written
   for (genvar i = 0; i < 2; i++) begin : gen_words
     logic word_in;
     logic word_granted;
     logic word_popped;
+    logic [3:0] words_kept;
 
     assign word_in = (incoming_push | incoming_bypass) & (receive_index == i);
     assign word_granted = wr_req & wr_gnt & (write_tag == i);
     assign word_popped = (head_discard | record_pop) & (head_tag == i);
+    assign words_kept = container_words[i] + {3'd0, word_in} - {3'd0, word_popped};
 
+    // Apply the write grant last, since it comes from the buffer's arbitration over all ports
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         container_words[i] <= 4'd0;
       end else begin
-        container_words[i] <= container_words[i] + {3'd0, word_in} - {3'd0, word_granted} - {3'd0, word_popped};
+        container_words[i] <= word_granted ? words_kept - 4'd1 : words_kept;
       end
     end
   end
