@@ -260,12 +260,21 @@ A packet is aborted on a sequence gap (from a data container or a far-end record
 
 An aborted video packet is closed at its video port with ``tlast`` and ``tuser`` set. If the tunnel still has a queued container of the packet, its final beat carries them. Otherwise the port sends one beat with ``tkeep`` 0, ``tlast`` 1 and ``tuser`` 1. An aborted Ethernet or control packet was never queued. Its slots are freed and credited, and nothing of it is sent.
 
+Entry actions
+~~~~~~~~~~~~~
+
+A port takes at most one entry action a cycle: the abort that a record's answer asks for, a timeout (which also covers an enable clear), or the decision of a container. Each action is prepared in the cycle before it, from registers alone. The preparation matches the open entries against the tunnels of both container records and of the record whose answer comes next, compares the expected sequence numbers, reads the matching entry, and forms the outcome that the "Container outcomes" table gives for a good CRC, with its command, statistics event, release and entry updates. In the action cycle only what that cycle can still change is added: the CRC result and framing of the container, its count of words not yet written, room in the command and statistics queues and in the release register, and an enable clear captured in that cycle.
+
+A prepared decision is used only if nothing changed its inputs in its own cycle, that is if the cycle took no entry action, the port kept its deciding container, and that container had finished its lookup. Otherwise the decision waits a cycle and is prepared again. Two decisions in a row are therefore two cycles apart, and a container that aborts an open packet is decided for its new entry two cycles after the abort. A record's answer arrives at least five cycles after any decision or timeout, so only the record before it can have changed the entries, and the prepared match of a record leaves out the entries that are no longer valid.
+
+The idle timers are compared with ``CONTROL.idle_timeout`` into a registered flag for each entry, and the first timed-out entry is picked, with its abort command, from those flags a cycle later. A packet is thus aborted at the earliest two cycles after its timer reaches the timeout. A refresh clears the flag together with the timer.
+
 Reassembly buffer and slots
 ---------------------------
 
 The buffer holds 256 slots of seven 64-bit words. Word ``w`` of slot ``s`` is in bank pair ``(s + w) mod 4`` at address ``2s + w/4``, so a container's words rotate over the four bank pairs. Each bank pair is two 512x32 SRAMs, bits 31:0 in ``u_ram_lo`` and bits 63:32 in ``u_ram_hi``, written on port 0 and read on port 1. Each bank pair takes one write and one read a cycle. The write crossbar grants each bank pair to one link port a cycle and the read crossbar grants each bank pair to one adapter a cycle, both in round robin. Each adapter presents at most one read a cycle. Read data reaches the adapter exactly three cycles after its grant (SRAM read with the macro's own input register, capture register at the read pins, crossbar register).
 
-The SRAM wrappers drive the macro pins directly, because the macro registers its inputs itself, and capture the read data in a register at the read pins, so read data appears two cycles after the read is presented. A granted write is registered in the buffer beside the macros before it reaches the write pins. The read address is driven by the read crossbar from the adapters' registered requests, which keeps the read pipeline within the latency bound. A second read grant per cycle for a video adapter, which the plan allowed, is not needed: a video port carrying two links of full-rate video sustains 0.873 beats a cycle against 0.875 offered in the unit test of the adapters.
+The SRAM wrappers drive the macro pins directly, because the macro registers its inputs itself, and capture the read data in a register at the read pins, so read data appears two cycles after the read is presented. A granted write is registered in the buffer beside the macros before it reaches the write pins. Each link port presents its write from an output entry, held until ``wr_gnt``, with a spare entry behind it. The port moves a word from its staging, or directly from the packing of the arriving words, whenever the spare entry is free: into the output entry if that is free or granted in the same cycle, else into the spare entry. The data of the two entries is held in a pair of registers read through a head pointer. The write grant therefore only moves that pointer and the output entry's bank and address, and counts the written word, and the grant that the buffer computes from all four ports' requests never reaches a port's staging or its outcome logic. The read address is driven by the read crossbar from the adapters' registered requests, which keeps the read pipeline within the latency bound. A second read grant per cycle for a video adapter, which the plan allowed, is not needed: a video port carrying two links of full-rate video sustains 0.873 beats a cycle against 0.875 offered in the unit test of the adapters.
 
 The slot manager keeps a 256-bit free map (every slot free after reset) and keeps every link port supplied with slots ahead of need. It sends the lowest free slot to one link port a cycle, in round robin over the ports that hold fewer than ``PREFETCH_DEPTH`` slots, counting those in flight. A data container takes the oldest of its port's prefetched slots when its lookup passes, with no round trip across the buffer field. A port that holds no slot at that moment drops the container as finding no free slot. ``free_slots`` in ``STATUS`` counts the slots held by no tunnel, so it includes the prefetched ones.
 
@@ -335,9 +344,9 @@ The latency of a container is the number of core cycles from the clock edge that
    * - Cycle
      - Event
    * - 0
-     - CRC word in the pin register, CRC compared
+     - CRC word in the pin register, CRC compared, the decision prepared from the header, the lookup and the open entries
    * - 1
-     - decision registered, sequence compared with the open entry, command loaded into the port's send register
+     - CRC result and write count applied to the prepared decision, command loaded into the port's send register
    * - 2
      - command crosses the buffer field into the slot manager's receive register
    * - 3
@@ -359,7 +368,7 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 11
      - first beat valid at the pins, taken at edge 12
 
-The pipeline gives 12 cycles, exactly the bound. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The latency run of the testbench measures it on the RTL.
+The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word, and no other entry action is taken in cycle 0 without contention. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The latency run of the testbench measures it on the RTL.
 
 Credit arithmetic
 -----------------
@@ -578,13 +587,22 @@ The tables give the choice for each group.
    * - link port: container header, context and slot
      - ``sof`` in the pin register, the lookup response, the prefetch count
      - clock gate
-   * - link port: buffer write data
-     - the write grant of the same cycle
+   * - link port: buffer write output entry (bank, address)
+     - the write grant of the same cycle, read only with ``wr_req``
+     - data enable
+   * - link port: buffer write data pair and spare entry
+     - the tail pointer and the spare entry's valid flag, loaded in every cycle while free
      - data enable
    * - link port: open entries and their expected sequence
-     - the decision of the same cycle
+     - the decision of the same cycle, prepared a cycle ahead
      - data enable
-   * - link port: command queue and send register
+   * - link port: prepared entry action
+     - none
+     - every cycle
+   * - link port: command and statistics queue entries
+     - the write pointer and the queue count, loaded in every cycle while free
+     - data enable
+   * - link port: command send register
      - the decision of the same cycle
      - data enable
    * - slot manager: queue head, tail and adapter of each tunnel
@@ -686,4 +704,4 @@ These items are known in the current RTL and are not yet settled.
 - An abort token that waits in an empty queue keeps no adapter, so it is answered on whichever adapter the tunnel's next append names. If you move a tunnel to another adapter while its aborted packet's token still waits behind a stalled sink, the old adapter's packet is never closed and the new adapter sends a closing beat that closes nothing. A waiting token holds no slot, so the occupancy that the reconfiguration sequence waits for does not show it.
 - The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
-- The link port decides a container's open entry in one cycle: the tunnel match against every open entry, the decision and the data enables of the entry's fields. On run 9's placement that path missed setup at ss by 7.2 ns before timing repair, because the placer spread a port's cells over most of the die's width, and the entries' data-enable flops need 0.84 ns of setup. With the lanes east of the buffer field and left to the placer (run 17), the link ports' worst path after the tree stage's repair is -1.34 ns on placement parasitics, and the block's worst paths run from the slot manager's command receive queues into the scheduler and the video adapters (-1.917 ns).
+- The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.31 ns, and the write grant of another port now reaches only the output entry of the write (5.75 ns against 7.49 ns). No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.

@@ -643,12 +643,12 @@ module tas_link_rx
   // Decide the outcome
   logic decide_index;
   logic decide_busy;
-  logic decide_words_gone;
+  logic decide_late_ready;
+  logic prepared_index;
+  logic decide_dead;
   logic decide_good_credit;
   logic decide_ready;
   logic decide_fin;
-  logic decide_gap;
-  logic sequence_step;
   logic decide_abort;
   logic decide_retire;
   logic decide_video;
@@ -689,9 +689,8 @@ module tas_link_rx
   assign record_room = ({1'b0, command_count} + 4'(records_in_flight) < 4'd5) & (stat_count + 4'(records_in_flight) < 4'd5);
 
   assign decide_busy = container_busy[decide_index] & container_done[decide_index] & container_looked_up[decide_index];
-  assign decide_words_gone = container_words[decide_index] == 4'd0;
   assign decide_good_credit = container_credit[decide_index] & !container_bad[decide_index] & !container_overrun[decide_index];
-  assign decide_ready = decide_busy & !decide_good_credit & decide_words_gone & command_room & stat_room & !release_held;
+  assign decide_ready = decide_late_ready & command_room & stat_room & !release_held;
   assign decide_video = container_class[decide_index] == CLASS_VIDEO;
   assign decide_first = container_first[decide_index];
   assign decide_last = container_last[decide_index];
@@ -754,15 +753,20 @@ module tas_link_rx
   end
 
   // Keep the open entries
+  typedef struct packed {
+    logic [TUNNEL_W-1:0] tunnel;
+    logic [1:0]          adapter;
+    logic [SLOT_W-1:0]   count;
+    logic [SLOT_W-1:0]   first_slot;
+    logic [SLOT_W-1:0]   last_slot;
+    logic                full;
+    logic [CNT_W-1:0]    expected;
+  } entry_t;
+
   logic [OPEN_ENTRIES-1:0] entry_valid;
-  logic [TUNNEL_W-1:0]     entry_tunnel [OPEN_ENTRIES];
-  logic [1:0]              entry_adapter [OPEN_ENTRIES];
-  logic [SLOT_W-1:0]       entry_count [OPEN_ENTRIES];
-  logic [SLOT_W-1:0]       entry_first_slot [OPEN_ENTRIES];
-  logic [SLOT_W-1:0]       entry_last_slot [OPEN_ENTRIES];
-  logic                    entry_full [OPEN_ENTRIES];
-  logic [CNT_W-1:0]        entry_expected [OPEN_ENTRIES];
+  entry_t [OPEN_ENTRIES-1:0] entry_fields;
   logic [15:0]             entry_timer [OPEN_ENTRIES];
+  logic [OPEN_ENTRIES-1:0] entry_expired;
   logic [OPEN_ENTRIES-1:0] entry_timed_out;
   logic [OPEN_ENTRIES-1:0] entry_disabled;
   logic                    decide_disabled;
@@ -770,102 +774,288 @@ module tas_link_rx
   logic                    dis_in_half_q;
   logic [31:0]             dis_in_mask_q;
   logic [OPEN_ENTRIES-1:0] timeout_select;
+  logic [OPEN_ENTRIES-1:0] timeout_next;
   logic [OPEN_ENTRIES-1:0] entry_touched;
   logic                    timeout_pending;
   logic [OPEN_ENTRIES-1:0] entry_write;
   logic [OPEN_ENTRIES-1:0] entry_free;
   logic [OPEN_ENTRIES-1:0] entry_refresh;
-  logic [OPEN_ENTRIES-1:0] entry_match;
-  logic [OPEN_ENTRIES-1:0] entry_free_first;
-  logic [OPEN_ENTRIES-1:0] entry_select;
-  logic [TUNNEL_W-1:0]     match_key;
-  logic [TUNNEL_W-1:0]     match_key_next;
-  logic                    decide_index_next;
-  logic [TUNNEL_W-1:0]     decide_tunnel_next;
-  logic                    match_any;
-  logic                    free_any;
+  logic [OPEN_ENTRIES-1:0] entry_expected_load;
 
   // Tell whether the captured enable write leaves a tunnel disabled
   function automatic logic cleared_by_write(input logic [TUNNEL_W-1:0] tunnel);
     return dis_in_valid_q & (tunnel[5] == dis_in_half_q) & dis_in_mask_q[tunnel[4:0]];
   endfunction
 
-  logic [TUNNEL_W-1:0]     entry_new_tunnel;
-  logic [1:0]              entry_new_adapter;
-  logic [SLOT_W-1:0]       entry_new_count;
-  logic [SLOT_W-1:0]       entry_new_first_slot;
-
-  logic [TUNNEL_W-1:0]     selected_tunnel;
-  logic [1:0]              selected_adapter;
-  logic [SLOT_W-1:0]       selected_count;
-  logic [SLOT_W-1:0]       selected_first_slot;
-  logic [SLOT_W-1:0]       selected_last_slot;
-  logic                    selected_full;
-  logic [CNT_W-1:0]        selected_expected;
-  logic                    selected_video;
-
-  // Register the tunnel that the next action looks up, which is the next record's if one follows
-  assign decide_index_next = (decide_retire | pulse_credit) ? ~decide_index : decide_index;
-  assign decide_tunnel_next = (container_allocate & (allocate_index == decide_index_next)) ? header_tunnel : container_tunnel[decide_index_next];
-  assign match_key_next = record_stage3 ? record_stage3_tunnel : decide_tunnel_next;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      match_key <= '0;
-    end else begin
-      match_key <= match_key_next;
+  // Compare the timer in a tree of halves, since a ripple compare sets the depth of the timeout pick
+  function automatic logic timer_reached(input logic [15:0] timer, input logic [15:0] limit);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = timer & ~limit;
+    equal = ~(timer ^ limit);
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * width) begin
+        greater[i] = greater[i + width] | (equal[i + width] & greater[i]);
+        equal[i] = equal[i + width] & equal[i];
+      end
     end
-  end
-  assign match_any = |entry_match;
-  assign free_any = !(&entry_valid);
-  assign entry_free_first = ~entry_valid & (entry_valid + 1'b1);
+    return greater[0] | equal[0];
+  endfunction
 
+  // Read the fields of the selected entry
+  function automatic entry_t read_entry(input logic [OPEN_ENTRIES-1:0] select, input entry_t [OPEN_ENTRIES-1:0] fields);
+    entry_t result;
+    result = '0;
+    for (int e = 0; e < OPEN_ENTRIES; e++) begin
+      if (select[e]) begin
+        result = result | fields[e];
+      end
+    end
+    return result;
+  endfunction
+
+  // Build the abort command of an open packet
+  function automatic command_t abort_command(input entry_t entry);
+    command_t command;
+    command = '0;
+    command.op = entry.adapter[1] ? CMD_ABORT_CHAIN : CMD_ABORT_VIDEO;
+    command.tunnel = entry.tunnel;
+    command.adapter = entry.adapter;
+    command.head_slot = entry.first_slot;
+    command.count = {1'b0, entry.count};
+    return command;
+  endfunction
+
+  // An aborted video packet must be closed at its port even when no slot is queued
+  function automatic logic abort_needs_command(input entry_t entry);
+    return !entry.adapter[1] | (entry.count != '0);
+  endfunction
+
+  // Prepare the next entry action a cycle ahead, from registers alone. It is for the next
+  // record if one follows, else for the container at decide_index.
+  logic [OPEN_ENTRIES-1:0] container_match [2];
+  logic [OPEN_ENTRIES-1:0] container_gap [2];
+  logic [OPEN_ENTRIES-1:0] record_key_match;
+  logic [OPEN_ENTRIES-1:0] prepare_match;
+  logic [SLOT_W-1:0]       entry_next_count [OPEN_ENTRIES];
+  logic [OPEN_ENTRIES-1:0] entry_next_full;
+  logic [SLOT_W-1:0]       selected_next_count;
+  logic                    prepare_match_any;
+  logic                    prepare_gap;
+  logic                    prepare_fin;
+  logic                    prepare_abort;
+  logic                    prepare_free_any;
+  logic [OPEN_ENTRIES-1:0] prepare_free_first;
+  entry_t                  selected;
+  entry_t                  prepare_new_entry;
+
+  // Match both container records and the next record in parallel, so that the choice of key comes after the compare
   always_comb begin
     for (int e = 0; e < OPEN_ENTRIES; e++) begin
-      entry_match[e] = entry_valid[e] & (entry_tunnel[e] == match_key);
+      for (int i = 0; i < 2; i++) begin
+        container_match[i][e] = entry_valid[e] & (entry_fields[e].tunnel == container_tunnel[i]);
+        container_gap[i][e] = entry_fields[e].expected != container_sequence[i];
+      end
+      record_key_match[e] = entry_valid[e] & (entry_fields[e].tunnel == record_stage3_tunnel);
     end
   end
 
-  // Read the selected entry
+  assign prepare_match = record_stage3 ? record_key_match : container_match[decide_index];
+
+  // Count a continuing fragment into each entry, also in parallel with the match
   always_comb begin
-    selected_tunnel = '0;
-    selected_adapter = '0;
-    selected_count = '0;
-    selected_first_slot = '0;
-    selected_last_slot = '0;
-    selected_full = 1'b0;
-    selected_expected = '0;
+    selected_next_count = '0;
     for (int e = 0; e < OPEN_ENTRIES; e++) begin
-      if (entry_select[e]) begin
-        selected_tunnel = selected_tunnel | entry_tunnel[e];
-        selected_adapter = selected_adapter | entry_adapter[e];
-        selected_count = selected_count | entry_count[e];
-        selected_first_slot = selected_first_slot | entry_first_slot[e];
-        selected_last_slot = selected_last_slot | entry_last_slot[e];
-        selected_full = selected_full | entry_full[e];
-        selected_expected = selected_expected | entry_expected[e];
+      entry_next_count[e] = entry_fields[e].count + 1'b1;
+      entry_next_full[e] = {1'b0, entry_next_count[e]} >= container_reserve_limit[decide_index];
+      if (prepare_match[e]) begin
+        selected_next_count = selected_next_count | entry_next_count[e];
       end
     end
   end
+  assign prepare_match_any = |prepare_match;
+  assign prepare_gap = |(prepare_match & container_gap[decide_index]);
+  assign prepare_free_any = !(&entry_valid);
+  assign prepare_free_first = ~entry_valid & (entry_valid + 1'b1);
+  assign selected = read_entry(prepare_match, entry_fields);
 
-  assign selected_video = !selected_adapter[1];
+  assign decide_count = decide_first ? SLOT_W'(1) : selected_next_count;
+  assign decide_reserve_reached = container_reserve_small[decide_index] | (!decide_first & selected.full);
+
+  // The damage flags are applied in the action cycle, since the CRC word can end the container then
+  assign prepare_fin = container_route_ok[decide_index] & !container_fin_done[decide_index];
+  assign prepare_abort = prepare_fin & prepare_match_any & (prepare_gap | (decide_first & container_slot_valid[decide_index]));
+
+  assign prepare_new_entry.tunnel = container_tunnel[decide_index];
+  assign prepare_new_entry.adapter = decide_adapter;
+  assign prepare_new_entry.count = decide_count;
+  assign prepare_new_entry.first_slot = decide_first ? decide_slot : selected.first_slot;
+  assign prepare_new_entry.last_slot = decide_slot;
+  assign prepare_new_entry.full = decide_first ? (container_reserve_limit[decide_index] <= LIMIT_W'(1)) : |(prepare_match & entry_next_full);
+  assign prepare_new_entry.expected = container_sequence[decide_index] + CNT_W'(1);
+
+  // Collect the action for the next cycle
+  typedef struct packed {
+    logic [OPEN_ENTRIES-1:0] match;
+    logic                    fin;
+    logic                    abort_packet;
+    command_t                command;
+    logic                    command_push;
+    logic                    stat_push;
+    logic [TUNNEL_W-1:0]     stat_tunnel;
+    logic [1:0]              stat_kind;
+    logic                    release_load;
+    logic                    release_slot_valid;
+    logic                    release_credit;
+    logic                    pulse_drop;
+    logic                    pulse_abort;
+    logic [OPEN_ENTRIES-1:0] entry_free;
+    logic [OPEN_ENTRIES-1:0] entry_write;
+    logic [OPEN_ENTRIES-1:0] entry_refresh;
+    logic [OPEN_ENTRIES-1:0] expected_load;
+    entry_t                  new_entry;
+  } action_t;
+
+  action_t prepare_action;
+
+  always_comb begin
+    prepare_action = '0;
+    prepare_action.match = prepare_match;
+    prepare_action.fin = prepare_fin;
+    prepare_action.abort_packet = prepare_abort;
+    prepare_action.new_entry = prepare_new_entry;
+    prepare_action.command.tunnel = container_tunnel[decide_index];
+    prepare_action.command.slot = decide_slot;
+    prepare_action.command.length = container_length[decide_index];
+    prepare_action.command.first = decide_first;
+    prepare_action.command.last = decide_last;
+    prepare_action.command.adapter = decide_adapter;
+    prepare_action.stat_tunnel = container_tunnel[decide_index];
+
+    if (record_stage3 | prepare_abort) begin
+      // Abort the matching packet
+      prepare_action.command = abort_command(selected);
+      prepare_action.command_push = abort_needs_command(selected);
+      prepare_action.stat_push = 1'b1;
+      prepare_action.stat_tunnel = selected.tunnel;
+      prepare_action.stat_kind = 2'd2;
+      prepare_action.pulse_abort = 1'b1;
+      prepare_action.entry_free = prepare_match;
+    end else if (!container_route_ok[decide_index]) begin
+      prepare_action.pulse_drop = 1'b1;
+    end else if (!container_class_ok[decide_index] | !container_slot_valid[decide_index] | (decide_first ? (!decide_last & !prepare_free_any) : !prepare_match_any)) begin
+      // Drop with credit, unless the tunnel was cleared after the lookup
+      prepare_action.pulse_drop = 1'b1;
+      prepare_action.stat_push = 1'b1;
+      prepare_action.stat_kind = 2'd1;
+      prepare_action.release_load = 1'b1;
+      prepare_action.release_slot_valid = container_slot_valid[decide_index];
+    end else if (decide_video) begin
+      // Append a video container
+      prepare_action.command_push = 1'b1;
+      prepare_action.command.op = CMD_APPEND;
+      prepare_action.command.head_slot = decide_slot;
+      prepare_action.stat_push = 1'b1;
+      if (decide_first & !decide_last) begin
+        prepare_action.entry_write = prepare_free_first;
+        prepare_action.entry_refresh = prepare_free_first;
+      end
+      if (!decide_first & decide_last) begin
+        prepare_action.entry_free = prepare_match;
+      end
+      if (!decide_first & !decide_last) begin
+        prepare_action.entry_refresh = prepare_match;
+      end
+    end else if (decide_last) begin
+      // Append the whole chain
+      prepare_action.command_push = 1'b1;
+      prepare_action.command.op = CMD_APPEND;
+      prepare_action.command.head_slot = decide_first ? decide_slot : selected.first_slot;
+      prepare_action.command.prev_valid = !decide_first;
+      prepare_action.command.prev_slot = selected.last_slot;
+      prepare_action.stat_push = 1'b1;
+      if (!decide_first) begin
+        prepare_action.entry_free = prepare_match;
+      end
+    end else if (decide_reserve_reached) begin
+      // Abort a packet that cannot fit its reserve
+      prepare_action.command_push = !decide_first;
+      prepare_action.command = abort_command(selected);
+      prepare_action.command.op = CMD_ABORT_CHAIN;
+      prepare_action.command.tunnel = container_tunnel[decide_index];
+      prepare_action.command.adapter = decide_adapter;
+      prepare_action.stat_push = 1'b1;
+      prepare_action.stat_kind = 2'd2;
+      prepare_action.pulse_abort = 1'b1;
+      prepare_action.release_load = 1'b1;
+      prepare_action.release_slot_valid = 1'b1;
+      prepare_action.release_credit = 1'b1;
+      if (!decide_first) begin
+        prepare_action.entry_free = prepare_match;
+      end
+    end else begin
+      // Link the fragment into its chain
+      prepare_action.command_push = 1'b1;
+      prepare_action.command.op = CMD_LINK;
+      prepare_action.command.head_slot = prepare_new_entry.first_slot;
+      prepare_action.command.prev_valid = !decide_first;
+      prepare_action.command.prev_slot = selected.last_slot;
+      prepare_action.stat_push = 1'b1;
+      prepare_action.entry_write = decide_first ? prepare_free_first : prepare_match;
+      prepare_action.entry_refresh = decide_first ? prepare_free_first : prepare_match;
+    end
+
+    // Load the expected number of a new entry, and of the matching entry after a good container
+    prepare_action.expected_load = prepare_action.entry_write | (prepare_match & {OPEN_ENTRIES{prepare_fin & !prepare_abort}});
+  end
+
+  // Register the prepared action. It is fresh when no action and no change of decide_index
+  // came in its cycle and the container at decide_index had finished its lookup.
+  logic                    prepared_fresh;
+  action_t                 prepared_action;
+  command_t                prepared_timeout_command;
+  logic                    prepared_timeout_push;
+  logic                    action_record;
+  logic                    action_timeout;
+  logic                    action_decide;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepared_fresh <= 1'b0;
+    end else begin
+      prepared_fresh <= container_looked_up[decide_index] & !record_stage3 & !action_record & !action_timeout & !action_decide & !pulse_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prepared_index <= decide_index;
+    prepared_action <= prepare_action;
+  end
 
   // Allow one entry action a cycle
-  logic action_record;
-  logic action_timeout;
-  logic action_decide;
+  logic                    decide_go;
+  logic [OPEN_ENTRIES-1:0] record_match;
+  logic                    record_abort;
+  logic                    prepared_act;
 
   assign action_record = record_stage4;
   assign action_timeout = !records_busy & !credit_active & timeout_pending & command_room & stat_room;
-  assign action_decide = !records_busy & !timeout_pending & decide_ready;
-  assign entry_select = action_timeout ? timeout_select : entry_match;
+  assign action_decide = !records_busy & !timeout_pending & decide_ready & prepared_fresh;
 
-  assign decide_fin = container_route_ok[decide_index] & !container_bad[decide_index] & !container_overrun[decide_index] & !container_fin_done[decide_index];
-  assign decide_gap = selected_expected != container_sequence[decide_index];
-  assign sequence_step = action_decide & decide_fin & !decide_abort;
-  assign decide_abort = action_decide & decide_fin & match_any & (decide_gap | (decide_first & container_slot_valid[decide_index]));
-  assign decide_count = (decide_first ? {SLOT_W{1'b0}} : selected_count) + 1'b1;
-  assign decide_reserve_reached = container_reserve_small[decide_index] | (!decide_first & selected_full);
+  // A record sees the entries that the record before it may have freed
+  assign record_match = prepared_action.match & entry_valid;
+  assign record_abort = action_record & rec_abort_in_q & (|record_match);
+
+  // Read the flags that the CRC word and the write grants set in the cycle before through prepared_index.
+  // It equals decide_index whenever the prepared action is fresh, and takes this part of its fan-out.
+  assign decide_late_ready = container_busy[prepared_index] & container_done[prepared_index] & container_looked_up[prepared_index]
+                             & !(container_credit[prepared_index] & !decide_dead) & (container_words[prepared_index] == 4'd0);
+  assign decide_dead = container_bad[prepared_index] | container_overrun[prepared_index];
+  assign decide_go = action_decide & !decide_dead;
+  assign decide_fin = decide_go & prepared_action.fin;
+  assign decide_abort = decide_go & prepared_action.abort_packet;
+  assign decide_retire = action_decide & !decide_abort;
+  assign prepared_act = record_abort | decide_go;
 
   // Pass the sequence check on to the context engine, which needs no answer. A container whose tunnel was
   // cleared after its lookup sends none, because a new epoch may be enabled before the check arrives.
@@ -879,7 +1069,7 @@ module tas_link_rx
       fin_tunnel_q <= '0;
       fin_seq_q <= '0;
     end else begin
-      fin_valid_q <= action_decide & decide_fin & !decide_disabled;
+      fin_valid_q <= decide_fin & !decide_disabled;
       fin_tunnel_q <= container_tunnel[decide_index];
       fin_seq_q <= container_sequence[decide_index];
     end
@@ -889,11 +1079,7 @@ module tas_link_rx
   assign fin_tunnel = fin_tunnel_q;
   assign fin_seq = fin_seq_q;
 
-  assign entry_new_tunnel = container_tunnel[decide_index];
-  assign entry_new_adapter = decide_adapter;
-  assign entry_new_count = decide_count;
-  assign entry_new_first_slot = decide_first ? decide_slot : selected_first_slot;
-
+  // Apply the action
   command_t            command_new;
   logic                command_push;
   logic                stat_push;
@@ -906,123 +1092,24 @@ module tas_link_rx
   logic                pulse_drop;
   logic                pulse_abort;
 
-  always_comb begin
-    command_push = 1'b0;
-    command_new = '0;
-    command_new.tunnel = container_tunnel[decide_index];
-    command_new.slot = decide_slot;
-    command_new.length = container_length[decide_index];
-    command_new.first = decide_first;
-    command_new.last = decide_last;
-    command_new.adapter = decide_adapter;
-    stat_push = 1'b0;
-    stat_new_tunnel = container_tunnel[decide_index];
-    stat_new_kind = 2'd0;
-    release_load = 1'b0;
-    release_new_slot_valid = 1'b0;
-    release_new_credit = 1'b0;
-    pulse_crc_error = 1'b0;
-    pulse_drop = 1'b0;
-    pulse_abort = 1'b0;
-    entry_free = '0;
-    entry_write = '0;
-    entry_refresh = '0;
-    decide_retire = 1'b0;
+  assign command_new = action_timeout ? prepared_timeout_command : prepared_action.command;
+  assign command_push = action_timeout ? prepared_timeout_push : (prepared_act & prepared_action.command_push);
+  assign stat_push = action_timeout | (prepared_act & prepared_action.stat_push);
+  assign stat_new_tunnel = action_timeout ? prepared_timeout_command.tunnel : prepared_action.stat_tunnel;
+  assign stat_new_kind = action_timeout ? 2'd2 : prepared_action.stat_kind;
+  assign pulse_abort = action_timeout | (prepared_act & prepared_action.pulse_abort);
 
-    if ((action_record & rec_abort_in_q & match_any) | action_timeout | decide_abort) begin
-      // Abort the selected packet
-      command_push = selected_video | (selected_count != '0);
-      command_new.op = selected_video ? CMD_ABORT_VIDEO : CMD_ABORT_CHAIN;
-      command_new.tunnel = selected_tunnel;
-      command_new.adapter = selected_adapter;
-      command_new.head_slot = selected_first_slot;
-      command_new.count = {1'b0, selected_count};
-      command_new.slot = '0;
-      command_new.length = '0;
-      command_new.first = 1'b0;
-      command_new.last = 1'b0;
-      stat_push = 1'b1;
-      stat_new_tunnel = selected_tunnel;
-      stat_new_kind = 2'd2;
-      pulse_abort = 1'b1;
-      entry_free = entry_select;
-    end else if (action_decide) begin
-      decide_retire = 1'b1;
-      if (container_bad[decide_index] | container_overrun[decide_index]) begin
-        // Drop a damaged container without credit
-        pulse_crc_error = container_bad[decide_index];
-        pulse_drop = !container_bad[decide_index];
-        release_load = container_slot_valid[decide_index];
-        release_new_slot_valid = 1'b1;
-      end else if (!container_route_ok[decide_index]) begin
-        pulse_drop = 1'b1;
-      end else if (!container_class_ok[decide_index] | !container_slot_valid[decide_index] | (decide_first ? (!decide_last & !free_any) : !match_any)) begin
-        // Drop with credit, unless the tunnel was cleared after the lookup
-        pulse_drop = 1'b1;
-        stat_push = 1'b1;
-        stat_new_kind = 2'd1;
-        release_load = 1'b1;
-        release_new_slot_valid = container_slot_valid[decide_index];
-        release_new_credit = !decide_disabled;
-      end else if (decide_video) begin
-        // Append a video container
-        command_push = 1'b1;
-        command_new.op = CMD_APPEND;
-        command_new.head_slot = decide_slot;
-        stat_push = 1'b1;
-        if (decide_first & !decide_last) begin
-          entry_write = entry_free_first;
-          entry_refresh = entry_free_first;
-        end
-        if (!decide_first & decide_last) begin
-          entry_free = entry_match;
-        end
-        if (!decide_first & !decide_last) begin
-          entry_refresh = entry_match;
-        end
-      end else if (decide_last) begin
-        // Append the whole chain
-        command_push = 1'b1;
-        command_new.op = CMD_APPEND;
-        command_new.head_slot = decide_first ? decide_slot : selected_first_slot;
-        command_new.prev_valid = !decide_first;
-        command_new.prev_slot = selected_last_slot;
-        stat_push = 1'b1;
-        if (!decide_first) begin
-          entry_free = entry_match;
-        end
-      end else if (decide_reserve_reached) begin
-        // Abort a packet that cannot fit its reserve
-        command_push = !decide_first;
-        command_new.op = CMD_ABORT_CHAIN;
-        command_new.head_slot = selected_first_slot;
-        command_new.count = {1'b0, selected_count};
-        command_new.slot = '0;
-        command_new.length = '0;
-        command_new.first = 1'b0;
-        command_new.last = 1'b0;
-        stat_push = 1'b1;
-        stat_new_kind = 2'd2;
-        pulse_abort = 1'b1;
-        release_load = 1'b1;
-        release_new_slot_valid = 1'b1;
-        release_new_credit = 1'b1;
-        if (!decide_first) begin
-          entry_free = entry_match;
-        end
-      end else begin
-        // Link the fragment into its chain
-        command_push = 1'b1;
-        command_new.op = CMD_LINK;
-        command_new.head_slot = entry_new_first_slot;
-        command_new.prev_valid = !decide_first;
-        command_new.prev_slot = selected_last_slot;
-        stat_push = 1'b1;
-        entry_write = decide_first ? entry_free_first : entry_match;
-        entry_refresh = decide_first ? entry_free_first : entry_match;
-      end
-    end
-  end
+  // Drop a damaged container without credit
+  assign pulse_crc_error = action_decide & container_bad[prepared_index];
+  assign pulse_drop = (action_decide & decide_dead & !container_bad[prepared_index]) | (decide_go & prepared_action.pulse_drop);
+  assign release_load = (action_decide & decide_dead & container_slot_valid[prepared_index]) | (decide_go & prepared_action.release_load);
+  assign release_new_slot_valid = (action_decide & decide_dead) | (decide_go & prepared_action.release_slot_valid);
+  assign release_new_credit = decide_go & prepared_action.release_load & (prepared_action.release_credit | !decide_disabled);
+
+  assign entry_free = ({OPEN_ENTRIES{action_timeout}} & timeout_select) | ({OPEN_ENTRIES{record_abort}} & record_match) | ({OPEN_ENTRIES{decide_go}} & prepared_action.entry_free);
+  assign entry_write = {OPEN_ENTRIES{decide_go}} & prepared_action.entry_write;
+  assign entry_refresh = {OPEN_ENTRIES{decide_go}} & prepared_action.entry_refresh;
+  assign entry_expected_load = {OPEN_ENTRIES{decide_go}} & prepared_action.expected_load;
 
   // Retire a credit container with its last record
   assign pulse_credit = record_load & record_last;
@@ -1038,21 +1125,14 @@ module tas_link_rx
 
     always_ff @(posedge clk) begin
       if (entry_write[e]) begin
-        tunnel <= entry_new_tunnel;
-        adapter <= entry_new_adapter;
-        count <= entry_new_count;
-        first_slot <= entry_new_first_slot;
-        last_slot <= decide_slot;
-        full <= {1'b0, decide_count} >= container_reserve_limit[decide_index];
+        tunnel <= prepared_action.new_entry.tunnel;
+        adapter <= prepared_action.new_entry.adapter;
+        count <= prepared_action.new_entry.count;
+        first_slot <= prepared_action.new_entry.first_slot;
+        last_slot <= prepared_action.new_entry.last_slot;
+        full <= prepared_action.new_entry.full;
       end
     end
-
-    assign entry_tunnel[e] = tunnel;
-    assign entry_adapter[e] = adapter;
-    assign entry_count[e] = count;
-    assign entry_first_slot[e] = first_slot;
-    assign entry_last_slot[e] = last_slot;
-    assign entry_full[e] = full;
 
     // Expect the next sequence number after each good container of the open packet.
     // The port checks the sequence of an open packet itself, since the context engine's
@@ -1060,12 +1140,18 @@ module tas_link_rx
     logic [CNT_W-1:0] expected;
 
     always_ff @(posedge clk) begin
-      if (entry_write[e] | (sequence_step & entry_match[e])) begin
-        expected <= container_sequence[decide_index] + CNT_W'(1);
+      if (entry_expected_load[e]) begin
+        expected <= prepared_action.new_entry.expected;
       end
     end
 
-    assign entry_expected[e] = expected;
+    assign entry_fields[e].tunnel = tunnel;
+    assign entry_fields[e].adapter = adapter;
+    assign entry_fields[e].count = count;
+    assign entry_fields[e].first_slot = first_slot;
+    assign entry_fields[e].last_slot = last_slot;
+    assign entry_fields[e].full = full;
+    assign entry_fields[e].expected = expected;
 
     // Count idle cycles while the far end holds credit
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1073,8 +1159,17 @@ module tas_link_rx
         entry_timer[e] <= 16'd0;
       end else if (entry_refresh[e]) begin
         entry_timer[e] <= 16'd0;
-      end else if (entry_valid[e] & holds_credit_in_q[entry_tunnel[e]] & (entry_timer[e] != 16'hFFFF)) begin
+      end else if (entry_valid[e] & holds_credit_in_q[tunnel] & (entry_timer[e] != 16'hFFFF)) begin
         entry_timer[e] <= entry_timer[e] + 16'd1;
+      end
+    end
+
+    // Register the timer compare, and clear it with a refresh so that a restarted timer never reads as expired
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_expired[e] <= 1'b0;
+      end else begin
+        entry_expired[e] <= (cfg_idle_timeout != 16'd0) & timer_reached(entry_timer[e], cfg_idle_timeout) & !entry_refresh[e];
       end
     end
 
@@ -1084,12 +1179,12 @@ module tas_link_rx
       if (!rst_n) begin
         entry_disabled[e] <= 1'b0;
       end else begin
-        entry_disabled[e] <= (entry_disabled[e] | (entry_valid[e] & cleared_by_write(entry_tunnel[e]))
+        entry_disabled[e] <= (entry_disabled[e] | (entry_valid[e] & cleared_by_write(tunnel))
                               | (entry_write[e] & decide_disabled)) & !entry_free[e];
       end
     end
 
-    assign entry_timed_out[e] = entry_valid[e] & (entry_disabled[e] | ((cfg_idle_timeout != 16'd0) & (entry_timer[e] >= cfg_idle_timeout)));
+    assign entry_timed_out[e] = entry_valid[e] & (entry_disabled[e] | entry_expired[e]);
   end
 
   // Capture the enable writes
@@ -1106,17 +1201,24 @@ module tas_link_rx
   end
 
   // Mark the deciding container if its tunnel was cleared after its lookup, or is cleared now
-  assign decide_disabled = container_disabled[decide_index] | cleared_by_write(container_tunnel[decide_index]);
+  assign decide_disabled = container_disabled[prepared_index] | cleared_by_write(container_tunnel[prepared_index]);
 
-  // Pick a timed-out entry a cycle ahead. The pick is dropped if an action changed the entry in between.
+  // Pick a timed-out entry and build its abort a cycle ahead. The pick is dropped if an action changed the entry in between.
+  assign timeout_next = entry_timed_out & (~entry_timed_out + 1'b1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timeout_select <= '0;
       entry_touched <= '0;
     end else begin
-      timeout_select <= entry_timed_out & (~entry_timed_out + 1'b1);
+      timeout_select <= timeout_next;
       entry_touched <= entry_free | entry_refresh;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    prepared_timeout_command <= abort_command(read_entry(timeout_next, entry_fields));
+    prepared_timeout_push <= abort_needs_command(read_entry(timeout_next, entry_fields));
   end
 
   assign timeout_pending = |(timeout_select & ~entry_touched);
@@ -1317,8 +1419,9 @@ module tas_link_rx
   assign command_dequeue = command_out_load & (command_fifo_count != 3'd0);
   assign command_enqueue = command_push & !(command_out_load & (command_fifo_count == 3'd0));
 
+  // Write the free entry at the write pointer in every cycle, so that only the pointer waits for the push
   always_ff @(posedge clk) begin
-    if (command_enqueue) begin
+    if (command_fifo_count != 3'd4) begin
       command_fifo[command_fifo_write] <= command_new;
     end
   end
@@ -1389,7 +1492,7 @@ module tas_link_rx
   assign stat_enqueue = stat_push & !(stat_credit_q & (stat_fifo_count == 4'd0));
 
   always_ff @(posedge clk) begin
-    if (stat_enqueue) begin
+    if (stat_fifo_count != 4'd8) begin
       stat_fifo[stat_fifo_write] <= {stat_new_tunnel, stat_new_kind};
     end
   end
