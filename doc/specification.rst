@@ -704,4 +704,4 @@ These items are known in the current RTL and are not yet settled.
 - An abort token that waits in an empty queue keeps no adapter, so it is answered on whichever adapter the tunnel's next append names. If you move a tunnel to another adapter while its aborted packet's token still waits behind a stalled sink, the old adapter's packet is never closed and the new adapter sends a closing beat that closes nothing. A waiting token holds no slot, so the occupancy that the reconfiguration sequence waits for does not show it.
 - The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
-- The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.31 ns, and the write grant of another port now reaches only the output entry of the write (5.75 ns against 7.49 ns). No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
+- The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
