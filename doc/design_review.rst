@@ -317,14 +317,14 @@ The change that pops a queue started by an append from the slot manager's start 
      - An abort token waiting in an empty queue stores no adapter, so it goes to whichever adapter the tunnel's next append names. With ``vid0_tready`` held low, a tunnel's only container is popped and freed (occupancy 0), its enable is cleared (the token waits), its context is rewritten to ``vid1`` and enabled, and its next append starts the queue on ``vid1``. The token is then answered on ``vid1`` as a closing beat that closes nothing, and the aborted packet on ``vid0`` is never closed. With an Ethernet context the token is dropped the same way.
      - minor
      - None yet. The token can keep its adapter until it is popped, or a waiting token can count in the tunnel's occupancy so that the reconfiguration sequence waits for it.
-     - No directed test yet (``vid0_tready`` low from before the container until after the new append, then one closing beat expected on ``vid0`` and only the new packet on ``vid1``). Not run.
+     - The ``test=stall`` run, case "P1 close of a packet moved to vid1", and the ``test=registers`` run, case "P1 close of a packet moved to eth_out", each the last case of its run. The tunnel's only container (a first fragment of 24 bytes) leaves its slot for a held ``vid0`` (occupancy 0), five single-container packets of another tunnel fill the port, and the enable is cleared with the idle timer off. The context is then rewritten to ``vid1`` (or to Ethernet) by the interface's rule and enabled, and a packet of one container is sent before ``vid0`` is released. One empty closing beat (``tkeep`` 0, ``tlast`` 1, ``tuser`` 1) is expected on ``vid0``, and only the new packet on its own port. Both fail. On ``vid1`` the closing beat comes where the new packet's first beat is expected. With the Ethernet context ``vid0`` sends no close within 400 cycles of its release. A block that counts the waiting close in the occupancy makes the rule wait for it, and the case then releases ``vid0`` before the context write.
    * - P2
      - A start pop must not pass a tunnel that the round robin would serve first. The rule that the adapter had no other ready tunnel in the cycle before is not tested: the bench passes with it removed.
      - minor
-     - None needed in the RTL. A directed test is missing.
-     - No directed test yet. The bench catches the two other probes of the change (the abort hold removed, and the choice no longer leaving the start pop's adapter out).
+     - None needed in the RTL.
+     - The ``test=order`` run, case "P2 start pop against the round robin", on tunnels 16, 17 and 18 of ``vid0``. Five containers of tunnel 16 fill the held port. Tunnel 17's container is queued either well ahead of tunnel 18's, or 4 cycles ahead of it at the pins of another link, and tunnel 18's starts an empty queue. ``vid0`` is released 8 to 12 cycles after tunnel 18's header, and tunnel 17 must be served first in each of the 10 rounds. Passes. In a copy of the RTL with a display at the rule, the rule decides at offset 10 in both forms, and with the rule removed in that copy the case fails at offset 10 of the first form (tunnel 18 served before tunnels 16 and 17). A lead of one cycle at the pins was tried and does not fix the order of the appends, because containers one cycle apart at the pins of links 0 and 1 were appended in the other order. The appends in consecutive cycles are therefore not reached from the ports. With the abort hold removed, case "S5 video abort against a pop" still fails.
    * - P3
      - No directed test reaches an abort taken exactly two cycles after its tail's pop, a start pop refused by a link write to the head (two-slot Ethernet or control chain), or a token that still waits when the context changes. The random runs reach the abort hold only by chance, and the pipeline model has one tunnel for each adapter.
      - minor
      - None needed in the RTL.
-     - Not run.
+     - Three cases, all passing. The ``test=random_ready`` run, case "P3 abort two cycles after the tail's pop": a first fragment waits as its tunnel's only queued container behind a plugged ``vid0``, the first fragment of the tunnel's next packet aborts it, and ``vid0`` is released 4 to 8 cycles after that fragment's header. Each round closes the packet once, by an empty beat up to offset 6 and on the tail's last beat from offset 7, and in the copy of the RTL with displays the abort is held back once, at offset 6. Case "S5 video abort against a pop" also reaches the hold once in its sweep, and it stops the run first when the hold is removed, so this case's result without the hold was not seen. The ``test=store_forward`` run, case "P3 start pop against a link write": six Ethernet frames and six control messages of two fragments to idle ports, all delivered. The start pop was refused by the link write for every frame and for the three messages sent 3 to 5 cycles after their frame, and none was presented for the three sent 0 to 2 cycles after it. The ``test=stall`` run, case "P3 close waiting across a context change": as for P1, with the context rewritten to ``vid0``, and the close comes on ``vid0`` ahead of the new packet. The pipeline model still has one tunnel for each adapter.

@@ -369,6 +369,7 @@ module tas_tb;
   int unsigned beats_of [NUM_ADAPTERS][NUM_TUNNELS];
   int unsigned closes_of [NUM_TUNNELS];
   logic [7:0]  close_keep [NUM_TUNNELS];
+  int          close_port [NUM_TUNNELS];
 
   function automatic logic ready_value(int adapter);
     case (ready_mode[adapter])
@@ -404,6 +405,7 @@ module tas_tb;
     if (last && user) begin
       closes_of[t]++;
       close_keep[t] = keep;
+      close_port[t] = adapter;
     end
     scoreboard.observe_beat(adapter, t, b);
   endfunction
@@ -1451,6 +1453,7 @@ module tas_tb;
     end
     disable_open_frame();
     enable_clear_race();
+    two_slot_chains();
   endtask
 
   // Clear the enable of an Ethernet tunnel with one frame queued behind a held
@@ -1742,6 +1745,11 @@ module tas_tb;
     fill_buffer();
     slot_bound();
     slot_bound_status();
+
+    // Close of an aborted packet across a reconfiguration, on idle link 3
+    set_enables(model.enabled_bits, 0);
+    close_across_reconfiguration("P3 close waiting across a context change", 56, 57, 3, CLASS_VIDEO, 0);
+    close_across_reconfiguration("P1 close of a packet moved to vid1", 58, 59, 3, CLASS_VIDEO, 1);
   endtask
 
   // Wait until the far ends have run out of credit
@@ -2142,6 +2150,7 @@ module tas_tb;
     set_enables(mask, 0);
     set_enables(mask, 1);
     note($sformatf("order: %0d tunnels disabled and enabled again without a context write", tunnels.size()));
+    start_pop_fairness();
   endtask
 
   // One tunnel more than the open entries on link 0
@@ -2306,15 +2315,19 @@ module tas_tb;
     disable_open_video();
   endtask
 
-  // Wait until a far end has started a number of data containers of a tunnel,
-  // then hold the tunnel's remaining fragments
-  task automatic hold_after(input int l, input int t, input int count);
+  // Wait until a far end has started a number of data containers of a tunnel
+  task automatic wait_sent(input int l, input int t, input int count);
     int sent;
     `FAR_GET(l, sent, data_sent_tunnel[t])
     while (sent < count) begin
       @(posedge core_clk);
       `FAR_GET(l, sent, data_sent_tunnel[t])
     end
+  endtask
+
+  // Hold a tunnel's remaining fragments once a number have started
+  task automatic hold_after(input int l, input int t, input int count);
+    wait_sent(l, t, count);
     `FAR_DO(l, hold[t] = 1)
   endtask
 
@@ -2485,6 +2498,7 @@ module tas_tb;
     end
     append_sweep();
     abort_against_pop();
+    abort_after_tail_pop();
   endtask
 
   // Single-container packets on one tunnel of each adapter, one link each, with
@@ -2969,6 +2983,7 @@ module tas_tb;
     sent_count_on_link();
     reconfigure_behind_stall();
     sent_count_against_take();
+    close_across_reconfiguration("P1 close of a packet moved to eth_out", 40, 41, 1, CLASS_ETH, 0);
   endtask
 
   // Downstream frames on link 3 with a refresh shorter than a container, so
@@ -3794,6 +3809,310 @@ module tas_tb;
     close_case(t, 4000);
   endtask
 
+  // Cases from the review of the start pop
+
+  // Hold vid0 and queue single-container packets of a plug tunnel, so that
+  // the port's prefetch fills and later containers of vid0 wait in their
+  // queues. Five plugs fill this design's prefetch, and one that is left
+  // over waits in the plug tunnel's queue, which each case puts ahead of its
+  // own tunnels in round-robin order.
+  localparam int PLUG_CONTAINERS = 5;
+  localparam int PLUG_SETTLE = 40;
+
+  task automatic plug_vid0(input int l, input int plug);
+    int sent;
+    ready_mode[0] = 2;
+    `FAR_GET(l, sent, data_sent_tunnel[plug])
+    for (int k = 0; k < PLUG_CONTAINERS; k++) begin
+      push_fragment(l, plug, 1, 1, PAYLOAD_BYTES);
+    end
+    wait_sent(l, plug, sent + PLUG_CONTAINERS);
+    wait_cycles(PLUG_SETTLE);
+  endtask
+
+  // Wait for a number of headers of a tunnel at a link's pins, and give the cycle of the last
+  task automatic wait_headers(input int l, input int t, input int count, output longint at);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge core_clk);
+      if (rx_valid[l] && rx_sof[l] && rx_data[l][29:24] == 6'(t)) seen++;
+    end
+    at = cycle;
+  endtask
+
+  // Wait until every expected beat has been taken and every credit is back
+  task automatic wait_settled(input int limit);
+    int waited;
+    waited = 0;
+    while ((scoreboard.pending_beats() != 0 || !far_ends_settled()) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("not settled after %0d cycles: %0d beats pending", limit, scoreboard.pending_beats()));
+    end
+  endtask
+
+  // The enable clear of a video packet whose only container has already left
+  // its slot for a held vid0 finds the tunnel's queue empty, and a plug
+  // tunnel fills the port, so the packet's close waits. The tunnel is then
+  // reconfigured by the interface's rule, with the class and port given, and
+  // its next packet is queued before vid0 is released. The aborted packet
+  // must be closed on vid0 exactly once, by a beat of its own, and the next
+  // packet must arrive whole on its own port.
+  localparam int TOKEN_CLOSE_LIMIT = 400;
+
+  task automatic close_across_reconfiguration(input string name, input int t, input int plug, input int l,
+                                               input logic [1:0] kind, input int port);
+    logic [31:0] control_before;
+    logic [31:0] value;
+    int closes_before;
+    int sent;
+    int waited;
+    start_case(name, t, CLASS_VIDEO, l, 0, 2);
+    setup_tunnel(plug, CLASS_VIDEO, l, 0, PLUG_CONTAINERS + 1, 0);
+    set_enables(64'd1 << plug, 1);
+    wait_adopted(64'd1 << plug);
+
+    // Turn the idle timer off, so that only the enable clear aborts the packet
+    control_before = model.control;
+    sw_write(ADDR_CONTROL, {control_before[31:16], 16'd0});
+    closes_before = closes_of[t];
+
+    // Let the packet's first fragment leave its slot for vid0's prefetch, then plug the port
+    ready_mode[0] = 2;
+    `FAR_GET(l, sent, data_sent_tunnel[t])
+    push_fragment(l, t, 1, 0, 24);
+    wait_sent(l, t, sent + 1);
+    wait_cycles(PLUG_SETTLE);
+    poll_occupancy(t, 0, 20);
+    plug_vid0(l, plug);
+
+    // Abort the packet and reconfigure the tunnel while vid0 is held. A block
+    // that counts the waiting close in the occupancy makes the rule wait for
+    // it, and the port is then released first.
+    set_enables(64'd1 << t, 0);
+    sw_read(tunnel_status_address(t), value);
+    if (value[8:0] != 0) begin
+      note($sformatf("tunnel %0d occupancy %0d after the enable clear, vid0 released before the context write", t,
+                     value[8:0]));
+      ready_mode[0] = 0;
+      poll_occupancy(t, 0, 40);
+    end
+    setup_tunnel(t, kind, l, port, kind == CLASS_VIDEO ? 2 : ETH_MIN_LIMIT, 0);
+    set_enables(64'd1 << t, 1);
+    wait_epochs(64'd1 << t, cycle, EPOCH_LIMIT, name);
+    `FAR_GET(l, sent, data_sent_tunnel[t])
+    `FAR_DO(l, queue_packet(t, 30))
+    wait_sent(l, t, sent + 1);
+    wait_cycles(PLUG_SETTLE);
+    note($sformatf("tunnel %0d aborted and its next packet queued for %s with vid0 held", t,
+                   scoreboard.adapter_name[ctx_adapter(model.ctx_word[t])]));
+
+    // Release vid0 and wait for the close
+    ready_mode[0] = 0;
+    waited = 0;
+    while (closes_of[t] == closes_before && waited < TOKEN_CLOSE_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (closes_of[t] == closes_before) begin
+      fail($sformatf("tunnel %0d's aborted packet not closed within %0d cycles of the release of vid0", t,
+                     TOKEN_CLOSE_LIMIT));
+    end
+    wait_settled(2000);
+    if (closes_of[t] != closes_before + 1 || close_port[t] != int'(ADP_VID0) || close_keep[t] != 8'd0) begin
+      fail($sformatf("tunnel %0d's aborted packet closed %0d times, the last on %s with tkeep %b; expected one empty beat on vid0",
+                     t, closes_of[t] - closes_before, close_port[t] < 0 ? "no port" : scoreboard.adapter_name[close_port[t]],
+                     close_keep[t]));
+    end
+    sw_write(ADDR_CONTROL, control_before);
+    close_case(t, 4000);
+  endtask
+
+  // Two tunnels of vid0 become ready around the cycle in which the held port
+  // frees up. FAIR_FIRST follows the plug tunnel in round-robin order and
+  // FAIR_SECOND follows FAIR_FIRST. The first tunnel's container is queued
+  // either well ahead of the second's on the same link, or FAIR_LEAD cycles
+  // ahead of it on another link, and the second's starts an empty queue.
+  // vid0 is released at an offset from the second container's header that
+  // rises by one cycle a round, so that the port frees up before, in and
+  // after the cycle in which the second queue could be popped at its start.
+  // The round robin serves the first tunnel ahead of the second in every
+  // round.
+  //
+  // Note that the lead is taken at the pins. Two links can take their
+  // commands a cycle or two apart for containers that reach the pins in the
+  // same order, so a lead of one cycle does not fix the order of the appends.
+  localparam int FAIR_PLUG = 16;
+  localparam int FAIR_FIRST = 17;
+  localparam int FAIR_SECOND = 18;
+  localparam int FAIR_LEAD = 4;
+  localparam int FAIR_OFFSET_LOW = 8;
+  localparam int FAIR_OFFSET_HIGH = 12;
+
+  task automatic start_pop_fairness();
+    logic [63:0] mask;
+    int ahead_rounds;
+    begin_case("P2 start pop against the round robin");
+    watchdog_limit = cycle + 60000;
+    sw_write(ADDR_CONTROL, {16'd256, 16'd0});
+    setup_tunnel(FAIR_PLUG, CLASS_VIDEO, 0, 0, PLUG_CONTAINERS + 1, 0);
+    setup_tunnel(FAIR_FIRST, CLASS_VIDEO, 0, 0, 2, 0);
+    setup_tunnel(FAIR_SECOND, CLASS_VIDEO, 1, 0, 2, 0);
+    mask = (64'd1 << FAIR_PLUG) | (64'd1 << FAIR_FIRST) | (64'd1 << FAIR_SECOND);
+    set_enables(mask, 1);
+    wait_adopted(mask);
+    far_records(0);
+    order_record = 1;
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      for (int offset = FAIR_OFFSET_LOW; offset <= FAIR_OFFSET_HIGH; offset++) begin
+        int first_at;
+        int second_at;
+        longint first_header;
+        longint second_header;
+        order_seen[0].delete();
+        plug_vid0(0, FAIR_PLUG);
+
+        // Queue the containers between clock edges, so that each far end starts at the next edge
+        @(negedge core_clk);
+        push_fragment(0, FAIR_FIRST, 1, 1, PAYLOAD_BYTES);
+        if (ahead == 0) begin
+          wait_headers(0, FAIR_FIRST, 1, first_header);
+          wait_cycles(PLUG_SETTLE);
+          @(negedge core_clk);
+          push_fragment(1, FAIR_SECOND, 1, 1, PAYLOAD_BYTES);
+          wait_headers(1, FAIR_SECOND, 1, second_header);
+        end else begin
+          repeat (FAIR_LEAD) @(negedge core_clk);
+          push_fragment(1, FAIR_SECOND, 1, 1, PAYLOAD_BYTES);
+          fork
+            wait_headers(0, FAIR_FIRST, 1, first_header);
+            wait_headers(1, FAIR_SECOND, 1, second_header);
+          join
+          if (second_header != first_header + FAIR_LEAD) begin
+            fail($sformatf("tunnel %0d's header came %0d cycles after tunnel %0d's, not %0d", FAIR_SECOND,
+                           second_header - first_header, FAIR_FIRST, FAIR_LEAD));
+          end
+        end
+        wait_cycles(offset);
+        ready_mode[0] = 0;
+        wait_settled(2000);
+        first_at = -1;
+        second_at = -1;
+        foreach (order_seen[0][i]) begin
+          if (order_seen[0][i] == FAIR_FIRST) first_at = i;
+          if (order_seen[0][i] == FAIR_SECOND) second_at = i;
+        end
+        if (first_at < 0 || second_at < 0 || second_at < first_at) begin
+          fail($sformatf("vid0 released %0d cycles after tunnel %0d's header (tunnel %0d queued %s): tunnel %0d served at %0d and tunnel %0d at %0d, the round robin gives tunnel %0d first",
+                         offset, FAIR_SECOND, FAIR_FIRST, ahead == 0 ? "well ahead" : "on another link", FAIR_FIRST,
+                         first_at, FAIR_SECOND, second_at, FAIR_FIRST));
+        end
+      end
+    end
+    note($sformatf("P2: tunnel %0d served ahead of tunnel %0d in %0d rounds", FAIR_FIRST, FAIR_SECOND,
+                   2 * (FAIR_OFFSET_HIGH - FAIR_OFFSET_LOW + 1)));
+    order_record = 0;
+    far_records(1);
+    close_case(FAIR_SECOND, 4000);
+  endtask
+
+  // The first fragment of a video packet waits as its tunnel's only queued
+  // container behind a plugged vid0, and the first fragment of the tunnel's
+  // next packet aborts it. vid0 is released at an offset from the next
+  // packet's header that rises by one cycle a round, so that the pop of the
+  // waiting tail moves from after the abort to before it, through the cycle
+  // two after the pop in which the abort is held back. The packet must be
+  // closed exactly once in every round, on the tail's last beat while the
+  // abort comes first and by an empty beat after that.
+  localparam int HOLD_OFFSET_LOW = 4;
+  localparam int HOLD_OFFSET_HIGH = 8;
+
+  task automatic abort_after_tail_pop();
+    int plug;
+    int t;
+    int tail_closes;
+    int empty_closes;
+    int last_empty;
+    begin_case("P3 abort two cycles after the tail's pop");
+    plug = video_tunnel(2, 0);
+    t = video_tunnel(2, 2);
+    watchdog_limit = cycle + 40000;
+    far_records(0);
+    tail_closes = 0;
+    empty_closes = 0;
+    last_empty = -1;
+    for (int offset = HOLD_OFFSET_LOW; offset <= HOLD_OFFSET_HIGH; offset++) begin
+      int closes_before;
+      longint header_at;
+      closes_before = closes_of[t];
+      far2.hold[t] = 1;
+      push_fragment(2, t, 1, 0, PAYLOAD_BYTES);
+      push_fragment(2, t, 1, 1, 20);
+      plug_vid0(2, plug);
+      far2.hold[t] = 0;
+      wait_headers(2, t, 2, header_at);
+      wait_cycles(offset);
+      ready_mode[0] = 0;
+      wait_settled(2000);
+      if (closes_of[t] != closes_before + 1) begin
+        fail($sformatf("vid0 released %0d cycles after the next packet's header: %0d closes of tunnel %0d's packet, 1 expected",
+                       offset, closes_of[t] - closes_before, t));
+      end else if (close_keep[t] == 8'd0) begin
+        empty_closes++;
+        last_empty = offset;
+      end else begin
+        tail_closes++;
+      end
+    end
+    note($sformatf("P3: %0d closes on the tail's last beat, %0d as an empty beat, the last empty one at offset %0d",
+                   tail_closes, empty_closes, last_empty));
+    if (tail_closes == 0 || empty_closes == 0) begin
+      fail($sformatf("the offsets did not cross the pop: %0d closes on the tail, %0d empty", tail_closes,
+                     empty_closes));
+    end
+    far_records(1);
+    close_case(t, 4000);
+  endtask
+
+  // Frames and control messages of two fragments, each to an idle port. The
+  // append that starts such a queue comes while the link from the chain's
+  // first slot, the queue's head, to its second is still to be written, so
+  // the start pop must wait and the queue be served by the choice instead.
+  localparam int CHAIN_ROUNDS = 6;
+  localparam int CHAIN_LIMIT = 400;
+
+  task automatic two_slot_chains();
+    int frames;
+    int messages;
+    begin_case("P3 start pop against a link write");
+    frames = store_tunnel(0);
+    messages = store_tunnel(1);
+    for (int k = 0; k < CHAIN_ROUNDS; k++) begin
+      int waited;
+      far0.queue_packet(frames, PAYLOAD_BYTES + 1 + 9 * k);
+      wait_cycles(k);
+      far1.queue_packet(messages, PAYLOAD_BYTES + 2 + 8 * k);
+      while (far0.queued(frames) != 0 || far1.queued(messages) != 0) @(posedge core_clk);
+      wait_cycles(40);
+      waited = 0;
+      while (scoreboard.pending_beats() != 0 && waited < CHAIN_LIMIT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= CHAIN_LIMIT) begin
+        fail($sformatf("two-fragment packets of tunnels %0d and %0d not delivered within %0d cycles", frames,
+                       messages, CHAIN_LIMIT));
+      end
+    end
+    note($sformatf("P3: %0d frames and %0d messages of two fragments delivered", CHAIN_ROUNDS, CHAIN_ROUNDS));
+    drain(4000, case_name);
+    check_tunnel_status(messages, case_name);
+    close_case(frames, 1000);
+  endtask
+
   // Run control
 
   initial begin
@@ -3835,6 +4154,7 @@ module tas_tb;
     end
     for (int t = 0; t < tunnel_count; t++) begin
       closes_of[t] = 0;
+      close_port[t] = -1;
       epoch_known[t] = 0;
     end
     order_record = 0;
