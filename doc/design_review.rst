@@ -317,7 +317,7 @@ The change that pops a queue started by an append from the slot manager's start 
      - An abort token waiting in an empty queue stores no adapter, so it goes to whichever adapter the tunnel's next append names. With ``vid0_tready`` held low, a tunnel's only container is popped and freed (occupancy 0), its enable is cleared (the token waits), its context is rewritten to ``vid1`` and enabled, and its next append starts the queue on ``vid1``. The token is then answered on ``vid1`` as a closing beat that closes nothing, and the aborted packet on ``vid0`` is never closed. With an Ethernet context the token is dropped the same way.
      - minor
      - The token keeps the video port named by the abort command (the port of the packet that it closes). While it waits, the slot manager offers the tunnel to that adapter alone and names no started queue of the tunnel, so the token is answered on ``vid0`` ahead of the container appended for ``vid1``, which waits for the token's pop. The occupancy rule is unchanged (specification, "Reassembly buffer and slots" and "Egress").
-     - The ``test=stall`` run, case "P1 close of a packet moved to vid1", and the ``test=registers`` run, case "P1 close of a packet moved to eth_out", each the last case of its run. The tunnel's only container (a first fragment of 24 bytes) leaves its slot for a held ``vid0`` (occupancy 0), five single-container packets of another tunnel fill the port, and the enable is cleared with the idle timer off. The context is then rewritten to ``vid1`` (or to Ethernet) by the interface's rule and enabled, and a packet of one container is sent before ``vid0`` is released. One empty closing beat (``tkeep`` 0, ``tlast`` 1, ``tuser`` 1) is expected on ``vid0``, and only the new packet on its own port. Both fail. On ``vid1`` the closing beat comes where the new packet's first beat is expected. With the Ethernet context ``vid0`` sends no close within 400 cycles of its release. A block that counts the waiting close in the occupancy makes the rule wait for it, and the case then releases ``vid0`` before the context write.
+     - The ``test=stall`` run, case "P1 close of a packet moved to vid1", and the ``test=registers`` run, case "P1 close of a packet moved to eth_out", each the last case of its run. The tunnel's only container (a first fragment of 24 bytes) leaves its slot for a held ``vid0`` (occupancy 0), five single-container packets of another tunnel fill the port, and the enable is cleared with the idle timer off. The context is then rewritten to ``vid1`` (or to Ethernet) by the interface's rule and enabled, and a packet of one container is sent before ``vid0`` is released. One empty closing beat (``tkeep`` 0, ``tlast`` 1, ``tuser`` 1) is expected on ``vid0``, and only the new packet on its own port. Both failed on the RTL before the fix (on ``vid1`` the closing beat came where the new packet's first beat was expected, and with the Ethernet context ``vid0`` sent no close within 400 cycles of its release), and both pass with it. A block that counts the waiting close in the occupancy makes the rule wait for it, and the case then releases ``vid0`` before the context write.
    * - P2
      - A start pop must not pass a tunnel that the round robin would serve first. The rule that the adapter had no other ready tunnel in the cycle before is not tested: the bench passes with it removed.
      - minor
