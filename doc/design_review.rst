@@ -296,8 +296,8 @@ Moving the buffer field to the west edge and the link lanes into a band east of 
    * - F5
      - About 20 leaf buffers serve the strip's 352 registers and cells over 2.45 mm of the west edge. If their arm arrives last, padding the other arms adds about 0.4 ns to the insertion at ss.
      - minor
-     - None yet. An arm of its own from the clock mux, padded to the others, would serve the strip.
-     - ``scripts/clock_report.sh`` after the tree stage, and the mean clock arrival at the PCS registers. The clock reports of runs 17 and 19 do not separate the strip's registers, and that arrival was not measured.
+     - None needed. An arm of its own from the clock mux, padded to the others, would serve the strip if it did.
+     - ``scripts/clock_report.sh`` after the tree stage, and the mean clock arrival at the PCS registers. On run 19's tree (placement parasitics, ss, func) the 359 registers within 100 um of the west edge have their clock at 4.557 to 5.172 ns, mean 4.919 ns, against a mean of 4.950 ns over all registers, so the strip's arm does not arrive last and sets no padding. Measured with a one-off timing session on the tree database, not with a project script.
 
 Review of the start pop
 -----------------------
@@ -328,3 +328,23 @@ The change that pops a queue started by an append from the slot manager's start 
      - minor
      - None needed in the RTL.
      - Three cases, all passing. The ``test=random_ready`` run, case "P3 abort two cycles after the tail's pop": a first fragment waits as its tunnel's only queued container behind a plugged ``vid0``, the first fragment of the tunnel's next packet aborts it, and ``vid0`` is released 4 to 8 cycles after that fragment's header. Each round closes the packet once, by an empty beat up to offset 6 and on the tail's last beat from offset 7, and in the copy of the RTL with displays the abort is held back once, at offset 6. Case "S5 video abort against a pop" also reaches the hold once in its sweep, and it stops the run first when the hold is removed, so this case's result without the hold was not seen. The ``test=store_forward`` run, case "P3 start pop against a link write": six Ethernet frames and six control messages of two fragments to idle ports, all delivered. The start pop was refused by the link write for every frame and for the three messages sent 3 to 5 cycles after their frame, and none was presented for the three sent 0 to 2 cycles after it. The ``test=stall`` run, case "P3 close waiting across a context change": as for P1, with the context rewritten to ``vid0``, and the close comes on ``vid0`` ahead of the new packet. The pipeline model still has one tunnel for each adapter.
+
+Review of the context engine's timing change
+--------------------------------------------
+
+The timing change of the context engine, the downstream ingress and the video adapter (a registered lookup answer in the downstream ingress, a video release register that loads only while empty, and in the engine a registered sequence compare with a bypass for the same port's event, registered reserve compares, pool steps from a delayed copy of each allocation and release, a record server whose readiness and exclusions are registered a cycle ahead, a split statistics increment, a registered idle flag for register access, one more state for ``TUNNEL_STATUS``, and registered refresh flags) was reviewed from the requirements and the specification against latency, throughput, credit and pool accounting, resets and register access, and the cases were confirmed in the RTL. No fault was shown, and none was simulated. One statement that the argument rests on is missing from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 25
+
+   * - ID
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and state
+   * - E1
+     - A context write is judged on the idle state of the cycle before. An allocation taken in that cycle or the write's own cycle would be let through with a slot of the old epoch still held. Every such allocation comes from a lookup answer that left before the enable clear, which reaches the occupancy within about 8 cycles, and the status read and the context write that follow the clear each take about 20 core cycles, so the case could not be reached. The specification gives no bound for a late allocation.
+     - none shown
+     - The bound for a late allocation is to be stated in the specification beside the bound for a credited drop's release.
+     - No directed test yet (the ``test=resets`` run with the enable clear in the cycle in which a lookup answer of the tunnel leaves, then the reconfiguration; the status read or the occupancy must show the slot before the write, and the new epoch's released count must not rise). Not run.
