@@ -4,9 +4,11 @@ source $::env(TAS_FLOW)/setup.tcl
 
 # The kit's SRAM abstracts leave parts of met1 to met4 open, and the router drew wires
 # there over the array. Each SRAM is covered on met1 to met4, except for a window around
-# each signal pin that keeps the met4 spacing to the pin, and except for its supply pins,
-# which the power grid reaches by via4 from met5.
-set spacing [::tas::to_dbu 0.3]
+# each signal pin, and except for its supply pins, which the power grid reaches by via4
+# from met5. The router takes an obstruction as wide metal, which needs 0.4 um on met3 and
+# met4: with windows 0.3 um wider than the pins, run 19's detailed route kept 916 met4
+# spacing violations between the obstructions and the wires into the SRAMs' top pins.
+set spacing [::tas::to_dbu 0.4]
 set layers {met1 met2 met3 met4}
 set tech [ord::get_db_tech]
 set block [::tas::block]
