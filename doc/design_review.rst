@@ -328,3 +328,23 @@ The change that pops a queue started by an append from the slot manager's start 
      - minor
      - None needed in the RTL.
      - Not run.
+
+Review of the link port's prepared decision
+-------------------------------------------
+
+The change that prepares each entry action of a link port a cycle ahead from registers (specification, "Entry actions") was reviewed from the requirements and the specification against the latency bound, the container outcomes and the aborts. Each case below was worked by hand through the RTL and was not simulated. The directed tests that the last column names are still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and state
+   * - L1
+     - A container of an enabled tunnel arrives without contention while another open entry on the same link reaches its idle timeout, or is marked by an enable clear, so that its abort is taken in cycle 0 or picked for cycle 1 of the latency table (the CRC word in the pin register in cycle 0). The abort had priority over the decision, and any action made the prepared decision stale, so the container was decided in cycle 2 or 3 and its latency was 13 or 14 cycles against the bound of 12. The bound's definition of contention does not exclude such an abort. Before the decision was prepared a cycle ahead, only an abort in cycle 1 delayed the container, and by one cycle.
+     - minor
+     - A ready decision goes ahead of a picked timeout, and a decision that frees or refreshes the picked entry cancels the pick. A timeout leaves the prepared decision fresh unless it aborted the entry that the decision matched. The timeout is then taken a cycle later, so the idle timeout is a minimum. A container whose tunnel's enable was cleared after its lookup still waits for a picked timeout, which keeps the abort of its tunnel's packet ahead of it (specification, "Entry actions" and "Latency").
+     - Directed test pending (an idle timeout of one entry taken in cycle 0, and one picked for cycle 1, of a video container on the same link: latency 12 and the abort counted once). The ``test=latency`` run still gives 12 cycles.

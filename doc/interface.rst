@@ -301,7 +301,7 @@ Registers
      - ``CONTROL``
      - RW
      - 0x04001000
-     - bits 15:0 ``idle_timeout`` (core cycles, 0 disables), bits 31:16 ``refresh`` (core cycles between credit containers when nothing is pending, 0 disables refresh)
+     - bits 15:0 ``idle_timeout`` (core cycles, a minimum, 0 disables), bits 31:16 ``refresh`` (core cycles between credit containers when nothing is pending, 0 disables refresh)
    * - 0x008
      - ``STATUS``
      - RO

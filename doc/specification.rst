@@ -253,7 +253,7 @@ Open entries
 
 Each port has ``OPEN_ENTRIES`` open entries. An entry holds an open packet of one tunnel: its tunnel, class, reserve, the number of fragments taken, the first and last slots of its chain (store-and-forward classes), and an idle timer. A first fragment takes a free entry, unless it is also the last. If the tunnel already has an open entry, that packet is aborted and the entry is reused for the new packet. A last fragment frees its entry. An entry is never shared between tunnels, so a link interleaves at most ``OPEN_ENTRIES`` tunnels.
 
-The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. It also runs while the tunnel is disabled, so a disabled tunnel's open packet times out and frees its entry. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted. A timeout of 0 disables the timer. The timeout must be more than twice the refresh interval plus one credit loop (256 cycles), so that a lost credit container is resent, and a freed slot's credit has reached the far end, before the timer can expire. The timer restarts when the framer sends the pending record, which is up to one credit container before the far end holds the credit.
+The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. It also runs while the tunnel is disabled, so a disabled tunnel's open packet times out and frees its entry. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted, a few cycles later as "Entry actions" gives, so the timeout is a minimum. A timeout of 0 disables the timer. The timeout must be more than twice the refresh interval plus one credit loop (256 cycles), so that a lost credit container is resent, and a freed slot's credit has reached the far end, before the timer can expire. The timer restarts when the framer sends the pending record, which is up to one credit container before the far end holds the credit.
 
 Aborts
 ~~~~~~
@@ -267,9 +267,11 @@ Entry actions
 
 A port takes at most one entry action a cycle: the abort that a record's answer asks for, a timeout (which also covers an enable clear), or the decision of a container. Each action is prepared in the cycle before it, from registers alone. The preparation matches the open entries against the tunnels of both container records and of the record whose answer comes next, compares the expected sequence numbers, reads the matching entry, and forms the outcome that the "Container outcomes" table gives for a good CRC, with its command, statistics event, release and entry updates. In the action cycle only what that cycle can still change is added: the CRC result and framing of the container, its count of words not yet written, room in the command and statistics queues and in the release register, and an enable clear captured in that cycle.
 
-A prepared decision is used only if nothing changed its inputs in its own cycle, that is if the cycle took no entry action, the port kept its deciding container, and that container had finished its lookup. Otherwise the decision waits a cycle and is prepared again. Two decisions in a row are therefore two cycles apart, and a container that aborts an open packet is decided for its new entry two cycles after the abort. A record's answer arrives at least five cycles after any decision or timeout, so only the record before it can have changed the entries, and the prepared match of a record leaves out the entries that are no longer valid.
+A prepared decision is used only if nothing changed its inputs in its own cycle, that is if the cycle took no decision and no record action, the port kept its deciding container, and that container had finished its lookup. A timeout in that cycle changes the inputs only if it aborted the entry that the decision matched. The timeout of another entry leaves the decision as it would have been if the decision had come first. Otherwise the decision waits a cycle and is prepared again. Two decisions in a row are therefore two cycles apart, and a container that aborts an open packet is decided for its new entry two cycles after the abort. A record's answer arrives at least five cycles after any decision or timeout, so only the record before it can have changed the entries, and the prepared match of a record leaves out the entries that are no longer valid.
 
 The idle timers are compared with ``CONTROL.idle_timeout`` into a registered flag for each entry, and the first timed-out entry is picked, with its abort command, from those flags a cycle later. A packet is thus aborted at the earliest two cycles after its timer reaches the timeout. A refresh clears the flag together with the timer.
+
+A decision that is ready goes ahead of a picked timeout, so that the abort of another entry does not delay a container's decision. A decision that frees or refreshes the picked entry cancels the pick, and a refreshed entry's timer starts again. Because two decisions are at least two cycles apart, the timeout is otherwise taken in the next cycle unless records are being passed or the command or statistics queue has no room. An idle timeout or enable clear therefore aborts its packet two to three cycles after the timer reaches ``CONTROL.idle_timeout`` or the clear is captured, later only under those conditions. The exception is a container whose tunnel's enable was cleared after its lookup. It waits for a picked timeout, so that the abort of its tunnel's open packet still comes before its decision.
 
 Reassembly buffer and slots
 ---------------------------
@@ -372,7 +374,7 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 11
      - first beat valid at the pins, taken at edge 12
 
-The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word, and no other entry action is taken in cycle 0 without contention. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
+The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry. Such an abort in cycle 0 leaves the prepared decision fresh, and one picked for cycle 1 waits a cycle behind the decision (see "Entry actions"). The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
 
 Credit arithmetic
 -----------------

@@ -1035,8 +1035,9 @@ module tas_link_rx
     prepare_action.expected_load = prepare_action.entry_write | (prepare_match & {OPEN_ENTRIES{prepare_fin & !prepare_abort}});
   end
 
-  // Register the prepared action. It is fresh when no action and no change of decide_index
-  // came in its cycle and the container at decide_index had finished its lookup.
+  // Register the prepared action. It is fresh when no change of decide_index and no action that moved its
+  // inputs came in its cycle, and the container at decide_index had finished its lookup. A timeout of
+  // another entry leaves it fresh, since the decision then has the outcome it would have had ahead of the timeout.
   logic                    prepared_fresh;
   action_t                 prepared_action;
   command_t                prepared_timeout_command;
@@ -1044,12 +1045,15 @@ module tas_link_rx
   logic                    action_record;
   logic                    action_timeout;
   logic                    action_decide;
+  logic                    timeout_moves_decision;
+
+  assign timeout_moves_decision = action_timeout & |(timeout_select & prepare_match);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prepared_fresh <= 1'b0;
     end else begin
-      prepared_fresh <= container_looked_up[decide_index] & !record_stage3 & !action_record & !action_timeout & !action_decide & !pulse_credit;
+      prepared_fresh <= container_looked_up[decide_index] & !record_stage3 & !action_record & !timeout_moves_decision & !action_decide & !pulse_credit;
     end
   end
 
@@ -1064,9 +1068,12 @@ module tas_link_rx
   logic                    record_abort;
   logic                    prepared_act;
 
+  // Let a ready decision go ahead of a timeout, which keeps the latency bound when another entry times out.
+  // A decision that frees or refreshes the picked entry cancels the pick through entry_touched. A container
+  // of a cleared tunnel still waits, so that the abort of its packet comes first.
   assign action_record = record_stage4;
-  assign action_timeout = !records_busy & !credit_active & timeout_pending & command_room & stat_room;
-  assign action_decide = !records_busy & !timeout_pending & decide_ready & prepared_fresh;
+  assign action_decide = !records_busy & decide_ready & prepared_fresh & !(timeout_pending & container_disabled[prepared_index]);
+  assign action_timeout = !records_busy & !credit_active & timeout_pending & command_room & stat_room & !action_decide;
 
   // A record sees the entries that the record before it may have freed
   assign record_match = prepared_action.match & entry_valid;
