@@ -348,3 +348,8 @@ The change that prepares each entry action of a link port a cycle ahead from reg
      - minor
      - A ready decision goes ahead of a picked timeout, and a decision that frees or refreshes the picked entry cancels the pick. A timeout leaves the prepared decision fresh unless it aborted the entry that the decision matched. The timeout is then taken a cycle later, so the idle timeout is a minimum. A container whose tunnel's enable was cleared after its lookup still waits for a picked timeout, which keeps the abort of its tunnel's packet ahead of it (specification, "Entry actions" and "Latency").
      - Directed test pending (an idle timeout of one entry taken in cycle 0, and one picked for cycle 1, of a video container on the same link: latency 12 and the abort counted once). The ``test=latency`` run still gives 12 cycles.
+   * - L2
+     - A video tunnel sends C0 (sequence 0, first, not last), which is appended and opens an entry, then C1 (sequence 1, first, not last), which is dropped for its class, its credit or want of a slot, then C2 (sequence 2, not first, last). A dropped first fragment did not abort the open packet, since the abort asked for a prefetched slot, but its drop with credit still advanced the entry's expected number. C2 was then appended to C0's packet, so the port sent C0's beats and C2's beats with ``tlast`` 1 and ``tuser`` 0, and ``ABORTS`` stayed 0. The fault is older than the prepared decision.
+     - minor
+     - Every good first fragment of a routed tunnel aborts the tunnel's open packet, whether or not it got a slot, and is decided two cycles later as if no packet had been open. The dropped fragment is credited once by its drop, and the aborted packet's slots are freed and credited once by the abort (specification, "Container outcomes" and "Aborts").
+     - Directed test pending (the three containers above with C1 over credit, and again with C1 of another class: C0's packet closed with ``tlast`` and ``tuser``, C2 dropped, ``ABORTS`` 1, ``DROPS`` 2, every credit back after a drain).

@@ -246,7 +246,7 @@ When word 0 of a data container arrives, the port looks up the tunnel's context 
      - when released
      - tunnel accepted count
 
-The sequence check runs for every good container of an enabled tunnel on its own link with its own epoch, whatever the outcome below it. A credit container with a good CRC passes its valid records, one a cycle, to the context engine; one with a bad CRC is dropped and counted in ``CRC_ERRORS``.
+The sequence check runs for every good container of an enabled tunnel on its own link with its own epoch, whatever the outcome below it. Such a container that is a first fragment also aborts its tunnel's open packet whatever the outcome below it, and it is decided two cycles later as if no packet had been open. A dropped first fragment is thus credited once, and the aborted packet's slots are freed and credited with the abort. Without the abort, the fragments that follow would continue the open packet past its lost start. A credit container with a good CRC passes its valid records, one a cycle, to the context engine; one with a bad CRC is dropped and counted in ``CRC_ERRORS``.
 
 Open entries
 ~~~~~~~~~~~~
@@ -258,7 +258,7 @@ The idle timer counts core cycles since the entry's last fragment, but only whil
 Aborts
 ~~~~~~
 
-A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when an enable write clears its tunnel's enable (also when the packet's first fragment was looked up before the clear and is decided after it), when a first fragment arrives for a tunnel with an open packet, and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. That fragment is not committed: it is freed and credited with the rest of its packet and is counted in the aborted count only, not as accepted. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
+A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when an enable write clears its tunnel's enable (also when the packet's first fragment was looked up before the clear and is decided after it), when a first fragment that passes the CRC, enable, link and epoch checks arrives for a tunnel with an open packet (also when the fragment is then dropped for its class, its credit or want of a slot), and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. That fragment is not committed: it is freed and credited with the rest of its packet and is counted in the aborted count only, not as accepted. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
 
 An aborted video packet is closed at its video port with ``tlast`` and ``tuser`` set. If the tunnel still has a queued container of the packet, its final beat carries them. Otherwise the port sends one beat with ``tkeep`` 0, ``tlast`` 1 and ``tuser`` 1. An aborted Ethernet or control packet was never queued. Its slots are freed and credited, and nothing of it is sent.
 

@@ -908,9 +908,10 @@ module tas_link_rx
   assign decide_count = decide_first ? SLOT_W'(1) : selected_next_count;
   assign decide_reserve_reached = container_reserve_small[decide_index] | (!decide_first & selected.full);
 
-  // The damage flags are applied in the action cycle, since the CRC word can end the container then
+  // The damage flags are applied in the action cycle, since the CRC word can end the container then.
+  // A first fragment aborts the open packet even when it is dropped afterwards, or the packet would go on past its lost start.
   assign prepare_fin = container_route_ok[decide_index] & !container_fin_done[decide_index];
-  assign prepare_abort = prepare_fin & prepare_match_any & (prepare_gap | (decide_first & container_slot_valid[decide_index]));
+  assign prepare_abort = prepare_fin & prepare_match_any & (prepare_gap | decide_first);
 
   assign prepare_new_entry.tunnel = container_tunnel[decide_index];
   assign prepare_new_entry.adapter = decide_adapter;
