@@ -353,3 +353,8 @@ The change that prepares each entry action of a link port a cycle ahead from reg
      - minor
      - Every good first fragment of a routed tunnel aborts the tunnel's open packet, whether or not it got a slot, and is decided two cycles later as if no packet had been open. The dropped fragment is credited once by its drop, and the aborted packet's slots are freed and credited once by the abort (specification, "Container outcomes" and "Aborts").
      - Directed test pending (the three containers above with C1 over credit, and again with C1 of another class: C0's packet closed with ``tlast`` and ``tuser``, C2 dropped, ``ABORTS`` 1, ``DROPS`` 2, every credit back after a drain).
+   * - L3
+     - The specification's "Latency" gave about 11 cycles for the delay that a credit container just ahead on the same link adds to the next container, and the prepared decision was expected to make it about 12, because the decision is not fresh after a record's answer. Worked through the RTL, the record answers alone delay the decision by 5 cycles (4 before the decision was prepared a cycle ahead). The drain of the next container's slot words from the write staging, behind the 13 records, delays it by 7, and that sets the figure.
+     - minor
+     - The specification gives 7 cycles, with the cycles of the records, the staging drain and the decision (specification, "Latency").
+     - Directed test pending (a credit container with 13 valid records immediately ahead of a video container on an idle link: latency 19 cycles). The figure is derived by hand and was not simulated.

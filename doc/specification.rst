@@ -342,7 +342,7 @@ Each reverse framer holds one data container buffer and builds credit containers
 Latency
 -------
 
-The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention, that is with no other container in the block and no container on the same link in the 32 cycles before. A credit container just ahead on the same link delays the next container by up to about 11 cycles, because its 13 records leave the write staging ahead of the next container's payload, at most five of them waiting for the context engine's answer at a time. This figure comes from the record pipeline and is not measured by the testbench. In the table, cycle ``k`` lies between edges ``k`` and ``k + 1``.
+The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention, that is with no other container in the block and no container on the same link in the 32 cycles before. A credit container just ahead on the same link delays the next container by up to 7 cycles, because its 13 records leave the write staging ahead of the next container's payload, at most five of them waiting for the context engine's answer at a time. The records are passed in cycles 1 to 15 after the credit container's CRC word, five in every six cycles, so the next container's seven slot words leave the staging one a cycle from its own cycle 0 and the last one is written in cycle 7. It is then decided in cycle 8 instead of cycle 1. The record answers alone would allow the decision in cycle 6, since the last answer is taken in cycle 4 and the prepared decision is fresh again two cycles later. This figure is derived from the RTL and is not measured by the testbench. In the table, cycle ``k`` lies between edges ``k`` and ``k + 1``.
 
 .. list-table:: Uncontended pipeline
    :header-rows: 1
