@@ -348,3 +348,43 @@ The timing change of the context engine, the downstream ingress and the video ad
      - none shown
      - The bound for a late allocation is to be stated in the specification beside the bound for a credited drop's release.
      - No directed test yet (the ``test=resets`` run with the enable clear in the cycle in which a lookup answer of the tunnel leaves, then the reconfiguration; the status read or the occupancy must show the slot before the write, and the new epoch's released count must not rise). Not run.
+
+Review of the link port's prepared decision
+-------------------------------------------
+
+The change that prepares each entry action of a link port a cycle ahead from registers (specification, "Entry actions") was reviewed from the requirements and the specification against the latency bound, the container outcomes and the aborts. Each case below was worked by hand through the RTL and was not simulated. The directed tests that the last column names are still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and state
+   * - L1
+     - A container of an enabled tunnel arrives without contention while another open entry on the same link reaches its idle timeout, or is marked by an enable clear, so that its abort is taken in cycle 0 or picked for cycle 1 of the latency table (the CRC word in the pin register in cycle 0). The abort had priority over the decision, and any action made the prepared decision stale, so the container was decided in cycle 2 or 3 and its latency was 13 or 14 cycles against the bound of 12. The bound's definition of contention does not exclude such an abort. Before the decision was prepared a cycle ahead, only an abort in cycle 1 delayed the container, and by one cycle.
+     - minor
+     - A ready decision goes ahead of a picked timeout, and a decision that frees or refreshes the picked entry cancels the pick. A timeout leaves the prepared decision fresh unless it aborted the entry that the decision matched. The timeout is then taken a cycle later, so the idle timeout is a minimum. A container whose tunnel's enable was cleared after its lookup still waits for a picked timeout, which keeps the abort of its tunnel's packet ahead of it (specification, "Entry actions" and "Latency").
+     - Directed test pending (an idle timeout of one entry taken in cycle 0, and one picked for cycle 1, of a video container on the same link: latency 12 and the abort counted once). The ``test=latency`` run still gives 12 cycles.
+   * - L2
+     - A video tunnel sends C0 (sequence 0, first, not last), which is appended and opens an entry, then C1 (sequence 1, first, not last), which is dropped for its class, its credit or want of a slot, then C2 (sequence 2, not first, last). A dropped first fragment did not abort the open packet, since the abort asked for a prefetched slot, but its drop with credit still advanced the entry's expected number. C2 was then appended to C0's packet, so the port sent C0's beats and C2's beats with ``tlast`` 1 and ``tuser`` 0, and ``ABORTS`` stayed 0. The fault is older than the prepared decision.
+     - minor
+     - Every good first fragment of a routed tunnel aborts the tunnel's open packet, whether or not it got a slot, and is decided two cycles later as if no packet had been open. The dropped fragment is credited once by its drop, and the aborted packet's slots are freed and credited once by the abort (specification, "Container outcomes" and "Aborts").
+     - Directed test pending (the three containers above with C1 over credit, and again with C1 of another class: C0's packet closed with ``tlast`` and ``tuser``, C2 dropped, ``ABORTS`` 1, ``DROPS`` 2, every credit back after a drain).
+   * - L3
+     - The specification's "Latency" gave about 11 cycles for the delay that a credit container just ahead on the same link adds to the next container, and the prepared decision was expected to make it about 12, because the decision is not fresh after a record's answer. Worked through the RTL, the record answers alone delay the decision by 5 cycles (4 before the decision was prepared a cycle ahead). The drain of the next container's slot words from the write staging, behind the 13 records, delays it by 7, and that sets the figure.
+     - minor
+     - The specification gives 7 cycles, with the cycles of the records, the staging drain and the decision (specification, "Latency").
+     - Directed test pending (a credit container with 13 valid records immediately ahead of a video container on an idle link: latency 19 cycles). The figure is derived by hand and was not simulated.
+   * - L4
+     - A fragment that is not first and is dropped with credit (for its class, its credit or want of a slot) still advances its open entry's expected sequence number, so the packet goes on without it and is delivered with ``tuser`` 0. This is the same kind of silent loss as L2, for a middle fragment.
+     - minor
+     - None yet. The specification has to say whether such a drop aborts the packet, as a sequence gap would.
+     - No directed test yet. Found by reading the RTL while fixing L2. Not run.
+   * - L5
+     - A last fragment of a tunnel whose enable is cleared in the cycle in which the fragment is decided, or the cycle before, completes its packet, while the interface's table of requests that meet says that a packet whose container is decided after an enable clear is aborted.
+     - minor
+     - None yet. Older than the prepared decision.
+     - No directed test yet. Found by reading the RTL while fixing L1. Not run.
