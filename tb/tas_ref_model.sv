@@ -431,14 +431,17 @@ module tas_ref_model
       end
     end
 
+    // A first fragment aborts the open packet whatever its own outcome
+    if (hdr_first(header) && open_packet[t]) begin
+      abort_packet(t);
+    end
+
     if (hdr_class(header) != ctx_class(t)) begin
-      drops[l]++;
+      drop_credited(l, t);
       return;
     end
     if (hdr_first(header)) begin
-      if (open_packet[t]) begin
-        abort_packet(t);
-      end else if (!hdr_last(header) && open_count[l] >= OPEN_ENTRIES) begin
+      if (!hdr_last(header) && open_count[l] >= OPEN_ENTRIES) begin
         // A packet of one container takes no entry
         drop_credited(l, t);
         return;

@@ -370,6 +370,7 @@ module tas_tb;
   int unsigned closes_of [NUM_TUNNELS];
   logic [7:0]  close_keep [NUM_TUNNELS];
   int          close_port [NUM_TUNNELS];
+  longint      close_cycle [NUM_TUNNELS];
 
   function automatic logic ready_value(int adapter);
     case (ready_mode[adapter])
@@ -404,14 +405,18 @@ module tas_tb;
     end
     if (last && user) begin
       closes_of[t]++;
+      close_cycle[t] = cycle;
       close_keep[t] = keep;
       close_port[t] = adapter;
     end
     scoreboard.observe_beat(adapter, t, b);
   endfunction
 
-  // Latency: last word sampled at the pins to first beat taken at a video port
+  // Latency: last word sampled at the pins to first payload beat taken at a
+  // video port. A closing beat of the tunnel's previous packet has no bytes and
+  // is passed over.
   int     latency_tunnel;
+  int     latency_last;
   bit     latency_armed;
   longint latency_sampled;
   int     latency_max;
@@ -446,22 +451,24 @@ module tas_tb;
         end
       end
       if (vid0_tvalid && vid0_tready) begin
-        if (latency_armed && int'(vid0_tdest) == latency_tunnel) begin
+        if (latency_armed && int'(vid0_tdest) == latency_tunnel && vid0_tkeep != 8'd0) begin
           latency_armed = 0;
           latency_count++;
           note($sformatf("latency: tunnel %0d, last word sampled at cycle %0d, first beat taken on vid0 at cycle %0d: %0d cycles",
                          latency_tunnel, latency_sampled, cycle, cycle - latency_sampled));
-          if (int'(cycle - latency_sampled) > latency_max) latency_max = int'(cycle - latency_sampled);
+          latency_last = int'(cycle - latency_sampled);
+          if (latency_last > latency_max) latency_max = latency_last;
         end
         take_beat(0, int'(vid0_tdest), vid0_tdata, vid0_tkeep, vid0_tlast, vid0_tuser);
       end
       if (vid1_tvalid && vid1_tready) begin
-        if (latency_armed && int'(vid1_tdest) == latency_tunnel) begin
+        if (latency_armed && int'(vid1_tdest) == latency_tunnel && vid1_tkeep != 8'd0) begin
           latency_armed = 0;
           latency_count++;
           note($sformatf("latency: tunnel %0d, last word sampled at cycle %0d, first beat taken on vid1 at cycle %0d: %0d cycles",
                          latency_tunnel, latency_sampled, cycle, cycle - latency_sampled));
-          if (int'(cycle - latency_sampled) > latency_max) latency_max = int'(cycle - latency_sampled);
+          latency_last = int'(cycle - latency_sampled);
+          if (latency_last > latency_max) latency_max = latency_last;
         end
         take_beat(1, int'(vid1_tdest), vid1_tdata, vid1_tkeep, vid1_tlast, vid1_tuser);
       end
@@ -1398,6 +1405,7 @@ module tas_tb;
       check_counters(tunnels, "latency");
     end
     reserve_two_aborts();
+    latency_against_abort();
   endtask
 
   // Store-and-forward packets at the workload's limits, then oversize ones
@@ -2194,6 +2202,7 @@ module tas_tb;
     check_counters(tunnels, "entries");
     entry_timeouts();
     abort_burst();
+    dropped_first_fragment();
   endtask
 
   // Tunnel of open entry e of link l in the timeout cases
@@ -2499,6 +2508,7 @@ module tas_tb;
     append_sweep();
     abort_against_pop();
     abort_after_tail_pop();
+    first_fragment_latency();
   endtask
 
   // Single-container packets on one tunnel of each adapter, one link each, with
@@ -2698,6 +2708,7 @@ module tas_tb;
     check_counters(tunnels, "review");
     full_credit_containers();
     stale_record_epoch();
+    abort_behind_chain_aborts();
   endtask
 
   // Thirteen more members on link 3, so that every far-end credit container
@@ -3308,12 +3319,16 @@ module tas_tb;
     wait_adopted(64'd1 << t);
   endtask
 
-  // Drain, check STATUS and one tunnel's counts and state, and end the case
-  task automatic close_case(input int t, input int limit);
+  // Drain, check STATUS and one tunnel's counts and state
+  task automatic settle_case(input int t, input int limit);
     drain(limit, case_name);
     sw_expect(ADDR_STATUS, {7'd0, 9'(NUM_SLOTS), 16'd0} | model.status_flags(), "STATUS after the drain");
     check_tunnel_counts(t, case_name);
     check_tunnel_status(t, case_name);
+  endtask
+
+  task automatic close_case(input int t, input int limit);
+    settle_case(t, limit);
     end_case();
   endtask
 
@@ -3574,7 +3589,6 @@ module tas_tb;
 
   task automatic abort_burst();
     int tunnels [$];
-    logic [63:0] old_mask;
     logic [63:0] chain_mask;
     logic [63:0] mask;
     string name;
@@ -3583,11 +3597,7 @@ module tas_tb;
     watchdog_limit = cycle + 30000;
 
     // Clear the earlier tunnels, so that one far-end credit container carries every record
-    old_mask = model.enabled_bits;
-    set_enables(old_mask, 0);
-    for (int t = 0; t < tunnel_count; t++) begin
-      if (old_mask[t]) `FAR_DO(model.ctx_link(t), forget(t))
-    end
+    clear_all_tunnels();
     sw_write(ADDR_CONTROL, {16'd256, 16'd0});
     sw_write(ADDR_POOL, 32'h1818_1818);
     chain_mask = '0;
@@ -3657,6 +3667,16 @@ module tas_tb;
     add_tunnels(tunnels, chain_mask | mask);
     check_counters(tunnels, name);
     end_case();
+  endtask
+
+  // Clear every enabled tunnel and let the far ends forget them
+  task automatic clear_all_tunnels();
+    logic [63:0] old_mask;
+    old_mask = model.enabled_bits;
+    set_enables(old_mask, 0);
+    for (int t = 0; t < tunnel_count; t++) begin
+      if (old_mask[t]) `FAR_DO(model.ctx_link(t), forget(t))
+    end
   endtask
 
   // Control packets of three fragments on a tunnel with a reserve of 2, while
@@ -3811,17 +3831,17 @@ module tas_tb;
 
   // Cases from the review of the start pop
 
-  // Hold vid0 and queue single-container packets of a plug tunnel, so that
-  // the port's prefetch fills and later containers of vid0 wait in their
-  // queues. Five plugs fill this design's prefetch, and one that is left
+  // Hold a video port and queue single-container packets of a plug tunnel,
+  // so that the port's prefetch fills and later containers of the port wait
+  // in their queues. Five plugs fill this design's prefetch, and one that is left
   // over waits in the plug tunnel's queue, which each case puts ahead of its
   // own tunnels in round-robin order.
   localparam int PLUG_CONTAINERS = 5;
   localparam int PLUG_SETTLE = 40;
 
-  task automatic plug_vid0(input int l, input int plug);
+  task automatic plug_video(input int l, input int plug, input int port = 0);
     int sent;
-    ready_mode[0] = 2;
+    ready_mode[port] = 2;
     `FAR_GET(l, sent, data_sent_tunnel[plug])
     for (int k = 0; k < PLUG_CONTAINERS; k++) begin
       push_fragment(l, plug, 1, 1, PAYLOAD_BYTES);
@@ -3887,7 +3907,7 @@ module tas_tb;
     wait_sent(l, t, sent + 1);
     wait_cycles(PLUG_SETTLE);
     poll_occupancy(t, 0, 20);
-    plug_vid0(l, plug);
+    plug_video(l, plug);
 
     // Abort the packet and reconfigure the tunnel while vid0 is held. A block
     // that counts the waiting close in the occupancy makes the rule wait for
@@ -3973,7 +3993,7 @@ module tas_tb;
         longint first_header;
         longint second_header;
         order_seen[0].delete();
-        plug_vid0(0, FAIR_PLUG);
+        plug_video(0, FAIR_PLUG);
 
         // Queue the containers between clock edges, so that each far end starts at the next edge
         @(negedge core_clk);
@@ -4051,7 +4071,7 @@ module tas_tb;
       far2.hold[t] = 1;
       push_fragment(2, t, 1, 0, PAYLOAD_BYTES);
       push_fragment(2, t, 1, 1, 20);
-      plug_vid0(2, plug);
+      plug_video(2, plug);
       far2.hold[t] = 0;
       wait_headers(2, t, 2, header_at);
       wait_cycles(offset);
@@ -4113,6 +4133,352 @@ module tas_tb;
     close_case(frames, 1000);
   endtask
 
+  // Cases from the review of the link port's prepared decision
+
+  // Push a packet of one full container between clock edges, so that the far
+  // end starts it at the next edge, and wait for its latency
+  task automatic measure_pushed(input int l, input int t, output longint pushed, output int latency,
+                                output longint last_word);
+    int count_before;
+    int waited;
+    latency_tunnel = t;
+    @(negedge core_clk);
+    pushed = cycle;
+    count_before = latency_count;
+    push_fragment(l, t, 1, 1, PAYLOAD_BYTES);
+    waited = 0;
+    while (latency_count == count_before && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (latency_count == count_before) begin
+      fail($sformatf("container of tunnel %0d never reached its video port", t));
+    end
+    latency = latency_last;
+    last_word = latency_sampled;
+    latency_tunnel = -1;
+  endtask
+
+  // Open a video packet of one fragment and wait until it has left for its port
+  task automatic open_video_packet(input int l, input int t, input int port, output longint header_at);
+    int beats_before;
+    beats_before = beats_of[port][t];
+    push_fragment(l, t, 1, 0, PAYLOAD_BYTES);
+    wait_headers(l, t, 1, header_at);
+    while (beats_of[port][t] < beats_before + PAYLOAD_BYTES / 8 + 1) @(posedge core_clk);
+  endtask
+
+  // Wait for the close of a tunnel's aborted packet
+  task automatic wait_close(input int t, input int closes_before, input int limit);
+    int waited;
+    waited = 0;
+    while (closes_of[t] == closes_before && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (closes_of[t] == closes_before) begin
+      fail($sformatf("tunnel %0d's aborted packet not closed within %0d cycles", t, limit));
+    end
+  endtask
+
+  // A packet of one container on tunnel 0 (vid0) is measured as in the
+  // latency run while tunnel 20 of the same link holds an open video packet
+  // on vid1 whose abort falls around the container's decision. The block
+  // holds no other container and the link carries nothing else in the 32
+  // cycles before, so the bound of 12 cycles applies. The abort comes first
+  // from the idle timer: a round without the container gives the cycle of
+  // the close, and the container's last word is then placed at an offset
+  // from it that rises by one cycle a round. It then comes from an enable
+  // write that clears tunnel 20, with the container pushed at an offset from
+  // the reg_clk edge before the write that rises by one cycle a round. vid1
+  // is held during the write, so that the close cannot come before the model
+  // expects it.
+  localparam int ABORT_TIMEOUT = 64;
+  localparam int TIMER_OFFSET_LOW = -13;
+  localparam int TIMER_OFFSET_HIGH = -7;
+  localparam int CLEAR_PUSH_LOW = 8;
+  localparam int CLEAR_PUSH_HIGH = 14;
+  localparam int CLEAR_EDGES = 8;
+  localparam int ROUND_GAP = 120;
+
+  task automatic latency_against_abort();
+    int measured;
+    int other;
+    int span;
+    int lead;
+    int latency;
+    int worst;
+    longint header_at;
+    longint pushed;
+    longint last_word;
+    string misses;
+    measured = 0;
+    other = 20;
+    start_case("L1 latency against another tunnel's abort", other, CLASS_VIDEO, 0, 1, 2);
+    watchdog_limit = cycle + 60000;
+    sw_write(ADDR_CONTROL, {16'd0, 16'(ABORT_TIMEOUT)});
+    far_records(0);
+    worst = 0;
+    misses = "";
+
+    // Calibrate the close of a timed-out packet and the far end's delay
+    begin
+      int closes_before;
+      closes_before = closes_of[other];
+      open_video_packet(0, other, 1, header_at);
+      model.idle_expired(other);
+      wait_close(other, closes_before, 1000);
+      span = int'(close_cycle[other] - header_at);
+      wait_cycles(ROUND_GAP);
+      measure_pushed(0, measured, pushed, latency, last_word);
+      lead = int'(last_word - pushed);
+      note($sformatf("L1: timed-out packet closed %0d cycles after its header, last word %0d cycles after the push, latency alone %0d",
+                     span, lead, latency));
+      wait_cycles(ROUND_GAP);
+    end
+
+    // Idle-timer abort
+    for (int offset = TIMER_OFFSET_LOW; offset <= TIMER_OFFSET_HIGH; offset++) begin
+      int closes_before;
+      closes_before = closes_of[other];
+      open_video_packet(0, other, 1, header_at);
+      model.idle_expired(other);
+      while (cycle < header_at + span + offset - lead - 1) @(posedge core_clk);
+      measure_pushed(0, measured, pushed, latency, last_word);
+      wait_close(other, closes_before, 1000);
+      note($sformatf("L1: timeout close %0d cycles after the last word, latency %0d", close_cycle[other] - last_word,
+                     latency));
+      if (latency > worst) worst = latency;
+      if (latency > 12) begin
+        misses = {misses, $sformatf(" %0d (timeout close %0d after the last word)", latency,
+                                    close_cycle[other] - last_word)};
+      end
+      wait_cycles(ROUND_GAP);
+    end
+
+    // Enable-clear abort
+    for (int push = CLEAR_PUSH_LOW; push <= CLEAR_PUSH_HIGH; push++) begin
+      longint request_at;
+      open_video_packet(0, other, 1, header_at);
+      wait_cycles(ROUND_GAP / 4);
+      ready_mode[1] = 2;
+      @(posedge reg_clk);
+      fork
+        begin
+          wait_cycles(push);
+          measure_pushed(0, measured, pushed, latency, last_word);
+        end
+        begin
+          repeat (CLEAR_EDGES) @(posedge reg_clk);
+          fork
+            set_enables(64'd1 << other, 0);
+            begin
+              wait (reg_req);
+              request_at = cycle;
+            end
+          join
+        end
+      join
+      note($sformatf("L1: last word %0d cycles after the clearing write's request, latency %0d",
+                     last_word - request_at, latency));
+      if (latency > worst) worst = latency;
+      if (latency > 12) begin
+        misses = {misses, $sformatf(" %0d (last word %0d after the clear's request)", latency,
+                                    last_word - request_at)};
+      end
+      ready_mode[1] = 0;
+      poll_occupancy(other, 0, 20);
+      setup_tunnel(other, CLASS_VIDEO, 0, 1, 2, 0);
+      set_enables(64'd1 << other, 1);
+      wait_epochs(64'd1 << other, cycle, EPOCH_LIMIT, case_name);
+    end
+    far_records(1);
+    settle_case(other, 4000);
+    note($sformatf("L1: largest latency %0d cycles", worst));
+    if (worst > 12) begin
+      fail($sformatf("latency above the bound of 12 cycles:%s", misses));
+    end
+    end_case();
+  endtask
+
+  // Tunnel 5 (video, vid0) sends fragment 0 of a packet (sequence 0, first,
+  // not last). Fragment 1 (sequence 1, first, not last) carries the Ethernet
+  // class, so it is dropped, but as a first fragment of the tunnel it aborts
+  // the open packet. Fragment 2 (sequence 2, last) then finds no open packet
+  // and is dropped and credited. vid0 must show fragment 0's beats and one
+  // empty closing beat, and link 0 one abort. The far end counts fragment 1
+  // as sent, so that the credit it is given comes back.
+  task automatic dropped_first_fragment();
+    int t;
+    int sent;
+    int closes_before;
+    container_t wrong_class;
+    t = 5;
+    start_case("L2 dropped first fragment against an open packet", t, CLASS_VIDEO, 0, 0, 4);
+    closes_before = closes_of[t];
+    sw_write(ADDR_CONTROL, {16'd256, 16'd0});
+    sent = far0.data_sent_tunnel[t];
+    push_fragment(0, t, 1, 0, PAYLOAD_BYTES);
+    wait_sent(0, t, sent + 1);
+    wrong_class = build_container(header_word(CLASS_ETH, 6'(t), 1'b1, 1'b0, 6'(PAYLOAD_BYTES), far0.epoch[t],
+                                              far0.up_sent[t]), random_payload());
+    far0.inject(wrong_class);
+    far0.up_sent[t]++;
+    push_fragment(0, t, 0, 1, 30);
+    wait_sent(0, t, sent + 2);
+    note($sformatf("L2: tunnel %0d sent fragment 0, fragment 1 with the Ethernet class and fragment 2 as sequence 2",
+                   t));
+    settle_case(t, 4000);
+    if (closes_of[t] != closes_before + 1 || close_keep[t] != 8'd0 || close_port[t] != int'(ADP_VID0)) begin
+      fail($sformatf("tunnel %0d closed %0d packets, the last with tkeep %b; one empty closing beat on vid0 expected",
+                     t, closes_of[t] - closes_before, close_keep[t]));
+    end
+    sw_expect(counter_address(0, 2), model.aborts[0], "ABORTS of link 0");
+    end_case();
+  endtask
+
+  // Cases from the review of the slot manager's timing change
+
+  // The first fragment of a video packet leaves for vid0, and 40 cycles
+  // later the first fragment of the tunnel's next packet, a packet of one
+  // container, aborts it. The old packet takes one closing beat and the new
+  // container's latency is measured to its first payload beat. In the second
+  // round a container between the two is lost on the link, so the new one
+  // also shows a sequence gap. Nothing else is in the block and the link
+  // carries nothing else in the 32 cycles before, so the bound of 12 cycles
+  // applies.
+  localparam int ABORT_IDLE = 40;
+
+  task automatic first_fragment_latency();
+    int t;
+    int worst;
+    string results;
+    t = 56;
+    for (int a = 0; a < NUM_ADAPTERS; a++) begin
+      ready_mode[a] = 0;
+    end
+    start_case("T1 latency of a first fragment that aborts its packet", t, CLASS_VIDEO, 3, 0, 2);
+    sw_write(ADDR_CONTROL, {16'd256, 16'd0});
+    far_records(0);
+    worst = 0;
+    results = "";
+    for (int gap = 0; gap < 2; gap++) begin
+      int closes_before;
+      int latency;
+      longint header_at;
+      longint pushed;
+      longint last_word;
+      string kind;
+      closes_before = closes_of[t];
+      open_video_packet(3, t, 0, header_at);
+      wait_cycles(ABORT_IDLE);
+      if (gap == 1) begin
+        far3.up_sent[t]++;
+      end
+      measure_pushed(3, t, pushed, latency, last_word);
+      if (closes_of[t] != closes_before + 1 || close_keep[t] != 8'd0 || close_port[t] != int'(ADP_VID0) ||
+          close_cycle[t] > last_word + latency) begin
+        fail($sformatf("the open packet was not closed by one empty beat on vid0 ahead of the new container (%0d closes)",
+                       closes_of[t] - closes_before));
+      end
+      kind = gap == 1 ? "after a sequence gap" : "with the next sequence number";
+      note($sformatf("T1: first fragment %s: latency %0d cycles, closing beat %0d cycles after its last word", kind,
+                     latency, close_cycle[t] - last_word));
+      results = {results, $sformatf(" %0d (%s)", latency, kind)};
+      if (latency > worst) worst = latency;
+      wait_cycles(ROUND_GAP);
+    end
+    far_records(1);
+    settle_case(t, 4000);
+    if (worst > 12) begin
+      fail($sformatf("latency above the bound of 12 cycles:%s", results));
+    end
+    end_case();
+  endtask
+
+  // Link 0 holds open packets of three Ethernet tunnels, each a chain of
+  // CHAIN_SLOTS slots, and an open video packet of tunnel 36 whose only
+  // container has left for vid0 (occupancy 0). Link 2 holds one more such
+  // chain. One enable write clears all five, so the video abort waits behind
+  // link 0's three chain aborts, which share the slot manager's walker with
+  // link 2's. Meanwhile the tunnel is reconfigured by the
+  // interface's rule (occupancy 0 read, context moved to link 1 and vid1,
+  // enable), and its next packet is sent while vid1 is held and plugged, so
+  // that it waits in the tunnel's queue until well after the old abort. The old packet must be closed by one
+  // empty beat on vid0, the new packet must arrive whole on vid1, and the
+  // new context must count no abort.
+  localparam int CHAIN_SLOTS = 29;
+  localparam int MOVED_HOLD = 600;
+  localparam int MOVED_PLUG = 38;
+
+  task automatic abort_behind_chain_aborts();
+    int t;
+    int closes_before;
+    logic [63:0] mask;
+    logic [31:0] enables;
+    longint clear_at;
+    longint header_at;
+    string name;
+    t = 36;
+    name = "T2 delayed enable-clear abort against a moved tunnel";
+    begin_case(name);
+    watchdog_limit = cycle + 20000;
+
+    // Clear the earlier tunnels, so that the links carry nothing else
+    clear_all_tunnels();
+    sw_write(ADDR_CONTROL, {16'd256, 16'd0});
+    sw_write(ADDR_POOL, 32'h1818_1818);
+    mask = 64'd1 << t;
+    for (int e = 1; e <= 4; e++) begin
+      setup_tunnel(t - e, CLASS_ETH, e == 4 ? 2 : 0, 0, ETH_MIN_LIMIT, 0);
+      mask[t - e] = 1;
+    end
+    setup_tunnel(t, CLASS_VIDEO, 0, 0, 2, 0);
+    setup_tunnel(MOVED_PLUG, CLASS_VIDEO, 1, 1, PLUG_CONTAINERS + 1, 0);
+    set_enables(mask | (64'd1 << MOVED_PLUG), 1);
+    wait_epochs(mask | (64'd1 << MOVED_PLUG), cycle, 3000, name);
+    closes_before = closes_of[t];
+
+    // Open the chains, then the video packet
+    for (int e = 1; e <= 4; e++) begin
+      for (int k = 0; k < CHAIN_SLOTS; k++) begin
+        push_fragment(e == 4 ? 2 : 0, t - e, k == 0, 0, PAYLOAD_BYTES);
+      end
+    end
+    while (far0.queued_all() != 0 || far2.queued_all() != 0) @(posedge core_clk);
+    open_video_packet(0, t, 0, header_at);
+    plug_video(1, MOVED_PLUG, 1);
+
+    // Clear all five in one write and reconfigure the video tunnel at once.
+    // The Ethernet tunnels stay disabled, so their far ends forget them.
+    enables = model.enable_word(1) & ~mask[63:32];
+    clear_at = cycle;
+    sw_write(ADDR_ENABLE1, enables);
+    for (int e = 1; e <= 4; e++) begin
+      `FAR_DO(e == 4 ? 2 : 0, forget(t - e))
+    end
+    poll_occupancy(t, 0, 20);
+    setup_tunnel(t, CLASS_VIDEO, 1, 1, 2, 0);
+    sw_write(ADDR_ENABLE1, enables | (32'd1 << (t - 32)));
+    wait_epochs(64'd1 << t, cycle, EPOCH_LIMIT, name);
+    push_fragment(1, t, 1, 0, PAYLOAD_BYTES);
+    push_fragment(1, t, 0, 1, 30);
+    wait_headers(1, t, 1, header_at);
+    note($sformatf("T2: tunnel %0d's new packet starts on link 1 %0d cycles after the clear, vid1 held", t,
+                   header_at - clear_at));
+    while (cycle < clear_at + MOVED_HOLD) @(posedge core_clk);
+    ready_mode[1] = 0;
+    wait_close(t, closes_before, 400);
+    note($sformatf("T2: old packet closed %0d cycles after the clear", close_cycle[t] - clear_at));
+    settle_case(t, 6000);
+    if (closes_of[t] != closes_before + 1 || close_port[t] != int'(ADP_VID0) || close_keep[t] != 8'd0) begin
+      fail($sformatf("tunnel %0d closed %0d packets, the last on %s with tkeep %b; one empty beat on vid0 expected",
+                     t, closes_of[t] - closes_before,
+                     close_port[t] < 0 ? "no port" : scoreboard.adapter_name[close_port[t]], close_keep[t]));
+    end
+    end_case();
+  endtask
+
   // Run control
 
   initial begin
@@ -4155,6 +4521,7 @@ module tas_tb;
     for (int t = 0; t < tunnel_count; t++) begin
       closes_of[t] = 0;
       close_port[t] = -1;
+      close_cycle[t] = 0;
       epoch_known[t] = 0;
     end
     order_record = 0;
