@@ -2207,7 +2207,9 @@ module tas_tb;
 
   // Tunnel of open entry e of link l in the timeout cases
   function automatic int timed_tunnel(int l, int e);
-    return OPEN_ENTRIES + 1 + OPEN_ENTRIES * l + e;
+    // Take the tunnels of even links from the top of the range, so that the
+    // record match of their entries compares tunnels with the high bits set
+    return l % 2 == 0 ? NUM_TUNNELS - 1 - OPEN_ENTRIES * l - e : OPEN_ENTRIES + 1 + OPEN_ENTRIES * l + e;
   endfunction
 
   // Packet of two fragments whose last fragment is lost
@@ -2468,6 +2470,37 @@ module tas_tb;
     note($sformatf("unconfigured: %0d, %0d, %0d, %0d containers seen on the links, every one dropped",
                    model.containers_seen[0], model.containers_seen[1], model.containers_seen[2],
                    model.containers_seen[3]));
+    every_tunnel_moved();
+  endtask
+
+  // Every tunnel sends one video container on the link after its home link
+  // (tunnel t on link t / 16 + 1, modulo 4), while the other runs send each
+  // tunnel mostly on its home link. The slot manager decodes each link's
+  // command for every tunnel's queue, so this reaches the decode of a
+  // further link for each of the 64 queues.
+  task automatic every_tunnel_moved();
+    logic [63:0] mask;
+    int tunnels [$];
+    begin_case("every tunnel appended from a second link");
+    watchdog_limit = cycle + 20000;
+    mask = '1;
+    for (int t = 0; t < tunnel_count; t++) begin
+      setup_tunnel(t, CLASS_VIDEO, (t / 16 + 1) % NUM_LINKS, t % 2, 2, 0);
+    end
+    set_enables(mask, 1);
+    wait_epochs(mask, cycle, 3000, case_name);
+    for (int t = 0; t < tunnel_count; t++) begin
+      push_fragment((t / 16 + 1) % NUM_LINKS, t, 1, 1, $urandom_range(PAYLOAD_BYTES, 1));
+    end
+    drain(4000, case_name);
+    for (int t = 0; t < tunnel_count; t++) begin
+      if (model.accepted[t] != 1) begin
+        fail($sformatf("tunnel %0d: %0d containers accepted, 1 expected", t, model.accepted[t]));
+      end
+    end
+    add_tunnels(tunnels, 64'h8000_0000_0001_0000);
+    check_counters(tunnels, case_name);
+    end_case();
   endtask
 
   // Random ready on every handshake port
