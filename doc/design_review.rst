@@ -328,3 +328,29 @@ The change that pops a queue started by an append from the slot manager's start 
      - minor
      - None needed in the RTL.
      - Three cases, all passing. The ``test=random_ready`` run, case "P3 abort two cycles after the tail's pop": a first fragment waits as its tunnel's only queued container behind a plugged ``vid0``, the first fragment of the tunnel's next packet aborts it, and ``vid0`` is released 4 to 8 cycles after that fragment's header. Each round closes the packet once, by an empty beat up to offset 6 and on the tail's last beat from offset 7, and in the copy of the RTL with displays the abort is held back once, at offset 6. Case "S5 video abort against a pop" also reaches the hold once in its sweep, and it stops the run first when the hold is removed, so this case's result without the hold was not seen. The ``test=store_forward`` run, case "P3 start pop against a link write": six Ethernet frames and six control messages of two fragments to idle ports, all delivered. The start pop was refused by the link write for every frame and for the three messages sent 3 to 5 cycles after their frame, and none was presented for the three sent 0 to 2 cycles after it. The ``test=stall`` run, case "P3 close waiting across a context change": as for P1, with the context rewritten to ``vid0``, and the close comes on ``vid0`` ahead of the new packet. The pipeline model still has one tunnel for each adapter.
+
+
+Review of the slot manager's timing change
+------------------------------------------
+
+The slot manager's timing change (commands decoded against their tunnel's queue beside the round-robin choice, the pop answer's tunnel decoded a cycle ahead, a video abort held while the answer of any queue's tail leaves, ``pop_ready`` as a compare with the tunnel of a pending link write, a freed slot entered in the free map a cycle after its release, the control-bus adapter's ``want`` counting a leaving descriptor a cycle late) and the fix of P1 were reviewed from the requirements and the specification against latency, throughput, credit, reset, fairness and the ports. The cases were worked by hand and confirmed in the RTL, and none was simulated. No fault of the change was found. Two older faults were found, each against a statement of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and state
+   * - T1
+     - A container that first aborts its tunnel's open video packet (a first fragment or a sequence gap while the tunnel has an open packet whose last fragment never came) reaches its video port 17 cycles after its last beat with the block otherwise idle. The abort is the port's only action in the first decision cycle, the append follows a cycle later, the append finds the abort token waiting and raises no start pop, and the container's pop waits for the token's pop to be answered. The latency table names no exception for this case.
+     - minor
+     - None yet. Either the latency bound excludes a container that aborts its tunnel's packet, or the token's pop and the start pop are answered together.
+     - The ``test=random_ready`` run, case "T1 latency of a first fragment that aborts its packet", the run's last. Tunnel 56 on link 3 sends a first fragment that leaves for ``vid0``, and 40 cycles later the first fragment of the tunnel's next packet, a packet of one container, once with the next sequence number and once after a container lost on the link (a sequence gap). The block holds no other container and the link carried none in the 32 cycles before, which is the specification's meaning of "without contention" (section "Latency"), so the case asserts the bound of 12 cycles. Fails on the current RTL: in both rounds the closing beat comes 11 cycles after the new container's last word and its first payload beat 17 cycles after it. The run is listed as open.
+   * - T2
+     - An abort that an enable clear queues behind several chain aborts of the same link is taken about 350 cycles after the clear. Software that follows the reconfiguration sequence (occupancy 0, context rewritten to another port, enabled) can append the tunnel's first new container before that abort is taken. If the container is still queued when the abort arrives, the abort flag is set on the new packet's tail, so the new packet is closed in its middle, the old packet is never closed and the new context's aborted count rises by one. With an empty queue the token keeps the old port and the close is only late.
+     - minor
+     - None yet. The abort can carry the tunnel's epoch and be dropped for a newer one, or the reconfiguration sequence can wait for the link's abort queue to drain, which a status bit would show.
+     - The ``test=review`` run, case "T2 delayed enable-clear abort against a moved tunnel", the run's last. Link 0 holds three open Ethernet packets of 29 slots and the open video packet of tunnel 36, whose only container has left for ``vid0``, and link 2 one more Ethernet packet of 29 slots, so that the walker is busy longer. One enable write clears all five. Software then reads the occupancy 0, moves the context to link 1 and ``vid1`` and enables the tunnel, and its next packet (two containers) is sent while ``vid1`` is held and its prefetch is filled by another tunnel, so that the packet waits in the tunnel's queue. The new packet starts at the pins 269 cycles after the clear, and ``vid1`` is released 600 cycles after the clear. Fails on the current RTL: the new packet's last beat on ``vid1`` carries ``tuser`` and ``vid0`` sends no close. Without the plug the adapter takes the new container into its prefetch, the queue is empty when the abort arrives, and the close comes on ``vid0`` 369 cycles after the clear (a first form of the case, not kept). The run is listed as open.
