@@ -367,12 +367,12 @@ The change that prepares each entry action of a link port a cycle ahead from reg
      - A container of an enabled tunnel arrives without contention while another open entry on the same link reaches its idle timeout, or is marked by an enable clear, so that its abort is taken in cycle 0 or picked for cycle 1 of the latency table (the CRC word in the pin register in cycle 0). The abort had priority over the decision, and any action made the prepared decision stale, so the container was decided in cycle 2 or 3 and its latency was 13 or 14 cycles against the bound of 12. The bound's definition of contention does not exclude such an abort. Before the decision was prepared a cycle ahead, only an abort in cycle 1 delayed the container, and by one cycle.
      - minor
      - A ready decision goes ahead of a picked timeout, and a decision that frees or refreshes the picked entry cancels the pick. A timeout leaves the prepared decision fresh unless it aborted the entry that the decision matched. The timeout is then taken a cycle later, so the idle timeout is a minimum. A container whose tunnel's enable was cleared after its lookup still waits for a picked timeout, which keeps the abort of its tunnel's packet ahead of it (specification, "Entry actions" and "Latency").
-     - Directed test pending (an idle timeout of one entry taken in cycle 0, and one picked for cycle 1, of a video container on the same link: latency 12 and the abort counted once). The ``test=latency`` run still gives 12 cycles.
+     - The ``test=latency`` run, case "L1 latency against another tunnel's abort", the run's last: a video container of tunnel 0 with the open entry of tunnel 20 on the same link aborted by its idle timeout at seven offsets around the decision, and by an enable write clearing tunnel 20 at seven offsets. Before the fix the timeout gave 14 cycles at one offset and the enable clear 14 and 13. With the fix every timeout offset gives 12 and the enable clear 13 at one offset (the last word 11 cycles after the write's request), so the case still fails and is listed in the pending list.
    * - L2
      - A video tunnel sends C0 (sequence 0, first, not last), which is appended and opens an entry, then C1 (sequence 1, first, not last), which is dropped for its class, its credit or want of a slot, then C2 (sequence 2, not first, last). A dropped first fragment did not abort the open packet, since the abort asked for a prefetched slot, but its drop with credit still advanced the entry's expected number. C2 was then appended to C0's packet, so the port sent C0's beats and C2's beats with ``tlast`` 1 and ``tuser`` 0, and ``ABORTS`` stayed 0. The fault is older than the prepared decision.
      - minor
      - Every good first fragment of a routed tunnel aborts the tunnel's open packet, whether or not it got a slot, and is decided two cycles later as if no packet had been open. The dropped fragment is credited once by its drop, and the aborted packet's slots are freed and credited once by the abort (specification, "Container outcomes" and "Aborts").
-     - Directed test pending (the three containers above with C1 over credit, and again with C1 of another class: C0's packet closed with ``tlast`` and ``tuser``, C2 dropped, ``ABORTS`` 1, ``DROPS`` 2, every credit back after a drain).
+     - The ``test=entries`` run, case "L2 dropped first fragment against an open packet" (C1 of the Ethernet class). It failed before the fix (no closing beat, ``ABORTS`` 0) and passes with it. The over-credit variant has no case, because the bench's far ends never overdraw credit.
    * - L3
      - The specification's "Latency" gave about 11 cycles for the delay that a credit container just ahead on the same link adds to the next container, and the prepared decision was expected to make it about 12, because the decision is not fresh after a record's answer. Worked through the RTL, the record answers alone delay the decision by 5 cycles (4 before the decision was prepared a cycle ahead). The drain of the next container's slot words from the write staging, behind the 13 records, delays it by 7, and that sets the figure.
      - minor
