@@ -728,7 +728,11 @@ Open items
 
 These items are known in the current RTL and are not yet settled.
 
-- The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
+- A container that aborts its own tunnel's open video packet (a first fragment, or a sequence gap, while the packet's last fragment never came) reaches its video port 17 cycles after its last word with the block otherwise idle, against the bound of 12. Its append finds the abort token waiting, raises no start pop, and its pop waits for the token's pop to be answered (design review, T1).
+- An abort that an enable clear queues behind several chain aborts of the same link can be taken after software has moved the tunnel to another video port by the reconfiguration sequence. If the tunnel's new packet is still queued then, the abort flag is set on its tail, so the new packet closes in its middle and the old one is never closed (design review, T2).
+- A container whose last word comes 11 cycles after an enable write that clears another tunnel of the same link is decided a cycle late, which gives 13 cycles of latency (design review, L1). Idle-timeout aborts no longer delay a decision.
+- A fragment that is not first and is dropped with credit advances its open entry's expected sequence number, so the packet goes on without it (design review, L4). A last fragment decided in the cycle of an enable clear, or the cycle after, completes its packet (design review, L5).
+- The context engine is about 46,000 cells on the synthesized netlist of main at 6fcf7d6, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
 - The context engine chooses its SRAM read (a register read, five lookup requesters in round robin, or a statistics update) and drives the read-address register at the SRAM pins in one cycle. On the synthesized netlist with ideal wires that path arrives at 6.6 ns at ss, and after run 19's tree stage it missed setup by 0.89 ns. A register between the choice and the pin register adds a cycle to every lookup, and the latency run then measures 13 cycles, because the lookup answer reaches the link port just in time for the container's decision. The cycle has to be won back on the lookup's path before that register can be added.
