@@ -81,4 +81,15 @@ if {$top - $core_y0 >= 10.0} {
     puts [format "tas: soft blockage under the small SRAMs up to %.1f um" $top]
 }
 
+# The same over the channel between the context and slot-link SRAMs and its north mouth.
+# On run 20 the slot manager's logic filled it, and the global route kept 412 overflow
+# after 50 iterations, with 164 of its 174 overflowing gcells in that channel.
+set left [expr {[lindex [dict get $plan ctx] 0] + $small_width + $::tas::halo}]
+set right [expr {[lindex [dict get $plan slot] 0] - $::tas::halo}]
+set top [expr {[lindex [dict get $plan ctx] 1] + $small_height + $::tas::halo + $mouth}]
+set blockage [odb::dbBlockage_create [::tas::block] [::tas::to_dbu $left] [::tas::to_dbu $core_y0] \
+    [::tas::to_dbu $right] [::tas::to_dbu $top]]
+$blockage setSoft
+puts [format "tas: soft blockage over the channel between the small SRAMs from %.1f to %.1f um" $left $right]
+
 ::tas::utilization " after macro placement"
