@@ -215,7 +215,9 @@ module tas_egress_eth
 
       // Leave room for a descriptor whose pop may already be in flight,
       // because the scheduler can pop again in the cycle that one arrives.
-      want <= (desc_count_next <= DESC_COUNT_W'(DESC_DEPTH - 2));
+      // A descriptor leaving in this cycle is counted one cycle late, which keeps
+      // the read grant and the item decode off this path.
+      want <= (desc_count + DESC_COUNT_W'(pr_valid) <= DESC_COUNT_W'(DESC_DEPTH - 2));
     end
   end
 
