@@ -250,13 +250,35 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - ``run16_field_west.rst``
    * - 19
-     - RTL and flow of main at 1438e7a (start pop and abort hold)
-     - clock tree with repair (global route stopped during its repair)
+     - RTL and flow of main at 1438e7a (start pop and abort hold); global route with a3cb045
+     - detailed routing (not finished: 914 to 945 violations from the ninth iteration on, 43 iterations at 13:48)
      - 105,830 (213,414 instances after placement, 220,355 after the tree)
-     - -6.469 (before the tree, placement parasitics), -1.159 (after the tree's repair, func, propagated clocks), -1.834 (global route before repair)
-     - -10,374.1 (before the tree), -1,301.3 (after the tree), -2,325.5 (global route)
-     - +0.05 in the flow's view (413 hold buffers)
-     - 0 (probe of the detailed placement, 20 iterations); 0 after 19 of 50 at the tree stage
+     - -6.469 (before the tree, placement parasitics), -1.159 (after the tree's repair, func, propagated clocks), -1.834 and -1.137 (global route before and after repair)
+     - -10,374.1 (before the tree), -1,301.3 (after the tree), -2,325.5 and -1,194.9 (global route)
+     - +0.05 in the flow's view (413 hold buffers at the tree, 129 at global route)
+     - 0 (probe of the detailed placement, 20 iterations); 0 after 19 of 50 at the tree stage and 0 after repair
+     - detailed route: 922 at the tenth iteration, 916 of them met4 spacing to the SRAM obstructions
+     - -
+     - ``run16_field_west.rst``, ``run19_20_timing_rtl.rst``
+   * - 20a
+     - run 19's placement; tree stage of 869356e (trunk balanced by timing each setting)
+     - clock tree with repair
+     - as run 19
+     - -0.688 (after the tree's repair, func, propagated clocks, placement parasitics)
+     - -507.5
+     - +0.05 in the flow's view (513 hold buffers)
      - -
      - -
-     - ``run16_field_west.rst``
+     - -
+     - ``run19_20_timing_rtl.rst``
+   * - 20
+     - RTL and flow of main at 6fcf7d6 (timing changes of the slot manager, link ports and context engine); SRAM obstructions of 984725c
+     - global route (412 overflow after 50 iterations, no repair)
+     - 113,997 (225,733 instances after placement, 232,873 after the tree)
+     - -5.431 (before the tree), -0.503 (after the tree's repair, func, propagated clocks, placement parasitics)
+     - -1,348.4 (before the tree), -1.8 (after the tree, 17 endpoints)
+     - +0.05 in the flow's view (647 hold buffers)
+     - 412 after 50 iterations at the tree stage, 164 of 174 overflowing gcells between the context and slot-link SRAMs
+     - -
+     - -
+     - ``run19_20_timing_rtl.rst``
