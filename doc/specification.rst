@@ -278,9 +278,11 @@ The buffer holds 256 slots of seven 64-bit words. Word ``w`` of slot ``s`` is in
 
 The SRAM wrappers drive the macro pins directly, because the macro registers its inputs itself, and capture the read data in a register at the read pins, so read data appears two cycles after the read is presented. A granted write is registered in the buffer beside the macros before it reaches the write pins. Each link port presents its write from an output entry, held until ``wr_gnt``, with a spare entry behind it. The port moves a word from its staging, or directly from the packing of the arriving words, whenever the spare entry is free: into the output entry if that is free or granted in the same cycle, else into the spare entry. The data of the two entries is held in a pair of registers read through a head pointer. The write grant therefore only moves that pointer and the output entry's bank and address, and counts the written word, and the grant that the buffer computes from all four ports' requests never reaches a port's staging or its outcome logic. The read address is driven by the read crossbar from the adapters' registered requests, which keeps the read pipeline within the latency bound. A second read grant per cycle for a video adapter, which the plan allowed, is not needed: a video port carrying two links of full-rate video sustains 0.873 beats a cycle against 0.875 offered in the unit test of the adapters.
 
-The slot manager keeps a 256-bit free map (every slot free after reset) and keeps every link port supplied with slots ahead of need. It sends the lowest free slot to one link port a cycle, in round robin over the ports that hold fewer than ``PREFETCH_DEPTH`` slots, counting those in flight. A data container takes the oldest of its port's prefetched slots when its lookup passes, with no round trip across the buffer field. A port that holds no slot at that moment drops the container as finding no free slot. ``free_slots`` in ``STATUS`` counts the slots held by no tunnel, so it includes the prefetched ones. A released slot is set in the map and counted in ``free_slots`` one cycle after its release is taken, from registers, so that the choice among the release sources and the decode of the map fall in different cycles.
+The slot manager keeps a 256-bit free map (every slot free after reset) and keeps every link port supplied with slots ahead of need. It sends a candidate slot to one link port a cycle, in round robin over the ports that hold fewer than ``PREFETCH_DEPTH`` slots, counting those in flight. A data container takes the oldest of its port's prefetched slots when its lookup passes, with no round trip across the buffer field. A port that holds no slot at that moment drops the container as finding no free slot. ``free_slots`` in ``STATUS`` counts the slots held by no tunnel, so it includes the prefetched ones. A released slot is set in the map and counted in ``free_slots`` one cycle after its release is taken, from registers, so that the choice among the release sources and the decode of the map fall in different cycles.
 
-``PREFETCH_DEPTH`` is 2, from the rate and the registered round trip. A take is registered in the port and again at the slot manager, where it returns a credit. The port then waits up to three cycles for its turn in the round robin, and the slot is registered in the slot manager and again in the port, so the refill is ready 6 to 9 cycles after the take. One slot would cover one container per 16 cycles, but a lookup that waits for its grant can bring the takes of two containers within a few cycles of each other. The second slot covers that case. A third take within one round trip would need a lookup delayed by more than a container time, since the port keeps only two container records. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
+The candidate comes from a search in two registered stages, so that no cycle runs from the free map through a search over 256 slots and back to the map. The map is divided into 16 groups of 16 slots. In every cycle each group registers whether it holds a free slot other than the candidate, and the lowest of them. When the candidate is sent, or while there is none, the candidate register loads in the same cycle the slot registered by the lowest group that holds one. The candidate's own group is passed over in that choice, because the group registers are a cycle old and can still show a candidate loaded in the previous cycle as free. The candidate is therefore free in the map whenever it is sent. It stays in the map and in ``free_slots`` until then, so it is held by no port and does not enter the slot bound of "Credit arithmetic". The candidate need not be the lowest free slot in the map. One slot is sent each cycle while the free slots lie in at least two groups, and one every second cycle while they all lie in one group. A released slot can be sent two cycles after it is set in the map.
+
+``PREFETCH_DEPTH`` is 2, from the rate and the registered round trip. A take is registered in the port and again at the slot manager, where it returns a credit. The port then waits up to three cycles for its turn in the round robin, and the slot is registered in the slot manager and again in the port, so the refill is ready 6 to 9 cycles after the take. While every free slot lies in one group, the port waits up to seven cycles for its turn and the refill takes up to 13 cycles, still less than a container time. One slot would cover one container per 16 cycles, but a lookup that waits for its grant can bring the takes of two containers within a few cycles of each other. The second slot covers that case. A third take within one round trip would need a lookup delayed by more than a container time, since the port keeps only two container records. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
 
 Each tunnel has a fragment queue (head, tail, valid) in flops. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links. A video abort sets an abort flag on the tunnel's queued tail slot, or, if the queue is empty, a per-tunnel abort token that is sent ahead of any later container. The token keeps the video port named by the abort command, which is the port of the packet that it closes. While the token waits, the tunnel is offered to that port's adapter alone, so the token is answered there even when a reconfiguration has moved the tunnel to another adapter, and the tunnel's later containers wait until the token has been popped.
 

@@ -87,26 +87,40 @@ module tas_slot_mgr
     WALK_FREE
   } walk_state_t;
 
-  // Find the lowest set bit with a balanced tree
-  function automatic logic [SLOT_W:0] lowest_set(input logic [NUM_SLOTS-1:0] bits);
-    logic [NUM_SLOTS-1:0] found;
-    logic [SLOT_W-1:0] index [NUM_SLOTS];
-    for (int n = 0; n < NUM_SLOTS; n++) begin
+  // Free map search
+  localparam int GROUP_SIZE = 16;
+  localparam int GROUPS = NUM_SLOTS / GROUP_SIZE;
+  localparam int MEMBER_W = $clog2(GROUP_SIZE);
+  localparam int GROUP_W = SLOT_W - MEMBER_W;
+
+  // Return the value given with the lowest set bit of 16, carried up a balanced tree
+  function automatic logic [SLOT_W:0] lowest_set(input logic [GROUP_SIZE-1:0] bits,
+                                                 input logic [GROUP_SIZE*SLOT_W-1:0] values);
+    logic [GROUP_SIZE-1:0] found;
+    logic [SLOT_W-1:0] value [GROUP_SIZE];
+    for (int n = 0; n < GROUP_SIZE; n++) begin
       found[n] = bits[n];
-      index[n] = '0;
+      value[n] = values[SLOT_W * n +: SLOT_W];
     end
-    for (int level = 0; level < SLOT_W; level++) begin
-      for (int n = 0; n < (NUM_SLOTS >> (level + 1)); n++) begin
-        if (found[2 * n]) begin
-          index[n] = index[2 * n];
-        end else begin
-          index[n] = index[2 * n + 1] | SLOT_W'(1 << level);
-        end
+    for (int level = 0; level < MEMBER_W; level++) begin
+      for (int n = 0; n < (GROUP_SIZE >> (level + 1)); n++) begin
+        value[n] = found[2 * n] ? value[2 * n] : value[2 * n + 1];
         found[n] = found[2 * n] | found[2 * n + 1];
       end
     end
-    return {found[0], index[0]};
+    return {found[0], value[0]};
   endfunction
+
+  // Number the 16 members of a group
+  function automatic logic [GROUP_SIZE*SLOT_W-1:0] member_numbers();
+    logic [GROUP_SIZE*SLOT_W-1:0] numbers;
+    for (int n = 0; n < GROUP_SIZE; n++) begin
+      numbers[SLOT_W * n +: SLOT_W] = SLOT_W'(n);
+    end
+    return numbers;
+  endfunction
+
+  localparam logic [GROUP_SIZE*SLOT_W-1:0] MEMBER_NUMBERS = member_numbers();
 
   // Grant the first request after the last grant, wrapping around, both as one-hot vectors of up to
   // 16 requesters
@@ -130,8 +144,18 @@ module tas_slot_mgr
 
   logic [NUM_SLOTS-1:0]    free_map;
   logic [NUM_SLOTS-1:0]    alloc_clear;
-  logic                    free_found;
-  logic [SLOT_W-1:0]       free_index;
+  logic [SLOT_W:0]         group_search [GROUPS];
+  logic [GROUPS-1:0]       group_free;
+  logic [MEMBER_W-1:0]     group_lowest [GROUPS];
+  logic [NUM_SLOTS-1:0]    candidate_select;
+  logic [NUM_SLOTS-1:0]    free_searched;
+  logic [GROUPS-1:0]       candidate_group;
+  logic                    candidate_kept;
+  logic                    search_found;
+  logic [SLOT_W-1:0]       search_slot;
+  logic [GROUPS*SLOT_W-1:0] group_slots;
+  logic                    candidate_valid;
+  logic [SLOT_W-1:0]       candidate_slot;
   logic [PREFETCH_W-1:0]   prefetch_credit [NUM_LINKS];
   logic [NUM_LINKS-1:0]    prefetch_want;
   logic [NUM_LINKS-1:0]    prefetch_send;
@@ -341,9 +365,59 @@ module tas_slot_mgr
     assign link_release_tunnel[link] = received_release.tunnel;
   end
 
-  // Send the lowest free slot to one link port a cycle, within its prefetch credit
-  assign {free_found, free_index} = lowest_set(free_map);
+  // Decode the candidate slot and its group
+  always_comb begin
+    candidate_select = '0;
+    candidate_select[candidate_slot] = candidate_valid;
+    candidate_group = '0;
+    candidate_group[candidate_slot[SLOT_W-1:MEMBER_W]] = candidate_valid;
+  end
 
+  // Register each group's lowest free slot other than the candidate
+  assign free_searched = free_map & ~candidate_select;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_search[group] = lowest_set(free_searched[GROUP_SIZE * group +: GROUP_SIZE], MEMBER_NUMBERS);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_free <= '1;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_lowest[group] <= '0;
+      end
+    end else begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_free[group] <= group_search[group][SLOT_W];
+        group_lowest[group] <= group_search[group][MEMBER_W-1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_slots[SLOT_W * group +: SLOT_W] = {GROUP_W'(group), group_lowest[group]};
+    end
+  end
+
+  // Replace a sent candidate from the lowest group with a free slot. The group registers are a cycle
+  // old and can still show a candidate loaded in the last cycle as free, so its group is passed over.
+  assign {search_found, search_slot} = lowest_set(group_free & ~candidate_group, group_slots);
+  assign candidate_kept = candidate_valid && !alloc_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b1;
+      candidate_slot <= '0;
+    end else if (!candidate_kept) begin
+      candidate_valid <= search_found;
+      candidate_slot <= search_slot;
+    end
+  end
+
+  // Send the candidate slot to one link port a cycle, within its prefetch credit
   always_comb begin
     for (int link = 0; link < NUM_LINKS; link++) begin
       prefetch_want[link] = prefetch_credit[link] != '0;
@@ -351,12 +425,11 @@ module tas_slot_mgr
   end
 
   assign alloc_grant = NUM_LINKS'(rotate_grant(16'(prefetch_want), 16'(alloc_last)));
-  assign alloc_take = (prefetch_want != '0) && free_found;
+  assign alloc_take = (prefetch_want != '0) && candidate_valid;
 
   always_comb begin
     prefetch_send = alloc_take ? alloc_grant : '0;
-    alloc_clear = '0;
-    alloc_clear[free_index] = alloc_take;
+    alloc_clear = alloc_take ? candidate_select : '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -373,7 +446,7 @@ module tas_slot_mgr
         alloc_last <= alloc_grant;
       end
       pf_valid_q <= prefetch_send;
-      pf_slot_q <= free_index;
+      pf_slot_q <= candidate_slot;
       pf_take_in_q <= pf_take;
       for (int link = 0; link < NUM_LINKS; link++) begin
         prefetch_credit[link] <= prefetch_credit[link] - PREFETCH_W'(prefetch_send[link]) + PREFETCH_W'(pf_take_in_q[link]);
