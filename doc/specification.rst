@@ -288,7 +288,7 @@ Each tunnel has a fragment queue (head, tail, valid) in flops. A video container
 
 The slot manager takes one command a cycle, in round robin over the link ports. It writes the metadata of ``cmd_slot`` in the cycle that takes the command, and the link from the queue's old tail and the link from ``cmd_prev_slot`` in the following cycles. A pop completes two cycles after its transfer. The new head is then, in order of precedence, the successor captured in the bypass register, the head of a chain appended to that tunnel in the same cycle if the completing slot was the tail, nothing (the queue is empty) if the completing slot was the tail, or the next slot read from the SRAM. A ``CMD_ABORT_VIDEO`` is not taken in a cycle in which the pop of a queue's tail completes, whichever tunnel the queue belongs to. The walker uses the read port only in cycles without a pop.
 
-In every cycle each link's waiting command is decoded against its tunnel's queue while the round robin chooses among the links: the tunnel as a one-hot vector, whether its queue is valid and whether the answer of its tail leaves in this cycle. The grant then selects the loads of the queue tables from these decodes. The tunnel of a pop is decoded into a one-hot register in the cycle after the pop, together with the compare of the popped slot with its queue's tail, so that in the answer's cycle the head and valid flag of the tunnel load from registers. Neither step moves an event to another cycle.
+In every cycle each link's waiting command is decoded against its tunnel's queue while the round robin chooses among the links: the tunnel as a one-hot vector, whether its queue is valid and whether the answer of its tail leaves in this cycle. That last flag is the pop pipeline's own register for a tail answer, which is set only for an answer that carries a slot, so the choice waits on no gate from the answer's valid or token bits. The grant then selects the loads of the queue tables from these decodes. The tunnel of a pop is decoded into a one-hot register in the cycle after the pop, together with the compare of the popped slot with its queue's tail, so that in the answer's cycle the head and valid flag of the tunnel load from registers. Neither step moves an event to another cycle.
 
 The slot manager takes no command while a link write of an earlier command is pending, and the walker does not read a slot that a pending link write targets. A chain is therefore fully linked before a ``CMD_ABORT_CHAIN`` of the same port is taken, and the walker reads each link at least two cycles after it was written. The fragment that brings a store-and-forward packet to its reserve is never linked: it is released directly, and the abort walks only the chain before it.
 
@@ -731,4 +731,5 @@ These items are known in the current RTL and are not yet settled.
 - The context engine is about 35,000 cells, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
+- The slot manager searched the free map for its lowest free slot and cleared that slot in the same cycle, and after run 20's placement those paths missed setup at ss by up to 5.43 ns (160 free-map endpoints), with the queue tails 2.16 ns short behind the pop answer's valid flag. The search now runs in two registered stages (section "Reassembly buffer and slots"), and the command choice reads the tail answer's flag from its register. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into the free map fell from 7.21 ns to 4.05 ns, the deepest path of the search ends at 5.13 ns, and the worst path into a queue tail fell from 6.75 ns to 5.99 ns. That tail path now starts at a command receive queue, and about half of it is the fan-out of the grant and of the chosen slot to the 64 tails. No placed run has been made with this RTL yet.
 - The context engine chooses its SRAM read (a register read, five lookup requesters in round robin, or a statistics update) and drives the read-address register at the SRAM pins in one cycle. On the synthesized netlist with ideal wires that path arrives at 6.6 ns at ss, and after run 19's tree stage it missed setup by 0.89 ns. A register between the choice and the pin register adds a cycle to every lookup, and the latency run then measures 13 cycles, because the lookup answer reaches the link port just in time for the container's decision. The cycle has to be won back on the lookup's path before that register can be added.

@@ -659,8 +659,11 @@ module tas_slot_mgr
 
   // Answer the pop and move the head
   assign response_read = stage2_valid && !stage2_token;
-  assign response_drain = response_read && stage2_at_tail;
   assign response_next = bypass_valid ? bypass_slot : read_data[7:0];
+
+  // Take the drain from its own register, which is set only for a data answer, because the command
+  // choice waits on it
+  assign response_drain = stage2_at_tail;
 
   assign pr_valid = stage2_valid;
   assign pr_adapter = stage2_adapter;
