@@ -280,15 +280,17 @@ The buffer holds 256 slots of seven 64-bit words. Word ``w`` of slot ``s`` is in
 
 The SRAM wrappers drive the macro pins directly, because the macro registers its inputs itself, and capture the read data in a register at the read pins, so read data appears two cycles after the read is presented. A granted write is registered in the buffer beside the macros before it reaches the write pins. Each link port presents its write from an output entry, held until ``wr_gnt``, with a spare entry behind it. The port moves a word from its staging, or directly from the packing of the arriving words, whenever the spare entry is free: into the output entry if that is free or granted in the same cycle, else into the spare entry. The data of the two entries is held in a pair of registers read through a head pointer. The write grant therefore only moves that pointer and the output entry's bank and address, and counts the written word, and the grant that the buffer computes from all four ports' requests never reaches a port's staging or its outcome logic. The read address is driven by the read crossbar from the adapters' registered requests, which keeps the read pipeline within the latency bound. A second read grant per cycle for a video adapter, which the plan allowed, is not needed: a video port carrying two links of full-rate video sustains 0.873 beats a cycle against 0.875 offered in the unit test of the adapters.
 
-The slot manager keeps a 256-bit free map (every slot free after reset) and keeps every link port supplied with slots ahead of need. It sends the lowest free slot to one link port a cycle, in round robin over the ports that hold fewer than ``PREFETCH_DEPTH`` slots, counting those in flight. A data container takes the oldest of its port's prefetched slots when its lookup passes, with no round trip across the buffer field. A port that holds no slot at that moment drops the container as finding no free slot. ``free_slots`` in ``STATUS`` counts the slots held by no tunnel, so it includes the prefetched ones. A released slot is set in the map and counted in ``free_slots`` one cycle after its release is taken, from registers, so that the choice among the release sources and the decode of the map fall in different cycles.
+The slot manager keeps a 256-bit free map (every slot free after reset) and keeps every link port supplied with slots ahead of need. It sends a candidate slot to one link port a cycle, in round robin over the ports that hold fewer than ``PREFETCH_DEPTH`` slots, counting those in flight. A data container takes the oldest of its port's prefetched slots when its lookup passes, with no round trip across the buffer field. A port that holds no slot at that moment drops the container as finding no free slot. ``free_slots`` in ``STATUS`` counts the slots held by no tunnel, so it includes the prefetched ones. A released slot is set in the map and counted in ``free_slots`` one cycle after its release is taken, from registers, so that the choice among the release sources and the decode of the map fall in different cycles.
 
-``PREFETCH_DEPTH`` is 2, from the rate and the registered round trip. A take is registered in the port and again at the slot manager, where it returns a credit. The port then waits up to three cycles for its turn in the round robin, and the slot is registered in the slot manager and again in the port, so the refill is ready 6 to 9 cycles after the take. One slot would cover one container per 16 cycles, but a lookup that waits for its grant can bring the takes of two containers within a few cycles of each other. The second slot covers that case. A third take within one round trip would need a lookup delayed by more than a container time, since the port keeps only two container records. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
+The candidate comes from a search in two registered stages, so that no cycle runs from the free map through a search over 256 slots and back to the map. The map is divided into 16 groups of 16 slots. In every cycle each group registers whether it holds a free slot other than the candidate, and the lowest of them. When the candidate is sent, or while there is none, the candidate register loads in the same cycle the slot registered by the lowest group that holds one. The candidate's own group is passed over in that choice, because the group registers are a cycle old and can still show a candidate loaded in the previous cycle as free. The candidate is therefore free in the map whenever it is sent. It stays in the map and in ``free_slots`` until then, so it is held by no port and does not enter the slot bound of "Credit arithmetic". The candidate need not be the lowest free slot in the map. One slot is sent each cycle while the free slots lie in at least two groups, and one every second cycle while they all lie in one group. A released slot can be sent two cycles after it is set in the map.
+
+``PREFETCH_DEPTH`` is 2, from the rate and the registered round trip. A take is registered in the port and again at the slot manager, where it returns a credit. The port then waits up to three cycles for its turn in the round robin, and the slot is registered in the slot manager and again in the port, so the refill is ready 6 to 9 cycles after the take. While every free slot lies in one group, the port waits up to seven cycles for its turn and the refill takes up to 13 cycles, still less than a container time. One slot would cover one container per 16 cycles, but a lookup that waits for its grant can bring the takes of two containers within a few cycles of each other. The second slot covers that case. A third take within one round trip would need a lookup delayed by more than a container time, since the port keeps only two container records. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
 
 Each tunnel has a fragment queue (head, tail, valid) in flops. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links. A video abort sets an abort flag on the tunnel's queued tail slot, or, if the queue is empty, a per-tunnel abort token that is sent ahead of any later container. The token keeps the video port named by the abort command, which is the port of the packet that it closes. While the token waits, the tunnel is offered to that port's adapter alone, so the token is answered there even when a reconfiguration has moved the tunnel to another adapter, and the tunnel's later containers wait until the token has been popped.
 
 The slot manager takes one command a cycle, in round robin over the link ports. It writes the metadata of ``cmd_slot`` in the cycle that takes the command, and the link from the queue's old tail and the link from ``cmd_prev_slot`` in the following cycles. A pop completes two cycles after its transfer. The new head is then, in order of precedence, the successor captured in the bypass register, the head of a chain appended to that tunnel in the same cycle if the completing slot was the tail, nothing (the queue is empty) if the completing slot was the tail, or the next slot read from the SRAM. A ``CMD_ABORT_VIDEO`` is not taken in a cycle in which the pop of a queue's tail completes, whichever tunnel the queue belongs to. The walker uses the read port only in cycles without a pop.
 
-In every cycle each link's waiting command is decoded against its tunnel's queue while the round robin chooses among the links: the tunnel as a one-hot vector, whether its queue is valid and whether the answer of its tail leaves in this cycle. The grant then selects the loads of the queue tables from these decodes. The tunnel of a pop is decoded into a one-hot register in the cycle after the pop, together with the compare of the popped slot with its queue's tail, so that in the answer's cycle the head and valid flag of the tunnel load from registers. Neither step moves an event to another cycle.
+In every cycle each link's waiting command is decoded against its tunnel's queue while the round robin chooses among the links: the tunnel as a one-hot vector, whether its queue is valid and whether the answer of its tail leaves in this cycle. That last flag is the pop pipeline's own register for a tail answer, which is set only for an answer that carries a slot, so the choice waits on no gate from the answer's valid or token bits. The grant then selects the loads of the queue tables from these decodes. The tunnel of a pop is decoded into a one-hot register in the cycle after the pop, together with the compare of the popped slot with its queue's tail, so that in the answer's cycle the head and valid flag of the tunnel load from registers. Neither step moves an event to another cycle.
 
 The slot manager takes no command while a link write of an earlier command is pending, and the walker does not read a slot that a pending link write targets. A chain is therefore fully linked before a ``CMD_ABORT_CHAIN`` of the same port is taken, and the walker reads each link at least two cycles after it was written. The fragment that brings a store-and-forward packet to its reserve is never linked: it is released directly, and the abort walks only the chain before it.
 
@@ -737,4 +739,5 @@ These items are known in the current RTL and are not yet settled.
 - The context engine is about 46,000 cells on the synthesized netlist of main at 6fcf7d6, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
+- The slot manager searched the free map for its lowest free slot and cleared that slot in the same cycle, and after run 20's placement those paths missed setup at ss by up to 5.43 ns (160 free-map endpoints), with the queue tails 2.16 ns short behind the pop answer's valid flag. The search now runs in two registered stages (section "Reassembly buffer and slots"), and the command choice reads the tail answer's flag from its register. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into the free map fell from 7.21 ns to 4.05 ns, the deepest path of the search ends at 5.13 ns, and the worst path into a queue tail fell from 6.75 ns to 5.99 ns. That tail path now starts at a command receive queue, and about half of it is the fan-out of the grant and of the chosen slot to the 64 tails. No placed run has been made with this RTL yet.
 - The context engine chooses its SRAM read (a register read, five lookup requesters in round robin, or a statistics update) and drives the read-address register at the SRAM pins in one cycle. On the synthesized netlist with ideal wires that path arrives at 6.6 ns at ss, and after run 19's tree stage it missed setup by 0.89 ns. A register between the choice and the pin register adds a cycle to every lookup, and the latency run then measures 13 cycles, because the lookup answer reaches the link port just in time for the container's decision. The cycle has to be won back on the lookup's path before that register can be added.
