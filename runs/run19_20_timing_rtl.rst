@@ -107,7 +107,7 @@ Detailed routing of run 19 started at 10:02 from the clean global route, with ``
 Run 20's global route
 ---------------------
 
-Run 20's global route (50 overflow iterations, 54 min) ended with 412 overflow (52.7% of the resources used, 22.73 m of wire against run 19's 17.66 m), so the hook left out timing and antenna repair and the run stops there. 164 of the 174 overflowing gcells lie in the 60 um channel between the context and slot-link SRAMs at the south edge; its congestion report counts 363 overflow on those gcells, 223 of it on gcells without capacity. The nets are the slot manager's (314 in overflowing gcells), top-level nets (341) and the context engine's (130). The placer had filled the channel with the slot manager's logic, which grew with the timing changes (``runs/run20_3_place.png``, the legalized placement: the region east of the slot-link SRAM and the channel are packed, where run 17's left room). Commit 6cceb41 puts a soft blockage over the channel and its north mouth. Run 21 takes the RTL and flow of main at 2822918 (with the Ethernet adapter's ``want`` change and that blockage) from synthesis; it was started at 13:47 and is not part of this record.
+Run 20's global route (50 overflow iterations, 54 min) ended with 412 overflow (52.7% of the resources used, 22.73 m of wire against run 19's 17.66 m), so the hook left out timing and antenna repair and the run stops there. 164 of the 174 overflowing gcells lie in the 60 um channel between the context and slot-link SRAMs at the south edge; its congestion report counts 363 overflow on those gcells, 223 of it on gcells without capacity. The nets are the slot manager's (314 in overflowing gcells), top-level nets (341) and the context engine's (130). The placer had filled the channel with the slot manager's logic, which grew with the timing changes (``runs/run20_3_place.png``, the legalized placement: the region east of the slot-link SRAM and the channel are packed, where run 17's left room). Commit 6cceb41 puts a soft blockage over the channel and its north mouth. Commits c9fef43 and 53cf8db (merged in abdd602) split the slot manager's lowest-free-slot search into two registered stages, a register per group of 16 slots and a candidate register, which takes the path into the free map from 7.21 to 4.05 ns on the synthesized netlist with ideal wires. Run 21 takes the RTL and flow of main at abdd602 (with the Ethernet adapter's ``want`` change, the two-stage search and that blockage) from synthesis; it was started at 13:50 and is not part of this record.
 
 What was not run
 ----------------
