@@ -413,3 +413,28 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
      - minor
      - None yet. The abort can carry the tunnel's epoch and be dropped for a newer one, or the reconfiguration sequence can wait for the link's abort queue to drain, which a status bit would show.
      - The ``test=review`` run, case "T2 delayed enable-clear abort against a moved tunnel", the run's last. Link 0 holds three open Ethernet packets of 29 slots and the open video packet of tunnel 36, whose only container has left for ``vid0``, and link 2 one more Ethernet packet of 29 slots, so that the walker is busy longer. One enable write clears all five. Software then reads the occupancy 0, moves the context to link 1 and ``vid1`` and enables the tunnel, and its next packet (two containers) is sent while ``vid1`` is held and its prefetch is filled by another tunnel, so that the packet waits in the tunnel's queue. The new packet starts at the pins 269 cycles after the clear, and ``vid1`` is released 600 cycles after the clear. Fails on the current RTL: the new packet's last beat on ``vid1`` carries ``tuser`` and ``vid0`` sends no close. Without the plug the adapter takes the new container into its prefetch, the queue is empty when the abort arrives, and the close comes on ``vid0`` 369 cycles after the clear (a first form of the case, not kept). The run is listed as open.
+
+Review of the Ethernet adapter's want
+-------------------------------------
+
+The change that counts a leaving descriptor in the Ethernet adapter's ``want`` a cycle late, as the control-bus adapter already did, was reviewed from the requirements and the specification against throughput, latency, the descriptor queue's depth and the ``eth_out`` port. The cases were worked cycle by cycle against a stand-alone simulation of the adapter with a model of the scheduler's pop register, outside the project's testbench. No descriptor is lost or overflows, and no frame has an idle cycle inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and state
+   * - N1
+     - When the descriptor waiting behind a full container is a packet's last fragment of one to four bytes, it leaves in the cycle after the full one, ``want`` is low for that cycle, and the next pop is chosen a cycle late, so ``eth_out`` idles one cycle after that fragment's ``tlast``. 48 frames of 105 bytes took 1,343 cycles against 1,296 before the change, and alternating 44-byte and 3-byte packets were 8% slower. Each link still gets at most 14 cycles of the port for a container, against 16.
+     - minor
+     - None yet. Comparing against one more entry in the registered ``want`` removed every gap in the stand-alone simulation, which is safe only because the scheduler never chooses a pop in the cycle in which a descriptor arrives; that rule would then have to be stated.
+     - No directed test yet (``test=store_forward`` with six 105-byte frames queued behind a held ``eth_out``, then ``eth_out_tvalid`` expected high in all 162 cycles to the sixth ``tlast``; 167 cycles on the current RTL in the stand-alone simulation). Not run in the bench.
+   * - N2
+     - The third entry of the Ethernet and control-bus adapters' descriptor queues is never used. With ``want`` as specified and one pop in flight per adapter, at most two descriptors are held, so the specification's reason for three (one whose pop may be in flight) does not hold, and the RTL comment that the scheduler can pop again in the cycle in which a descriptor arrives is wrong.
+     - minor
+     - None yet. The fix of N1 would use the entry.
+     - No directed test yet (an assertion that the descriptor count reaches three under a held port). At most two were held in 600 random stand-alone runs.

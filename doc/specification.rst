@@ -314,7 +314,7 @@ The choice of that cycle then leaves the adapter out. Because the adapter had no
 
 Each adapter reads the slot's words, sends the payload and frees the slot once it has been granted its last read. An output register at the pins is loaded whenever it is empty or the sink takes its beat, so the ready input drives the load enable directly and no beat is repeated or lost.
 
-Each adapter keeps its descriptors in a queue of three (four in a video adapter), which holds the descriptor being read, one waiting and one whose pop may be in flight. ``want`` is a register, set while the descriptors held and the one arriving in the cycle leave room for another. A descriptor that leaves the queue is still counted in its own cycle, so that neither the read grant nor the decode of a descriptor taken straight from the slot manager reaches ``want``. This costs no throughput. ``want`` rises a cycle later than it could only after a descriptor leaves a queue of two. If that descriptor left in cycle ``p``, ``want`` is high in ``p + 2``, the pop is chosen then and taken in ``p + 3``, and the next descriptor arrives in ``p + 5``. The remaining descriptor of a full container has seven reads to load, one a cycle at most from ``p + 1``, so it leaves in ``p + 7`` at the earliest and the next one is already waiting. An Ethernet port at full rate therefore still sends a full container in 13 back-to-back beats, which is faster than one container per 16 cycles on a link. An idle adapter keeps ``want`` high, so the start pop and the pipeline of section "Latency" are unchanged.
+Each adapter keeps its descriptors in a queue of three (four in a video adapter), which holds the descriptor being read, one waiting and one whose pop may be in flight. ``want`` is a register, set while the descriptors held and the one arriving in the cycle leave room for another. A descriptor that leaves the queue is still counted in its own cycle, so that neither the read grant nor the decode of a descriptor taken straight from the slot manager reaches ``want``. ``want`` rises a cycle later than it could only after a descriptor leaves a queue of two. If that descriptor left in cycle ``p``, ``want`` is high in ``p + 2``, the pop is chosen then and taken in ``p + 3``, and the next descriptor arrives in ``p + 5``. The remaining descriptor of a full container has seven reads to load, one a cycle at most from ``p + 1``, so it leaves in ``p + 7`` at the earliest and the next one is already waiting. An Ethernet port at full rate therefore still sends a full container in 13 back-to-back beats, which is faster than one container per 16 cycles on a link. When the descriptor waiting behind a full container is a packet's last fragment of one to four bytes, it leaves at once, and the port idles one cycle after that fragment's ``tlast`` (design review, N1). Each link still needs at most 14 cycles of the port for a container. An idle adapter keeps ``want`` high, so the start pop and the pipeline of section "Latency" are unchanged.
 
 .. list-table:: Beats per container of length ``n``
    :header-rows: 1
