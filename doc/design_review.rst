@@ -438,3 +438,33 @@ The change that counts a leaving descriptor in the Ethernet adapter's ``want`` a
      - minor
      - None yet. The fix of N1 would use the entry.
      - No directed test yet (an assertion that the descriptor count reaches three under a held port). At most two were held in 600 random stand-alone runs.
+
+Review of the two-stage free-slot search
+----------------------------------------
+
+The slot manager's two-stage search of the free map (a register per group of 16 slots and a candidate register, commits c9fef43 and 53cf8db) was reviewed from the requirements and the specification against the 256-slot rule and its bound of 248 held slots, the prefetch refill, throughput, latency and resets, and the cases were confirmed in the RTL and in a cycle-level transcription of the search outside the project's testbench. No fault was shown: a slot is never handed out twice or while in use, ``free_slots`` is unchanged, refill stays within 13 cycles, and the abort hold's new term equals the old one. The review found two gaps in the tests and one stale document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 25
+
+   * - ID
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and state
+   * - G1
+     - The model results document described the RTL's allocation as the lowest free slot.
+     - minor
+     - The document now says that the candidate need not be the lowest and why the model still holds.
+     - Read, no test needed.
+   * - G2
+     - No check of the testbench looks at a prefetched slot as it is sent, so a slot handed out twice would show only as corrupted data or a free count over 256.
+     - minor
+     - None needed in the RTL.
+     - No directed test yet (a copy of the free map in the testbench, updated from releases and sends, failing when ``pf_slot`` is sent while not free). Not run.
+   * - G3
+     - The case in which every free slot lies in one group of 16, where the search sends a slot every second cycle and refill takes up to 13 cycles, is never reached at full rate: the workload keeps at least 88 slots free.
+     - minor
+     - None needed in the RTL.
+     - No directed test yet (the 248-slot bound with both video ports held until a handful of slots in one group are free, then all four links at full rate within credit; no drop for want of a slot, refill within 13 cycles). Not run.

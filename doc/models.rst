@@ -149,7 +149,7 @@ The model is one rule per core clock cycle. Every register's next value is compu
    * - Adapters and releases
      - an adapter holds one descriptor, reads the slot and then requests the release; one release is taken a cycle from the link ports and adapters
 
-The link ports' prefetched slots, the registers on both sides of the buffer field and the scheduler's start pop of a queue that an append has just started all sit in front of this pipeline and leave it as it was. The sequencer still takes one command a cycle, now from its receive queue, and a pop is still taken only from a valid queue or a token. The model therefore keeps allocation as a grant from the free map, and the message model carries the slots that the ports hold. The RTL holds a video abort while the answer of any queue's tail leaves, refuses a pop of a tunnel whose link writes are pending and sets a released slot in the free map a cycle after the release is taken. Each of these only adds a stall or a delay to what the model allows, so the model is not changed for them.
+The link ports' prefetched slots, the registers on both sides of the buffer field and the scheduler's start pop of a queue that an append has just started all sit in front of this pipeline and leave it as it was. The sequencer still takes one command a cycle, now from its receive queue, and a pop is still taken only from a valid queue or a token. The model therefore keeps allocation as a grant from the free map, and the message model carries the slots that the ports hold. The RTL holds a video abort while the answer of any queue's tail leaves, refuses a pop of a tunnel whose link writes are pending and sets a released slot in the free map a cycle after the release is taken. Each of these only adds a stall or a delay to what the model allows, so the model is not changed for them. The RTL's free-slot search hands out a candidate held in a register, which need not be the lowest free slot (after reset it sends 0, 16, 1, 17 and so on). The model frees a slot by undefining its metadata, words and flags, so free slots are alike and any order of allocation is a renaming of the model's.
 
 The checks:
 
