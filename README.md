@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts. The current floorplan, with the buffer field at the west edge and the link lanes east of it, is shown placed in `runs/run17_3_place.png` (run 17, not yet routed).
 
-**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open. No layout of the current RTL has been routed in detail, so no sign-off run, GDS or hand-off views exist for it. Since run 7 the RTL registers every interface between the link lanes and the east region, the floorplan puts the buffer field at the west edge with the lanes east of it (`runs/run16_field_west.rst`), and the clock trunk is balanced by timing every arm at each pad and driver setting (run 20a: `core_clk` skew at ss 1.171 to 0.815 ns, setup after the tree -1.159 to -0.688 ns on the same placement). The latest timing changes of the slot manager, link ports, context engine and Ethernet adapter (`runs/run19_20_timing_rtl.rst`) took setup at ss after the tree stage from -1.159 ns (TNS -1,301.3 ns, 2,672 endpoints, run 19) to -0.503 ns (TNS -1.8 ns, 17 endpoints, run 20), but run 20's global route overflowed by 412 in the channel between the context and slot-link SRAMs, which now has a soft blockage (run 21, started from main at abdd602 with a two-stage free-slot search as well, not yet judged). Run 19 (the RTL before those changes) was routed in detail from a clean global route with setup 1.14 ns short after repair: its violations fell to about 920 by the ninth iteration, nearly all met4 spacing between the SRAM obstructions and the wires into the SRAM pins, and the obstruction windows are now opened to the wide-metal spacing; that route had not ended. Open besides: the ss clock insertion (5.2 to 5.6 ns against 3.5, floor 4.14 ns from the Liberty tables) and skew (0.8 to 0.9 ns against 0.6), the cell count of the timing RTL (104,770 without buffers and ties against 102,000), and three faults whose directed cases fail in the bench (L1, T1 and T2; see the design review document and `signoff/pending`), which keep the mutant and coverage checks from running on the full bench.
+**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open. No layout of the current RTL has been routed in detail, so no sign-off run, GDS or hand-off views exist for it. Since run 7 the RTL registers every interface between the link lanes and the east region, the floorplan puts the buffer field at the west edge with the lanes east of it (`runs/run16_field_west.rst`), and the clock trunk is balanced by timing every arm at each pad and driver setting (run 20a: `core_clk` skew at ss 1.171 to 0.815 ns, setup after the tree -1.159 to -0.688 ns on the same placement). The timing changes of the slot manager, link ports and context engine (`runs/run19_20_timing_rtl.rst`) took setup at ss after the tree stage from -1.159 ns (TNS -1,301.3 ns, 2,672 endpoints, run 19) to -0.503 ns (TNS -1.8 ns, 17 endpoints, run 20), whose worst path, the Ethernet adapter's `want`, has been changed since, but run 20's global route overflowed by 412 in the channel between the context and slot-link SRAMs, which now has a soft blockage (run 21, started from main at abdd602 with a two-stage free-slot search as well, not yet judged). Run 19 (the RTL before those changes) was routed in detail from a clean global route with setup 1.14 ns short after repair: its violations fell to about 920 by the ninth iteration, nearly all met4 spacing between the SRAM obstructions and the wires into the SRAM pins, and the obstruction windows are now opened to the wide-metal spacing; that route had not ended. Open besides: the ss clock insertion (5.2 to 5.6 ns against 3.5, floor 4.14 ns from the Liberty tables) and skew (0.8 to 0.9 ns against 0.6), the cell count of the timing RTL (104,770 without buffers and ties against 102,000), and three faults whose directed cases fail in the bench (L1, T1 and T2; see the design review document and `signoff/pending`), which keep the mutant and coverage checks from running on the full bench.
 
 ## RTL freeze
 
