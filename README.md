@@ -21,7 +21,7 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Bench runs on the RTL | all pass, 40 s in all | 9 of 12 pass; `test=latency`, `test=random_ready` and `test=review` stop at their last cases L1, T1 and T2 (listed in `signoff/pending`); 41 to 45 s of simulation on a loaded machine | `signoff --only design,bench` at a43b3d4 and on the Ethernet change (1473760) |
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 19 of 20 in control, on a copy of the bench without the three failing cases (the check needs every run to pass, so on the full bench it is open); survivors 13, 16 and 90 change no output by a reading of the RTL (an SRAM wrapper that captures or reads in every cycle, and a container's first flag reloaded by every header) | `signoff --only design,bench,mutants,coverage` on a copy of a43b3d4 without the L1, T1 and T2 cases |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 99.42% of lines and 98.70% of branches, on the same copy (open on the full bench) | as for mutants |
-| Four-state reset check | no unknown control output | pass | `make fourstate` on each RTL change of this revision (1473760 the last) and in the CI dry run at 2822918 |
+| Four-state reset check | no unknown control output | pass | `make fourstate` on each RTL change of this revision (1473760 the last) and in the CI dry run at abdd602 |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 113,997 instances in run 20's synthesized netlist, 104,770 without buffers and ties: `signoff` size fails (open); the RTL before the timing changes (run 19, 105,830 instances) passed | `signoff --only size` on runs 20 (6fcf7d6) and 19 (1438e7a) |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
