@@ -431,13 +431,18 @@ The change that counts a leaving descriptor in the Ethernet adapter's ``want`` a
    * - N1
      - When the descriptor waiting behind a full container is a packet's last fragment of one to four bytes, it leaves in the cycle after the full one, ``want`` is low for that cycle, and the next pop is chosen a cycle late, so ``eth_out`` idles one cycle after that fragment's ``tlast``. 48 frames of 105 bytes took 1,343 cycles against 1,296 before the change, and alternating 44-byte and 3-byte packets were 8% slower. Each link still gets at most 14 cycles of the port for a container, against 16.
      - minor
-     - None yet. Comparing against one more entry in the registered ``want`` removed every gap in the stand-alone simulation, which is safe only because the scheduler never chooses a pop in the cycle in which a descriptor arrives; that rule would then have to be stated.
-     - No directed test yet (``test=store_forward`` with six 105-byte frames queued behind a held ``eth_out``, then ``eth_out_tvalid`` expected high in all 162 cycles to the sixth ``tlast``; 167 cycles on the current RTL in the stand-alone simulation). Not run in the bench.
+     - ``want`` is set while at most two descriptors are held, one more than before, still counting a leaving descriptor a cycle late. This is safe because the scheduler keeps a pop in flight until the end of the cycle in which its descriptor arrives and chooses no pop of that adapter meanwhile, which the specification now states ("Egress"). The control-bus adapter had the same gap behind short descriptors and takes the same change.
+     - Directed test pending (``test=store_forward`` with six 105-byte frames queued behind a held ``eth_out``, then ``eth_out_tvalid`` expected high in all 162 cycles to the sixth ``tlast``). In the stand-alone simulation the six frames take 162 cycles with the fix and 167 without it, 48 frames 1,296 cycles against 1,343, and alternating 44-byte and 3-byte packets 288 cycles against 311. On ``cbus_out``, packets of 106, 4 and 1 bytes repeated 32 times take 2,046 cycles against 2,078.
    * - N2
      - The third entry of the Ethernet and control-bus adapters' descriptor queues is never used. With ``want`` as specified and one pop in flight per adapter, at most two descriptors are held, so the specification's reason for three (one whose pop may be in flight) does not hold, and the RTL comment that the scheduler can pop again in the cycle in which a descriptor arrives is wrong.
      - minor
-     - None yet. The fix of N1 would use the entry.
-     - No directed test yet (an assertion that the descriptor count reaches three under a held port). At most two were held in 600 random stand-alone runs.
+     - The fix of N1 uses the entry: a pop is now chosen while two descriptors are held, and its descriptor takes the third. The specification gives the depth argument ("Egress") and the RTL comment states the scheduler's rule.
+     - Covered only by N1's directed case (directed test pending), because the bench does not look inside the adapter. In the stand-alone simulation both queues reach three descriptors under a held port and never take a fourth, in 200 runs with ``tready``, the read grant and the pop's acceptance at random.
+   * - N4
+     - The video adapters have the same unused entry. Their descriptor queue has four entries and ``want`` is set while at most two descriptors are held, so at most three are ever held, and their RTL comment still says that the scheduler can pop again in the cycle in which a descriptor arrives. Found while fixing N2. Whether it costs the video ports throughput was not measured.
+     - minor
+     - None yet. Either ``want`` compares with three descriptors, as N1's fix does with two, or the queue loses its fourth entry.
+     - No directed test yet. Read in the RTL, not simulated.
 
 Review of the two-stage free-slot search
 ----------------------------------------

@@ -301,7 +301,7 @@ A word is never read in the cycle in which it is written, because the kit's mode
 Egress
 ------
 
-The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port, or, while an abort token waits, to the adapter that the token keeps. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. The scheduler presents a pop only for a tunnel whose queue is valid or holds a token, and the queue cannot empty before the pop is taken, because only a pop of the tunnel's own adapter can empty it and that adapter has no other pop in flight. The slot manager takes a pop unless a link write of the tunnel's latest command is pending, which it decides by comparing the pop's tunnel with its own registers. A video append writes no link when it starts a queue, so its start pop is never refused. The start pop of a store-and-forward chain of two or more slots is refused while the chain's last link is written, and the queue is then chosen like any other ready tunnel. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
+The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port, or, while an abort token waits, to the adapter that the token keeps. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. A pop stays in flight until the end of the cycle in which its descriptor reaches the adapter, so no pop of an adapter is chosen, and no start pop of it presented, in the cycle in which a descriptor arrives there. The scheduler presents a pop only for a tunnel whose queue is valid or holds a token, and the queue cannot empty before the pop is taken, because only a pop of the tunnel's own adapter can empty it and that adapter has no other pop in flight. The slot manager takes a pop unless a link write of the tunnel's latest command is pending, which it decides by comparing the pop's tunnel with its own registers. A video append writes no link when it starts a queue, so its start pop is never refused. The start pop of a store-and-forward chain of two or more slots is refused while the chain's last link is written, and the queue is then chosen like any other ready tunnel. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
 
 A queue that an append has just started is popped without the choice. In the cycle after the append the slot manager names the queue from its start registers (``q_start_valid``, ``q_start_tunnel``, ``q_start_adapter``), unless an abort token of the tunnel waits, and the scheduler presents that pop directly, past its pop register, when all of these hold:
 
@@ -314,7 +314,13 @@ The choice of that cycle then leaves the adapter out. Because the adapter had no
 
 Each adapter reads the slot's words, sends the payload and frees the slot once it has been granted its last read. An output register at the pins is loaded whenever it is empty or the sink takes its beat, so the ready input drives the load enable directly and no beat is repeated or lost.
 
-Each adapter keeps its descriptors in a queue of three (four in a video adapter), which holds the descriptor being read, one waiting and one whose pop may be in flight. ``want`` is a register, set while the descriptors held and the one arriving in the cycle leave room for another. A descriptor that leaves the queue is still counted in its own cycle, so that neither the read grant nor the decode of a descriptor taken straight from the slot manager reaches ``want``. ``want`` rises a cycle later than it could only after a descriptor leaves a queue of two. If that descriptor left in cycle ``p``, ``want`` is high in ``p + 2``, the pop is chosen then and taken in ``p + 3``, and the next descriptor arrives in ``p + 5``. The remaining descriptor of a full container has seven reads to load, one a cycle at most from ``p + 1``, so it leaves in ``p + 7`` at the earliest and the next one is already waiting. An Ethernet port at full rate therefore still sends a full container in 13 back-to-back beats, which is faster than one container per 16 cycles on a link. When the descriptor waiting behind a full container is a packet's last fragment of one to four bytes, it leaves at once, and the port idles one cycle after that fragment's ``tlast`` (design review, N1). Each link still needs at most 14 cycles of the port for a container. An idle adapter keeps ``want`` high, so the start pop and the pipeline of section "Latency" are unchanged.
+Each adapter keeps its descriptors in a queue, of three entries in the Ethernet and control-bus adapters and of four in a video adapter. ``want`` is a register, set while at most two descriptors are held, counting one that arrives in the cycle and one that leaves in it. The leaving descriptor is counted a cycle late so that neither the read grant nor the decode of a descriptor taken straight from the slot manager reaches ``want``.
+
+Three entries are exactly enough because of the scheduler's rule above. A pop chosen in cycle ``c`` (or a start pop presented in ``c``) sees every earlier descriptor already in the queue, and ``want`` in ``c`` allows at most two of them. No other descriptor arrives before the popped one, which therefore finds at most two held and takes the third entry. If the scheduler could choose a pop in the cycle in which a descriptor arrives, the registered ``want`` would not yet count that descriptor and a fourth could arrive. While the port is held (``eth_out_tready`` or ``cbus_out_ready`` low) and its tunnels have containers queued, the adapter fills all three entries. A video adapter holds three descriptors at most in the same way, so its fourth entry is never used (design review, N4).
+
+At full rate one descriptor is read while the next one waits and the pop of a third is in flight or already answered. When the descriptor being read leaves a full queue in cycle ``p``, ``want`` is low in ``p + 1`` and high in ``p + 2``, the pop is chosen in ``p + 2`` at the earliest and taken a cycle later, and its descriptor arrives in ``p + 5`` at the earliest, while two descriptors are still held. When a full container, a packet's last fragment of one to four bytes and the next container are held, the fragment leaves a cycle after the full container and the next container's first read is loaded as soon as the read register and the FIFO have room, so ``eth_out`` sends every beat back to back. An Ethernet port at full rate sends a full container in 13 back-to-back beats, which is faster than one container per 16 cycles on a link. An idle adapter keeps ``want`` high, so the start pop and the pipeline of section "Latency" are unchanged.
+
+Because an adapter has one pop in flight at a time, chosen pops bring it at most one descriptor every four cycles: a pop chosen in cycle ``c`` enters the pop register, is taken in ``c + 1`` at the earliest, and its descriptor arrives in ``c + 3`` at the earliest, so the next pop can be chosen in ``c + 4``. A run of packets of fewer than four beats each therefore leaves idle cycles at the port whatever ``want`` does.
 
 .. list-table:: Beats per container of length ``n``
    :header-rows: 1

@@ -41,7 +41,7 @@ module tas_egress_eth
   input  logic                tready
 );
 
-  // One descriptor is read while one waits, and one more may be in flight.
+  // One descriptor is read and one waits while the pop of a third is in flight.
   localparam int DESC_DEPTH = 3;
   localparam int DESC_INDEX_W = 2;
   localparam int DESC_COUNT_W = 2;
@@ -213,11 +213,11 @@ module tas_egress_eth
       end
       desc_count <= desc_count_next;
 
-      // Leave room for a descriptor whose pop may already be in flight,
-      // because the scheduler can pop again in the cycle that one arrives.
-      // A descriptor leaving in this cycle is counted one cycle late, which keeps
+      // Ask for a descriptor while two at most are held. The scheduler chooses no pop while one
+      // is in flight, nor in the cycle in which it arrives, so the popped descriptor always finds
+      // a free entry. A descriptor leaving in this cycle is counted a cycle late to keep
       // the read grant and the item decode off this path.
-      want <= (desc_count + DESC_COUNT_W'(pr_valid) <= DESC_COUNT_W'(DESC_DEPTH - 2));
+      want <= (desc_count + DESC_COUNT_W'(pr_valid) <= DESC_COUNT_W'(DESC_DEPTH - 1));
     end
   end
 
