@@ -320,7 +320,7 @@ Three entries are exactly enough because of the scheduler's rule above. A pop ch
 
 At full rate one descriptor is read while the next one waits and the pop of a third is in flight or already answered. When the descriptor being read leaves a full queue in cycle ``p``, ``want`` is low in ``p + 1`` and high in ``p + 2``, the pop is chosen in ``p + 2`` at the earliest and taken a cycle later, and its descriptor arrives in ``p + 5`` at the earliest, while two descriptors are still held. When a full container, a packet's last fragment of one to four bytes and the next container are held, the fragment leaves a cycle after the full container and the next container's first read is loaded as soon as the read register and the FIFO have room, so ``eth_out`` sends every beat back to back. An Ethernet port at full rate sends a full container in 13 back-to-back beats, which is faster than one container per 16 cycles on a link. An idle adapter keeps ``want`` high, so the start pop and the pipeline of section "Latency" are unchanged.
 
-Because an adapter has one pop in flight at a time, chosen pops bring it at most one descriptor every four cycles: a pop chosen in cycle ``c`` enters the pop register, is taken in ``c + 1`` at the earliest, and its descriptor arrives in ``c + 3`` at the earliest, so the next pop can be chosen in ``c + 4``. A run of packets of fewer than four beats each therefore leaves idle cycles at the port whatever ``want`` does.
+Because an adapter has one pop in flight at a time, chosen pops bring it at most one descriptor every four cycles: a pop chosen in cycle ``c`` enters the pop register, is taken in ``c + 1`` at the earliest, and its descriptor arrives in ``c + 3`` at the earliest, so the next pop can be chosen in ``c + 4``. A run of packets of fewer than four beats each therefore leaves idle cycles at the port whatever ``want`` does. The control-bus adapter's FIFO holds two slot words, which covers a word of four beats but not a shorter one. When a container's last slot word holds six bytes or fewer and another container follows, ``cbus_out`` idles after it for as many cycles as that word has beats fewer than four, two cycles after a 52-byte container (design review, N3).
 
 .. list-table:: Beats per container of length ``n``
    :header-rows: 1

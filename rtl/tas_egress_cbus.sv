@@ -45,8 +45,9 @@ module tas_egress_cbus
   localparam int DESC_INDEX_W = 2;
   localparam int DESC_COUNT_W = 2;
 
-  // A slot word gives four beats, so two entries cover the eight cycles from
-  // a read request to the last beat of its word.
+  // A full slot word gives four beats, so two entries cover the eight cycles from
+  // a read request to the last beat of its word. A shorter last word of a container
+  // leaves the port idle for the beats that it lacks.
   localparam int FIFO_DEPTH = 2;
   localparam int FIFO_INDEX_W = 1;
   localparam int FIFO_COUNT_W = 2;
