@@ -439,7 +439,7 @@ The change that counts a leaving descriptor in the Ethernet adapter's ``want`` a
      - The fix of N1 uses the entry: a pop is now chosen while two descriptors are held, and its descriptor takes the third. The specification gives the depth argument ("Egress") and the RTL comment states the scheduler's rule.
      - Covered only by N1's directed case (directed test pending), because the bench does not look inside the adapter. In the stand-alone simulation both queues reach three descriptors under a held port and never take a fourth, in 200 runs with ``tready``, the read grant and the pop's acceptance at random.
    * - N3
-     - The control-bus adapter's FIFO holds two slot words, and a word's entry is reserved from the load of its read until its last beat leaves the FIFO, while the read takes five cycles to reach the pins. A full word gives four beats and keeps the port busy, but a container's last word of six bytes or fewer does not. ``cbus_out`` then idles for as many cycles as that word has beats fewer than four before the next container, so 48 messages of 52 bytes take 1,342 cycles for 1,248 beats, and 48 of 105 bytes 2,783 cycles for 2,544 beats. Found while fixing N1. The specification gave no rate for the port, and a 26-beat container already takes longer than a link's 16 cycles.
+     - The control-bus adapter's FIFO holds two slot words, and a word's entry is reserved from the load of its read until its last beat leaves the FIFO, while the read takes five cycles to reach the pins. A full word gives four beats and keeps the port busy, but a container's last word of six bytes or fewer does not. ``cbus_out`` then idles for as many cycles as that word has beats fewer than four before the next container, so 48 messages of 52 bytes take 1,342 cycles for 1,248 beats. Found while fixing N1. The specification gave no rate for the port, and a 26-beat container already takes longer than a link's 16 cycles.
      - minor
      - None yet. A third FIFO entry (64 flops behind a clock gate) removed the gap after every container in the stand-alone simulation (1,248 cycles for the 52-byte messages). The specification now states the gap ("Egress").
      - No directed test yet (back-to-back 52-byte control messages behind a held ``cbus_out``, then ``cbus_out_valid`` expected high in every cycle). Not run in the bench.

@@ -314,7 +314,7 @@ The choice of that cycle then leaves the adapter out. Because the adapter had no
 
 Each adapter reads the slot's words, sends the payload and frees the slot once it has been granted its last read. An output register at the pins is loaded whenever it is empty or the sink takes its beat, so the ready input drives the load enable directly and no beat is repeated or lost.
 
-Each adapter keeps its descriptors in a queue, of three entries in the Ethernet and control-bus adapters and of four in a video adapter. ``want`` is a register, set while at most two descriptors are held, counting one that arrives in the cycle and one that leaves in it. The leaving descriptor is counted a cycle late so that neither the read grant nor the decode of a descriptor taken straight from the slot manager reaches ``want``.
+Each adapter keeps its descriptors in a queue, of three entries in the Ethernet and control-bus adapters and of four in a video adapter. ``want`` is a register, loaded in every cycle with whether at most two descriptors are held, counting one that arrives in that cycle and one that leaves in it. The leaving descriptor is counted a cycle late so that neither the read grant nor the decode of a descriptor taken straight from the slot manager reaches ``want``.
 
 Three entries are exactly enough because of the scheduler's rule above. A pop chosen in cycle ``c`` (or a start pop presented in ``c``) sees every earlier descriptor already in the queue, and ``want`` in ``c`` allows at most two of them. No other descriptor arrives before the popped one, which therefore finds at most two held and takes the third entry. If the scheduler could choose a pop in the cycle in which a descriptor arrives, the registered ``want`` would not yet count that descriptor and a fourth could arrive. While the port is held (``eth_out_tready`` or ``cbus_out_ready`` low) and its tunnels have containers queued, the adapter fills all three entries. A video adapter holds three descriptors at most in the same way, so its fourth entry is never used (design review, N4).
 
