@@ -366,8 +366,8 @@ The change that prepares each entry action of a link port a cycle ahead from reg
    * - L1
      - A container of an enabled tunnel arrives without contention while another open entry on the same link reaches its idle timeout, or is marked by an enable clear, so that its abort is taken in cycle 0 or picked for cycle 1 of the latency table (the CRC word in the pin register in cycle 0). The abort had priority over the decision, and any action made the prepared decision stale, so the container was decided in cycle 2 or 3 and its latency was 13 or 14 cycles against the bound of 12. The bound's definition of contention does not exclude such an abort. Before the decision was prepared a cycle ahead, only an abort in cycle 1 delayed the container, and by one cycle.
      - minor
-     - A ready decision goes ahead of a picked timeout, and a decision that frees or refreshes the picked entry cancels the pick. A timeout leaves the prepared decision fresh unless it aborted the entry that the decision matched. The timeout is then taken a cycle later, so the idle timeout is a minimum. A container whose tunnel's enable was cleared after its lookup still waits for a picked timeout, which keeps the abort of its tunnel's packet ahead of it (specification, "Entry actions" and "Latency").
-     - The ``test=latency`` run, case "L1 latency against another tunnel's abort", the run's last: a video container of tunnel 0 with the open entry of tunnel 20 on the same link aborted by its idle timeout at seven offsets around the decision, and by an enable write clearing tunnel 20 at seven offsets. Before the fix the timeout gave 14 cycles at one offset and the enable clear 14 and 13. With the fix every timeout offset gives 12 and the enable clear 13 at one offset (the last word 11 cycles after the write's request), so the case still fails and is listed in the pending list.
+     - A ready decision goes ahead of a picked timeout, and a decision that frees or refreshes the picked entry cancels the pick. A timeout leaves the prepared decision fresh unless it aborted the entry that the decision matched. The timeout is then taken a cycle later, so the idle timeout is a minimum. A container whose tunnel's enable was cleared after its lookup still waits for a picked timeout, which keeps the abort of its tunnel's packet ahead of it. No timeout is taken while a CRC word is at the pins, because a video abort taken in cycle 0 leaves a token whose pop fills the scheduler's pop register in cycle 4 and stops the container's start pop (specification, "Entry actions" and "Latency").
+     - The ``test=latency`` run, case "L1 latency against another tunnel's abort", the run's last: a video container of tunnel 0 with the open entry of tunnel 20 on the same link aborted by its idle timeout at seven offsets around the decision, and by an enable write clearing tunnel 20 at seven offsets. Before the fix the timeout gave 14 cycles at one offset and the enable clear 14 and 13. With that fix every timeout offset gave 12 and the enable clear 13 at one offset (the last word 11 cycles after the write's request), where the clear's abort was taken in cycle 0. With the timeout held while a CRC word is at the pins every offset gives 12, and the case passes since the fix.
    * - L2
      - A video tunnel sends C0 (sequence 0, first, not last), which is appended and opens an entry, then C1 (sequence 1, first, not last), which is dropped for its class, its credit or want of a slot, then C2 (sequence 2, not first, last). A dropped first fragment did not abort the open packet, since the abort asked for a prefetched slot, but its drop with credit still advanced the entry's expected number. C2 was then appended to C0's packet, so the port sent C0's beats and C2's beats with ``tlast`` 1 and ``tuser`` 0, and ``ABORTS`` stayed 0. The fault is older than the prepared decision.
      - minor

@@ -271,7 +271,7 @@ A prepared decision is used only if nothing changed its inputs in its own cycle,
 
 The idle timers are compared with ``CONTROL.idle_timeout`` into a registered flag for each entry, and the first timed-out entry is picked, with its abort command, from those flags a cycle later. A packet is thus aborted at the earliest two cycles after its timer reaches the timeout. A refresh clears the flag together with the timer.
 
-A decision that is ready goes ahead of a picked timeout, so that the abort of another entry does not delay a container's decision. A decision that frees or refreshes the picked entry cancels the pick, and a refreshed entry's timer starts again. Because two decisions are at least two cycles apart, the timeout is otherwise taken in the next cycle unless records are being passed or the command or statistics queue has no room. An idle timeout or enable clear therefore aborts its packet two to three cycles after the timer reaches ``CONTROL.idle_timeout`` or the clear is captured, later only under those conditions. The exception is a container whose tunnel's enable was cleared after its lookup. It waits for a picked timeout, so that the abort of its tunnel's open packet still comes before its decision.
+A decision that is ready goes ahead of a picked timeout, so that the abort of another entry does not delay a container's decision. A decision that frees or refreshes the picked entry cancels the pick, and a refreshed entry's timer starts again. A timeout also waits in a cycle in which a CRC word is at the pins, because the container's decision follows in the next cycle (section "Latency"). Because two decisions are at least two cycles apart, the timeout is otherwise taken in the next cycle unless records are being passed or the command or statistics queue has no room. An idle timeout or enable clear therefore aborts its packet two to four cycles after the timer reaches ``CONTROL.idle_timeout`` or the clear is captured, later only under those conditions. The exception is a container whose tunnel's enable was cleared after its lookup. It waits for a picked timeout, so that the abort of its tunnel's open packet still comes before its decision.
 
 Reassembly buffer and slots
 ---------------------------
@@ -378,7 +378,7 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 11
      - first beat valid at the pins, taken at edge 12
 
-The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry. Such an abort in cycle 0 leaves the prepared decision fresh, and one picked for cycle 1 waits a cycle behind the decision (see "Entry actions"). The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
+The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry, so the port keeps such an abort out of cycles 0 and 1 (see "Entry actions"). No timeout is taken while a CRC word is at the pins, and one picked for cycle 1 waits behind the decision. A video abort taken in cycle 0 would leave the prepared decision fresh, but its command would be taken in cycle 2 and leave an abort token, the scheduler would choose the token's pop in cycle 3, and that pop would still fill the pop register in cycle 4, where the start pop needs it empty. The container would then be chosen like any other ready tunnel and reach its port after 13 cycles. The command of an abort taken in cycle -1 is taken in cycle 1, and the token's pop leaves the pop register in cycle 3. The command of an abort taken in cycle 2 is taken in cycle 4, after the container's command, and its token comes after the start pop. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
 
 Credit arithmetic
 -----------------
@@ -734,7 +734,6 @@ These items are known in the current RTL and are not yet settled.
 
 - A container that aborts its own tunnel's open video packet (a first fragment, or a sequence gap, while the packet's last fragment never came) reaches its video port 17 cycles after its last word with the block otherwise idle, against the bound of 12. Its append finds the abort token waiting, raises no start pop, and its pop waits for the token's pop to be answered (design review, T1).
 - An abort that an enable clear queues behind several chain aborts of the same link can be taken after software has moved the tunnel to another video port by the reconfiguration sequence. If the tunnel's new packet is still queued then, the abort flag is set on its tail, so the new packet closes in its middle and the old one is never closed (design review, T2).
-- A container whose last word comes 11 cycles after an enable write that clears another tunnel of the same link is decided a cycle late, which gives 13 cycles of latency (design review, L1). Idle-timeout aborts no longer delay a decision.
 - A fragment that is not first and is dropped with credit advances its open entry's expected sequence number, so the packet goes on without it (design review, L4). A last fragment decided in the cycle of an enable clear, or the cycle after, completes its packet (design review, L5).
 - The context engine is about 46,000 cells on the synthesized netlist of main at 6fcf7d6, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
