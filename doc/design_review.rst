@@ -381,8 +381,8 @@ The change that prepares each entry action of a link port a cycle ahead from reg
    * - L4
      - A fragment that is not first and is dropped with credit (for its class, its credit or want of a slot) still advances its open entry's expected sequence number, so the packet goes on without it and is delivered with ``tuser`` 0. This is the same kind of silent loss as L2, for a middle fragment.
      - minor
-     - None yet. The specification has to say whether such a drop aborts the packet, as a sequence gap would.
-     - No directed test yet. Found by reading the RTL while fixing L2. Not run.
+     - Such a drop aborts the tunnel's open packet exactly as a sequence gap would (a video packet closed with ``tlast`` and ``tuser``, an Ethernet or control packet freed). The fragment is decided again two cycles later as if no packet had been open and is credited once by its drop (specification, "Container outcomes" and "Aborts").
+     - Directed test pending. Found by reading the RTL while fixing L2.
    * - L5
      - A last fragment of a tunnel whose enable is cleared in the cycle in which the fragment is decided, or the cycle before, completes its packet, while the interface's table of requests that meet says that a packet whose container is decided after an enable clear is aborted.
      - minor

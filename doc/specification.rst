@@ -222,15 +222,15 @@ When word 0 of a data container arrives, the port looks up the tunnel's context 
      - no
      - link ``DROPS``
    * - class differs from the tunnel's
-     - dropped
+     - dropped, and the tunnel's open packet, if any, aborted
      - yes (its sequence number was counted)
      - link ``DROPS``, tunnel dropped count
    * - over credit
-     - dropped
+     - dropped, and the tunnel's open packet, if any, aborted
      - yes
      - link ``DROPS``, tunnel dropped count
    * - no free slot
-     - dropped
+     - dropped, and the tunnel's open packet, if any, aborted
      - yes
      - link ``DROPS``, tunnel dropped count
    * - first fragment that is not also last, and no free open entry
@@ -246,7 +246,7 @@ When word 0 of a data container arrives, the port looks up the tunnel's context 
      - when released
      - tunnel accepted count
 
-The sequence check runs for every good container of an enabled tunnel on its own link with its own epoch, whatever the outcome below it. Such a container that is a first fragment also aborts its tunnel's open packet whatever the outcome below it, and it is decided two cycles later as if no packet had been open. A dropped first fragment is thus credited once, and the aborted packet's slots are freed and credited with the abort. Without the abort, the fragments that follow would continue the open packet past its lost start. A credit container with a good CRC passes its valid records, one a cycle, to the context engine; one with a bad CRC is dropped and counted in ``CRC_ERRORS``.
+The sequence check runs for every good container of an enabled tunnel on its own link with its own epoch, whatever the outcome below it. Such a container that is a first fragment also aborts its tunnel's open packet whatever the outcome below it. A later fragment of the open packet that is dropped for its class, its credit or want of a slot aborts the packet in the same way, exactly as a sequence gap would. Either container is then decided two cycles later as if no packet had been open, so it is dropped and credited once by its drop, and the aborted packet's slots are freed and credited with the abort. Without the abort, the fragments that follow would continue the open packet past its lost start or past the lost fragment. A credit container with a good CRC passes its valid records, one a cycle, to the context engine; one with a bad CRC is dropped and counted in ``CRC_ERRORS``.
 
 Open entries
 ~~~~~~~~~~~~
@@ -258,7 +258,7 @@ The idle timer counts core cycles since the entry's last fragment, but only whil
 Aborts
 ~~~~~~
 
-A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when an enable write clears its tunnel's enable (also when the packet's first fragment was looked up before the clear and is decided after it), when a first fragment that passes the CRC, enable, link and epoch checks arrives for a tunnel with an open packet (also when the fragment is then dropped for its class, its credit or want of a slot), and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. That fragment is not committed: it is freed and credited with the rest of its packet and is counted in the aborted count only, not as accepted. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
+A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when an enable write clears its tunnel's enable (also when the packet's first fragment was looked up before the clear and is decided after it), when a first fragment that passes the CRC, enable, link and epoch checks arrives for a tunnel with an open packet (also when the fragment is then dropped for its class, its credit or want of a slot), when a later fragment of the packet that passes those checks is dropped for its class, its credit or want of a slot, and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. That fragment is not committed: it is freed and credited with the rest of its packet and is counted in the aborted count only, not as accepted. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
 
 An aborted video packet is closed at its video port with ``tlast`` and ``tuser`` set. If the tunnel still has a queued container of the packet, its final beat carries them. Otherwise the port sends one beat with ``tkeep`` 0, ``tlast`` 1 and ``tuser`` 1. An aborted Ethernet or control packet was never queued. Its slots are freed and credited, and nothing of it is sent.
 
@@ -734,7 +734,7 @@ These items are known in the current RTL and are not yet settled.
 
 - A container that aborts its own tunnel's open video packet (a first fragment, or a sequence gap, while the packet's last fragment never came) reaches its video port 17 cycles after its last word with the block otherwise idle, against the bound of 12. Its append finds the abort token waiting, raises no start pop, and its pop waits for the token's pop to be answered (design review, T1).
 - An abort that an enable clear queues behind several chain aborts of the same link can be taken after software has moved the tunnel to another video port by the reconfiguration sequence. If the tunnel's new packet is still queued then, the abort flag is set on its tail, so the new packet closes in its middle and the old one is never closed (design review, T2).
-- A fragment that is not first and is dropped with credit advances its open entry's expected sequence number, so the packet goes on without it (design review, L4). A last fragment decided in the cycle of an enable clear, or the cycle after, completes its packet (design review, L5).
+- A last fragment decided in the cycle of an enable clear, or the cycle after, completes its packet (design review, L5).
 - The context engine is about 46,000 cells on the synthesized netlist of main at 6fcf7d6, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.

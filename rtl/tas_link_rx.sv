@@ -869,6 +869,7 @@ module tas_link_rx
   logic                    prepare_match_any;
   logic                    prepare_gap;
   logic                    prepare_fin;
+  logic                    prepare_drop;
   logic                    prepare_abort;
   logic                    prepare_free_any;
   logic [OPEN_ENTRIES-1:0] prepare_free_first;
@@ -910,8 +911,10 @@ module tas_link_rx
 
   // The damage flags are applied in the action cycle, since the CRC word can end the container then.
   // A first fragment aborts the open packet even when it is dropped afterwards, or the packet would go on past its lost start.
+  // A later fragment dropped with credit aborts it too, as a sequence gap would, or the packet would go on without it.
   assign prepare_fin = container_route_ok[decide_index] & !container_fin_done[decide_index];
-  assign prepare_abort = prepare_fin & prepare_match_any & (prepare_gap | decide_first);
+  assign prepare_drop = !container_class_ok[decide_index] | !container_slot_valid[decide_index];
+  assign prepare_abort = prepare_fin & prepare_match_any & (prepare_gap | decide_first | prepare_drop);
 
   assign prepare_new_entry.tunnel = container_tunnel[decide_index];
   assign prepare_new_entry.adapter = decide_adapter;
@@ -970,7 +973,7 @@ module tas_link_rx
       prepare_action.entry_free = prepare_match;
     end else if (!container_route_ok[decide_index]) begin
       prepare_action.pulse_drop = 1'b1;
-    end else if (!container_class_ok[decide_index] | !container_slot_valid[decide_index] | (decide_first ? (!decide_last & !prepare_free_any) : !prepare_match_any)) begin
+    end else if (prepare_drop | (decide_first ? (!decide_last & !prepare_free_any) : !prepare_match_any)) begin
       // Drop with credit, unless the tunnel was cleared after the lookup
       prepare_action.pulse_drop = 1'b1;
       prepare_action.stat_push = 1'b1;
