@@ -386,8 +386,8 @@ The change that prepares each entry action of a link port a cycle ahead from reg
    * - L5
      - A last fragment of a tunnel whose enable is cleared in the cycle in which the fragment is decided, or the cycle before, completes its packet, while the interface's table of requests that meet says that a packet whose container is decided after an enable clear is aborted.
      - minor
-     - None yet. Older than the prepared decision.
-     - No directed test yet. Found by reading the RTL while fixing L1. Not run.
+     - The decision prepared in the cycle in which the port captures a clear takes the clear into account, and a last fragment that continues a packet of a tunnel cleared after its lookup aborts the packet and is then dropped without credit. A decision taken in the cycle of the capture was prepared before the clear and comes first, with its sequence check and credit, and a packet that it opens or continues is then aborted by the clear (specification, "Internal interfaces"). The table of requests that meet is kept.
+     - Directed test pending. Found by reading the RTL while fixing L1.
 
 Review of the slot manager's timing change
 ------------------------------------------

@@ -408,7 +408,7 @@ Where requests meet
    * - An enable change and a container header of that tunnel in the same cycle
      - order free; a container accepted at its header is delivered, unless it continues a packet that the clearing of the enable aborts first, in which case it is dropped and its slot freed without credit, because the tunnel starts again in a new epoch
    * - An enable clear that comes after a container's lookup and before its decision
-     - the container is decided on its lookup, so a packet of one fragment is delivered; a packet that it opens or continues is aborted as with every other open packet of the tunnel (counted in ``ABORTS`` and the aborted count, a video packet closed with ``tlast`` and ``tuser``)
+     - the container is decided on its lookup, so a packet of one fragment is delivered; a packet that it opens or continues is aborted as with every other open packet of the tunnel (counted in ``ABORTS`` and the aborted count, a video packet closed with ``tlast`` and ``tuser``), and a last fragment that continues a packet is then dropped and its slot freed without credit
    * - A tunnel moved to another port while the closing beat of its aborted video packet still waits behind the old port's ``tready``
      - the closing beat goes out on the old port, and the tunnel's containers on the new port wait until the old port's adapter has taken the close from the slot manager
    * - A ``CONTROL`` write and a running idle timer

@@ -258,7 +258,7 @@ The idle timer counts core cycles since the entry's last fragment, but only whil
 Aborts
 ~~~~~~
 
-A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when an enable write clears its tunnel's enable (also when the packet's first fragment was looked up before the clear and is decided after it), when a first fragment that passes the CRC, enable, link and epoch checks arrives for a tunnel with an open packet (also when the fragment is then dropped for its class, its credit or want of a slot), when a later fragment of the packet that passes those checks is dropped for its class, its credit or want of a slot, and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. That fragment is not committed: it is freed and credited with the rest of its packet and is counted in the aborted count only, not as accepted. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
+A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when an enable write clears its tunnel's enable (also when a fragment of the packet was looked up before the clear and is decided after it, its last fragment included), when a first fragment that passes the CRC, enable, link and epoch checks arrives for a tunnel with an open packet (also when the fragment is then dropped for its class, its credit or want of a slot), when a later fragment of the packet that passes those checks is dropped for its class, its credit or want of a slot, and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. That fragment is not committed: it is freed and credited with the rest of its packet and is counted in the aborted count only, not as accepted. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
 
 An aborted video packet is closed at its video port with ``tlast`` and ``tuser`` set. If the tunnel still has a queued container of the packet, its final beat carries them. Otherwise the port sends one beat with ``tkeep`` 0, ``tlast`` 1 and ``tuser`` 1. An aborted Ethernet or control packet was never queued. Its slots are freed and credited, and nothing of it is sent.
 
@@ -438,7 +438,7 @@ An interface between the link lanes (link ports and framers) and the east region
 
 - Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The downstream ingress also captures the answer before it acts on it, because ``lk_rsp_ds_ok`` is formed from the SRAM word in the cycle of the answer. The engine reads the tunnel's downstream counts for the answer a cycle before it, when only the assembler that waits for the answer can take the tunnel's sent count, and a released count that rises in that cycle is seen by the next lookup. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
 - Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel. The engine captures it and applies one increment a cycle.
-- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. The comparison of the check's sequence (or a record's sent count) with the tunnel's expected sequence is registered with the hit. When the same port's previous check or record is written to that tunnel in the cycle of the comparison, the comparison uses the value being written instead, since no other port can change the tunnel's count. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
+- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup and before the cycle of the decision. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. The comparison of the check's sequence (or a record's sent count) with the tunnel's expected sequence is registered with the hit. When the same port's previous check or record is written to that tunnel in the cycle of the comparison, the comparison uses the value being written instead, since no other port can change the tunnel's count. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
 - Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container. The engine captures the record, registers the tunnel's hit and answers ``rec_abort`` from a register three cycles after ``rec_valid``, high when the record showed lost containers of an enabled tunnel of this link. The port captures the answer a cycle later and then aborts that tunnel's open packet. While a record is in flight the port takes no other entry action, and a record waits while five are in flight, so that the aborts of all of them find room in the command queue.
 - Far-end credit (context engine to link ports): ``holds_credit`` holds one flag per tunnel, registered in the engine and captured in every port. The idle timers use the captured flags a cycle late, which is far below the timer's resolution.
 - Statistics: ``st_valid`` pulses with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel. The engine buffers one event per port and returns ``st_credit`` when it has taken it, and the port sends only while it holds that credit, queueing up to eight events meanwhile. The engine adds one to context word 1, 2 or 3 of the tunnel by a read on SRAM port 1 and a write on port 0 four cycles later, and holds back another event for the same word until that write is done. The low and high halves of the count are added in successive cycles.
@@ -456,7 +456,14 @@ An interface between the link lanes (link ports and framers) and the east region
 - Register access (register block to context engine): ``cx_req`` is held until ``cx_ack``, which comes with ``cx_rdata`` and ``cx_err``.
 - Enable clears (register block to link ports): when the engine acknowledges a write of ``ENABLE0`` or ``ENABLE1``, ``dis_valid`` pulses with ``dis_half`` (the register written) and ``dis_mask`` (the inverted write data), from registers in the register block to registers in every link port. A port marks each open entry whose tunnel the write leaves disabled, and the entry is then aborted like a timed-out one, one action a cycle. A packet of a disabled tunnel is therefore never continued after a new enable, and its chain is freed and credited even with the idle timer off.
 
-  A container is decided on the answer of its lookup, which can come before the clear while its decision comes after it. Each port therefore also checks every captured clear against the tunnels of the two containers that it holds, and against the container that it decides in the same cycle. A packet that such a container opens starts with its entry marked, so it is aborted like the others. Such a container sends no sequence check (``fin_valid``), and a drop of it is not credited, because the tunnel may be enabled in a new epoch before the check or the release reaches the engine. Without this, a first fragment whose lookup answered "enabled" would open an entry after the clear had marked the existing ones, and with the idle timer off its entry and slot would be held until a first fragment of a new epoch aborted it, which credits the new epoch for an old container.
+  A container is decided on the answer of its lookup, which can come before the clear while its decision comes after it. Each port therefore also checks every captured clear against the tunnels of the two containers that it holds, and the decision that it prepares in the cycle of the capture already knows the clear. A decision taken in the cycle in which the port captures the clear was prepared before it and comes first. A container decided after the clear is handled as follows:
+
+  - A packet that it opens starts with its entry marked, so it is aborted like the others. A packet that a decision in the cycle of the capture opens is marked as well.
+  - A fragment that continues a packet and is not its last is committed, and the packet is then aborted like the others.
+  - A last fragment that continues a packet aborts the packet instead of completing it, as a sequence gap would, and is then dropped with its slot freed.
+  - It sends no sequence check (``fin_valid``), and a drop of it is not credited, because the tunnel may be enabled in a new epoch before the check or the release reaches the engine.
+
+  Without this, a first fragment whose lookup answered "enabled" would open an entry after the clear had marked the existing ones, and with the idle timer off its entry and slot would be held until a first fragment of a new epoch aborted it, which credits the new epoch for an old container. The check and credit of a decision taken in the cycle of the capture reach the engine within a few cycles, while the tunnel is still disabled, where they are ignored.
 
 Floorplan
 ---------
@@ -734,7 +741,6 @@ These items are known in the current RTL and are not yet settled.
 
 - A container that aborts its own tunnel's open video packet (a first fragment, or a sequence gap, while the packet's last fragment never came) reaches its video port 17 cycles after its last word with the block otherwise idle, against the bound of 12. Its append finds the abort token waiting, raises no start pop, and its pop waits for the token's pop to be answered (design review, T1).
 - An abort that an enable clear queues behind several chain aborts of the same link can be taken after software has moved the tunnel to another video port by the reconfiguration sequence. If the tunnel's new packet is still queued then, the abort flag is set on its tail, so the new packet closes in its middle and the old one is never closed (design review, T2).
-- A last fragment decided in the cycle of an enable clear, or the cycle after, completes its packet (design review, L5).
 - The context engine is about 46,000 cells on the synthesized netlist of main at 6fcf7d6, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.

@@ -220,6 +220,7 @@ module tas_link_rx
   logic [1:0]          container_slot_valid;
   logic [1:0]          container_fin_done;
   logic [1:0]          container_disabled;
+  logic [1:0]          container_cleared;
   logic [TUNNEL_W-1:0] container_tunnel [2];
   logic [1:0]          container_class [2];
   logic                container_first [2];
@@ -870,6 +871,7 @@ module tas_link_rx
   logic                    prepare_gap;
   logic                    prepare_fin;
   logic                    prepare_drop;
+  logic                    prepare_disabled;
   logic                    prepare_abort;
   logic                    prepare_free_any;
   logic [OPEN_ENTRIES-1:0] prepare_free_first;
@@ -912,9 +914,11 @@ module tas_link_rx
   // The damage flags are applied in the action cycle, since the CRC word can end the container then.
   // A first fragment aborts the open packet even when it is dropped afterwards, or the packet would go on past its lost start.
   // A later fragment dropped with credit aborts it too, as a sequence gap would, or the packet would go on without it.
+  // So does a last fragment of a tunnel cleared after its lookup, which must not complete the packet.
   assign prepare_fin = container_route_ok[decide_index] & !container_fin_done[decide_index];
   assign prepare_drop = !container_class_ok[decide_index] | !container_slot_valid[decide_index];
-  assign prepare_abort = prepare_fin & prepare_match_any & (prepare_gap | decide_first | prepare_drop);
+  assign prepare_disabled = container_disabled[decide_index] | container_cleared[decide_index];
+  assign prepare_abort = prepare_fin & prepare_match_any & (prepare_gap | decide_first | prepare_drop | (decide_last & prepare_disabled));
 
   assign prepare_new_entry.tunnel = container_tunnel[decide_index];
   assign prepare_new_entry.adapter = decide_adapter;
@@ -929,6 +933,7 @@ module tas_link_rx
     logic [OPEN_ENTRIES-1:0] match;
     logic                    fin;
     logic                    abort_packet;
+    logic                    disabled;
     command_t                command;
     logic                    command_push;
     logic                    stat_push;
@@ -953,6 +958,7 @@ module tas_link_rx
     prepare_action.match = prepare_match;
     prepare_action.fin = prepare_fin;
     prepare_action.abort_packet = prepare_abort;
+    prepare_action.disabled = prepare_disabled;
     prepare_action.new_entry = prepare_new_entry;
     prepare_action.command.tunnel = container_tunnel[decide_index];
     prepare_action.command.slot = decide_slot;
@@ -1219,7 +1225,7 @@ module tas_link_rx
         entry_disabled[e] <= 1'b0;
       end else begin
         entry_disabled[e] <= (entry_disabled[e] | (entry_valid[e] & cleared_by_write(tunnel))
-                              | (entry_write[e] & decide_disabled)) & !entry_free[e];
+                              | (entry_write[e] & (decide_disabled | container_cleared[prepared_index]))) & !entry_free[e];
       end
     end
 
@@ -1239,8 +1245,9 @@ module tas_link_rx
     end
   end
 
-  // Mark the deciding container if its tunnel was cleared after its lookup, or is cleared now
-  assign decide_disabled = container_disabled[prepared_index] | cleared_by_write(container_tunnel[prepared_index]);
+  // Order a decision ahead of a clear that the port captures in the decision's own cycle. Its
+  // sequence check and credit still go out, and a packet that it opens is marked by that clear.
+  assign decide_disabled = prepared_action.disabled;
 
   // Pick a timed-out entry and build its abort a cycle ahead. The pick is dropped if an action changed the entry in between.
   assign timeout_next = entry_timed_out & (~entry_timed_out + 1'b1);
@@ -1333,6 +1340,7 @@ module tas_link_rx
     assign container_reserve_small[i] = reserve_small;
     assign container_reserve_limit[i] = reserve_limit;
     assign container_slot[i] = slot;
+    assign container_cleared[i] = cleared_by_write(tunnel);
 
     // Load the context fields with a data enable, because the answer is known only in its own cycle
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1389,7 +1397,7 @@ module tas_link_rx
         container_disabled[i] <= 1'b0;
       end else begin
         // Keep an enable clear that may have come after the lookup answered
-        if (container_busy[i] & cleared_by_write(container_tunnel[i])) begin
+        if (container_busy[i] & container_cleared[i]) begin
           container_disabled[i] <= 1'b1;
         end
 
