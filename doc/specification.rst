@@ -222,15 +222,15 @@ When word 0 of a data container arrives, the port looks up the tunnel's context 
      - no
      - link ``DROPS``
    * - class differs from the tunnel's
-     - dropped
+     - dropped, and the tunnel's open packet, if any, aborted
      - yes (its sequence number was counted)
      - link ``DROPS``, tunnel dropped count
    * - over credit
-     - dropped
+     - dropped, and the tunnel's open packet, if any, aborted
      - yes
      - link ``DROPS``, tunnel dropped count
    * - no free slot
-     - dropped
+     - dropped, and the tunnel's open packet, if any, aborted
      - yes
      - link ``DROPS``, tunnel dropped count
    * - first fragment that is not also last, and no free open entry
@@ -246,7 +246,7 @@ When word 0 of a data container arrives, the port looks up the tunnel's context 
      - when released
      - tunnel accepted count
 
-The sequence check runs for every good container of an enabled tunnel on its own link with its own epoch, whatever the outcome below it. Such a container that is a first fragment also aborts its tunnel's open packet whatever the outcome below it, and it is decided two cycles later as if no packet had been open. A dropped first fragment is thus credited once, and the aborted packet's slots are freed and credited with the abort. Without the abort, the fragments that follow would continue the open packet past its lost start. A credit container with a good CRC passes its valid records, one a cycle, to the context engine; one with a bad CRC is dropped and counted in ``CRC_ERRORS``.
+The sequence check runs for every good container of an enabled tunnel on its own link with its own epoch, whatever the outcome below it. Such a container that is a first fragment also aborts its tunnel's open packet whatever the outcome below it. A later fragment of the open packet that is dropped for its class, its credit or want of a slot aborts the packet in the same way, exactly as a sequence gap would. Either container is then decided two cycles later as if no packet had been open, so it is dropped and credited once by its drop, and the aborted packet's slots are freed and credited with the abort. Without the abort, the fragments that follow would continue the open packet past its lost start or past the lost fragment. A credit container with a good CRC passes its valid records, one a cycle, to the context engine; one with a bad CRC is dropped and counted in ``CRC_ERRORS``.
 
 Open entries
 ~~~~~~~~~~~~
@@ -258,7 +258,7 @@ The idle timer counts core cycles since the entry's last fragment, but only whil
 Aborts
 ~~~~~~
 
-A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when an enable write clears its tunnel's enable (also when the packet's first fragment was looked up before the clear and is decided after it), when a first fragment that passes the CRC, enable, link and epoch checks arrives for a tunnel with an open packet (also when the fragment is then dropped for its class, its credit or want of a slot), and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. That fragment is not committed: it is freed and credited with the rest of its packet and is counted in the aborted count only, not as accepted. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
+A packet is aborted on a sequence gap (from a data container or a far-end record), on an idle timeout, when an enable write clears its tunnel's enable (also when a fragment of the packet was looked up before the clear and is decided after it, its last fragment included), when a first fragment that passes the CRC, enable, link and epoch checks arrives for a tunnel with an open packet (also when the fragment is then dropped for its class, its credit or want of a slot), when a later fragment of the packet that passes those checks is dropped for its class, its credit or want of a slot, and, for Ethernet and control packets, when a non-last fragment brings the packet's own fragment count up to the tunnel's reserve, since such a packet could never complete. That fragment is not committed: it is freed and credited with the rest of its packet and is counted in the aborted count only, not as accepted. A packet that waits only because slots of other packets are held is never aborted. Every abort frees the entry and is counted in the link's ``ABORTS`` and the tunnel's aborted count.
 
 An aborted video packet is closed at its video port with ``tlast`` and ``tuser`` set. If the tunnel still has a queued container of the packet, its final beat carries them. Otherwise the port sends one beat with ``tkeep`` 0, ``tlast`` 1 and ``tuser`` 1. An aborted Ethernet or control packet was never queued. Its slots are freed and credited, and nothing of it is sent.
 
@@ -271,7 +271,7 @@ A prepared decision is used only if nothing changed its inputs in its own cycle,
 
 The idle timers are compared with ``CONTROL.idle_timeout`` into a registered flag for each entry, and the first timed-out entry is picked, with its abort command, from those flags a cycle later. A packet is thus aborted at the earliest two cycles after its timer reaches the timeout. A refresh clears the flag together with the timer.
 
-A decision that is ready goes ahead of a picked timeout, so that the abort of another entry does not delay a container's decision. A decision that frees or refreshes the picked entry cancels the pick, and a refreshed entry's timer starts again. Because two decisions are at least two cycles apart, the timeout is otherwise taken in the next cycle unless records are being passed or the command or statistics queue has no room. An idle timeout or enable clear therefore aborts its packet two to three cycles after the timer reaches ``CONTROL.idle_timeout`` or the clear is captured, later only under those conditions. The exception is a container whose tunnel's enable was cleared after its lookup. It waits for a picked timeout, so that the abort of its tunnel's open packet still comes before its decision.
+A decision that is ready goes ahead of a picked timeout, so that the abort of another entry does not delay a container's decision. A decision that frees or refreshes the picked entry cancels the pick, and a refreshed entry's timer starts again. A timeout also waits in a cycle in which a CRC word is at the pins, because the container's decision follows in the next cycle (section "Latency"). Because two decisions are at least two cycles apart, the timeout is otherwise taken in the next cycle unless records are being passed or the command or statistics queue has no room. An idle timeout or enable clear therefore aborts its packet two to four cycles after the timer reaches ``CONTROL.idle_timeout`` or the clear is captured, later only under those conditions. The exception is a container whose tunnel's enable was cleared after its lookup. It waits for a picked timeout, so that the abort of its tunnel's open packet still comes before its decision.
 
 Reassembly buffer and slots
 ---------------------------
@@ -384,7 +384,7 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 11
      - first beat valid at the pins, taken at edge 12
 
-The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry. Such an abort in cycle 0 leaves the prepared decision fresh, and one picked for cycle 1 waits a cycle behind the decision (see "Entry actions"). The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
+The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry, so the port keeps such an abort out of cycles 0 and 1 (see "Entry actions"). No timeout is taken while a CRC word is at the pins, and one picked for cycle 1 waits behind the decision. A video abort taken in cycle 0 would leave the prepared decision fresh, but its command would be taken in cycle 2 and leave an abort token, the scheduler would choose the token's pop in cycle 3, and that pop would still fill the pop register in cycle 4, where the start pop needs it empty. The container would then be chosen like any other ready tunnel and reach its port after 13 cycles. The command of an abort taken in cycle -1 is taken in cycle 1, and the token's pop leaves the pop register in cycle 3. The command of an abort taken in cycle 2 is taken in cycle 4, after the container's command, and its token comes after the start pop. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
 
 Credit arithmetic
 -----------------
@@ -444,7 +444,7 @@ An interface between the link lanes (link ports and framers) and the east region
 
 - Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The downstream ingress also captures the answer before it acts on it, because ``lk_rsp_ds_ok`` is formed from the SRAM word in the cycle of the answer. The engine reads the tunnel's downstream counts for the answer a cycle before it, when only the assembler that waits for the answer can take the tunnel's sent count, and a released count that rises in that cycle is seen by the next lookup. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
 - Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel. The engine captures it and applies one increment a cycle.
-- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. The comparison of the check's sequence (or a record's sent count) with the tunnel's expected sequence is registered with the hit. When the same port's previous check or record is written to that tunnel in the cycle of the comparison, the comparison uses the value being written instead, since no other port can change the tunnel's count. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
+- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup and before the cycle of the decision. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. The comparison of the check's sequence (or a record's sent count) with the tunnel's expected sequence is registered with the hit. When the same port's previous check or record is written to that tunnel in the cycle of the comparison, the comparison uses the value being written instead, since no other port can change the tunnel's count. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
 - Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container. The engine captures the record, registers the tunnel's hit and answers ``rec_abort`` from a register three cycles after ``rec_valid``, high when the record showed lost containers of an enabled tunnel of this link. The port captures the answer a cycle later and then aborts that tunnel's open packet. While a record is in flight the port takes no other entry action, and a record waits while five are in flight, so that the aborts of all of them find room in the command queue.
 - Far-end credit (context engine to link ports): ``holds_credit`` holds one flag per tunnel, registered in the engine and captured in every port. The idle timers use the captured flags a cycle late, which is far below the timer's resolution.
 - Statistics: ``st_valid`` pulses with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel. The engine buffers one event per port and returns ``st_credit`` when it has taken it, and the port sends only while it holds that credit, queueing up to eight events meanwhile. The engine adds one to context word 1, 2 or 3 of the tunnel by a read on SRAM port 1 and a write on port 0 four cycles later, and holds back another event for the same word until that write is done. The low and high halves of the count are added in successive cycles.
@@ -462,7 +462,14 @@ An interface between the link lanes (link ports and framers) and the east region
 - Register access (register block to context engine): ``cx_req`` is held until ``cx_ack``, which comes with ``cx_rdata`` and ``cx_err``.
 - Enable clears (register block to link ports): when the engine acknowledges a write of ``ENABLE0`` or ``ENABLE1``, ``dis_valid`` pulses with ``dis_half`` (the register written) and ``dis_mask`` (the inverted write data), from registers in the register block to registers in every link port. A port marks each open entry whose tunnel the write leaves disabled, and the entry is then aborted like a timed-out one, one action a cycle. A packet of a disabled tunnel is therefore never continued after a new enable, and its chain is freed and credited even with the idle timer off.
 
-  A container is decided on the answer of its lookup, which can come before the clear while its decision comes after it. Each port therefore also checks every captured clear against the tunnels of the two containers that it holds, and against the container that it decides in the same cycle. A packet that such a container opens starts with its entry marked, so it is aborted like the others. Such a container sends no sequence check (``fin_valid``), and a drop of it is not credited, because the tunnel may be enabled in a new epoch before the check or the release reaches the engine. Without this, a first fragment whose lookup answered "enabled" would open an entry after the clear had marked the existing ones, and with the idle timer off its entry and slot would be held until a first fragment of a new epoch aborted it, which credits the new epoch for an old container.
+  A container is decided on the answer of its lookup, which can come before the clear while its decision comes after it. Each port therefore also checks every captured clear against the tunnels of the two containers that it holds, and the decision that it prepares in the cycle of the capture already knows the clear. A decision taken in the cycle in which the port captures the clear was prepared before it and comes first. A container decided after the clear is handled as follows:
+
+  - A packet that it opens starts with its entry marked, so it is aborted like the others. A packet that a decision in the cycle of the capture opens is marked as well.
+  - A fragment that continues a packet and is not its last is committed, and the packet is then aborted like the others.
+  - A last fragment that continues a packet aborts the packet instead of completing it, as a sequence gap would, and is then dropped with its slot freed.
+  - It sends no sequence check (``fin_valid``), and a drop of it is not credited, because the tunnel may be enabled in a new epoch before the check or the release reaches the engine.
+
+  Without this, a first fragment whose lookup answered "enabled" would open an entry after the clear had marked the existing ones, and with the idle timer off its entry and slot would be held until a first fragment of a new epoch aborted it, which credits the new epoch for an old container. The check and credit of a decision taken in the cycle of the capture reach the engine within a few cycles, while the tunnel is still disabled, where they are ignored.
 
 Floorplan
 ---------
@@ -740,8 +747,6 @@ These items are known in the current RTL and are not yet settled.
 
 - A container that aborts its own tunnel's open video packet (a first fragment, or a sequence gap, while the packet's last fragment never came) reaches its video port 17 cycles after its last word with the block otherwise idle, against the bound of 12. Its append finds the abort token waiting, raises no start pop, and its pop waits for the token's pop to be answered (design review, T1).
 - An abort that an enable clear queues behind several chain aborts of the same link can be taken after software has moved the tunnel to another video port by the reconfiguration sequence. If the tunnel's new packet is still queued then, the abort flag is set on its tail, so the new packet closes in its middle and the old one is never closed (design review, T2).
-- A container whose last word comes 11 cycles after an enable write that clears another tunnel of the same link is decided a cycle late, which gives 13 cycles of latency (design review, L1). Idle-timeout aborts no longer delay a decision.
-- A fragment that is not first and is dropped with credit advances its open entry's expected sequence number, so the packet goes on without it (design review, L4). A last fragment decided in the cycle of an enable clear, or the cycle after, completes its packet (design review, L5).
 - The context engine is about 46,000 cells on the synthesized netlist of main at 6fcf7d6, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
