@@ -185,6 +185,15 @@ The downstream sent count in a record counts a container only once it is on the 
 
 When a credit container and a data container both wait at a boundary, the framer sends the kind that it did not send last. A data container also waits while the records of a credit container are still arriving and credit has its turn, so that at most one data container starts between the reading of a record and its sending. After a reset the framer counts its last container as a data container, so a waiting credit container goes first. A credit container thus goes out ahead of data at the next boundary, and downstream data still gets at least half of a busy reverse link.
 
+Counts in the context engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tunnel's counts are flops in the context engine, because up to four link ports and the release path update different tunnels in the same cycle. A tunnel keeps its link as a one-hot membership, loaded with the context, and takes the events of its own link's port through it. The expected sequence and the downstream released count load the value of the member port on a hit, and the value of no port (0) on a context write. The occupancy and the released offset step up or down by one through a single carry chain each, so no tunnel has an adder.
+
+The comparisons of a link port's event with the tunnel that it names are made once for each port. The port's decoded tunnel reads that tunnel's expected sequence, epoch and hit flag in the cycle in which the event is in the capture registers, and the sequence comparison is registered beside the tunnels' hits, so a gap or a lost record is flagged in the same cycle as a comparison in the tunnel would flag it. When the port's previous event is being written to the same tunnel, the comparison uses the value being written. A tunnel's link cannot change while it is hit, because a context write needs the tunnel disabled in the cycle before the write and no enable write can come between the two.
+
+The downstream sent counts share one incrementer, which reads the count of the tunnel taken in the cycle through the registered take. At most one take is registered a cycle, and a context write waits for a cycle without a take, so the shared value is either the taken tunnel's count plus one or the 0 of a context write. The status word and the idle flag of a context write read one tunnel through one select, because the two accesses never overlap and the register block holds the access fields from the request to the acknowledge.
+
 Link receive port
 -----------------
 
@@ -438,7 +447,7 @@ An interface between the link lanes (link ports and framers) and the east region
 
 - Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The downstream ingress also captures the answer before it acts on it, because ``lk_rsp_ds_ok`` is formed from the SRAM word in the cycle of the answer. The engine reads the tunnel's downstream counts for the answer a cycle before it, when only the assembler that waits for the answer can take the tunnel's sent count, and a released count that rises in that cycle is seen by the next lookup. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
 - Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel. The engine captures it and applies one increment a cycle.
-- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. The comparison of the check's sequence (or a record's sent count) with the tunnel's expected sequence is registered with the hit. When the same port's previous check or record is written to that tunnel in the cycle of the comparison, the comparison uses the value being written instead, since no other port can change the tunnel's count. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
+- Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. The comparison of the check's sequence (or a record's sent count) with the expected sequence of the tunnel that the port names is made once for the port and registered with the hit (section "Counts in the context engine"). When the same port's previous check or record is written to that tunnel in the cycle of the comparison, the comparison uses the value being written instead, since no other port can change the tunnel's count. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
 - Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container. The engine captures the record, registers the tunnel's hit and answers ``rec_abort`` from a register three cycles after ``rec_valid``, high when the record showed lost containers of an enabled tunnel of this link. The port captures the answer a cycle later and then aborts that tunnel's open packet. While a record is in flight the port takes no other entry action, and a record waits while five are in flight, so that the aborts of all of them find room in the command queue.
 - Far-end credit (context engine to link ports): ``holds_credit`` holds one flag per tunnel, registered in the engine and captured in every port. The idle timers use the captured flags a cycle late, which is far below the timer's resolution.
 - Statistics: ``st_valid`` pulses with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel. The engine buffers one event per port and returns ``st_credit`` when it has taken it, and the port sends only while it holds that credit, queueing up to eight events meanwhile. The engine adds one to context word 1, 2 or 3 of the tunnel by a read on SRAM port 1 and a write on port 0 four cycles later, and holds back another event for the same word until that write is done. The low and high halves of the count are added in successive cycles.
@@ -453,7 +462,7 @@ An interface between the link lanes (link ports and framers) and the east region
 - Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
 - Framer buffer (downstream ingress to framer ``L``): ``fw_valid`` writes payload word ``fw_index`` (0 to 12), and ``fw_done`` with ``fw_header`` (word 0) hands the container over. The ingress writes only while it holds the framer's one credit, which it takes when an assembler claims the framer. The framer returns the credit with ``fb_credit``, a one-cycle pulse, once the buffer's last payload word has moved into the send register. The same pulse tells the context engine that the container is on the link.
 - Record server (context engine to framer ``L``): ``rs_valid`` pulses for the framer with ``rs_record`` (shared by the four framers). The engine holds four credits per framer after reset and sends a record only on a credit. For each record that it takes from its queue the framer pulses ``rs_free``, which returns the credit, and for a valid record also ``rs_sent`` with ``rs_sent_tunnel``, which clears the tunnel's pending flag. The server grants one framer a cycle in round robin, never the same framer in two cycles running, and never a framer whose next member is being searched in that cycle. Both exclusions are decided a cycle ahead into registers. The search takes the link's members, its last tunnel and the window that the set's walk still allows from registers loaded a cycle ahead, so a member enabled or disabled in that cycle is seen one search later, as it is when the search result waits for its grant. The window is open until the set gives its first member, and then ends at the member given last before the set, so a set gives each member at most once. The search stores whether the member that it finds lies in the window, and the grant uses that flag.
-- Register access (register block to context engine): ``cx_req`` is held until ``cx_ack``, which comes with ``cx_rdata`` and ``cx_err``.
+- Register access (register block to context engine): ``cx_req`` is held until ``cx_ack``, which comes with ``cx_rdata`` and ``cx_err``. ``cx_write``, ``cx_addr`` and ``cx_wdata`` are loaded before ``cx_req`` rises and stay unchanged until after ``cx_ack``, and the engine reads them in every cycle of the access.
 - Enable clears (register block to link ports): when the engine acknowledges a write of ``ENABLE0`` or ``ENABLE1``, ``dis_valid`` pulses with ``dis_half`` (the register written) and ``dis_mask`` (the inverted write data), from registers in the register block to registers in every link port. A port marks each open entry whose tunnel the write leaves disabled, and the entry is then aborted like a timed-out one, one action a cycle. A packet of a disabled tunnel is therefore never continued after a new enable, and its chain is freed and credited even with the idle timer off.
 
   A container is decided on the answer of its lookup, which can come before the clear while its decision comes after it. Each port therefore also checks every captured clear against the tunnels of the two containers that it holds, and against the container that it decides in the same cycle. A packet that such a container opens starts with its entry marked, so it is aborted like the others. Such a container sends no sequence check (``fin_valid``), and a drop of it is not credited, because the tunnel may be enabled in a new epoch before the check or the release reaches the engine. Without this, a first fragment whose lookup answered "enabled" would open an entry after the clear had marked the existing ones, and with the idle timer off its entry and slot would be held until a first fragment of a new epoch aborted it, which credits the new epoch for an old container.
@@ -643,7 +652,7 @@ The tables give the choice for each group.
      - ``fin_hit_q``, ``record_hit_q`` or ``load_q``, each tunnel's hit decoded from the capture registers and registered a cycle ahead
      - gate
    * - ``tas_ctx_engine``
-     - downstream sent count of each tunnel
+     - downstream sent count of each tunnel, loaded from the one shared incrementer
      - ``take_select_q`` or ``load_q``, the take decoded and registered a cycle ahead
      - gate
    * - ``tas_ctx_engine``
@@ -671,7 +680,7 @@ The tables give the choice for each group.
      - set and cleared by decisions of the cycle
      - data enable
    * - ``tas_ctx_engine``
-     - sequence comparison and reserve comparisons of each tunnel, halves of a statistics count
+     - sequence comparison of each port, reserve comparisons of each tunnel, halves of a statistics count
      - none
      - every cycle
    * - ``tas_ctx_engine``
@@ -736,7 +745,7 @@ These items are known in the current RTL and are not yet settled.
 - An abort that an enable clear queues behind several chain aborts of the same link can be taken after software has moved the tunnel to another video port by the reconfiguration sequence. If the tunnel's new packet is still queued then, the abort flag is set on its tail, so the new packet closes in its middle and the old one is never closed (design review, T2).
 - A container whose last word comes 11 cycles after an enable write that clears another tunnel of the same link is decided a cycle late, which gives 13 cycles of latency (design review, L1). Idle-timeout aborts no longer delay a decision.
 - A fragment that is not first and is dropped with credit advances its open entry's expected sequence number, so the packet goes on without it (design review, L4). A last fragment decided in the cycle of an enable clear, or the cycle after, completes its packet (design review, L5).
-- The context engine is about 46,000 cells on the synthesized netlist of main at 6fcf7d6, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
+- The context engine is about 34,500 cells without buffers and ties on the synthesized netlist, against a plan of 2,500, and the block about 97,900 against the size check's 102,000. Each tunnel keeps 77 flops of counts, context and flags, and selects the updates of its own link's port from four ports (section "Counts in the context engine"). Synthesized alone, one tunnel's logic is about 310 cells, of which the selection of the expected sequence and the downstream released count from the member port takes about 64, the two counts that step by one about 70 and the reserve comparisons about 36. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into an engine register ends at 7.34 ns (7.29 ns with a comparison in each tunnel), the per-port sequence comparison at 7.23 ns and the shared sent count at 6.86 ns. Each bit of the shared sent count is one net to 64 tunnels, which placement repair must buffer.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
 - The slot manager searched the free map for its lowest free slot and cleared that slot in the same cycle, and after run 20's placement those paths missed setup at ss by up to 5.43 ns (160 free-map endpoints), with the queue tails 2.16 ns short behind the pop answer's valid flag. The search now runs in two registered stages (section "Reassembly buffer and slots"), and the command choice reads the tail answer's flag from its register. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into the free map fell from 7.21 ns to 4.05 ns, the deepest path of the search ends at 5.13 ns, and the worst path into a queue tail fell from 6.75 ns to 5.99 ns. That tail path now starts at a command receive queue, and about half of it is the fan-out of the grant and of the chosen slot to the 64 tails. No placed run has been made with this RTL yet.

@@ -81,7 +81,7 @@ module tas_ctx_engine
 
   // Sizes
   localparam int REQUESTERS = 5;
-  localparam int PAIR_W = TUNNEL_W - 1;
+  localparam int PAIRS = NUM_TUNNELS / 2;
   localparam int POOL_W = LIMIT_W;
   localparam int SUM_W = LIMIT_W + 1;
   localparam int REFRESH_W = 16;
@@ -184,12 +184,27 @@ module tas_ctx_engine
     return select;
   endfunction
 
+  // Step a count up or down by one. A bit toggles when every bit below it is one on the way up,
+  // or zero on the way down, which maps to one AND chain a count instead of an adder.
+  function automatic logic [CNT_W-1:0] count_step(input logic [CNT_W-1:0] count, input logic up, input logic down);
+    logic [CNT_W-1:0] toggle;
+    logic             carry;
+    carry = up || down;
+    for (int i = 0; i < CNT_W; i++) begin
+      toggle[i] = carry;
+      carry = carry && (count[i] ^ down);
+    end
+    return count ^ toggle;
+  endfunction
+
   // Per-tunnel state
   logic [NUM_TUNNELS-1:0]  enable;
   logic [NUM_TUNNELS-1:0]  loaded;
   logic [NUM_TUNNELS-1:0]  pending;
   logic [NUM_TUNNELS-1:0]  fetched;
-  logic [1:0]              tunnel_link [NUM_TUNNELS];
+  logic [NUM_LINKS-1:0]    tunnel_member [NUM_TUNNELS];
+  logic [NUM_TUNNELS-1:0]  link_high;
+  logic [NUM_TUNNELS-1:0]  link_low;
   logic [1:0]              tunnel_class [NUM_TUNNELS];
   logic [EPOCH_W-1:0]      tunnel_epoch [NUM_TUNNELS];
   logic [LIMIT_W-1:0]      reserve [NUM_TUNNELS];
@@ -202,12 +217,12 @@ module tas_ctx_engine
   // Per-tunnel flags
   logic [NUM_TUNNELS-1:0]  video;
   logic [NUM_TUNNELS-1:0]  occupancy_ok;
-  logic [NUM_TUNNELS-1:0]  idle;
   logic [NUM_TUNNELS-1:0]  pool_over;
   logic [NUM_TUNNELS-1:0]  pool_at;
   logic [NUM_TUNNELS-1:0]  fin_gap_hit;
   logic [NUM_TUNNELS-1:0]  record_lost_hit;
   logic [NUM_TUNNELS-1:0]  take;
+  logic [NUM_TUNNELS-1:0]  hit;
   logic [NUM_TUNNELS-1:0]  load;
   logic [NUM_TUNNELS-1:0]  load_q;
   logic [NUM_TUNNELS-1:0]  enable_write;
@@ -262,12 +277,21 @@ module tas_ctx_engine
   logic [EPOCH_W-1:0]      event_epoch [NUM_LINKS];
   logic [CNT_W-1:0]        event_value [NUM_LINKS];
   logic [NUM_LINKS-1:0]    event_repeat_differs;
+  logic [CNT_W-1:0]        event_expected [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    event_repeat;
+  logic [NUM_LINKS-1:0]    event_differs;
+  logic [NUM_LINKS-1:0]    event_differs_q;
+  logic [EPOCH_W-1:0]      event_tunnel_epoch [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    event_epoch_ok;
   logic [CNT_W-1:0]        port_expected [NUM_LINKS];
   logic [CNT_W-1:0]        port_released [NUM_LINKS];
 
   // Downstream containers taken and not yet out of their framer's buffer, one a link
   logic                    take_valid_q;
   logic [TUNNEL_W-1:0]     take_tunnel_q;
+  logic [CNT_W-1:0]        take_sent;
+  logic [CNT_W-1:0]        take_count;
+  logic [1:0]              take_link;
   logic [NUM_LINKS-1:0]    ds_waiting;
   logic [TUNNEL_W-1:0]     ds_waiting_tunnel [NUM_LINKS];
 
@@ -282,6 +306,8 @@ module tas_ctx_engine
   logic [POOL_W-1:0]       pool_used [NUM_LINKS];
   logic [NUM_LINKS-1:0]    pool_ok;
   logic                    increment_pool;
+  logic [1:0]              increment_select_link;
+  logic [1:0]              release_select_link;
   logic [1:0]              increment_link;
   logic                    increment_cancel;
   logic                    release_pool;
@@ -365,6 +391,12 @@ module tas_ctx_engine
   logic [NUM_TUNNELS-1:0]  context_select;
   logic                    context_idle;
   logic [TUNNEL_W-1:0]     status_tunnel;
+  logic [TUNNEL_W-1:0]     access_tunnel;
+  logic [NUM_TUNNELS-1:0]  access_select;
+  logic [LIMIT_W-1:0]      access_occupancy;
+  logic                    access_enabled;
+  logic                    access_loaded;
+  logic                    access_pending;
   logic                    register_turn;
   logic                    sram_ready;
   logic                    register_read_go;
@@ -449,7 +481,7 @@ module tas_ctx_engine
   logic [NUM_LINKS-1:0]    refresh_due;
 
   // Configuration scan
-  logic [PAIR_W-1:0]       scan_pair;
+  logic [PAIRS-1:0]        scan_ring;
   logic                    scan_sample_valid;
   logic                    scan_sample_last;
   logic [LIMIT_W-1:0]      scan_reserve_even;
@@ -463,10 +495,10 @@ module tas_ctx_engine
   logic [SUM_W-1:0]        scan_total;
   logic                    scan_total_short;
   logic [SUM_W-1:0]        pool_total;
-  logic [TUNNEL_W-1:0]     scan_even;
-  logic [TUNNEL_W-1:0]     scan_odd;
-  logic                    scan_even_short;
-  logic                    scan_odd_short;
+  logic [1:0]              scan_read_enable;
+  logic [1:0]              scan_read_class [2];
+  logic [LIMIT_W-1:0]      scan_read_reserve [2];
+  logic [1:0]              scan_read_short;
 
   // Capture every west-band interface in flops next to the engine before any logic,
   // because the wires across the buffer field take most of a cycle
@@ -544,6 +576,27 @@ module tas_ctx_engine
     end
   end
 
+  // Compare each port's count and epoch with those of the tunnel that it names, once a port
+  // and not once a tunnel. Where the port's previous event is being written to that tunnel,
+  // compare with the value being written, which only that port can change.
+  always_comb begin
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      event_expected[p] = '0;
+      event_tunnel_epoch[p] = '0;
+      for (int t = 0; t < NUM_TUNNELS; t++) begin
+        event_expected[p] = event_expected[p] | (event_select[p][t] ? expected[t] : '0);
+        event_tunnel_epoch[p] = event_tunnel_epoch[p] | (event_select[p][t] ? tunnel_epoch[t] : '0);
+      end
+      event_repeat[p] = |(event_select[p] & hit);
+      event_differs[p] = event_repeat[p] ? event_repeat_differs[p] : event_value[p] != event_expected[p];
+      event_epoch_ok[p] = event_epoch[p] == event_tunnel_epoch[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_differs_q <= event_differs;
+  end
+
   // Register the downstream take as a one-hot, so the sent counters' gates open from flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -559,6 +612,19 @@ module tas_ctx_engine
     end
   end
 
+  // Step the taken tunnel's sent count with one incrementer for all tunnels, and read its link
+  // A context write waits for a cycle without a take, so a cleared count and a stepped one are
+  // never written in the same cycle.
+  always_comb begin
+    take_sent = '0;
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      take_sent = take_sent | (take_select_q[t] ? ds_sent[t] : '0);
+    end
+    take_count = |load_q ? '0 : take_sent + CNT_W'(1);
+  end
+
+  assign take_link = {|(take_select_q & link_high), |(take_select_q & link_low)};
+
   // Follow the one downstream container a link can have between its take and the end of its
   // payload at the framer, so that a record counts it as sent only once it is on the link
   always_ff @(posedge clk or negedge rst_n) begin
@@ -569,7 +635,7 @@ module tas_ctx_engine
       end
     end else begin
       for (int l = 0; l < NUM_LINKS; l++) begin
-        if (take_valid_q && tunnel_link[take_tunnel_q] == 2'(l)) begin
+        if (take_valid_q && take_link == 2'(l)) begin
           ds_waiting[l] <= 1'b1;
           ds_waiting_tunnel[l] <= take_tunnel_q;
         end else if (fb_credit_in_q[l]) begin
@@ -633,8 +699,7 @@ module tas_ctx_engine
     logic                fetched_q;
     logic                fin_hit_q;
     logic                record_hit_q;
-    logic                differs_q;
-    logic [1:0]          link_q;
+    logic [NUM_LINKS-1:0] member_q;
     logic [1:0]          class_q;
     logic [EPOCH_W-1:0]  epoch_q;
     logic [LIMIT_W-1:0]  reserve_q;
@@ -643,9 +708,12 @@ module tas_ctx_engine
     logic [CNT_W-1:0]    expected_q;
     logic [CNT_W-1:0]    sent_q;
     logic [CNT_W-1:0]    released_q;
+    logic [NUM_LINKS-1:0] own_select;
+    logic [NUM_LINKS-1:0] own_write;
     logic                own_event;
     logic [CNT_W-1:0]    own_expected;
     logic [CNT_W-1:0]    own_released;
+    logic                differs;
     logic                credit_hit;
     logic                release_hit;
     logic                below_q;
@@ -655,7 +723,6 @@ module tas_ctx_engine
     logic                occupancy_down;
     logic                step_up;
     logic                step_down;
-    logic [CNT_W-1:0]    offset_step;
     logic                enable_rise;
     logic                pending_set;
     logic                config_clock;
@@ -665,37 +732,41 @@ module tas_ctx_engine
 
     // Listen to the port of the tunnel's own link only, and register the hit a cycle
     // ahead of the update, so the gate enables of the counts come from flops
-    assign own_event = enable_q && event_select[link_q][t];
+    always_comb begin
+      for (int p = 0; p < NUM_LINKS; p++) begin
+        own_select[p] = event_select[p][t];
+      end
+    end
+
+    assign own_event = enable_q && |(member_q & own_select);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fin_hit_q <= 1'b0;
         record_hit_q <= 1'b0;
       end else begin
-        fin_hit_q <= own_event && event_fin[link_q];
-        record_hit_q <= own_event && !event_fin[link_q] && event_epoch[link_q] == epoch_q;
+        fin_hit_q <= own_event && |(member_q & event_fin);
+        record_hit_q <= own_event && |(member_q & ~event_fin & event_epoch_ok);
       end
     end
 
-    // Compare the event's count with the expected one in the same cycle, and register the result
-    // with the hit. Where the port's previous event is being written to this tunnel, compare with
-    // the value being written, which only that port can change.
-    always_ff @(posedge clk) begin
-      if (fin_hit_q || record_hit_q) begin
-        differs_q <= event_repeat_differs[link_q];
-      end else begin
-        differs_q <= event_value[link_q] != expected_q;
-      end
-    end
+    assign hit[t] = fin_hit_q || record_hit_q;
+    assign differs = |(member_q & event_differs_q);
 
-    assign own_expected = port_expected[link_q];
-    assign own_released = port_released[link_q];
+    // Select the link's port for the counts that a hit writes, and no port on a context write
+    assign own_write = load_q[t] ? '0 : member_q;
+
+    assign own_expected = ({CNT_W{own_write[0]}} & port_expected[0]) | ({CNT_W{own_write[1]}} & port_expected[1])
+                          | ({CNT_W{own_write[2]}} & port_expected[2]) | ({CNT_W{own_write[3]}} & port_expected[3]);
+    assign own_released = ({CNT_W{own_write[0]}} & port_released[0]) | ({CNT_W{own_write[1]}} & port_released[1])
+                          | ({CNT_W{own_write[2]}} & port_released[2]) | ({CNT_W{own_write[3]}} & port_released[3]);
+
     assign credit_hit = enable_q && credit_select[t];
     assign release_hit = release_select[t];
 
     // Flag sequence gaps and lost containers
-    assign fin_gap_hit[t] = fin_hit_q && differs_q;
-    assign record_lost_hit[t] = record_hit_q && differs_q;
+    assign fin_gap_hit[t] = fin_hit_q && differs;
+    assign record_lost_hit[t] = record_hit_q && differs;
 
     // Compare occupancy with the reserve in registers, so a lookup sees the occupancy of the cycle
     // before and a pool step taken a cycle after its event sees exactly the occupancy of its cycle
@@ -713,10 +784,9 @@ module tas_ctx_engine
       end
     end
 
-    assign occupancy_ok[t] = below_q || (video[t] && pool_ok[link_q]);
+    assign occupancy_ok[t] = below_q || (video[t] && |(member_q & pool_ok));
     assign pool_over[t] = pool_over_q;
     assign pool_at[t] = pool_at_q;
-    assign idle[t] = !enable_q && occupancy_q == '0;
 
     // Count allocations and releases
     assign occupancy_up = increment_select[t] && !release_hit;
@@ -726,7 +796,7 @@ module tas_ctx_engine
       if (!rst_n) begin
         occupancy_q <= '0;
       end else begin
-        occupancy_q <= occupancy_q + {{(LIMIT_W-1){occupancy_down}}, occupancy_up || occupancy_down};
+        occupancy_q <= LIMIT_W'(count_step(CNT_W'(occupancy_q), occupancy_up, occupancy_down));
       end
     end
 
@@ -734,7 +804,6 @@ module tas_ctx_engine
     // so a sequence check writes the expected count and steps the offset down by one
     assign step_down = fin_hit_q && !credit_hit;
     assign step_up = credit_hit && !fin_hit_q;
-    assign offset_step = {{(CNT_W-1){step_down}}, step_down || step_up};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -742,7 +811,7 @@ module tas_ctx_engine
       end else if (load_q[t]) begin
         offset_q <= '0;
       end else begin
-        offset_q <= offset_q + offset_step;
+        offset_q <= count_step(offset_q, step_up, step_down);
       end
     end
 
@@ -795,7 +864,7 @@ module tas_ctx_engine
 
     always_ff @(posedge config_clock) begin
       class_q <= cx_wdata[CONTEXT_CLASS +: 2];
-      link_q <= cx_wdata[CONTEXT_LINK +: 2];
+      member_q <= NUM_LINKS'(1) << cx_wdata[CONTEXT_LINK +: 2];
       epoch_q <= cx_wdata[CONTEXT_EPOCH +: EPOCH_W];
       reserve_q <= cx_wdata[CONTEXT_RESERVE +: LIMIT_W];
     end
@@ -810,8 +879,6 @@ module tas_ctx_engine
 
     always_ff @(posedge expected_clock or negedge rst_n) begin
       if (!rst_n) begin
-        expected_q <= '0;
-      end else if (load_q[t]) begin
         expected_q <= '0;
       end else begin
         expected_q <= own_expected;
@@ -829,10 +896,8 @@ module tas_ctx_engine
     always_ff @(posedge sent_clock or negedge rst_n) begin
       if (!rst_n) begin
         sent_q <= '0;
-      end else if (load_q[t]) begin
-        sent_q <= '0;
       end else begin
-        sent_q <= sent_q + CNT_W'(1);
+        sent_q <= take_count;
       end
     end
 
@@ -847,8 +912,6 @@ module tas_ctx_engine
     always_ff @(posedge released_clock or negedge rst_n) begin
       if (!rst_n) begin
         released_q <= '0;
-      end else if (load_q[t]) begin
-        released_q <= '0;
       end else begin
         released_q <= own_released;
       end
@@ -859,7 +922,9 @@ module tas_ctx_engine
     assign loaded[t] = loaded_q;
     assign pending[t] = pending_q;
     assign fetched[t] = fetched_q;
-    assign tunnel_link[t] = link_q;
+    assign tunnel_member[t] = member_q;
+    assign link_high[t] = member_q[3] || member_q[2];
+    assign link_low[t] = member_q[3] || member_q[1];
     assign tunnel_class[t] = class_q;
     assign tunnel_epoch[t] = epoch_q;
     assign reserve[t] = reserve_q;
@@ -874,7 +939,7 @@ module tas_ctx_engine
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       for (int t = 0; t < NUM_TUNNELS; t++) begin
-        link_member[l][t] = enable[t] && tunnel_link[t] == 2'(l);
+        link_member[l][t] = enable[t] && tunnel_member[t][l];
       end
     end
   end
@@ -919,6 +984,10 @@ module tas_ctx_engine
     end
   end
 
+  // Read the links of the allocated and the released tunnel, which matter only with their events
+  assign increment_select_link = {|(increment_select & link_high), |(increment_select & link_low)};
+  assign release_select_link = {|(release_select & link_high), |(release_select & link_low)};
+
   // Hold the allocation and the release a cycle, with their links and whether the release
   // cancels the allocation, until the reserve comparisons of their cycle are registered
   always_ff @(posedge clk or negedge rst_n) begin
@@ -935,9 +1004,9 @@ module tas_ctx_engine
       pool_event_increment_tunnel <= increment_tunnel;
       pool_event_release <= release_valid;
       pool_event_release_tunnel <= release_tunnel;
-      increment_link <= tunnel_link[increment_tunnel];
+      increment_link <= increment_select_link;
       increment_cancel <= release_valid && release_tunnel == increment_tunnel;
-      release_link <= tunnel_link[release_tunnel];
+      release_link <= release_select_link;
     end
   end
 
@@ -1239,6 +1308,24 @@ module tas_ctx_engine
   assign access_status = access_aligned && cx_addr[11:8] == WINDOW_STATUS;
   assign context_tunnel = cx_addr[4 +: TUNNEL_W];
   assign status_tunnel = cx_addr[2 +: TUNNEL_W];
+
+  // Read one tunnel for a status word and for the idle flag of a context write. The two accesses
+  // never overlap, and the register block holds the address from the request to the acknowledge.
+  assign access_tunnel = access_status ? status_tunnel : context_tunnel;
+  assign access_select = decode_tunnel(1'b1, access_tunnel);
+
+  always_comb begin
+    access_occupancy = '0;
+    access_enabled = 1'b0;
+    access_loaded = 1'b0;
+    access_pending = 1'b0;
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      access_occupancy = access_occupancy | (access_select[t] ? occupancy[t] : '0);
+      access_enabled = access_enabled | (access_select[t] && enable[t]);
+      access_loaded = access_loaded | (access_select[t] && loaded[t]);
+      access_pending = access_pending | (access_select[t] && pending[t]);
+    end
+  end
   assign enable_word = cx_addr[2] ? enable[2*32-1:32] : enable[31:0];
 
   // Apply an enable write to its half of the tunnels
@@ -1258,7 +1345,7 @@ module tas_ctx_engine
     if (!rst_n) begin
       context_idle <= 1'b0;
     end else begin
-      context_idle <= idle[context_tunnel];
+      context_idle <= !access_enabled && access_occupancy == '0;
     end
   end
 
@@ -1283,8 +1370,7 @@ module tas_ctx_engine
       end
       ACCESS_STATUS_DATA: begin
         access_finish = 1'b1;
-        access_data = {status_expected, status_released, 1'b0, loaded[status_tunnel],
-                       pending[status_tunnel], occupancy[status_tunnel]};
+        access_data = {status_expected, status_released, 1'b0, access_loaded, access_pending, access_occupancy};
       end
       ACCESS_READ_DATA: begin
         access_finish = 1'b1;
@@ -1650,17 +1736,25 @@ module tas_ctx_engine
     end
   end
 
-  // Scan two tunnels a cycle for the configuration checks
-  assign scan_even = {scan_pair, 1'b0};
-  assign scan_odd = {scan_pair, 1'b1};
-  assign scan_even_short = (tunnel_class[scan_even] == CLASS_ETH && reserve[scan_even] < LIMIT_W'(ETH_MIN_LIMIT))
-                           || (tunnel_class[scan_even] == CLASS_CBUS && reserve[scan_even] < LIMIT_W'(CBUS_MIN_LIMIT));
-  assign scan_odd_short = (tunnel_class[scan_odd] == CLASS_ETH && reserve[scan_odd] < LIMIT_W'(ETH_MIN_LIMIT))
-                          || (tunnel_class[scan_odd] == CLASS_CBUS && reserve[scan_odd] < LIMIT_W'(CBUS_MIN_LIMIT));
+  // Scan two tunnels a cycle for the configuration checks, the pair named by a one-hot ring
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      scan_read_enable[i] = 1'b0;
+      scan_read_class[i] = '0;
+      scan_read_reserve[i] = '0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        scan_read_enable[i] = scan_read_enable[i] | (scan_ring[pair] && enable[2*pair + i]);
+        scan_read_class[i] = scan_read_class[i] | (scan_ring[pair] ? tunnel_class[2*pair + i] : '0);
+        scan_read_reserve[i] = scan_read_reserve[i] | (scan_ring[pair] ? reserve[2*pair + i] : '0);
+      end
+      scan_read_short[i] = (scan_read_class[i] == CLASS_ETH && scan_read_reserve[i] < LIMIT_W'(ETH_MIN_LIMIT))
+                           || (scan_read_class[i] == CLASS_CBUS && scan_read_reserve[i] < LIMIT_W'(CBUS_MIN_LIMIT));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_pair <= '0;
+      scan_ring <= PAIRS'(1);
       scan_sample_valid <= 1'b0;
       scan_sample_last <= 1'b0;
       scan_reserve_even <= '0;
@@ -1676,12 +1770,12 @@ module tas_ctx_engine
       cfg_limit_error <= 1'b0;
     end else begin
       // Sample a pair of tunnels
-      scan_pair <= scan_pair + PAIR_W'(1);
+      scan_ring <= {scan_ring[PAIRS-2:0], scan_ring[PAIRS-1]};
       scan_sample_valid <= 1'b1;
-      scan_sample_last <= scan_pair == '1;
-      scan_reserve_even <= enable[scan_even] ? reserve[scan_even] : '0;
-      scan_reserve_odd <= enable[scan_odd] ? reserve[scan_odd] : '0;
-      scan_short <= (enable[scan_even] && scan_even_short) || (enable[scan_odd] && scan_odd_short);
+      scan_sample_last <= scan_ring[PAIRS-1];
+      scan_reserve_even <= scan_read_enable[0] ? scan_read_reserve[0] : '0;
+      scan_reserve_odd <= scan_read_enable[1] ? scan_read_reserve[1] : '0;
+      scan_short <= |(scan_read_enable & scan_read_short);
 
       // Accumulate the pass
       if (scan_sample_valid) begin
