@@ -51,6 +51,7 @@ module tas_ref_model
   bit          open_packet [NUM_TUNNELS];
   bit          clearing [NUM_TUNNELS];
   bit          counts_unknown [NUM_TUNNELS];
+  bit          maybe_dropped [NUM_TUNNELS];
   int          open_fragments [NUM_TUNNELS];
   beat_t       held_beats [NUM_TUNNELS][$];
 
@@ -136,6 +137,7 @@ module tas_ref_model
       open_fragments[t] = 0;
       clearing[t] = 0;
       counts_unknown[t] = 0;
+      maybe_dropped[t] = 0;
       held_beats[t].delete();
     end
     for (int l = 0; l < NUM_LINKS; l++) begin
@@ -415,6 +417,20 @@ module tas_ref_model
       return;
     end
     t = int'(hdr_tunnel(header));
+
+    // A video packet of one container that meets its tunnel's enable clear
+    // around its lookup is delivered or dropped, and the test settles which
+    if (maybe_dropped[t] && ctx_class(t) == CLASS_VIDEO && hdr_class(header) == CLASS_VIDEO && hdr_first(header) &&
+        hdr_last(header) && ctx_link(t) == l && hdr_epoch(header) == ctx_epoch(t)) begin
+      counts_unknown[t] = 1;
+      expected[t] = hdr_sequence(header) + 10'd1;
+      open_packet[t] = 1;
+      open_fragments[t] = 0;
+      open_count[l]++;
+      commit(t, c, 1);
+      return;
+    end
+
     if (!enabled[t] || ctx_link(t) != l || hdr_epoch(header) != ctx_epoch(t)) begin
       if (uncertain) drop_slack[l]++;
       else drops[l]++;
@@ -436,7 +452,11 @@ module tas_ref_model
       abort_packet(t);
     end
 
+    // A dropped fragment that is not first ends its open packet, as a sequence gap would
     if (hdr_class(header) != ctx_class(t)) begin
+      if (!hdr_first(header) && open_packet[t]) begin
+        abort_packet(t);
+      end
       drop_credited(l, t);
       return;
     end

@@ -84,6 +84,18 @@ module tas_scoreboard
     return $sformatf("data %h keep %b last %0d user %0d", b.data, b.keep, b.last, b.user);
   endfunction
 
+  // Remove the optional beats at the head of a tunnel's queue and count their containers
+  function automatic int pop_optional(int index);
+    int containers;
+    containers = 0;
+    while (egress_queue[index].size() > 0 && egress_queue[index][0].optional) begin
+      if (egress_queue[index][0].boundary) containers++;
+      void'(egress_queue[index].pop_front());
+      beats_pending--;
+    end
+    return containers;
+  endfunction
+
   // Remove the optional containers at the head of a tunnel's queue, and the
   // close that follows them, once the block has closed the packet before them
   function automatic void skip_optional(int adapter, int t);
@@ -91,13 +103,8 @@ module tas_scoreboard
     int containers;
     bit closed;
     index = adapter * NUM_TUNNELS + t;
-    containers = 0;
+    containers = pop_optional(index);
     closed = 0;
-    while (egress_queue[index].size() > 0 && egress_queue[index][0].optional) begin
-      if (egress_queue[index][0].boundary) containers++;
-      void'(egress_queue[index].pop_front());
-      beats_pending--;
-    end
     if (egress_queue[index].size() > 0 && egress_queue[index][0].close) begin
       void'(egress_queue[index].pop_front());
       beats_pending--;
@@ -107,6 +114,12 @@ module tas_scoreboard
     tas_tb.note($sformatf("%s: tunnel %0d closed ahead of %0d containers that arrived during its enable clear",
                           adapter_name[adapter], t, containers));
     tas_tb.model.optional_dropped(t, containers, closed);
+  endfunction
+
+  // Remove the optional containers of a tunnel that never came, because the
+  // block dropped them without closing a packet
+  function automatic void forget_optional(int adapter, int t);
+    tas_tb.model.optional_dropped(t, pop_optional(adapter * NUM_TUNNELS + t), 1);
   endfunction
 
   // Compare one beat taken at an egress port
@@ -175,6 +188,10 @@ module tas_scoreboard
       end else if (want.boundary && !want.last && seen.last && seen.user && egress_queue[index].size() > 0 &&
                    egress_queue[index][0].optional) begin
         skip_optional(adapter, t);
+      end else if (want.optional && want.last && seen.last && seen.user) begin
+        // The block took the clear's abort on the last fragment itself
+        aborted_closes[adapter]++;
+        tas_tb.model.optional_dropped(t, 0, 0);
       end else if (seen.last != want.last || seen.user != 1'b0) begin
         tas_tb.fail($sformatf("%s: tunnel %0d tlast/tuser differ: saw %s, expected %s", adapter_name[adapter],
                               t, beat_text(seen), beat_text(want)));

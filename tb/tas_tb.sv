@@ -1462,6 +1462,7 @@ module tas_tb;
     disable_open_frame();
     enable_clear_race();
     two_slot_chains();
+    eth_short_fragments();
   endtask
 
   // Clear the enable of an Ethernet tunnel with one frame queued behind a held
@@ -1758,6 +1759,7 @@ module tas_tb;
     set_enables(model.enabled_bits, 0);
     close_across_reconfiguration("P3 close waiting across a context change", 56, 57, 3, CLASS_VIDEO, 0);
     close_across_reconfiguration("P1 close of a packet moved to vid1", 58, 59, 3, CLASS_VIDEO, 1);
+    slot_bound_full_rate();
   endtask
 
   // Wait until the far ends have run out of credit
@@ -2203,6 +2205,8 @@ module tas_tb;
     entry_timeouts();
     abort_burst();
     dropped_first_fragment();
+    dropped_middle_fragment("L4 dropped middle fragment of a video packet", 6, CLASS_VIDEO);
+    dropped_middle_fragment("L4 dropped middle fragment of an Ethernet frame", 7, CLASS_ETH);
   endtask
 
   // Tunnel of open entry e of link l in the timeout cases
@@ -3028,6 +3032,7 @@ module tas_tb;
     reconfigure_behind_stall();
     sent_count_against_take();
     close_across_reconfiguration("P1 close of a packet moved to eth_out", 40, 41, 1, CLASS_ETH, 0);
+    clear_at_last_fragment();
   endtask
 
   // Downstream frames on link 3 with a refresh shorter than a container, so
@@ -3224,6 +3229,7 @@ module tas_tb;
     end
     epochs_after_reset();
     epoch_in_traffic();
+    clear_at_lookup();
   endtask
 
   // A new epoch reaches its far end within five reverse containers of the
@@ -4512,6 +4518,418 @@ module tas_tb;
     end_case();
   endtask
 
+  // Cases of the decisions on dropped and late fragments, the Ethernet
+  // adapter's pace, the slot map and a late allocation
+
+  // Tunnel t sends fragment C0 of a packet (first, not last), then C1 (not
+  // first, the next sequence number) with the wrong class, which is dropped
+  // with credit, then C2 (not first, last). The drop ends the open packet as
+  // a sequence gap would, so C2 finds no open packet and is dropped too. A
+  // video packet takes C0's beats and one empty closing beat, an Ethernet
+  // frame is freed and sends nothing, link 0 counts one abort, and every
+  // credit comes back once.
+  task automatic dropped_middle_fragment(input string name, input int t, input logic [1:0] kind);
+    int sent;
+    int closes_before;
+    int adapter;
+    int beats_before;
+    logic [1:0] wrong;
+    container_t middle;
+    adapter = kind == CLASS_VIDEO ? int'(ADP_VID0) : int'(ADP_ETH);
+    start_case(name, t, kind, 0, 0, kind == CLASS_VIDEO ? 4 : ETH_MIN_LIMIT);
+    sw_write(ADDR_CONTROL, {16'd256, 16'd0});
+    closes_before = closes_of[t];
+    beats_before = beats_of[adapter][t];
+    sent = far0.data_sent_tunnel[t];
+    push_fragment(0, t, 1, 0, PAYLOAD_BYTES);
+    wait_sent(0, t, sent + 1);
+    wrong = kind == CLASS_VIDEO ? CLASS_ETH : CLASS_VIDEO;
+    middle = build_container(header_word(wrong, 6'(t), 1'b0, 1'b0, 6'(PAYLOAD_BYTES), far0.epoch[t], far0.up_sent[t]),
+                             random_payload());
+    far0.inject(middle);
+    far0.up_sent[t]++;
+    push_fragment(0, t, 0, 1, 30);
+    wait_sent(0, t, sent + 2);
+    note($sformatf("L4: tunnel %0d sent C0, C1 with the wrong class and C2 as the last fragment", t));
+    settle_case(t, 4000);
+    if (kind == CLASS_VIDEO) begin
+      if (closes_of[t] != closes_before + 1 || close_keep[t] != 8'd0 || close_port[t] != adapter) begin
+        fail($sformatf("tunnel %0d closed %0d packets, the last with tkeep %b; one empty closing beat on vid0 expected",
+                       t, closes_of[t] - closes_before, close_keep[t]));
+      end
+    end else if (beats_of[adapter][t] != beats_before) begin
+      fail($sformatf("tunnel %0d sent %0d beats on eth_out, none expected", t, beats_of[adapter][t] - beats_before));
+    end
+    sw_expect(counter_address(0, 1), model.drops[0], "DROPS of link 0");
+    sw_expect(counter_address(0, 2), model.aborts[0], "ABORTS of link 0");
+    end_case();
+  endtask
+
+  // Wait for the header and the last word of a tunnel's next container at a link's pins
+  task automatic wait_container_end(input int l, input int t, output longint header_at, output longint last_word);
+    int words;
+    wait_headers(l, t, 1, header_at);
+    words = 1;
+    while (words < CONTAINER_WORDS) begin
+      @(posedge core_clk);
+      if (rx_valid[l]) words++;
+    end
+    last_word = cycle;
+  endtask
+
+  // Push one fragment a number of core cycles after a reg_clk edge, and
+  // request an enable write that clears the tunnel at a fixed reg_clk edge
+  // after it. The two cycles come back for the round's report.
+  localparam int CLEAR_EDGES_AFTER = 8;
+
+  task automatic push_against_clear(input int l, input int t, input int push, input bit first, input bit last,
+                                    output longint header_at, output longint last_word, output longint request_at);
+    @(posedge reg_clk);
+    fork
+      begin
+        wait_cycles(push);
+        @(negedge core_clk);
+        push_fragment(l, t, first, last, PAYLOAD_BYTES);
+        wait_container_end(l, t, header_at, last_word);
+      end
+      begin
+        repeat (CLEAR_EDGES_AFTER) @(posedge reg_clk);
+        fork
+          set_enables(64'd1 << t, 0);
+          begin
+            wait (reg_req);
+            request_at = cycle;
+          end
+        join
+      end
+    join
+  endtask
+
+  // The last fragment of a video packet on tunnel 44 (link 2, vid1) meets an
+  // enable write that clears the tunnel, with its last word one cycle later
+  // in each round. A fragment decided ahead of the clear completes its
+  // packet, and one decided after it leaves the packet aborted with one
+  // closing beat, never both. Later fragments can only be decided later, so
+  // the sweep must go from whole packets to aborted ones exactly once, and
+  // it must reach both. The cycle in which the clear reaches the port is not
+  // seen at the ports, and the engine ignores a sequence check once its own
+  // enable is clear, so the round in which the change must come is not known
+  // to the cycle.
+  localparam int LATE_CLEAR_PUSH_LOW = 7;
+  localparam int LATE_CLEAR_PUSH_HIGH = 14;
+
+  task automatic clear_at_last_fragment();
+    int t;
+    int whole;
+    int aborted;
+    string results;
+    string misses;
+    t = 44;
+    start_case("L5 enable clear at a last fragment's decision", t, CLASS_VIDEO, 2, 1, 4);
+    watchdog_limit = cycle + 20000;
+    sw_write(ADDR_CONTROL, {16'd256, 16'd0});
+    far_records(0);
+    whole = 0;
+    aborted = 0;
+    results = "";
+    misses = "";
+    for (int push = LATE_CLEAR_PUSH_LOW; push <= LATE_CLEAR_PUSH_HIGH; push++) begin
+      int closes_before;
+      int closes;
+      int offset;
+      longint header_at;
+      longint last_word;
+      longint request_at;
+      string outcome;
+      open_video_packet(2, t, 1, header_at);
+      closes_before = closes_of[t];
+      push_against_clear(2, t, push, 0, 1, header_at, last_word, request_at);
+      wait_cycles(60);
+      poll_occupancy(t, 0, 20);
+      closes = closes_of[t] - closes_before;
+      offset = int'(last_word - request_at);
+      if (closes == 0) outcome = "whole";
+      else if (closes == 1) outcome = "aborted";
+      else outcome = "closed more than once";
+      note($sformatf("L5: last word %0d cycles after the clearing write's request: packet %s", offset, outcome));
+      results = {results, $sformatf(" %0d:%s", offset, outcome)};
+      if (closes > 1 || closes == 0 && aborted > 0) begin
+        misses = {misses, $sformatf(" %0d (%s)", offset, outcome)};
+      end
+      if (closes == 0) whole++;
+      else aborted++;
+      setup_tunnel(t, CLASS_VIDEO, 2, 1, 4, 0);
+      set_enables(64'd1 << t, 1);
+      wait_epochs(64'd1 << t, cycle, EPOCH_LIMIT, case_name);
+    end
+    far_records(1);
+    note($sformatf("L5: outcome by last word after the request:%s", results));
+    if (whole == 0 || aborted == 0) begin
+      fail($sformatf("the sweep gave %0d whole and %0d aborted packets; it must reach both sides of the decision", whole,
+                     aborted));
+    end
+    if (misses != "") begin
+      fail($sformatf("after the first aborted packet every later one must be aborted, each once:%s", misses));
+    end
+    close_case(t, 4000);
+  endtask
+
+  // Hold eth_out while a tunnel's frames are queued, then release it and
+  // count the beats and idle cycles from the first beat to the last tlast
+  task automatic eth_back_to_back(input int t, input int sizes [$], input string what, output string miss);
+    int sent;
+    int containers;
+    int expected;
+    int beats;
+    int lasts;
+    int idle;
+    longint first;
+    containers = 0;
+    expected = 0;
+    foreach (sizes[i]) begin
+      int left;
+      left = sizes[i];
+      while (left > 0) begin
+        int length;
+        length = left > PAYLOAD_BYTES ? PAYLOAD_BYTES : left;
+        expected += (length + 3) / 4;
+        left -= length;
+        containers++;
+      end
+    end
+    ready_mode[2] = 2;
+    sent = far1.data_sent_tunnel[t];
+    foreach (sizes[i]) begin
+      far1.queue_packet(t, sizes[i]);
+    end
+    wait_sent(1, t, sent + containers);
+    wait_cycles(80);
+    ready_mode[2] = 0;
+    do @(posedge core_clk); while (!(eth_out_tvalid && eth_out_tready));
+    first = cycle;
+    beats = 0;
+    lasts = 0;
+    idle = 0;
+    forever begin
+      if (eth_out_tvalid && eth_out_tready) begin
+        beats++;
+        if (eth_out_tlast) lasts++;
+      end else begin
+        idle++;
+      end
+      if (lasts == sizes.size() || cycle - first > 4 * expected) break;
+      @(posedge core_clk);
+    end
+    note($sformatf("N1: %s: %0d beats and %0d idle cycles from the first beat to the last tlast, %0d beats expected",
+                   what, beats, idle, expected));
+    miss = "";
+    if (lasts != sizes.size() || beats != expected || idle != 0) begin
+      miss = $sformatf(" %s: %0d of %0d frames in %0d beats and %0d idle cycles;", what, lasts, sizes.size(), beats,
+                       idle);
+    end
+  endtask
+
+  // Frames queued behind a held eth_out leave back to back once it is
+  // released: six 105-byte frames in 162 beats, then 44-byte and 3-byte
+  // frames in turn. A beat is expected in every cycle.
+  task automatic eth_short_fragments();
+    int t;
+    int long_frames [$];
+    int mixed_frames [$];
+    string long_miss;
+    string mixed_miss;
+    t = 37;
+    start_case("N1 frames back to back on eth_out", t, CLASS_ETH, 1, 0, ETH_MIN_LIMIT);
+    for (int i = 0; i < 6; i++) begin
+      long_frames.push_back(105);
+      mixed_frames.push_back(44);
+      mixed_frames.push_back(3);
+    end
+    eth_back_to_back(t, long_frames, "six 105-byte frames", long_miss);
+    eth_back_to_back(t, mixed_frames, "44-byte and 3-byte frames in turn", mixed_miss);
+    if (long_miss != "" || mixed_miss != "") begin
+      fail($sformatf("eth_out idled between queued frames:%s%s", long_miss, mixed_miss));
+    end
+    close_case(t, 4000);
+  endtask
+
+  // Reserves and pools at the slot bound on all four links, with OPEN_ENTRIES
+  // video tunnels a link, and both video ports held until the far ends have
+  // spent their credit, so that only the slots outside the bound are free.
+  // The ports are then released with every tunnel still queued, so all four
+  // links run at full rate within credit while each freed slot is taken
+  // again at once. No container may be dropped for want of a slot.
+  localparam int BOUND_PACKETS = 6;
+
+  task automatic slot_bound_full_rate();
+    int tunnels [$];
+    int checked [$];
+    int drops_before [NUM_LINKS];
+    int pool;
+    int one_group_before;
+    int sends_before;
+    logic [63:0] mask;
+    logic [31:0] value;
+    begin_case("G3 full rate at the slot bound");
+    watchdog_limit = cycle + 20000;
+    clear_all_tunnels();
+    pool = SLOT_BOUND / NUM_LINKS - 2 * OPEN_ENTRIES;
+    sw_write(ADDR_CONTROL, {16'd256, 16'd0});
+    sw_write(ADDR_POOL, {4{8'(pool)}});
+    mask = '0;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int e = 0; e < OPEN_ENTRIES; e++) begin
+        setup_tunnel(16 * l + 2 + e, CLASS_VIDEO, l, e % 2, 2, 0);
+        mask[16 * l + 2 + e] = 1;
+      end
+    end
+    add_tunnels(tunnels, mask);
+    set_enables(mask, 1);
+    wait_adopted(mask);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      sw_read(counter_address(l, 1), value);
+      drops_before[l] = int'(value);
+    end
+    one_group_before = int'(slot_monitor_one_group);
+    sends_before = int'(slot_monitor_sends);
+
+    // Fill the buffer to the bound behind the held video ports
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    foreach (tunnels[i]) begin
+      for (int k = 0; k < BOUND_PACKETS; k++) begin
+        `FAR_DO(model.ctx_link(tunnels[i]), queue_packet(tunnels[i], 4 * PAYLOAD_BYTES))
+      end
+    end
+    wait_credit_spent();
+    sw_read(ADDR_STATUS, value);
+    note($sformatf("G3: credit spent with reserves and pools of %0d slots, STATUS free_slots %0d", SLOT_BOUND,
+                   value[24:16]));
+    if (int'(value[24:16]) > NUM_SLOTS - SLOT_BOUND) begin
+      fail($sformatf("STATUS free_slots %0d, more than the %0d outside the bound", value[24:16],
+                     NUM_SLOTS - SLOT_BOUND));
+    end
+
+    // Run all four links at full rate from the full buffer
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    drain(12000, case_name);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      sw_read(counter_address(l, 1), value);
+      if (int'(value) != drops_before[l]) begin
+        fail($sformatf("link %0d DROPS rose from %0d to %0d at the slot bound", l, drops_before[l], value));
+      end
+    end
+    if (slot_monitor_bound) begin
+      note($sformatf("G3: slot map monitor: %0d of %0d slots sent while every free slot lay in one group",
+                     int'(slot_monitor_one_group) - one_group_before, int'(slot_monitor_sends) - sends_before));
+    end
+    checked.push_back(tunnels[0]);
+    check_counters(checked, case_name);
+    end_case();
+  endtask
+
+  // A video packet of one container on tunnel 11 (link 3, vid0) meets an
+  // enable write that clears the tunnel, with its header one cycle later in
+  // each round, so that the clear reaches the port around the cycle in which
+  // the lookup answer leaves. vid0 is held and plugged by tunnel 14, so a
+  // container that is taken keeps its slot in its queue. Software then reads
+  // TUNNEL_STATUS and writes the next epoch's context at once. A container
+  // that is delivered later must have shown in the occupancy read or had the
+  // write refused, and the new epoch's released count must stay 0. The sweep
+  // must reach both a dropped and a delivered container.
+  localparam int LOOKUP_CLEAR_PUSH_LOW = 18;
+  localparam int LOOKUP_CLEAR_PUSH_HIGH = 23;
+
+  task automatic clear_at_lookup();
+    int t;
+    int plug;
+    int l;
+    int delivered_rounds;
+    int dropped_rounds;
+    string results;
+    string misses;
+    t = 11;
+    plug = 14;
+    l = 3;
+    start_case("E1 enable clear against a lookup answer", t, CLASS_VIDEO, l, 0, 2);
+    watchdog_limit = cycle + 20000;
+    setup_tunnel(plug, CLASS_VIDEO, l, 0, PLUG_CONTAINERS + 1, 0);
+    set_enables(64'd1 << plug, 1);
+    wait_adopted(64'd1 << plug);
+    far_records(0);
+    delivered_rounds = 0;
+    dropped_rounds = 0;
+    results = "";
+    misses = "";
+    for (int push = LOOKUP_CLEAR_PUSH_LOW; push <= LOOKUP_CLEAR_PUSH_HIGH; push++) begin
+      int beats_before;
+      int occupancy;
+      int offset;
+      bit refused;
+      bit delivered;
+      bit done;
+      logic [31:0] status;
+      logic [31:0] rdata;
+      logic [31:0] word;
+      longint header_at;
+      longint last_word;
+      longint request_at;
+      string outcome;
+      string write;
+      beats_before = beats_of[0][t];
+      model.maybe_dropped[t] = 1;
+      plug_video(l, plug, 0);
+      push_against_clear(l, t, push, 1, 1, header_at, last_word, request_at);
+      sw_read(tunnel_status_address(t), status);
+      occupancy = int'(status[8:0]);
+      word = context_word(CLASS_VIDEO, l, 0, model.ctx_epoch(t) + 4'd1, 2, 0);
+      reg_access(1, context_address(t, 0), word, rdata, refused, done);
+      if (!done) begin
+        fail("the context write after the clear did not complete");
+      end else if (!refused) begin
+        sw_written(context_address(t, 0), word);
+      end
+      ready_mode[0] = 0;
+      wait_cycles(120);
+      delivered = beats_of[0][t] != beats_before;
+      if (!delivered) begin
+        scoreboard.forget_optional(0, t);
+      end
+      model.maybe_dropped[t] = 0;
+      offset = int'(header_at - request_at);
+      outcome = delivered ? "delivered" : "dropped";
+      write = refused ? "refused" : "taken";
+      note($sformatf("E1: header %0d cycles after the clearing write's request: %s, occupancy read %0d, context write %s",
+                     offset, outcome, occupancy, write));
+      results = {results, $sformatf(" %0d:%s", offset, outcome)};
+      if (delivered && occupancy == 0 && !refused) begin
+        misses = {misses, $sformatf(" %0d", offset)};
+      end
+      if (delivered) delivered_rounds++;
+      else dropped_rounds++;
+      if (refused) begin
+        poll_occupancy(t, 0, 20);
+        setup_tunnel(t, CLASS_VIDEO, l, 0, 2, 0);
+      end
+      set_enables(64'd1 << t, 1);
+      wait_epochs(64'd1 << t, cycle, EPOCH_LIMIT, case_name);
+      wait_cycles(100);
+      check_tunnel_status(t, case_name);
+    end
+    far_records(1);
+    note($sformatf("E1: outcome by header after the request:%s", results));
+    if (delivered_rounds == 0 || dropped_rounds == 0) begin
+      fail($sformatf("the sweep gave %0d delivered and %0d dropped containers; it must reach both sides of the lookup",
+                     delivered_rounds, dropped_rounds));
+    end
+    if (misses != "") begin
+      fail($sformatf("old containers delivered after a context write that the block took with occupancy 0, header after the request:%s",
+                     misses));
+    end
+    close_case(t, 4000);
+  endtask
+
   // Run control
 
   initial begin
@@ -4616,6 +5034,10 @@ module tas_tb;
     far1.summary();
     far2.summary();
     far3.summary();
+    if (slot_monitor_bound) begin
+      $display("tas_tb: slot map monitor: %0d slots sent and %0d freed, %0d sent while every free slot lay in one group",
+               slot_monitor_sends, slot_monitor_releases, slot_monitor_one_group);
+    end
     $display("tas_tb: test %s ended at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

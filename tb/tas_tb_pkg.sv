@@ -9,6 +9,13 @@ package tas_tb_pkg;
   localparam int PREFETCH_SLOTS = 8;
   localparam int SLOT_BOUND = NUM_SLOTS - PREFETCH_SLOTS;
 
+  // Figures of the slot map monitor. Only the monitor's own build binds it,
+  // because the sign-off bench may not reach inside the design.
+  bit          slot_monitor_bound;
+  int unsigned slot_monitor_sends;
+  int unsigned slot_monitor_releases;
+  int unsigned slot_monitor_one_group;
+
   typedef logic [15:0][31:0] container_t;
   typedef logic [51:0][7:0] payload_t;
 
