@@ -221,7 +221,7 @@ Two reviews of the specification after the registered interfaces looked at the s
    * - S6
      - A credited drop of a middle fragment does not abort its packet, so a video packet closes with a hole and no ``tuser``.
      - No test. The block does what the container outcomes table states, and a change needs a decision in the specification first.
-     - Not run.
+     - Covered since by the two L4 cases of the ``test=entries`` run (review of the link port's prepared decision), which fail on the RTL at 5b6751d.
    * - S7
      - One pop register can hold up every adapter behind a waiting append while the walker frees a long chain.
      - Gone with the start pop. A tunnel is ready only once its append has been taken, so the pop register never holds the pop of a waiting append.
@@ -347,7 +347,7 @@ The timing change of the context engine, the downstream ingress and the video ad
      - A context write is judged on the idle state of the cycle before. An allocation taken in that cycle or the write's own cycle would be let through with a slot of the old epoch still held. Every such allocation comes from a lookup answer that left before the enable clear, which reaches the occupancy within about 8 cycles, and the status read and the context write that follow the clear each take about 20 core cycles, so the case could not be reached. The specification gives no bound for a late allocation.
      - none shown
      - The bound for a late allocation is to be stated in the specification beside the bound for a credited drop's release.
-     - No directed test yet (the ``test=resets`` run with the enable clear in the cycle in which a lookup answer of the tunnel leaves, then the reconfiguration; the status read or the occupancy must show the slot before the write, and the new epoch's released count must not rise). Not run.
+     - The ``test=resets`` run, case "E1 enable clear against a lookup answer", the run's last. Tunnel 11 on link 3 sends a packet of one container against an ``ENABLE0`` write that clears it, the header one cycle later in each of six rounds, so that the clear meets the lookup answer. ``vid0`` is held and plugged by tunnel 14, so a container that is taken keeps its slot in its queue. Software then reads ``TUNNEL_STATUS`` and writes the next epoch's context at once. A container that is delivered later must have shown in the occupancy read or had the write refused, and after the next enable ``TUNNEL_STATUS`` must show nothing released. Passes on the RTL at 5b6751d. With the header 0 to 3 cycles after the write's request the container was delivered, the occupancy read 1 and the context write was refused, and from 4 cycles on the container was dropped, the occupancy read 0 and the write was taken. A held ``vid0`` alone is not enough, because the video adapter reads a whole container into its prefetch and frees the slot before its beats leave, so the occupancy reads 0 while the data still waits (seen in a first form of the case, not kept). A late allocation that reaches the occupancy only after the status read is not reached: the read comes about 50 cycles after the clear.
 
 Review of the link port's prepared decision
 -------------------------------------------
@@ -382,12 +382,12 @@ The change that prepares each entry action of a link port a cycle ahead from reg
      - A fragment that is not first and is dropped with credit (for its class, its credit or want of a slot) still advances its open entry's expected sequence number, so the packet goes on without it and is delivered with ``tuser`` 0. This is the same kind of silent loss as L2, for a middle fragment.
      - minor
      - None yet. The specification has to say whether such a drop aborts the packet, as a sequence gap would.
-     - No directed test yet. Found by reading the RTL while fixing L2. Not run.
+     - The ``test=entries`` run, cases "L4 dropped middle fragment of a video packet" and "L4 dropped middle fragment of an Ethernet frame", the run's last two. Tunnel 6 (video, ``vid0``) and then tunnel 7 (Ethernet) send C0 (first, not last), C1 (not first, the next sequence number) with the wrong class and C2 (not first, last). The expected outcome takes such a drop to abort the packet as a sequence gap would: C0's beats and one empty closing beat on ``vid0``, nothing on ``eth_out``, C2 dropped, ``ABORTS`` of link 0 up by one, both drops counted and every credit back once. Fails on the RTL at 5b6751d: C2's beats follow C0's on ``vid0`` where the closing beat is expected, so the run stops in the video case and the Ethernet case is not reached. Both cases pass on a copy of the RTL with the link port of commit b8c3ee1, which holds the fix. The drops of a later fragment over credit or for want of a slot have no case, because the bench's far ends never overdraw credit and the model does not predict those drops.
    * - L5
      - A last fragment of a tunnel whose enable is cleared in the cycle in which the fragment is decided, or the cycle before, completes its packet, while the interface's table of requests that meet says that a packet whose container is decided after an enable clear is aborted.
      - minor
      - None yet. Older than the prepared decision.
-     - No directed test yet. Found by reading the RTL while fixing L1. Not run.
+     - The ``test=registers`` run, case "L5 enable clear at a last fragment's decision", the run's last. Tunnel 44 (link 2, ``vid1``) opens a video packet, and its last fragment is sent against an ``ENABLE1`` write that clears the tunnel, the last word one cycle later in each of eight rounds. Each round must give the packet whole or aborted with one closing beat, never both, the rounds must change from whole to aborted exactly once, and the sweep must reach both. The cycle in which the link port captures the clear is not seen at the ports, and the context engine ignores a sequence check once its own enable is clear, so ``TUNNEL_STATUS`` cannot show on which side of the clear a fragment was decided. The case therefore cannot tell the fault from a port whose change comes one or two cycles earlier, and it passes on the RTL at 5b6751d. On that RTL the packet was whole with the last word up to 9 cycles after the write's request and aborted from 11, and the two rounds at 10 gave one of each, since the clear's crossing into the core moves by a cycle with the phase of ``reg_clk``. The same rounds on a copy with the link port of commit b8c3ee1 gave whole up to 9 and aborted at both rounds at 10, which is the one difference the fault makes here.
 
 Review of the slot manager's timing change
 ------------------------------------------
@@ -432,12 +432,12 @@ The change that counts a leaving descriptor in the Ethernet adapter's ``want`` a
      - When the descriptor waiting behind a full container is a packet's last fragment of one to four bytes, it leaves in the cycle after the full one, ``want`` is low for that cycle, and the next pop is chosen a cycle late, so ``eth_out`` idles one cycle after that fragment's ``tlast``. 48 frames of 105 bytes took 1,343 cycles against 1,296 before the change, and alternating 44-byte and 3-byte packets were 8% slower. Each link still gets at most 14 cycles of the port for a container, against 16.
      - minor
      - None yet. Comparing against one more entry in the registered ``want`` removed every gap in the stand-alone simulation, which is safe only because the scheduler never chooses a pop in the cycle in which a descriptor arrives; that rule would then have to be stated.
-     - No directed test yet (``test=store_forward`` with six 105-byte frames queued behind a held ``eth_out``, then ``eth_out_tvalid`` expected high in all 162 cycles to the sixth ``tlast``; 167 cycles on the current RTL in the stand-alone simulation). Not run in the bench.
+     - The ``test=store_forward`` run, case "N1 frames back to back on eth_out", the run's last. Tunnel 37 (Ethernet, link 1) queues six 105-byte frames behind a held ``eth_out``, then six pairs of 44-byte and 3-byte frames. Once the port is released, a beat is expected in every cycle from the first beat to the last ``tlast``. Fails on the RTL at 5b6751d: 162 beats took 167 cycles, and the 72 beats of the pairs 77 cycles. The case passes on a copy of the RTL with the Ethernet adapter of commit 82b99c2 (162 beats in 162 cycles, 72 in 72).
    * - N2
      - The third entry of the Ethernet and control-bus adapters' descriptor queues is never used. With ``want`` as specified and one pop in flight per adapter, at most two descriptors are held, so the specification's reason for three (one whose pop may be in flight) does not hold, and the RTL comment that the scheduler can pop again in the cycle in which a descriptor arrives is wrong.
      - minor
      - None yet. The fix of N1 would use the entry.
-     - No directed test yet (an assertion that the descriptor count reaches three under a held port). At most two were held in 600 random stand-alone runs.
+     - No case. The descriptor count is not seen at the ports, and the sign-off bench may not reach inside the design, so the assertion was not written. At most two were held in 600 random stand-alone runs.
 
 Review of the two-stage free-slot search
 ----------------------------------------
@@ -462,9 +462,9 @@ The slot manager's two-stage search of the free map (a register per group of 16 
      - No check of the testbench looks at a prefetched slot as it is sent, so a slot handed out twice would show only as corrupted data or a free count over 256.
      - minor
      - None needed in the RTL.
-     - No directed test yet (a copy of the free map in the testbench, updated from releases and sends, failing when ``pf_slot`` is sent while not free). Not run.
+     - A monitor (``tb/tas_slot_monitor.sv``, bound into the slot manager) keeps a copy of the free map, set by each slot that the map frees and cleared by each slot sent to a link port, and fails when a slot is sent while not free, sent to two ports at once or freed while free. The sign-off bench may not reach inside the design, so ``tb/run_slot_monitor.sh`` builds the bench with the monitor and runs it (``test=stall`` and ``test=workload`` unless other runs are named), and it fails when the monitor is not bound. On the RTL at 5b6751d the monitor found no fault in ``test=stall`` (1,047 slots sent and 1,039 freed) or ``test=workload`` (7,573 and 7,565), nor in ``test=entries``, ``test=registers``, ``test=store_forward``, ``test=stall`` and ``test=resets`` on a copy with the link port of commit b8c3ee1 and the Ethernet adapter of commit 82b99c2. On a copy of the slot manager whose free map is never cleared by a send, it stopped ``test=stall`` at cycle 22, when slot 0 was sent for the second time. The monitor cannot be bound to a flat netlist, which has no slot manager module, and it is not part of the sign-off bench.
    * - G3
      - The case in which every free slot lies in one group of 16, where the search sends a slot every second cycle and refill takes up to 13 cycles, is never reached at full rate: the workload keeps at least 88 slots free.
      - minor
      - None needed in the RTL.
-     - No directed test yet (the 248-slot bound with both video ports held until a handful of slots in one group are free, then all four links at full rate within credit; no drop for want of a slot, refill within 13 cycles). Not run.
+     - The ``test=stall`` run, case "G3 full rate at the slot bound", the run's last. Four video tunnels on each link take reserves and pools of 248 slots, both video ports are held until the far ends have spent all their credit (``free_slots`` reads 8), and the ports are then released with every tunnel still queued, so that all four links run at full rate within credit while each freed slot is taken again. ``DROPS`` must not rise on any link and every packet must arrive. Refill time is not seen at the ports, and a late refill shows only as a drop. Passes on the RTL at 5b6751d. The slot map monitor counted 1 of the case's 384 sent slots, and 3 of the run's, as sent while every free slot lay in one group, so that state is reached only in passing. Once the ports are released most slots are free again, because at full rate most of each link's credit is in the credit loop and not in the buffer.
