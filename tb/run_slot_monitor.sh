@@ -72,7 +72,7 @@ for test in "${tests[@]}"; do
   log="$out/run.test=$test.log"
   echo "slot monitor: running test=$test"
   "$out/obj/bench" +test="$test" +period_ns=13.33 > "$log" 2>&1
-  figures=$(grep "slot map monitor:" "$log")
+  figures=$(grep "^tas_tb: slot map monitor:" "$log")
   if [ -z "$figures" ]; then
     echo "slot monitor: test=$test: the monitor was not bound, see $log"
     status=1
