@@ -411,8 +411,8 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
    * - T2
      - An abort that an enable clear queues behind several chain aborts of the same link is taken about 350 cycles after the clear. Software that follows the reconfiguration sequence (occupancy 0, context rewritten to another port, enabled) can append the tunnel's first new container before that abort is taken. If the container is still queued when the abort arrives, the abort flag is set on the new packet's tail, so the new packet is closed in its middle, the old packet is never closed and the new context's aborted count rises by one. With an empty queue the token keeps the old port and the close is only late.
      - minor
-     - None yet. The abort can carry the tunnel's epoch and be dropped for a newer one, or the reconfiguration sequence can wait for the link's abort queue to drain, which a status bit would show.
-     - The ``test=review`` run, case "T2 delayed enable-clear abort against a moved tunnel", the run's last. Link 0 holds three open Ethernet packets of 29 slots and the open video packet of tunnel 36, whose only container has left for ``vid0``, and link 2 one more Ethernet packet of 29 slots, so that the walker is busy longer. One enable write clears all five. Software then reads the occupancy 0, moves the context to link 1 and ``vid1`` and enables the tunnel, and its next packet (two containers) is sent while ``vid1`` is held and its prefetch is filled by another tunnel, so that the packet waits in the tunnel's queue. The new packet starts at the pins 269 cycles after the clear, and ``vid1`` is released 600 cycles after the clear. Fails on the current RTL: the new packet's last beat on ``vid1`` carries ``tuser`` and ``vid0`` sends no close. Without the plug the adapter takes the new container into its prefetch, the queue is empty when the abort arrives, and the close comes on ``vid0`` 369 cycles after the clear (a first form of the case, not kept). The run is listed as open.
+     - Each tunnel's queue keeps the link port that appended its tail, and a video abort flags the tail only if its own link appended it. Otherwise it leaves a token for its own video port, and each tunnel has one token flag per video port, so the old packet is closed on its old port and the new packet is left alone. A tail from another link always belongs to a newer packet, because a link's commands are taken in order and a tunnel can move to another link only through a context write at occupancy 0. A pop takes a token only on the token's port, since a pop of the new port chosen before the token was set can still be presented.
+     - The ``test=review`` run, case "T2 delayed enable-clear abort against a moved tunnel", the run's last. Link 0 holds three open Ethernet packets of 29 slots and the open video packet of tunnel 36, whose only container has left for ``vid0``, and link 2 one more Ethernet packet of 29 slots, so that the walker is busy longer. One enable write clears all five. Software then reads the occupancy 0, moves the context to link 1 and ``vid1`` and enables the tunnel, and its next packet (two containers) is sent while ``vid1`` is held and its prefetch is filled by another tunnel, so that the packet waits in the tunnel's queue. The new packet starts at the pins 269 cycles after the clear, and ``vid1`` is released 600 cycles after the clear. Before the fix the new packet's last beat on ``vid1`` carried ``tuser`` and ``vid0`` sent no close. Without the plug the adapter takes the new container into its prefetch, the queue is empty when the abort arrives, and the close comes on ``vid0`` 369 cycles after the clear (a first form of the case, not kept). Passes since the fix: the old packet is closed on ``vid0`` by one empty beat 370 cycles after the clear, the new packet arrives whole on ``vid1`` and the new context counts no abort.
 
 Review of the Ethernet adapter's want
 -------------------------------------

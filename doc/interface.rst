@@ -411,6 +411,8 @@ Where requests meet
      - the container is decided on its lookup, so a packet of one fragment is delivered; a packet that it opens or continues is aborted as with every other open packet of the tunnel (counted in ``ABORTS`` and the aborted count, a video packet closed with ``tlast`` and ``tuser``)
    * - A tunnel moved to another port while the closing beat of its aborted video packet still waits behind the old port's ``tready``
      - the closing beat goes out on the old port, and the tunnel's containers on the new port wait until the old port's adapter has taken the close from the slot manager
+   * - A tunnel moved to another link and port, and its new packet received there, before the abort of its old packet is taken (an enable clear that waits behind other aborts of the old link)
+     - the old packet is closed by one beat with ``tkeep`` 0, ``tlast`` and ``tuser`` on the old port, and the new packet is delivered whole on the new port. The new packet's containers wait until the old port's adapter has taken the close.
    * - A ``CONTROL`` write and a running idle timer
      - the timer compares with the new value from the next cycle
    * - A context read and a counter update of the same word

@@ -286,7 +286,11 @@ The candidate comes from a search in two registered stages, so that no cycle run
 
 ``PREFETCH_DEPTH`` is 2, from the rate and the registered round trip. A take is registered in the port and again at the slot manager, where it returns a credit. The port then waits up to three cycles for its turn in the round robin, and the slot is registered in the slot manager and again in the port, so the refill is ready 6 to 9 cycles after the take. While every free slot lies in one group, the port waits up to seven cycles for its turn and the refill takes up to 13 cycles, still less than a container time. One slot would cover one container per 16 cycles, but a lookup that waits for its grant can bring the takes of two containers within a few cycles of each other. The second slot covers that case. A third take within one round trip would need a lookup delayed by more than a container time, since the port keeps only two container records. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
 
-Each tunnel has a fragment queue (head, tail, valid) in flops. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links. A video abort sets an abort flag on the tunnel's queued tail slot, or, if the queue is empty, a per-tunnel abort token that is sent ahead of any later container. The token keeps the video port named by the abort command, which is the port of the packet that it closes. While the token waits, the tunnel is offered to that port's adapter alone, so the token is answered there even when a reconfiguration has moved the tunnel to another adapter, and the tunnel's later containers wait until the token has been popped.
+Each tunnel has a fragment queue (head, tail, valid) in flops, together with the link port that appended its tail. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links.
+
+A video abort sets an abort flag on the tunnel's queued tail slot if the abort's own link appended that tail. Otherwise, when the queue is empty or its tail came from another link, the abort leaves an abort token for the video port named by the abort command, which is the port of the packet that it closes. Each tunnel has one token flag for each video port. A tail from another link always belongs to a newer packet. A link's commands are taken in order, so its abort comes before any later append of its own, and a tunnel moves to another link only through a context write, which is refused while the tunnel's occupancy is not 0, so none of the old packet's containers can still be queued. This covers an abort that an enable clear queues behind several chain aborts of its link and that is taken some hundred cycles later, after software has moved the tunnel to another link and port and appended its new packet there. The new packet is left alone and the old one is closed by a beat of its own on its old port.
+
+While a token waits, the tunnel is offered to that port's adapter alone, so the token is answered there even when a reconfiguration has moved the tunnel to another adapter, and the tunnel's later containers wait until the token has been popped. A pop takes the token only when it comes from the token's port. A pop of the new port that the scheduler chose before the token was set is still presented in the next cycle, and it then reads the queue's head as usual.
 
 The slot manager takes one command a cycle, in round robin over the link ports. It writes the metadata of ``cmd_slot`` in the cycle that takes the command, and the link from the queue's old tail and the link from ``cmd_prev_slot`` in the following cycles. A pop completes two cycles after its transfer. The new head is then, in order of precedence, the successor captured in the bypass register, the head of a chain appended to that tunnel in the same cycle if the completing slot was the tail, nothing (the queue is empty) if the completing slot was the tail, or the next slot read from the SRAM. A ``CMD_ABORT_VIDEO`` is not taken in a cycle in which the pop of a queue's tail completes, whichever tunnel the queue belongs to. The walker uses the read port only in cycles without a pop.
 
@@ -617,11 +621,11 @@ The tables give the choice for each group.
    * - link port: command send register
      - the decision of the same cycle
      - data enable
-   * - slot manager: queue head, tail and adapter of each tunnel
+   * - slot manager: queue head, tail, adapter and appending link of each tunnel
      - the command taken and the pop completing in the same cycle
      - data enable
-   * - slot manager: adapter kept by each tunnel's abort token
-     - the video abort taken in the same cycle
+   * - slot manager: abort token of each tunnel and video port
+     - the video abort and the pop taken in the same cycle
      - data enable
    * - slot manager: command and release receive queues
      - the receive register alone (every arrival is stored, and the read pointer steps past an arrival taken at once)
@@ -733,7 +737,6 @@ Open items
 These items are known in the current RTL and are not yet settled.
 
 - A container that aborts its own tunnel's open video packet (a first fragment, or a sequence gap, while the packet's last fragment never came) reaches its video port 17 cycles after its last word with the block otherwise idle, against the bound of 12. Its append finds the abort token waiting, raises no start pop, and its pop waits for the token's pop to be answered (design review, T1).
-- An abort that an enable clear queues behind several chain aborts of the same link can be taken after software has moved the tunnel to another video port by the reconfiguration sequence. If the tunnel's new packet is still queued then, the abort flag is set on its tail, so the new packet closes in its middle and the old one is never closed (design review, T2).
 - A container whose last word comes 11 cycles after an enable write that clears another tunnel of the same link is decided a cycle late, which gives 13 cycles of latency (design review, L1). Idle-timeout aborts no longer delay a decision.
 - A fragment that is not first and is dropped with credit advances its open entry's expected sequence number, so the packet goes on without it (design review, L4). A last fragment decided in the cycle of an enable clear, or the cycle after, completes its packet (design review, L5).
 - The context engine is about 46,000 cells on the synthesized netlist of main at 6fcf7d6, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.

@@ -174,6 +174,7 @@ module tas_slot_mgr
   command_t                command_selected;
   logic [1:0]              command_ops [NUM_LINKS];
   logic [TUNNEL_W-1:0]     command_tunnels [NUM_LINKS];
+  logic [1:0]              command_adapters [NUM_LINKS];
   logic [NUM_LINKS-1:0]    link_release_valid;
   logic [NUM_LINKS-1:0]    link_release_frees;
   logic [NUM_LINKS-1:0]    link_release_credit;
@@ -188,23 +189,26 @@ module tas_slot_mgr
   logic [NUM_LINKS-1:0]    link_abort_chain;
   logic [NUM_LINKS-1:0]    link_queue_valid;
   logic [NUM_LINKS-1:0]    link_queue_token;
+  logic [NUM_LINKS-1:0]    link_own_queue;
   logic [NUM_LINKS-1:0]    link_drains;
   logic [NUM_LINKS-1:0]    link_join;
   logic [NUM_LINKS-1:0]    link_start;
   logic [NUM_LINKS-1:0]    link_flag;
+  logic [NUM_LINKS-1:0]    link_token [2];
   logic [NUM_LINKS-1:0]    link_hits_pop;
   logic [NUM_TUNNELS-1:0]  link_select [NUM_LINKS];
 
   // Queue tables
   logic [SLOT_W-1:0]       queue_head [NUM_TUNNELS];
   logic [SLOT_W-1:0]       queue_tail [NUM_TUNNELS];
+  logic [1:0]              queue_link [NUM_TUNNELS];
   logic [NUM_TUNNELS-1:0]  queue_valid;
   logic [NUM_TUNNELS-1:0]  queue_token;
+  logic [NUM_TUNNELS-1:0]  video_token [2];
   logic [NUM_TUNNELS-1:0]  tunnel_append;
-  logic [NUM_TUNNELS-1:0]  tunnel_abort;
   logic [NUM_TUNNELS-1:0]  tunnel_drains;
-  logic [NUM_TUNNELS-1:0]  token_set;
-  logic [NUM_TUNNELS-1:0]  token_clear;
+  logic [NUM_TUNNELS-1:0]  token_set [2];
+  logic [NUM_TUNNELS-1:0]  token_clear [2];
   logic [NUM_TUNNELS-1:0]  head_load;
   logic [NUM_TUNNELS-1:0]  head_from_response;
   logic [NUM_SLOTS-1:0]    abort_flag;
@@ -217,6 +221,7 @@ module tas_slot_mgr
   logic [NUM_LINKS-1:0]    command_last;
   logic [NUM_LINKS-1:0]    command_eligible;
   logic                    command_take;
+  logic [1:0]              command_link;
   logic [TUNNEL_W-1:0]     command_tunnel;
   logic [SLOT_W-1:0]       command_slot;
   logic [SLOT_W-1:0]       command_head;
@@ -339,6 +344,7 @@ module tas_slot_mgr
     assign command_in[link] = received_command;
     assign command_ops[link] = received_command.op;
     assign command_tunnels[link] = received_command.tunnel;
+    assign command_adapters[link] = received_command.adapter;
 
     assign arriving_release.slot_valid = rel_slot_valid[link];
     assign arriving_release.slot = rel_slot[SLOT_W * link +: SLOT_W];
@@ -469,10 +475,16 @@ module tas_slot_mgr
       link_abort_chain[link] = command_ops[link] == CMD_ABORT_CHAIN;
       link_queue_valid[link] = queue_valid[command_tunnels[link]];
       link_queue_token[link] = queue_token[command_tunnels[link]];
+      link_own_queue[link] = queue_link[command_tunnels[link]] == 2'(link);
       link_drains[link] = response_drain && (command_tunnels[link] == stage2_tunnel);
       link_join[link] = link_append[link] && link_queue_valid[link] && !link_drains[link];
       link_start[link] = link_append[link] && !link_join[link];
-      link_flag[link] = link_abort_video[link] && link_queue_valid[link];
+      // Flag the queued tail only if the abort's own link appended it. A tail from another link belongs to
+      // a newer packet of a tunnel that has since moved, so the old packet gets a token on its own port.
+      link_flag[link] = link_abort_video[link] && link_queue_valid[link] && link_own_queue[link];
+      for (int a = 0; a < 2; a++) begin
+        link_token[a][link] = link_abort_video[link] && !link_flag[link] && (command_adapters[link] == 2'(a));
+      end
       link_hits_pop[link] = command_tunnels[link] == stage1_tunnel;
       for (int t = 0; t < NUM_TUNNELS; t++) begin
         link_select[link][t] = command_tunnels[link] == TUNNEL_W'(t);
@@ -506,9 +518,11 @@ module tas_slot_mgr
   // Mux the fields of the granted command
   always_comb begin
     command_selected = '0;
+    command_link = '0;
     for (int link = 0; link < NUM_LINKS; link++) begin
       if (command_grant[link]) begin
         command_selected = command_selected | command_in[link];
+        command_link = command_link | 2'(link);
       end
     end
   end
@@ -581,7 +595,7 @@ module tas_slot_mgr
   assign pending_addr = join_valid ? join_addr : link_addr;
   assign pop_ready = !(write_busy && (pop_tunnel == pending_tunnel));
   assign pop_take = pop_valid && pop_ready;
-  assign pop_token = queue_token[pop_tunnel];
+  assign pop_token = !pop_adapter[1] && video_token[pop_adapter[0]][pop_tunnel];
   assign pop_read = pop_take && !pop_token;
 
   // Give the read port to the walker only when no pop is asked for
@@ -679,16 +693,19 @@ module tas_slot_mgr
   always_comb begin
     for (int t = 0; t < NUM_TUNNELS; t++) begin
       tunnel_append[t] = 1'b0;
-      tunnel_abort[t] = 1'b0;
+      for (int a = 0; a < 2; a++) begin
+        token_set[a][t] = 1'b0;
+        token_clear[a][t] = pop_take && (pop_tunnel == TUNNEL_W'(t)) && (pop_adapter == 2'(a));
+      end
       for (int link = 0; link < NUM_LINKS; link++) begin
         tunnel_append[t] = tunnel_append[t] | (command_grant[link] & link_append[link] & link_select[link][t]);
-        tunnel_abort[t] = tunnel_abort[t] | (command_grant[link] & link_abort_video[link] & link_select[link][t]);
+        for (int a = 0; a < 2; a++) begin
+          token_set[a][t] = token_set[a][t] | (command_grant[link] & link_token[a][link] & link_select[link][t]);
+        end
       end
       tunnel_drains[t] = answer_select[t] && stage2_at_tail;
       head_from_response[t] = answer_select[t] && !stage2_at_tail;
       head_load[t] = head_from_response[t] || (tunnel_append[t] && (!queue_valid[t] || tunnel_drains[t]));
-      token_set[t] = tunnel_abort[t] && !queue_valid[t];
-      token_clear[t] = pop_take && (pop_tunnel == TUNNEL_W'(t));
     end
   end
 
@@ -699,7 +716,7 @@ module tas_slot_mgr
     logic [SLOT_W-1:0] head;
     logic [SLOT_W-1:0] tail;
     logic [1:0]        adapter;
-    logic [1:0]        token_adapter;
+    logic [1:0]        source;
 
     always_ff @(posedge clk) begin
       if (head_load[t]) begin
@@ -713,38 +730,41 @@ module tas_slot_mgr
       end
     end
 
+    // Keep the link that appended the tail, which names the packet that the queue holds
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         adapter <= '0;
+        source <= '0;
       end else if (tunnel_append[t]) begin
         adapter <= command_adapter;
-      end
-    end
-
-    // Keep the video port of the packet that a waiting token closes. The tunnel is offered to that
-    // adapter alone until the token is popped, because a later append can name another adapter.
-    always_ff @(posedge clk) begin
-      if (token_set[t]) begin
-        token_adapter <= command_adapter;
+        source <= command_link;
       end
     end
 
     assign queue_head[t] = head;
     assign queue_tail[t] = tail;
-    assign q_adapter[2 * t +: 2] = queue_token[t] ? token_adapter : adapter;
+    assign queue_link[t] = source;
+
+    // Offer the tunnel to the video port of a waiting token alone until the token is popped,
+    // because a later append can name another adapter
+    assign q_adapter[2 * t +: 2] = video_token[0][t] ? ADP_VID0 : (video_token[1][t] ? ADP_VID1 : adapter);
   end
 
-  // Update queue valid and abort tokens
+  // Update queue valid and the abort tokens of each video port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
-      queue_token <= '0;
+      video_token[0] <= '0;
+      video_token[1] <= '0;
     end else begin
       queue_valid <= (queue_valid & ~tunnel_drains) | tunnel_append;
-      queue_token <= (queue_token & ~token_clear) | token_set;
+      for (int a = 0; a < 2; a++) begin
+        video_token[a] <= (video_token[a] & ~token_clear[a]) | token_set[a];
+      end
     end
   end
 
+  assign queue_token = video_token[0] | video_token[1];
   assign q_ready = queue_valid | queue_token;
 
   // Name the queue that an append has just started, so that the scheduler can pop it in the next cycle
