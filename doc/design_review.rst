@@ -367,7 +367,7 @@ The change that prepares each entry action of a link port a cycle ahead from reg
      - A container of an enabled tunnel arrives without contention while another open entry on the same link reaches its idle timeout, or is marked by an enable clear, so that its abort is taken in cycle 0 or picked for cycle 1 of the latency table (the CRC word in the pin register in cycle 0). The abort had priority over the decision, and any action made the prepared decision stale, so the container was decided in cycle 2 or 3 and its latency was 13 or 14 cycles against the bound of 12. The bound's definition of contention does not exclude such an abort. Before the decision was prepared a cycle ahead, only an abort in cycle 1 delayed the container, and by one cycle.
      - minor
      - A ready decision goes ahead of a picked timeout, and a decision that frees or refreshes the picked entry cancels the pick. A timeout leaves the prepared decision fresh unless it aborted the entry that the decision matched. The timeout is then taken a cycle later, so the idle timeout is a minimum. A container whose tunnel's enable was cleared after its lookup still waits for a picked timeout, which keeps the abort of its tunnel's packet ahead of it (specification, "Entry actions" and "Latency").
-     - The ``test=latency`` run, case "L1 latency against another tunnel's abort", the run's last: a video container of tunnel 0 with the open entry of tunnel 20 on the same link aborted by its idle timeout at seven offsets around the decision, and by an enable write clearing tunnel 20 at seven offsets. Before the fix the timeout gave 14 cycles at one offset and the enable clear 14 and 13. With the fix every timeout offset gives 12 and the enable clear 13 at one offset (the last word 11 cycles after the write's request), so the case still fails and is listed in the pending list.
+     - The ``test=latency`` run, case "L1 latency against another tunnel's abort", the run's last: a video container of tunnel 0 with the open entry of tunnel 20 on the same link aborted by its idle timeout at seven offsets around the decision, and by an enable write clearing tunnel 20 at seven offsets. Before the fix the timeout gave 14 cycles at one offset and the enable clear 14 and 13. With the fix every timeout offset gives 12 and the enable clear 13 at one offset (the last word 11 cycles after the write's request). At that offset the port decides the container in cycle 1 and the clear's abort reaches the slot manager in cycle 2, and the token that it leaves for ``vid1`` was chosen into the scheduler's pop register in cycle 3. The register was still full in cycle 4, when the container's start pop needs it empty, so the container went through the choice. Since the fix of T1 the token leaves by its own start pop in cycle 3, that offset gives 12 as well, and the run passes.
    * - L2
      - A video tunnel sends C0 (sequence 0, first, not last), which is appended and opens an entry, then C1 (sequence 1, first, not last), which is dropped for its class, its credit or want of a slot, then C2 (sequence 2, not first, last). A dropped first fragment did not abort the open packet, since the abort asked for a prefetched slot, but its drop with credit still advanced the entry's expected number. C2 was then appended to C0's packet, so the port sent C0's beats and C2's beats with ``tlast`` 1 and ``tuser`` 0, and ``ABORTS`` stayed 0. The fault is older than the prepared decision.
      - minor
@@ -406,8 +406,8 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
    * - T1
      - A container that first aborts its tunnel's open video packet (a first fragment or a sequence gap while the tunnel has an open packet whose last fragment never came) reaches its video port 17 cycles after its last beat with the block otherwise idle. The abort is the port's only action in the first decision cycle, the append follows a cycle later, the append finds the abort token waiting and raises no start pop, and the container's pop waits for the token's pop to be answered. The latency table names no exception for this case.
      - minor
-     - None yet. Either the latency bound excludes a container that aborts its tunnel's packet, or the token's pop and the start pop are answered together.
-     - The ``test=random_ready`` run, case "T1 latency of a first fragment that aborts its packet", the run's last. Tunnel 56 on link 3 sends a first fragment that leaves for ``vid0``, and 40 cycles later the first fragment of the tunnel's next packet, a packet of one container, once with the next sequence number and once after a container lost on the link (a sequence gap). The block holds no other container and the link carried none in the 32 cycles before, which is the specification's meaning of "without contention" (section "Latency"), so the case asserts the bound of 12 cycles. Fails on the current RTL: in both rounds the closing beat comes 11 cycles after the new container's last word and its first payload beat 17 cycles after it. The run is listed as open.
+     - The abort names its token in the start registers, so an idle port pops the token in cycle 4 without the choice. An append of the tunnel for the token's port, taken in the cycle after that pop with the queue empty, is answered together with it from the command's own fields (``pr_close``) and skips the queue. The video adapter marks the FIFO entry of the container's first read, which sends the closing beat ahead of its data. The descriptor reaches the adapter in cycle 6 as on the normal path (specification, "Latency"). The join is missed when the port takes another entry's timeout or enable clear in cycle 2, which the bound's definition of contention does not exclude.
+     - The ``test=random_ready`` run, case "T1 latency of a first fragment that aborts its packet", the run's last. Tunnel 56 on link 3 sends a first fragment that leaves for ``vid0``, and 40 cycles later the first fragment of the tunnel's next packet, a packet of one container, once with the next sequence number and once after a container lost on the link (a sequence gap). The block holds no other container and the link carried none in the 32 cycles before, which is the specification's meaning of "without contention" (section "Latency"), so the case asserts the bound of 12 cycles. Before the fix the closing beat came 11 cycles after the new container's last word and its first payload beat 17 cycles after it, in both rounds. Passes since the fix: in both rounds the closing beat comes 10 cycles after the new container's last word and its first payload beat 12 cycles after it.
    * - T2
      - An abort that an enable clear queues behind several chain aborts of the same link is taken about 350 cycles after the clear. Software that follows the reconfiguration sequence (occupancy 0, context rewritten to another port, enabled) can append the tunnel's first new container before that abort is taken. If the container is still queued when the abort arrives, the abort flag is set on the new packet's tail, so the new packet is closed in its middle, the old packet is never closed and the new context's aborted count rises by one. With an empty queue the token keeps the old port and the close is only late.
      - minor

@@ -305,7 +305,7 @@ A word is never read in the cycle in which it is written, because the kit's mode
 Egress
 ------
 
-The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port, or, while an abort token waits, to the adapter that the token keeps. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. The scheduler presents a pop only for a tunnel whose queue is valid or holds a token, and the queue cannot empty before the pop is taken, because only a pop of the tunnel's own adapter can empty it and that adapter has no other pop in flight. The slot manager takes a pop unless a link write of the tunnel's latest command is pending, which it decides by comparing the pop's tunnel with its own registers. A video append writes no link when it starts a queue, so its start pop is never refused. The start pop of a store-and-forward chain of two or more slots is refused while the chain's last link is written, and the queue is then chosen like any other ready tunnel. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag or token) reaches the adapter two cycles after the pop.
+The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port, or, while an abort token waits, to the adapter that the token keeps. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. The scheduler presents a pop only for a tunnel whose queue is valid or holds a token, and the queue cannot empty before the pop is taken, because only a pop of the tunnel's own adapter can empty it and that adapter has no other pop in flight. The slot manager takes a pop unless a link write of the tunnel's latest command is pending, which it decides by comparing the pop's tunnel with its own registers. A video append writes no link when it starts a queue, so its start pop is never refused. The start pop of a store-and-forward chain of two or more slots is refused while the chain's last link is written, and the queue is then chosen like any other ready tunnel. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag, token or close) reaches the adapter two cycles after the pop.
 
 A queue that an append has just started is popped without the choice. In the cycle after the append the slot manager names the queue from its start registers (``q_start_valid``, ``q_start_tunnel``, ``q_start_adapter``), unless an abort token of the tunnel waits, and the scheduler presents that pop directly, past its pop register, when all of these hold:
 
@@ -314,9 +314,13 @@ A queue that an append has just started is popped without the choice. In the cyc
 - the adapter had no ready tunnel in the cycle before,
 - the adapter is not locked to another tunnel's packet.
 
-The choice of that cycle then leaves the adapter out. Because the adapter had nothing else ready, the start pop never passes a tunnel that the round robin would have served first, and it moves the adapter's pointer like a chosen pop. A started queue that misses its start pop is chosen like any other ready tunnel.
+The choice of that cycle then leaves the adapter out. Because the adapter had nothing else ready, the start pop never passes a tunnel that the round robin would have served first, and it moves the adapter's pointer like a chosen pop. A started queue that misses its start pop is chosen like any other ready tunnel. A video abort that leaves a token names the token in the start registers in the same way, for the token's port, so an idle port pops the token without the choice too.
+
+A video append that is taken in the cycle after the pop of its tunnel's token, for the token's port and with the queue empty, is answered together with that pop. The answer carries the close (``pr_close``) and the container's slot, length, first and last flags, which the slot manager registers from the command, so the container needs no slot-link read and never enters the queue. The adapter then sends the closing beat of the old packet and the container's beats in that order. An abort taken in the cycle of the answer finds the queue empty and leaves a token, so a packet that the container opens is still closed exactly once.
 
 Each adapter reads the slot's words, sends the payload and frees the slot once it has been granted its last read. An output register at the pins is loaded whenever it is empty or the sink takes its beat, so the ready input drives the load enable directly and no beat is repeated or lost.
+
+In a video adapter, a descriptor with the close flag marks the prefetch FIFO entry of its first beat. That entry sends a closing beat (``tkeep`` 0, ``tlast`` and ``tuser``) as soon as it is at the head, without waiting for its read data, and its own beat after it. A container of length 0 that is not a last fragment has no beat of its own and sends the closing beat alone.
 
 Each adapter keeps its descriptors in a queue of three (four in a video adapter), which holds the descriptor being read, one waiting and one whose pop may be in flight. ``want`` is a register, set while the descriptors held and the one arriving in the cycle leave room for another. A descriptor that leaves the queue is still counted in its own cycle, so that neither the read grant nor the decode of a descriptor taken straight from the slot manager reaches ``want``. ``want`` rises a cycle later than it could only after a descriptor leaves a queue of two. If that descriptor left in cycle ``p``, ``want`` is high in ``p + 2``, the pop is chosen then and taken in ``p + 3``, and the next descriptor arrives in ``p + 5``. The remaining descriptor of a full container has seven reads to load, one a cycle at most from ``p + 1``, so it leaves in ``p + 7`` at the earliest and the next one is already waiting. An Ethernet port at full rate therefore still sends a full container in 13 back-to-back beats, which is faster than one container per 16 cycles on a link. When the descriptor waiting behind a full container is a packet's last fragment of one to four bytes, it leaves at once, and the port idles one cycle after that fragment's ``tlast`` (design review, N1). Each link still needs at most 14 cycles of the port for a container. An idle adapter keeps ``want`` high, so the start pop and the pipeline of section "Latency" are unchanged.
 
@@ -382,7 +386,43 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 11
      - first beat valid at the pins, taken at edge 12
 
-The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry. Such an abort in cycle 0 leaves the prepared decision fresh, and one picked for cycle 1 waits a cycle behind the decision (see "Entry actions"). The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
+The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry. Such an abort in cycle 0 leaves the prepared decision fresh, and one picked for cycle 1 waits a cycle behind the decision (see "Entry actions"). An abort in cycle 0 reaches the slot manager in cycle 2, and the token that it leaves goes out by its own start pop in cycle 3, so the scheduler's pop register is empty for the container's start pop in cycle 4. A token chosen through the pop register would hold it in cycle 4 and give 13 cycles. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
+
+A container that aborts its own tunnel's open video packet (a first fragment, or a sequence gap, while the packet's last fragment never came) is held to the same bound, and the old packet's closing beat must reach the port before the container's first beat. The port takes the abort as its action in cycle 1 and decides the container two cycles later (section "Entry actions"), so the append reaches the slot manager in cycle 5 instead of cycle 3. The abort's token is named in the start registers and popped in cycle 4, and the append, taken in the cycle after that pop, is answered with it in cycle 6 (section "Egress"). The descriptor thus reaches the adapter in the same cycle as on the normal path, and the closing beat takes the FIFO entry of the first read two cycles ahead of its data.
+
+.. list-table:: Pipeline of a container that aborts its tunnel's open video packet
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - CRC word in the pin register, the abort of the open packet prepared
+   * - 1
+     - abort applied, ``CMD_ABORT_VIDEO`` loaded into the send register
+   * - 2
+     - abort crosses the buffer field, the container's decision prepared again against the freed entry
+   * - 3
+     - abort taken into an empty queue, token set and named by the start registers, container decided and its append loaded into the send register
+   * - 4
+     - token's start pop taken, append crosses the buffer field
+   * - 5
+     - append taken, joins the token's pop in flight, metadata write presented
+   * - 6
+     - close and container descriptor at the adapter
+   * - 7
+     - adapter presents the read of slot word 0, crossbar grant, FIFO entry marked for the close
+   * - 8
+     - buffer SRAM read, closing beat loaded into the output register
+   * - 9
+     - capture register, closing beat valid at the pins, taken at edge 10
+   * - 10
+     - crossbar register, output register loaded at the end of the cycle
+   * - 11
+     - first payload beat valid at the pins, taken at edge 12
+
+Without the token's start pop the token would be chosen in cycle 4 and popped in cycle 5, and the append in cycle 5 would then start a queue behind the token. Its pop would wait for the token's answer in cycle 7, and the first payload beat would be taken at edge 17. The join needs the append exactly one cycle after the token's pop, which the two-cycle spacing of the port's actions gives without contention. The ``test=random_ready`` run measures this case with the next sequence number and after a sequence gap.
+
+The table assumes that the port takes no other action in cycle 2. An idle timeout or enable clear of another entry can be taken there, because no decision is ready in that cycle, and the port then sends three commands in three cycles against two command credits. The append is sent about three cycles later, the join is missed and the container misses the bound. This is derived from the RTL, and the testbench does not cover it.
 
 Credit arithmetic
 -----------------
@@ -452,8 +492,8 @@ An interface between the link lanes (link ports and framers) and the east region
 - Command queue (link port): the port queues its commands in a four-entry FIFO behind its send register, five commands in all, and sends one on each of the ``CROSS_DEPTH`` (2) credits of the slot manager's receive queue. Each entry action pushes at most one command. A record is passed to the engine only while the commands queued plus the records in flight are fewer than five. A timeout, an abort after an enable clear and a container decision each go ahead only while fewer than three commands are queued. A burst of aborts, from a credit container whose records show losses on every open entry or from an enable write that clears every open packet, is therefore paced by the queue and never overflows it. The slot manager takes a ``CMD_ABORT_CHAIN`` only while its walker is idle, and the walker frees about one slot every four cycles, so a port with several chain aborts queued decides about one container per chain walked until the aborts are taken.
 - Releases (link port to slot manager): ``rel_valid`` pulses with the release, and flow control is by ``rel_return`` credits as for commands. With ``rel_slot_valid`` the slot is freed and the occupancy falls; ``rel_credit`` raises the released count. A drop without a slot has ``rel_slot_valid`` 0 and ``rel_credit`` 1. A bad CRC after allocation has ``rel_slot_valid`` 1 and ``rel_credit`` 0.
 - Adapter releases (``arel_valid``/``arel_ready``) free a slot and credit it. A video adapter presents each release from a register that loads only while it is empty, so two of its releases are granted at least two cycles apart. A video port that sends full containers needs one release every seven cycles. The slot manager passes every release to the context engine, one a cycle, as ``rl_valid`` with ``rl_occ`` and ``rl_credit``.
-- Started queues (slot manager to scheduler): ``q_start_valid`` is high for one cycle, from a register, in the cycle after an append that found its queue empty or emptying and no abort token waiting, with ``q_start_tunnel`` and ``q_start_adapter``.
-- Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter, from the scheduler's pop register or, for a start pop, from the start registers; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
+- Started queues (slot manager to scheduler): ``q_start_valid`` is high for one cycle, from a register, in the cycle after an append that found its queue empty or emptying and no abort token waiting, or after a video abort that left a token, with ``q_start_tunnel`` and ``q_start_adapter``.
+- Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter, from the scheduler's pop register or, for a start pop, from the start registers; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``. ``pr_token`` marks a token answered alone, and ``pr_close`` a token answered together with a container.
 - Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
 - Framer buffer (downstream ingress to framer ``L``): ``fw_valid`` writes payload word ``fw_index`` (0 to 12), and ``fw_done`` with ``fw_header`` (word 0) hands the container over. The ingress writes only while it holds the framer's one credit, which it takes when an assembler claims the framer. The framer returns the credit with ``fb_credit``, a one-cycle pulse, once the buffer's last payload word has moved into the send register. The same pulse tells the context engine that the container is on the link.
 - Record server (context engine to framer ``L``): ``rs_valid`` pulses for the framer with ``rs_record`` (shared by the four framers). The engine holds four credits per framer after reset and sends a record only on a credit. For each record that it takes from its queue the framer pulses ``rs_free``, which returns the credit, and for a valid record also ``rs_sent`` with ``rs_sent_tunnel``, which clears the tunnel's pending flag. The server grants one framer a cycle in round robin, never the same framer in two cycles running, and never a framer whose next member is being searched in that cycle. Both exclusions are decided a cycle ahead into registers. The search takes the link's members, its last tunnel and the window that the set's walk still allows from registers loaded a cycle ahead, so a member enabled or disabled in that cycle is seen one search later, as it is when the search result waits for its grant. The window is open until the set gives its first member, and then ends at the member given last before the set, so a set gives each member at most once. The search stores whether the member that it finds lies in the window, and the grant uses that flag.
@@ -730,17 +770,20 @@ The tables give the choice for each group.
      - release entries
      - entry 0 while it is empty, entry 1 on a release that finds entry 0 full
      - data enable
+   * - ``tas_egress_vid``
+     - closing flag of each prefetch FIFO entry
+     - the entry's push, and the output register's load of the same cycle
+     - data enable
 
 Open items
 ----------
 
 These items are known in the current RTL and are not yet settled.
 
-- A container that aborts its own tunnel's open video packet (a first fragment, or a sequence gap, while the packet's last fragment never came) reaches its video port 17 cycles after its last word with the block otherwise idle, against the bound of 12. Its append finds the abort token waiting, raises no start pop, and its pop waits for the token's pop to be answered (design review, T1).
-- A container whose last word comes 11 cycles after an enable write that clears another tunnel of the same link is decided a cycle late, which gives 13 cycles of latency (design review, L1). Idle-timeout aborts no longer delay a decision.
 - A fragment that is not first and is dropped with credit advances its open entry's expected sequence number, so the packet goes on without it (design review, L4). A last fragment decided in the cycle of an enable clear, or the cycle after, completes its packet (design review, L5).
 - The context engine is about 46,000 cells on the synthesized netlist of main at 6fcf7d6, against a plan of 2,500, because each tunnel keeps its counts in flops and takes updates from its own link port in the cycle after they are registered.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
 - The slot manager searched the free map for its lowest free slot and cleared that slot in the same cycle, and after run 20's placement those paths missed setup at ss by up to 5.43 ns (160 free-map endpoints), with the queue tails 2.16 ns short behind the pop answer's valid flag. The search now runs in two registered stages (section "Reassembly buffer and slots"), and the command choice reads the tail answer's flag from its register. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into the free map fell from 7.21 ns to 4.05 ns, the deepest path of the search ends at 5.13 ns, and the worst path into a queue tail fell from 6.75 ns to 5.99 ns. That tail path now starts at a command receive queue, and about half of it is the fan-out of the grant and of the chosen slot to the 64 tails. No placed run has been made with this RTL yet.
+- The abort tokens per video port, the appending link of each queue and the join of an append to its token's pop add about 1,800 cells to the slot manager and 60 to each video adapter. The join's slot register hangs on the command slot's fan-out to the 64 queue tails. On the synthesized netlist at ss with ideal wires and no buffering it is reached at 10.91 ns with 1.84 ns of slack, against 1.61 ns for the tails on the same net, and the start register's valid flag is reached at 7.04 ns against 6.81 ns before, through the decode of the commands rather than the choice. No placed run has been made with this RTL yet.
 - The context engine chooses its SRAM read (a register read, five lookup requesters in round robin, or a statistics update) and drives the read-address register at the SRAM pins in one cycle. On the synthesized netlist with ideal wires that path arrives at 6.6 ns at ss, and after run 19's tree stage it missed setup by 0.89 ns. A register between the choice and the pin register adds a cycle to every lookup, and the latency run then measures 13 cycles, because the lookup answer reaches the link port just in time for the container's decision. The cycle has to be won back on the lookup's path before that register can be added.

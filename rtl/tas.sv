@@ -274,6 +274,7 @@ module tas
   logic                     pr_last;
   logic                     pr_abort;
   logic                     pr_token;
+  logic                     pr_close;
   logic [NUM_ADAPTERS-1:0]  adp_want;
   logic [NUM_ADAPTERS-1:0]  adp_pr_valid;
 
@@ -528,6 +529,7 @@ module tas
     .pr_last         (pr_last),
     .pr_abort        (pr_abort),
     .pr_token        (pr_token),
+    .pr_close        (pr_close),
     .free_count      (free_count)
   );
 
@@ -571,6 +573,7 @@ module tas
     .pr_last     (pr_last),
     .pr_abort    (pr_abort),
     .pr_token    (pr_token),
+    .pr_close    (pr_close),
     .rd_req      (rd_req[ADP_VID0]),
     .rd_bank     (rd_bank[ADP_VID0*2 +: 2]),
     .rd_addr     (rd_addr[ADP_VID0*9 +: 9]),
@@ -603,6 +606,7 @@ module tas
     .pr_last     (pr_last),
     .pr_abort    (pr_abort),
     .pr_token    (pr_token),
+    .pr_close    (pr_close),
     .rd_req      (rd_req[ADP_VID1]),
     .rd_bank     (rd_bank[ADP_VID1*2 +: 2]),
     .rd_addr     (rd_addr[ADP_VID1*9 +: 9]),

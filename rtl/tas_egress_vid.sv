@@ -17,6 +17,7 @@ module tas_egress_vid
   input  logic                pr_last,
   input  logic                pr_abort,
   input  logic                pr_token,
+  input  logic                pr_close,
 
   // Buffer read
   output logic                rd_req,
@@ -62,6 +63,7 @@ module tas_egress_vid
     logic                last;
     logic                aborted;
     logic                token;
+    logic                close;
   } descriptor_t;
 
   typedef struct packed {
@@ -88,6 +90,8 @@ module tas_egress_vid
   logic [LEN_W-1:0]               remaining;
   logic                           has_reads;
   logic                           final_read;
+  logic                           close_alone;
+  logic                           item_close;
   logic                           item_read;
   logic                           item_final;
   logic                           item_beat;
@@ -101,6 +105,7 @@ module tas_egress_vid
   logic                           req_valid;
   logic                           req_beat;
   logic                           req_release;
+  logic                           req_close;
   beat_t                          req_item;
   logic [SLOT_W-1:0]              req_slot;
   logic                           req_done;
@@ -110,6 +115,7 @@ module tas_egress_vid
   logic [FIFO_INDEX_W-1:0]        fifo_fill;
   logic [FIFO_INDEX_W-1:0]        fifo_drain;
   logic [FIFO_DEPTH-1:0]          fifo_ready;
+  logic [FIFO_DEPTH-1:0]          fifo_closing;
   beat_t [FIFO_DEPTH-1:0]         fifo_info;
   logic [FIFO_DEPTH-1:0][63:0]    fifo_data;
   logic [FIFO_DEPTH-1:0]          fifo_clk;
@@ -119,6 +125,7 @@ module tas_egress_vid
   logic [FIFO_INDEX_W-1:0]        arrival_index;
 
   // Output selection
+  logic                           head_close;
   logic                           head_ready;
   logic                           head_arriving;
   logic                           beat_available;
@@ -128,6 +135,7 @@ module tas_egress_vid
   logic [63:0]                    beat_masked;
   logic                           out_load;
   logic                           beat_pop;
+  logic                           close_sent;
 
   // Release queue
   logic [1:0]                     release_reserved;
@@ -146,26 +154,31 @@ module tas_egress_vid
     incoming.last = pr_last;
     incoming.aborted = pr_abort;
     incoming.token = pr_token;
+    incoming.close = pr_close;
   end
 
   assign head = (desc_count == '0) ? incoming : desc_mem[desc_read];
   assign head_valid = (desc_count != '0) || pr_valid;
 
-  // Decode the next item of the head descriptor
+  // Decode the next item of the head descriptor. A descriptor that also closes the tunnel's aborted
+  // packet marks its first item, whose entry sends the closing beat ahead of its own. A container with
+  // no beat of its own sends the closing beat alone.
   always_comb begin
     remaining = head.len - {load_word, 3'b000};
     has_reads = (head.len != '0) && !head.token;
     final_read = (remaining <= LEN_W'(8));
+    close_alone = head.close && !has_reads && !head.last && !head.aborted;
     item_read = has_reads;
     item_final = !has_reads || final_read;
-    item_beat = has_reads || head.token || head.last || head.aborted;
+    item_beat = has_reads || head.token || head.last || head.aborted || head.close;
     item_release = item_final && !head.token;
+    item_close = head.close && !close_alone && (load_word == 3'd0);
     item.count = 4'd0;
     if (has_reads) begin
       item.count = final_read ? remaining[3:0] : 4'd8;
     end
-    item.last = item_final && (head.last || head.aborted || head.token);
-    item.user = item_final && (head.aborted || head.token);
+    item.last = item_final && (head.last || head.aborted || head.token || close_alone);
+    item.user = item_final && (head.aborted || head.token || close_alone);
     item.tunnel = head.tunnel;
   end
 
@@ -242,6 +255,7 @@ module tas_egress_vid
       rd_addr <= 9'd0;
       req_beat <= 1'b0;
       req_release <= 1'b0;
+      req_close <= 1'b0;
       req_item <= '0;
       req_slot <= '0;
     end else if (load) begin
@@ -251,6 +265,7 @@ module tas_egress_vid
       rd_addr <= {head.slot, load_word[2]};
       req_beat <= item_beat;
       req_release <= item_release;
+      req_close <= item_close;
       req_item <= item;
       req_slot <= head.slot;
     end else if (req_done) begin
@@ -276,12 +291,14 @@ module tas_egress_vid
       fifo_fill <= '0;
       fifo_drain <= '0;
       fifo_ready <= '0;
+      fifo_closing <= '0;
       arrival_stage1 <= '0;
       arrival_stage2 <= '0;
       arrival_index <= '0;
     end else begin
       if (fifo_push) begin
         fifo_ready[fifo_fill] <= !rd_req;
+        fifo_closing[fifo_fill] <= req_close;
         if (fifo_fill == FIFO_INDEX_W'(FIFO_DEPTH - 1)) begin
           fifo_fill <= '0;
         end else begin
@@ -290,6 +307,9 @@ module tas_egress_vid
       end
       if (rd_valid) begin
         fifo_ready[arrival_index] <= 1'b1;
+      end
+      if (close_sent) begin
+        fifo_closing[fifo_drain] <= 1'b0;
       end
       if (beat_pop) begin
         fifo_ready[fifo_drain] <= 1'b0;
@@ -331,13 +351,20 @@ module tas_egress_vid
 
   end
 
-  // Pick the head beat, bypassing the FIFO for data arriving now
+  // Pick the head beat, bypassing the FIFO for data arriving now. A closing beat goes ahead of its
+  // entry's own beat and needs no data.
   always_comb begin
+    head_close = fifo_closing[fifo_drain];
     head_ready = fifo_ready[fifo_drain];
     head_arriving = rd_valid && (arrival_index == fifo_drain);
-    beat_available = head_ready || head_arriving;
+    beat_available = head_close || head_ready || head_arriving;
     beat_data = head_ready ? fifo_data[fifo_drain] : rd_data;
     beat = fifo_info[fifo_drain];
+    if (head_close) begin
+      beat.count = 4'd0;
+      beat.last = 1'b1;
+      beat.user = 1'b1;
+    end
     for (int b = 0; b < 8; b++) begin
       beat_keep[b] = (4'(b) < beat.count);
       beat_masked[b*8 +: 8] = beat_keep[b] ? beat_data[b*8 +: 8] : 8'h00;
@@ -346,7 +373,8 @@ module tas_egress_vid
 
   // Load the output register when it is empty or taken
   assign out_load = !tvalid || tready;
-  assign beat_pop = out_load && beat_available;
+  assign beat_pop = out_load && beat_available && !head_close;
+  assign close_sent = out_load && head_close;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

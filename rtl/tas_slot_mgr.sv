@@ -70,6 +70,7 @@ module tas_slot_mgr
   output logic                              pr_last,
   output logic                              pr_abort,
   output logic                              pr_token,
+  output logic                              pr_close,
 
   // Status
   output logic [LIMIT_W-1:0]                free_count
@@ -196,6 +197,9 @@ module tas_slot_mgr
   logic [NUM_LINKS-1:0]    link_flag;
   logic [NUM_LINKS-1:0]    link_token [2];
   logic [NUM_LINKS-1:0]    link_hits_pop;
+  logic [NUM_LINKS-1:0]    link_joins_token;
+  logic [NUM_LINKS-1:0]    link_enqueue;
+  logic [NUM_LINKS-1:0]    link_starts_pop;
   logic [NUM_TUNNELS-1:0]  link_select [NUM_LINKS];
 
   // Queue tables
@@ -206,6 +210,7 @@ module tas_slot_mgr
   logic [NUM_TUNNELS-1:0]  queue_token;
   logic [NUM_TUNNELS-1:0]  video_token [2];
   logic [NUM_TUNNELS-1:0]  tunnel_append;
+  logic [NUM_TUNNELS-1:0]  tunnel_enqueue;
   logic [NUM_TUNNELS-1:0]  tunnel_drains;
   logic [NUM_TUNNELS-1:0]  token_set [2];
   logic [NUM_TUNNELS-1:0]  token_clear [2];
@@ -234,6 +239,7 @@ module tas_slot_mgr
   logic                    write_meta;
   logic                    write_prev;
   logic                    append_join;
+  logic                    append_joins_token;
   logic                    abort_video_take;
   logic                    abort_chain_take;
 
@@ -276,6 +282,10 @@ module tas_slot_mgr
   logic [TUNNEL_W-1:0]     stage2_tunnel;
   logic [1:0]              stage2_adapter;
   logic [SLOT_W-1:0]       stage2_slot;
+  logic                    answer_joined;
+  logic [LEN_W-1:0]        joined_length;
+  logic                    joined_first;
+  logic                    joined_last;
   logic                    bypass_from_command;
   logic                    bypass_from_join;
   logic                    bypass_valid;
@@ -486,6 +496,13 @@ module tas_slot_mgr
         link_token[a][link] = link_abort_video[link] && !link_flag[link] && (command_adapters[link] == 2'(a));
       end
       link_hits_pop[link] = command_tunnels[link] == stage1_tunnel;
+      // Hand a video append that finds its tunnel's token pop in flight to that pop's answer, so that
+      // the closing beat and the new packet's first container leave together. The slot skips the queue.
+      link_joins_token[link] = link_append[link] && !link_queue_valid[link] && !link_queue_token[link] && stage1_valid
+                               && stage1_token && link_hits_pop[link] && (command_adapters[link] == stage1_adapter);
+      link_enqueue[link] = link_append[link] && !link_joins_token[link];
+      link_starts_pop[link] = (link_start[link] && !link_queue_token[link] && !link_joins_token[link])
+                              || link_token[0][link] || link_token[1][link];
       for (int t = 0; t < NUM_TUNNELS; t++) begin
         link_select[link][t] = command_tunnels[link] == TUNNEL_W'(t);
       end
@@ -540,6 +557,7 @@ module tas_slot_mgr
   assign write_meta = |(command_grant & link_meta);
   assign write_prev = write_meta && command_prev_valid;
   assign append_join = |(command_grant & link_join);
+  assign append_joins_token = |(command_grant & link_joins_token);
   assign abort_video_take = |(command_grant & link_abort_video);
   assign abort_chain_take = |(command_grant & link_abort_chain);
 
@@ -640,6 +658,10 @@ module tas_slot_mgr
       stage2_adapter <= '0;
       stage2_slot <= '0;
       answer_read <= 1'b0;
+      answer_joined <= 1'b0;
+      joined_length <= '0;
+      joined_first <= 1'b0;
+      joined_last <= 1'b0;
       bypass_valid <= 1'b0;
       bypass_slot <= '0;
     end else begin
@@ -654,8 +676,12 @@ module tas_slot_mgr
       stage2_flagged <= abort_flag[stage1_slot] || (flag_set_valid && (flag_set_slot == stage1_slot));
       stage2_tunnel <= stage1_tunnel;
       stage2_adapter <= stage1_adapter;
-      stage2_slot <= stage1_slot;
+      stage2_slot <= append_joins_token ? command_slot : stage1_slot;
       answer_read <= stage1_valid && !stage1_token;
+      answer_joined <= append_joins_token;
+      joined_length <= append_joins_token ? command_selected.length : '0;
+      joined_first <= append_joins_token && command_selected.first;
+      joined_last <= append_joins_token && command_selected.last;
       bypass_valid <= bypass_from_command || bypass_from_join;
       bypass_slot <= join_valid ? join_byte : command_head;
     end
@@ -682,23 +708,26 @@ module tas_slot_mgr
   assign pr_valid = stage2_valid;
   assign pr_adapter = stage2_adapter;
   assign pr_tunnel = stage2_tunnel;
-  assign pr_slot = answer_read ? stage2_slot : '0;
-  assign pr_len = answer_read ? read_data[13:8] : '0;
-  assign pr_first = answer_read && read_data[14];
-  assign pr_last = answer_read && read_data[15];
+  assign pr_slot = (answer_read || answer_joined) ? stage2_slot : '0;
+  assign pr_len = answer_read ? read_data[13:8] : joined_length;
+  assign pr_first = (answer_read && read_data[14]) || joined_first;
+  assign pr_last = (answer_read && read_data[15]) || joined_last;
   assign pr_abort = answer_read && (stage2_flagged || (flag_set_valid && (flag_set_slot == stage2_slot)));
-  assign pr_token = stage2_valid && stage2_token;
+  assign pr_token = stage2_valid && stage2_token && !answer_joined;
+  assign pr_close = answer_joined;
 
   // Decide the loads of each tunnel's head, tail and adapter from the granted link and the answer
   always_comb begin
     for (int t = 0; t < NUM_TUNNELS; t++) begin
       tunnel_append[t] = 1'b0;
+      tunnel_enqueue[t] = 1'b0;
       for (int a = 0; a < 2; a++) begin
         token_set[a][t] = 1'b0;
         token_clear[a][t] = pop_take && (pop_tunnel == TUNNEL_W'(t)) && (pop_adapter == 2'(a));
       end
       for (int link = 0; link < NUM_LINKS; link++) begin
         tunnel_append[t] = tunnel_append[t] | (command_grant[link] & link_append[link] & link_select[link][t]);
+        tunnel_enqueue[t] = tunnel_enqueue[t] | (command_grant[link] & link_enqueue[link] & link_select[link][t]);
         for (int a = 0; a < 2; a++) begin
           token_set[a][t] = token_set[a][t] | (command_grant[link] & link_token[a][link] & link_select[link][t]);
         end
@@ -757,7 +786,7 @@ module tas_slot_mgr
       video_token[0] <= '0;
       video_token[1] <= '0;
     end else begin
-      queue_valid <= (queue_valid & ~tunnel_drains) | tunnel_append;
+      queue_valid <= (queue_valid & ~tunnel_drains) | tunnel_enqueue;
       for (int a = 0; a < 2; a++) begin
         video_token[a] <= (video_token[a] & ~token_clear[a]) | token_set[a];
       end
@@ -767,16 +796,16 @@ module tas_slot_mgr
   assign queue_token = video_token[0] | video_token[1];
   assign q_ready = queue_valid | queue_token;
 
-  // Name the queue that an append has just started, so that the scheduler can pop it in the next cycle
-  // without waiting for its choice over the tunnels. A queue behind a waiting token is left to the
-  // choice, so that a start pop on the new adapter never takes the token.
+  // Name the queue that an append has just started, or the token that an abort has just left, so that
+  // the scheduler can pop it in the next cycle without waiting for its choice over the tunnels. A queue
+  // behind a waiting token is left to the choice, so that the token goes out first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_start_valid <= 1'b0;
       q_start_tunnel <= '0;
       q_start_adapter <= '0;
     end else begin
-      q_start_valid <= |(command_grant & link_start & ~link_queue_token);
+      q_start_valid <= |(command_grant & link_starts_pop);
       q_start_tunnel <= command_tunnel;
       q_start_adapter <= command_adapter;
     end
