@@ -288,7 +288,7 @@ The candidate comes from a search in two registered stages, so that no cycle run
 
 Each tunnel has a fragment queue (head, tail, valid) in flops, together with the link port that appended its tail. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links.
 
-A video abort sets an abort flag on the tunnel's queued tail slot if the abort's own link appended that tail. Otherwise, when the queue is empty or its tail came from another link, the abort leaves an abort token for the video port named by the abort command, which is the port of the packet that it closes. Each tunnel has one token flag for each video port. A tail from another link always belongs to a newer packet. A link's commands are taken in order, so its abort comes before any later append of its own, and a tunnel moves to another link only through a context write, which is refused while the tunnel's occupancy is not 0, so none of the old packet's containers can still be queued. This covers an abort that an enable clear queues behind several chain aborts of its link and that is taken some hundred cycles later, after software has moved the tunnel to another link and port and appended its new packet there. The new packet is left alone and the old one is closed by a beat of its own on its old port.
+A video abort sets an abort flag on the tunnel's queued tail slot if the abort's own link appended that tail. Otherwise, when the queue is empty or its tail came from another link, the abort leaves an abort token for the video port named by the abort command, which is the port of the packet that it closes. Each tunnel has one token flag for each video port. A tail from another link always belongs to a newer packet. A link's commands are taken in order, so its abort comes before any later append of its own, and a tunnel moves to another link only through a context write, which is refused while the tunnel's occupancy is not 0, so none of the old packet's containers can still be queued. This covers an abort that an enable clear queues behind several chain aborts of its link and that is taken a few hundred cycles later, after software has moved the tunnel to another link and port and the tunnel's new packet has been appended there. The new packet is left alone and the old one is closed by a beat of its own on its old port.
 
 While a token waits, the tunnel is offered to that port's adapter alone, so the token is answered there even when a reconfiguration has moved the tunnel to another adapter, and the tunnel's later containers wait until the token has been popped. A pop takes the token only when it comes from the token's port. A pop of the new port that the scheduler chose before the token was set is still presented in the next cycle, and it then reads the queue's head as usual.
 
@@ -785,5 +785,5 @@ These items are known in the current RTL and are not yet settled.
 - A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
 - The slot manager searched the free map for its lowest free slot and cleared that slot in the same cycle, and after run 20's placement those paths missed setup at ss by up to 5.43 ns (160 free-map endpoints), with the queue tails 2.16 ns short behind the pop answer's valid flag. The search now runs in two registered stages (section "Reassembly buffer and slots"), and the command choice reads the tail answer's flag from its register. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into the free map fell from 7.21 ns to 4.05 ns, the deepest path of the search ends at 5.13 ns, and the worst path into a queue tail fell from 6.75 ns to 5.99 ns. That tail path now starts at a command receive queue, and about half of it is the fan-out of the grant and of the chosen slot to the 64 tails. No placed run has been made with this RTL yet.
-- The abort tokens per video port, the appending link of each queue and the join of an append to its token's pop add about 1,800 cells to the slot manager and 60 to each video adapter. The join's slot register hangs on the command slot's fan-out to the 64 queue tails. On the synthesized netlist at ss with ideal wires and no buffering it is reached at 10.91 ns with 1.84 ns of slack, against 1.61 ns for the tails on the same net, and the start register's valid flag is reached at 7.04 ns against 6.81 ns before, through the decode of the commands rather than the choice. No placed run has been made with this RTL yet.
+- The abort tokens per video port, the appending link of each queue and the join of an append to its token's pop add about 1,800 cells to the slot manager and 60 to each video adapter. The join's slot register hangs on the command slot's fan-out to the 64 queue tails. On the synthesized netlist at ss with ideal wires and no buffering it is reached at 10.91 ns with 1.84 ns of slack, against 1.61 ns for the tails on the same net, and the start register's valid flag is reached at 7.04 ns against 6.81 ns before, through the decode of the commands rather than the choice. The slot-link SRAM's read address is reached at 7.16 ns against 6.57 ns, because the pop's tunnel from the scheduler's pop register now also selects the second token vector and takes one more buffer level. No placed run has been made with this RTL yet.
 - The context engine chooses its SRAM read (a register read, five lookup requesters in round robin, or a statistics update) and drives the read-address register at the SRAM pins in one cycle. On the synthesized netlist with ideal wires that path arrives at 6.6 ns at ss, and after run 19's tree stage it missed setup by 0.89 ns. A register between the choice and the pin register adds a cycle to every lookup, and the latency run then measures 13 cycles, because the lookup answer reaches the link port just in time for the container's decision. The cycle has to be won back on the lookup's path before that register can be added.
