@@ -70,6 +70,7 @@ module tas_slot_mgr
   output logic                              pr_last,
   output logic                              pr_abort,
   output logic                              pr_token,
+  output logic                              pr_close,
 
   // Status
   output logic [LIMIT_W-1:0]                free_count
@@ -174,6 +175,7 @@ module tas_slot_mgr
   command_t                command_selected;
   logic [1:0]              command_ops [NUM_LINKS];
   logic [TUNNEL_W-1:0]     command_tunnels [NUM_LINKS];
+  logic [1:0]              command_adapters [NUM_LINKS];
   logic [NUM_LINKS-1:0]    link_release_valid;
   logic [NUM_LINKS-1:0]    link_release_frees;
   logic [NUM_LINKS-1:0]    link_release_credit;
@@ -188,23 +190,30 @@ module tas_slot_mgr
   logic [NUM_LINKS-1:0]    link_abort_chain;
   logic [NUM_LINKS-1:0]    link_queue_valid;
   logic [NUM_LINKS-1:0]    link_queue_token;
+  logic [NUM_LINKS-1:0]    link_own_queue;
   logic [NUM_LINKS-1:0]    link_drains;
   logic [NUM_LINKS-1:0]    link_join;
   logic [NUM_LINKS-1:0]    link_start;
   logic [NUM_LINKS-1:0]    link_flag;
+  logic [NUM_LINKS-1:0]    link_token [2];
   logic [NUM_LINKS-1:0]    link_hits_pop;
+  logic [NUM_LINKS-1:0]    link_joins_token;
+  logic [NUM_LINKS-1:0]    link_enqueue;
+  logic [NUM_LINKS-1:0]    link_starts_pop;
   logic [NUM_TUNNELS-1:0]  link_select [NUM_LINKS];
 
   // Queue tables
   logic [SLOT_W-1:0]       queue_head [NUM_TUNNELS];
   logic [SLOT_W-1:0]       queue_tail [NUM_TUNNELS];
+  logic [1:0]              queue_link [NUM_TUNNELS];
   logic [NUM_TUNNELS-1:0]  queue_valid;
   logic [NUM_TUNNELS-1:0]  queue_token;
+  logic [NUM_TUNNELS-1:0]  video_token [2];
   logic [NUM_TUNNELS-1:0]  tunnel_append;
-  logic [NUM_TUNNELS-1:0]  tunnel_abort;
+  logic [NUM_TUNNELS-1:0]  tunnel_enqueue;
   logic [NUM_TUNNELS-1:0]  tunnel_drains;
-  logic [NUM_TUNNELS-1:0]  token_set;
-  logic [NUM_TUNNELS-1:0]  token_clear;
+  logic [NUM_TUNNELS-1:0]  token_set [2];
+  logic [NUM_TUNNELS-1:0]  token_clear [2];
   logic [NUM_TUNNELS-1:0]  head_load;
   logic [NUM_TUNNELS-1:0]  head_from_response;
   logic [NUM_SLOTS-1:0]    abort_flag;
@@ -217,6 +226,7 @@ module tas_slot_mgr
   logic [NUM_LINKS-1:0]    command_last;
   logic [NUM_LINKS-1:0]    command_eligible;
   logic                    command_take;
+  logic [1:0]              command_link;
   logic [TUNNEL_W-1:0]     command_tunnel;
   logic [SLOT_W-1:0]       command_slot;
   logic [SLOT_W-1:0]       command_head;
@@ -229,6 +239,7 @@ module tas_slot_mgr
   logic                    write_meta;
   logic                    write_prev;
   logic                    append_join;
+  logic                    append_joins_token;
   logic                    abort_video_take;
   logic                    abort_chain_take;
 
@@ -271,6 +282,10 @@ module tas_slot_mgr
   logic [TUNNEL_W-1:0]     stage2_tunnel;
   logic [1:0]              stage2_adapter;
   logic [SLOT_W-1:0]       stage2_slot;
+  logic                    answer_joined;
+  logic [LEN_W-1:0]        joined_length;
+  logic                    joined_first;
+  logic                    joined_last;
   logic                    bypass_from_command;
   logic                    bypass_from_join;
   logic                    bypass_valid;
@@ -339,6 +354,7 @@ module tas_slot_mgr
     assign command_in[link] = received_command;
     assign command_ops[link] = received_command.op;
     assign command_tunnels[link] = received_command.tunnel;
+    assign command_adapters[link] = received_command.adapter;
 
     assign arriving_release.slot_valid = rel_slot_valid[link];
     assign arriving_release.slot = rel_slot[SLOT_W * link +: SLOT_W];
@@ -469,11 +485,24 @@ module tas_slot_mgr
       link_abort_chain[link] = command_ops[link] == CMD_ABORT_CHAIN;
       link_queue_valid[link] = queue_valid[command_tunnels[link]];
       link_queue_token[link] = queue_token[command_tunnels[link]];
+      link_own_queue[link] = queue_link[command_tunnels[link]] == 2'(link);
       link_drains[link] = response_drain && (command_tunnels[link] == stage2_tunnel);
       link_join[link] = link_append[link] && link_queue_valid[link] && !link_drains[link];
       link_start[link] = link_append[link] && !link_join[link];
-      link_flag[link] = link_abort_video[link] && link_queue_valid[link];
+      // Flag the queued tail only if the abort's own link appended it. A tail from another link belongs to
+      // a newer packet of a tunnel that has since moved, so the old packet gets a token on its own port.
+      link_flag[link] = link_abort_video[link] && link_queue_valid[link] && link_own_queue[link];
+      for (int a = 0; a < 2; a++) begin
+        link_token[a][link] = link_abort_video[link] && !link_flag[link] && (command_adapters[link] == 2'(a));
+      end
       link_hits_pop[link] = command_tunnels[link] == stage1_tunnel;
+      // Hand a video append that finds its tunnel's token pop in flight to that pop's answer, so that
+      // the closing beat and the new packet's first container leave together. The slot skips the queue.
+      link_joins_token[link] = link_append[link] && !link_queue_valid[link] && !link_queue_token[link] && stage1_valid
+                               && stage1_token && link_hits_pop[link] && (command_adapters[link] == stage1_adapter);
+      link_enqueue[link] = link_append[link] && !link_joins_token[link];
+      link_starts_pop[link] = (link_start[link] && !link_queue_token[link] && !link_joins_token[link])
+                              || link_token[0][link] || link_token[1][link];
       for (int t = 0; t < NUM_TUNNELS; t++) begin
         link_select[link][t] = command_tunnels[link] == TUNNEL_W'(t);
       end
@@ -506,9 +535,11 @@ module tas_slot_mgr
   // Mux the fields of the granted command
   always_comb begin
     command_selected = '0;
+    command_link = '0;
     for (int link = 0; link < NUM_LINKS; link++) begin
       if (command_grant[link]) begin
         command_selected = command_selected | command_in[link];
+        command_link = command_link | 2'(link);
       end
     end
   end
@@ -526,6 +557,7 @@ module tas_slot_mgr
   assign write_meta = |(command_grant & link_meta);
   assign write_prev = write_meta && command_prev_valid;
   assign append_join = |(command_grant & link_join);
+  assign append_joins_token = |(command_grant & link_joins_token);
   assign abort_video_take = |(command_grant & link_abort_video);
   assign abort_chain_take = |(command_grant & link_abort_chain);
 
@@ -581,7 +613,7 @@ module tas_slot_mgr
   assign pending_addr = join_valid ? join_addr : link_addr;
   assign pop_ready = !(write_busy && (pop_tunnel == pending_tunnel));
   assign pop_take = pop_valid && pop_ready;
-  assign pop_token = queue_token[pop_tunnel];
+  assign pop_token = !pop_adapter[1] && video_token[pop_adapter[0]][pop_tunnel];
   assign pop_read = pop_take && !pop_token;
 
   // Give the read port to the walker only when no pop is asked for
@@ -626,6 +658,10 @@ module tas_slot_mgr
       stage2_adapter <= '0;
       stage2_slot <= '0;
       answer_read <= 1'b0;
+      answer_joined <= 1'b0;
+      joined_length <= '0;
+      joined_first <= 1'b0;
+      joined_last <= 1'b0;
       bypass_valid <= 1'b0;
       bypass_slot <= '0;
     end else begin
@@ -640,8 +676,12 @@ module tas_slot_mgr
       stage2_flagged <= abort_flag[stage1_slot] || (flag_set_valid && (flag_set_slot == stage1_slot));
       stage2_tunnel <= stage1_tunnel;
       stage2_adapter <= stage1_adapter;
-      stage2_slot <= stage1_slot;
+      stage2_slot <= append_joins_token ? command_slot : stage1_slot;
       answer_read <= stage1_valid && !stage1_token;
+      answer_joined <= append_joins_token;
+      joined_length <= append_joins_token ? command_selected.length : '0;
+      joined_first <= append_joins_token && command_selected.first;
+      joined_last <= append_joins_token && command_selected.last;
       bypass_valid <= bypass_from_command || bypass_from_join;
       bypass_slot <= join_valid ? join_byte : command_head;
     end
@@ -668,27 +708,33 @@ module tas_slot_mgr
   assign pr_valid = stage2_valid;
   assign pr_adapter = stage2_adapter;
   assign pr_tunnel = stage2_tunnel;
-  assign pr_slot = answer_read ? stage2_slot : '0;
-  assign pr_len = answer_read ? read_data[13:8] : '0;
-  assign pr_first = answer_read && read_data[14];
-  assign pr_last = answer_read && read_data[15];
+  assign pr_slot = (answer_read || answer_joined) ? stage2_slot : '0;
+  assign pr_len = answer_read ? read_data[13:8] : joined_length;
+  assign pr_first = (answer_read && read_data[14]) || joined_first;
+  assign pr_last = (answer_read && read_data[15]) || joined_last;
   assign pr_abort = answer_read && (stage2_flagged || (flag_set_valid && (flag_set_slot == stage2_slot)));
-  assign pr_token = stage2_valid && stage2_token;
+  assign pr_token = stage2_valid && stage2_token && !answer_joined;
+  assign pr_close = answer_joined;
 
   // Decide the loads of each tunnel's head, tail and adapter from the granted link and the answer
   always_comb begin
     for (int t = 0; t < NUM_TUNNELS; t++) begin
       tunnel_append[t] = 1'b0;
-      tunnel_abort[t] = 1'b0;
+      tunnel_enqueue[t] = 1'b0;
+      for (int a = 0; a < 2; a++) begin
+        token_set[a][t] = 1'b0;
+        token_clear[a][t] = pop_take && (pop_tunnel == TUNNEL_W'(t)) && (pop_adapter == 2'(a));
+      end
       for (int link = 0; link < NUM_LINKS; link++) begin
         tunnel_append[t] = tunnel_append[t] | (command_grant[link] & link_append[link] & link_select[link][t]);
-        tunnel_abort[t] = tunnel_abort[t] | (command_grant[link] & link_abort_video[link] & link_select[link][t]);
+        tunnel_enqueue[t] = tunnel_enqueue[t] | (command_grant[link] & link_enqueue[link] & link_select[link][t]);
+        for (int a = 0; a < 2; a++) begin
+          token_set[a][t] = token_set[a][t] | (command_grant[link] & link_token[a][link] & link_select[link][t]);
+        end
       end
       tunnel_drains[t] = answer_select[t] && stage2_at_tail;
       head_from_response[t] = answer_select[t] && !stage2_at_tail;
       head_load[t] = head_from_response[t] || (tunnel_append[t] && (!queue_valid[t] || tunnel_drains[t]));
-      token_set[t] = tunnel_abort[t] && !queue_valid[t];
-      token_clear[t] = pop_take && (pop_tunnel == TUNNEL_W'(t));
     end
   end
 
@@ -699,7 +745,7 @@ module tas_slot_mgr
     logic [SLOT_W-1:0] head;
     logic [SLOT_W-1:0] tail;
     logic [1:0]        adapter;
-    logic [1:0]        token_adapter;
+    logic [1:0]        source;
 
     always_ff @(posedge clk) begin
       if (head_load[t]) begin
@@ -713,50 +759,53 @@ module tas_slot_mgr
       end
     end
 
+    // Keep the link that appended the tail, which names the packet that the queue holds
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         adapter <= '0;
+        source <= '0;
       end else if (tunnel_append[t]) begin
         adapter <= command_adapter;
-      end
-    end
-
-    // Keep the video port of the packet that a waiting token closes. The tunnel is offered to that
-    // adapter alone until the token is popped, because a later append can name another adapter.
-    always_ff @(posedge clk) begin
-      if (token_set[t]) begin
-        token_adapter <= command_adapter;
+        source <= command_link;
       end
     end
 
     assign queue_head[t] = head;
     assign queue_tail[t] = tail;
-    assign q_adapter[2 * t +: 2] = queue_token[t] ? token_adapter : adapter;
+    assign queue_link[t] = source;
+
+    // Offer the tunnel to the video port of a waiting token alone until the token is popped,
+    // because a later append can name another adapter
+    assign q_adapter[2 * t +: 2] = video_token[0][t] ? ADP_VID0 : (video_token[1][t] ? ADP_VID1 : adapter);
   end
 
-  // Update queue valid and abort tokens
+  // Update queue valid and the abort tokens of each video port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
-      queue_token <= '0;
+      video_token[0] <= '0;
+      video_token[1] <= '0;
     end else begin
-      queue_valid <= (queue_valid & ~tunnel_drains) | tunnel_append;
-      queue_token <= (queue_token & ~token_clear) | token_set;
+      queue_valid <= (queue_valid & ~tunnel_drains) | tunnel_enqueue;
+      for (int a = 0; a < 2; a++) begin
+        video_token[a] <= (video_token[a] & ~token_clear[a]) | token_set[a];
+      end
     end
   end
 
+  assign queue_token = video_token[0] | video_token[1];
   assign q_ready = queue_valid | queue_token;
 
-  // Name the queue that an append has just started, so that the scheduler can pop it in the next cycle
-  // without waiting for its choice over the tunnels. A queue behind a waiting token is left to the
-  // choice, so that a start pop on the new adapter never takes the token.
+  // Name the queue that an append has just started, or the token that an abort has just left, so that
+  // the scheduler can pop it in the next cycle without waiting for its choice over the tunnels. A queue
+  // behind a waiting token is left to the choice, so that the token goes out first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_start_valid <= 1'b0;
       q_start_tunnel <= '0;
       q_start_adapter <= '0;
     end else begin
-      q_start_valid <= |(command_grant & link_start & ~link_queue_token);
+      q_start_valid <= |(command_grant & link_starts_pop);
       q_start_tunnel <= command_tunnel;
       q_start_adapter <= command_adapter;
     end
