@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	TAS_ROOT=$(ROOT) TAS_BUILD=$(FLOW_BUILD) TAS_RTL="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES)
 
-.PHONY: all approved macros synth floorplan gplace place cts grt route final \
+.PHONY: all approved macros synth floorplan gplace place cts grt route eco final \
 	place-ci check-approved check-place check-floorplan check-floorplan-placed check-cases clean-flow FORCE
 
 all: place
@@ -120,32 +120,60 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
 
 grt: $(RESULTS)/5_1_grt.odb
 
-# Detailed routing and fill cells
+# Detailed routing
 $(STAMPS)/route.hash: FORCE | $(RESULTS)/5_1_grt.odb
 	$(call stamp,$(RESULTS)/5_1_grt.odb flow/connect.tcl,,cat flow/config.mk)
 
 # Start detailed routing only from a global route without overflow. The global-route log
 # must hold the router's final report, and no route of the stage may end with congestion.
-$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.hash
 	@grep -q "GRT-0096" $(LOGS)/5_1_grt.log || { echo "route: no final congestion report in $(LOGS)/5_1_grt.log"; exit 1; }
 	@if grep -q "GRT-0115" $(LOGS)/5_1_grt.log; then \
 		echo "route: global routing ended with overflow (GRT-0115 in $(LOGS)/5_1_grt.log)"; exit 1; fi
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/5_route.odb
+	$(ORFS) do-5_2_route
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/5_2_route.odb
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_2_route.odb
 
-# Fill, final report and GDS
+# ECO on the detailed route
+# The ECO's settings are given here and not in flow/config.mk, whose whole text the routing
+# stamp hashes, so that a change to them reruns only the ECO and what follows.
+# ECO_ROUTE_ITERATIONS caps the router's iterations (empty for the router's own end), and
+# ECO_ROUTE_VIOLATIONS is the most router violations that the stage accepts.
+ECO_RESULTS := $(FLOW_BUILD)/eco
+ECO_ROUTE_ITERATIONS ?=
+ECO_ROUTE_VIOLATIONS ?= 0
+ECO_SETTINGS = ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_VIOLATIONS=$(ECO_ROUTE_VIOLATIONS)
+ECO_SCRIPTS = flow/eco.tcl flow/handoff_spef.tcl flow/padding.tcl flow/wire_rc.tcl constraints/tas.sdc
+
+$(STAMPS)/eco.hash: FORCE | $(RESULTS)/5_2_route.odb
+	$(call stamp,$(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(ECO_SCRIPTS),,cat flow/config.mk; echo '$(ECO_SETTINGS)')
+
+# The ECO writes its database as 5_2_route.odb in a results folder of its own, beside the
+# stage's constraints, because ORFS's fill step reads those names from its results folder
+$(ECO_RESULTS)/5_2_route.odb: $(STAMPS)/eco.hash
+	@mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco PDK_ROOT=$(PDK_ROOT) \
+		ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$@ $(ECO_SETTINGS)
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $@
+
+eco: $(ECO_RESULTS)/5_2_route.odb
+
+# Fill cells, final report and GDS
 # The final report's hook is given here and not in flow/config.mk, whose whole text the
 # routing stamp hashes, so that a change to it reruns only this stage.
 FINAL_HOOKS = PRE_FINAL_REPORT_TCL=$(ROOT)/flow/net_names.tcl
 
-$(STAMPS)/final.hash: FORCE | $(RESULTS)/5_route.odb
-	$(call stamp,$(RESULTS)/5_route.odb flow/connect.tcl flow/net_names.tcl,,cat flow/config.mk; echo '$(FINAL_HOOKS)')
+$(STAMPS)/final.hash: FORCE | $(ECO_RESULTS)/5_2_route.odb
+	$(call stamp,$(ECO_RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc flow/connect.tcl flow/net_names.tcl,,cat flow/config.mk; echo '$(FINAL_HOOKS)')
 
+# Place the fill cells in the ECO's folder, and finish from the result as the routed database
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
-	$(ORFS) do-finish do-gds $(FINAL_HOOKS)
-	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/6_final.odb
+	$(ORFS) do-5_3_fillcell RESULTS_DIR=$(ECO_RESULTS)
+	cp $(ECO_RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(ORFS) do-5_route.sdc do-finish do-gds $(FINAL_HOOKS)
+	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb
 
 final: $(RESULTS)/6_final.gds
 
@@ -223,7 +251,7 @@ check-cases: $(APPROVED)
 	@echo "check-cases: every checker failed on its bad input"
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAMPS)
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(ECO_RESULTS) $(STAMPS)
 
 FORCE:
 
