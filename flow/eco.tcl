@@ -35,6 +35,7 @@ foreach file $files {
         fail "cannot read input $file"
     }
 }
+# Read the router's settings
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : ""}]
 set violations_allowed [expr {[info exists ::env(ECO_ROUTE_VIOLATIONS)] && $::env(ECO_ROUTE_VIOLATIONS) ne "" \
     ? $::env(ECO_ROUTE_VIOLATIONS) : 0}]
@@ -177,18 +178,7 @@ progress "recorded [dict size $cells_before] cells and [dict size $nets_before] 
 remove_fillers
 source $::env(TAS_FLOW)/padding.tcl
 
-# Route with the layers and adjustments of the global-route stage
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-global_route -start_incremental -allow_congestion
-progress "started the incremental global route"
-
-# Repair on the extracted parasitics, with placement estimates for the nets that repair
-# changes. With estimates from the global route, repair_design stopped on run 7's layout
-# (RSZ-0074), because the route guides stored with it did not reach every pin of a net.
+# Repair with placement estimates of the wires
 source $::env(LAYER_PARASITICS_FILE)
 est::set_parasitics_src placement
 
@@ -264,10 +254,30 @@ foreach net [$block getNets] {
 }
 progress "[dict size $changed] cells added, resized or moved, $removed removed, wires of $rewired nets dropped"
 
-# Route the changed nets
-global_route -end_incremental -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-progress "ended the incremental global route"
+# Route only the nets without wires, with the layers and adjustments of the global-route
+# stage. An incremental global route around repair, which loads the stored route guides,
+# stopped run 7's layout twice: estimates from it stopped repair_design (RSZ-0074), and
+# its update of a net that the first setup move changed stopped repair_timing (GRT-0703),
+# because those guides did not reach every pin of some nets.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        grt::add_net_to_route $net
+        incr unrouted
+    }
+}
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+if {$unrouted} {
+    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
+progress "routed $unrouted nets globally"
+
+# Route them in detail, and count the violations that remain
 set route_options [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 if {$route_iterations ne ""} {
     lappend route_options -droute_end_iter $route_iterations
