@@ -54,6 +54,7 @@ The project needs these installed tools:
 | `make function` | `signoff run signoff/tas.toml --only lock,design,bench,mutants,coverage` |
 | `make fourstate` | Icarus simulation from unknown state; fails if a control output is unknown after reset |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns when the content of its inputs changes, and `route` refuses a global route that ended with overflow |
+| `make eco` | the ECO stage between detailed routing and fill (`flow/eco.tcl`): extraction at ss, tt and ff, repair of slew, capacitance, fanout, setup and hold, legalization of the changed cells only and a new route of every net whose pins changed or moved, with a table of the figures before and after. It fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0). `ECO_ROUTE_ITERATIONS` caps the router, and `make final` places the fill cells in its database |
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
 | `make check-cases` | shows each project checker failing on its bad input |
 | `make model` | both Murphi models (about 5 minutes) |
