@@ -272,8 +272,12 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
+
+# Route without timing weights, because the router's slack updates with three corners
+# loaded kept it 18 minutes on 4,080 nets after repair on run 7's layout
 if {$unrouted} {
-    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    global_route -allow_congestion -congestion_iterations 30 -critical_nets_percentage 0 \
+        -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 }
 progress "routed $unrouted nets globally"
 
