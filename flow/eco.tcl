@@ -273,8 +273,9 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
-# Route without timing weights, because the router's slack updates with three corners
-# loaded kept it 18 minutes on 4,080 nets after repair on run 7's layout
+# Route without timing weights. With three corners loaded, the timing-driven route took
+# 18 minutes on 4,080 nets after repair on run 7's layout, and a stack sample found it in
+# its slack update.
 if {$unrouted} {
     global_route -allow_congestion -congestion_iterations 30 -critical_nets_percentage 0 \
         -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
