@@ -244,7 +244,7 @@ module tas
   logic [NUM_LINKS-1:0]          ev_abort;
   logic [NUM_LINKS-1:0]          ev_credit;
 
-  // Register block to link ports
+  // Register block to link ports and downstream ingress
   logic                          dis_valid;
   logic                          dis_half;
   logic [31:0]                   dis_mask;
@@ -710,6 +710,9 @@ module tas
     .lk_rsp_ds_seq  (lk_rsp_ds_seq),
     .ds_take_valid  (ds_take_valid),
     .ds_take_tunnel (ds_take_tunnel),
+    .dis_valid      (dis_valid),
+    .dis_half       (dis_half),
+    .dis_mask       (dis_mask),
     .fb_credit      (fb_credit),
     .fw_valid       (fw_valid),
     .fw_index       (fw_index),

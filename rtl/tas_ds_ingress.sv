@@ -31,9 +31,14 @@ module tas_ds_ingress
   input  logic                          lk_rsp_ds_ok,
   input  logic [CNT_W-1:0]              lk_rsp_ds_seq,
 
-  // Downstream container taken
+  // Downstream container handed to its framer
   output logic                          ds_take_valid,
   output logic [TUNNEL_W-1:0]           ds_take_tunnel,
+
+  // Enable clears from the register block
+  input  logic                          dis_valid,
+  input  logic                          dis_half,
+  input  logic [31:0]                   dis_mask,
 
   // Framer buffers, one credit each
   input  logic [NUM_LINKS-1:0]          fb_credit,
@@ -99,8 +104,20 @@ module tas_ds_ingress
   logic [2:0]            poll_count [PORTS];
   logic [PORTS-1:0]      write_valid;
   logic [31:0]           write_data [PORTS];
+  logic [PORTS-1:0]      pad_done;
   logic [PORTS-1:0]      done_valid;
   logic [31:0]           header [PORTS];
+  logic [PORTS-1:0]      stale;
+  logic [PORTS-1:0]      abandon;
+  logic [PORTS-1:0]      stop;
+  logic [PORTS-1:0]      drop_now;
+  logic [PORTS-1:0]      drop_pending;
+
+  // Enable clears
+  logic                  dis_valid_in_q;
+  logic                  dis_half_in_q;
+  logic [31:0]           dis_mask_in_q;
+  logic [PORTS-1:0]      clear_hit;
 
   // Lookup port
   logic                  lk_wait;
@@ -123,11 +140,10 @@ module tas_ds_ingress
   logic [NUM_LINKS-1:0]  claim_owner;
   logic [NUM_LINKS-1:0]  fb_credit_in_q;
   logic [NUM_LINKS-1:0]  framer_credit;
-  logic [PORTS-1:0]      take_eligible;
-  logic                  take_last;
-  logic                  take_pick;
-  logic [PORTS-1:0]      take_grant;
-  logic                  drop_event;
+  logic [PORTS-1:0]      claim_eligible;
+  logic                  claim_last;
+  logic                  claim_pick;
+  logic [PORTS-1:0]      claim_grant;
 
   // Framer outputs
   logic [NUM_LINKS-1:0]  fw_valid_next;
@@ -242,7 +258,7 @@ module tas_ds_ingress
 
   // Share the lookup port between the assemblers
   for (genvar p = 0; p < PORTS; p++) begin : gen_lookup_want
-    assign lk_want[p] = state[p] == ASM_LOOKUP;
+    assign lk_want[p] = state[p] == ASM_LOOKUP && !stale[p];
     assign lk_start[p] = !lk_wait && lk_pick == 1'(p) && lk_want[p];
     assign lk_answer[p] = lk_wait && answer_valid && lk_owner == 1'(p);
   end
@@ -280,35 +296,71 @@ module tas_ds_ingress
     end
   end
 
-  // Take credit and claim a framer, one assembler a cycle
-  for (genvar p = 0; p < PORTS; p++) begin : gen_take
-    assign take_eligible[p] = state[p] == ASM_FRAMER_WAIT && framer_credit[link[p]];
-    assign take_grant[p] = take_eligible[p] && take_pick == 1'(p);
+  // Capture the enable clears
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dis_valid_in_q <= 1'b0;
+    end else begin
+      dis_valid_in_q <= dis_valid;
+    end
   end
 
-  assign take_pick = (take_eligible[ETH] && take_eligible[CBUS]) ? !take_last : take_eligible[CBUS];
+  always_ff @(posedge clk) begin
+    dis_half_in_q <= dis_half;
+    dis_mask_in_q <= dis_mask;
+  end
 
+  // Mark a packet whose tunnel is cleared between its first lookup and its last handover. An
+  // answer can predate the clear by a few cycles, so the mark overrides it, and the rest of the
+  // packet is discarded even if the tunnel is enabled again in a new epoch meanwhile.
+  for (genvar p = 0; p < PORTS; p++) begin : gen_stale
+    assign clear_hit[p] = dis_valid_in_q
+                          && dis_half_in_q == tunnel[p][TUNNEL_W-1]
+                          && dis_mask_in_q[tunnel[p][TUNNEL_W-2:0]];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stale[p] <= 1'b0;
+      end else if (clear_hit[p] && (state[p] != ASM_IDLE || in_packet[p])) begin
+        stale[p] <= 1'b1;
+      end else if (state[p] == ASM_IDLE && !in_packet[p]) begin
+        stale[p] <= 1'b0;
+      end
+    end
+
+    assign abandon[p] = stale[p] && (state[p] == ASM_FILL || state[p] == ASM_PAD);
+    assign stop[p] = stale[p] && (state[p] == ASM_LOOKUP || state[p] == ASM_POLL
+                                  || state[p] == ASM_FRAMER_WAIT || abandon[p]);
+  end
+
+  // Claim a framer and its buffer credit, one assembler a cycle
+  for (genvar p = 0; p < PORTS; p++) begin : gen_claim
+    assign claim_eligible[p] = state[p] == ASM_FRAMER_WAIT && framer_credit[link[p]] && !stale[p];
+    assign claim_grant[p] = claim_eligible[p] && claim_pick == 1'(p);
+  end
+
+  assign claim_pick = (claim_eligible[ETH] && claim_eligible[CBUS]) ? !claim_last : claim_eligible[CBUS];
+
+  // Free the framer of an abandoned container here, because the framer never saw it and
+  // returns no credit for it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claimed <= '0;
       claim_owner <= '0;
       framer_credit <= '1;
-      take_last <= 1'b0;
-      ds_take_valid <= 1'b0;
-      ds_take_tunnel <= '0;
-      ev_ds_drop <= 1'b0;
+      claim_last <= 1'b0;
     end else begin
-      ds_take_valid <= |take_grant;
-      ds_take_tunnel <= tunnel[take_pick];
-      ev_ds_drop <= drop_event;
-      if (|take_grant) begin
-        take_last <= take_pick;
+      if (|claim_grant) begin
+        claim_last <= claim_pick;
       end
       for (int l = 0; l < NUM_LINKS; l++) begin
-        if (|take_grant && link[take_pick] == 2'(l)) begin
+        if (|claim_grant && link[claim_pick] == 2'(l)) begin
           claimed[l] <= 1'b1;
-          claim_owner[l] <= take_pick;
+          claim_owner[l] <= claim_pick;
           framer_credit[l] <= 1'b0;
+        end else if (claimed[l] && abandon[claim_owner[l]]) begin
+          claimed[l] <= 1'b0;
+          framer_credit[l] <= 1'b1;
         end else begin
           if (fw_done_next[l]) begin
             claimed[l] <= 1'b0;
@@ -321,7 +373,35 @@ module tas_ds_ingress
     end
   end
 
-  assign drop_event = |lk_answer && (!answer_enabled || answer_class != (lk_owner ? CLASS_CBUS : CLASS_ETH));
+  // Take the credit at the handover, one container a cycle, so that the sent count never holds
+  // a container that a clear discards after its claim
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ds_take_valid <= 1'b0;
+      ds_take_tunnel <= '0;
+    end else begin
+      ds_take_valid <= |done_valid;
+      ds_take_tunnel <= tunnel[done_valid[CBUS]];
+    end
+  end
+
+  // Count dropped packets, one event a cycle
+  for (genvar p = 0; p < PORTS; p++) begin : gen_drop
+    localparam logic [1:0] CLASS = (p == ETH) ? CLASS_ETH : CLASS_CBUS;
+
+    assign drop_now[p] = (lk_answer[p] && (!answer_enabled || answer_class != CLASS || stale[p])) || stop[p];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pending <= '0;
+      ev_ds_drop <= 1'b0;
+    end else begin
+      drop_pending[ETH] <= drop_now[ETH];
+      drop_pending[CBUS] <= drop_now[CBUS] || (drop_pending[CBUS] && drop_pending[ETH]);
+      ev_ds_drop <= |drop_pending;
+    end
+  end
 
   // Cut packets into containers
   for (genvar p = 0; p < PORTS; p++) begin : gen_assembler
@@ -376,19 +456,19 @@ module tas_ds_ingress
       assign container_end = beat_last || (half_full && word_index[p] == 4'(LAST_WORD));
     end
 
-    assign pop[p] = head_valid[p] && (state[p] == ASM_FILL || state[p] == ASM_DISCARD);
+    assign pop[p] = head_valid[p] && ((state[p] == ASM_FILL && !stale[p]) || state[p] == ASM_DISCARD);
 
     // Write payload words, pad with zeros up to word 12, then hand over
     always_comb begin
       write_valid[p] = 1'b0;
       write_data[p] = 32'd0;
-      done_valid[p] = 1'b0;
+      pad_done[p] = 1'b0;
       if (state[p] == ASM_FILL) begin
         write_valid[p] = pop[p] && beat_write;
         write_data[p] = beat_word;
       end else if (state[p] == ASM_PAD) begin
         write_valid[p] = word_index[p] <= 4'(LAST_WORD);
-        done_valid[p] = word_index[p] > 4'(LAST_WORD);
+        pad_done[p] = word_index[p] > 4'(LAST_WORD) && !stale[p];
       end
     end
 
@@ -416,7 +496,9 @@ module tas_ds_ingress
           end
 
           ASM_LOOKUP: begin
-            if (lk_start[p]) begin
+            if (stale[p]) begin
+              state[p] <= ASM_DISCARD;
+            end else if (lk_start[p]) begin
               state[p] <= ASM_LOOKUP_WAIT;
             end
           end
@@ -426,7 +508,7 @@ module tas_ds_ingress
               link[p] <= answer_link;
               epoch[p] <= answer_epoch;
               sequence_number[p] <= answer_ds_seq;
-              if (!answer_enabled || answer_class != CLASS) begin
+              if (!answer_enabled || answer_class != CLASS || stale[p]) begin
                 state[p] <= ASM_DISCARD;
               end else if (!answer_ds_ok) begin
                 poll_count[p] <= POLL_WAIT;
@@ -439,7 +521,9 @@ module tas_ds_ingress
 
           ASM_POLL: begin
             poll_count[p] <= poll_count[p] - 3'd1;
-            if (poll_count[p] == 3'd0) begin
+            if (stale[p]) begin
+              state[p] <= ASM_DISCARD;
+            end else if (poll_count[p] == 3'd0) begin
               state[p] <= ASM_LOOKUP;
             end
           end
@@ -447,13 +531,17 @@ module tas_ds_ingress
           ASM_FRAMER_WAIT: begin
             word_index[p] <= 4'd0;
             length[p] <= '0;
-            if (take_grant[p]) begin
+            if (stale[p]) begin
+              state[p] <= ASM_DISCARD;
+            end else if (claim_grant[p]) begin
               state[p] <= ASM_FILL;
             end
           end
 
           ASM_FILL: begin
-            if (pop[p]) begin
+            if (stale[p]) begin
+              state[p] <= ASM_DISCARD;
+            end else if (pop[p]) begin
               length[p] <= length[p] + LEN_W'(beat_bytes);
               if (beat_write) begin
                 word_index[p] <= word_index[p] + 4'd1;
@@ -466,8 +554,13 @@ module tas_ds_ingress
           end
 
           ASM_PAD: begin
-            word_index[p] <= word_index[p] + 4'd1;
-            if (done_valid[p]) begin
+            if (write_valid[p]) begin
+              word_index[p] <= word_index[p] + 4'd1;
+            end
+            if (stale[p]) begin
+              in_packet[p] <= 1'b0;
+              state[p] <= last_flag[p] ? ASM_IDLE : ASM_DISCARD;
+            end else if (done_valid[p]) begin
               in_packet[p] <= !last_flag[p];
               state[p] <= ASM_IDLE;
             end
@@ -487,6 +580,10 @@ module tas_ds_ingress
       end
     end
   end
+
+  // Hand over one container a cycle, because the engine takes one a cycle
+  assign done_valid[ETH] = pad_done[ETH];
+  assign done_valid[CBUS] = pad_done[CBUS] && !pad_done[ETH];
 
   // Route the assemblers to the framer buses
   for (genvar l = 0; l < NUM_LINKS; l++) begin : gen_framer_bus
