@@ -346,7 +346,7 @@ Registers
      - ``DS_DROPS``
      - RW1C
      - 0
-     - downstream packets dropped for a disabled tunnel or wrong class
+     - downstream packets dropped for a disabled tunnel or wrong class, or because an enable clear came before their last container was handed to its framer
    * - 0x400 + 16 T + 4 W
      - ``CONTEXT``
      - see below
@@ -395,7 +395,7 @@ Context
 
 Words 1, 2 and 3 are the tunnel's accepted, dropped and aborted counts (read only). Writing word 0 stores it, loads the tunnel's route, epoch and reserve into the engine, clears the three counts and the tunnel's released, expected, downstream sent and downstream released counts, and marks the context loaded. The write is refused with ``reg_err`` while the tunnel is enabled or its occupancy is not 0, because a release carries no epoch and a slot of the old epoch freed after the new enable would be credited to the new epoch.
 
-Setting an enable bit takes effect only if the tunnel's context is loaded; otherwise the bit stays 0, without an error, and you can read ``ENABLE0`` and ``ENABLE1`` back to see which took. An enable write has taken effect in the core when ``reg_ack`` rises, because the core acknowledges only after the access and its acknowledge reaches ``reg_clk`` through a two-flop synchronizer. Clearing an enable bit also aborts the tunnel's open packet, if it has one, within a few core cycles: a video packet is closed at its port with ``tlast`` and ``tuser``, and the slots of an Ethernet or control packet are freed and credited. The abort is counted in the link's ``ABORTS`` and the tunnel's aborted count. Clearing an enable bit also clears the loaded flag, so you must write the context, with the previous epoch plus one (modulo 16), before enabling the tunnel again. A core reset clears every enable and loaded flag. To reconfigure a tunnel, clear its enable, wait until its occupancy in ``TUNNEL_STATUS`` is 0, write word 0 with the previous epoch plus one (modulo 16) and set the enable.
+Setting an enable bit takes effect only if the tunnel's context is loaded; otherwise the bit stays 0, without an error, and you can read ``ENABLE0`` and ``ENABLE1`` back to see which took. An enable write has taken effect in the core when ``reg_ack`` rises, because the core acknowledges only after the access and its acknowledge reaches ``reg_clk`` through a two-flop synchronizer. Clearing an enable bit also aborts the tunnel's open packet, if it has one, within a few core cycles: a video packet is closed at its port with ``tlast`` and ``tuser``, and the slots of an Ethernet or control packet are freed and credited. The abort is counted in the link's ``ABORTS`` and the tunnel's aborted count. Clearing an enable bit also stops the tunnel's downstream traffic. Every container of the tunnel that the block has not yet handed to its reverse framer is discarded with the rest of its packet, even if you enable the tunnel again before the packet's last beat, and the packet is counted in ``DS_DROPS``. A container that had been handed over is still sent, in the old epoch and on the old link, and it can start on ``pcsN_tx`` up to about 70 core cycles after the clear takes effect in the core, which can be after ``reg_ack`` rises. Clearing an enable bit also clears the loaded flag, so you must write the context, with the previous epoch plus one (modulo 16), before enabling the tunnel again. A core reset clears every enable and loaded flag. To reconfigure a tunnel, clear its enable, wait until its occupancy in ``TUNNEL_STATUS`` is 0, write word 0 with the previous epoch plus one (modulo 16) and set the enable.
 
 Where requests meet
 -------------------
@@ -409,6 +409,8 @@ Where requests meet
      - order free; a container accepted at its header is delivered, unless it continues a packet that the clearing of the enable aborts first, in which case it is dropped and its slot freed without credit, because the tunnel starts again in a new epoch
    * - An enable clear that comes after a container's lookup and before its decision
      - the container is decided on its lookup, so a packet of one fragment is delivered; a packet that it opens or continues is aborted as with every other open packet of the tunnel (counted in ``ABORTS`` and the aborted count, a video packet closed with ``tlast`` and ``tuser``), and a last fragment that continues a packet is then dropped and its slot freed without credit
+   * - An enable clear, or a context write after it, while a downstream container of that tunnel is waiting for credit or a framer, or is being assembled
+     - the container is discarded with the rest of its packet and counted once in ``DS_DROPS``. It takes no downstream credit, so no record of the new epoch counts it. A container already handed to its framer is sent in the old epoch on the old link (see the enable registers above)
    * - A tunnel moved to another port while the closing beat of its aborted video packet still waits behind the old port's ``tready``
      - the closing beat goes out on the old port, and the tunnel's containers on the new port wait until the old port's adapter has taken the close from the slot manager
    * - A ``CONTROL`` write and a running idle timer

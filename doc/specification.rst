@@ -354,9 +354,38 @@ Downstream
 
 ``eth_in`` and ``cbus_in`` each feed an assembler behind a registered ready output with a two-entry skid buffer. The first beat of a packet names its tunnel (``eth_in_tdest``, ``cbus_in_tunnel``), which must stay the same until the last beat. Every ``eth_in`` beat but the last of a packet carries four bytes, and a last beat's ``tkeep`` is contiguous from byte 0. The packet is cut into containers of 52 bytes (13 Ethernet beats or 26 control beats) and a shorter final one.
 
-Before each container the assembler looks up the tunnel. A packet whose tunnel is disabled or of another class (Ethernet for ``eth_in``, control for ``cbus_in``) is accepted and discarded to its last beat and counted in ``DS_DROPS``. Otherwise the assembler waits until the tunnel has downstream credit (its downstream sent count minus the far end's released count is below its downstream limit) and the framer of the tunnel's link has a free buffer. It then takes the credit (the sent count rises by one, and the container's sequence number is the count before) and fills the framer's buffer. The two assemblers work independently and may fill two framers at once.
+Before each container the assembler looks up the tunnel. A packet whose tunnel is disabled or of another class (Ethernet for ``eth_in``, control for ``cbus_in``) is accepted and discarded to its last beat and counted in ``DS_DROPS``. Otherwise the assembler waits until the tunnel has downstream credit (its downstream sent count minus the far end's released count is below its downstream limit) and the framer of the tunnel's link has a free buffer. It then claims the framer, fills its buffer and hands the container over with ``fw_done``. The credit is taken at the handover. ``ds_take_valid`` pulses with the tunnel in the next cycle, and the engine's sent count rises by one two cycles later. The container's sequence number is the count that its lookup read, which is the count before it, because only the tunnel's own assembler takes that tunnel's credit and its next lookup reads the count at least two cycles after the step. The two assemblers work independently and may fill two framers at once. When both are ready to hand over in the same cycle, the control-bus assembler waits one cycle, so the engine gets one take a cycle.
 
 Each reverse framer holds one data container buffer and builds credit containers from its record queue. The ingress holds one credit for each framer's buffer. It takes the credit when an assembler claims the framer, before the first write, and the framer returns it with a one-cycle pulse once the buffer's last payload word has moved into the send register, 8 cycles before the container ends. With one buffer per framer and the assembly of a container taking 13 to 26 cycles, downstream data alone fills about a third of a reverse link. It computes the CRC a byte at a time and sends word 15 last. It chooses between a waiting credit container and a waiting data container as given in "Sending records".
+
+An enable clear reaches the ingress as it reaches the link ports (``dis_valid``, section "Internal interfaces"). The ingress marks an assembler whose tunnel the clear disables while the assembler holds a packet of that tunnel, from the packet's first lookup to the handover of its last container. The container that the assembler holds is then never handed over. It is discarded with the rest of its packet and counted once in ``DS_DROPS``:
+
+- A marked lookup answer, or a container that waits for a lookup, for credit or for its framer, is discarded before it claims a framer.
+- A container that is being filled stops before its next beat. The ingress frees the claimed framer and restores that framer's buffer credit itself, since the framer never saw the container and returns no ``fb_credit`` for it. Nothing was taken, so the tunnel's sent count and the engine's record of a container on its way to the link (``ds_waiting``) are untouched.
+
+The mark is removed only when the assembler is idle between packets, so the rest of a packet is discarded even if the tunnel is enabled again in a new epoch before the rest arrives. The two assemblers can drop in the same cycle, so each drop is held in a flag and ``ev_ds_drop`` pulses for one flag a cycle, the Ethernet one first.
+
+.. list-table:: Enable clear against a downstream container
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``a - 1``
+     - the engine applies the write of ``ENABLE0`` or ``ENABLE1``
+   * - ``a``
+     - enable flop clear and ``cx_ack`` high, so a lookup that reads the enable from here on answers "disabled"
+   * - ``a + 1``
+     - ``dis_valid`` from the register block, and the last answer that read the enable set (read in ``a - 1``) is in the ingress's capture register
+   * - ``a + 2``
+     - clear captured in the ingress, and a handover in this cycle still goes ahead
+   * - ``a + 3``
+     - mark set, so the tunnel's packet is discarded from its next step on, whatever the assembler waits for
+   * - ``a + 4``
+     - take of a handover in ``a + 2`` registered in the engine
+   * - about ``a + 20`` or later
+     - a context write of the tunnel can be taken, so every take of ``a + 2`` or earlier has been counted in the old context
+
+A container that was handed over by cycle ``a + 2`` is sent on its old link in its old epoch, and it counts in the old epoch's sent count. A container whose answer came in ``a + 1`` cannot have been handed over by ``a + 2``, because filling a buffer takes at least 13 cycles. The framer holds one data container and starts it at its next boundary, behind at most the rest of a credit container, so it is on the link by about ``a + 70``. Without the mark, and with the credit taken at the claim, a container that waited for its framer across a reconfiguration took its credit after the context write had cleared the counts. The new epoch's sent count then held a container that went out in the old epoch on the old link, and ``ds_waiting`` was set for the new link, where no framer would clear it (design review, D1).
 
 Latency
 -------
@@ -451,7 +480,7 @@ Every internal interface is synchronous to the core clock. ``valid`` with ``read
 
 An interface between the link lanes (link ports and framers) and the east region (context engine, slot manager, adapters and downstream ingress) can span about 2 mm, and such a wire takes about a whole cycle at the slow corner. The interfaces were designed while the lanes stood west of the buffer field, and they still serve with the lanes east of it (section "Floorplan"). Every signal of such an interface therefore leaves a register in the sender and is captured in a register in the receiver before it feeds any logic, and no grant or ready depends on the other side's request. Flow control is by credit: the sender counts the free entries of the receiver's buffer and gets each one back from a registered pulse. The sending registers carry the signal's name with ``_q`` and the capture registers with ``_in_q`` (for example ``lk_req_q`` in the link port and ``lk_req_in_q`` in the context engine), and each stays in the unit on its own side so that placement keeps it there.
 
-- Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The downstream ingress also captures the answer before it acts on it, because ``lk_rsp_ds_ok`` is formed from the SRAM word in the cycle of the answer. The engine reads the tunnel's downstream counts for the answer a cycle before it, when only the assembler that waits for the answer can take the tunnel's sent count, and a released count that rises in that cycle is seen by the next lookup. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
+- Lookup (link ports and downstream ingress to the context engine): ``lk_req`` pulses for one cycle with ``lk_tunnel``, which the requester holds until the answer. A requester has at most one lookup outstanding, so the engine keeps one request register per requester and no grant returns. The engine takes one captured request a cycle in round robin, and three cycles later ``lk_rsp_valid`` rises for the requester, with ``lk_rsp_word`` (context word 0), ``lk_rsp_enabled``, ``lk_rsp_occ_ok`` (occupancy below reserve, or pool room for video), ``lk_rsp_ds_ok`` (downstream credit) and ``lk_rsp_ds_seq`` (downstream sent count). A link port uses the answer from its capture registers, at the earliest 5 cycles after its request pulse. The downstream ingress also captures the answer before it acts on it, because ``lk_rsp_ds_ok`` is formed from the SRAM word in the cycle of the answer. The engine reads the tunnel's downstream counts for the answer a cycle before it. The sent count cannot change then, because only the assembler that waits for the answer takes that tunnel's credit, at the handover of a container, and a released count that rises in that cycle is seen by the next lookup. The context SRAM's pins are driven from registers beside the macro, so every read and write of the SRAM starts a cycle after the engine chooses it.
 - Occupancy (link port to context engine): ``occ_inc`` pulses for one cycle when a slot is allocated for a tunnel. The engine captures it and applies one increment a cycle.
 - Sequence check: ``fin_valid`` with ``fin_tunnel`` and ``fin_seq``, registered in the link port one cycle after the decision, for each good data container of an enabled tunnel on its own link and epoch, unless an enable clear of the tunnel reached the port after the lookup and before the cycle of the decision. The engine captures the check, registers each tunnel's hit in the next cycle and updates the tunnel's counts in the cycle after. The comparison of the check's sequence (or a record's sent count) with the expected sequence of the tunnel that the port names is made once for the port and registered with the hit (section "Counts in the context engine"). When the same port's previous check or record is written to that tunnel in the cycle of the comparison, the comparison uses the value being written instead, since no other port can change the tunnel's count. No answer returns: the link port compares the sequence of a container that continues an open packet with the entry's own expected number (the number after the packet's last good container), which equals the engine's count for the tunnel while the entry is open, because only this port's containers and records move that count.
 - Records: ``rec_valid`` with ``rec_data`` for each valid record of a good credit container. The engine captures the record, registers the tunnel's hit and answers ``rec_abort`` from a register three cycles after ``rec_valid``, high when the record showed lost containers of an enabled tunnel of this link. The port captures the answer a cycle later and then aborts that tunnel's open packet. While a record is in flight the port takes no other entry action, and a record waits while five are in flight, so that the aborts of all of them find room in the command queue.
@@ -466,10 +495,10 @@ An interface between the link lanes (link ports and framers) and the east region
 - Started queues (slot manager to scheduler): ``q_start_valid`` is high for one cycle, from a register, in the cycle after an append that found its queue empty or emptying and no abort token waiting, with ``q_start_tunnel`` and ``q_start_adapter``.
 - Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter, from the scheduler's pop register or, for a start pop, from the start registers; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``.
 - Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
-- Framer buffer (downstream ingress to framer ``L``): ``fw_valid`` writes payload word ``fw_index`` (0 to 12), and ``fw_done`` with ``fw_header`` (word 0) hands the container over. The ingress writes only while it holds the framer's one credit, which it takes when an assembler claims the framer. The framer returns the credit with ``fb_credit``, a one-cycle pulse, once the buffer's last payload word has moved into the send register. The same pulse tells the context engine that the container is on the link.
+- Framer buffer (downstream ingress to framer ``L``): ``fw_valid`` writes payload word ``fw_index`` (0 to 12), and ``fw_done`` with ``fw_header`` (word 0) hands the container over. The ingress writes only while it holds the framer's one credit, which it takes when an assembler claims the framer. The framer returns the credit with ``fb_credit``, a one-cycle pulse, once the buffer's last payload word has moved into the send register. The same pulse tells the context engine that the container is on the link. A container that the ingress abandons after an enable clear gets no ``fw_done``, and the ingress restores the credit itself.
 - Record server (context engine to framer ``L``): ``rs_valid`` pulses for the framer with ``rs_record`` (shared by the four framers). The engine holds four credits per framer after reset and sends a record only on a credit. For each record that it takes from its queue the framer pulses ``rs_free``, which returns the credit, and for a valid record also ``rs_sent`` with ``rs_sent_tunnel``, which clears the tunnel's pending flag. The server grants one framer a cycle in round robin, never the same framer in two cycles running, and never a framer whose next member is being searched in that cycle. Both exclusions are decided a cycle ahead into registers. The search takes the link's members, its last tunnel and the window that the set's walk still allows from registers loaded a cycle ahead, so a member enabled or disabled in that cycle is seen one search later, as it is when the search result waits for its grant. The window is open until the set gives its first member, and then ends at the member given last before the set, so a set gives each member at most once. The search stores whether the member that it finds lies in the window, and the grant uses that flag.
 - Register access (register block to context engine): ``cx_req`` is held until ``cx_ack``, which comes with ``cx_rdata`` and ``cx_err``. ``cx_write``, ``cx_addr`` and ``cx_wdata`` are loaded before ``cx_req`` rises and stay unchanged until after ``cx_ack``, and the engine reads them in every cycle of the access.
-- Enable clears (register block to link ports): when the engine acknowledges a write of ``ENABLE0`` or ``ENABLE1``, ``dis_valid`` pulses with ``dis_half`` (the register written) and ``dis_mask`` (the inverted write data), from registers in the register block to registers in every link port. A port marks each open entry whose tunnel the write leaves disabled, and the entry is then aborted like a timed-out one, one action a cycle. A packet of a disabled tunnel is therefore never continued after a new enable, and its chain is freed and credited even with the idle timer off.
+- Enable clears (register block to link ports and downstream ingress): when the engine acknowledges a write of ``ENABLE0`` or ``ENABLE1``, ``dis_valid`` pulses with ``dis_half`` (the register written) and ``dis_mask`` (the inverted write data), from registers in the register block to registers in every link port and in the downstream ingress (section "Downstream"). A port marks each open entry whose tunnel the write leaves disabled, and the entry is then aborted like a timed-out one, one action a cycle. A packet of a disabled tunnel is therefore never continued after a new enable, and its chain is freed and credited even with the idle timer off.
 
   A container is decided on the answer of its lookup, which can come before the clear while its decision comes after it. Each port therefore also checks every captured clear against the tunnels of the two containers that it holds, and the decision that it prepares in the cycle of the capture already knows the clear. A decision taken in the cycle in which the port captures the clear was prepared before it and comes first. A container decided after the clear is handled as follows:
 
