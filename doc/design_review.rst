@@ -478,3 +478,28 @@ The slot manager's two-stage search of the free map (a register per group of 16 
      - minor
      - None needed in the RTL.
      - The ``test=stall`` run, case "G3 full rate at the slot bound", the run's last. Four video tunnels on each link take reserves and pools of 248 slots, both video ports are held until the far ends have spent all their credit (``free_slots`` reads 8), and the ports are then released with every tunnel still queued, so that all four links run at full rate within credit while each freed slot is taken again. ``DROPS`` must not rise on any link and every packet must arrive. Refill time is not seen at the ports, and a late refill shows only as a drop. Passes on the RTL at 5b6751d. The slot map monitor counted 1 of the case's 384 sent slots, and 3 of the run's, as sent while every free slot lay in one group, so that state is reached only in passing. Once the ports are released most slots are free again, because at full rate most of each link's credit is in the credit loop and not in the buffer.
+
+Review of the context engine's area change
+------------------------------------------
+
+The area change of the context engine (commit 8967ab3: one-hot link membership, a sequence and epoch compare for each port, and one incrementer shared by the downstream sent counts) was reviewed from the requirements and the specification against the old engine. No fault of the change was shown. The review found one older fault, in the downstream ingress, and three cases of the restructure that no directed test reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and state
+   * - D1
+     - A downstream container took its credit long after its lookup. Tunnel 5 (Ethernet, link 0, epoch 1) is answered in cycle 24 and waits for framer 0 behind a credit container. The clear of ``ENABLE0`` is acknowledged in cycle 27, ``TUNNEL_STATUS`` reads occupancy 0 in cycle 36, word 0 is written with link 1 and epoch 2 in cycle 46 and the enable is set in cycle 52. Framer 0's credit returns in cycle 58 and the assembler takes. The sent count of epoch 2 becomes 1, ``ds_waiting`` is set for link 1 from the new context, and the container goes out on link 0 with epoch 1 and sequence 0. Link 0's far end, still in epoch 1, delivers a container of a tunnel whose clear had been acknowledged, and ``DS_DROPS`` misses it. The records on link 1 keep saying sent 0, so with a downstream limit of 1 and no other downstream tunnel on link 1, ``lk_rsp_ds_ok`` stays 0 and the tunnel stops for good. With a limit of 2 or more, the next container heals it.
+     - serious
+     - The ingress captures the enable clears and marks an assembler whose tunnel a clear disables between the packet's first lookup and the handover of its last container. The container that it holds is discarded with the rest of the packet and counted in ``DS_DROPS``, and one being filled frees its framer and the framer's credit in the ingress. The credit is taken at the handover instead of the claim, so a discarded container never counts in a sent count or in ``ds_waiting``. A container handed over before the clear reaches the ingress (at most two cycles after the engine's acknowledge) is sent in the old epoch, as the interface document states. The specification gives the cycles ("Downstream"). In a stand-alone simulation of the ingress with models of the engine and the framers, outside the bench, a clear during the framer wait, during a fill with ``eth_in`` stalled, during a credit poll and between two containers of a packet, and one clear of both assemblers' tunnels, each discarded the packet and counted it once, and 32 handovers with one pair in the same cycle gave 32 takes. The ingress before the fix failed 10 of the checks.
+     - Directed test pending.
+   * - D2
+     - The restructure has no directed case for two checks in a row from one port on one tunnel with a gap in the second, for a check and a record of another link that name the same tunnel in one cycle, or for a take in the cycle in which a context write becomes ready.
+     - minor
+     - None needed in the RTL.
+     - No directed test yet. A side-by-side simulation of the old and new engines outside the bench, 8 seeds of 1,000,000 cycles and 8 of 200,000 with core resets, gave no mismatch, and a copy without the compare's bypass mismatched at cycle 617.
