@@ -557,9 +557,11 @@ module tas_ds_ingress
             if (write_valid[p]) begin
               word_index[p] <= word_index[p] + 4'd1;
             end
-            if (stale[p]) begin
+            if (stale[p] && last_flag[p]) begin
               in_packet[p] <= 1'b0;
-              state[p] <= last_flag[p] ? ASM_IDLE : ASM_DISCARD;
+              state[p] <= ASM_IDLE;
+            end else if (stale[p]) begin
+              state[p] <= ASM_DISCARD;
             end else if (done_valid[p]) begin
               in_packet[p] <= !last_flag[p];
               state[p] <= ASM_IDLE;
