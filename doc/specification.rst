@@ -773,6 +773,10 @@ The tables give the choice for each group.
      - lookup answer capture registers
      - none
      - every cycle
+   * - ``tas_ds_ingress``
+     - enable-clear capture registers (``dis_half_in_q``, ``dis_mask_in_q``)
+     - none, read only with ``dis_valid_in_q``
+     - every cycle
    * - ``tas_egress_vid``
      - release entries
      - entry 0 while it is empty, entry 1 on a release that finds entry 0 full
