@@ -392,7 +392,7 @@ The change that prepares each entry action of a link port a cycle ahead from reg
 Review of the slot manager's timing change
 ------------------------------------------
 
-The slot manager's timing change (commands decoded against their tunnel's queue beside the round-robin choice, the pop answer's tunnel decoded a cycle ahead, a video abort held while the answer of any queue's tail leaves, ``pop_ready`` as a compare with the tunnel of a pending link write, a freed slot entered in the free map a cycle after its release, the control-bus adapter's ``want`` counting a leaving descriptor a cycle late) and the fix of P1 were reviewed from the requirements and the specification against latency, throughput, credit, reset, fairness and the ports. The cases were worked by hand and confirmed in the RTL, and none was simulated. No fault of the change was found. Two older faults were found, each against a statement of the specification.
+The slot manager's timing change (commands decoded against their tunnel's queue beside the round-robin choice, the pop answer's tunnel decoded a cycle ahead, a video abort held while the answer of any queue's tail leaves, ``pop_ready`` as a compare with the tunnel of a pending link write, a freed slot entered in the free map a cycle after its release, the control-bus adapter's ``want`` counting a leaving descriptor a cycle late) and the fix of P1 were reviewed from the requirements and the specification against latency, throughput, credit, reset, fairness and the ports. The cases were worked by hand and confirmed in the RTL, and none was simulated. No fault of the change was found. Two older faults were found, each against a statement of the specification. A later review of the fixes of T1 and T2, also worked from the specification and the RTL without simulation, found T3 to T6.
 
 .. list-table::
    :header-rows: 1
@@ -413,6 +413,21 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
      - minor
      - Each tunnel's queue keeps the link port that appended its tail, and a video abort flags the tail only if its own link appended it. Otherwise it leaves a token for its own video port, and each tunnel has one token flag per video port, so the old packet is closed on its old port and the new packet is left alone. A tail from another link always belongs to a newer packet, because a link's commands are taken in order and a tunnel can move to another link only through a context write at occupancy 0. A pop takes a token only on the token's port, since a pop of the new port chosen before the token was set can still be presented.
      - The ``test=review`` run, case "T2 delayed enable-clear abort against a moved tunnel", the run's last. Link 0 holds three open Ethernet packets of 29 slots and the open video packet of tunnel 36, whose only container has left for ``vid0``, and link 2 one more Ethernet packet of 29 slots, so that the walker is busy longer. One enable write clears all five. Software then reads the occupancy 0, moves the context to link 1 and ``vid1`` and enables the tunnel, and its next packet (two containers) is sent while ``vid1`` is held and its prefetch is filled by another tunnel, so that the packet waits in the tunnel's queue. The new packet starts at the pins 269 cycles after the clear, and ``vid1`` is released 600 cycles after the clear. Before the fix the new packet's last beat on ``vid1`` carried ``tuser`` and ``vid0`` sent no close. Without the plug the adapter takes the new container into its prefetch, the queue is empty when the abort arrives, and the close comes on ``vid0`` 369 cycles after the clear (a first form of the case, not kept). Passes since the fix: the old packet is closed on ``vid0`` by one empty beat 370 cycles after the clear, the new packet arrives whole on ``vid1`` and the new context counts no abort.
+   * - T3
+     - A tunnel moved to another link but kept on the same video port gets its old packet spliced onto the new one. As in T2, tunnel 36 on link 0 and ``vid0`` has packet P1 open, P1's only container has left on ``vid0`` without ``tlast`` (occupancy 0), and link 0 has three chain aborts queued, so the abort that one enable clear queues for P1 is taken about 370 cycles later. A queued abort holds neither the enable nor the occupancy, so software reads occupancy 0 and its context write with link 1, ``vid0`` and the next epoch is accepted. P2's first container from link 1 is appended to the empty queue and sent on ``vid0`` with no ``tlast`` between P1's beats and its own. The late abort then finds the queue empty or a tail from link 1 and leaves a token, so the sink sees P1 and P2 as one packet ending in P2's ``tlast`` without ``tuser``, followed by an empty errored packet, or P2 cut short with a later fragment arriving headless. An abort of P2 from link 1 that lands while the token waits with the queue empty sets the same token flag again, and one close is lost.
+     - serious
+     - The context engine keeps a flag for each tunnel, set when the slot manager takes the append that opens a video packet and cleared when it takes the closing append or the ``CMD_ABORT_VIDEO`` (``vp_valid``, ``vp_open``, ``vp_tunnel``). A context write is refused while the flag is set, and ``TUNNEL_STATUS`` reads an occupancy of 1 for a disabled tunnel with no slot and the flag set, so the reconfiguration procedure waits for the close (specification, "Epochs"). The flag also covers an enable clear whose abort is not yet taken by the port because its command queue is full, which a count raised at the port's abort action would miss. An abort of the moved tunnel's new packet then always finds that packet's containers queued behind the old token. The fix adds 72 flops to the engine and 8 to the slot manager, and the synthesized block stays at about 99,600 cells without buffers and ties (99,660 before, 99,564 after, within the spread of synthesis).
+     - Directed test pending: the T2 case with the new context on link 1 and ``vid0``, ``vid0`` not held, expecting P1 closed by one empty beat before P2's first beat and P2 whole with one ``tlast`` and no ``tuser``, and a variant that times P2's start pop into the cycle in which link 0's abort is taken. The ``test=review`` run's T2 case passes with the fix: the occupancy poll now waits for the close, which comes 369 cycles after the clear, and the new packet starts on ``vid1`` when the port is released 601 cycles after it, so that case no longer reaches an abort against a tail from another link.
+   * - T4
+     - Another tunnel's closing beat on the same video port blocks the container's start pop, because that adapter has a pop in flight until the cycle in which the close's descriptor arrives. The container's first beat then comes at edge 14 on the normal path and at about edge 18 on the path of T1.
+     - minor
+     - None yet
+     - No directed test yet. Found by reading the specification and the RTL. Not run.
+   * - T5
+     - A command of another link that wins the slot manager's round robin in the cycle of the container's append delays the append, and the container reaches its port 13 to 18 cycles after its last word.
+     - minor
+     - None yet
+     - No directed test yet. Found by reading the specification and the RTL. Not run.
 
 Review of the Ethernet adapter's want
 -------------------------------------

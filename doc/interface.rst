@@ -356,7 +356,7 @@ Registers
      - ``TUNNEL_STATUS``
      - RO
      - 0
-     - bits 8:0 occupancy, bit 9 record pending (set when the released count changes or the tunnel is enabled, cleared once a credit container has carried the current counts), bit 10 context loaded, bits 21:12 released count, bits 31:22 expected sequence
+     - bits 8:0 occupancy (1 while the tunnel is disabled, holds no slot and the close of its last video packet is still on its way), bit 9 record pending (set when the released count changes or the tunnel is enabled, cleared once a credit container has carried the current counts), bit 10 context loaded, bits 21:12 released count, bits 31:22 expected sequence
 
 Counters are 32 bits and wrap. A write of any value to a RW1C counter clears it. If an event and the clearing write fall in the same cycle, the clear wins and the event is not counted.
 
@@ -395,7 +395,7 @@ Context
 
 Words 1, 2 and 3 are the tunnel's accepted, dropped and aborted counts (read only). Writing word 0 stores it, loads the tunnel's route, epoch and reserve into the engine, clears the three counts and the tunnel's released, expected, downstream sent and downstream released counts, and marks the context loaded. The write is refused with ``reg_err`` while the tunnel is enabled or its occupancy is not 0, because a release carries no epoch and a slot of the old epoch freed after the new enable would be credited to the new epoch.
 
-Setting an enable bit takes effect only if the tunnel's context is loaded; otherwise the bit stays 0, without an error, and you can read ``ENABLE0`` and ``ENABLE1`` back to see which took. An enable write has taken effect in the core when ``reg_ack`` rises, because the core acknowledges only after the access and its acknowledge reaches ``reg_clk`` through a two-flop synchronizer. Clearing an enable bit also aborts the tunnel's open packet, if it has one, within a few core cycles: a video packet is closed at its port with ``tlast`` and ``tuser``, and the slots of an Ethernet or control packet are freed and credited. The abort is counted in the link's ``ABORTS`` and the tunnel's aborted count. Clearing an enable bit also clears the loaded flag, so you must write the context, with the previous epoch plus one (modulo 16), before enabling the tunnel again. A core reset clears every enable and loaded flag. To reconfigure a tunnel, clear its enable, wait until its occupancy in ``TUNNEL_STATUS`` is 0, write word 0 with the previous epoch plus one (modulo 16) and set the enable.
+Setting an enable bit takes effect only if the tunnel's context is loaded; otherwise the bit stays 0, without an error, and you can read ``ENABLE0`` and ``ENABLE1`` back to see which took. An enable write has taken effect in the core when ``reg_ack`` rises, because the core acknowledges only after the access and its acknowledge reaches ``reg_clk`` through a two-flop synchronizer. Clearing an enable bit also aborts the tunnel's open packet, if it has one, within a few core cycles: a video packet is closed at its port with ``tlast`` and ``tuser``, and the slots of an Ethernet or control packet are freed and credited. The abort is counted in the link's ``ABORTS`` and the tunnel's aborted count. Clearing an enable bit also clears the loaded flag, so you must write the context, with the previous epoch plus one (modulo 16), before enabling the tunnel again. A core reset clears every enable and loaded flag. To reconfigure a tunnel, clear its enable, wait until its occupancy in ``TUNNEL_STATUS`` is 0, write word 0 with the previous epoch plus one (modulo 16) and set the enable. The occupancy also shows a video packet whose close has not yet reached the slot manager, so after a clear that meets chain aborts on the same link the wait can last a few hundred core cycles.
 
 Where requests meet
 -------------------
@@ -411,8 +411,8 @@ Where requests meet
      - the container is decided on its lookup, so a packet of one fragment is delivered; a packet that it opens or continues is aborted as with every other open packet of the tunnel (counted in ``ABORTS`` and the aborted count, a video packet closed with ``tlast`` and ``tuser``), and a last fragment that continues a packet is then dropped and its slot freed without credit
    * - A tunnel moved to another port while the closing beat of its aborted video packet still waits behind the old port's ``tready``
      - the closing beat goes out on the old port, and the tunnel's containers on the new port wait until the old port's adapter has taken the close from the slot manager
-   * - A tunnel moved to another link and port, and its new packet received there, before the abort of its old packet is taken (an enable clear that waits behind other aborts of the old link)
-     - the old packet is closed by one beat with ``tkeep`` 0, ``tlast`` and ``tuser`` on the old port, and the new packet is delivered whole on the new port. The new packet's containers wait until the old port's adapter has taken the close.
+   * - A context write while the abort of the tunnel's open video packet waits behind other aborts of its link (an enable clear that meets chain aborts)
+     - ``TUNNEL_STATUS`` reads an occupancy of 1 and the write is refused with ``reg_err`` until the slot manager has taken the abort, up to a few hundred core cycles after the clear. The old packet is then closed on its old port by one beat with ``tkeep`` 0, ``tlast`` and ``tuser``, ahead of any container of the new context on that port.
    * - A ``CONTROL`` write and a running idle timer
      - the timer compares with the new value from the next cycle
    * - A context read and a counter update of the same word

@@ -164,7 +164,11 @@ Epochs
 
 Every context carries a 4-bit epoch chosen by software. Software writes a context with the tunnel's previous epoch plus one, modulo 16, before each enable, including after a core reset (the context SRAM is not cleared by reset, so the previous epoch can be read back). An epoch that merely differs from the previous one is not enough, because a container sent in the epoch before last can still be in flight when that epoch returns, and it would be counted against the far end's new counts. Writing the context clears the tunnel's counts. Enabling the tunnel makes its record pending, so a record with the new epoch goes out at the next credit container.
 
-A release carries no epoch, so a slot of the old epoch that is freed after the new enable would raise the new epoch's released count. To avoid this, the engine refuses a context write with ``reg_err`` while the tunnel is enabled or its occupancy is not 0, judged on the tunnel's state one cycle before the write is taken. Before you rewrite a tunnel's context with a new epoch, clear its enable and wait until its occupancy in ``TUNNEL_STATUS`` reads 0. A credited drop that holds no slot is not in the occupancy. Its release reaches the engine at most about 35 cycles after its decision (three releases of its port in a row, each waiting for at most eight other sources), and a link port credits no drop of a tunnel once the clear has reached it. The context write and the enable that must follow the clear are two register accesses, each at least about 20 core cycles long, so such a release reaches the engine while the tunnel is still disabled, where it is ignored.
+A release carries no epoch, so a slot of the old epoch that is freed after the new enable would raise the new epoch's released count. To avoid this, the engine refuses a context write with ``reg_err`` while the tunnel is enabled or its occupancy is not 0, judged on the tunnel's state one cycle before the write is taken. The rule also covers a video packet that is still open in the slot manager (see below). Before you rewrite a tunnel's context with a new epoch, clear its enable and wait until its occupancy in ``TUNNEL_STATUS`` reads 0. A credited drop that holds no slot is not in the occupancy. Its release reaches the engine at most about 35 cycles after its decision (three releases of its port in a row, each waiting for at most eight other sources), and a link port credits no drop of a tunnel once the clear has reached it. The context write and the enable that must follow the clear are two register accesses, each at least about 20 core cycles long, so such a release reaches the engine while the tunnel is still disabled, where it is ignored.
+
+A video packet whose containers have all left for their port holds no slot either, but its close can still be on its way. An enable clear queues the abort of the open packet in the link port, and behind chain aborts of the same link the slot manager takes it a few hundred cycles later. A context write accepted before then could move the tunnel to another link and keep its video port, and the new packet's first container would follow the old packet's beats at that port with no ``tlast`` between them. The engine therefore keeps a flag for each tunnel. It is set when the slot manager takes the append that opens a video packet (a first fragment that is not also last) and cleared when it takes the packet's closing append (a last fragment that is not also first) or its ``CMD_ABORT_VIDEO``. While the tunnel is disabled, its flag is set and its occupancy is 0, ``TUNNEL_STATUS`` reads an occupancy of 1 and a context write is refused. An enabled tunnel's status shows the occupancy alone, and the reconfiguration procedure is unchanged.
+
+The flag follows the slot manager's take by three cycles (the slot manager's register, the engine's capture register and the flag itself). The opening container's slot stays in the occupancy until the engine takes its release, and that is at least eight cycles after the take, because the slot must first be popped, read and freed by its adapter and the release passes two more registers. The tunnel therefore never reads idle between the two. A link's commands are taken in order, so the opening and closing commands of one tunnel alternate, and a tunnel reaches another link only through a context write, which the flag refuses while a packet is open. One flag is therefore enough, and no count is needed.
 
 When the far end receives a record whose epoch differs from its own for that tunnel, it adopts the record's epoch, sets its upstream sent count to the record's released count (nothing outstanding), and sets its downstream expected and released counts to the record's sent count. It stamps every later container with the new epoch and starts a new packet. The block discards a data container whose epoch differs from the tunnel's, without counting it for credit, so containers sent on old credit before the new record arrived cannot leave the far end with surplus credit. The far end likewise discards downstream containers of another epoch and recovers their credit from the block's sent count.
 
@@ -192,7 +196,7 @@ Each tunnel's counts are flops in the context engine, because up to four link po
 
 The comparisons of a link port's event with the tunnel that it names are made once for each port. The port's decoded tunnel reads that tunnel's expected sequence, epoch and hit flag in the cycle in which the event is in the capture registers, and the sequence comparison is registered beside the tunnels' hits, so a gap or a lost record is flagged in the same cycle as a comparison in the tunnel would flag it. When the port's previous event is being written to the same tunnel, the comparison uses the value being written. A tunnel's link cannot change while it is hit, because a context write needs the tunnel disabled in the cycle before the write and no enable write can come between the two.
 
-The downstream sent counts share one incrementer, which reads the count of the tunnel taken in the cycle through the registered take. At most one take is registered a cycle, and a context write waits for a cycle without a take, so the shared value is either the taken tunnel's count plus one or the 0 of a context write. The status word and the idle flag of a context write read one tunnel through one select, because the two accesses never overlap and the register block holds the access fields from the request to the acknowledge.
+The downstream sent counts share one incrementer, which reads the count of the tunnel taken in the cycle through the registered take. At most one take is registered a cycle, and a context write waits for a cycle without a take, so the shared value is either the taken tunnel's count plus one or the 0 of a context write. The status word and the idle flag of a context write read one tunnel, with its open video packet flag, through one select, because the two accesses never overlap and the register block holds the access fields from the request to the acknowledge.
 
 Link receive port
 -----------------
@@ -297,7 +301,7 @@ The candidate comes from a search in two registered stages, so that no cycle run
 
 Each tunnel has a fragment queue (head, tail, valid) in flops, together with the link port that appended its tail. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links.
 
-A video abort sets an abort flag on the tunnel's queued tail slot if the abort's own link appended that tail. Otherwise, when the queue is empty or its tail came from another link, the abort leaves an abort token for the video port named by the abort command, which is the port of the packet that it closes. Each tunnel has one token flag for each video port. A tail from another link always belongs to a newer packet. A link's commands are taken in order, so its abort comes before any later append of its own, and a tunnel moves to another link only through a context write, which is refused while the tunnel's occupancy is not 0, so none of the old packet's containers can still be queued. This covers an abort that an enable clear queues behind several chain aborts of its link and that is taken a few hundred cycles later, after software has moved the tunnel to another link and port and the tunnel's new packet has been appended there. The new packet is left alone and the old one is closed by a beat of its own on its old port.
+A video abort sets an abort flag on the tunnel's queued tail slot if the abort's own link appended that tail. Otherwise, when the queue is empty or its tail came from another link, the abort leaves an abort token for the video port named by the abort command, which is the port of the packet that it closes. Each tunnel has one token flag for each video port. A tail from another link would belong to a newer packet of a tunnel that has moved. A link's commands are taken in order, so its abort comes before any later append of its own, and a context write is refused until the slot manager has taken the close of the tunnel's open video packet (section "Epochs"). An abort that an enable clear queues behind several chain aborts of its link is therefore taken before the tunnel can move, and it finds only containers of its own packet or an empty queue. The appending link stays in the queue as a second guard. A token left by such an abort can still wait behind a held port when the tunnel's next packet starts. The new packet's containers then queue behind the token, so an abort of the new packet finds its own link's tail and flags it, and each packet is closed exactly once.
 
 While a token waits, the tunnel is offered to that port's adapter alone, so the token is answered there even when a reconfiguration has moved the tunnel to another adapter, and the tunnel's later containers wait until the token has been popped. A pop takes the token only when it comes from the token's port. A pop of the new port that the scheduler chose before the token was set is still presented in the next cycle, and it then reads the queue's head as usual.
 
@@ -508,6 +512,7 @@ An interface between the link lanes (link ports and framers) and the east region
 - Releases (link port to slot manager): ``rel_valid`` pulses with the release, and flow control is by ``rel_return`` credits as for commands. With ``rel_slot_valid`` the slot is freed and the occupancy falls; ``rel_credit`` raises the released count. A drop without a slot has ``rel_slot_valid`` 0 and ``rel_credit`` 1. A bad CRC after allocation has ``rel_slot_valid`` 1 and ``rel_credit`` 0.
 - Adapter releases (``arel_valid``/``arel_ready``) free a slot and credit it. A video adapter presents each release from a register that loads only while it is empty, so two of its releases are granted at least two cycles apart. A video port that sends full containers needs one release every seven cycles. The slot manager passes every release to the context engine, one a cycle, as ``rl_valid`` with ``rl_occ`` and ``rl_credit``.
 - Started queues (slot manager to scheduler): ``q_start_valid`` is high for one cycle, from a register, in the cycle after an append that found its queue empty or emptying and no abort token waiting, or after a video abort that left a token, with ``q_start_tunnel`` and ``q_start_adapter``.
+- Video packets (slot manager to context engine): ``vp_valid`` is high for one cycle, from a register, in the cycle after the slot manager takes a video append that opens or closes a packet, or a ``CMD_ABORT_VIDEO``, with ``vp_open`` (1 for an opening append) and ``vp_tunnel``. The engine captures it and sets or clears the tunnel's open flag a cycle later.
 - Pops (scheduler to slot manager): ``pop_valid``/``pop_ready`` with tunnel and adapter, from the scheduler's pop register or, for a start pop, from the start registers; two cycles after the transfer ``pr_valid`` carries the descriptor for ``pr_adapter``. ``pr_token`` marks a token answered alone, and ``pr_close`` a token answered together with a container.
 - Buffer read (adapter to buffer): ``rd_req`` held until ``rd_gnt``; ``rd_valid`` and ``rd_data`` three cycles after the grant, in grant order.
 - Framer buffer (downstream ingress to framer ``L``): ``fw_valid`` writes payload word ``fw_index`` (0 to 12), and ``fw_done`` with ``fw_header`` (word 0) hands the container over. The ingress writes only while it holds the framer's one credit, which it takes when an assembler claims the framer. The framer returns the credit with ``fb_credit``, a one-cycle pulse, once the buffer's last payload word has moved into the send register. The same pulse tells the context engine that the container is on the link.

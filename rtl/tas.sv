@@ -254,6 +254,9 @@ module tas
   logic [TUNNEL_W-1:0] rl_tunnel;
   logic                rl_occ;
   logic                rl_credit;
+  logic                vp_valid;
+  logic                vp_open;
+  logic [TUNNEL_W-1:0] vp_tunnel;
 
   // Queues, pops and descriptors
   logic [NUM_TUNNELS-1:0]   q_ready;
@@ -436,6 +439,9 @@ module tas
     .rl_tunnel       (rl_tunnel),
     .rl_occ          (rl_occ),
     .rl_credit       (rl_credit),
+    .vp_valid        (vp_valid),
+    .vp_open         (vp_open),
+    .vp_tunnel       (vp_tunnel),
     .ds_take_valid   (ds_take_valid),
     .ds_take_tunnel  (ds_take_tunnel),
     .rs_valid        (rs_valid),
@@ -516,6 +522,9 @@ module tas
     .q_start_valid   (q_start_valid),
     .q_start_tunnel  (q_start_tunnel),
     .q_start_adapter (q_start_adapter),
+    .vp_valid        (vp_valid),
+    .vp_open         (vp_open),
+    .vp_tunnel       (vp_tunnel),
     .pop_valid       (pop_valid),
     .pop_ready       (pop_ready),
     .pop_tunnel      (pop_tunnel),

@@ -47,6 +47,11 @@ module tas_ctx_engine
   input  logic                            rl_occ,
   input  logic                            rl_credit,
 
+  // Video packets opened and closed in the slot manager
+  input  logic                            vp_valid,
+  input  logic                            vp_open,
+  input  logic [TUNNEL_W-1:0]             vp_tunnel,
+
   // Downstream container taken
   input  logic                            ds_take_valid,
   input  logic [TUNNEL_W-1:0]             ds_take_tunnel,
@@ -397,6 +402,8 @@ module tas_ctx_engine
   logic                    access_enabled;
   logic                    access_loaded;
   logic                    access_pending;
+  logic                    access_open;
+  logic [LIMIT_W-1:0]      status_occupancy;
   logic                    register_turn;
   logic                    sram_ready;
   logic                    register_read_go;
@@ -688,6 +695,28 @@ module tas_ctx_engine
       release_valid <= rl_valid && rl_occ;
       credit_valid <= rl_valid && rl_credit;
       release_tunnel <= rl_tunnel;
+    end
+  end
+
+  // Keep which tunnels have a video packet open in the slot manager
+  logic                   packet_valid;
+  logic                   packet_open;
+  logic [TUNNEL_W-1:0]    packet_tunnel;
+  logic [NUM_TUNNELS-1:0] video_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_valid <= 1'b0;
+      packet_open <= 1'b0;
+      packet_tunnel <= '0;
+      video_open <= '0;
+    end else begin
+      packet_valid <= vp_valid;
+      packet_open <= vp_open;
+      packet_tunnel <= vp_tunnel;
+      if (packet_valid) begin
+        video_open[packet_tunnel] <= packet_open;
+      end
     end
   end
 
@@ -1319,13 +1348,21 @@ module tas_ctx_engine
     access_enabled = 1'b0;
     access_loaded = 1'b0;
     access_pending = 1'b0;
+    access_open = 1'b0;
     for (int t = 0; t < NUM_TUNNELS; t++) begin
       access_occupancy = access_occupancy | (access_select[t] ? occupancy[t] : '0);
       access_enabled = access_enabled | (access_select[t] && enable[t]);
       access_loaded = access_loaded | (access_select[t] && loaded[t]);
       access_pending = access_pending | (access_select[t] && pending[t]);
+      access_open = access_open | (access_select[t] && video_open[t]);
     end
   end
+
+  // Show a disabled tunnel whose video packet still waits for its close as holding one slot. Its
+  // abort can wait hundreds of cycles behind chain aborts, and a context write before the close is
+  // taken would let the new packet join the old one at the same port.
+  assign status_occupancy = (!access_enabled && access_open && access_occupancy == '0) ? LIMIT_W'(1) : access_occupancy;
+
   assign enable_word = cx_addr[2] ? enable[2*32-1:32] : enable[31:0];
 
   // Apply an enable write to its half of the tunnels
@@ -1337,7 +1374,7 @@ module tas_ctx_engine
     end
   end
 
-  // A context write goes ahead only while the tunnel is disabled and empty
+  // A context write goes ahead only while the tunnel is disabled, empty and has no video packet open
   // Register the addressed tunnel's idle flag, since the write decision shares its cycle with
   // the SRAM arbitration. The flag describes the cycle before, which only moves the outcome of a
   // write that meets the tunnel's last release or a late allocation by one cycle.
@@ -1345,7 +1382,7 @@ module tas_ctx_engine
     if (!rst_n) begin
       context_idle <= 1'b0;
     end else begin
-      context_idle <= !access_enabled && access_occupancy == '0;
+      context_idle <= !access_enabled && status_occupancy == '0;
     end
   end
 
@@ -1370,7 +1407,7 @@ module tas_ctx_engine
       end
       ACCESS_STATUS_DATA: begin
         access_finish = 1'b1;
-        access_data = {status_expected, status_released, 1'b0, access_loaded, access_pending, access_occupancy};
+        access_data = {status_expected, status_released, 1'b0, access_loaded, access_pending, status_occupancy};
       end
       ACCESS_READ_DATA: begin
         access_finish = 1'b1;

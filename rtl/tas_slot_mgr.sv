@@ -54,6 +54,11 @@ module tas_slot_mgr
   output logic [TUNNEL_W-1:0]               q_start_tunnel,
   output logic [1:0]                        q_start_adapter,
 
+  // Video packets opened and closed, for the context write's idle rule
+  output logic                              vp_valid,
+  output logic                              vp_open,
+  output logic [TUNNEL_W-1:0]               vp_tunnel,
+
   // Pop request
   input  logic                              pop_valid,
   output logic                              pop_ready,
@@ -176,6 +181,8 @@ module tas_slot_mgr
   logic [1:0]              command_ops [NUM_LINKS];
   logic [TUNNEL_W-1:0]     command_tunnels [NUM_LINKS];
   logic [1:0]              command_adapters [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    command_firsts;
+  logic [NUM_LINKS-1:0]    command_lasts;
   logic [NUM_LINKS-1:0]    link_release_valid;
   logic [NUM_LINKS-1:0]    link_release_frees;
   logic [NUM_LINKS-1:0]    link_release_credit;
@@ -200,6 +207,8 @@ module tas_slot_mgr
   logic [NUM_LINKS-1:0]    link_joins_token;
   logic [NUM_LINKS-1:0]    link_enqueue;
   logic [NUM_LINKS-1:0]    link_starts_pop;
+  logic [NUM_LINKS-1:0]    link_video_edge;
+  logic [NUM_LINKS-1:0]    link_video_open;
   logic [NUM_TUNNELS-1:0]  link_select [NUM_LINKS];
 
   // Queue tables
@@ -355,6 +364,8 @@ module tas_slot_mgr
     assign command_ops[link] = received_command.op;
     assign command_tunnels[link] = received_command.tunnel;
     assign command_adapters[link] = received_command.adapter;
+    assign command_firsts[link] = received_command.first;
+    assign command_lasts[link] = received_command.last;
 
     assign arriving_release.slot_valid = rel_slot_valid[link];
     assign arriving_release.slot = rel_slot[SLOT_W * link +: SLOT_W];
@@ -503,6 +514,9 @@ module tas_slot_mgr
       link_enqueue[link] = link_append[link] && !link_joins_token[link];
       link_starts_pop[link] = (link_start[link] && !link_queue_token[link] && !link_joins_token[link])
                               || link_token[0][link] || link_token[1][link];
+      link_video_open[link] = link_append[link] && command_firsts[link];
+      link_video_edge[link] = link_abort_video[link]
+                              || (link_append[link] && !command_adapters[link][1] && (command_firsts[link] != command_lasts[link]));
       for (int t = 0; t < NUM_TUNNELS; t++) begin
         link_select[link][t] = command_tunnels[link] == TUNNEL_W'(t);
       end
@@ -808,6 +822,19 @@ module tas_slot_mgr
       q_start_valid <= |(command_grant & link_starts_pop);
       q_start_tunnel <= command_tunnel;
       q_start_adapter <= command_adapter;
+    end
+  end
+
+  // Report each video packet's opening append and its closing append or abort
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vp_valid <= 1'b0;
+      vp_open <= 1'b0;
+      vp_tunnel <= '0;
+    end else begin
+      vp_valid <= |(command_grant & link_video_edge);
+      vp_open <= |(command_grant & link_video_open);
+      vp_tunnel <= command_tunnel;
     end
   end
 
