@@ -406,7 +406,7 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
    * - T1
      - A container that first aborts its tunnel's open video packet (a first fragment or a sequence gap while the tunnel has an open packet whose last fragment never came) reaches its video port 17 cycles after its last beat with the block otherwise idle. The abort is the port's only action in the first decision cycle, the append follows a cycle later, the append finds the abort token waiting and raises no start pop, and the container's pop waits for the token's pop to be answered. The latency table names no exception for this case.
      - minor
-     - The abort names its token in the start registers, so an idle port pops the token in cycle 4 without the choice. An append of the tunnel for the token's port, taken in the cycle after that pop with the queue empty, is answered together with it from the command's own fields (``pr_close``) and skips the queue. The video adapter marks the FIFO entry of the container's first read, which sends the closing beat ahead of its data. The descriptor reaches the adapter in cycle 6 as on the normal path (specification, "Latency"). The join is missed when the port takes another entry's timeout or enable clear in cycle 2, which the bound's definition of contention does not exclude.
+     - The abort names its token in the start registers, so an idle port pops the token in cycle 4 without the choice. An append of the tunnel for the token's port, taken in the cycle after that pop with the queue empty, is answered together with it from the command's own fields (``pr_close``) and skips the queue. The video adapter marks the FIFO entry of the container's first read, which sends the closing beat ahead of its data. The descriptor reaches the adapter in cycle 6 as on the normal path (specification, "Latency"). A timeout or enable clear of another entry taken in cycle 2 made the join miss until the fix of T6.
      - The ``test=random_ready`` run, case "T1 latency of a first fragment that aborts its packet", the run's last. Tunnel 56 on link 3 sends a first fragment that leaves for ``vid0``, and 40 cycles later the first fragment of the tunnel's next packet, a packet of one container, once with the next sequence number and once after a container lost on the link (a sequence gap). The block holds no other container and the link carried none in the 32 cycles before, which is the specification's meaning of "without contention" (section "Latency"), so the case asserts the bound of 12 cycles. Before the fix the closing beat came 11 cycles after the new container's last word and its first payload beat 17 cycles after it, in both rounds. Passes since the fix: in both rounds the closing beat comes 10 cycles after the new container's last word and its first payload beat 12 cycles after it.
    * - T2
      - An abort that an enable clear queues behind several chain aborts of the same link is taken about 350 cycles after the clear. Software that follows the reconfiguration sequence (occupancy 0, context rewritten to another port, enabled) can append the tunnel's first new container before that abort is taken. If the container is still queued when the abort arrives, the abort flag is set on the new packet's tail, so the new packet is closed in its middle, the old packet is never closed and the new context's aborted count rises by one. With an empty queue the token keeps the old port and the close is only late.
@@ -428,6 +428,11 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
      - minor
      - None yet
      - No directed test yet. Found by reading the specification and the RTL. Not run.
+   * - T6
+     - A timeout of another entry on the container's own port, taken in cycle 2 of the pipeline of T1 (a container that aborts its own tunnel's packet), makes the container miss the 12-cycle bound. The port sends the container's abort in cycle 1, the timeout's abort in cycle 2 and the container's append in cycle 3 against two command credits, so the append waits for a returned credit, reaches the slot manager in about cycle 8 and misses the join, and the first beat comes at about edge 17. The specification stated the case and that the testbench did not cover it.
+     - minor
+     - The port holds a picked timeout in the cycle after a container's abort of its own packet, as it already does while a CRC word is at the pins. The hold marks every entry as touched for that cycle, so it adds no input to the action choice. The container's append then goes in cycle 3 on the second credit and the timeout in cycle 4, after it. The timeout is a minimum, so the two extra cycles change no outcome (specification, "Latency" and "Entry actions").
+     - Directed test pending: T1 with a second open entry on link 3 whose idle timer expires in T's cycles -2 to 4.
 
 Review of the Ethernet adapter's want
 -------------------------------------

@@ -284,7 +284,7 @@ A prepared decision is used only if nothing changed its inputs in its own cycle,
 
 The idle timers are compared with ``CONTROL.idle_timeout`` into a registered flag for each entry, and the first timed-out entry is picked, with its abort command, from those flags a cycle later. A packet is thus aborted at the earliest two cycles after its timer reaches the timeout. A refresh clears the flag together with the timer.
 
-A decision that is ready goes ahead of a picked timeout, so that the abort of another entry does not delay a container's decision. A decision that frees or refreshes the picked entry cancels the pick, and a refreshed entry's timer starts again. A timeout also waits in a cycle in which a CRC word is at the pins, because the container's decision follows in the next cycle (section "Latency"). Because two decisions are at least two cycles apart, the timeout is otherwise taken in the next cycle unless records are being passed or the command or statistics queue has no room. An idle timeout or enable clear therefore aborts its packet two to four cycles after the timer reaches ``CONTROL.idle_timeout`` or the clear is captured, later only under those conditions. The exception is a container whose tunnel's enable was cleared after its lookup. It waits for a picked timeout, so that the abort of its tunnel's open packet still comes before its decision.
+A decision that is ready goes ahead of a picked timeout, so that the abort of another entry does not delay a container's decision. A decision that frees or refreshes the picked entry cancels the pick, and a refreshed entry's timer starts again. A timeout also waits in a cycle in which a CRC word is at the pins, because the container's decision follows in the next cycle, and in the cycle after a decision that aborted its own tunnel's open packet, because that container is decided again in the next cycle and its append needs the second command credit (section "Latency"). Because two decisions are at least two cycles apart, the timeout is otherwise taken in the next cycle unless records are being passed or the command or statistics queue has no room. An idle timeout or enable clear therefore aborts its packet two to six cycles after the timer reaches ``CONTROL.idle_timeout`` or the clear is captured, later only under those conditions. The exception is a container whose tunnel's enable was cleared after its lookup. It waits for a picked timeout, so that the abort of its tunnel's open packet still comes before its decision.
 
 Reassembly buffer and slots
 ---------------------------
@@ -419,7 +419,7 @@ A container that aborts its own tunnel's open video packet (a first fragment, or
    * - 1
      - abort applied, ``CMD_ABORT_VIDEO`` loaded into the send register
    * - 2
-     - abort crosses the buffer field, the container's decision prepared again against the freed entry
+     - abort crosses the buffer field, the container's decision prepared again against the freed entry, no timeout taken
    * - 3
      - abort taken into an empty queue, token set and named by the start registers, container decided and its append loaded into the send register
    * - 4
@@ -441,7 +441,7 @@ A container that aborts its own tunnel's open video packet (a first fragment, or
 
 Without the token's start pop the token would be chosen in cycle 4 and popped in cycle 5, and the append in cycle 5 would then start a queue behind the token. Its pop would wait for the token's answer in cycle 7, and the first payload beat would be taken at edge 17. The join needs the append exactly one cycle after the token's pop, which the two-cycle spacing of the port's actions gives without contention. The ``test=random_ready`` run measures this case with the next sequence number and after a sequence gap.
 
-The table assumes that the port takes no other action in cycle 2. An idle timeout or enable clear of another entry can be taken there, because no decision is ready in that cycle, and the port then sends three commands in three cycles against two command credits. The append is sent about three cycles later, the join is missed and the container misses the bound. This is derived from the RTL, and the testbench does not cover it.
+The port takes no timeout in cycle 2 (section "Entry actions"). No decision is ready in that cycle, so an idle timeout or enable clear of another entry would otherwise be taken there, and the port would send three commands in three cycles against two command credits. The append would then wait for a returned credit, reach the slot manager in about cycle 8, miss the join and give the first beat at about edge 17. With the hold, the append takes the second credit in cycle 3 and is taken in cycle 5 as in the table. The timeout is taken in cycle 4 at the earliest, and its command waits for the credit that the abort's take returns, so it reaches the slot manager after the append and any token that it leaves goes out after the container's descriptor. A directed test of this case is still pending.
 
 Credit arithmetic
 -----------------

@@ -1250,6 +1250,8 @@ module tas_link_rx
   assign decide_disabled = prepared_action.disabled;
 
   // Pick a timed-out entry and build its abort a cycle ahead. The pick is dropped if an action changed the entry in between.
+  // It is also held in the cycle after a container aborted its own tunnel's packet. That container is decided again in the
+  // next cycle, and a timeout's command would take the last command credit ahead of its append.
   assign timeout_next = entry_timed_out & (~entry_timed_out + 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1258,7 +1260,7 @@ module tas_link_rx
       entry_touched <= '0;
     end else begin
       timeout_select <= timeout_next;
-      entry_touched <= entry_free | entry_refresh;
+      entry_touched <= entry_free | entry_refresh | {OPEN_ENTRIES{decide_abort}};
     end
   end
 
