@@ -416,7 +416,7 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
    * - T3
      - A tunnel moved to another link but kept on the same video port gets its old packet spliced onto the new one. As in T2, tunnel 36 on link 0 and ``vid0`` has packet P1 open, P1's only container has left on ``vid0`` without ``tlast`` (occupancy 0), and link 0 has three chain aborts queued, so the abort that one enable clear queues for P1 is taken about 370 cycles later. A queued abort holds neither the enable nor the occupancy, so software reads occupancy 0 and its context write with link 1, ``vid0`` and the next epoch is accepted. P2's first container from link 1 is appended to the empty queue and sent on ``vid0`` with no ``tlast`` between P1's beats and its own. The late abort then finds the queue empty or a tail from link 1 and leaves a token, so the sink sees P1 and P2 as one packet ending in P2's ``tlast`` without ``tuser``, followed by an empty errored packet, or P2 cut short with a later fragment arriving headless. An abort of P2 from link 1 that lands while the token waits with the queue empty sets the same token flag again, and one close is lost.
      - serious
-     - The context engine keeps a flag for each tunnel, set when the slot manager takes the append that opens a video packet and cleared when it takes the closing append or the ``CMD_ABORT_VIDEO`` (``vp_valid``, ``vp_open``, ``vp_tunnel``). A context write is refused while the flag is set, and ``TUNNEL_STATUS`` reads an occupancy of 1 for a disabled tunnel with no slot and the flag set, so the reconfiguration procedure waits for the close (specification, "Epochs"). The flag also covers an enable clear whose abort is not yet taken by the port because its command queue is full, which a count raised at the port's abort action would miss. An abort of the moved tunnel's new packet then always finds that packet's containers queued behind the old token. The fix adds 72 flops to the engine and 8 to the slot manager, and the synthesized block stays at about 99,600 cells without buffers and ties (99,660 before, 99,564 after, within the spread of synthesis).
+     - The context engine keeps a flag for each tunnel, set when the slot manager takes the append that opens a video packet and cleared when it takes the closing append or the ``CMD_ABORT_VIDEO`` (``vp_valid``, ``vp_open``, ``vp_tunnel``). A context write is refused while the flag is set, and ``TUNNEL_STATUS`` reads an occupancy of 1 for a disabled tunnel with no slot and the flag set, so the reconfiguration procedure waits for the close (specification, "Epochs"). The flag also covers an enable clear whose abort is not yet taken by the port because its command queue is full, which a count raised at the port's abort action would miss. An abort of the moved tunnel's new packet then always finds that packet's containers queued behind the old token. The fix adds 72 flops to the engine and 8 to the slot manager, and the synthesized block stays within the spread of synthesis at 99,756 cells without buffers and ties, against 99,660 before.
      - Directed test pending: the T2 case with the new context on link 1 and ``vid0``, ``vid0`` not held, expecting P1 closed by one empty beat before P2's first beat and P2 whole with one ``tlast`` and no ``tuser``, and a variant that times P2's start pop into the cycle in which link 0's abort is taken. The ``test=review`` run's T2 case passes with the fix: the occupancy poll now waits for the close, which comes 369 cycles after the clear, and the new packet starts on ``vid1`` when the port is released 601 cycles after it, so that case no longer reaches an abort against a tail from another link.
    * - T4
      - Another tunnel's closing beat on the same video port blocks the container's start pop, because that adapter has a pop in flight until the cycle in which the close's descriptor arrives. The container's first beat then comes at edge 14 on the normal path and at about edge 18 on the path of T1.
