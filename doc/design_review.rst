@@ -392,7 +392,7 @@ The change that prepares each entry action of a link port a cycle ahead from reg
 Review of the slot manager's timing change
 ------------------------------------------
 
-The slot manager's timing change (commands decoded against their tunnel's queue beside the round-robin choice, the pop answer's tunnel decoded a cycle ahead, a video abort held while the answer of any queue's tail leaves, ``pop_ready`` as a compare with the tunnel of a pending link write, a freed slot entered in the free map a cycle after its release, the control-bus adapter's ``want`` counting a leaving descriptor a cycle late) and the fix of P1 were reviewed from the requirements and the specification against latency, throughput, credit, reset, fairness and the ports. The cases were worked by hand and confirmed in the RTL, and none was simulated. No fault of the change was found. Two older faults were found, each against a statement of the specification.
+The slot manager's timing change (commands decoded against their tunnel's queue beside the round-robin choice, the pop answer's tunnel decoded a cycle ahead, a video abort held while the answer of any queue's tail leaves, ``pop_ready`` as a compare with the tunnel of a pending link write, a freed slot entered in the free map a cycle after its release, the control-bus adapter's ``want`` counting a leaving descriptor a cycle late) and the fix of P1 were reviewed from the requirements and the specification against latency, throughput, credit, reset, fairness and the ports. The cases were worked by hand and confirmed in the RTL, and none was simulated. No fault of the change was found. Two older faults were found, each against a statement of the specification. A later review of the fixes of T1 and T2, also worked from the specification and the RTL without simulation, found T3 to T6.
 
 .. list-table::
    :header-rows: 1
@@ -406,13 +406,33 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
    * - T1
      - A container that first aborts its tunnel's open video packet (a first fragment or a sequence gap while the tunnel has an open packet whose last fragment never came) reaches its video port 17 cycles after its last beat with the block otherwise idle. The abort is the port's only action in the first decision cycle, the append follows a cycle later, the append finds the abort token waiting and raises no start pop, and the container's pop waits for the token's pop to be answered. The latency table names no exception for this case.
      - minor
-     - The abort names its token in the start registers, so an idle port pops the token in cycle 4 without the choice. An append of the tunnel for the token's port, taken in the cycle after that pop with the queue empty, is answered together with it from the command's own fields (``pr_close``) and skips the queue. The video adapter marks the FIFO entry of the container's first read, which sends the closing beat ahead of its data. The descriptor reaches the adapter in cycle 6 as on the normal path (specification, "Latency"). The join is missed when the port takes another entry's timeout or enable clear in cycle 2, which the bound's definition of contention does not exclude.
+     - The abort names its token in the start registers, so an idle port pops the token in cycle 4 without the choice. An append of the tunnel for the token's port, taken in the cycle after that pop with the queue empty, is answered together with it from the command's own fields (``pr_close``) and skips the queue. The video adapter marks the FIFO entry of the container's first read, which sends the closing beat ahead of its data. The descriptor reaches the adapter in cycle 6 as on the normal path (specification, "Latency"). A timeout or enable clear of another entry taken in cycle 2 made the join miss until the fix of T6.
      - The ``test=random_ready`` run, case "T1 latency of a first fragment that aborts its packet", the run's last. Tunnel 56 on link 3 sends a first fragment that leaves for ``vid0``, and 40 cycles later the first fragment of the tunnel's next packet, a packet of one container, once with the next sequence number and once after a container lost on the link (a sequence gap). The block holds no other container and the link carried none in the 32 cycles before, which is the specification's meaning of "without contention" (section "Latency"), so the case asserts the bound of 12 cycles. Before the fix the closing beat came 11 cycles after the new container's last word and its first payload beat 17 cycles after it, in both rounds. Passes since the fix: in both rounds the closing beat comes 10 cycles after the new container's last word and its first payload beat 12 cycles after it.
    * - T2
      - An abort that an enable clear queues behind several chain aborts of the same link is taken about 350 cycles after the clear. Software that follows the reconfiguration sequence (occupancy 0, context rewritten to another port, enabled) can append the tunnel's first new container before that abort is taken. If the container is still queued when the abort arrives, the abort flag is set on the new packet's tail, so the new packet is closed in its middle, the old packet is never closed and the new context's aborted count rises by one. With an empty queue the token keeps the old port and the close is only late.
      - minor
      - Each tunnel's queue keeps the link port that appended its tail, and a video abort flags the tail only if its own link appended it. Otherwise it leaves a token for its own video port, and each tunnel has one token flag per video port, so the old packet is closed on its old port and the new packet is left alone. A tail from another link always belongs to a newer packet, because a link's commands are taken in order and a tunnel can move to another link only through a context write at occupancy 0. A pop takes a token only on the token's port, since a pop of the new port chosen before the token was set can still be presented.
      - The ``test=review`` run, case "T2 delayed enable-clear abort against a moved tunnel", the run's last. Link 0 holds three open Ethernet packets of 29 slots and the open video packet of tunnel 36, whose only container has left for ``vid0``, and link 2 one more Ethernet packet of 29 slots, so that the walker is busy longer. One enable write clears all five. Software then reads the occupancy 0, moves the context to link 1 and ``vid1`` and enables the tunnel, and its next packet (two containers) is sent while ``vid1`` is held and its prefetch is filled by another tunnel, so that the packet waits in the tunnel's queue. The new packet starts at the pins 269 cycles after the clear, and ``vid1`` is released 600 cycles after the clear. Before the fix the new packet's last beat on ``vid1`` carried ``tuser`` and ``vid0`` sent no close. Without the plug the adapter takes the new container into its prefetch, the queue is empty when the abort arrives, and the close comes on ``vid0`` 369 cycles after the clear (a first form of the case, not kept). Passes since the fix: the old packet is closed on ``vid0`` by one empty beat 370 cycles after the clear, the new packet arrives whole on ``vid1`` and the new context counts no abort.
+   * - T3
+     - A tunnel moved to another link but kept on the same video port gets its old packet spliced onto the new one. As in T2, tunnel 36 on link 0 and ``vid0`` has packet P1 open, P1's only container has left on ``vid0`` without ``tlast`` (occupancy 0), and link 0 has three chain aborts queued, so the abort that one enable clear queues for P1 is taken about 370 cycles later. A queued abort holds neither the enable nor the occupancy, so software reads occupancy 0 and its context write with link 1, ``vid0`` and the next epoch is accepted. P2's first container from link 1 is appended to the empty queue and sent on ``vid0`` with no ``tlast`` between P1's beats and its own. The late abort then finds the queue empty or a tail from link 1 and leaves a token, so the sink sees P1 and P2 as one packet ending in P2's ``tlast`` without ``tuser``, followed by an empty errored packet, or P2 cut short with a later fragment arriving headless. An abort of P2 from link 1 that lands while the token waits with the queue empty sets the same token flag again, and one close is lost.
+     - serious
+     - The context engine keeps a flag for each tunnel, set when the slot manager takes the append that opens a video packet and cleared when it takes the closing append or the ``CMD_ABORT_VIDEO`` (``vp_valid``, ``vp_open``, ``vp_tunnel``). A context write is refused while the flag is set, and ``TUNNEL_STATUS`` reads an occupancy of 1 for a disabled tunnel with no slot and the flag set, so the reconfiguration procedure waits for the close (specification, "Epochs"). The flag also covers an enable clear whose abort is not yet taken by the port because its command queue is full, which a count raised at the port's abort action would miss. An abort of the moved tunnel's new packet then always finds that packet's containers queued behind the old token. The fix adds 72 flops to the engine and 8 to the slot manager, and the synthesized block stays within the spread of synthesis at 99,756 cells without buffers and ties, against 99,660 before.
+     - Directed test pending: the T2 case with the new context on link 1 and ``vid0``, ``vid0`` not held, expecting P1 closed by one empty beat before P2's first beat and P2 whole with one ``tlast`` and no ``tuser``, and a variant that times P2's start pop into the cycle in which link 0's abort is taken. The ``test=review`` run's T2 case passes with the fix: the occupancy poll now waits for the close, which comes 369 cycles after the clear, and the new packet starts on ``vid1`` when the port is released 601 cycles after it, so that case no longer reaches an abort against a tail from another link.
+   * - T4
+     - Another tunnel's closing beat on the same video port blocks the container's start pop, because that adapter has a pop in flight until the cycle in which the close's descriptor arrives. The container's first beat then comes at edge 14 on the normal path and at about edge 18 on the path of T1.
+     - minor
+     - None yet
+     - No directed test yet. Found by reading the specification and the RTL. Not run.
+   * - T5
+     - A command of another link that wins the slot manager's round robin in the cycle of the container's append delays the append, and the container reaches its port 13 to 18 cycles after its last word.
+     - minor
+     - None yet
+     - No directed test yet. Found by reading the specification and the RTL. Not run.
+   * - T6
+     - A timeout of another entry on the container's own port, taken in cycle 2 of the pipeline of T1 (a container that aborts its own tunnel's packet), makes the container miss the 12-cycle bound. The port sends the container's abort in cycle 1, the timeout's abort in cycle 2 and the container's append in cycle 3 against two command credits, so the append waits for a returned credit, reaches the slot manager in about cycle 8 and misses the join, and the first beat comes at about edge 17. The specification stated the case and that the testbench did not cover it.
+     - minor
+     - The port holds a picked timeout in the cycle after a container's abort of its own packet, as it already does while a CRC word is at the pins. The hold marks every entry as touched for that cycle, so it adds no input to the action choice. The container's append then goes in cycle 3 on the second credit and the timeout in cycle 4, after it. The timeout is a minimum, so the two extra cycles change no outcome (specification, "Latency" and "Entry actions").
+     - Directed test pending: T1 with a second open entry on link 3 whose idle timer expires in T's cycles -2 to 4.
 
 Review of the Ethernet adapter's want
 -------------------------------------
