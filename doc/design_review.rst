@@ -367,7 +367,7 @@ The change that prepares each entry action of a link port a cycle ahead from reg
      - A container of an enabled tunnel arrives without contention while another open entry on the same link reaches its idle timeout, or is marked by an enable clear, so that its abort is taken in cycle 0 or picked for cycle 1 of the latency table (the CRC word in the pin register in cycle 0). The abort had priority over the decision, and any action made the prepared decision stale, so the container was decided in cycle 2 or 3 and its latency was 13 or 14 cycles against the bound of 12. The bound's definition of contention does not exclude such an abort. Before the decision was prepared a cycle ahead, only an abort in cycle 1 delayed the container, and by one cycle.
      - minor
      - A ready decision goes ahead of a picked timeout, and a decision that frees or refreshes the picked entry cancels the pick. A timeout leaves the prepared decision fresh unless it aborted the entry that the decision matched. The timeout is then taken a cycle later, so the idle timeout is a minimum. A container whose tunnel's enable was cleared after its lookup still waits for a picked timeout, which keeps the abort of its tunnel's packet ahead of it. No timeout is taken while a CRC word is at the pins, because a video abort taken in cycle 0 leaves a token whose pop fills the scheduler's pop register in cycle 4 and stops the container's start pop (specification, "Entry actions" and "Latency"). Since the fix of T1 a token also leaves by its own start pop in cycle 3, so the pop register is empty in cycle 4 without the hold as well.
-     - The ``test=latency`` run, case "L1 latency against another tunnel's abort", the run's last: a video container of tunnel 0 with the open entry of tunnel 20 on the same link aborted by its idle timeout at seven offsets around the decision, and by an enable write clearing tunnel 20 at seven offsets. Before the fix the timeout gave 14 cycles at one offset and the enable clear 14 and 13. With that fix every timeout offset gave 12 and the enable clear 13 at one offset (the last word 11 cycles after the write's request), where the clear's abort was taken in cycle 0. With the timeout held while a CRC word is at the pins every offset gives 12, and the case passes since the fix. The same case passes with the fix of T1 alone, without the hold.
+     - The ``test=latency`` run, case "L1 latency against another tunnel's abort", the run's last: a video container of tunnel 0 with the open entry of tunnel 20 on the same link aborted by its idle timeout at seven offsets around the decision, and by an enable write clearing tunnel 20 at seven offsets. Before the fix the timeout gave 14 cycles at one offset and the enable clear 14 and 13. With that fix every timeout offset gave 12 and the enable clear 13 at one offset (the last word 11 cycles after the write's request), where the clear's abort was taken in cycle 0. With the timeout held while a CRC word is at the pins every offset gives 12, and the case passes since the fix. The case also passes with the fix of T1 alone, without the hold, but only while tunnel 20 is on the other video port. With tunnel 20 on the measured container's port the hold is still needed, because a timeout taken in cycle 0 leaves a token whose pop is still in flight in cycle 4 and holds back the container's start pop.
    * - L2
      - A video tunnel sends C0 (sequence 0, first, not last), which is appended and opens an entry, then C1 (sequence 1, first, not last), which is dropped for its class, its credit or want of a slot, then C2 (sequence 2, not first, last). A dropped first fragment did not abort the open packet, since the abort asked for a prefetched slot, but its drop with credit still advanced the entry's expected number. C2 was then appended to C0's packet, so the port sent C0's beats and C2's beats with ``tlast`` 1 and ``tuser`` 0, and ``ABORTS`` stayed 0. The fault is older than the prepared decision.
      - minor
@@ -446,7 +446,7 @@ The change that counts a leaving descriptor in the Ethernet adapter's ``want`` a
    * - N4
      - The video adapters have the same unused entry. Their descriptor queue has four entries and ``want`` is set while at most two descriptors are held, so at most three are ever held, and their RTL comment still says that the scheduler can pop again in the cycle in which a descriptor arrives. Found while fixing N2. Whether it costs the video ports throughput was not measured.
      - minor
-     - None yet. Either ``want`` compares with three descriptors, as N1's fix does with two, or the queue loses its fourth entry.
+     - The fix of T4 uses the entry. A video adapter's start pop can be presented in the cycle in which an abort token's descriptor arrives, and its descriptor then finds at most three held and takes the fourth. The specification gives the depth argument ("Egress"), and the RTL comments state the rule.
      - No directed test yet. Read in the RTL, not simulated.
 
 Review of the two-stage free-slot search

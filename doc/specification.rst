@@ -314,12 +314,12 @@ A word is never read in the cycle in which it is written, because the kit's mode
 Egress
 ------
 
-The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port, or, while an abort token waits, to the adapter that the token keeps. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. A pop stays in flight until the end of the cycle in which its descriptor reaches the adapter, so no pop of an adapter is chosen, and no start pop of it presented, in the cycle in which a descriptor arrives there. The scheduler presents a pop only for a tunnel whose queue is valid or holds a token, and the queue cannot empty before the pop is taken, because only a pop of the tunnel's own adapter can empty it and that adapter has no other pop in flight. The slot manager takes a pop unless a link write of the tunnel's latest command is pending, which it decides by comparing the pop's tunnel with its own registers. A video append writes no link when it starts a queue, so its start pop is never refused. The start pop of a store-and-forward chain of two or more slots is refused while the chain's last link is written, and the queue is then chosen like any other ready tunnel. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag, token or close) reaches the adapter two cycles after the pop.
+The egress scheduler keeps one round-robin pointer per adapter over the 64 tunnels. A tunnel is ready when its queue holds a container or an abort token, which the slot manager shows from its queue registers alone. It belongs to the adapter given by its class and video port, or, while an abort token waits, to the adapter that the token keeps. The scheduler chooses at most one pop a cycle into its pop register, which holds the pop until the slot manager takes it, and keeps at most one pop in flight per adapter, the one in the register included. A pop stays in flight until the end of the cycle in which its descriptor reaches the adapter, so no pop of an adapter is chosen in the cycle in which a descriptor arrives there. No start pop is presented in that cycle either, except on a video port whose arriving descriptor is an abort token (``pr_token``). That start pop and the token's pop are then in flight together for one cycle. The scheduler presents a pop only for a tunnel whose queue is valid or holds a token, and the queue cannot empty before the pop is taken, because only a pop of the tunnel's own adapter can empty it. That adapter has no other pop in flight, or only a token whose answer carries no slot and empties no queue. The slot manager takes a pop unless a link write of the tunnel's latest command is pending, which it decides by comparing the pop's tunnel with its own registers. A video append writes no link when it starts a queue, so its start pop is never refused. The start pop of a store-and-forward chain of two or more slots is refused while the chain's last link is written, and the queue is then chosen like any other ready tunnel. An Ethernet or control adapter that has taken a non-last container is given the rest of that packet before any other tunnel. The pop's descriptor (slot, tunnel, length, first, last, abort flag, token or close) reaches the adapter two cycles after the pop.
 
 A queue that an append has just started is popped without the choice. In the cycle after the append the slot manager names the queue from its start registers (``q_start_valid``, ``q_start_tunnel``, ``q_start_adapter``), unless an abort token of the tunnel waits, and the scheduler presents that pop directly, past its pop register, when all of these hold:
 
 - the pop register is empty,
-- the adapter wants a container and has no pop in flight,
+- the adapter wants a container and has no pop in flight, or only the pop of a token whose descriptor reaches it in this cycle,
 - the adapter had no ready tunnel in the cycle before,
 - the adapter is not locked to another tunnel's packet.
 
@@ -333,7 +333,9 @@ In a video adapter, a descriptor with the close flag marks the prefetch FIFO ent
 
 Each adapter keeps its descriptors in a queue, of three entries in the Ethernet and control-bus adapters and of four in a video adapter. ``want`` is a register, loaded in every cycle with whether at most two descriptors are held, counting one that arrives in that cycle and one that leaves in it. The leaving descriptor is counted a cycle late so that neither the read grant nor the decode of a descriptor taken straight from the slot manager reaches ``want``.
 
-Three entries are exactly enough because of the scheduler's rule above. A pop chosen in cycle ``c`` (or a start pop presented in ``c``) sees every earlier descriptor already in the queue, and ``want`` in ``c`` allows at most two of them. No other descriptor arrives before the popped one, which therefore finds at most two held and takes the third entry. If the scheduler could choose a pop in the cycle in which a descriptor arrives, the registered ``want`` would not yet count that descriptor and a fourth could arrive. While the port is held (``eth_out_tready`` or ``cbus_out_ready`` low) and its tunnels have containers queued, the adapter fills all three entries. A video adapter holds three descriptors at most in the same way, so its fourth entry is never used (design review, N4).
+Three entries are exactly enough for the Ethernet and control-bus adapters because of the scheduler's rule above. A pop chosen in cycle ``c`` (or a start pop presented in ``c``) sees every earlier descriptor already in the queue, and ``want`` in ``c`` allows at most two of them. No other descriptor arrives before the popped one, which therefore finds at most two held and takes the third entry. If the scheduler could choose a pop in the cycle in which a descriptor arrives, the registered ``want`` would not yet count that descriptor and a fourth could arrive. While the port is held (``eth_out_tready`` or ``cbus_out_ready`` low) and its tunnels have containers queued, the adapter fills all three entries.
+
+A video adapter needs exactly four, because its start pop can be presented in the cycle ``c`` in which a token's descriptor arrives. ``want`` in ``c`` was loaded before that descriptor and allows at most two held, so the token is at most the third. The start pop's descriptor arrives in ``c + 2``, and none arrives in ``c + 1``, since no other pop of the adapter is in flight. It therefore finds at most three held and takes the fourth entry. From ``c + 1`` on, ``want`` counts the token, and the next pop of the adapter is chosen in ``c + 3`` at the earliest, or started in ``c + 2`` only if that descriptor is itself a token. Each pop thus finds at most two descriptors counted by ``want`` and one token arriving in its own cycle. Chosen pops alone fill three entries, as in the other adapters, and the fourth is used only behind a token.
 
 At full rate one descriptor is read while the next one waits and the pop of a third is in flight or already answered. When the descriptor being read leaves a full queue in cycle ``p``, ``want`` is low in ``p + 1`` and high in ``p + 2``, the pop is chosen in ``p + 2`` at the earliest and taken a cycle later, and its descriptor arrives in ``p + 5`` at the earliest, while two descriptors are still held. When a full container, a packet's last fragment of one to four bytes and the next container are held, the fragment leaves a cycle after the full container and the next container's first read is loaded as soon as the read register and the FIFO have room, so ``eth_out`` sends every beat back to back. An Ethernet port at full rate sends a full container in 13 back-to-back beats, which is faster than one container per 16 cycles on a link. An idle adapter keeps ``want`` high, so the start pop and the pipeline of section "Latency" are unchanged.
 
@@ -403,6 +405,8 @@ The latency of a container is the number of core cycles from the clock edge that
 
 The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry, so the port keeps such an abort out of cycles 0 and 1 (see "Entry actions"). No timeout is taken while a CRC word is at the pins, and one picked for cycle 1 waits behind the decision. A video abort whose command reaches the slot manager in cycle 2 or earlier leaves a token that goes out by its own start pop, so the scheduler's pop register is empty for the container's start pop in cycle 4. A token chosen through the pop register would still hold it in cycle 4, and the container would then be chosen like any other ready tunnel and reach its port after 13 cycles. The command of an abort taken in cycle 2 is taken in cycle 4, after the container's command, and its token comes after the start pop. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
 
+A token that another tunnel's video abort leaves for the container's own port can still have its pop in flight in cycle 4. An abort taken by the port in cycle -1 is taken by the slot manager in cycle 1, named by the start registers and popped in cycle 2, and its descriptor reaches the port in cycle 4. The container's start pop is presented in that same cycle, because a token's arriving descriptor does not hold back a start pop on its port (section "Egress"), so the table holds. If it were held back, the container would be chosen in cycle 5, popped in cycle 6 and its first payload beat taken at edge 14. An abort taken by the port in cycle -2 or earlier has its token's descriptor at the port by cycle 3. A token of the same port popped in cycle 3 still holds back the start pop, because its descriptor arrives only in cycle 5 and the token was ready in cycle 3. That needs a video abort from another link taken by the slot manager in cycle 2, and the container's first payload beat is then taken at edge 15. This case is derived from the RTL and is not covered by the testbench.
+
 A container that aborts its own tunnel's open video packet (a first fragment, or a sequence gap, while the packet's last fragment never came) is held to the same bound, and the old packet's closing beat must reach the port before the container's first beat. The port takes the abort as its action in cycle 1 and decides the container two cycles later (section "Entry actions"), so the append reaches the slot manager in cycle 5 instead of cycle 3. The abort's token is named in the start registers and popped in cycle 4, and the append, taken in the cycle after that pop, is answered with it in cycle 6 (section "Egress"). The descriptor thus reaches the adapter in the same cycle as on the normal path, and the closing beat takes the FIFO entry of the first read two cycles ahead of its data.
 
 .. list-table:: Pipeline of a container that aborts its tunnel's open video packet
@@ -438,6 +442,8 @@ A container that aborts its own tunnel's open video packet (a first fragment, or
 Without the token's start pop the token would be chosen in cycle 4 and popped in cycle 5, and the append in cycle 5 would then start a queue behind the token. Its pop would wait for the token's answer in cycle 7, and the first payload beat would be taken at edge 17. The join needs the append exactly one cycle after the token's pop, which the two-cycle spacing of the port's actions gives without contention. The ``test=random_ready`` run measures this case with the next sequence number and after a sequence gap.
 
 The table assumes that the port takes no other action in cycle 2. An idle timeout or enable clear of another entry can be taken there, because no decision is ready in that cycle, and the port then sends three commands in three cycles against two command credits. The append is sent about three cycles later, the join is missed and the container misses the bound. This is derived from the RTL, and the testbench does not cover it.
+
+Another tunnel's token for the same video port, taken by the port in cycle -1, has its descriptor at the port in cycle 4 and does not hold back the token's start pop, so the join is kept. A token of the same port popped in cycle 3, which needs a video abort from another link taken by the slot manager in cycle 2, holds back that start pop, the join is missed and the first payload beat is taken at about edge 19. This is also derived from the RTL and not covered by the testbench.
 
 Credit arithmetic
 -----------------

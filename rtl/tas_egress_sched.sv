@@ -95,6 +95,7 @@ module tas_egress_sched
   logic [TUNNEL_W-1:0]     request_tunnel;
   logic [1:0]              request_adapter;
   logic                    start_unlocked;
+  logic [NUM_ADAPTERS-1:0] start_busy;
   logic                    start_pop;
   logic                    start_take;
 
@@ -168,7 +169,18 @@ module tas_egress_sched
     end
   end
 
-  assign start_pop = q_start_valid && !request_valid && adp_want[q_start_adapter] && !in_flight[q_start_adapter] && !ready_before[q_start_adapter] && start_unlocked;
+  // Free a video adapter for a start pop in the cycle in which an abort token's descriptor reaches it.
+  // The token takes one descriptor entry and no read, and the fourth entry of the video adapter's queue
+  // holds the descriptor of the start pop.
+  for (genvar a = 0; a < NUM_ADAPTERS; a++) begin : gen_start_busy
+    if (a <= int'(ADP_VID1)) begin : gen_video
+      assign start_busy[a] = in_flight[a] && !(pr_valid && pr_token && pr_adapter == 2'(a));
+    end else begin : gen_other
+      assign start_busy[a] = in_flight[a];
+    end
+  end
+
+  assign start_pop = q_start_valid && !request_valid && adp_want[q_start_adapter] && !start_busy[q_start_adapter] && !ready_before[q_start_adapter] && start_unlocked;
   assign start_take = start_pop && pop_ready;
 
   assign pop_valid = request_valid || start_pop;

@@ -43,7 +43,8 @@ module tas_egress_vid
   input  logic                tready
 );
 
-  // One descriptor is read while two wait, and one more may be in flight.
+  // At most two descriptors are held when a pop is presented, but a start pop can also be presented in
+  // the cycle in which an abort token's descriptor arrives, so the popped descriptor can find three.
   localparam int DESC_DEPTH = 4;
   localparam int DESC_INDEX_W = 2;
   localparam int DESC_COUNT_W = 3;
@@ -219,10 +220,8 @@ module tas_egress_vid
       end
       desc_count <= desc_count_next;
 
-      // Leave room for a descriptor whose pop may already be in flight,
-      // because the scheduler can pop again in the cycle that one arrives.
-      // A descriptor leaving in this cycle is counted one cycle late, which keeps
-      // the read decode of a bypassed descriptor off this path.
+      // Ask for a container while at most two descriptors are held. A descriptor leaving in this
+      // cycle is counted one cycle late, which keeps the read decode of a bypassed descriptor off this path.
       want <= (desc_count + DESC_COUNT_W'(pr_valid) <= DESC_COUNT_W'(DESC_DEPTH - 2));
     end
   end
