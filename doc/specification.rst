@@ -441,9 +441,9 @@ A container that aborts its own tunnel's open video packet (a first fragment, or
 
 Without the token's start pop the token would be chosen in cycle 4 and popped in cycle 5, and the append in cycle 5 would then start a queue behind the token. Its pop would wait for the token's answer in cycle 7, and the first payload beat would be taken at edge 17. The join needs the append exactly one cycle after the token's pop, which the two-cycle spacing of the port's actions gives without contention. The ``test=random_ready`` run measures this case with the next sequence number and after a sequence gap.
 
-The table assumes that the port takes no other action in cycle 2. An idle timeout or enable clear of another entry can be taken there, because no decision is ready in that cycle, and the port then sends three commands in three cycles against two command credits. The append is sent about three cycles later, the join is missed and the container misses the bound. This is derived from the RTL, and the testbench does not cover it.
+The table assumes that the port takes no other action in cycle 2. An idle timeout or enable clear of another entry can be taken there, because no decision is ready in that cycle, and the port then sends three commands in three cycles against two command credits. The append is sent about three cycles later, the join is missed and the container misses the bound. The testbench does not cover this. In a simulation of the case with another video tunnel of the same link and port timing out around the decision, the first payload beat was taken 20 cycles after the last word at the four timer offsets at which the other packet was closed 14 cycles after the last word, and 12 cycles at every other offset.
 
-Another tunnel's token for the same video port, taken by the port in cycle -1, has its descriptor at the port in cycle 4 and does not hold back the token's start pop, so the join is kept. A token of the same port popped in cycle 3, which needs a video abort from another link taken by the slot manager in cycle 2, holds back that start pop, the join is missed and the first payload beat is taken at about edge 19. This is also derived from the RTL and not covered by the testbench.
+Another tunnel's token for the same video port, taken by the port in cycle -1, has its descriptor at the port in cycle 4 and does not hold back the token's start pop, so the join is kept. A token of the same port popped in cycle 3, which needs a video abort from another link taken by the slot manager in cycle 2, holds back that start pop, the join is missed and the first payload beat is taken at about edge 19. Both cases are derived from the RTL, and the testbench covers neither.
 
 Credit arithmetic
 -----------------
