@@ -71,6 +71,16 @@ module tas_scoreboard
     return beats_pending;
   endfunction
 
+  // Forget the oldest expected container of a tunnel, which the block discarded
+  function automatic void downstream_discarded(int t);
+    if (downstream_queue[t].size() == 0) begin
+      tas_tb.fail($sformatf("no downstream container of tunnel %0d is expected", t));
+      return;
+    end
+    void'(downstream_queue[t].pop_front());
+    void'(downstream_link[t].pop_front());
+  endfunction
+
   function automatic int pending_downstream();
     int count;
     count = 0;

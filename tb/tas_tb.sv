@@ -751,6 +751,43 @@ module tas_tb;
     end
   end
 
+  // Record the core cycle of each reg_ack rise
+  longint ack_rise_cycle;
+
+  always @(posedge reg_ack) begin
+    ack_rise_cycle = cycle;
+  end
+
+  // Record where and when each tunnel's latest data container started on the
+  // reverse links, from the header's class and tunnel byte
+  longint tx_data_start [NUM_LINKS][NUM_TUNNELS];
+  longint tx_sof_cycle [NUM_LINKS];
+  int     tx_byte [NUM_LINKS];
+
+  initial begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      tx_byte[l] = 0;
+      for (int t = 0; t < NUM_TUNNELS; t++) begin
+        tx_data_start[l][t] = -1;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      if (core_rst_n && tx_valid[l]) begin
+        if (tx_sof[l]) begin
+          tx_byte[l] = 0;
+          tx_sof_cycle[l] = cycle;
+        end
+        if (tx_byte[l] == 3 && tx_data[l][7:6] != CLASS_CREDIT) begin
+          tx_data_start[l][tx_data[l][5:0]] = tx_sof_cycle[l];
+        end
+        tx_byte[l]++;
+      end
+    end
+  end
+
   // Four-phase rules seen from the master
   always @(posedge reg_clk) begin
     if (reg_rst_n) begin
@@ -1560,6 +1597,125 @@ module tas_tb;
     end_case();
   endtask
 
+  // Cases from the review of the context engine's area change. Each runs
+  // after the gap case, with every tunnel enabled as a video tunnel of link
+  // t / 16, and injects its containers at the far ends, which then send
+  // nothing of their own, so that the injected ones follow each other at the
+  // pins without a gap.
+  localparam int ROW_TUNNEL = 20;
+  localparam int ROW_LENGTH = 20;
+
+  // Build a credit container with one record at a given position
+  function automatic container_t one_record(int position, logic [31:0] record);
+    payload_t payload;
+    payload = '0;
+    for (int b = 0; b < 4; b++) begin
+      payload[4 * position + b] = record[8 * b +: 8];
+    end
+    return build_container(header_word(CLASS_CREDIT, 6'd0, 1'b0, 1'b0, 6'd52, 4'd0, 10'd0), payload);
+  endfunction
+
+  function automatic container_t single_fragment(int t, logic [3:0] epoch, logic [9:0] sequence_number);
+    return build_container(header_word(CLASS_VIDEO, 6'(t), 1'b1, 1'b1, 6'(ROW_LENGTH), epoch, sequence_number),
+                           random_payload());
+  endfunction
+
+  // Two sequence checks of tunnel 20 follow each other on link 1, the second
+  // with a gap, so that the second compares with the expected sequence that
+  // the first is still writing. Three orders are sent for each position of
+  // the record in its credit container: a record with a gap of one and a
+  // data container with a gap of one right behind it, a data container and
+  // a record with a gap of one, and two data containers with a gap of one.
+  // The far end counts every lost container as sent, so a gap credited twice
+  // shows there as surplus credit and a gap not credited as credit that
+  // never comes back.
+  task automatic checks_in_a_row();
+    int t;
+    logic [3:0] epoch;
+    t = ROW_TUNNEL;
+    begin_case("D2 two sequence checks in a row, the second with a gap");
+    watchdog_limit = cycle + 20000;
+    far1.credit_period = 0;
+    wait_cycles(2 * CONTAINER_WORDS);
+    epoch = far1.epoch[t];
+    for (int position = 0; position < RECORDS_PER_CONTAINER; position++) begin
+      logic [9:0] sent;
+
+      // Send a record, then a data container
+      sent = far1.up_sent[t];
+      far1.inject(one_record(position, record_word(6'(t), epoch, sent + 10'd1, far1.ds_released[t])));
+      far1.inject(single_fragment(t, epoch, sent + 10'd2));
+
+      // Send a data container, then a record
+      far1.inject(single_fragment(t, epoch, sent + 10'd3));
+      far1.inject(one_record(position, record_word(6'(t), epoch, sent + 10'd5, far1.ds_released[t])));
+
+      // Send two data containers
+      far1.inject(single_fragment(t, epoch, sent + 10'd5));
+      far1.inject(single_fragment(t, epoch, sent + 10'd7));
+      far1.up_sent[t] = sent + 10'd8;
+      wait_cycles(6 * CONTAINER_WORDS);
+    end
+    note($sformatf("D2: 13 rounds of three orders sent on tunnel %0d, four containers a round counted as lost", t));
+    far1.credit_period = 256;
+    drain(4000, case_name);
+    check_tunnel_status(t, case_name);
+    end_case();
+  endtask
+
+  // A credit container on link 2 whose 13 records all name tunnel 20 of link
+  // 1, in its epoch, and a data container of the tunnel on link 1, started a
+  // swept number of cycles apart, so that the check of the data container
+  // falls in the cycle of each record. Every such record must be ignored. A
+  // record taken by mistake would credit five containers that were never
+  // sent, which the far end of link 1 reports as surplus credit.
+  localparam int STRAY_LEAD = 6;
+  localparam int STRAY_SWEEP = 24;
+
+  task automatic record_of_another_link();
+    int t;
+    logic [3:0] epoch;
+    begin_case("D2 record of another link beside a check");
+    t = ROW_TUNNEL;
+    watchdog_limit = cycle + 20000;
+    far1.credit_period = 0;
+    far2.credit_period = 0;
+    wait_cycles(2 * CONTAINER_WORDS);
+    epoch = far1.epoch[t];
+    for (int offset = 0; offset < STRAY_SWEEP; offset++) begin
+      payload_t payload;
+      logic [31:0] record;
+      logic [9:0] sent;
+      sent = far1.up_sent[t];
+      record = record_word(6'(t), epoch, sent + 10'd5, far1.ds_released[t]);
+      payload = '0;
+      for (int r = 0; r < RECORDS_PER_CONTAINER; r++) begin
+        for (int b = 0; b < 4; b++) begin
+          payload[4 * r + b] = record[8 * b +: 8];
+        end
+      end
+      if (offset < STRAY_LEAD) begin
+        far1.inject(single_fragment(t, epoch, sent));
+        far1.up_sent[t] = sent + 10'd1;
+        wait_cycles(STRAY_LEAD - offset);
+        far2.inject(build_container(header_word(CLASS_CREDIT, 6'd0, 1'b0, 1'b0, 6'd52, 4'd0, 10'd0), payload));
+      end else begin
+        far2.inject(build_container(header_word(CLASS_CREDIT, 6'd0, 1'b0, 1'b0, 6'd52, 4'd0, 10'd0), payload));
+        wait_cycles(offset - STRAY_LEAD);
+        far1.inject(single_fragment(t, epoch, sent));
+        far1.up_sent[t] = sent + 10'd1;
+      end
+      wait_cycles(3 * CONTAINER_WORDS);
+    end
+    note($sformatf("D2: data containers of tunnel %0d on link 1 started from %0d cycles before to %0d cycles after a credit container on link 2 that names it 13 times",
+                   t, STRAY_LEAD, STRAY_SWEEP - STRAY_LEAD - 1));
+    far1.credit_period = 256;
+    far2.credit_period = 256;
+    drain(4000, case_name);
+    check_tunnel_status(t, case_name);
+    end_case();
+  endtask
+
   // CRC errors, lost credit containers and a core reset alone
   task automatic test_errors();
     int tunnels [$];
@@ -1653,6 +1809,8 @@ module tas_tb;
     end
     drain(6000, "errors after recovery");
     gap_on_every_tunnel();
+    checks_in_a_row();
+    record_of_another_link();
   endtask
 
   // Egress stalls of ten idle timeouts
@@ -3033,6 +3191,171 @@ module tas_tb;
     sent_count_against_take();
     close_across_reconfiguration("P1 close of a packet moved to eth_out", 40, 41, 1, CLASS_ETH, 0);
     clear_at_last_fragment();
+    take_against_context_write();
+    take_past_clear();
+  endtask
+
+  // Frames of tunnel 60 (link 2) against context writes of tunnel 61, which
+  // stays disabled. Each round pushes a frame of one container a swept number
+  // of cycles after a reg_clk edge and requests the write a fixed number of
+  // edges after it, so that over the sweep the frame's take falls in every
+  // cycle from well before to well after the one in which the write becomes
+  // ready. Neither cycle is seen at the ports. The frames must keep their
+  // sequence numbers in order, every record of link 2 must count only what
+  // has reached the link, and the rewritten tunnel's first container after
+  // its enable must carry sequence 0.
+  localparam int TAKE_SWEEP = 30;
+  localparam int TAKE_WRITE_EDGES = 4;
+  localparam int TAKE_ROUND = 100;
+
+  task automatic take_against_context_write();
+    int frames;
+    int written;
+    frames = 60;
+    written = 61;
+    begin_case("D2 downstream take in the cycle a context write becomes ready");
+    watchdog_limit = cycle + 20000;
+    setup_tunnel(frames, CLASS_ETH, 2, 0, ETH_MIN_LIMIT, 16);
+    setup_tunnel(written, CLASS_ETH, 3, 0, ETH_MIN_LIMIT, 4);
+    set_enables(64'd1 << frames, 1);
+    wait_adopted(64'd1 << frames);
+    far2.strict_sent = 1;
+    for (int delay = 0; delay < TAKE_SWEEP; delay++) begin
+      @(posedge reg_clk);
+      fork
+        begin
+          wait_cycles(delay);
+          queue_eth(frames, 40);
+        end
+        begin
+          repeat (TAKE_WRITE_EDGES) @(posedge reg_clk);
+          setup_tunnel(written, CLASS_ETH, 3, 0, ETH_MIN_LIMIT, 4);
+        end
+      join
+      wait_cycles(TAKE_ROUND);
+    end
+    note($sformatf("D2: %0d frames of tunnel %0d pushed 0 to %0d cycles after a reg_clk edge, each against a context write of tunnel %0d",
+                   TAKE_SWEEP, frames, TAKE_SWEEP - 1, written));
+
+    // Send a frame on the rewritten tunnel
+    set_enables(64'd1 << written, 1);
+    wait_adopted(64'd1 << written);
+    queue_eth(written, 40);
+    drain(4000, case_name);
+    far2.strict_sent = 0;
+    if (far2.ds_received[frames] != int'(model.ds_sent[frames]) || far2.block_ds_sent[frames] != model.ds_sent[frames] ||
+        far3.ds_received[written] != 1 || far3.block_ds_sent[written] != 10'd1) begin
+      fail($sformatf("tunnel %0d: %0d sent, %0d received, %0d in the last record; tunnel %0d: %0d received, %0d in the last record, 1 expected",
+                     frames, model.ds_sent[frames], far2.ds_received[frames], far2.block_ds_sent[frames], written,
+                     far3.ds_received[written], far3.block_ds_sent[written]));
+    end
+    end_case();
+  endtask
+
+  // An Ethernet frame of one beat on tunnel 58 (link 0, downstream limit 1)
+  // waits for framer 0 behind a control container of tunnel 59, and the
+  // refresh of 16 cycles puts a credit container ahead of that container.
+  // During the wait the tunnel is cleared, its status read, its context
+  // rewritten to link 1 with the next epoch and its enable set again. An
+  // enable write has taken effect in the core when reg_ack rises, and the
+  // frame's tunnel is disabled from then on, so no container of the tunnel
+  // may start on pcs0_tx after the clear's reg_ack, and the frame must be
+  // counted in DS_DROPS. One that started before the reg_ack may finish, but
+  // then the frame never waited and the case missed its condition. Later
+  // frames must go out on link 1 one at a time, each after the credit of the
+  // one before has come back.
+  localparam int MOVE_STALL = 30;
+  localparam int MOVE_CLEAR_DELAY = 10;
+  localparam int MOVE_FRAMES = 3;
+
+  task automatic take_past_clear();
+    int t;
+    int messages;
+    int stalled;
+    longint accepted_at;
+    longint clear_ack;
+    longint enable_ack;
+    logic [31:0] bit_mask;
+    logic [31:0] value;
+    t = 58;
+    messages = 59;
+    bit_mask = 32'd1 << (t - 32);
+    begin_case("D1 downstream frame behind an enable clear and a move to another link");
+    watchdog_limit = cycle + 20000;
+    sw_write(ADDR_CONTROL, {16'd16, IDLE_TIMEOUT_RESET});
+    setup_tunnel(messages, CLASS_CBUS, 0, 0, CBUS_MIN_LIMIT, 16);
+    setup_tunnel(t, CLASS_ETH, 0, 0, ETH_MIN_LIMIT, 1);
+    set_enables((64'd1 << messages) | (64'd1 << t), 1);
+    wait_adopted((64'd1 << messages) | (64'd1 << t));
+
+    // Wait until the control assembler takes framer 0 after a long stall
+    for (int i = 0; i < 4; i++) begin
+      queue_cbus(messages, PAYLOAD_BYTES);
+    end
+    stalled = 0;
+    forever begin
+      @(posedge core_clk);
+      if (cbus_in_valid && !cbus_in_ready) begin
+        stalled++;
+      end else if (cbus_in_valid && stalled >= MOVE_STALL) begin
+        break;
+      end else begin
+        stalled = 0;
+      end
+    end
+
+    // Push the frame and let its lookup pass
+    queue_eth(t, 4);
+    do begin
+      @(posedge core_clk);
+    end while (!(eth_in_tvalid && eth_in_tready && int'(eth_in_tdest) == t));
+    accepted_at = cycle;
+    wait_cycles(MOVE_CLEAR_DELAY);
+
+    // Clear, read, rewrite and enable
+    sw_write(ADDR_ENABLE1, model.enable_word(1) & ~bit_mask);
+    clear_ack = ack_rise_cycle;
+    sw_read(tunnel_status_address(t), value);
+    if (value[8:0] != 0) begin
+      fail($sformatf("tunnel %0d occupancy %0d after its clear", t, value[8:0]));
+    end
+    setup_tunnel(t, CLASS_ETH, 1, 0, ETH_MIN_LIMIT, 1);
+    sw_write(ADDR_ENABLE1, model.enable_word(1) | bit_mask);
+    enable_ack = ack_rise_cycle;
+    note($sformatf("D1: frame taken at eth_in in cycle %0d, clear acknowledged in cycle %0d, enable on link 1 in cycle %0d",
+                   accepted_at, clear_ack, enable_ack));
+    far1.strict_sent = 1;
+    wait_epochs(64'd1 << t, enable_ack, EPOCH_LIMIT, case_name);
+    wait_cycles(4 * 4 * CONTAINER_WORDS);
+
+    // Check where the frame went
+    if (tx_data_start[0][t] >= clear_ack) begin
+      fail($sformatf("a container of tunnel %0d started on pcs0_tx in cycle %0d, after the clear's reg_ack in cycle %0d",
+                     t, tx_data_start[0][t], clear_ack));
+    end else if (tx_data_start[0][t] >= accepted_at) begin
+      fail($sformatf("the frame of tunnel %0d started on pcs0_tx in cycle %0d before the clear's reg_ack in cycle %0d, so it never waited for framer 0",
+                     t, tx_data_start[0][t], clear_ack));
+    end else begin
+      note($sformatf("D1: nothing of tunnel %0d left on pcs0_tx after the clear", t));
+      scoreboard.downstream_discarded(t);
+      model.ds_drops++;
+    end
+    sw_expect(ADDR_DS_DROPS, model.ds_drops, "DS_DROPS");
+
+    // Send later frames on link 1, one at a time
+    for (int i = 0; i < MOVE_FRAMES; i++) begin
+      queue_eth(t, 4 + 20 * i);
+    end
+    drain(4000, case_name);
+    far1.strict_sent = 0;
+    if (far1.ds_received[t] != MOVE_FRAMES || far1.block_ds_sent[t] != 10'(MOVE_FRAMES) ||
+        far1.ds_released[t] != 10'(MOVE_FRAMES)) begin
+      fail($sformatf("tunnel %0d on link 1: %0d of %0d frames received, %0d sent in the last record, %0d released",
+                     t, far1.ds_received[t], MOVE_FRAMES, far1.block_ds_sent[t], far1.ds_released[t]));
+    end
+    sw_write(ADDR_CONTROL, CONTROL_RESET);
+    sw_expect(ADDR_DS_DROPS, model.ds_drops, "DS_DROPS");
+    end_case();
   endtask
 
   // Downstream frames on link 3 with a refresh shorter than a container, so
