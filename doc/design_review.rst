@@ -523,3 +523,8 @@ The area change of the context engine (commit 8967ab3: one-hot link membership, 
      - minor
      - None needed in the RTL.
      - No directed test yet. A side-by-side simulation of the old and new engines outside the bench, 8 seeds of 1,000,000 cycles and 8 of 200,000 with core resets, gave no mismatch, and a copy without the compare's bypass mismatched at cycle 617.
+   * - D3
+     - A container handed over in cycle ``a + 2`` of an enable clear (the last cycle in which a handover goes ahead) can still be in framer ``L``'s buffer when the tunnel is rewritten on the same link. Tunnel 5 (Ethernet, link 0, epoch 1, downstream limit 1): the clear takes effect in cycle 100, the handover is in 102, framer 0 is sending a credit container until 153, and the old container goes out from 154 to 217. The context is written with epoch 2 in about cycle 145, which clears the sent count, and the enable is set in about 165. The record read in about 167 still found ``ds_waiting`` for tunnel 5 on link 0 and gave a sent count of 0 - 1 = 1023 in epoch 2. The far end takes its counts from that record, the block then sees one container outstanding against a limit of 1, and ``eth_in`` stops until a correct record of the tunnel is sent, which never happens with the refresh off and no upstream traffic of the tunnel.
+     - serious
+     - A context write of the tunnel that ``ds_waiting`` names clears it, so the new epoch's first record counts from 0 (specification, "Credit arithmetic"). No new take can reach the framer before its ``fb_credit``, which clears the flag anyway.
+     - No directed test yet. Found by reading the specification and the RTL in a review of the fixes of D1, T3 and T6, and not simulated. The fix was not reviewed.

@@ -185,7 +185,7 @@ A record clears its tunnel's pending flag only when the framer reports it sent, 
 
 The framer reports only the tunnel of a sent record (``rs_sent_tunnel``), so a record read before a context write or an enable cannot be told from a current one. Such a record finds the fetched flag clear and leaves the pending flag set, so the record with the new epoch always goes out. On one link a tunnel has at most one record queued, because a set holds 13 records and a queue four. A record sent on a link can therefore clear the flag only when it is the latest record of its tunnel, with one exception. When the new context names another link, the old record, still queued on the old link, can clear the flag after the new record has been read into the new link's queue. The new record is then sent within about one credit container, and until then the flag reads 0 early.
 
-The downstream sent count in a record counts a container only once it is on the link, so the far end never counts as lost a container that is still to come. The engine leaves out the container that it has taken for the tunnel but whose payload has not yet left the framer's buffer. A record read while a container of its tunnel was on the link can count one too few, so the framer puts the sequence number plus one of the last data container that it sent into the sent field of every record of that tunnel and epoch.
+The downstream sent count in a record counts a container only once it is on the link, so the far end never counts as lost a container that is still to come. The engine leaves out the container that it has taken for the tunnel but whose payload has not yet left the framer's buffer, until a context write of the tunnel clears the counts. That container was counted in the old epoch, and the new epoch's count starts at 0 without it. A record read while a container of its tunnel was on the link can count one too few, so the framer puts the sequence number plus one of the last data container that it sent into the sent field of every record of that tunnel and epoch.
 
 When a credit container and a data container both wait at a boundary, the framer sends the kind that it did not send last. A data container also waits while the records of a credit container are still arriving and credit has its turn, so that at most one data container starts between the reading of a record and its sending. After a reset the framer counts its last container as a data container, so a waiting credit container goes first. A credit container thus goes out ahead of data at the next boundary, and downstream data still gets at least half of a busy reverse link.
 
@@ -397,7 +397,7 @@ The mark is removed only when the assembler is idle between packets, so the rest
    * - ``a + 4``
      - take of a handover in ``a + 2`` registered in the engine
    * - about ``a + 20`` or later
-     - a context write of the tunnel can be taken, so every take of ``a + 2`` or earlier has been counted in the old context
+     - a context write of the tunnel can be taken, so every take of ``a + 2`` or earlier has been counted in the old context, and the write stops the engine from leaving a container still in the framer's buffer out of the new epoch's count
 
 A container that was handed over by cycle ``a + 2`` is sent on its old link in its old epoch, and it counts in the old epoch's sent count. A container whose answer came in ``a + 1`` cannot have been handed over by ``a + 2``, because filling a buffer takes at least 13 cycles. The framer holds one data container and starts it at its next boundary, behind at most the rest of a credit container, so it is on the link by about ``a + 70``. Without the mark, and with the credit taken at the claim, a container that waited for its framer across a reconfiguration took its credit after the context write had cleared the counts. The new epoch's sent count then held a container that went out in the old epoch on the old link, and ``ds_waiting`` was set for the new link, where no framer would clear it (design review, D1).
 

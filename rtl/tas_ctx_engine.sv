@@ -633,7 +633,9 @@ module tas_ctx_engine
   assign take_link = {|(take_select_q & link_high), |(take_select_q & link_low)};
 
   // Follow the one downstream container a link can have between its take and the end of its
-  // payload at the framer, so that a record counts it as sent only once it is on the link
+  // payload at the framer, so that a record counts it as sent only once it is on the link.
+  // A context write of the tunnel drops the container from the new epoch's count, because it
+  // was counted in the old one and may still be in the framer's buffer after the write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ds_waiting <= '0;
@@ -645,7 +647,7 @@ module tas_ctx_engine
         if (take_valid_q && take_link == 2'(l)) begin
           ds_waiting[l] <= 1'b1;
           ds_waiting_tunnel[l] <= take_tunnel_q;
-        end else if (fb_credit_in_q[l]) begin
+        end else if (fb_credit_in_q[l] || load_q[ds_waiting_tunnel[l]]) begin
           ds_waiting[l] <= 1'b0;
         end
       end
