@@ -517,12 +517,12 @@ The area change of the context engine (commit 8967ab3: one-hot link membership, 
      - A downstream container took its credit long after its lookup. Tunnel 5 (Ethernet, link 0, epoch 1) is answered in cycle 24 and waits for framer 0 behind a credit container. The clear of ``ENABLE0`` is acknowledged in cycle 27, ``TUNNEL_STATUS`` reads occupancy 0 in cycle 36, word 0 is written with link 1 and epoch 2 in cycle 46 and the enable is set in cycle 52. Framer 0's credit returns in cycle 58 and the assembler takes. The sent count of epoch 2 becomes 1, ``ds_waiting`` is set for link 1 from the new context, and the container goes out on link 0 with epoch 1 and sequence 0. Link 0's far end, still in epoch 1, delivers a container of a tunnel whose clear had been acknowledged, and ``DS_DROPS`` misses it. The records on link 1 keep saying sent 0, so with a downstream limit of 1 and no other downstream tunnel on link 1, ``lk_rsp_ds_ok`` stays 0 and the tunnel stops for good. With a limit of 2 or more, the next container heals it.
      - serious
      - The ingress captures the enable clears and marks an assembler whose tunnel a clear disables between the packet's first lookup and the handover of its last container. The container that it holds is discarded with the rest of the packet and counted in ``DS_DROPS``, and one being filled frees its framer and the framer's credit in the ingress. The credit is taken at the handover instead of the claim, so a discarded container never counts in a sent count or in ``ds_waiting``. A container handed over before the clear reaches the ingress (at most two cycles after the engine's acknowledge) is sent in the old epoch, as the interface document states. The specification gives the cycles ("Downstream"). In a stand-alone simulation of the ingress with models of the engine and the framers, outside the bench, a clear during the framer wait, during a fill with ``eth_in`` stalled, during a credit poll and between two containers of a packet, and one clear of both assemblers' tunnels, each discarded the packet and counted it once, and 32 handovers with one pair in the same cycle gave 32 takes. The ingress before the fix failed 10 of the checks.
-     - Directed test pending.
+     - The ``test=registers`` run, case "D1 downstream frame behind an enable clear and a move to another link", the run's last. Tunnel 58 (Ethernet, link 0, downstream limit 1) has a one-beat frame waiting for framer 0 behind a credit container while the tunnel is cleared, rewritten to link 1 with the next epoch and enabled; no container of the tunnel may start on ``pcs0_tx`` after the clear's ``reg_ack``, ``DS_DROPS`` counts the frame, and three later frames go out on link 1, each after the previous one's credit came back. Failed before the fix (the container started on ``pcs0_tx`` 170 cycles after the clear's ``reg_ack``) and passes since the fix.
    * - D2
      - The restructure has no directed case for two checks in a row from one port on one tunnel with a gap in the second, for a check and a record of another link that name the same tunnel in one cycle, or for a take in the cycle in which a context write becomes ready.
      - minor
      - None needed in the RTL.
-     - No directed test yet. A side-by-side simulation of the old and new engines outside the bench, 8 seeds of 1,000,000 cycles and 8 of 200,000 with core resets, gave no mismatch, and a copy without the compare's bypass mismatched at cycle 617.
+     - The ``test=errors`` run, cases "D2 two sequence checks in a row, the second with a gap" and "D2 record of another link beside a check", and the ``test=registers`` run, case "D2 downstream take in the cycle a context write becomes ready". They pass. Whether a sweep lands a record or a take in exactly the cycle of the check or the write cannot be seen at the ports, and no case has been seen to fail on a design with the compare's bypass removed (that build was not finished). A side-by-side simulation of the old and new engines outside the bench, 8 seeds of 1,000,000 cycles and 8 of 200,000 with core resets, gave no mismatch, and a copy without the compare's bypass mismatched at cycle 617.
    * - D3
      - A container handed over in cycle ``a + 2`` of an enable clear (the last cycle in which a handover goes ahead) can still be in framer ``L``'s buffer when the tunnel is rewritten on the same link. Tunnel 5 (Ethernet, link 0, epoch 1, downstream limit 1): the clear takes effect in cycle 100, the handover is in 102, framer 0 is sending a credit container until 153, and the old container goes out from 154 to 217. The context is written with epoch 2 in about cycle 145, which clears the sent count, and the enable is set in about 165. The record read in about 167 still found ``ds_waiting`` for tunnel 5 on link 0 and gave a sent count of 0 - 1 = 1023 in epoch 2. The far end takes its counts from that record, the block then sees one container outstanding against a limit of 1, and ``eth_in`` stops until a correct record of the tunnel is sent, which never happens with the refresh off and no upstream traffic of the tunnel.
      - serious
