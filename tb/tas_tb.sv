@@ -1406,6 +1406,7 @@ module tas_tb;
     end
     reserve_two_aborts();
     latency_against_abort();
+    moved_same_port_early();
   endtask
 
   // Store-and-forward packets at the workload's limits, then oversize ones
@@ -2546,6 +2547,7 @@ module tas_tb;
     abort_against_pop();
     abort_after_tail_pop();
     first_fragment_latency();
+    first_fragment_against_timeout();
   endtask
 
   // Single-container packets on one tunnel of each adapter, one link each, with
@@ -2746,6 +2748,7 @@ module tas_tb;
     full_credit_containers();
     stale_record_epoch();
     abort_behind_chain_aborts();
+    moved_same_port_timed();
   endtask
 
   // Thirteen more members on link 3, so that every far-end credit container
@@ -4220,6 +4223,27 @@ module tas_tb;
     end
   endtask
 
+  // Calibrate the close of a timed-out packet and the far end's delay
+  task automatic calibrate_timeout(input int l, input int other, input int port, input int measured,
+                                   output int span, output int lead);
+    int closes_before;
+    int latency;
+    longint header_at;
+    longint pushed;
+    longint last_word;
+    closes_before = closes_of[other];
+    open_video_packet(l, other, port, header_at);
+    model.idle_expired(other);
+    wait_close(other, closes_before, 1000);
+    span = int'(close_cycle[other] - header_at);
+    wait_cycles(ROUND_GAP);
+    measure_pushed(l, measured, pushed, latency, last_word);
+    lead = int'(last_word - pushed);
+    note($sformatf("%s: timed-out packet closed %0d cycles after its header, last word %0d cycles after the push, latency alone %0d",
+                   case_name.substr(0, 1), span, lead, latency));
+    wait_cycles(ROUND_GAP);
+  endtask
+
   // A packet of one container on tunnel 0 (vid0) is measured as in the
   // latency run while tunnel 20 of the same link holds an open video packet
   // on vid1 whose abort falls around the container's decision. The block
@@ -4260,21 +4284,7 @@ module tas_tb;
     worst = 0;
     misses = "";
 
-    // Calibrate the close of a timed-out packet and the far end's delay
-    begin
-      int closes_before;
-      closes_before = closes_of[other];
-      open_video_packet(0, other, 1, header_at);
-      model.idle_expired(other);
-      wait_close(other, closes_before, 1000);
-      span = int'(close_cycle[other] - header_at);
-      wait_cycles(ROUND_GAP);
-      measure_pushed(0, measured, pushed, latency, last_word);
-      lead = int'(last_word - pushed);
-      note($sformatf("L1: timed-out packet closed %0d cycles after its header, last word %0d cycles after the push, latency alone %0d",
-                     span, lead, latency));
-      wait_cycles(ROUND_GAP);
-    end
+    calibrate_timeout(0, other, 1, measured, span, lead);
 
     // Idle-timer abort
     for (int offset = TIMER_OFFSET_LOW; offset <= TIMER_OFFSET_HIGH; offset++) begin
@@ -4388,6 +4398,14 @@ module tas_tb;
   // applies.
   localparam int ABORT_IDLE = 40;
 
+  function automatic void expect_close_ahead(int t, int closes_before, longint first_beat);
+    if (closes_of[t] != closes_before + 1 || close_keep[t] != 8'd0 || close_port[t] != int'(ADP_VID0) ||
+        close_cycle[t] > first_beat) begin
+      fail($sformatf("the open packet was not closed by one empty beat on vid0 ahead of the new container (%0d closes)",
+                     closes_of[t] - closes_before));
+    end
+  endfunction
+
   task automatic first_fragment_latency();
     int t;
     int worst;
@@ -4415,11 +4433,7 @@ module tas_tb;
         far3.up_sent[t]++;
       end
       measure_pushed(3, t, pushed, latency, last_word);
-      if (closes_of[t] != closes_before + 1 || close_keep[t] != 8'd0 || close_port[t] != int'(ADP_VID0) ||
-          close_cycle[t] > last_word + latency) begin
-        fail($sformatf("the open packet was not closed by one empty beat on vid0 ahead of the new container (%0d closes)",
-                       closes_of[t] - closes_before));
-      end
+      expect_close_ahead(t, closes_before, last_word + latency);
       kind = gap == 1 ? "after a sequence gap" : "with the next sequence number";
       note($sformatf("T1: first fragment %s: latency %0d cycles, closing beat %0d cycles after its last word", kind,
                      latency, close_cycle[t] - last_word));
@@ -4429,6 +4443,76 @@ module tas_tb;
     end
     far_records(1);
     settle_case(t, 4000);
+    if (worst > 12) begin
+      fail($sformatf("latency above the bound of 12 cycles:%s", results));
+    end
+    end_case();
+  endtask
+
+  // T1's container while another open entry of link 3 times out. Tunnel 57
+  // opens a packet for vid1 and tunnel 56 one for vid0 TIMEOUT_SPACING cycles
+  // later, so that 57's idle timer expires well before 56's. A round without
+  // the container gives the cycle of 57's close, and in each round 56's
+  // first fragment of a packet of one container is then placed so that
+  // 57's abort, taken alone, falls in cycle -2 to 4 of the container's
+  // pipeline (its closing beat comes nine cycles after the abort). The
+  // container aborts 56's open packet as in T1 and must meet the bound of
+  // 12 cycles at every offset.
+  localparam int TIMEOUT_IDLE = 200;
+  localparam int TIMEOUT_SPACING = 64;
+  localparam int TIMEOUT_CLOSE_AFTER_ACTION = 9;
+  localparam int TIMEOUT_CYCLE_LOW = -2;
+  localparam int TIMEOUT_CYCLE_HIGH = 4;
+
+  task automatic first_fragment_against_timeout();
+    int t;
+    int other;
+    string results;
+    int worst;
+    int span;
+    int lead;
+    longint header_at;
+    longint pushed;
+    longint last_word;
+    int latency;
+    t = 56;
+    other = 57;
+    begin_case("T6 latency of a first fragment against another entry's timeout");
+    watchdog_limit = cycle + 20000;
+    setup_tunnel(other, CLASS_VIDEO, 3, 1, 2, 0);
+    set_enables(64'd1 << other, 1);
+    wait_adopted(64'd1 << other);
+    sw_write(ADDR_CONTROL, {16'd0, 16'(TIMEOUT_IDLE)});
+    far_records(0);
+    calibrate_timeout(3, other, 1, t, span, lead);
+
+    // Place the container against the other tunnel's timeout
+    worst = 0;
+    results = "";
+    for (int action = TIMEOUT_CYCLE_LOW; action <= TIMEOUT_CYCLE_HIGH; action++) begin
+      int closes_before;
+      int other_closes;
+      longint other_header;
+      closes_before = closes_of[t];
+      other_closes = closes_of[other];
+      open_video_packet(3, other, 1, other_header);
+      model.idle_expired(other);
+      wait_cycles(TIMEOUT_SPACING);
+      open_video_packet(3, t, 0, header_at);
+      while (cycle < other_header + span - TIMEOUT_CLOSE_AFTER_ACTION - action - lead - 1) @(posedge core_clk);
+      measure_pushed(3, t, pushed, latency, last_word);
+      expect_close_ahead(t, closes_before, last_word + latency);
+      wait_close(other, other_closes, 1000);
+      note($sformatf("T6: timeout close %0d cycles after the last word, latency %0d",
+                     close_cycle[other] - last_word, latency));
+      results = {results, $sformatf(" %0d (timeout close %0d after the last word)", latency,
+                                    close_cycle[other] - last_word)};
+      if (latency > worst) worst = latency;
+      wait_cycles(ROUND_GAP);
+    end
+    far_records(1);
+    settle_case(t, 4000);
+    check_tunnel_status(other, case_name);
     if (worst > 12) begin
       fail($sformatf("latency above the bound of 12 cycles:%s", results));
     end
@@ -4450,18 +4534,14 @@ module tas_tb;
   localparam int MOVED_HOLD = 600;
   localparam int MOVED_PLUG = 38;
 
-  task automatic abort_behind_chain_aborts();
-    int t;
-    int closes_before;
+  // Cycles from the clear to the old packet's close in the T2 case
+  longint moved_close_after;
+
+  // Open the chains of links 0 and 2 and tunnel t's video packet on vid0,
+  // with a plug tunnel on link 1 and vid1 if one is given
+  task automatic open_behind_chains(input int t, input int plug);
     logic [63:0] mask;
-    logic [31:0] enables;
-    longint clear_at;
     longint header_at;
-    string name;
-    t = 36;
-    name = "T2 delayed enable-clear abort against a moved tunnel";
-    begin_case(name);
-    watchdog_limit = cycle + 20000;
 
     // Clear the earlier tunnels, so that the links carry nothing else
     clear_all_tunnels();
@@ -4473,10 +4553,12 @@ module tas_tb;
       mask[t - e] = 1;
     end
     setup_tunnel(t, CLASS_VIDEO, 0, 0, 2, 0);
-    setup_tunnel(MOVED_PLUG, CLASS_VIDEO, 1, 1, PLUG_CONTAINERS + 1, 0);
-    set_enables(mask | (64'd1 << MOVED_PLUG), 1);
-    wait_epochs(mask | (64'd1 << MOVED_PLUG), cycle, 3000, name);
-    closes_before = closes_of[t];
+    if (plug >= 0) begin
+      setup_tunnel(plug, CLASS_VIDEO, 1, 1, PLUG_CONTAINERS + 1, 0);
+      mask[plug] = 1;
+    end
+    set_enables(mask, 1);
+    wait_epochs(mask, cycle, 3000, case_name);
 
     // Open the chains, then the video packet
     for (int e = 1; e <= 4; e++) begin
@@ -4486,20 +4568,49 @@ module tas_tb;
     end
     while (far0.queued_all() != 0 || far2.queued_all() != 0) @(posedge core_clk);
     open_video_packet(0, t, 0, header_at);
-    plug_video(1, MOVED_PLUG, 1);
+  endtask
 
-    // Clear all five in one write and reconfigure the video tunnel at once.
-    // The Ethernet tunnels stay disabled, so their far ends forget them.
-    enables = model.enable_word(1) & ~mask[63:32];
+  // Clear the chains and tunnel t in one write, then move t to link 1 and a
+  // video port by the interface's rule. The Ethernet tunnels stay disabled,
+  // so their far ends forget them.
+  task automatic move_behind_chains(input int t, input int port, output longint clear_at);
+    logic [31:0] enables;
+    enables = model.enable_word(1) & ~(32'h1F << (t - 36));
     clear_at = cycle;
     sw_write(ADDR_ENABLE1, enables);
     for (int e = 1; e <= 4; e++) begin
       `FAR_DO(e == 4 ? 2 : 0, forget(t - e))
     end
     poll_occupancy(t, 0, 20);
-    setup_tunnel(t, CLASS_VIDEO, 1, 1, 2, 0);
+    setup_tunnel(t, CLASS_VIDEO, 1, port, 2, 0);
     sw_write(ADDR_ENABLE1, enables | (32'd1 << (t - 32)));
-    wait_epochs(64'd1 << t, cycle, EPOCH_LIMIT, name);
+    wait_epochs(64'd1 << t, cycle, EPOCH_LIMIT, case_name);
+  endtask
+
+  // Check that a tunnel closed one packet since a count, by an empty beat on a port
+  function automatic void expect_one_close(int t, int closes_before, int port);
+    if (closes_of[t] != closes_before + 1 || close_port[t] != port || close_keep[t] != 8'd0) begin
+      fail($sformatf("tunnel %0d closed %0d packets, the last on %s with tkeep %b; one empty beat on %s expected",
+                     t, closes_of[t] - closes_before,
+                     close_port[t] < 0 ? "no port" : scoreboard.adapter_name[close_port[t]], close_keep[t],
+                     scoreboard.adapter_name[port]));
+    end
+  endfunction
+
+  task automatic abort_behind_chain_aborts();
+    int t;
+    int closes_before;
+    longint clear_at;
+    longint header_at;
+    t = 36;
+    begin_case("T2 delayed enable-clear abort against a moved tunnel");
+    watchdog_limit = cycle + 20000;
+    open_behind_chains(t, MOVED_PLUG);
+    closes_before = closes_of[t];
+    plug_video(1, MOVED_PLUG, 1);
+
+    // Clear all five in one write and reconfigure the video tunnel at once
+    move_behind_chains(t, 1, clear_at);
     push_fragment(1, t, 1, 0, PAYLOAD_BYTES);
     push_fragment(1, t, 0, 1, 30);
     wait_headers(1, t, 1, header_at);
@@ -4508,14 +4619,107 @@ module tas_tb;
     while (cycle < clear_at + MOVED_HOLD) @(posedge core_clk);
     ready_mode[1] = 0;
     wait_close(t, closes_before, 400);
-    note($sformatf("T2: old packet closed %0d cycles after the clear", close_cycle[t] - clear_at));
+    moved_close_after = close_cycle[t] - clear_at;
+    note($sformatf("T2: old packet closed %0d cycles after the clear", moved_close_after));
     settle_case(t, 6000);
-    if (closes_of[t] != closes_before + 1 || close_port[t] != int'(ADP_VID0) || close_keep[t] != 8'd0) begin
-      fail($sformatf("tunnel %0d closed %0d packets, the last on %s with tkeep %b; one empty beat on vid0 expected",
-                     t, closes_of[t] - closes_before,
-                     close_port[t] < 0 ? "no port" : scoreboard.adapter_name[close_port[t]], close_keep[t]));
-    end
+    expect_one_close(t, closes_before, int'(ADP_VID0));
     end_case();
+  endtask
+
+  // The T2 case with tunnel 36 moved to link 1 but kept on vid0, which is
+  // not held. The new packet is sent a given number of cycles after the
+  // clear, or as soon as the far end knows the new epoch, and is followed to
+  // its first payload beat on vid0. The old packet must be closed by one
+  // empty beat on vid0 ahead of that beat, and the new packet must arrive
+  // whole, with one tlast and no tuser. The cycles of the new packet's first
+  // last word and of the close, both counted from the clear, and the far
+  // end's delay from the push to that last word come back for the report.
+  task automatic moved_on_same_port(input string name, input longint send_after, output longint last_word,
+                                    output longint closed_at, output int lead);
+    int t;
+    int closes_before;
+    int count_before;
+    longint clear_at;
+    longint header_at;
+    longint pushed;
+    longint first_beat;
+    t = 36;
+    begin_case(name);
+    watchdog_limit = cycle + 20000;
+    open_behind_chains(t, -1);
+    closes_before = closes_of[t];
+    move_behind_chains(t, 0, clear_at);
+
+    // Let far end 0 forget the tunnel. The clear can come before a credit
+    // container has carried the old packet's release, and the new context
+    // clears the count that it would have returned.
+    `FAR_DO(0, forget(t))
+
+    // Send the new packet and wait for its first payload beat
+    while (cycle < clear_at + send_after) @(posedge core_clk);
+    latency_tunnel = t;
+    count_before = latency_count;
+    pushed = cycle;
+    push_fragment(1, t, 1, 0, PAYLOAD_BYTES);
+    push_fragment(1, t, 0, 1, 30);
+    wait_container_end(1, t, header_at, last_word);
+    while (latency_count == count_before && cycle < last_word + 400) @(posedge core_clk);
+    latency_tunnel = -1;
+    if (latency_count == count_before) begin
+      fail($sformatf("tunnel %0d's new packet never reached vid0", t));
+    end
+    first_beat = latency_sampled + latency_last;
+    lead = int'(last_word - pushed);
+    last_word -= clear_at;
+    note($sformatf("%s: new packet's first last word %0d cycles after the clear, its first payload beat %0d cycles later",
+                   name.substr(0, 1), last_word, first_beat - clear_at - last_word));
+    if (closes_of[t] == closes_before || close_cycle[t] > first_beat) begin
+      fail($sformatf("tunnel %0d's new packet reached vid0 before the close of its old packet", t));
+    end
+
+    // Wait for everything else, then count the closes
+    settle_case(t, 6000);
+    closed_at = close_cycle[t] - clear_at;
+    note($sformatf("%s: old packet closed %0d cycles after the clear", name.substr(0, 1), closed_at));
+    expect_one_close(t, closes_before, int'(ADP_VID0));
+    end_case();
+  endtask
+
+  // Send the new packet as soon as the far end knows the new epoch
+  task automatic moved_same_port_early();
+    longint last_word;
+    longint closed_at;
+    int lead;
+    moved_on_same_port("T3 delayed enable-clear abort against a tunnel moved on vid0", 0, last_word, closed_at, lead);
+  endtask
+
+  // Send the new packet so that its first container's start pop, four
+  // cycles after its last word, falls at offsets around the cycle in which
+  // link 0's abort is taken. That cycle is taken as seven cycles before the
+  // close that the T2 case measured. The far end's delay for the first round
+  // is an estimate, and each later round uses the one measured before it.
+  localparam int MOVED_START_POP = 4;
+  localparam int MOVED_CLOSE_AFTER_TAKE = 7;
+  localparam int MOVED_LEAD = 24;
+  localparam int MOVED_OFFSETS[3] = '{-1, 0, 1};
+
+  task automatic moved_same_port_timed();
+    int lead;
+    string results;
+    lead = MOVED_LEAD;
+    results = "";
+    foreach (MOVED_OFFSETS[i]) begin
+      longint take_at;
+      longint send_after;
+      longint last_word;
+      longint closed_at;
+      take_at = moved_close_after - MOVED_CLOSE_AFTER_TAKE;
+      send_after = take_at + MOVED_OFFSETS[i] - MOVED_START_POP - lead;
+      moved_on_same_port($sformatf("T3 start pop at the abort's take, offset %0d", MOVED_OFFSETS[i]), send_after,
+                         last_word, closed_at, lead);
+      results = {results, $sformatf(" %0d", last_word + MOVED_START_POP - take_at)};
+    end
+    note($sformatf("T3: start pops at%s cycles from the abort's take", results));
   endtask
 
   // Cases of the decisions on dropped and late fragments, the Ethernet
