@@ -431,8 +431,8 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
    * - T6
      - A timeout of another entry on the container's own port, taken in cycle 2 of the pipeline of T1 (a container that aborts its own tunnel's packet), makes the container miss the 12-cycle bound. The port sends the container's abort in cycle 1, the timeout's abort in cycle 2 and the container's append in cycle 3 against two command credits, so the append waits for a returned credit, reaches the slot manager in about cycle 8 and misses the join, and the first beat comes at about edge 17. The specification stated the case and that the testbench did not cover it.
      - minor
-     - The port holds a picked timeout in the cycle after a container's abort of its own packet, as it already does while a CRC word is at the pins. The hold marks every entry as touched for that cycle, so it adds no input to the action choice. The container's append then goes in cycle 3 on the second credit and the timeout in cycle 4, after it. The timeout is a minimum, so the two extra cycles change no outcome (specification, "Latency" and "Entry actions").
-     - Directed test pending: T1 with a second open entry on link 3 whose idle timer expires in T's cycles -2 to 4.
+     - The port holds a picked timeout in the cycle after a container's abort of its own packet, and while the last four words of any container are due, up to its CRC word. The first hold marks every entry as touched for that cycle, so it adds no input to the action choice, and the second is a compare of the word count. The container's append then goes in cycle 3 on the second credit and a waiting timeout in cycle 4, after it. The timeout is a minimum, so the extra cycles change no outcome (specification, "Latency" and "Entry actions"). The hold of the last four words was added after the case below failed with the first hold alone, and it was not reviewed.
+     - The ``test=random_ready`` run, case "T6 latency of a first fragment against another entry's timeout": tunnel 57 on link 3 opens a packet 64 cycles before tunnel 56's, and 56's first fragment is placed so that 57's timeout falls in cycles -2 to 4 of its pipeline. Before the fix it gave 15, 17, 17 and 12 cycles. With the hold in the cycle after the abort alone, one round still gave 15 (57's abort taken in cycle -1, its close 8 cycles after the last word), and with the hold of the last four words every round gives 12 and the case passes.
 
 Review of the Ethernet adapter's want
 -------------------------------------

@@ -284,7 +284,7 @@ A prepared decision is used only if nothing changed its inputs in its own cycle,
 
 The idle timers are compared with ``CONTROL.idle_timeout`` into a registered flag for each entry, and the first timed-out entry is picked, with its abort command, from those flags a cycle later. A packet is thus aborted at the earliest two cycles after its timer reaches the timeout. A refresh clears the flag together with the timer.
 
-A decision that is ready goes ahead of a picked timeout, so that the abort of another entry does not delay a container's decision. A decision that frees or refreshes the picked entry cancels the pick, and a refreshed entry's timer starts again. A timeout also waits in a cycle in which a CRC word is at the pins, because the container's decision follows in the next cycle, and in the cycle after a decision that aborted its own tunnel's open packet, because that container is decided again in the next cycle and its append needs the second command credit (section "Latency"). Because two decisions are at least two cycles apart, the timeout is otherwise taken in the next cycle unless records are being passed or the command or statistics queue has no room. An idle timeout or enable clear therefore aborts its packet two to six cycles after the timer reaches ``CONTROL.idle_timeout`` or the clear is captured, later only under those conditions. The exception is a container whose tunnel's enable was cleared after its lookup. It waits for a picked timeout, so that the abort of its tunnel's open packet still comes before its decision.
+A decision that is ready goes ahead of a picked timeout, so that the abort of another entry does not delay a container's decision. A decision that frees or refreshes the picked entry cancels the pick, and a refreshed entry's timer starts again. A timeout also waits while the last four words of a container are due, up to and including the cycle in which its CRC word is at the pins, because the container's decision follows and an abort taken just before it takes the command credit that a container which aborts its own packet needs for its append, and in the cycle after a decision that aborted its own tunnel's open packet, because that container is decided again in the next cycle and its append needs the second command credit (section "Latency"). Because two decisions are at least two cycles apart, the timeout is otherwise taken in the next cycle unless records are being passed or the command or statistics queue has no room. An idle timeout or enable clear therefore aborts its packet two to ten cycles after the timer reaches ``CONTROL.idle_timeout`` or the clear is captured, later only under those conditions. The exception is a container whose tunnel's enable was cleared after its lookup. It waits for a picked timeout, so that the abort of its tunnel's open packet still comes before its decision.
 
 Reassembly buffer and slots
 ---------------------------
@@ -436,7 +436,7 @@ The latency of a container is the number of core cycles from the clock edge that
    * - 11
      - first beat valid at the pins, taken at edge 12
 
-The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry, so the port keeps such an abort out of cycles 0 and 1 (see "Entry actions"). No timeout is taken while a CRC word is at the pins, and one picked for cycle 1 waits behind the decision. A video abort whose command reaches the slot manager in cycle 2 or earlier leaves a token that goes out by its own start pop, so the scheduler's pop register is empty for the container's start pop in cycle 4. A token chosen through the pop register would still hold it in cycle 4, and the container would then be chosen like any other ready tunnel and reach its port after 13 cycles. The command of an abort taken in cycle 2 is taken in cycle 4, after the container's command, and its token comes after the start pop. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
+The pipeline gives 12 cycles, exactly the bound. The decision is split over cycles 0 and 1 without a cycle of its own: everything that it reads apart from the CRC result and the write count is in registers by cycle 0, since the header, the lookup and the slot are known many words before the CRC word. Without contention no record or other decision is taken in cycle 0. The bound's definition of contention does not exclude an idle timeout or an enable clear of another open entry, so the port keeps such an abort out of cycles 0 and 1 (see "Entry actions"). No timeout is taken in cycles -3 to 0, while the container's last four words are due, and one picked for cycle 1 waits behind the decision. A video abort whose command reaches the slot manager in cycle 2 or earlier leaves a token that goes out by its own start pop, so the scheduler's pop register is empty for the container's start pop in cycle 4. A token chosen through the pop register would still hold it in cycle 4, and the container would then be chosen like any other ready tunnel and reach its port after 13 cycles. The command of an abort taken in cycle 2 is taken in cycle 4, after the container's command, and its token comes after the start pop. The command's registers at both ends of the buffer field add cycle 2. The choice over 64 tunnels and the slot-link read address cannot share one cycle after placement, so a chosen pop waits a cycle in the pop register. A choice in cycle 3, from the command waiting in the receive queue, would depend on the queue and the command arbitration in the same cycle, and on run 17 that path missed setup by 1.3 to 2.0 ns after the tree. The start pop avoids both. It is presented in cycle 4 from the start registers, through one multiplexer in front of the read address, so the read leaves in the same cycle as it would from the pop register. Through the choice and the pop register the latency would be 13 cycles. The slot manager decodes the commands against their queues alongside its choice and decodes an answer's tunnel a cycle ahead, and neither moves a row of the table: the command is taken in cycle 3, the queue is valid and named by the start registers in cycle 4, and the start pop is taken in cycle 4 because a video append that starts a queue leaves no link write pending. The latency run of the testbench measures it on the RTL.
 
 A token that another tunnel's video abort leaves for the container's own port can still have its pop in flight in cycle 4. An abort taken by the port in cycle -1 is taken by the slot manager in cycle 1, named by the start registers and popped in cycle 2, and its descriptor reaches the port in cycle 4. The container's start pop is presented in that same cycle, because a token's arriving descriptor does not hold back a start pop on its port (section "Egress"), so the table holds. If it were held back, the container would be chosen in cycle 5, popped in cycle 6 and its first payload beat taken at edge 14. An abort taken by the port in cycle -2 or earlier has its token's descriptor at the port by cycle 3. A token of the same port popped in cycle 3 still holds back the start pop, because its descriptor arrives only in cycle 5 and the token was ready in cycle 3. That needs a video abort from another link taken by the slot manager in cycle 2, and the container's first payload beat is then taken at edge 15. This case is derived from the RTL and is not covered by the testbench.
 

@@ -1054,6 +1054,7 @@ module tas_link_rx
   logic                    prepared_timeout_push;
   logic                    action_record;
   logic                    action_timeout;
+  logic                    timeout_hold;
   logic                    action_decide;
   logic                    timeout_moves_decision;
 
@@ -1081,11 +1082,13 @@ module tas_link_rx
   // Let a ready decision go ahead of a timeout, which keeps the latency bound when another entry times out.
   // A decision that frees or refreshes the picked entry cancels the pick through entry_touched. A container
   // of a cleared tunnel still waits, so that the abort of its packet comes first.
-  // Hold a timeout while a CRC word is at the pins. A video abort taken then leaves a token whose pop fills the
-  // scheduler's pop register in the cycle of the container's start pop, and the container would wait a cycle.
+  // Hold a timeout while the last four words of a container are due, up to its CRC word. A video abort taken
+  // then leaves a token whose pop fills the scheduler's pop register in the cycle of the container's start pop,
+  // or takes the command credit that the container's own abort and append need, and the container would wait.
+  assign timeout_hold = in_container & (word_index >= 4'd11);
   assign action_record = record_stage4;
   assign action_decide = !records_busy & decide_ready & prepared_fresh & !(timeout_pending & container_disabled[prepared_index]);
-  assign action_timeout = !records_busy & !credit_active & timeout_pending & command_room & stat_room & !action_decide & !crc_word;
+  assign action_timeout = !records_busy & !credit_active & timeout_pending & command_room & stat_room & !action_decide & !timeout_hold;
 
   // A record sees the entries that the record before it may have freed
   assign record_match = prepared_action.match & entry_valid;
