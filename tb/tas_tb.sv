@@ -2546,6 +2546,44 @@ module tas_tb;
     abort_against_pop();
     abort_after_tail_pop();
     first_fragment_latency();
+    abort_of_own_tail();
+  endtask
+
+  // Tunnel 33's open packet waits as its queue's tail, appended by link 2,
+  // behind a plugged vid1 when the first fragment of its next packet aborts
+  // it. The abort comes from the link that appended the tail, so the tail is
+  // flagged and the packet must close on the tail's last beat. A tail taken
+  // for another link's would leave a token and an empty closing beat instead.
+  localparam int OWN_TAIL_WAIT = 40;
+
+  task automatic abort_of_own_tail();
+    int t;
+    int plug;
+    int closes_before;
+    longint header_at;
+    t = video_tunnel(2, 1);
+    plug = video_tunnel(2, 3);
+    begin_case("S6 video abort of a tail that its own link queued");
+    watchdog_limit = cycle + 20000;
+    far_records(0);
+    closes_before = closes_of[t];
+
+    // Queue the open packet's fragment behind the plug, then its abort
+    far2.hold[t] = 1;
+    push_fragment(2, t, 1, 0, PAYLOAD_BYTES);
+    push_fragment(2, t, 1, 1, 20);
+    plug_video(2, plug, 1);
+    far2.hold[t] = 0;
+    wait_headers(2, t, 2, header_at);
+    wait_cycles(OWN_TAIL_WAIT);
+
+    // Release vid1 and check the close
+    ready_mode[1] = 0;
+    wait_settled(2000);
+    expect_one_close(t, closes_before, ADP_VID1, 0);
+    note($sformatf("S6: tunnel %0d closed on its tail's last beat, tkeep %b", t, close_keep[t]));
+    far_records(1);
+    close_case(t, 4000);
   endtask
 
   // Single-container packets on one tunnel of each adapter, one link each, with
@@ -3922,6 +3960,15 @@ module tas_tb;
   // packet must arrive whole on its own port.
   localparam int TOKEN_CLOSE_LIMIT = 400;
 
+  // Check that an aborted packet closed once on a port, by an empty beat or on its tail's last beat
+  function automatic void expect_one_close(int t, int closes_before, logic [1:0] port, bit empty);
+    if (closes_of[t] != closes_before + 1 || close_port[t] != int'(port) || (close_keep[t] == 8'd0) != empty) begin
+      fail($sformatf("tunnel %0d's aborted packet closed %0d times, the last on %s with tkeep %b; expected one %s on %s",
+                     t, closes_of[t] - closes_before, close_port[t] < 0 ? "no port" : scoreboard.adapter_name[close_port[t]],
+                     close_keep[t], empty ? "empty beat" : "close on the tail's last beat", scoreboard.adapter_name[port]));
+    end
+  endfunction
+
   task automatic close_across_reconfiguration(input string name, input int t, input int plug, input int l,
                                                input logic [1:0] kind, input int port);
     logic [31:0] control_before;
@@ -3981,11 +4028,7 @@ module tas_tb;
                      TOKEN_CLOSE_LIMIT));
     end
     wait_settled(2000);
-    if (closes_of[t] != closes_before + 1 || close_port[t] != int'(ADP_VID0) || close_keep[t] != 8'd0) begin
-      fail($sformatf("tunnel %0d's aborted packet closed %0d times, the last on %s with tkeep %b; expected one empty beat on vid0",
-                     t, closes_of[t] - closes_before, close_port[t] < 0 ? "no port" : scoreboard.adapter_name[close_port[t]],
-                     close_keep[t]));
-    end
+    expect_one_close(t, closes_before, ADP_VID0, 1);
     sw_write(ADDR_CONTROL, control_before);
     close_case(t, 4000);
   endtask
