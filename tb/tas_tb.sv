@@ -3160,6 +3160,20 @@ module tas_tb;
     model.pool_written(value);
   endtask
 
+  // Drop the video that the far ends still hold after a reset, then configure the workload again
+  task automatic restart_workload();
+    hold_far_ends(1);
+    wait_cycles(300);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int i = 0; i < OPEN_ENTRIES; i++) begin
+        `FAR_DO(l, drop_queued(video_tunnel(l, i)))
+      end
+    end
+    hold_far_ends(0);
+    workload_config(4);
+    ds_pause = 0;
+  endtask
+
   task automatic test_resets();
     int duration;
     logic [63:0] mask;
@@ -3206,16 +3220,7 @@ module tas_tb;
       reset_check($sformatf("resets round %0d", round), 1, 32'd0, 32'd0);
       sw_expect(ADDR_ENABLE0, 32'd0, "ENABLE0 after both resets");
       sw_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after both resets");
-      hold_far_ends(1);
-      wait_cycles(300);
-      for (int l = 0; l < NUM_LINKS; l++) begin
-        for (int i = 0; i < OPEN_ENTRIES; i++) begin
-          `FAR_DO(l, drop_queued(video_tunnel(l, i)))
-        end
-      end
-      hold_far_ends(0);
-      workload_config(4);
-      ds_pause = 0;
+      restart_workload();
       for (int l = 0; l < NUM_LINKS; l++) begin
         queue_video(l, video_tunnel(l, 0), 10);
       end
@@ -3268,6 +3273,47 @@ module tas_tb;
     epochs_after_reset();
     epoch_in_traffic();
     clear_at_lookup();
+    reset_during_buffer_write();
+  endtask
+
+  // Both resets fall while link 3 writes video containers into the buffer,
+  // at a few offsets from a header, and link 3's containers after each reset
+  // must arrive whole. A write request kept through the reset would be
+  // granted in the first cycle after it, write a stale word and move the
+  // write data pointer off its entry.
+  localparam int WRITE_RESET_OFFSETS = 3;
+
+  task automatic reset_during_buffer_write();
+    int t;
+    t = video_tunnel(3, 0);
+    begin_case("R15 resets during buffer writes of link 3");
+    watchdog_limit = cycle + 60000;
+
+    // Start from both resets, since the workload's context writes need idle tunnels
+    ds_pause = 1;
+    pulse_both_resets(RESET_MIN_NS);
+    reset_check("R15 start", 1, 32'd0, 32'd0);
+    for (int offset = 0; offset < WRITE_RESET_OFFSETS; offset++) begin
+      longint header_at;
+
+      // Send link 3 video after the last reset
+      restart_workload();
+      queue_video(3, t, 8);
+      drain(8000, $sformatf("R15 after reset %0d", offset));
+
+      // Reset while link 3 streams
+      queue_video(3, t, 8);
+      wait_headers(3, t, 2, header_at);
+      wait_cycles(2 * offset + 1);
+      ds_pause = 1;
+      pulse_both_resets(RESET_MIN_NS);
+      reset_check($sformatf("R15 offset %0d", offset), 1, 32'd0, 32'd0);
+      note($sformatf("R15: resets %0d cycles after a header of tunnel %0d", 2 * offset + 1, t));
+    end
+    restart_workload();
+    queue_video(3, t, 8);
+    drain(8000, "R15 after the last reset");
+    end_case();
   endtask
 
   // A new epoch reaches its far end within five reverse containers of the
