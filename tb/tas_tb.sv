@@ -2706,6 +2706,44 @@ module tas_tb;
     abort_after_tail_pop();
     first_fragment_latency();
     first_fragment_against_timeout();
+    abort_of_own_tail();
+  endtask
+
+  // Tunnel 33's open packet waits as its queue's tail, appended by link 2,
+  // behind a plugged vid1 when the first fragment of its next packet aborts
+  // it. The abort comes from the link that appended the tail, so the tail is
+  // flagged and the packet must close on the tail's last beat. A tail taken
+  // for another link's would leave a token and an empty closing beat instead.
+  localparam int OWN_TAIL_WAIT = 40;
+
+  task automatic abort_of_own_tail();
+    int t;
+    int plug;
+    int closes_before;
+    longint header_at;
+    t = video_tunnel(2, 1);
+    plug = video_tunnel(2, 3);
+    begin_case("S6 video abort of a tail that its own link queued");
+    watchdog_limit = cycle + 20000;
+    far_records(0);
+    closes_before = closes_of[t];
+
+    // Queue the open packet's fragment behind the plug, then its abort
+    far2.hold[t] = 1;
+    push_fragment(2, t, 1, 0, PAYLOAD_BYTES);
+    push_fragment(2, t, 1, 1, 20);
+    plug_video(2, plug, 1);
+    far2.hold[t] = 0;
+    wait_headers(2, t, 2, header_at);
+    wait_cycles(OWN_TAIL_WAIT);
+
+    // Release vid1 and check the close
+    ready_mode[1] = 0;
+    wait_settled(2000);
+    expect_one_close(t, closes_before, ADP_VID1, 0);
+    note($sformatf("S6: tunnel %0d closed on its tail's last beat, tkeep %b", t, close_keep[t]));
+    far_records(1);
+    close_case(t, 4000);
   endtask
 
   // Single-container packets on one tunnel of each adapter, one link each, with
@@ -3448,6 +3486,20 @@ module tas_tb;
     model.pool_written(value);
   endtask
 
+  // Drop the video that the far ends still hold after a reset, then configure the workload again
+  task automatic restart_workload();
+    hold_far_ends(1);
+    wait_cycles(300);
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int i = 0; i < OPEN_ENTRIES; i++) begin
+        `FAR_DO(l, drop_queued(video_tunnel(l, i)))
+      end
+    end
+    hold_far_ends(0);
+    workload_config(4);
+    ds_pause = 0;
+  endtask
+
   task automatic test_resets();
     int duration;
     logic [63:0] mask;
@@ -3494,16 +3546,7 @@ module tas_tb;
       reset_check($sformatf("resets round %0d", round), 1, 32'd0, 32'd0);
       sw_expect(ADDR_ENABLE0, 32'd0, "ENABLE0 after both resets");
       sw_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after both resets");
-      hold_far_ends(1);
-      wait_cycles(300);
-      for (int l = 0; l < NUM_LINKS; l++) begin
-        for (int i = 0; i < OPEN_ENTRIES; i++) begin
-          `FAR_DO(l, drop_queued(video_tunnel(l, i)))
-        end
-      end
-      hold_far_ends(0);
-      workload_config(4);
-      ds_pause = 0;
+      restart_workload();
       for (int l = 0; l < NUM_LINKS; l++) begin
         queue_video(l, video_tunnel(l, 0), 10);
       end
@@ -3556,6 +3599,47 @@ module tas_tb;
     epochs_after_reset();
     epoch_in_traffic();
     clear_at_lookup();
+    reset_during_buffer_write();
+  endtask
+
+  // Both resets fall while link 3 writes video containers into the buffer,
+  // at a few offsets from a header, and link 3's containers after each reset
+  // must arrive whole. A write request kept through the reset would be
+  // granted in the first cycle after it, write a stale word and move the
+  // write data pointer off its entry.
+  localparam int WRITE_RESET_OFFSETS = 3;
+
+  task automatic reset_during_buffer_write();
+    int t;
+    t = video_tunnel(3, 0);
+    begin_case("R15 resets during buffer writes of link 3");
+    watchdog_limit = cycle + 60000;
+
+    // Start from both resets, since the workload's context writes need idle tunnels
+    ds_pause = 1;
+    pulse_both_resets(RESET_MIN_NS);
+    reset_check("R15 start", 1, 32'd0, 32'd0);
+    for (int offset = 0; offset < WRITE_RESET_OFFSETS; offset++) begin
+      longint header_at;
+
+      // Send link 3 video after the last reset
+      restart_workload();
+      queue_video(3, t, 8);
+      drain(8000, $sformatf("R15 after reset %0d", offset));
+
+      // Reset while link 3 streams
+      queue_video(3, t, 8);
+      wait_headers(3, t, 2, header_at);
+      wait_cycles(2 * offset + 1);
+      ds_pause = 1;
+      pulse_both_resets(RESET_MIN_NS);
+      reset_check($sformatf("R15 offset %0d", offset), 1, 32'd0, 32'd0);
+      note($sformatf("R15: resets %0d cycles after a header of tunnel %0d", 2 * offset + 1, t));
+    end
+    restart_workload();
+    queue_video(3, t, 8);
+    drain(8000, "R15 after the last reset");
+    end_case();
   endtask
 
   // A new epoch reaches its far end within five reverse containers of the
@@ -4248,6 +4332,15 @@ module tas_tb;
   // packet must arrive whole on its own port.
   localparam int TOKEN_CLOSE_LIMIT = 400;
 
+  // Check that an aborted packet closed once on a port, by an empty beat or on its tail's last beat
+  function automatic void expect_one_close(int t, int closes_before, logic [1:0] port, bit empty);
+    if (closes_of[t] != closes_before + 1 || close_port[t] != int'(port) || (close_keep[t] == 8'd0) != empty) begin
+      fail($sformatf("tunnel %0d's aborted packet closed %0d times, the last on %s with tkeep %b; expected one %s on %s",
+                     t, closes_of[t] - closes_before, close_port[t] < 0 ? "no port" : scoreboard.adapter_name[close_port[t]],
+                     close_keep[t], empty ? "empty beat" : "close on the tail's last beat", scoreboard.adapter_name[port]));
+    end
+  endfunction
+
   task automatic close_across_reconfiguration(input string name, input int t, input int plug, input int l,
                                                input logic [1:0] kind, input int port);
     logic [31:0] control_before;
@@ -4307,11 +4400,7 @@ module tas_tb;
                      TOKEN_CLOSE_LIMIT));
     end
     wait_settled(2000);
-    if (closes_of[t] != closes_before + 1 || close_port[t] != int'(ADP_VID0) || close_keep[t] != 8'd0) begin
-      fail($sformatf("tunnel %0d's aborted packet closed %0d times, the last on %s with tkeep %b; expected one empty beat on vid0",
-                     t, closes_of[t] - closes_before, close_port[t] < 0 ? "no port" : scoreboard.adapter_name[close_port[t]],
-                     close_keep[t]));
-    end
+    expect_one_close(t, closes_before, ADP_VID0, 1);
     sw_write(ADDR_CONTROL, control_before);
     close_case(t, 4000);
   endtask
