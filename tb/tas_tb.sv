@@ -1406,6 +1406,7 @@ module tas_tb;
     end
     reserve_two_aborts();
     latency_against_abort();
+    latency_against_same_port_abort();
   endtask
 
   // Store-and-forward packets at the workload's limits, then oversize ones
@@ -2546,6 +2547,7 @@ module tas_tb;
     abort_against_pop();
     abort_after_tail_pop();
     first_fragment_latency();
+    first_fragment_against_token_pop();
   endtask
 
   // Single-container packets on one tunnel of each adapter, one link each, with
@@ -4928,6 +4930,213 @@ module tas_tb;
                      misses));
     end
     close_case(t, 4000);
+  endtask
+
+  // Cases from the review of the start pop against a token in flight
+
+  // Another tunnel on vid0 holds an open video packet whose one container
+  // has left, and its idle timeout aborts the packet near the decision of a
+  // measured container on vid0. The abort leaves a token, whose pop takes
+  // the port's one pop in flight. A calibration round without the measured
+  // container gives the close of the timed-out packet after its header, and
+  // the measured container's last word is then placed at an offset from it.
+  // Cycles are counted from the container's last word. The timer's cycle is
+  // where the calibration puts the timeout, 9 cycles before its close. The
+  // take cycle is seen only while the token's pop goes first, as the close
+  // less those 9 cycles. A timeout due in cycle 0 or 1 is held to cycle 2
+  // and closes behind the container, so it is listed at the timer's cycle.
+  localparam int TOKEN_CLOSE_DELAY = 9;
+  localparam int TOKEN_OPEN_LEAD = 64;
+  localparam int TOKEN_HIDDEN = 99;
+
+  int token_span;
+  int token_lead;
+
+  // Calibrate the timed-out close of one tunnel and the push lead of another
+  task automatic calibrate_token_close(input int other_link, input int other, input int link, input int measured);
+    int closes_before;
+    int latency;
+    longint header_at;
+    longint pushed;
+    longint last_word;
+    closes_before = closes_of[other];
+    open_video_packet(other_link, other, 0, header_at);
+    model.idle_expired(other);
+    wait_close(other, closes_before, 1000);
+    token_span = int'(close_cycle[other] - header_at);
+    wait_cycles(ROUND_GAP);
+    measure_pushed(link, measured, pushed, latency, last_word);
+    token_lead = int'(last_word - pushed);
+    note($sformatf("%s: timed-out packet closed %0d cycles after its header, last word %0d cycles after the push, latency alone %0d",
+                   case_name, token_span, token_lead, latency));
+    wait_cycles(ROUND_GAP);
+  endtask
+
+  // Measure one container against another tunnel's timeout at an offset,
+  // with the measured tunnel's own packet opened first when asked
+  task automatic token_round(input int other_link, input int other, input int link, input int measured,
+                             input int offset, input bit own_packet, output int latency, output int timer,
+                             output int take);
+    int closes_before;
+    int own_closes;
+    longint header_at;
+    longint own_header;
+    longint pushed;
+    longint last_word;
+    longint push_at;
+    closes_before = closes_of[other];
+    own_closes = closes_of[measured];
+    open_video_packet(other_link, other, 0, header_at);
+    model.idle_expired(other);
+    push_at = header_at + token_span + offset - token_lead - 1;
+    if (own_packet) begin
+      while (cycle < push_at - TOKEN_OPEN_LEAD) @(posedge core_clk);
+      open_video_packet(link, measured, 0, own_header);
+    end
+    while (cycle < push_at) @(posedge core_clk);
+    measure_pushed(link, measured, pushed, latency, last_word);
+    wait_close(other, closes_before, 1000);
+
+    // Place the timeout from the calibration and, ahead of the container, from the close
+    timer = int'(header_at + token_span - last_word) - TOKEN_CLOSE_DELAY;
+    take = TOKEN_HIDDEN;
+    if (close_cycle[other] < last_word + latency) begin
+      take = int'(close_cycle[other] - last_word) - TOKEN_CLOSE_DELAY;
+    end
+    note($sformatf("%s: offset %0d, timer cycle %0d, timeout close %0d cycles after the last word, %s, latency %0d",
+                   case_name, offset, timer, close_cycle[other] - last_word,
+                   take == TOKEN_HIDDEN ? "closed behind the container" : $sformatf("take cycle %0d", take), latency));
+    if (own_packet && (closes_of[measured] != own_closes + 1 || close_keep[measured] != 8'd0 ||
+                       close_cycle[measured] > last_word + latency)) begin
+      fail($sformatf("tunnel %0d's open packet was not closed by one empty beat ahead of its new container",
+                     measured));
+    end
+    wait_cycles(ROUND_GAP);
+  endtask
+
+  // Move a tunnel to a link and video port, with its new epoch known
+  task automatic move_tunnel(input int t, input int l, input int port);
+    set_enables(64'd1 << t, 0);
+    poll_occupancy(t, 0, 20);
+    setup_tunnel(t, CLASS_VIDEO, l, port, 2, 0);
+    set_enables(64'd1 << t, 1);
+    wait_epochs(64'd1 << t, cycle, EPOCH_LIMIT, case_name);
+  endtask
+
+  // The L1 case with tunnel 20 on vid0. The sweep must place the timer in
+  // every cycle from -3 to 2 and show a take in cycles -3 to -1.
+  localparam int SAME_PORT_LOW = -12;
+  localparam int SAME_PORT_HIGH = -5;
+  localparam int TIMER_FIRST = -3;
+  localparam int TIMER_LAST = 2;
+  localparam int TAKE_LAST = -1;
+
+  task automatic latency_against_same_port_abort();
+    int measured;
+    int other;
+    int worst;
+    bit placed [TIMER_LAST - TIMER_FIRST + 1];
+    bit taken [TAKE_LAST - TIMER_FIRST + 1];
+    string misses;
+    string missing;
+    measured = 0;
+    other = 20;
+    begin_case("T4 latency against another tunnel's abort on the same video port");
+    watchdog_limit = cycle + 60000;
+    move_tunnel(other, 0, 0);
+    sw_write(ADDR_CONTROL, {16'd0, 16'(ABORT_TIMEOUT)});
+    far_records(0);
+    calibrate_token_close(0, other, 0, measured);
+    worst = 0;
+    misses = "";
+    foreach (placed[i]) placed[i] = 0;
+    foreach (taken[i]) taken[i] = 0;
+
+    // Sweep the container's last word against the timeout
+    for (int offset = SAME_PORT_LOW; offset <= SAME_PORT_HIGH; offset++) begin
+      int latency;
+      int timer;
+      int take;
+      token_round(0, other, 0, measured, offset, 0, latency, timer, take);
+      if (timer >= TIMER_FIRST && timer <= TIMER_LAST) placed[timer - TIMER_FIRST] = 1;
+      if (take >= TIMER_FIRST && take <= TAKE_LAST) taken[take - TIMER_FIRST] = 1;
+      if (latency > worst) worst = latency;
+      if (latency > 12) begin
+        misses = {misses, $sformatf(" %0d (timer cycle %0d)", latency, timer)};
+      end
+    end
+    far_records(1);
+    settle_case(other, 4000);
+
+    // Check the sweep's reach and the bound
+    missing = "";
+    foreach (placed[i]) begin
+      if (!placed[i]) missing = {missing, $sformatf(" timer %0d", i + TIMER_FIRST)};
+    end
+    foreach (taken[i]) begin
+      if (!taken[i]) missing = {missing, $sformatf(" take %0d", i + TIMER_FIRST)};
+    end
+    note($sformatf("T4: largest latency %0d cycles, cycles not reached:%s", worst, missing == "" ? " none" : missing));
+    if (missing != "") begin
+      fail($sformatf("the sweep missed cycles:%s", missing));
+    end
+    if (worst > 12) begin
+      fail($sformatf("latency above the bound of 12 cycles:%s", misses));
+    end
+    end_case();
+  endtask
+
+  // The T1 case on link 3 and vid0 while tunnel 40 of link 2, also on vid0,
+  // times out so that its token's pop is in flight in the measured
+  // container's cycle 4. That pop is taken in cycle 2 or 3 when the timeout
+  // is taken in cycle -1 or 0, which needs no decision on link 2 and so no
+  // contention. The bound is checked at every offset.
+  localparam int POP_LOW = -10;
+  localparam int POP_HIGH = -6;
+
+  task automatic first_fragment_against_token_pop();
+    int measured;
+    int other;
+    int worst;
+    int in_flight;
+    string results;
+    measured = 56;
+    other = 40;
+    for (int a = 0; a < NUM_ADAPTERS; a++) begin
+      ready_mode[a] = 0;
+    end
+    begin_case("T4 first fragment that aborts its packet against a token pop on its port");
+    watchdog_limit = cycle + 60000;
+    move_tunnel(other, 2, 0);
+    move_tunnel(measured, 3, 0);
+    sw_write(ADDR_CONTROL, {16'd0, 16'(ABORT_TIMEOUT)});
+    far_records(0);
+    calibrate_token_close(2, other, 3, measured);
+    worst = 0;
+    in_flight = 0;
+    results = "";
+
+    // Sweep the aborting fragment against the other tunnel's timeout
+    for (int offset = POP_LOW; offset <= POP_HIGH; offset++) begin
+      int latency;
+      int timer;
+      int take;
+      token_round(2, other, 3, measured, offset, 1, latency, timer, take);
+      if (take == -1 || take == 0) in_flight++;
+      results = {results, $sformatf(" %0d (%s)", latency,
+                                    take == TOKEN_HIDDEN ? "closed behind" : $sformatf("take cycle %0d", take))};
+      if (latency > worst) worst = latency;
+    end
+    far_records(1);
+    settle_case(measured, 4000);
+    note($sformatf("T4: %0d rounds with the token pop in flight in cycle 4, latency%s", in_flight, results));
+    if (in_flight == 0) begin
+      fail("the sweep never put the token's pop in flight in the measured container's cycle 4");
+    end
+    if (worst > 12) begin
+      fail($sformatf("latency above the bound of 12 cycles:%s", results));
+    end
+    end_case();
   endtask
 
   // Run control
