@@ -5001,16 +5001,6 @@ module tas_tb;
     wait_epochs(64'd1 << t, cycle, EPOCH_LIMIT, case_name);
   endtask
 
-  // Check that a tunnel closed one packet since a count, by an empty beat on a port
-  function automatic void expect_one_close(int t, int closes_before, int port);
-    if (closes_of[t] != closes_before + 1 || close_port[t] != port || close_keep[t] != 8'd0) begin
-      fail($sformatf("tunnel %0d closed %0d packets, the last on %s with tkeep %b; one empty beat on %s expected",
-                     t, closes_of[t] - closes_before,
-                     close_port[t] < 0 ? "no port" : scoreboard.adapter_name[close_port[t]], close_keep[t],
-                     scoreboard.adapter_name[port]));
-    end
-  endfunction
-
   task automatic abort_behind_chain_aborts();
     int t;
     int closes_before;
@@ -5036,7 +5026,7 @@ module tas_tb;
     moved_close_after = close_cycle[t] - clear_at;
     note($sformatf("T2: old packet closed %0d cycles after the clear", moved_close_after));
     settle_case(t, 6000);
-    expect_one_close(t, closes_before, int'(ADP_VID0));
+    expect_one_close(t, closes_before, ADP_VID0, 1);
     end_case();
   endtask
 
@@ -5095,7 +5085,7 @@ module tas_tb;
     settle_case(t, 6000);
     closed_at = close_cycle[t] - clear_at;
     note($sformatf("%s: old packet closed %0d cycles after the clear", name.substr(0, 1), closed_at));
-    expect_one_close(t, closes_before, int'(ADP_VID0));
+    expect_one_close(t, closes_before, ADP_VID0, 1);
     end_case();
   endtask
 
