@@ -2707,8 +2707,8 @@ module tas_tb;
     abort_after_tail_pop();
     first_fragment_latency();
     first_fragment_against_timeout();
-    first_fragment_against_token_pop();
     abort_of_own_tail();
+    first_fragment_against_token_pop();
   endtask
 
   // Tunnel 33's open packet waits as its queue's tail, appended by link 2,
