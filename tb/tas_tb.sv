@@ -3193,6 +3193,7 @@ module tas_tb;
     clear_at_last_fragment();
     take_against_context_write();
     take_past_clear();
+    rewrite_behind_framer();
   endtask
 
   // Frames of tunnel 60 (link 2) against context writes of tunnel 61, which
@@ -3355,6 +3356,114 @@ module tas_tb;
     end
     sw_write(ADDR_CONTROL, CONTROL_RESET);
     sw_expect(ADDR_DS_DROPS, model.ds_drops, "DS_DROPS");
+    end_case();
+  endtask
+
+  // A frame of tunnel 62 (Ethernet, link 0, downstream limit 1) is handed to
+  // framer 0 around an enable clear while a credit container is on pcs0_tx, so
+  // that it can still wait in the framer when the context is rewritten on link
+  // 0 with the next epoch. The handover is not seen at the ports, so each round
+  // moves the clear a few cycles later after the frame's beat, and a round meets
+  // the condition when the frame starts on pcs0_tx after the context write's
+  // reg_ack. The first record of every new epoch must count 0 containers sent.
+  localparam int REWRITE_FIRST_DELAY = 0;
+  localparam int REWRITE_STEP = 3;
+  localparam int REWRITE_ROUNDS = 12;
+  localparam int REWRITE_READY_LIMIT = 400;
+
+  task automatic rewrite_behind_framer();
+    int t;
+    int delay;
+    bit condition_met;
+    longint accepted_at;
+    longint clear_ack;
+    longint write_ack;
+    longint enable_ack;
+    logic [31:0] bit_mask;
+    logic [9:0] first_sent;
+    t = 62;
+    bit_mask = 32'd1 << (t - 32);
+    begin_case("D3 downstream container in the framer across a context write on its link");
+    watchdog_limit = cycle + 40000;
+    sw_write(ADDR_CONTROL, {16'd16, IDLE_TIMEOUT_RESET});
+    setup_tunnel(t, CLASS_ETH, 0, 0, ETH_MIN_LIMIT, 1);
+    set_enables(64'd1 << t, 1);
+    wait_adopted(64'd1 << t);
+    condition_met = 0;
+    delay = REWRITE_FIRST_DELAY;
+
+    for (int round = 0; round < REWRITE_ROUNDS && !condition_met; round++) begin
+      // Push a frame and wait until its beat is taken
+      queue_eth(t, 4);
+      do begin
+        @(posedge core_clk);
+      end while (!(eth_in_tvalid && eth_in_tready && int'(eth_in_tdest) == t));
+      accepted_at = cycle;
+      wait_cycles(delay);
+
+      // Clear, rewrite and enable with no access between them
+      sw_write(ADDR_ENABLE1, model.enable_word(1) & ~bit_mask);
+      clear_ack = ack_rise_cycle;
+      setup_tunnel(t, CLASS_ETH, 0, 0, ETH_MIN_LIMIT, 1);
+      write_ack = ack_rise_cycle;
+      sw_write(ADDR_ENABLE1, model.enable_word(1) | bit_mask);
+      enable_ack = ack_rise_cycle;
+
+      // Take the first record of the new epoch
+      far0.strict_sent = 1;
+      wait_epochs(64'd1 << t, enable_ack, EPOCH_LIMIT, case_name);
+      first_sent = far0.block_ds_sent[t];
+      wait_cycles(2 * CONTAINER_WORDS);
+
+      // Sort the round by where the frame went
+      if (tx_data_start[0][t] < accepted_at) begin
+        note($sformatf("D3 round %0d: frame taken in cycle %0d, clear acknowledged in cycle %0d and the frame discarded",
+                       round, accepted_at, clear_ack));
+        scoreboard.downstream_discarded(t);
+        model.ds_drops++;
+      end else if (tx_data_start[0][t] < write_ack) begin
+        note($sformatf("D3 round %0d: frame taken in cycle %0d, clear acknowledged in cycle %0d, frame started on pcs0_tx in cycle %0d before the context write in cycle %0d",
+                       round, accepted_at, clear_ack, tx_data_start[0][t], write_ack));
+      end else begin
+        note($sformatf("D3 round %0d: condition met, frame taken in cycle %0d, clear acknowledged in cycle %0d, context written in cycle %0d, enable in cycle %0d, frame started on pcs0_tx in cycle %0d",
+                       round, accepted_at, clear_ack, write_ack, enable_ack, tx_data_start[0][t]));
+        condition_met = 1;
+      end
+      if (first_sent != 10'd0) begin
+        fail($sformatf("first record of tunnel %0d in epoch %0d on pcs0_tx gave a sent count of %0d, 0 expected",
+                       t, model.ctx_epoch(t), first_sent));
+      end else begin
+        note($sformatf("D3 round %0d: first record of epoch %0d gave a sent count of 0", round, model.ctx_epoch(t)));
+      end
+      sw_expect(ADDR_DS_DROPS, model.ds_drops, "DS_DROPS");
+      drain(4000, case_name);
+      delay += REWRITE_STEP;
+    end
+
+    // Send a second frame in the new epoch
+    if (!condition_met) begin
+      fail($sformatf("condition missed: no frame of tunnel %0d was in framer 0 at its context write in %0d rounds",
+                     t, REWRITE_ROUNDS));
+    end else begin
+      queue_eth(t, 40);
+      accepted_at = cycle;
+      do begin
+        @(posedge core_clk);
+      end while (!(eth_in_tvalid && eth_in_tready && int'(eth_in_tdest) == t) && cycle - accepted_at < REWRITE_READY_LIMIT);
+      if (cycle - accepted_at >= REWRITE_READY_LIMIT) begin
+        fail($sformatf("eth_in_tready stayed low for %0d cycles with a frame of tunnel %0d waiting",
+                       REWRITE_READY_LIMIT, t));
+      end
+      drain(4000, case_name);
+      if (far0.ds_received[t] != 1 || far0.block_ds_sent[t] != 10'd1) begin
+        fail($sformatf("tunnel %0d in its new epoch: %0d frames received, %0d sent in the last record, 1 expected",
+                       t, far0.ds_received[t], far0.block_ds_sent[t]));
+      end else begin
+        note($sformatf("D3: second frame of tunnel %0d received in epoch %0d", t, model.ctx_epoch(t)));
+      end
+    end
+    far0.strict_sent = 0;
+    sw_write(ADDR_CONTROL, CONTROL_RESET);
     end_case();
   endtask
 
