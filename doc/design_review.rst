@@ -417,12 +417,12 @@ The slot manager's timing change (commands decoded against their tunnel's queue 
      - A tunnel moved to another link but kept on the same video port gets its old packet spliced onto the new one. As in T2, tunnel 36 on link 0 and ``vid0`` has packet P1 open, P1's only container has left on ``vid0`` without ``tlast`` (occupancy 0), and link 0 has three chain aborts queued, so the abort that one enable clear queues for P1 is taken about 370 cycles later. A queued abort holds neither the enable nor the occupancy, so software reads occupancy 0 and its context write with link 1, ``vid0`` and the next epoch is accepted. P2's first container from link 1 is appended to the empty queue and sent on ``vid0`` with no ``tlast`` between P1's beats and its own. The late abort then finds the queue empty or a tail from link 1 and leaves a token, so the sink sees P1 and P2 as one packet ending in P2's ``tlast`` without ``tuser``, followed by an empty errored packet, or P2 cut short with a later fragment arriving headless. An abort of P2 from link 1 that lands while the token waits with the queue empty sets the same token flag again, and one close is lost.
      - serious
      - The context engine keeps a flag for each tunnel, set when the slot manager takes the append that opens a video packet and cleared when it takes the closing append or the ``CMD_ABORT_VIDEO`` (``vp_valid``, ``vp_open``, ``vp_tunnel``). A context write is refused while the flag is set, and ``TUNNEL_STATUS`` reads an occupancy of 1 for a disabled tunnel with no slot and the flag set, so the reconfiguration procedure waits for the close (specification, "Epochs"). The flag also covers an enable clear whose abort is not yet taken by the port because its command queue is full, which a count raised at the port's abort action would miss. An abort of the moved tunnel's new packet then always finds that packet's containers queued behind the old token. The fix adds 72 flops to the engine and 8 to the slot manager, and the synthesized block stays within the spread of synthesis at 99,756 cells without buffers and ties, against 99,660 before.
-     - Directed test pending: the T2 case with the new context on link 1 and ``vid0``, ``vid0`` not held, expecting P1 closed by one empty beat before P2's first beat and P2 whole with one ``tlast`` and no ``tuser``, and a variant that times P2's start pop into the cycle in which link 0's abort is taken. The ``test=review`` run's T2 case passes with the fix: the occupancy poll now waits for the close, which comes 369 cycles after the clear, and the new packet starts on ``vid1`` when the port is released 601 cycles after it, so that case no longer reaches an abort against a tail from another link.
+     - The ``test=latency`` run, case "T3 delayed enable-clear abort against a tunnel moved on vid0", and the ``test=review`` run, case "T3 start pop at the abort's take" (start pop of the new packet placed one cycle before, at and after the cycle in which the old abort is taken). Before the fix the first failed (the new packet's first beat came where the old packet's close was due) and the second failed at offset 0. Both pass since the fix; with it, software's occupancy poll waits for the close, so the second case no longer meets the take and only checks the outcome.
    * - T4
      - Another tunnel's closing beat on the same video port blocks the container's start pop, because that adapter has a pop in flight until the cycle in which the close's descriptor arrives. The container's first beat then comes at edge 14 on the normal path and at about edge 18 on the path of T1.
      - minor
      - A video adapter's start pop is presented in the cycle in which an abort token's descriptor reaches it, so a token popped in cycle 2 no longer holds back the container's start pop in cycle 4. The token takes one descriptor entry and no read, and the start pop's descriptor takes the video adapter's fourth entry (specification, "Egress" and "Latency"). A token of the same port popped in cycle 3 still holds it back, which needs a video abort from another link taken by the slot manager in cycle 2 (15 cycles, derived).
-     - Not in the bench yet. On a copy of the latency run's L1 case with tunnel 20 on ``vid0``, outside the bench, the timer swept from -16 to -2 with 8 seeds gave 14 cycles at one offset in every seed before the fix and 12 at every offset since the fix.
+     - The ``test=latency`` run, case "T4 latency against another tunnel's abort on the same video port" (tunnel 20 on ``vid0``, its timeout taken in cycles -3 to -1 of the measured container), and the ``test=random_ready`` run, case "T4 first fragment that aborts its packet against a token pop on its port". Before the fix they gave 14 cycles, and 18 to 20. Both fail on the RTL at 32947f9 and are listed open: the second still gives 20 and 19 cycles when the other tunnel is on another link and takes its abort in cycle 1 or 0, which the port does not hold and the fix does not cover, and the first stops in its calibration round, after the T3 case of the same run, with a container that did not reach ``vid0`` within 400 cycles, for a cause not yet found.
    * - T5
      - A command of another link that wins the slot manager's round robin in the cycle of the container's append delays the append, and the container reaches its port 13 to 18 cycles after its last word.
      - minor
@@ -527,4 +527,4 @@ The area change of the context engine (commit 8967ab3: one-hot link membership, 
      - A container handed over in cycle ``a + 2`` of an enable clear (the last cycle in which a handover goes ahead) can still be in framer ``L``'s buffer when the tunnel is rewritten on the same link. Tunnel 5 (Ethernet, link 0, epoch 1, downstream limit 1): the clear takes effect in cycle 100, the handover is in 102, framer 0 is sending a credit container until 153, and the old container goes out from 154 to 217. The context is written with epoch 2 in about cycle 145, which clears the sent count, and the enable is set in about 165. The record read in about 167 still found ``ds_waiting`` for tunnel 5 on link 0 and gave a sent count of 0 - 1 = 1023 in epoch 2. The far end takes its counts from that record, the block then sees one container outstanding against a limit of 1, and ``eth_in`` stops until a correct record of the tunnel is sent, which never happens with the refresh off and no upstream traffic of the tunnel.
      - serious
      - A context write of the tunnel that ``ds_waiting`` names clears it, so the new epoch's first record counts from 0 (specification, "Credit arithmetic"). No new take can reach the framer before its ``fb_credit``, which clears the flag anyway.
-     - No directed test yet. Found by reading the specification and the RTL in a review of the fixes of D1, T3 and T6, and not simulated. The fix was not reviewed.
+     - The ``test=registers`` run, case "D3 downstream container in the framer across a context write on its link", the run's last: tunnel 62 (Ethernet, link 0, downstream limit 1) is cleared, rewritten on link 0 with the next epoch and enabled at a growing delay after each frame, until a frame starts on ``pcs0_tx`` after the context write (round 4); the first record of the new epoch must carry sent count 0, and a second frame must go out. It passes on the fixed RTL and has not been run on the RTL before the fix, so it has not been seen to fail. The fault was found by reading the specification and the RTL in a review of the fixes of D1, T3 and T6. The fix was not reviewed.

@@ -4,36 +4,36 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 ![Routed layout of run 7](runs/run7_6_final.png)
 
-The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts. The current floorplan, with the buffer field at the west edge and the link lanes east of it, is shown placed in `runs/run17_3_place.png` (run 17, not yet routed).
+The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts. The current floorplan, with the buffer field at the west edge and the link lanes east of it, is shown placed in `runs/run21_3_place.png` (run 21, whose global route is clean; its detailed route had not ended when this was written).
 
-**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open. No layout of the current RTL has been routed in detail, so no sign-off run, GDS or hand-off views exist for it. Since run 7 the RTL registers every interface between the link lanes and the east region, the floorplan puts the buffer field at the west edge with the lanes east of it (`runs/run16_field_west.rst`), and the clock trunk is balanced by timing every arm at each pad and driver setting (run 20a: `core_clk` skew at ss 1.171 to 0.815 ns, setup after the tree -1.159 to -0.688 ns on the same placement). The timing changes of the slot manager, link ports and context engine (`runs/run19_20_timing_rtl.rst`) took setup at ss after the tree stage from -1.159 ns (TNS -1,301.3 ns, 2,672 endpoints, run 19) to -0.503 ns (TNS -1.8 ns, 17 endpoints, run 20), whose worst path, the Ethernet adapter's `want`, has been changed since, but run 20's global route overflowed by 412 in the channel between the context and slot-link SRAMs, which now has a soft blockage (run 21, started from main at abdd602 with a two-stage free-slot search as well, not yet judged). Run 19 (the RTL before those changes) was routed in detail from a clean global route with setup 1.14 ns short after repair: its violations fell to about 920 by the ninth iteration, nearly all met4 spacing between the SRAM obstructions and the wires into the SRAM pins, and the obstruction windows are now opened to the wide-metal spacing; that route had not ended. Open besides: the ss clock insertion (5.2 to 5.6 ns against 3.5, floor 4.14 ns from the Liberty tables) and skew (0.8 to 0.9 ns against 0.6), the cell count of the timing RTL (104,770 without buffers and ties against 102,000), and three faults whose directed cases fail in the bench (L1, T1 and T2; see the design review document and `signoff/pending`), which keep the mutant and coverage checks from running on the full bench.
+**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open. Run 21 (RTL and flow of main at abdd602) is the first layout of the timing RTL with a clean global route: setup at ss on its global-route parasitics is 0.162 ns short after repair (TNS -0.2 ns), ten nets are over the antenna ratio after diode repair, and its detailed route had not ended when these figures were written (`runs/run21_22_review_round.rst`). Since then the RTL has taken the fixes of a review round (L1, L4, L5, N1, N2, N4, T1 to T4, T6, D1, D3), each with a directed case, and an area change of the context engine, so the block synthesizes to 100,567 cells without buffers and ties and the size check passes. Every bench case passes except two cases of T4, in which another tunnel's abort on the same video port meets the measured container: one gives 20 cycles when that abort comes from another link, and the other stops with a container that did not reach its port, for a cause not yet found. Because of them the mutant and coverage checks are open; at 0eae897, before the last fixes, they passed on the full bench. Run 22 takes the RTL at 0eae897 through placement. Open besides: the ss clock insertion (5.4 ns against 3.5, floor 4.14 ns from the Liberty tables) and skew (0.85 ns against 0.6), T5, and the fixes of D3 and of the last part of T6, which were not reviewed.
 
 ## RTL freeze
 
-The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed from that run's placement (see the specification's floorplan section). Every RTL change since then names its reason from a report, a review or a failing test in its commit. The largest is the registered interfaces across the buffer field (run 8's global-route timing), with the fixes that the design review's cases R13 to R17 and R19 and the specification review's case S1/C3 asked for, and the two faults that the specification listed as open. The latest takes the slot manager's command receive queues out of the same-cycle paths into the scheduler and the video adapters, with a start pop for a queue that an append has just started and a one-cycle hold of a video abort that meets its tail's answer (run 17's tree-stage timing; its review is in the design review document, section "Review of the start pop").
+The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed from that run's placement (see the specification's floorplan section). Every RTL change since then names its reason from a report, a review or a failing test in its commit. The largest is the registered interfaces across the buffer field (run 8's global-route timing), with the fixes that the design review's cases R13 to R17 and R19 and the specification review's case S1/C3 asked for, and the two faults that the specification listed as open. The latest takes the slot manager's command receive queues out of the same-cycle paths into the scheduler and the video adapters, with a start pop for a queue that an append has just started and a one-cycle hold of a video abort that meets its tail's answer (run 17's tree-stage timing; its review is in the design review document, section "Review of the start pop"). Since then the timing changes of run 19's tree stage, the two-stage free-slot search of run 20's placement, the fixes of the faults that their reviews found (L1 to L5, N1 to N4, T1 to T4, T6, D1 and D3), and an area change of the context engine that brings the cell count under the size check have been made, each with its reason in its commit and its case in the design review document.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, `signoff --only design,bench` on main at a43b3d4 |
-| Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 in the latency run's own measurement; the run's last case (L1) gives 13 when an enable write clears another tunnel of the same link 11 cycles before the last word, and the T1 case gives 17 for a container that aborts its own tunnel's packet (open) | bench at a43b3d4 (`test=latency` and `test=random_ready`); 12 on a copy without the failing cases |
-| Bench runs on the RTL | all pass, 40 s in all | 9 of 12 pass; `test=latency`, `test=random_ready` and `test=review` stop at their last cases L1, T1 and T2 (listed in `signoff/pending`); 41 to 45 s of simulation on a loaded machine | `signoff --only design,bench` at a43b3d4 and on the Ethernet change (1473760) |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 19 of 20 in control, on a copy of the bench without the three failing cases (the check needs every run to pass, so on the full bench it is open); survivors 13, 16 and 90 change no output by a reading of the RTL (an SRAM wrapper that captures or reads in every cycle, and a container's first flag reloaded by every header) | `signoff --only design,bench,mutants,coverage` on a copy of a43b3d4 without the L1, T1 and T2 cases |
-| Line and branch coverage of the RTL by the bench | at least 90% each | 99.42% of lines and 98.70% of branches, on the same copy (open on the full bench) | as for mutants |
-| Four-state reset check | no unknown control output | pass | `make fourstate` on each RTL change of this revision (1473760 the last) and in the CI dry run at abdd602 |
-| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 113,997 instances in run 20's synthesized netlist, 104,770 without buffers and ties: `signoff` size fails (open); the RTL before the timing changes (run 19, 105,830 instances) passed | `signoff --only size` on runs 20 (6fcf7d6) and 19 (1438e7a) |
+| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, `signoff --only design,bench` at 32947f9 and in the CI dry run |
+| Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 in the latency run's own measurement and in the directed cases L1, T1, T3 and T6; the T4 case of `test=random_ready` gives 20 and 19 cycles when another link's tunnel on the same video port takes its abort in cycle 1 or 0, and the T4 case of `test=latency` stops with a container that did not reach `vid0` (open) | bench at 32947f9 |
+| Bench runs on the RTL | all pass, 40 s in all | 10 of 12 pass; `test=latency` and `test=random_ready` stop at their last cases (T4, listed in `signoff/pending`); about 49 s of simulation on a loaded machine, over the 40 s that signoff advises | `signoff --only design,bench` at 32947f9 with the later test commits |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 17 of 20 in control at 0eae897 (every run passing then); survivors 13, 16 and 90 change no output by a reading of the RTL, 110 (a link's write request not reset) is argued unobservable, 98 is caught since by case S6. Open on the current bench, because the T4 cases fail | `signoff --only design,bench,mutants,coverage` at 0eae897 |
+| Line and branch coverage of the RTL by the bench | at least 90% each | 99.44% of lines and 98.73% of branches at 0eae897; open on the current bench for the same reason | as for mutants |
+| Four-state reset check | no unknown control output | pass | `make fourstate` on each RTL change of this round (f28ecdc the last run by hand) and in the CI dry run |
+| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 100,567 without buffers and ties (108,856 synthesized instances); `signoff` size passes | `signoff --only size` on the synthesized netlist of 32947f9 |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns (open). Run 20 (timing RTL, not routed), func, after the tree stage's repair on placement parasitics: -0.503 ns, TNS -1.8 ns, 17 endpoints (worst `u_eth.want`, changed since); no global-route figure, because its global route overflowed. Run 19 (RTL before the timing changes): -1.159 ns after the tree, -1.137 ns (TNS -1,194.9 ns) on its global route after repair | `make signoff` on run 7 (3693e22); run 20 (6fcf7d6, `runs/excerpts/run20_cts_ss_setup.txt`); run 19 (1438e7a, a3cb045); `runs/run19_20_timing_rtl.rst` |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns (open). Run 21 (timing RTL at abdd602, not yet routed in detail), func: -0.295 ns after the tree stage's repair on placement parasitics (43 endpoints), -0.979 ns (TNS -169.3 ns) on its global route before repair and -0.162 ns (TNS -0.2 ns) after it; worst `cbus_out_ready` to the control-bus FIFO, shortened in the RTL since. Run 22 (RTL at 0eae897) before the tree: -1.968 ns, TNS -415.4 ns (run 21: -3.061 ns, TNS -1,536.6 ns) | `make signoff` on run 7 (3693e22); runs 21 and 22 (`runs/run21_22_review_round.rst`, `runs/excerpts/run21_cts_ss_setup.txt`, `runs/excerpts/run21_grt.txt`) |
 | Hold at every corner | at least 0 | run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | run 7 final layout: `pcs3_tx_valid` 0.272 ns late at ss; port-register skew 0.692 ns on core_clk against 0.5 (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 20's tree stage (placement parasitics): core_clk ss 5.609 and 0.937 ns, tt 3.241 and 0.531, ff 2.236 and 0.364; scan_clk in shift the same within 11 ps; reg_clk 2.061/0.641 at ss (skew over), 1.156/0.340, 0.784/0.221. Run 20a (run 19's placement, trunk balanced by timing each setting): core_clk 5.250/0.815, 3.038/0.450, 2.099/0.308. Open at ss; the Liberty tables put this outline's insertion floor at 4.14 ns at ss | `scripts/clock_report.sh` on runs 20 (6fcf7d6) and 20a (869356e) (`runs/excerpts/run20_clock_report.txt`, `runs/excerpts/run20a_clock_report.txt`) |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 21's tree stage (placement parasitics): core_clk ss 5.439 and 0.846 ns, tt 3.124 and 0.436, ff 2.154 and 0.293; scan_clk in shift the same within 12 ps; reg_clk 1.776/0.491 at ss, 0.991/0.249, 0.673/0.159 (met). Open at ss for core_clk and scan_clk; the Liberty tables put this outline's insertion floor at 4.14 ns at ss | `scripts/clock_report.sh` on run 21 (abdd602, `runs/excerpts/run21_clock_report.txt`) |
 | Static IR drop | at most 2% per rail | 0.69% (12.4 mV), fed at the met5 strap ends, `test=workload` activity, each SRAM at 6 mW | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
-| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations (open). Run 19 (RTL before the timing changes) routed in detail from a clean global route: about 920 violations from the ninth iteration on, 916 of them met4 spacing between the SRAM obstructions and the wires into the SRAM pins (windows opened to 0.4 um since); route not finished. Antennas on run 19's global route: 4,721 nets, 5 after diode repair. Run 20's global route: 412 overflow between the small SRAMs (blockage added since) | `make signoff` on run 7 (3693e22); run 19 (1438e7a, a3cb045), run 20 (6fcf7d6), `runs/run19_20_timing_rtl.rst` |
+| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations (open). Run 21 (timing RTL at abdd602): global route clean after 50 iterations at 51.6% of the resources; antennas 6,578 before diode repair, 10 nets after five rounds (20,542 diodes); detailed route with 197,287 violations after its first iteration, not finished when these figures were written. Run 19 (RTL before the timing changes) stayed at about 920 violations, nearly all met4 spacing at the SRAM pin windows, which are 0.4 um wider since | `make signoff` on run 7 (3693e22); run 21 (abdd602), `runs/run21_22_review_round.rst`; run 19 (1438e7a), `runs/run19_20_timing_rtl.rst` |
 | Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hand-off views | built and read back | `make handoff` on run 7's final database: GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists, mode SDCs; read-back and approved list on both netlists pass; damaged views fail the read-back | `make handoff`, 8b5e99e (`runs/excerpts/handoff_*.txt`) |
 
@@ -53,6 +53,7 @@ The project needs these installed tools:
 | `make ci` | the test command that `.ci/run` calls: lock, design, bench, mutants and coverage through `signoff`, the four-state check, synthesis through global placement with its checks, the checkers' bad-input cases, and `signoff --early` on the placed database |
 | `make function` | `signoff run signoff/tas.toml --only lock,design,bench,mutants,coverage` |
 | `make fourstate` | Icarus simulation from unknown state; fails if a control output is unknown after reset |
+| `bash tb/run_slot_monitor.sh [RUN ...]` | the bench's `stall` and `workload` runs (or those named) with a monitor bound to the slot manager's free map, which fails when a slot is handed out while not free or twice (design review, G2); about 5 minutes, outside `signoff` and CI, because the bench of `signoff` may not reach inside the design |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns when the content of its inputs changes, and `route` refuses a global route that ended with overflow |
 | `make eco` | the ECO stage between detailed routing and fill (`flow/eco.tcl`): extraction at ss, tt and ff, repair of slew, capacitance, fanout, setup and hold, legalization of the changed cells only and a new route of every net whose pins changed or moved, with a table of the figures before and after. It fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0). `ECO_ROUTE_ITERATIONS` caps the router, and `make final` places the fill cells in its database |
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
