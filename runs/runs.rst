@@ -295,11 +295,11 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - ``run21_22_review_round.rst``
    * - 22
      - RTL at 0eae897 (the review round's link-port, adapter, context-engine and slot-manager fixes), flow of abdd602
-     - placement, tree stage running when recorded
+     - tree stage, global route running when recorded
      - 218,322 instances after placement
-     - -1.968 (before the tree)
+     - -1.968 (before the tree), -0.29 (after the tree's repair, 9 endpoints)
      - -415.4 (before the tree)
-     - -
+     - +0.05 in the flow's view (1,286 hold buffers at the tree)
      - -
      - -
      - -
