@@ -83,7 +83,7 @@ At 0eae897 (the fixes of L1, L4, L5, N1, N2, T1 and T2 and the area change) ever
 Run 22
 ------
 
-Run 22 takes the RTL at 0eae897 (the round's fixes of L1, L4, L5, N1, N2, T1 and T2 and the context engine's area change, without D1, D3, T3, T4 and T6) with the flow of run 21. Synthesis and placement took 80 minutes on the loaded machine. Setup at ss before the tree is -1.968 ns, TNS -415.4 ns (run 21: -3.061 ns, TNS -1,536.6 ns), worst in the slot manager's new abort-token paths (``video_token``, 570 endpoints) and the context engine's per-port compares (67 endpoints, -1.44 ns). The tree stage took 19 minutes and inserted 1,286 hold buffers. After its repair, setup at ss on placement parasitics is -0.29 ns with 9 failing endpoints (the context engine's lookup answer ``lk_rsp_occ_ok`` -0.29 ns, the slot manager's ``video_token`` -0.23 ns, the rest within 0.04 ns), against -0.295 ns and 43 endpoints on run 21. The clock's insertion and skew at ss are 5.571 and 0.971 ns, at tt 3.189 and 0.509 ns and at ff 2.208 and 0.351 ns, and ``reg_clk`` meets both limits at every corner (``runs/excerpts/run22_clock_report.txt``). The global route was running when this record was written.
+Run 22 takes the RTL at 0eae897 (the round's fixes of L1, L4, L5, N1, N2, T1 and T2 and the context engine's area change, without D1, D3, T3, T4 and T6) with the flow of run 21. Synthesis and placement took 80 minutes on the loaded machine. Setup at ss before the tree is -1.968 ns, TNS -415.4 ns (run 21: -3.061 ns, TNS -1,536.6 ns), worst in the slot manager's new abort-token paths (``video_token``, 570 endpoints) and the context engine's per-port compares (67 endpoints, -1.44 ns). The tree stage took 22 minutes and inserted 1,286 hold buffers. After its repair, setup at ss on placement parasitics is -0.29 ns with 9 failing endpoints (the context engine's lookup answer ``lk_rsp_occ_ok`` -0.29 ns, the slot manager's ``video_token`` -0.23 ns, the rest within 0.04 ns), against -0.295 ns and 43 endpoints on run 21. The clock's insertion and skew at ss are 5.571 and 0.971 ns, at tt 3.189 and 0.509 ns and at ff 2.208 and 0.351 ns, and ``reg_clk`` meets both limits at every corner (``runs/excerpts/run22_clock_report.txt``). The global route was running when this record was written.
 
 What was not run
 ----------------
