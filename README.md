@@ -16,12 +16,12 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, `signoff --only design,bench` at 32947f9 and in the CI dry run |
+| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload`, `signoff --only design,bench` at 32947f9 and in the CI dry run at 40e9697 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 in the latency run's own measurement and in the directed cases L1, T1, T3 and T6; the T4 case of `test=random_ready` gives 20 and 19 cycles when another link's tunnel on the same video port takes its abort in cycle 1 or 0, and the T4 case of `test=latency` stops with a container that did not reach `vid0` (open) | bench at 32947f9 |
 | Bench runs on the RTL | all pass, 40 s in all | 10 of 12 pass; `test=latency` and `test=random_ready` stop at their last cases (T4, listed in `signoff/pending`); about 49 s of simulation on a loaded machine, over the 40 s that signoff advises | `signoff --only design,bench` at 32947f9 with the later test commits |
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 17 of 20 in control at 0eae897 (every run passing then); survivors 13, 16 and 90 change no output by a reading of the RTL, 110 (a link's write request not reset) is argued unobservable, 98 is caught since by case S6. Open on the current bench, because the T4 cases fail | `signoff --only design,bench,mutants,coverage` at 0eae897 |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 99.44% of lines and 98.73% of branches at 0eae897; open on the current bench for the same reason | as for mutants |
-| Four-state reset check | no unknown control output | pass | `make fourstate` on each RTL change of this round (f28ecdc the last run by hand) and in the CI dry run |
+| Four-state reset check | no unknown control output | pass | `make fourstate` on each RTL change of this round (f28ecdc the last run by hand) and in the CI dry run at 40e9697 (RTL of 32947f9) |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 100,567 without buffers and ties (108,856 synthesized instances); `signoff` size passes | `signoff --only size` on the synthesized netlist of 32947f9 |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
