@@ -46,7 +46,7 @@ Run 21 takes the RTL and flow of main at abdd602 from synthesis: the timing RTL 
 The soft blockage cleared the channel between the small SRAMs, and the global route was clean with room to spare on every layer (``runs/excerpts/run21_grt.txt``). Setup on the global route after repair is 0.16 ns short, within the 0.1 to 0.2 ns that an ECO on the routed database can take, so detailed routing was started. The two endpoints left are the control-bus FIFO's reservation, behind ``cbus_out_ready`` (``runs/excerpts/run21_cts_ss_setup.txt``), where the capture register's clock comes 0.59 ns before the mean of the port registers from which the budget counts, and one in the slot manager. The clock's insertion at ss is still over 3.5 ns and its skew over 0.6 ns (``runs/excerpts/run21_clock_report.txt``); tt and ff meet both limits, and ``reg_clk`` now meets them at every corner.
 
 Detailed routing started at 17:17 with ``NUM_CORES=10``.
-Its first iteration ended with 197,287 violations (run 19: 152,595), and the route was still running when this record was written, so run 21 has no final database, GDS or sign-off run yet. Its legalized placement is shown in ``runs/run21_3_place.png``: the channel between the context and slot-link SRAMs at the south-east now holds only the SRAMs' own registers.
+Its violations fell from 197,287 after the first iteration (run 19: 152,595) to 120,324, 111,957, 21,786, 3,865, 1,035 and 363 after the seventh: 161 met1 spacings, 164 met1 shorts, 35 on met2, 2 met3 shorts and one cut spacing, and none at the SRAM pin windows, where run 19 had kept about 916 met4 spacings. The route was still running when this record was written, so run 21 has no final database, GDS or sign-off run yet. Its legalized placement is shown in ``runs/run21_3_place.png``: the channel between the context and slot-link SRAMs at the south-east now holds only the SRAMs' own registers.
 
 The review round
 ----------------
@@ -83,7 +83,7 @@ At 0eae897 (the fixes of L1, L4, L5, N1, N2, T1 and T2 and the area change) ever
 Run 22
 ------
 
-Run 22 takes the RTL at 0eae897 (the round's fixes of L1, L4, L5, N1, N2, T1 and T2 and the context engine's area change, without D1, D3, T3, T4 and T6) with the flow of run 21. Synthesis and placement took 80 minutes on the loaded machine. Setup at ss before the tree is -1.968 ns, TNS -415.4 ns (run 21: -3.061 ns, TNS -1,536.6 ns), worst in the slot manager's new abort-token paths (``video_token``, 570 endpoints) and the context engine's per-port compares (67 endpoints, -1.44 ns). The tree stage took 22 minutes and inserted 1,286 hold buffers. After its repair, setup at ss on placement parasitics is -0.29 ns with 9 failing endpoints (the context engine's lookup answer ``lk_rsp_occ_ok`` -0.29 ns, the slot manager's ``video_token`` -0.23 ns, the rest within 0.04 ns), against -0.295 ns and 43 endpoints on run 21. The clock's insertion and skew at ss are 5.571 and 0.971 ns, at tt 3.189 and 0.509 ns and at ff 2.208 and 0.351 ns, and ``reg_clk`` meets both limits at every corner (``runs/excerpts/run22_clock_report.txt``). The global route was running when this record was written.
+Run 22 takes the RTL at 0eae897 (the round's fixes of L1, L4, L5, N1, N2, T1 and T2 and the context engine's area change, without D1, D3, T3, T4 and T6) with the flow of run 21. Synthesis and placement took 80 minutes on the loaded machine. Setup at ss before the tree is -1.968 ns, TNS -415.4 ns (run 21: -3.061 ns, TNS -1,536.6 ns), worst in the slot manager's new abort-token paths (``video_token``, 570 endpoints) and the context engine's per-port compares (67 endpoints, -1.44 ns). The tree stage took 22 minutes and inserted 1,286 hold buffers. After its repair, setup at ss on placement parasitics is -0.29 ns with 9 failing endpoints (the context engine's lookup answer ``lk_rsp_occ_ok`` -0.29 ns, the slot manager's ``video_token`` -0.23 ns, the rest within 0.04 ns), against -0.295 ns and 43 endpoints on run 21. The clock's insertion and skew at ss are 5.571 and 0.971 ns, at tt 3.189 and 0.509 ns and at ff 2.208 and 0.351 ns, and ``reg_clk`` meets both limits at every corner (``runs/excerpts/run22_clock_report.txt``). Its global route is clean (0 overflow, 52.1% of the resources), with setup at ss on global-route parasitics of -1.084 ns (TNS -25.8 ns) before repair and -1.134 ns (TNS -3.1 ns) after it. The worst path ends at the control-bus adapter's ``valid``, behind ``cbus_out_ready``, which the repair could not shorten; antenna repair was running when this record was written.
 
 What was not run
 ----------------

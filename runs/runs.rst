@@ -284,18 +284,18 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - ``run19_20_timing_rtl.rst``
    * - 21
      - RTL and flow of main at abdd602 (Ethernet adapter's ``want`` a cycle late, two-stage free-slot search, soft blockage between the small SRAMs)
-     - detailed route started (not finished when recorded)
+     - detailed route (363 violations after seven iterations, not finished when recorded)
      - 113,955 (225,608 instances after placement, 232,439 after the tree)
      - -3.061 (before the tree), -0.295 (after the tree's repair), -0.979 and -0.162 (global route before and after repair)
      - -1,536.6 (before the tree), -169.3 and -0.2 (global route before and after repair)
      - +0.05 in the flow's view (412 hold buffers at the tree, 40 at the global route)
      - 0 after 50 iterations
-     - 197,287 router violations after the first iteration
+     - 197,287 router violations after the first iteration, 363 after the seventh
      - -
      - ``run21_22_review_round.rst``
    * - 22
      - RTL at 0eae897 (the review round's link-port, adapter, context-engine and slot-manager fixes), flow of abdd602
-     - tree stage, global route running when recorded
+     - global route (clean; setup -1.134 ns after repair, worst behind ``cbus_out_ready``), antenna repair running when recorded
      - 218,322 instances after placement
      - -1.968 (before the tree), -0.29 (after the tree's repair, 9 endpoints)
      - -415.4 (before the tree)

@@ -33,7 +33,7 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
-| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations (open). Run 21 (timing RTL at abdd602): global route clean after 50 iterations at 51.6% of the resources; antennas 6,578 before diode repair, 10 nets after five rounds (20,542 diodes); detailed route with 197,287 violations after its first iteration, not finished when these figures were written. Run 19 (RTL before the timing changes) stayed at about 920 violations, nearly all met4 spacing at the SRAM pin windows, which are 0.4 um wider since | `make signoff` on run 7 (3693e22); run 21 (abdd602), `runs/run21_22_review_round.rst`; run 19 (1438e7a), `runs/run19_20_timing_rtl.rst` |
+| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations (open). Run 21 (timing RTL at abdd602): global route clean after 50 iterations at 51.6% of the resources; antennas 6,578 before diode repair, 10 nets after five rounds (20,542 diodes); detailed route with 197,287 violations after its first iteration and 363 after its seventh (met1 and met2 only, none at the SRAM pin windows), not finished when these figures were written. Run 22's global route is clean as well. Run 19 (RTL before the timing changes) stayed at about 920 violations, nearly all met4 spacing at the SRAM pin windows, which are 0.4 um wider since | `make signoff` on run 7 (3693e22); run 21 (abdd602), `runs/run21_22_review_round.rst`; run 19 (1438e7a), `runs/run19_20_timing_rtl.rst` |
 | Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hand-off views | built and read back | `make handoff` on run 7's final database: GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists, mode SDCs; read-back and approved list on both netlists pass; damaged views fail the read-back | `make handoff`, 8b5e99e (`runs/excerpts/handoff_*.txt`) |
 
