@@ -300,7 +300,7 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -1.968 (before the tree), -0.29 (after the tree's repair, 9 endpoints)
      - -415.4 (before the tree)
      - +0.05 in the flow's view (1,286 hold buffers at the tree)
-     - -
+     - 0 after 50 iterations
      - -
      - -
      - ``run21_22_review_round.rst``
