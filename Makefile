@@ -113,23 +113,38 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global routing, with antenna repair
 $(STAMPS)/grt.hash: FORCE | $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.odb flow/setup.tcl flow/padding.tcl flow/macro_obstruct.tcl flow/route.tcl flow/route_post.tcl flow/connect.tcl,,$(call settings,Detailed routing))
+	$(call stamp,$(RESULTS)/4_cts.odb flow/setup.tcl flow/padding.tcl flow/macro_obstruct.tcl flow/route.tcl flow/route_layers.tcl flow/route_post.tcl flow/reroute.tcl flow/connect.tcl,,$(call settings,Detailed routing))
 
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
+# The stage ends with a verdict line, kept in 5_1_grt.verdict once the stage is done: clean,
+# overflow (the first route overflowed, and the repairs were left out), or overflow after
+# repair, on which the database is routed again from the start (flow/reroute.tcl) and that
+# route's verdict stands.
+GRT_VERDICT := $(RESULTS)/5_1_grt.verdict
+$(GRT_VERDICT): $(STAMPS)/grt.hash
+	rm -f $@ $@.new $(LOGS)/5_1_reroute.log $(REPORTS)/congestion_reroute.rpt
 	$(ORFS) do-5_1_grt
+	@grep '^tas: global route stage: ' $(LOGS)/5_1_grt.log | tail -1 | sed 's/^tas: global route stage: //' > $@.new
+	@if [ "$$(cat $@.new)" = "overflow after repair" ]; then \
+		echo "grt: the incremental routes left overflow; routing the stage's database again"; \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/reroute.tcl RUN_LOG_NAME_STEM=5_1_reroute || exit 1; \
+		grep '^tas: fresh global route: ' $(LOGS)/5_1_reroute.log | tail -1 | sed 's/^tas: fresh global route: //' > $@.new; \
+	fi
+	@case "$$(cat $@.new)" in clean|overflow) ;; *) echo "grt: no verdict in the stage's logs"; exit 1;; esac
+	mv $@.new $@
+	@echo "grt: $$(cat $@)"
 
-grt: $(RESULTS)/5_1_grt.odb
+grt: $(GRT_VERDICT)
 
 # Detailed routing
-$(STAMPS)/route.hash: FORCE | $(RESULTS)/5_1_grt.odb
+$(STAMPS)/route.hash: FORCE | $(GRT_VERDICT)
 	$(call stamp,$(RESULTS)/5_1_grt.odb flow/connect.tcl,,cat flow/config.mk)
 
-# Start detailed routing only from a global route without overflow. The global-route log
-# must hold the router's final report, and no route of the stage may end with congestion.
+# Start detailed routing only from a global route without overflow: the stage's verdict is
+# clean, and the stage's log holds the router's final report.
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.hash
 	@grep -q "GRT-0096" $(LOGS)/5_1_grt.log || { echo "route: no final congestion report in $(LOGS)/5_1_grt.log"; exit 1; }
-	@if grep -q "GRT-0115" $(LOGS)/5_1_grt.log; then \
-		echo "route: global routing ended with overflow (GRT-0115 in $(LOGS)/5_1_grt.log)"; exit 1; fi
+	@if [ "$$(cat $(GRT_VERDICT))" != clean ]; then \
+		echo "route: global routing ended with overflow ($(GRT_VERDICT): $$(cat $(GRT_VERDICT)))"; exit 1; fi
 	$(ORFS) do-5_2_route
 	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $(RESULTS)/5_2_route.odb
 
@@ -180,8 +195,8 @@ final: $(RESULTS)/6_final.gds
 # Wire RC of placement estimates against the global route
 WIRE_RC ?= $(ROOT)/flow/wire_rc.tcl
 .PHONY: wire-rc
-wire-rc: $(RESULTS)/5_1_grt.odb
-	SIGNOFF_MODE=func WIRE_RC_ODB=$< WIRE_RC_OUT=$(FLOW_BUILD)/wire_rc WIRE_RC=$(WIRE_RC) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+wire-rc: $(GRT_VERDICT)
+	SIGNOFF_MODE=func WIRE_RC_ODB=$(RESULTS)/5_1_grt.odb WIRE_RC_OUT=$(FLOW_BUILD)/wire_rc WIRE_RC=$(WIRE_RC) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 		$(CHECK_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/wire_rc.tcl > $(LOGS)/wire_rc.log 2>&1 \
 		|| { tail -5 $(LOGS)/wire_rc.log; exit 1; }
 	@grep -A2 "^wire_rc:" $(LOGS)/wire_rc.log

@@ -2,25 +2,19 @@
 
 source $::env(TAS_FLOW)/padding.tcl
 
-# Remove the congestion report of an earlier route, which the router rewrites only when
-# gcells overflow (flow/route_post.tcl reads it)
+# Remove the congestion reports of an earlier route, which the router rewrites only when
+# gcells overflow (flow/route_post.tcl reads them)
 if {[info exists ::global_route_congestion_report]} {
     file delete -force $::global_route_congestion_report
+}
+if {[info exists ::env(REPORTS_DIR)]} {
+    file delete -force $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 }
 
 # Cover the SRAMs on the signal layers outside their pins
 source $::env(TAS_FLOW)/macro_obstruct.tcl
 
-# Reserve routing room on the lower layers, which the cells' pins crowd. Heavier
-# adjustments (0.45, 0.35, 0.1, 0.1), which speed up detailed routing on smaller blocks,
-# left twice the overflow after global placement, and on run 8's tree stage they took
-# about 1.9 minutes an overflow iteration against 0.7, and the run was stopped after 21
-# of its 50.
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-set_routing_layers -signal met1-met4 -clock met3-met4
+source $::env(TAS_FLOW)/route_layers.tcl
 
 # Route the clock nets without the tree builder's non-default rules (double width and
 # spacing). With them, the router, once its overflow iterations were spent, dropped them

@@ -11,8 +11,10 @@ proc ::tas::report_route_timing {label} {
 # overflowing route (GRT-0229), so they run only when the stage's route left no overflow:
 # the router's congestion report lists each overflowing gcell as a violation, and the
 # hook of the stage's start (flow/route.tcl) removes an earlier report.
-proc ::tas::route_overflows {} {
-    set report $::global_route_congestion_report
+proc ::tas::route_overflows {{report ""}} {
+    if {$report eq ""} {
+        set report $::global_route_congestion_report
+    }
     if {![file exists $report]} {
         return 0
     }
@@ -54,3 +56,18 @@ if {$::env(SKIP_ANTENNA_REPAIR) != 1 && $::tas::route_clean} {
 
 # Tie the new buffers and diodes to the supplies
 global_connect
+
+# The stage's verdict, which the Makefile reads. A route that ends with overflow writes a
+# congestion report, and the stage's start (flow/route.tcl) removes earlier ones, so any
+# overflow in the stage's routes counts. When the first route was clean and the incremental
+# routes of the repairs left overflow, the Makefile routes the database again from the start
+# (flow/reroute.tcl); an overflowing first route is final.
+if {!$::tas::route_clean} {
+    set verdict overflow
+} elseif {[::tas::route_overflows]
+        || [::tas::route_overflows $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt]} {
+    set verdict "overflow after repair"
+} else {
+    set verdict clean
+}
+puts "tas: global route stage: $verdict"
