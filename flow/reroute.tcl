@@ -16,21 +16,23 @@ set_propagated_clock [all_clocks]
 source $::env(TAS_FLOW)/padding.tcl
 source $::env(TAS_FLOW)/route_layers.tcl
 
-# A route that ends with overflow writes the report; a clean one writes nothing
+# Judge overflow by the router's markers. The database keeps the markers of the stage's
+# last overflowing route, and the router writes them out again at the end of a clean
+# route, so they are removed first.
+set block [ord::get_db_block]
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+proc overflows {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    return [expr {$markers ne "NULL" && [$markers getMarkerCount] > 0}]
+}
 set report $::env(REPORTS_DIR)/congestion_reroute.rpt
 file delete -force $report
-proc overflows {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    return [regexp {violation type:} $text]
-}
 
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report -verbose
-set clean [expr {![overflows $report]}]
+set clean [expr {![overflows]}]
 puts "tas: fresh global route [expr {$clean ? {without overflow} : {with overflow}}]"
 
 # Repair the antennas of the new route, with margin as in the stage (flow/route_post.tcl)
@@ -39,7 +41,7 @@ if {$clean && $::env(SKIP_ANTENNA_REPAIR) != 1} {
     puts "tas: $violations antenna violations on the fresh route"
     if {$violations > 0} {
         repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
-        set clean [expr {![overflows $report]}]
+        set clean [expr {![overflows]}]
     }
     check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 }

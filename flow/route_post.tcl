@@ -8,20 +8,12 @@ proc ::tas::report_route_timing {label} {
 }
 
 # The repairs below reroute nets incrementally, which stopped run 8's stage on an
-# overflowing route (GRT-0229), so they run only when the stage's route left no overflow:
-# the router's congestion report lists each overflowing gcell as a violation, and the
-# hook of the stage's start (flow/route.tcl) removes an earlier report.
-proc ::tas::route_overflows {{report ""}} {
-    if {$report eq ""} {
-        set report $::global_route_congestion_report
-    }
-    if {![file exists $report]} {
-        return 0
-    }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    return [regexp {violation type:} $text]
+# overflowing route (GRT-0229), so they run only when the stage's route left no overflow.
+# The router marks each overflowing gcell in the database (and writes the marks to the
+# congestion report); the stage starts from the tree's database, which has none.
+proc ::tas::route_overflows {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    return [expr {$markers ne "NULL" && [$markers getMarkerCount] > 0}]
 }
 set ::tas::route_clean [expr {![::tas::route_overflows]}]
 if {!$::tas::route_clean} {
@@ -57,15 +49,14 @@ if {$::env(SKIP_ANTENNA_REPAIR) != 1 && $::tas::route_clean} {
 # Tie the new buffers and diodes to the supplies
 global_connect
 
-# The stage's verdict, which the Makefile reads. A route that ends with overflow writes a
-# congestion report, and the stage's start (flow/route.tcl) removes earlier ones, so any
-# overflow in the stage's routes counts. When the first route was clean and the incremental
-# routes of the repairs left overflow, the Makefile routes the database again from the start
-# (flow/reroute.tcl); an overflowing first route is final.
+# The stage's verdict, which the Makefile reads. The marks stay in the database until a
+# later route replaces them, so an overflow in any of the stage's routes counts. When the
+# first route was clean and the incremental routes of the repairs left overflow, the
+# Makefile routes the database again from the start (flow/reroute.tcl); an overflowing
+# first route is final.
 if {!$::tas::route_clean} {
     set verdict overflow
-} elseif {[::tas::route_overflows]
-        || [::tas::route_overflows $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt]} {
+} elseif {[::tas::route_overflows]} {
     set verdict "overflow after repair"
 } else {
     set verdict clean
