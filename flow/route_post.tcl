@@ -8,18 +8,12 @@ proc ::tas::report_route_timing {label} {
 }
 
 # The repairs below reroute nets incrementally, which stopped run 8's stage on an
-# overflowing route (GRT-0229), so they run only when the stage's route left no overflow:
-# the router's congestion report lists each overflowing gcell as a violation, and the
-# hook of the stage's start (flow/route.tcl) removes an earlier report.
+# overflowing route (GRT-0229), so they run only when the stage's route left no overflow.
+# The router marks each overflowing gcell in the database (and writes the marks to the
+# congestion report); the stage starts from the tree's database, which has none.
 proc ::tas::route_overflows {} {
-    set report $::global_route_congestion_report
-    if {![file exists $report]} {
-        return 0
-    }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    return [regexp {violation type:} $text]
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    return [expr {$markers ne "NULL" && [$markers getMarkerCount] > 0}]
 }
 set ::tas::route_clean [expr {![::tas::route_overflows]}]
 if {!$::tas::route_clean} {
@@ -54,3 +48,17 @@ if {$::env(SKIP_ANTENNA_REPAIR) != 1 && $::tas::route_clean} {
 
 # Tie the new buffers and diodes to the supplies
 global_connect
+
+# The stage's verdict, which the Makefile reads. The marks stay in the database until a
+# later route replaces them, so an overflow in any of the stage's routes counts. When the
+# first route was clean and the incremental routes of the repairs left overflow, the
+# Makefile routes the database again from the start (flow/reroute.tcl); an overflowing
+# first route is final.
+if {!$::tas::route_clean} {
+    set verdict overflow
+} elseif {[::tas::route_overflows]} {
+    set verdict "overflow after repair"
+} else {
+    set verdict clean
+}
+puts "tas: global route stage: $verdict"
