@@ -747,6 +747,8 @@ module tas_ctx_engine
     logic                differs;
     logic                credit_hit;
     logic                release_hit;
+    logic                below;
+    logic                at;
     logic                below_q;
     logic                pool_over_q;
     logic                pool_at_q;
@@ -803,15 +805,19 @@ module tas_ctx_engine
     // before and a pool step taken a cycle after its event sees exactly the occupancy of its cycle
     assign video[t] = class_q == CLASS_VIDEO;
 
+    // Derive over from below and at, so each tunnel has one magnitude comparator
+    assign below = occupancy_q < reserve_q;
+    assign at = occupancy_q == reserve_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         below_q <= 1'b0;
         pool_over_q <= 1'b0;
         pool_at_q <= 1'b0;
       end else begin
-        below_q <= occupancy_q < reserve_q;
-        pool_over_q <= video[t] && occupancy_q > reserve_q;
-        pool_at_q <= video[t] && occupancy_q == reserve_q;
+        below_q <= below;
+        pool_over_q <= video[t] && !below && !at;
+        pool_at_q <= video[t] && at;
       end
     end
 
