@@ -174,6 +174,20 @@ module tas_ctx_engine
     return {top, group_index[top]};
   endfunction
 
+  // Mark every tunnel above a tunnel number. The mask is built one bit of the number at a time,
+  // so the 64 comparisons share one tree of about 128 gates.
+  function automatic logic [NUM_TUNNELS-1:0] tunnels_above(input logic [TUNNEL_W-1:0] tunnel);
+    logic [NUM_TUNNELS-1:0] above;
+    above = '0;
+    for (int k = 0; k < TUNNEL_W; k++) begin
+      for (int r = 0; r < (1 << k); r++) begin
+        above[(1 << k) + r] = !tunnel[k] || above[r];
+        above[r] = !tunnel[k] && above[r];
+      end
+    end
+    return above;
+  endfunction
+
   // Decode a tunnel number through two groups of eight
   function automatic logic [NUM_TUNNELS-1:0] decode_tunnel(input logic valid, input logic [TUNNEL_W-1:0] tunnel);
     logic [7:0]             high;
@@ -462,6 +476,8 @@ module tas_ctx_engine
   logic [TUNNEL_W-1:0]     window_end;
   logic                    window_full;
   logic [NUM_TUNNELS-1:0]  window_next;
+  logic [NUM_TUNNELS-1:0]  window_above_last;
+  logic [NUM_TUNNELS-1:0]  window_above_end;
   logic [TUNNEL_W-1:0]     search_last;
   logic [TUNNEL_W-1:0]     search_next;
   logic                    search_write;
@@ -1697,11 +1713,13 @@ module tas_ctx_engine
         end
       end
     end
+    window_above_last = tunnels_above(window_last);
+    window_above_end = tunnels_above(window_end);
     for (int t = 0; t < NUM_TUNNELS; t++) begin
       if (window_last < window_end) begin
-        window_next[t] = TUNNEL_W'(t) > window_last && TUNNEL_W'(t) <= window_end;
+        window_next[t] = window_above_last[t] && !window_above_end[t];
       end else begin
-        window_next[t] = TUNNEL_W'(t) > window_last || TUNNEL_W'(t) <= window_end;
+        window_next[t] = window_above_last[t] || !window_above_end[t];
       end
       window_next[t] = window_full || (window_last != window_end && window_next[t]);
     end
@@ -1720,9 +1738,7 @@ module tas_ctx_engine
   end
 
   always_comb begin
-    for (int t = 0; t < NUM_TUNNELS; t++) begin
-      search_above[t] = search_members[t] && TUNNEL_W'(t) > search_last;
-    end
+    search_above = search_members & tunnels_above(search_last);
     search_next = |search_above ? lowest_set(search_above) : lowest_set(search_members);
     search_write = !(record_go && record_link == search_link);
   end
