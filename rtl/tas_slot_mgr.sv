@@ -148,6 +148,36 @@ module tas_slot_mgr
     return grant;
   endfunction
 
+  // Decode a slot number through two groups of sixteen, so that every select is one AND of two predecoded lines
+  function automatic logic [NUM_SLOTS-1:0] decode_slot(input logic valid, input logic [SLOT_W-1:0] slot);
+    logic [15:0]          high;
+    logic [15:0]          low;
+    logic [NUM_SLOTS-1:0] select;
+    high = '0;
+    low = '0;
+    high[slot[7:4]] = valid;
+    low[slot[3:0]] = 1'b1;
+    for (int n = 0; n < NUM_SLOTS; n++) begin
+      select[n] = high[n/16] && low[n%16];
+    end
+    return select;
+  endfunction
+
+  // Decode a tunnel number through two groups of eight
+  function automatic logic [NUM_TUNNELS-1:0] decode_tunnel(input logic valid, input logic [TUNNEL_W-1:0] tunnel);
+    logic [7:0]             high;
+    logic [7:0]             low;
+    logic [NUM_TUNNELS-1:0] select;
+    high = '0;
+    low = '0;
+    high[tunnel[5:3]] = valid;
+    low[tunnel[2:0]] = 1'b1;
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      select[t] = high[t/8] && low[t%8];
+    end
+    return select;
+  endfunction
+
   // Free map and prefetch
   localparam int PREFETCH_W = $clog2(PREFETCH_DEPTH + 1);
 
@@ -229,6 +259,7 @@ module tas_slot_mgr
   logic [NUM_TUNNELS-1:0]  tunnel_drains;
   logic [NUM_TUNNELS-1:0]  token_set [2];
   logic [NUM_TUNNELS-1:0]  token_clear [2];
+  logic [NUM_TUNNELS-1:0]  pop_select;
   logic [NUM_TUNNELS-1:0]  head_load;
   logic [NUM_TUNNELS-1:0]  head_from_response;
   logic [NUM_SLOTS-1:0]    abort_flag;
@@ -402,8 +433,7 @@ module tas_slot_mgr
 
   // Decode the candidate slot and its group
   always_comb begin
-    candidate_select = '0;
-    candidate_select[candidate_slot] = candidate_valid;
+    candidate_select = decode_slot(candidate_valid, candidate_slot);
     candidate_group = '0;
     candidate_group[candidate_slot[SLOT_W-1:MEMBER_W]] = candidate_valid;
   end
@@ -525,9 +555,7 @@ module tas_slot_mgr
       link_video_open[link] = link_append[link] && command_firsts[link];
       link_video_edge[link] = link_abort_video[link]
                               || (link_append[link] && !command_adapters[link][1] && (command_firsts[link] != command_lasts[link]));
-      for (int t = 0; t < NUM_TUNNELS; t++) begin
-        link_select[link][t] = command_tunnels[link] == TUNNEL_W'(t);
-      end
+      link_select[link] = decode_tunnel(1'b1, command_tunnels[link]);
     end
   end
 
@@ -724,9 +752,7 @@ module tas_slot_mgr
     if (!rst_n) begin
       answer_select <= '0;
     end else begin
-      for (int t = 0; t < NUM_TUNNELS; t++) begin
-        answer_select[t] <= stage1_valid && !stage1_token && (stage1_tunnel == TUNNEL_W'(t));
-      end
+      answer_select <= decode_tunnel(stage1_valid && !stage1_token, stage1_tunnel);
     end
   end
 
@@ -753,13 +779,15 @@ module tas_slot_mgr
   assign pr_close = answer_joined;
 
   // Decide the loads of each tunnel's head, tail and adapter from the granted link and the answer
+  assign pop_select = decode_tunnel(pop_take, pop_tunnel);
+
   always_comb begin
     for (int t = 0; t < NUM_TUNNELS; t++) begin
       tunnel_append[t] = 1'b0;
       tunnel_enqueue[t] = 1'b0;
       for (int a = 0; a < 2; a++) begin
         token_set[a][t] = 1'b0;
-        token_clear[a][t] = pop_take && (pop_tunnel == TUNNEL_W'(t)) && (pop_adapter == 2'(a));
+        token_clear[a][t] = pop_select[t] && (pop_adapter == 2'(a));
       end
       for (int link = 0; link < NUM_LINKS; link++) begin
         tunnel_append[t] = tunnel_append[t] | (command_grant[link] & link_append[link] & link_select[link][t]);
@@ -874,10 +902,8 @@ module tas_slot_mgr
 
   // Clear a flag once its pop is answered
   always_comb begin
-    abort_set = '0;
-    abort_set[flag_set_slot] = flag_set_valid;
-    abort_clear = '0;
-    abort_clear[stage2_slot] = response_read;
+    abort_set = decode_slot(flag_set_valid, flag_set_slot);
+    abort_clear = decode_slot(response_read, stage2_slot);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -987,8 +1013,7 @@ module tas_slot_mgr
   end
 
   always_comb begin
-    release_set = '0;
-    release_set[release_free_slot] = release_free_valid;
+    release_set = decode_slot(release_free_valid, release_free_slot);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
