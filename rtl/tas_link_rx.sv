@@ -171,15 +171,15 @@ module tas_link_rx
     end
   end
 
-  // Run the CRC over words 0 to 14. The update is linear, so it is written as one XOR matrix
-  // over the state and one over the word, which synthesis builds as balanced trees.
-  // Row j of a matrix, bits 32j + 31 to 32j, selects the inputs that bit j of the next state sums
-  function automatic logic [1023:0] crc_matrix(input logic over_word);
+  // Run the CRC over words 0 to 14. The update is linear, and with a word as wide as the CRC it
+  // depends only on the state XOR the word, so one XOR matrix over that sum gives the next state.
+  // Row j, bits 32j + 31 to 32j, selects the inputs that bit j of the next state sums.
+  function automatic logic [1023:0] crc_matrix();
     logic [1023:0] matrix;
     logic [31:0] column;
     matrix = '0;
     for (int i = 0; i < 32; i++) begin
-      column = over_word ? crc32_word(32'h0, 32'h1 << i) : crc32_word(32'h1 << i, 32'h0);
+      column = crc32_word(32'h1 << i, 32'h0);
       for (int j = 0; j < 32; j++) begin
         matrix[32 * j + i] = column[j];
       end
@@ -187,19 +187,19 @@ module tas_link_rx
     return matrix;
   endfunction
 
-  localparam logic [1023:0] CRC_STATE_MATRIX = crc_matrix(1'b0);
-  localparam logic [1023:0] CRC_WORD_MATRIX = crc_matrix(1'b1);
-  localparam logic [31:0] CRC_START = crc32_word(32'hFFFF_FFFF, 32'h0);
+  localparam logic [1023:0] CRC_MATRIX = crc_matrix();
 
   logic [31:0] crc_state;
-  logic [31:0] crc_from_state;
-  logic [31:0] crc_from_word;
+  logic [31:0] crc_sum;
+  logic [31:0] crc_next;
   logic        crc_good;
+
+  // Start a container from the initial value 0xFFFFFFFF
+  assign crc_sum = (word_start ? 32'hFFFF_FFFF : crc_state) ^ pin_data;
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      crc_from_state[j] = ^(crc_state & CRC_STATE_MATRIX[32 * j +: 32]);
-      crc_from_word[j] = ^(pin_data & CRC_WORD_MATRIX[32 * j +: 32]);
+      crc_next[j] = ^(crc_sum & CRC_MATRIX[32 * j +: 32]);
     end
   end
 
@@ -209,7 +209,7 @@ module tas_link_rx
     if (!rst_n) begin
       crc_state <= 32'hFFFF_FFFF;
     end else if (word_start | (word_next & !crc_word)) begin
-      crc_state <= (word_start ? CRC_START : crc_from_state) ^ crc_from_word;
+      crc_state <= crc_next;
     end
   end
 
