@@ -188,21 +188,6 @@ module tas_ctx_engine
     return above;
   endfunction
 
-  // Decode a tunnel number through two groups of eight
-  function automatic logic [NUM_TUNNELS-1:0] decode_tunnel(input logic valid, input logic [TUNNEL_W-1:0] tunnel);
-    logic [7:0]             high;
-    logic [7:0]             low;
-    logic [NUM_TUNNELS-1:0] select;
-    high = '0;
-    low = '0;
-    high[tunnel[5:3]] = valid;
-    low[tunnel[2:0]] = 1'b1;
-    for (int t = 0; t < NUM_TUNNELS; t++) begin
-      select[t] = high[t/8] && low[t%8];
-    end
-    return select;
-  endfunction
-
   // Step a count up or down by one. A bit toggles when every bit below it is one on the way up,
   // or zero on the way down, which maps to one AND chain a count instead of an adder.
   function automatic logic [CNT_W-1:0] count_step(input logic [CNT_W-1:0] count, input logic up, input logic down);

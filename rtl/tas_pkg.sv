@@ -87,6 +87,21 @@ package tas_pkg;
   localparam logic [15:0] REFRESH_RESET = 16'd1024;
   localparam logic [31:0] ID_VALUE = 32'h5441_5331;
 
+  // Decode a tunnel number into a one-hot vector through two groups of eight
+  function automatic logic [NUM_TUNNELS-1:0] decode_tunnel(input logic valid, input logic [TUNNEL_W-1:0] tunnel);
+    logic [7:0]             high;
+    logic [7:0]             low;
+    logic [NUM_TUNNELS-1:0] select;
+    high = '0;
+    low = '0;
+    high[tunnel[5:3]] = valid;
+    low[tunnel[2:0]] = 1'b1;
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      select[t] = high[t/8] && low[t%8];
+    end
+    return select;
+  endfunction
+
   // Update a reflected CRC-32 (polynomial 0x04C11DB7) with one 32-bit word, bit 0 first
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] data);
     logic [31:0] next;

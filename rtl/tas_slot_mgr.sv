@@ -163,21 +163,6 @@ module tas_slot_mgr
     return select;
   endfunction
 
-  // Decode a tunnel number through two groups of eight
-  function automatic logic [NUM_TUNNELS-1:0] decode_tunnel(input logic valid, input logic [TUNNEL_W-1:0] tunnel);
-    logic [7:0]             high;
-    logic [7:0]             low;
-    logic [NUM_TUNNELS-1:0] select;
-    high = '0;
-    low = '0;
-    high[tunnel[5:3]] = valid;
-    low[tunnel[2:0]] = 1'b1;
-    for (int t = 0; t < NUM_TUNNELS; t++) begin
-      select[t] = high[t/8] && low[t%8];
-    end
-    return select;
-  endfunction
-
   // Free map and prefetch
   localparam int PREFETCH_W = $clog2(PREFETCH_DEPTH + 1);
 
