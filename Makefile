@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	TAS_ROOT=$(ROOT) TAS_BUILD=$(FLOW_BUILD) TAS_RTL="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES)
 
-.PHONY: all approved macros synth floorplan gplace place cts grt route eco final \
+.PHONY: all approved macros synth equiv floorplan gplace place cts grt route eco final \
 	place-ci check-approved check-place check-floorplan check-floorplan-placed check-cases clean-flow FORCE
 
 all: place
@@ -271,6 +271,13 @@ early: $(RESULTS)/3_3_place_gp.odb
 
 model:
 	bash model/run.sh
+
+# Equivalence of the area restructuring with the RTL before it (same registers, eqy)
+EQUIV_BASE ?= b55d00b
+EQUIV_MODULES ?= tas_ctx_engine tas_slot_mgr tas_link_rx
+
+equiv:
+	@for module in $(EQUIV_MODULES); do bash tests/equiv/equiv.sh $(EQUIV_BASE) $$module || exit 1; done
 
 ci: function fourstate place-ci check-cases early
 
