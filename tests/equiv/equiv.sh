@@ -10,13 +10,13 @@ base=$1
 module=$2
 root=$(cd "$(dirname "$0")/../.." && pwd)
 gate_file=${3:-$root/rtl/$module.sv}
-work=${EQUIV_WORK:-$root/build/equiv}/$module
+work=$(realpath -m "${EQUIV_WORK:-$root/build/equiv}")/$module
 
 rm -rf "$work"
 mkdir -p "$work/gold" "$work/gate"
 
 # Take the gold side from the base commit
-echo "equiv: $module at $base against $(basename "$gate_file")"
+echo "equiv: $module at $base against $gate_file"
 for file in $(git -C "$root" ls-tree --name-only "$base" rtl/); do
   git -C "$root" show "$base:$file" > "$work/gold/$(basename "$file")"
 done
@@ -41,6 +41,11 @@ $(read_side "$work/gate")
 [strategy sat]
 use sat
 depth 5
+timeout 120
+
+[strategy pdr]
+use sby
+engine abc pdr
 EQY
 
 # Add the module's own match rules
