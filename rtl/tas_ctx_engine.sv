@@ -174,19 +174,18 @@ module tas_ctx_engine
     return {top, group_index[top]};
   endfunction
 
-  // Decode a tunnel number through two groups of eight
-  function automatic logic [NUM_TUNNELS-1:0] decode_tunnel(input logic valid, input logic [TUNNEL_W-1:0] tunnel);
-    logic [7:0]             high;
-    logic [7:0]             low;
-    logic [NUM_TUNNELS-1:0] select;
-    high = '0;
-    low = '0;
-    high[tunnel[5:3]] = valid;
-    low[tunnel[2:0]] = 1'b1;
-    for (int t = 0; t < NUM_TUNNELS; t++) begin
-      select[t] = high[t/8] && low[t%8];
+  // Mark every tunnel above a tunnel number. The mask is built one bit of the number at a time,
+  // so the 64 comparisons share one tree of about 128 gates.
+  function automatic logic [NUM_TUNNELS-1:0] tunnels_above(input logic [TUNNEL_W-1:0] tunnel);
+    logic [NUM_TUNNELS-1:0] above;
+    above = '0;
+    for (int k = 0; k < TUNNEL_W; k++) begin
+      for (int r = 0; r < (1 << k); r++) begin
+        above[(1 << k) + r] = !tunnel[k] || above[r];
+        above[r] = !tunnel[k] && above[r];
+      end
     end
-    return select;
+    return above;
   endfunction
 
   // Step a count up or down by one. A bit toggles when every bit below it is one on the way up,
@@ -462,6 +461,8 @@ module tas_ctx_engine
   logic [TUNNEL_W-1:0]     window_end;
   logic                    window_full;
   logic [NUM_TUNNELS-1:0]  window_next;
+  logic [NUM_TUNNELS-1:0]  window_above_last;
+  logic [NUM_TUNNELS-1:0]  window_above_end;
   logic [TUNNEL_W-1:0]     search_last;
   logic [TUNNEL_W-1:0]     search_next;
   logic                    search_write;
@@ -747,6 +748,8 @@ module tas_ctx_engine
     logic                differs;
     logic                credit_hit;
     logic                release_hit;
+    logic                below;
+    logic                at;
     logic                below_q;
     logic                pool_over_q;
     logic                pool_at_q;
@@ -803,15 +806,19 @@ module tas_ctx_engine
     // before and a pool step taken a cycle after its event sees exactly the occupancy of its cycle
     assign video[t] = class_q == CLASS_VIDEO;
 
+    // Derive over from below and at, so each tunnel has one magnitude comparator
+    assign below = occupancy_q < reserve_q;
+    assign at = occupancy_q == reserve_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         below_q <= 1'b0;
         pool_over_q <= 1'b0;
         pool_at_q <= 1'b0;
       end else begin
-        below_q <= occupancy_q < reserve_q;
-        pool_over_q <= video[t] && occupancy_q > reserve_q;
-        pool_at_q <= video[t] && occupancy_q == reserve_q;
+        below_q <= below;
+        pool_over_q <= video[t] && !below && !at;
+        pool_at_q <= video[t] && at;
       end
     end
 
@@ -1691,11 +1698,13 @@ module tas_ctx_engine
         end
       end
     end
+    window_above_last = tunnels_above(window_last);
+    window_above_end = tunnels_above(window_end);
     for (int t = 0; t < NUM_TUNNELS; t++) begin
       if (window_last < window_end) begin
-        window_next[t] = TUNNEL_W'(t) > window_last && TUNNEL_W'(t) <= window_end;
+        window_next[t] = window_above_last[t] && !window_above_end[t];
       end else begin
-        window_next[t] = TUNNEL_W'(t) > window_last || TUNNEL_W'(t) <= window_end;
+        window_next[t] = window_above_last[t] || !window_above_end[t];
       end
       window_next[t] = window_full || (window_last != window_end && window_next[t]);
     end
@@ -1714,9 +1723,7 @@ module tas_ctx_engine
   end
 
   always_comb begin
-    for (int t = 0; t < NUM_TUNNELS; t++) begin
-      search_above[t] = search_members[t] && TUNNEL_W'(t) > search_last;
-    end
+    search_above = search_members & tunnels_above(search_last);
     search_next = |search_above ? lowest_set(search_above) : lowest_set(search_members);
     search_write = !(record_go && record_link == search_link);
   end
