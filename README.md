@@ -22,7 +22,7 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control; survivors 13 and 16 change no output by a reading of the RTL, 90 and 110 (a container entry's first flag and a link's write request not reset) are argued unobservable; 5 and 30 of the draw at 0ce4443 are caught by cases added since | `signoff` mutants in the CI dry run at 18d673c |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 99.19% of lines and 98.49% of branches | CI dry run at 18d673c |
 | Four-state reset check | no unknown control output | pass | `make fourstate` in the CI dry runs at 0ce4443 and 18d673c |
-| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 102,180 without buffers and ties (110,653 synthesized instances) on the CI dry run's netlist of 18d673c, over the limit by 180 since the fix of H5 and H6 (two more command entries in each link port); 100,440 at 0ce4443 before it. Open, listed in `signoff/pending` | `signoff --only size` on the CI dry runs' netlists |
+| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 101,165 without buffers and ties (109,377 synthesized instances, 26,354 registers) after the area restructuring of the context engine, slot manager and link port, which keeps every register and its next state (`make equiv`); 102,180 at 18d673c before it. Whole-design counts move by up to about 330 cells between syntheses of modules whose RTL did not change | `signoff run signoff/tas.toml --only size` on `make synth` at the size branch's last commit (d01a4fa, same RTL as main at abd5d03) |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
 | Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns (open). Run 21 (timing RTL at abdd602, not yet routed in detail), func: -0.295 ns after the tree stage's repair on placement parasitics (43 endpoints), -0.979 ns (TNS -169.3 ns) on its global route before repair and -0.162 ns (TNS -0.2 ns) after it; worst `cbus_out_ready` to the control-bus FIFO, shortened in the RTL since. Run 22 (RTL at 0eae897) before the tree: -1.968 ns, TNS -415.4 ns (run 21: -3.061 ns, TNS -1,536.6 ns). Runs 23 and 24 (RTL of 32947f9 and 5646a01): +0.107 and +0.020 ns after the tree's repair on placement parasitics, -2.175 and -0.562 ns after repair on the global route in the flow's view, and -4.700 ns (TNS -47.2 ns) on a fresh global route of run 23's final database, worst at the context engine's lookup counts and at the control-bus FIFO behind `cbus_out_ready` (-1.80 ns) | `make signoff` on run 7 (3693e22); runs 21 and 22 (`runs/run21_22_review_round.rst`, `runs/excerpts/run21_cts_ss_setup.txt`, `runs/excerpts/run21_grt.txt`); runs 23 and 24 (`runs/run23_25_review_fixes.rst`, `runs/excerpts/run23_grt_fresh.txt`) |
@@ -54,11 +54,12 @@ The project needs these installed tools:
 | `make function` | `signoff run signoff/tas.toml --only lock,design,bench,mutants,coverage` |
 | `make fourstate` | Icarus simulation from unknown state; fails if a control output is unknown after reset |
 | `bash tb/run_slot_monitor.sh [RUN ...]` | the bench's `stall` and `workload` runs (or those named) with a monitor bound to the slot manager's free map, which fails when a slot is handed out while not free or twice (design review, G2); about 5 minutes, outside `signoff` and CI, because the bench of `signoff` may not reach inside the design |
-| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns when the content of its inputs changes, and `route` refuses a global route that ended with overflow |
+| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns when the content of its inputs changes; `grt` routes its database again from the start (`flow/reroute.tcl`) when the first route was clean but the incremental routes after timing and antenna repair left overflow, and `route` refuses a global route whose verdict (`5_1_grt.verdict`) is not clean |
 | `make eco` | the ECO stage between detailed routing and fill (`flow/eco.tcl`): extraction at ss, tt and ff, repair of slew, capacitance, fanout, setup and hold, legalization of the changed cells only and a new route of every net whose pins changed or moved, with a table of the figures before and after. It fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0). `ECO_ROUTE_ITERATIONS` caps the router, and `make final` places the fill cells in its database |
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
 | `make check-cases` | shows each project checker failing on its bad input |
 | `make model` | both Murphi models (about 5 minutes) |
+| `make equiv` | eqy proofs that the context engine, slot manager and link port equal their RTL at b55d00b, before the area restructuring (same registers; about 20 minutes) |
 | `make wire-rc` | placement and global-route parasitics of the global route compared net by net (`scripts/wire_rc.py`), with setup on each and on the calibrated wire RC of `flow/wire_rc.tcl` |
 | `make route-probe` | a global route of the global placement with five overflow iterations, and its congestion map by region (`scripts/congestion_map.py`) |
 | `make picture` | the layout picture of a stage into `runs/` (`PICTURE_STAGE=3_place`) |
@@ -84,4 +85,4 @@ The project needs these installed tools:
 
 ## Checks that the project writes
 
-`signoff` makes every check of the block that it knows. The project's own scripts cover only what it does not measure: the approved-cell list on every netlist (`scripts/approved_cells.py`), the outline, utilization, pin sides, orientation, layers and scan chains (`scripts/check_floorplan.tcl`), the four-state reset simulation (`scripts/fourstate.sh`), clock insertion, skew and clock-path slew at every corner and mode (`scripts/clock_report.sh`), hold-buffer area (`scripts/hold_buffers.tcl`) and the scan shift simulation through every chain (`scripts/scan_shift.sh`). Each is shown failing on a bad input by `make check-cases`, its `--patch` option, or the cases under `tests/cases/` that `make signoff` runs.
+`signoff` makes every check of the block that it knows. The project's own scripts cover only what it does not measure: the approved-cell list on every netlist (`scripts/approved_cells.py`), the outline, utilization, pin sides, orientation, layers and scan chains (`scripts/check_floorplan.tcl`), the four-state reset simulation (`scripts/fourstate.sh`), clock insertion, skew and clock-path slew at every corner and mode (`scripts/clock_report.sh`), hold-buffer area (`scripts/hold_buffers.tcl`) and the scan shift simulation through every chain (`scripts/scan_shift.sh`). The equivalence proofs of the area restructuring (`make equiv`, `tests/equiv/equiv.sh`) failed on 4 of 4,322 partitions of a copy of the slot manager whose slot decode was shifted by one; the copy is not kept. Each is shown failing on a bad input by `make check-cases`, its `--patch` option, or the cases under `tests/cases/` that `make signoff` runs.
