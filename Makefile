@@ -88,7 +88,7 @@ gplace: $(RESULTS)/3_3_place_gp.odb
 
 # Repair and detailed placement
 $(STAMPS)/place.hash: FORCE | $(RESULTS)/3_3_place_gp.odb
-	$(call stamp,$(RESULTS)/3_3_place_gp.odb flow/wire_rc.tcl flow/padding.tcl flow/connect.tcl,,$(call settings,Clock tree))
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb flow/wire_rc.tcl flow/padding.tcl flow/connect.tcl flow/setup.tcl flow/fanout.tcl flow/long_nets.tcl,,$(call settings,Clock tree))
 
 # Placement repair (slew, capacitance and fanout) reads the slow corner only: the Liberty
 # slew limits are the same at both corners, the slow corner's capacitance limits are the

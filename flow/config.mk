@@ -88,6 +88,10 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TAS_FLOW)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TAS_FLOW)/padding.tcl
+# Nets of 500 um and more from a weak gate get a buf_8 at the gate before repair
+# (flow/long_nets.tcl)
+export TAS_LONG_NET_UM = 500
+export PRE_RESIZE_TCL = $(TAS_FLOW)/long_nets.tcl
 export POST_RESIZE_TCL = $(TAS_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(TAS_FLOW)/connect.tcl
 
