@@ -316,13 +316,35 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - ``run23_25_review_fixes.rst``
    * - 24
-     - RTL at 5646a01 (fixes of T4 and T5), flow of 9936890
-     - global route (first route clean, incremental route after repair congested, so not routed in detail)
+     - RTL at 5646a01 (fixes of T4 and T5), flow of 9936890; then its stage's database routed again from the start (``flow/reroute.tcl`` of 424e11d) and routed in detail by ORFS's targets
+     - detailed route (no violation), then the ECO stage
      - 108,741 synthesized instances
-     - -2.462 (before the tree), +0.020 (after the tree's repair), -0.976 and -0.562 (global route before and after repair, flow's view)
-     - -86.9 (before the tree), -45.8 and -1.9 (global route before and after repair)
-     - -0.345 at ss on the global route after hold repair (RSZ-0064)
-     - 0 after 50 iterations on the first route; congestion after the incremental route
+     - -2.462 (before the tree), +0.020 (after the tree's repair), -0.976 and -0.562 (global route before and after repair, flow's view), -4.692 (extracted, before the ECO)
+     - -86.9 (before the tree), -45.8 and -1.9 (global route before and after repair), -321.3 (extracted)
+     - -0.978 extracted, before the ECO (flow's mode)
+     - 0 after 50 iterations on the first route and on the fresh route; congestion after the stage's incremental route
+     - 0 router violations; 2,470 nets over the antenna limit
+     - -
+     - ``run23_25_review_fixes.rst``, ``run24_27_route_and_long_nets.rst``
+   * - 26
+     - main at 424e11d (RTL of 18d673c, fresh-route flow)
+     - tree stage (stopped in setup repair)
+     - -
+     - -4.945 (before the tree), -6.10 after the tree, -3.19 after 640 repair moves
+     - -140.2 (before the tree)
      - -
      - -
-     - ``run23_25_review_fixes.rst``
+     - -
+     - -
+     - ``run24_27_route_and_long_nets.rst``
+   * - 27
+     - main at 2447a26 (RTL after the area restructuring, 101,165 cells without buffers and ties; drivers for long nets)
+     - global route
+     - 109,377 synthesized instances
+     - -2.121 (before the tree), +0.275 (after the tree's repair), -0.402 and -0.226 (global route before and after repair, flow's view)
+     - -68.8 (before the tree), -5.2 and -0.4 (global route before and after repair)
+     - +0.064 at ss after the tree (1,120 hold buffers)
+     - 0 after 50 iterations on the first route
+     - -
+     - -
+     - ``run24_27_route_and_long_nets.rst``

@@ -4,36 +4,36 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 ![Routed layout of run 7](runs/run7_6_final.png)
 
-The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts. The current floorplan, with the buffer field at the west edge and the link lanes east of it, is shown placed in `runs/run24_3_place.png` (run 24, the latest placement; no layout of the current RTL has been routed in detail).
+The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts. The current floorplan, with the buffer field at the west edge and the link lanes east of it, is shown placed in `runs/run27_3_place.png` (run 27, the latest placement, on main's RTL).
 
-**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open. No layout of the current RTL has been routed in detail. Runs 23 and 24 (RTL of 32947f9 and 5646a01) reached a clean first global route, but the incremental route after timing repair ended with congestion, so the route target refused them; on a fresh global route of run 23's final database setup at ss is 4.70 ns short, at the context engine's 64-way choice of the downstream counts, whose decoded select nets the router takes far round (`runs/run23_25_review_fixes.rst`). Since run 21 the RTL has taken two review rounds of fixes, each with a directed case that failed before it: T4 to T7 (latency against other tunnels' aborts on the same video port), H1 to H6 (the link port's timeout hold, its records and the room of its command queue) and D4 (the framer's last-container count across an epoch wrap). Every bench run passes, the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 99.19% of lines and 98.49% of branches (CI dry run at 18d673c). Open besides: the size check (102,180 cells against 102,000 since the fix of H5 and H6), a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (reasoned, no case), the timing of the last fixes (not yet placed), the ss clock insertion (5.3 to 5.5 ns against 3.5, floor 4.14 ns from the Liberty tables) and skew (0.83 to 0.97 ns against 0.6).
+**Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open. Run 24 (RTL of 5646a01) is the first layout since then routed in detail, and its detailed route ends with no violation, but only after its global route had cleared its overflow by taking some nets far round the context engine; on its extraction setup at ss is 4.69 ns short and 13,413 pins are over the slew limit, and its antennas were not repaired (`runs/run24_27_route_and_long_nets.rst`). The global-route stage now routes its database again from the start when the repairs' incremental routes leave overflow, and placement gives every long net from a weak gate a `buf_8` first, which took the slot manager's worst path from -5.48 to +0.23 ns on run 26's placement and halved placement repair. Run 27 (main at 2447a26) meets setup at ss after the tree on placement parasitics (+0.275 ns) and reads -0.226 ns on its global route after repair. The area restructuring of the context engine, slot manager and link port (proven equivalent by `make equiv`) brings the size check to 101,165 cells, under the 102,000 limit. Every bench run passes, the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 99.19% of lines and 98.49% of branches (CI dry run at 42910b9). Open besides: the detours round the context engine, a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (reasoned, no case), the ss clock insertion (5.3 to 5.5 ns against 3.5, floor 4.14 ns from the Liberty tables) and skew (0.83 to 0.90 ns against 0.6).
 
 ## RTL freeze
 
-The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed from that run's placement (see the specification's floorplan section). Every RTL change since then names its reason from a report, a review or a failing test in its commit. The largest is the registered interfaces across the buffer field (run 8's global-route timing), with the fixes that the design review's cases R13 to R17 and R19 and the specification review's case S1/C3 asked for, and the two faults that the specification listed as open. The latest takes the slot manager's command receive queues out of the same-cycle paths into the scheduler and the video adapters, with a start pop for a queue that an append has just started and a one-cycle hold of a video abort that meets its tail's answer (run 17's tree-stage timing; its review is in the design review document, section "Review of the start pop"). Since then the timing changes of run 19's tree stage, the two-stage free-slot search of run 20's placement, the fixes of the faults that their reviews found (L1 to L5, N1 to N4, T1 to T6, D1 and D3), and an area change of the context engine that brings the cell count under the size check have been made, each with its reason in its commit and its case in the design review document.
+The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed from that run's placement (see the specification's floorplan section). Every RTL change since then names its reason from a report, a review or a failing test in its commit. The largest is the registered interfaces across the buffer field (run 8's global-route timing), with the fixes that the design review's cases R13 to R17 and R19 and the specification review's case S1/C3 asked for, and the two faults that the specification listed as open. The latest takes the slot manager's command receive queues out of the same-cycle paths into the scheduler and the video adapters, with a start pop for a queue that an append has just started and a one-cycle hold of a video abort that meets its tail's answer (run 17's tree-stage timing; its review is in the design review document, section "Review of the start pop"). Since then the timing changes of run 19's tree stage, the two-stage free-slot search of run 20's placement, the fixes of the faults that their reviews found (L1 to L5, N1 to N4, T1 to T6, D1 and D3), an area change of the context engine, the fixes of the second review round (T4 to T9, H1 to H6, D4), and an area restructuring of the context engine, slot manager and link port that keeps every register and its next state (proven by `make equiv`) have been made, each with its reason in its commit and, for the fixes, its case in the design review document.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload` in the CI dry run at 18d673c |
-| Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 in the latency run's own measurement and in the directed cases L1, T1, T3 to T7 | bench in the CI dry run at 18d673c |
-| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 pass; 58 s of simulation in all under `signoff` on a loaded machine, over the 40 s that signoff advises | CI dry run at 18d673c |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control; survivors 13 and 16 change no output by a reading of the RTL, 90 and 110 (a container entry's first flag and a link's write request not reset) are argued unobservable; 5 and 30 of the draw at 0ce4443 are caught by cases added since | `signoff` mutants in the CI dry run at 18d673c |
-| Line and branch coverage of the RTL by the bench | at least 90% each | 99.19% of lines and 98.49% of branches | CI dry run at 18d673c |
-| Four-state reset check | no unknown control output | pass | `make fourstate` in the CI dry runs at 0ce4443 and 18d673c |
+| Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload` in the CI dry run at 42910b9 |
+| Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 in the latency run's own measurement and in the directed cases L1, T1, T3 to T7 | bench in the CI dry run at 42910b9 |
+| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 pass; 60 s of simulation in all under `signoff` on a loaded machine, over the 40 s that signoff advises | CI dry run at 42910b9 |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control; survivors 14 (a buffer SRAM wrapper's read flag stuck at 1), 16 (the context SRAM wrapper's read select stuck), 90 and 110 (a container entry's first flag and a link's write request not reset) have no killing case yet and stand listed; 5 and 30 of the draw at 0ce4443 are caught by cases added since | `signoff` mutants in the CI dry run at 42910b9 |
+| Line and branch coverage of the RTL by the bench | at least 90% each | 99.19% of lines and 98.49% of branches | CI dry run at 42910b9 |
+| Four-state reset check | no unknown control output | pass | `make fourstate` in the CI dry runs at 18d673c and 42910b9 |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 101,165 without buffers and ties (109,377 synthesized instances, 26,354 registers) after the area restructuring of the context engine, slot manager and link port, which keeps every register and its next state (`make equiv`); 102,180 at 18d673c before it. Whole-design counts move by up to about 330 cells between syntheses of modules whose RTL did not change | `signoff run signoff/tas.toml --only size` on `make synth` at the size branch's last commit (d01a4fa, same RTL as main at abd5d03) |
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns (open). Run 21 (timing RTL at abdd602, not yet routed in detail), func: -0.295 ns after the tree stage's repair on placement parasitics (43 endpoints), -0.979 ns (TNS -169.3 ns) on its global route before repair and -0.162 ns (TNS -0.2 ns) after it; worst `cbus_out_ready` to the control-bus FIFO, shortened in the RTL since. Run 22 (RTL at 0eae897) before the tree: -1.968 ns, TNS -415.4 ns (run 21: -3.061 ns, TNS -1,536.6 ns). Runs 23 and 24 (RTL of 32947f9 and 5646a01): +0.107 and +0.020 ns after the tree's repair on placement parasitics, -2.175 and -0.562 ns after repair on the global route in the flow's view, and -4.700 ns (TNS -47.2 ns) on a fresh global route of run 23's final database, worst at the context engine's lookup counts and at the control-bus FIFO behind `cbus_out_ready` (-1.80 ns) | `make signoff` on run 7 (3693e22); runs 21 and 22 (`runs/run21_22_review_round.rst`, `runs/excerpts/run21_cts_ss_setup.txt`, `runs/excerpts/run21_grt.txt`); runs 23 and 24 (`runs/run23_25_review_fixes.rst`, `runs/excerpts/run23_grt_fresh.txt`) |
-| Hold at every corner | at least 0 | run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns (open). Run 27 (main at 2447a26, RTL after the area restructuring, with drivers for long nets): -2.121 ns (TNS -68.8 ns) before the tree, +0.275 ns after the tree's repair on placement parasitics, -0.402 ns (TNS -5.2 ns) on its global route before repair and -0.226 ns (TNS -0.4 ns) after it, in the flow's view. Run 24 (RTL of 5646a01), routed in detail from a fresh global route: -4.692 ns (TNS -321.3 ns) on its extraction, from nets that the global router took far round the context engine (175 nets over 0.2 pF and three times their estimate); run 26 (RTL of 18d673c) -4.945 ns before the tree, from a 35-repeater chain that repair builds behind a weak gate | `make signoff` on run 7 (3693e22); runs 24, 26 and 27 (`runs/run24_27_route_and_long_nets.rst`, `runs/excerpts/run24_fresh_grt.txt`) |
+| Hold at every corner | at least 0 | run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open). Run 24's extraction in the flow's mode, before its ECO: -2.708, -1.710 and -0.978 ns at ss, tt and ff. Run 27 after the tree: +0.064 ns at ss (1,120 hold buffers) | `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 24's ECO log; run 27 (2447a26) |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | run 7 final layout: `pcs3_tx_valid` 0.272 ns late at ss; port-register skew 0.692 ns on core_clk against 0.5 (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 24's tree stage (placement parasitics): core_clk ss 5.338 and 0.827 ns, tt 3.100 and 0.458, ff 2.146 and 0.317; scan_clk in shift the same within 12 ps; reg_clk 1.663/0.452 at ss, 0.925/0.230, 0.626/0.149 (met). Run 23: core_clk 5.542/0.966 at ss. Open at ss for core_clk and scan_clk; the Liberty tables put this outline's insertion floor at 4.14 ns at ss | `scripts/clock_report.sh` on runs 24 (5646a01) and 23 (9936890), `runs/excerpts/run24_clock_report.txt`, `runs/excerpts/run23_clock_report.txt` |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 27's tree stage (placement parasitics): core_clk ss 5.520 and 0.899 ns, tt 3.224 and 0.534, ff 2.238 and 0.375; scan_clk in shift the same within 12 ps; reg_clk 1.790/0.476 at ss, 1.000/0.242, 0.681/0.156 (met). Run 24: core_clk 5.338/0.827 at ss, the lowest so far. Open at ss for core_clk and scan_clk; the Liberty tables put this outline's insertion floor at 4.14 ns at ss | `scripts/clock_report.sh` on runs 27 (2447a26) and 24 (5646a01), `runs/excerpts/run27_clock_report.txt`, `runs/excerpts/run24_clock_report.txt` |
 | Static IR drop | at most 2% per rail | 0.69% (12.4 mV), fed at the met5 strap ends, `test=workload` activity, each SRAM at 6 mW | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
-| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations (open). Run 21 (timing RTL at abdd602): global route clean after 50 iterations at 51.6% of the resources; antennas 6,578 before diode repair, 10 nets after five rounds (20,542 diodes); detailed route with 197,287 violations after its first iteration and 363 after its seventh (met1 and met2 only, none at the SRAM pin windows), not finished when these figures were written. Run 22's global route is clean as well. Run 19 (RTL before the timing changes) stayed at about 920 violations, nearly all met4 spacing at the SRAM pin windows, which are 0.4 um wider since. Runs 23 and 24: first global route clean after 50 iterations (53.6% and 52.6% of the resources), but the incremental route after timing repair ended with congestion, so neither was routed in detail; antennas 18 and 13 nets after five rounds of diodes | `make signoff` on run 7 (3693e22); run 21 (abdd602), `runs/run21_22_review_round.rst`; run 19 (1438e7a), `runs/run19_20_timing_rtl.rst`; runs 23 and 24, `runs/run23_25_review_fixes.rst` |
+| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations (open). Run 24 (RTL of 5646a01): detailed route with no violation after 2 h 33 min from a fresh global route of its stage's database (223,133 violations after the first iteration, 31,449 after the fourth, 0 at the end), the first clean detailed route of the design; 2,470 nets over the antenna limit, because the fresh route was not repaired. Run 27: first global route clean after 50 iterations at 51.9% of the resources | run 24 with the fresh route of 424e11d (`runs/run24_27_route_and_long_nets.rst`); run 27 (2447a26) |
 | Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hand-off views | built and read back | `make handoff` on run 7's final database: GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists, mode SDCs; read-back and approved list on both netlists pass; damaged views fail the read-back | `make handoff`, 8b5e99e (`runs/excerpts/handoff_*.txt`) |
 
