@@ -96,10 +96,32 @@ Run 27 takes main at 2447a26: the RTL after the area restructuring (101,165 cell
      - clean after 50 iterations, 52.6%
      - -
      - clean after 50 iterations, 51.9%, 22.37 m of wire
-   * - Setup at ss on the global route before repair (the stage's view)
-     - -0.976 ns, TNS -45.8 ns
+   * - Setup at ss on the global route before and after repair (the stage's view)
+     - -0.976 and -0.562 ns, TNS -45.8 and -1.9 ns
      - -
-     - -0.402 ns, TNS -5.2 ns
+     - -0.402 and -0.226 ns, TNS -5.2 and -0.4 ns, worst ``u_ctx/cx_rdata[0]``
+   * - Hold on the global route before and after repair (the stage's view, both corners)
+     - -1.015 and -0.345 ns, 709 endpoints, about 350 buffers
+     - -
+     - -0.084 and -0.017 ns (a scan input), 145 endpoints, 6 buffers
+   * - Timing repair on the global route
+     - 51 min
+     - -
+     - 4 min
+   * - Antennas after five rounds of diodes
+     - 13 nets (23,279 diodes)
+     - -
+     - 86 nets (17,664 diodes)
+   * - Global-route stage and its verdict
+     - 1 h 45 min, overflow after repair
+     - -
+     - 1 h 3 min, clean, so no fresh route was needed
+   * - Nets whose guides span over 1 mm and three times their pins' half-perimeter (plus 200 um)
+     - 42 on the fresh route (33 between x = 2,500 and 3,000 um, y = 2,000 and 2,500 um)
+     - -
+     - 3 on the first route
+
+The route target accepted run 27's verdict, and its detailed route was started at 8 threads; it had not ended when these figures were written.
 
 Not done or not checked
 -----------------------

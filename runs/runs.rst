@@ -339,12 +339,12 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - ``run24_27_route_and_long_nets.rst``
    * - 27
      - main at 2447a26 (RTL after the area restructuring, 101,165 cells without buffers and ties; drivers for long nets)
-     - global route
+     - global route (clean, verdict accepted by the route target); detailed route started
      - 109,377 synthesized instances
      - -2.121 (before the tree), +0.275 (after the tree's repair), -0.402 and -0.226 (global route before and after repair, flow's view)
      - -68.8 (before the tree), -5.2 and -0.4 (global route before and after repair)
-     - +0.064 at ss after the tree (1,120 hold buffers)
-     - 0 after 50 iterations on the first route
+     - +0.064 at ss after the tree (1,120 hold buffers), -0.017 on the global route after repair (flow's view, both corners)
+     - 0 after 50 iterations on the first route, none after repair
      - -
      - -
      - ``run24_27_route_and_long_nets.rst``

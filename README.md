@@ -26,14 +26,14 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Approved list on every netlist written | no other cell | pass (synthesis, detailed placement, tree stage, routed and final databases) | run 7, 58a1d12 and 3693e22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
 | Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | run 7 final layout: -3.362 ns (open). Run 27 (main at 2447a26, RTL after the area restructuring, with drivers for long nets): -2.121 ns (TNS -68.8 ns) before the tree, +0.275 ns after the tree's repair on placement parasitics, -0.402 ns (TNS -5.2 ns) on its global route before repair and -0.226 ns (TNS -0.4 ns) after it, in the flow's view. Run 24 (RTL of 5646a01), routed in detail from a fresh global route: -4.692 ns (TNS -321.3 ns) on its extraction, from nets that the global router took far round the context engine (175 nets over 0.2 pF and three times their estimate); run 26 (RTL of 18d673c) -4.945 ns before the tree, from a 35-repeater chain that repair builds behind a weak gate | `make signoff` on run 7 (3693e22); runs 24, 26 and 27 (`runs/run24_27_route_and_long_nets.rst`, `runs/excerpts/run24_fresh_grt.txt`) |
-| Hold at every corner | at least 0 | run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open). Run 24's extraction in the flow's mode, before its ECO: -2.708, -1.710 and -0.978 ns at ss, tt and ff. Run 27 after the tree: +0.064 ns at ss (1,120 hold buffers) | `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 24's ECO log; run 27 (2447a26) |
+| Hold at every corner | at least 0 | run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open). Run 24's extraction in the flow's mode, before its ECO: -2.708, -1.710 and -0.978 ns at ss, tt and ff. Run 27: +0.064 ns at ss after the tree (1,120 hold buffers), -0.017 ns on its global route after repair in the flow's view, both corners (6 more buffers) | `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 24's ECO log; run 27 (2447a26) |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | run 7 final layout: `pcs3_tx_valid` 0.272 ns late at ss; port-register skew 0.692 ns on core_clk against 0.5 (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | run 27's tree stage (placement parasitics): core_clk ss 5.520 and 0.899 ns, tt 3.224 and 0.534, ff 2.238 and 0.375; scan_clk in shift the same within 12 ps; reg_clk 1.790/0.476 at ss, 1.000/0.242, 0.681/0.156 (met). Run 24: core_clk 5.338/0.827 at ss, the lowest so far. Open at ss for core_clk and scan_clk; the Liberty tables put this outline's insertion floor at 4.14 ns at ss | `scripts/clock_report.sh` on runs 27 (2447a26) and 24 (5646a01), `runs/excerpts/run27_clock_report.txt`, `runs/excerpts/run24_clock_report.txt` |
 | Static IR drop | at most 2% per rail | 0.69% (12.4 mV), fed at the met5 strap ends, `test=workload` activity, each SRAM at 6 mW | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
-| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations (open). Run 24 (RTL of 5646a01): detailed route with no violation after 2 h 33 min from a fresh global route of its stage's database (223,133 violations after the first iteration, 31,449 after the fourth, 0 at the end), the first clean detailed route of the design; 2,470 nets over the antenna limit, because the fresh route was not repaired. Run 27: first global route clean after 50 iterations at 51.9% of the resources | run 24 with the fresh route of 424e11d (`runs/run24_27_route_and_long_nets.rst`); run 27 (2447a26) |
+| Routing | no router violation | run 7: 35,503 shorts and 46,022 rule violations (open). Run 24 (RTL of 5646a01): detailed route with no violation after 2 h 33 min from a fresh global route of its stage's database (223,133 violations after the first iteration, 31,449 after the fourth, 0 at the end), the first clean detailed route of the design; 2,470 nets over the antenna limit, because the fresh route was not repaired. Run 27: global route clean after 50 iterations at 51.9% of the resources and after its repairs (verdict clean, no fresh route needed), 86 nets over the antenna limit after five rounds of diodes; its detailed route was started at this commit's records and had not ended | run 24 with the fresh route of 424e11d (`runs/run24_27_route_and_long_nets.rst`); run 27 (2447a26) |
 | Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hand-off views | built and read back | `make handoff` on run 7's final database: GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists, mode SDCs; read-back and approved list on both netlists pass; damaged views fail the read-back | `make handoff`, 8b5e99e (`runs/excerpts/handoff_*.txt`) |
 
