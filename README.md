@@ -19,7 +19,7 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload` in the CI dry run at 42910b9 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 in the latency run's own measurement and in the directed cases L1, T1, T3 to T7 | bench in the CI dry run at 42910b9 |
 | Bench runs on the RTL | all pass, 40 s in all | 12 of 12 pass; 60 s of simulation in all under `signoff` on a loaded machine, over the 40 s that signoff advises | CI dry run at 42910b9 |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control; survivors 14 (a buffer SRAM wrapper's read flag stuck at 1), 16 (the context SRAM wrapper's read select stuck), 90 and 110 (a container entry's first flag and a link's write request not reset) have no killing case yet and stand listed; 5 and 30 of the draw at 0ce4443 are caught by cases added since | `signoff` mutants in the CI dry run at 42910b9 |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control. The survivors change no output with `scan_mode` at 0, by a reading of the RTL and by all 12 bench runs passing on a copy with each made by hand: 14 (a buffer SRAM wrapper's read flag stuck at 1) because the buffer reads a wrapper's word only in the cycle after its own read, when the flag is 1 anyway; 16 (the context SRAM's read select) because it only adds idle reads whose words every reader ignores; 90 (container 0's first flag of link 3 not reset) because the allocation that loads it also sets the container's reset busy flag, which every reader needs; 110 (link 3's write request not reset) because the reset synchronizer holds the port in reset over two clock edges, the first of which clears the request. A copy that holds the write request through reset fails `test=resets` (case R14). 5 and 30 of the draw at 0ce4443 are caught by cases added since | `signoff` mutants in the CI dry runs at 42910b9 and 2447a26; the hand-made copies outside the repository |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 99.19% of lines and 98.49% of branches | CI dry run at 42910b9 |
 | Four-state reset check | no unknown control output | pass | `make fourstate` in the CI dry runs at 18d673c and 42910b9 |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 101,165 without buffers and ties (109,377 synthesized instances, 26,354 registers) after the area restructuring of the context engine, slot manager and link port, which keeps every register and its next state (`make equiv`); 102,180 at 18d673c before it. Whole-design counts move by up to about 330 cells between syntheses of modules whose RTL did not change | `signoff run signoff/tas.toml --only size` on `make synth` at the size branch's last commit (d01a4fa, same RTL as main at abd5d03) |
