@@ -52,7 +52,7 @@ Clocks
      - every register in shift mode
      - used only with ``scan_mode`` high
 
-The target for the core clock inside the block is at most 3.5 ns of insertion delay and 0.6 ns of skew at every corner, the values that the PHY's timing budget assumes. The block does not meet it yet. The designed tree after run 10's tree stage and its repair, on placement parasitics, gives 5.77 ns and 1.64 ns at ss, 3.30 ns and 0.90 ns at tt, and 2.26 ns and 0.60 ns at ff, and the specification's stage budget puts the floor for this outline at 4.14 ns at ss. Until the block is signed off, plan the PHY's budget with the slow-corner figure. The block's timing uses 0.4 ns of uncertainty for setup and 50 ps for hold.
+The target for the core clock inside the block is at most 3.5 ns of insertion delay and 0.6 ns of skew at every corner, the values that the PHY's timing budget assumes. The block does not meet it yet. The designed tree after run 27's tree stage and its repair, on placement parasitics, gives 5.52 ns and 0.90 ns at ss, 3.22 ns and 0.53 ns at tt, and 2.24 ns and 0.38 ns at ff, so only the slow corner misses, and the specification's stage budget puts the floor for this outline at 4.14 ns at ss. Until the block is signed off, plan the PHY's budget with the slow-corner figure. The block's timing uses 0.4 ns of uncertainty for setup and 50 ps for hold.
 
 Resets
 ------
