@@ -2,9 +2,9 @@
 
 The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive camera deserializer hub. It takes 64-byte containers from four 3 Gb/s camera links, reassembles their video, Ethernet and control-bus tunnels in a shared SRAM buffer, and sends the packets to two 64-bit AXI4-Stream video ports, a 32-bit AXI4-Stream MAC port and a 16-bit control-bus port. In the other direction it packs the MAC's and the bridge's traffic, with cumulative credit records, into containers for the four links. It is one flat block in sky130hd (sky130_fd_sc_hd on a yield-approved subset) at 75 MHz, with ten kit SRAMs (eight 512x32 for the buffer, two 256x32 for contexts and slot links).
 
-![Routed layout of run 7](runs/run7_6_final.png)
+![Routed layout of run 24](runs/run24_5_2_route.png)
 
-The picture is the routed layout of run 7 (see `runs/runs.rst` and `runs/run7_fixed_outline.rst`) on the fixed outline: four bank-pair rows of buffer SRAMs on the left with the link ports west of them, the context and slot-link SRAMs in the east, and the context engine in the south-east. The wires drawn across the second and third SRAM rows are routes over macros, where detailed routing left shorts. The current floorplan, with the buffer field at the west edge and the link lanes east of it, is shown placed in `runs/run27_3_place.png` (run 27, the latest placement, on main's RTL).
+The picture is the detailed route of run 24 (RTL of 5646a01, see `runs/run24_27_route_and_long_nets.rst`), which the router finished with no violation, before its ECO and fill: four bank-pair rows of buffer SRAMs in the buffer field at the west edge, the link lanes east of them, the context and slot-link SRAMs at the south of the east region, and the context engine and the adapters above them. Run 7's routed layout, the last one that a sign-off run has read, is in `runs/run7_6_final.png`. The current floorplan, with the buffer field at the west edge and the link lanes east of it, is shown placed in `runs/run27_3_place.png` (run 27, the latest placement, on main's RTL).
 
 **Status: not signed off.** The last sign-off run is still that of run 7's routed layout (`runs/run7_fixed_outline.rst`): SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical open. Run 24 (RTL of 5646a01) is the first layout since then routed in detail, and its detailed route ends with no violation, but only after its global route had cleared its overflow by taking some nets far round the context engine; on its extraction setup at ss is 4.69 ns short and 13,413 pins are over the slew limit, and its antennas were not repaired (`runs/run24_27_route_and_long_nets.rst`). The global-route stage now routes its database again from the start when the repairs' incremental routes leave overflow, and placement gives every long net from a weak gate a `buf_8` first, which took the slot manager's worst path from -5.48 to +0.23 ns on run 26's placement and halved placement repair. Run 27 (main at 2447a26) meets setup at ss after the tree on placement parasitics (+0.275 ns) and reads -0.226 ns on its global route after repair. The area restructuring of the context engine, slot manager and link port (proven equivalent by `make equiv`) brings the size check to 101,165 cells, under the 102,000 limit. Every bench run passes, the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 99.19% of lines and 98.49% of branches (CI dry run at 42910b9). Open besides: the detours round the context engine, a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (reasoned, no case), the ss clock insertion (5.3 to 5.5 ns against 3.5, floor 4.14 ns from the Liberty tables) and skew (0.83 to 0.90 ns against 0.6).
 
