@@ -317,7 +317,7 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - ``run23_25_review_fixes.rst``
    * - 24
      - RTL at 5646a01 (fixes of T4 and T5), flow of 9936890; then its stage's database routed again from the start (``flow/reroute.tcl`` of 424e11d) and routed in detail by ORFS's targets
-     - detailed route (no violation), then the ECO stage
+     - detailed route (no violation); the ECO stage stopped in its detailed route (DRT-1231)
      - 108,741 synthesized instances
      - -2.462 (before the tree), +0.020 (after the tree's repair), -0.976 and -0.562 (global route before and after repair, flow's view), -4.692 (extracted, before the ECO)
      - -86.9 (before the tree), -45.8 and -1.9 (global route before and after repair), -321.3 (extracted)
