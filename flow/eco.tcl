@@ -287,7 +287,35 @@ set route_options [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 if {$route_iterations ne ""} {
     lappend route_options -droute_end_iter $route_iterations
 }
-detailed_route {*}$route_options
+# Route again when the router stops on a pin without an access point (DRT-1231). On run 24
+# it stopped so at the reset pin of a register that repair had not touched, beside moved
+# cells; the wires of every net on the named pin's cell are dropped and the route repeated.
+set access_retries 10
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_options} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+        fail "detailed route stopped: $message"
+    }
+    if {$attempt > $access_retries} {
+        fail "detailed route stopped on a pin without an access point $attempt times, the last $pin"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        fail "detailed route stopped at $pin, whose cell is not in the database"
+    }
+    set dropped 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+    }
+    progress "no access point at $pin: wires of $dropped nets on its cell dropped, routing again on their guides"
+}
 set violations [detailed_route_num_drvs]
 progress "detailed route ended with $violations violations ($violations_allowed allowed)"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
