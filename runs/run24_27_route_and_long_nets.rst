@@ -51,7 +51,7 @@ After iteration 2 the 132,220 violations were 80,135 met1 shorts, 17,817 met2 sh
 
 Extraction at ss (OpenRCX, the kit's maximum rules) in the ECO stage gives setup at -4.692 ns (TNS -321.3 ns), hold at -2.708, -1.710 and -0.978 ns at ss, tt and ff in the flow's mode, and 13,413 pins over the 1.0 ns slew limit. The cause is the global route: to clear its overflow, its extra iterations took some nets far round the crowded context engine. The net ``u_ctx/g_tunnel[56].released_q[3]`` has three pins inside a 392 x 34 um box, and its guides span 1,753 x 1,635 um, so after detailed routing it carries 1.395 pF. Against a wire estimate of 0.2 fF per um of half-perimeter and 3 fF a pin, 175 nets carry more than three times their estimate and over 0.2 pF (141.2 pF in all). Of these, 111 are in the context engine and 55 at the top level, and 144 have their pins between x = 2,500 and 3,500 um and y = 1,000 and 2,500 um. The whole design's extracted capacitance, 3,979 pF, is below the estimate of 4,572 pF, so the detours are local.
 
-The ECO stage (``flow/eco.tcl``, its first run on a real route, 8 threads) extracted the three corners, repaired slew, capacitance, setup and hold (9,310 cells added, resized or moved, 31 removed), dropped the wires of 9,448 nets and routed 17,259 nets globally in 50 minutes. Its detailed route then stopped after 12 minutes with DRT-1231: the reset pin of ``u_ctx/video_open[22]``, a register that the ECO had not touched, had no access point. The stage ended without a database, so run 24 has no final layout. The script does not yet recover from this error (known from other blocks: drop the wires of the named pin's net too and route again).
+The ECO stage (``flow/eco.tcl``, its first run on a real route, 8 threads) extracted the three corners, repaired slew, capacitance, setup and hold (9,310 cells added, resized or moved, 31 removed), dropped the wires of 9,448 nets and routed 17,259 nets globally in 50 minutes. Its detailed route then stopped after 12 minutes with DRT-1231: the reset pin of ``u_ctx/video_open[22]``, a register that the ECO had not touched, had no access point. The stage ended without a database, so run 24 has no final layout. The script now routes again after this error with the wires of every net on the named pin's cell dropped, up to ten times (8633708). A second ECO run of run 24 with it was started at 4 threads and had not reached its detailed route when these figures were written.
 
 The two views of the global route disagree. The stage's own session, just after routing, reads setup at -0.806 ns and hold at -1.064 ns. The same database with its guides read back into a new session reads -0.011 ns and -0.274 ns (``runs/excerpts/run24_fresh_grt.txt``). The extracted figures are worse than both, so neither view of a global route with such detours can be trusted for the context engine.
 
