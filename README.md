@@ -45,6 +45,7 @@ The project needs these installed tools:
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout.
 - The sky130A PDK in `$PDK_ROOT`: sky130_fd_sc_hd and sky130_sram_macros only.
 - `rumur` (Debian package) for `make model`, which runs outside CI.
+- `eqy` (Yosys's equivalence front end) for `make equiv`, which runs outside CI.
 
 ## Commands
 
