@@ -155,10 +155,12 @@ route: $(RESULTS)/5_2_route.odb
 # stamp hashes, so that a change to them reruns only the ECO and what follows.
 # ECO_ROUTE_ITERATIONS caps the router's iterations (empty for the router's own end), and
 # ECO_ROUTE_VIOLATIONS is the most router violations that the stage accepts.
+# ECO_ANTENNA_ROUNDS caps the rounds of diodes and detailed routing after the route.
 ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_ROUTE_ITERATIONS ?=
 ECO_ROUTE_VIOLATIONS ?= 0
-ECO_SETTINGS = ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_VIOLATIONS=$(ECO_ROUTE_VIOLATIONS)
+ECO_ANTENNA_ROUNDS ?= 2
+ECO_SETTINGS = ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_VIOLATIONS=$(ECO_ROUTE_VIOLATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 ECO_SCRIPTS = flow/eco.tcl flow/handoff_spef.tcl flow/padding.tcl flow/wire_rc.tcl constraints/tas.sdc
 
 $(STAMPS)/eco.hash: FORCE | $(RESULTS)/5_2_route.odb

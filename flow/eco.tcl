@@ -290,33 +290,68 @@ if {$route_iterations ne ""} {
 # Route again when the router stops on a pin without an access point (DRT-1231). On run 24
 # it stopped so at the reset pin of a register that repair had not touched, beside moved
 # cells; the wires of every net on the named pin's cell are dropped and the route repeated.
-set access_retries 10
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_options} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-        fail "detailed route stopped: $message"
+proc route_in_detail {options} {
+    set block [ord::get_db_block]
+    set access_retries 10
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$options} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+            fail "detailed route stopped: $message"
+        }
+        if {$attempt > $access_retries} {
+            fail "detailed route stopped on a pin without an access point $attempt times, the last $pin"
+        }
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            fail "detailed route stopped at $pin, whose cell is not in the database"
+        }
+        set dropped 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+        progress "no access point at $pin: wires of $dropped nets on its cell dropped, routing again on their guides"
     }
-    if {$attempt > $access_retries} {
-        fail "detailed route stopped on a pin without an access point $attempt times, the last $pin"
-    }
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-        fail "detailed route stopped at $pin, whose cell is not in the database"
-    }
-    set dropped 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
-    }
-    progress "no access point at $pin: wires of $dropped nets on its cell dropped, routing again on their guides"
+    set violations [detailed_route_num_drvs]
+    progress "detailed route ended with $violations violations"
+    return $violations
 }
-set violations [detailed_route_num_drvs]
+set violations [route_in_detail $route_options]
+
+# Rerouted nets can break the antenna rule again, and the fresh route of a global-route
+# stage that was routed again from the start had no antenna repair at all (run 24: 2,470
+# nets). Diodes go in where the routed wires break the rule, and the router joins them,
+# for up to ECO_ANTENNA_ROUNDS rounds (2 unless set), each a detailed route of its own.
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne "" \
+    ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+if {![string is digit -strict $antenna_rounds]} {
+    fail "ECO_ANTENNA_ROUNDS takes a whole number, not '$antenna_rounds'"
+}
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
+    progress "antenna round $round: $antenna_nets nets over the limit"
+    if {$antenna_nets == 0} break
+    set diodes_before [llength [[ord::get_db_block] getInsts]]
+    # A repair that stops is reported and the route kept; the closing antenna count below
+    # and sign-off's antenna check still judge the layout
+    if {[catch {repair_antennas -ratio_margin 10} inserted]} {
+        progress "antenna round $round: repair stopped: $inserted"
+        break
+    }
+    if {!$inserted} {
+        progress "antenna round $round: repair inserted no diode"
+        break
+    }
+    global_connect
+    progress "antenna round $round: [expr {[llength [[ord::get_db_block] getInsts]] - $diodes_before}] diodes inserted"
+    set violations [route_in_detail $route_options]
+}
 progress "detailed route ended with $violations violations ($violations_allowed allowed)"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
