@@ -178,9 +178,13 @@ progress "recorded [dict size $cells_before] cells and [dict size $nets_before] 
 remove_fillers
 source $::env(TAS_FLOW)/padding.tcl
 
-# Repair with placement estimates of the wires
+# Repair on the extracted parasitics. The layer values serve only the repairs' own
+# estimates of new wires; a net that a repair changes loses its extracted parasitics.
+# With placement estimates instead, run 28's ECO repaired 105 nets in its first 10,000,
+# while the extraction showed 29,516 pins over the slew limit, on nets that the global
+# route's incremental reroute after antenna repair took far round the context engine
+# (u_ctx/_06406_: 1,124 um of pin box, 6,190 um routed, 1.29 pF).
 source $::env(LAYER_PARASITICS_FILE)
-est::set_parasitics_src placement
 
 repair_design -verbose
 progress "repaired slew, capacitance and fanout"
@@ -287,12 +291,15 @@ set route_options [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 if {$route_iterations ne ""} {
     lappend route_options -droute_end_iter $route_iterations
 }
-# Route again when the router stops on a pin without an access point (DRT-1231). On run 24
-# it stopped so at the reset pin of a register that repair had not touched, beside moved
-# cells; the wires of every net on the named pin's cell are dropped and the route repeated.
+# Route again when the router stops on a pin without an access point (DRT-1231), with every
+# wire dropped, from the guides. On run 24 it stopped so at the reset pin of a register that
+# repair had not touched, beside moved cells. Run 28's ECO dropped the wires of every net on
+# the named pin's cell and routed again: each attempt took about 14 minutes to its stop, and
+# the router stopped at another register's reset pin each time (u_slot, three attempts), so
+# the wires of that cell's nets were not enough. With every wire dropped, the route is a
+# full detailed route from the guides (about 65 minutes at 14 threads on run 28).
 proc route_in_detail {options} {
     set block [ord::get_db_block]
-    set access_retries 10
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$options} message]
@@ -301,27 +308,24 @@ proc route_in_detail {options} {
         if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
             fail "detailed route stopped: $message"
         }
-        if {$attempt > $access_retries} {
-            fail "detailed route stopped on a pin without an access point $attempt times, the last $pin"
-        }
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            fail "detailed route stopped at $pin, whose cell is not in the database"
+        if {$attempt > 1} {
+            fail "detailed route stopped on a pin without an access point with every wire dropped, at $pin"
         }
         set dropped 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
             odb::dbWire_destroy [$net getWire]
             incr dropped
         }
-        progress "no access point at $pin: wires of $dropped nets on its cell dropped, routing again on their guides"
+        progress "no access point at $pin: wires of all $dropped routed nets dropped, routing again on their guides"
     }
     set violations [detailed_route_num_drvs]
     progress "detailed route ended with $violations violations"
     return $violations
 }
+# Keep the legalized, globally routed database for diagnosis of the detailed route
+write_db [file rootname $output]_global.odb
+progress "wrote [file rootname $output]_global.odb"
 set violations [route_in_detail $route_options]
 
 # Rerouted nets can break the antenna rule again, and the fresh route of a global-route

@@ -56,7 +56,7 @@ The project needs these installed tools:
 | `make fourstate` | Icarus simulation from unknown state; fails if a control output is unknown after reset |
 | `bash tb/run_slot_monitor.sh [RUN ...]` | the bench's `stall` and `workload` runs (or those named) with a monitor bound to the slot manager's free map, which fails when a slot is handed out while not free or twice (design review, G2); about 5 minutes, outside `signoff` and CI, because the bench of `signoff` may not reach inside the design |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns when the content of its inputs changes; `grt` routes its database again from the start (`flow/reroute.tcl`) when the first route was clean but the incremental routes after timing and antenna repair left overflow, and `route` refuses a global route whose verdict (`5_1_grt.verdict`) is not clean |
-| `make eco` | the ECO stage between detailed routing and fill (`flow/eco.tcl`): extraction at ss, tt and ff, repair of slew, capacitance, fanout, setup and hold, legalization of the changed cells only and a new route of every net whose pins changed or moved, with a table of the figures before and after. It fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0). `ECO_ROUTE_ITERATIONS` caps the router, and `make final` places the fill cells in its database. Its first run on a real route (run 24) stopped in detailed routing with DRT-1231, a pin of an untouched register without an access point. The script now routes again with the wires of every net on that pin's cell dropped, up to ten times; that recovery has not yet run to its end on a layout |
+| `make eco` | the ECO stage between detailed routing and fill (`flow/eco.tcl`): extraction at ss, tt and ff, repair of slew, capacitance, fanout, setup and hold on the extracted parasitics, legalization of the changed cells only and a new route of every net whose pins changed or moved, up to two rounds of diodes and detailed routing where routed nets break the antenna rule (`ECO_ANTENNA_ROUNDS`), with a table of the figures before and after. It fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0). `ECO_ROUTE_ITERATIONS` caps the router, and `make final` places the fill cells in its database. When the router stops on a pin without an access point (DRT-1231), the stage drops every wire and routes again from the guides, once. Its runs on run 28 stopped so twice while it dropped only the named cell's nets (`runs/run28_route_and_eco.rst`); the present form had not ended at this commit's records, so the stage has not yet given a final layout |
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
 | `make check-cases` | shows each project checker failing on its bad input |
 | `make model` | both Murphi models (about 5 minutes) |
