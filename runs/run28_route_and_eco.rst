@@ -106,4 +106,35 @@ Sign-off read of the route without ECO
 
 To read the layout by every sign-off check while the ECO is open, the detailed route was taken through fill, the final report and GDS unchanged, in a separate build folder (ORFS's ``do-5_3_fillcell``, ``do-5_route.sdc``, ``do-finish`` and ``do-gds``, the commands of ``make final``), and ``signoff run signoff/tas.toml`` read it. Its figures are below.
 
-SIGNOFF_RESULTS
+Three ``signoff run --only`` runs, each with its own ``--out``, read the final database and GDS at commit 906eb22; a fourth, with the other layout and timing groups, was stopped by the kernel's out-of-memory killer at 13:46 (with the ECO's session at 18 GB beside it) after its antenna and gate-simulation groups, and was repeated with the ECO stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lvs
+     - pass (2,565 s); the SRAMs are the kit's black boxes. The pending row ``tas:lvs`` had to go, since nothing failed under it
+   * - drc
+     - pass (4,379 s), the kit deck finding nothing; density not checked, and the SRAMs black boxes. The row ``tas:drc`` is gone too
+   * - antenna
+     - open: 1,144 nets over the limit, worst ratio 1,599.72 against 400 on met2
+   * - gatesim
+     - pass, 24 of 24 (the bench on the synthesized and the final netlist)
+   * - size, structure, equiv, lock, placement, grid
+     - pass
+   * - slack at tt and ff
+     - func: setup +6.964 ns at tt, hold +0.198 ns at tt; shift at ff: hold -0.030 ns on a scan shift path (``u_ctx/g_tunnel[12].reserve_q[5]`` to ``u_ctx/g_tunnel[44].reserve_q[2]``), -0.011 ns between two link ports' record registers and -0.003 ns from ``eth_in_tdata[31]``
+   * - electrical at tt
+     - 3,043 pins over the slew limit, 3 over capacitance, 744 over the fanout limit of 20
+   * - slack and electrical at ss
+     - not read: the timing run had not reached the slow corner's extraction when it was stopped for this record. The ECO stage's extraction in the flow's mode gave -1.728 ns (TNS -93.1 ns) and 28,688 pins over the slew limit (above)
+
+The project's clock report on the final report's one SPEF (``runs/excerpts/run28_clock_report.txt``): core_clk 5.710 ns of insertion and 1.251 ns of skew at ss, 3.295 and 0.707 at tt, 2.297 and 0.511 at ff, with clock-pin slews up to 1.261 ns at ss. The routed skew is 0.35 ns above the tree stage's at ss, and over the limit at tt too; the clock nets in the context engine's region were not examined.
+
+What run 28 decided
+-------------------
+
+- The floorplan, the SRAM obstructions and the route give a layout that the kit's DRC deck and LVS pass, which no earlier run did.
+- The global-route stage's antenna rounds leave nets routed far round the context engine, and detailed routing raises the antenna count from 86 to 1,144 nets: both need work at the global-route stage, not only in the ECO.
+- The ECO must repair on extracted parasitics, and its per-cell recovery from DRT-1231 does not converge on this layout.

@@ -348,3 +348,14 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - -
      - ``run24_27_route_and_long_nets.rst``
+   * - 28
+     - main at 428b026 (run 27's RTL and flow, rebuilt on a new machine)
+     - detailed route (no violation); ECO stopped (DRT-1231); sign-off read of the route without ECO through fill and GDS
+     - 109,377 synthesized instances; 264,839 routed
+     - -0.402 and -0.226 (global route before and after repair, flow's view), -1.728 (extracted, before the ECO, flow's mode)
+     - -93.1 (extracted, before the ECO)
+     - -0.086 extracted, before the ECO (flow's mode); signoff on the route without ECO: +0.198 at tt in func, -0.030 at ff in shift
+     - 0 after 50 iterations, none after repair
+     - 0 router violations; kit deck clean and LVS clean on the route without ECO
+     - -
+     - ``run28_route_and_eco.rst``
