@@ -128,7 +128,7 @@ Three ``signoff run --only`` runs, each with its own ``--out``, read the final d
    * - electrical at tt
      - 3,043 pins over the slew limit, 3 over capacitance, 744 over the fanout limit of 20
    * - slack and electrical at ss
-     - not read: the timing run had not reached the slow corner's extraction when it was stopped for this record. The ECO stage's extraction in the flow's mode gave -1.728 ns (TNS -93.1 ns) and 28,688 pins over the slew limit (above)
+     - not read: the timing run had not reached the slow corner's extraction when it was stopped for this record. The ECO stage's extraction in the flow's mode gave -1.728 ns (TNS -93.1 ns) and 28,688 pins over the slew limit (above). OpenSTA in ``func`` mode on the same maximum-RC extraction of the route, outside signoff, gives setup -1.728 ns (TNS -92.0 ns) and hold -0.034 ns (the scan shift path above); the failing setup paths are all in the context engine, from ``lookup_stage_tunnel[1]`` to ``lookup_released_q`` (-1.728 and -1.574 ns) and from ``fin_tunnel_in_q[23]`` to the tunnels' ``record_hit_q`` (-1.20 ns), where the detours are
 
 The project's clock report on the final report's one SPEF (``runs/excerpts/run28_clock_report.txt``): core_clk 5.710 ns of insertion and 1.251 ns of skew at ss, 3.295 and 0.707 at tt, 2.297 and 0.511 at ff, with clock-pin slews up to 1.261 ns at ss. The routed skew is 0.35 ns above the tree stage's at ss, and over the limit at tt too; the clock nets in the context engine's region were not examined.
 

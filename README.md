@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the detailed route of run 28 (main at 428b026, see `runs/run28_route_and_eco.rst`), which the router finished with no violation, before any ECO and fill: four bank-pair rows of buffer SRAMs in the buffer field at the west edge, the link lanes east of them, the context and slot-link SRAMs at the south of the east region, and the context engine and the adapters above them. Run 7's routed layout is in `runs/run7_6_final.png`, run 24's detailed route in `runs/run24_5_2_route.png`, and run 27's placement (the same as run 28's) in `runs/run27_3_place.png`.
 
-**Status: not signed off.** No layout has passed `signoff`. Run 28 (main at 428b026: the RTL after the area restructuring and the flow of run 27, rebuilt on a new machine) is routed in detail with no router violation (64.5 minutes at 14 threads) from a clean global route. Read by `signoff` without its ECO (fill, final report and GDS only), LVS passes for the first time, with the SRAMs as the kit's black boxes, and gate simulation of the final netlist, equivalence, structure, size and placement pass; open are antenna (1,144 nets, against 86 on the global route, because the flow repairs antennas only at the global route), timing (at tt in `func` setup +6.964 and hold +0.198 ns, but 3,043 pins over the slew limit and 744 drivers over the fanout limit; at ff in `shift` hold -0.030 ns on a scan shift path; the slow corner is not yet read by `signoff`, and the ECO stage's extraction gives setup -1.728 ns there in the flow's mode), and the ss clock insertion and skew (5.710 and 1.251 ns routed against 3.5 and 0.6; tt skew 0.707 ns over by 0.107). The kit's DRC deck also finds nothing in its GDS (signoff `drc`, 73 minutes), so the `tas:drc` and `tas:lvs` rows are gone from `signoff/pending`; both will be read again on the ECO'd layout. The extraction shows why the ECO matters: setup at ss -1.728 ns (TNS -93.1 ns) in the flow's mode and 28,688 pins over the slew limit, the worst on nets that the global route's incremental reroutes took far round the context engine (61 nets routed over three times their pin box, 34 of them with antenna diodes). The ECO stage ran on this route for the first time with repair on extracted parasitics; its route of the changed nets left 2,079 gcells over in the context engine's region, and its detailed route stopped twice with DRT-1231 at untouched registers' reset pins, so run 28 has no ECO'd layout (`runs/run28_route_and_eco.rst`). The ECO now routes every net again from the guides after DRT-1231; that form has not run to its end. The size check passes at 101,165 cells. Every bench run passes, the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 99.19% of lines and 98.49% of branches (CI dry runs at 428b026 and 906eb22). Open besides: the context engine's congestion and the detours that it causes, a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (reasoned, no case), and the ss clock insertion (floor 4.14 ns from the Liberty tables).
+**Status: not signed off.** No layout has passed `signoff`. Run 28 (main at 428b026: the RTL after the area restructuring and the flow of run 27, rebuilt on a new machine) is routed in detail with no router violation (64.5 minutes at 14 threads) from a clean global route. Read by `signoff` without its ECO (fill, final report and GDS only), LVS passes for the first time, with the SRAMs as the kit's black boxes, and gate simulation of the final netlist, equivalence, structure, size and placement pass; open are antenna (1,144 nets, against 86 on the global route, because the flow repairs antennas only at the global route), timing (at tt in `func` setup +6.964 and hold +0.198 ns, but 3,043 pins over the slew limit and 744 drivers over the fanout limit; at ff in `shift` hold -0.030 ns on a scan shift path; the slow corner is not yet read by `signoff`; OpenSTA in `func` on the ECO stage's maximum-RC extraction gives setup -1.728 ns and hold -0.034 ns there, every failing setup path inside the context engine), and the ss clock insertion and skew (5.710 and 1.251 ns routed against 3.5 and 0.6; tt skew 0.707 ns over by 0.107). The kit's DRC deck also finds nothing in its GDS (signoff `drc`, 73 minutes), so the `tas:drc` and `tas:lvs` rows are gone from `signoff/pending`; both will be read again on the ECO'd layout. The extraction shows why the ECO matters: setup at ss -1.728 ns (TNS -93.1 ns) in the flow's mode and 28,688 pins over the slew limit, the worst on nets that the global route's incremental reroutes took far round the context engine (61 nets routed over three times their pin box, 34 of them with antenna diodes). The ECO stage ran on this route for the first time with repair on extracted parasitics; its route of the changed nets left 2,079 gcells over in the context engine's region, and its detailed route stopped twice with DRT-1231 at untouched registers' reset pins, so run 28 has no ECO'd layout (`runs/run28_route_and_eco.rst`). The ECO now routes every net again from the guides after DRT-1231; that form has not run to its end. The size check passes at 101,165 cells. Every bench run passes, the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 99.19% of lines and 98.49% of branches (CI dry runs at 428b026 and 906eb22). Open besides: the context engine's congestion and the detours that it causes, a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (reasoned, no case), and the ss clock insertion (floor 4.14 ns from the Liberty tables).
 
 ## RTL freeze
 
