@@ -261,6 +261,12 @@ check-cases: $(APPROVED)
 		2>&1 | tee $(FLOW_BUILD)/cases/check_floorplan.log | grep -q "^check_floorplan: PASS"; then \
 		echo "check-cases: FAIL check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep "^check_floorplan: FAIL\|^  " $(FLOW_BUILD)/cases/check_floorplan.log
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(FLOW_BUILD)/cases/scan_unstitched.odb \
+		openroad -no_init -no_splash -exit tests/cases/scan_unstitched.tcl
+	@if CHECK_ODB=$(FLOW_BUILD)/cases/scan_unstitched.odb $(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		2>&1 | tee $(FLOW_BUILD)/cases/check_scan_unstitched.log | grep -q "^check_floorplan: PASS"; then \
+		echo "check-cases: FAIL check_floorplan passed a placement with no chain stitched"; exit 1; fi
+	@grep "^check_floorplan: FAIL no scan chain is stitched" $(FLOW_BUILD)/cases/check_scan_unstitched.log
 	@if CHECK_ODB=$(RESULTS)/2_floorplan.odb TAS_FLOW=$(ROOT)/flow openroad -no_init -no_splash -exit tests/cases/macro_obstruct_bad.tcl \
 		> $(FLOW_BUILD)/cases/macro_obstruct.log 2>&1; then \
 		echo "check-cases: FAIL macro_obstruct covered a supply strap"; exit 1; fi
@@ -316,7 +322,8 @@ scan-shift: $(RESULTS)/6_final.gds
 	bash scripts/scan_shift.sh $(RESULTS)/6_final.v $(FLOW_BUILD)/scan_shift
 
 clock-report: $(RESULTS)/6_final.gds
-	bash scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)
+	$(HANDOFF_ENV) HANDOFF_STEPS=spef bash scripts/handoff.sh
+	bash scripts/clock_report.sh $(RESULTS)/6_final.odb $(HANDOFF)
 
 signoff: $(RESULTS)/6_final.gds
 	FLOW_BUILD=$(FLOW_BUILD) bash scripts/signoff_all.sh

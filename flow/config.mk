@@ -98,9 +98,8 @@ export POST_DETAIL_PLACE_TCL = $(TAS_FLOW)/connect.tcl
 # Clock tree
 # The leaves and a placed trunk are built before the tree (flow/clock_leaves.tcl), which
 # adds -clk_nets with the trunk's taps, so the tree builder works only below the taps. Its
-# clusters take up to 30 gates and stand-ins over 200 um, which keeps each tap's tree to a
-# root buffer and one cluster level.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 200 \
+# clusters take up to 20 gates and leaves, the SDC's fanout limit, within 200 um.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 200 \
 	-repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TAS_FLOW)/clock_leaves.tcl

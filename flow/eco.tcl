@@ -188,11 +188,8 @@ source $::env(LAYER_PARASITICS_FILE)
 
 repair_design -verbose
 progress "repaired slew, capacitance and fanout"
-set setup_options {}
-if {[info exists ::env(TNS_END_PERCENT)] && $::env(TNS_END_PERCENT) ne ""} {
-    lappend setup_options -repair_tns $::env(TNS_END_PERCENT)
-}
-repair_timing -setup {*}$setup_options -verbose
+# Work on every failing endpoint, not the tree stage's worst tenth
+repair_timing -setup -repair_tns 100 -verbose
 progress "repaired setup"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 progress "repaired hold with a margin of $::env(HOLD_SLACK_MARGIN) ns"

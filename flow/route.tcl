@@ -16,18 +16,29 @@ source $::env(TAS_FLOW)/macro_obstruct.tcl
 
 source $::env(TAS_FLOW)/route_layers.tcl
 
-# Route the clock nets without the tree builder's non-default rules (double width and
-# spacing). With them, the router, once its overflow iterations were spent, dropped them
-# net by net in rounds of three more iterations, over 200 nets in 15 minutes on run 7
-# with no end in sight.
+# Route the tree builder's nets without its non-default rules (double width and spacing),
+# and keep the trunk's own rule from flow/clock_leaves.tcl. With the builder's rules on
+# every clock net, the router, once its overflow iterations were spent, dropped them net
+# by net in rounds of three more iterations, over 200 nets in 15 minutes on run 7 with no
+# end in sight.
 set ndr_nets 0
+set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        continue
+    }
+    if {[$rule getName] eq "clock_trunk"} {
+        incr trunk_nets
+    } else {
         $net setNonDefaultRule NULL
         incr ndr_nets
     }
 }
-puts "tas: non-default rules taken off $ndr_nets nets"
+puts "tas: non-default rules taken off $ndr_nets nets, trunk rule kept on $trunk_nets nets"
+if {$trunk_nets == 0} {
+    error "tas: no net carries the clock_trunk rule"
+}
 
 # The stock global-route step ends with an incremental route (after power recovery) that
 # leaves out the step's arguments, so it stops on the overflow that the first route was

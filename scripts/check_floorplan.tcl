@@ -257,7 +257,7 @@ foreach name {VDD VSS} {
 }
 pass "routing and grid layers"
 
-# Scan chains, once stitched
+# Scan chains, stitched after global placement
 section
 source $::env(TAS_FLOW)/scan.tcl
 set chains 0
@@ -325,7 +325,7 @@ for {set chain 0} {$chain < $::tas::scan_chains} {incr chain} {
     puts "check_floorplan: chain $chain has $length registers"
 }
 if {$chains == 0} {
-    puts "check_floorplan: note scan chains are not stitched yet"
+    fail "no scan chain is stitched, the plan has $::tas::scan_chains"
 } elseif {$chains != $::tas::scan_chains} {
     fail "$chains scan chains are stitched, the plan has $::tas::scan_chains"
 } elseif {$seen != $flops} {

@@ -30,14 +30,20 @@ fi
 mkdir -p "$out"
 rm -f "$out"/clock_report_*.log
 
-# Find the SPEF of a corner: tas_CORNER.spef, or one 6_final.spef for every corner
+# Find the extraction of a corner: tas_CORNER.spef or the hand-off's name for it. The slow
+# corner must be timed on the maximum extraction and the fast one on the minimum, so one
+# SPEF is never taken for every corner.
 spef_for() {
+    local full
+    case $1 in
+        ss) full=ss_100C_1v60 ;;
+        tt) full=tt_025C_1v80 ;;
+        ff) full=ff_n40C_1v95 ;;
+    esac
     if [ -z "$spef_dir" ]; then
         echo ""
-    elif [ -f "$spef_dir/tas_$1.spef" ]; then
-        echo "$spef_dir/tas_$1.spef"
-    elif [ -f "$spef_dir/6_final.spef" ]; then
-        echo "$spef_dir/6_final.spef"
+    elif [ -f "$spef_dir/tas_$full.spef" ]; then
+        echo "$spef_dir/tas_$full.spef"
     else
         echo "$spef_dir/tas_$1.spef"
     fi

@@ -61,9 +61,6 @@ step floorplan env LEGALIZED=1 CHECK_ODB="$results/6_final.odb" TAS_ROOT="$PWD" 
     SLOW_LIB="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib" \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Clock insertion, skew and slew at every corner and mode
-step clock_tree env CLOCK_REPORT_OUT="$out/clock_report" bash scripts/clock_report.sh "$results/6_final.odb" "$results"
-
 # Hold-buffer area
 step hold_buffers env CHECK_ODB="$results/6_final.odb" HOLD_LOG="$logs/4_1_cts.log $logs/5_1_grt.log" \
     openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
@@ -73,6 +70,10 @@ step scan_shift bash scripts/scan_shift.sh "$results/6_final.v" "$out/scan_shift
 
 # Hand-off views from the final database, with their read-back
 step handoff env FLOW_BUILD="$flow_build" HANDOFF_OUT=build/handoff bash scripts/handoff.sh
+
+# Clock insertion, skew and slew at every corner and mode, on the hand-off's extraction of
+# each corner (maximum RC at ss, minimum at ff)
+step clock_tree env CLOCK_REPORT_OUT="$out/clock_report" bash scripts/clock_report.sh "$results/6_final.odb" build/handoff
 
 # Each of these checkers fails on its bad input
 step case_handoff bash tests/cases/handoff_damaged.sh build/handoff "$out/case_handoff"
