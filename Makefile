@@ -297,10 +297,13 @@ model:
 
 # Equivalence of the area restructuring with the RTL before it (same registers, eqy)
 EQUIV_BASE ?= b55d00b
+# The area restructuring as it stood before the later functional mends, which the bench
+# tests
+EQUIV_GATE ?= 223890f
 EQUIV_MODULES ?= tas_ctx_engine tas_slot_mgr tas_link_rx
 
 equiv:
-	@for module in $(EQUIV_MODULES); do bash tests/equiv/equiv.sh $(EQUIV_BASE) $$module || exit 1; done
+	@for module in $(EQUIV_MODULES); do EQUIV_GATE=$(EQUIV_GATE) bash tests/equiv/equiv.sh $(EQUIV_BASE) $$module || exit 1; done
 
 ci: function fourstate place-ci check-cases early
 

@@ -9,19 +9,24 @@ fi
 base=$1
 module=$2
 root=$(cd "$(dirname "$0")/../.." && pwd)
-gate_file=${3:-$root/rtl/$module.sv}
+gate_file=${3:-}
+gate_commit=${EQUIV_GATE:-HEAD}
 work=$(realpath -m "${EQUIV_WORK:-$root/build/equiv}")/$module
 
 rm -rf "$work"
 mkdir -p "$work/gold" "$work/gate"
 
 # Take the gold side from the base commit
-echo "equiv: $module at $base against $gate_file"
+echo "equiv: $module at $base against ${gate_file:-$gate_commit}"
 for file in $(git -C "$root" ls-tree --name-only "$base" rtl/); do
   git -C "$root" show "$base:$file" > "$work/gold/$(basename "$file")"
 done
-cp "$root"/rtl/*.sv "$work/gate/"
-cp "$gate_file" "$work/gate/$module.sv"
+for file in $(git -C "$root" ls-tree --name-only "$gate_commit" rtl/); do
+  git -C "$root" show "$gate_commit:$file" > "$work/gate/$(basename "$file")"
+done
+if [ -n "$gate_file" ]; then
+  cp "$gate_file" "$work/gate/$module.sv"
+fi
 
 # Read each side with the kit cells as black boxes
 read_side() {

@@ -59,17 +59,17 @@ The project needs these installed tools:
 | `make fourstate` | Icarus simulation from unknown state; fails if a control output is unknown after reset |
 | `bash tb/run_slot_monitor.sh [RUN ...]` | the bench's `stall` and `workload` runs (or those named) with a monitor bound to the slot manager's free map, which fails when a slot is handed out while not free or twice (design review, G2); about 5 minutes, outside `signoff` and CI, because the bench of `signoff` may not reach inside the design |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns when the content of its inputs changes; `grt` routes its database again from the start (`flow/reroute.tcl`) when the first route was clean but the incremental routes after timing and antenna repair left overflow, and `route` refuses a global route whose verdict (`5_1_grt.verdict`) is not clean |
-| `make eco` | the ECO stage between detailed routing and fill (`flow/eco.tcl`): extraction at ss, tt and ff, repair of slew, capacitance, fanout, setup and hold on the extracted parasitics, legalization of the changed cells only and a new route of every net whose pins changed or moved, up to two rounds of diodes and detailed routing where routed nets break the antenna rule (`ECO_ANTENNA_ROUNDS`), with a table of the figures before and after. It fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0). `ECO_ROUTE_ITERATIONS` caps the router, and `make final` places the fill cells in its database. When the router stops on a pin without an access point (DRT-1231), the stage drops every wire and routes again from the guides, once. Its runs on run 28 stopped so twice while it dropped only the named cell's nets (`runs/run28_route_and_eco.rst`); the present form had not ended at this commit's records, so the stage has not yet given a final layout |
+| `make eco` | the ECO stage between detailed routing and fill (`flow/eco.tcl`): extraction at ss, tt and ff, repair of slew, capacitance and fanout, of setup on every failing endpoint and of hold on the extracted parasitics, legalization of the changed cells only and a new route of every net whose pins changed or moved, up to two rounds of diodes and detailed routing where routed nets break the antenna rule (`ECO_ANTENNA_ROUNDS`), with a table of the figures before and after. It fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0). `ECO_ROUTE_ITERATIONS` caps the router, and `make final` places the fill cells in its database. When the router stops on a pin without an access point (DRT-1231), the stage drops every wire and routes again from the guides, once. Its runs on run 28 stopped so twice while it dropped only the named cell's nets (`runs/run28_route_and_eco.rst`); the present form had not ended at this commit's records, so the stage has not yet given a final layout |
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
 | `make check-cases` | shows each project checker failing on its bad input |
 | `make model` | both Murphi models (about 5 minutes) |
-| `make equiv` | eqy proofs that the context engine, slot manager and link port equal their RTL at b55d00b, before the area restructuring (same registers; about 20 minutes) |
+| `make equiv` | eqy proofs that the context engine, slot manager and link port after the area restructuring (their RTL at 223890f, `EQUIV_GATE`) equal their RTL at b55d00b, before it (same registers; about 20 minutes). The functional mends after 223890f are tested by the bench |
 | `make wire-rc` | placement and global-route parasitics of the global route compared net by net (`scripts/wire_rc.py`), with setup on each and on the calibrated wire RC of `flow/wire_rc.tcl` |
 | `make route-probe` | a global route of the global placement with five overflow iterations, and its congestion map by region (`scripts/congestion_map.py`) |
 | `make picture` | the layout picture of a stage into `runs/` (`PICTURE_STAGE=3_place`) |
 | `make handoff` | the hand-off views from the final database into `build/handoff` (GDS, LEF abstract, a Liberty model and a SPEF for each corner, netlists with and without supplies, an SDC for each mode), the approved list on both netlists and a read-back of every view; `FLOW_BUILD=...` reads another flow folder without writing to it |
 | `make check-handoff-case` | shows the hand-off read-back failing on a damaged abstract and timing model |
-| `make signoff` | the flow to GDS, then `scripts/signoff_all.sh`: the approved list on every netlist, the floorplan check on the final database, clock insertion and skew at every corner and mode, hold-buffer area, the scan shift simulation, the hand-off views with their read-back, each of these checkers on its bad input, the four-state check, and, beside them, `signoff run signoff/tas.toml` (every group; `SIGNOFF_RECORD=1` adds `--record`, which writes `runs/signoff.csv`); runs outside CI |
+| `make signoff` | the flow to GDS, then `scripts/signoff_all.sh`: the approved list on every netlist, the floorplan check on the final database, hold-buffer area, the scan shift simulation, the hand-off views with their read-back, clock insertion and skew at every corner and mode on the hand-off's extraction of each corner (maximum RC at ss, minimum at ff), each of these checkers on its bad input, the four-state check, and, beside them, `signoff run signoff/tas.toml` (every group; `SIGNOFF_RECORD=1` adds `--record`, which writes `runs/signoff.csv`); runs outside CI |
 
 `build/` holds every generated file and is not committed.
 
