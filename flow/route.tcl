@@ -36,7 +36,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "tas: non-default rules taken off $ndr_nets nets, trunk rule kept on $trunk_nets nets"
-if {$trunk_nets == 0} {
+if {[[ord::get_db_block] findNonDefaultRule clock_trunk] ne "NULL" && $trunk_nets == 0} {
     error "tas: no net carries the clock_trunk rule"
 }
 
