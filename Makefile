@@ -113,7 +113,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global routing, with antenna repair
 $(STAMPS)/grt.hash: FORCE | $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.odb flow/setup.tcl flow/padding.tcl flow/macro_obstruct.tcl flow/route.tcl flow/route_layers.tcl flow/route_post.tcl flow/reroute.tcl flow/connect.tcl,,$(call settings,Detailed routing))
+	$(call stamp,$(RESULTS)/4_cts.odb flow/setup.tcl flow/padding.tcl flow/macro_obstruct.tcl flow/route.tcl flow/route_layers.tcl flow/route_post.tcl flow/reroute.tcl flow/connect.tcl scripts/detours.tcl,,$(call settings,Detailed routing))
 
 # The stage ends with a verdict line, kept in 5_1_grt.verdict once the stage is done: clean,
 # overflow (the first route overflowed, and the repairs were left out), or overflow after

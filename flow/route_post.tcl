@@ -20,6 +20,10 @@ if {!$::tas::route_clean} {
     puts "tas: the global route overflows ($::global_route_congestion_report), so timing and antenna repair are left out"
 }
 
+# Count the nets that the route took far round congestion, before the repairs reroute
+source $::env(TAS_ROOT)/scripts/detours.tcl
+::tas_detour_report "first route"
+
 # Repair setup and hold on the global route's parasitics. The repair after the tree times
 # placement parasitics, and setup read 1.5 ns worse on the global route on runs 7 and 8.
 if {$::env(TAS_ROUTE_REPAIR) && $::tas::route_clean} {
@@ -48,6 +52,7 @@ if {$::env(SKIP_ANTENNA_REPAIR) != 1 && $::tas::route_clean} {
 
 # Tie the new buffers and diodes to the supplies
 global_connect
+::tas_detour_report "after repair"
 
 # The stage's verdict, which the Makefile reads. The marks stay in the database until a
 # later route replaces them, so an overflow in any of the stage's routes counts. When the
