@@ -67,12 +67,12 @@ Both resets are active low, take effect asynchronously, and are released through
      - What it clears
    * - ``core_rst_n``
      - 160 ns (4 ``reg_clk`` cycles)
-     - every core register: enables, counts, queues, free map, open entries, framers, adapters, ``CONTROL`` and counters. The context SRAM keeps its contents.
+     - every core register: enables, counts, queues, free map, open entries, framers, adapters, ``CONTROL`` and counters. The context SRAM keeps its contents, context words 1 to 3 included.
    * - ``reg_rst_n``
      - 160 ns (4 ``reg_clk`` cycles)
      - the register port's handshake only
 
-Keep ``reg_clk`` running during a core reset, because the minimum length is set so that the register side sees the reset before it ends. While the core is in reset, the link ports, ``eth_in`` and ``cbus_in`` take nothing (``eth_in_tready`` and ``cbus_in_ready`` are 0), every ``valid`` output is 0, and the register port answers every access with ``reg_err`` within 4 ``reg_clk`` cycles. A register-port reset alone leaves traffic running with its configuration. After a core reset every tunnel is disabled, so you must configure the tunnels again (see "Software configuration").
+While the core is in reset, the link ports, ``eth_in`` and ``cbus_in`` take nothing (``eth_in_tready`` and ``cbus_in_ready`` are 0), every ``valid`` output is 0, and the register port answers every access with ``reg_err``. The link ports ignore the words at the first two ``core_clk`` edges after ``core_rst_n`` rises and take every word from the fourth. Whether the third is taken depends on where in the cycle ``core_rst_n`` rises, because a rise close to the first edge reaches the reset synchronizer only at the second. A container whose ``sof`` is ignored is ignored with its later words. A register-port reset alone leaves traffic running with its configuration. After a core reset every tunnel is disabled, so you must configure the tunnels again (see "Software configuration").
 
 Modes and scan
 --------------
@@ -98,7 +98,7 @@ Only these two modes are timed. Tie ``scan_mode`` and ``scan_en`` low in operati
 Register port
 -------------
 
-An access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and hold them until ``reg_ack`` rises. The block holds ``reg_ack``, ``reg_rdata`` and ``reg_err`` until you lower ``reg_req``, then lowers ``reg_ack``, and you may start the next access once ``reg_ack`` is low. Only one access is in progress at a time. ``reg_err`` with ``reg_ack`` means that the access changed nothing: an unmapped or unaligned address, a write to a read-only register, a refused context write, or a core in reset. Because the request crosses into the core domain and back, an access takes several ``reg_clk`` cycles.
+An access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and hold them until ``reg_ack`` rises. The block holds ``reg_ack``, ``reg_rdata`` and ``reg_err`` until you lower ``reg_req``, then lowers ``reg_ack``, and you may start the next access once ``reg_ack`` is low. Only one access is in progress at a time. ``reg_err`` with ``reg_ack`` means that the access changed nothing: an unmapped or unaligned address, a write to a read-only register, a refused context write, or a core in reset. The exception is a context write in flight when a core reset starts, which may have been stored. Read word 0 back after the reset. Because the request crosses into the core domain and back, an access takes several ``reg_clk`` cycles, and the tunnel adapter switch interface gives the longest in its section "Register port protocol". ``reg_clk`` may stop between accesses, but not during a core reset, because the minimum length of a core reset is set so that the register side sees the reset before it ends.
 
 Port timing
 -----------

@@ -274,14 +274,16 @@ A control message carries at most 256 bytes. On ``cbus_in`` every word carries t
    * - ``reg_err``
      - out
      - 1
-     - with ``reg_ack``, the access failed and changed nothing
+     - with ``reg_ack``, the access failed and changed nothing, except that a context write in flight when a core reset starts may have been stored. Read word 0 back after the reset.
 
 Register port protocol
 ----------------------
 
 An access is a four-phase handshake. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until ``reg_ack`` rises. The block raises ``reg_ack`` with ``reg_rdata`` and ``reg_err``, and holds them until you lower ``reg_req``. The block then lowers ``reg_ack``, and the next access may start once ``reg_ack`` is low. Only one access is in progress at a time, so register accesses never meet each other.
 
-An access fails with ``reg_err`` and changes nothing when its address is unmapped or not word aligned, when it writes a read-only register, when it is refused by a rule below, or when the core domain is in reset. While the core is in reset the block answers within 4 ``reg_clk`` cycles. After a register-port reset alone, the block accepts a new access once the core side has finished the one in flight.
+``reg_ack`` rises at most 8 ``reg_clk`` cycles after the first rising edge of ``reg_clk`` at which ``reg_req`` is high. A ``TUNNEL_STATUS`` read also waits for a core cycle in which the record server sends no record, which can take up to 52 core cycles, and takes at most 24 ``reg_clk`` cycles. After a register-port reset alone, the block accepts a new access once the core side has finished the one in flight, and the first access takes at most 27 ``reg_clk`` cycles.
+
+An access fails with ``reg_err`` and changes nothing when its address is unmapped or not word aligned, when it writes a read-only register, when it is refused by a rule below, or when the core domain is in reset. While the core is in reset, ``reg_ack`` rises at most 4 ``reg_clk`` cycles after the first rising edge of ``reg_clk`` at which ``reg_req`` is high. A context write in flight when a core reset starts is the exception, because it may have been stored although it ends with ``reg_err``. Read word 0 back after the reset.
 
 Registers
 ---------

@@ -526,12 +526,12 @@ In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both are
      - What it clears
    * - ``core_rst_n``
      - 4 ``reg_clk`` cycles (160 ns)
-     - every core register: enables, counts, queues, free map (all slots free), open entries, framers, adapters, core-side registers (``CONTROL`` to its reset value, counters to 0). The context SRAM keeps its contents.
+     - every core register: enables, counts, queues, free map (all slots free), open entries, framers, adapters, core-side registers (``CONTROL`` to its reset value, counters to 0). The context SRAM keeps its contents, context words 1 to 3 included.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (160 ns)
      - the register port's own handshake state only
 
-The core reset is 4 register-port cycles long so that the register side sees the core in reset before it can end. While the core is in reset, the link ports, the downstream slaves and the adapters accept and send nothing (``eth_in_tready`` and ``cbus_in_ready`` are 0, every ``valid`` output is 0), and the register port answers every access with ``reg_err`` within 4 ``reg_clk`` cycles instead of waiting. An access in flight when the core reset starts ends with ``reg_err``. A register-port reset alone leaves traffic running with its configuration. An access in flight when it starts is abandoned: the core side completes it without raising its acknowledge, and the register side accepts no new access until the core side's acknowledge has returned to 0.
+The core reset is 4 register-port cycles long so that the register side sees the core in reset before it can end. While the core is in reset, the link ports, the downstream slaves and the adapters accept and send nothing (``eth_in_tready`` and ``cbus_in_ready`` are 0, every ``valid`` output is 0), and the register port answers every access with ``reg_err`` instead of waiting for the core. An access in flight when the core reset starts ends with ``reg_err``, unless the core's acknowledge was already on its way to ``reg_clk``, and then it ends normally. The core may still have carried out an access that ends with ``reg_err``. The reset clears every register that such an access can change except the context SRAM, so a context write in flight when a core reset starts may have been stored, with the counts in words 1 to 3 cleared in whole or in part. Read word 0 back after the reset. A register-port reset alone leaves traffic running with its configuration. An access in flight when it starts is abandoned: the core side completes it without raising its acknowledge, and the register side accepts no new access until the core side's acknowledge has returned to 0.
 
 The register side learns of a core reset, and of its end, through a two-flop synchronizer, so an access that starts within 4 ``reg_clk`` cycles after ``core_rst_n`` rises may still be answered with ``reg_err``. A later access completes normally.
 
