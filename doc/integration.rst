@@ -160,7 +160,7 @@ Video sinks
 Ethernet MAC
 ~~~~~~~~~~~~
 
-On ``eth_out`` frames are never interleaved, and ``tlast`` marks each frame's last beat. On ``eth_in`` the MAC must keep ``eth_in_tdest`` constant for a whole frame, send four bytes in every beat but the last, and give the last beat a ``tkeep`` that is contiguous from byte 0. ``eth_in_tready`` may stay low while the tunnel waits for downstream credit. A frame for a disabled tunnel or a tunnel of another class is taken and dropped, and counted in ``DS_DROPS``.
+On ``eth_out`` frames are never interleaved, and ``tlast`` marks each frame's last beat. On ``eth_in`` the MAC must keep ``eth_in_tdest`` constant for a whole frame, send four bytes in every beat but the last, and give the last beat a ``tkeep`` that is contiguous from byte 0 and may be 0. ``eth_in_tready`` may stay low while the tunnel waits for downstream credit. A frame for a disabled tunnel or a tunnel of another class is taken and dropped, and counted in ``DS_DROPS``.
 
 Control-bus bridge
 ~~~~~~~~~~~~~~~~~~

@@ -78,7 +78,7 @@ Ports
    * - ``pcsN_rx_sof``
      - in
      - 1
-     - the word is word 0 of a container
+     - the word is word 0 of a container, ignored while ``pcsN_rx_valid`` is 0
    * - ``pcsN_tx_data``
      - out
      - 8
@@ -132,7 +132,7 @@ On ``pcsN_tx`` the downstream sent count of a record counts exactly the data con
      - 1
      - sink takes the beat
 
-A video port carries the packets of every tunnel routed to it, and tunnels interleave on it only at container boundaries. An aborted packet ends with ``tlast`` and ``tuser``, either on the last beat of its last queued container or in a beat of its own with ``tkeep`` 0. With ``vidN_tready`` high, a container's first payload beat is taken at most 12 ``core_clk`` cycles after the edge that samples its last word on ``pcsN_rx_data``, as long as the block holds no other container and no other container was on the same link in the 32 cycles before. An idle timeout or enable clear that aborts another tunnel's packet does not break that condition, and neither does the closing beat that follows it. The bound also holds for a container that first aborts its own tunnel's open packet, whose closing beat then comes ahead of the container.
+A video port carries the packets of every tunnel routed to it, and tunnels interleave on it only at container boundaries. An aborted packet ends with ``tlast`` and ``tuser``, either on the last beat of its last queued container or in a beat of its own with ``tkeep`` 0. With ``vidN_tready`` high, a container's first payload beat is taken at most 12 ``core_clk`` cycles after the edge that samples its last word on ``pcsN_rx_data``, as long as the block holds no other data container, upstream or downstream (its own credit containers do not count), and no other container was on the same link in the 32 cycles before. An idle timeout or enable clear that aborts another tunnel's packet does not break that condition, and neither does the closing beat that follows it. The bound also holds for a container that first aborts its own tunnel's open packet, whose closing beat then comes ahead of the container.
 
 .. list-table:: Ethernet ports, north edge, AXI4-Stream
    :header-rows: 1
@@ -172,7 +172,7 @@ A video port carries the packets of every tunnel routed to it, and tunnels inter
    * - ``eth_in_tkeep``
      - in
      - 4
-     - valid bytes; all ones except in a frame's last beat
+     - valid bytes, all ones except in a frame's last beat, whose ``tkeep`` is contiguous from byte 0 and may be 0
    * - ``eth_in_tlast``
      - in
      - 1
@@ -410,9 +410,9 @@ Where requests meet
    * - Requests
      - Outcome
    * - An enable change and a container header of that tunnel in the same cycle
-     - order free; a container accepted at its header is delivered, unless it continues a packet that the clearing of the enable aborts first, in which case it is dropped and its slot freed without credit, because the tunnel starts again in a new epoch
+     - order free; a container accepted at its header is delivered, unless it continues a packet that the clearing of the enable aborts first, in which case it is dropped and counted in ``DROPS`` and the tunnel's dropped count, its slot freed without credit, because the tunnel starts again in a new epoch
    * - An enable clear that comes after a container's lookup and before its decision
-     - the container is decided on its lookup, so a packet of one fragment is delivered; a packet that it opens or continues is aborted as with every other open packet of the tunnel (counted in ``ABORTS`` and the aborted count, a video packet closed with ``tlast`` and ``tuser``), and a last fragment that continues a packet is then dropped and its slot freed without credit
+     - the container is decided on its lookup, so a packet of one fragment is delivered; a packet that it opens or continues is aborted as with every other open packet of the tunnel (counted in ``ABORTS`` and the aborted count, a video packet closed with ``tlast`` and ``tuser``), and a last fragment that continues a packet is then dropped and counted in ``DROPS`` and the tunnel's dropped count, its slot freed without credit
    * - An enable clear, or a context write after it, while a downstream container of that tunnel is waiting for credit or a framer, or is being assembled
      - the container is discarded with the rest of its packet and counted once in ``DS_DROPS``. It takes no downstream credit, so no record of the new epoch counts it. A container already handed to its framer is sent in the old epoch on the old link (see the enable registers above)
    * - A tunnel moved to another port while the closing beat of its aborted video packet still waits behind the old port's ``tready``

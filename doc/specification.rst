@@ -83,10 +83,10 @@ A container is 16 words of 32 bits (64 bytes). Word 0 is the header, word 1 is r
      - tunnel ID, 0 to 63 (0 in a credit container)
    * - 23
      - first
-     - first fragment of a packet
+     - first fragment of a packet (1 in a credit container, ignored on receive)
    * - 22
      - last
-     - last fragment of a packet
+     - last fragment of a packet (1 in a credit container, ignored on receive)
    * - 21:16
      - length
      - payload bytes, 0 to 52 (52 in a credit container)
@@ -179,7 +179,7 @@ A tunnel is a member of link ``L`` when it is enabled and its context names link
 
 The context engine reads records ahead of need into a queue of four records in each reverse framer (``RECORD_QUEUE_DEPTH`` in ``tas_pkg``), because the framers sit across the buffer field from the engine and a record asked for two bytes ahead would arrive late. The free entries of a framer's queue are the engine's credit for that framer. The engine sends a record only while it holds a credit, and the framer returns one credit for each record that it takes from its queue.
 
-The engine fills a queue 13 records at a time, one credit container's worth. It starts a new set for link ``L`` when a member's record is pending and not already queued or on its way, or when the link's refresh interval (``CONTROL.refresh``) has passed since it started the last set. A set carries the next 13 members in tunnel order, starting after the last member read for the previous set and stopping once every member has been included; unused records are 0. Every enabled tunnel's record is therefore sent at least once per refresh interval while the link has at most 13 members. The framer starts a credit container at a container boundary only when its queue is full. Each record that it takes frees an entry, which the engine fills again within 12 cycles, while the record that the entry will hold is due 16 cycles later, so no record is ever late.
+The engine fills a queue 13 records at a time, one credit container's worth. It starts a new set for link ``L`` when a member's record is pending and not already queued or on its way, or when the link's refresh interval (``CONTROL.refresh``) has passed since it started the last set. A set carries the next 13 members in tunnel order, starting after the last member read for the previous set and stopping once every member has been included. Unused records are 0 and may stand in any of the 13 places. Every enabled tunnel's record is therefore sent at least once per refresh interval while the link has at most 13 members. The framer starts a credit container at a container boundary only when its queue is full. Each record that it takes frees an entry, which the engine fills again within 12 cycles, while the record that the entry will hold is due 16 cycles later, so no record is ever late.
 
 A record clears its tunnel's pending flag only when the framer reports it sent, and only if nothing has set the flag since the tunnel's latest record was read. The engine keeps a fetched flag for each tunnel for this. The fetched flag is set when a record of the tunnel is read, and it is cleared whenever the pending flag is set (a change of the released count, or an enable) and when the context is written. A sent record clears the pending flag only while the fetched flag is set. Otherwise the pending flag stays set, and the tunnel's record goes out again in a later credit container.
 
@@ -372,7 +372,7 @@ A container of length 0 sends nothing unless it closes its packet, in which case
 Downstream
 ----------
 
-``eth_in`` and ``cbus_in`` each feed an assembler behind a registered ready output with a two-entry skid buffer. The first beat of a packet names its tunnel (``eth_in_tdest``, ``cbus_in_tunnel``), which must stay the same until the last beat. Every ``eth_in`` beat but the last of a packet carries four bytes, and a last beat's ``tkeep`` is contiguous from byte 0. The packet is cut into containers of 52 bytes (13 Ethernet beats or 26 control beats) and a shorter final one.
+``eth_in`` and ``cbus_in`` each feed an assembler behind a registered ready output with a two-entry skid buffer. The first beat of a packet names its tunnel (``eth_in_tdest``, ``cbus_in_tunnel``), which must stay the same until the last beat. Every ``eth_in`` beat but the last of a packet carries four bytes, and a last beat's ``tkeep`` is contiguous from byte 0 and may be 0. The packet is cut into containers of 52 bytes (13 Ethernet beats or 26 control beats) and a final one with the rest, which is full when the length is a multiple of 52. A last beat with ``tkeep`` 0 closes the packet in the container that holds the beat, which has length 0 when the bytes before it are a multiple of 52.
 
 Before each container the assembler looks up the tunnel. A packet whose tunnel is disabled or of another class (Ethernet for ``eth_in``, control for ``cbus_in``) is accepted and discarded to its last beat and counted in ``DS_DROPS``. Otherwise the assembler waits until the tunnel has downstream credit (its downstream sent count minus the far end's released count is below its downstream limit) and the framer of the tunnel's link has a free buffer. It then claims the framer, fills its buffer and hands the container over with ``fw_done``. The credit is taken at the handover. ``ds_take_valid`` pulses with the tunnel in the next cycle, and the engine's sent count rises by one two cycles later. The container's sequence number is the count that its lookup read, which is the count before it, because only the tunnel's own assembler takes that tunnel's credit and its next lookup reads the count at least two cycles after the step. The two assemblers work independently and may fill two framers at once. When both are ready to hand over in the same cycle, the control-bus assembler waits one cycle, so the engine gets one take a cycle.
 
@@ -410,7 +410,7 @@ A container that was handed over by cycle ``a + 2`` is sent on its old link in i
 Latency
 -------
 
-The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention, that is with no other container in the block and no container on the same link in the 32 cycles before. A credit container just ahead on the same link delays the next container by up to 7 cycles, because its 13 records leave the write staging ahead of the next container's payload, at most five of them waiting for the context engine's answer at a time. With at most one command and two statistics events queued the records are passed one a cycle, in cycles 1 to 13 after the credit container's CRC word. The 7 cycles are derived for the slower rate of five records in every six cycles, which holds with two commands or three events queued. The records are then passed in cycles 1 to 15, so the next container's seven slot words leave the staging one a cycle from its own cycle 0 and the last one is written in cycle 7. It is then decided in cycle 8 instead of cycle 1. The record answers alone would allow the decision in cycle 6, since the last answer is taken in cycle 4 and the prepared decision is fresh again two cycles later. A timeout that comes due meanwhile is taken beside the records and never pauses them (section "Entry actions"). This figure is derived from the RTL and is not measured by the testbench. In the table, cycle ``k`` lies between edges ``k`` and ``k + 1``.
+The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention, that is while the block holds no other data container, upstream or downstream (its own credit containers do not count), and no other container was on the same link in the 32 cycles before. A credit container just ahead on the same link delays the next container by up to 7 cycles, because its 13 records leave the write staging ahead of the next container's payload, at most five of them waiting for the context engine's answer at a time. With at most one command and two statistics events queued the records are passed one a cycle, in cycles 1 to 13 after the credit container's CRC word. The 7 cycles are derived for the slower rate of five records in every six cycles, which holds with two commands or three events queued. The records are then passed in cycles 1 to 15, so the next container's seven slot words leave the staging one a cycle from its own cycle 0 and the last one is written in cycle 7. It is then decided in cycle 8 instead of cycle 1. The record answers alone would allow the decision in cycle 6, since the last answer is taken in cycle 4 and the prepared decision is fresh again two cycles later. A timeout that comes due meanwhile is taken beside the records and never pauses them (section "Entry actions"). This figure is derived from the RTL and is not measured by the testbench. In the table, cycle ``k`` lies between edges ``k`` and ``k + 1``.
 
 .. list-table:: Uncontended pipeline
    :header-rows: 1
