@@ -186,7 +186,7 @@ Software configuration
 
 After a core reset, configure the block in this order:
 
-1. Write ``CONTROL`` with ``idle_timeout`` more than twice ``refresh``, and ``POOL`` with each link's video pool.
+1. Write ``CONTROL`` with an ``idle_timeout`` that keeps the rule of the specification, section "Open entries", and ``POOL`` with each link's video pool.
 2. For each tunnel that you will use, read its context word 0 and write it back with the class, link, video port, reserve, downstream limit and an epoch one higher than the one read (modulo 16). The context SRAM keeps the old epoch through the reset.
 3. Check the reserves. The reserves of the tunnels that you will enable plus the four pools must not exceed 248 slots, an Ethernet tunnel needs a reserve of at least 30 and a control tunnel at least 5.
 4. Set the tunnels' bits in ``ENABLE0`` and ``ENABLE1``, and read them back. A bit whose context was not written stays 0.

@@ -268,7 +268,7 @@ Open entries
 
 Each port has ``OPEN_ENTRIES`` open entries. An entry holds an open packet of one tunnel: its tunnel, class, reserve, the number of fragments taken, the first and last slots of its chain (store-and-forward classes), and an idle timer. A first fragment takes a free entry, unless it is also the last. If the tunnel already has an open entry, that packet is aborted and the entry is reused for the new packet. A last fragment frees its entry. An entry is never shared between tunnels, so a link interleaves at most ``OPEN_ENTRIES`` tunnels.
 
-The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. It also runs while the tunnel is disabled, so a disabled tunnel's open packet times out and frees its entry. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted, a few cycles later as "Entry actions" gives, so the timeout is a minimum. A timeout of 0 disables the timer. The timeout must be more than twice the refresh interval plus one credit loop (256 cycles), so that a lost credit container is resent, and a freed slot's credit has reached the far end, before the timer can expire. The timer restarts when the framer sends the pending record, which is up to one credit container before the far end holds the credit.
+The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. It also runs while the tunnel is disabled, so a disabled tunnel's open packet times out and frees its entry. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted, a few cycles later as "Entry actions" gives, so the timeout is a minimum. A timeout of 0 disables the timer. While the record is pending the timer stops, and it counts on, without starting over, from 3 cycles after the record's first byte on ``pcsN_tx``, which is up to one credit container before the far end holds the credit. On a link of at most 13 members the timeout must be more than twice the refresh interval plus one credit loop (337 cycles, section "Credit arithmetic"), so that a lost credit container is resent, and a freed slot's credit has reached the far end, before the timer can expire. With a refresh interval of 0 the rule asks for more than one credit loop, which covers only the credit containers that arrive. No lost credit container is then resent, because the link sends a credit container only when a member's record becomes pending, and a tunnel whose far end waits for the credit of a lost one can have its open packet aborted by the timer.
 
 Aborts
 ~~~~~~
