@@ -83,10 +83,10 @@ A container is 16 words of 32 bits (64 bytes). Word 0 is the header, word 1 is r
      - tunnel ID, 0 to 63 (0 in a credit container)
    * - 23
      - first
-     - first fragment of a packet
+     - first fragment of a packet (1 in a credit container, ignored on receive)
    * - 22
      - last
-     - last fragment of a packet
+     - last fragment of a packet (1 in a credit container, ignored on receive)
    * - 21:16
      - length
      - payload bytes, 0 to 52 (52 in a credit container)
@@ -179,7 +179,7 @@ A tunnel is a member of link ``L`` when it is enabled and its context names link
 
 The context engine reads records ahead of need into a queue of four records in each reverse framer (``RECORD_QUEUE_DEPTH`` in ``tas_pkg``), because the framers sit across the buffer field from the engine and a record asked for two bytes ahead would arrive late. The free entries of a framer's queue are the engine's credit for that framer. The engine sends a record only while it holds a credit, and the framer returns one credit for each record that it takes from its queue.
 
-The engine fills a queue 13 records at a time, one credit container's worth. It starts a new set for link ``L`` when a member's record is pending and not already queued or on its way, or when the link's refresh interval (``CONTROL.refresh``) has passed since it started the last set. A set carries the next 13 members in tunnel order, starting after the last member read for the previous set and stopping once every member has been included; unused records are 0. Every enabled tunnel's record is therefore sent at least once per refresh interval while the link has at most 13 members. The framer starts a credit container at a container boundary only when its queue is full. Each record that it takes frees an entry, which the engine fills again within 12 cycles, while the record that the entry will hold is due 16 cycles later, so no record is ever late.
+The engine fills a queue 13 records at a time, one credit container's worth. It starts a new set for link ``L`` when a member's record is pending and not already queued or on its way, or when the link's refresh interval (``CONTROL.refresh``) has passed since it started the last set. A set carries the next 13 members in tunnel order, starting after the last member read for the previous set and stopping once every member has been included. Unused records are 0 and may stand in any of the 13 places. Every enabled tunnel's record is therefore sent at least once per refresh interval while the link has at most 13 members. The framer starts a credit container at a container boundary only when its queue is full. Each record that it takes frees an entry, which the engine fills again within 12 cycles, while the record that the entry will hold is due 16 cycles later, so no record is ever late.
 
 A record clears its tunnel's pending flag only when the framer reports it sent, and only if nothing has set the flag since the tunnel's latest record was read. The engine keeps a fetched flag for each tunnel for this. The fetched flag is set when a record of the tunnel is read, and it is cleared whenever the pending flag is set (a change of the released count, or an enable) and when the context is written. A sent record clears the pending flag only while the fetched flag is set. Otherwise the pending flag stays set, and the tunnel's record goes out again in a later credit container.
 
@@ -268,7 +268,7 @@ Open entries
 
 Each port has ``OPEN_ENTRIES`` open entries. An entry holds an open packet of one tunnel: its tunnel, class, reserve, the number of fragments taken, the first and last slots of its chain (store-and-forward classes), and an idle timer. A first fragment takes a free entry, unless it is also the last. If the tunnel already has an open entry, that packet is aborted and the entry is reused for the new packet. A last fragment frees its entry. An entry is never shared between tunnels, so a link interleaves at most ``OPEN_ENTRIES`` tunnels.
 
-The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. It also runs while the tunnel is disabled, so a disabled tunnel's open packet times out and frees its entry. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted, a few cycles later as "Entry actions" gives, so the timeout is a minimum. A timeout of 0 disables the timer. The timeout must be more than twice the refresh interval plus one credit loop (256 cycles), so that a lost credit container is resent, and a freed slot's credit has reached the far end, before the timer can expire. The timer restarts when the framer sends the pending record, which is up to one credit container before the far end holds the credit.
+The idle timer counts core cycles since the entry's last fragment, but only while the far end holds credit for the tunnel: the tunnel's occupancy is below its reserve (or, for video, the link's pool has room) and its record is not pending. It also runs while the tunnel is disabled, so a disabled tunnel's open packet times out and frees its entry. A stalled egress port or a wait for credit therefore never aborts a packet. When the timer reaches ``CONTROL.idle_timeout`` the packet is aborted, a few cycles later as "Entry actions" gives, so the timeout is a minimum. A timeout of 0 disables the timer. While the record is pending the timer stops, and it counts on, without starting over, from 3 cycles after the record's first byte on ``pcsN_tx``, which is up to one credit container before the far end holds the credit. On a link of at most 13 members the timeout must be more than twice the refresh interval plus one credit loop (337 cycles, section "Credit arithmetic"), so that a lost credit container is resent, and a freed slot's credit has reached the far end, before the timer can expire. With a refresh interval of 0 the rule asks for more than one credit loop, which covers only the credit containers that arrive. No lost credit container is then resent, because the link sends a credit container only when a member's record becomes pending, and a tunnel whose far end waits for the credit of a lost one can have its open packet aborted by the timer.
 
 Aborts
 ~~~~~~
@@ -372,7 +372,7 @@ A container of length 0 sends nothing unless it closes its packet, in which case
 Downstream
 ----------
 
-``eth_in`` and ``cbus_in`` each feed an assembler behind a registered ready output with a two-entry skid buffer. The first beat of a packet names its tunnel (``eth_in_tdest``, ``cbus_in_tunnel``), which must stay the same until the last beat. Every ``eth_in`` beat but the last of a packet carries four bytes, and a last beat's ``tkeep`` is contiguous from byte 0. The packet is cut into containers of 52 bytes (13 Ethernet beats or 26 control beats) and a shorter final one.
+``eth_in`` and ``cbus_in`` each feed an assembler behind a registered ready output with a two-entry skid buffer. The first beat of a packet names its tunnel (``eth_in_tdest``, ``cbus_in_tunnel``), which must stay the same until the last beat. Every ``eth_in`` beat but the last of a packet carries four bytes, and a last beat's ``tkeep`` is contiguous from byte 0 and may be 0. The packet is cut into containers of 52 bytes (13 Ethernet beats or 26 control beats) and a final one with the rest, which is full when the length is a multiple of 52. A last beat with ``tkeep`` 0 closes the packet in the container that holds the beat, which has length 0 when the bytes before it are a multiple of 52.
 
 Before each container the assembler looks up the tunnel. A packet whose tunnel is disabled or of another class (Ethernet for ``eth_in``, control for ``cbus_in``) is accepted and discarded to its last beat and counted in ``DS_DROPS``. Otherwise the assembler waits until the tunnel has downstream credit (its downstream sent count minus the far end's released count is below its downstream limit) and the framer of the tunnel's link has a free buffer. It then claims the framer, fills its buffer and hands the container over with ``fw_done``. The credit is taken at the handover. ``ds_take_valid`` pulses with the tunnel in the next cycle, and the engine's sent count rises by one two cycles later. The container's sequence number is the count that its lookup read, which is the count before it, because only the tunnel's own assembler takes that tunnel's credit and its next lookup reads the count at least two cycles after the step. The two assemblers work independently and may fill two framers at once. When both are ready to hand over in the same cycle, the control-bus assembler waits one cycle, so the engine gets one take a cycle.
 
@@ -410,7 +410,7 @@ A container that was handed over by cycle ``a + 2`` is sent on its old link in i
 Latency
 -------
 
-The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention, that is with no other container in the block and no container on the same link in the 32 cycles before. A credit container just ahead on the same link delays the next container by up to 7 cycles, because its 13 records leave the write staging ahead of the next container's payload, at most five of them waiting for the context engine's answer at a time. With at most one command and two statistics events queued the records are passed one a cycle, in cycles 1 to 13 after the credit container's CRC word. The 7 cycles are derived for the slower rate of five records in every six cycles, which holds with two commands or three events queued. The records are then passed in cycles 1 to 15, so the next container's seven slot words leave the staging one a cycle from its own cycle 0 and the last one is written in cycle 7. It is then decided in cycle 8 instead of cycle 1. The record answers alone would allow the decision in cycle 6, since the last answer is taken in cycle 4 and the prepared decision is fresh again two cycles later. A timeout that comes due meanwhile is taken beside the records and never pauses them (section "Entry actions"). This figure is derived from the RTL and is not measured by the testbench. In the table, cycle ``k`` lies between edges ``k`` and ``k + 1``.
+The latency of a container is the number of core cycles from the clock edge that samples its last word at the link pins to the edge at which its first payload beat is taken at a video port, with ``tready`` high. The bound is 12 cycles without contention, that is while the block holds no other data container, upstream or downstream (its own credit containers do not count), and no other container was on the same link in the 32 cycles before. A credit container just ahead on the same link delays the next container by up to 7 cycles, because its 13 records leave the write staging ahead of the next container's payload, at most five of them waiting for the context engine's answer at a time. With at most one command and two statistics events queued the records are passed one a cycle, in cycles 1 to 13 after the credit container's CRC word. The 7 cycles are derived for the slower rate of five records in every six cycles, which holds with two commands or three events queued. The records are then passed in cycles 1 to 15, so the next container's seven slot words leave the staging one a cycle from its own cycle 0 and the last one is written in cycle 7. It is then decided in cycle 8 instead of cycle 1. The record answers alone would allow the decision in cycle 6, since the last answer is taken in cycle 4 and the prepared decision is fresh again two cycles later. A timeout that comes due meanwhile is taken beside the records and never pauses them (section "Entry actions"). This figure is derived from the RTL and is not measured by the testbench. In the table, cycle ``k`` lies between edges ``k`` and ``k + 1``.
 
 .. list-table:: Uncontended pipeline
    :header-rows: 1
@@ -526,12 +526,12 @@ In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both are
      - What it clears
    * - ``core_rst_n``
      - 4 ``reg_clk`` cycles (160 ns)
-     - every core register: enables, counts, queues, free map (all slots free), open entries, framers, adapters, core-side registers (``CONTROL`` to its reset value, counters to 0). The context SRAM keeps its contents.
+     - every core register: enables, counts, queues, free map (all slots free), open entries, framers, adapters, core-side registers (``CONTROL`` to its reset value, counters to 0). The context SRAM keeps its contents, context words 1 to 3 included.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (160 ns)
      - the register port's own handshake state only
 
-The core reset is 4 register-port cycles long so that the register side sees the core in reset before it can end. While the core is in reset, the link ports, the downstream slaves and the adapters accept and send nothing (``eth_in_tready`` and ``cbus_in_ready`` are 0, every ``valid`` output is 0), and the register port answers every access with ``reg_err`` within 4 ``reg_clk`` cycles instead of waiting. An access in flight when the core reset starts ends with ``reg_err``. A register-port reset alone leaves traffic running with its configuration. An access in flight when it starts is abandoned: the core side completes it without raising its acknowledge, and the register side accepts no new access until the core side's acknowledge has returned to 0.
+The core reset is 4 register-port cycles long so that the register side sees the core in reset before it can end. While the core is in reset, the link ports, the downstream slaves and the adapters accept and send nothing (``eth_in_tready`` and ``cbus_in_ready`` are 0, every ``valid`` output is 0), and the register port answers every access with ``reg_err`` instead of waiting for the core. An access in flight when the core reset starts ends with ``reg_err``, unless the core's acknowledge was already on its way to ``reg_clk``, and then it ends normally. The core may still have carried out an access that ends with ``reg_err``. The reset clears every register that such an access can change except the context SRAM, so a context write in flight when a core reset starts may have been stored, with the counts in words 1 to 3 cleared in whole or in part. Read word 0 back after the reset. A register-port reset alone leaves traffic running with its configuration. An access in flight when it starts is abandoned: the core side completes it without raising its acknowledge, and the register side accepts no new access until the core side's acknowledge has returned to 0.
 
 The register side learns of a core reset, and of its end, through a two-flop synchronizer, so an access that starts within 4 ``reg_clk`` cycles after ``core_rst_n`` rises may still be answered with ``reg_err``. A later access completes normally.
 
