@@ -185,7 +185,7 @@ A record clears its tunnel's pending flag only when the framer reports it sent, 
 
 The framer reports only the tunnel of a sent record (``rs_sent_tunnel``), so a record read before a context write or an enable cannot be told from a current one. Such a record finds the fetched flag clear and leaves the pending flag set, so the record with the new epoch always goes out. On one link a tunnel has at most one record queued, because a set holds 13 records and a queue four. A record sent on a link can therefore clear the flag only when it is the latest record of its tunnel, with one exception. When the new context names another link, the old record, still queued on the old link, can clear the flag after the new record has been read into the new link's queue. The new record is then sent within about one credit container, and until then the flag reads 0 early.
 
-The downstream sent count in a record counts a container only once it is on the link, so the far end never counts as lost a container that is still to come. The engine leaves out the container that it has taken for the tunnel but whose payload has not yet left the framer's buffer, until a context write of the tunnel clears the counts. That container was counted in the old epoch, and the new epoch's count starts at 0 without it. A record read shortly before a container of its tunnel starts, or while the container's payload is still in the buffer, can therefore count one too few. The framer corrects it with the sequence number plus one of its last data container, which it puts into the sent field of every record of that tunnel and epoch that it sends before the end of the next credit container. If no record is queued when the data container ends, the framer drops the correction at that end instead.
+The downstream sent count in a record counts a container only once it is on the link, so the far end never counts as lost a container that is still to come. The engine leaves out the container that it has taken for the tunnel but whose payload has not yet left the framer's buffer, until a context write of the tunnel clears the counts. That container was counted in the old epoch, and the new epoch's count starts at 0 without it. A record read shortly before a container of its tunnel starts, or while the container's payload is still in the buffer, can therefore count one too few. The framer corrects it with the sequence number plus one of its last data container, which it puts into the sent field of every valid record of that tunnel and epoch that it sends before the end of the next credit container. If no record is queued when the data container ends, the framer drops the correction at that end instead.
 
 That window holds every record that needs the correction. Counting the data container's first byte as cycle 0, the engine counts the container from cycle 58, because the framer returns the buffer credit in cycle 56 and the engine registers it. A record enters the framer's queue 4 cycles after it is read, so every unsent record read before cycle 58 is queued by cycle 61. A queued record makes the next container a credit container, and that container starts with the four queued records. A record read later counts the container in the engine itself, or carries a newer epoch. The window is also short enough. The next credit container starts within about 12 cycles of the data container's end, since the engine fills the rest of the queue in that time, so the window closes within about 150 cycles of the data container's start. A tunnel's epoch returns only after 16 context writes, each a register access of at least about 20 core cycles, which take at least about 320 cycles. A correction that outlived the window would put the old container's count into the first record of the epoch that returns. The far end would then take a container as sent that never went out in that epoch and report it released, and the block's outstanding count for the tunnel would become 0 - 1 = 1023 (design review, F3).
 

@@ -225,7 +225,7 @@ module tas_rev_framer
     end
   end
 
-  // Count the last data container in a record of its tunnel. The engine counts a container only once
+  // Count the last data container in a valid record of its tunnel. The engine counts a container only once
   // its payload has left the buffer, so a record read while it was on the link falls one short.
   // Every such record is queued by the container's end and goes out in the next credit container.
   // The count is dropped after that credit container, or at the data container's end with an empty
@@ -253,7 +253,7 @@ module tas_rev_framer
 
   always_comb begin
     record_sent_word = record_word;
-    if (last_valid && record_word[30:25] == last_tunnel && record_word[24:21] == last_epoch) begin
+    if (last_valid && record_word[31] && record_word[30:25] == last_tunnel && record_word[24:21] == last_epoch) begin
       record_sent_word[19:10] = last_count;
     end
   end
