@@ -504,6 +504,8 @@ module tas_ctx_engine
   logic                    scan_total_short;
   logic [SUM_W-1:0]        pool_total;
   logic [1:0]              scan_read_enable;
+  logic [NUM_TUNNELS-1:0]  reserve_counted;
+  logic [1:0]              scan_read_counted;
   logic [1:0]              scan_read_class [2];
   logic [LIMIT_W-1:0]      scan_read_reserve [2];
   logic [1:0]              scan_read_short;
@@ -1782,14 +1784,24 @@ module tas_ctx_engine
     end
   end
 
+  // Count the reserve of a tunnel that is enabled or still holds slots, since a disabled
+  // tunnel's queued containers keep theirs until they are released
+  always_comb begin
+    for (int t = 0; t < NUM_TUNNELS; t++) begin
+      reserve_counted[t] = enable[t] || occupancy[t] != '0;
+    end
+  end
+
   // Scan two tunnels a cycle for the configuration checks, the pair named by a one-hot ring
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       scan_read_enable[i] = 1'b0;
+      scan_read_counted[i] = 1'b0;
       scan_read_class[i] = '0;
       scan_read_reserve[i] = '0;
       for (int pair = 0; pair < PAIRS; pair++) begin
         scan_read_enable[i] = scan_read_enable[i] | (scan_ring[pair] && enable[2*pair + i]);
+        scan_read_counted[i] = scan_read_counted[i] | (scan_ring[pair] && reserve_counted[2*pair + i]);
         scan_read_class[i] = scan_read_class[i] | (scan_ring[pair] ? tunnel_class[2*pair + i] : '0);
         scan_read_reserve[i] = scan_read_reserve[i] | (scan_ring[pair] ? reserve[2*pair + i] : '0);
       end
@@ -1819,8 +1831,8 @@ module tas_ctx_engine
       scan_ring <= {scan_ring[PAIRS-2:0], scan_ring[PAIRS-1]};
       scan_sample_valid <= 1'b1;
       scan_sample_last <= scan_ring[PAIRS-1];
-      scan_reserve_even <= scan_read_enable[0] ? scan_read_reserve[0] : '0;
-      scan_reserve_odd <= scan_read_enable[1] ? scan_read_reserve[1] : '0;
+      scan_reserve_even <= scan_read_counted[0] ? scan_read_reserve[0] : '0;
+      scan_reserve_odd <= scan_read_counted[1] ? scan_read_reserve[1] : '0;
       scan_short <= |(scan_read_enable & scan_read_short);
 
       // Accumulate the pass
