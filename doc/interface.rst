@@ -94,7 +94,7 @@ Ports
 
 The link ports have no flow control. The PCS may present a word in every cycle.
 
-On ``pcsN_tx`` the downstream sent count of a record counts exactly the data containers of its tunnel and epoch that went out on the link before the credit container that carries the record. A data container that has been assembled but not yet sent is never counted.
+On ``pcsN_tx`` the downstream sent count of a record counts exactly the data containers of its tunnel and epoch that went out on the link before the credit container that carries the record. A data container that has been assembled but not yet sent is never counted. A tunnel's data container goes out only after a credit container that carries a record of the container's epoch, so after an enable the tunnel's first downstream container waits for the credit container that carries the tunnel's first record, and ``eth_in_tready`` or ``cbus_in_ready`` can stay low meanwhile.
 
 .. list-table:: Video ports, N = 0 and 1, east edge, AXI4-Stream masters
    :header-rows: 1

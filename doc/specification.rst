@@ -162,7 +162,7 @@ The block takes a far-end record only if the tunnel is enabled, the record arriv
 Epochs
 ~~~~~~
 
-Every context carries a 4-bit epoch chosen by software. Software writes a context with the tunnel's previous epoch plus one, modulo 16, before each enable, including after a core reset (the context SRAM is not cleared by reset, so the previous epoch can be read back). An epoch that merely differs from the previous one is not enough, because a container sent in the epoch before last can still be in flight when that epoch returns, and it would be counted against the far end's new counts. Writing the context clears the tunnel's counts. Enabling the tunnel makes its record pending, so a record with the new epoch goes out at the next credit container.
+Every context carries a 4-bit epoch chosen by software. Software writes a context with the tunnel's previous epoch plus one, modulo 16, before each enable, including after a core reset (the context SRAM is not cleared by reset, so the previous epoch can be read back). An epoch that merely differs from the previous one is not enough, because a container sent in the epoch before last can still be in flight when that epoch returns, and it would be counted against the far end's new counts. Writing the context clears the tunnel's counts. Enabling the tunnel makes its record pending, so a record with the new epoch goes out at the next credit container. The tunnel's downstream containers wait until a record of the new epoch has gone out on its link (section "Sending records").
 
 A release carries no epoch, so a slot of the old epoch that is freed after the new enable would raise the new epoch's released count. To avoid this, the engine refuses a context write with ``reg_err`` while the tunnel is enabled or its occupancy is not 0, judged on the tunnel's state one cycle before the write is taken. The rule also covers a video packet that is still open in the slot manager (see below). Before you rewrite a tunnel's context with a new epoch, clear its enable and wait until its occupancy in ``TUNNEL_STATUS`` reads 0. A credited drop that holds no slot is not in the occupancy. Its release reaches the engine at most about 35 cycles after its decision (three releases of its port in a row, each waiting for at most eight other sources), and a link port credits no drop of a tunnel once the clear has reached it. The context write and the enable that must follow the clear are two register accesses, each at least about 20 core cycles long, so such a release reaches the engine while the tunnel is still disabled, where it is ignored.
 
@@ -181,9 +181,11 @@ The context engine reads records ahead of need into a queue of four records in e
 
 The engine fills a queue 13 records at a time, one credit container's worth. It starts a new set for link ``L`` when a member's record is pending and not already queued or on its way, or when the link's refresh interval (``CONTROL.refresh``) has passed since it started the last set. A set carries the next 13 members in tunnel order, starting after the last member read for the previous set and stopping once every member has been included; unused records are 0. Every enabled tunnel's record is therefore sent at least once per refresh interval while the link has at most 13 members. The framer starts a credit container at a container boundary only when its queue is full. Each record that it takes frees an entry, which the engine fills again within 12 cycles, while the record that the entry will hold is due 16 cycles later, so no record is ever late.
 
-A record clears its tunnel's pending flag only when the framer reports it sent, and only if nothing has set the flag since the tunnel's latest record was read. The engine keeps a fetched flag for each tunnel for this. The fetched flag is set when a record of the tunnel is read, and it is cleared whenever the pending flag is set (a change of the released count, or an enable) and when the context is written. A sent record clears the pending flag only while the fetched flag is set. Otherwise the pending flag stays set, and the tunnel's record goes out again in a later credit container.
+A record clears its tunnel's pending flag only when the framer reports it sent, and only if nothing has set the flag since the tunnel's latest record was read. The engine keeps a fetched flag for each tunnel for this. The fetched flag is set when a record of the tunnel is read, and it is cleared whenever the pending flag is set (a change of the released count, or an enable) and when any tunnel's context is written. A sent record clears the pending flag only while the fetched flag is set. Otherwise the pending flag stays set, and the tunnel's record goes out again in a later credit container.
 
-The framer reports only the tunnel of a sent record (``rs_sent_tunnel``), so a record read before a context write or an enable cannot be told from a current one. Such a record finds the fetched flag clear and leaves the pending flag set, so the record with the new epoch always goes out. On one link a tunnel has at most one record queued, because a set holds 13 records and a queue four. A record sent on a link can therefore clear the flag only when it is the latest record of its tunnel, with one exception. When the new context names another link, the old record, still queued on the old link, can clear the flag after the new record has been read into the new link's queue. The new record is then sent within about one credit container, and until then the flag reads 0 early.
+The framer reports only the tunnel of a sent record (``rs_sent_tunnel``), so the engine ignores the reports of the records read before the latest context write. At each context write it counts, for each link, the records that it has read and that the framer has not yet reported taken, and it ignores that many of the link's next reports, which are theirs because a framer takes its records in the order that they are read. The write also clears every fetched flag, so a tunnel whose report is ignored while its pending flag is set has its record read again. A report that counts is therefore of a record read for the tunnel's present context on its present link, and a record of an earlier epoch, on the old link or the new one, never clears the pending flag.
+
+A tunnel has downstream credit only once a record of its present epoch has gone out on its link, because the far end discards containers of an epoch that it has not adopted. The engine keeps a flag for each tunnel for this, cleared by a context write of the tunnel and set by a report of its record that counts, and the downstream credit check requires it. The report comes while the credit container that carries the record is on the link, so a data container taken after it starts behind that credit container.
 
 The downstream sent count in a record counts a container only once it is on the link, so the far end never counts as lost a container that is still to come. The engine leaves out the container that it has taken for the tunnel but whose payload has not yet left the framer's buffer, until a context write of the tunnel clears the counts. That container was counted in the old epoch, and the new epoch's count starts at 0 without it. A record read shortly before a container of its tunnel starts, or while the container's payload is still in the buffer, can therefore count one too few. The framer corrects it with the sequence number plus one of its last data container, which it puts into the sent field of every valid record of that tunnel and epoch that it sends before the end of the next credit container. If no record is queued when the data container ends, the framer drops the correction at that end instead.
 
@@ -374,7 +376,7 @@ Downstream
 
 ``eth_in`` and ``cbus_in`` each feed an assembler behind a registered ready output with a two-entry skid buffer. The first beat of a packet names its tunnel (``eth_in_tdest``, ``cbus_in_tunnel``), which must stay the same until the last beat. Every ``eth_in`` beat but the last of a packet carries four bytes, and a last beat's ``tkeep`` is contiguous from byte 0. The packet is cut into containers of 52 bytes (13 Ethernet beats or 26 control beats) and a shorter final one.
 
-Before each container the assembler looks up the tunnel. A packet whose tunnel is disabled or of another class (Ethernet for ``eth_in``, control for ``cbus_in``) is accepted and discarded to its last beat and counted in ``DS_DROPS``. Otherwise the assembler waits until the tunnel has downstream credit (its downstream sent count minus the far end's released count is below its downstream limit) and the framer of the tunnel's link has a free buffer. It then claims the framer, fills its buffer and hands the container over with ``fw_done``. The credit is taken at the handover. ``ds_take_valid`` pulses with the tunnel in the next cycle, and the engine's sent count rises by one two cycles later. The container's sequence number is the count that its lookup read, which is the count before it, because only the tunnel's own assembler takes that tunnel's credit and its next lookup reads the count at least two cycles after the step. The two assemblers work independently and may fill two framers at once. When both are ready to hand over in the same cycle, the control-bus assembler waits one cycle, so the engine gets one take a cycle.
+Before each container the assembler looks up the tunnel. A packet whose tunnel is disabled or of another class (Ethernet for ``eth_in``, control for ``cbus_in``) is accepted and discarded to its last beat and counted in ``DS_DROPS``. Otherwise the assembler waits until the tunnel has downstream credit (a record of its present epoch has gone out on its link, and its downstream sent count minus the far end's released count is below its downstream limit) and the framer of the tunnel's link has a free buffer. It then claims the framer, fills its buffer and hands the container over with ``fw_done``. The credit is taken at the handover. ``ds_take_valid`` pulses with the tunnel in the next cycle, and the engine's sent count rises by one two cycles later. The container's sequence number is the count that its lookup read, which is the count before it, because only the tunnel's own assembler takes that tunnel's credit and its next lookup reads the count at least two cycles after the step. The two assemblers work independently and may fill two framers at once. When both are ready to hand over in the same cycle, the control-bus assembler waits one cycle, so the engine gets one take a cycle.
 
 Each reverse framer holds one data container buffer and builds credit containers from its record queue. The ingress holds one credit for each framer's buffer. It takes the credit when an assembler claims the framer, before the first write, and the framer returns it with a one-cycle pulse once the buffer's last payload word has moved into the send register, 8 cycles before the container ends. With one buffer per framer and the assembly of a container taking 13 to 26 cycles, downstream data alone fills about a third of a reverse link. It computes the CRC a byte at a time and sends word 15 last. It chooses between a waiting credit container and a waiting data container as given in "Sending records".
 
@@ -781,7 +783,7 @@ The tables give the choice for each group.
      - ``access_finish``, decided in the cycle
      - data enable
    * - ``tas_ctx_engine``
-     - pending and fetched flags, occupancy, released offset
+     - pending, fetched and epoch-sent flags, occupancy, released offset, counts of the reports to ignore
      - set and cleared by decisions of the cycle
      - data enable
    * - ``tas_ctx_engine``

@@ -206,6 +206,7 @@ module tas_ctx_engine
   logic [NUM_TUNNELS-1:0]  loaded;
   logic [NUM_TUNNELS-1:0]  pending;
   logic [NUM_TUNNELS-1:0]  fetched;
+  logic [NUM_TUNNELS-1:0]  epoch_sent;
   logic [NUM_LINKS-1:0]    tunnel_member [NUM_TUNNELS];
   logic [NUM_TUNNELS-1:0]  link_high;
   logic [NUM_TUNNELS-1:0]  link_low;
@@ -229,6 +230,7 @@ module tas_ctx_engine
   logic [NUM_TUNNELS-1:0]  hit;
   logic [NUM_TUNNELS-1:0]  load;
   logic [NUM_TUNNELS-1:0]  load_q;
+  logic                    any_load_q;
   logic [NUM_TUNNELS-1:0]  enable_write;
   logic [NUM_TUNNELS-1:0]  enable_data;
   logic [NUM_TUNNELS-1:0]  link_member [NUM_LINKS];
@@ -263,6 +265,7 @@ module tas_ctx_engine
   logic [4:0]                    lk_rsp_valid_q;
   logic                          lk_rsp_enabled_q;
   logic                          lk_rsp_occ_ok_q;
+  logic                          lk_rsp_ds_ready_q;
   logic [NUM_LINKS-1:0]          rec_abort_q;
   logic [NUM_TUNNELS-1:0]        holds_credit_q;
   logic [NUM_LINKS-1:0]          st_credit_q;
@@ -423,6 +426,8 @@ module tas_ctx_engine
   logic [NUM_LINKS-1:0]    record_rest_next;
   logic [NUM_LINKS-1:0]    record_ready;
   logic [2:0]              record_credit [NUM_LINKS];
+  logic [2:0]              stale_count [NUM_LINKS];
+  logic [NUM_LINKS-1:0]    stale_reports;
   logic [2:0]              record_credit_next [NUM_LINKS];
   logic [3:0]              record_fill_next [NUM_LINKS];
   logic [3:0]              record_fill [NUM_LINKS];
@@ -582,7 +587,7 @@ module tas_ctx_engine
     credit_select = decode_tunnel(credit_valid, release_tunnel);
     sent_select = '0;
     for (int l = 0; l < NUM_LINKS; l++) begin
-      sent_select = sent_select | decode_tunnel(rs_sent_in_q[l], rs_sent_tunnel_in_q[l*TUNNEL_W +: TUNNEL_W]);
+      sent_select = sent_select | decode_tunnel(rs_sent_in_q[l] && !stale_reports[l], rs_sent_tunnel_in_q[l*TUNNEL_W +: TUNNEL_W]);
     end
   end
 
@@ -614,11 +619,13 @@ module tas_ctx_engine
       take_valid_q <= 1'b0;
       take_tunnel_q <= '0;
       load_q <= '0;
+      any_load_q <= 1'b0;
     end else begin
       take_select_q <= decode_tunnel(ds_take_valid, ds_take_tunnel);
       take_valid_q <= ds_take_valid;
       take_tunnel_q <= ds_take_tunnel;
       load_q <= load;
+      any_load_q <= register_write_go && context_idle;
     end
   end
 
@@ -731,6 +738,7 @@ module tas_ctx_engine
     logic                loaded_q;
     logic                pending_q;
     logic                fetched_q;
+    logic                epoch_sent_q;
     logic                fin_hit_q;
     logic                record_hit_q;
     logic [NUM_LINKS-1:0] member_q;
@@ -860,8 +868,8 @@ module tas_ctx_engine
     assign pending_set = fin_gap_hit[t] || record_lost_hit[t] || credit_hit || enable_rise;
 
     // Clear the pending flag only when the framer reports a record sent, and only if no count change,
-    // context write or enable came after the latest record was read. A sent record names only its
-    // tunnel, so one read before a context write or an enable must find the fetched flag clear.
+    // context write or enable came after the latest record was read. Reports of records read before
+    // the latest context write of any tunnel are ignored, and that write clears every fetched flag.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         enable_q <= 1'b0;
@@ -884,13 +892,25 @@ module tas_ctx_engine
         end else if (sent_select[t] && fetched_q) begin
           pending_q <= 1'b0;
         end
-        if (load_q[t] || pending_set) begin
+        if (any_load_q || pending_set) begin
           fetched_q <= 1'b0;
         end else if (take[t]) begin
           fetched_q <= 1'b1;
         end else if (sent_select[t]) begin
           fetched_q <= 1'b0;
         end
+      end
+    end
+
+    // Hold the tunnel's downstream containers until a record of its present epoch has gone out. A report
+    // that counts belongs to a record read after the latest context write, so after the tunnel's own.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        epoch_sent_q <= 1'b0;
+      end else if (load_q[t]) begin
+        epoch_sent_q <= 1'b0;
+      end else if (sent_select[t]) begin
+        epoch_sent_q <= 1'b1;
       end
     end
 
@@ -962,6 +982,7 @@ module tas_ctx_engine
     assign loaded[t] = loaded_q;
     assign pending[t] = pending_q;
     assign fetched[t] = fetched_q;
+    assign epoch_sent[t] = epoch_sent_q;
     assign tunnel_member[t] = member_q;
     assign link_high[t] = member_q[3] || member_q[2];
     assign link_low[t] = member_q[3] || member_q[1];
@@ -1305,11 +1326,13 @@ module tas_ctx_engine
     if (!rst_n) begin
       lk_rsp_enabled_q <= 1'b0;
       lk_rsp_occ_ok_q <= 1'b0;
+      lk_rsp_ds_ready_q <= 1'b0;
       lk_rsp_ds_seq <= '0;
       lookup_outstanding <= '0;
     end else begin
       lk_rsp_enabled_q <= |(enable & lookup_stage_select);
       lk_rsp_occ_ok_q <= |(enable & occupancy_ok & lookup_stage_select);
+      lk_rsp_ds_ready_q <= |(enable & epoch_sent & lookup_stage_select);
       lk_rsp_ds_seq <= lookup_sent_q;
       lookup_outstanding <= lookup_sent_q - lookup_released_q;
     end
@@ -1339,7 +1362,8 @@ module tas_ctx_engine
   assign lk_rsp_enabled = lk_rsp_enabled_q;
   assign lk_rsp_occ_ok = lk_rsp_occ_ok_q;
   assign lk_rsp_word = ram_read_data;
-  assign lk_rsp_ds_ok = lk_rsp_enabled && lookup_outstanding < CNT_W'(ram_read_data[CONTEXT_DS_LIMIT +: LIMIT_W]);
+  // Downstream credit: enabled, a record of the present epoch sent, and the outstanding count below the limit
+  assign lk_rsp_ds_ok = lk_rsp_ds_ready_q && lookup_outstanding < CNT_W'(ram_read_data[CONTEXT_DS_LIMIT +: LIMIT_W]);
 
   // Decode register accesses
   assign access_aligned = cx_addr[1:0] == 2'd0;
@@ -1572,6 +1596,31 @@ module tas_ctx_engine
         record_ready[l] <= (record_fill_next[l] != 4'd0 || (record_due_next[l] && !record_rest_next[l]))
                            && record_credit_next[l] != 3'd0;
       end
+    end
+  end
+
+  // Count, at each context write, the records that every framer has still to report, granted up to
+  // that cycle and not yet freed. A framer frees and reports its records in the order of their grants,
+  // so the reports that follow on that link until the count runs out are of records read before the write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        stale_count[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (any_load_q) begin
+          stale_count[l] <= 3'(RECORD_QUEUE_DEPTH) - record_credit_next[l];
+        end else if (rs_free_in_q[l] && stale_reports[l]) begin
+          stale_count[l] <= stale_count[l] - 3'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      stale_reports[l] = stale_count[l] != '0;
     end
   end
 
