@@ -94,7 +94,7 @@ Ports
 
 The link ports have no flow control. The PCS may present a word in every cycle.
 
-On ``pcsN_tx`` the downstream sent count of a record counts exactly the data containers of its tunnel and epoch that went out on the link before the credit container that carries the record. A data container that has been assembled but not yet sent is never counted.
+On ``pcsN_tx`` the downstream sent count of a record counts exactly the data containers of its tunnel and epoch that went out on the link before the credit container that carries the record. A data container that has been assembled but not yet sent is never counted. A tunnel's data container goes out only after a credit container that carries a record of the container's epoch, so after an enable the tunnel's first downstream container waits for the credit container that carries the tunnel's first record, and ``eth_in_tready`` or ``cbus_in_ready`` can stay low meanwhile.
 
 .. list-table:: Video ports, N = 0 and 1, east edge, AXI4-Stream masters
    :header-rows: 1
@@ -364,7 +364,7 @@ Registers
 
 Counters are 32 bits and wrap. A write of any value to a RW1C counter clears it. If an event and the clearing write fall in the same cycle, the clear wins and the event is not counted.
 
-``sum_error`` is set while the reserves of the enabled tunnels plus the four pools exceed 248 slots, the 256 slots of the buffer less the 8 that the link ports hold ahead of need. ``free_slots`` counts the slots held by no tunnel, the link ports' prefetched slots included, so it reads 256 whenever the block holds no container. ``reserve_error`` is set while an enabled Ethernet tunnel has a reserve below 30 or an enabled control tunnel a reserve below 5. Both are computed continuously and take up to 70 core cycles to follow a change.
+``sum_error`` is set while the reserves of the enabled tunnels and of the disabled tunnels that still hold slots, plus the four pools, exceed 248 slots, the 256 slots of the buffer less the 8 that the link ports hold ahead of need. ``free_slots`` counts the slots held by no tunnel, the link ports' prefetched slots included, so it reads 256 whenever the block holds no container. ``reserve_error`` is set while an enabled Ethernet tunnel has a reserve below 30 or an enabled control tunnel a reserve below 5. Both are computed continuously and take up to 70 core cycles to follow a change.
 
 Context
 -------
