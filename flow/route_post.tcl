@@ -24,11 +24,15 @@ if {!$::tas::route_clean} {
 source $::env(TAS_ROOT)/scripts/detours.tcl
 ::tas_detour_report "first route"
 
-# Repair setup and hold on the global route's parasitics. The repair after the tree times
-# placement parasitics, and setup read 1.5 ns worse on the global route on runs 7 and 8.
+# Repair slew, capacitance and fanout, then setup and hold, on the global route's
+# parasitics. The repairs after placement and the tree time placement parasitics: setup
+# read 1.5 ns worse on the global route on runs 7 and 8, and run 29's global route had
+# 13,236 pins over the slew limit (up to 5 ns in the context engine) and 768 drivers over
+# the fanout limit, which no stage repaired before detailed routing.
 if {$::env(TAS_ROUTE_REPAIR) && $::tas::route_clean} {
     ::tas::report_route_timing "before repair"
     global_route -start_incremental
+    repair_design_helper
     repair_timing_helper
     detailed_placement
     # The wrapper in flow/route.tcl gives an incremental route 3 overflow iterations; after
