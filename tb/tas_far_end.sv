@@ -80,16 +80,22 @@ module tas_far_end
   longint      record_left [NUM_TUNNELS];
   logic [3:0]  record_left_epoch [NUM_TUNNELS];
   int unsigned ds_received [NUM_TUNNELS];
+  // Epochs of each tunnel of which a valid record has come from the block on
+  // this link since the tunnel was last enabled in that epoch
+  logic [15:0] record_epochs [NUM_TUNNELS];
 
   fragment_t   fragments [NUM_TUNNELS][$];
   request_t    requests [$];
   int          requested [NUM_TUNNELS];
   container_t  inject_queue [$];
+  int          inject_words [$];
+  int          inject_gap [$];
   arrival_t    arrivals [$];
 
-  // Transmit state
+  // Transmit state; a container cut short ends after tx_limit words
   container_t  tx_container;
   int          tx_index;
+  int          tx_limit;
   logic [33:0] pipe [16];
   int          round_robin;
   int          credit_rotation;
@@ -134,6 +140,7 @@ module tas_far_end
       corrupt_data[t] = 0;
       hold[t] = 0;
       requested[t] = 0;
+      record_epochs[t] = '0;
       forget(t);
     end
     known_count = 0;
@@ -155,6 +162,7 @@ module tas_far_end
     pause_at_word = -1;
     next_data = 0;
     tx_index = CONTAINER_WORDS;
+    tx_limit = CONTAINER_WORDS;
     for (int i = 0; i < 16; i++) begin
       pipe[i] = '0;
     end
@@ -323,7 +331,20 @@ module tas_far_end
   endfunction
 
   function automatic void inject(container_t c);
+    inject_part(c, CONTAINER_WORDS, 0);
+  endfunction
+
+  // Send only the first words of a container, after a number of idle cycles.
+  // The next container's sof then cuts it short at the block's pins.
+  function automatic void inject_part(container_t c, int words, int gap);
     inject_queue.push_back(c);
+    inject_words.push_back(words);
+    inject_gap.push_back(gap);
+  endfunction
+
+  // The tunnel has been enabled in an epoch: no record of that epoch has come yet
+  function automatic void epoch_enabled(int t, logic [3:0] tunnel_epoch);
+    record_epochs[t][tunnel_epoch] = 1'b0;
   endfunction
 
   function automatic int outstanding(int t);
@@ -360,7 +381,7 @@ module tas_far_end
         if (up_sent[t] != up_released[t]) return 0;
       end
     end
-    return tx_index >= CONTAINER_WORDS && inject_queue.size() == 0;
+    return tx_index >= tx_limit && inject_queue.size() == 0;
   endfunction
 
   // The block's records must report every downstream container it sent
@@ -456,8 +477,16 @@ module tas_far_end
   // Pick the next container at a boundary
   function automatic void choose();
     int used;
+    tx_index = CONTAINER_WORDS;
+    tx_limit = CONTAINER_WORDS;
     if (inject_queue.size() > 0) begin
+      if (inject_gap[0] > 0) begin
+        inject_gap[0]--;
+        return;
+      end
       tx_container = inject_queue.pop_front();
+      tx_limit = inject_words.pop_front();
+      void'(inject_gap.pop_front());
       tx_index = 0;
       return;
     end
@@ -639,6 +668,7 @@ module tas_far_end
       end
       t = int'(record[30:25]);
       present[t]++;
+      record_epochs[t][record[24:21]] = 1'b1;
       // The cycle in which the record's first byte left the block
       record_left[t] = now - 63 + 4 * (2 + r);
       record_left_epoch[t] = record[24:21];
@@ -699,6 +729,12 @@ module tas_far_end
     end
     if (hdr_class(c[0]) != kind[t]) begin
       tas_tb.fail($sformatf("%s: tunnel %0d container of class %0d", label(), t, hdr_class(c[0])));
+    end
+    // The far end adopts an epoch only from a record, so a data container of an
+    // epoch must follow a record of that epoch on the link
+    if (!record_epochs[t][hdr_epoch(c[0])]) begin
+      tas_tb.fail($sformatf("%s: pcs%0d_tx sent a data container of tunnel %0d in epoch %0d (sequence %0d) before any record of the tunnel in that epoch",
+                            label(), link, t, hdr_epoch(c[0]), hdr_sequence(c[0])));
     end
     if (!known[t] || hdr_epoch(c[0]) != epoch[t]) begin
       stale_downstream++;
@@ -799,12 +835,13 @@ module tas_far_end
     // Words to the block; unconfigured traffic restarts with the block
     if (raw_mode && !core_rst_n) begin
       tx_index = CONTAINER_WORDS;
+      tx_limit = CONTAINER_WORDS;
     end
-    if (tx_index >= CONTAINER_WORDS) begin
+    if (tx_index >= tx_limit) begin
       choose();
     end
     word = '0;
-    if (tx_index < CONTAINER_WORDS && tx_index != pause_at_word) begin
+    if (tx_index < tx_limit && tx_index != pause_at_word) begin
       word = {1'b1, tx_index == 0, tx_container[tx_index]};
       tx_index++;
     end

@@ -817,24 +817,33 @@ module tas_tb;
         `FAR_DO(l, pool = int'(data[8 * l +: 8]))
       end
     end else if (address == ADDR_ENABLE0 || address == ADDR_ENABLE1) begin
-      int half;
-      logic [31:0] value_before;
-      logic [31:0] value_after;
-      half = address == ADDR_ENABLE1 ? 1 : 0;
-      value_before = model.enable_word(half);
-      model.enable_written(half, data);
-      value_after = model.enable_word(half);
-      for (int i = 0; i < 32; i++) begin
-        int t;
-        t = 32 * half + i;
-        if (value_before[i] != value_after[i]) begin
-          `FAR_DO(model.ctx_link(t), set_member(t, value_after[i]))
-        end
-      end
+      enable_taken(address == ADDR_ENABLE1 ? 1 : 0, data);
     end else if (address >= 12'h020 && address <= ADDR_DS_DROPS) begin
       model.counter_cleared(address);
     end else if (address >= 12'h400 && address < 12'h800 && address[3:2] == 2'd0) begin
       model.context_written(int'((address - 12'h400) >> 4), data);
+    end
+  endfunction
+
+  // Take an enable write into the model and the far ends. A case that must
+  // act in the cycle in which the write's reg_ack rises, when the interface
+  // says the write has taken effect, calls this itself; the call at the end
+  // of the handshake then changes nothing.
+  function automatic void enable_taken(int half, logic [31:0] data);
+    logic [31:0] value_before;
+    logic [31:0] value_after;
+    value_before = model.enable_word(half);
+    model.enable_written(half, data);
+    value_after = model.enable_word(half);
+    for (int i = 0; i < 32; i++) begin
+      int t;
+      t = 32 * half + i;
+      if (value_before[i] != value_after[i]) begin
+        `FAR_DO(model.ctx_link(t), set_member(t, value_after[i]))
+        if (value_after[i]) begin
+          `FAR_DO(model.ctx_link(t), epoch_enabled(t, model.ctx_epoch(t)))
+        end
+      end
     end
   endfunction
 
