@@ -882,6 +882,12 @@ module tas_tb;
       sw_read(context_address(t, 0), old_word);
     end
     epoch = old_word[8:5] + 4'd1;
+    setup_tunnel_epoch(t, kind, l, port, epoch, reserve, ds_limit);
+  endtask
+
+  // Write a tunnel's context with a given epoch
+  task automatic setup_tunnel_epoch(input int t, input logic [1:0] kind, input int l, input int port,
+                                    input logic [3:0] epoch, input int reserve, input int ds_limit);
     sw_write(context_address(t, 0), context_word(kind, l, port, epoch, reserve, ds_limit));
     epoch_known[t] = model.ctx_word[t] == context_word(kind, l, port, epoch, reserve, ds_limit);
     `FAR_DO(l, configure(t, kind, reserve, ds_limit))
@@ -1511,6 +1517,40 @@ module tas_tb;
     enable_clear_race();
     two_slot_chains();
     eth_short_fragments();
+    unused_records_of_tunnel_zero();
+  endtask
+
+  // F4: tunnel 0 is an Ethernet tunnel of link 3 in epoch 0 (its context
+  // written with epoch 15, then with epoch 0), video tunnel 1 on link 3
+  // sends upstream, and eth_in sends frames for tunnel 0. The records that
+  // follow tunnel 0's data containers on pcs3_tx carry tunnel 0 and epoch 0
+  // like an unused record's fields, and the far ends check that every
+  // unused record is 0.
+  localparam int UNUSED_FRAMES = 0;
+  localparam int UNUSED_VIDEO = 1;
+
+  task automatic unused_records_of_tunnel_zero();
+    begin_case("F4 unused records after downstream containers of tunnel 0 in epoch 0");
+    watchdog_limit = cycle + 20000;
+    clear_all_tunnels();
+    sw_write(ADDR_CONTROL, {16'd64, 16'd0});
+    setup_tunnel_epoch(UNUSED_FRAMES, CLASS_ETH, 3, 0, 4'd15, ETH_MIN_LIMIT, 4);
+    setup_tunnel(UNUSED_FRAMES, CLASS_ETH, 3, 0, ETH_MIN_LIMIT, 4);
+    setup_tunnel(UNUSED_VIDEO, CLASS_VIDEO, 3, 0, 2, 0);
+    if (model.ctx_epoch(UNUSED_FRAMES) != 4'd0) begin
+      fail($sformatf("tunnel %0d written in epoch %0d, not 0", UNUSED_FRAMES, model.ctx_epoch(UNUSED_FRAMES)));
+    end
+    set_enables((64'd1 << UNUSED_FRAMES) | (64'd1 << UNUSED_VIDEO), 1);
+    wait_epochs((64'd1 << UNUSED_FRAMES) | (64'd1 << UNUSED_VIDEO), cycle, 3000, case_name);
+    far3.queue_packet(UNUSED_VIDEO, 12 * PAYLOAD_BYTES);
+    for (int k = 0; k < 3; k++) begin
+      queue_eth(UNUSED_FRAMES, 2 * PAYLOAD_BYTES + 20 * k);
+    end
+    drain(4000, case_name);
+    note($sformatf("F4: %0d downstream containers of tunnel %0d and %0d credit containers on pcs3_tx checked",
+                   far3.ds_received[UNUSED_FRAMES], UNUSED_FRAMES, far3.block_credits_seen));
+    sw_write(ADDR_CONTROL, CONTROL_RESET);
+    end_case();
   endtask
 
   // Clear the enable of an Ethernet tunnel with one frame queued behind a held
@@ -1785,6 +1825,210 @@ module tas_tb;
     end_case();
   endtask
 
+  // Cases of a container that starts while the port's container records are
+  // busy. They run after the gap case, on video tunnels of link 1 that are
+  // enabled with reserve 2, and far end 1 injects every container back to
+  // back, sending nothing of its own. The first container's CRC word is at
+  // the pins in cycle 0; a container cut short by the next sof starts in
+  // cycle 1 and ends as a framing error; the good container behind it is
+  // within credit and must be decided and committed: a data container
+  // delivered and counted as accepted, a credit container counted in
+  // CREDITS with its record applied, and neither counted in DROPS.
+  localparam int CUT_OPEN = 16;
+  localparam int CUT_SETTLE = 100;
+  localparam int CUT_BEATS = (PAYLOAD_BYTES + 7) / 8;
+  int cut_after_abort [4] = '{17, 18, 19, 21};
+  int cut_after_credit [7] = '{22, 23, 24, 26, 27, 28, 25};
+  int cut_words [7] = '{1, 6, 11, 1, 6, 11, 3};
+  int cut_records [RECORDS_PER_CONTAINER] = '{16, 17, 18, 19, 21, 22, 23, 24, 25, 26, 27, 28, 29};
+
+  // A full video container of a tunnel of link 1 with its next sequence number, counted as sent
+  function automatic container_t next_video(int t, bit first, bit last, bit corrupt);
+    container_t c;
+    c = build_container(header_word(CLASS_VIDEO, 6'(t), first, last, 6'(PAYLOAD_BYTES), far1.epoch[t],
+                                    far1.up_sent[t]), random_payload());
+    if (corrupt) c[1][0] = ~c[1][0];
+    far1.up_sent[t]++;
+    return c;
+  endfunction
+
+  // Link 1's DROPS, CRC_ERRORS and CREDITS and a tunnel's accepted count
+  task automatic cut_counts(input int t, output logic [31:0] counts [4]);
+    sw_read(counter_address(1, 1), counts[0]);
+    sw_read(counter_address(1, 0), counts[1]);
+    sw_read(counter_address(1, 3), counts[2]);
+    sw_read(context_address(t, 1), counts[3]);
+  endtask
+
+  // Wait until far end 1 has sent what was injected, and the block has decided it
+  task automatic cut_sent();
+    while (far1.inject_queue.size() != 0 || far1.tx_index < far1.tx_limit) @(posedge core_clk);
+    wait_cycles(CUT_SETTLE);
+  endtask
+
+  // Compare the counts and beats of one round with the model, and add the round to the reports
+  task automatic cut_report(input string label, input int t, input bit data, input logic [31:0] counts_before [4],
+                            input int unsigned model_before [4], input int beats_before, ref string misses);
+    logic [31:0] counts_now [4];
+    logic [31:0] status;
+    int beats;
+    string line;
+    bit miss;
+    cut_counts(t, counts_now);
+    beats = int'(beats_of[t % 2][t]) - beats_before;
+    miss = counts_now[0] - counts_before[0] != model.drops[1] - model_before[0] ||
+           counts_now[1] - counts_before[1] != model.crc_errors[1] - model_before[1] ||
+           counts_now[2] - counts_before[2] != model.credits[1] - model_before[2];
+    if (data) begin
+      miss |= beats != CUT_BEATS || counts_now[3] - counts_before[3] != 1;
+      line = $sformatf(" %s: tunnel %0d %0d of %0d beats, accepted +%0d", label, t, beats, CUT_BEATS,
+                       counts_now[3] - counts_before[3]);
+    end else begin
+      sw_read(tunnel_status_address(t), status);
+      miss |= status[21:12] != model.released[t] || status[31:22] != model.expected[t];
+      line = $sformatf(" %s: CREDITS +%0d (+%0d expected), tunnel %0d released %0d expected %0d (%0d and %0d expected)",
+                       label, counts_now[2] - counts_before[2], model.credits[1] - model_before[2], t, status[21:12],
+                       status[31:22], model.released[t], model.expected[t]);
+    end
+    line = {line, $sformatf(", DROPS +%0d (+%0d expected), CRC_ERRORS +%0d (+%0d expected);",
+                            counts_now[0] - counts_before[0], model.drops[1] - model_before[0],
+                            counts_now[1] - counts_before[1], model.crc_errors[1] - model_before[1])};
+    note($sformatf("%s:%s", case_name.substr(0, 2), line));
+    if (miss) misses = {misses, line};
+  endtask
+
+  task automatic cut_model_counts(output int unsigned counts [4], input int t);
+    counts[0] = model.drops[1];
+    counts[1] = model.crc_errors[1];
+    counts[2] = model.credits[1];
+    counts[3] = model.accepted[t];
+  endtask
+
+  // F3a: video tunnel 16 has an open packet, and its next container is lost
+  // with a bad CRC. Its container after that shows the sequence gap and
+  // aborts the packet, and is then dropped, or opens a new packet when it is
+  // a first fragment. The good container of tunnel B follows a container
+  // that B's own header starts and B's sof cuts after one word, or after two,
+  // or after one word that follows an idle cycle.
+  task automatic cut_behind_abort();
+    string misses;
+    longint header_at;
+    begin_case("F3a good container behind a cut container, after a container that aborts its packet");
+    watchdog_limit = cycle + 20000;
+    misses = "";
+    far1.credit_period = 0;
+    wait_cycles(4 * CONTAINER_WORDS);
+    open_video_packet(1, CUT_OPEN, CUT_OPEN % 2, header_at);
+    for (int v = 0; v < 4; v++) begin
+      int t;
+      int words;
+      int gap;
+      int beats_before;
+      bit reopen;
+      string label;
+      logic [31:0] counts_before [4];
+      int unsigned model_before [4];
+      container_t lost;
+      container_t gapped;
+      container_t good;
+      t = cut_after_abort[v];
+      reopen = v == 0;
+      words = v == 3 ? 2 : 1;
+      gap = v == 2 ? 1 : 0;
+      case (v)
+        0: label = "first fragment after the gap, cut after 1 word";
+        1: label = "cut after 1 word";
+        2: label = "idle cycle, cut after 1 word";
+        default: label = "cut after 2 words";
+      endcase
+      if (v >= 2) open_video_packet(1, CUT_OPEN, CUT_OPEN % 2, header_at);
+      cut_counts(t, counts_before);
+      cut_model_counts(model_before, t);
+      beats_before = int'(beats_of[t % 2][t]);
+      lost = next_video(CUT_OPEN, 0, 0, 1);
+      gapped = next_video(CUT_OPEN, reopen, 0, 0);
+      good = next_video(t, 1, 1, 0);
+      @(negedge core_clk);
+      far1.inject(lost);
+      far1.inject(gapped);
+      far1.inject_part(good, words, gap);
+      far1.inject(good);
+      cut_sent();
+      cut_report(label, t, 1, counts_before, model_before, beats_before, misses);
+    end
+    far1.credit_period = 256;
+    if (misses != "") begin
+      fail($sformatf("good containers not committed:%s", misses));
+    end
+    drain(4000, case_name);
+    begin
+      int tunnels [$];
+      tunnels = '{CUT_OPEN, cut_after_abort[0], cut_after_abort[3]};
+      check_counters(tunnels, case_name);
+    end
+    end_case();
+  endtask
+
+  // F3b: a far-end credit container whose 13 records carry the current
+  // counts of tunnels of link 1, a container cut after 1, 6 or 11 words,
+  // then the good container: a data container of tunnel B, or a credit
+  // container whose record of tunnel B counts one more container sent, as
+  // after a lost one, which the block must credit. Last, two cut containers
+  // in a row, of 3 words and then 1, ahead of B's data container.
+  task automatic cut_behind_credit();
+    string misses;
+    begin_case("F3b good container behind a cut container, after a credit container");
+    watchdog_limit = cycle + 20000;
+    misses = "";
+    far1.credit_period = 0;
+    wait_cycles(4 * CONTAINER_WORDS);
+    for (int v = 0; v < 7; v++) begin
+      int t;
+      int beats_before;
+      bit data;
+      string label;
+      logic [31:0] counts_before [4];
+      int unsigned model_before [4];
+      container_t records;
+      container_t good;
+      t = cut_after_credit[v];
+      data = v < 3 || v == 6;
+      if (v == 6) label = "cut after 3 words and then 1, data container";
+      else if (cut_words[v] == 1) label = "cut after 1 word";
+      else label = $sformatf("cut after %0d words", cut_words[v]);
+      if (v < 6 && data) label = {label, ", data container"};
+      else if (v < 6) label = {label, ", credit container"};
+      cut_counts(t, counts_before);
+      cut_model_counts(model_before, t);
+      beats_before = int'(beats_of[t % 2][t]);
+      records = named_records_container(1, cut_records);
+      if (data) begin
+        good = next_video(t, 1, 1, 0);
+      end else begin
+        good = one_record(0, record_word(6'(t), far1.epoch[t], far1.up_sent[t] + 10'd1, far1.ds_released[t]));
+        far1.up_sent[t]++;
+      end
+      @(negedge core_clk);
+      far1.inject(records);
+      far1.inject_part(good, cut_words[v], 0);
+      if (v == 6) far1.inject_part(good, 1, 0);
+      far1.inject(good);
+      cut_sent();
+      cut_report(label, t, data, counts_before, model_before, beats_before, misses);
+    end
+    far1.credit_period = 256;
+    if (misses != "") begin
+      fail($sformatf("good containers not committed:%s", misses));
+    end
+    drain(4000, case_name);
+    begin
+      int tunnels [$];
+      tunnels = '{cut_after_credit[0], cut_after_credit[3], cut_after_credit[6]};
+      check_counters(tunnels, case_name);
+    end
+    end_case();
+  endtask
+
   // CRC errors, lost credit containers and a core reset alone
   task automatic test_errors();
     int tunnels [$];
@@ -1881,6 +2125,8 @@ module tas_tb;
     checks_in_a_row();
     record_of_another_link();
     link_release_after_each_source();
+    cut_behind_abort();
+    cut_behind_credit();
   endtask
 
   // Egress stalls of ten idle timeouts
@@ -1988,6 +2234,94 @@ module tas_tb;
     close_across_reconfiguration("P3 close waiting across a context change", 56, 57, 3, CLASS_VIDEO, 0);
     close_across_reconfiguration("P1 close of a packet moved to vid1", 58, 59, 3, CLASS_VIDEO, 1);
     slot_bound_full_rate();
+    reserve_behind_disabled_tunnel();
+  endtask
+
+  // F2: with the pools at 0, video tunnel 0 (link 0, vid0, reserve 220)
+  // fills its reserve behind a held vid0 and is then disabled, so that its
+  // queued containers keep their slots. Tunnel 1 (link 0, vid1, reserve 48)
+  // is written and enabled, and vid1 is held too. If STATUS then shows no
+  // sum_error, the configuration keeps the sum rule, and none of the 48
+  // containers that tunnel 1's far end sends within its reserve may be
+  // dropped. If it shows sum_error, the block flags the slots that tunnel 0
+  // still holds: sum_error must clear once tunnel 0's containers have left,
+  // and tunnel 1's containers are sent only then and must all be delivered.
+  localparam int FULL_TUNNEL = 0;
+  localparam int FULL_RESERVE = 220;
+  localparam int LATE_TUNNEL = 1;
+  localparam int LATE_RESERVE = 48;
+  localparam int STATUS_SETTLE = 80;
+
+  task automatic reserve_behind_disabled_tunnel();
+    int sent;
+    int tunnels [$];
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    begin_case("F2 containers within credit while a disabled tunnel's containers hold slots");
+    watchdog_limit = cycle + 30000;
+    clear_all_tunnels();
+    sw_write(ADDR_POOL, 32'd0);
+    sw_write(ADDR_CONTROL, {16'd256, 16'd0});
+    setup_tunnel(FULL_TUNNEL, CLASS_VIDEO, 0, 0, FULL_RESERVE, 0);
+    set_enables(64'd1 << FULL_TUNNEL, 1);
+    wait_adopted(64'd1 << FULL_TUNNEL);
+
+    // Fill tunnel 0's reserve behind the held video ports, then disable it
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    sent = int'(far0.data_sent_tunnel[FULL_TUNNEL]);
+    for (int k = 0; k < FULL_RESERVE; k++) begin
+      far0.queue_packet(FULL_TUNNEL, PAYLOAD_BYTES);
+    end
+    wait_sent(0, FULL_TUNNEL, sent + FULL_RESERVE);
+    wait_cycles(100);
+    sw_read(tunnel_status_address(FULL_TUNNEL), value);
+    set_enables(64'd1 << FULL_TUNNEL, 0);
+    far0.forget(FULL_TUNNEL);
+
+    // Enable tunnel 1 and read STATUS
+    setup_tunnel(LATE_TUNNEL, CLASS_VIDEO, 0, 1, LATE_RESERVE, 0);
+    set_enables(64'd1 << LATE_TUNNEL, 1);
+    wait_cycles(STATUS_SETTLE);
+    sw_read(ADDR_STATUS, status);
+    note($sformatf("F2: tunnel %0d disabled with occupancy %0d, tunnel %0d enabled with reserve %0d: STATUS %h",
+                   FULL_TUNNEL, value[8:0], LATE_TUNNEL, LATE_RESERVE, status));
+    wait_adopted(64'd1 << LATE_TUNNEL);
+    if (status[0]) begin
+      // Let tunnel 0's containers leave, and wait for sum_error to clear
+      ready_mode[0] = 0;
+      poll_occupancy(FULL_TUNNEL, 0, 200);
+      wait_cycles(STATUS_SETTLE);
+      sw_read(ADDR_STATUS, status);
+      if (status[0]) begin
+        fail($sformatf("STATUS %h: sum_error still set once tunnel %0d holds no slot", status, FULL_TUNNEL));
+      end
+    end
+
+    // Tunnel 1's containers, all within its reserve
+    sw_read(counter_address(0, 1), drops_before);
+    sent = int'(far0.data_sent_tunnel[LATE_TUNNEL]);
+    for (int k = 0; k < LATE_RESERVE; k++) begin
+      far0.queue_packet(LATE_TUNNEL, PAYLOAD_BYTES);
+    end
+    wait_sent(0, LATE_TUNNEL, sent + LATE_RESERVE);
+    wait_cycles(100);
+    sw_read(counter_address(0, 1), drops_after);
+    sw_read(context_address(LATE_TUNNEL, 2), value);
+    if (drops_after != drops_before || value != 0) begin
+      logic [31:0] after;
+      sw_read(ADDR_STATUS, after);
+      fail($sformatf("%0d of tunnel %0d's %0d containers within its reserve dropped (DROPS of link 0 +%0d) with STATUS %h after its enable: sum_error %0d, free_slots %0d now",
+                     value, LATE_TUNNEL, LATE_RESERVE, drops_after - drops_before, status, status[0], after[24:16]));
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    drain(8000, case_name);
+    tunnels = '{LATE_TUNNEL};
+    check_counters(tunnels, case_name);
+    end_case();
   endtask
 
   // Wait until the far ends have run out of credit
@@ -2435,6 +2769,7 @@ module tas_tb;
     dropped_first_fragment();
     dropped_middle_fragment("L4 dropped middle fragment of a video packet", 6, CLASS_VIDEO);
     dropped_middle_fragment("L4 dropped middle fragment of an Ethernet frame", 7, CLASS_ETH);
+    burst_behind_chain_aborts();
   endtask
 
   // Tunnel of open entry e of link l in the timeout cases
@@ -3314,6 +3649,7 @@ module tas_tb;
     take_past_clear();
     rewrite_behind_framer();
     epoch_wrap_behind_framer();
+    packet_after_enable("F1 Ethernet frame right after an enable, behind a credit container", 44, CLASS_ETH);
   endtask
 
   // Frames of tunnel 60 (link 2) against context writes of tunnel 61, which
@@ -3719,6 +4055,84 @@ module tas_tb;
     end_case();
   endtask
 
+  // F1: tunnel t (link 0, downstream limit 4), whose far end holds the epoch
+  // before, is written with the next epoch and enabled, and in the core
+  // cycle in which the enable's reg_ack is seen the MAC or the bridge starts
+  // a packet of 100 bytes for it. Tunnel 40 is another member of link 0, and
+  // one of its upstream containers makes a credit container the last
+  // container on pcs0_tx before the enable. The far end takes a new epoch
+  // only from a record and discards downstream containers of another epoch,
+  // so both containers of the packet must reach it in the new epoch; the far
+  // ends also check on every link that no data container of an epoch goes
+  // out before a record of its tunnel in that epoch. The first round starts
+  // in epoch 8 and enables epoch 9. Each round requests the enable one
+  // reg_clk cycle later after the start of that credit container than the
+  // round before, because whether the credit container that follows the
+  // enable carries the new record depends on the enable's cycle.
+  localparam int NEW_EPOCH_MEMBER = 40;
+  localparam int NEW_EPOCH_BYTES = 100;
+  localparam int NEW_EPOCH_ROUNDS = 4;
+
+  task automatic packet_after_enable(input string name, input int t, input logic [1:0] kind);
+    logic [31:0] word;
+    longint ack_at;
+    int stale_before;
+    int reserve;
+    int half;
+    string misses;
+    begin_case(name);
+    watchdog_limit = cycle + 20000;
+    reserve = kind == CLASS_ETH ? ETH_MIN_LIMIT : CBUS_MIN_LIMIT;
+    half = t / 32;
+    misses = "";
+    clear_all_tunnels();
+    sw_write(ADDR_CONTROL, CONTROL_RESET);
+    setup_tunnel(NEW_EPOCH_MEMBER, CLASS_VIDEO, 0, 0, 2, 0);
+    setup_tunnel_epoch(t, kind, 0, 0, 4'd8, reserve, 4);
+    set_enables((64'd1 << NEW_EPOCH_MEMBER) | (64'd1 << t), 1);
+    wait_epochs((64'd1 << NEW_EPOCH_MEMBER) | (64'd1 << t), cycle, 3000, name);
+    for (int round = 0; round < NEW_EPOCH_ROUNDS; round++) begin
+      string line;
+      // Disable the tunnel, which its far end keeps in its epoch, and write the next epoch
+      set_enables(64'd1 << t, 0);
+      poll_occupancy(t, 0, 20);
+      setup_tunnel(t, kind, 0, 0, reserve, 4);
+
+      // A credit container last on pcs0_tx
+      far0.queue_packet(NEW_EPOCH_MEMBER, 20);
+      wait_credit_start(0);
+      wait_cycles(4 * CONTAINER_WORDS + 3 * round);
+
+      // Enable, and start the packet once reg_ack is seen
+      stale_before = int'(far0.stale_downstream);
+      word = model.enable_word(half) | (32'd1 << (t % 32));
+      fork
+        sw_write(half == 1 ? ADDR_ENABLE1 : ADDR_ENABLE0, word);
+        begin
+          @(posedge reg_ack);
+          @(posedge core_clk);
+          ack_at = cycle;
+          enable_taken(half, word);
+          if (kind == CLASS_ETH) queue_eth(t, NEW_EPOCH_BYTES);
+          else queue_cbus(t, NEW_EPOCH_BYTES);
+        end
+      join
+      drain(4000, name);
+      line = $sformatf(" round %0d, epoch %0d, reg_ack seen in cycle %0d: %0d of 2 containers received, %0d discarded as another epoch;",
+                       round, model.ctx_epoch(t), ack_at, far0.epoch[t] == model.ctx_epoch(t) ? far0.ds_received[t] : 0,
+                       int'(far0.stale_downstream) - stale_before);
+      note($sformatf("F1:%s", line));
+      if (far0.epoch[t] != model.ctx_epoch(t) || far0.ds_received[t] != 2 ||
+          int'(far0.stale_downstream) != stale_before) begin
+        misses = {misses, line};
+      end
+    end
+    if (misses != "") begin
+      fail($sformatf("tunnel %0d's packet after its enable lost at far end 0:%s", t, misses));
+    end
+    end_case();
+  endtask
+
   // Downstream frames on link 3 with a refresh shorter than a container, so
   // that credit containers alternate with data while the next data container
   // waits in the framer. Every record's sent count must stay within the
@@ -3970,6 +4384,7 @@ module tas_tb;
     epoch_in_traffic();
     clear_at_lookup();
     reset_during_buffer_write();
+    packet_after_enable("F1 control message right after an enable, behind a credit container", 45, CLASS_CBUS);
   endtask
 
   // Both resets fall while link 3 writes video containers into the buffer,
@@ -4485,6 +4900,125 @@ module tas_tb;
     drain(6000, name);
     add_tunnels(tunnels, chain_mask | mask);
     check_counters(tunnels, name);
+    end_case();
+  endtask
+
+  // F3c: link 0 carries four Ethernet tunnels, each with an open frame of 29
+  // fragments, and a video tunnel V within credit (reserve 30, vid0). One
+  // ENABLE0 write clears the four Ethernet tunnels, and from the cycle after
+  // its reg_ack V's far end sends 30 packets of one container at full rate,
+  // with no credit container of its own between them. Every one of them must
+  // be committed while the port aborts the four chains. Three rounds, each
+  // with a video tunnel of its own. V's containers carry one payload, so
+  // that the count of those committed, not the scoreboard's order, shows
+  // any that were lost.
+  localparam int CLEARED_FRAMES = 24;
+  localparam int CLEARED_VIDEO = 28;
+  localparam int CLEARED_FRAGMENTS = 29;
+  localparam int CLEARED_BURST = 30;
+  localparam int CLEARED_ROUNDS = 3;
+  localparam int CLEARED_WAIT = 1000;
+
+  task automatic burst_behind_chain_aborts();
+    logic [63:0] frames;
+    logic [31:0] word;
+    string misses;
+    payload_t payload;
+    begin_case("F3c full-rate video while one enable clear aborts four open 29-fragment frames");
+    watchdog_limit = cycle + 60000;
+    clear_all_tunnels();
+    sw_write(ADDR_CONTROL, {16'd256, 16'd0});
+    sw_write(ADDR_POOL, 32'd0);
+    frames = '0;
+    for (int e = 0; e < OPEN_ENTRIES; e++) begin
+      frames[CLEARED_FRAMES + e] = 1;
+    end
+    misses = "";
+    payload = random_payload();
+    for (int round = 0; round < CLEARED_ROUNDS; round++) begin
+      int v;
+      int beats_before;
+      int beats;
+      int waited;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      logic [31:0] accepted;
+      string line;
+      v = CLEARED_VIDEO + round;
+
+      // Open a frame of 29 fragments on each Ethernet tunnel
+      for (int e = 0; e < OPEN_ENTRIES; e++) begin
+        setup_tunnel(CLEARED_FRAMES + e, CLASS_ETH, 0, 0, ETH_MIN_LIMIT, 0);
+      end
+      setup_tunnel(v, CLASS_VIDEO, 0, 0, CLEARED_BURST, 0);
+      set_enables(frames | (64'd1 << v), 1);
+      wait_epochs(frames | (64'd1 << v), cycle, 3000, case_name);
+      for (int e = 0; e < OPEN_ENTRIES; e++) begin
+        for (int k = 0; k < CLEARED_FRAGMENTS; k++) begin
+          push_fragment(0, CLEARED_FRAMES + e, k == 0, 0, PAYLOAD_BYTES);
+        end
+      end
+      while (far0.queued_all() != 0) @(posedge core_clk);
+      wait_cycles(100);
+
+      // Hold V's packets until the clear's reg_ack
+      far0.credit_period = 0;
+      far0.hold[v] = 1;
+      for (int k = 0; k < CLEARED_BURST; k++) begin
+        fragment_t f;
+        f = '0;
+        f.tunnel = 6'(v);
+        f.first = 1;
+        f.last = 1;
+        f.length = 6'(PAYLOAD_BYTES);
+        f.payload = payload;
+        far0.fragments[v].push_back(f);
+      end
+      sw_read(counter_address(0, 1), drops_before);
+      beats_before = int'(beats_of[0][v]);
+      word = model.enable_word(0) & ~frames[31:0];
+      fork
+        sw_write(ADDR_ENABLE0, word);
+        begin
+          @(posedge reg_ack);
+          @(posedge core_clk);
+          far0.hold[v] = 0;
+        end
+      join
+      waited = 0;
+      while ((far0.queued(v) != 0 || beats_of[0][v] < beats_before + CLEARED_BURST * CUT_BEATS) &&
+             waited < CLEARED_WAIT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_cycles(40);
+      far0.credit_period = 256;
+      sw_read(counter_address(0, 1), drops_after);
+      sw_read(context_address(v, 1), accepted);
+      beats = int'(beats_of[0][v]) - beats_before;
+      line = $sformatf(" round %0d: tunnel %0d %0d of %0d committed, %0d of %0d beats, DROPS of link 0 +%0d;", round,
+                       v, accepted, CLEARED_BURST, beats, CLEARED_BURST * CUT_BEATS, drops_after - drops_before);
+      note($sformatf("F3c:%s", line));
+      if (accepted != CLEARED_BURST || beats != CLEARED_BURST * CUT_BEATS || drops_after != drops_before) begin
+        misses = {misses, line};
+      end
+      for (int e = 0; e < OPEN_ENTRIES; e++) begin
+        poll_occupancy(CLEARED_FRAMES + e, 0, 40);
+      end
+    end
+    if (misses != "") begin
+      fail($sformatf("video containers within credit lost behind the chain aborts:%s", misses));
+    end
+    for (int e = 0; e < OPEN_ENTRIES; e++) begin
+      far0.forget(CLEARED_FRAMES + e);
+    end
+    drain(6000, case_name);
+    begin
+      int tunnels [$];
+      tunnels = '{CLEARED_VIDEO, CLEARED_VIDEO + CLEARED_ROUNDS - 1};
+      check_counters(tunnels, case_name);
+    end
+    sw_write(ADDR_POOL, 32'h1818_1818);
     end_case();
   endtask
 
