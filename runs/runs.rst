@@ -362,7 +362,7 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
    * - 29
      - a83fc8f (run 28's RTL; trunk rule kept through routing, clusters of up to 20, ECO setup repair on every endpoint); 29b: its tree database with repair_design added to the global-route hook
      - global route (clean)
-     - 109,377 synthesized instances
+     - not counted (run 28's RTL and synthesis settings)
      - -0.637 and -0.097 (global route before and after repair, flow's view), both runs
      - -4.2 and -0.1 (run 29), -4.2 and -0.2 (29b)
      - +0.05 in the flow's view (1,120 hold buffers at the tree)
