@@ -415,8 +415,8 @@ Where requests meet
      - the container is discarded with the rest of its packet and counted once in ``DS_DROPS``. It takes no downstream credit, so no record of the new epoch counts it. A container already handed to its framer is sent in the old epoch on the old link (see the enable registers above)
    * - A tunnel moved to another port while the closing beat of its aborted video packet still waits behind the old port's ``tready``
      - the closing beat goes out on the old port, and the tunnel's containers on the new port wait until the old port's adapter has taken the close from the slot manager
-   * - A context write while the abort of the tunnel's open video packet waits behind other aborts of its link (an enable clear that meets chain aborts)
-     - ``TUNNEL_STATUS`` reads an occupancy of 1 and the write is refused with ``reg_err`` until the slot manager has taken the abort, up to a few hundred core cycles after the clear. The old packet is then closed on its old port by one beat with ``tkeep`` 0, ``tlast`` and ``tuser``, ahead of any container of the new context on that port.
+   * - A context write while the abort of the tunnel's open video packet waits behind other commands of its link (an enable clear of several open packets)
+     - ``TUNNEL_STATUS`` reads an occupancy of 1 and the write is refused with ``reg_err`` until the slot manager has taken the abort, a few tens of core cycles after the clear. The old packet is then closed on its old port by one beat with ``tkeep`` 0, ``tlast`` and ``tuser``, ahead of any container of the new context on that port.
    * - Containers and closes of several tunnels for one video port
      - the order between tunnels is free, and they interleave at container boundaries. Each tunnel's own beats and the close of its aborted packet stay in order, and the close comes ahead of any container of the tunnel's next packet on that port. A close can follow containers of other tunnels that reached the link pins after the timeout, enable clear or fragment that aborted the packet
    * - A ``CONTROL`` write and a running idle timer

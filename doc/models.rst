@@ -145,7 +145,7 @@ The model is one rule per core clock cycle. Every register's next value is compu
    * - Aborts
      - an abort flag per slot in flops, cleared at allocation, set on the queued tail, read into the descriptor at completion; a video abort waits while the answer of its tunnel's tail leaves; a token when the queue is empty
    * - Walker
-     - one walker for an aborted chain; it has the read port before pops, reads each link and frees the slot when the link is read; ``CMD_ABORT_CHAIN`` waits while it is busy
+     - one walker for a list of aborted chains; it has the read port before pops, reads each link and frees the slot when the link is read; ``CMD_ABORT_CHAIN`` links its chain behind the list's last slot in the cycle after its take, and waits only while the walker frees that slot
    * - Adapters and releases
      - an adapter holds one descriptor, reads the slot and then requests the release; one release is taken a cycle from the link ports and adapters
 
@@ -287,7 +287,7 @@ The models rest on these choices, which the specification leaves open or states 
 - The slot manager takes one command a cycle, in round robin over the link ports, and writes the slot-link SRAM one word a cycle as given in "Pipeline timing in the model". The queue flops are updated at the edge that presents the link from the old tail.
 - Abort flags are a 256-bit map in flops, cleared at allocation and read into the descriptor when the pop completes.
 - Records are read into the framer's queue before the credit container is sent. A sent record clears its tunnel's pending flag only if the tunnel's counts have not changed since the record was read, and a pending record that is already queued does not start another read.
-- The walker has the read port before pops, frees each slot when its link has been read, and makes ``CMD_ABORT_CHAIN`` wait while it is busy.
+- The walker has the read port before pops and frees each slot when its link has been read. A ``CMD_ABORT_CHAIN`` links its chain behind the last slot of the walker's list and waits only while the walker frees that slot; the walker's read waits while that link write is presented, and a chain that joins while the walker reads the last slot gives it the chain's head.
 - A token pop uses no SRAM read. A pop is issued only for an adapter whose descriptor register is empty.
 
 Bench tests

@@ -166,7 +166,7 @@ Every context carries a 4-bit epoch chosen by software. Software writes a contex
 
 A release carries no epoch, so a slot of the old epoch that is freed after the new enable would raise the new epoch's released count. To avoid this, the engine refuses a context write with ``reg_err`` while the tunnel is enabled or its occupancy is not 0, judged on the tunnel's state one cycle before the write is taken. The rule also covers a video packet that is still open in the slot manager (see below). Before you rewrite a tunnel's context with a new epoch, clear its enable and wait until its occupancy in ``TUNNEL_STATUS`` reads 0. A credited drop that holds no slot is not in the occupancy. Its release reaches the engine at most about 35 cycles after its decision (three releases of its port in a row, each waiting for at most eight other sources), and a link port credits no drop of a tunnel once the clear has reached it. The context write and the enable that must follow the clear are two register accesses, each at least about 20 core cycles long, so such a release reaches the engine while the tunnel is still disabled, where it is ignored.
 
-A video packet whose containers have all left for their port holds no slot either, but its close can still be on its way. An enable clear queues the abort of the open packet in the link port, and behind chain aborts of the same link the slot manager takes it a few hundred cycles later. A context write accepted before then could move the tunnel to another link and keep its video port, and the new packet's first container would follow the old packet's beats at that port with no ``tlast`` between them. The engine therefore keeps a flag for each tunnel. It is set when the slot manager takes the append that opens a video packet (a first fragment that is not also last) and cleared when it takes the packet's closing append (a last fragment that is not also first) or its ``CMD_ABORT_VIDEO``. While the tunnel is disabled, its flag is set and its occupancy is 0, ``TUNNEL_STATUS`` reads an occupancy of 1 and a context write is refused. An enabled tunnel's status shows the occupancy alone, and the reconfiguration procedure is unchanged.
+A video packet whose containers have all left for their port holds no slot either, but its close can still be on its way. An enable clear queues the abort of the open packet in the link port, and the slot manager takes it only after the commands queued ahead of it. A context write accepted before then could move the tunnel to another link and keep its video port, and the new packet's first container would follow the old packet's beats at that port with no ``tlast`` between them. The engine therefore keeps a flag for each tunnel. It is set when the slot manager takes the append that opens a video packet (a first fragment that is not also last) and cleared when it takes the packet's closing append (a last fragment that is not also first) or its ``CMD_ABORT_VIDEO``. While the tunnel is disabled, its flag is set and its occupancy is 0, ``TUNNEL_STATUS`` reads an occupancy of 1 and a context write is refused. An enabled tunnel's status shows the occupancy alone, and the reconfiguration procedure is unchanged.
 
 The flag follows the slot manager's take by three cycles (the slot manager's register, the engine's capture register and the flag itself). The opening container's slot stays in the occupancy until the engine takes its release, and that is at least eight cycles after the take, because the slot must first be popped, read and freed by its adapter and the release passes two more registers. The tunnel therefore never reads idle between the two. A link's commands are taken in order, so the opening and closing commands of one tunnel alternate, and a tunnel reaches another link only through a context write, which the flag refuses while a packet is open. One flag is therefore enough, and no count is needed.
 
@@ -208,6 +208,8 @@ Framing
 
 Each link port registers ``pcsN_rx_data``, ``pcsN_rx_valid`` and ``pcsN_rx_sof`` at the pins every cycle. A word with ``sof`` starts a container. A word with ``sof`` before 16 words have arrived ends the previous container as a framing error, which is handled as a bad CRC, and starts a new one. Words without ``sof`` outside a container are ignored.
 
+Each container takes one of the port's two container records at its ``sof``. A container that a ``sof`` cuts gives its record to the container that cuts it, in that cycle, and is counted in ``CRC_ERRORS`` then: its staged words are marked for discard, the answer of its lookup in flight is dropped, and a slot that it holds waits in a register of its own until none of its words waits to be written, and is then released uncredited. Until then the port starts no lookup, so no other container can be cut holding a slot. A record therefore outlives its container only when the container ends with its CRC word, and two such containers end at least 16 cycles apart, however many cut containers of one word or more come between. Each is decided within those 16 cycles: a data container one cycle after its CRC word, three when it first aborts its tunnel's open packet, and a credit container with its 13th record, 13 cycles after its CRC word. Beyond that a decision waits only for the records ahead of it and for room in the command, statistics and release queues, which no walk of an aborted chain holds (section "Reassembly buffer and slots"). The other record is thus free at every ``sof`` that cuts nothing, unless the slot manager or the engine hold those queues for longer, and a container that finds it busy then is ignored (first row of the table below).
+
 Header decisions
 ~~~~~~~~~~~~~~~~
 
@@ -220,6 +222,10 @@ When word 0 of a data container arrives, the port looks up the tunnel's context 
      - Outcome
      - Credited
      - Counted in
+   * - no free container record at its ``sof`` (decisions held over 16 cycles by the slot manager or the engine)
+     - ignored
+     - no (recovered by the next sequence gap)
+     - link ``DROPS``
    * - bad CRC, framing error or length over 52
      - dropped, slot released
      - no (recovered by the next sequence gap)
@@ -303,11 +309,11 @@ The slot manager keeps a 256-bit free map (every slot free after reset) and keep
 
 The candidate comes from a search in two registered stages, so that no cycle runs from the free map through a search over 256 slots and back to the map. The map is divided into 16 groups of 16 slots. In every cycle each group registers whether it holds a free slot other than the candidate, and the lowest of them. When the candidate is sent, or while there is none, the candidate register loads in the same cycle the slot registered by the lowest group that holds one. The candidate's own group is passed over in that choice, because the group registers are a cycle old and can still show a candidate loaded in the previous cycle as free. The candidate is therefore free in the map whenever it is sent. It stays in the map and in ``free_slots`` until then, so it is held by no port and does not enter the slot bound of "Credit arithmetic". The candidate need not be the lowest free slot in the map. One slot is sent each cycle while the free slots lie in at least two groups, and one every second cycle while they all lie in one group. A released slot can be sent two cycles after it is set in the map.
 
-``PREFETCH_DEPTH`` is 2, from the rate and the registered round trip. A take is registered in the port and again at the slot manager, where it returns a credit. The port then waits up to three cycles for its turn in the round robin, and the slot is registered in the slot manager and again in the port, so the refill is ready 6 to 9 cycles after the take. While every free slot lies in one group, the port waits up to seven cycles for its turn and the refill takes up to 13 cycles, still less than a container time. One slot would cover one container per 16 cycles, but a lookup that waits for its grant can bring the takes of two containers within a few cycles of each other. The second slot covers that case. A third take within one round trip would need a lookup delayed by more than a container time, since the port keeps only two container records. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first and bit 15 last. The next-slot byte and the metadata bytes are written separately with the byte mask.
+``PREFETCH_DEPTH`` is 2, from the rate and the registered round trip. A take is registered in the port and again at the slot manager, where it returns a credit. The port then waits up to three cycles for its turn in the round robin, and the slot is registered in the slot manager and again in the port, so the refill is ready 6 to 9 cycles after the take. While every free slot lies in one group, the port waits up to seven cycles for its turn and the refill takes up to 13 cycles, still less than a container time. One slot would cover one container per 16 cycles, but a lookup that waits for its grant can bring the takes of two containers within a few cycles of each other. The second slot covers that case. A third take within one round trip would need a lookup delayed by more than a container time, since the port keeps only two container records. The slot-link SRAM holds one word a slot: bits 7:0 the next slot of its chain, bits 13:8 the length, bit 14 first, bit 15 last and bits 21:16 the tunnel, which only the walker reads. The next-slot byte and the metadata bytes are written separately with the byte mask.
 
-Each tunnel has a fragment queue (head, tail, valid) in flops, together with the link port that appended its tail. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager, which follows its links.
+Each tunnel has a fragment queue (head, tail, valid) in flops, together with the link port that appended its tail. A video container is appended to its tunnel's queue as soon as it is committed. The fragments of an Ethernet or control packet are linked into a chain held by the open entry and the whole chain is appended when the last fragment is committed, so a store-and-forward queue only ever holds complete packets. An aborted chain is freed by a walker in the slot manager. A ``CMD_ABORT_CHAIN`` links the chain from ``cmd_head_slot`` to ``cmd_slot`` behind the last slot of the walker's list with the link write of its take, so it waits only in the cycles in which the walker hands that last slot on, and never holds the port's later commands. The walker follows the list's links, one slot every three cycles while the read port and the release of the slot before are free, and frees each slot with the tunnel in its word. A chain that joins while the walker reads the list's last slot gives the walker its head at once.
 
-A video abort sets an abort flag on the tunnel's queued tail slot if the abort's own link appended that tail. Otherwise, when the queue is empty or its tail came from another link, the abort leaves an abort token for the video port named by the abort command, which is the port of the packet that it closes. Each tunnel has one token flag for each video port. A tail from another link would belong to a newer packet of a tunnel that has moved. A link's commands are taken in order, so its abort comes before any later append of its own, and a context write is refused until the slot manager has taken the close of the tunnel's open video packet (section "Epochs"). An abort that an enable clear queues behind several chain aborts of its link is therefore taken before the tunnel can move, and it finds only containers of its own packet or an empty queue. The appending link stays in the queue as a second guard. A token left by such an abort can still wait behind a held port when the tunnel's next packet starts. The new packet's containers then queue behind the token, so an abort of the new packet finds its own link's tail and flags it, and each packet is closed exactly once.
+A video abort sets an abort flag on the tunnel's queued tail slot if the abort's own link appended that tail. Otherwise, when the queue is empty or its tail came from another link, the abort leaves an abort token for the video port named by the abort command, which is the port of the packet that it closes. Each tunnel has one token flag for each video port. A tail from another link would belong to a newer packet of a tunnel that has moved. A link's commands are taken in order, so its abort comes before any later append of its own, and a context write is refused until the slot manager has taken the close of the tunnel's open video packet (section "Epochs"). An abort that an enable clear queues behind other commands of its link is therefore taken before the tunnel can move, and it finds only containers of its own packet or an empty queue. The appending link stays in the queue as a second guard. A token left by such an abort can still wait behind a held port when the tunnel's next packet starts. The new packet's containers then queue behind the token, so an abort of the new packet finds its own link's tail and flags it, and each packet is closed exactly once.
 
 While a token waits, the tunnel is offered to that port's adapter alone, so the token is answered there even when a reconfiguration has moved the tunnel to another adapter, and the tunnel's later containers wait until the token has been popped. A pop takes the token only when it comes from the token's port. A pop of the new port that the scheduler chose before the token was set is still presented in the next cycle, and it then reads the queue's head as usual.
 
@@ -550,8 +556,8 @@ An interface between the link lanes (link ports and framers) and the east region
 - Statistics: ``st_valid`` pulses with ``st_tunnel`` and ``st_kind`` (0 accepted, 1 dropped, 2 aborted) for each counted event of a tunnel. The engine buffers one event per port and returns ``st_credit`` when it has taken it, and the port sends only while it holds that credit, queueing up to eight events meanwhile. The engine adds one to context word 1, 2 or 3 of the tunnel by a read on SRAM port 1 and a write on port 0 four cycles later, and holds back another event for the same word until that write is done. The low and high halves of the count are added in successive cycles.
 - Prefetch (slot manager to link port): ``pf_valid`` pulses with ``pf_slot`` to hand the port a slot, and the port answers every slot that a container takes with a ``pf_take`` pulse. The slot manager counts each port's slots, held or in flight, against ``PREFETCH_DEPTH``. These signals are registered at both ends like every other interface across the field.
 - Buffer write: ``wr_req`` with bank, address and data is held until ``wr_gnt``.
-- Commands (link port to slot manager): ``cmd_valid`` pulses for one cycle with the command, and ``cmd_urgent`` marks a command of a video container's decision (section "Reassembly buffer and slots"). The slot manager queues ``CROSS_DEPTH`` (2) commands of each port and returns a ``cmd_return`` pulse for every command that it takes. The port keeps a credit count of the free entries and sends only while it is above zero. ``CMD_LINK`` writes the metadata of ``cmd_slot`` and, with ``cmd_prev_valid``, links ``cmd_prev_slot`` to it; ``CMD_APPEND`` does the same and then appends the chain from ``cmd_head_slot`` to ``cmd_slot`` to the tunnel's queue for ``cmd_adapter`` (for a video container the chain is the slot alone); ``CMD_ABORT_VIDEO`` closes the tunnel's packet at its video port; ``CMD_ABORT_CHAIN`` frees ``cmd_count`` slots from ``cmd_head_slot``, each credited.
-- Command queue (link port): the port queues its commands in a six-entry FIFO behind its send register, seven commands in all, and sends one on each of the ``CROSS_DEPTH`` (2) credits of the slot manager's receive queue. The FIFO is local to the port, so the slot manager's receive queue and its credits are unchanged. Each entry action pushes at most one command and at most one statistics event. A record is passed to the engine only while the commands queued plus the records in flight are fewer than seven and the statistics events queued plus the records in flight fewer than eight. A timeout, an abort after an enable clear and a container decision each go ahead only while fewer than three commands and fewer than five events are queued. A timeout or an abort after an enable clear also needs the commands queued, the records in flight not yet answered, a record passed in the same cycle and itself to come to at most seven, and the same terms with the events queued in place of the commands to come to at most eight. A burst of aborts, from a credit container whose records show losses on every open entry or from an enable write that clears every open packet, is therefore paced by the queue and never overflows it. The slot manager takes a ``CMD_ABORT_CHAIN`` only while its walker is idle, and the walker frees about one slot every four cycles, so a port with several chain aborts queued decides about one container per chain walked until the aborts are taken.
+- Commands (link port to slot manager): ``cmd_valid`` pulses for one cycle with the command, and ``cmd_urgent`` marks a command of a video container's decision (section "Reassembly buffer and slots"). The slot manager queues ``CROSS_DEPTH`` (2) commands of each port and returns a ``cmd_return`` pulse for every command that it takes. The port keeps a credit count of the free entries and sends only while it is above zero. ``CMD_LINK`` writes the metadata of ``cmd_slot`` and, with ``cmd_prev_valid``, links ``cmd_prev_slot`` to it; ``CMD_APPEND`` does the same and then appends the chain from ``cmd_head_slot`` to ``cmd_slot`` to the tunnel's queue for ``cmd_adapter`` (for a video container the chain is the slot alone); ``CMD_ABORT_VIDEO`` closes the tunnel's packet at its video port; ``CMD_ABORT_CHAIN`` frees the chain from ``cmd_head_slot`` to ``cmd_slot``, each slot credited.
+- Command queue (link port): the port queues its commands in a six-entry FIFO behind its send register, seven commands in all, and sends one on each of the ``CROSS_DEPTH`` (2) credits of the slot manager's receive queue. The FIFO is local to the port, so the slot manager's receive queue and its credits are unchanged. Each entry action pushes at most one command and at most one statistics event. A record is passed to the engine only while the commands queued plus the records in flight are fewer than seven and the statistics events queued plus the records in flight fewer than eight. A timeout, an abort after an enable clear and a container decision each go ahead only while fewer than three commands and fewer than five events are queued. A timeout or an abort after an enable clear also needs the commands queued, the records in flight not yet answered, a record passed in the same cycle and itself to come to at most seven, and the same terms with the events queued in place of the commands to come to at most eight. A burst of aborts, from a credit container whose records show losses on every open entry or from an enable write that clears every open packet, is therefore paced by the queue and never overflows it. A ``CMD_ABORT_CHAIN`` is taken like any other command, since it only links its chain to the walker's list.
 - Releases (link port to slot manager): ``rel_valid`` pulses with the release, and flow control is by ``rel_return`` credits as for commands. With ``rel_slot_valid`` the slot is freed and the occupancy falls; ``rel_credit`` raises the released count. A drop without a slot has ``rel_slot_valid`` 0 and ``rel_credit`` 1. A bad CRC after allocation has ``rel_slot_valid`` 1 and ``rel_credit`` 0.
 - Adapter releases (``arel_valid``/``arel_ready``) free a slot and credit it. A video adapter presents each release from a register that loads only while it is empty, so two of its releases are granted at least two cycles apart. A video port that sends full containers needs one release every seven cycles. The slot manager passes every release to the context engine, one a cycle, as ``rl_valid`` with ``rl_occ`` and ``rl_credit``.
 - Started queues (slot manager to scheduler): ``q_start_valid`` is high for one cycle, from a register, in the cycle after an append that found its queue empty or emptying and no abort token waiting, or after a video abort that left a token, with ``q_start_tunnel`` and ``q_start_adapter``.
@@ -855,12 +861,11 @@ Open items
 These items are known in the current RTL and are not yet settled.
 
 - The context engine is about 34,400 cells without buffers and ties on the synthesized netlist, against a plan of 2,500, and the block about 100,600 (synthesized netlist of commit 32947f9) against the size check's 102,000. Each tunnel keeps 77 flops of counts, context and flags, and selects the updates of its own link's port from four ports (section "Counts in the context engine"). Synthesized alone, one tunnel's logic is about 310 cells, of which the selection of the expected sequence and the downstream released count from the member port takes about 64, the two counts that step by one about 70 and the reserve comparisons about 36. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into an engine register ends at 7.34 ns (7.29 ns with a comparison in each tunnel), the per-port sequence comparison at 7.23 ns and the shared sent count at 6.86 ns. Each bit of the shared sent count is one net to 64 tunnels, which placement repair must buffer.
-- A port's chain aborts wait for the slot manager's walker one at a time, and its later commands wait behind them. After a burst of chain aborts on one link (every open entry an Ethernet packet of up to 29 slots) the port decides about one container per chain walked for a few hundred cycles, and containers that arrive meanwhile at full rate are dropped when both container records are busy. They are counted in ``DROPS`` and credited by the next sequence gap, which also aborts their packets.
 - The link port's entry decision was one cycle deep (the tunnel match against every open entry, the decision and the data enables of the entry's fields), and after run 19's tree stage its paths missed setup at ss by up to 1.065 ns on placement parasitics, with 1,143 failing endpoints over the four ports. The decision is now prepared a cycle ahead (section "Entry actions") and the buffer write has a spare entry. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into a link port register fell from 10.35 ns to 6.73 ns, and the path from another port's write request through the buffer's arbitration fell from 7.49 ns to 6.03 ns, of which about 1.7 ns is left in the port after the grant. No placed run has been made with this RTL yet, and the paths from the write grant still carry the buffer's arbitration and the wire from the field.
 - The slot manager searched the free map for its lowest free slot and cleared that slot in the same cycle, and after run 20's placement those paths missed setup at ss by up to 5.43 ns (160 free-map endpoints), with the queue tails 2.16 ns short behind the pop answer's valid flag. The search now runs in two registered stages (section "Reassembly buffer and slots"), and the command choice reads the tail answer's flag from its register. On the synthesized netlist with ideal wires and high-fanout nets buffered, the worst path into the free map fell from 7.21 ns to 4.05 ns, the deepest path of the search ends at 5.13 ns, and the worst path into a queue tail fell from 6.75 ns to 5.99 ns. That tail path now starts at a command receive queue, and about half of it is the fan-out of the grant and of the chosen slot to the 64 tails. No placed run has been made with this RTL yet.
 - The hold of a command that is not urgent adds one term, from the receive queues' registers, to each link's eligibility ahead of the slot manager's round robin, whose grant drives the slot-link SRAM's write address and the queue tails. The video start pop's busy term now also reads ``taken_token`` and the scheduler's own record of the last take, all registers, and the video ports' ready flags for the start pop take a second OR over the 64 tunnels into a register. The fifth descriptor entry of each video adapter adds 24 flops behind its own clock gate and one bit to each of the queue's two pointers, which now wrap at 5, and the head descriptor is read through a 5:1 multiplexer instead of a 4:1 one. None of this has been synthesized or placed yet.
 - The timeout hold of the link port keeps the class of the arriving container and a count of idle cycles at the pins (three flops a port), both loaded from the pin registers, and adds their terms to the choice of a timeout. A timeout taken beside records in flight adds two 4-bit sums and compares (commands or statistics events queued, records in flight not yet answered and ``record_load``) and the record answer's abort to the choice of a timeout, so ``record_load`` now feeds that choice instead of the reverse. Neither has been synthesized or placed yet.
 - The two added entries of each link port's command FIFO (design review, H5) add 106 flops a port, one bit to each FIFO pointer and a 6:1 multiplexer in front of the send register, which loads on the action of the same cycle. This has not been synthesized or placed yet.
-- The write staging still has one spare entry behind a credit container only while its records pass at least five in every six cycles. With three or more commands or four or more statistics events queued through the records, for example behind chain aborts that wait for the slot manager's walker, they pass more slowly, and a data container right behind can still overrun the staging and be dropped. No testbench case reaches that, and how often it can occur has not been worked out.
+- The write staging still has one spare entry behind a credit container only while its records pass at least five in every six cycles. With three or more commands or four or more statistics events queued through the records, they pass more slowly, and a data container right behind can still overrun the staging and be dropped. No testbench case reaches that, and how often it can occur has not been worked out.
 - The abort tokens per video port, the appending link of each queue and the join of an append to its token's pop add about 1,800 cells to the slot manager and 60 to each video adapter. The join's slot register hangs on the command slot's fan-out to the 64 queue tails. On the synthesized netlist at ss with ideal wires and no buffering it is reached at 10.91 ns with 1.84 ns of slack, against 1.61 ns for the tails on the same net, and the start register's valid flag is reached at 7.04 ns against 6.81 ns before, through the decode of the commands rather than the choice. The slot-link SRAM's read address is reached at 7.16 ns against 6.57 ns, because the pop's tunnel from the scheduler's pop register now also selects the second token vector and takes one more buffer level. No placed run has been made with this RTL yet.
 - The context engine chooses its SRAM read (a register read, five lookup requesters in round robin, or a statistics update) and drives the read-address register at the SRAM pins in one cycle. On the synthesized netlist with ideal wires that path arrives at 6.6 ns at ss, and after run 19's tree stage it missed setup by 0.89 ns. A register between the choice and the pin register adds a cycle to every lookup, and the latency run then measures 13 cycles, because the lookup answer reaches the link port just in time for the container's decision. The cycle has to be won back on the lookup's path before that register can be added.

@@ -38,7 +38,6 @@ type
     prev_valid : boolean;
     prev : slot_t;
     head : slot_t;
-    count : count_t;
   end;
 
   port_t : record
@@ -89,11 +88,15 @@ type
     bypass : slot_t;
   end;
 
+  -- the walker frees a list of aborted chains from slot to last; a chain that joins the list while the
+  -- walker holds the last slot gives the walker its head in next
   walker_t : record
     active : boolean;
     tunnel : tunnel_t;
     slot : slot_t;
-    count : count_t;
+    last : slot_t;
+    next_known : boolean;
+    next : slot_t;
     stage : 0 .. 2;
     data : word_t;
   end;
@@ -308,7 +311,8 @@ end;
 function CommandWaiting(var o : state_t; t : tunnel_t) : boolean;
 begin
   return o.ports[t].phase = COMMAND
-       & !(o.ports[t].command.op = CMD_ABORT_CHAIN & o.walker.active)
+       & !(o.ports[t].command.op = CMD_ABORT_CHAIN & o.walker.active & o.walker.stage = 2
+           & o.walker.slot = o.walker.last)
        & !(!NO_ABORT_HOLD & o.ports[t].command.op = CMD_ABORT_VIDEO & AnswerDrains(o, t));
 end;
 
@@ -371,30 +375,41 @@ begin
     end;
   end;
 
-  -- walk an aborted chain
+  -- walk the list of aborted chains; a read waits while the link write of a join to its slot is presented
   walker_reads := false;
   if o.walker.active then
     if o.walker.stage = 0 then
-      if o.walker.count = 1 then
-        Free(n, o.walker.slot);
-        n.walker.active := false;
-        undefine n.walker.tunnel;
-        undefine n.walker.slot;
-        undefine n.walker.count;
-        undefine n.walker.stage;
-        undefine n.walker.data;
-      else
+      if !(o.busy & o.step = STEP_LINK & o.command.prev = o.walker.slot) then
         walker_reads := true;
         n.walker.stage := 1;
       end;
     elsif o.walker.stage = 2 then
-      assert !isundefined(o.walker.data.next) "walker read a link before it was written";
-      assert o.walker.data.next = o.meta[o.walker.slot].next "walker read a stale link";
       Free(n, o.walker.slot);
-      n.walker.slot := o.walker.data.next;
-      n.walker.count := o.walker.count - 1;
-      n.walker.stage := 0;
-      undefine n.walker.data;
+      if o.walker.slot = o.walker.last then
+        n.walker.active := false;
+        undefine n.walker.tunnel;
+        undefine n.walker.slot;
+        undefine n.walker.last;
+        n.walker.next_known := false;
+        undefine n.walker.next;
+        undefine n.walker.stage;
+        undefine n.walker.data;
+      else
+        if o.walker.next_known then
+          assert o.walker.next = o.meta[o.walker.slot].next
+                 | (o.busy & o.step = STEP_LINK & o.command.prev = o.walker.slot & o.command.slot = o.walker.next)
+                 "walker took a head that was not linked";
+          n.walker.slot := o.walker.next;
+        else
+          assert !isundefined(o.walker.data.next) "walker read a link before it was written";
+          assert o.walker.data.next = o.meta[o.walker.slot].next "walker read a stale link";
+          n.walker.slot := o.walker.data.next;
+        end;
+        n.walker.next_known := false;
+        undefine n.walker.next;
+        n.walker.stage := 0;
+        undefine n.walker.data;
+      end;
     end;
   end;
 
@@ -468,12 +483,29 @@ begin
           aborting := true;
           abort_tunnel := t;
         case CMD_ABORT_CHAIN:
-          n.walker.active := true;
-          n.walker.tunnel := t;
-          n.walker.slot := o.ports[t].command.head;
-          n.walker.count := o.ports[t].command.count;
-          n.walker.stage := 0;
-          undefine n.walker.data;
+          if o.walker.active then
+            -- link the chain behind the list's last slot in the next cycle
+            n.walker.last := o.ports[t].command.slot;
+            if o.walker.slot = o.walker.last then
+              n.walker.next_known := true;
+              n.walker.next := o.ports[t].command.head;
+            end;
+            n.busy := true;
+            n.step := STEP_LINK;
+            n.command := o.ports[t].command;
+            n.command.prev := o.walker.last;
+            n.command.slot := o.ports[t].command.head;
+            n.tunnel := t;
+          else
+            n.walker.active := true;
+            n.walker.tunnel := t;
+            n.walker.slot := o.ports[t].command.head;
+            n.walker.last := o.ports[t].command.slot;
+            n.walker.next_known := false;
+            undefine n.walker.next;
+            n.walker.stage := 0;
+            undefine n.walker.data;
+          end;
           for i : slot_t do
             if o.owner[i] = G_CHAIN then
               n.owner[i] := G_WALK;
@@ -626,7 +658,7 @@ begin
           n.ports[t].phase := COMMAND;
           n.ports[t].command.op := CMD_ABORT_CHAIN;
           n.ports[t].command.head := o.ports[t].head;
-          n.ports[t].command.count := o.ports[t].count;
+          n.ports[t].command.slot := o.ports[t].prev;
         end;
       end;
     case ALLOC:
@@ -655,7 +687,7 @@ begin
               n.ports[t].phase := COMMAND;
               n.ports[t].command.op := CMD_ABORT_CHAIN;
               n.ports[t].command.head := o.ports[t].head;
-              n.ports[t].command.count := o.ports[t].count;
+              n.ports[t].command.slot := o.ports[t].prev;
             end;
           end;
         end;
@@ -675,13 +707,11 @@ begin
           n.ports[t].command.prev_valid := false;
           undefine n.ports[t].command.prev;
           n.ports[t].command.head := o.ports[t].slot;
-          undefine n.ports[t].command.count;
           n.ports[t].open := !o.ports[t].last;
         else
           n.ports[t].command.op := (o.ports[t].last ? CMD_APPEND : CMD_LINK);
           n.ports[t].command.prev_valid := o.ports[t].count > 0;
           CopySlot(n.ports[t].command.prev, o.ports[t].prev);
-          undefine n.ports[t].command.count;
           if o.ports[t].count = 0 then
             n.ports[t].command.head := o.ports[t].slot;
           else
@@ -837,7 +867,9 @@ begin
   s.walker.active := false;
   undefine s.walker.tunnel;
   undefine s.walker.slot;
-  undefine s.walker.count;
+  undefine s.walker.last;
+  s.walker.next_known := false;
+  undefine s.walker.next;
   undefine s.walker.stage;
   undefine s.walker.data;
 end;

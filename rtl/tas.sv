@@ -233,7 +233,6 @@ module tas
   logic [NUM_LINKS-1:0]          cmd_prev_valid;
   logic [NUM_LINKS*SLOT_W-1:0]   cmd_prev_slot;
   logic [NUM_LINKS*SLOT_W-1:0]   cmd_head_slot;
-  logic [NUM_LINKS*LIMIT_W-1:0]  cmd_count;
   logic [NUM_LINKS-1:0]          rel_valid;
   logic [NUM_LINKS-1:0]          rel_return;
   logic [NUM_LINKS-1:0]          rel_slot_valid;
@@ -373,7 +372,6 @@ module tas
       .cmd_prev_valid   (cmd_prev_valid[l]),
       .cmd_prev_slot    (cmd_prev_slot[l*SLOT_W +: SLOT_W]),
       .cmd_head_slot    (cmd_head_slot[l*SLOT_W +: SLOT_W]),
-      .cmd_count        (cmd_count[l*LIMIT_W +: LIMIT_W]),
       .rel_valid        (rel_valid[l]),
       .rel_return       (rel_return[l]),
       .rel_slot_valid   (rel_slot_valid[l]),
@@ -507,7 +505,6 @@ module tas
     .cmd_prev_valid  (cmd_prev_valid),
     .cmd_prev_slot   (cmd_prev_slot),
     .cmd_head_slot   (cmd_head_slot),
-    .cmd_count       (cmd_count),
     .rel_valid       (rel_valid),
     .rel_return      (rel_return),
     .rel_slot_valid  (rel_slot_valid),

@@ -74,7 +74,6 @@ module tas_link_rx
   output logic                cmd_prev_valid,
   output logic [SLOT_W-1:0]   cmd_prev_slot,
   output logic [SLOT_W-1:0]   cmd_head_slot,
-  output logic [LIMIT_W-1:0]  cmd_count,
 
   // Release of an uncommitted slot, or a credit return without a slot
   output logic                rel_valid,
@@ -254,13 +253,20 @@ module tas_link_rx
   logic receive_active;
   logic allocate_index;
   logic container_allocate;
+  logic container_reuse;
   logic container_ignore;
   logic ignore_pending;
 
-  // Ignore a container that finds both records busy. It is counted as a drop and recovered by the next sequence gap.
-  assign allocate_index = ~receive_index;
-  assign container_allocate = word_start & !container_busy[allocate_index];
-  assign container_ignore = word_start & container_busy[allocate_index];
+  // A container that a sof cuts gives its record to the container that cuts it, in the same cycle: it is
+  // counted as a framing error, its staged words are marked dead, its lookup in flight is cancelled and a
+  // slot that it took waits in the cut slot register for its release. Only a container that ends with its
+  // CRC word keeps its record after its end, and two such containers end at least 16 cycles apart, in which
+  // the first is decided. A container that finds the other record still busy at a sof that cuts nothing is
+  // ignored and counted as a drop. Only queues that the slot manager or the engine hold can delay a decision so long.
+  assign container_reuse = frame_cut & receive_active;
+  assign allocate_index = container_reuse ? receive_index : ~receive_index;
+  assign container_allocate = word_start & (container_reuse | !container_busy[~receive_index]);
+  assign container_ignore = word_start & !container_allocate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,19 +374,27 @@ module tas_link_rx
   logic          lookup_want_slot;
   logic          lookup_slot_taken;
   logic          lookup_finish;
+  logic          lookup_cancel;
+  logic          lookup_dropped;
+  logic          cut_slot_valid;
 
   assign lookup_idle = lookup_state == LOOKUP_IDLE;
   assign lookup_pending = container_busy[lookup_index] & !container_looked_up[lookup_index];
   assign lookup_dead = container_bad[lookup_index] | container_overrun[lookup_index];
   assign lookup_skip = lookup_idle & lookup_pending & (container_credit[lookup_index] | lookup_dead);
-  assign lookup_start_record = lookup_idle & lookup_pending & !container_credit[lookup_index] & !lookup_dead;
-  assign lookup_start_pin = lookup_idle & !lookup_pending & container_allocate & (allocate_index == lookup_index) & !header_credit & !header_length_bad;
+  // Start no lookup while a cut container's slot waits for its release, so that no container can be cut with a slot then
+  assign lookup_start_record = lookup_idle & lookup_pending & !container_credit[lookup_index] & !lookup_dead & !cut_slot_valid;
+  assign lookup_start_pin = lookup_idle & !lookup_pending & container_allocate & (allocate_index == lookup_index) & !header_credit & !header_length_bad
+                            & !cut_slot_valid;
   assign lookup_response = (lookup_state == LOOKUP_RESPONSE) & lk_rsp_valid_in_q;
   assign lookup_route_ok = lk_rsp_enabled_in_q & (lk_rsp_word_in_q[3:2] == LINK_ID) & (lk_rsp_word_in_q[8:5] == container_epoch[lookup_index]);
   assign lookup_class_ok = lk_rsp_word_in_q[1:0] == container_class[lookup_index];
-  assign lookup_want_slot = lookup_route_ok & lookup_class_ok & lk_rsp_occ_ok_in_q & !lookup_dead;
+  assign lookup_want_slot = lookup_route_ok & lookup_class_ok & lk_rsp_occ_ok_in_q & !lookup_dead & !lookup_dropped;
   assign lookup_slot_taken = (lookup_state == LOOKUP_ALLOCATE) & alloc_gnt;
   assign lookup_finish = lookup_skip | (lookup_response & !lookup_want_slot) | (lookup_state == LOOKUP_ALLOCATE);
+
+  // Drop the answer of a lookup whose container was cut, in the cut's cycle and later through lookup_cancel
+  assign lookup_dropped = lookup_cancel | (container_reuse & (lookup_index == receive_index));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,6 +403,7 @@ module tas_link_rx
       lk_req_q <= 1'b0;
       lk_tunnel_q <= '0;
       alloc_req <= 1'b0;
+      lookup_cancel <= 1'b0;
     end else begin
       case (lookup_state)
         LOOKUP_IDLE: begin
@@ -419,9 +434,15 @@ module tas_link_rx
           lookup_state <= LOOKUP_IDLE;
         end
       endcase
-      if (lookup_finish) begin
+      // A cut container's record holds the container that cut it, which is looked up next unless the
+      // other record's container still waits for its lookup. A cancelled lookup moves no index.
+      if (container_reuse & !((lookup_index != receive_index) & lookup_pending & !lookup_finish)) begin
+        lookup_index <= receive_index;
+      end else if (lookup_finish & !lookup_cancel) begin
         lookup_index <= ~lookup_index;
       end
+      lookup_cancel <= (lookup_cancel | (container_reuse & (lookup_index == receive_index) & (!lookup_idle | lookup_start_record)))
+                       & !lookup_finish;
     end
   end
 
@@ -472,6 +493,7 @@ module tas_link_rx
   logic [63:0]            stage_data [STAGE_DEPTH];
   logic                   stage_tag [STAGE_DEPTH];
   logic [2:0]             stage_slot_word [STAGE_DEPTH];
+  logic [STAGE_DEPTH-1:0] stage_dead;
   logic [STAGE_DEPTH-1:0] stage_clock;
   logic [2:0]             stage_write_pointer;
   logic [2:0]             stage_read_pointer;
@@ -524,6 +546,18 @@ module tas_link_rx
       slot_word <= pack_slot_word;
     end
 
+    // Mark the words of a container that is cut, whose record the next container takes. A word is never
+    // loaded in the cycle of a cut, which has a sof at the pins.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_dead[i] <= 1'b0;
+      end else if (load) begin
+        stage_dead[i] <= 1'b0;
+      end else if (container_reuse & (tag == receive_index)) begin
+        stage_dead[i] <= 1'b1;
+      end
+    end
+
     assign stage_data[i] = data;
     assign stage_tag[i] = tag;
     assign stage_slot_word[i] = slot_word;
@@ -533,6 +567,7 @@ module tas_link_rx
   logic [63:0] head_data;
   logic        head_tag;
   logic [2:0]  head_slot_word;
+  logic        head_marked;
   logic        head_present;
   logic        head_dead;
   logic        head_discard;
@@ -542,7 +577,7 @@ module tas_link_rx
 
   assign head_data = stage_data[stage_read_pointer];
   assign head_present = !stage_empty;
-  assign head_dead = container_bad[head_tag] | container_overrun[head_tag];
+  assign head_dead = head_marked | container_bad[head_tag] | container_overrun[head_tag];
   assign head_discard = head_present & (head_dead | (!container_credit[head_tag] & container_looked_up[head_tag] & !container_slot_valid[head_tag]));
   assign head_write = head_present & !head_dead & container_slot_valid[head_tag] & write_load_ok;
   assign stage_pop = head_discard | head_write | record_pop;
@@ -554,12 +589,14 @@ module tas_link_rx
   logic       after_written;
   logic       after_tag;
   logic [2:0] after_slot_word;
+  logic       after_marked;
 
   assign stage_read_after = stage_read_pointer + 3'd1;
   assign same_written = incoming & !stage_full & (stage_write_pointer == stage_read_pointer);
   assign after_written = incoming & !stage_full & (stage_write_pointer == stage_read_after);
   assign after_tag = after_written ? receive_index : stage_tag[stage_read_after];
   assign after_slot_word = after_written ? pack_slot_word : stage_slot_word[stage_read_after];
+  assign after_marked = !after_written & (stage_dead[stage_read_after] | (container_reuse & (stage_tag[stage_read_after] == receive_index)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -568,6 +605,7 @@ module tas_link_rx
       stage_count <= 4'd0;
       head_tag <= 1'b0;
       head_slot_word <= 3'd0;
+      head_marked <= 1'b0;
     end else begin
       if (incoming_push) begin
         stage_write_pointer <= stage_write_pointer + 3'd1;
@@ -576,9 +614,13 @@ module tas_link_rx
         stage_read_pointer <= stage_read_after;
         head_tag <= after_tag;
         head_slot_word <= after_slot_word;
+        head_marked <= after_marked;
       end else if (same_written) begin
         head_tag <= receive_index;
         head_slot_word <= pack_slot_word;
+        head_marked <= 1'b0;
+      end else if (container_reuse & (head_tag == receive_index)) begin
+        head_marked <= 1'b1;
       end
       stage_count <= stage_count + {3'd0, incoming_push} - {3'd0, stage_pop};
     end
@@ -594,6 +636,9 @@ module tas_link_rx
   logic [8:0]        write_source_addr;
   logic [63:0]       write_source_data;
   logic              spare_tag;
+  logic              spare_dead;
+  logic              write_dead;
+  logic              source_dead;
   logic [1:0]        spare_bank;
   logic [8:0]        spare_addr;
   logic [63:0]       write_data [2];
@@ -609,6 +654,9 @@ module tas_link_rx
   assign write_source_addr = head_write ? {container_slot[head_tag], head_slot_word[2]} : {container_slot[receive_index], pack_slot_word[2]};
   assign write_source_data = head_write ? head_data : pack_data;
 
+  // Mark the words of a cut container in both entries, so that its slot is released only after they are written
+  assign source_dead = container_reuse & (write_source_tag == receive_index);
+
   // Fill the spare entry's address in every cycle while it is free, since it only becomes valid with a load
   always_ff @(posedge clk) begin
     if (!spare_valid) begin
@@ -622,17 +670,27 @@ module tas_link_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
+      spare_dead <= 1'b0;
       wr_req <= 1'b0;
       wr_bank <= 2'd0;
       wr_addr <= 9'd0;
       write_tag <= 1'b0;
+      write_dead <= 1'b0;
     end else begin
       spare_valid <= (spare_valid | write_load) & !write_advance;
+      if (!spare_valid) begin
+        spare_dead <= source_dead;
+      end else if (container_reuse & (spare_tag == receive_index)) begin
+        spare_dead <= 1'b1;
+      end
       if (write_advance) begin
         wr_req <= spare_valid | write_load;
         wr_bank <= spare_valid ? spare_bank : write_source_bank;
         wr_addr <= spare_valid ? spare_addr : write_source_addr;
         write_tag <= spare_valid ? spare_tag : write_source_tag;
+        write_dead <= spare_valid ? (spare_dead | (container_reuse & (spare_tag == receive_index))) : source_dead;
+      end else if (container_reuse & (write_tag == receive_index)) begin
+        write_dead <= 1'b1;
       end
     end
   end
@@ -707,6 +765,7 @@ module tas_link_rx
   logic [3:0] stat_count;
   logic       command_room;
   logic       stat_room;
+  logic       cut_release;
   logic       record_room;
   logic       timeout_room;
 
@@ -736,7 +795,7 @@ module tas_link_rx
 
   assign decide_busy = container_busy[decide_index] & container_done[decide_index] & container_looked_up[decide_index];
   assign decide_good_credit = container_credit[decide_index] & !container_bad[decide_index] & !container_overrun[decide_index];
-  assign decide_ready = decide_late_ready & command_room & stat_room & !release_held;
+  assign decide_ready = decide_late_ready & command_room & stat_room & !release_held & !cut_release;
   assign decide_video = container_class[decide_index] == CLASS_VIDEO;
   assign decide_first = container_first[decide_index];
   assign decide_last = container_last[decide_index];
@@ -754,7 +813,7 @@ module tas_link_rx
   // Never pause the records for a timeout. The staging drains at five records in six cycles while a data
   // container right behind fills it, so a record that waits makes that container overrun.
   assign credit_active = decide_busy & decide_good_credit;
-  assign record_load = credit_active & head_present & (head_tag == decide_index) & record_room;
+  assign record_load = credit_active & head_present & (head_tag == decide_index) & !head_marked & record_room;
   assign record_word = record_half ? head_data[63:32] : head_data[31:0];
   assign record_last = head_slot_word == 3'd6;
   assign record_pop = record_load & (record_half | record_last);
@@ -875,8 +934,8 @@ module tas_link_rx
     command.op = entry.adapter[1] ? CMD_ABORT_CHAIN : CMD_ABORT_VIDEO;
     command.tunnel = entry.tunnel;
     command.adapter = entry.adapter;
+    command.slot = entry.last_slot;
     command.head_slot = entry.first_slot;
-    command.count = {1'b0, entry.count};
     return command;
   endfunction
 
@@ -1326,7 +1385,7 @@ module tas_link_rx
     logic slot_load;
 
     assign header_load = container_allocate & (allocate_index == i);
-    assign context_load = lookup_response & (lookup_index == i);
+    assign context_load = lookup_response & (lookup_index == i) & !lookup_cancel;
     assign slot_load = lookup_slot_taken & (lookup_index == i);
 
     tas_clock_gate u_header_gate (
@@ -1440,24 +1499,24 @@ module tas_link_rx
           container_disabled[i] <= 1'b1;
         end
 
-        // End the arriving container
-        if (receive_active & (receive_index == i) & (crc_word | frame_cut)) begin
+        // End the arriving container. A cut one has given its record to the next container.
+        if (receive_active & (receive_index == i) & crc_word) begin
           container_done[i] <= 1'b1;
-          container_bad[i] <= container_bad[i] | frame_cut | !crc_good;
+          container_bad[i] <= container_bad[i] | !crc_good;
         end
         if (incoming_overrun & (receive_index == i)) begin
           container_overrun[i] <= 1'b1;
         end
 
         // Record the lookup
-        if (lookup_response & (lookup_index == i)) begin
+        if (lookup_response & (lookup_index == i) & !lookup_cancel) begin
           container_route_ok[i] <= lookup_route_ok;
           container_class_ok[i] <= lookup_class_ok;
         end
         if (lookup_slot_taken & (lookup_index == i)) begin
           container_slot_valid[i] <= 1'b1;
         end
-        if (lookup_finish & (lookup_index == i)) begin
+        if (lookup_finish & (lookup_index == i) & !lookup_cancel) begin
           container_looked_up[i] <= 1'b1;
         end
 
@@ -1558,7 +1617,6 @@ module tas_link_rx
   assign cmd_prev_valid = cmd_out_q.prev_valid;
   assign cmd_prev_slot = cmd_out_q.prev_slot;
   assign cmd_head_slot = cmd_out_q.head_slot;
-  assign cmd_count = cmd_out_q.count;
 
   // Queue statistics events and send one whenever the engine's buffer for this port is free.
   // The records and a timeout reserve all eight entries, a decision at most five.
@@ -1626,7 +1684,31 @@ module tas_link_rx
   logic               release_send;
 
   assign release_credit_ok = release_credit != '0;
-  assign release_send = release_credit_ok & (release_held | release_load);
+  assign release_send = release_credit_ok & (release_held | release_load | cut_release);
+
+  // Keep the slot of a cut container, with its tunnel, until no word of the container waits for its write.
+  // Its release goes ahead of a decision, which waits a cycle, and it is credited to no one.
+  logic                cut_slot_load;
+  logic [SLOT_W-1:0]   cut_slot;
+  logic [TUNNEL_W-1:0] cut_tunnel;
+
+  assign cut_slot_load = container_reuse & (container_slot_valid[receive_index] | (lookup_slot_taken & (lookup_index == receive_index)));
+  assign cut_release = cut_slot_valid & !(wr_req & write_dead) & !(spare_valid & spare_dead) & !release_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_slot_valid <= 1'b0;
+    end else begin
+      cut_slot_valid <= (cut_slot_valid & !cut_release) | cut_slot_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut_slot_load) begin
+      cut_slot <= container_slot_valid[receive_index] ? container_slot[receive_index] : alloc_slot;
+      cut_tunnel <= container_tunnel[receive_index];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1637,14 +1719,14 @@ module tas_link_rx
       release_credit <= CROSS_W'(CROSS_DEPTH);
     end else begin
       if (!release_held) begin
-        rel_out_q.slot_valid <= release_new_slot_valid;
-        rel_out_q.slot <= decide_slot;
-        rel_out_q.tunnel <= container_tunnel[decide_index];
-        rel_out_q.credit <= release_new_credit;
+        rel_out_q.slot_valid <= cut_release | release_new_slot_valid;
+        rel_out_q.slot <= cut_release ? cut_slot : decide_slot;
+        rel_out_q.tunnel <= cut_release ? cut_tunnel : container_tunnel[decide_index];
+        rel_out_q.credit <= !cut_release & release_new_credit;
       end
       rel_valid_q <= release_send;
       rel_return_in_q <= rel_return;
-      release_held <= (release_held | release_load) & !release_credit_ok;
+      release_held <= (release_held | release_load | cut_release) & !release_credit_ok;
       release_credit <= release_credit - CROSS_W'(release_send) + CROSS_W'(rel_return_in_q);
     end
   end
@@ -1655,21 +1737,26 @@ module tas_link_rx
   assign rel_tunnel = rel_out_q.tunnel;
   assign rel_credit = rel_out_q.credit;
 
-  // Pulse the link counters
+  // Pulse the link counters. A cut and a damaged container's decision can fall in one cycle, and the
+  // second error then waits. A damaged container is decided after its 15 words without a sof, in which
+  // a waiting error goes out, so one error waits at most.
+  logic cut_error_pending;
   logic ignore_emit;
 
   assign ignore_emit = ignore_pending & !pulse_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cut_error_pending <= 1'b0;
       ignore_pending <= 1'b0;
       ev_crc_error <= 1'b0;
       ev_drop <= 1'b0;
       ev_abort <= 1'b0;
       ev_credit <= 1'b0;
     end else begin
+      cut_error_pending <= (pulse_crc_error & container_reuse) | (cut_error_pending & (pulse_crc_error | container_reuse));
       ignore_pending <= container_ignore | (ignore_pending & !ignore_emit);
-      ev_crc_error <= pulse_crc_error;
+      ev_crc_error <= pulse_crc_error | container_reuse | cut_error_pending;
       ev_drop <= pulse_drop | ignore_emit;
       ev_abort <= pulse_abort;
       ev_credit <= pulse_credit;

@@ -65,7 +65,6 @@ package tas_pkg;
     logic                prev_valid;
     logic [SLOT_W-1:0]   prev_slot;
     logic [SLOT_W-1:0]   head_slot;
-    logic [LIMIT_W-1:0]  count;
   } command_t;
 
   // Release from a link port to the slot manager

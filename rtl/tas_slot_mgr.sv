@@ -26,7 +26,6 @@ module tas_slot_mgr
   input  logic [NUM_LINKS-1:0]              cmd_prev_valid,
   input  logic [NUM_LINKS*SLOT_W-1:0]       cmd_prev_slot,
   input  logic [NUM_LINKS*SLOT_W-1:0]       cmd_head_slot,
-  input  logic [NUM_LINKS*LIMIT_W-1:0]      cmd_count,
 
   // Releases from the link ports
   input  logic [NUM_LINKS-1:0]              rel_valid,
@@ -264,7 +263,6 @@ module tas_slot_mgr
   logic [SLOT_W-1:0]       command_prev;
   logic                    command_prev_valid;
   logic [1:0]              command_adapter;
-  logic [LIMIT_W-1:0]      command_count;
   logic [SLOT_W-1:0]       command_meta;
   logic [SLOT_W-1:0]       command_tail;
   logic                    write_meta;
@@ -325,16 +323,24 @@ module tas_slot_mgr
   logic                    response_drain;
   logic [SLOT_W-1:0]       response_next;
 
-  // Chain walker
+  // Chain walker and its list of aborted chains
   logic                    walk_active;
   walk_state_t             walk_state;
   logic [SLOT_W-1:0]       walk_slot;
+  logic [SLOT_W-1:0]       walk_last;
   logic [SLOT_W-1:0]       walk_next;
-  logic [LIMIT_W-1:0]      walk_count;
+  logic                    walk_next_known;
   logic [TUNNEL_W-1:0]     walk_tunnel;
   logic                    walk_wants_read;
   logic                    walk_read;
   logic                    walk_release;
+  logic                    walk_at_end;
+  logic                    walk_step;
+  logic [SLOT_W-1:0]       walk_step_next;
+  logic                    walk_free_valid;
+  logic [SLOT_W-1:0]       walk_free_slot;
+  logic [TUNNEL_W-1:0]     walk_free_tunnel;
+  logic                    chain_joins;
 
   // Release selection
   logic [RELEASE_SOURCES-1:0] release_last;
@@ -367,7 +373,6 @@ module tas_slot_mgr
     assign arriving_command.prev_valid = cmd_prev_valid[link];
     assign arriving_command.prev_slot = cmd_prev_slot[SLOT_W * link +: SLOT_W];
     assign arriving_command.head_slot = cmd_head_slot[SLOT_W * link +: SLOT_W];
-    assign arriving_command.count = cmd_count[LIMIT_W * link +: LIMIT_W];
 
     tas_cross_queue #(
       .WIDTH ($bits(command_t)),
@@ -561,7 +566,7 @@ module tas_slot_mgr
     for (int link = 0; link < NUM_LINKS; link++) begin
       command_eligible[link] = command_valid[link] && !write_busy && !(link_abort_video[link] && response_drain)
                                && !link_deferred[link];
-      if (link_abort_chain[link] && walk_active) begin
+      if (link_abort_chain[link] && walk_at_end) begin
         command_eligible[link] = 1'b0;
       end
     end
@@ -596,7 +601,6 @@ module tas_slot_mgr
   assign command_prev = command_selected.prev_slot;
   assign command_prev_valid = command_selected.prev_valid;
   assign command_adapter = command_selected.adapter;
-  assign command_count = command_selected.count;
   assign command_meta = {command_selected.last, command_selected.first, command_selected.length};
   assign command_tail = queue_tail[command_tunnel];
 
@@ -606,6 +610,9 @@ module tas_slot_mgr
   assign append_joins_token = |(command_grant & link_joins_token);
   assign abort_video_take = |(command_grant & link_abort_video);
   assign abort_chain_take = |(command_grant & link_abort_chain);
+
+  // Link an aborted chain behind the last slot of the walker's list, unless the list is empty
+  assign chain_joins = abort_chain_take && walk_active;
 
   // Keep the link writes for the following cycles
   always_ff @(posedge clk or negedge rst_n) begin
@@ -627,9 +634,9 @@ module tas_slot_mgr
       join_valid <= append_join;
       join_addr <= command_tail;
       join_byte <= command_head;
-      link_valid <= write_prev;
-      link_addr <= command_prev;
-      link_byte <= command_slot;
+      link_valid <= write_prev || chain_joins;
+      link_addr <= abort_chain_take ? walk_last : command_prev;
+      link_byte <= abort_chain_take ? command_head : command_slot;
       pending_tunnel <= command_tunnel;
     end
   end
@@ -674,7 +681,7 @@ module tas_slot_mgr
     .w_en      (write_enable),
     .w_mask    (write_mask),
     .w_addr    (write_addr),
-    .w_data    ({16'd0, write_byte, write_byte}),
+    .w_data    ({10'd0, command_tunnel, write_byte, write_byte}),
     .r_en      (read_enable),
     .r_addr    (read_addr),
     .r_data    (read_data)
@@ -899,56 +906,83 @@ module tas_slot_mgr
     end
   end
 
-  // Walk an aborted chain and free its slots
-  assign walk_wants_read = walk_active && (walk_state == WALK_READ) && (walk_count != LIMIT_W'(1));
-  assign walk_release = walk_active && (walk_state == WALK_FREE);
+  // Walk the list of aborted chains and free its slots, one slot every three cycles while the read port and
+  // the release of the slot before are free. An aborted chain is linked behind the list's last slot by the
+  // link write of its take, so no chain abort waits for the walker, except while the walker passes the last
+  // slot on to be freed. A join while the walker reads the last slot gives the walker the chain's head at
+  // once, so that read never needs the new link. Each slot's tunnel comes from its word, where the command
+  // that linked the slot wrote it.
+  assign walk_wants_read = walk_active && (walk_state == WALK_READ);
+  assign walk_release = walk_free_valid;
+  assign walk_at_end = walk_active && ((walk_state == WALK_DATA) || (walk_state == WALK_FREE)) && (walk_slot == walk_last);
+  assign walk_step = walk_active && ((walk_state == WALK_DATA) || (walk_state == WALK_FREE))
+                     && (!walk_free_valid || release_grant[WALKER_SOURCE]);
+  assign walk_step_next = walk_next_known ? walk_next : read_data[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       walk_state <= WALK_READ;
       walk_slot <= '0;
+      walk_last <= '0;
       walk_next <= '0;
-      walk_count <= '0;
+      walk_next_known <= 1'b0;
       walk_tunnel <= '0;
-    end else if (!walk_active) begin
-      if (abort_chain_take) begin
-        walk_active <= (command_count != '0);
-        walk_state <= WALK_READ;
-        walk_slot <= command_head;
-        walk_count <= command_count;
-        walk_tunnel <= command_tunnel;
-      end
+      walk_free_valid <= 1'b0;
+      walk_free_slot <= '0;
+      walk_free_tunnel <= '0;
     end else begin
-      case (walk_state)
-        WALK_READ: begin
-          if (walk_count == LIMIT_W'(1)) begin
-            walk_state <= WALK_FREE;
-          end else if (walk_read) begin
-            walk_state <= WALK_WAIT;
-          end
+      // Hand the read slot to the release, which waits there for its turn
+      if (walk_step) begin
+        walk_free_valid <= 1'b1;
+        walk_free_slot <= walk_slot;
+        walk_free_tunnel <= (walk_state == WALK_FREE) ? walk_tunnel : read_data[21:16];
+      end else if (release_grant[WALKER_SOURCE]) begin
+        walk_free_valid <= 1'b0;
+      end
+      if (!walk_active) begin
+        if (abort_chain_take) begin
+          walk_active <= 1'b1;
+          walk_state <= WALK_READ;
+          walk_slot <= command_head;
+          walk_last <= command_slot;
+          walk_next_known <= 1'b0;
         end
-        WALK_WAIT: begin
-          walk_state <= WALK_DATA;
-        end
-        WALK_DATA: begin
-          walk_next <= read_data[7:0];
-          walk_state <= WALK_FREE;
-        end
-        WALK_FREE: begin
-          if (release_grant[WALKER_SOURCE]) begin
-            walk_count <= walk_count - LIMIT_W'(1);
-            walk_slot <= walk_next;
-            walk_state <= WALK_READ;
-            if (walk_count == LIMIT_W'(1)) begin
-              walk_active <= 1'b0;
+      end else begin
+        case (walk_state)
+          WALK_READ: begin
+            if (walk_read) begin
+              walk_state <= WALK_WAIT;
             end
           end
+          WALK_WAIT: begin
+            walk_state <= WALK_DATA;
+          end
+          default: begin
+            // Keep the word read while the release before is still waiting
+            if (walk_step) begin
+              walk_slot <= walk_step_next;
+              walk_next_known <= 1'b0;
+              walk_state <= WALK_READ;
+              if (walk_slot == walk_last) begin
+                walk_active <= 1'b0;
+              end
+            end else if (walk_state == WALK_DATA) begin
+              walk_next <= walk_step_next;
+              walk_next_known <= 1'b1;
+              walk_tunnel <= read_data[21:16];
+              walk_state <= WALK_FREE;
+            end
+          end
+        endcase
+        if (chain_joins) begin
+          walk_last <= command_slot;
+          if (walk_slot == walk_last) begin
+            walk_next <= command_head;
+            walk_next_known <= 1'b1;
+          end
         end
-        default: begin
-          walk_state <= WALK_READ;
-        end
-      endcase
+      end
     end
   end
 
@@ -981,8 +1015,8 @@ module tas_slot_mgr
       end
     end
     if (release_grant[WALKER_SOURCE]) begin
-      release_slot = release_slot | walk_slot;
-      release_tunnel = release_tunnel | walk_tunnel;
+      release_slot = release_slot | walk_free_slot;
+      release_tunnel = release_tunnel | walk_free_tunnel;
     end
   end
 
