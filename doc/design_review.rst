@@ -603,3 +603,38 @@ The hold that keeps an idle timeout or enable clear out of a container's last fo
      - minor
      - None yet (specification, "Open items").
      - No case reaches it. The review's cases peaked at three commands and three events with one record cycle held and dropped nothing.
+
+Faults found against the specification after the area restructuring
+--------------------------------------------------------------------
+
+Four faults were shown against the specification on the RTL after the area restructuring, each with a failing case at the ports. Each has a directed case in the testbench, placed last in an existing run, that fails on the RTL before its fix and passes after it. The far ends also check, in every run, that no data container of a tunnel leaves on a link before a valid record of that tunnel in the same epoch has left on that link, and that every unused record of a credit container is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and state
+   * - F1
+     - An Ethernet frame sent right after an enable lost its first container at the far end. Tunnel 44 (Ethernet, link 0, far end in epoch 8) is written with epoch 9 and enabled while another member of link 0 sends credit containers. When a credit container went out last on the link, the framer's alternation sent the frame's first data container ahead of the credit container that carried the record of epoch 9, so the far end discarded it as another epoch and then received a last fragment without its first. The same holds for ``cbus_in``.
+     - serious
+     - Each tunnel has a flag that its context write clears and that the framer's report of a sent record of the tunnel sets. Downstream credit is answered only with the flag set. A report counts only for a record read after the latest context write, so a record of the old epoch never sets it.
+     - The ``test=registers`` run, case "F1 Ethernet frame right after an enable, behind a credit container", and the ``test=resets`` run, case "F1 control message right after an enable, behind a credit container", four rounds each at successive ``reg_clk`` phases. Before the fix at least three of the four rounds failed in every run. While context writes follow each other, reports of records read before the latest write are ignored, so a newly enabled tunnel's first downstream container waits until the writes stop (reasoned, no case).
+   * - F2
+     - Containers within credit found no free slot while a disabled tunnel's queued containers still held their slots. Tunnel A (video, reserve 220) fills behind a held ``vid0`` and is disabled, tunnel B (video, reserve 48) is enabled, ``STATUS`` reads ``sum_error`` 0, and 16 of B's 48 containers are dropped.
+     - serious
+     - The sum rule and ``sum_error`` count the reserve of every tunnel that is enabled or still holds slots. The specification's sum rule, the interface's ``STATUS`` and the integration notes' configuration steps 3 and 5 state this rule.
+     - The ``test=stall`` run, case "F2 containers within credit while a disabled tunnel's containers hold slots". Before the fix 13 of B's 48 containers were dropped in that run (16 alone) with ``sum_error`` 0. The integration notes ask software to count a disabled tunnel whose ``TUNNEL_STATUS`` occupancy is not 0, which reads 1 for a video packet whose closing beat is still on its way while the block does not count it, so the documented rule is slightly stricter than the block's.
+   * - F3
+     - A link port ignored a good container whose ``sof`` found both container records busy, and counted it in ``DROPS``. This happened behind a container waiting for its second decision after an abort, behind a credit container passing its records, behind a cut container waiting for its own decision, and behind decisions held by chain aborts (one enable write that clears four tunnels with 29-fragment packets open lost 16 of 30 video containers at full rate).
+     - serious
+     - A container cut by a ``sof`` hands its record at once to the container that cuts it and is counted in ``CRC_ERRORS``, and the slot manager's walker frees a list of aborted chains instead of holding the port's later commands behind one walk. Only a container that ends with its CRC word keeps a record after its end, and it is decided within the 16 cycles before the next such container ends.
+     - The ``test=errors`` run, cases "F3a good container behind a cut container, after a container that aborts its packet" and "F3b good container behind a cut container, after a credit container", and the ``test=entries`` run, case "F3c full-rate video while one enable clear aborts four open 29-fragment frames". All three failed before the fix. A container whose ``sof`` still finds the other record busy, which needs the slot manager or the engine to hold the port's queues for more than 16 cycles, is ignored and counted in ``DROPS`` (a row of "Container outcomes"). No case reaches it, by reasoning from the queues' depths. A chain that joins the walker's list while the walker reads the list's last slot is reached by no bench run.
+   * - F4
+     - Unused records of a credit container carried 0x00000400 after a data container of tunnel 0 in epoch 0, because the framer's sent-count correction compared the record's tunnel and epoch without its valid bit.
+     - minor
+     - The correction requires the record's valid bit.
+     - The ``test=store_forward`` run, case "F4 unused records after downstream containers of tunnel 0 in epoch 0", and the far ends' check of every unused record. The case failed before the fix.
