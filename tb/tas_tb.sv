@@ -6861,13 +6861,26 @@ module tas_tb;
   // take cycle is the close less those 9 cycles. On vid0 it is seen only
   // while the token's pop goes first. A timeout due in cycle 0 or 1 is held
   // to cycle 2 and closes behind the container, so it is listed at the
-  // timer's cycle.
+  // timer's cycle. The timer stops while the tunnel's record waits for its
+  // reverse framer, and that wait is a cycle longer in some rounds than in
+  // others. Each round therefore moves the push by the difference between
+  // its record's start on the reverse link and the calibration's.
   localparam int TOKEN_CLOSE_DELAY = 9;
   localparam int TOKEN_OPEN_LEAD = 64;
   localparam int TOKEN_HIDDEN = 99;
 
   int token_span;
   int token_lead;
+  int token_record;
+
+  // Wait for the first container start on a reverse link after a given cycle
+  task automatic wait_reverse_start(input int l, input longint after, input longint limit, output longint start);
+    while (tx_sof_cycle[l] <= after && cycle < limit) @(posedge core_clk);
+    start = tx_sof_cycle[l];
+    if (start <= after) begin
+      fail($sformatf("no container started on pcs%0d_tx between cycles %0d and %0d", l, after, limit));
+    end
+  endtask
 
   // Calibrate the timed-out close of one tunnel and the push lead of another
   task automatic calibrate_token_close(input int other_link, input int other, input int other_port, input int link,
@@ -6875,18 +6888,21 @@ module tas_tb;
     int closes_before;
     int latency;
     longint header_at;
+    longint record_at;
     longint pushed;
     longint last_word;
     closes_before = closes_of[other];
     open_video_packet(other_link, other, other_port, header_at);
     model.idle_expired(other);
+    wait_reverse_start(other_link, header_at, header_at + 1000, record_at);
+    token_record = int'(record_at - header_at);
     wait_close(other, closes_before, 1000);
     token_span = int'(close_cycle[other] - header_at);
     wait_cycles(ROUND_GAP);
     measure_pushed(link, measured, pushed, latency, last_word);
     token_lead = int'(last_word - pushed);
-    note($sformatf("%s: timed-out packet closed %0d cycles after its header, last word %0d cycles after the push, latency alone %0d",
-                   case_name, token_span, token_lead, latency));
+    note($sformatf("%s: timed-out packet closed %0d cycles after its header, its record sent after %0d, last word %0d cycles after the push, latency alone %0d",
+                   case_name, token_span, token_record, token_lead, latency));
     wait_cycles(ROUND_GAP);
   endtask
 
@@ -6916,6 +6932,8 @@ module tas_tb;
     longint pushed;
     longint last_word;
     longint push_at;
+    longint record_at;
+    int shift;
     closes_before = closes_of[other];
     own_closes = closes_of[measured];
     open_video_packet(other_link, other, other_port, header_at);
@@ -6925,18 +6943,23 @@ module tas_tb;
       while (cycle < push_at - TOKEN_OPEN_LEAD) @(posedge core_clk);
       send_first_fragment(link, measured, 0, own_packet == OWN_WHOLE, own_header);
     end
+
+    // Move the push by the record's wait against the calibration
+    wait_reverse_start(other_link, header_at, push_at - 1, record_at);
+    shift = int'(record_at - header_at) - token_record;
+    push_at += shift;
     while (cycle < push_at) @(posedge core_clk);
     measure_pushed(link, measured, pushed, latency, last_word);
     wait_close(other, closes_before, 1000);
 
     // Place the timeout from the calibration and, ahead of the container or on vid1, from the close
-    timer = int'(header_at + token_span - last_word) - TOKEN_CLOSE_DELAY;
+    timer = int'(header_at + token_span + shift - last_word) - TOKEN_CLOSE_DELAY;
     take = TOKEN_HIDDEN;
     if (other_port != 0 || close_cycle[other] < last_word + latency) begin
       take = int'(close_cycle[other] - last_word) - TOKEN_CLOSE_DELAY;
     end
-    note($sformatf("%s: offset %0d, timer cycle %0d, timeout close %0d cycles after the last word, %s, latency %0d",
-                   case_name, offset, timer, close_cycle[other] - last_word,
+    note($sformatf("%s: offset %0d, record %0d cycles off, timer cycle %0d, timeout close %0d cycles after the last word, %s, latency %0d",
+                   case_name, offset, shift, timer, close_cycle[other] - last_word,
                    take == TOKEN_HIDDEN ? "closed behind the container" : $sformatf("take cycle %0d", take), latency));
     if (own_packet == OWN_OPEN) check_own_close(measured, own_closes, last_word, latency);
     wait_cycles(ROUND_GAP);
@@ -6957,7 +6980,7 @@ module tas_tb;
   // cycles -3 to 0, and the sweep must show the last take before that hold,
   // in cycle -4, whose token is popped just ahead of the container.
   localparam int SAME_PORT_LOW = -12;
-  localparam int SAME_PORT_HIGH = -5;
+  localparam int SAME_PORT_HIGH = -4;
   localparam int TIMER_FIRST = -3;
   localparam int TIMER_LAST = 2;
   localparam int TAKE_BEFORE_HOLD = -4;
