@@ -22,7 +22,7 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control. The survivors change no output with `scan_mode` at 0, by a reading of the RTL and by all 12 bench runs passing on a copy with each made by hand: 14 (a buffer SRAM wrapper's read flag stuck at 1) because the buffer reads a wrapper's word only in the cycle after its own read, when the flag is 1 anyway; 16 (the context SRAM's read select) because it only adds idle reads whose words every reader ignores; 90 (container 0's first flag of link 3 not reset) because the allocation that loads it also sets the container's reset busy flag, which every reader needs; 110 (link 3's write request not reset) because the reset synchronizer holds the port in reset over two clock edges, the first of which clears the request. A copy that holds the write request through reset fails `test=resets` (case R14). 5 and 30 of the draw at 0ce4443 are caught by cases added since | `signoff` mutants in the CI dry runs at 42910b9 and 2447a26; the hand-made copies outside the repository |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 99.19% of lines and 98.49% of branches | CI dry run at 42910b9 |
 | Four-state reset check | no unknown control output | pass | `make fourstate` in the CI dry runs at 18d673c and 42910b9 |
-| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 101,165 without buffers and ties (109,377 synthesized instances, 26,354 registers) after the area restructuring of the context engine, slot manager and link port, which keeps every register and its next state (`make equiv`); 102,180 at 18d673c before it. Whole-design counts move by up to about 330 cells between syntheses of modules whose RTL did not change | `signoff run signoff/tas.toml --only size` on `make synth` at the size branch's last commit (d01a4fa, same RTL as main at abd5d03) |
+| Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 101,597 without buffers and ties (109,878 synthesized instances, 26,195 registers) with the mends of faults F1 to F4 of the design review; 101,165 before them, after the area restructuring of the context engine, slot manager and link port, which keeps every register and its next state (`make equiv`); 102,180 at 18d673c before the restructuring. Whole-design counts move by a few hundred cells between syntheses of modules whose RTL did not change | `signoff run signoff/tas.toml --only size` on run 30's synthesis (73a96e7) |
 | Approved list on every netlist written | no other cell | pass (synthesis, placement, tree stage, detailed route, and the final database of run 28's route without ECO) | run 28, 428b026 and 906eb22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
 | Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | Run 28 (main at 428b026, run 27's RTL and flow): -1.728 ns (TNS -93.1 ns) on the extraction of its detailed route before the ECO, in the flow's mode; +6.964 ns at tt in `func` by signoff on the route without ECO; the slow corner not yet read by signoff. run 7 final layout: -3.362 ns (open). Run 27 (main at 2447a26, RTL after the area restructuring, with drivers for long nets): -2.121 ns (TNS -68.8 ns) before the tree, +0.275 ns after the tree's repair on placement parasitics, -0.402 ns (TNS -5.2 ns) on its global route before repair and -0.226 ns (TNS -0.4 ns) after it, in the flow's view. Run 24 (RTL of 5646a01), routed in detail from a fresh global route: -4.692 ns (TNS -321.3 ns) on its extraction, from nets that the global router took far round the context engine (175 nets over 0.2 pF and three times their estimate); run 26 (RTL of 18d673c) -4.945 ns before the tree, from a 35-repeater chain that repair builds behind a weak gate | run 28 (`runs/run28_route_and_eco.rst`); `make signoff` on run 7 (3693e22); runs 24, 26 and 27 (`runs/run24_27_route_and_long_nets.rst`, `runs/excerpts/run24_fresh_grt.txt`) |
