@@ -56,6 +56,22 @@ The fanout
 
 Every driver over the SDC's fanout limit on run 29's global route is there because of antenna diodes: 766 nets have more than 20 loads with the diodes and none without them. After placement and after the tree there is at most one. Repair at the global route runs before the antenna rounds and cannot see them; the ECO's ``repair_design`` on the extraction sees them (798 on run 28's route).
 
+Run 29b routed in detail
+------------------------
+
+Run 29b's global route (clean, -0.097 ns in the flow's view) was routed in detail by ORFS's ``do-5_2_route`` at 9 threads: no violation after 98 minutes (215,828 violations after the first iteration, 146,007, 135,872, 29,234, then 247, 166, 3 and 0), against 64.5 minutes at 14 threads for run 28. The router's antenna check after the route counts 1,139 nets (1,638 pins), as run 28's 1,144.
+
+The maximum-RC extraction (OpenRCX through ``flow/handoff_spef.tcl``, 77 s) timed by OpenSTA at ss in ``func``, with ``scan_en`` and ``scan_mode`` held at 0, outside signoff:
+
+.. code-block:: text
+
+   u_ctx/event_differs_q[0]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   17.32   19.54   -2.22 (VIOLATED)
+   u_ctx/lookup_released_q[3]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   16.92   18.04   -1.12 (VIOLATED)
+   u_ctx/cx_rdata[0]$_DFFE_PN0P_/D (sky130_fd_sc_hd__sdfrtp_2)   16.87   17.94   -1.07 (VIOLATED)
+   u_ctx/g_tunnel[21].record_hit_q$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_2)   17.41   18.35   -0.94 (VIOLATED)
+
+The worst register path runs from ``u_ctx/rec_data_in_q[30]`` through ``u_ctx/long_net_47745427``, a ``buf_8`` that drives 14 loads on a routed net of 1.065 pF with a slew of 2.17 ns, so the detours still set the slow corner after detailed routing. Setup over all paths in this session reads -2.725 ns (TNS -208.5 ns) with the output ports' budgets, and hold -4.432 ns at the ``eth_in`` port registers. The port budgets in ``constraints/tas.sdc`` name a port register's clock pin as their reference, chosen from the propagated clock arrivals when the SDC is read. This session read the SDC before it propagated the clocks, so its port delays fell back to the ideal clock, and its port figures are not taken as results. The ECO was not run on this route.
+
 Not done
 --------
 

@@ -360,13 +360,24 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - ``run28_route_and_eco.rst``
    * - 29
-     - a83fc8f (run 28's RTL; trunk rule kept through routing, clusters of up to 20, ECO setup repair on every endpoint); 29b: its tree database with repair_design added to the global-route hook
-     - global route (clean)
+     - a83fc8f (run 28's RTL; trunk rule kept through routing, clusters of up to 20, ECO setup repair on every endpoint); 29b: its tree database with repair_design added to the global-route hook, routed in detail
+     - global route (clean); 29b detailed route (no violation, 98 minutes at 9 threads)
      - not counted (run 28's RTL and synthesis settings)
-     - -0.637 and -0.097 (global route before and after repair, flow's view), both runs
+     - -0.637 and -0.097 (global route before and after repair, flow's view), both runs; 29b extracted at ss in func, register paths: -2.22 (OpenSTA outside signoff)
      - -4.2 and -0.1 (run 29), -4.2 and -0.2 (29b)
      - +0.05 in the flow's view (1,120 hold buffers at the tree)
      - 0 after 29 iterations, none after repair
-     - -
+     - 29b: 0 router violations
      - -
      - ``run29_global_route.rst``
+   * - 30
+     - 73a96e7 (mends of faults F1 to F4; flow of run 29 with repair_design at the global route)
+     - global route (clean)
+     - 109,878 synthesized instances, 101,597 cells without buffers and ties
+     - -1.174 and -0.099 (global route before and after repair, flow's view)
+     - -35.0 and -0.4
+     - +0.05 in the flow's view (1,175 hold buffers at the tree)
+     - 0 after 21 iterations, none after repair
+     - -
+     - -
+     - ``run30_mends_global_route.rst``
