@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the detailed route of run 28 (main at 428b026, see `runs/run28_route_and_eco.rst`), which the router finished with no violation, before any ECO and fill: four bank-pair rows of buffer SRAMs in the buffer field at the west edge, the link lanes east of them, the context and slot-link SRAMs at the south of the east region, and the context engine and the adapters above them. Run 7's routed layout is in `runs/run7_6_final.png`, run 24's detailed route in `runs/run24_5_2_route.png`, and run 27's placement (the same as run 28's) in `runs/run27_3_place.png`.
 
-**Status: not signed off.** No layout has passed `signoff`. Run 28 (main at 428b026: the RTL after the area restructuring and the flow of run 27, rebuilt on a new machine) is routed in detail with no router violation (64.5 minutes at 14 threads) from a clean global route. Read by `signoff` without its ECO (fill, final report and GDS only), LVS passes for the first time, with the SRAMs as the kit's black boxes, and gate simulation of the final netlist, equivalence, structure, size and placement pass; open are antenna (1,144 nets, against 86 on the global route, because the flow repairs antennas only at the global route), timing (at tt in `func` setup +6.964 and hold +0.198 ns, but 3,043 pins over the slew limit and 744 drivers over the fanout limit; at ff in `shift` hold -0.030 ns on a scan shift path; the slow corner is not yet read by `signoff`; OpenSTA in `func` on the ECO stage's maximum-RC extraction gives setup -1.728 ns and hold -0.034 ns there, every failing setup path inside the context engine), and the ss clock insertion and skew (5.710 and 1.251 ns routed against 3.5 and 0.6; tt skew 0.707 ns over by 0.107). The kit's DRC deck also finds nothing in its GDS (signoff `drc`, 73 minutes), so the `tas:drc` and `tas:lvs` rows are gone from `signoff/pending`; both will be read again on the ECO'd layout. The extraction shows why the ECO matters: setup at ss -1.728 ns (TNS -93.1 ns) in the flow's mode and 28,688 pins over the slew limit, the worst on nets that the global route's incremental reroutes took far round the context engine (61 nets routed over three times their pin box, 34 of them with antenna diodes). The ECO stage ran on this route for the first time with repair on extracted parasitics; its route of the changed nets left 2,079 gcells over in the context engine's region, and its detailed route stopped twice with DRT-1231 at untouched registers' reset pins, so run 28 has no ECO'd layout (`runs/run28_route_and_eco.rst`). The ECO now routes every net again from the guides after DRT-1231; that form has not run to its end. The size check passes at 101,165 cells. Every bench run passes, the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 99.19% of lines and 98.49% of branches (CI dry runs at 428b026 and 906eb22). Open besides: the context engine's congestion and the detours that it causes, a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (reasoned, no case), and the ss clock insertion (floor 4.14 ns from the Liberty tables).
+**Status: not signed off.** No layout has passed `signoff`. The RTL now carries the mends of four faults found against the specification (design review, section "Faults found against the specification after the area restructuring": F1 a downstream frame right after an enable, F2 a disabled tunnel's slots in the sum rule, F3 a good container behind a cut one, F4 unused records), each with a directed bench case that fails on the RTL before it, and no layout of that RTL is routed yet: run 30 (73a96e7) reaches a clean global route with setup at ss -0.099 ns in the flow's view after repair and 101,597 cells against the size check's 102,000 (`runs/run30_mends_global_route.rst`). The flow now keeps the trunk's double-width rule through routing, builds clusters of up to 20 sinks, repairs slew, capacitance and fanout at the global route, reports the nets that the global route takes far round congestion, and its ECO repairs setup on every failing endpoint. Run 29 (a83fc8f, the RTL before the mends) showed that the detours round the context engine come from the first global route's overflow iterations, north-west of the context engine, and not from the repairs' reroutes; its repair at the global route (29b) left 24 detoured nets against 52 and routed in detail with no violation in 98 minutes at 9 threads, but its extraction still reads -2.22 ns at ss on register paths, set by a detoured long net of 1.065 pF (`runs/run29_global_route.rst`). Run 28 (428b026), the last layout read by `signoff`, passed DRC, LVS, gate simulation, equivalence, structure, size and placement without its ECO, with antenna (1,144 nets), electrical, ss timing and the ss clock open (`runs/run28_route_and_eco.rst`). The ECO stage has not yet given a layout. Every bench run passes (17 of 17 items) and coverage passes in the CI dry run at e527e6e. Open besides: the congested region north-west of the context engine, which no flow setting has removed; drivers over the fanout limit of 20 on the global route, every one of them because of antenna diodes (766 on run 29, none without the diodes), which only the ECO's repair sees; a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (H8, reasoned, no case); the link port's fallback row for a container whose `sof` finds both records busy, which no case reaches (F3, reasoned); and the ss clock insertion (floor 4.14 ns from the Liberty tables).
 
 ## RTL freeze
 
@@ -18,17 +18,17 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 |---|---|---|---|
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload` in the CI dry run at 42910b9 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 in the latency run's own measurement and in the directed cases L1, T1, T3 to T7 | bench in the CI dry run at 42910b9 |
-| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 pass; 49 s of simulation in all under `signoff` (64 s on a loaded machine), over the 40 s that signoff advises | CI dry runs at 428b026 and 906eb22 |
+| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 runs pass (17 of 17 items), with the directed cases of faults F1 to F4; 45 s of simulation in all under `signoff`, over the 40 s that signoff advises | CI dry run at e527e6e |
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control. The survivors change no output with `scan_mode` at 0, by a reading of the RTL and by all 12 bench runs passing on a copy with each made by hand: 14 (a buffer SRAM wrapper's read flag stuck at 1) because the buffer reads a wrapper's word only in the cycle after its own read, when the flag is 1 anyway; 16 (the context SRAM's read select) because it only adds idle reads whose words every reader ignores; 90 (container 0's first flag of link 3 not reset) because the allocation that loads it also sets the container's reset busy flag, which every reader needs; 110 (link 3's write request not reset) because the reset synchronizer holds the port in reset over two clock edges, the first of which clears the request. A copy that holds the write request through reset fails `test=resets` (case R14). 5 and 30 of the draw at 0ce4443 are caught by cases added since | `signoff` mutants in the CI dry runs at 42910b9 and 2447a26; the hand-made copies outside the repository |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 99.19% of lines and 98.49% of branches | CI dry run at 42910b9 |
 | Four-state reset check | no unknown control output | pass | `make fourstate` in the CI dry runs at 18d673c and 42910b9 |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 101,597 without buffers and ties (109,878 synthesized instances, 26,195 registers) with the mends of faults F1 to F4 of the design review; 101,165 before them, after the area restructuring of the context engine, slot manager and link port, which keeps every register and its next state (`make equiv`); 102,180 at 18d673c before the restructuring. Whole-design counts move by a few hundred cells between syntheses of modules whose RTL did not change | `signoff run signoff/tas.toml --only size` on run 30's synthesis (73a96e7) |
 | Approved list on every netlist written | no other cell | pass (synthesis, placement, tree stage, detailed route, and the final database of run 28's route without ECO) | run 28, 428b026 and 906eb22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | Run 28 (main at 428b026, run 27's RTL and flow): -1.728 ns (TNS -93.1 ns) on the extraction of its detailed route before the ECO, in the flow's mode; +6.964 ns at tt in `func` by signoff on the route without ECO; the slow corner not yet read by signoff. run 7 final layout: -3.362 ns (open). Run 27 (main at 2447a26, RTL after the area restructuring, with drivers for long nets): -2.121 ns (TNS -68.8 ns) before the tree, +0.275 ns after the tree's repair on placement parasitics, -0.402 ns (TNS -5.2 ns) on its global route before repair and -0.226 ns (TNS -0.4 ns) after it, in the flow's view. Run 24 (RTL of 5646a01), routed in detail from a fresh global route: -4.692 ns (TNS -321.3 ns) on its extraction, from nets that the global router took far round the context engine (175 nets over 0.2 pF and three times their estimate); run 26 (RTL of 18d673c) -4.945 ns before the tree, from a 35-repeater chain that repair builds behind a weak gate | run 28 (`runs/run28_route_and_eco.rst`); `make signoff` on run 7 (3693e22); runs 24, 26 and 27 (`runs/run24_27_route_and_long_nets.rst`, `runs/excerpts/run24_fresh_grt.txt`) |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | Run 30 (73a96e7, the mends of F1 to F4): -1.174 ns (TNS -35.0 ns) on its global route before repair and -0.099 ns (TNS -0.4 ns) after it, in the flow's view; not routed in detail. Run 29b (run 28's RTL, repair at the global route): -2.219 ns (TNS -66.9 ns) on the extraction of its detailed route in the flow's mode, -2.22 ns on register paths in `func` by OpenSTA outside signoff, the worst through a detoured long net of 1.065 pF. Run 28 (main at 428b026, run 27's RTL and flow): -1.728 ns (TNS -93.1 ns) on the extraction of its detailed route before the ECO, in the flow's mode; +6.964 ns at tt in `func` by signoff on the route without ECO; the slow corner not yet read by signoff. run 7 final layout: -3.362 ns (open). Run 27 (main at 2447a26, RTL after the area restructuring, with drivers for long nets): -2.121 ns (TNS -68.8 ns) before the tree, +0.275 ns after the tree's repair on placement parasitics, -0.402 ns (TNS -5.2 ns) on its global route before repair and -0.226 ns (TNS -0.4 ns) after it, in the flow's view. Run 24 (RTL of 5646a01), routed in detail from a fresh global route: -4.692 ns (TNS -321.3 ns) on its extraction, from nets that the global router took far round the context engine (175 nets over 0.2 pF and three times their estimate); run 26 (RTL of 18d673c) -4.945 ns before the tree, from a 35-repeater chain that repair builds behind a weak gate | runs 30 and 29b (`runs/run30_mends_global_route.rst`, `runs/run29_global_route.rst`); run 28 (`runs/run28_route_and_eco.rst`); `make signoff` on run 7 (3693e22); runs 24, 26 and 27 (`runs/run24_27_route_and_long_nets.rst`, `runs/excerpts/run24_fresh_grt.txt`) |
 | Hold at every corner | at least 0 | Run 28's route without ECO, by signoff: +0.198 ns at tt in `func`, -0.030 ns at ff in `shift` (a scan shift path in the context engine); -0.064, -0.116 and -0.086 ns at ss, tt and ff on the ECO stage's extraction in the flow's mode. run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open). Run 24's extraction in the flow's mode, before its ECO: -2.708, -1.710 and -0.978 ns at ss, tt and ff. Run 27: +0.064 ns at ss after the tree (1,120 hold buffers), -0.017 ns on its global route after repair in the flow's view, both corners (6 more buffers) | run 28 (906eb22); `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 24's ECO log; run 27 (2447a26) |
 | PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | run 7 final layout: `pcs3_tx_valid` 0.272 ns late at ss; port-register skew 0.692 ns on core_clk against 0.5 (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | Run 28's routed tree (route without ECO, the final report's one SPEF): core_clk 5.710/1.251 ns at ss, 3.295/0.707 at tt (skew over), 2.297/0.511 at ff; clock-pin slew up to 1.261 ns at ss. run 27's tree stage (placement parasitics): core_clk ss 5.520 and 0.899 ns, tt 3.224 and 0.534, ff 2.238 and 0.375; scan_clk in shift the same within 12 ps; reg_clk 1.790/0.476 at ss, 1.000/0.242, 0.681/0.156 (met). Run 24: core_clk 5.338/0.827 at ss, the lowest so far. Open at ss for core_clk and scan_clk; the Liberty tables put this outline's insertion floor at 4.14 ns at ss | `runs/excerpts/run28_clock_report.txt`; `scripts/clock_report.sh` on runs 27 (2447a26) and 24 (5646a01), `runs/excerpts/run27_clock_report.txt`, `runs/excerpts/run24_clock_report.txt` |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | Run 30's tree stage (placement parasitics, clusters of up to 20): core_clk 5.372/0.825 ns at ss, 3.114/0.460 at tt, 2.161/0.323 at ff, clock-pin slew up to 0.901 ns at ss; reg_clk 1.852/0.465 at ss. Run 28's routed tree (route without ECO, the final report's one SPEF): core_clk 5.710/1.251 ns at ss, 3.295/0.707 at tt (skew over), 2.297/0.511 at ff; clock-pin slew up to 1.261 ns at ss. run 27's tree stage (placement parasitics): core_clk ss 5.520 and 0.899 ns, tt 3.224 and 0.534, ff 2.238 and 0.375; scan_clk in shift the same within 12 ps; reg_clk 1.790/0.476 at ss, 1.000/0.242, 0.681/0.156 (met). Run 24: core_clk 5.338/0.827 at ss, the lowest so far. Open at ss for core_clk and scan_clk; the Liberty tables put this outline's insertion floor at 4.14 ns at ss | `scripts/clock_report.sh` on run 30's tree database (73a96e7); `runs/excerpts/run28_clock_report.txt`; `scripts/clock_report.sh` on runs 27 (2447a26) and 24 (5646a01), `runs/excerpts/run27_clock_report.txt`, `runs/excerpts/run24_clock_report.txt` |
 | Static IR drop | at most 2% per rail | 0.69% (12.4 mV), fed at the met5 strap ends, `test=workload` activity, each SRAM at 6 mW | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
@@ -36,7 +36,7 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Antenna | no violation | run 28's route without ECO: 1,144 nets (worst ratio 1,599.72 against 400 on met2), against 86 on its global route after five rounds of diodes; the ECO's antenna rounds have not yet run to their end | `signoff run --only antenna` on run 28 (906eb22) |
 | DRC (kit deck) | no marker | pass on run 28's route without ECO, with fill, with the SRAMs as the kit's black boxes (73 minutes; density not checked, as signoff notes); run 7: 32,454 markers | `signoff run --only drc` on run 28's final database (906eb22) |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
-| Routing | no router violation | run 28 (main at 428b026): detailed route with no violation after 64.5 minutes at 14 threads (215,159 violations after the first iteration, 54 after the eleventh), from a global route with no overflow at 51.88%; signoff's routing check was started on it and had not ended at this commit. Its ECO has not given a layout (DRT-1231 twice, 2,079 gcells over in its route of the changed nets). Run 7: 35,503 shorts and 46,022 rule violations | run 28 (`runs/run28_route_and_eco.rst`); run 7 (3693e22) |
+| Routing | no router violation | run 29b (run 28's RTL, repair at the global route): detailed route with no violation after 98 minutes at 9 threads (215,828 violations after the first iteration). run 28 (main at 428b026): detailed route with no violation after 64.5 minutes at 14 threads (215,159 violations after the first iteration, 54 after the eleventh), from a global route with no overflow at 51.88%; signoff's routing check was started on it and had not ended at this commit. Its ECO has not given a layout (DRT-1231 twice, 2,079 gcells over in its route of the changed nets). Run 7: 35,503 shorts and 46,022 rule violations | run 29b (`runs/run29_global_route.rst`); run 28 (`runs/run28_route_and_eco.rst`); run 7 (3693e22) |
 | Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
 | Hand-off views | built and read back | `make handoff` on run 7's final database: GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists, mode SDCs; read-back and approved list on both netlists pass; damaged views fail the read-back | `make handoff`, 8b5e99e (`runs/excerpts/handoff_*.txt`) |
 
@@ -58,7 +58,7 @@ The project needs these installed tools:
 | `make function` | `signoff run signoff/tas.toml --only lock,design,bench,mutants,coverage` |
 | `make fourstate` | Icarus simulation from unknown state; fails if a control output is unknown after reset |
 | `bash tb/run_slot_monitor.sh [RUN ...]` | the bench's `stall` and `workload` runs (or those named) with a monitor bound to the slot manager's free map, which fails when a slot is handed out while not free or twice (design review, G2); about 5 minutes, outside `signoff` and CI, because the bench of `signoff` may not reach inside the design |
-| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns when the content of its inputs changes; `grt` routes its database again from the start (`flow/reroute.tcl`) when the first route was clean but the incremental routes after timing and antenna repair left overflow, and `route` refuses a global route whose verdict (`5_1_grt.verdict`) is not clean |
+| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns when the content of its inputs changes; `grt` routes its database again from the start (`flow/reroute.tcl`) when the first route was clean but the incremental routes after timing and antenna repair left overflow, and `route` refuses a global route whose verdict (`5_1_grt.verdict`) is not clean. The global-route stage repairs slew, capacitance and fanout, then setup and hold, on the global route's parasitics, and lists the nets whose guides run over three times their pin box plus 200 um after the first route and after the repairs (`scripts/detours.tcl`, which also runs alone on a database with `CHECK_ODB`) |
 | `make eco` | the ECO stage between detailed routing and fill (`flow/eco.tcl`): extraction at ss, tt and ff, repair of slew, capacitance and fanout, of setup on every failing endpoint and of hold on the extracted parasitics, legalization of the changed cells only and a new route of every net whose pins changed or moved, up to two rounds of diodes and detailed routing where routed nets break the antenna rule (`ECO_ANTENNA_ROUNDS`), with a table of the figures before and after. It fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0). `ECO_ROUTE_ITERATIONS` caps the router, and `make final` places the fill cells in its database. When the router stops on a pin without an access point (DRT-1231), the stage drops every wire and routes again from the guides, once. Its runs on run 28 stopped so twice while it dropped only the named cell's nets (`runs/run28_route_and_eco.rst`); the present form had not ended at this commit's records, so the stage has not yet given a final layout |
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
 | `make check-cases` | shows each project checker failing on its bad input |
