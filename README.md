@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is the detailed route of run 28 (main at 428b026, see `runs/run28_route_and_eco.rst`), which the router finished with no violation, before any ECO and fill: four bank-pair rows of buffer SRAMs in the buffer field at the west edge, the link lanes east of them, the context and slot-link SRAMs at the south of the east region, and the context engine and the adapters above them. Run 7's routed layout is in `runs/run7_6_final.png`, run 24's detailed route in `runs/run24_5_2_route.png`, and run 27's placement (the same as run 28's) in `runs/run27_3_place.png`.
 
-**Status: not signed off.** No layout has passed `signoff`. The RTL now carries the mends of four faults found against the specification (design review, section "Faults found against the specification after the area restructuring": F1 a downstream frame right after an enable, F2 a disabled tunnel's slots in the sum rule, F3 a good container behind a cut one, F4 unused records), each with a directed bench case that fails on the RTL before it, and no layout of that RTL is routed yet: run 30 (73a96e7) reaches a clean global route with setup at ss -0.099 ns in the flow's view after repair and 101,597 cells against the size check's 102,000 (`runs/run30_mends_global_route.rst`). The flow now keeps the trunk's double-width rule through routing, builds clusters of up to 20 sinks, repairs slew, capacitance and fanout at the global route, reports the nets that the global route takes far round congestion, and its ECO repairs setup on every failing endpoint. Run 29 (a83fc8f, the RTL before the mends) showed that the detours round the context engine come from the first global route's overflow iterations, north-west of the context engine, and not from the repairs' reroutes; its repair at the global route (29b) left 24 detoured nets against 52 and routed in detail with no violation in 98 minutes at 9 threads, but its extraction still reads -2.22 ns at ss on register paths, set by a detoured long net of 1.065 pF (`runs/run29_global_route.rst`). Run 28 (428b026), the last layout read by `signoff`, passed DRC, LVS, gate simulation, equivalence, structure, size and placement without its ECO, with antenna (1,144 nets), electrical, ss timing and the ss clock open (`runs/run28_route_and_eco.rst`). The ECO stage has not yet given a layout. Every bench run passes (17 of 17 items) and coverage passes in the CI dry run at e527e6e. Open besides: the congested region north-west of the context engine, which no flow setting has removed; drivers over the fanout limit of 20 on the global route, every one of them because of antenna diodes (766 on run 29, none without the diodes), which only the ECO's repair sees; a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (H8, reasoned, no case); the link port's fallback row for a container whose `sof` finds both records busy, which no case reaches (F3, reasoned); and the ss clock insertion (floor 4.14 ns from the Liberty tables).
+**Status: not signed off.** No layout has passed `signoff`. The RTL now carries the mends of four faults found against the specification (design review, section "Faults found against the specification after the area restructuring": F1 a downstream frame right after an enable, F2 a disabled tunnel's slots in the sum rule, F3 a good container behind a cut one, F4 unused records), each with a directed bench case that fails on the RTL before it, and no layout of that RTL is routed yet: run 30 (73a96e7) reaches a clean global route with setup at ss -0.099 ns in the flow's view after repair and 101,597 cells against the size check's 102,000 (`runs/run30_mends_global_route.rst`). The flow now keeps the trunk's double-width rule through routing, builds clusters of up to 20 sinks, repairs slew, capacitance and fanout at the global route, reports the nets that the global route takes far round congestion, and its ECO repairs setup on every failing endpoint. Run 29 (a83fc8f, the RTL before the mends) showed that the detours round the context engine come from the first global route's overflow iterations, north-west of the context engine, and not from the repairs' reroutes; its repair at the global route (29b) left 24 detoured nets against 52 and routed in detail with no violation in 98 minutes at 9 threads, but its extraction still reads -2.22 ns at ss on register paths, set by a detoured long net of 1.065 pF (`runs/run29_global_route.rst`). Run 28 (428b026), the last layout read by `signoff`, passed DRC, LVS, gate simulation, equivalence, structure, size and placement without its ECO, with antenna (1,144 nets), electrical, ss timing and the ss clock open (`runs/run28_route_and_eco.rst`). The ECO stage has not yet given a layout. Every bench run passes (17 of 17 items), the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 98.98% of lines and 97.92% of branches (CI dry run at e527e6e). Open besides: the congested region north-west of the context engine, which no flow setting has removed; drivers over the fanout limit of 20 on the global route, every one of them because of antenna diodes (766 on run 29, none without the diodes), which only the ECO's repair sees; a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (H8, reasoned, no case); the link port's fallback row for a container whose `sof` finds both records busy, which no case reaches (F3, reasoned); and the ss clock insertion (floor 4.14 ns from the Liberty tables).
 
 ## RTL freeze
 
@@ -19,9 +19,9 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload` in the CI dry run at 42910b9 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 in the latency run's own measurement and in the directed cases L1, T1, T3 to T7 | bench in the CI dry run at 42910b9 |
 | Bench runs on the RTL | all pass, 40 s in all | 12 of 12 runs pass (17 of 17 items), with the directed cases of faults F1 to F4; 45 s of simulation in all under `signoff`, over the 40 s that signoff advises | CI dry run at e527e6e |
-| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control. The survivors change no output with `scan_mode` at 0, by a reading of the RTL and by all 12 bench runs passing on a copy with each made by hand: 14 (a buffer SRAM wrapper's read flag stuck at 1) because the buffer reads a wrapper's word only in the cycle after its own read, when the flag is 1 anyway; 16 (the context SRAM's read select) because it only adds idle reads whose words every reader ignores; 90 (container 0's first flag of link 3 not reset) because the allocation that loads it also sets the container's reset busy flag, which every reader needs; 110 (link 3's write request not reset) because the reset synchronizer holds the port in reset over two clock edges, the first of which clears the request. A copy that holds the write request through reset fails `test=resets` (case R14). 5 and 30 of the draw at 0ce4443 are caught by cases added since | `signoff` mutants in the CI dry runs at 42910b9 and 2447a26; the hand-made copies outside the repository |
-| Line and branch coverage of the RTL by the bench | at least 90% each | 99.19% of lines and 98.49% of branches | CI dry run at 42910b9 |
-| Four-state reset check | no unknown control output | pass | `make fourstate` in the CI dry runs at 18d673c and 42910b9 |
+| Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control. The survivors change no output with `scan_mode` at 0, by a reading of the RTL and by all 12 bench runs passing on a copy with each made by hand: 14 (a buffer SRAM wrapper's read flag stuck at 1) because the buffer reads a wrapper's word only in the cycle after its own read, when the flag is 1 anyway; 16 (the context SRAM's read select) because it only adds idle reads whose words every reader ignores; 90 (container 0's first flag of link 3 not reset) because the allocation that loads it also sets the container's reset busy flag, which every reader needs; 110 (link 3's write request not reset) because the reset synchronizer holds the port in reset over two clock edges, the first of which clears the request. A copy that holds the write request through reset fails `test=resets` (case R14). 5 and 30 of the draw at 0ce4443 are caught by cases added since. The draw with the mends of F1 to F4 leaves the same four | `signoff` mutants in the CI dry runs at 42910b9, 2447a26 and e527e6e; the hand-made copies outside the repository |
+| Line and branch coverage of the RTL by the bench | at least 90% each | 98.98% of lines and 97.92% of branches | CI dry run at e527e6e |
+| Four-state reset check | no unknown control output | pass | `make fourstate` in the CI dry runs at 42910b9 and e527e6e |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 101,597 without buffers and ties (109,878 synthesized instances, 26,195 registers) with the mends of faults F1 to F4 of the design review; 101,165 before them, after the area restructuring of the context engine, slot manager and link port, which keeps every register and its next state (`make equiv`); 102,180 at 18d673c before the restructuring. Whole-design counts move by a few hundred cells between syntheses of modules whose RTL did not change | `signoff run signoff/tas.toml --only size` on run 30's synthesis (73a96e7) |
 | Approved list on every netlist written | no other cell | pass (synthesis, placement, tree stage, detailed route, and the final database of run 28's route without ECO) | run 28, 428b026 and 906eb22 |
 | Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
