@@ -70,7 +70,27 @@ The maximum-RC extraction (OpenRCX through ``flow/handoff_spef.tcl``, 77 s) time
    u_ctx/cx_rdata[0]$_DFFE_PN0P_/D (sky130_fd_sc_hd__sdfrtp_2)   16.87   17.94   -1.07 (VIOLATED)
    u_ctx/g_tunnel[21].record_hit_q$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_2)   17.41   18.35   -0.94 (VIOLATED)
 
-The worst register path runs from ``u_ctx/rec_data_in_q[30]`` through ``u_ctx/long_net_47745427``, a ``buf_8`` that drives 14 loads on a routed net of 1.065 pF with a slew of 2.17 ns, so the detours still set the slow corner after detailed routing. Setup over all paths in this session reads -2.725 ns (TNS -208.5 ns) with the output ports' budgets, and hold -4.432 ns at the ``eth_in`` port registers. The port budgets in ``constraints/tas.sdc`` name a port register's clock pin as their reference, chosen from the propagated clock arrivals when the SDC is read. This session read the SDC before it propagated the clocks, so its port delays fell back to the ideal clock, and its port figures are not taken as results. The ECO was not run on this route.
+The worst register path runs from ``u_ctx/rec_data_in_q[30]`` through ``u_ctx/long_net_47745427``, a ``buf_8`` that drives 14 loads on a routed net of 1.065 pF with a slew of 2.17 ns, so the detours still set the slow corner after detailed routing. Setup over all paths in this session reads -2.725 ns (TNS -208.5 ns) with the output ports' budgets, and hold -4.432 ns at the ``eth_in`` port registers. The port budgets in ``constraints/tas.sdc`` name a port register's clock pin as their reference, chosen from the propagated clock arrivals when the SDC is read. This session read the SDC before it propagated the clocks, so its port delays fell back to the ideal clock, and its port figures are not taken as results. Picture of the route: ``runs/run29b_5_2_route.png``.
+
+The ECO stage (``flow/eco.tcl`` with setup repair on every failing endpoint) was started on this route at 8 threads. On its own extraction in the flow's mode it read, before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+   * - Setup WNS (ns)
+     - -2.219 (TNS -66.9)
+     - +3.214
+     - +3.585
+   * - Hold WNS (ns)
+     - -0.044
+     - -0.089
+     - -0.068
+
+with 24,332 pins over the slew limit, 8 over capacitance and 735 drivers over the fanout limit. Its repair_design found 2,013 slew, 735 fanout and 9 capacitance violations by its own count, resized 1,155 cells and inserted 2,069 buffers in 2,439 nets; setup repair then took all 270 failing endpoints from -1.562 ns to -0.209 ns (TNS -0.4 ns, 6 endpoints left, the worst ``u_ctx/event_differs_q[0]``), with the repaired nets on estimates; hold repair inserted 347 buffers. Legalization moved only the 3,721 new, resized or moved cells and dropped the wires of 5,182 nets. The stage's route of those nets had not ended when the run was stopped at the end of the session, so the ECO again has no layout.
 
 Not done
 --------
