@@ -10,7 +10,7 @@ The picture is the detailed route of run 28 (main at 428b026, see `runs/run28_ro
 
 ## RTL freeze
 
-The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed from that run's placement (see the specification's floorplan section). Every RTL change since then names its reason from a report, a review or a failing test in its commit. The largest is the registered interfaces across the buffer field (run 8's global-route timing), with the fixes that the design review's cases R13 to R17 and R19 and the specification review's case S1/C3 asked for, and the two faults that the specification listed as open. The latest takes the slot manager's command receive queues out of the same-cycle paths into the scheduler and the video adapters, with a start pop for a queue that an append has just started and a one-cycle hold of a video abort that meets its tail's answer (run 17's tree-stage timing; its review is in the design review document, section "Review of the start pop"). Since then the timing changes of run 19's tree stage, the two-stage free-slot search of run 20's placement, the fixes of the faults that their reviews found (L1 to L5, N1 to N4, T1 to T6, D1 and D3), an area change of the context engine, the fixes of the second review round (T4 to T9, H1 to H6, D4), and an area restructuring of the context engine, slot manager and link port that keeps every register and its next state (proven by `make equiv`) have been made, each with its reason in its commit and, for the fixes, its case in the design review document.
+The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed from that run's placement (see the specification's floorplan section). Every RTL change since then names its reason from a report, a review or a failing test in its commit. The largest is the registered interfaces across the buffer field (run 8's global-route timing), with the fixes that the design review's cases R13 to R17 and R19 and the specification review's case S1/C3 asked for, and the two faults that the specification listed as open. The latest takes the slot manager's command receive queues out of the same-cycle paths into the scheduler and the video adapters, with a start pop for a queue that an append has just started and a one-cycle hold of a video abort that meets its tail's answer (run 17's tree-stage timing; its review is in the design review document, section "Review of the start pop"). Since then the timing changes of run 19's tree stage, the two-stage free-slot search of run 20's placement, the fixes of the faults that their reviews found (L1 to L5, N1 to N4, T1 to T6, D1 and D3), an area change of the context engine, the fixes of the second review round (T4 to T9, H1 to H6, D4), and an area restructuring of the context engine, slot manager and link port that keeps every register and its next state (proven by `make equiv`) have been made, each with its reason in its commit and, for the fixes, its case in the design review document. The latest are the mends of faults F1 to F4 (design review, section "Faults found against the specification after the area restructuring"), each with a directed bench case that fails on the RTL before it.
 
 ## Targets and results
 
