@@ -161,18 +161,31 @@ ECO_ROUTE_ITERATIONS ?=
 ECO_ROUTE_VIOLATIONS ?= 0
 ECO_ANTENNA_ROUNDS ?= 2
 ECO_SETTINGS = ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_VIOLATIONS=$(ECO_ROUTE_VIOLATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
-ECO_SCRIPTS = flow/eco.tcl flow/handoff_spef.tcl flow/padding.tcl flow/wire_rc.tcl constraints/tas.sdc
+ECO_SCRIPTS = flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_measure.tcl flow/handoff_spef.tcl flow/padding.tcl flow/wire_rc.tcl constraints/tas.sdc
 
 $(STAMPS)/eco.hash: FORCE | $(RESULTS)/5_2_route.odb
 	$(call stamp,$(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(ECO_SCRIPTS),,cat flow/config.mk; echo '$(ECO_SETTINGS)')
 
 # The ECO writes its database as 5_2_route.odb in a results folder of its own, beside the
-# stage's constraints, because ORFS's fill step reads those names from its results folder
+# stage's constraints, because ORFS's fill step reads those names from its results folder.
+# Repair and global route (flow/eco.tcl), detailed route (flow/eco_route.tcl) and the
+# timing after it (flow/eco_measure.tcl) run in sessions of their own. The first copies
+# its input to the output where nothing needs repair, and the others are then skipped.
+ECO_STEM := $(ECO_RESULTS)/5_2_route
+
 $(ECO_RESULTS)/5_2_route.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(ECO_RESULTS)
+	rm -f $@ $(ECO_STEM)_global.odb $(ECO_STEM)_routed.odb $(ECO_STEM)_failed.odb $(ECO_STEM)_before.txt
 	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco PDK_ROOT=$(PDK_ROOT) \
-		ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$@ $(ECO_SETTINGS)
+		ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$@
+	if [ ! -e $@ ]; then \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
+			ECO_INPUT=$(ECO_STEM)_global.odb ECO_OUTPUT=$(ECO_STEM)_routed.odb $(ECO_SETTINGS) && \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_measure.tcl RUN_LOG_NAME_STEM=5_2_eco_measure PDK_ROOT=$(PDK_ROOT) \
+			ECO_INPUT=$(ECO_STEM)_routed.odb ECO_BEFORE=$(ECO_STEM)_before.txt ECO_OUTPUT=$@; \
+	fi
+	@test -s $@ || { echo "eco: $@ was not written"; exit 1; }
 	$(PYTHON) scripts/approved_cells.py report --list $(FLOW_BUILD)/approved $@
 
 eco: $(ECO_RESULTS)/5_2_route.odb
