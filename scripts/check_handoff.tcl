@@ -132,6 +132,7 @@ pass [format "size %.2f x %.2f um" $lef_width $lef_height]
 set placement {
     {pcs*}      west    met3
     {core_clk}  west    met3
+    {scan_clk}  west    met3
     {core_rst_n} west   met3
     {vid*}      east    met3
     {eth*}      north   met2
