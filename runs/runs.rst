@@ -371,13 +371,13 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - -
      - ``run29_global_route.rst``
    * - 30
-     - 73a96e7 (mends of faults F1 to F4; flow of run 29 with repair_design at the global route)
-     - global route (clean)
-     - 109,878 synthesized instances, 101,597 cells without buffers and ties
-     - -1.174 and -0.099 (global route before and after repair, flow's view)
-     - -35.0 and -0.4
-     - +0.05 in the flow's view (1,175 hold buffers at the tree)
-     - 0 after 21 iterations, none after repair
-     - -
-     - -
+     - 73a96e7 (mends of faults F1 to F4; flow of run 29 with repair_design at the global route); routed at 83b01cb (same RTL and flow)
+     - detailed route (no violation); ECO stalled in its fallback route; sign-off read of the route without ECO through fill and GDS
+     - 109,878 synthesized instances, 101,597 cells without buffers and ties; 269,355 routed
+     - -1.174 and -0.099 (global route before and after repair, flow's view); -1.651 at ss in func by signoff on the route without ECO
+     - -35.0 and -0.4; -53.94 by signoff
+     - -0.043, -0.154 and -0.090 at ss, tt and ff by signoff (1,175 hold buffers at the tree, 1,249 in the final database)
+     - 0 after 21 iterations, none after repair; the ECO's route of its changed nets 1,552 gcells over
+     - 0 router violations; kit deck and LVS clean on the route without ECO
+     - 2,008,725 (cells with taps and diodes, 48.6% with the SRAMs)
      - ``run30_mends_global_route.rst``
