@@ -52,7 +52,7 @@ Clocks
      - every register in shift mode
      - used only with ``scan_mode`` high
 
-The target for the core clock inside the block is at most 3.5 ns of insertion delay and 0.6 ns of skew at every corner, the values that the PHY's timing budget assumes. The block does not meet it yet. The designed tree after run 27's tree stage and its repair, on placement parasitics, gives 5.52 ns and 0.90 ns at ss, 3.22 ns and 0.53 ns at tt, and 2.24 ns and 0.38 ns at ff, so only the slow corner misses, and the specification's stage budget puts the floor for this outline at 4.14 ns at ss. On run 28's detailed route (before its ECO, with the final report's one extraction for every corner) the routed tree gives 5.71 ns and 1.25 ns at ss, 3.30 ns and 0.71 ns at tt, and 2.30 ns and 0.51 ns at ff, so routing adds about 0.2 ns of insertion and 0.35 ns of skew at ss, and tt's skew is over by 0.11 ns. Until the block is signed off, plan the PHY's budget with the slow-corner figure. The block's timing uses 0.4 ns of uncertainty for setup and 50 ps for hold.
+The target for the core clock inside the block is at most 3.5 ns of insertion delay and 0.6 ns of skew at every corner, the values that the PHY's timing budget assumes. The block does not meet it yet. On run 30's detailed route (before any ECO, each corner on its own extraction, maximum RC at ss and minimum at ff) the tree gives 5.66 ns of insertion and 1.42 ns of skew at ss, 3.20 ns and 0.83 ns at tt, and 2.07 ns and 0.51 ns at ff, so ss misses both limits, tt misses the skew limit and ff meets both. The same tree read 5.37 ns and 0.83 ns at ss at its tree stage on placement parasitics, and the specification's stage budget puts the floor for this outline at 4.14 ns at ss. Until the block is signed off, plan the PHY's budget with the slow-corner figure. The block's timing uses 0.4 ns of uncertainty for setup and 50 ps for hold.
 
 Resets
 ------

@@ -2,11 +2,11 @@
 
 The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive camera deserializer hub. It takes 64-byte containers from four 3 Gb/s camera links, reassembles their video, Ethernet and control-bus tunnels in a shared SRAM buffer, and sends the packets to two 64-bit AXI4-Stream video ports, a 32-bit AXI4-Stream MAC port and a 16-bit control-bus port. In the other direction it packs the MAC's and the bridge's traffic, with cumulative credit records, into containers for the four links. It is one flat block in sky130hd (sky130_fd_sc_hd on a yield-approved subset) at 75 MHz, with ten kit SRAMs (eight 512x32 for the buffer, two 256x32 for contexts and slot links).
 
-![Routed layout of run 28](runs/run28_5_2_route.png)
+![Final layout of run 30](runs/run30_6_final.png)
 
-The picture is the detailed route of run 28 (main at 428b026, see `runs/run28_route_and_eco.rst`), which the router finished with no violation, before any ECO and fill: four bank-pair rows of buffer SRAMs in the buffer field at the west edge, the link lanes east of them, the context and slot-link SRAMs at the south of the east region, and the context engine and the adapters above them. Run 7's routed layout is in `runs/run7_6_final.png`, run 24's detailed route in `runs/run24_5_2_route.png`, and run 27's placement (the same as run 28's) in `runs/run27_3_place.png`.
+The picture is run 30's final layout with fill (main at 83b01cb, see `runs/run30_mends_global_route.rst`), the mended RTL's detailed route taken through fill and GDS without an ECO: four bank-pair rows of buffer SRAMs in the buffer field at the west edge, the link lanes east of them, the context and slot-link SRAMs at the south of the east region, and the context engine and the adapters above them. Run 29b's detailed route is in `runs/run29b_5_2_route.png`, run 28's in `runs/run28_5_2_route.png`, and run 7's routed layout in `runs/run7_6_final.png`.
 
-**Status: not signed off.** No layout has passed `signoff`. The RTL now carries the mends of four faults found against the specification (design review, section "Faults found against the specification after the area restructuring": F1 a downstream frame right after an enable, F2 a disabled tunnel's slots in the sum rule, F3 a good container behind a cut one, F4 unused records), each with a directed bench case that fails on the RTL before it, and no layout of that RTL is routed yet: run 30 (73a96e7) reaches a clean global route with setup at ss -0.099 ns in the flow's view after repair and 101,597 cells against the size check's 102,000 (`runs/run30_mends_global_route.rst`). The flow now keeps the trunk's double-width rule through routing, builds clusters of up to 20 sinks, repairs slew, capacitance and fanout at the global route, reports the nets that the global route takes far round congestion, and its ECO repairs setup on every failing endpoint. Run 29 (a83fc8f, the RTL before the mends) showed that the detours round the context engine come from the first global route's overflow iterations, north-west of the context engine, and not from the repairs' reroutes; its repair at the global route (29b) left 24 detoured nets against 52 and routed in detail with no violation in 98 minutes at 9 threads, but its extraction still reads -2.22 ns at ss on register paths, set by a detoured long net of 1.065 pF (`runs/run29_global_route.rst`). Run 28 (428b026), the last layout read by `signoff`, passed DRC, LVS, gate simulation, equivalence, structure, size and placement without its ECO, with antenna (1,144 nets), electrical, ss timing and the ss clock open (`runs/run28_route_and_eco.rst`). The ECO stage has not yet given a layout. Every bench run passes (17 of 17 items), the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 98.98% of lines and 97.92% of branches (CI dry run at e527e6e). Open besides: the congested region north-west of the context engine, which no flow setting has removed; drivers over the fanout limit of 20 on the global route, every one of them because of antenna diodes (766 on run 29, none without the diodes), which only the ECO's repair sees; a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (H8, reasoned, no case); the link port's fallback row for a container whose `sof` finds both records busy, which no case reaches (F3, reasoned); and the ss clock insertion (floor 4.14 ns from the Liberty tables).
+**Status: not signed off.** No layout has passed `signoff`. The RTL carries the mends of four faults found against the specification (design review, section "Faults found against the specification after the area restructuring": F1 a downstream frame right after an enable, F2 a disabled tunnel's slots in the sum rule, F3 a good container behind a cut one, F4 unused records), each with a directed bench case that fails on the RTL before it. Run 30 routed that RTL in detail with no violation (70 minutes at 14 threads), and its route without ECO, taken through fill and GDS, was read by the whole sign-off script at 83b01cb (`runs/run30_mends_global_route.rst`). Its verdict is SIGNOFF FAIL (`runs/excerpts/run30_signoff_summary.txt`). It passes DRC, LVS, signoff's routing check, gate simulation, equivalence with the synthesized netlist, structure, crossings, size, placement, grid, macros, power, IR drop, the constraints and exception audits, the approved list, hold-buffer area, the scan shift and the four-state check. It misses setup at ss (-1.651 ns at 165 endpoints, most in the slot manager and the context engine, the worst through a long net of 1.2 pF, and the control-bus input budget by 0.443 ns), hold by 0.043 to 0.154 ns at 1 to 7 endpoints, the slew limit (22,977 pins at ss), the antenna rule (1,102 nets), clock-pin slew at tt (158.5 ps on 81 pins), the clock report's insertion at ss and skew at ss and tt, and the floorplan check's utilization (48.6%). The sign-off `rtl` check fails too (735 registers without a partner or with another next state), while equivalence with the synthesized netlist and gate simulation pass; its cause is not yet found. `runs/signoff.csv` still holds run 7's figures, so the record check fails until a read with `--record`. These are the ECO's work, but run 30's ECO gave no layout: its fallback route after DRT-1231 ran in the session of the first route, whose router kept the dropped routes, and stalled at 69,210 violations. The ECO now routes in sessions of its own (893dd2d), which has not yet been run to its end. Every bench run passes (17 of 17 items), the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 98.98% of lines and 97.92% of branches (CI dry run at e527e6e). Open besides: the congested region of the context engine, where the ECO's global route overflowed again; a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (H8, reasoned, no case); the link port's fallback row for a container whose `sof` finds both records busy, which no case reaches (F3, reasoned); and the ss clock insertion (floor 4.14 ns from the Liberty tables).
 
 ## RTL freeze
 
@@ -18,27 +18,27 @@ The RTL was frozen at commit 79be69f, the RTL of run 6, and the outline is fixed
 |---|---|---|---|
 | Sustained throughput, slowest link (`bench_container_cycles`) | at most 16.0 cycles a container | 16.000 | bench `test=workload` in the CI dry run at 42910b9 |
 | Uncontended latency (`bench_max_latency_cycles`) | at most 12 cycles | 12 in the latency run's own measurement and in the directed cases L1, T1, T3 to T7 | bench in the CI dry run at 42910b9 |
-| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 runs pass (17 of 17 items), with the directed cases of faults F1 to F4; 45 s of simulation in all under `signoff`, over the 40 s that signoff advises | CI dry run at e527e6e |
+| Bench runs on the RTL | all pass, 40 s in all | 12 of 12 runs pass (17 of 17 items), with the directed cases of faults F1 to F4; 45 s of simulation in all under `signoff` in the CI dry run, over the 40 s that signoff advises (70 s in the sign-off read of run 30, beside other jobs) | CI dry run at e527e6e; `make signoff`'s script on run 30 (83b01cb) |
 | Mutants caught by the bench | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 in control. The survivors change no output with `scan_mode` at 0, by a reading of the RTL and by all 12 bench runs passing on a copy with each made by hand: 14 (a buffer SRAM wrapper's read flag stuck at 1) because the buffer reads a wrapper's word only in the cycle after its own read, when the flag is 1 anyway; 16 (the context SRAM's read select) because it only adds idle reads whose words every reader ignores; 90 (container 0's first flag of link 3 not reset) because the allocation that loads it also sets the container's reset busy flag, which every reader needs; 110 (link 3's write request not reset) because the reset synchronizer holds the port in reset over two clock edges, the first of which clears the request. A copy that holds the write request through reset fails `test=resets` (case R14). 5 and 30 of the draw at 0ce4443 are caught by cases added since. The draw with the mends of F1 to F4 leaves the same four | `signoff` mutants in the CI dry runs at 42910b9, 2447a26 and e527e6e; the hand-made copies outside the repository |
 | Line and branch coverage of the RTL by the bench | at least 90% each | 98.98% of lines and 97.92% of branches | CI dry run at e527e6e |
 | Four-state reset check | no unknown control output | pass | `make fourstate` in the CI dry runs at 42910b9 and e527e6e |
 | Cells (planned about 34,000; size check allows 102,000 without buffers and ties) | at most 102,000 | 101,597 without buffers and ties (109,878 synthesized instances, 26,195 registers) with the mends of faults F1 to F4 of the design review; 101,165 before them, after the area restructuring of the context engine, slot manager and link port, which keeps every register and its next state (`make equiv`); 102,180 at 18d673c before the restructuring. Whole-design counts move by a few hundred cells between syntheses of modules whose RTL did not change | `signoff run signoff/tas.toml --only size` on run 30's synthesis (73a96e7) |
-| Approved list on every netlist written | no other cell | pass (synthesis, placement, tree stage, detailed route, and the final database of run 28's route without ECO) | run 28, 428b026 and 906eb22 |
-| Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros; run 7 placed at 45.5% of it | runs 6 and 7, 58a1d12 |
-| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | Run 30 (73a96e7, the mends of F1 to F4): -1.174 ns (TNS -35.0 ns) on its global route before repair and -0.099 ns (TNS -0.4 ns) after it, in the flow's view; not routed in detail. Run 29b (run 28's RTL, repair at the global route): -2.219 ns (TNS -66.9 ns) on the extraction of its detailed route in the flow's mode, -2.22 ns on register paths in `func` by OpenSTA outside signoff, the worst through a detoured long net of 1.065 pF. Run 28 (main at 428b026, run 27's RTL and flow): -1.728 ns (TNS -93.1 ns) on the extraction of its detailed route before the ECO, in the flow's mode; +6.964 ns at tt in `func` by signoff on the route without ECO; the slow corner not yet read by signoff. run 7 final layout: -3.362 ns (open). Run 27 (main at 2447a26, RTL after the area restructuring, with drivers for long nets): -2.121 ns (TNS -68.8 ns) before the tree, +0.275 ns after the tree's repair on placement parasitics, -0.402 ns (TNS -5.2 ns) on its global route before repair and -0.226 ns (TNS -0.4 ns) after it, in the flow's view. Run 24 (RTL of 5646a01), routed in detail from a fresh global route: -4.692 ns (TNS -321.3 ns) on its extraction, from nets that the global router took far round the context engine (175 nets over 0.2 pF and three times their estimate); run 26 (RTL of 18d673c) -4.945 ns before the tree, from a 35-repeater chain that repair builds behind a weak gate | runs 30 and 29b (`runs/run30_mends_global_route.rst`, `runs/run29_global_route.rst`); run 28 (`runs/run28_route_and_eco.rst`); `make signoff` on run 7 (3693e22); runs 24, 26 and 27 (`runs/run24_27_route_and_long_nets.rst`, `runs/excerpts/run24_fresh_grt.txt`) |
-| Hold at every corner | at least 0 | Run 28's route without ECO, by signoff: +0.198 ns at tt in `func`, -0.030 ns at ff in `shift` (a scan shift path in the context engine); -0.064, -0.116 and -0.086 ns at ss, tt and ff on the ECO stage's extraction in the flow's mode. run 7 final layout: -0.157 ns at ff, -0.254 at tt, -0.321 at ss (209, 102 and 26 endpoints); output hold in shift mode -2.494 ns at ss (open). Run 24's extraction in the flow's mode, before its ECO: -2.708, -1.710 and -0.978 ns at ss, tt and ff. Run 27: +0.064 ns at ss after the tree (1,120 hold buffers), -0.017 ns on its global route after repair in the flow's view, both corners (6 more buffers) | run 28 (906eb22); `make signoff` on run 7 (3693e22), signoff at 48a4d00; run 24's ECO log; run 27 (2447a26) |
-| PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | run 7 final layout: `pcs3_tx_valid` 0.272 ns late at ss; port-register skew 0.692 ns on core_clk against 0.5 (open) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | Run 30's tree stage (placement parasitics, clusters of up to 20): core_clk 5.372/0.825 ns at ss, 3.114/0.460 at tt, 2.161/0.323 at ff, clock-pin slew up to 0.901 ns at ss; reg_clk 1.852/0.465 at ss. Run 28's routed tree (route without ECO, the final report's one SPEF): core_clk 5.710/1.251 ns at ss, 3.295/0.707 at tt (skew over), 2.297/0.511 at ff; clock-pin slew up to 1.261 ns at ss. run 27's tree stage (placement parasitics): core_clk ss 5.520 and 0.899 ns, tt 3.224 and 0.534, ff 2.238 and 0.375; scan_clk in shift the same within 12 ps; reg_clk 1.790/0.476 at ss, 1.000/0.242, 0.681/0.156 (met). Run 24: core_clk 5.338/0.827 at ss, the lowest so far. Open at ss for core_clk and scan_clk; the Liberty tables put this outline's insertion floor at 4.14 ns at ss | `scripts/clock_report.sh` on run 30's tree database (73a96e7); `runs/excerpts/run28_clock_report.txt`; `scripts/clock_report.sh` on runs 27 (2447a26) and 24 (5646a01), `runs/excerpts/run27_clock_report.txt`, `runs/excerpts/run24_clock_report.txt` |
-| Static IR drop | at most 2% per rail | 0.69% (12.4 mV), fed at the met5 strap ends, `test=workload` activity, each SRAM at 6 mW | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
-| Power on `test=workload` | recorded | 216.6 mW (macros 99.2, clock 45.2, leakage 0.16) | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
-| Hold buffers | under 8% of cell area | 5,334 buffers, 27,021 um2, 1.46% | `scripts/hold_buffers.tcl` in `make signoff` on run 7 (3693e22) |
-| LVS | clean | pass on run 28's route without ECO, with the SRAMs as the kit's black boxes (signoff `lvs`, 2,565 s); run 7: 62,072 and 5,052 wires into the SRAMs' inner met1 and 1,497 shorts | `signoff run --only lvs` on run 28's final database (906eb22) |
-| Antenna | no violation | run 28's route without ECO: 1,144 nets (worst ratio 1,599.72 against 400 on met2), against 86 on its global route after five rounds of diodes; the ECO's antenna rounds have not yet run to their end | `signoff run --only antenna` on run 28 (906eb22) |
-| DRC (kit deck) | no marker | pass on run 28's route without ECO, with fill, with the SRAMs as the kit's black boxes (73 minutes; density not checked, as signoff notes); run 7: 32,454 markers | `signoff run --only drc` on run 28's final database (906eb22) |
+| Approved list on every netlist written | no other cell | pass on every netlist of run 30 (synthesis to the final database and netlist) | `scripts/signoff_all.sh` on run 30 (83b01cb) |
+| Outline | 3:2 at 45% | fixed at 3,797.30 x 2,532.32 um core, 3,817.30 x 2,552.32 um die, from run 6's placed cells (1,667,820 um2) and macros. Run 30's final layout fills it to 48.6% (2,008,725 um2 of cells, taps, diodes and buffers included, fill and decap left out), over the floorplan check's 48% (open) | runs 6 and 7, 58a1d12; `scripts/check_floorplan.tcl` on run 30's final database (83b01cb) |
+| Setup at ss, 1.60 V, 100 C, 13.33 ns | WNS at least 0 | -1.651 ns in `func` (165 of 61,042 endpoints, TNS -53.94 ns: 87 in the slot manager, 40 in the context engine, 32 in the video adapters), the worst from `u_ctx/load_q[59]` through a long-net `buf_8` of 1.218 pF whose load sees 8.06 ns of slew (open). The ECO's repair on the same extraction reached -0.117 ns on one endpoint before its route, which did not end. tt and ff met | `signoff` on run 30's route without ECO (83b01cb), `runs/excerpts/run30_signoff_ss_setup.txt`; run 30's ECO log |
+| Hold at every corner | at least 0 | -0.043 ns at ss, -0.154 at tt, -0.090 at ff in both modes (1, 5 and 7 endpoints; worst `gen_link[1].u_link_rx/write_data[0][22]` into the scan input of `write_data[1][0]`) (open) | `signoff` on run 30's route without ECO (83b01cb) |
+| PCS port budgets 8.7 ns, video 5.3, Ethernet 6.7, control 6.0, register 20 | met | the control-bus budget missed at ss by 0.443 ns (`cbus_out_ready` to `u_cbus.tunnel`, 3 endpoints) and the Ethernet budget by 0.001 ns (`eth_out_tready`); every output port and the other inputs met; port-register skew met | `signoff` on run 30's route without ECO (83b01cb) |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | core_clk 5.659/1.424 ns at ss, 3.201/0.825 at tt, 2.067/0.505 at ff on the hand-off's extraction of each corner; scan_clk in shift within 10 ps of it; reg_clk 1.885/0.485, 1.039/0.247, 0.672/0.156 (met); tree fanout at most 20. Open at ss, and for skew at tt; the Liberty tables put this outline's insertion floor at 4.14 ns at ss. The tree stage read 5.372/0.825 at ss on placement parasitics | `scripts/clock_report.sh` in `make signoff`'s script on run 30 (83b01cb), `runs/excerpts/run30_clock_report.txt` |
+| Static IR drop | at most 2% per rail | 0.75% on VDD (13.5 mV at the context SRAM) and 0.71% on VSS, fed over the 84 met5 pin shapes of each rail, `test=workload` activity; an estimate, since the SRAMs' power is what their views state | `signoff` on run 30's route without ECO (83b01cb) |
+| Power on `test=workload` | recorded | 278.1 mW at tt (macros 99.1, clock 71.4, internal 140.4, switching 77.5, leakage 0.16), without glitch power; run 7 gave 216.6 mW | `signoff` on run 30's route without ECO (83b01cb) |
+| Hold buffers | under 8% of cell area | 1,249 buffers, 6,251 um2, 0.31% | `scripts/hold_buffers.tcl` on run 30's final database (83b01cb) |
+| LVS | clean | pass, with the SRAMs as the kit's black boxes (3,703 s) | `signoff` on run 30's route without ECO (83b01cb) |
+| Antenna | no violation | 1,102 nets over the limit (worst listed ratio 890.40 against 400 on met3), against 103 on the global route after five rounds of diodes (open) | `signoff` on run 30's route without ECO (83b01cb) |
+| DRC (kit deck) | no marker | pass, with fill, the SRAMs as the kit's black boxes (5,643 s; density not checked, as signoff notes) | `signoff` on run 30's route without ECO (83b01cb) |
 | Signals on met1 to met4, grid on met4 and met5 | as stated | held: no signal wire on met5 in run 7's final database | `scripts/check_floorplan.tcl` on run 7's `6_final.odb`, 7bcd9ba |
-| Routing | no router violation | run 29b (run 28's RTL, repair at the global route): detailed route with no violation after 98 minutes at 9 threads (215,828 violations after the first iteration). run 28 (main at 428b026): detailed route with no violation after 64.5 minutes at 14 threads (215,159 violations after the first iteration, 54 after the eleventh), from a global route with no overflow at 51.88%; signoff's routing check was started on it and had not ended at this commit. Its ECO has not given a layout (DRT-1231 twice, 2,079 gcells over in its route of the changed nets). Run 7: 35,503 shorts and 46,022 rule violations | run 29b (`runs/run29_global_route.rst`); run 28 (`runs/run28_route_and_eco.rst`); run 7 (3693e22) |
-| Register-port crossings | every crossing listed | `signoff` crossings, equiv, rtl, structure and gatesim pass on run 7's final netlist | `make signoff` on run 7 (3693e22), signoff at 48a4d00 |
-| Hand-off views | built and read back | `make handoff` on run 7's final database: GDS, LEF abstract, Liberty and SPEF at ss, tt and ff, netlists, mode SDCs; read-back and approved list on both netlists pass; damaged views fail the read-back | `make handoff`, 8b5e99e (`runs/excerpts/handoff_*.txt`) |
+| Routing | no router violation | pass: the detailed route ended with no violation after 14 iterations (70 minutes at 14 threads), and signoff's routing check finds no violation, open or short (6,968 s) | `signoff` on run 30's route without ECO (83b01cb), `runs/run30_mends_global_route.rst` |
+| Register-port crossings | every crossing listed | `signoff` crossings, equivalence with the synthesized netlist, structure and gate simulation pass on run 30's final netlist. `signoff`'s `rtl` check fails: 735 of 26,199 registers of the final netlist have no partner in the RTL or another next state, and 56 of 586 SRAM inputs differ; the cause (function or register pairing) is not yet found (open) | `signoff` on run 30's route without ECO (83b01cb) |
+| Hand-off views | built and read back | built from run 30's final database (GDS, abstract, Liberty and SPEF at ss, tt and ff, netlists, mode SDCs); the read-back passes with the abstract's `scan_clk` expected on the west edge (43f3293), and the damaged views fail it | `scripts/handoff.sh` in `make signoff`'s script on run 30 (83b01cb), read-back at 43f3293 |
 
 ## Tools
 
@@ -59,7 +59,7 @@ The project needs these installed tools:
 | `make fourstate` | Icarus simulation from unknown state; fails if a control output is unknown after reset |
 | `bash tb/run_slot_monitor.sh [RUN ...]` | the bench's `stall` and `workload` runs (or those named) with a monitor bound to the slot manager's free map, which fails when a slot is handed out while not free or twice (design review, G2); about 5 minutes, outside `signoff` and CI, because the bench of `signoff` may not reach inside the design |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `final` | flow stages; each reruns when the content of its inputs changes; `grt` routes its database again from the start (`flow/reroute.tcl`) when the first route was clean but the incremental routes after timing and antenna repair left overflow, and `route` refuses a global route whose verdict (`5_1_grt.verdict`) is not clean. The global-route stage repairs slew, capacitance and fanout, then setup and hold, on the global route's parasitics, and lists the nets whose guides run over three times their pin box plus 200 um after the first route and after the repairs (`scripts/detours.tcl`, which also runs alone on a database with `CHECK_ODB`) |
-| `make eco` | the ECO stage between detailed routing and fill (`flow/eco.tcl`): extraction at ss, tt and ff, repair of slew, capacitance and fanout, of setup on every failing endpoint and of hold on the extracted parasitics, legalization of the changed cells only and a new route of every net whose pins changed or moved, up to two rounds of diodes and detailed routing where routed nets break the antenna rule (`ECO_ANTENNA_ROUNDS`), with a table of the figures before and after. It fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0). `ECO_ROUTE_ITERATIONS` caps the router, and `make final` places the fill cells in its database. When the router stops on a pin without an access point (DRT-1231), the stage drops every wire and routes again from the guides, once. Its runs on run 28 stopped so twice while it dropped only the named cell's nets (`runs/run28_route_and_eco.rst`); the present form had not ended at this commit's records, so the stage has not yet given a final layout |
+| `make eco` | the ECO stage between detailed routing and fill, in three sessions. `flow/eco.tcl` extracts at ss, tt and ff, repairs slew, capacitance and fanout, setup on every failing endpoint and hold on the extracted parasitics, legalizes only the changed cells and routes every net whose pins changed or moved globally. `flow/eco_route.tcl` routes in detail, with up to two rounds of diodes and detailed routing where routed nets break the antenna rule (`ECO_ANTENNA_ROUNDS`). When the router stops on a pin without an access point (DRT-1231), it starts a new session that drops every wire and routes from the guides, because the router keeps the routes of its first call within one session. `flow/eco_measure.tcl` extracts the result and prints the figures before and after. The stage fails on a missing input, a SPEF that it cannot read, or more router violations than `ECO_ROUTE_VIOLATIONS` (0), and `ECO_ROUTE_ITERATIONS` caps the router. `make final` places the fill cells in its database. This form has run its repair and measurement on run 30 but not yet its whole route, so the stage has not yet given a final layout |
 | `make place-ci` | the flow through global placement with the approved-list, placement and floorplan checks |
 | `make check-cases` | shows each project checker failing on its bad input |
 | `make model` | both Murphi models (about 5 minutes) |
