@@ -508,6 +508,7 @@ module tas_ctx_engine
   logic [SUM_W-1:0]        scan_total;
   logic                    scan_total_short;
   logic [SUM_W-1:0]        pool_total;
+  logic [POOL_W-1:0]       pool_counted [NUM_LINKS];
   logic [1:0]              scan_read_enable;
   logic [NUM_TUNNELS-1:0]  reserve_counted;
   logic [1:0]              scan_read_counted;
@@ -1901,11 +1902,19 @@ module tas_ctx_engine
       end
 
       // Compare the pass with the slots
-      pool_total <= SUM_W'(pool_size[7:0]) + SUM_W'(pool_size[15:8]) + SUM_W'(pool_size[23:16]) + SUM_W'(pool_size[31:24]);
+      pool_total <= SUM_W'(pool_counted[0]) + SUM_W'(pool_counted[1]) + SUM_W'(pool_counted[2]) + SUM_W'(pool_counted[3]);
       if (scan_total_valid) begin
         cfg_sum_error <= {1'b0, scan_total} + {1'b0, pool_total} > (SUM_W+1)'(NUM_SLOTS - PREFETCH_SLOTS);
         cfg_limit_error <= scan_total_short;
       end
+    end
+  end
+
+  // Count each pool at its size or at the slots it has in use, whichever is larger, since
+  // a disabled tunnel's slots stay in use after software writes the pool lower
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      pool_counted[l] = pool_used[l] > POOL_W'(pool_size[8*l +: 8]) ? pool_used[l] : POOL_W'(pool_size[8*l +: 8]);
     end
   end
 
