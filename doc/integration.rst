@@ -188,9 +188,9 @@ After a core reset, configure the block in this order:
 
 1. Write ``CONTROL`` with an ``idle_timeout`` that keeps the rule of the specification, section "Open entries", and ``POOL`` with each link's video pool.
 2. For each tunnel that you will use, read its context word 0 and write it back with the class, link, video port, reserve, downstream limit and an epoch one higher than the one read (modulo 16). The context SRAM keeps the old epoch through the reset.
-3. Check the reserves. The reserves of the tunnels that you will enable and of every disabled tunnel whose occupancy in ``TUNNEL_STATUS`` is not 0, plus the four pools, must not exceed 248 slots, an Ethernet tunnel needs a reserve of at least 30 and a control tunnel at least 5.
+3. Check the reserves. The reserves of the tunnels that you will enable and of every disabled tunnel whose occupancy in ``TUNNEL_STATUS`` is not 0, plus the four pools, must not exceed 248 slots, an Ethernet tunnel needs a reserve of at least 30 and a control tunnel at least 5. Count a link's pool as its ``POOL`` value or, if more, as the slots that its video tunnels hold beyond their reserves (occupancy less reserve, for each tunnel whose occupancy is above its reserve).
 4. Set the tunnels' bits in ``ENABLE0`` and ``ENABLE1``, and read them back. A bit whose context was not written stays 0.
-5. Read ``STATUS`` at least 70 core cycles after the last enable and check that ``sum_error`` and ``reserve_error`` are 0. The block computes ``sum_error`` over the enabled tunnels and the disabled tunnels that still hold slots, and ``reserve_error`` over the enabled tunnels only.
+5. Read ``STATUS`` at least 70 core cycles after the last enable and check that ``sum_error`` and ``reserve_error`` are 0. The block computes ``sum_error`` over the enabled tunnels and the disabled tunnels that still hold slots, with each pool at its size or at the slots in use in it if those are more, and ``reserve_error`` over the enabled tunnels only.
 
 To reconfigure one tunnel, clear its enable, wait until its occupancy in ``TUNNEL_STATUS`` is 0, write context word 0 with the epoch one higher, and set the enable again. Write ``POOL`` only while the link's video tunnels are disabled. The sustained workload of the testbench uses a reserve of 2 for each video tunnel and a pool of 24 slots a link.
 

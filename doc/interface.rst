@@ -364,7 +364,7 @@ Registers
 
 Counters are 32 bits and wrap. A write of any value to a RW1C counter clears it. If an event and the clearing write fall in the same cycle, the clear wins and the event is not counted.
 
-``sum_error`` is set while the reserves of the enabled tunnels and of the disabled tunnels that still hold slots, plus the four pools, exceed 248 slots, the 256 slots of the buffer less the 8 that the link ports hold ahead of need. ``free_slots`` counts the slots held by no tunnel, the link ports' prefetched slots included, so it reads 256 whenever the block holds no container. ``reserve_error`` is set while an enabled Ethernet tunnel has a reserve below 30 or an enabled control tunnel a reserve below 5. Both are computed continuously and take up to 70 core cycles to follow a change.
+``sum_error`` is set while the reserves of the enabled tunnels and of the disabled tunnels that still hold slots, plus the four pools, each at its ``POOL`` size or at the slots that it has in use if those are more, exceed 248 slots, the 256 slots of the buffer less the 8 that the link ports hold ahead of need. ``free_slots`` counts the slots held by no tunnel, the link ports' prefetched slots included, so it reads 256 whenever the block holds no container. ``reserve_error`` is set while an enabled Ethernet tunnel has a reserve below 30 or an enabled control tunnel a reserve below 5. Both are computed continuously and take up to 70 core cycles to follow a change.
 
 Context
 -------

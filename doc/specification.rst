@@ -499,7 +499,7 @@ Credit arithmetic
 
 The far end's PHY and logic are assumed to add 8 cycles each way and 4 cycles for its CRC check. Because a framer's records are read up to four records ahead (see "Sending records"), a release can just miss a credit container that has not started yet. The worst credit loop for one container at full rate is: the container itself (16 cycles), commit, egress and release (24), the rest of a credit container during which the next one's first records are read (21), a data container that the alternation puts first (64), the credit container that carries the record read before the release (64), another data container (64), the credit container that carries the release (64), the PHY both ways (16) and the far end's check (4), 337 cycles in all. A link at one container per 16 cycles therefore needs ``ceil(337 / 16) = 22`` slots of credit in flight.
 
-Each link's pool carries that credit for its video tunnels, so one tunnel alone runs at full rate. A video tunnel's reserve only guarantees progress when the pool is taken by others. A store-and-forward tunnel needs a reserve of at least its largest packet: 30 slots for a 1,518-byte Ethernet frame and 5 slots for a control message of at most 256 bytes. The reserves of the tunnels that are enabled or still hold slots and the four pools must sum to at most 248 slots, so that a container within credit always finds a free slot. A disabled tunnel's queued containers keep their slots, so its reserve counts until its occupancy is 0, and the slots that it holds beyond its reserve stay in its link's pool in use. The bound is the buffer's 256 slots less the ``PREFETCH_SLOTS`` (four ports of ``PREFETCH_DEPTH`` 2) that the link ports can hold or have in flight, because those slots belong to no tunnel. An idle port keeps its prefetched slots for good, so with a bound of 256 a full buffer can leave a busy port without a slot for a container within credit. ``STATUS`` flags a configuration that breaks either rule.
+Each link's pool carries that credit for its video tunnels, so one tunnel alone runs at full rate. A video tunnel's reserve only guarantees progress when the pool is taken by others. A store-and-forward tunnel needs a reserve of at least its largest packet: 30 slots for a 1,518-byte Ethernet frame and 5 slots for a control message of at most 256 bytes. The reserves of the tunnels that are enabled or still hold slots and the four pools must sum to at most 248 slots, so that a container within credit always finds a free slot. Each pool counts as its ``POOL`` size or as the slots that it has in use, whichever is larger. A disabled tunnel's queued containers keep their slots, so its reserve counts until its occupancy is 0, and the slots that it holds beyond its reserve stay in its link's pool in use, also after ``POOL`` is written lower. The bound is the buffer's 256 slots less the ``PREFETCH_SLOTS`` (four ports of ``PREFETCH_DEPTH`` 2) that the link ports can hold or have in flight, because those slots belong to no tunnel. An idle port keeps its prefetched slots for good, so with a bound of 256 a full buffer can leave a busy port without a slot for a container within credit. ``STATUS`` flags a configuration that breaks either rule.
 
 The sustained workload runs ``OPEN_ENTRIES`` video tunnels on each link with a reserve of 2 and a pool of 24 slots per link, which sums to ``4 * (2 * OPEN_ENTRIES + 24)`` slots.
 
