@@ -160,7 +160,10 @@ ECO_RESULTS := $(FLOW_BUILD)/eco
 ECO_ROUTE_ITERATIONS ?=
 ECO_ROUTE_VIOLATIONS ?= 0
 ECO_ANTENNA_ROUNDS ?= 2
-ECO_SETTINGS = ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_VIOLATIONS=$(ECO_ROUTE_VIOLATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+# ECO_REPAIR=0 passes the detailed route to fill unchanged, to read a route while its ECO
+# runs elsewhere.
+ECO_REPAIR ?= 1
+ECO_SETTINGS = ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_VIOLATIONS=$(ECO_ROUTE_VIOLATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR)
 ECO_SCRIPTS = flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_measure.tcl flow/handoff_spef.tcl flow/padding.tcl flow/wire_rc.tcl constraints/tas.sdc
 
 $(STAMPS)/eco.hash: FORCE | $(RESULTS)/5_2_route.odb
@@ -177,7 +180,10 @@ $(ECO_RESULTS)/5_2_route.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $@ $(ECO_STEM)_global.odb $(ECO_STEM)_routed.odb $(ECO_STEM)_failed.odb $(ECO_STEM)_before.txt
 	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco PDK_ROOT=$(PDK_ROOT) \
+	@case "$(ECO_REPAIR)" in 0|1) ;; *) echo "eco: ECO_REPAIR takes 0 or 1, not '$(ECO_REPAIR)'"; exit 1;; esac
+	if [ "$(ECO_REPAIR)" = 0 ]; then echo "eco: ECO_REPAIR=0, the detailed route passed on unchanged"; \
+		cp $(RESULTS)/5_2_route.odb $@; fi
+	[ -e $@ ] || $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco PDK_ROOT=$(PDK_ROOT) \
 		ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$@
 	if [ ! -e $@ ]; then \
 		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
