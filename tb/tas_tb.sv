@@ -2235,6 +2235,7 @@ module tas_tb;
     close_across_reconfiguration("P1 close of a packet moved to vid1", 58, 59, 3, CLASS_VIDEO, 1);
     slot_bound_full_rate();
     reserve_behind_disabled_tunnel();
+    pool_lowered_behind_disabled_tunnel();
   endtask
 
   // F2: with the pools at 0, video tunnel 0 (link 0, vid0, reserve 220)
@@ -2320,6 +2321,97 @@ module tas_tb;
     ready_mode[1] = 0;
     drain(8000, case_name);
     tunnels = '{LATE_TUNNEL};
+    check_counters(tunnels, case_name);
+    end_case();
+  endtask
+
+  // F5: video tunnel 0 (link 0, vid0, reserve 0) fills a pool of 100 slots
+  // on link 0 behind a held vid0 and is then disabled, so that its queued
+  // containers keep their pool slots, and POOL is written to 0. Tunnel 1
+  // (link 1, vid1, reserve 200) is written and enabled, and vid1 is held too.
+  // If STATUS then shows no sum_error, none of the 200 containers that tunnel
+  // 1's far end sends within its reserve may be dropped. If it shows
+  // sum_error, the block counts the pool slots that tunnel 0 still holds:
+  // sum_error must clear once they have left, and tunnel 1's containers are
+  // sent only then and must all be delivered.
+  localparam int POOL_TUNNEL = 0;
+  localparam int POOL_SLOTS = 100;
+  localparam int RESERVE_TUNNEL = 1;
+  localparam int RESERVE_SLOTS = 200;
+
+  task automatic pool_lowered_behind_disabled_tunnel();
+    int sent;
+    int tunnels [$];
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    begin_case("F5 containers within credit after POOL is written lower while a disabled tunnel holds pool slots");
+    watchdog_limit = cycle + 30000;
+    clear_all_tunnels();
+    sw_write(ADDR_POOL, 32'(POOL_SLOTS));
+    sw_write(ADDR_CONTROL, 32'd0);
+    setup_tunnel(POOL_TUNNEL, CLASS_VIDEO, 0, 0, 0, 0);
+    set_enables(64'd1 << POOL_TUNNEL, 1);
+    wait_adopted(64'd1 << POOL_TUNNEL);
+
+    // Fill link 0's pool behind the held video ports
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    sent = int'(far0.data_sent_tunnel[POOL_TUNNEL]);
+    for (int k = 0; k < POOL_SLOTS; k++) begin
+      far0.queue_packet(POOL_TUNNEL, PAYLOAD_BYTES);
+    end
+    wait_sent(0, POOL_TUNNEL, sent + POOL_SLOTS);
+    wait_cycles(100);
+    sw_read(tunnel_status_address(POOL_TUNNEL), value);
+
+    // Disable tunnel 0 and write link 0's pool lower
+    set_enables(64'd1 << POOL_TUNNEL, 0);
+    far0.forget(POOL_TUNNEL);
+    sw_write(ADDR_POOL, 32'd0);
+
+    // Enable tunnel 1 on link 1 and read STATUS
+    setup_tunnel(RESERVE_TUNNEL, CLASS_VIDEO, 1, 1, RESERVE_SLOTS, 0);
+    set_enables(64'd1 << RESERVE_TUNNEL, 1);
+    wait_cycles(STATUS_SETTLE);
+    sw_read(ADDR_STATUS, status);
+    note($sformatf("F5: tunnel %0d disabled with occupancy %0d and POOL 0, tunnel %0d enabled with reserve %0d: STATUS %h",
+                   POOL_TUNNEL, value[8:0], RESERVE_TUNNEL, RESERVE_SLOTS, status));
+    wait_adopted(64'd1 << RESERVE_TUNNEL);
+    if (status[0]) begin
+      // Let tunnel 0's containers leave, and wait for sum_error to clear
+      ready_mode[0] = 0;
+      poll_occupancy(POOL_TUNNEL, 0, 200);
+      wait_cycles(STATUS_SETTLE);
+      sw_read(ADDR_STATUS, status);
+      note($sformatf("F5: tunnel %0d holds no slot: STATUS %h", POOL_TUNNEL, status));
+      if (status[0]) begin
+        fail($sformatf("STATUS %h: sum_error still set once tunnel %0d holds no slot", status, POOL_TUNNEL));
+      end
+    end
+
+    // Tunnel 1's containers, all within its reserve
+    sw_read(counter_address(1, 1), drops_before);
+    sent = int'(far1.data_sent_tunnel[RESERVE_TUNNEL]);
+    for (int k = 0; k < RESERVE_SLOTS; k++) begin
+      far1.queue_packet(RESERVE_TUNNEL, PAYLOAD_BYTES);
+    end
+    wait_sent(1, RESERVE_TUNNEL, sent + RESERVE_SLOTS);
+    wait_cycles(100);
+    sw_read(counter_address(1, 1), drops_after);
+    sw_read(context_address(RESERVE_TUNNEL, 2), value);
+    if (drops_after != drops_before || value != 0) begin
+      logic [31:0] after;
+      sw_read(ADDR_STATUS, after);
+      fail($sformatf("%0d of tunnel %0d's %0d containers within its reserve dropped (DROPS of link 1 +%0d) with STATUS %h after its enable: sum_error %0d, free_slots %0d now",
+                     value, RESERVE_TUNNEL, RESERVE_SLOTS, drops_after - drops_before, status, status[0],
+                     after[24:16]));
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    drain(8000, case_name);
+    tunnels = '{RESERVE_TUNNEL};
     check_counters(tunnels, case_name);
     end_case();
   endtask
