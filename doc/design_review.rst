@@ -607,7 +607,7 @@ The hold that keeps an idle timeout or enable clear out of a container's last fo
 Faults found against the specification after the area restructuring
 --------------------------------------------------------------------
 
-Four faults were shown against the specification on the RTL after the area restructuring, each with a failing case at the ports. Each has a directed case in the testbench, placed last in an existing run, that fails on the RTL before its fix and passes after it. The far ends also check, in every run, that no data container of a tunnel leaves on a link before a valid record of that tunnel in the same epoch has left on that link, and that every unused record of a credit container is 0.
+Five faults were shown against the specification on the RTL after the area restructuring, each with a failing case at the ports. Each has a directed case in the testbench, placed last in an existing run, that fails on the RTL before its fix and passes after it. The far ends also check, in every run, that no data container of a tunnel leaves on a link before a valid record of that tunnel in the same epoch has left on that link, and that every unused record of a credit container is 0.
 
 .. list-table::
    :header-rows: 1
@@ -638,3 +638,8 @@ Four faults were shown against the specification on the RTL after the area restr
      - minor
      - The correction requires the record's valid bit.
      - The ``test=store_forward`` run, case "F4 unused records after downstream containers of tunnel 0 in epoch 0", and the far ends' check of every unused record. The case failed before the fix.
+   * - F5
+     - Containers within credit found no free slot after ``POOL`` was written lower while a disabled video tunnel still held pool slots. Tunnel A (video, link 0, reserve 0) fills 99 slots of a pool of 100 behind a held ``vid0``, is disabled, and link 0's ``POOL`` is written to 0. Tunnel B (video, link 1, reserve 200) is enabled, ``STATUS`` reads 0x009D0000 (``sum_error`` 0), and 48 of B's 200 containers are dropped.
+     - serious
+     - The sum counts each link's pool at its ``POOL`` size or at the slots that it has in use, whichever is larger, so ``sum_error`` is set until A's slots are released. The specification's sum rule, the interface's ``STATUS`` and the integration notes' configuration steps 3 and 5 state this rule.
+     - The ``test=stall`` run, case "F5 containers within credit after POOL is written lower while a disabled tunnel holds pool slots". Before the fix 48 of B's 200 containers were dropped with ``sum_error`` 0. After it ``STATUS`` reads 0x009D0001, clears once A holds no slot, and all 200 are delivered.
