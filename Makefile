@@ -57,7 +57,7 @@ macros: $(MACRO_VIEWS)
 
 # Synthesis
 $(STAMPS)/synth.hash: FORCE | $(APPROVED) $(MACRO_VIEWS)
-	$(call stamp,$(RTL_FILES) constraints/tas.sdc $(FLOW_BUILD)/approved/dont_use.txt $(FLOW_BUILD)/macros/*.lib,$(RTL_FILES),$(call settings,Floorplan))
+	$(call stamp,$(RTL_FILES) constraints/tas.sdc flow/synth_encoding.tcl $(FLOW_BUILD)/approved/dont_use.txt $(FLOW_BUILD)/macros/*.lib,$(RTL_FILES),$(call settings,Floorplan))
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth

@@ -42,6 +42,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 13330
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
+# State registers keep their RTL encoding (flow/synth_encoding.tcl). Recoded to one-hot by the
+# fsm pass, the register port's core_state found no partner in the RTL, and signoff's rtl check
+# left 735 registers unpaired or differing. SYNTH_ARGS would reach only the second of the two
+# synth passes, so the attribute is set as the RTL is read.
+export SYNTH_CANONICALIZE_TCL = $(TAS_FLOW)/synth_encoding.tcl
 
 # Floorplan
 # Outline fixed at RTL freeze: the 3:2 core that holds run 6's placed cells and the macros
