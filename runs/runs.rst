@@ -381,3 +381,14 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - 0 router violations; kit deck and LVS clean on the route without ECO
      - 2,008,725 (cells with taps and diodes, 48.6% with the SRAMs)
      - ``run30_mends_global_route.rst``
+   * - 31
+     - 343d9d6 (mend of fault F5; flow of run 30); read at 69eb4bb (same RTL and flow)
+     - detailed route (no violation); sign-off read of the route without ECO through fill and GDS; ECO repaired and routed globally, its detailed route in progress at the record
+     - 109,828 synthesized instances, 101,660 cells without buffers and ties; 265,815 routed
+     - -0.439 and -0.112 (global route before and after repair, flow's view); -1.248 at ss in func by signoff on the route without ECO
+     - -46.7 and -0.2; -87.16 by signoff
+     - met at ss, -0.079 at tt and -0.056 at ff by signoff (1,519 hold buffers at the tree, 1,579 in the final database)
+     - 0, none after repair; the ECO's route of its changed nets 1,256 over on 1,237 gcells
+     - 0 router violations; kit deck and LVS clean on the route without ECO
+     - 1,996,730 (cells with taps and diodes, 48.5% with the SRAMs)
+     - ``run31_pool_rule.rst``
