@@ -52,7 +52,7 @@ Clocks
      - every register in shift mode
      - used only with ``scan_mode`` high
 
-The target for the core clock inside the block is at most 3.5 ns of insertion delay and 0.6 ns of skew at every corner, the values that the PHY's timing budget assumes. The block does not meet it yet. On run 30's detailed route (before any ECO, each corner on its own extraction, maximum RC at ss and minimum at ff) the tree gives 5.66 ns of insertion and 1.42 ns of skew at ss, 3.20 ns and 0.83 ns at tt, and 2.07 ns and 0.51 ns at ff, so ss misses both limits, tt misses the skew limit and ff meets both. The same tree read 5.37 ns and 0.83 ns at ss at its tree stage on placement parasitics, and the specification's stage budget puts the floor for this outline at 4.14 ns at ss. Until the block is signed off, plan the PHY's budget with the slow-corner figure. The block's timing uses 0.4 ns of uncertainty for setup and 50 ps for hold.
+The target for the core clock inside the block is at most 3.5 ns of insertion delay and 0.6 ns of skew at every corner, the values that the PHY's timing budget assumes. The block does not meet it yet. On run 31's detailed route (before any ECO, each corner on its own extraction, maximum RC at ss and minimum at ff) the tree gives 5.69 ns of insertion and 1.34 ns of skew at ss, 3.20 ns and 0.77 ns at tt, and 2.08 ns and 0.47 ns at ff, so ss misses both limits, tt misses the skew limit and ff meets both. The specification's stage budget puts the floor for this outline at 4.14 ns at ss. Until the block is signed off, plan the PHY's budget with the slow-corner figure. The block's timing uses 0.4 ns of uncertainty for setup and 50 ps for hold.
 
 Resets
 ------
