@@ -57,7 +57,9 @@ Setup repair worked on all 458 failing endpoints and ended at +0.002 ns. Hold re
 
 The detailed route with the kept wires stopped after 19 minutes with DRT-1231 at ``u_ctx/g_tunnel[28].occupancy_q[6]$_DFF_PN0_/RESET_B``, a register that the repair did not touch, as in runs 24, 28 and 30. ``flow/eco_route.tcl`` then started its new session with every wire dropped, at the stage's 6 threads. That session was stopped after 3 minutes and started again by hand with the same script, inputs and ``ECO_DROP_WIRES=1`` at 11 threads, followed by ``flow/eco_measure.tcl``, to use the cores that the sign-off read left free.
 
-The new session counted 179,650 violations after its first iteration, 130,294 after its second and 119,944 after its third, against 186,999, 139,121 and 130,457 in the stage's own route. Its route had not ended when this record was written, so the ECO has not yet given a layout, and no sign-off read of one exists.
+The new session counted 179,650 violations after its first iteration, 130,294 after its second and 119,944 after its third, against 186,999, 139,121 and 130,457 in the stage's own route, and ended with no violation after 14 iterations (76 minutes, 19.9 m of wire). This is the first ECO route on this block to end clean. The antenna check then found 1,653 nets over the limit, and the first antenna round inserted 6,015 diodes and called the router again in the same session. That call counted 116,014 violations at 60% of its first iteration, the pattern of run 30's stalled second call. The router's copy of the design from the first call is kept within a session, so a second call there does not start from the routes in the database.
+
+``flow/eco_route.tcl`` writes its database only after the antenna rounds, so the clean route exists in no file. The session was stopped when this record was written, and the ECO has not yet given a layout or a sign-off read. The next change to the stage is to write the routed database before the antenna rounds, and to run each round's route in a session of its own, as the drop-all route already does.
 
 Sign-off read of the route without ECO
 --------------------------------------
@@ -122,4 +124,5 @@ What run 31 decided
 
 - The mended RTL routes in detail with no violation, and its route without ECO passes DRC, LVS and the routing check again.
 - Every port budget is met and the misses left to the ECO are setup at ss, hold at tt and ff, slew and antennas. The ECO's repair closes setup and hold on the extraction, and its detailed route has to start with every wire dropped.
+- The ECO's route with every wire dropped ends clean in a new session, and its antenna rounds must route in new sessions too.
 - The global-route stage's antenna rounds are the next flow change to make, because their diodes add load after the last timing repair.

@@ -383,7 +383,7 @@ Each row is one flow run on the full design. WNS and TNS are setup slack at the 
      - ``run30_mends_global_route.rst``
    * - 31
      - 343d9d6 (mend of fault F5; flow of run 30); read at 69eb4bb (same RTL and flow)
-     - detailed route (no violation); sign-off read of the route without ECO through fill and GDS; ECO repaired and routed globally, its detailed route in progress at the record
+     - detailed route (no violation); sign-off read of the route without ECO through fill and GDS; ECO routed in detail with no violation in a new session, its first antenna round's route in the same session stopped, no ECO layout written
      - 109,828 synthesized instances, 101,660 cells without buffers and ties; 265,815 routed
      - -0.439 and -0.112 (global route before and after repair, flow's view); -1.248 at ss in func by signoff on the route without ECO
      - -46.7 and -0.2; -87.16 by signoff

@@ -6,7 +6,7 @@ The tunnel adapter switch (`tas`) is the tunnel switch of a quad-link automotive
 
 The picture is run 31's final layout with fill (route without ECO, `make signoff ECO_REPAIR=0` at 69eb4bb, see `runs/run31_pool_rule.rst`): four bank-pair rows of buffer SRAMs in the buffer field at the west edge, the link lanes east of them, the context and slot-link SRAMs at the south of the east region, and the context engine and the adapters above them. Run 30's final layout is in `runs/run30_6_final.png`, run 29b's detailed route in `runs/run29b_5_2_route.png`, and run 7's routed layout in `runs/run7_6_final.png`.
 
-**Status: not signed off.** No layout has passed `signoff`. The RTL carries the mends of five faults found against the specification (design review, section "Faults found against the specification after the area restructuring": F1 a downstream frame right after an enable, F2 a disabled tunnel's slots in the sum rule, F3 a good container behind a cut one, F4 unused records, F5 a pool written lower while a disabled tunnel holds its slots), each with a directed bench case that fails on the RTL before it. Run 31 routed that RTL in detail with no violation (70 minutes at 14 threads), and `make signoff ECO_REPAIR=0` took its route without ECO through fill and GDS and read it with the whole sign-off script at 69eb4bb (`runs/run31_pool_rule.rst`). The verdict of `signoff` is SIGNOFF OPEN: every item that fails stands in `signoff/pending` (`runs/excerpts/run31_signoff_summary.txt`). It passes DRC, LVS, the routing check, gate simulation, equivalence with the synthesized netlist, structure, crossings, size, placement, grid, macros, power, IR drop, every port budget, the constraints and exception audits, the approved list, hold-buffer area, the scan shift, the hand-off read-back and the four-state check, and it wrote `runs/signoff.csv` with `--record`. It misses setup at ss (-1.248 ns at 385 endpoints, the worst a link port's write-grant path across the buffer through five long-net buffers), hold at tt and ff by up to 0.079 ns at 8 to 42 endpoints, the slew limit (22,382 pins at ss), the antenna rule (1,097 nets), clock-pin slew at tt (166.4 ps on 93 pins), the clock report's insertion at ss and skew at ss and tt, the floorplan check's utilization (48.5%), and signoff's `rtl` check. The `rtl` check fails because Yosys recoded nine state machines to one-hot. Synthesis keeps the RTL encodings since 6546834, and the check then passes on the synthesized netlist, but run 31 was synthesized before that change. Setup, hold, slew and antennas are the ECO's work. Run 31's ECO reached +0.002 ns of setup and met hold on the route's extraction, then stopped its route with the changed wires kept on DRT-1231 as in runs 24, 28 and 30, and was routing again with every wire dropped in a new session when this was written (119,944 violations after its third iteration, against 130,457 in the stage's own route). Much of the slew and the longest nets come from the global-route stage's antenna rounds, which put up to 55 diodes on a net after the last timing repair. Every bench run passes (17 of 17 items), the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 98.98% of lines and 97.93% of branches (CI dry run at f256cba). Open besides: the congested region of the context engine, where the ECO's global route overflowed again; a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (H8, reasoned, no case); the link port's fallback row for a container whose `sof` finds both records busy, which no case reaches (F3, reasoned); and the ss clock insertion (floor 4.14 ns from the Liberty tables).
+**Status: not signed off.** No layout has passed `signoff`. The RTL carries the mends of five faults found against the specification (design review, section "Faults found against the specification after the area restructuring": F1 a downstream frame right after an enable, F2 a disabled tunnel's slots in the sum rule, F3 a good container behind a cut one, F4 unused records, F5 a pool written lower while a disabled tunnel holds its slots), each with a directed bench case that fails on the RTL before it. Run 31 routed that RTL in detail with no violation (70 minutes at 14 threads), and `make signoff ECO_REPAIR=0` took its route without ECO through fill and GDS and read it with the whole sign-off script at 69eb4bb (`runs/run31_pool_rule.rst`). The verdict of `signoff` is SIGNOFF OPEN: every item that fails stands in `signoff/pending` (`runs/excerpts/run31_signoff_summary.txt`). It passes DRC, LVS, the routing check, gate simulation, equivalence with the synthesized netlist, structure, crossings, size, placement, grid, macros, power, IR drop, every port budget, the constraints and exception audits, the approved list, hold-buffer area, the scan shift, the hand-off read-back and the four-state check, and it wrote `runs/signoff.csv` with `--record`. It misses setup at ss (-1.248 ns at 385 endpoints, the worst a link port's write-grant path across the buffer through five long-net buffers), hold at tt and ff by up to 0.079 ns at 8 to 42 endpoints, the slew limit (22,382 pins at ss), the antenna rule (1,097 nets), clock-pin slew at tt (166.4 ps on 93 pins), the clock report's insertion at ss and skew at ss and tt, the floorplan check's utilization (48.5%), and signoff's `rtl` check. The `rtl` check fails because Yosys recoded nine state machines to one-hot. Synthesis keeps the RTL encodings since 6546834, and the check then passes on the synthesized netlist, but run 31 was synthesized before that change. Setup, hold, slew and antennas are the ECO's work. Run 31's ECO reached +0.002 ns of setup and met hold on the route's extraction, then stopped its route with the changed wires kept on DRT-1231 as in runs 24, 28 and 30, and routed again with every wire dropped in a new session, which ended with no violation after 14 iterations (76 minutes at 11 threads). Its first antenna round then routed again in the same session, whose router keeps its first copy of the design, and counted 116,014 violations in its first iteration. It was stopped, and because the stage writes its database only after the antenna rounds, the ECO has given no layout yet. Much of the slew and the longest nets come from the global-route stage's antenna rounds, which put up to 55 diodes on a net after the last timing repair. Every bench run passes (17 of 17 items), the mutant check catches 28 of 30 and 18 of 20 in control, and coverage is 98.98% of lines and 97.93% of branches (CI dry run at f256cba). Open besides: the congested region of the context engine, where the ECO's global route overflowed again; a data container behind a credit container can still be dropped while three or more commands or four or more statistics events stay queued (H8, reasoned, no case); the link port's fallback row for a container whose `sof` finds both records busy, which no case reaches (F3, reasoned); and the ss clock insertion (floor 4.14 ns from the Liberty tables).
 
 ## RTL freeze
 
